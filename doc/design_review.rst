@@ -1,0 +1,142 @@
+=========================
+wfq_sched Design Review
+=========================
+
+1 Findings
+==========
+
+The plan was checked against the requirements by working concrete cases through it and recomputing its budgets.
+Findings R1 to R12 concern the plan, and C1 to C7 the micro-architecture decisions that refine it. Each finding has
+a failing case, and the fix is part of the specification. The findings are listed below, each with the test or run
+that covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Twenty deep flows are granted every slot with non-empty head status, and a new flow arrives. With one
+       insertion per slot the new flow never enters, or head status backs up outside the structure.
+     - Serious
+     - Two insertions per slot, reinsertion and enqueue, each with separate tag arithmetic and target search. Store
+       port budget redone.
+     - ``deep_flows``, ``workload``
+   * - R2
+     - A granted flow needs at least four slots to become eligible again. One backlogged flow cannot take each slot,
+       and two flows get half the port.
+     - Serious
+     - The loop, the per-flow grant limit and the number of flows for full rate are derived with the QM latency.
+     - ``few_flows``, ``latency``
+   * - R3
+     - An empty head status of flow 7 is followed one cycle later by a new-flow enqueue of flow 7. The enqueue reads
+       the high half before the empty-status write lands and starts from a stale last finish tag.
+     - Serious
+     - Pending empty-status register forwarded to an enqueue of the same flow.
+     - ``refill``
+   * - R4
+     - From sublists alternating 16 and 1 entries, each insertion lands in a different full row. Each split breaks
+       two neighbour pairs, and the sublist count passes 128 after 9 slots (48 entries overflow in 5).
+     - Serious
+     - Delete by valid mask, move into a neighbour with room before any split, split only between full neighbours,
+       enqueue held at ``8 * SUMMARY_ENTRIES`` flows, bound proved at 48 and 128 entries.
+     - Row-unit cycle model, ``fill``
+   * - R5
+     - A ring write changes the weight of flow 5 while it is in flight. The later empty-status write restores the
+       old weight from the in-flight record, because the 256x32 macro has no bit mask.
+     - Serious
+     - Weight write as a read and a later write that also updates the in-flight record and pending write. The flow's
+       empty-status write waits for it.
+     - ``ring``
+   * - R6
+     - With toggle handshakes, a ring reset alone makes the core see a new request and repeat a write, and a core
+       reset alone lets a request complete unserved.
+     - Serious
+     - Four-phase level handshake resetting to idle on both sides, each domain seeing the reset of the other,
+       minimum reset lengths derived from the loop.
+     - ``resets``
+   * - R7
+     - A synchronous reset cannot reach a summary entry whose clock gate is off. A stale entry survives the reset
+       and can win the first decision.
+     - Minor
+     - Every clock-gate enable that feeds a reset flop includes the reset.
+     - ``resets``, four-state reset simulation
+   * - R8
+     - A column of four fakeregfiles is 134.4 um tall and does not fit below the keep-out. Four columns of three
+       facing one way push about 1,170 nets over the inner column.
+     - Serious
+     - Four columns of three, as two groups facing each other across the row unit.
+     - Floorplan check script
+   * - R9
+     - The V update through a 16-way masked minimum, and a split in C2, exceed the usable period of about 830 ps.
+     - Serious
+     - Second-least start tag kept per summary entry, which makes the new least start tag a 2:1 select. Splits,
+       moves and merges on registered rows.
+     - Placed timing
+   * - R10
+     - C1 ends at all eight flow-context macros. The far pair and hold buffers on the address net take C1 past 830
+       ps.
+     - Serious
+     - Flow context as one compact block beside the row unit, C1 budgeted to the farthest macro, hold delay only on
+       registered short branches.
+     - Placed timing
+   * - R11
+     - The unit estimates summed to 59,100 cells, short of the stated size.
+     - Minor
+     - Estimates redone to about 81,000 cells at 128 entries. The parameter is expected near 112.
+     - First synthesis cell count
+   * - R12
+     - The flow-context band was as tall as its 42.0 um macros, with no halo.
+     - Minor
+     - Block at least 46 um tall.
+     - Floorplan check script
+   * - C1
+     - Flow A (share 1/2) is in flight and flow B (share 1/1,000) is the only stored flow, with 1,500-byte frames. V
+       jumps to the start tag of B, 1,500,000 bytes ahead, past the next start of A, and a new flow C then waits
+       about 500 frames.
+     - Serious
+     - S_floor includes the finish tags of in-flight grants, and the threshold is T = max(V, least stored start
+       tag).
+     - ``few_flows``
+   * - C2
+     - Two flows with reciprocal 1.5 are reinserted from their finish tags without regard to V. Their tags fall
+       behind V without limit and alias.
+     - Serious
+     - Reinsertion start tag S = max(V, F_winner).
+     - ``tag_wrap``
+   * - C3
+     - Equal-weight flows of one frame each make each delete owe a merge. Maintenance then takes enqueue slots, and
+       only 213 enqueues per 1,000 cycles are accepted.
+     - Serious
+     - Maintenance uses the read and write of the reinsertion in slots without one. Enqueue insertions queue (two
+       entries), and two may go in one slot to win back a lost slot.
+     - Row-unit cycle model, ``workload``
+   * - C4
+     - The new-flow flag had no defined meaning. Read one way a flow is lost, read the other way it is held twice.
+     - Serious
+     - Flag 1 is an idle flow becoming backlogged, inserted from its last finish tag. Flag 0 is a frame joining a
+       backlogged flow, with no insertion and no write.
+     - ``refill``, ``fill``
+   * - C5
+     - A generation count stored in the context wraps with a period of 5.4 ms. A flow idle for a multiple of that
+       period restarts far ahead of V.
+     - Serious
+     - 2-bit saturating age per flow in flops, cleared when the flow empties and raised at each crossing of a
+       multiple of 2^16 units by V. At age 3 the flow starts at V. The weight reciprocal takes the 12 bits.
+     - ``tag_wrap``
+   * - C6
+     - The MAC credit count after reset was undefined, which either stops the port or overruns the MAC.
+     - Serious
+     - Counter resets to 0. The MAC restarts with the core and then returns one credit per free frame place.
+     - ``credits``, ``resets``
+   * - C7
+     - Flow B (share 1/2) is in flight whenever flow A (share 1/1,024) is the only stored flow. A is then taken
+       through T above V, and each such grant moves the next start of A about 12,000 units further ahead of V. After
+       about 22 grants the tags of A pass 2^18 ahead of V and the modular compare fails.
+     - Serious
+     - A winner taken above V is charged from V. Its in-flight record keeps F_winner − (S_winner − V).
+     - ``few_flows``, ``tag_wrap``

@@ -1,0 +1,211 @@
+=============================
+wfq_sched Integration Notes
+=============================
+
+1 Block
+=======
+
+wfq_sched is delivered as one flat hard block on ASAP7, and the chip carries eight of them, one per 400G egress port
+group. The outline is a 1.3:1 rectangle of about 196.8 × 151.4 um with a keep-out in its north-east corner. All
+coordinates below are relative to the lower-left corner of the block. They follow from the floorplan in the
+wfq_sched Specification and stay provisional until RTL freeze, when the outline is fixed. Signals use M1 to M7, and
+M8 and M9 carry the block's power.
+
+2 Pins
+======
+
+Pins are placed by interface, in the order of the data flow inside the block. Pins on the west and east edges are on
+M4, and pins on the north and south edges on M5. Within an interface the pins follow the order of the port list in
+section 1 of the wfq_sched Interface, and vector bits go in ascending order. The sides and spans are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 44
+
+   * - Edge
+     - Interface
+     - Pins
+     - Span and order
+   * - West
+     - QM enqueue (``qm_enq_*``)
+     - 27
+     - Northernmost group, beside the tag unit
+   * - West
+     - QM head status (``qm_hs_*``)
+     - 26
+     - Below the enqueue group
+   * - West
+     - QM grant (``qm_gnt_*``)
+     - 12
+     - Southernmost group, beside the grant output registers
+   * - East
+     - MAC credits (``mac_credit_*``)
+     - 9
+     - Between the top of the sublist store and the keep-out, y = 108 to 120 um
+   * - South
+     - Register ring (``ring_in_*``, ``ring_out_*``) with ``ring_clk`` and ``ring_rst_n``
+     - 20
+     - West of the sublist store, x = 30 to 85 um, inputs west of outputs
+   * - South
+     - ``clk``, ``rst_n``
+     - 2
+     - Near the middle of the edge, x = 90 to 110 um
+   * - North
+     - Scan (``scan_en``, ``scan_in``, ``scan_out``)
+     - 25
+     - West half, x = 10 to 98 um
+
+No pin lies on the part of the north or east edge that borders the keep-out, that is x above 167.3 um on the north
+edge or y above 121.1 um on the east edge.
+
+3 Clocks and resets
+===================
+
+``clk`` (0.900 ns) and ``ring_clk`` (5.000 ns) are asynchronous to each other and meet only in the ring unit,
+through synchronizers. Each clock enters as one pin and has a separate tree inside the block, balanced to the SRAM
+clock pins. The timing models give the insertion delay of each clock, for the chip to balance the registers of the
+block against those of the neighbours. In the ``shift`` mode both clocks run at 10 ns.
+
+``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously. Each is released inside the block
+through a two-stage synchronizer of its domain, and the chip needs no reset synchronizer for the block. Section 7.2
+of the wfq_sched Specification gives the minimum reset lengths. The queue manager and the MAC must restart with the
+core reset. The MAC returns its credits after the release, as section 3 of the wfq_sched Interface states.
+
+4 Port budgets
+==============
+
+The budgets are counted from the mean clock arrival at the port registers. An input budget is the latest time after
+that arrival at which the input is valid at the pin, and an output budget is the time that the neighbour needs
+before the next edge. The budgets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 16 26
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Neighbour
+   * - ``qm_*``
+     - ``clk``
+     - 360 ps
+     - 360 ps
+     - Queue manager, adjacent on the west
+   * - ``mac_*``
+     - ``clk``
+     - 450 ps
+     -
+     - Egress MAC
+   * - ``ring_in_*``
+     - ``ring_clk``
+     - 2.25 ns
+     -
+     - Previous ring node
+   * - ``ring_out_*``
+     - ``ring_clk``
+     -
+     - 2.25 ns
+     - Next ring node
+   * - ``scan_*``
+     - both
+     - shift only
+     - shift only
+     - Test access
+
+Each output is driven straight from a flop, and each QM and MAC input goes to a flop through a short path. The
+constraints drive the inputs from a BUFx4_ASAP7_75t_L, a buffer of the primary threshold voltage, and load the
+outputs with 4 fF, which stands for a flop or buffer of the neighbour. A neighbour that drives more weakly or loads
+more heavily uses part of its budget.
+
+5 Power
+=======
+
+5.1 Supply pins
+---------------
+
+The block has one supply, VDD, and one ground, VSS. Its supply pins are its vertical M9 straps, with VDD at
+x = 10.8 + 21.6k um and VSS at x = 21.6 + 21.6k um for k = 0 to 8, each running the full height of the block. The
+grid below them is described in section 9 of the wfq_sched Specification. The macros add 24.4 mW, 1.5 mW for each of
+the twelve fakeregfile_128x64 and 0.8 mW for each of the eight fakeram7_256x32.
+
+5.2 Feed points
+---------------
+
+The chip grid joins the block on its M9 straps at the feed points below. They form two interleaved square arrays at
+an assumed bump pitch of 43.2 um, VDD at (10.8 + 43.2i, 21.6 + 43.2j) and VSS at (21.6 + 43.2i, 43.2 + 43.2j) for
+i = 0 to 4 and j = 0 to 2. Each feed lies on a strap of its net. The floorplan fixes the exact numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Net
+     - y (um)
+     - x (um)
+   * - VDD
+     - 21.6
+     - 10.8, 54.0, 97.2, 140.4, 183.6
+   * - VDD
+     - 64.8
+     - 10.8, 54.0, 97.2, 140.4, 183.6
+   * - VDD
+     - 108.0
+     - 10.8, 54.0, 97.2, 140.4, 183.6
+   * - VSS
+     - 43.2
+     - 21.6, 64.8, 108.0, 151.2, 194.4
+   * - VSS
+     - 86.4
+     - 21.6, 64.8, 108.0, 151.2, 194.4
+   * - VSS
+     - 129.6
+     - 21.6, 64.8, 108.0, 151.2, 194.4
+
+The static IR drop of the block is computed from these 30 points and must stay within 3% of the supply per rail at
+the typical corner. That limit is the share of the block. The drop of the chip grid up to the feed points adds to it
+and is budgeted at the chip level.
+
+6 Keep-out
+==========
+
+The north-east corner is kept free for the process monitor. The keep-out spans 15% of the width and 20% of the
+height, from x = 167.3 um and y = 121.1 um to the corner, 29.5 × 30.3 um. It contains no cells of the block and no
+routing on M1 to M4. Block signals on M5 to M7 and the M8 and M9 power straps may cross it. The wires of the monitor
+leave the keep-out across the north or east edge of the block on M1 to M4.
+
+7 Scan
+======
+
+The block has twelve scan chains, tested in the ``shift`` mode at 100 MHz with ``scan_en`` high. Each chain runs
+from ``scan_in[n]`` to ``scan_out[n]`` and holds about 1,000 flops. The flops of the ring domain form a separate
+chain, and no chain crosses clock domains. Reset synchronizers are not in any chain. ``scan_en`` also drives the
+test enable of the clock gates, and the chip must hold it low in functional mode. The chains are stitched by
+location after placement, and their order is delivered with the netlist.
+
+8 Hand-off views
+================
+
+The block is handed off with the views below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content
+   * - GDS
+     - Full layout, macros merged
+   * - Abstract LEF
+     - Outline, pins, M9 supply straps, obstructions on M1 to M7 and the keep-out
+   * - Liberty
+     - Timing models at the slow corner (SS, 0.63 V, 100 °C) and the fast corner, for the ``func`` and ``shift``
+       modes
+   * - Netlist
+     - Final netlist with scan stitched
+   * - SPEF
+     - Extracted parasitics of the final layout
+   * - SDC
+     - Block constraints by mode, with the clocks, port budgets, driving cell and loads above
+   * - Memory map
+     - The wfq_sched Memory Map, with the role, address, contents and read cycle of each macro

@@ -1,0 +1,478 @@
+=====================
+wfq_sched Interface
+=====================
+
+1 Ports
+=======
+
+wfq_sched connects to the queue manager (QM) on its west edge, to the transmit credits of the egress MAC on its east
+edge, and to the daisy-chained register ring and the clocks and resets on its south edge. Scan ports are on the
+north edge. The ports of an interface share a prefix. Budgets count from the mean clock arrival at the port
+registers, and each output comes straight from a flop. The ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 11 12 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 0.900 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - Core reset, active low, asserted asynchronously
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     -
+     - Ring clock, 5.000 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     -
+     - Ring reset, active low, asserted asynchronously
+   * - ``qm_enq_valid``
+     - in
+     - 1
+     - ``clk``
+     - 360 ps
+     - Enqueue request
+   * - ``qm_enq_ready``
+     - out
+     - 1
+     - ``clk``
+     - 360 ps
+     - Enqueue accepted when high together with ``qm_enq_valid``
+   * - ``qm_enq_flow``
+     - in
+     - 10
+     - ``clk``
+     - 360 ps
+     - Flow id
+   * - ``qm_enq_length``
+     - in
+     - 14
+     - ``clk``
+     - 360 ps
+     - Head frame length in bytes, 1 to 16,383
+   * - ``qm_enq_new_flow``
+     - in
+     - 1
+     - ``clk``
+     - 360 ps
+     - 1 when the flow goes from idle to backlogged, 0 when the frame joins a backlogged flow
+   * - ``qm_hs_valid``
+     - in
+     - 1
+     - ``clk``
+     - 360 ps
+     - Head status of the oldest unanswered grant, no ready
+   * - ``qm_hs_flow``
+     - in
+     - 10
+     - ``clk``
+     - 360 ps
+     - Flow id of the granted flow
+   * - ``qm_hs_length``
+     - in
+     - 14
+     - ``clk``
+     - 360 ps
+     - New head frame length in bytes when not empty
+   * - ``qm_hs_empty``
+     - in
+     - 1
+     - ``clk``
+     - 360 ps
+     - The flow has no more frames
+   * - ``qm_gnt_valid``
+     - out
+     - 1
+     - ``clk``
+     - 360 ps
+     - Grant pending, held until ``qm_gnt_ready``
+   * - ``qm_gnt_ready``
+     - in
+     - 1
+     - ``clk``
+     - 360 ps
+     - QM takes the grant
+   * - ``qm_gnt_flow``
+     - out
+     - 10
+     - ``clk``
+     - 360 ps
+     - Granted flow, which sends its head frame
+   * - ``mac_credit_valid``
+     - in
+     - 1
+     - ``clk``
+     - 450 ps
+     - Credits returned this cycle
+   * - ``mac_credit_count``
+     - in
+     - 8
+     - ``clk``
+     - 450 ps
+     - Number of frame places returned this cycle
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - 2.25 ns
+     - Ring byte from the previous node
+   * - ``ring_in_frame``
+     - in
+     - 1
+     - ``ring_clk``
+     - 2.25 ns
+     - High with byte 0 of a frame
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - 2.25 ns
+     - Ring byte to the next node
+   * - ``ring_out_frame``
+     - out
+     - 1
+     - ``ring_clk``
+     - 2.25 ns
+     - High with byte 0 of a frame
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift only
+     - Scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 12
+     - both
+     - shift only
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     - both
+     - shift only
+     - Scan chain outputs, stitched after placement
+
+A budget on an input is the time after the clock edge at which the input is valid at the latest. A budget on an
+output is the time before the next clock edge that the neighbour needs. In the ``shift`` mode both clocks run at 10
+ns with ``scan_en`` high.
+
+2 Queue manager interface
+=========================
+
+2.1 Enqueue
+-----------
+
+The enqueue port is valid/ready. A transfer takes place on a rising edge of ``clk`` with ``qm_enq_valid`` and
+``qm_enq_ready`` both high. Once raised, ``qm_enq_valid`` stays high with a stable payload until the transfer.
+``qm_enq_ready`` does not depend on ``qm_enq_valid`` in the same cycle. At most one enqueue is taken per slot of
+three cycles, and ``qm_enq_ready`` can be low in some cycles without any of the conditions below.
+
+The new-flow flag tells the scheduler whether the enqueue changes the set of backlogged flows.
+
+* With ``qm_enq_new_flow`` = 1 the flow was idle and becomes backlogged. It is inserted with the start tag of
+  section 3.2 of the wfq_sched Specification, computed from its last finish tag, and the low half of the context
+  takes the head length and the active bit. The flow count rises by one.
+* With ``qm_enq_new_flow`` = 0 the frame joins a flow that is already backlogged or in flight. The enqueue is
+  accepted with no insertion and no context write, because the next head length of the flow reaches the scheduler
+  through its head status.
+
+``qm_enq_ready`` is low in each cycle in which one of the following holds.
+
+* The core is in reset, or the context sweep after the reset has not ended.
+* A ring access owns the enqueue slot.
+* The enqueue input stage or the enqueue insertion queue is full.
+* Backlogged and in-flight flows number ``8 * SUMMARY_ENTRIES``.
+
+``qm_enq_length`` must be 1 to 16,383. A length of 0 is used as written and gives a finish tag equal to the start
+tag.
+
+2.2 Grant
+---------
+
+``qm_gnt_valid`` is driven from the head of a grant queue of four entries and is held, with ``qm_gnt_flow`` stable,
+until a rising edge with ``qm_gnt_ready`` high. Each grant allows the QM to send the head frame of the granted flow.
+A flow never has more than one grant outstanding, and at most four grants are outstanding in all.
+
+2.3 Head status
+---------------
+
+Head status has no ready. The QM answers each grant with one head status, in grant order. For a grant transferred at
+the end of cycle t, ``qm_hs_valid`` is high for one cycle in one of cycles t + 1 to t + 8. Full rate depends on this
+latency, as section 4.7 of the wfq_sched Specification derives.
+
+A head status with ``qm_hs_empty`` = 0 gives the new head length of the flow in ``qm_hs_length`` and reinserts the
+flow. A head status with ``qm_hs_empty`` = 1 makes the flow idle, and ``qm_hs_length`` is ignored. The head status
+is matched with the oldest outstanding grant.
+
+2.4 Requests that meet
+----------------------
+
+Requests on the QM ports can meet on one flow, on one sublist row or on the credit and record resources. The outcome
+of each case is listed below. Where the order is free, the outcome does not depend on which request is taken first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Empty head status of flow f, and an enqueue of f with the new-flow flag in the next cycle, or in any cycle
+       before the empty-status context write has landed
+     - The enqueue takes its last finish tag from the pending empty-status register with age 0. Its start tag is
+       max(V, F_last), as if the write had landed, in each slot phase.
+   * - Empty head status of flow f and an enqueue of f with the new-flow flag in the same cycle
+     - The head status is taken first, and the enqueue then follows the row above.
+   * - Non-empty head status of flow f and an enqueue of f with the new-flow flag clear, in any cycles
+     - Order free. The enqueue makes no insertion and no context write.
+   * - Head status and enqueue of different flows in the same cycle
+     - Both are taken. The head status is never refused.
+   * - Enqueue with the new-flow flag set for a flow that is backlogged or in flight
+     - Not checked. The flow is inserted a second time and the flow count rises. The QM must not send it.
+   * - Enqueue with the new-flow flag clear for an idle flow
+     - Not checked. The enqueue is accepted with no effect, and the flow is not scheduled. The QM must not send it.
+   * - Reinsertion and enqueue insertion into one sublist in the same slot
+     - One read-modify-write of the row. With equal finish tags the reinsertion is placed first. An insertion goes
+       after the entries already stored with an equal finish tag, and equal finish tags are granted in order of
+       insertion.
+   * - Head status when no grant is outstanding, or for a flow other than that of the oldest outstanding grant
+     - Dropped, and the protocol error counter rises. The oldest outstanding grant stays outstanding.
+   * - Head status during the core reset
+     - Dropped and not counted.
+   * - ``qm_gnt_ready`` low
+     - Decisions go on while credits, records and queue room last. Each decision takes a credit and a record, and
+       the grant waits in the queue. With the queue full, or four grants outstanding, no decision is made.
+   * - ``qm_gnt_ready`` low with zero credits
+     - No decision is made. Grants already in the queue stay valid and transfer when ``qm_gnt_ready`` rises, since
+       their credits were taken at the decision.
+   * - Enqueue in the first cycle after the core reset
+     - Not taken. ``qm_enq_ready`` rises after the 256-cycle sweep.
+
+3 MAC credits
+=============
+
+A credit is one free frame place in the MAC. In a cycle with ``mac_credit_valid`` high the counter adds
+``mac_credit_count``, which may be 0 to 255. Each grant decision takes one credit. The counter is 12 bits wide and
+saturates at 4,095, and a return that would pass 4,095 counts a protocol error. A return and a decision in the same
+cycle are both applied.
+
+The counter is 0 after the core reset. The MAC restarts with the core and then returns one credit for each free
+frame place. The core reset synchronizer releases on the second or third rising edge of ``clk`` after ``rst_n``
+rises. A return sampled on the fourth edge or later is counted, and one sampled earlier may be lost. With zero
+credits no decision is made.
+
+4 Register ring
+===============
+
+4.1 Frames
+----------
+
+A ring frame is eight bytes on consecutive ``ring_clk`` cycles, with ``ring_in_frame`` high on byte 0 only. Its
+bytes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Byte
+     - Content
+   * - 0
+     - Hop count
+   * - 1
+     - Opcode
+   * - 2, 3
+     - Register address [15:8], [7:0]
+   * - 4 to 7
+     - Data [31:24] to [7:0]
+
+The opcodes are listed below. A response carries the opcode of the request with bit 7 set, and bit 6 also set when
+the request is refused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Opcode
+     - Meaning
+   * - 0x01
+     - Read request
+   * - 0x02
+     - Write request
+   * - 0x81, 0x82
+     - Read or write done
+   * - 0xC1, 0xC2
+     - Read or write refused, because of a bad address, the core in reset or the context sweep running
+
+A request with hop 0 and another opcode is refused in the same way.
+
+4.2 Node
+--------
+
+The node forwards every byte one ``ring_clk`` cycle after it arrives, with three exceptions.
+
+* A request frame (opcode bit 7 clear) with hop 0 is taken by this node and not forwarded. Once the access is
+  complete the node sends a response frame with hop 0 and the address of the request. Its data bytes hold the read
+  data for a read done, and a copy of the request data otherwise.
+* A request with a hop count other than 0 is forwarded with the hop count lowered by one.
+* A response passes unchanged.
+
+At most one frame is on the ring at a time, because the ring master waits for each response. The node never holds a
+second frame. While no frame passes, ``ring_out_data`` and ``ring_out_frame`` are 0. A request reaches the core
+through a four-phase level handshake, and a context access waits for the enqueue slot of the flow-context schedule.
+
+4.3 Registers
+-------------
+
+Registers are 32 bits wide at byte addresses. Reserved bits read as 0. The map is listed below. A request to any
+other address, and a write to a register whose access is RO, is refused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 12 12 15 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ID
+     - RO
+     - 0x5746_5131
+     - Block identity
+   * - 0x0004
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - [0] sweep done, [27:16] backlogged and in-flight flows
+   * - 0x0008
+     - ERRORS
+     - R, W1C
+     - 0x0000_0000
+     - [7:0] parity errors, [15:8] protocol errors, [23:16] ring refusals, each saturating at 255
+   * - 0x000C
+     - CREDITS
+     - RO
+     - 0x0000_0000
+     - [11:0] MAC credit counter
+   * - 0x0010
+     - VTIME
+     - RO
+     - 0x0000_0000
+     - [25:0] V
+   * - 0x0014
+     - GRANTS
+     - RO
+     - 0x0000_0000
+     - Grants made, wrapping at 2^32
+   * - 0x1000 + 4 × flow
+     - WEIGHT
+     - RW
+     - 0x0000_0FFF
+     - [11:0] weight reciprocal R of the flow, 4 to 4,095
+   * - 0x2000 + 8 × flow
+     - CTX_LOW
+     - RW
+     - 0x0000_0000
+     - Low half of the flow's context word, parity bit included
+   * - 0x2004 + 8 × flow
+     - CTX_HIGH
+     - RW
+     - 0x0000_0FFF
+     - High half of the flow's context word, parity bit included
+
+A write to ERRORS clears the bits written as 1. An error counted in the same cycle as the clear is counted after it.
+The protocol error counter counts head status that matches no grant and credit overflow. The ring refusal counter
+counts requests that this node refused. A read of WEIGHT, CTX_LOW or CTX_HIGH during the sweep is refused, and the
+reset values of these registers are those written by the sweep.
+
+A WEIGHT write is a read and a later write of the high half, in two ring slots. It is allowed on any flow and takes
+effect at the completion of the write. Finish tags computed after it use the new R, and those computed before it
+keep the old one. The write also updates the in-flight record and the pending empty-status write of the flow. A
+reinsertion or last finish tag that follows uses the new R.
+
+CTX_LOW and CTX_HIGH read and write the raw halves of the context word in section 3 of the wfq_sched Memory Map,
+parity bit included, and the word is written exactly as given. A wrong parity bit is found at the next read of that
+half. These registers must be used only on idle flows. The scheduler does not check this, and a write to an active
+flow replaces its state.
+
+4.4 Requests that meet
+----------------------
+
+Ring accesses can meet QM traffic on one flow or on the enqueue slot. The outcome of each case is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Ring access and enqueue in the same slot
+     - The ring access takes the enqueue slot, and ``qm_enq_ready`` is low for that slot.
+   * - WEIGHT write to a backlogged flow held in the structure
+     - Its stored tags keep the old R. Its next grant reads the new R, which the finish tag of its next reinsertion
+       then uses.
+   * - WEIGHT write to a flow in flight
+     - The in-flight record takes the new R, and the reinsertion or the empty-status write that answers the grant
+       uses it. An empty-status write of that flow waits until the WEIGHT write completes.
+   * - WEIGHT write to an idle flow
+     - The next enqueue with the new-flow flag uses the new R.
+   * - Enqueue of a flow between the read and the write of a WEIGHT write to it
+     - The finish tag of the enqueue uses the old R, and the write then takes effect for the following finish tags.
+   * - CTX_LOW or CTX_HIGH read of an active flow
+     - The half is returned as stored.
+   * - Any request during the core reset or the sweep
+     - Refused.
+   * - Parity error on any context read
+     - The parity error counter rises, and the data is used as read.
+
+5 Resets at the ports
+=====================
+
+No port accepts a transfer while the logic behind it is in reset. Section 7 of the wfq_sched Specification gives the
+minimum reset lengths, the sweep and the outcome of a reset of one domain in each phase of a ring transfer. The port
+states during and after each reset are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Port
+     - During the core reset
+     - After the core reset
+   * - ``qm_enq_ready``
+     - Low
+     - Low until the 256-cycle sweep ends
+   * - ``qm_gnt_valid``
+     - Low
+     - Low until the first decision, which needs a credit
+   * - ``qm_hs_valid``
+     - Ignored
+     - Head status with no grant outstanding is dropped and counted
+   * - ``mac_credit_*``
+     - Ignored
+     - Counted when sampled on the fourth ``clk`` edge after ``rst_n`` rises, or later
+   * - ``ring_*``
+     - The node forwards, and requests for it are refused
+     - Requests for the node are refused until the sweep ends
+
+During the ring reset ``ring_out_data`` and ``ring_out_frame`` are low, ``ring_in_*`` is ignored and the QM and MAC
+ports work normally.

@@ -1,0 +1,841 @@
+=========================
+wfq_sched Specification
+=========================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+wfq_sched is the egress worst-case fair weighted fair queueing (WF2Q+) scheduler of one 400G port group of the
+carrier router traffic manager. It holds up to ``8 * SUMMARY_ENTRIES`` flows that are backlogged or have a grant in
+flight, out of 1,024 flow ids, and decides one grant every three core cycles at 1.111 GHz. In the same three cycles
+it accepts one newly backlogged flow from the queue manager (QM) and reinserts one granted flow from its head
+status. The block is one flat level on ASAP7 with 20 SRAM macros and about 75,000 standard-cell instances.
+
+The flow context table was planned on four single-port 256x64 macros, which the memory release withdraws. It is
+rebanked onto eight fakeram7_256x32 macros. Each bank keeps its 64-bit word in two 32-bit halves, one macro each,
+with the same word layout, the same addressing and the same one-cycle read as before. The sublist store of twelve
+two-port fakeregfile_128x64 macros is unchanged.
+
+Each flow has a weight share w of the port, held as its weight reciprocal R. The frames of a flow get a start tag
+and a finish tag in virtual time. The scheduler grants the flow with the least finish tag among those whose start
+tag is at or below the eligibility threshold, and virtual time V then advances by the granted length.
+
+1.2 Units
+---------
+
+The block is built from the units below, one module per file. Memories, clock gates and synchronizers sit behind the
+wrappers ``wfq_sram_sp256x32``, ``wfq_sram_2p128x64``, ``wfq_clock_gate``, ``wfq_sync`` and ``wfq_reset_sync``. The
+cell figures are estimates at ``SUMMARY_ENTRIES`` = 128, before timing repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 52 14
+
+   * - Unit
+     - Module
+     - Function
+     - Est. cells
+   * - Tag unit
+     - ``wfq_tag``
+     - Takes enqueues and head status, computes start and finish tags, keeps the in-flight grant records and the
+       pending empty-status write, issues up to two insertions per slot
+     - 3,500
+   * - Flow context
+     - ``wfq_flow_ctx``
+     - Eight single-port macros, bank decode, per-half access schedule, parity, reset sweep, per-flow age
+     - 1,000
+   * - Summary array
+     - ``wfq_summary``
+     - ``SUMMARY_ENTRIES`` entries in flops kept in finish order, eligibility search, insertion-target search, entry
+       shift network, one clock gate per entry
+     - 45,000
+   * - Row unit
+     - ``wfq_row``
+     - Winner select in a row, insert, overflow move, split, merge, free-row pool, same-row forwarding
+     - 16,000
+   * - Sublist store
+     - ``wfq_sublist_store``
+     - Twelve two-port macros forming one 768-bit row per sublist
+     - 200
+   * - Virtual-time unit
+     - ``wfq_vtime``
+     - V, the eligibility threshold and the age tick
+     - 1,500
+   * - Grant unit
+     - ``wfq_grant``
+     - Grant port, grant queue, MAC credit counter, decision enable
+     - 400
+   * - Ring unit
+     - ``wfq_ring``
+     - Ring node in the ``ring_clk`` domain, frame decode, register map, level handshake into the core
+     - 1,500
+
+A summary entry holds the least and second-least start tags, the head finish tag, a 16-bit valid mask and the row
+pointer, 80 bits in all. Timing repair, hold buffers and the clock tree add about 12,000 cells, which gives about
+81,000 cells at 128 entries. ``SUMMARY_ENTRIES`` is therefore set after the first synthesis to the value that comes
+nearest 75,000 cells, which the estimate puts near 112. The accepted range is 48 to 128, and throughput does not
+depend on it.
+
+2 Decision slot
+===============
+
+2.1 Slot cycles
+---------------
+
+A slot is three core cycles, C0, C1 and C2, given by the one-hot ``slot_phase`` counter, which resets to C0. The
+decision loop closes within one slot, and the synchronous reads of the two memories are its stage boundaries. The
+decision path is shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Decision path
+   * - C0
+     - The least start tag of each summary entry is compared with the threshold T. The first eligible entry in
+       finish order is taken, and its row pointer drives the sublist-store read address.
+   * - C1
+     - The row leaves the macros. The first eligible entry of the row in finish order is taken, and its flow drives
+       the grant read address of both flow-context halves.
+   * - C2
+     - Head length L and weight reciprocal R leave the flow context. The winner's valid bit is cleared, the entry's
+       new least start tag is selected, V is updated and the grant is registered.
+
+A decision is made only when the decision enable is high at C0. It requires a MAC credit, room in the grant queue,
+fewer than four grants outstanding and a non-empty structure. Otherwise the slot makes no grant.
+
+Ties in finish tag go to the entry inserted earlier. An insertion is placed after every entry with an equal finish
+tag, and within one slot the head-status reinsertion counts as earlier than the enqueue insertion.
+
+2.2 Throughput
+--------------
+
+One decision every three cycles of 0.900 ns is 1.111 GHz / 3 = 370.4 M decisions/s, or 333.3 decisions per 1,000
+cycles. A 400 Gb/s group sending 115-byte frames occupies 135 bytes of line time per frame and sends
+400 × 10^9 / (135 × 8) = 370.4 M frames/s, one frame per slot. The enqueue port accepts one new flow per slot at the
+same rate. The sustained-workload run must show at least 333 grants and at least 333 enqueues per 1,000 cycles.
+
+3 Tags and virtual time
+=======================
+
+3.1 Tag unit and weight reciprocal
+----------------------------------
+
+A tag counts port time in units of 128 bytes. Tags are 19 bits wide and compared modulo 2^19, with a at or before b
+when (b − a) mod 2^19 is below 2^18. The unit is chosen as the smallest power of two that keeps the tag increment of
+one frame below 2^17, for the reason given in section 3.4. With the largest frame of 16,383 bytes and the smallest
+share of about 1/1,024, one frame can take up to 16,383 × 1,023.75 ≈ 16.8 MB of port time. Divided by 2^17 this is
+just under 128 bytes, which sets the unit.
+
+The weight reciprocal is R = 4 / w, an unsigned 12-bit number with two fraction bits. Its range 4 to 4,095 covers
+shares from the whole port (R = 4) down to 4 / 4,095, about 1/1,024 of the port. The two fraction bits give a step
+of 0.25 in 1/w, which is fine at the small shares where many flows share the port. A frame of L bytes at share w
+takes L / w bytes of port time, which is L × (R / 4) / 128 = L × R / 512 tag units. The finish increment is
+therefore
+
+   Δ = ceil(L × R / 512),
+
+and its largest value is ceil(16,383 × 4,095 / 512) = ceil(131,032.002) = 131,033, which is below 2^17 = 131,072.
+Rounding up charges a flow at most one unit more than its exact share per frame. The ring may write values from 4 to
+4,095.
+
+3.2 Start and finish tags
+-------------------------
+
+Every insertion carries a start tag S and a finish tag F = S + Δ. The start tag depends on where the insertion comes
+from, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Insertion
+     - Start tag
+   * - Enqueue with the new-flow flag, age below 3
+     - S = max(V, F_last), with F_last from the flow context or from the pending empty-status register
+   * - Enqueue with the new-flow flag, age 3
+     - S = V
+   * - Non-empty head status (reinsertion)
+     - S = max(V, F_winner), with F_winner and R from the in-flight record of the flow
+
+All maxima and minima on tags are taken modulo 2^19 relative to V. The length in the finish tag is the length given
+with the enqueue, or the new head length given with the head status.
+
+A winner is normally taken with its start tag at or below V. When every stored start tag is above V, the threshold
+of section 3.3 lets the winner be taken early, with S_winner above V. Its in-flight record then keeps
+F_winner − (S_winner − V) in place of F_winner, with V as it was before the update at the grant. The flow is charged
+from V for that frame. An early grant then moves its next start tag no further ahead of V than a grant at V would.
+
+3.3 Virtual time and threshold
+------------------------------
+
+V is 26 bits. V[25:7] is the 19-bit tag integer and V[6:0] the byte fraction. V thus counts bytes of port time and
+wraps together with the tags. At each grant V is updated to
+
+   V' = max(V + L, S_floor),
+
+where L is the granted length in bytes and S_floor is the least of the start tags stored after the delete and
+insertions of this slot and the finish tags held in the in-flight records. The next start tag of an in-flight flow
+is at least the finish tag of its record. Including those tags keeps V from passing the next start tag of a flow
+that is in flight. When nothing is stored or in flight, V' = V + L.
+
+The eligibility threshold used at C0 is T = max(V, S_min_stored), where S_min_stored is the least start tag over the
+summary entries. A non-empty structure therefore always has an eligible flow, and a slot with a decision enable
+never goes idle while a flow is stored.
+
+3.4 Largest tag span
+--------------------
+
+The modular compare orders two tags correctly when they are less than 2^18 = 262,144 units apart. This section shows
+that all live tags stay within that window, with start tags and last finish tags less than 2^17 ahead of V.
+
+First, a finish tag exceeds its own start tag by at most Δmax = 131,033, which is below 2^17.
+
+Second, the next start tag of a flow stays less than 2^17 ahead of V. A winner is taken with S_winner at or below V
+at the grant, or its record is charged from V as section 3.2 states. The finish tag in its record is therefore at
+most V + Δ, with V taken at the grant. The grant then advances V by at least L / 128 units, because V' is at least
+V + L. Seen from V after the grant, the finish tag in the record is therefore at most Δ − L / 128 ahead. With
+Δ ≤ L × R / 512 + 1 and R at most 4,095, this is at most
+
+   L × (R − 4) / 512 + 1 ≤ 16,383 × 4,091 / 512 + 1 = 130,905 units.
+
+V never decreases, and the margin only grows while the flow is in flight or idle. A reinsertion starts at
+S = max(V, F_winner) and an enqueue of an idle flow at S = max(V, F_last), where F_last is the finish tag of the
+last grant of that flow. Both are V or a finish tag bounded as above. A start tag is therefore at most 130,905
+units, and less than 2^17, ahead of V when it is made.
+
+Third, a finish tag lies at most 130,905 + 131,033 = 261,938 units ahead of V.
+
+Fourth, a tag falls behind V only while its flow waits in the structure as eligible. When the shares 4 / R of the
+backlogged flows sum to at most 1, WF2Q+ grants each frame before V passes its finish tag by more than one frame of
+the largest length, which is 16,383 / 128 = 128 units. The start rules then restart a late flow at V, and the lag
+does not build up over several frames.
+
+Finish tags therefore span at most 128 + 261,938 = 262,066 units, 78 units less than 2^18, and start tags lie
+between V − 128 − 131,033 and V + 130,905. Each compare of the design (start tag against T, finish tag against
+finish tag, last finish tag against V) is between two tags less than 2^18 apart, where the 19-bit modular compare is
+exact.
+
+3.5 Idle aliasing
+-----------------
+
+A flow that stays idle keeps its last finish tag in the context while V moves on. After long enough the tag would
+alias, and max(V, F_last) could place the flow far ahead of V. A 2-bit saturating age per flow, held in flops in
+``wfq_flow_ctx``, detects this. The age is cleared when an empty head status of the flow is taken, and the age of
+all flows is raised by one whenever V[25:7] crosses a multiple of 2^16, that is when bit 16 of the tag integer
+changes. It saturates at 3, and the core reset clears it. The context word holds no generation count, and the weight
+reciprocal has all 12 bits of its field.
+
+After k crossings since the flow went idle, V has advanced by more than (k − 1) × 2^16 and less than (k + 1) × 2^16
+units. The age therefore gives the following guarantees.
+
+* Age 3 means that V has advanced by more than 2 × 2^16 = 131,072 units. The flow went idle with F_last at most
+  130,905 units ahead of V. F_last now lies behind V, and S = V is the result that max(V, F_last) would give without
+  aliasing. This holds however long the flow has been idle, also after any number of wraps of V.
+* Age 0, 1 or 2 means that V has advanced by less than 3 × 2^16 = 196,608 units. When the flow went idle, F_last was
+  at least V − 512, because its frame was granted before V passed F_last by more than 128 units and at most three
+  more grants of at most 128 units each came before the head status. F_last therefore lies between
+  V − 196,608 − 512 = V − 197,120 and V + 130,905, well inside the modular window of ±2^18, where the compare in
+  max(V, F_last) is exact.
+
+The age cannot tell a flow idle for at least 2 × 2^16 and less than 3 × 2^16 units of V, which may still have age 2,
+from a recently idle one. Such a flow keeps S = max(V, F_last). This is correct, because F_last then lies behind V
+and the compare, still inside the window, gives V. The window in use is V − 197,120 to V + 130,905, which leaves
+65,024 units to the 2^18 limit behind V.
+
+An enqueue that follows an empty head status of its flow before the context write lands takes F_last from the
+pending register, with the age just cleared to 0.
+
+4 Insertions and sublist maintenance
+====================================
+
+4.1 Insertion sources
+---------------------
+
+Backlogged flows are held in up to ``SUMMARY_ENTRIES`` sublists of 16 entries, one row each in the sublist store.
+Each row is kept in finish order, with the flow and both tags per entry. A granted flow leaves the structure and
+returns by reinsertion when its head status reports more frames.
+
+Each slot serves up to two insertions. The head-status reinsertion cannot be refused, and there is at most one per
+grant. Enqueue insertions wait in a queue of two behind the tag arithmetic. Each source has separate tag arithmetic
+and target search. Two insertions into one sublist in a slot are made as one read-modify-write. A row written in a
+slot is forwarded to reads of it in the next two slots.
+
+4.2 Store port budget
+---------------------
+
+The two-port store gives three row reads and three row writes per slot. The decision takes one read. The other two
+reads and the three writes serve, in this order of priority, an owed merge, the head-status reinsertion and the
+enqueue insertions. Maintenance uses the read and write of the reinsertion in slots without one, and two enqueue
+insertions may go in one slot when nothing else needs the ports, which wins back an enqueue slot lost to
+maintenance. The uses in one slot are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Use
+     - Reads
+     - Writes
+   * - Decision, read address in C0
+     - 1
+     - 0
+   * - Head-status reinsertion, or maintenance when there is none
+     - 1
+     - 1
+   * - Enqueue insertion
+     - 1
+     - 1
+   * - Second enqueue insertion, or the extra write of a move or split
+     - 0
+     - 1
+   * - Total
+     - 3
+     - 3
+
+4.3 Full rows, deletes and merges
+---------------------------------
+
+An insertion into a full row first moves the tail entry of the row to the head of the next sublist, if that sublist
+has room. Otherwise it moves its head entry to the tail of the previous sublist, if that one has room. Only when
+both neighbours are full does the row split into rows of 8 and 9, using a free row. A move is a read-modify-write of
+the neighbour, one more read and one more write. A split needs one more write.
+
+A delete writes no row. It clears the winner's bit in the valid mask of the summary entry, and the row is compacted
+the next time it is written. When a delete leaves sublist i with c_i + c_(i−1) ≤ 16 or c_i + c_(i+1) ≤ 16, a merge
+of that pair is owed. The merge compacts both rows into the left one, which keeps finish order, returns the other
+row to the free pool and removes its summary entry.
+
+``qm_enq_ready`` is low while backlogged and in-flight flows number ``8 * SUMMARY_ENTRIES``, because a reinsertion
+cannot be refused.
+
+4.4 Sublist bound
+-----------------
+
+The invariant is that any two finish-adjacent sublists hold at least 17 entries together, except for pairs whose
+merge is owed. Carrying out every owed merge removes one sublist each and leaves a structure in which the invariant
+holds everywhere, since a merged sublist is larger than either part. In that structure the k sublists contain
+floor(k / 2) disjoint adjacent pairs of at least 17 entries each, and together they hold at most 8N flows for
+N = ``SUMMARY_ENTRIES``. So 17 × floor(k / 2) ≤ 8N, and
+
+   k ≤ 2 × floor(8N / 17) + 1 + owed.
+
+The bound for the two ends of the accepted range is worked out below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - N
+     - Flows 8N
+     - 2 × floor(8N / 17) + 1
+     - Owed merges that fit in N
+   * - 128
+     - 1,024
+     - 2 × 60 + 1 = 121
+     - 7
+   * - 48
+     - 384
+     - 2 × 22 + 1 = 45
+     - 3
+
+The sublist count stays within N as long as no more than 7 merges (at 128 entries) or 3 merges (at 48) are owed at
+once. The cycle model of the row unit proves this. It plays the row unit slot by slot with the port budget of
+section 4.2 and the rules of section 4.3, and checks in each slot that the count stays within N, that the invariant
+holds except for owed merges, and that no enqueue slot is lost for good. Its results at both sizes are listed below
+for each pattern: sublists alternating 16 and 1 entries with adversarial finish tags, equal-weight flows of one
+frame each (case C3 of the wfq_sched Design Review), random traffic, and an adversary that picks each insertion and
+delete to raise the owed count.
+
+=========================  ====  =========  ===========  ==============  ==============
+Pattern                    N     Most       Most owed    Enqueues per    Grants per
+                                 sublists   merges       1,000 cycles    1,000 cycles
+=========================  ====  =========  ===========  ==============  ==============
+Alternating 16 and 1       128
+Alternating 16 and 1       48
+One frame per flow (C3)    128
+One frame per flow (C3)    48
+Random                     128
+Random                     48
+Greedy adversary           128
+Greedy adversary           48
+=========================  ====  =========  ===========  ==============  ==============
+
+4.5 Eligible latency
+--------------------
+
+A flow must be eligible in the structure within 12 cycles of its enqueue or head status when nothing contends. The
+latency counts clock edges from the edge that transfers the request into the input register to the edge that writes
+the summary entry. The slot alignment places the summary write on the last edge of a slot, and the entry takes part
+in the decision of the next C0 without a further wait. The stages are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Stage
+     - Enqueue (edges)
+     - Head status (edges)
+   * - Input register
+     - 1
+     - 1
+   * - Slot alignment
+     - 0 to 2
+     - 0 to 2
+   * - Flow-context read (high half, C2)
+     - 1
+     - 0
+   * - Tag arithmetic
+     - 2
+     - 2
+   * - Target search
+     - 1
+     - 1
+   * - Row read
+     - 1
+     - 1
+   * - Insert
+     - 1
+     - 1
+   * - Summary write
+     - 1
+     - 1
+   * - Worst case
+     - 10
+     - 9
+
+The context read of an enqueue is fixed at C2, and a slot has one C2. The worst alignment therefore occurs for an
+enqueue transferred in a C2 cycle. Its input register is loaded at the edge that starts C0, and the read waits
+through C0 and C1, two cycles. The head-status path needs no context read, because its R and finish tag come from
+the in-flight record. The six stages after its alignment take two whole slots, and the summary write ends a C2 only
+when the tag arithmetic begins on the edge that starts a C0 cycle. A head status transferred in a C0 cycle loads its
+input register at the edge that starts C1 and waits two cycles, which is its worst case. Both paths stay within 12
+edges, with 2 edges to spare for the enqueue and 3 for the head status.
+
+An enqueue that meets a ring access waits one slot more, because the ring access takes its slot. That case counts as
+contention.
+
+4.6 Grant-to-eligible loop
+--------------------------
+
+A granted flow leaves the structure until its head status is reinserted and receives at most one grant per loop.
+Counting the decision's C0 as cycle 0 and the edge that starts cycle k as edge k, the loop runs as follows.
+
+1. The grant is registered at edge 3 and ``qm_gnt_valid`` is high in cycle 3. With ``qm_gnt_ready`` high the grant
+   transfers at edge 4.
+2. The QM answers within 8 cycles of the grant transfer. ``qm_hs_valid`` is high in one of cycles 4 to 11 and the
+   head status transfers at an edge from 5 to 12.
+3. The head-status path of section 4.5 writes the summary entry at the first slot end that is at least 6 edges after
+   the transfer edge, a slot end being an edge whose number is a multiple of 3. For transfer edges 10, 11 and 12
+   this is edge 18.
+
+The flow is therefore eligible again in the decision of cycle 18, six slots after its grant. A QM that answers in
+one cycle transfers the head status at edge 5 and the entry is written at edge 12, four slots after the grant.
+
+One flow thus receives at most one grant in six slots, which is 1/6 of the decisions or 61.7 M grants/s. The port
+runs at full rate only when at least six flows are backlogged, which leaves a stored flow in each slot while up to
+five others are in flight. With a QM that answers in one cycle, four flows are enough.
+
+4.7 Outstanding grants
+----------------------
+
+The scheduler keeps at most four grants outstanding. Each grant holds an in-flight record with its flow, start tag,
+finish tag and R, from the grant register edge until its head status is taken. A decision needs a free record.
+
+Four records suffice at the largest QM latency of 8 cycles. The record of a grant decided at cycle 0 is taken at
+edge 3 and freed at the transfer edge of the head status, edge 12 at the latest. The decision four slots later
+samples its enable in cycle 12 and finds that record free, while the grants of the three slots between hold the
+other three records. Full rate therefore needs both the four records and the 8-cycle answer. A QM that answered in 9
+cycles would free the record one edge too late and cost every fourth slot its grant. A grant held by
+``qm_gnt_ready`` low keeps its record longer in the same way, because the latency counts from the transfer.
+
+5 Grants, credits and head status
+=================================
+
+The grant unit keeps a queue of four grants, drives ``qm_gnt_valid`` from its head and counts the MAC credits. A
+decision takes its credit, and a grant waiting in the queue already holds one. Section 3 of the wfq_sched Interface
+gives the rules of the counter.
+
+The QM answers every grant with exactly one head status, in grant order. A head status is matched with the oldest
+outstanding record. A non-empty head status starts the reinsertion of section 3.2 and writes the new head length
+into the low half at C2. An empty head status writes the low half at C2 with the active bit and the length cleared,
+and the high half at the next C0 with {F_record, R} from a pending register. It also clears the age of the flow and
+lowers the flow count. A head status that matches no outstanding grant is dropped and counts a protocol error.
+
+The flow count rises by one at each enqueue with the new-flow flag and falls by one at each empty head status. The
+wfq_sched Interface gives the port-level rules and the outcome wherever requests meet.
+
+6 Memories
+==========
+
+6.1 Sublist store
+-----------------
+
+Twelve fakeregfile_128x64 macros, both ports on ``clk``, form one 768-bit row per sublist. A row holds 16 entries of
+a 10-bit flow, a 19-bit start tag and a 19-bit finish tag. The fields are grouped so that the start tags come from
+the macros nearest the compare logic. The write mask is tied high, because rows are written whole. The bit
+assignment is given in section 2 of the wfq_sched Memory Map.
+
+6.2 Flow context
+----------------
+
+The flow context holds 1,024 words of 64 bits in eight fakeram7_256x32 macros. The bank is ``flow[9:8]``, the row
+``flow[7:0]``, and macro 2 × bank + half holds one half, with half 1 the high half. The high half holds the parity
+bit, the last finish tag and R. The low half holds the parity bit, the active bit and the head length. Even parity
+covers each half and is checked on each read. A parity error raises the parity error counter, and the data is used
+as read.
+
+The fields are split so that each half sees at most three accesses per slot, one per cycle. A single 64-bit word
+would see four (enqueue read, enqueue write, grant read and head-status write) and could not keep one enqueue and
+one reinsertion per slot. Each half is read and written in fixed cycles of the slot, which section 3 of the
+wfq_sched Memory Map lists with the bit fields of both halves. The grant reads both halves in C1. An enqueue with
+the new-flow flag reads the high half in C2 and writes the low half in a later C0. A head status writes the low half
+in C2, and an empty one also writes the high half in the next C0.
+
+A non-empty head status needs no context read, because the grant read placed R in the in-flight record. An enqueue
+with the new-flow flag clear makes no context access. A ring access takes the place of the enqueue in the schedule.
+A weight write through the ring is a read and a later write of the high half in two ring slots, and it also updates
+the in-flight record and pending empty-status write of that flow, whose empty-status write waits until it completes.
+
+6.3 Reset sweep
+---------------
+
+After the core reset the context is written in 256 cycles, rows 0 to 255 in all eight macros at once. Each high half
+receives 0x0000_0FFF (parity 0, last finish tag 0, R = 4,095) and each low half 0x0000_0000. ``qm_enq_ready`` stays
+low and the ring is refused until the sweep ends.
+
+7 Clocks, resets and test
+=========================
+
+7.1 Clocks
+----------
+
+The block has two clocks, which meet only in the ring unit. They are listed below with their modes and
+uncertainties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 26 26
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - func
+     - 0.900 ns
+     - 27 ps
+     - 8 ps
+   * - ``ring_clk``
+     - func
+     - 5.000 ns
+     - 150 ps
+     - 8 ps
+   * - both
+     - shift
+     - 10.000 ns
+     - 300 ps
+     - 8 ps
+
+``ring_clk`` is asynchronous to ``clk``. A ring request crosses into the core by a four-phase level handshake, with
+a two-flop ``wfq_sync`` on the request and on the acknowledge. Address, write data and read data are held while the
+handshake is open. The SRAM clock pins join the register tree after clock tree synthesis to match their arrival to
+the flops.
+
+7.2 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through a two-stage
+``wfq_reset_sync`` in their own domain. Core flops use a synchronous reset from that synchronizer, because ASAP7's
+scan flops have no asynchronous reset, and only flops that must hold a value at reset are reset. Every clock-gate
+enable that feeds a reset flop includes the reset. Each domain receives the reset state of the other, and the
+sweep-done level of the core, through a synchronizer, and keeps its side of the handshake idle while the other is in
+reset.
+
+During the core reset ``qm_enq_ready`` and ``qm_gnt_valid`` are low and head status is dropped. After release the
+sweep of section 6.3 runs. The credit counter is 0 after the reset.
+
+The minimum reset lengths follow from the handshake loop, counted in the slower clock. A two-flop synchronizer
+passes a level in at most three edges of its clock, one for the level to meet an edge and two stages.
+
+* ``rst_n``. The ring side must see the reset level of the core (three ``ring_clk`` edges, 15 ns), return its
+  request to idle (one ``ring_clk`` cycle, 5 ns), and the idle request must pass the synchronizer in the core (three
+  ``clk`` edges, 2.7 ns) before the core leaves reset. This is 22.7 ns.
+* ``ring_rst_n``. The core must see the reset level of the ring (2.7 ns) and drop its acknowledge (one ``clk``
+  cycle, 0.9 ns), and the idle acknowledge must pass the synchronizer in the ring (15 ns) before the ring leaves
+  reset. The ring flops also need a ``ring_clk`` edge while in reset, which these 15 ns include. This is 18.6 ns.
+
+Both resets are specified at eight ``ring_clk`` cycles, 40 ns, which covers either loop with more than 17 ns to
+spare. For ``rst_n`` this is 40 / 0.9 = 44.4, rounded up to 45 ``clk`` cycles. The testbench applies each reset at
+this length.
+
+7.3 One-domain reset outcomes
+-----------------------------
+
+A reset of one domain alone abandons the ring transfer in flight and leaves both sides idle. The outcome depends on
+the phase of the handshake in which the reset is asserted, as listed below. The ring master may repeat any request
+that received no response, because each write in the register map can be repeated without harm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Handshake phase
+     - Core reset alone
+     - Ring reset alone
+   * - Idle
+     - Requests for this node are answered refused until the sweep ends. Other frames are forwarded.
+     - The frame being received or sent is lost. ``ring_out_data`` and ``ring_out_frame`` are low during the reset.
+   * - Request raised, not yet seen by the core
+     - The ring side withdraws the request and answers refused. No access is made.
+     - The request is withdrawn. If the core has already taken it, the access completes with no response.
+   * - Access in progress in the core
+     - The access is abandoned and the ring side answers refused. A partial access leaves no effect, because the
+       core's state after release is the reset state.
+     - The access completes in the core and no response is sent.
+   * - Acknowledge raised, not yet seen by the ring
+     - The ring side answers done if it saw the acknowledge first, else refused. A completed write is undone by the
+       reset and the sweep.
+     - The core drops its acknowledge when it sees the ring reset. No response is sent.
+   * - Response being sent, or request and acknowledge returning to idle
+     - The response already taken is sent complete. The handshake returns to idle.
+     - The response frame is cut off. The core drops its acknowledge and returns to idle.
+
+A reset of both domains together leaves the registers and the context in the reset state, and the ring is refused
+until the sweep ends.
+
+7.4 Scan and clock gating
+-------------------------
+
+Twelve scan chains run at 100 MHz in the ``shift`` mode with ``scan_en`` high, balanced at about 1,000 flops each.
+The flops of the ring domain form a separate chain, and no chain crosses clock domains or ends on a synchronizer's
+first stage. Reset synchronizers stay out of the chains. Scan flops are swapped in after the floorplan and stitched
+by location after a first global placement, and ``scan_out`` is tied low in the RTL. Clock gates are ICGs
+(ICGx1_ASAP7_75t_L) behind ``wfq_clock_gate``, with the test enable on ``scan_en``. The summary array has one gate
+per entry.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a 1.3:1 rectangle, wider than tall, sized for 61% utilization at the start of placement. The core
+area follows from the estimated cell area and the macro area, as derived below. The figures are provisional until
+RTL freeze, when the cell area of the first synthesis replaces the estimate and the outline is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Standard cells (estimate)
+     - 12,000 um²
+   * - 12 × fakeregfile_128x64, 8.36 × 33.6 um
+     - 12 × 280.9 = 3,370.8 um²
+   * - 8 × fakeram7_256x32, 8.36 × 42.0 um
+     - 8 × 351.1 = 2,809.0 um²
+   * - Total placed area
+     - 18,179.7 um²
+   * - Core area at 61%
+     - 18,179.7 / 0.61 = 29,803 um²
+   * - Height, sqrt(29,803 / 1.3)
+     - 151.4 um
+   * - Width, 1.3 × 151.4
+     - 196.8 um
+
+The north-east keep-out for the process monitor is 15% of the width by 20% of the height, 29.5 × 30.3 um, from
+x = 167.3 um and y = 121.1 um to the corner. It carries a hard placement blockage and routing blockages on M1 to M4.
+
+Below the keep-out 121.1 um of height remain. A column of four fakeregfiles is 4 × 33.6 = 134.4 um tall and does not
+fit, while a column of three, 100.8 um, fits with room for halos. The sublist store is therefore four columns of
+three.
+
+8.2 Macro arrangement
+---------------------
+
+The macros stand upright in R0 or MY, because their pins lie along one long edge on M4. The first floorplan follows
+the data flow, with the regions listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Region
+     - Contents
+   * - West band, full height
+     - QM pins, tag unit, grant output registers
+   * - East, from the south edge up to below the keep-out
+     - Sublist store as two groups of two columns facing each other across the row unit, about 70 um wide and 105 um
+       tall, with the start-tag macros nearest the compare logic
+   * - West of the sublist store, against its west group
+     - Flow context as four back-to-back pairs in one compact block, about 95 um wide and at least 46 um tall, with
+       pin channels between pairs
+   * - Centre and west of centre, beside the flow-context block
+     - Summary array, virtual-time unit
+   * - South edge, west of the sublist store
+     - Ring unit and ring pins
+   * - East edge, between the sublist store and the keep-out
+     - MAC credit pins and credit counter
+   * - North-east corner
+     - Keep-out
+
+Both columns of a store group face the row unit. The outer column reaches it over the inner one on M5 to M7, about
+400 nets per group, or a quarter of M6 there. The flow-context block is 42.0 um of macro plus a 2 um halo above and
+below, hence at least 46 um tall. It sits beside the row unit, because the C1 path ends at its farthest macro.
+
+9 Power grid
+============
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid is built from the layers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - Horizontal
+     - Rails along the cell rows
+   * - M5, M6
+     - Vertical, horizontal
+     - Straps at a 5.4 um pitch over the standard-cell area
+   * - M5 over macros
+     - Vertical
+     - Grid over each macro's M4 supply pins
+   * - M7
+     - Vertical
+     - Short landing straps from M6 to M8
+   * - M8, M9
+     - Horizontal, vertical
+     - Mesh, one VDD and one VSS strap every 21.6 um
+
+The supply pins of the block are its M9 straps. The chip grid feeds them at the points that the wfq_sched
+Integration Notes give with the strap positions, and the static IR drop is computed from those points. It must stay
+within 3% per rail at the typical corner, which is 21 mV at 0.7 V, with 1.5 mW per fakeregfile_128x64 and 0.8 mW per
+fakeram7_256x32, 24.4 mW of macro power in all.
+
+10 Timing plan
+==============
+
+Setup is closed at SS (0.63 V, 100 °C) and hold at SS and FF, with 5% OCV on cells and nets and 10% on the
+typical-only macro views. LVT is the primary threshold voltage and gives the flops and the clock tree. SLVT is
+placed by slack and limited to 28% of instances. Of the 900 ps period, 873 ps remain after the 27 ps uncertainty and
+about 830 ps after the 5% derate.
+
+The macro views give 218 ps from clock to output and 50 ps of setup and hold. With the 10% derate these become 240
+ps and 55 ps, and the macro inputs need 55 + 8 = 63 ps of hold at FF. A 19-bit compare-and-select level costs about
+130 ps at SS. The stage budgets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Path
+     - Content
+     - Estimate
+   * - C0
+     - 19-bit compare and first-one select over all entries, pointer mux, wire to 12 macros, 55 ps address setup
+     - 660 ps
+   * - C1
+     - 240 ps macro output, 16 compares, 16-way select, flow mux, wire to the farthest flow-context macro, 55 ps
+       setup
+     - 810 ps
+   * - C2, V update
+     - 240 ps flow-context output, V add, 2:1 least-tag select, merge with the S_floor terms, max
+     - 700 ps
+   * - Insertion
+     - 240 ps row output, forwarding mux, position compare, shift-insert, write setup
+     - 560 ps
+
+C1 sets the floorplan. The winner select of the row unit sits between the store groups and beside the flow-context
+block. The second-least start tag kept in each summary entry turns the new least start tag in C2 into a 2:1 select.
+Splits, moves and merges work on registered rows. Hold delay goes only on the registered short branches ahead of the
+address and write-data muxes, never on the C0 and C1 endpoint nets. All outputs come from flops. The port budgets
+are given in the wfq_sched Integration Notes.
+
+11 Verification plan
+====================
+
+11.1 Testbench
+--------------
+
+The testbench is self-checking and uses a transaction-level reference model, written from this specification, as its
+scoreboard. It has the twelve runs below, each selected by ``+test=``, which together take less than 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Sustained traffic at one enqueue and one grant per slot. It prints ``FIGURE grants_per_kcycle N`` and
+       ``FIGURE enqueues_per_kcycle N``, each at least 333. It confirms the latencies of the wfq_sched Memory Map
+       and gives the activity for power.
+   * - ``latency``
+     - Idle latency from enqueue and from head status to the first possible grant, in each slot phase, against
+       section 4.5, and the loop of section 4.6.
+   * - ``fill``
+     - Fill to ``8 * SUMMARY_ENTRIES`` flows with adversarial finish order (sublists alternating 16 and 1), enqueue
+       held at capacity, no flow lost.
+   * - ``few_flows``
+     - One to six backlogged flows and shares below the port rate. The grant interval of each flow against the loop,
+       full rate from six flows, and an in-flight flow whose next start V must not pass.
+   * - ``deep_flows``
+     - Flows with deep queues granted every slot while new flows arrive. Both throughput figures and the new flows'
+       first grants.
+   * - ``refill``
+     - Empty head status followed by a new-flow enqueue of the same flow in each slot phase and in adjacent cycles,
+       and the meaning of the new-flow flag.
+   * - ``tag_wrap``
+     - V and the tags through several wraps of 2^19, flows idle for ages 0 to 3 and across the 2 × 2^16 to 3 × 2^16
+       band, reinsertion starts against V.
+   * - ``credits``
+     - Credit counting, zero credits, saturation and overflow, grant backpressure with ``qm_gnt_ready`` low, and
+       credits after reset.
+   * - ``ring``
+     - Register reads and writes, hop forwarding, refusals, weight writes to backlogged and in-flight flows, raw
+       context access.
+   * - ``errors``
+     - Parity errors through raw context writes, head status with no grant, credit overflow, clearing of the error
+       counters.
+   * - ``resets``
+     - Each reset alone at its minimum length in each handshake phase and in mid-traffic, both together, from a
+       random start state, and an access on each port in the first cycle after each reset ends.
+   * - ``random``
+     - Random traffic, weights and ring accesses against the model.
+
+11.2 Other checks
+-----------------
+
+The project's checks cover what the testbench and the sign-off do not, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - What it covers
+   * - Row-unit cycle model
+     - The sublist bound of section 4.4 at 48 and 128 entries, run before the RTL of the row unit
+   * - Four-state reset simulation
+     - No control output is unknown after reset
+   * - Scan shift simulation
+     - A pattern shifted through each chain in the ``shift`` mode
+   * - Floorplan check
+     - Utilization, keep-out, pin sides, macro orientation, scan chains and routing layers on the placed design
+   * - Vt mix
+     - SLVT at most 28% of instances
+   * - Clock checks
+     - Skew at the port registers, and slew at each clock-tree pin where the constraints limit it
+   * - Latency
+     - The 12-cycle eligible latency of section 4.5
