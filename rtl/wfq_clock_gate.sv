@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// wfq_clock_gate.sv
+// Integrated clock gate, latch and AND
+// ----------------------------------------------------------------------------
+
+module wfq_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latched;
+
+  // Enable latch, open while clk is low
+  always_latch begin
+    if (!clk) begin
+      enable_latched = enable | test_enable;
+    end
+  end
+
+  assign gated_clk = clk & enable_latched;
+
+endmodule
