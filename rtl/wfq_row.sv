@@ -1,0 +1,1344 @@
+// ----------------------------------------------------------------------------
+// wfq_row.sv
+// Row unit: winner select, insert, move, split, merge
+// ----------------------------------------------------------------------------
+
+module wfq_row
+  import wfq_pkg::*;
+#(
+  parameter int SUMMARY_ENTRIES = 128
+) (
+  input  logic                 clk,
+  input  logic                 core_reset,
+  input  logic                 scan_en,
+  input  logic [2:0]           slot_phase,
+
+  // Decision
+  input  logic                 decision_enable,
+  input  tag_t                 threshold,
+  output logic                 win_read_valid,
+  output logic [FLOW_BITS-1:0] win_read_flow,
+  output logic                 win_valid,
+  output logic [FLOW_BITS-1:0] win_flow,
+  output tag_t                 win_start,
+  output tag_t                 win_finish,
+  output logic                 structure_empty,
+
+  // Insertions
+  input  logic                 hs_ins_valid,
+  input  logic [FLOW_BITS-1:0] hs_ins_flow,
+  input  tag_t                 hs_ins_start,
+  input  tag_t                 hs_ins_finish,
+  output logic                 hs_ins_ready,
+  input  logic                 enq_ins_valid,
+  input  logic [FLOW_BITS-1:0] enq_ins_flow,
+  input  tag_t                 enq_ins_start,
+  input  tag_t                 enq_ins_finish,
+  output logic                 enq_ins_ready,
+
+  // Least start tags for virtual time, C2
+  output logic                 stored_least_valid,
+  output tag_t                 stored_least,
+  output logic                 pending_least_valid,
+  output tag_t                 pending_least
+);
+
+  // --------------------------------------------------------------------------
+  // Row slots
+  // --------------------------------------------------------------------------
+  localparam logic [1:0] FROM_NONE = 2'd0;
+  localparam logic [1:0] FROM_A    = 2'd1;
+  localparam logic [1:0] FROM_B    = 2'd2;
+
+  typedef struct packed {
+    logic                 valid;
+    logic [1:0]           source;
+    logic [3:0]           origin;
+    tag_t                 start;
+    tag_t                 finish;
+    logic [FLOW_BITS-1:0] flow;
+  } slot_t;
+
+  typedef slot_t [ROW_ENTRIES-1:0] row_t;
+
+  typedef struct packed {
+    logic valid;
+    tag_t flow_start;
+    tag_t flow_finish;
+    logic [FLOW_BITS-1:0] flow;
+  } insertion_t;
+
+  typedef struct packed {
+    logic least_valid;
+    tag_t least;
+    logic second_valid;
+    tag_t second;
+  } least_pair_t;
+
+  localparam int START_BASE  = 0;
+  localparam int FINISH_BASE = ROW_ENTRIES * TAG_BITS;
+  localparam int FLOW_BASE   = 2 * ROW_ENTRIES * TAG_BITS;
+
+  function automatic row_t unpack_row(input logic [ROW_BITS-1:0] data, input logic [ROW_ENTRIES-1:0] mask,
+                                      input logic [1:0] source);
+    row_t row;
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      row[i].valid  = mask[i];
+      row[i].source = source;
+      row[i].origin = 4'(i);
+      row[i].start  = data[START_BASE + TAG_BITS*i +: TAG_BITS];
+      row[i].finish = data[FINISH_BASE + TAG_BITS*i +: TAG_BITS];
+      row[i].flow   = data[FLOW_BASE + FLOW_BITS*i +: FLOW_BITS];
+    end
+    return row;
+  endfunction
+
+  function automatic logic [ROW_BITS-1:0] pack_row(input row_t row);
+    logic [ROW_BITS-1:0] data;
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      data[START_BASE + TAG_BITS*i +: TAG_BITS]   = row[i].start;
+      data[FINISH_BASE + TAG_BITS*i +: TAG_BITS]  = row[i].finish;
+      data[FLOW_BASE + FLOW_BITS*i +: FLOW_BITS]  = row[i].flow;
+    end
+    return data;
+  endfunction
+
+  function automatic logic [4:0] popcount(input logic [ROW_ENTRIES-1:0] bits);
+    logic [4:0] total;
+    total = '0;
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      total = total + {4'd0, bits[i]};
+    end
+    return total;
+  endfunction
+
+  function automatic logic [ROW_ENTRIES-1:0] low_mask(input logic [4:0] count);
+    logic [ROW_ENTRIES-1:0] mask;
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      mask[i] = 5'(i) < count;
+    end
+    return mask;
+  endfunction
+
+  function automatic row_t retag(input row_t image, input logic [ROW_ENTRIES-1:0] mask, input logic [1:0] source);
+    row_t row;
+    row = image;
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      row[i].valid  = mask[i];
+      row[i].source = source;
+      row[i].origin = 4'(i);
+    end
+    return row;
+  endfunction
+
+  function automatic slot_t empty_slot();
+    slot_t slot;
+    slot = '0;
+    return slot;
+  endfunction
+
+  function automatic slot_t insertion_slot(input insertion_t insertion);
+    slot_t slot;
+    slot.valid  = insertion.valid;
+    slot.source = FROM_NONE;
+    slot.origin = '0;
+    slot.start  = insertion.flow_start;
+    slot.finish = insertion.flow_finish;
+    slot.flow   = insertion.flow;
+    return slot;
+  endfunction
+
+  // Valid slots move to the front in order, each down by the holes below it
+  function automatic row_t compact(input row_t row);
+    row_t       stage;
+    row_t       shifted;
+    logic [3:0] holes       [ROW_ENTRIES];
+    logic [3:0] holes_moved [ROW_ENTRIES];
+    logic [3:0] count;
+    count = '0;
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      holes[i] = count;
+      count    = count + {3'd0, !row[i].valid};
+    end
+    stage = row;
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      for (int j = 0; j < ROW_ENTRIES; j++) begin
+        shifted[j]     = empty_slot();
+        holes_moved[j] = '0;
+        if (stage[j].valid && !holes[j][bit_index]) begin
+          shifted[j]     = stage[j];
+          holes_moved[j] = holes[j];
+        end
+        if (j + (1 << bit_index) < ROW_ENTRIES) begin
+          if (stage[j + (1 << bit_index)].valid && holes[j + (1 << bit_index)][bit_index]) begin
+            shifted[j]     = stage[j + (1 << bit_index)];
+            holes_moved[j] = holes[j + (1 << bit_index)];
+          end
+        end
+      end
+      stage = shifted;
+      holes = holes_moved;
+    end
+    return stage;
+  endfunction
+
+  function automatic least_pair_t combine(input least_pair_t a, input least_pair_t b);
+    least_pair_t result;
+    if (!a.least_valid) begin
+      result = b;
+    end else if (!b.least_valid) begin
+      result = a;
+    end else if (tag_le(a.least, b.least)) begin
+      result.least_valid  = 1'b1;
+      result.least        = a.least;
+      result.second_valid = 1'b1;
+      result.second       = (a.second_valid && tag_le(a.second, b.least)) ? a.second : b.least;
+    end else begin
+      result.least_valid  = 1'b1;
+      result.least        = b.least;
+      result.second_valid = 1'b1;
+      result.second       = (b.second_valid && tag_le(b.second, a.least)) ? b.second : a.least;
+    end
+    return result;
+  endfunction
+
+  function automatic least_pair_t least_two(input logic [ROW_ENTRIES*TAG_BITS-1:0] starts,
+                                            input logic [ROW_ENTRIES-1:0] mask);
+    least_pair_t level [ROW_ENTRIES];
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      level[i].least_valid  = mask[i];
+      level[i].least        = starts[TAG_BITS*i +: TAG_BITS];
+      level[i].second_valid = 1'b0;
+      level[i].second       = '0;
+    end
+    for (int width = ROW_ENTRIES / 2; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        level[node] = combine(level[2*node], level[2*node+1]);
+      end
+    end
+    return level[0];
+  endfunction
+
+  function automatic logic [ROW_ENTRIES*TAG_BITS-1:0] row_starts(input row_t row);
+    logic [ROW_ENTRIES*TAG_BITS-1:0] starts;
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      starts[TAG_BITS*i +: TAG_BITS] = row[i].start;
+    end
+    return starts;
+  endfunction
+
+  function automatic logic [4:0] count_le(input row_t row, input tag_t finish);
+    logic [ROW_ENTRIES-1:0] below;
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      below[i] = row[i].valid && tag_le(row[i].finish, finish);
+    end
+    return popcount(below);
+  endfunction
+
+  // Index distance test, |x - t| <= d
+  function automatic logic near(input logic [6:0] x, input logic [6:0] t, input logic [2:0] d);
+    return ({1'b0, x} + {5'd0, d} >= {1'b0, t}) && ({1'b0, x} <= {1'b0, t} + {5'd0, d});
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Slot phases
+  // --------------------------------------------------------------------------
+  logic phase_c0;
+  logic phase_c1;
+  logic phase_c2;
+
+  assign phase_c0 = slot_phase[0];
+  assign phase_c1 = slot_phase[1];
+  assign phase_c2 = slot_phase[2];
+
+  // --------------------------------------------------------------------------
+  // Summary and store
+  // --------------------------------------------------------------------------
+  logic                    decision_found;
+  logic [ROW_PTR_BITS-1:0] decision_pointer;
+  logic [ROW_ENTRIES-1:0]  decision_mask;
+  tag_t                    winner_least;
+  tag_t                    winner_second;
+  logic                    winner_taken;
+  logic [6:0]              winner_index;
+  tag_t                    search_finish;
+  logic [6:0]              search_index;
+  logic [4:0]              search_count;
+  logic                    search_prev_valid;
+  logic [4:0]              search_prev_count;
+  logic                    search_next_valid;
+  logic [4:0]              search_next_count;
+  logic                    entries_full;
+  logic                    entries_nearly_full;
+  logic                    fetch_by_index;
+  logic [6:0]              fetch_index;
+  logic [ROW_PTR_BITS-1:0] fetch_pointer;
+  logic [ROW_ENTRIES-1:0]  fetch_mask;
+  logic                    merge_found;
+  logic [6:0]              merge_index;
+  logic [ROW_PTR_BITS-1:0] merge_pointer;
+  logic [ROW_ENTRIES-1:0]  merge_mask;
+  logic                    tree_valid;
+  tag_t                    tree_least;
+  logic                    land_valid;
+  logic                    land_split;
+  logic                    land_merge;
+  logic [6:0]              land_index;
+  logic                    p1_valid;
+  logic [6:0]              p1_index;
+  logic [ROW_PTR_BITS-1:0] p1_pointer;
+  logic                    p1_keep_head;
+  tag_t                    p1_head;
+  logic [ROW_ENTRIES-1:0]  p1_mask;
+  logic [4:0]              p1_count;
+  tag_t                    p1_least;
+  tag_t                    p1_second;
+  logic                    p2_valid;
+  logic [6:0]              p2_index;
+  logic [ROW_PTR_BITS-1:0] p2_pointer;
+  tag_t                    p2_head;
+  logic [ROW_ENTRIES-1:0]  p2_mask;
+  logic [4:0]              p2_count;
+  tag_t                    p2_least;
+  tag_t                    p2_second;
+  logic                    delete_valid;
+  logic [ROW_ENTRIES-1:0]  delete_mask;
+  logic [4:0]              delete_count;
+  tag_t                    delete_least;
+  tag_t                    delete_second;
+
+  logic                    store_read_enable;
+  logic [ROW_PTR_BITS-1:0] store_read_address;
+  logic [ROW_BITS-1:0]     store_read_data;
+  logic                    store_write_enable;
+  logic [ROW_PTR_BITS-1:0] store_write_address;
+  logic [ROW_BITS-1:0]     store_write_data;
+
+  wfq_summary #(
+    .SUMMARY_ENTRIES (SUMMARY_ENTRIES)
+  ) u_summary (
+    .clk                 (clk),
+    .core_reset          (core_reset),
+    .scan_en             (scan_en),
+    .slot_phase          (slot_phase),
+    .decision_request    (phase_c0 && decision_enable),
+    .threshold           (threshold),
+    .decision_found      (decision_found),
+    .decision_pointer    (decision_pointer),
+    .decision_mask       (decision_mask),
+    .winner_least        (winner_least),
+    .winner_second       (winner_second),
+    .winner_taken        (winner_taken),
+    .winner_index        (winner_index),
+    .search_finish       (search_finish),
+    .search_index        (search_index),
+    .search_count        (search_count),
+    .search_prev_valid   (search_prev_valid),
+    .search_prev_count   (search_prev_count),
+    .search_next_valid   (search_next_valid),
+    .search_next_count   (search_next_count),
+    .entries_full        (entries_full),
+    .entries_nearly_full (entries_nearly_full),
+    .fetch_by_index      (fetch_by_index),
+    .fetch_index         (fetch_index),
+    .fetch_pointer       (fetch_pointer),
+    .fetch_mask          (fetch_mask),
+    .merge_found         (merge_found),
+    .merge_index         (merge_index),
+    .merge_pointer       (merge_pointer),
+    .merge_mask          (merge_mask),
+    .tree_valid          (tree_valid),
+    .tree_least          (tree_least),
+    .land_valid          (land_valid),
+    .land_split          (land_split),
+    .land_merge          (land_merge),
+    .land_index          (land_index),
+    .p1_valid            (p1_valid),
+    .p1_index            (p1_index),
+    .p1_pointer          (p1_pointer),
+    .p1_keep_head        (p1_keep_head),
+    .p1_head             (p1_head),
+    .p1_mask             (p1_mask),
+    .p1_count            (p1_count),
+    .p1_least            (p1_least),
+    .p1_second           (p1_second),
+    .p2_valid            (p2_valid),
+    .p2_index            (p2_index),
+    .p2_pointer          (p2_pointer),
+    .p2_head             (p2_head),
+    .p2_mask             (p2_mask),
+    .p2_count            (p2_count),
+    .p2_least            (p2_least),
+    .p2_second           (p2_second),
+    .delete_valid        (delete_valid),
+    .delete_mask         (delete_mask),
+    .delete_count        (delete_count),
+    .delete_least        (delete_least),
+    .delete_second       (delete_second)
+  );
+
+  wfq_sublist_store u_store (
+    .clk           (clk),
+    .read_enable   (store_read_enable),
+    .read_address  (store_read_address),
+    .read_data     (store_read_data),
+    .write_enable  (store_write_enable),
+    .write_address (store_write_address),
+    .write_data    (store_write_data)
+  );
+
+  // ==========================================================================
+  // Decision
+  // ==========================================================================
+  logic                    decision_take;
+  logic                    dec1_valid;
+  logic [ROW_ENTRIES-1:0]  dec1_mask;
+  logic [ROW_PTR_BITS-1:0] dec1_pointer;
+
+  assign decision_take = phase_c0 && decision_enable && decision_found;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      dec1_valid <= 1'b0;
+    end else if (phase_c0) begin
+      dec1_valid <= decision_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_c0) begin
+      dec1_mask    <= decision_mask;
+      dec1_pointer <= decision_pointer;
+    end
+  end
+
+  // Row select, C1
+  row_t                   decision_row;
+  logic [ROW_ENTRIES-1:0] row_eligible;
+  logic [ROW_ENTRIES-1:0] row_before;
+  logic [ROW_ENTRIES-1:0] row_onehot;
+  logic [3:0]             row_position;
+  slot_t                  row_winner;
+
+  assign decision_row = unpack_row(store_read_data, dec1_mask, FROM_NONE);
+
+  always_comb begin
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      row_eligible[i] = decision_row[i].valid && tag_le(decision_row[i].start, threshold);
+    end
+    row_before = row_eligible;
+    for (int step = 1; step < ROW_ENTRIES; step = step * 2) begin
+      row_before = row_before | (row_before << step);
+    end
+    row_onehot   = row_eligible & ~(row_before << 1);
+    row_position = '0;
+    row_winner   = empty_slot();
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      if (row_onehot[i]) begin
+        row_position = row_position | 4'(i);
+      end
+      row_winner = row_winner | ({$bits(slot_t){row_onehot[i]}} & decision_row[i]);
+    end
+  end
+
+  assign win_read_valid = phase_c1 && dec1_valid && (|row_eligible);
+  assign win_read_flow  = row_winner.flow;
+
+  // Winner registers, held from C2 until the next C1
+  logic                            dec2_valid;
+  logic [3:0]                      dec2_position;
+  logic [ROW_PTR_BITS-1:0]         dec2_pointer;
+  logic [ROW_ENTRIES-1:0]          dec2_mask;
+  logic [ROW_ENTRIES*TAG_BITS-1:0] dec2_starts;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      dec2_valid <= 1'b0;
+    end else if (phase_c1) begin
+      dec2_valid <= win_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_c1) begin
+      win_flow      <= row_winner.flow;
+      win_start     <= row_winner.start;
+      win_finish    <= row_winner.finish;
+      dec2_position <= row_position;
+      dec2_pointer  <= dec1_pointer;
+      dec2_mask     <= dec1_mask & ~row_onehot;
+      dec2_starts   <= row_starts(decision_row);
+    end
+  end
+
+  assign win_valid = phase_c2 && dec2_valid;
+
+  // Delete, C2
+  least_pair_t decision_pair;
+  logic [4:0]  decision_count;
+  logic        new_least_valid;
+  tag_t        new_least;
+
+  assign decision_pair  = least_two(dec2_starts, dec2_mask);
+  assign decision_count = popcount(dec2_mask);
+
+  // The entry's new least start tag for virtual time is a 2:1 select
+  assign new_least_valid = win_valid && (decision_count != 5'd0);
+  assign new_least       = (win_start == winner_least) ? winner_second : winner_least;
+
+  // ==========================================================================
+  // Maintenance front: plan (C0), read A (C1), read B and compact A (C2)
+  // ==========================================================================
+  localparam logic [1:0] KIND_NONE   = 2'd0;
+  localparam logic [1:0] KIND_INSERT = 2'd1;
+  localparam logic [1:0] KIND_MERGE  = 2'd2;
+
+  localparam logic [1:0] SPILL_NONE  = 2'd0;
+  localparam logic [1:0] SPILL_NEXT  = 2'd1;
+  localparam logic [1:0] SPILL_PREV  = 2'd2;
+  localparam logic [1:0] SPILL_SPLIT = 2'd3;
+
+  // Back operation state, visible to the front's conflict checks
+  logic [1:0]              back_kind;
+  logic [1:0]              back_spill;
+  logic [6:0]              back_index_a;
+  logic [6:0]              back_index_b;
+  logic                    back_has_b;
+  logic [ROW_PTR_BITS-1:0] back_pointer_a;
+  logic [ROW_PTR_BITS-1:0] back_pointer_b;
+  logic [ROW_ENTRIES-1:0]  back_mask_b;
+  insertion_t              back_x;
+  insertion_t              back_y;
+  logic                    back_y_same;
+  row_t                    back_compact_a;
+  logic [4:0]              back_count_a;
+  logic [4:0]              back_position_x;
+  logic [4:0]              back_position_y;
+  row_t                    image1;
+  logic [4:0]              image1_count;
+  row_t                    image2;
+  logic [4:0]              image2_count;
+  logic                    image2_used;
+  logic [ROW_ENTRIES-1:0]  mask1;
+  logic [ROW_ENTRIES-1:0]  mask2;
+  logic                    landed1_valid;
+  logic [ROW_PTR_BITS-1:0] landed1_pointer;
+  logic [ROW_ENTRIES-1:0]  landed1_mask;
+  logic                    landed2_valid;
+  logic [ROW_PTR_BITS-1:0] landed2_pointer;
+  logic [ROW_ENTRIES-1:0]  landed2_mask;
+
+  // Front operation state
+  logic [1:0]              front_kind;
+  logic [1:0]              front_spill;
+  logic                    front_x_from_hs;
+  insertion_t              front_x;
+  insertion_t              front_y;
+  logic                    front_y_same;
+  logic [6:0]              front_index_a;
+  logic [6:0]              front_index_b;
+  logic [ROW_PTR_BITS-1:0] front_pointer_a;
+  logic [ROW_PTR_BITS-1:0] front_pointer_b;
+  logic [ROW_ENTRIES-1:0]  front_mask_a;
+  logic [ROW_ENTRIES-1:0]  front_mask_b;
+  logic [4:0]              front_count_a;
+  logic                    front_has_b;
+  logic [1:0]              front_full_spill;
+  logic                    front_full_spill_ok;
+
+  // A plain insertion still landing is forwarded to the front, so only a
+  // merge of its entries must wait. Any other operation keeps the front off
+  // its entries and their neighbours, whose heads and counts are stale.
+  logic back_plain;
+
+  logic back_overflow;
+  logic overflow;
+
+  assign back_plain = (back_kind == KIND_INSERT) && ((back_spill == SPILL_NONE) || !(phase_c0 ? overflow : back_overflow));
+
+  function automatic logic back_conflict(input logic [6:0] index, input logic [2:0] reach);
+    logic conflict;
+    conflict = 1'b0;
+    if (back_kind != KIND_NONE && !back_plain) begin
+      conflict = near(index, back_index_a, reach);
+      if (back_has_b) begin
+        conflict = conflict || near(index, back_index_b, reach);
+      end
+    end
+    return conflict;
+  endfunction
+
+  function automatic logic back_overlap(input logic [6:0] index);
+    return (back_kind != KIND_NONE) && ((index == back_index_a) || (back_has_b && (index == back_index_b)));
+  endfunction
+
+  // Entry counts once the landing operation is in
+  logic [4:0] landing_count_a;
+  logic [4:0] landing_count_b;
+  logic       landing_adds_b;
+
+  function automatic logic [4:0] projected(input logic [6:0] index, input logic [4:0] count);
+    logic [4:0] result;
+    result = count;
+    if (back_plain && (index == back_index_a)) begin
+      result = landing_count_a;
+    end else if (back_plain && landing_adds_b && (index == back_index_b)) begin
+      result = landing_count_b;
+    end
+    return result;
+  endfunction
+
+  // Enqueue insertion queue
+  localparam int QUEUE_DEPTH = 2;
+
+  insertion_t queue      [QUEUE_DEPTH];
+  insertion_t queue_next [QUEUE_DEPTH];
+  logic [1:0] queue_pops;
+  logic       queue_push;
+  logic       queue_placed;
+  insertion_t enq_insertion;
+
+  // A full queue takes a new insertion in the cycle its head is taken
+  assign enq_ins_ready = !queue[QUEUE_DEPTH-1].valid || (phase_c1 && (front_kind == KIND_INSERT) && !front_x_from_hs);
+  assign queue_push    = enq_ins_valid && enq_ins_ready;
+
+  assign enq_insertion.valid       = 1'b1;
+  assign enq_insertion.flow_start  = enq_ins_start;
+  assign enq_insertion.flow_finish = enq_ins_finish;
+  assign enq_insertion.flow        = enq_ins_flow;
+
+  always_comb begin
+    queue_placed = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_next[i]       = queue[i];
+      queue_next[i].valid = 1'b0;
+      if (i + int'(queue_pops) < QUEUE_DEPTH) begin
+        queue_next[i] = queue[i + int'(queue_pops)];
+      end
+      if (queue_push && !queue_placed && !queue_next[i].valid) begin
+        queue_next[i] = enq_insertion;
+        queue_placed  = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (core_reset) begin
+        queue[i].valid <= 1'b0;
+      end else begin
+        queue[i] <= queue_next[i];
+      end
+    end
+  end
+
+  // Plan, C0
+  insertion_t hs_insertion;
+  insertion_t primary;
+  logic       primary_from_hs;
+  logic       merge_ok;
+  logic [1:0] plan_spill;
+  logic       plan_ok;
+  logic       split_ok;
+  logic [4:0] target_count;
+  logic [4:0] prev_count;
+  logic [4:0] next_count;
+
+  assign hs_insertion.valid       = hs_ins_valid;
+  assign hs_insertion.flow_start  = hs_ins_start;
+  assign hs_insertion.flow_finish = hs_ins_finish;
+  assign hs_insertion.flow        = hs_ins_flow;
+
+  assign primary_from_hs = hs_ins_valid;
+  assign primary         = hs_ins_valid ? hs_insertion : queue[0];
+
+  // Two splits in a row may not overfill the summary
+  assign split_ok = !entries_full && !((back_spill == SPILL_SPLIT) && (back_kind == KIND_INSERT) && entries_nearly_full);
+
+  assign merge_ok = merge_found && !back_conflict(merge_index, 3'd1) && !back_conflict(merge_index + 7'd1, 3'd1) &&
+                    !back_overlap(merge_index) && !back_overlap(merge_index + 7'd1);
+
+  assign target_count = projected(search_index, search_count);
+  assign prev_count   = projected(search_index - 7'd1, search_prev_count);
+  assign next_count   = projected(search_index + 7'd1, search_next_count);
+
+  // Spill of the target row if it were full, also used when the secondary
+  // insertion fills a row of 15
+  logic [1:0] full_spill;
+  logic       full_spill_ok;
+
+  always_comb begin
+    full_spill    = SPILL_SPLIT;
+    full_spill_ok = split_ok;
+    if (search_next_valid && (next_count != 5'd16)) begin
+      full_spill    = SPILL_NEXT;
+      full_spill_ok = 1'b1;
+    end else if (search_prev_valid && (prev_count != 5'd16)) begin
+      full_spill    = SPILL_PREV;
+      full_spill_ok = 1'b1;
+    end
+    full_spill_ok = full_spill_ok && !back_conflict(search_index, 3'd2);
+  end
+
+  always_comb begin
+    plan_spill = SPILL_NONE;
+    plan_ok    = primary.valid && !back_conflict(search_index, 3'd1);
+    if (target_count == 5'd16) begin
+      plan_spill = full_spill;
+      plan_ok    = primary.valid && full_spill_ok;
+    end
+  end
+
+  // Secondary search, C1
+  insertion_t secondary;
+  logic       secondary_ok;
+
+  assign secondary = front_x_from_hs ? queue[0] : queue[1];
+
+  // This slot's decision takes one flow out of row A before the front reads
+  // it, which can make room for the planned spill or the secondary insertion.
+  logic       secondary_same;
+  logic       secondary_spills;
+  logic [4:0] count_a_now;
+  logic [1:0] base_spill;
+
+  assign secondary_same = search_index == front_index_a;
+  assign count_a_now    = front_count_a - {4'd0, winner_taken && (winner_index == front_index_a)};
+  assign base_spill     = (count_a_now == 5'd16) ? front_spill : SPILL_NONE;
+
+  always_comb begin
+    secondary_ok     = (front_kind == KIND_INSERT) && (base_spill == SPILL_NONE) && secondary.valid;
+    secondary_spills = 1'b0;
+    if (secondary_same) begin
+      if (count_a_now == 5'd15) begin
+        secondary_ok     = secondary_ok && front_full_spill_ok;
+        secondary_spills = 1'b1;
+      end else begin
+        secondary_ok = secondary_ok && (count_a_now <= 5'd14);
+      end
+    end else begin
+      secondary_ok = secondary_ok && (projected(search_index, search_count) <= 5'd15) && !back_conflict(search_index, 3'd1);
+    end
+  end
+
+  // Search and fetch selects. In C1 the fetch reads the merge partner or the
+  // spill neighbour by index, else the secondary insertion's target.
+  logic [1:0] fetch_spill;
+
+  assign fetch_spill = (secondary_same && (count_a_now == 5'd15)) ? front_full_spill : base_spill;
+
+  always_comb begin
+    search_finish  = phase_c0 ? primary.flow_finish : secondary.flow_finish;
+    fetch_by_index = 1'b0;
+    fetch_index    = front_index_a + 7'd1;
+    if (phase_c1) begin
+      if (front_kind == KIND_MERGE) begin
+        fetch_by_index = 1'b1;
+      end else if (fetch_spill == SPILL_NEXT) begin
+        fetch_by_index = 1'b1;
+      end else if (fetch_spill == SPILL_PREV) begin
+        fetch_by_index = 1'b1;
+        fetch_index    = front_index_a - 7'd1;
+      end
+    end
+  end
+
+  // Acceptance
+  assign hs_ins_ready = phase_c1 && (front_kind == KIND_INSERT) && front_x_from_hs;
+
+  always_comb begin
+    queue_pops = 2'd0;
+    if (phase_c1 && (front_kind == KIND_INSERT)) begin
+      queue_pops = {1'b0, !front_x_from_hs} + {1'b0, secondary_ok};
+    end
+  end
+
+  // Front registers
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      front_kind <= KIND_NONE;
+    end else if (phase_c0) begin
+      if (merge_ok) begin
+        front_kind <= KIND_MERGE;
+      end else if (plan_ok) begin
+        front_kind <= KIND_INSERT;
+      end else begin
+        front_kind <= KIND_NONE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_c0) begin
+      front_x_from_hs      <= primary_from_hs;
+      front_x              <= primary;
+      front_full_spill     <= full_spill;
+      front_full_spill_ok  <= full_spill_ok;
+      if (merge_ok) begin
+        front_spill     <= SPILL_NONE;
+        front_index_a   <= merge_index;
+        front_pointer_a <= merge_pointer;
+        front_mask_a    <= merge_mask;
+        front_count_a   <= popcount(merge_mask);
+      end else begin
+        front_spill     <= plan_spill;
+        front_index_a   <= search_index;
+        front_pointer_a <= fetch_pointer;
+        front_mask_a    <= fetch_mask;
+        front_count_a   <= target_count;
+      end
+    end
+  end
+
+  logic [1:0] spill_now;
+
+  assign spill_now = (secondary_ok && secondary_spills) ? front_full_spill : base_spill;
+
+  always_ff @(posedge clk) begin
+    if (phase_c1) begin
+      front_y.valid       <= secondary_ok;
+      front_y.flow_start  <= secondary.flow_start;
+      front_y.flow_finish <= secondary.flow_finish;
+      front_y.flow        <= secondary.flow;
+      front_y_same        <= secondary_same;
+      front_spill         <= spill_now;
+      front_pointer_b     <= fetch_pointer;
+      front_mask_b        <= fetch_mask;
+      front_index_b       <= search_index;
+      front_has_b         <= (front_kind == KIND_MERGE) || (secondary_ok && !secondary_same);
+      if (front_kind == KIND_MERGE) begin
+        front_index_b <= front_index_a + 7'd1;
+      end else if (front_kind == KIND_INSERT && spill_now == SPILL_NEXT) begin
+        front_has_b     <= 1'b1;
+        front_index_b   <= front_index_a + 7'd1;
+      end else if (front_kind == KIND_INSERT && spill_now == SPILL_PREV) begin
+        front_has_b     <= 1'b1;
+        front_index_b   <= front_index_a - 7'd1;
+      end
+    end
+  end
+
+  // Incoming rows: A in C2, B in the next C0. Both fold in the delete of the
+  // slot whose decision is held in the winner registers, and both share one
+  // compaction network.
+  logic [ROW_ENTRIES-1:0] incoming_mask;
+  logic [ROW_PTR_BITS-1:0] incoming_pointer;
+  logic [1:0]             incoming_source;
+  logic                   forward1;
+  logic                   forward2;
+  logic [ROW_ENTRIES-1:0] forward1_mask;
+  logic [ROW_ENTRIES-1:0] forward2_mask;
+  row_t                   incoming_raw;
+  row_t                   incoming_compact;
+  logic [4:0]             incoming_count;
+  tag_t                   incoming_finish_y;
+  logic [4:0]             position_x;
+  logic [4:0]             position_y;
+
+  // Row A is forwarded from an image landing in this cycle, row B from an
+  // image landed in the previous cycle
+  always_comb begin
+    if (phase_c2) begin
+      incoming_mask     = front_mask_a;
+      incoming_pointer  = front_pointer_a;
+      incoming_source   = FROM_A;
+      incoming_finish_y = front_y.flow_finish;
+      forward1          = (back_kind == KIND_INSERT) && (front_pointer_a == back_pointer_a);
+      forward1_mask     = mask1;
+      forward2          = image2_used && (front_pointer_a == p2_pointer);
+      forward2_mask     = mask2;
+    end else begin
+      incoming_mask     = back_mask_b;
+      incoming_pointer  = back_pointer_b;
+      incoming_source   = FROM_B;
+      incoming_finish_y = back_y.flow_finish;
+      forward1          = landed1_valid && (back_pointer_b == landed1_pointer);
+      forward1_mask     = landed1_mask;
+      forward2          = landed2_valid && (back_pointer_b == landed2_pointer);
+      forward2_mask     = landed2_mask;
+    end
+    if (dec2_valid && (dec2_pointer == incoming_pointer)) begin
+      incoming_mask[dec2_position] = 1'b0;
+    end
+    incoming_raw = unpack_row(store_read_data, incoming_mask, incoming_source);
+    if (forward1) begin
+      incoming_mask = forward1_mask;
+      incoming_raw  = retag(image1, forward1_mask, incoming_source);
+    end else if (forward2) begin
+      incoming_mask = forward2_mask;
+      incoming_raw  = retag(image2, forward2_mask, incoming_source);
+    end
+  end
+
+  assign incoming_compact = compact(incoming_raw);
+  assign incoming_count   = popcount(incoming_mask);
+  assign position_x       = count_le(incoming_raw, front_x.flow_finish);
+  assign position_y       = count_le(incoming_raw, incoming_finish_y);
+
+  // ==========================================================================
+  // Maintenance back: images (C0, C1), landing (C2)
+  // ==========================================================================
+
+  // Index shift of the landing operation, applied to the front as it moves back
+  function automatic logic [6:0] adjust(input logic [6:0] index);
+    logic [6:0] result;
+    result = index;
+    if (land_split && (index > land_index)) begin
+      result = index + 7'd1;
+    end
+    if (land_merge && (index > land_index)) begin
+      result = index - 7'd1;
+    end
+    return result;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      back_kind <= KIND_NONE;
+    end else if (phase_c2) begin
+      back_kind <= front_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_c2) begin
+      back_spill      <= front_spill;
+      back_index_a    <= adjust(front_index_a);
+      back_index_b    <= adjust(front_index_b);
+      back_has_b      <= front_has_b;
+      back_pointer_a  <= front_pointer_a;
+      back_pointer_b  <= front_pointer_b;
+      back_mask_b     <= front_mask_b;
+      back_x          <= front_x;
+      back_y          <= front_y;
+      back_y_same     <= front_y_same;
+      back_compact_a  <= incoming_compact;
+      back_count_a    <= incoming_count;
+      back_position_x <= position_x;
+      back_position_y <= position_y;
+    end
+  end
+
+  // Insert sequence, C0: up to 17 slots in finish order
+  slot_t      sequence_slots [ROW_ENTRIES+1];
+  logic [4:0] sequence_count;
+  logic [4:0] index_x;
+  logic [4:0] index_y;
+  logic       x_first;
+  logic       y_here;
+
+  assign y_here  = back_y.valid && back_y_same;
+  assign x_first = tag_le(back_x.flow_finish, back_y.flow_finish);
+
+  always_comb begin
+    index_x        = back_position_x + {4'd0, y_here && !x_first};
+    index_y        = back_position_y + {4'd0, x_first};
+    sequence_count = back_count_a + {4'd0, back_x.valid} + {4'd0, y_here};
+    for (int j = 0; j <= ROW_ENTRIES; j++) begin
+      int source_index;
+      source_index = j;
+      if (back_x.valid && (5'(j) > index_x)) begin
+        source_index = source_index - 1;
+      end
+      if (y_here && (5'(j) > index_y)) begin
+        source_index = source_index - 1;
+      end
+      if (source_index < ROW_ENTRIES) begin
+        sequence_slots[j] = back_compact_a[source_index];
+      end else begin
+        sequence_slots[j] = empty_slot();
+      end
+      if (back_x.valid && (5'(j) == index_x)) begin
+        sequence_slots[j] = insertion_slot(back_x);
+      end
+      if (y_here && (5'(j) == index_y)) begin
+        sequence_slots[j] = insertion_slot(back_y);
+      end
+      if (5'(j) >= sequence_count) begin
+        sequence_slots[j].valid = 1'b0;
+      end
+    end
+  end
+
+  // Overflow, C0
+  row_t       first_image;
+  logic [4:0] first_count;
+  slot_t      moved;
+  row_t       split_image;
+
+  assign overflow = sequence_count == 5'd17;
+
+  always_comb begin
+    moved       = empty_slot();
+    split_image = '0;
+    first_count = overflow ? 5'd16 : sequence_count;
+    for (int j = 0; j < ROW_ENTRIES; j++) begin
+      first_image[j] = sequence_slots[j];
+    end
+    if (overflow) begin
+      if (back_spill == SPILL_NEXT) begin
+        moved = sequence_slots[ROW_ENTRIES];
+      end else if (back_spill == SPILL_PREV) begin
+        moved = sequence_slots[0];
+        for (int j = 0; j < ROW_ENTRIES; j++) begin
+          first_image[j] = sequence_slots[j+1];
+        end
+      end else begin
+        first_count = 5'd8;
+        for (int j = 0; j < ROW_ENTRIES; j++) begin
+          if (j >= 8) begin
+            first_image[j].valid = 1'b0;
+          end
+          if (j < 9) begin
+            split_image[j] = sequence_slots[j+8];
+          end
+        end
+      end
+    end
+  end
+
+  // Image registers
+  row_t       merge_image;
+  row_t       second_image;
+  logic [4:0] second_count;
+  slot_t      second_new;
+  logic [4:0] second_position;
+  logic       second_insert;
+  logic       landing_split;
+  slot_t      back_moved;
+  row_t       back_compact_b;
+  logic [4:0] back_count_b;
+  logic [4:0] back_position_b;
+
+  always_ff @(posedge clk) begin
+    if (phase_c0) begin
+      back_moved      <= moved;
+      back_compact_b  <= incoming_compact;
+      back_count_b    <= incoming_count;
+      back_position_b <= position_y;
+      landing_split   <= overflow && (back_spill == SPILL_SPLIT) && (back_kind == KIND_INSERT);
+      back_overflow   <= overflow;
+      if (back_kind == KIND_INSERT) begin
+        image1       <= first_image;
+        image1_count <= first_count;
+      end
+      image2       <= split_image;
+      image2_count <= 5'd9;
+    end else if (phase_c1) begin
+      if (back_kind == KIND_MERGE) begin
+        image1       <= merge_image;
+        image1_count <= back_count_a + back_count_b;
+      end
+      if (!landing_split) begin
+        image2       <= second_image;
+        image2_count <= second_count;
+      end
+    end
+  end
+
+  // Second image, C1: moved slot or secondary insertion into B, or A and B merged
+
+  // B's slots shifted up by A's count, then A's slots below that count
+  row_t merge_shifted;
+
+  always_comb begin
+    merge_shifted = back_compact_b;
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      if (back_count_a[bit_index]) begin
+        for (int j = ROW_ENTRIES - 1; j >= 0; j--) begin
+          if (j >= (1 << bit_index)) begin
+            merge_shifted[j] = merge_shifted[j - (1 << bit_index)];
+          end else begin
+            merge_shifted[j] = empty_slot();
+          end
+        end
+      end
+    end
+    for (int j = 0; j < ROW_ENTRIES; j++) begin
+      merge_image[j] = (5'(j) < back_count_a) ? back_compact_a[j] : merge_shifted[j];
+    end
+  end
+
+  always_comb begin
+    second_insert   = 1'b0;
+    second_new      = back_moved;
+    second_position = '0;
+    if (back_moved.valid) begin
+      second_insert   = 1'b1;
+      second_position = (back_spill == SPILL_PREV) ? back_count_b : 5'd0;
+    end else if (back_y.valid && !back_y_same) begin
+      second_insert   = 1'b1;
+      second_new      = insertion_slot(back_y);
+      second_position = back_position_b;
+    end
+    second_count = back_count_b + {4'd0, second_insert};
+    for (int j = 0; j < ROW_ENTRIES; j++) begin
+      second_image[j] = back_compact_b[j];
+      if (second_insert && (5'(j) > second_position) && (j > 0)) begin
+        second_image[j] = back_compact_b[j-1];
+      end
+      if (second_insert && (5'(j) == second_position)) begin
+        second_image[j] = second_new;
+      end
+      if (5'(j) >= second_count) begin
+        second_image[j].valid = 1'b0;
+      end
+    end
+  end
+
+  // Counts after the landing operation, for the front's plan
+  always_comb begin
+    landing_adds_b  = back_y.valid && !back_y_same;
+    landing_count_a = phase_c0 ? first_count : image1_count;
+    landing_count_b = phase_c0 ? incoming_count + 5'd1 : second_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_c1) begin
+      image2_used <= (back_kind == KIND_INSERT) && (landing_split || second_insert);
+    end
+  end
+
+  // Decision of this slot against the rows being rewritten, C1
+  logic decision_in_a;
+  logic decision_in_b;
+
+  always_ff @(posedge clk) begin
+    if (phase_c1) begin
+      decision_in_a <= (back_kind != KIND_NONE) && (dec1_pointer == back_pointer_a);
+      decision_in_b <= (back_kind != KIND_NONE) && back_has_b && (dec1_pointer == back_pointer_b);
+    end
+  end
+
+  // Free rows
+  logic [ROWS-1:0]         free_rows;
+  logic [ROWS-1:0]         free_before;
+  logic [ROWS-1:0]         free_onehot;
+  logic [ROW_PTR_BITS-1:0] free_pointer;
+
+  always_comb begin
+    free_before = free_rows;
+    for (int step = 1; step < ROWS; step = step * 2) begin
+      free_before = free_before | (free_before << step);
+    end
+    free_onehot  = free_rows & ~(free_before << 1);
+    free_pointer = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (free_onehot[r]) begin
+        free_pointer = free_pointer | ROW_PTR_BITS'(r);
+      end
+    end
+  end
+
+  // Landing, C2: late delete, least start tags, summary ports
+  logic [ROW_ENTRIES-1:0] hit1;
+  logic [ROW_ENTRIES-1:0] hit2;
+  logic                   late_delete;
+  least_pair_t            pair1;
+  least_pair_t            pair2;
+  logic                   back_lands;
+
+  assign back_lands = phase_c2 && (back_kind != KIND_NONE);
+
+  function automatic logic slot_hit(input slot_t slot);
+    return dec2_valid && slot.valid && (slot.origin == dec2_position) &&
+           (((slot.source == FROM_A) && decision_in_a) || ((slot.source == FROM_B) && decision_in_b));
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < ROW_ENTRIES; j++) begin
+      hit1[j] = slot_hit(image1[j]) && (5'(j) < image1_count);
+      hit2[j] = slot_hit(image2[j]) && (5'(j) < image2_count) && image2_used;
+    end
+    mask1       = low_mask(image1_count) & ~hit1;
+    mask2       = low_mask(image2_count) & ~hit2;
+    late_delete = back_lands && ((|hit1) || (|hit2));
+  end
+
+  assign pair1 = least_two(row_starts(image1), mask1);
+  assign pair2 = least_two(row_starts(image2), mask2);
+
+  assign land_valid = phase_c2;
+  assign land_split = back_lands && landing_split;
+  assign land_merge = back_lands && (back_kind == KIND_MERGE);
+  assign land_index = back_index_a;
+
+  assign p1_valid     = back_lands;
+  assign p1_index     = back_index_a;
+  assign p1_pointer   = back_pointer_a;
+  assign p1_keep_head = image1_count == 5'd0;
+  assign p1_head      = image1[0].finish;
+  assign p1_mask      = mask1;
+  assign p1_count     = image1_count - {4'd0, |hit1};
+  assign p1_least     = pair1.least;
+  assign p1_second    = pair1.second;
+
+  always_comb begin
+    p2_index   = back_index_b;
+    p2_pointer = back_pointer_b;
+    if (landing_split) begin
+      p2_index   = back_index_a + 7'd1;
+      p2_pointer = free_pointer;
+    end
+  end
+
+  assign p2_valid  = back_lands && image2_used;
+  assign p2_head   = image2[0].finish;
+  assign p2_mask   = mask2;
+  assign p2_count  = image2_count - {4'd0, |hit2};
+  assign p2_least  = pair2.least;
+  assign p2_second = pair2.second;
+
+  assign delete_valid  = win_valid && !late_delete;
+  assign delete_mask   = dec2_mask;
+  assign delete_count  = decision_count;
+  assign delete_least  = decision_pair.least;
+  assign delete_second = decision_pair.second;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      free_rows    <= '1;
+      free_rows[0] <= 1'b0;
+    end else if (back_lands) begin
+      if (landing_split) begin
+        free_rows[free_pointer] <= 1'b0;
+      end
+      if (back_kind == KIND_MERGE) begin
+        free_rows[back_pointer_b] <= 1'b1;
+      end
+    end
+  end
+
+  // Images just landed, kept for forwarding into the next C0
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      landed1_valid <= 1'b0;
+      landed2_valid <= 1'b0;
+    end else if (phase_c2) begin
+      landed1_valid <= back_kind == KIND_INSERT;
+      landed2_valid <= p2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_c2) begin
+      landed1_pointer <= back_pointer_a;
+      landed1_mask    <= mask1;
+      landed2_pointer <= p2_pointer;
+      landed2_mask    <= mask2;
+    end
+  end
+
+  // ==========================================================================
+  // Store ports
+  // ==========================================================================
+  // C0 decision read, C1 row A read and first image write, C2 row B read and
+  // second image write. The decision never reads a row still being written.
+  // The next operation's reads of rows still landing are replaced by the
+  // image registers, so the macro's old word is never used.
+  always_comb begin
+    store_read_enable   = 1'b0;
+    store_read_address  = decision_pointer;
+    store_write_enable  = 1'b0;
+    store_write_address = back_pointer_a;
+    store_write_data    = pack_row(image1);
+    if (phase_c0) begin
+      store_read_enable  = decision_take;
+      store_read_address = decision_pointer;
+    end
+    if (phase_c1) begin
+      store_read_enable  = front_kind != KIND_NONE;
+      store_read_address = front_pointer_a;
+      store_write_enable = back_kind == KIND_INSERT;
+    end
+    if (phase_c2) begin
+      store_read_enable  = front_has_b && (front_kind != KIND_NONE);
+      store_read_address = front_pointer_b;
+      if (back_kind == KIND_MERGE) begin
+        store_write_enable = 1'b1;
+      end else if (back_kind == KIND_INSERT && image2_used) begin
+        store_write_enable  = 1'b1;
+        store_write_address = p2_pointer;
+        store_write_data    = pack_row(image2);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Least start tags for virtual time
+  // ==========================================================================
+  logic landing_least_valid;
+  tag_t landing_least;
+  logic front_least_valid;
+  tag_t front_least;
+
+  function automatic logic [TAG_BITS:0] least_of(input logic a_valid, input tag_t a, input logic b_valid, input tag_t b);
+    if (!a_valid) begin
+      return {b_valid, b};
+    end
+    if (!b_valid) begin
+      return {1'b1, a};
+    end
+    return {1'b1, tag_min(a, b)};
+  endfunction
+
+  logic [TAG_BITS:0] queue_pair;
+  logic [TAG_BITS:0] landing_pair;
+  logic [TAG_BITS:0] front_pair;
+  logic [TAG_BITS:0] kept_pair;
+  logic [TAG_BITS:0] stored_pair;
+
+  always_comb begin
+    queue_pair = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_pair = least_of(queue_pair[TAG_BITS], queue_pair[TAG_BITS-1:0], queue[i].valid, queue[i].flow_start);
+    end
+  end
+
+  assign landing_pair = least_of(back_x.valid && (back_kind == KIND_INSERT), back_x.flow_start,
+                                 back_y.valid && (back_kind == KIND_INSERT), back_y.flow_start);
+  assign front_pair   = least_of(front_x.valid && (front_kind == KIND_INSERT), front_x.flow_start,
+                                 queue_pair[TAG_BITS], queue_pair[TAG_BITS-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (phase_c1) begin
+      {landing_least_valid, landing_least} <= landing_pair;
+      {front_least_valid, front_least}     <= front_pair;
+    end
+  end
+
+  // Entries other than the winner's, the winner's remaining flows, and the
+  // insertions landing in this slot
+  assign kept_pair   = least_of(tree_valid, tree_least, new_least_valid, new_least);
+  assign stored_pair = least_of(kept_pair[TAG_BITS], kept_pair[TAG_BITS-1:0], landing_least_valid, landing_least);
+
+  assign stored_least_valid  = stored_pair[TAG_BITS];
+  assign stored_least        = stored_pair[TAG_BITS-1:0];
+  assign pending_least_valid = front_least_valid;
+  assign pending_least       = front_least;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // The entry chosen in C0 holds a flow at or below T, and the free pool is
+  // never empty when a split lands.
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      if (phase_c1 && dec1_valid) begin
+        assert (|row_eligible);
+      end
+      if (land_split) begin
+        assert (|free_rows);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      structure_empty <= 1'b1;
+    end else if (phase_c2) begin
+      structure_empty <= !stored_least_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,505 @@
+// ----------------------------------------------------------------------------
+// wfq_summary.sv
+// Summary array: searches, entry shifts, least-start tree
+// ----------------------------------------------------------------------------
+
+module wfq_summary
+  import wfq_pkg::*;
+#(
+  parameter int SUMMARY_ENTRIES = 128
+) (
+  input  logic                    clk,
+  input  logic                    core_reset,
+  input  logic                    scan_en,
+  input  logic [2:0]              slot_phase,
+
+  // Decision search, C0
+  input  logic                    decision_request,
+  input  tag_t                    threshold,
+  output logic                    decision_found,
+  output logic [ROW_PTR_BITS-1:0] decision_pointer,
+  output logic [ROW_ENTRIES-1:0]  decision_mask,
+  output tag_t                    winner_least,
+  output tag_t                    winner_second,
+  output logic                    winner_taken,
+  output logic [6:0]              winner_index,
+
+  // Insertion-target search, C0 and C1
+  input  tag_t                    search_finish,
+  output logic [6:0]              search_index,
+  output logic [4:0]              search_count,
+  output logic                    search_prev_valid,
+  output logic [4:0]              search_prev_count,
+  output logic                    search_next_valid,
+  output logic [4:0]              search_next_count,
+  output logic                    entries_full,
+  output logic                    entries_nearly_full,
+
+  // Entry fetch, target or by index
+  input  logic                    fetch_by_index,
+  input  logic [6:0]              fetch_index,
+  output logic [ROW_PTR_BITS-1:0] fetch_pointer,
+  output logic [ROW_ENTRIES-1:0]  fetch_mask,
+
+  // Merge finder, C0
+  output logic                    merge_found,
+  output logic [6:0]              merge_index,
+  output logic [ROW_PTR_BITS-1:0] merge_pointer,
+  output logic [ROW_ENTRIES-1:0]  merge_mask,
+
+  // Least start tag over the entries, C2
+  output logic                    tree_valid,
+  output tag_t                    tree_least,
+
+  // Landing, C2
+  input  logic                    land_valid,
+  input  logic                    land_split,
+  input  logic                    land_merge,
+  input  logic [6:0]              land_index,
+  input  logic                    p1_valid,
+  input  logic [6:0]              p1_index,
+  input  logic [ROW_PTR_BITS-1:0] p1_pointer,
+  input  logic                    p1_keep_head,
+  input  tag_t                    p1_head,
+  input  logic [ROW_ENTRIES-1:0]  p1_mask,
+  input  logic [4:0]              p1_count,
+  input  tag_t                    p1_least,
+  input  tag_t                    p1_second,
+  input  logic                    p2_valid,
+  input  logic [6:0]              p2_index,
+  input  logic [ROW_PTR_BITS-1:0] p2_pointer,
+  input  tag_t                    p2_head,
+  input  logic [ROW_ENTRIES-1:0]  p2_mask,
+  input  logic [4:0]              p2_count,
+  input  tag_t                    p2_least,
+  input  tag_t                    p2_second,
+  input  logic                    delete_valid,
+  input  logic [ROW_ENTRIES-1:0]  delete_mask,
+  input  logic [4:0]              delete_count,
+  input  tag_t                    delete_least,
+  input  tag_t                    delete_second
+);
+
+  localparam int N      = SUMMARY_ENTRIES;
+  localparam int LEAVES = 128;
+
+  // --------------------------------------------------------------------------
+  // Entry state
+  // --------------------------------------------------------------------------
+  logic                    entry_valid   [N];
+  tag_t                    entry_least   [N];
+  tag_t                    entry_second  [N];
+  tag_t                    entry_head    [N];
+  logic [ROW_ENTRIES-1:0]  entry_mask    [N];
+  logic [4:0]              entry_count   [N];
+  logic [ROW_PTR_BITS-1:0] entry_pointer [N];
+
+  logic [N-1:0] stored;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      stored[e] = entry_valid[e] && (entry_count[e] != 5'd0);
+    end
+  end
+
+  assign entries_full        = entry_valid[N-1];
+  assign entries_nearly_full = entry_valid[N-2];
+
+  // --------------------------------------------------------------------------
+  // First-one select over the entries
+  // --------------------------------------------------------------------------
+  function automatic logic [N-1:0] first_one(input logic [N-1:0] request);
+    logic [N-1:0] earlier;
+    earlier = request;
+    for (int step = 1; step < N; step = step * 2) begin
+      earlier = earlier | (earlier << step);
+    end
+    return request & ~(earlier << 1);
+  endfunction
+
+  function automatic logic [6:0] encode(input logic [N-1:0] onehot);
+    logic [6:0] index;
+    index = 7'd0;
+    for (int e = 0; e < N; e++) begin
+      if (onehot[e]) begin
+        index = index | 7'(e);
+      end
+    end
+    return index;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Decision search
+  // --------------------------------------------------------------------------
+  logic [N-1:0] eligible;
+  logic [N-1:0] decision_onehot;
+  logic [N-1:0] winner_onehot;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      eligible[e] = stored[e] && tag_le(entry_least[e], threshold);
+    end
+  end
+
+  assign decision_onehot = first_one(eligible);
+  assign decision_found  = |eligible;
+
+  always_comb begin
+    decision_pointer = '0;
+    decision_mask    = '0;
+    for (int e = 0; e < N; e++) begin
+      decision_pointer = decision_pointer | ({ROW_PTR_BITS{decision_onehot[e]}} & entry_pointer[e]);
+      decision_mask    = decision_mask | ({ROW_ENTRIES{decision_onehot[e]}} & entry_mask[e]);
+    end
+  end
+
+  // The winner's entry stays selected until the next decision search
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      winner_taken <= 1'b0;
+    end else if (slot_phase[0]) begin
+      winner_taken <= decision_request && decision_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_phase[0]) begin
+      winner_onehot <= decision_onehot;
+    end
+  end
+
+  assign winner_index = encode(winner_onehot);
+
+  always_comb begin
+    winner_least  = '0;
+    winner_second = '0;
+    for (int e = 0; e < N; e++) begin
+      winner_least  = winner_least | ({TAG_BITS{winner_onehot[e]}} & entry_least[e]);
+      winner_second = winner_second | ({TAG_BITS{winner_onehot[e]}} & entry_second[e]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Insertion-target search
+  // --------------------------------------------------------------------------
+  // Heads are in finish order, so the entries at or below the tag form a
+  // prefix and the target is found locally without a priority chain.
+  logic [N-1:0] head_le;
+  logic [N-1:0] target_onehot;
+  logic [N-1:0] fetch_onehot;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      head_le[e] = entry_valid[e] && tag_le(entry_head[e], search_finish);
+    end
+    for (int e = 0; e < N - 1; e++) begin
+      target_onehot[e] = head_le[e] && !head_le[e+1];
+    end
+    target_onehot[N-1] = head_le[N-1];
+    target_onehot[0]   = target_onehot[0] || !head_le[0];
+  end
+
+  assign search_index = encode(target_onehot);
+
+  always_comb begin
+    search_count      = '0;
+    search_prev_valid = 1'b0;
+    search_prev_count = '0;
+    search_next_valid = 1'b0;
+    search_next_count = '0;
+    for (int e = 0; e < N; e++) begin
+      search_count = search_count | ({5{target_onehot[e]}} & entry_count[e]);
+      if (e > 0) begin
+        search_prev_valid = search_prev_valid | (target_onehot[e] & entry_valid[e-1]);
+        search_prev_count = search_prev_count | ({5{target_onehot[e]}} & entry_count[e-1]);
+      end
+      if (e < N - 1) begin
+        search_next_valid = search_next_valid | (target_onehot[e] & entry_valid[e+1]);
+        search_next_count = search_next_count | ({5{target_onehot[e]}} & entry_count[e+1]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      fetch_onehot[e] = fetch_by_index ? (fetch_index == 7'(e)) : target_onehot[e];
+    end
+  end
+
+  always_comb begin
+    fetch_pointer = '0;
+    fetch_mask    = '0;
+    for (int e = 0; e < N; e++) begin
+      fetch_pointer = fetch_pointer | ({ROW_PTR_BITS{fetch_onehot[e]}} & entry_pointer[e]);
+      fetch_mask    = fetch_mask | ({ROW_ENTRIES{fetch_onehot[e]}} & entry_mask[e]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Merge finder
+  // --------------------------------------------------------------------------
+  logic [N-1:0] pair_sparse;
+  logic [N-1:0] merge_onehot;
+  logic [5:0]   pair_sum [N];
+
+  always_comb begin
+    for (int e = 0; e < N - 1; e++) begin
+      pair_sum[e]    = {1'b0, entry_count[e]} + {1'b0, entry_count[e+1]};
+      pair_sparse[e] = entry_valid[e] && entry_valid[e+1] && (pair_sum[e] <= 6'd16);
+    end
+    pair_sum[N-1]    = '0;
+    pair_sparse[N-1] = 1'b0;
+  end
+
+  assign merge_onehot = first_one(pair_sparse);
+  assign merge_found  = |pair_sparse;
+  assign merge_index  = encode(merge_onehot);
+
+  always_comb begin
+    merge_pointer = '0;
+    merge_mask    = '0;
+    for (int e = 0; e < N; e++) begin
+      merge_pointer = merge_pointer | ({ROW_PTR_BITS{merge_onehot[e]}} & entry_pointer[e]);
+      merge_mask    = merge_mask | ({ROW_ENTRIES{merge_onehot[e]}} & entry_mask[e]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Least-start tree
+  // --------------------------------------------------------------------------
+  // Five levels in C1 with the winner's entry left out, two more in C2. The
+  // summary only changes at the end of C2, so the result is exact for it.
+  logic [LEAVES-1:0] leaf_valid;
+  tag_t              leaf_tag [LEAVES];
+  logic              stage_valid [4];
+  tag_t              stage_tag   [4];
+  logic              level_valid [LEAVES];
+  tag_t              level_tag   [LEAVES];
+
+  always_comb begin
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      if (leaf < N) begin
+        leaf_valid[leaf] = stored[leaf] && !(winner_taken && winner_onehot[leaf]);
+        leaf_tag[leaf]   = entry_least[leaf];
+      end else begin
+        leaf_valid[leaf] = 1'b0;
+        leaf_tag[leaf]   = '0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      level_valid[leaf] = leaf_valid[leaf];
+      level_tag[leaf]   = leaf_tag[leaf];
+    end
+    for (int width = LEAVES / 2; width >= 4; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        if (!level_valid[2*node]) begin
+          level_tag[node] = level_tag[2*node+1];
+        end else if (!level_valid[2*node+1]) begin
+          level_tag[node] = level_tag[2*node];
+        end else begin
+          level_tag[node] = tag_min(level_tag[2*node], level_tag[2*node+1]);
+        end
+        level_valid[node] = level_valid[2*node] || level_valid[2*node+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int node = 0; node < 4; node++) begin
+      stage_valid[node] <= level_valid[node];
+      stage_tag[node]   <= level_tag[node];
+    end
+  end
+
+  logic pair_valid [2];
+  tag_t pair_tag   [2];
+
+  always_comb begin
+    for (int node = 0; node < 2; node++) begin
+      pair_valid[node] = stage_valid[2*node] || stage_valid[2*node+1];
+      if (!stage_valid[2*node]) begin
+        pair_tag[node] = stage_tag[2*node+1];
+      end else if (!stage_valid[2*node+1]) begin
+        pair_tag[node] = stage_tag[2*node];
+      end else begin
+        pair_tag[node] = tag_min(stage_tag[2*node], stage_tag[2*node+1]);
+      end
+    end
+    tree_valid = pair_valid[0] || pair_valid[1];
+    if (!pair_valid[0]) begin
+      tree_least = pair_tag[1];
+    end else if (!pair_valid[1]) begin
+      tree_least = pair_tag[0];
+    end else begin
+      tree_least = tag_min(pair_tag[0], pair_tag[1]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry update network
+  // --------------------------------------------------------------------------
+  // A split opens index land_index+1 (written by port 2); a merge removes
+  // index land_index+1. The deleted entry follows its shift. Each entry has
+  // two clock gates: the link fields (valid, head, pointer) and the content
+  // fields (mask, count, least, second), which a delete alone changes. With
+  // every source deselected during reset, the fields of entry 0 clear to an
+  // empty sublist on row 0.
+  logic [N-1:0] from_previous;
+  logic [N-1:0] from_next;
+  logic [N-1:0] port1_hit;
+  logic [N-1:0] port2_hit;
+  logic [N-1:0] delete_hit;
+  logic [N-1:0] link_enable;
+  logic [N-1:0] content_enable;
+  logic [N-1:0] link_clk;
+  logic [N-1:0] content_clk;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      from_previous[e] = land_valid && land_split && (7'(e) > land_index);
+      from_next[e]     = land_valid && land_merge && (7'(e) > land_index);
+      port1_hit[e]     = land_valid && p1_valid && (p1_index == 7'(e));
+      port2_hit[e]     = land_valid && p2_valid && (p2_index == 7'(e));
+      if (from_previous[e]) begin
+        delete_hit[e] = (e > 0) ? winner_onehot[e-1] : 1'b0;
+      end else if (from_next[e]) begin
+        delete_hit[e] = (e < N - 1) ? winner_onehot[e+1] : 1'b0;
+      end else begin
+        delete_hit[e] = winner_onehot[e];
+      end
+      delete_hit[e]     = delete_hit[e] && land_valid && delete_valid;
+      link_enable[e]    = core_reset || from_previous[e] || from_next[e] || (port1_hit[e] && !p1_keep_head) || port2_hit[e];
+      content_enable[e] = core_reset || from_previous[e] || from_next[e] || port1_hit[e] || port2_hit[e] || delete_hit[e];
+    end
+  end
+
+  for (genvar e = 0; e < N; e++) begin : g_entry
+    logic                    select_port1;
+    logic                    select_port2;
+    logic                    select_delete;
+    logic                    select_previous;
+    logic                    select_next;
+    logic                    content_previous;
+    logic                    content_next;
+    logic                    valid_q;
+    tag_t                    least_q;
+    tag_t                    second_q;
+    tag_t                    head_q;
+    logic [ROW_ENTRIES-1:0]  mask_q;
+    logic [4:0]              count_q;
+    logic [ROW_PTR_BITS-1:0] pointer_q;
+    logic                    neighbour_valid;
+    tag_t                    neighbour_least;
+    tag_t                    neighbour_second;
+    tag_t                    neighbour_head;
+    logic [ROW_ENTRIES-1:0]  neighbour_mask;
+    logic [4:0]              neighbour_count;
+    logic [ROW_PTR_BITS-1:0] neighbour_pointer;
+
+    assign entry_valid[e]   = valid_q;
+    assign entry_least[e]   = least_q;
+    assign entry_second[e]  = second_q;
+    assign entry_head[e]    = head_q;
+    assign entry_mask[e]    = mask_q;
+    assign entry_count[e]   = count_q;
+    assign entry_pointer[e] = pointer_q;
+
+    wfq_clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (link_enable[e]),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk[e])
+    );
+
+    wfq_clock_gate u_content_gate (
+      .clk         (clk),
+      .enable      (content_enable[e]),
+      .test_enable (scan_en),
+      .gated_clk   (content_clk[e])
+    );
+
+    // One source per field group
+    assign select_port1     = port1_hit[e];
+    assign select_port2     = port2_hit[e] && !port1_hit[e];
+    assign select_delete    = delete_hit[e] && !port1_hit[e] && !port2_hit[e];
+    assign select_previous  = from_previous[e] && !port1_hit[e] && !port2_hit[e];
+    assign select_next      = from_next[e] && !port1_hit[e] && !port2_hit[e];
+    assign content_previous = select_previous && !delete_hit[e];
+    assign content_next     = select_next && !delete_hit[e];
+
+    // Shift neighbours, empty beyond the ends
+    always_comb begin
+      neighbour_valid   = 1'b0;
+      neighbour_least   = '0;
+      neighbour_second  = '0;
+      neighbour_head    = '0;
+      neighbour_mask    = '0;
+      neighbour_count   = '0;
+      neighbour_pointer = '0;
+      if (e > 0) begin
+        if (from_previous[e]) begin
+          neighbour_valid   = entry_valid[e-1];
+          neighbour_least   = entry_least[e-1];
+          neighbour_second  = entry_second[e-1];
+          neighbour_head    = entry_head[e-1];
+          neighbour_mask    = entry_mask[e-1];
+          neighbour_count   = entry_count[e-1];
+          neighbour_pointer = entry_pointer[e-1];
+        end
+      end
+      if (e < N - 1) begin
+        if (from_next[e]) begin
+          neighbour_valid   = entry_valid[e+1];
+          neighbour_least   = entry_least[e+1];
+          neighbour_second  = entry_second[e+1];
+          neighbour_head    = entry_head[e+1];
+          neighbour_mask    = entry_mask[e+1];
+          neighbour_count   = entry_count[e+1];
+          neighbour_pointer = entry_pointer[e+1];
+        end
+      end
+    end
+
+    // Link fields
+    always_ff @(posedge link_clk[e]) begin
+      if (core_reset) begin
+        valid_q <= (e == 0);
+      end else begin
+        valid_q <= select_port1 || select_port2 || ((select_previous || select_next) && neighbour_valid);
+      end
+    end
+
+    always_ff @(posedge link_clk[e]) begin
+      head_q    <= ({TAG_BITS{select_port1}} & p1_head) |
+                   ({TAG_BITS{select_port2}} & p2_head) |
+                   ({TAG_BITS{select_previous || select_next}} & neighbour_head);
+      pointer_q <= ({ROW_PTR_BITS{select_port1}} & p1_pointer) |
+                   ({ROW_PTR_BITS{select_port2}} & p2_pointer) |
+                   ({ROW_PTR_BITS{select_previous || select_next}} & neighbour_pointer);
+    end
+
+    // Content fields
+    always_ff @(posedge content_clk[e]) begin
+      mask_q   <= ({ROW_ENTRIES{select_port1}} & p1_mask) |
+                  ({ROW_ENTRIES{select_port2}} & p2_mask) |
+                  ({ROW_ENTRIES{select_delete}} & delete_mask) |
+                  ({ROW_ENTRIES{content_previous || content_next}} & neighbour_mask);
+      count_q  <= ({5{select_port1}} & p1_count) |
+                  ({5{select_port2}} & p2_count) |
+                  ({5{select_delete}} & delete_count) |
+                  ({5{content_previous || content_next}} & neighbour_count);
+      least_q  <= ({TAG_BITS{select_port1}} & p1_least) |
+                  ({TAG_BITS{select_port2}} & p2_least) |
+                  ({TAG_BITS{select_delete}} & delete_least) |
+                  ({TAG_BITS{content_previous || content_next}} & neighbour_least);
+      second_q <= ({TAG_BITS{select_port1}} & p1_second) |
+                  ({TAG_BITS{select_port2}} & p2_second) |
+                  ({TAG_BITS{select_delete}} & delete_second) |
+                  ({TAG_BITS{content_previous || content_next}} & neighbour_second);
+    end
+  end
+
+endmodule

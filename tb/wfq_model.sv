@@ -1,0 +1,498 @@
+// ----------------------------------------------------------------------------
+// wfq_model.sv
+// Transaction-level WF2Q+ reference model and scoreboard
+// ----------------------------------------------------------------------------
+
+class wfq_model;
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+  localparam int FLOWS       = 1024;
+  localparam int CAPACITY    = 1024;
+  localparam int RECORDS     = 4;
+  localparam int RESET_RECIP = 4095;
+  localparam int TAG_LAG     = 12;
+
+  typedef struct packed {
+    logic [9:0]  flow;
+    logic [18:0] start;
+    logic [18:0] finish;
+    logic [18:0] finish_high;
+    logic [11:0] recip;
+    logic [13:0] length;
+    logic        known;
+  } record_t;
+
+  // ---------------------------------------------------------------------------
+  // Flow context
+  // ---------------------------------------------------------------------------
+  bit [11:0] recip       [FLOWS];
+  bit [18:0] last_finish [FLOWS];
+  bit [18:0] last_finish_high [FLOWS];
+  bit        last_finish_known [FLOWS];
+  bit [1:0]  age         [FLOWS];
+  bit        active      [FLOWS];
+  bit [13:0] head_length [FLOWS];
+
+  // Structure contents
+  bit        stored       [FLOWS];
+  bit [18:0] start_tag    [FLOWS];
+  bit [18:0] finish_tag   [FLOWS];
+  longint    order        [FLOWS];
+  longint    stored_cycle [FLOWS];
+  bit        by_enqueue   [FLOWS];
+  bit        tag_known    [FLOWS];
+
+  // Upper bounds of the tags: the scheduler takes V a few cycles after the
+  // port, so a start tag lies between max(V, base) at the port and at
+  // TAG_LAG cycles later.
+  bit [18:0] start_high   [FLOWS];
+  bit [18:0] finish_high  [FLOWS];
+  bit [18:0] base_high    [FLOWS];
+  bit        base_none    [FLOWS];
+  bit [18:0] step         [FLOWS];
+  int        bound_flow[$];
+  longint    bound_cycle[$];
+  longint    history_cycle[$];
+  bit [25:0] history_vtime[$];
+  longint    order_next;
+  int        stored_count;
+
+  // Scheduler state
+  bit [25:0] vtime;
+  bit        vtime_known;
+  longint    now_cycle;
+  int        settle_window;
+  record_t   records[$];
+  int        flow_count;
+  longint    grant_count;
+  int        floor_inflight_events;
+  int        floor_stored_events;
+  int        age_ticks;
+  int        unchecked;
+  int        early_grants;
+  longint    v_advance;
+
+  function new();
+    reset();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Modular tag arithmetic
+  // ---------------------------------------------------------------------------
+  static function bit tag_le(bit [18:0] a, bit [18:0] b);
+    bit [18:0] difference;
+    difference = b - a;
+    return !difference[18];
+  endfunction
+
+  static function bit tag_lt(bit [18:0] a, bit [18:0] b);
+    return (a != b) && tag_le(a, b);
+  endfunction
+
+  static function bit [18:0] tag_max(bit [18:0] a, bit [18:0] b);
+    return tag_le(a, b) ? b : a;
+  endfunction
+
+  static function bit [18:0] increment(bit [13:0] length, bit [11:0] r);
+    int unsigned product;
+    product = length * r;
+    return 19'((product + 511) >> 9);
+  endfunction
+
+  function bit [18:0] vtag();
+    return vtime[25:7];
+  endfunction
+
+  // Signed distance of a tag from V
+  function int distance(bit [18:0] tag);
+    bit [18:0] difference;
+    int        result;
+    difference = tag - vtag();
+    result = int'(difference);
+    if (difference[18])
+      result = result - (1 << 19);
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reset and sweep
+  // ---------------------------------------------------------------------------
+  function void reset();
+    for (int f = 0; f < FLOWS; f++) begin
+      recip[f]        = 12'(RESET_RECIP);
+      last_finish[f]  = '0;
+      last_finish_high[f] = '0;
+      last_finish_known[f] = 1'b1;
+      age[f]          = '0;
+      active[f]       = 1'b0;
+      head_length[f]  = '0;
+      stored[f]       = 1'b0;
+      start_tag[f]    = '0;
+      finish_tag[f]   = '0;
+      order[f]        = 0;
+      stored_cycle[f] = 0;
+    end
+    order_next            = 0;
+    stored_count          = 0;
+    vtime                 = '0;
+    vtime_known           = 1'b1;
+    now_cycle             = 0;
+    settle_window         = 40;
+    records.delete();
+    bound_flow.delete();
+    bound_cycle.delete();
+    history_cycle.delete();
+    history_vtime.delete();
+    flow_count            = 0;
+    grant_count           = 0;
+    floor_inflight_events = 0;
+    floor_stored_events   = 0;
+    age_ticks             = 0;
+    unchecked             = 0;
+    early_grants          = 0;
+    v_advance             = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Insertions
+  // ---------------------------------------------------------------------------
+  function void insert(int flow, bit [18:0] start, bit [13:0] length, bit [11:0] r, longint cycle,
+                       bit [18:0] high_base, bit no_base, bit base_known);
+    start_tag[flow]    = start;
+    finish_tag[flow]   = start + increment(length, r);
+    step[flow]         = increment(length, r);
+    base_high[flow]    = high_base;
+    base_none[flow]    = no_base;
+    start_high[flow]   = no_base ? vtag() : tag_max(vtag(), high_base);
+    finish_high[flow]  = start_high[flow] + step[flow];
+    bound_flow.push_back(flow);
+    bound_cycle.push_back(cycle);
+    head_length[flow]  = length;
+    stored[flow]       = 1'b1;
+    order[flow]        = order_next;
+    stored_cycle[flow] = cycle;
+    tag_known[flow]    = vtime_known && (no_base || base_known);
+    order_next++;
+    stored_count++;
+  endfunction
+
+  function bit [18:0] enqueue_start(int flow);
+    if (age[flow] == 2'd3)
+      return vtag();
+    return tag_max(vtag(), last_finish[flow]);
+  endfunction
+
+  // New-flow enqueue: idle flow becomes backlogged
+  function void enqueue_new(int flow, bit [13:0] length, longint cycle);
+    insert(flow, enqueue_start(flow), length, recip[flow], cycle, last_finish_high[flow], age[flow] == 2'd3,
+           last_finish_known[flow]);
+    by_enqueue[flow] = 1'b1;
+    active[flow] = 1'b1;
+    flow_count++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Decision
+  // ---------------------------------------------------------------------------
+  function bit least_start(output bit [18:0] smin);
+    bit found;
+    found = 1'b0;
+    smin  = '0;
+    for (int f = 0; f < FLOWS; f++)
+      if (stored[f] && (!found || tag_lt(start_tag[f], smin))) begin
+        smin  = start_tag[f];
+        found = 1'b1;
+      end
+    return found;
+  endfunction
+
+  function bit [18:0] threshold();
+    bit [18:0] smin;
+    if (least_start(smin))
+      return tag_max(vtag(), smin);
+    return vtag();
+  endfunction
+
+  // Least finish tag among eligible flows, ties to the earlier insertion
+  function int predict();
+    bit [18:0] t;
+    int        best;
+    t    = threshold();
+    best = -1;
+    for (int f = 0; f < FLOWS; f++)
+      if (stored[f] && tag_le(start_tag[f], t))
+        if (best < 0 || tag_lt(finish_tag[f], finish_tag[best]) ||
+            (finish_tag[f] == finish_tag[best] && order[f] < order[best]))
+          best = f;
+    return best;
+  endfunction
+
+  // V held after the last grant at or before a cycle
+  function bit [18:0] vtag_at(longint at);
+    for (int i = history_cycle.size() - 1; i >= 0; i--)
+      if (history_cycle[i] <= at)
+        return history_vtime[i][25:7];
+    return history_vtime.size() > 0 ? history_vtime[0][25:7] : vtag();
+  endfunction
+
+  function void settle_bound(int flow, bit [18:0] v);
+    bit [18:0] candidate;
+    candidate = base_none[flow] ? v : tag_max(v, base_high[flow]);
+    if (tag_lt(start_high[flow], candidate)) begin
+      start_high[flow]  = candidate;
+      finish_high[flow] = candidate + step[flow];
+    end
+  endfunction
+
+  // Raise the bounds of insertions whose tag arithmetic is surely done
+  function void settle_bounds(longint now);
+    while (bound_flow.size() > 0 && bound_cycle[0] + TAG_LAG <= now) begin
+      if (stored[bound_flow[0]] && stored_cycle[bound_flow[0]] == bound_cycle[0])
+        settle_bound(bound_flow[0], vtag_at(bound_cycle[0] + TAG_LAG));
+      void'(bound_flow.pop_front());
+      void'(bound_cycle.pop_front());
+    end
+  endfunction
+
+  // V' = max(V + L, floor), modular
+  function bit [25:0] raise(bit [25:0] advanced, bit have_floor, bit [18:0] floor_tag);
+    bit [25:0] candidate;
+    bit [25:0] difference;
+    if (!have_floor)
+      return advanced;
+    candidate  = {floor_tag, 7'd0};
+    difference = candidate - advanced;
+    if (difference != 0 && !difference[25])
+      return candidate;
+    return advanced;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Grant: delete, in-flight record, V update
+  // ---------------------------------------------------------------------------
+  function void grant(int flow);
+    record_t   record;
+    bit [18:0] floor_tag;
+    bit [18:0] stored_floor;
+    bit        have_floor;
+    bit        have_stored;
+    bit [25:0] advanced;
+    bit [25:0] candidate;
+    bit [25:0] previous;
+
+    record.flow   = 10'(flow);
+    record.start  = start_tag[flow];
+    record.finish = finish_tag[flow];
+
+    // Early grant above V: the record is charged from V, so it holds
+    // min(S, V) + increment
+    if (!tag_le(start_tag[flow], vtag())) begin
+      record.finish = finish_tag[flow] - (start_tag[flow] - vtag());
+      early_grants++;
+    end
+    settle_bound(flow, vtag());
+    record.finish_high = tag_le(start_high[flow], vtag()) ? finish_high[flow] : vtag() + step[flow];
+    record.recip  = recip[flow];
+    record.length = head_length[flow];
+    record.known  = tag_known[flow];
+    records.push_back(record);
+    stored[flow] = 1'b0;
+    stored_count--;
+    grant_count++;
+
+    // Floor over stored starts and in-flight finishes (the winner included)
+    previous = vtime;
+    advanced = vtime + 26'(record.length);
+    have_stored = least_start(stored_floor);
+    have_floor  = have_stored;
+    floor_tag   = stored_floor;
+    foreach (records[i])
+      if (!have_floor || distance(records[i].finish) < distance(floor_tag)) begin
+        floor_tag  = records[i].finish;
+        have_floor = 1'b1;
+      end
+    vtime = raise(advanced, have_floor, floor_tag);
+
+    // Count the grants where a record other than the winner's held V back
+    have_floor = have_stored;
+    floor_tag  = stored_floor;
+    for (int i = 0; i + 1 < records.size(); i++)
+      if (!have_floor || distance(records[i].finish) < distance(floor_tag)) begin
+        floor_tag  = records[i].finish;
+        have_floor = 1'b1;
+      end
+    candidate = raise(advanced, have_floor, floor_tag);
+    if (candidate != raise(advanced, have_stored, stored_floor))
+      floor_inflight_events++;
+    if (vtime != advanced)
+      floor_stored_events++;
+
+    v_advance += longint'(26'(vtime - previous));
+    history_cycle.push_back(now_cycle);
+    history_vtime.push_back(vtime);
+    if (history_cycle.size() > 256) begin
+      void'(history_cycle.pop_front());
+      void'(history_vtime.pop_front());
+    end
+
+    // V is known only while the enqueue insertions still on their way into
+    // the structure cannot change the floor
+    have_floor = 1'b0;
+    floor_tag  = '0;
+    for (int f = 0; f < FLOWS; f++)
+      if (stored[f] && (!by_enqueue[f] || stored_cycle[f] + settle_window <= now_cycle) &&
+          (!have_floor || distance(start_tag[f]) < distance(floor_tag))) begin
+        floor_tag  = start_tag[f];
+        have_floor = 1'b1;
+      end
+    foreach (records[i])
+      if (!have_floor || distance(records[i].finish) < distance(floor_tag)) begin
+        floor_tag  = records[i].finish;
+        have_floor = 1'b1;
+      end
+    if (raise(advanced, have_floor, floor_tag) != vtime)
+      vtime_known = 1'b0;
+
+    // The same with the upper tag bounds: a floor term whose tag is not exact
+    // leaves V unknown
+    have_floor = 1'b0;
+    floor_tag  = '0;
+    for (int f = 0; f < FLOWS; f++)
+      if (stored[f] && (!have_floor || distance(start_high[f]) < distance(floor_tag))) begin
+        floor_tag  = start_high[f];
+        have_floor = 1'b1;
+      end
+    foreach (records[i])
+      if (!have_floor || distance(records[i].finish_high) < distance(floor_tag)) begin
+        floor_tag  = records[i].finish_high;
+        have_floor = 1'b1;
+      end
+    if (raise(advanced, have_floor, floor_tag) != vtime)
+      vtime_known = 1'b0;
+
+    // A floor term with an unknown tag leaves V unknown
+    for (int f = 0; f < FLOWS; f++)
+      if (stored[f] && !tag_known[f])
+        vtime_known = 1'b0;
+    foreach (records[i])
+      if (!records[i].known)
+        vtime_known = 1'b0;
+
+    // Age tick when bit 16 of the integer part changes
+    if (previous[23] != vtime[23]) begin
+      age_ticks++;
+      for (int f = 0; f < FLOWS; f++)
+        if (age[f] != 2'd3)
+          age[f]++;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Head status: returns 0 when matched, 1 when it matches no record
+  // ---------------------------------------------------------------------------
+  function int head_status(int flow, bit empty, bit [13:0] length, longint cycle);
+    record_t record;
+    if (records.size() == 0 || records[0].flow != 10'(flow))
+      return 1;
+    record = records.pop_front();
+    if (empty) begin
+      last_finish[flow] = record.finish;
+      last_finish_high[flow] = record.finish_high;
+      last_finish_known[flow] = record.known;
+      recip[flow]       = record.recip;
+      active[flow]      = 1'b0;
+      head_length[flow] = '0;
+      age[flow]         = '0;
+      flow_count--;
+    end
+    else begin
+      insert(flow, tag_max(vtag(), record.finish), length, record.recip, cycle, record.finish_high, 1'b0,
+             record.known);
+      by_enqueue[flow] = 1'b0;
+    end
+    return 0;
+  endfunction
+
+  function bit in_flight(int flow);
+    foreach (records[i])
+      if (records[i].flow == 10'(flow))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ring writes
+  // ---------------------------------------------------------------------------
+  function void weight_write(int flow, bit [11:0] r);
+    recip[flow] = r;
+    foreach (records[i])
+      if (records[i].flow == 10'(flow))
+        records[i].recip = r;
+  endfunction
+
+  function void raw_high_write(int flow, bit [31:0] word);
+    last_finish[flow] = word[30:12];
+    last_finish_high[flow] = word[30:12];
+    last_finish_known[flow] = 1'b1;
+    recip[flow]       = word[11:0];
+  endfunction
+
+  function bit [31:0] high_word(int flow);
+    bit [30:0] body;
+    body = {last_finish[flow], recip[flow]};
+    return {^body, body};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Full-rate check: the grant is backlogged, eligible within the tolerance,
+  // and no settled eligible flow has a finish tag below it by more than the
+  // tolerance. Returns the number of the offending flow, or -1.
+  // ---------------------------------------------------------------------------
+  function int relaxed_check(int flow, longint cycle, int settle_cycles, int tolerance,
+                             output string reason);
+    bit [18:0] settled_min;
+    bit        have_settled;
+    reason = "";
+    if (!stored[flow]) begin
+      reason = "granted flow is not backlogged or is in flight";
+      return flow;
+    end
+    if (!vtime_known || !tag_known[flow]) begin
+      unchecked++;
+      return -1;
+    end
+    settle_bounds(cycle);
+
+    // The threshold is at most max(V, least upper start bound of the settled
+    // flows), which are surely in the structure; the tolerance covers a
+    // decision the scheduler made before the model saw its grant.
+    have_settled = 1'b0;
+    settled_min  = '0;
+    for (int f = 0; f < FLOWS; f++)
+      if (stored[f] && tag_known[f] && stored_cycle[f] + settle_cycles <= cycle &&
+          (!have_settled || tag_lt(start_high[f], settled_min))) begin
+        settled_min  = start_high[f];
+        have_settled = 1'b1;
+      end
+    if (have_settled && !tag_le(start_tag[flow], tag_max(vtag(), settled_min) + 19'(tolerance))) begin
+      $sformat(reason, "granted flow start %0d not eligible, V %0d, least settled start at most %0d",
+               start_tag[flow], vtag(), settled_min);
+      return flow;
+    end
+
+    // A settled flow surely eligible (upper start bound at or below V) with an
+    // upper finish bound below the granted flow's lower bound must go first
+    for (int f = 0; f < FLOWS; f++)
+      if (stored[f] && f != flow && tag_known[f] && stored_cycle[f] + settle_cycles <= cycle &&
+          tag_le(start_high[f], vtag()) && tag_lt(finish_high[f], finish_tag[flow])) begin
+        $sformat(reason, "flow %0d (start %0d..%0d finish %0d..%0d) passed over for finish %0d..%0d, V %0d",
+                 f, start_tag[f], start_high[f], finish_tag[f], finish_high[f], finish_tag[flow],
+                 finish_high[flow], vtag());
+        return f;
+      end
+    return -1;
+  endfunction
+
+endclass

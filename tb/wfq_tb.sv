@@ -1,0 +1,2259 @@
+// ----------------------------------------------------------------------------
+// wfq_tb.sv
+// Self-checking top-level testbench of wfq_sched
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module wfq_tb;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+  localparam int FLOWS           = 1024;
+  localparam int CAPACITY        = 1024;
+  localparam int RECORDS         = 4;
+  localparam int SWEEP_CYCLES    = 256;
+  localparam int CORE_RESET_MIN  = 45;
+  localparam int RING_RESET_MIN  = 8;
+  localparam int LATENCY_LIMIT   = 12;
+  localparam int RATE_TARGET     = 333;
+
+  localparam logic [15:0] REG_ID      = 16'h0000;
+  localparam logic [15:0] REG_STATUS  = 16'h0004;
+  localparam logic [15:0] REG_ERRORS  = 16'h0008;
+  localparam logic [15:0] REG_CREDITS = 16'h000C;
+  localparam logic [15:0] REG_VTIME   = 16'h0010;
+  localparam logic [15:0] REG_GRANTS  = 16'h0014;
+  localparam logic [31:0] ID_VALUE    = 32'h5746_5131;
+
+  localparam int CHECK_NONE    = 0;
+  localparam int CHECK_EXACT   = 1;
+  localparam int CHECK_RELAXED = 2;
+
+  // ===========================================================================
+  // Clocks, resets, ports
+  // ===========================================================================
+  real         period_ns;
+  logic        clk        = 1'b0;
+  logic        ring_clk   = 1'b0;
+  logic        rst_n      = 1'b0;
+  logic        ring_rst_n = 1'b0;
+
+  logic        qm_enq_valid     = 1'b0;
+  logic        qm_enq_ready;
+  logic [9:0]  qm_enq_flow      = '0;
+  logic [13:0] qm_enq_length    = '0;
+  logic        qm_enq_new_flow  = 1'b0;
+  logic        qm_hs_valid      = 1'b0;
+  logic [9:0]  qm_hs_flow       = '0;
+  logic [13:0] qm_hs_length     = '0;
+  logic        qm_hs_empty      = 1'b0;
+  logic        qm_gnt_valid;
+  logic        qm_gnt_ready     = 1'b1;
+  logic [9:0]  qm_gnt_flow;
+  logic        mac_credit_valid = 1'b0;
+  logic [7:0]  mac_credit_count = '0;
+  logic [7:0]  ring_in_data     = '0;
+  logic        ring_in_frame    = 1'b0;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic        scan_en          = 1'b0;
+  logic [11:0] scan_in          = '0;
+  logic [11:0] scan_out;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Ring clock starts at an unrelated phase
+  initial begin
+    #1.337;
+    forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  wfq_sched dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .qm_enq_valid     (qm_enq_valid),
+    .qm_enq_ready     (qm_enq_ready),
+    .qm_enq_flow      (qm_enq_flow),
+    .qm_enq_length    (qm_enq_length),
+    .qm_enq_new_flow  (qm_enq_new_flow),
+    .qm_hs_valid      (qm_hs_valid),
+    .qm_hs_flow       (qm_hs_flow),
+    .qm_hs_length     (qm_hs_length),
+    .qm_hs_empty      (qm_hs_empty),
+    .qm_gnt_valid     (qm_gnt_valid),
+    .qm_gnt_ready     (qm_gnt_ready),
+    .qm_gnt_flow      (qm_gnt_flow),
+    .mac_credit_valid (mac_credit_valid),
+    .mac_credit_count (mac_credit_count),
+    .ring_in_data     (ring_in_data),
+    .ring_in_frame    (ring_in_frame),
+    .ring_out_data    (ring_out_data),
+    .ring_out_frame   (ring_out_frame),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+  wfq_model model;
+  string    test_name;
+  int       seed;
+  longint   cycle;
+  longint   cycle_limit;
+  int       errors;
+  bit       trace;
+
+  // Enqueue source
+  typedef struct packed {
+    logic [9:0]  flow;
+    logic [13:0] length;
+    logic        new_flow;
+    logic [31:0] depth;
+    logic [63:0] not_before;
+  } enq_item_t;
+
+  enq_item_t enq_fifo[$];
+  enq_item_t enq_current;
+  bit        enq_driving;
+  bit        auto_enq;
+  int        auto_len_min;
+  int        auto_len_max;
+  int        auto_depth;
+  int        auto_limit;
+  int        auto_flow_low;
+  int        auto_flow_high;
+  int        auto_next_flow;
+
+  // Queue manager view of each flow
+  bit        qm_active       [FLOWS];
+  int        qm_frames       [FLOWS];
+  int        expected_grants [FLOWS];
+  int        granted         [FLOWS];
+  int        flow_length     [FLOWS];
+  int        refill_offset   [FLOWS];
+  int        refill_length   [FLOWS];
+  longint    port_edge       [FLOWS];
+  longint    last_grant_edge [FLOWS];
+  int        max_interval    [FLOWS];
+
+  // Head-status responder
+  typedef struct packed {
+    logic [9:0]  flow;
+    logic [63:0] due;
+  } hs_item_t;
+
+  hs_item_t  hs_queue[$];
+  bit        hs_driving;
+  int        hs_delay_min;
+  int        hs_delay_max;
+  int        hs_len_min;
+  int        hs_len_max;
+  bit        stray_hs_request;
+  logic [9:0] stray_hs_flow;
+  int        expected_protocol;
+
+  // Credits and grant backpressure
+  longint    credits_given;
+  int        credit_pending;
+  bit        credit_auto;
+  int        credit_target;
+  int        credit_burst_max;
+  int        ready_mode;
+  bit        ready_value;
+  int        ready_low_min;
+  int        ready_low_max;
+  int        ready_high_min;
+  int        ready_high_max;
+  int        ready_left;
+  bit        gnt_stalled;
+  logic [9:0] gnt_stalled_flow;
+  bit        gnt_seen;
+  bit        gnt_fresh;
+  bit        gnt_valid_before;
+  longint    gnt_first_edge;
+
+  // Scoreboard
+  int        check_mode;
+  int        settle_cycles;
+  int        tolerance;
+  longint    enq_transfers;
+  longint    last_enq_edge;
+  longint    gnt_transfers;
+  longint    hs_sent;
+  int        exact_checks;
+  int        relaxed_checks;
+  int        queued_unchecked;
+  int        latency_last;
+  bit        engine_enable;
+  longint    release_edge;
+  int        reset_edges;
+
+  // Reset outcomes
+  int        sweep_refusals;
+  int        outcome_done;
+  int        outcome_refused;
+  int        outcome_lost;
+
+  // Throughput window
+  bit        window_on;
+  longint    window_cycles;
+  longint    window_enq;
+  longint    window_gnt;
+
+  // Enqueue held below capacity
+  int        ready_low_run;
+  int        ready_low_worst;
+
+  // Ring frames seen at ring_out
+  logic [63:0] ring_rx[$];
+  realtime     ring_rx_time[$];
+  realtime     ring_rx_begin;
+  realtime     ring_sent_at;
+  logic [63:0] ring_rx_frame;
+  int          ring_rx_count;
+  bit          ring_in_reset_view;
+  longint      ring_cycle;
+  int          ring_rx_delay;
+
+  // ===========================================================================
+  // Reporting
+  // ===========================================================================
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom_range(high - low, 0));
+  endfunction
+
+  // ===========================================================================
+  // Queue manager bookkeeping
+  // ===========================================================================
+  function automatic void bench_clear();
+    auto_enq          = 1'b0;
+    credit_auto       = 1'b0;
+    ready_mode        = 0;
+    ready_value       = 1'b1;
+    enq_fifo.delete();
+    enq_driving       = 1'b0;
+    hs_queue.delete();
+    hs_driving        = 1'b0;
+    stray_hs_request  = 1'b0;
+    credit_pending    = 0;
+    credits_given     = 0;
+    gnt_transfers     = 0;
+    enq_transfers     = 0;
+    hs_sent           = 0;
+    gnt_stalled       = 1'b0;
+    gnt_seen          = 1'b0;
+    expected_protocol = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      qm_active[f]       = 1'b0;
+      qm_frames[f]       = 0;
+      expected_grants[f] = 0;
+      granted[f]         = 0;
+      refill_offset[f]   = -1;
+      refill_length[f]   = 0;
+      flow_length[f]     = 0;
+      port_edge[f]       = 0;
+      last_grant_edge[f] = 0;
+      max_interval[f]    = 0;
+    end
+    model.reset();
+  endfunction
+
+  function automatic int next_length(int flow);
+    if (flow_length[flow] > 0)
+      return flow_length[flow];
+    return random_range(hs_len_min, hs_len_max);
+  endfunction
+
+  // Drop queued frames so that the flow ends after its current head frame
+  function automatic void truncate(int flow);
+    int keep;
+    keep = (model.stored[flow] || (hs_driving && qm_hs_flow == 10'(flow) && !qm_hs_empty)) ? 1 : 0;
+    if (!qm_active[flow])
+      return;
+    if (qm_frames[flow] > keep) begin
+      expected_grants[flow] -= qm_frames[flow] - keep;
+      qm_frames[flow] = keep;
+    end
+  endfunction
+
+  function automatic bit flow_queued(int flow);
+    foreach (enq_fifo[i])
+      if (enq_fifo[i].flow == 10'(flow))
+        return 1'b1;
+    if (enq_driving && enq_current.flow == 10'(flow))
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ===========================================================================
+  // Transfer handlers
+  // ===========================================================================
+  function automatic void on_enqueue();
+    int flow;
+    flow = int'(enq_current.flow);
+    if (trace)
+      $display("TRACE %0d enqueue flow %0d length %0d new %0d depth %0d", cycle, flow,
+               enq_current.length, enq_current.new_flow, enq_current.depth);
+    enq_transfers++;
+    last_enq_edge = cycle;
+    if (window_on)
+      window_enq++;
+    port_edge[flow] = cycle;
+    if (enq_current.new_flow) begin
+      if (model.flow_count >= CAPACITY)
+        fail($sformatf("new-flow enqueue of flow %0d accepted at capacity", flow));
+      if (model.active[flow])
+        fail($sformatf("bench sent a new-flow enqueue for active flow %0d", flow));
+      model.enqueue_new(flow, enq_current.length, cycle);
+      qm_active[flow]       = 1'b1;
+      qm_frames[flow]       = int'(enq_current.depth);
+      expected_grants[flow] += int'(enq_current.depth);
+    end
+    else if (qm_active[flow]) begin
+      qm_frames[flow]++;
+      expected_grants[flow]++;
+    end
+    else
+      note($sformatf("frame for flow %0d arrived after its empty head status", flow));
+    enq_driving = 1'b0;
+  endfunction
+
+  function automatic void on_grant();
+    int    flow;
+    int    predicted;
+    int    offender;
+    string reason;
+
+    flow = int'(qm_gnt_flow);
+    if (trace)
+      $display("TRACE %0d grant flow %0d S %0d..%0d F %0d..%0d V %0d%s T %0d", cycle, flow, model.start_tag[flow],
+               model.start_high[flow], model.finish_tag[flow], model.finish_high[flow], model.vtag(),
+               model.vtime_known ? "" : " (unknown)", model.threshold());
+    gnt_transfers++;
+    if (window_on)
+      window_gnt++;
+    granted[flow]++;
+    latency_last = int'(gnt_first_edge - port_edge[flow]) - 4;
+
+    if (granted[flow] > expected_grants[flow])
+      fail($sformatf("flow %0d granted %0d times for %0d frames", flow, granted[flow], expected_grants[flow]));
+    if (gnt_transfers > credits_given)
+      fail($sformatf("grant %0d of flow %0d with only %0d credits returned", gnt_transfers, flow, credits_given));
+    if (model.records.size() >= RECORDS)
+      fail($sformatf("grant of flow %0d makes %0d grants outstanding", flow, model.records.size() + 1));
+
+    case (check_mode)
+      CHECK_EXACT: begin
+        predicted = model.predict();
+        exact_checks++;
+        if (predicted != flow) begin
+          if (predicted >= 0)
+            fail($sformatf("granted flow %0d (S %0d F %0d), model expects flow %0d (S %0d F %0d), V %0d T %0d",
+                           flow, model.start_tag[flow], model.finish_tag[flow], predicted,
+                           model.start_tag[predicted], model.finish_tag[predicted],
+                           model.vtag(), model.threshold()));
+          else
+            fail($sformatf("granted flow %0d, model has nothing eligible", flow));
+        end
+      end
+      CHECK_RELAXED: begin
+        // A grant that waited in the queue was decided on an older state
+        relaxed_checks++;
+        if (gnt_fresh) begin
+          offender = model.relaxed_check(flow, cycle, settle_cycles, tolerance, reason);
+          if (offender >= 0)
+            fail($sformatf("grant of flow %0d: %s", flow, reason));
+        end
+        else begin
+          // Its V update also used that state, so the model's V is lost
+          queued_unchecked++;
+          model.vtime_known = 1'b0;
+          if (!model.stored[flow])
+            fail($sformatf("granted flow %0d is not backlogged or is in flight", flow));
+        end
+      end
+      default:
+        if (!model.stored[flow])
+          fail($sformatf("granted flow %0d is not backlogged or is in flight", flow));
+    endcase
+
+    if (model.stored[flow])
+      model.grant(flow);
+    if (qm_frames[flow] > 0)
+      qm_frames[flow]--;
+
+    if (last_grant_edge[flow] > 0 && int'(cycle - last_grant_edge[flow]) > max_interval[flow])
+      max_interval[flow] = int'(cycle - last_grant_edge[flow]);
+    last_grant_edge[flow] = cycle;
+    hs_queue.push_back({10'(flow), 64'(cycle + random_range(hs_delay_min, hs_delay_max))});
+  endfunction
+
+  function automatic void on_head_status();
+    int flow;
+    int result;
+    enq_item_t item;
+    flow = int'(qm_hs_flow);
+    if (trace)
+      $display("TRACE %0d status flow %0d empty %0d length %0d", cycle, flow, qm_hs_empty, qm_hs_length);
+    hs_sent++;
+    port_edge[flow] = cycle;
+    result = model.head_status(flow, qm_hs_empty, qm_hs_length, cycle);
+    if (result != 0)
+      expected_protocol++;
+    if (result == 0 && qm_hs_empty) begin
+      qm_active[flow] = 1'b0;
+      if (refill_offset[flow] >= 0) begin
+        item.flow       = 10'(flow);
+        item.length     = 14'(refill_length[flow]);
+        item.new_flow   = 1'b1;
+        item.depth      = 32'd1;
+        item.not_before = 64'(cycle + refill_offset[flow]);
+        enq_fifo.push_front(item);
+        refill_offset[flow] = -1;
+      end
+    end
+  endfunction
+
+  // Automatic new flows for sustained load
+  function automatic bit auto_item(output enq_item_t item);
+    int span;
+    int flow;
+    if (model.flow_count + enq_fifo.size() >= auto_limit)
+      return 1'b0;
+    span = auto_flow_high - auto_flow_low + 1;
+    for (int i = 0; i < span; i++) begin
+      flow = auto_flow_low + (auto_next_flow - auto_flow_low + i) % span;
+      if (!qm_active[flow] && !model.active[flow]) begin
+        auto_next_flow  = auto_flow_low + (flow - auto_flow_low + 1) % span;
+        item.flow       = 10'(flow);
+        item.length     = 14'(random_range(auto_len_min, auto_len_max));
+        item.new_flow   = 1'b1;
+        item.depth      = 32'(auto_depth);
+        item.not_before = '0;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ===========================================================================
+  // Core-side engine: sample at the rising edge, drive for the next one
+  // ===========================================================================
+  always @(posedge clk) begin
+    int        give;
+    enq_item_t item;
+    int        flow;
+
+    cycle = cycle + 1;
+    model.now_cycle     = cycle;
+    model.settle_window = settle_cycles;
+
+    // Reset window
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= 2) begin
+        if (qm_enq_ready)
+          fail("qm_enq_ready high during core reset");
+        if (qm_gnt_valid)
+          fail("qm_gnt_valid high during core reset");
+      end
+    end
+    else begin
+      reset_edges = 0;
+      if (cycle <= release_edge + SWEEP_CYCLES && qm_enq_ready)
+        fail($sformatf("qm_enq_ready high %0d cycles after core reset release, before the sweep ends",
+                       cycle - release_edge));
+    end
+
+    if (rst_n && engine_enable) begin
+      // Grant handshake
+      if (gnt_stalled && (!qm_gnt_valid || qm_gnt_flow != gnt_stalled_flow))
+        fail($sformatf("grant of flow %0d withdrawn or changed while qm_gnt_ready low", gnt_stalled_flow));
+      if (qm_gnt_valid && !gnt_seen) begin
+        gnt_seen       = 1'b1;
+        gnt_first_edge = cycle;
+        gnt_fresh      = !gnt_valid_before;
+      end
+      if (qm_gnt_valid && qm_gnt_ready) begin
+        on_grant();
+        gnt_seen = 1'b0;
+      end
+      gnt_stalled      = qm_gnt_valid && !qm_gnt_ready;
+      gnt_valid_before = qm_gnt_valid;
+      gnt_stalled_flow = qm_gnt_flow;
+
+      // Enqueue, head status, credits
+      if (qm_enq_valid && qm_enq_ready && enq_driving)
+        on_enqueue();
+      if (qm_hs_valid)
+        on_head_status();
+      if (mac_credit_valid)
+        credits_given += mac_credit_count;
+
+      // Enqueue held below capacity
+      if (!qm_enq_ready && model.flow_count < CAPACITY && (enq_driving || auto_enq)) begin
+        ready_low_run++;
+        if (ready_low_run > ready_low_worst)
+          ready_low_worst = ready_low_run;
+      end
+      else
+        ready_low_run = 0;
+
+      if (window_on)
+        window_cycles++;
+    end
+
+    // Enqueue driver
+    if (!enq_driving && rst_n && engine_enable) begin
+      if (enq_fifo.size() > 0 && enq_fifo[0].not_before <= 64'(cycle + 1)) begin
+        enq_current = enq_fifo.pop_front();
+        enq_driving = 1'b1;
+      end
+      else if (enq_fifo.size() == 0 && auto_enq && auto_item(item)) begin
+        enq_current = item;
+        enq_driving = 1'b1;
+      end
+    end
+    qm_enq_valid    <= enq_driving;
+    qm_enq_flow     <= enq_current.flow;
+    qm_enq_length   <= enq_current.length;
+    qm_enq_new_flow <= enq_current.new_flow;
+
+    // Head-status driver
+    hs_driving = 1'b0;
+    if (rst_n && engine_enable && hs_queue.size() > 0 && hs_queue[0].due <= 64'(cycle + 1)) begin
+      flow = int'(hs_queue[0].flow);
+      void'(hs_queue.pop_front());
+      hs_driving = 1'b1;
+      qm_hs_flow <= 10'(flow);
+      if (qm_frames[flow] > 0) begin
+        qm_hs_empty  <= 1'b0;
+        qm_hs_length <= 14'(next_length(flow));
+      end
+      else begin
+        qm_hs_empty  <= 1'b1;
+        qm_hs_length <= '0;
+      end
+    end
+    else if (stray_hs_request) begin
+      stray_hs_request = 1'b0;
+      hs_driving       = 1'b1;
+      qm_hs_flow   <= stray_hs_flow;
+      qm_hs_empty  <= 1'b0;
+      qm_hs_length <= 14'd64;
+    end
+    qm_hs_valid <= hs_driving;
+
+    // Credit driver
+    give = 0;
+    if (rst_n && engine_enable) begin
+      if (credit_auto && credits_given + credit_pending - gnt_transfers < credit_target)
+        credit_pending += credit_target;
+      give = (credit_pending > credit_burst_max) ? credit_burst_max : credit_pending;
+      credit_pending -= give;
+    end
+    mac_credit_valid <= (give > 0);
+    mac_credit_count <= 8'(give);
+
+    // Grant backpressure
+    case (ready_mode)
+      0: qm_gnt_ready <= 1'b1;
+      1: begin
+        if (ready_left <= 0) begin
+          ready_value = !ready_value;
+          ready_left  = ready_value ? random_range(ready_high_min, ready_high_max)
+                                    : random_range(ready_low_min, ready_low_max);
+        end
+        ready_left--;
+        qm_gnt_ready <= ready_value;
+      end
+      default: qm_gnt_ready <= ready_value;
+    endcase
+  end
+
+  // ===========================================================================
+  // Ring monitor: frames seen at ring_out
+  // ===========================================================================
+  always @(negedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      ring_rx_count = 0;
+    end
+    else if (ring_out_frame) begin
+      if (ring_rx_count != 0)
+        fail($sformatf("ring_out_frame high in byte %0d of a frame", ring_rx_count));
+      ring_rx_frame = {ring_out_data, 56'd0};
+      ring_rx_count = 1;
+      ring_rx_begin = $realtime;
+    end
+    else if (ring_rx_count > 0) begin
+      ring_rx_frame[63 - 8 * ring_rx_count -: 8] = ring_out_data;
+      ring_rx_count++;
+      if (ring_rx_count == 8) begin
+        ring_rx.push_back(ring_rx_frame);
+        ring_rx_time.push_back(ring_rx_begin);
+        ring_rx_count = 0;
+      end
+    end
+    else if (ring_out_data != 8'd0 && !ring_in_reset_view)
+      fail($sformatf("idle ring output carries 0x%02h", ring_out_data));
+  end
+
+  // ===========================================================================
+  // Waiting
+  // ===========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_enqueues(int limit = 20000);
+    int spent;
+    spent = 0;
+    while ((enq_fifo.size() > 0 || enq_driving) && spent < limit) begin
+      @(negedge clk);
+      spent++;
+    end
+    if (spent >= limit)
+      fail($sformatf("%0d enqueues not accepted after %0d cycles", enq_fifo.size() + enq_driving, limit));
+  endtask
+
+  task automatic wait_head_status(int limit = 2000);
+    int spent;
+    spent = 0;
+    while ((hs_queue.size() > 0 || hs_driving) && spent < limit) begin
+      @(negedge clk);
+      spent++;
+    end
+  endtask
+
+  // Everything granted, answered and idle
+  task automatic wait_drained(int limit);
+    int spent;
+    spent = 0;
+    while ((model.flow_count > 0 || hs_queue.size() > 0 || hs_driving || enq_driving ||
+            enq_fifo.size() > 0) && spent < limit) begin
+      @(negedge clk);
+      spent++;
+    end
+    if (spent >= limit)
+      fail($sformatf("not drained after %0d cycles: %0d flows active, %0d stored, %0d in flight",
+                     limit, model.flow_count, model.stored_count, model.records.size()));
+  endtask
+
+  // One decision at a time, with the structure settled before each
+  task automatic paced_grants(int count, int burst = 1, int settle = 27);
+    longint target;
+    int     spent;
+    for (int i = 0; i < count; i += burst) begin
+      wait_enqueues();
+      while (cycle < last_enq_edge + settle)
+        @(negedge clk);
+      if (model.stored_count == 0)
+        break;
+      target = gnt_transfers + ((burst < model.stored_count) ? burst : model.stored_count);
+      credit_pending += int'(target - gnt_transfers);
+      spent = 0;
+      while (gnt_transfers < target && spent < 400) begin
+        @(negedge clk);
+        spent++;
+      end
+      if (spent >= 400) begin
+        fail($sformatf("no grant within 400 cycles of a credit (%0d flows stored)", model.stored_count));
+        return;
+      end
+      wait_head_status();
+      wait_cycles(settle);
+    end
+  endtask
+
+  // Leftover credits in the scheduler are spent on single-frame flows, so that
+  // paced checking starts from an empty credit counter.
+  task automatic burn_credits(int flow_low, int flow_high);
+    int leftover;
+    int flow;
+    credit_auto = 1'b0;
+    wait_drained(3000);
+    leftover = int'(credits_given - gnt_transfers);
+    flow     = flow_low;
+    for (int i = 0; i < leftover; i++) begin
+      for (int tries = 0; tries <= flow_high - flow_low && (model.active[flow] || flow_queued(flow)); tries++)
+        flow = (flow >= flow_high) ? flow_low : flow + 1;
+      if (model.active[flow] || flow_queued(flow)) begin
+        wait_cycles(3);
+        continue;
+      end
+      enqueue(flow, 64);
+      flow = (flow >= flow_high) ? flow_low : flow + 1;
+      if (enq_fifo.size() > 8)
+        wait_enqueues();
+    end
+    wait_drained(3000);
+    wait_cycles(30);
+    if (credits_given != gnt_transfers)
+      fail($sformatf("%0d credits left after burning", credits_given - gnt_transfers));
+  endtask
+
+  // ===========================================================================
+  // Queue-manager stimulus
+  // ===========================================================================
+  task automatic enqueue(int flow, int length, bit new_flow = 1'b1, int depth = 1, longint not_before = 0);
+    enq_item_t item;
+    item.flow       = 10'(flow);
+    item.length     = 14'(length);
+    item.new_flow   = new_flow;
+    item.depth      = 32'(depth);
+    item.not_before = 64'(not_before);
+    enq_fifo.push_back(item);
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+  task automatic reset_core_and_ring(int core_cycles);
+    @(negedge clk);
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_in_reset_view = 1'b1;
+    bench_clear();
+    wait_cycles(core_cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n        = 1'b1;
+    release_edge = cycle;
+    wait_cycles(4);
+    ring_in_reset_view = 1'b0;
+  endtask
+
+  task automatic wait_sweep();
+    wait_cycles(SWEEP_CYCLES + 16);
+  endtask
+
+  // ===========================================================================
+  // Ring master
+  // ===========================================================================
+  task automatic ring_send(logic [63:0] frame);
+    for (int i = 0; i < 8; i++) begin
+      @(negedge ring_clk);
+      if (i == 0)
+        ring_sent_at = $realtime;
+      ring_in_frame = (i == 0);
+      ring_in_data  = frame[63 - 8 * i -: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_frame = 1'b0;
+    ring_in_data  = '0;
+  endtask
+
+  task automatic ring_wait_frame(output bit found, output logic [63:0] frame, input int limit = 200);
+    int      spent;
+    realtime begin_time;
+    spent = 0;
+    while (ring_rx.size() == 0 && spent < limit) begin
+      @(negedge ring_clk);
+      spent++;
+    end
+    found = (ring_rx.size() > 0);
+    frame = '0;
+    if (found) begin
+      frame = ring_rx.pop_front();
+      begin_time = ring_rx_time.pop_front();
+      ring_rx_delay = int'((begin_time - ring_sent_at) / 5.0);
+    end
+  endtask
+
+  task automatic ring_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [7:0] opcode, output logic [31:0] read_data);
+    bit          found;
+    logic [63:0] response;
+    ring_rx.delete();
+    ring_rx_time.delete();
+    ring_send({8'd0, write ? 8'h02 : 8'h01, address, data});
+    ring_wait_frame(found, response);
+    opcode    = response[55:48];
+    read_data = response[31:0];
+    if (!found) begin
+      fail($sformatf("no ring response to %s of 0x%04h", write ? "write" : "read", address));
+      opcode = 8'h00;
+      return;
+    end
+    if (response[63:56] != 8'd0)
+      fail($sformatf("ring response with hop count %0d", response[63:56]));
+    if (response[47:32] != address)
+      fail($sformatf("ring response for address 0x%04h, request was 0x%04h", response[47:32], address));
+    if (opcode != 8'h81 && read_data != data)
+      fail($sformatf("response 0x%02h to 0x%04h carries 0x%08h, request data 0x%08h", opcode, address,
+                     read_data, data));
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
+    logic [7:0] opcode;
+    ring_access(1'b0, address, '0, opcode, data);
+    if (opcode != 8'h81)
+      fail($sformatf("ring read of 0x%04h answered 0x%02h", address, opcode));
+  endtask
+
+  task automatic ring_write(input logic [15:0] address, input logic [31:0] data);
+    logic [7:0]  opcode;
+    logic [31:0] unused;
+    ring_access(1'b1, address, data, opcode, unused);
+    if (opcode != 8'h82)
+      fail($sformatf("ring write of 0x%04h answered 0x%02h", address, opcode));
+  endtask
+
+  task automatic check_register(logic [15:0] address, logic [31:0] expected, logic [31:0] mask, string name);
+    logic [31:0] value;
+    ring_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h (mask 0x%08h)", name, value, expected, mask));
+  endtask
+
+  task automatic set_weight(int flow, int r);
+    ring_write(16'h1000 + 16'(4 * flow), 32'(r));
+    model.weight_write(flow, 12'(r));
+  endtask
+
+  task automatic check_context_high(int flow);
+    check_register(16'h2004 + 16'(8 * flow), model.high_word(flow), 32'hFFFF_FFFF,
+                   $sformatf("CTX_HIGH of flow %0d", flow));
+  endtask
+
+  task automatic check_status_count();
+    check_register(REG_STATUS, {4'd0, 12'(model.flow_count), 15'd0, 1'b1}, 32'h0FFF_0001, "STATUS");
+  endtask
+
+  task automatic check_vtime(string where);
+    logic [31:0] value;
+    ring_read(REG_VTIME, value);
+    if (value[25:0] != model.vtime)
+      fail($sformatf("VTIME %s reads 0x%07h, model 0x%07h", where, value[25:0], model.vtime));
+  endtask
+
+  // Take V from the register after a full-rate stretch
+  task automatic resync_vtime();
+    logic [31:0] value;
+    ring_read(REG_VTIME, value);
+    if (value[25:0] != model.vtime)
+      note($sformatf("V resynchronized: register 0x%07h, model 0x%07h", value[25:0], model.vtime));
+    model.vtime      = value[25:0];
+    model.vtime_known = 1'b1;
+  endtask
+
+  // Stop new enqueues and credits until no decision can follow, then take V
+  // from the register, so that full-rate checking can go on with V known.
+  task automatic quiesce_and_resync();
+    bit saved_enq;
+    bit saved_credit;
+    int spent;
+    saved_enq    = auto_enq;
+    saved_credit = credit_auto;
+    auto_enq     = 1'b0;
+    credit_auto  = 1'b0;
+    credit_pending = 0;
+    spent = 0;
+    while ((enq_driving || enq_fifo.size() > 0 || hs_queue.size() > 0 || hs_driving ||
+            (gnt_transfers < credits_given && model.stored_count + model.records.size() > 0)) &&
+           spent < 3000) begin
+      @(negedge clk);
+      spent++;
+    end
+    wait_cycles(30);
+    if (gnt_transfers < credits_given && model.stored_count > 0)
+      fail("grants stopped with credits and stored flows left");
+    resync_vtime();
+    auto_enq    = saved_enq;
+    credit_auto = saved_credit;
+  endtask
+
+  // ===========================================================================
+  // Final checks
+  // ===========================================================================
+  task automatic check_all_granted();
+    int missing;
+    missing = 0;
+    for (int f = 0; f < FLOWS; f++)
+      if (granted[f] != expected_grants[f]) begin
+        missing++;
+        if (missing <= 5)
+          fail($sformatf("flow %0d granted %0d times for %0d frames", f, granted[f], expected_grants[f]));
+      end
+  endtask
+
+  task automatic check_grant_counter();
+    check_register(REG_GRANTS, 32'(gnt_transfers), 32'hFFFF_FFFF, "GRANTS");
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("INFO %s: %0d grants, %0d enqueues, %0d head statuses (%0d unmatched)", test_name, gnt_transfers,
+             enq_transfers, hs_sent, expected_protocol);
+    $display("INFO %s: %0d exact and %0d relaxed grant checks, %0d of them skipped with V unknown and %0d queued",
+             test_name, exact_checks, relaxed_checks, model.unchecked, queued_unchecked);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("INFO %0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic void defaults();
+    auto_enq         = 1'b0;
+    auto_len_min     = 64;
+    auto_len_max     = 16383;
+    auto_depth       = 1;
+    auto_limit       = CAPACITY;
+    auto_flow_low    = 0;
+    auto_flow_high   = FLOWS - 1;
+    auto_next_flow   = 0;
+    hs_delay_min     = 2;
+    hs_delay_max     = 2;
+    hs_len_min       = 64;
+    hs_len_max       = 16383;
+    credit_auto      = 1'b0;
+    credit_target    = 12;
+    credit_burst_max = 255;
+    ready_mode       = 0;
+    ready_value      = 1'b1;
+    ready_low_min    = 20;
+    ready_low_max    = 200;
+    ready_high_min   = 1;
+    ready_high_max   = 30;
+    ready_left       = 0;
+    check_mode       = CHECK_EXACT;
+    settle_cycles    = 120;
+    tolerance        = 128;
+  endfunction
+
+  // ===========================================================================
+  // Run 1: sustained workload
+  // ===========================================================================
+  task automatic test_workload();
+    longint grants_rate;
+    longint enqueues_rate;
+    check_mode    = CHECK_RELAXED;
+    hs_delay_min  = 1;
+    hs_delay_max  = 8;
+    auto_len_min  = 1;
+    auto_len_max  = 16383;
+    auto_depth    = 1;
+    auto_enq      = 1'b1;
+
+    // Fill with no credits
+    while (model.flow_count < 300 && cycle < 4000)
+      wait_cycles(1);
+    note($sformatf("filled to %0d flows", model.flow_count));
+    credit_auto = 1'b1;
+    wait_cycles(300);
+
+    // Measurement window
+    window_cycles = 0;
+    window_enq    = 0;
+    window_gnt    = 0;
+    window_on     = 1'b1;
+    wait_cycles(6000);
+    window_on     = 1'b0;
+    grants_rate   = window_gnt * 1000 / window_cycles;
+    enqueues_rate = window_enq * 1000 / window_cycles;
+    $display("FIGURE grants_per_kcycle %0d", grants_rate);
+    $display("FIGURE enqueues_per_kcycle %0d", enqueues_rate);
+    note($sformatf("window %0d cycles: %0d grants, %0d enqueues, %0d flows backlogged",
+                   window_cycles, window_gnt, window_enq, model.flow_count));
+    if (grants_rate < RATE_TARGET)
+      fail($sformatf("grant rate %0d per kcycle below %0d", grants_rate, RATE_TARGET));
+    if (enqueues_rate < RATE_TARGET)
+      fail($sformatf("enqueue rate %0d per kcycle below %0d", enqueues_rate, RATE_TARGET));
+
+    // Drain
+    auto_enq = 1'b0;
+    wait_drained(6000);
+    wait_cycles(20);
+    check_all_granted();
+    check_status_count();
+    check_grant_counter();
+  endtask
+
+  // ===========================================================================
+  // Run 2: idle latency
+  // ===========================================================================
+  task automatic test_latency();
+    int worst;
+    int flow;
+    worst       = 0;
+    check_mode  = CHECK_EXACT;
+    credit_pending = 40;
+    wait_cycles(10);
+    for (int phase = 0; phase < 3; phase++)
+      for (int delay = 1; delay <= 3; delay++) begin
+        flow = 3 * phase + delay;
+        hs_delay_min = delay;
+        hs_delay_max = delay;
+        while ((cycle + 1) % 3 != phase)
+          wait_cycles(1);
+        enqueue(flow, 200, 1'b1, 2);
+        wait_enqueues(100);
+        while (granted[flow] < 1)
+          wait_cycles(1);
+        note($sformatf("enqueue of flow %0d at edge %0d: eligible latency %0d cycles",
+                       flow, port_edge[flow], latency_last));
+        if (latency_last > worst)
+          worst = latency_last;
+        while (granted[flow] < 2 && cycle < cycle_limit)
+          wait_cycles(1);
+        note($sformatf("head status of flow %0d after %0d cycles: eligible latency %0d cycles",
+                       flow, delay, latency_last));
+        if (latency_last > worst)
+          worst = latency_last;
+        wait_drained(200);
+        wait_cycles(20 + phase);
+      end
+    $display("FIGURE eligible_latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      fail($sformatf("eligible latency %0d cycles, the limit is %0d", worst, LATENCY_LIMIT));
+  endtask
+
+  // ===========================================================================
+  // Run 3: fill to capacity and drain
+  // ===========================================================================
+  // Finish position p gives length 16p + 8, so finish tags rise with p.
+  // Groups of 16 go in ascending order, then the single positions between
+  // groups go in bit-reversed order, each into a different full sublist.
+  function automatic int bit_reverse(int value, int bits);
+    int result;
+    result = 0;
+    for (int i = 0; i < bits; i++)
+      result = (result << 1) | ((value >> i) & 1);
+    return result;
+  endfunction
+
+  task automatic test_fill();
+    int singles[$];
+    int flow;
+    int low_cycles;
+    int order_index;
+    check_mode = CHECK_EXACT;
+
+    flow = 0;
+    for (int p = 0; p < FLOWS; p++)
+      if (p % 17 != 16) begin
+        enqueue(flow, 16 * p + 8);
+        flow++;
+      end
+    for (int i = 0; i < 64; i++) begin
+      order_index = bit_reverse(i, 6);
+      if (17 * order_index + 16 < FLOWS)
+        singles.push_back(17 * order_index + 16);
+    end
+    foreach (singles[i]) begin
+      enqueue(flow, 16 * singles[i] + 8);
+      flow++;
+    end
+    note($sformatf("fill: %0d flows queued (%0d single positions)", flow, singles.size()));
+    wait_enqueues(8000);
+    wait_cycles(40);
+    note($sformatf("fill: %0d flows backlogged at cycle %0d, longest enqueue hold below capacity %0d cycles",
+                   model.flow_count, cycle, ready_low_worst));
+    if (ready_low_worst > 96)
+      fail($sformatf("enqueue held %0d cycles below capacity", ready_low_worst));
+    check_status_count();
+
+    // Held at capacity: every flow id is active, so ready is watched without an offer
+    low_cycles = 0;
+    for (int i = 0; i < 120; i++) begin
+      @(negedge clk);
+      if (!qm_enq_ready)
+        low_cycles++;
+    end
+    if (low_cycles != 120)
+      fail($sformatf("qm_enq_ready high in %0d of 120 cycles at capacity", 120 - low_cycles));
+
+    // Exact drain of the first half, in finish order; ready returns below capacity
+    credit_pending = 512;
+    while (hs_sent < 1 && cycle < cycle_limit)
+      wait_cycles(1);
+    low_cycles = 0;
+    while (!qm_enq_ready && low_cycles < 60) begin
+      wait_cycles(1);
+      low_cycles++;
+    end
+    note($sformatf("qm_enq_ready high %0d cycles after the first empty status below capacity", low_cycles));
+    if (low_cycles >= 60)
+      fail("qm_enq_ready still low 60 cycles after the count fell below capacity");
+    while (gnt_transfers < 512 && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+    note($sformatf("drained 512 in finish order at cycle %0d", cycle));
+
+    // Refill while granting at full rate
+    check_mode     = CHECK_RELAXED;
+    settle_cycles  = 120;
+    auto_len_min   = 1;
+    auto_len_max   = 16383;
+    auto_enq       = 1'b1;
+    credit_auto    = 1'b1;
+    credit_target  = 8;
+    hs_delay_min   = 1;
+    hs_delay_max   = 8;
+    while (enq_transfers < CAPACITY + 600 && cycle < cycle_limit)
+      wait_cycles(1);
+    auto_enq = 1'b0;
+    wait_drained(8000);
+    wait_cycles(20);
+    check_all_granted();
+    check_status_count();
+    check_grant_counter();
+  endtask
+
+  // ===========================================================================
+  // Run 4: few flows, grant-to-eligible loop
+  // ===========================================================================
+  task automatic test_few_flows();
+    int loop_slots;
+    int delay;
+    int count;
+    int window;
+    longint start_grants;
+    longint rate;
+    longint floor_rate;
+    int base;
+
+    // Loop: grant seen 4 cycles after C0, head status after the delay,
+    // eligible within the latency limit, next C0 on a slot boundary.
+    check_mode  = CHECK_NONE;
+    credit_auto = 1'b1;
+    window = 360;
+
+    for (int pass = 0; pass < 9; pass++) begin
+      // Head status one cycle after the grant for 1 to 5 flows, eight cycles after for 5 to 7
+      delay = (pass < 5) ? 1 : 8;
+      count = (pass < 5) ? pass + 1 : pass;
+      // The entry is written at the first slot end 6 edges after the head status, which
+      // transfers at edge 4 + delay counting the decision's C0 as cycle 0
+      loop_slots   = (4 + delay + 6 + 2) / 3;
+      hs_delay_min = delay;
+      hs_delay_max = delay;
+      base = 20 * (pass + 1);
+      for (int i = 0; i < count; i++) begin
+        flow_length[base + i] = 256;
+        enqueue(base + i, 256, 1'b1, 100000);
+      end
+      wait_enqueues(200);
+      wait_cycles(45);
+      for (int i = 0; i < count; i++)
+        max_interval[base + i] = 0;
+      start_grants = gnt_transfers;
+      wait_cycles(window);
+      rate       = (gnt_transfers - start_grants) * 1000 / window;
+      floor_rate = (count >= loop_slots) ? RATE_TARGET : (1000 * count) / (3 * loop_slots) - 3;
+      note($sformatf("%0d flows, status after %0d cycles, loop %0d slots: %0d grants per kcycle (at least %0d)",
+                     count, delay, loop_slots, rate, floor_rate));
+      if (rate < floor_rate)
+        fail($sformatf("%0d backlogged flows give %0d grants per kcycle, expected at least %0d",
+                       count, rate, floor_rate));
+      for (int i = 0; i < count; i++)
+        if (max_interval[base + i] > 3 * ((count > loop_slots) ? count : loop_slots) + 3)
+          fail($sformatf("flow %0d of %0d waited %0d cycles between grants", base + i, count,
+                         max_interval[base + i]));
+      for (int i = 0; i < count; i++)
+        truncate(base + i);
+      wait_drained(400);
+    end
+
+    // Weights below the port rate, paced and exact
+    burn_credits(600, 700);
+    resync_vtime();
+    set_weight(300, 16);
+    set_weight(301, 40);
+    set_weight(302, 400);
+    check_register(16'h1000 + 16'(4 * 301), 32'd40, 32'h0000_0FFF, "WEIGHT of flow 301");
+    check_mode = CHECK_EXACT;
+    flow_length[300] = 1500;
+    flow_length[301] = 1500;
+    flow_length[302] = 1500;
+    enqueue(300, 1500, 1'b1, 30);
+    enqueue(301, 1500, 1'b1, 30);
+    enqueue(302, 1500, 1'b1, 30);
+    wait_enqueues(200);
+    wait_cycles(30);
+    paced_grants(36);
+    check_vtime("after paced grants to weighted flows");
+
+    // Same flows at full rate: each within the loop of three flows
+    check_mode  = CHECK_NONE;
+    credit_auto = 1'b1;
+    for (int f = 300; f < 303; f++)
+      max_interval[f] = 0;
+    wait_cycles(300);
+    for (int f = 300; f < 303; f++)
+      if (max_interval[f] > 3 * loop_slots + 6)
+        note($sformatf("weighted flow %0d waited %0d cycles between grants", f, max_interval[f]));
+    for (int f = 300; f < 303; f++)
+      truncate(f);
+    wait_drained(600);
+    wait_cycles(20);
+    check_all_granted();
+  endtask
+
+  // ===========================================================================
+  // Run 5: deep flows with new arrivals
+  // ===========================================================================
+  task automatic test_deep_flows();
+    longint grants_rate;
+    longint enqueues_rate;
+    int     newcomer;
+    longint first_count;
+    int     position;
+
+    check_mode   = CHECK_RELAXED;
+    hs_delay_min = 1;
+    hs_delay_max = 8;
+    // New flows first, so that settled flows at V hold the floor from the start
+    auto_flow_low  = 0;
+    auto_flow_high = 900;
+    auto_len_min   = 1;
+    auto_len_max   = 16383;
+    auto_enq       = 1'b1;
+    while (model.flow_count < 150 && cycle < cycle_limit)
+      wait_cycles(1);
+    auto_enq = 1'b0;
+    for (int f = 0; f < 24; f++)
+      enqueue(1000 + f - 24, random_range(64, 16383), 1'b1, 100000);
+    wait_enqueues(200);
+    auto_enq = 1'b1;
+    wait_cycles(settle_cycles);
+    credit_auto = 1'b1;
+    wait_cycles(300);
+    window_cycles = 0;
+    window_enq    = 0;
+    window_gnt    = 0;
+    window_on     = 1'b1;
+    wait_cycles(3000);
+    window_on     = 1'b0;
+    grants_rate   = window_gnt * 1000 / window_cycles;
+    enqueues_rate = window_enq * 1000 / window_cycles;
+    $display("FIGURE deep_grants_per_kcycle %0d", grants_rate);
+    $display("FIGURE deep_enqueues_per_kcycle %0d", enqueues_rate);
+    note($sformatf("window %0d cycles: %0d grants, %0d enqueues, %0d flows backlogged",
+                   window_cycles, window_gnt, window_enq, model.flow_count));
+    if (grants_rate < RATE_TARGET)
+      fail($sformatf("grant rate %0d per kcycle below %0d with deep flows", grants_rate, RATE_TARGET));
+    if (enqueues_rate < RATE_TARGET)
+      fail($sformatf("enqueue rate %0d per kcycle below %0d with deep flows", enqueues_rate, RATE_TARGET));
+    auto_enq = 1'b0;
+    for (int f = 0; f < 24; f++)
+      truncate(1000 + f - 24);
+    wait_drained(8000);
+
+    // A new flow among deep flows, paced and exact
+    burn_credits(880, 899);
+    resync_vtime();
+    check_mode = CHECK_EXACT;
+    for (int f = 0; f < 8; f++) begin
+      flow_length[940 + f] = 3000 + 500 * f;
+      enqueue(940 + f, 3000 + 500 * f, 1'b1, 40);
+    end
+    wait_enqueues(200);
+    wait_cycles(30);
+    paced_grants(12);
+    newcomer = 960;
+    enqueue(newcomer, 700);
+    wait_enqueues(100);
+    wait_cycles(30);
+    first_count = gnt_transfers;
+    while (granted[newcomer] == 0 && gnt_transfers < first_count + 40 && errors < 20)
+      paced_grants(1);
+    position = int'(gnt_transfers - first_count);
+    note($sformatf("new flow %0d granted at position %0d after joining 8 deep flows", newcomer, position));
+    if (granted[newcomer] == 0)
+      fail("new flow never granted among deep flows");
+    for (int f = 0; f < 8; f++)
+      truncate(940 + f);
+    paced_grants(20);
+    check_vtime("after the deep flows");
+    check_mode  = CHECK_NONE;
+    credit_auto = 1'b1;
+    wait_drained(2000);
+    wait_cycles(20);
+    check_all_granted();
+  endtask
+
+  // ===========================================================================
+  // Run 6: refill after an empty status, new-flow flag
+  // ===========================================================================
+  task automatic test_refill();
+    int target;
+    longint limit;
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    target       = 7;
+    for (int f = 0; f < 4; f++) begin
+      flow_length[100 + f] = 8000;
+      enqueue(100 + f, 8000, 1'b1, 200);
+    end
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(4);
+
+    for (int offset = 1; offset <= 6; offset++) begin
+      enqueue(target, 16383);
+      wait_enqueues(100);
+      wait_cycles(30);
+      refill_offset[target] = offset;
+      refill_length[target] = 16383;
+      limit = gnt_transfers + 40;
+      while (granted[target] < expected_grants[target] && gnt_transfers < limit && errors < 20)
+        paced_grants(1);
+      wait_enqueues(100);
+      wait_cycles(30);
+      note($sformatf("refill %0d cycles after the empty status: start %0d, V %0d",
+                     offset, model.start_tag[target], model.vtag()));
+      limit = gnt_transfers + 40;
+      while (granted[target] < expected_grants[target] && gnt_transfers < limit && errors < 20)
+        paced_grants(1);
+      wait_head_status();
+      wait_cycles(10);
+      if (model.active[target])
+        fail($sformatf("flow %0d still active after its refill was granted", target));
+      check_context_high(target);
+    end
+
+    // Frame joining a backlogged flow: no insertion
+    enqueue(20, 900, 1'b1, 1);
+    wait_enqueues(100);
+    wait_cycles(30);
+    enqueue(20, 900, 1'b0);
+    wait_enqueues(100);
+    wait_cycles(30);
+    check_status_count();
+    limit = gnt_transfers + 40;
+    while (granted[20] < expected_grants[20] && gnt_transfers < limit && errors < 20)
+      paced_grants(1);
+
+    // Frame joining a flow in flight
+    enqueue(21, 900, 1'b1, 1);
+    wait_enqueues(100);
+    wait_cycles(30);
+    ready_mode  = 2;
+    ready_value = 1'b0;
+    limit = gnt_transfers;
+    while (!(qm_gnt_valid && qm_gnt_flow == 10'd21) && errors < 20) begin
+      credit_pending += 1;
+      wait_cycles(12);
+      if (qm_gnt_valid && qm_gnt_flow != 10'd21) begin
+        ready_value = 1'b1;
+        wait_cycles(1);
+        ready_value = 1'b0;
+        wait_head_status();
+        wait_cycles(27);
+      end
+    end
+    enqueue(21, 900, 1'b0);
+    wait_enqueues(100);
+    ready_value = 1'b1;
+    wait_head_status();
+    wait_cycles(27);
+    ready_mode = 0;
+    limit = gnt_transfers + 40;
+    while (granted[21] < expected_grants[21] && gnt_transfers < limit && errors < 20)
+      paced_grants(1);
+    check_status_count();
+
+    for (int f = 0; f < 4; f++)
+      truncate(100 + f);
+    paced_grants(12);
+    check_vtime("after the refills");
+    wait_drained(500);
+    wait_cycles(20);
+    check_all_granted();
+  endtask
+
+  // ===========================================================================
+  // Run 7: tag wrap, idle aliasing, V not jumping past an in-flight flow
+  // ===========================================================================
+  task automatic test_tag_wrap();
+    logic [25:0] v_idle_x;
+    logic [25:0] v_idle_y;
+    longint      travelled;
+    longint      pass_start;
+    int          x;
+    int          y;
+    int          wraps;
+
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    x = 11;
+    y = 12;
+
+    // Two deep flows of maximum increment move V by about 2^16 per grant
+    flow_length[1] = 16383;
+    flow_length[2] = 16383;
+    enqueue(1, 16383, 1'b1, 400);
+    enqueue(2, 16383, 1'b1, 400);
+    enqueue(x, 16383);
+    wait_enqueues(100);
+    wait_cycles(30);
+    while (model.active[x] && errors < 20)
+      paced_grants(1);
+    v_idle_x  = model.vtime;
+    travelled = model.v_advance;
+    note($sformatf("flow %0d idle at V %0d with last finish %0d", x, model.vtag(), model.last_finish[x]));
+
+    // Move V by two thirds of the tag range
+    pass_start = model.v_advance;
+    while (model.v_advance - pass_start < 64'd2 * (64'd1 << 25) / 3 && errors < 20)
+      paced_grants(1);
+    check_vtime("after the first pass");
+
+    // Flow x comes back after V moved 300,000 to about 430,000 units: its last
+    // finish tag now looks up to 2^18 ahead, and age 3 must start it at V
+    while (model.v_advance - travelled < 64'd300000 * 128 && errors < 20)
+      paced_grants(1);
+    note($sformatf("flow %0d back after V moved %0d units, age %0d, last finish %0d, V %0d",
+                   x, (model.v_advance - travelled) >> 7, model.age[x], model.last_finish[x], model.vtag()));
+    if (model.age[x] != 2'd3 || model.distance(model.last_finish[x]) < 20000)
+      fail("stimulus did not place the last finish tag of the idle flow far ahead of V");
+    check_context_high(x);
+    enqueue(x, 16383);
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(8);
+    while (model.active[x] && errors < 20 && cycle < cycle_limit - 20000)
+      paced_grants(1);
+
+    // Flow y goes idle well ahead of V and comes back at once: it keeps its
+    // last finish tag. The deep flows take small frames so that V moves slowly.
+    flow_length[1] = 2000;
+    flow_length[2] = 2000;
+    paced_grants(4);
+    enqueue(y, 16383);
+    wait_enqueues(100);
+    wait_cycles(30);
+    while (model.active[y] && errors < 20)
+      paced_grants(1);
+    v_idle_y = model.vtime;
+    check_context_high(y);
+    note($sformatf("flow %0d back after V moved %0d units, last finish %0d, V %0d, age %0d",
+                   y, model.vtag() - v_idle_y[25:7], model.last_finish[y], model.vtag(), model.age[y]));
+    if (model.distance(model.last_finish[y]) < 20000)
+      fail("stimulus did not leave the last finish tag of flow y ahead of V");
+    enqueue(y, 16383);
+    wait_enqueues(100);
+    wait_cycles(30);
+    while (model.active[y] && errors < 20 && cycle < cycle_limit - 20000)
+      paced_grants(1);
+    check_vtime("after the idle flows returned");
+    wraps = int'(model.v_advance >> 26);
+    note($sformatf("V advanced %0d units and wrapped %0d times", model.v_advance >> 7, wraps));
+    if (wraps < 1)
+      fail("V did not wrap");
+
+    // V must not pass an in-flight flow's next start
+    truncate(1);
+    truncate(2);
+    paced_grants(4);
+    wait_drained(400);
+    set_weight(30, 8);
+    set_weight(31, 4000);
+    set_weight(32, 4000);
+    set_weight(33, 4000);
+    flow_length[30] = 1000;
+    flow_length[31] = 1000;
+    flow_length[32] = 1000;
+    enqueue(30, 1000, 1'b1, 60);
+    enqueue(31, 1000, 1'b1, 60);
+    enqueue(32, 1000, 1'b1, 60);
+    wait_enqueues(100);
+    wait_cycles(30);
+    model.floor_inflight_events = 0;
+    hs_delay_min = 8;
+    hs_delay_max = 8;
+    paced_grants(24, 2, 30);
+    enqueue(33, 1000);
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(24, 2, 30);
+    note($sformatf("in-flight floor held V %0d times", model.floor_inflight_events));
+    if (model.floor_inflight_events == 0)
+      fail("stimulus never had V held by an in-flight finish tag");
+    check_vtime("after the in-flight floor case");
+    truncate(30);
+    truncate(31);
+    truncate(32);
+    check_mode  = CHECK_NONE;
+    credit_auto = 1'b1;
+    wait_drained(2000);
+    wait_cycles(20);
+    check_all_granted();
+  endtask
+
+  // ===========================================================================
+  // Run 8: MAC credits and grant backpressure
+  // ===========================================================================
+  task automatic test_credits();
+    longint balance;
+    int     burst;
+    check_register(REG_CREDITS, 32'd0, 32'h0000_0FFF, "CREDITS after reset");
+    check_mode   = CHECK_RELAXED;
+    hs_delay_min = 1;
+    hs_delay_max = 8;
+    for (int f = 0; f < 40; f++)
+      enqueue(200 + f, random_range(64, 16383), 1'b1, 24);
+    wait_enqueues(400);
+    wait_cycles(300);
+    if (gnt_transfers != 0)
+      fail("grant without any credit");
+
+    // One credit, one grant
+    credit_pending = 1;
+    wait_cycles(60);
+    if (gnt_transfers != 1)
+      fail($sformatf("%0d grants for one credit", gnt_transfers));
+    wait_cycles(100);
+
+    // Bursts
+    for (int i = 0; i < 16; i++) begin
+      credit_pending += random_range(1, 20);
+      wait_cycles(random_range(10, 150));
+    end
+
+    // Long backpressure: four decisions at most
+    ready_mode  = 2;
+    ready_value = 1'b0;
+    credit_pending += 50;
+    wait_cycles(200);
+    balance = credits_given - gnt_transfers;
+    check_register(REG_CREDITS, 32'(balance - 4), 32'h0000_0FFF, "CREDITS with four grants held");
+    ready_value = 1'b1;
+    wait_cycles(50);
+
+    // Random backpressure stretches with credits in bursts
+    ready_mode = 1;
+    for (int i = 0; i < 20; i++) begin
+      credit_pending += random_range(1, 30);
+      wait_cycles(random_range(20, 120));
+      if (i % 5 == 4) begin
+        ready_mode  = 0;
+        quiesce_and_resync();
+        ready_mode  = 1;
+      end
+    end
+    ready_mode  = 0;
+    credit_auto = 1'b1;
+    wait_drained(3000);
+    credit_auto = 1'b0;
+    wait_cycles(30);
+    check_register(REG_CREDITS, 32'(credits_given - gnt_transfers), 32'h0000_0FFF, "CREDITS after drain");
+    burn_credits(600, 700);
+
+    // Bursts of one to three credits, each answered by exactly that many
+    // grants in the model's order; the first status returns after the third grant
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 8;
+    hs_delay_max = 8;
+    for (int f = 0; f < 8; f++) begin
+      flow_length[400 + f] = 500 + 700 * f;
+      enqueue(400 + f, 500 + 700 * f, 1'b1, 12);
+    end
+    wait_enqueues(100);
+    wait_cycles(30);
+    for (int i = 0; i < 16; i++) begin
+      balance = gnt_transfers;
+      burst   = random_range(1, 3);
+      paced_grants(burst, burst, 30);
+      if (gnt_transfers - balance != burst)
+        fail($sformatf("%0d grants for a burst of %0d credits", gnt_transfers - balance, burst));
+    end
+    check_vtime("after the credit bursts");
+    check_register(REG_CREDITS, 32'd0, 32'h0000_0FFF, "CREDITS after the bursts");
+    for (int f = 0; f < 8; f++)
+      truncate(400 + f);
+    credit_auto = 1'b1;
+    wait_drained(2000);
+    check_all_granted();
+    check_grant_counter();
+  endtask
+
+  // ===========================================================================
+  // Run 9: ring frames, registers, weight writes
+  // ===========================================================================
+  task automatic test_ring();
+    bit          found;
+    logic [63:0] frame;
+    logic [63:0] request;
+    logic [7:0]  opcode;
+    logic [31:0] value;
+    int          refusals;
+    int          flow;
+
+    check_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    check_status_count();
+    check_register(REG_ERRORS, 32'd0, 32'h00FF_FFFF, "ERRORS after reset");
+    check_register(REG_VTIME, 32'd0, 32'h03FF_FFFF, "VTIME after reset");
+
+    // Hop forwarding: request with hop 3, a response in transit
+    for (int kind = 0; kind < 3; kind++) begin
+      case (kind)
+        0: request = {8'd3, 8'h01, 16'h0000, 32'hDEAD_BEEF};
+        1: request = {8'd0, 8'h81, 16'h0004, 32'h1234_5678};
+        default: request = {8'd7, 8'hC2, 16'h2000, 32'h0BAD_F00D};
+      endcase
+      ring_rx.delete();
+      ring_rx_time.delete();
+      ring_send(request);
+      ring_wait_frame(found, frame, 40);
+      if (!found)
+        fail($sformatf("frame 0x%016h not forwarded", request));
+      else begin
+        if (kind == 0)
+          request[63:56] = request[63:56] - 8'd1;
+        if (frame != request)
+          fail($sformatf("forwarded 0x%016h, expected 0x%016h", frame, request));
+        note($sformatf("frame forwarded %0d ring cycles after it arrived", ring_rx_delay));
+        if (ring_rx_delay < 1 || ring_rx_delay > 2)
+          fail($sformatf("frame forwarded %0d ring cycles late", ring_rx_delay));
+      end
+      wait_ring_idle(20);
+      if (ring_rx.size() != 0)
+        fail("extra frame after a forwarded one");
+    end
+
+    // Refusals
+    refusals = 0;
+    ring_access(1'b0, 16'h0018, '0, opcode, value);
+    refusals++;
+    if (opcode != 8'hC1)
+      fail($sformatf("read of 0x0018 answered 0x%02h", opcode));
+    ring_access(1'b1, 16'h0FFC, 32'h1, opcode, value);
+    refusals++;
+    if (opcode != 8'hC2)
+      fail($sformatf("write of 0x0FFC answered 0x%02h", opcode));
+    ring_access(1'b0, 16'h4000, '0, opcode, value);
+    refusals++;
+    if (opcode != 8'hC1)
+      fail($sformatf("read of 0x4000 answered 0x%02h", opcode));
+    ring_access(1'b1, REG_ID, 32'h1234_5678, opcode, value);
+    refusals++;
+    if (opcode != 8'hC2)
+      fail($sformatf("write of the read-only ID answered 0x%02h", opcode));
+    ring_access(1'b0, 16'h1002, '0, opcode, value);
+    refusals++;
+    if (opcode != 8'hC1)
+      fail($sformatf("read of the unaligned 0x1002 answered 0x%02h", opcode));
+    check_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a refused write");
+
+    // Unknown opcode with hop 0
+    ring_rx.delete();
+    ring_rx_time.delete();
+    ring_send({8'd0, 8'h03, REG_ID, 32'hCAFE_0003});
+    ring_wait_frame(found, frame, 200);
+    refusals++;
+    if (!found || frame != {8'd0, 8'hC3, REG_ID, 32'hCAFE_0003})
+      fail($sformatf("opcode 0x03 answered with frame 0x%016h", frame));
+    check_register(REG_ERRORS, 32'(refusals) << 16, 32'h00FF_FFFF, "ERRORS after refusals");
+    ring_write(REG_ERRORS, 32'h00FF_0000);
+    check_register(REG_ERRORS, 32'd0, 32'h00FF_FFFF, "ERRORS after clearing");
+
+    // Weight of an idle flow
+    set_weight(40, 100);
+    check_register(16'h1000 + 16'(4 * 40), 32'd100, 32'hFFFF_FFFF, "WEIGHT of flow 40");
+    check_register(16'h1000 + 16'(4 * 39), 32'd4095, 32'hFFFF_FFFF, "WEIGHT of flow 39 after the sweep");
+    check_register(16'h2000 + 16'(8 * 39), 32'd0, 32'hFFFF_FFFF, "CTX_LOW of flow 39 after the sweep");
+    check_context_high(40);
+
+    // Weight write to a backlogged flow
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    for (int f = 40; f < 44; f++) begin
+      flow_length[f] = 2000;
+      enqueue(f, 2000, 1'b1, 12);
+    end
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(6);
+    set_weight(41, 16);
+    check_register(16'h1000 + 16'(4 * 41), 32'd16, 32'hFFFF_FFFF, "WEIGHT of backlogged flow 41");
+    for (int f = 40; f < 44; f++)
+      if (model.stored[f]) begin
+        check_register(16'h2000 + 16'(8 * f), {^{1'b1, model.head_length[f]}, 15'd0, 1'b1, 1'b0,
+                       model.head_length[f]}, 32'hFFFF_FFFF, $sformatf("CTX_LOW of backlogged flow %0d", f));
+        break;
+      end
+    paced_grants(10);
+
+    // Weight write to a flow in flight that then reinserts
+    ready_mode  = 2;
+    ready_value = 1'b0;
+    credit_pending += 1;
+    wait_cycles(30);
+    if (!qm_gnt_valid)
+      fail("no grant pending for the in-flight weight write");
+    flow = int'(qm_gnt_flow);
+    set_weight(flow, 2000);
+    ready_value = 1'b1;
+    wait_head_status();
+    wait_cycles(27);
+    ready_mode = 0;
+    paced_grants(10);
+
+    // Weight write to a flow in flight whose status is empty
+    for (int f = 40; f < 44; f++)
+      truncate(f);
+    ready_mode  = 2;
+    ready_value = 1'b0;
+    while (model.stored_count > 0 && errors < 20) begin
+      credit_pending += 1;
+      for (int i = 0; i < 100 && !qm_gnt_valid; i++)
+        wait_cycles(1);
+      if (!qm_gnt_valid) begin
+        fail("no grant for one credit with flows backlogged");
+        break;
+      end
+      flow = int'(qm_gnt_flow);
+      set_weight(flow, 1000 + flow);
+      ready_value = 1'b1;
+      wait_head_status();
+      wait_cycles(27);
+      ready_value = 1'b0;
+      if (!model.active[flow])
+        check_context_high(flow);
+    end
+    ready_mode = 0;
+    wait_drained(500);
+    for (int f = 40; f < 44; f++)
+      check_register(16'h1000 + 16'(4 * f), 32'(model.recip[f]), 32'h0000_0FFF,
+                     $sformatf("WEIGHT of flow %0d", f));
+
+    check_vtime("after the weight writes");
+    check_status_count();
+    check_grant_counter();
+    check_register(REG_CREDITS, 32'(credits_given - gnt_transfers), 32'h0000_0FFF, "CREDITS");
+    check_all_granted();
+  endtask
+
+  task automatic wait_ring_idle(int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  // ===========================================================================
+  // Run 10: protocol and parity errors
+  // ===========================================================================
+  task automatic test_errors();
+    logic [31:0] value;
+    logic [31:0] bad_low;
+    logic [31:0] bad_high;
+    int          parity;
+    int          protocol;
+    int          flow;
+
+    parity   = 0;
+    protocol = 0;
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+
+    // Head status with no outstanding grant
+    stray_hs_flow    = 10'd77;
+    stray_hs_request = 1'b1;
+    wait_cycles(10);
+    protocol++;
+    check_register(REG_ERRORS, 32'(protocol) << 8, 32'h00FF_FFFF, "ERRORS after a stray head status");
+
+    // A stray head status while a grant is outstanding for another flow
+    enqueue(78, 500);
+    wait_enqueues(100);
+    wait_cycles(30);
+    hs_delay_min = 20;
+    hs_delay_max = 20;
+    credit_pending = 1;
+    while (gnt_transfers < 1)
+      wait_cycles(1);
+    stray_hs_flow    = 10'd79;
+    stray_hs_request = 1'b1;
+    wait_cycles(40);
+    protocol++;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    check_register(REG_ERRORS, 32'(protocol) << 8, 32'h00FF_FFFF, "ERRORS after a mismatched head status");
+
+    // Raw context halves with a wrong parity bit
+    flow     = 300;
+    bad_low  = {1'b1, 31'd0};
+    bad_high = model.high_word(flow) ^ 32'h8000_0000;
+    ring_write(16'h2000 + 16'(8 * flow), bad_low);
+    ring_write(16'h2004 + 16'(8 * flow), bad_high);
+    check_register(REG_ERRORS, 32'(protocol) << 8, 32'h00FF_FFFF, "ERRORS after raw writes");
+    ring_read(16'h2000 + 16'(8 * flow), value);
+    parity++;
+    if (value != bad_low)
+      fail($sformatf("CTX_LOW reads 0x%08h, written 0x%08h", value, bad_low));
+    ring_read(16'h2004 + 16'(8 * flow), value);
+    parity++;
+    if (value != bad_high)
+      fail($sformatf("CTX_HIGH reads 0x%08h, written 0x%08h", value, bad_high));
+    check_register(REG_ERRORS, (32'(protocol) << 8) | 32'(parity), 32'h00FF_FFFF, "ERRORS after reading bad words");
+
+    // Enqueue read and grant read of the bad high half
+    enqueue(flow, 3000);
+    wait_enqueues(100);
+    wait_cycles(30);
+    parity++;
+    check_register(REG_ERRORS, (32'(protocol) << 8) | 32'(parity), 32'h00FF_FFFF, "ERRORS after the enqueue read");
+    paced_grants(1);
+    parity++;
+    wait_cycles(10);
+    check_register(REG_ERRORS, (32'(protocol) << 8) | 32'(parity), 32'h00FF_FFFF, "ERRORS after the grant read");
+    check_context_high(flow);
+    check_register(REG_ERRORS, (32'(protocol) << 8) | 32'(parity), 32'h00FF_FFFF, "ERRORS after the status rewrote the word");
+    ring_write(REG_ERRORS, 32'h0000_00FF);
+    check_register(REG_ERRORS, 32'(protocol) << 8, 32'h00FF_FFFF, "ERRORS after clearing parity");
+
+    wait_drained(200);
+
+    // Credit overflow: exactly full, then one more
+    credit_pending = 4095 - int'(credits_given - gnt_transfers);
+    wait_cycles(30);
+    check_register(REG_CREDITS, 32'd4095, 32'h0000_0FFF, "CREDITS when full");
+    check_register(REG_ERRORS, 32'(protocol) << 8, 32'h00FF_FFFF, "ERRORS with credits full");
+    credit_pending = 1;
+    wait_cycles(10);
+    protocol++;
+    check_register(REG_CREDITS, 32'd4095, 32'h0000_0FFF, "CREDITS after overflow");
+    check_register(REG_ERRORS, 32'(protocol) << 8, 32'h00FF_FFFF, "ERRORS after a credit overflow");
+    credit_pending = 200;
+    wait_cycles(10);
+    protocol++;
+    check_register(REG_ERRORS, 32'(protocol) << 8, 32'h00FF_FFFF, "ERRORS after a second overflow");
+
+    // Protocol counter saturates
+    for (int i = 0; i < 260; i++) begin
+      stray_hs_flow    = 10'd90;
+      stray_hs_request = 1'b1;
+      wait_cycles(1);
+    end
+    wait_cycles(10);
+    check_register(REG_ERRORS, 32'd255 << 8, 32'h00FF_FFFF, "ERRORS with the protocol counter saturated");
+    ring_write(REG_ERRORS, 32'h0000_FF00);
+    check_register(REG_ERRORS, 32'd0, 32'h00FF_FFFF, "ERRORS after clearing");
+
+    check_all_granted();
+  endtask
+
+  // ===========================================================================
+  // Run 11: resets
+  // ===========================================================================
+  // Traffic from the bench's own random stimulus, then stopped cleanly enough
+  // that the model restarts from reset.
+  task automatic random_traffic(int cycles);
+    check_mode    = CHECK_RELAXED;
+    auto_len_min  = 1;
+    auto_len_max  = 16383;
+    auto_depth    = random_range(1, 4);
+    auto_enq      = 1'b1;
+    credit_auto   = 1'b1;
+    hs_delay_min  = 1;
+    hs_delay_max  = 8;
+    wait_cycles(cycles);
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    engine_enable = 1'b0;
+    wait_cycles(length);
+    @(negedge clk);
+    rst_n        = 1'b1;
+    release_edge = cycle;
+  endtask
+
+  // Outcome of one ring read with a reset at a given point after its first byte.
+  // kind 0: ring reset alone, 1: core reset alone, 2: both.
+  task automatic ring_read_with_reset(int kind, int delay_core_cycles);
+    bit          found;
+    logic [63:0] frame;
+    logic [63:0] request;
+    int          frames;
+    ring_rx.delete();
+    ring_rx_time.delete();
+    request = {8'd0, 8'h01, REG_ID, 32'd0};
+    fork
+      ring_send(request);
+      begin
+        wait_cycles(delay_core_cycles);
+        if (kind != 1) begin
+          ring_rst_n = 1'b0;
+          ring_in_reset_view = 1'b1;
+        end
+        if (kind != 0) begin
+          rst_n = 1'b0;
+          engine_enable = 1'b0;
+        end
+      end
+    join
+    if (kind == 1) begin
+      // Core reset alone: the ring answers, done with the right data or refused
+      ring_wait_frame(found, frame, 200);
+      if (found && frame[55:48] == 8'h81)
+        outcome_done++;
+      if (found && frame[55:48] == 8'hC1)
+        outcome_refused++;
+      if (!found)
+        fail($sformatf("core reset %0d cycles into a ring read: no response", delay_core_cycles));
+      else if (frame[55:48] == 8'h81 && frame[31:0] != ID_VALUE)
+        fail($sformatf("core reset %0d cycles into a ring read: done with 0x%08h", delay_core_cycles, frame[31:0]));
+      else if (frame[55:48] != 8'h81 && frame[55:48] != 8'hC1)
+        fail($sformatf("core reset %0d cycles into a ring read: opcode 0x%02h", delay_core_cycles, frame[55:48]));
+      wait_cycles(CORE_RESET_MIN);
+    end
+    else begin
+      // Ring reset at its minimum length, the core in reset for at least its own
+      ring_wait_frame(found, frame, 1);
+      if (found)
+        outcome_done++;
+      else
+        outcome_lost++;
+      repeat (RING_RESET_MIN) @(negedge ring_clk);
+      if (ring_out_frame || ring_out_data != 8'd0)
+        fail("ring outputs not idle in ring reset");
+      if (kind == 2)
+        wait_cycles(CORE_RESET_MIN);
+      ring_rst_n = 1'b1;
+      // Access in the first ring cycle after the reset ends
+      @(negedge ring_clk);
+      ring_in_reset_view = 1'b0;
+      ring_rx.delete();
+      ring_send({8'd0, 8'h01, REG_STATUS, 32'd0});
+      ring_wait_frame(found, frame, 60);
+      if (found && frame[55:48] != 8'h81 && frame[55:48] != 8'hC1)
+        fail($sformatf("first access after ring reset answered 0x%02h", frame[55:48]));
+      wait_ring_idle(20);
+      frames = ring_rx.size();
+      if (frames != 0)
+        fail($sformatf("%0d stray ring frames after a ring reset at %0d cycles", frames, delay_core_cycles));
+    end
+    if (kind != 0) begin
+      @(negedge clk);
+      rst_n        = 1'b1;
+      release_edge = cycle;
+    end
+  endtask
+
+  // A ring read in the sweep must be refused; the refusal is counted
+  task automatic ring_sweep_read();
+    logic [7:0]  opcode;
+    logic [31:0] value;
+    ring_access(1'b0, REG_ID, '0, opcode, value);
+    if (cycle < release_edge + SWEEP_CYCLES && opcode != 8'hC1)
+      fail($sformatf("ring read answered 0x%02h %0d cycles after the core reset, in the sweep",
+                     opcode, cycle - release_edge));
+    if (opcode == 8'hC1)
+      sweep_refusals++;
+  endtask
+
+  task automatic restart_after_core_reset(bit first_cycle_access);
+    bench_clear();
+    engine_enable = 1'b1;
+    if (first_cycle_access) begin
+      // Enqueue, head status and a credit in the first cycle after release
+      enqueue(500, 1000);
+      stray_hs_flow    = 10'd501;
+      stray_hs_request = 1'b1;
+      wait_cycles(8);
+      ring_sweep_read();
+    end
+    wait_sweep();
+    wait_enqueues(100);
+  endtask
+
+  task automatic test_resets();
+    logic [7:0]  opcode;
+    logic [31:0] value;
+    int          delay;
+
+    // Core reset alone in mid-traffic, minimum length, access right after
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(random_range(200, 900));
+      ring_in_reset_view = 1'b0;
+      core_reset_pulse(CORE_RESET_MIN);
+      sweep_refusals = 0;
+      restart_after_core_reset(1'b1);
+      check_mode = CHECK_EXACT;
+      // The status sampled on the second edge after release may be dropped in reset or counted
+      ring_read(REG_ERRORS, value);
+      if ((value & 32'h0000_00FF) != 0 || value[15:8] > 8'd1 || value[23:16] != 8'(sweep_refusals))
+        fail($sformatf("ERRORS after core reset %0d reads 0x%08h, %0d refusals in the sweep", round, value,
+                       sweep_refusals));
+      if (value[23:8] != 0)
+        ring_write(REG_ERRORS, 32'h00FF_FF00);
+      check_register(REG_CREDITS, 32'd0, 32'h0000_0FFF, $sformatf("CREDITS after core reset %0d", round));
+      check_register(REG_GRANTS, 32'd0, 32'hFFFF_FFFF, $sformatf("GRANTS after core reset %0d", round));
+      check_register(REG_VTIME, 32'd0, 32'h03FF_FFFF, $sformatf("VTIME after core reset %0d", round));
+      check_status_count();
+      enqueue(502, 2000);
+      enqueue(503, 100);
+      wait_enqueues(100);
+      wait_cycles(30);
+      paced_grants(3);
+      check_vtime($sformatf("after core reset %0d", round));
+      wait_drained(100);
+    end
+
+    // Ring reset alone in mid-traffic: the core keeps scheduling
+    random_traffic(300);
+    for (int round = 0; round < 2; round++) begin
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      ring_in_reset_view = 1'b1;
+      repeat (RING_RESET_MIN) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(negedge ring_clk);
+      ring_in_reset_view = 1'b0;
+      wait_cycles(100);
+      check_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a ring reset in traffic");
+    end
+    auto_enq = 1'b0;
+    wait_drained(4000);
+    check_all_granted();
+
+    // Each phase of a ring read: ring reset, core reset, both
+    check_mode = CHECK_NONE;
+    for (int kind = 0; kind < 3; kind++) begin
+      outcome_done    = 0;
+      outcome_refused = 0;
+      outcome_lost    = 0;
+      // Core cycle by core cycle through the handshake, coarser elsewhere
+      for (delay = 0; delay < 130; delay += (kind == 1 && delay >= 40 && delay < 90) ? 1 : 3) begin
+        ring_read_with_reset(kind, delay);
+        if (kind != 0) begin
+          restart_after_core_reset(1'b0);
+        end
+        check_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF,
+                       $sformatf("ID after reset kind %0d at %0d cycles", kind, delay));
+        if (errors > 10)
+          break;
+      end
+      note($sformatf("reset kind %0d in a ring read: %0d done, %0d refused, %0d without response",
+                     kind, outcome_done, outcome_refused, outcome_lost));
+    end
+
+    // Both resets together from a random state, then ring access refused during the sweep
+    random_traffic(500);
+    @(negedge clk);
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_in_reset_view = 1'b1;
+    engine_enable = 1'b0;
+    wait_cycles(CORE_RESET_MIN);
+    @(negedge clk);
+    rst_n        = 1'b1;
+    ring_rst_n   = 1'b1;
+    release_edge = cycle;
+    bench_clear();
+    engine_enable = 1'b1;
+    enqueue(600, 800);
+    wait_cycles(6);
+    ring_in_reset_view = 1'b0;
+    ring_access(1'b0, REG_ID, '0, opcode, value);
+    note($sformatf("ring read sent in the sweep answered 0x%02h %0d cycles after the release",
+                   opcode, cycle - release_edge));
+    if (opcode != 8'hC1 && !(opcode == 8'h81 && cycle > release_edge + SWEEP_CYCLES))
+      fail($sformatf("ring read during the sweep answered 0x%02h", opcode));
+    wait_sweep();
+    wait_enqueues(100);
+    check_register(REG_ERRORS, 32'd1 << 16, 32'h00FF_FFFF, "ERRORS after a refusal in the sweep");
+    check_mode = CHECK_EXACT;
+    enqueue(601, 400);
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(4);
+    check_vtime("after both resets");
+    wait_drained(200);
+    check_all_granted();
+  endtask
+
+  // ===========================================================================
+  // Run 12: mixed random traffic
+  // ===========================================================================
+  task automatic test_random();
+    int stored_flows[$];
+    int flow;
+    for (int segment = 0; segment < 5; segment++) begin
+      // Full rate, relaxed checks
+      check_mode     = CHECK_RELAXED;
+      settle_cycles  = 120;
+      auto_flow_low  = 0;
+      auto_flow_high = 863;
+      auto_len_min   = random_range(1, 2000);
+      auto_len_max   = random_range(auto_len_min, 16383);
+      auto_depth     = random_range(1, 5);
+      hs_len_min     = 1;
+      hs_len_max     = 16383;
+      hs_delay_min   = 1;
+      hs_delay_max   = random_range(1, 8);
+      auto_limit     = random_range(20, 600);
+      auto_enq       = 1'b1;
+      while (model.flow_count < auto_limit / 2 && cycle < cycle_limit)
+        wait_cycles(1);
+      wait_cycles(settle_cycles);
+      credit_auto    = random_range(0, 1);
+      ready_mode     = random_range(0, 1);
+      ready_low_min  = 1;
+      ready_low_max  = random_range(2, 60);
+      for (int step = 0; step < 30; step++) begin
+        if (step % 10 == 9)
+          quiesce_and_resync();
+        if (!credit_auto)
+          credit_pending += random_range(1, 40);
+        // Frames joining backlogged flows
+        if (random_range(0, 3) == 0) begin
+          flow = random_range(0, 863);
+          if (model.stored[flow] && qm_frames[flow] >= 2 && !flow_queued(flow))
+            enqueue(flow, 100, 1'b0);
+        end
+        wait_cycles(random_range(10, 40));
+      end
+      auto_enq    = 1'b0;
+      ready_mode  = 0;
+      credit_auto = 1'b1;
+      wait_drained(8000);
+      burn_credits(864, 895);
+      note($sformatf("segment %0d full rate done at cycle %0d, %0d grants", segment, cycle, gnt_transfers));
+
+      // Paced, exact, on flows that full-rate traffic never touches
+      resync_vtime();
+      check_mode   = CHECK_EXACT;
+      hs_delay_min = 2;
+      hs_delay_max = 2;
+      if (random_range(0, 1) == 1) begin
+        flow = random_range(896, 1023);
+        set_weight(flow, random_range(4, 4095));
+      end
+      for (int i = 0; i < 10; i++) begin
+        flow = random_range(896, 1023);
+        if (!model.active[flow] && !flow_queued(flow))
+          enqueue(flow, random_range(1, 16383), 1'b1, random_range(1, 3));
+      end
+      wait_enqueues(200);
+      wait_cycles(30);
+      // Two decisions in a row only while the first status is still out
+      if (random_range(0, 1) == 1) begin
+        hs_delay_min = 8;
+        hs_delay_max = 8;
+        paced_grants(40, 2, 30);
+      end
+      else
+        paced_grants(40, 1, 30);
+      wait_drained(600);
+      check_vtime($sformatf("after paced segment %0d", segment));
+    end
+    check_all_granted();
+    check_status_count();
+    check_grant_counter();
+  endtask
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+  initial begin
+    int limit_cycles;
+    model = new();
+    cycle = 0;
+    ring_cycle = 0;
+    errors = 0;
+    engine_enable = 1'b1;
+    release_edge = 0;
+    window_on = 1'b0;
+    ring_rx_count = 0;
+    ring_in_reset_view = 1'b1;
+    exact_checks = 0;
+    relaxed_checks = 0;
+    queued_unchecked = 0;
+    ready_low_run = 0;
+    ready_low_worst = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    defaults();
+    bench_clear();
+
+    case (test_name)
+      "workload":   limit_cycles = 30000;
+      "latency":    limit_cycles = 5000;
+      "fill":       limit_cycles = 30000;
+      "few_flows":  limit_cycles = 20000;
+      "deep_flows": limit_cycles = 30000;
+      "refill":     limit_cycles = 30000;
+      "tag_wrap":   limit_cycles = 40000;
+      "credits":    limit_cycles = 20000;
+      "ring":       limit_cycles = 30000;
+      "errors":     limit_cycles = 20000;
+      "resets":     limit_cycles = 150000;
+      "random":     limit_cycles = 80000;
+      default: begin
+        $display("ERROR unknown test %s", test_name);
+        limit_cycles = 0;
+      end
+    endcase
+    cycle_limit = limit_cycles;
+    $display("INFO test %s seed %0d clock %.3f ns", test_name, seed, period_ns);
+
+    reset_core_and_ring(60);
+    wait_sweep();
+
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "fill":       test_fill();
+      "few_flows":  test_few_flows();
+      "deep_flows": test_deep_flows();
+      "refill":     test_refill();
+      "tag_wrap":   test_tag_wrap();
+      "credits":    test_credits();
+      "ring":       test_ring();
+      "errors":     test_errors();
+      "resets":     test_resets();
+      "random":     test_random();
+      default:      errors++;
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    wait (cycle_limit > 0);
+    wait (cycle >= cycle_limit);
+    fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle_limit));
+    finish_run();
+  end
+
+endmodule
