@@ -8,6 +8,7 @@ module wfq_flow_ctx
 (
   input  logic                   clk,
   input  logic                   core_reset,
+  input  logic                   scan_en,
   input  logic [2:0]             slot_phase,
   output logic                   sweep_done,
 
@@ -44,10 +45,11 @@ module wfq_flow_ctx
   input  logic [FLOW_BITS-1:0]   head_write_flow,
   input  logic [30:0]            head_write_data,
 
-  // Ages
+  // Ages, restart in C0
   input  logic                   age_tick,
-  input  logic                   age_clear_valid,
-  input  logic [FLOW_BITS-1:0]   age_clear_flow,
+  input  logic                   age_restart_valid,
+  input  logic [FLOW_BITS-1:0]   age_restart_flow,
+  input  logic [1:0]             age_restart_value,
 
   output logic                   parity_error
 );
@@ -266,21 +268,78 @@ module wfq_flow_ctx
   // --------------------------------------------------------------------------
   // Ages
   // --------------------------------------------------------------------------
-  logic [1:0] age [FLOWS];
+  // Ages are stored in groups of 32 flows behind one clock gate each, beside
+  // the ticks the group has missed since its last write (saturating at 3).
+  // A restart in C0 rewrites its group with the missed ticks folded in.
+  localparam int GROUP_FLOWS = 32;
+  localparam int GROUPS      = FLOWS / GROUP_FLOWS;
+  localparam int MEMBER_BITS = $clog2(GROUP_FLOWS);
+  localparam int GROUP_BITS  = FLOW_BITS - MEMBER_BITS;
 
-  always_ff @(posedge clk) begin
-    for (int flow = 0; flow < FLOWS; flow++) begin
-      if (core_reset || (age_clear_valid && (age_clear_flow == flow[9:0]))) begin
-        age[flow] <= 2'd0;
-      end else if (age_tick && (age[flow] != 2'd3)) begin
-        age[flow] <= age[flow] + 2'd1;
+  function automatic logic [1:0] age_sum(input logic [1:0] age, input logic [1:0] ticks);
+    logic [2:0] total;
+    total = {1'b0, age} + {1'b0, ticks};
+    return total[2] ? 2'd3 : total[1:0];
+  endfunction
+
+  logic [2*GROUP_FLOWS-1:0] age_group  [GROUPS];
+  logic [1:0]               age_missed [GROUPS];
+  logic [GROUPS-1:0]        age_clk;
+  logic [GROUP_BITS-1:0]    age_port_group;
+  logic [2*GROUP_FLOWS-1:0] age_read;
+  logic [1:0]               age_read_missed;
+  logic [2*GROUP_FLOWS-1:0] age_write;
+  logic [1:0]               age_tick_count;
+
+  // Group read, restart in C0 and enqueue in C2
+  assign age_port_group  = age_restart_valid ? age_restart_flow[FLOW_BITS-1:MEMBER_BITS] : high_access_flow[FLOW_BITS-1:MEMBER_BITS];
+  assign age_read        = age_group[age_port_group];
+  assign age_read_missed = age_missed[age_port_group];
+  assign age_tick_count  = {1'b0, age_tick};
+
+  // Rewritten group
+  always_comb begin
+    for (int member = 0; member < GROUP_FLOWS; member++) begin
+      age_write[2 * member +: 2] = age_sum(age_sum(age_read[2 * member +: 2], age_read_missed), age_tick_count);
+      if (age_restart_flow[MEMBER_BITS-1:0] == member[MEMBER_BITS-1:0]) begin
+        age_write[2 * member +: 2] = age_restart_value;
       end
     end
   end
 
+  for (genvar group = 0; group < GROUPS; group++) begin : g_age
+    logic                     group_write;
+    logic [2*GROUP_FLOWS-1:0] stored;
+    logic [1:0]               missed;
+
+    assign group_write = age_restart_valid && (age_restart_flow[FLOW_BITS-1:MEMBER_BITS] == group[GROUP_BITS-1:0]);
+
+    wfq_clock_gate u_age_gate (
+      .clk         (clk),
+      .enable      (core_reset || group_write),
+      .test_enable (scan_en),
+      .gated_clk   (age_clk[group])
+    );
+
+    always_ff @(posedge age_clk[group]) begin
+      stored <= core_reset ? '0 : age_write;
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset || group_write) begin
+        missed <= 2'd0;
+      end else begin
+        missed <= age_sum(missed, age_tick_count);
+      end
+    end
+
+    assign age_group[group]  = stored;
+    assign age_missed[group] = missed;
+  end
+
   always_ff @(posedge clk) begin
     if (slot_phase[2]) begin
-      enqueue_age <= age[high_access_flow];
+      enqueue_age <= age_sum(age_read[2 * high_access_flow[MEMBER_BITS-1:0] +: 2], age_read_missed);
     end
   end
 
@@ -300,6 +359,9 @@ module wfq_flow_ctx
       end
       if (high_access_valid) begin
         assert (slot_phase[2] && sweep_done);
+      end
+      if (age_restart_valid) begin
+        assert (slot_phase[0]);
       end
       if (head_write_valid) begin
         assert (slot_phase[2] && sweep_done);

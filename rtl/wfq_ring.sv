@@ -483,10 +483,11 @@ module wfq_ring
 
   assign context_value = (core_target[1:0] == 2'd0) ? {{(32 - RECIP_BITS){1'b0}}, ring_ctx_rdata[RECIP_BITS-1:0]} : ring_ctx_rdata;
 
+  // Every request is refused until the sweep ends, plain registers included
   always_ff @(posedge clk) begin
     if (core_state == CORE_SERVE) begin
       core_rdata   <= register_value;
-      core_refused <= core_target[3] & !status_sweep_done;
+      core_refused <= !status_sweep_done;
     end else if ((core_state == CORE_CONTEXT) & ring_ctx_done) begin
       core_rdata   <= context_value;
     end
@@ -503,7 +504,7 @@ module wfq_ring
   logic [8:0] protocol_sum;
 
   // A clear and an error in the same cycle: the clear applies first
-  assign errors_write  = (core_state == CORE_SERVE) & core_write & (core_target == TARGET_ERRORS);
+  assign errors_write  = (core_state == CORE_SERVE) & core_write & (core_target == TARGET_ERRORS) & status_sweep_done;
   assign parity_kept   = errors_write ? (parity_count & ~core_wdata[7:0]) : parity_count;
   assign protocol_kept = errors_write ? (protocol_count & ~core_wdata[15:8]) : protocol_count;
   assign parity_sum    = {1'b0, parity_kept} + {8'd0, error_parity};

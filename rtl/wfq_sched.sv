@@ -87,6 +87,7 @@ module wfq_sched
   logic [FLOW_BITS-1:0]   win_flow;
   tag_t                   win_start;
   tag_t                   win_finish;
+  tag_t                   win_charged_finish;
   logic                   structure_empty;
   logic                   records_free;
 
@@ -132,8 +133,9 @@ module wfq_sched
   logic                   head_write_valid;
   logic [FLOW_BITS-1:0]   head_write_flow;
   logic [30:0]            head_write_data;
-  logic                   age_clear_valid;
-  logic [FLOW_BITS-1:0]   age_clear_flow;
+  logic                   age_restart_valid;
+  logic [FLOW_BITS-1:0]   age_restart_flow;
+  logic [1:0]             age_restart_value;
   logic                   sweep_done;
 
   logic                   ring_ctx_valid;
@@ -191,7 +193,7 @@ module wfq_sched
     .core_reset          (core_reset),
     .slot_phase          (slot_phase),
     .win_valid           (win_valid),
-    .win_finish          (win_finish),
+    .win_finish          (win_charged_finish),
     .grant_rdata_low     (grant_rdata_low),
     .stored_least_valid  (stored_least_valid),
     .stored_least        (stored_least),
@@ -225,9 +227,11 @@ module wfq_sched
     .qm_hs_empty         (qm_hs_empty),
     .win_valid           (win_valid),
     .win_flow            (win_flow),
+    .win_start           (win_start),
     .win_finish          (win_finish),
     .grant_rdata_high    (grant_rdata_high),
     .records_free        (records_free),
+    .win_charged_finish  (win_charged_finish),
     .hs_ins_valid        (hs_ins_valid),
     .hs_ins_flow         (hs_ins_flow),
     .hs_ins_start        (hs_ins_start),
@@ -260,8 +264,10 @@ module wfq_sched
     .head_write_valid    (head_write_valid),
     .head_write_flow     (head_write_flow),
     .head_write_data     (head_write_data),
-    .age_clear_valid     (age_clear_valid),
-    .age_clear_flow      (age_clear_flow),
+    .age_tick            (age_tick),
+    .age_restart_valid   (age_restart_valid),
+    .age_restart_flow    (age_restart_flow),
+    .age_restart_value   (age_restart_value),
     .ring_ctx_valid      (ring_ctx_valid),
     .ring_ctx_write      (ring_ctx_write),
     .ring_ctx_select     (ring_ctx_select),
@@ -276,6 +282,7 @@ module wfq_sched
   wfq_flow_ctx u_flow_ctx (
     .clk                 (clk),
     .core_reset          (core_reset),
+    .scan_en             (scan_en),
     .slot_phase          (slot_phase),
     .sweep_done          (sweep_done),
     .win_read_valid      (win_read_valid),
@@ -302,8 +309,9 @@ module wfq_sched
     .head_write_flow     (head_write_flow),
     .head_write_data     (head_write_data),
     .age_tick            (age_tick),
-    .age_clear_valid     (age_clear_valid),
-    .age_clear_flow      (age_clear_flow),
+    .age_restart_valid   (age_restart_valid),
+    .age_restart_flow    (age_restart_flow),
+    .age_restart_value   (age_restart_value),
     .parity_error        (error_parity)
   );
 

@@ -29,9 +29,11 @@ module wfq_tag
   // Decisions
   input  logic                   win_valid,
   input  logic [FLOW_BITS-1:0]   win_flow,
+  input  logic [TAG_BITS-1:0]    win_start,
   input  logic [TAG_BITS-1:0]    win_finish,
   input  logic [31:0]            grant_rdata_high,
   output logic                   records_free,
+  output logic [TAG_BITS-1:0]    win_charged_finish,
 
   // Insertions
   output logic                   hs_ins_valid,
@@ -70,8 +72,10 @@ module wfq_tag
   output logic                   head_write_valid,
   output logic [FLOW_BITS-1:0]   head_write_flow,
   output logic [30:0]            head_write_data,
-  output logic                   age_clear_valid,
-  output logic [FLOW_BITS-1:0]   age_clear_flow,
+  input  logic                   age_tick,
+  output logic                   age_restart_valid,
+  output logic [FLOW_BITS-1:0]   age_restart_flow,
+  output logic [1:0]             age_restart_value,
 
   // Ring context accesses
   input  logic                   ring_ctx_valid,
@@ -161,6 +165,11 @@ module wfq_tag
     sum_high   = TAG_BITS'(sum[PRODUCT_BITS-1:9]);
     carry_high = TAG_BITS'(carry[PRODUCT_BITS-1:9]);
     return start + sum_high + carry_high + TAG_BITS'(low[9]) + TAG_BITS'(|low[8:0]);
+  endfunction
+
+  // Age ticks counted up to 3
+  function automatic logic [1:0] tick_sum(input logic [1:0] ticks, input logic tick);
+    return (tick && (ticks != 2'd3)) ? ticks + 2'd1 : ticks;
   endfunction
 
   logic [TAG_BITS-1:0] vtime_tag;
@@ -258,6 +267,7 @@ module wfq_tag
   logic [TAG_BITS-1:0]    record_finish [RECORDS];
   logic [RECIP_BITS-1:0]  record_recip  [RECORDS];
   logic [LENGTH_BITS-1:0] record_length [RECORDS];
+  logic [1:0]             record_ticks  [RECORDS];
 
   logic [RECORD_BITS-1:0] record_tail;
   logic [RECORD_BITS-1:0] record_head;
@@ -287,7 +297,7 @@ module wfq_tag
   logic                      hs_mul_valid;
   logic [RECORD_BITS-1:0]    hs_mul_index;
   logic [FLOW_BITS-1:0]      hs_mul_flow;
-  logic [TAG_BITS-1:0]       hs_mul_finish;
+  logic [TAG_BITS-1:0]       hs_mul_start;
   logic [2*PRODUCT_BITS-1:0] hs_mul_product;
   logic                      hs_mul_advance;
   logic                      hs_out_valid;
@@ -299,6 +309,7 @@ module wfq_tag
   logic [FLOW_BITS-1:0]      pending_flow;
   logic [TAG_BITS-1:0]       pending_finish;
   logic [RECIP_BITS-1:0]     pending_recip;
+  logic [1:0]                pending_ticks;
 
   // Outstanding grants are the unanswered records; a status in its input
   // register already counts as an answer so that a QM answering in 8 cycles
@@ -316,6 +327,16 @@ module wfq_tag
   end
 
   assign records_free = !(&record_valid) && ((unanswered_count < (RECORD_BITS + 1)'(MAX_OUTSTANDING)) || ((unanswered_count == (RECORD_BITS + 1)'(MAX_OUTSTANDING)) && answer_now));
+
+  // Early grant charged from V
+  // A winner taken with its start tag above V keeps F - (S - V) in its record.
+  // V is the value held in C2, before the update of this grant.
+  logic                win_early;
+  logic [TAG_BITS-1:0] win_lead;
+
+  assign win_early          = !tag_le(win_start, vtime_tag);
+  assign win_lead           = win_start - vtime_tag;
+  assign win_charged_finish = win_early ? (win_finish - win_lead) : win_finish;
 
   // A weight write landing in this cycle overrides the read weight
   assign win_recip = (ring_weight_update && (ring_ctx_flow == win_flow)) ? ring_recip : grant_rdata_high[RECIP_BITS-1:0];
@@ -402,13 +423,17 @@ module wfq_tag
       record_written[record_tail]  <= 1'b0;
       record_inserted[record_tail] <= 1'b0;
       record_flow[record_tail]     <= win_flow;
-      record_finish[record_tail]   <= win_finish;
+      record_finish[record_tail]   <= win_charged_finish;
       record_recip[record_tail]    <= win_recip;
+    end
+    for (int index = 0; index < RECORDS; index++) begin
+      record_ticks[index] <= tick_sum(record_ticks[index], age_tick);
     end
     if (answer_now) begin
       record_answered[answer_index] <= 1'b1;
       record_empty[answer_index]    <= hs_in_empty;
       record_length[answer_index]   <= hs_in_length;
+      record_ticks[answer_index]    <= 2'd0;
     end
     if (issue_empty || issue_multiply || issue_direct) begin
       record_issued[issue_index] <= 1'b1;
@@ -450,7 +475,7 @@ module wfq_tag
     if (issue_multiply) begin
       hs_mul_index   <= issue_index;
       hs_mul_flow    <= record_flow[issue_index];
-      hs_mul_finish  <= record_finish[issue_index];
+      hs_mul_start   <= tag_max(vtime_tag, record_finish[issue_index]);
       hs_mul_product <= product_terms(issue_length, record_recip[issue_index]);
     end
   end
@@ -467,11 +492,10 @@ module wfq_tag
 
   // A status next in order with both stages free goes straight from the input
   // register to the insertion register; otherwise it passes the multiplier.
+  // Either way the start tag takes V at the issue.
   logic [TAG_BITS-1:0] direct_start;
-  logic [TAG_BITS-1:0] staged_start;
 
   assign direct_start = tag_max(vtime_tag, record_finish[answer_index]);
-  assign staged_start = tag_max(vtime_tag, hs_mul_finish);
 
   always_ff @(posedge clk) begin
     if (issue_direct) begin
@@ -482,24 +506,33 @@ module wfq_tag
     end else if (hs_mul_advance) begin
       hs_out_index  <= hs_mul_index;
       hs_ins_flow   <= hs_mul_flow;
-      hs_ins_start  <= staged_start;
-      hs_ins_finish <= finish_tag(staged_start, hs_mul_product);
+      hs_ins_start  <= hs_mul_start;
+      hs_ins_finish <= finish_tag(hs_mul_start, hs_mul_product);
     end
   end
 
   // The insertion waits for the new head length to be written, so that a
-  // grant read of the flow can never see the old length.
-  assign hs_ins_valid = hs_out_valid && (record_written[hs_out_index] || (head_write_now && (write_index == hs_out_index)));
+  // grant read of the flow can never see the old length. The written state
+  // is kept beside the insertion register, so the valid comes from flops.
+  logic hs_out_written;
+
+  always_ff @(posedge clk) begin
+    if (issue_direct) begin
+      hs_out_written <= record_written[answer_index] || (head_write_now && (write_index == answer_index));
+    end else if (hs_mul_advance) begin
+      hs_out_written <= record_written[hs_mul_index] || (head_write_now && (write_index == hs_mul_index));
+    end else if (head_write_now && (write_index == hs_out_index)) begin
+      hs_out_written <= 1'b1;
+    end
+  end
+
+  assign hs_ins_valid = hs_out_valid && hs_out_written;
 
   // --------------------------------------------------------------------------
   // Head-status write, low half in C2
   // --------------------------------------------------------------------------
   assign head_write_valid = head_write_now;
   assign head_write_flow  = record_flow[write_index];
-  // The age restarts when the empty status is answered, so that no age tick
-  // is lost while the status waits for its write.
-  assign age_clear_valid  = answer_now && hs_in_empty;
-  assign age_clear_flow   = hs_in_flow;
 
   always_comb begin
     head_write_data = {15'd0, 1'b1, 1'b0, write_length};
@@ -514,6 +547,12 @@ module wfq_tag
   assign pending_write_valid = slot_phase[0] && pending_valid;
   assign pending_write_flow  = pending_flow;
   assign pending_write_data  = {pending_finish, pending_recip};
+
+  // The age restarts with the high-half write, counting the ticks since the
+  // status was answered, so it reads as if it had restarted at the answer.
+  assign age_restart_valid = pending_write_valid;
+  assign age_restart_flow  = pending_flow;
+  assign age_restart_value = tick_sum(pending_ticks, age_tick);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -535,6 +574,15 @@ module wfq_tag
       end
     end else if (ring_weight_update && pending_valid && (pending_flow == ring_ctx_flow)) begin
       pending_recip <= ring_recip;
+    end
+  end
+
+  // A status answered in its write cycle has seen no tick yet
+  always_ff @(posedge clk) begin
+    if (head_write_empty) begin
+      pending_ticks <= write_from_record ? tick_sum(record_ticks[write_index], age_tick) : 2'd0;
+    end else begin
+      pending_ticks <= tick_sum(pending_ticks, age_tick);
     end
   end
 
@@ -573,6 +621,8 @@ module wfq_tag
   logic [FLOW_BITS-1:0]    enq_read_flow;
   logic [LENGTH_BITS-1:0]  enq_read_length;
   logic                    enq_forward;
+  logic [TAG_BITS-1:0]     enq_last;
+  logic                    enq_fresh;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -592,13 +642,16 @@ module wfq_tag
   // The weight is taken from the macro even when the tag is forwarded,
   // because a weight write updates the context and the pending register alike.
   assign enq_forward = pending_valid && (pending_flow == enq_read_flow);
+  assign enq_last    = enq_forward ? pending_finish : context_high_rdata[30:12];
+  assign enq_fresh   = !enq_forward && (enqueue_age == 2'd3);
 
   // --------------------------------------------------------------------------
-  // Enqueue tag stage: multiply registered in C0
+  // Enqueue tag stage: start tag and multiply registered in C0
   // --------------------------------------------------------------------------
-  logic                      enq_tag_fresh;
+  // The start tag takes V in C0, so that a row unit holding back insertions
+  // delays the insertion but not the V it starts from.
   logic [FLOW_BITS-1:0]      enq_tag_flow;
-  logic [TAG_BITS-1:0]       enq_tag_last;
+  logic [TAG_BITS-1:0]       enq_tag_start;
   logic [2*PRODUCT_BITS-1:0] enq_tag_product;
   logic                      enq_ins_transfer;
   logic                      enq_head_free;
@@ -624,22 +677,19 @@ module wfq_tag
   always_ff @(posedge clk) begin
     if (enq_read_valid) begin
       enq_tag_flow    <= enq_read_flow;
-      enq_tag_last    <= enq_forward ? pending_finish : context_high_rdata[30:12];
-      enq_tag_fresh   <= !enq_forward && (enqueue_age == 2'd3);
+      enq_tag_start   <= enq_fresh ? vtime_tag : tag_max(vtime_tag, enq_last);
       enq_tag_product <= product_terms(enq_read_length, context_high_rdata[RECIP_BITS-1:0]);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Enqueue insertion register and skid entry: max and add
+  // Enqueue insertion register and skid entry: add
   // --------------------------------------------------------------------------
   // The skid entry lets the context reads go on for a slot while the row unit's
   // queue is full, so that the row unit can win the slot back later.
-  logic [TAG_BITS-1:0] enq_start;
   logic [TAG_BITS-1:0] enq_finish;
 
-  assign enq_start  = enq_tag_fresh ? vtime_tag : tag_max(vtime_tag, enq_tag_last);
-  assign enq_finish = finish_tag(enq_start, enq_tag_product);
+  assign enq_finish = finish_tag(enq_tag_start, enq_tag_product);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -660,7 +710,7 @@ module wfq_tag
       enq_ins_finish <= enq_skid_finish;
     end else if (enq_head_free && enq_tag_advance) begin
       enq_ins_flow   <= enq_tag_flow;
-      enq_ins_start  <= enq_start;
+      enq_ins_start  <= enq_tag_start;
       enq_ins_finish <= enq_finish;
     end
   end
@@ -668,7 +718,7 @@ module wfq_tag
   always_ff @(posedge clk) begin
     if (!enq_head_free && enq_tag_advance) begin
       enq_skid_flow   <= enq_tag_flow;
-      enq_skid_start  <= enq_start;
+      enq_skid_start  <= enq_tag_start;
       enq_skid_finish <= enq_finish;
     end
   end
@@ -884,6 +934,11 @@ module wfq_tag
       end
       if (pending_valid) begin
         assert (slot_phase[0]);
+      end
+      if (win_valid) begin
+        for (int index = 0; index < RECORDS; index++) begin
+          assert (!(record_valid[index] && record_answered[index] && !record_written[index] && (record_flow[index] == win_flow)));
+        end
       end
     end
   end

@@ -907,24 +907,39 @@ module wfq_ring_tb;
     return ((dut.ring_state == 2'd3) || receive_count != 0 || ring_out_frame) ? 8 : 1;
   endfunction
 
-  task automatic read_status_after_core_reset(input bit may_refuse);
+  // Every request is refused until the sweep ends, plain registers included
+  task automatic read_status_after_core_reset(output bit served);
     logic [7:0]  response_opcode;
     logic [31:0] response_data;
+    longint      capture_time;
     ring_access(READ, 16'h0004, 32'd0, response_opcode, response_data);
+    capture_time = frame_sent_time + 8 * RING_PERIOD;
+    served = (response_opcode == 8'h81);
     if (response_opcode == 8'hC1) begin
       first_refused++;
-      if (!may_refuse) begin
-        fail("status read refused after the core reset");
+      if (status_sweep_done && sweep_done_time <= capture_time) begin
+        fail("status read refused after the sweep");
       end
       return;
     end
     first_served++;
-    if (response_opcode != 8'h81 || response_data[31:1] != {4'd0, status_flow_count, 15'd0}) begin
+    if (!status_sweep_done) begin
+      fail($sformatf("status read during the sweep: %02x", response_opcode));
+    end else if (response_opcode != 8'h81 || response_data != {4'd0, status_flow_count, 15'd0, 1'b1}) begin
       fail($sformatf("status after reset: %02x %08x", response_opcode, response_data));
     end
-    if (!status_sweep_done && response_data[0]) begin
-      fail("status shows the sweep done while it runs");
+  endtask
+
+  // Status reads from the reset until one is served
+  task automatic read_status_until_served();
+    bit served;
+    for (int count = 0; count < 40; count++) begin
+      read_status_after_core_reset(served);
+      if (served) begin
+        return;
+      end
     end
+    fail("status never served after the reset");
   endtask
 
   // Refused while the sweep runs when the core serves it; served once the
@@ -1043,7 +1058,7 @@ module wfq_ring_tb;
       for (int cycle = 0; cycle < trial % 9 && core_reset; cycle++) begin
         @(posedge ring_clk);
       end
-      read_status_after_core_reset(core_reset | ((trial % 9) != 0));
+      read_status_until_served();
       read_context_until_served(other_flow);
     end else begin
       wait (!ring_reset);
@@ -1058,20 +1073,14 @@ module wfq_ring_tb;
       if (kind == KIND_RING) begin
         expected = context_low[other_flow];
         drive_frame(make_frame(8'd0, READ, context_address(other_flow, 1'b0), 32'd0));
-      end else begin
-        drive_frame(make_frame(8'd0, READ, 16'h0004, 32'd0));
-      end
-      wait_frame(100, served, first_frame);
-      if (!served) begin
-        fail("no answer to the first access after the ring reset");
-      end else if (kind == KIND_RING) begin
-        if (first_frame != make_frame(8'd0, 8'h81, context_address(other_flow, 1'b0), expected)) begin
+        wait_frame(100, served, first_frame);
+        if (!served) begin
+          fail("no answer to the first access after the ring reset");
+        end else if (first_frame != make_frame(8'd0, 8'h81, context_address(other_flow, 1'b0), expected)) begin
           fail($sformatf("first access after the ring reset: %016x", first_frame));
         end
       end else begin
-        if (first_frame != make_frame(8'd0, 8'h81, 16'h0004, {4'd0, status_flow_count, 16'd0})) begin
-          fail($sformatf("first access after both resets: %016x", first_frame));
-        end
+        read_status_until_served();
         read_context_until_served(other_flow);
       end
     end
@@ -1165,59 +1174,69 @@ module wfq_ring_tb;
     $display("context reads served after the sweep: %0d", sweep_boundary_served);
   endtask
 
-  // Requests whose frame ends around the release of a core reset alone
+  // Requests whose frame ends around the end of the sweep after a core reset
+  // alone. A request is refused when the core serves it before the sweep ends.
   task automatic test_core_release();
     logic [63:0] frame;
     bit          got;
-    longint      release_time;
-    longint      start_time;
+    bit          serve_seen;
+    bit          serve_sweep_done;
+    longint      serve_time;
     for (int step = 0; step < 60; step++) begin
       @(posedge ring_clk);
       #(7 + (step % 5) * 1000);
       rst_n = 1'b0;
+      #(RESET_LENGTH);
+      rst_n = 1'b1;
+      @(negedge core_reset);
+      serve_seen = 1'b0;
+      serve_sweep_done = 1'b0;
+      serve_time = 0;
       fork
         begin
-          #(RESET_LENGTH);
-          rst_n = 1'b1;
-        end
-        begin
-          repeat (step / 5) begin
+          repeat (int'(SWEEP_CYCLES * CORE_PERIOD / RING_PERIOD) - 12 + step / 5) begin
             @(posedge ring_clk);
           end
           drive_frame(make_frame(8'd0, READ, 16'h0000, 32'd0));
         end
         begin
-          @(negedge core_reset);
-          release_time = $time;
-          start_time = 0;
-          while (received_frames.size() == 0 && $time - release_time < 200000) begin
+          // Sampled after the sweep model has updated on the same edge
+          while (received_frames.size() == 0 && !serve_seen) begin
             @(negedge clk);
-            if (dut.core_start && start_time == 0) begin
-              start_time = $time;
+            #1;
+            if (dut.core_state == 2'd1) begin
+              serve_seen = 1'b1;
+              serve_sweep_done = status_sweep_done;
+              serve_time = $time;
             end
           end
         end
       join
       wait_frame(100, got, frame);
-      if (!got) begin
-        fail("no answer near the core reset release");
+      if (!got || !serve_seen) begin
+        fail("no answer near the end of the sweep");
       end else if (frame == make_frame(8'd0, 8'hC1, 16'h0000, 32'd0)) begin
         boundary_refused++;
         note_refusal();
+        if (serve_sweep_done) begin
+          fail("read refused after the sweep");
+        end
       end else if (frame == make_frame(8'd0, 8'h81, 16'h0000, ID_VALUE)) begin
         boundary_served++;
-        if (start_time != 0 && (start_time - release_time) / CORE_PERIOD < boundary_first_start) begin
-          boundary_first_start = (start_time - release_time) / CORE_PERIOD;
+        if (!serve_sweep_done) begin
+          fail("read served while the sweep runs");
+        end else if ((serve_time - sweep_done_time) / CORE_PERIOD < boundary_first_start) begin
+          boundary_first_start = (serve_time - sweep_done_time) / CORE_PERIOD;
         end
       end else begin
-        fail($sformatf("answer near the core reset release: %016x", frame));
+        fail($sformatf("answer near the end of the sweep: %016x", frame));
       end
       wait_sweep();
     end
     if (boundary_refused == 0 || boundary_served == 0) begin
-      fail("core release sweep missed one outcome");
+      fail("end of the sweep missed one outcome");
     end
-    $display("core release: served %0d, refused %0d, earliest start %0d clk cycles after release",
+    $display("end of the sweep: served %0d, refused %0d, earliest service %0d clk cycles after the sweep",
              boundary_served, boundary_refused, boundary_first_start);
   endtask
 

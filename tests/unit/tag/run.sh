@@ -14,6 +14,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDPARAM --assert \
   "$root/rtl/wfq_pkg.sv" \
   "$root/rtl/macros/fakeram7_256x32.v" \
   "$root/rtl/wfq_sram_sp256x32.sv" \
+  "$root/rtl/wfq_clock_gate.sv" \
   "$root/rtl/wfq_flow_ctx.sv" \
   "$root/rtl/wfq_tag.sv" \
   "$root/rtl/wfq_grant.sv" \

@@ -57,7 +57,9 @@ module tag_tb;
   logic [9:0]             win_read_flow;
   logic                   win_valid;
   logic [9:0]             win_flow;
+  logic [18:0]            win_start;
   logic [18:0]            win_finish;
+  logic [18:0]            win_charged_finish;
   logic [31:0]            grant_rdata_high;
   logic [31:0]            grant_rdata_low;
   logic                   records_free;
@@ -99,8 +101,9 @@ module tag_tb;
   logic                   head_write_valid;
   logic [9:0]             head_write_flow;
   logic [30:0]            head_write_data;
-  logic                   age_clear_valid;
-  logic [9:0]             age_clear_flow;
+  logic                   age_restart_valid;
+  logic [9:0]             age_restart_flow;
+  logic [1:0]             age_restart_value;
   logic                   sweep_done;
   logic                   parity_error;
 
@@ -136,9 +139,11 @@ module tag_tb;
     .qm_hs_empty         (qm_hs_empty),
     .win_valid           (win_valid),
     .win_flow            (win_flow),
+    .win_start           (win_start),
     .win_finish          (win_finish),
     .grant_rdata_high    (grant_rdata_high),
     .records_free        (records_free),
+    .win_charged_finish  (win_charged_finish),
     .hs_ins_valid        (hs_ins_valid),
     .hs_ins_flow         (hs_ins_flow),
     .hs_ins_start        (hs_ins_start),
@@ -171,8 +176,10 @@ module tag_tb;
     .head_write_valid    (head_write_valid),
     .head_write_flow     (head_write_flow),
     .head_write_data     (head_write_data),
-    .age_clear_valid     (age_clear_valid),
-    .age_clear_flow      (age_clear_flow),
+    .age_tick            (age_tick),
+    .age_restart_valid   (age_restart_valid),
+    .age_restart_flow    (age_restart_flow),
+    .age_restart_value   (age_restart_value),
     .ring_ctx_valid      (ring_ctx_valid),
     .ring_ctx_write      (ring_ctx_write),
     .ring_ctx_select     (ring_ctx_select),
@@ -187,6 +194,7 @@ module tag_tb;
   wfq_flow_ctx u_flow_ctx (
     .clk                 (clk),
     .core_reset          (core_reset),
+    .scan_en             (1'b0),
     .slot_phase          (slot_phase),
     .sweep_done          (sweep_done),
     .win_read_valid      (win_read_valid),
@@ -213,8 +221,9 @@ module tag_tb;
     .head_write_flow     (head_write_flow),
     .head_write_data     (head_write_data),
     .age_tick            (age_tick),
-    .age_clear_valid     (age_clear_valid),
-    .age_clear_flow      (age_clear_flow),
+    .age_restart_valid   (age_restart_valid),
+    .age_restart_flow    (age_restart_flow),
+    .age_restart_value   (age_restart_value),
     .parity_error        (parity_error)
   );
 
@@ -304,6 +313,7 @@ module tag_tb;
   int          expect_hs_cycle [FLOWS];
   logic [13:0] expect_hs_length [FLOWS];
   logic [18:0] expect_hs_winner [FLOWS];
+  logic [11:0] expect_hs_recip [FLOWS];
   int          grant_cycle   [FLOWS];
   logic [18:0] grant_finish  [FLOWS];
   logic [25:0] vtime_history [HISTORY];
@@ -347,6 +357,7 @@ module tag_tb;
   int          enq_inserted;
   int          hs_inserted;
   int          grants;
+  int          early_grants;
   int          parity_pulses;
   int          protocol_pulses;
   int          overflow_pulses;
@@ -542,8 +553,11 @@ module tag_tb;
         if (!expect_hs[hs_ins_flow]) begin
           fail($sformatf("unexpected reinsertion of flow %0d", hs_ins_flow));
         end else begin
+          // A weight write that completes after the status was sent may
+          // land after the product was formed
           if (!(start_match(expect_hs_cycle[hs_ins_flow], expect_hs_winner[hs_ins_flow], 1'b0, hs_ins_start)
-                && recip_match(hs_ins_flow, grant_cycle[hs_ins_flow], expect_hs_length[hs_ins_flow], hs_ins_start, hs_ins_finish))) begin
+                && (recip_match(hs_ins_flow, grant_cycle[hs_ins_flow], expect_hs_length[hs_ins_flow], hs_ins_start, hs_ins_finish)
+                    || hs_ins_finish == hs_ins_start + ceil_increment(expect_hs_length[hs_ins_flow], expect_hs_recip[hs_ins_flow])))) begin
             fail($sformatf("reinsertion tags of flow %0d: start %0d finish %0d, winner %0d length %0d recip %0d",
                            hs_ins_flow, hs_ins_start, hs_ins_finish, expect_hs_winner[hs_ins_flow],
                            expect_hs_length[hs_ins_flow], model_recip[hs_ins_flow]));
@@ -632,6 +646,7 @@ module tag_tb;
         if (win_pending) begin
           win_valid   <= 1'b1;
           win_flow    <= win_pending_flow;
+          win_start   <= win_pending_start;
           win_finish  <= win_pending_finish;
           win_pending = 1'b0;
         end
@@ -644,7 +659,15 @@ module tag_tb;
         end
         grant_cycle[win_flow]  = cycle;
         inflight_flag[win_flow] = 1'b1;
+        // A winner above V is charged from V
         grant_finish[win_flow] = win_finish;
+        if (!tag_le(win_start, vtime[25:7])) begin
+          grant_finish[win_flow] = win_finish - (win_start - vtime[25:7]);
+          early_grants = early_grants + 1;
+        end
+        if (win_charged_finish != grant_finish[win_flow]) begin
+          fail($sformatf("charged finish of flow %0d: %0d, expected %0d", win_flow, win_charged_finish, grant_finish[win_flow]));
+        end
         win_queue[win_queue_tail % 64] = win_flow;
         win_queue_tail = win_queue_tail + 1;
         if (grant_rdata_low[13:0] != model_length[win_flow] || !grant_rdata_low[15]) begin
@@ -739,6 +762,7 @@ module tag_tb;
           expect_hs_cycle[flow]  = cycle;
           expect_hs_length[flow] = length;
           expect_hs_winner[flow] = grant_finish[flow];
+          expect_hs_recip[flow]  = model_recip[flow];
         end
       end
 
@@ -1148,7 +1172,7 @@ module tag_tb;
     wait_cycles(40);
     for (int round = 0; round < 8; round++) begin
       weight_write(40, 12'(300 + 111 * round));
-      wait_cycles(random_below(7));
+      wait_cycles(24 + random_below(16));
     end
     force_empty[40] = 1;
     wait_cycles(60);
@@ -1344,6 +1368,18 @@ module tag_tb;
     enqueue_now(301, 100);
     wait_cycles(60);
     drain(1000);
+    // Crossings every 30 cycles or so while flows go idle and return, so
+    // that some fall between an empty status and its last finish tag write
+    pool_base      = 700;
+    pool_size      = 24;
+    enq_rate       = 100;
+    hs_delay_max   = 8;
+    script_credit  = 64;
+    for (int round = 0; round < 400; round++) begin
+      jump_vtime(1);
+      wait_cycles(24 + random_below(16));
+    end
+    drain(2000);
   endtask
 
   task automatic test_reset();
@@ -1397,6 +1433,7 @@ module tag_tb;
     enq_inserted       = 0;
     hs_inserted        = 0;
     grants             = 0;
+    early_grants       = 0;
     parity_pulses      = 0;
     protocol_pulses    = 0;
     overflow_pulses    = 0;
@@ -1512,8 +1549,8 @@ module tag_tb;
     if (test != "ring" && test != "all" && parity_pulses != 0) begin
       fail($sformatf("%0d parity errors", parity_pulses));
     end
-    $display("enqueues %0d inserted %0d, reinsertions %0d, grants %0d, cycles %0d",
-             enq_accepted, enq_inserted, hs_inserted, grants, cycle);
+    $display("enqueues %0d inserted %0d, reinsertions %0d, grants %0d (%0d above V), cycles %0d",
+             enq_accepted, enq_inserted, hs_inserted, grants, early_grants, cycle);
     $display("port to insertion, cycles: enqueue %0d..%0d, head status %0d..%0d",
              enq_latency_min, enq_latency_max, hs_latency_min, hs_latency_max);
     if (errors == 0) begin
