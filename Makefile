@@ -1,0 +1,181 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, layout and check targets of wfq_sched
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES     ?= 4
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+BUILD         := build
+FLOW_WORK     := $(BUILD)/flow
+STAMPS        := $(BUILD)/stamps
+
+DESIGN_TOP    := wfq_sched
+DESIGN_PARAMS ?= SUMMARY_ENTRIES=128
+FUNC_SDC      := constraints/wfq_sched.func.sdc
+
+# The clock gate wrapper is bound to the library cell in synthesis
+RTL_SOURCES   ?= rtl/wfq_pkg.sv $(sort $(filter-out rtl/wfq_pkg.sv rtl/wfq_clock_gate.sv,$(wildcard rtl/*.sv)))
+
+include tools/tools.mk
+
+.PHONY: all synth synth-units floorplan place early check-floorplan check-floorplan-fails bench model ci clean
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the hashes of its inputs change, so a stage
+# reruns when what it reads differs, not when a file is merely touched.
+define content-stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Macro list of the kit
+# ----------------------------------------------------------------------------
+# The release withdraws fakeram_256x64, so it is dropped from the kit's list.
+WITHDRAWN_MACROS := fakeram_256x64
+KIT_MACRO_LIST   := $(FLOW_WORK)/kit_macros.mk
+
+$(KIT_MACRO_LIST): FORCE
+	@mkdir -p $(dir $@)
+	@{ echo "KIT_MACRO_LEFS = $(filter-out $(foreach m,$(WITHDRAWN_MACROS),%/$(m).lef),$(wildcard $(PLATFORM_DIR)/lef/fake*.lef))"; \
+	   echo "KIT_MACRO_LIBS = $(filter-out $(foreach m,$(WITHDRAWN_MACROS),%/$(m).lib),$(wildcard $(LIB_DIR)/fake*.lib))"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+-include $(KIT_MACRO_LIST)
+
+DESIGN_MACROS    := fakeregfile_128x64 fakeram7_256x32
+DESIGN_MACRO_LEFS = $(foreach m,$(DESIGN_MACROS),$(filter %/$(m).lef,$(KIT_MACRO_LEFS)))
+DESIGN_MACRO_LIBS = $(foreach m,$(DESIGN_MACROS),$(filter %/$(m).lib,$(KIT_MACRO_LIBS)))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_DIR       := $(BUILD)/synth
+NETLIST         := $(SYNTH_DIR)/$(DESIGN_TOP).v
+CELL_LIB_KINDS  := AO INVBUF OA SEQ SIMPLE
+SYNTH_VTS       ?= L SL
+SYNTH_CELL_LIBS  = $(foreach vt,$(SYNTH_VTS),$(foreach kind,$(CELL_LIB_KINDS),$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)VT_SS_nldm_2*.lib*))))
+SYNTH_MACRO_LIBS = $(DESIGN_MACRO_LIBS)
+SYNTH_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,$(SYNTH_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(DESIGN_MACRO_LEFS)
+
+$(STAMPS)/synth.sha: FORCE $(KIT_MACRO_LIST)
+	$(call content-stamp,$(RTL_SOURCES) tools/synth.tcl tools/wfq_clock_gate.v $(FUNC_SDC) $(KIT_MACRO_LIST),$(DESIGN_PARAMS) $(SYNTH_VTS))
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@test -n "$(DESIGN_MACRO_LIBS)" || { echo "macro views missing from the kit list"; exit 1; }
+	$(call run-synthesis,$(SYNTH_DIR),$(RTL_SOURCES),$(FUNC_SDC),$(SYNTH_DIR)/synth.log)
+	@grep -h -A3 -i 'cells' $(SYNTH_DIR)/results.txt | head -8
+
+synth: $(NETLIST)
+
+# Cells by unit, from a second synthesis with the units kept apart
+UNITS_DIR := $(BUILD)/synth-units
+DESIGN_UNITS := wfq_summary wfq_row wfq_sublist_store wfq_vtime wfq_tag wfq_flow_ctx wfq_grant wfq_ring
+
+$(UNITS_DIR)/cell_usage.txt: $(STAMPS)/synth.sha
+	$(call run-synthesis,$(UNITS_DIR),$(RTL_SOURCES),$(FUNC_SDC),$(UNITS_DIR)/synth.log,$(DESIGN_UNITS))
+
+synth-units: $(UNITS_DIR)/cell_usage.txt
+	@awk '/^=== /{unit = ($$2 == "design") ? "total" : $$2} /cells$$/{printf "%-18s %7d cells %10.1f um2\n", unit, $$1, $$2}' $<
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, keep-out, macros, taps, power grid, scan flops
+# ----------------------------------------------------------------------------
+RESULTS      := $(FLOW_WORK)/results/asap7/$(DESIGN_TOP)/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/$(DESIGN_TOP)/base
+FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
+PLACE_DB     := $(RESULTS)/3_place.odb
+PLACED_DEF   := $(RESULTS)/3_place.def
+
+FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_landing.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS     := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/vt_cap.tcl
+
+$(STAMPS)/floorplan.sha: FORCE $(NETLIST)
+	$(call content-stamp,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(KIT_MACRO_LIST),$(FLOORPLAN_CORE_SIZE))
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
+	@mkdir -p $(RESULTS) $(FLOW_LOGS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(call run-flow,1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc,$(FLOW_WORK)/floorplan.log)
+	@grep -h '^outline\|^keep-out\|^scan flops\|^macros:\|^pdn:' $(FLOW_LOGS)/2_*.log
+
+floorplan: $(FLOORPLAN_DB)
+
+# ----------------------------------------------------------------------------
+# Placement: scan stitching, pins, global placement, repair, detailed placement
+# ----------------------------------------------------------------------------
+$(STAMPS)/place.sha: FORCE $(FLOORPLAN_DB)
+	$(call content-stamp,$(PLACE_SCRIPTS) $(FUNC_SDC) $(STAMPS)/floorplan.sha)
+
+$(PLACE_DB): $(STAMPS)/place.sha
+	$(call run-flow,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc,$(FLOW_WORK)/place.log)
+	@grep -h '^pins:\|^scan chain' $(FLOW_LOGS)/3_*.log
+
+$(PLACED_DEF): $(PLACE_DB) flow/report_placed.tcl
+	PLACED_DB=$(abspath $(PLACE_DB)) PLACED_DEF=$(abspath $@) REPORT_DIR=$(abspath $(FLOW_WORK)/reports) \
+	FUNC_SDC=$(abspath $(FUNC_SDC)) LIB_FILES="$(PLACE_REPORT_LIBS)" \
+	$(call run-layout-script,flow/report_placed.tcl,$(FLOW_WORK)/report_placed.log)
+	@cat $(FLOW_WORK)/reports/placed_summary.txt
+
+PLACE_REPORT_LIBS = $(foreach kind,$(CELL_LIB_KINDS),$(foreach vt,L SL,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)VT_SS_nldm_2*.lib*)))) \
+                    $(DESIGN_MACRO_LIBS)
+
+place: $(PLACED_DEF)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+CHECK_DIR := $(BUILD)/check
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(CHECK_ARGS)
+
+# A copy of the placed layout with a cell moved into the keep-out, a store
+# macro turned R180 and a MAC pin moved north; the check must refuse each
+# fault by name, so a crash of the check does not count as a refusal.
+CHECK_ARGS = --config flow/config.mk --outline $(RESULTS)/outline.txt \
+             --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(DESIGN_MACRO_LEFS) \
+             --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+check-floorplan-fails: $(PLACED_DEF)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/break_def.py $(PLACED_DEF) $(CHECK_DIR)/broken.def
+	@if python3 scripts/check_floorplan.py --def $(CHECK_DIR)/broken.def $(CHECK_ARGS) > $(CHECK_DIR)/broken.log 2>&1; then \
+	  cat $(CHECK_DIR)/broken.log; echo "check-floorplan-fails: the check passed a broken layout"; exit 1; \
+	fi
+	@grep FAIL $(CHECK_DIR)/broken.log
+	@for name in "keep-out cells" "macro orientation" "pin sides"; do \
+	  grep -q "^FAIL $$name" $(CHECK_DIR)/broken.log || { echo "check-floorplan-fails: no failure for $$name"; exit 1; }; \
+	done
+	@echo "check-floorplan-fails: the check refused the broken layout, as it must"
+
+early: $(PLACED_DEF)
+	signoff run signoff/wfq_sched.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+bench:
+	signoff run signoff/wfq_sched.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+model:
+	python3 model/row_model.py --entries 48
+	python3 model/row_model.py --entries 128
+
+ci: bench place check-floorplan check-floorplan-fails early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOW_WORK) $(STAMPS) $(CHECK_DIR)
