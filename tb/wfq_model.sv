@@ -32,6 +32,8 @@ class wfq_model;
   bit [18:0] last_finish_high [FLOWS];
   bit        last_finish_known [FLOWS];
   bit [1:0]  age         [FLOWS];
+  bit        age_known   [FLOWS];
+  longint    idle_mark   [FLOWS];
   bit        active      [FLOWS];
   bit [13:0] head_length [FLOWS];
 
@@ -70,6 +72,7 @@ class wfq_model;
   int        floor_inflight_events;
   int        floor_stored_events;
   int        age_ticks;
+  longint    crossing_count;
   int        unchecked;
   int        early_grants;
   longint    v_advance;
@@ -126,6 +129,8 @@ class wfq_model;
       last_finish_high[f] = '0;
       last_finish_known[f] = 1'b1;
       age[f]          = '0;
+      age_known[f]    = 1'b1;
+      idle_mark[f]    = 0;
       active[f]       = 1'b0;
       head_length[f]  = '0;
       stored[f]       = 1'b0;
@@ -150,9 +155,56 @@ class wfq_model;
     floor_inflight_events = 0;
     floor_stored_events   = 0;
     age_ticks             = 0;
+    crossing_count        = 0;
     unchecked             = 0;
     early_grants          = 0;
     v_advance             = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Age ticks
+  // ---------------------------------------------------------------------------
+  // Multiples of 2^16 units passed
+  static function int crossings(bit [25:0] from, bit [25:0] to);
+    bit [2:0] count;
+    count = to[25:23] - from[25:23];
+    return int'(count);
+  endfunction
+
+  // Ages are kept as the crossing count since each flow went idle, so that a
+  // correction of V at a resync can also take crossings back.
+  function void count_crossings(int count);
+    longint since;
+    if (count == 0)
+      return;
+    if (count > 0)
+      age_ticks += count;
+    crossing_count += count;
+    for (int f = 0; f < FLOWS; f++) begin
+      since  = crossing_count - idle_mark[f];
+      age[f] = (since >= 3) ? 2'd3 : (since <= 0) ? 2'd0 : 2'(since);
+    end
+  endfunction
+
+  // Forward move of V
+  function void advance_vtime(bit [25:0] value);
+    count_crossings(crossings(vtime, value));
+    vtime = value;
+  endfunction
+
+  // V taken from the register. While V was unknown the model counted its own
+  // crossings, so the crossings between its V and the register are added, or
+  // taken back when the register is behind. A flow that went idle while V was
+  // unknown keeps an unknown age.
+  function void resync(bit [25:0] value);
+    bit [25:0] step;
+    step = value - vtime;
+    if (!step[25])
+      count_crossings(crossings(vtime, value));
+    else
+      count_crossings(-crossings(value, vtime));
+    vtime       = value;
+    vtime_known = 1'b1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -184,10 +236,17 @@ class wfq_model;
     return tag_max(vtag(), last_finish[flow]);
   endfunction
 
+  // Enqueue start known
+  function bit enqueue_known(int flow);
+    if (!last_finish_known[flow])
+      return 1'b0;
+    return age_known[flow] || tag_le(last_finish[flow], vtag());
+  endfunction
+
   // New-flow enqueue: idle flow becomes backlogged
   function void enqueue_new(int flow, bit [13:0] length, longint cycle);
     insert(flow, enqueue_start(flow), length, recip[flow], cycle, last_finish_high[flow], age[flow] == 2'd3,
-           last_finish_known[flow]);
+           enqueue_known(flow));
     by_enqueue[flow] = 1'b1;
     active[flow] = 1'b1;
     flow_count++;
@@ -313,7 +372,7 @@ class wfq_model;
         floor_tag  = records[i].finish;
         have_floor = 1'b1;
       end
-    vtime = raise(advanced, have_floor, floor_tag);
+    advance_vtime(raise(advanced, have_floor, floor_tag));
 
     // Count the grants where a record other than the winner's held V back
     have_floor = have_stored;
@@ -379,14 +438,6 @@ class wfq_model;
     foreach (records[i])
       if (!records[i].known)
         vtime_known = 1'b0;
-
-    // Age tick when bit 16 of the integer part changes
-    if (previous[23] != vtime[23]) begin
-      age_ticks++;
-      for (int f = 0; f < FLOWS; f++)
-        if (age[f] != 2'd3)
-          age[f]++;
-    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -405,6 +456,8 @@ class wfq_model;
       active[flow]      = 1'b0;
       head_length[flow] = '0;
       age[flow]         = '0;
+      age_known[flow]   = vtime_known;
+      idle_mark[flow]   = crossing_count;
       flow_count--;
     end
     else begin

@@ -857,8 +857,7 @@ module wfq_tb;
     ring_read(REG_VTIME, value);
     if (value[25:0] != model.vtime)
       note($sformatf("V resynchronized: register 0x%07h, model 0x%07h", value[25:0], model.vtime));
-    model.vtime      = value[25:0];
-    model.vtime_known = 1'b1;
+    model.resync(value[25:0]);
   endtask
 
   // Stop new enqueues and credits until no decision can follow, then take V
