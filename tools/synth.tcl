@@ -24,6 +24,7 @@ set params   [setting SYNTH_PARAMS none]
 set threads  [setting SYNTH_THREADS 4]
 set effort   [setting SYNTH_EFFORT high]
 set units    [setting SYNTH_UNITS none]
+set stages   [setting SYNTH_STAGES none]
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
@@ -70,7 +71,13 @@ read_sdc -read_dir /opt/signoff $sdc
 # SLVT is capped at 28% of instances and repair adds more of it later, so
 # SLVT cells are priced 15% larger than their LVT twins (about 15% SLVT).
 set_layout_estimate -figures {leak_price 0.15}
-synthesize -effort $effort
+
+# Inner stages guide the equivalence check; the netlist is the same without them.
+set build_options [list -effort $effort]
+if {$stages ne "none"} {
+  lappend build_options -stages $stages
+}
+synthesize {*}$build_options
 
 report_results                        > $out_dir/results.txt
 report_cell_usage                     > $out_dir/cell_usage.txt
