@@ -16,7 +16,7 @@ FLOW_WORK     := $(BUILD)/flow
 STAMPS        := $(BUILD)/stamps
 
 DESIGN_TOP    := wfq_sched
-DESIGN_PARAMS ?= SUMMARY_ENTRIES=128
+DESIGN_PARAMS ?=
 FUNC_SDC      := constraints/wfq_sched.func.sdc
 
 # The clock gate wrapper is bound to the library cell in synthesis
@@ -24,7 +24,7 @@ RTL_SOURCES   ?= rtl/wfq_pkg.sv $(sort $(filter-out rtl/wfq_pkg.sv rtl/wfq_clock
 
 include tools/tools.mk
 
-.PHONY: all synth synth-units floorplan place early check-floorplan check-floorplan-fails bench model ci clean
+.PHONY: all synth synth-units floorplan place early check-floorplan check-floorplan-fails check-placed-slack bench model ci clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -165,6 +165,37 @@ check-floorplan-fails: $(PLACED_DEF)
 	done
 	@echo "check-floorplan-fails: the check refused the broken layout, as it must"
 
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+# The placed netlist holds the scan flops, stitched. scan_en is held low, and
+# the scan outputs, tied low in the RTL, are left out of both designs.
+EQUIV_DIR      := $(BUILD)/equiv
+PLACED_NETLIST := $(EQUIV_DIR)/$(DESIGN_TOP).placed.v
+EQUIV_NETLIST  := $(EQUIV_DIR)/$(DESIGN_TOP).checked.v
+EQUIV_CLOCKS   := clk ring_clk
+EQUIV_HELD     := scan_en=0
+EQUIV_REMOVED  := scan_out
+EQUIV_LIBS      = $(PLACE_REPORT_LIBS)
+
+$(EQUIV_NETLIST): $(PLACE_DB) flow/write_netlist.tcl
+	$(call write-layout-netlist,$(PLACE_DB),$(PLACED_NETLIST),$@,$(EQUIV_REMOVED),$(EQUIV_DIR)/write_netlist.log)
+
+equiv: $(EQUIV_NETLIST) $(NETLIST)
+	$(call prepare-equivalence,$(EQUIV_DIR)/run,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(RTL_SOURCES),$(EQUIV_LIBS),$(EQUIV_CLOCKS),$(EQUIV_HELD),$(EQUIV_REMOVED))
+	$(call run-equivalence,$(EQUIV_DIR)/run)
+
+# A copy of the checked netlist with one gate before the register of
+# qm_enq_ready turned into its dual (AND into OR and the like); the check must
+# report a difference, so a crash or a run without an answer is no refusal.
+equiv-fails: $(EQUIV_NETLIST) $(NETLIST)
+	python3 scripts/break_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/broken.v
+	$(call prepare-equivalence,$(EQUIV_DIR)/broken,$(EQUIV_DIR)/broken.v,$(SYNTH_DIR)/stages,$(RTL_SOURCES),$(EQUIV_LIBS),$(EQUIV_CLOCKS),$(EQUIV_HELD),$(EQUIV_REMOVED))
+	$(call expect-difference,$(EQUIV_DIR)/broken)
+	@echo "equiv-fails: the check refused the broken netlist, as it must"
+
+.PHONY: equiv equiv-fails
+
 early: $(PLACED_DEF)
 	signoff run signoff/wfq_sched.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
@@ -175,7 +206,13 @@ model:
 	python3 model/row_model.py --entries 48
 	python3 model/row_model.py --entries 128
 
-ci: bench place check-floorplan check-floorplan-fails early
+check-placed-slack: $(PLACED_DEF)
+	python3 scripts/check_placed_slack.py --summary $(FLOW_WORK)/reports/placed_summary.txt
+
+CI_STEPS = bench model place check-floorplan check-floorplan-fails check-placed-slack early equiv equiv-fails
+
+ci:
+	bash scripts/run_ci.sh $(CI_STEPS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOW_WORK) $(STAMPS) $(CHECK_DIR)

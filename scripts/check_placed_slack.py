@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_placed_slack.py
+# Holds placed slack to zero or a pending row
+# ----------------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--summary", required=True)
+parser.add_argument("--pending", default="signoff/pending")
+arguments = parser.parse_args()
+
+# Placed figures
+try:
+    text = open(arguments.summary).read()
+except OSError as error:
+    sys.exit(f"FAIL placed slack: no summary ({error})")
+
+setup = re.search(r"^setup WNS (-?[0-9.]+) ps", text, re.M)
+hold = re.search(r"^hold worst slack (-?[0-9.]+) ps", text, re.M)
+if not setup or not hold:
+    sys.exit("FAIL placed slack: the summary has no setup or hold line")
+
+# Pending rows
+keys = []
+try:
+    for line in open(arguments.pending):
+        words = line.split()
+        if words and not line.startswith("#"):
+            keys.append(words[0])
+except OSError:
+    pass
+
+
+def listed(item):
+    return any(fnmatch.fnmatchcase(item, key) or fnmatch.fnmatchcase(key, item) for key in keys)
+
+
+failed = False
+for kind, match in (("setup", setup), ("hold", hold)):
+    slack = float(match.group(1))
+    item = f"wfq_sched:slack:{kind}/func/slow"
+    if slack >= 0:
+        print(f"pass placed {kind} slack {slack:.1f} ps")
+    elif listed(item):
+        print(f"open placed {kind} slack {slack:.1f} ps, listed in {arguments.pending}")
+    else:
+        print(f"FAIL placed {kind} slack {slack:.1f} ps, not listed as {item} in {arguments.pending}")
+        failed = True
+
+sys.exit(1 if failed else 0)
