@@ -6,7 +6,7 @@
 module wfq_sched
   import wfq_pkg::*;
 #(
-  parameter int SUMMARY_ENTRIES = 128
+  parameter int SUMMARY_ENTRIES = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -9,7 +9,6 @@ class wfq_model;
   // Sizes
   // ---------------------------------------------------------------------------
   localparam int FLOWS       = 1024;
-  localparam int CAPACITY    = 1024;
   localparam int RECORDS     = 4;
   localparam int RESET_RECIP = 4095;
   localparam int TAG_LAG     = 12;
@@ -195,7 +194,8 @@ class wfq_model;
   // V taken from the register. While V was unknown the model counted its own
   // crossings, so the crossings between its V and the register are added, or
   // taken back when the register is behind. A flow that went idle while V was
-  // unknown keeps an unknown age.
+  // unknown keeps an unknown age. The V history restarts from the register,
+  // so that the tag bounds of later insertions do not take the old V.
   function void resync(bit [25:0] value);
     bit [25:0] step;
     step = value - vtime;
@@ -205,6 +205,10 @@ class wfq_model;
       count_crossings(-crossings(value, vtime));
     vtime       = value;
     vtime_known = 1'b1;
+    history_cycle.delete();
+    history_vtime.delete();
+    history_cycle.push_back(now_cycle);
+    history_vtime.push_back(value);
   endfunction
 
   // ---------------------------------------------------------------------------

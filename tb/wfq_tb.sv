@@ -11,13 +11,16 @@ module wfq_tb;
   // Constants
   // ===========================================================================
   localparam int FLOWS           = 1024;
-  localparam int CAPACITY        = 1024;
+  // Size the block is configured with, its default
+  localparam int SUMMARY_ENTRIES = 48;
+  localparam int CAPACITY        = 8 * SUMMARY_ENTRIES;
   localparam int RECORDS         = 4;
   localparam int SWEEP_CYCLES    = 256;
   localparam int CORE_RESET_MIN  = 45;
   localparam int RING_RESET_MIN  = 8;
   localparam int LATENCY_LIMIT   = 12;
   localparam int RATE_TARGET     = 333;
+  localparam int FILL_OFFERS     = 4;
 
   localparam logic [15:0] REG_ID      = 16'h0000;
   localparam logic [15:0] REG_STATUS  = 16'h0004;
@@ -872,8 +875,9 @@ module wfq_tb;
     credit_auto  = 1'b0;
     credit_pending = 0;
     spent = 0;
-    while ((enq_driving || enq_fifo.size() > 0 || hs_queue.size() > 0 || hs_driving ||
-            (gnt_transfers < credits_given && model.stored_count + model.records.size() > 0)) &&
+    // An offer held at capacity stays held until a grant frees a place
+    while ((((enq_driving || enq_fifo.size() > 0) && model.flow_count < CAPACITY) || hs_queue.size() > 0 ||
+            hs_driving || (gnt_transfers < credits_given && model.stored_count + model.records.size() > 0)) &&
            spent < 3000) begin
       @(negedge clk);
       spent++;
@@ -959,6 +963,8 @@ module wfq_tb;
     auto_len_min  = 1;
     auto_len_max  = 16383;
     auto_depth    = 1;
+    // Below capacity, so that the flow limit never holds the enqueue port
+    auto_limit    = CAPACITY - 32;
     auto_enq      = 1'b1;
 
     // Fill with no credits
@@ -1048,78 +1054,138 @@ module wfq_tb;
     return result;
   endfunction
 
+  // Fill flows are spread evenly over the flow ids, so that idle ids lie
+  // between them in every context bank
+  function automatic int fill_flow(int index);
+    return index * FLOWS / CAPACITY;
+  endfunction
+
+  // Longest enqueue hold below capacity since the last check
+  task automatic check_ready_low(string phase);
+    note($sformatf("%s: longest enqueue hold below capacity %0d cycles", phase, ready_low_worst));
+    if (ready_low_worst > 96)
+      fail($sformatf("enqueue held %0d cycles below capacity in the %s", ready_low_worst, phase));
+    ready_low_worst = 0;
+  endtask
+
+  // Cycles of the next count in which an offer waits at the port
+  task automatic count_held_offers(int count, output int held);
+    held = 0;
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+      if (qm_enq_valid && !qm_enq_ready)
+        held++;
+    end
+  endtask
+
   task automatic test_fill();
-    int singles[$];
-    int flow;
-    int low_cycles;
-    int order_index;
+    int     singles[$];
+    int     index;
+    int     bits;
+    int     held;
+    int     spent;
+    int     order_index;
+    longint refill_start;
     check_mode = CHECK_EXACT;
 
-    flow = 0;
-    for (int p = 0; p < FLOWS; p++)
+    // Adversarial fill to capacity
+    index = 0;
+    for (int p = 0; p < CAPACITY; p++)
       if (p % 17 != 16) begin
-        enqueue(flow, 16 * p + 8);
-        flow++;
+        enqueue(fill_flow(index), 16 * p + 8);
+        index++;
       end
-    for (int i = 0; i < 64; i++) begin
-      order_index = bit_reverse(i, 6);
-      if (17 * order_index + 16 < FLOWS)
+    bits = $clog2(CAPACITY / 17 + 1);
+    for (int i = 0; i < (1 << bits); i++) begin
+      order_index = bit_reverse(i, bits);
+      if (17 * order_index + 16 < CAPACITY)
         singles.push_back(17 * order_index + 16);
     end
     foreach (singles[i]) begin
-      enqueue(flow, 16 * singles[i] + 8);
-      flow++;
+      enqueue(fill_flow(index), 16 * singles[i] + 8);
+      index++;
     end
-    note($sformatf("fill: %0d flows queued (%0d single positions)", flow, singles.size()));
-    wait_enqueues(8000);
+
+    // Offers of idle flows queued behind the fill. Their frames are the
+    // longest, so they finish after every fill flow.
+    for (int i = 0; i < FILL_OFFERS; i++)
+      enqueue(fill_flow(i * CAPACITY / FILL_OFFERS) + 1, 16383);
+    note($sformatf("fill: %0d flows queued (%0d single positions), then %0d offers of idle flows",
+                   index, singles.size(), FILL_OFFERS));
+
+    spent = 0;
+    while (model.flow_count < CAPACITY && spent < 8000) begin
+      wait_cycles(1);
+      spent++;
+    end
+    if (model.flow_count < CAPACITY)
+      fail($sformatf("fill reached %0d flows, %0d enqueues not accepted after 8000 cycles", model.flow_count,
+                     enq_fifo.size() + enq_driving - FILL_OFFERS));
     wait_cycles(40);
-    note($sformatf("fill: %0d flows backlogged at cycle %0d, longest enqueue hold below capacity %0d cycles",
-                   model.flow_count, cycle, ready_low_worst));
-    if (ready_low_worst > 96)
-      fail($sformatf("enqueue held %0d cycles below capacity", ready_low_worst));
+    note($sformatf("fill: %0d flows backlogged at cycle %0d", model.flow_count, cycle));
+    check_ready_low("fill");
     check_status_count();
 
-    // Held at capacity: every flow id is active, so ready is watched without an offer
-    low_cycles = 0;
-    for (int i = 0; i < 120; i++) begin
-      @(negedge clk);
-      if (!qm_enq_ready)
-        low_cycles++;
-    end
-    if (low_cycles != 120)
-      fail($sformatf("qm_enq_ready high in %0d of 120 cycles at capacity", 120 - low_cycles));
+    // Held at capacity with an offer of an idle flow at the port
+    count_held_offers(120, held);
+    if (held != 120)
+      fail($sformatf("offer of an idle flow not held at capacity in %0d of 120 cycles", 120 - held));
 
-    // Exact drain of the first half, in finish order; ready returns below capacity
-    credit_pending = 512;
+    // Exact drain in finish order, each empty status admitting one offer
+    credit_pending = CAPACITY + FILL_OFFERS;
     while (hs_sent < 1 && cycle < cycle_limit)
       wait_cycles(1);
-    low_cycles = 0;
-    while (!qm_enq_ready && low_cycles < 60) begin
+    spent = 0;
+    while (enq_transfers == CAPACITY && spent < 60) begin
       wait_cycles(1);
-      low_cycles++;
+      spent++;
     end
-    note($sformatf("qm_enq_ready high %0d cycles after the first empty status below capacity", low_cycles));
-    if (low_cycles >= 60)
-      fail("qm_enq_ready still low 60 cycles after the count fell below capacity");
-    while (gnt_transfers < 512 && cycle < cycle_limit)
+    note($sformatf("offer accepted %0d cycles after the first empty status below capacity", spent));
+    if (spent >= 60)
+      fail("offer still held 60 cycles after the count fell below capacity");
+    while (gnt_transfers < CAPACITY + FILL_OFFERS && cycle < cycle_limit)
       wait_cycles(1);
-    wait_head_status();
+    wait_drained(600);
     wait_cycles(30);
-    note($sformatf("drained 512 in finish order at cycle %0d", cycle));
+    note($sformatf("drained %0d in finish order at cycle %0d", gnt_transfers, cycle));
+    check_ready_low("drain");
+    check_status_count();
+    // The offers' start tags took V from a few cycles after their transfers
+    if (model.vtime_known)
+      check_vtime("after the drain");
+    resync_vtime();
 
-    // Refill while granting at full rate
+    // Refill to capacity with no credits, then one offer held beyond it
     check_mode     = CHECK_RELAXED;
     settle_cycles  = 120;
     auto_len_min   = 1;
     auto_len_max   = 16383;
-    auto_enq       = 1'b1;
-    credit_auto    = 1'b1;
-    credit_target  = 8;
+    auto_limit     = CAPACITY + 1;
     hs_delay_min   = 1;
     hs_delay_max   = 8;
-    while (enq_transfers < CAPACITY + 600 && cycle < cycle_limit)
+    refill_start   = enq_transfers;
+    auto_enq       = 1'b1;
+    spent = 0;
+    while (model.flow_count < CAPACITY && spent < 8000) begin
+      wait_cycles(1);
+      spent++;
+    end
+    if (model.flow_count < CAPACITY)
+      fail($sformatf("refill reached %0d flows after 8000 cycles", model.flow_count));
+    wait_cycles(40);
+    check_ready_low("refill");
+    check_status_count();
+    count_held_offers(60, held);
+    if (held != 60)
+      fail($sformatf("offer not held at capacity after the refill in %0d of 60 cycles", 60 - held));
+
+    // Grants at full rate while new flows take each place that frees
+    credit_auto    = 1'b1;
+    credit_target  = 8;
+    while (enq_transfers < refill_start + CAPACITY + 600 && cycle < cycle_limit)
       wait_cycles(1);
     auto_enq = 1'b0;
+    check_ready_low("refill at capacity");
     wait_drained(8000);
     wait_cycles(20);
     check_all_granted();
@@ -1235,6 +1301,8 @@ module wfq_tb;
     auto_flow_high = 900;
     auto_len_min   = 1;
     auto_len_max   = 16383;
+    // Below capacity, as in the workload
+    auto_limit     = CAPACITY - 32;
     auto_enq       = 1'b1;
     while (model.flow_count < 150 && cycle < cycle_limit)
       wait_cycles(1);
@@ -2116,11 +2184,14 @@ module wfq_tb;
       hs_len_max     = 16383;
       hs_delay_min   = 1;
       hs_delay_max   = random_range(1, 8);
-      auto_limit     = random_range(20, 600);
+      // The middle segment runs at capacity with an offer held at the port
+      auto_limit     = (segment == 2) ? CAPACITY + 1 : random_range(20, CAPACITY);
       auto_enq       = 1'b1;
-      while (model.flow_count < auto_limit / 2 && cycle < cycle_limit)
+      while (model.flow_count < ((segment == 2) ? CAPACITY : auto_limit / 2) && cycle < cycle_limit)
         wait_cycles(1);
       wait_cycles(settle_cycles);
+      if (segment == 2)
+        check_status_count();
       credit_auto    = random_range(0, 1);
       ready_mode     = random_range(0, 1);
       ready_low_min  = 1;
