@@ -103,6 +103,15 @@ module wfq_row
     return data;
   endfunction
 
+  function automatic logic [ROW_ENTRIES-1:0] first_of(input logic [ROW_ENTRIES-1:0] bits);
+    logic [ROW_ENTRIES-1:0] earlier;
+    earlier = bits;
+    for (int step = 1; step < ROW_ENTRIES; step = step * 2) begin
+      earlier = earlier | (earlier << step);
+    end
+    return bits & ~(earlier << 1);
+  endfunction
+
   function automatic logic [4:0] popcount(input logic [ROW_ENTRIES-1:0] bits);
     logic [4:0] total;
     total = '0;
@@ -302,10 +311,12 @@ module wfq_row
   tag_t                    p2_least;
   tag_t                    p2_second;
   logic                    delete_valid;
+  logic                    decision_hold;
   logic [ROW_ENTRIES-1:0]  delete_mask;
   logic [4:0]              delete_count;
   tag_t                    delete_least;
   tag_t                    delete_second;
+  tag_t                    delete_head;
 
   logic                    store_read_enable;
   logic [ROW_PTR_BITS-1:0] store_read_address;
@@ -321,7 +332,7 @@ module wfq_row
     .core_reset          (core_reset),
     .scan_en             (scan_en),
     .slot_phase          (slot_phase),
-    .decision_request    (phase_c0 && decision_enable),
+    .decision_request    (phase_c0 && decision_enable && !decision_hold),
     .threshold           (threshold),
     .decision_found      (decision_found),
     .decision_pointer    (decision_pointer),
@@ -374,7 +385,8 @@ module wfq_row
     .delete_mask         (delete_mask),
     .delete_count        (delete_count),
     .delete_least        (delete_least),
-    .delete_second       (delete_second)
+    .delete_second       (delete_second),
+    .delete_head         (delete_head)
   );
 
   wfq_sublist_store u_store (
@@ -395,7 +407,7 @@ module wfq_row
   logic [ROW_ENTRIES-1:0]  dec1_mask;
   logic [ROW_PTR_BITS-1:0] dec1_pointer;
 
-  assign decision_take = phase_c0 && decision_enable && decision_found;
+  assign decision_take = phase_c0 && decision_enable && !decision_hold && decision_found;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -444,12 +456,38 @@ module wfq_row
   assign win_read_valid = phase_c1 && dec1_valid && (|row_eligible);
   assign win_read_flow  = row_winner.flow;
 
+  // Finish tags of the first two flows of the row, for the entry's head after
+  // the delete. They depend on the mask alone, not on the winner select.
+  logic [ROW_ENTRIES-1:0] head_first;
+  logic [ROW_ENTRIES-1:0] head_next;
+  logic [3:0]             head_first_position;
+  tag_t                   head_first_finish;
+  tag_t                   head_next_finish;
+
+  always_comb begin
+    head_first = first_of(dec1_mask);
+    head_next  = first_of(dec1_mask & ~head_first);
+    head_first_position = '0;
+    head_first_finish   = '0;
+    head_next_finish    = '0;
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      if (head_first[i]) begin
+        head_first_position = head_first_position | 4'(i);
+      end
+      head_first_finish = head_first_finish | ({TAG_BITS{head_first[i]}} & decision_row[i].finish);
+      head_next_finish  = head_next_finish | ({TAG_BITS{head_next[i]}} & decision_row[i].finish);
+    end
+  end
+
   // Winner registers, held from C2 until the next C1
   logic                            dec2_valid;
   logic [3:0]                      dec2_position;
   logic [ROW_PTR_BITS-1:0]         dec2_pointer;
   logic [ROW_ENTRIES-1:0]          dec2_mask;
   logic [ROW_ENTRIES*TAG_BITS-1:0] dec2_starts;
+  logic [3:0]                      dec2_first;
+  tag_t                            dec2_head;
+  tag_t                            dec2_next;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -468,6 +506,9 @@ module wfq_row
       dec2_pointer  <= dec1_pointer;
       dec2_mask     <= dec1_mask & ~row_onehot;
       dec2_starts   <= row_starts(decision_row);
+      dec2_first    <= head_first_position;
+      dec2_head     <= head_first_finish;
+      dec2_next     <= head_next_finish;
     end
   end
 
@@ -556,20 +597,19 @@ module wfq_row
 
   assign back_plain = (back_kind == KIND_INSERT) && ((back_spill == SPILL_NONE) || !(phase_c0 ? overflow : back_overflow));
 
-  function automatic logic back_conflict(input logic [6:0] index, input logic [2:0] reach);
-    logic conflict;
-    conflict = 1'b0;
-    if (back_kind != KIND_NONE && !back_plain) begin
-      conflict = near(index, back_index_a, reach);
-      if (back_has_b) begin
-        conflict = conflict || near(index, back_index_b, reach);
-      end
-    end
-    return conflict;
+  // Distance of an index to the rows of the operation still landing
+  logic back_blocks;
+
+  assign back_blocks = (back_kind != KIND_NONE) && !back_plain;
+
+  function automatic logic back_conflict(input logic blocks, input logic [6:0] index, input logic [2:0] reach,
+                                         input logic [6:0] index_a, input logic has_b, input logic [6:0] index_b);
+    return blocks && (near(index, index_a, reach) || (has_b && near(index, index_b, reach)));
   endfunction
 
-  function automatic logic back_overlap(input logic [6:0] index);
-    return (back_kind != KIND_NONE) && ((index == back_index_a) || (back_has_b && (index == back_index_b)));
+  function automatic logic back_overlap(input logic busy, input logic [6:0] index, input logic [6:0] index_a,
+                                        input logic has_b, input logic [6:0] index_b);
+    return busy && ((index == index_a) || (has_b && (index == index_b)));
   endfunction
 
   // Entry counts once the landing operation is in
@@ -577,19 +617,27 @@ module wfq_row
   logic [4:0] landing_count_b;
   logic       landing_adds_b;
 
-  function automatic logic [4:0] projected(input logic [6:0] index, input logic [4:0] count);
+  function automatic logic [4:0] projected(input logic [6:0] index, input logic [4:0] count, input logic plain,
+                                           input logic [6:0] index_a, input logic [4:0] count_a, input logic adds_b,
+                                           input logic [6:0] index_b, input logic [4:0] count_b);
     logic [4:0] result;
     result = count;
-    if (back_plain && (index == back_index_a)) begin
-      result = landing_count_a;
-    end else if (back_plain && landing_adds_b && (index == back_index_b)) begin
-      result = landing_count_b;
+    if (plain && (index == index_a)) begin
+      result = count_a;
+    end else if (plain && adds_b && (index == index_b)) begin
+      result = count_b;
     end
     return result;
   endfunction
 
   // Enqueue insertion queue
-  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_DEPTH = 4;
+
+  logic       head_seen;
+  logic       head_lost;
+  logic [1:0] head_refusals;
+  logic [1:0] lost_refusals;
+  logic       head_waited;
 
   insertion_t queue      [QUEUE_DEPTH];
   insertion_t queue_next [QUEUE_DEPTH];
@@ -612,8 +660,10 @@ module wfq_row
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       queue_next[i]       = queue[i];
       queue_next[i].valid = 1'b0;
-      if (i + int'(queue_pops) < QUEUE_DEPTH) begin
-        queue_next[i] = queue[i + int'(queue_pops)];
+      for (int j = i; j < QUEUE_DEPTH; j++) begin
+        if (j - i == int'(queue_pops)) begin
+          queue_next[i] = queue[j];
+        end
       end
       if (queue_push && !queue_placed && !queue_next[i].valid) begin
         queue_next[i] = enq_insertion;
@@ -649,45 +699,99 @@ module wfq_row
   assign hs_insertion.flow_finish = hs_ins_finish;
   assign hs_insertion.flow        = hs_ins_flow;
 
-  assign primary_from_hs = hs_ins_valid;
-  assign primary         = hs_ins_valid ? hs_insertion : queue[0];
+  assign primary_from_hs = hs_ins_valid && !head_waited;
+  assign primary         = primary_from_hs ? hs_insertion : queue[0];
 
   // Two splits in a row may not overfill the summary
   assign split_ok = !entries_full && !((back_spill == SPILL_SPLIT) && (back_kind == KIND_INSERT) && entries_nearly_full);
 
-  assign merge_ok = merge_found && !back_conflict(merge_index, 3'd1) && !back_conflict(merge_index + 7'd1, 3'd1) &&
-                    !back_overlap(merge_index) && !back_overlap(merge_index + 7'd1);
+  // A merge waits only for its own rows, because the landing operation's
+  // index shift is applied to it as it moves back
+  assign merge_ok = merge_found &&
+                    !back_overlap(back_kind != KIND_NONE, merge_index, back_index_a, back_has_b, back_index_b) &&
+                    !back_overlap(back_kind != KIND_NONE, merge_index + 7'd1, back_index_a, back_has_b, back_index_b);
 
-  assign target_count = projected(search_index, search_count);
-  assign prev_count   = projected(search_index - 7'd1, search_prev_count);
-  assign next_count   = projected(search_index + 7'd1, search_next_count);
+  assign target_count = projected(search_index, search_count, back_plain, back_index_a, landing_count_a,
+                                  landing_adds_b, back_index_b, landing_count_b);
+  assign prev_count   = projected(search_index - 7'd1, search_prev_count, back_plain, back_index_a, landing_count_a,
+                                  landing_adds_b, back_index_b, landing_count_b);
+  assign next_count   = projected(search_index + 7'd1, search_next_count, back_plain, back_index_a, landing_count_a,
+                                  landing_adds_b, back_index_b, landing_count_b);
 
   // Spill of the target row if it were full, also used when the secondary
-  // insertion fills a row of 15
+  // insertion fills a row of 15. A move needs its neighbour clear of the
+  // operation still landing. When the neighbour with room is not clear, the
+  // row splits instead if both halves still pair to 17 or more with their
+  // neighbours, else it waits.
   logic [1:0] full_spill;
   logic       full_spill_ok;
+  logic       next_room;
+  logic       prev_room;
+  logic       next_clear;
+  logic       prev_clear;
+  logic       split_pairs;
+
+  assign next_room   = search_next_valid && (next_count != 5'd16);
+  assign prev_room   = search_prev_valid && (prev_count != 5'd16);
+  assign next_clear  = !back_conflict(back_blocks, search_index + 7'd1, 3'd0, back_index_a, back_has_b, back_index_b);
+  assign prev_clear  = !back_conflict(back_blocks, search_index - 7'd1, 3'd0, back_index_a, back_has_b, back_index_b);
+  assign split_pairs = (!search_prev_valid || (prev_count >= 5'd9)) && (!search_next_valid || (next_count >= 5'd8));
 
   always_comb begin
     full_spill    = SPILL_SPLIT;
     full_spill_ok = split_ok;
-    if (search_next_valid && (next_count != 5'd16)) begin
+    if (next_room && next_clear) begin
       full_spill    = SPILL_NEXT;
       full_spill_ok = 1'b1;
-    end else if (search_prev_valid && (prev_count != 5'd16)) begin
+    end else if (prev_room && prev_clear) begin
       full_spill    = SPILL_PREV;
       full_spill_ok = 1'b1;
+    end else if (next_room || prev_room) begin
+      full_spill_ok = split_ok && split_pairs;
     end
-    full_spill_ok = full_spill_ok && !back_conflict(search_index, 3'd2);
+    full_spill_ok = full_spill_ok && !back_conflict(back_blocks, search_index, 3'd0, back_index_a, back_has_b, back_index_b);
   end
 
   always_comb begin
     plan_spill = SPILL_NONE;
-    plan_ok    = primary.valid && !back_conflict(search_index, 3'd1);
+    plan_ok    = primary.valid && !back_conflict(back_blocks, search_index, 3'd0, back_index_a, back_has_b, back_index_b);
     if (target_count == 5'd16) begin
       plan_spill = full_spill;
       plan_ok    = primary.valid && full_spill_ok;
     end
   end
+
+  // Refusals of the queue head, counted in the slots that saw it at C0 and
+  // cleared when it is served. A head refused in two slots goes before the
+  // reinsertion. One that lost three slots to merges holds the decisions until
+  // it is served, because deletes owe the merges. Refusals by a row still
+  // landing do not hold, since holding a decision would not clear them.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      head_seen       <= 1'b0;
+      head_lost       <= 1'b0;
+      head_refusals   <= '0;
+      lost_refusals   <= '0;
+    end else if (phase_c0) begin
+      head_seen   <= queue[0].valid;
+      head_lost   <= queue[0].valid && merge_ok;
+    end else if (phase_c1) begin
+      if (queue_pops != 2'd0) begin
+        head_refusals  <= '0;
+        lost_refusals  <= '0;
+      end else begin
+        if (head_seen && (head_refusals != 2'd3)) begin
+          head_refusals <= head_refusals + 2'd1;
+        end
+        if (head_lost && (lost_refusals != 2'd3)) begin
+          lost_refusals <= lost_refusals + 2'd1;
+        end
+      end
+    end
+  end
+
+  assign head_waited   = queue[0].valid && (head_refusals >= 2'd2);
+  assign decision_hold = queue[0].valid && (lost_refusals == 2'd3);
 
   // Secondary search, C1
   insertion_t secondary;
@@ -717,7 +821,8 @@ module wfq_row
         secondary_ok = secondary_ok && (count_a_now <= 5'd14);
       end
     end else begin
-      secondary_ok = secondary_ok && (projected(search_index, search_count) <= 5'd15) && !back_conflict(search_index, 3'd1);
+      secondary_ok = secondary_ok && (target_count <= 5'd15) &&
+                     !back_conflict(back_blocks, search_index, 3'd0, back_index_a, back_has_b, back_index_b);
     end
   end
 
@@ -775,13 +880,11 @@ module wfq_row
       front_full_spill     <= full_spill;
       front_full_spill_ok  <= full_spill_ok;
       if (merge_ok) begin
-        front_spill     <= SPILL_NONE;
         front_index_a   <= merge_index;
         front_pointer_a <= merge_pointer;
         front_mask_a    <= merge_mask;
         front_count_a   <= popcount(merge_mask);
       end else begin
-        front_spill     <= plan_spill;
         front_index_a   <= search_index;
         front_pointer_a <= fetch_pointer;
         front_mask_a    <= fetch_mask;
@@ -794,6 +897,15 @@ module wfq_row
 
   assign spill_now = (secondary_ok && secondary_spills) ? front_full_spill : base_spill;
 
+  // Spill planned in C0, revised in C1 by the secondary insertion
+  always_ff @(posedge clk) begin
+    if (phase_c0) begin
+      front_spill <= merge_ok ? SPILL_NONE : plan_spill;
+    end else if (phase_c1) begin
+      front_spill <= spill_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (phase_c1) begin
       front_y.valid       <= secondary_ok;
@@ -801,7 +913,6 @@ module wfq_row
       front_y.flow_finish <= secondary.flow_finish;
       front_y.flow        <= secondary.flow;
       front_y_same        <= secondary_same;
-      front_spill         <= spill_now;
       front_pointer_b     <= fetch_pointer;
       front_mask_b        <= fetch_mask;
       front_index_b       <= search_index;
@@ -880,13 +991,14 @@ module wfq_row
   // ==========================================================================
 
   // Index shift of the landing operation, applied to the front as it moves back
-  function automatic logic [6:0] adjust(input logic [6:0] index);
+  function automatic logic [6:0] adjust(input logic [6:0] index, input logic split, input logic merge,
+                                        input logic [6:0] at);
     logic [6:0] result;
     result = index;
-    if (land_split && (index > land_index)) begin
+    if (split && (index > at)) begin
       result = index + 7'd1;
     end
-    if (land_merge && (index > land_index)) begin
+    if (merge && (index > at)) begin
       result = index - 7'd1;
     end
     return result;
@@ -903,8 +1015,8 @@ module wfq_row
   always_ff @(posedge clk) begin
     if (phase_c2) begin
       back_spill      <= front_spill;
-      back_index_a    <= adjust(front_index_a);
-      back_index_b    <= adjust(front_index_b);
+      back_index_a    <= adjust(front_index_a, land_split, land_merge, land_index);
+      back_index_b    <= adjust(front_index_b, land_split, land_merge, land_index);
       back_has_b      <= front_has_b;
       back_pointer_a  <= front_pointer_a;
       back_pointer_b  <= front_pointer_b;
@@ -934,19 +1046,24 @@ module wfq_row
     index_x        = back_position_x + {4'd0, y_here && !x_first};
     index_y        = back_position_y + {4'd0, x_first};
     sequence_count = back_count_a + {4'd0, back_x.valid} + {4'd0, y_here};
+    // Each slot comes from the compacted row at its own place or one or two
+    // places lower, by the insertions before it
     for (int j = 0; j <= ROW_ENTRIES; j++) begin
-      int source_index;
-      source_index = j;
-      if (back_x.valid && (5'(j) > index_x)) begin
-        source_index = source_index - 1;
-      end
-      if (y_here && (5'(j) > index_y)) begin
-        source_index = source_index - 1;
-      end
-      if (source_index < ROW_ENTRIES) begin
-        sequence_slots[j] = back_compact_a[source_index];
-      end else begin
-        sequence_slots[j] = empty_slot();
+      logic below_x;
+      logic below_y;
+      below_x           = back_x.valid && (5'(j) > index_x);
+      below_y           = y_here && (5'(j) > index_y);
+      sequence_slots[j] = empty_slot();
+      if (!below_x && !below_y) begin
+        if (j < ROW_ENTRIES) begin
+          sequence_slots[j] = back_compact_a[j];
+        end
+      end else if (below_x && below_y) begin
+        if (j >= 2) begin
+          sequence_slots[j] = back_compact_a[j-2];
+        end
+      end else if (j >= 1) begin
+        sequence_slots[j] = back_compact_a[j-1];
       end
       if (back_x.valid && (5'(j) == index_x)) begin
         sequence_slots[j] = insertion_slot(back_x);
@@ -1140,15 +1257,14 @@ module wfq_row
 
   assign back_lands = phase_c2 && (back_kind != KIND_NONE);
 
-  function automatic logic slot_hit(input slot_t slot);
-    return dec2_valid && slot.valid && (slot.origin == dec2_position) &&
-           (((slot.source == FROM_A) && decision_in_a) || ((slot.source == FROM_B) && decision_in_b));
+  function automatic logic slot_hit(input slot_t slot, input logic [3:0] position, input logic in_a, input logic in_b);
+    return slot.valid && (slot.origin == position) && (((slot.source == FROM_A) && in_a) || ((slot.source == FROM_B) && in_b));
   endfunction
 
   always_comb begin
     for (int j = 0; j < ROW_ENTRIES; j++) begin
-      hit1[j] = slot_hit(image1[j]) && (5'(j) < image1_count);
-      hit2[j] = slot_hit(image2[j]) && (5'(j) < image2_count) && image2_used;
+      hit1[j] = dec2_valid && slot_hit(image1[j], dec2_position, decision_in_a, decision_in_b) && (5'(j) < image1_count);
+      hit2[j] = dec2_valid && slot_hit(image2[j], dec2_position, decision_in_a, decision_in_b) && (5'(j) < image2_count) && image2_used;
     end
     mask1       = low_mask(image1_count) & ~hit1;
     mask2       = low_mask(image2_count) & ~hit2;
@@ -1167,7 +1283,7 @@ module wfq_row
   assign p1_index     = back_index_a;
   assign p1_pointer   = back_pointer_a;
   assign p1_keep_head = image1_count == 5'd0;
-  assign p1_head      = image1[0].finish;
+  assign p1_head      = (hit1[0] && (image1_count >= 5'd2)) ? image1[1].finish : image1[0].finish;
   assign p1_mask      = mask1;
   assign p1_count     = image1_count - {4'd0, |hit1};
   assign p1_least     = pair1.least;
@@ -1183,7 +1299,7 @@ module wfq_row
   end
 
   assign p2_valid  = back_lands && image2_used;
-  assign p2_head   = image2[0].finish;
+  assign p2_head   = (hit2[0] && (image2_count >= 5'd2)) ? image2[1].finish : image2[0].finish;
   assign p2_mask   = mask2;
   assign p2_count  = image2_count - {4'd0, |hit2};
   assign p2_least  = pair2.least;
@@ -1194,6 +1310,7 @@ module wfq_row
   assign delete_count  = decision_count;
   assign delete_least  = decision_pair.least;
   assign delete_second = decision_pair.second;
+  assign delete_head   = (dec2_position == dec2_first) ? dec2_next : dec2_head;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

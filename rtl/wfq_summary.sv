@@ -77,7 +77,8 @@ module wfq_summary
   input  logic [ROW_ENTRIES-1:0]  delete_mask,
   input  logic [4:0]              delete_count,
   input  tag_t                    delete_least,
-  input  tag_t                    delete_second
+  input  tag_t                    delete_second,
+  input  tag_t                    delete_head
 );
 
   localparam int N      = SUMMARY_ENTRIES;
@@ -170,12 +171,25 @@ module wfq_summary
 
   assign winner_index = encode(winner_onehot);
 
+  // The winner's two least start tags are selected in C1 and held for C2,
+  // which keeps the entry select out of the virtual-time path. Entries change
+  // only at the end of C2, so the C1 select is exact.
+  tag_t selected_least;
+  tag_t selected_second;
+
   always_comb begin
-    winner_least  = '0;
-    winner_second = '0;
+    selected_least  = '0;
+    selected_second = '0;
     for (int e = 0; e < N; e++) begin
-      winner_least  = winner_least | ({TAG_BITS{winner_onehot[e]}} & entry_least[e]);
-      winner_second = winner_second | ({TAG_BITS{winner_onehot[e]}} & entry_second[e]);
+      selected_least  = selected_least | ({TAG_BITS{winner_onehot[e]}} & entry_least[e]);
+      selected_second = selected_second | ({TAG_BITS{winner_onehot[e]}} & entry_second[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_phase[1]) begin
+      winner_least  <= selected_least;
+      winner_second <= selected_second;
     end
   end
 
@@ -343,8 +357,9 @@ module wfq_summary
   // --------------------------------------------------------------------------
   // A split opens index land_index+1 (written by port 2); a merge removes
   // index land_index+1. The deleted entry follows its shift. Each entry has
-  // two clock gates: the link fields (valid, head, pointer) and the content
-  // fields (mask, count, least, second), which a delete alone changes. With
+  // three clock gates: the link fields (valid, pointer), the head and the
+  // content fields (mask, count, least, second). A delete changes the
+  // content and, unless it empties the sublist, the head. With
   // every source deselected during reset, the fields of entry 0 clear to an
   // empty sublist on row 0.
   logic [N-1:0] from_previous;
@@ -354,7 +369,9 @@ module wfq_summary
   logic [N-1:0] delete_hit;
   logic [N-1:0] link_enable;
   logic [N-1:0] content_enable;
+  logic [N-1:0] head_enable;
   logic [N-1:0] link_clk;
+  logic [N-1:0] head_clk;
   logic [N-1:0] content_clk;
 
   always_comb begin
@@ -372,6 +389,7 @@ module wfq_summary
       end
       delete_hit[e]     = delete_hit[e] && land_valid && delete_valid;
       link_enable[e]    = core_reset || from_previous[e] || from_next[e] || (port1_hit[e] && !p1_keep_head) || port2_hit[e];
+      head_enable[e]    = link_enable[e] || (delete_hit[e] && (delete_count != 5'd0) && !port1_hit[e] && !port2_hit[e]);
       content_enable[e] = core_reset || from_previous[e] || from_next[e] || port1_hit[e] || port2_hit[e] || delete_hit[e];
     end
   end
@@ -384,6 +402,8 @@ module wfq_summary
     logic                    select_next;
     logic                    content_previous;
     logic                    content_next;
+    logic                    head_delete;
+    logic                    head_neighbour;
     logic                    valid_q;
     tag_t                    least_q;
     tag_t                    second_q;
@@ -412,6 +432,13 @@ module wfq_summary
       .enable      (link_enable[e]),
       .test_enable (scan_en),
       .gated_clk   (link_clk[e])
+    );
+
+    wfq_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_enable[e]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk[e])
     );
 
     wfq_clock_gate u_content_gate (
@@ -472,10 +499,20 @@ module wfq_summary
       end
     end
 
+    // The head follows a delete of the first flow, so that it stays the
+    // sublist's least finish tag and never falls behind V out of the
+    // modular window.
+    assign head_delete    = select_delete && (delete_count != 5'd0);
+    assign head_neighbour = (select_previous || select_next) && !head_delete;
+
+    always_ff @(posedge head_clk[e]) begin
+      head_q <= ({TAG_BITS{select_port1}} & p1_head) |
+                ({TAG_BITS{select_port2}} & p2_head) |
+                ({TAG_BITS{head_delete}} & delete_head) |
+                ({TAG_BITS{head_neighbour}} & neighbour_head);
+    end
+
     always_ff @(posedge link_clk[e]) begin
-      head_q    <= ({TAG_BITS{select_port1}} & p1_head) |
-                   ({TAG_BITS{select_port2}} & p2_head) |
-                   ({TAG_BITS{select_previous || select_next}} & neighbour_head);
       pointer_q <= ({ROW_PTR_BITS{select_port1}} & p1_pointer) |
                    ({ROW_PTR_BITS{select_port2}} & p2_pointer) |
                    ({ROW_PTR_BITS{select_previous || select_next}} & neighbour_pointer);

@@ -109,25 +109,27 @@ module wfq_vtime
   // Age tick
   // --------------------------------------------------------------------------
   // A jump to the floor can cross two multiples of 2^16, so crossings are
-  // counted and paid out one pulse per cycle.
+  // counted and paid out one pulse per cycle. They are counted from the V
+  // register against its value a cycle before, which keeps the least-start
+  // tree out of this path and delays the tick by one cycle.
   logic [2:0] crossings;
   logic [2:0] crossings_next;
+  logic [2:0] counted_top;
 
   always_comb begin
-    crossings_next = crossings;
+    crossings_next = crossings + (vtime[VTIME_BITS-1:23] - counted_top);
     if (age_tick) begin
       crossings_next = crossings_next - 3'd1;
-    end
-    if (slot_phase[2]) begin
-      crossings_next = crossings_next + (vtime_next[VTIME_BITS-1:23] - vtime[VTIME_BITS-1:23]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      crossings <= '0;
+      crossings   <= '0;
+      counted_top <= '0;
     end else begin
-      crossings <= crossings_next;
+      crossings   <= crossings_next;
+      counted_top <= vtime[VTIME_BITS-1:23];
     end
   end
 

@@ -201,6 +201,8 @@ module tb_decision #(
       tag_t        least;
       tag_t        second;
       bit          have_second;
+      bit          first;
+      tag_t        head;
       if (!u_row.u_summary.entry_valid[e]) begin
         continue;
       end
@@ -208,6 +210,11 @@ module tb_decision #(
       mask    = u_row.u_summary.entry_mask[e];
       pointer = u_row.u_summary.entry_pointer[e];
       count   = 0;
+      first   = 1;
+      head    = u_row.u_summary.entry_head[e];
+      if (have_last && tag_less(head, last_finish)) begin
+        fail($sformatf("entry %0d head %0d below the tail %0d before it", e, head, last_finish));
+      end
       have_least  = 0;
       have_second = 0;
       if (used_rows.exists(pointer)) begin
@@ -234,6 +241,10 @@ module tb_decision #(
           fail($sformatf("flow %0d stored twice", flow));
         end
         seen[flow] = 1;
+        if (first && finish != head) begin
+          fail($sformatf("entry %0d head %0d, first finish %0d", e, head, finish));
+        end
+        first = 0;
         if (have_last && tag_less(finish, last_finish)) begin
           fail($sformatf("finish order broken at entry %0d position %0d", e, i));
         end
@@ -313,7 +324,7 @@ module tb_decision #(
         end
       end
     end
-    expect_win = found && decision_enable;
+    expect_win = found && decision_enable && !u_row.decision_hold;
     if (have_min) begin
       decision_slots++;
     end
