@@ -551,6 +551,8 @@ module wfq_row
   insertion_t              back_x;
   insertion_t              back_y;
   logic                    back_y_same;
+  logic                    back_y_from_hs;
+  logic                    back_insert_a;
   row_t                    back_compact_a;
   logic [4:0]              back_count_a;
   logic [4:0]              back_position_x;
@@ -573,9 +575,11 @@ module wfq_row
   logic [1:0]              front_kind;
   logic [1:0]              front_spill;
   logic                    front_x_from_hs;
+  logic                    front_x_waited;
   insertion_t              front_x;
   insertion_t              front_y;
   logic                    front_y_same;
+  logic                    front_y_from_hs;
   logic [6:0]              front_index_a;
   logic [6:0]              front_index_b;
   logic [ROW_PTR_BITS-1:0] front_pointer_a;
@@ -594,6 +598,9 @@ module wfq_row
 
   logic back_overflow;
   logic overflow;
+
+  // An insertion without a primary leaves row A untouched
+  assign back_insert_a = (back_kind == KIND_INSERT) && back_x.valid;
 
   assign back_plain = (back_kind == KIND_INSERT) && ((back_spill == SPILL_NONE) || !(phase_c0 ? overflow : back_overflow));
 
@@ -794,10 +801,24 @@ module wfq_row
   assign decision_hold = queue[0].valid && (lost_refusals == 2'd3);
 
   // Secondary search, C1
+  // A reinsertion that arrives in C1 is the secondary insertion, into row B,
+  // unless a second enqueue insertion waits. In a slot without a primary
+  // operation it goes alone, with row A unused. It stays behind the enqueue
+  // insertions while a refused one is served.
   insertion_t secondary;
   logic       secondary_ok;
+  logic       secondary_from_hs;
+  logic       secondary_alone;
 
-  assign secondary = front_x_from_hs ? queue[0] : queue[1];
+  assign secondary_from_hs = hs_ins_valid && !front_x_from_hs && !front_x_waited && ((front_kind == KIND_NONE) || !queue[1].valid);
+  assign secondary_alone   = (front_kind == KIND_NONE) && secondary_from_hs;
+
+  always_comb begin
+    secondary = front_x_from_hs ? queue[0] : queue[1];
+    if (secondary_from_hs) begin
+      secondary = hs_insertion;
+    end
+  end
 
   // This slot's decision takes one flow out of row A before the front reads
   // it, which can make room for the planned spill or the secondary insertion.
@@ -806,12 +827,12 @@ module wfq_row
   logic [4:0] count_a_now;
   logic [1:0] base_spill;
 
-  assign secondary_same = search_index == front_index_a;
+  assign secondary_same = (front_kind == KIND_INSERT) && (search_index == front_index_a);
   assign count_a_now    = front_count_a - {4'd0, winner_taken && (winner_index == front_index_a)};
-  assign base_spill     = (count_a_now == 5'd16) ? front_spill : SPILL_NONE;
+  assign base_spill     = ((front_kind == KIND_INSERT) && (count_a_now == 5'd16)) ? front_spill : SPILL_NONE;
 
   always_comb begin
-    secondary_ok     = (front_kind == KIND_INSERT) && (base_spill == SPILL_NONE) && secondary.valid;
+    secondary_ok     = ((front_kind == KIND_INSERT) || secondary_alone) && (base_spill == SPILL_NONE) && secondary.valid;
     secondary_spills = 1'b0;
     if (secondary_same) begin
       if (count_a_now == 5'd15) begin
@@ -849,12 +870,24 @@ module wfq_row
   end
 
   // Acceptance
-  assign hs_ins_ready = phase_c1 && (front_kind == KIND_INSERT) && front_x_from_hs;
+  // A reinsertion taken as the secondary in C1 is acknowledged in C2, so that
+  // the ready comes from a flop. The tag unit holds it meanwhile.
+  logic hs_taken_secondary;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      hs_taken_secondary <= 1'b0;
+    end else begin
+      hs_taken_secondary <= phase_c1 && secondary_ok && secondary_from_hs;
+    end
+  end
+
+  assign hs_ins_ready = (phase_c1 && (front_kind == KIND_INSERT) && front_x_from_hs) || (phase_c2 && hs_taken_secondary);
 
   always_comb begin
     queue_pops = 2'd0;
     if (phase_c1 && (front_kind == KIND_INSERT)) begin
-      queue_pops = {1'b0, !front_x_from_hs} + {1'b0, secondary_ok};
+      queue_pops = {1'b0, !front_x_from_hs} + {1'b0, secondary_ok && !secondary_from_hs};
     end
   end
 
@@ -870,12 +903,15 @@ module wfq_row
       end else begin
         front_kind <= KIND_NONE;
       end
+    end else if (phase_c1 && secondary_alone && secondary_ok) begin
+      front_kind <= KIND_INSERT;
     end
   end
 
   always_ff @(posedge clk) begin
     if (phase_c0) begin
       front_x_from_hs      <= primary_from_hs;
+      front_x_waited       <= head_waited;
       front_x              <= primary;
       front_full_spill     <= full_spill;
       front_full_spill_ok  <= full_spill_ok;
@@ -890,6 +926,10 @@ module wfq_row
         front_mask_a    <= fetch_mask;
         front_count_a   <= target_count;
       end
+    end else if (phase_c1 && secondary_alone && secondary_ok) begin
+      front_x.valid   <= 1'b0;
+      front_index_a   <= search_index;
+      front_pointer_a <= fetch_pointer;
     end
   end
 
@@ -913,6 +953,7 @@ module wfq_row
       front_y.flow_finish <= secondary.flow_finish;
       front_y.flow        <= secondary.flow;
       front_y_same        <= secondary_same;
+      front_y_from_hs     <= secondary_from_hs;
       front_pointer_b     <= fetch_pointer;
       front_mask_b        <= fetch_mask;
       front_index_b       <= search_index;
@@ -954,7 +995,7 @@ module wfq_row
       incoming_pointer  = front_pointer_a;
       incoming_source   = FROM_A;
       incoming_finish_y = front_y.flow_finish;
-      forward1          = (back_kind == KIND_INSERT) && (front_pointer_a == back_pointer_a);
+      forward1          = back_insert_a && (front_pointer_a == back_pointer_a);
       forward1_mask     = mask1;
       forward2          = image2_used && (front_pointer_a == p2_pointer);
       forward2_mask     = mask2;
@@ -1024,6 +1065,7 @@ module wfq_row
       back_x          <= front_x;
       back_y          <= front_y;
       back_y_same     <= front_y_same;
+      back_y_from_hs  <= front_y_from_hs;
       back_compact_a  <= incoming_compact;
       back_count_a    <= incoming_count;
       back_position_x <= position_x;
@@ -1039,8 +1081,9 @@ module wfq_row
   logic       x_first;
   logic       y_here;
 
+  // A reinsertion goes before an enqueue insertion of equal finish tag
   assign y_here  = back_y.valid && back_y_same;
-  assign x_first = tag_le(back_x.flow_finish, back_y.flow_finish);
+  assign x_first = back_y_from_hs ? !tag_le(back_y.flow_finish, back_x.flow_finish) : tag_le(back_x.flow_finish, back_y.flow_finish);
 
   always_comb begin
     index_x        = back_position_x + {4'd0, y_here && !x_first};
@@ -1206,8 +1249,11 @@ module wfq_row
   // Counts after the landing operation, for the front's plan
   always_comb begin
     landing_adds_b  = back_y.valid && !back_y_same;
-    landing_count_a = phase_c0 ? first_count : image1_count;
     landing_count_b = phase_c0 ? incoming_count + 5'd1 : second_count;
+    landing_count_a = phase_c0 ? first_count : image1_count;
+    if (!back_x.valid) begin
+      landing_count_a = landing_count_b;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1222,7 +1268,7 @@ module wfq_row
 
   always_ff @(posedge clk) begin
     if (phase_c1) begin
-      decision_in_a <= (back_kind != KIND_NONE) && (dec1_pointer == back_pointer_a);
+      decision_in_a <= ((back_kind == KIND_MERGE) || back_insert_a) && (dec1_pointer == back_pointer_a);
       decision_in_b <= (back_kind != KIND_NONE) && back_has_b && (dec1_pointer == back_pointer_b);
     end
   end
@@ -1279,7 +1325,7 @@ module wfq_row
   assign land_merge = back_lands && (back_kind == KIND_MERGE);
   assign land_index = back_index_a;
 
-  assign p1_valid     = back_lands;
+  assign p1_valid     = back_lands && ((back_kind == KIND_MERGE) || back_x.valid);
   assign p1_index     = back_index_a;
   assign p1_pointer   = back_pointer_a;
   assign p1_keep_head = image1_count == 5'd0;
@@ -1332,7 +1378,7 @@ module wfq_row
       landed1_valid <= 1'b0;
       landed2_valid <= 1'b0;
     end else if (phase_c2) begin
-      landed1_valid <= back_kind == KIND_INSERT;
+      landed1_valid <= back_insert_a;
       landed2_valid <= p2_valid;
     end
   end
@@ -1366,7 +1412,7 @@ module wfq_row
     if (phase_c1) begin
       store_read_enable  = front_kind != KIND_NONE;
       store_read_address = front_pointer_a;
-      store_write_enable = back_kind == KIND_INSERT;
+      store_write_enable = back_insert_a;
     end
     if (phase_c2) begin
       store_read_enable  = front_has_b && (front_kind != KIND_NONE);
@@ -1437,8 +1483,9 @@ module wfq_row
   // ==========================================================================
   // Checks
   // ==========================================================================
-  // The entry chosen in C0 holds a flow at or below T, and the free pool is
-  // never empty when a split lands.
+  // The entry chosen in C0 holds a flow at or below T, the free pool is never
+  // empty when a split lands, and a reinsertion taken in C1 is still offered
+  // when it is acknowledged.
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       if (phase_c1 && dec1_valid) begin
@@ -1446,6 +1493,9 @@ module wfq_row
       end
       if (land_split) begin
         assert (|free_rows);
+      end
+      if (phase_c2 && hs_taken_secondary) begin
+        assert (hs_ins_valid && (hs_ins_flow == front_y.flow));
       end
     end
   end

@@ -511,9 +511,11 @@ module wfq_tag
     end
   end
 
-  // The insertion waits for the new head length to be written, so that a
-  // grant read of the flow can never see the old length. The written state
-  // is kept beside the insertion register, so the valid comes from flops.
+  // A plan in C0 waits for the new head length to be written. In C1 and C2
+  // the insertion is also offered when its write is the next one, since that
+  // write lands in C2 of this slot, a slot before the flow can land. This
+  // serves a status answered in C0. The written state is kept beside the
+  // insertion register.
   logic hs_out_written;
 
   always_ff @(posedge clk) begin
@@ -526,7 +528,7 @@ module wfq_tag
     end
   end
 
-  assign hs_ins_valid = hs_out_valid && hs_out_written;
+  assign hs_ins_valid = hs_out_valid && (hs_out_written || (!slot_phase[0] && (write_index == hs_out_index)));
 
   // --------------------------------------------------------------------------
   // Head-status write, low half in C2
