@@ -24,7 +24,7 @@ RTL_SOURCES   ?= rtl/wfq_pkg.sv $(sort $(filter-out rtl/wfq_pkg.sv rtl/wfq_clock
 
 include tools/tools.mk
 
-.PHONY: all synth synth-units floorplan place early check-floorplan check-floorplan-fails check-placed-slack bench model ci clean
+.PHONY: all image synth synth-units floorplan place early check-floorplan check-floorplan-fails check-placed-slack bench model ci clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -205,6 +205,16 @@ bench:
 model:
 	python3 model/row_model.py --entries 48
 	python3 model/row_model.py --entries 128
+
+# Picture of the placed layout, for the README
+LAYOUT_PNG := $(FLOW_WORK)/reports/layout.png
+
+$(LAYOUT_PNG): $(PLACED_DEF) flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(PLACED_DEF)) IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.45 \
+	IMAGE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(DESIGN_MACRO_LEFS)" \
+	openroad -exit -no_init flow/layout_image.tcl > $(FLOW_WORK)/layout_image.log 2>&1 || (tail -20 $(FLOW_WORK)/layout_image.log; exit 1)
+
+image: $(LAYOUT_PNG)
 
 check-placed-slack: $(PLACED_DEF)
 	python3 scripts/check_placed_slack.py --summary $(FLOW_WORK)/reports/placed_summary.txt

@@ -8,7 +8,8 @@ wfq_sched Design Review
 The plan was checked against the requirements by working concrete cases through it and recomputing its budgets.
 Findings R1 to R12 concern the plan, and C1 to C7 the micro-architecture decisions that refine it. Each finding has
 a failing case, and the fix is part of the specification. The findings are listed below, each with the test or run
-that covers it. Bench runs are named by their ``+test=`` argument.
+that covers it. Bench runs are named by their ``+test=`` argument, the row-unit model is the slot model of section 4.4
+of the wfq_sched Specification, and run records are named by their number.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,8 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - An empty head status of flow 7 is followed one cycle later by a new-flow enqueue of flow 7. The enqueue reads
        the high half before the empty-status write lands and starts from a stale last finish tag.
      - Serious
-     - Pending empty-status register forwarded to an enqueue of the same flow.
+     - The enqueue's context read waits until the empty status of the same flow is written, and the pending
+       empty-status register is forwarded to it.
      - ``refill``
    * - R4
      - From sublists alternating 16 and 1 entries, each insertion lands in a different full row. Each split breaks
@@ -44,7 +46,7 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - Serious
      - Delete by valid mask, move into a neighbour with room before any split, split only between full neighbours,
        enqueue held at ``8 * SUMMARY_ENTRIES`` flows, bound proved at 48 and 128 entries.
-     - Row-unit cycle model, ``fill``
+     - Row-unit model, ``fill``
    * - R5
      - A ring write changes the weight of flow 5 while it is in flight. The later empty-status write restores the
        old weight from the in-flight record, because the 256x32 macro has no bit mask.
@@ -64,36 +66,37 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        and can win the first decision.
      - Minor
      - Every clock-gate enable that feeds a reset flop includes the reset.
-     - ``resets``, four-state reset simulation
+     - ``resets``
    * - R8
      - A column of four fakeregfiles is 134.4 um tall and does not fit below the keep-out. Four columns of three
        facing one way push about 1,170 nets over the inner column.
      - Serious
      - Four columns of three, as two groups facing each other across the row unit.
-     - Floorplan check script
+     - Floorplan check
    * - R9
      - The V update through a 16-way masked minimum, and a split in C2, exceed the usable period of about 830 ps.
      - Serious
      - Second-least start tag kept per summary entry, which makes the new least start tag a 2:1 select. Splits,
        moves and merges on registered rows.
-     - Placed timing
+     - Placed timing, run record R01
    * - R10
      - C1 ends at all eight flow-context macros. The far pair and hold buffers on the address net take C1 past 830
        ps.
      - Serious
      - Flow context as one compact block beside the row unit, C1 budgeted to the farthest macro, hold delay only on
        registered short branches.
-     - Placed timing
+     - Placed timing, run record R01
    * - R11
      - The unit estimates summed to 59,100 cells, short of the stated size.
      - Minor
-     - Estimates redone to about 81,000 cells at 128 entries. The parameter is expected near 112.
-     - First synthesis cell count
+     - Estimates redone to about 81,000 cells at 128 entries, and ``SUMMARY_ENTRIES`` set after the first
+       synthesis. That synthesis gave 136,808 cells at 128 entries, and the parameter is set to 48.
+     - Synthesized cell count, run record R01
    * - R12
      - The flow-context band was as tall as its 42.0 um macros, with no halo.
      - Minor
      - Block at least 46 um tall.
-     - Floorplan check script
+     - Floorplan check
    * - C1
      - Flow A (share 1/2) is in flight and flow B (share 1/1,000) is the only stored flow, with 1,500-byte frames. V
        jumps to the start tag of B, 1,500,000 bytes ahead, past the next start of A, and a new flow C then waits
@@ -114,7 +117,7 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - Serious
      - Maintenance uses the read and write of the reinsertion in slots without one. Enqueue insertions queue (two
        entries), and two may go in one slot to win back a lost slot.
-     - Row-unit cycle model, ``workload``
+     - Row-unit model, ``workload``
    * - C4
      - The new-flow flag had no defined meaning. Read one way a flow is lost, read the other way it is held twice.
      - Serious

@@ -6,7 +6,14 @@ wfq_sched Integration Notes
 =======
 
 wfq_sched is delivered as one flat hard block on ASAP7, and the chip carries eight of them, one per 400G egress port
-group. The outline is a 1.3:1 rectangle of about 196.8 × 151.4 um with a keep-out in its north-east corner. All
+group. Each block is configured with ``SUMMARY_ENTRIES`` = 48 and schedules up to 384 flows at once, backlogged or
+in flight, out of 1,024 flow ids. The queue manager sees ``qm_enq_ready`` low while 384 flows are held.
+
+The size was chosen after the first synthesis. At 128 entries the block gave 136,808 cells (run record R01), 1.8
+times the planned 75,000 and more than one sign-off level fits on the build machine. The value 48 is the bottom of the
+accepted range and the value that comes nearest 75,000 cells, as section 1.3 of the wfq_sched Specification states.
+
+The outline is a 1.3:1 rectangle of about 196.8 × 151.4 um with a keep-out in its north-east corner. All
 coordinates below are relative to the lower-left corner of the block. They follow from the floorplan in the
 wfq_sched Specification and stay provisional until RTL freeze, when the outline is fixed. Signals use M1 to M7, and
 M8 and M9 carry the block's power.

@@ -189,8 +189,8 @@ three cycles, and ``qm_enq_ready`` can be low in some cycles without any of the 
 The new-flow flag tells the scheduler whether the enqueue changes the set of backlogged flows.
 
 * With ``qm_enq_new_flow`` = 1 the flow was idle and becomes backlogged. It is inserted with the start tag of
-  section 3.2 of the wfq_sched Specification, computed from its last finish tag, and the low half of the context
-  takes the head length and the active bit. The flow count rises by one.
+  section 3.2 of the wfq_sched Specification, computed from its last finish tag and from V at its context read, and
+  the low half of the context takes the head length and the active bit. The flow count rises by one.
 * With ``qm_enq_new_flow`` = 0 the frame joins a flow that is already backlogged or in flight. The enqueue is
   accepted with no insertion and no context write, because the next head length of the flow reaches the scheduler
   through its head status.
@@ -200,7 +200,8 @@ The new-flow flag tells the scheduler whether the enqueue changes the set of bac
 * The core is in reset, or the context sweep after the reset has not ended.
 * A ring access owns the enqueue slot.
 * The enqueue input stage or the enqueue insertion queue is full.
-* Backlogged and in-flight flows number ``8 * SUMMARY_ENTRIES``.
+* Backlogged and in-flight flows number ``8 * SUMMARY_ENTRIES``. The block is configured with ``SUMMARY_ENTRIES``
+  = 48, which sets this limit at 384, as section 1.3 of the wfq_sched Specification explains.
 
 ``qm_enq_length`` must be 1 to 16,383. A length of 0 is used as written and gives a finish tag equal to the start
 tag.
@@ -210,7 +211,8 @@ tag.
 
 ``qm_gnt_valid`` is driven from the head of a grant queue of four entries and is held, with ``qm_gnt_flow`` stable,
 until a rising edge with ``qm_gnt_ready`` high. Each grant allows the QM to send the head frame of the granted flow.
-A flow never has more than one grant outstanding, and at most four grants are outstanding in all.
+A flow never has more than one grant outstanding, and at most four grants are outstanding in all. A grant stops
+counting as outstanding at the edge that takes its head status into the input register.
 
 2.3 Head status
 ---------------
@@ -237,8 +239,10 @@ of each case is listed below. Where the order is free, the outcome does not depe
      - Outcome
    * - Empty head status of flow f, and an enqueue of f with the new-flow flag in the next cycle, or in any cycle
        before the empty-status context write has landed
-     - The enqueue takes its last finish tag from the pending empty-status register with age 0. Its start tag is
-       max(V, F_last), as if the write had landed, in each slot phase.
+     - The context read of the enqueue waits while the status is registered but not yet written to the low half,
+       and ``qm_enq_ready`` stays low meanwhile. The enqueue then takes its last finish tag from the pending
+       empty-status register, or from the context once the high half is written. Its start tag is max(V, F_last),
+       as if the write had landed, in each slot phase.
    * - Empty head status of flow f and an enqueue of f with the new-flow flag in the same cycle
      - The head status is taken first, and the enqueue then follows the row above.
    * - Non-empty head status of flow f and an enqueue of f with the new-flow flag clear, in any cycles
@@ -319,14 +323,17 @@ the request is refused.
    * - 0x81, 0x82
      - Read or write done
    * - 0xC1, 0xC2
-     - Read or write refused, because of a bad address, the core in reset or the context sweep running
+     - Read or write refused, because of a bad address, a write to a read-only register, the core in reset or the
+       context sweep running
 
-A request with hop 0 and another opcode is refused in the same way.
+A request with hop 0 and another opcode is refused in the same way, and its response carries its opcode with bits 7
+and 6 set.
 
 4.2 Node
 --------
 
-The node forwards every byte one ``ring_clk`` cycle after it arrives, with three exceptions.
+The node forwards every byte two ``ring_clk`` cycles after it arrives, because it needs the opcode in byte 1 before
+it can send byte 0. There are three exceptions.
 
 * A request frame (opcode bit 7 clear) with hop 0 is taken by this node and not forwarded. Once the access is
   complete the node sends a response frame with hop 0 and the address of the request. Its data bytes hold the read
@@ -401,8 +408,12 @@ other address, and a write to a register whose access is RO, is refused.
 
 A write to ERRORS clears the bits written as 1. An error counted in the same cycle as the clear is counted after it.
 The protocol error counter counts head status that matches no grant and credit overflow. The ring refusal counter
-counts requests that this node refused. A read of WEIGHT, CTX_LOW or CTX_HIGH during the sweep is refused, and the
-reset values of these registers are those written by the sweep.
+counts requests that this node refused. The parity and protocol counters live in the core and the core reset clears
+them. The ring refusal counter lives in the ring domain, and only the ring reset clears it.
+
+Every request is refused until the sweep after the core reset ends, reads of ID and STATUS included. An answered
+read of STATUS therefore always shows bit 0 set. The reset values of WEIGHT, CTX_LOW and CTX_HIGH are those written
+by the sweep.
 
 A WEIGHT write is a read and a later write of the high half, in two ring slots. It is allowed on any flow and takes
 effect at the completion of the write. Finish tags computed after it use the new R, and those computed before it

@@ -12,7 +12,10 @@ wfq_sched is the egress worst-case fair weighted fair queueing (WF2Q+) scheduler
 carrier router traffic manager. It holds up to ``8 * SUMMARY_ENTRIES`` flows that are backlogged or have a grant in
 flight, out of 1,024 flow ids, and decides one grant every three core cycles at 1.111 GHz. In the same three cycles
 it accepts one newly backlogged flow from the queue manager (QM) and reinserts one granted flow from its head
-status. The block is one flat level on ASAP7 with 20 SRAM macros and about 75,000 standard-cell instances.
+status. The block is one flat level on ASAP7 with 20 SRAM macros, planned at about 75,000 standard-cell instances.
+
+The block is configured with ``SUMMARY_ENTRIES`` = 48, the default of the top level, and therefore holds up to 384
+flows at once. Section 1.3 gives the reason.
 
 The flow context table was planned on four single-port 256x64 macros, which the memory release withdraws. It is
 rebanked onto eight fakeram7_256x32 macros. Each bank keeps its 64-bit word in two 32-bit halves, one macro each,
@@ -27,57 +30,77 @@ tag is at or below the eligibility threshold, and virtual time V then advances b
 ---------
 
 The block is built from the units below, one module per file. Memories, clock gates and synchronizers sit behind the
-wrappers ``wfq_sram_sp256x32``, ``wfq_sram_2p128x64``, ``wfq_clock_gate``, ``wfq_sync`` and ``wfq_reset_sync``. The
-cell figures are estimates at ``SUMMARY_ENTRIES`` = 128, before timing repair.
+wrappers ``wfq_sram_sp256x32``, ``wfq_sram_2p128x64``, ``wfq_clock_gate``, ``wfq_sync`` and ``wfq_reset_sync``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 52 14
+   :widths: 16 18 66
 
    * - Unit
      - Module
      - Function
-     - Est. cells
    * - Tag unit
      - ``wfq_tag``
      - Takes enqueues and head status, computes start and finish tags, keeps the in-flight grant records and the
        pending empty-status write, issues up to two insertions per slot
-     - 3,500
    * - Flow context
      - ``wfq_flow_ctx``
      - Eight single-port macros, bank decode, per-half access schedule, parity, reset sweep, per-flow age
-     - 1,000
    * - Summary array
      - ``wfq_summary``
      - ``SUMMARY_ENTRIES`` entries in flops kept in finish order, eligibility search, insertion-target search, entry
        shift network, one clock gate per entry
-     - 45,000
    * - Row unit
      - ``wfq_row``
      - Winner select in a row, insert, overflow move, split, merge, free-row pool, same-row forwarding
-     - 16,000
    * - Sublist store
      - ``wfq_sublist_store``
      - Twelve two-port macros forming one 768-bit row per sublist
-     - 200
    * - Virtual-time unit
      - ``wfq_vtime``
      - V, the eligibility threshold and the age tick
-     - 1,500
    * - Grant unit
      - ``wfq_grant``
      - Grant port, grant queue, MAC credit counter, decision enable
-     - 400
    * - Ring unit
      - ``wfq_ring``
      - Ring node in the ``ring_clk`` domain, frame decode, register map, level handshake into the core
-     - 1,500
+
+1.3 Sizing
+----------
 
 A summary entry holds the least and second-least start tags, the head finish tag, a 16-bit valid mask and the row
-pointer, 80 bits in all. Timing repair, hold buffers and the clock tree add about 12,000 cells, which gives about
-81,000 cells at 128 entries. ``SUMMARY_ENTRIES`` is therefore set after the first synthesis to the value that comes
-nearest 75,000 cells, which the estimate puts near 112. The accepted range is 48 to 128, and throughput does not
-depend on it.
+pointer, 80 bits in all. The summary array and the row unit grow with ``SUMMARY_ENTRIES``, while the other units
+keep their size. The accepted range is 48 to 128, and throughput does not depend on it.
+
+The first synthesis of the whole block, at ``SUMMARY_ENTRIES`` = 128, gave 136,808 cells (run record R01). This is
+1.8 times the planned 75,000 and more than one sign-off level fits on the build machine. The split by unit measured
+at 128 entries is listed below, and it takes the place of the plan's unit estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Unit
+     - Cells at 128 entries
+   * - Summary array
+     - 78,045
+   * - Row unit
+     - 38,822
+   * - Tag unit
+     - 6,927
+   * - Flow context
+     - 4,293
+   * - Ring unit
+     - 1,058
+   * - Virtual-time unit
+     - 773
+   * - Grant unit
+     - 438
+
+``SUMMARY_ENTRIES`` is therefore set to 48, the bottom of the accepted range and the value that comes nearest 75,000
+cells. The block then holds up to 384 flows at once, and the sublist bound of section 4.4 holds at this size. Cell
+counts at 48 entries belong to the run records and are not repeated here.
 
 2 Decision slot
 ===============
@@ -165,6 +188,14 @@ from, as listed below.
 All maxima and minima on tags are taken modulo 2^19 relative to V. The length in the finish tag is the length given
 with the enqueue, or the new head length given with the head status.
 
+Each source takes V at a fixed stage. An enqueue takes V in the C0 cycle in which its context read returns F_last
+and R. A reinsertion takes V in the cycle in which its head status is issued to the tag arithmetic. A later wait in
+the insertion queue of the row unit delays the insertion but does not change its start tag.
+
+An enqueue with the new-flow flag waits with its context read while an empty head status of the same flow is
+registered but not yet written to the low half. Once that status is written, F_last comes from the pending
+empty-status register until the high-half write of the next C0 lands, and from the flow context after it.
+
 A winner is normally taken with its start tag at or below V. When every stored start tag is above V, the threshold
 of section 3.3 lets the winner be taken early, with S_winner above V. Its in-flight record then keeps
 F_winner − (S_winner − V) in place of F_winner, with V as it was before the update at the grant. The flow is charged
@@ -179,9 +210,11 @@ wraps together with the tags. At each grant V is updated to
    V' = max(V + L, S_floor),
 
 where L is the granted length in bytes and S_floor is the least of the start tags stored after the delete and
-insertions of this slot and the finish tags held in the in-flight records. The next start tag of an in-flight flow
-is at least the finish tag of its record. Including those tags keeps V from passing the next start tag of a flow
-that is in flight. When nothing is stored or in flight, V' = V + L.
+insertions of this slot and the finish tags held in the in-flight records, the record of this slot's winner
+included. Each record holds the finish tag as charged in section 3.2, so an early winner enters S_floor with
+F_winner − (S_winner − V). The next start tag of an in-flight flow is at least the finish tag of its record.
+Including those tags keeps V from passing the next start tag of a flow that is in flight. When nothing is stored or
+in flight, V' = V + L.
 
 The eligibility threshold used at C0 is T = max(V, S_min_stored), where S_min_stored is the least start tag over the
 summary entries. A non-empty structure therefore always has an eligible flow, and a slot with a decision enable
@@ -225,10 +258,18 @@ exact.
 
 A flow that stays idle keeps its last finish tag in the context while V moves on. After long enough the tag would
 alias, and max(V, F_last) could place the flow far ahead of V. A 2-bit saturating age per flow, held in flops in
-``wfq_flow_ctx``, detects this. The age is cleared when an empty head status of the flow is taken, and the age of
-all flows is raised by one whenever V[25:7] crosses a multiple of 2^16, that is when bit 16 of the tag integer
-changes. It saturates at 3, and the core reset clears it. The context word holds no generation count, and the weight
-reciprocal has all 12 bits of its field.
+``wfq_flow_ctx``, detects this. The age of all flows is raised by one whenever V[25:7] crosses a multiple of 2^16,
+that is when bit 16 of the tag integer changes. It saturates at 3, and the core reset clears it. The age of a flow
+restarts from 0 when an empty head status of the flow is taken. The restart is written together with the high half
+of the empty-status write and carries the crossings counted since the status was taken, so the age reads as if it
+had restarted at that moment. The context word holds no generation count, and the weight reciprocal has all 12 bits
+of its field.
+
+The ages are kept in 32 groups of 32 flows. Each group sits behind one clock gate, which opens only for a restart
+of one of its flows and during the core reset. Beside each group a 2-bit count, saturating at 3, holds the crossings
+that the group has missed since it was last written. A read adds that count to the stored age, and a restart
+rewrites the whole group with the missed crossings added. A jump of V to S_floor can cross two multiples of 2^16 in
+one grant, so crossings are counted and applied one per cycle.
 
 After k crossings since the flow went idle, V has advanced by more than (k − 1) × 2^16 and less than (k + 1) × 2^16
 units. The age therefore gives the following guarantees.
@@ -247,8 +288,8 @@ from a recently idle one. Such a flow keeps S = max(V, F_last). This is correct,
 and the compare, still inside the window, gives V. The window in use is V − 197,120 to V + 130,905, which leaves
 65,024 units to the 2^18 limit behind V.
 
-An enqueue that follows an empty head status of its flow before the context write lands takes F_last from the
-pending register, with the age just cleared to 0.
+An enqueue that follows an empty head status of its flow waits for the status to be written, as section 3.2
+states. It then takes F_last from the pending register or from the context, with the age of the flow restarted.
 
 4 Insertions and sublist maintenance
 ====================================
@@ -310,8 +351,8 @@ the next time it is written. When a delete leaves sublist i with c_i + c_(i−1)
 of that pair is owed. The merge compacts both rows into the left one, which keeps finish order, returns the other
 row to the free pool and removes its summary entry.
 
-``qm_enq_ready`` is low while backlogged and in-flight flows number ``8 * SUMMARY_ENTRIES``, because a reinsertion
-cannot be refused.
+``qm_enq_ready`` is low while backlogged and in-flight flows number ``8 * SUMMARY_ENTRIES``, which is 384 in the
+configured block, because a reinsertion cannot be refused.
 
 4.4 Sublist bound
 -----------------
@@ -343,27 +384,69 @@ The bound for the two ends of the accepted range is worked out below.
      - 2 × 22 + 1 = 45
      - 3
 
-The sublist count stays within N as long as no more than 7 merges (at 128 entries) or 3 merges (at 48) are owed at
-once. The cycle model of the row unit proves this. It plays the row unit slot by slot with the port budget of
-section 4.2 and the rules of section 4.3, and checks in each slot that the count stays within N, that the invariant
-holds except for owed merges, and that no enqueue slot is lost for good. Its results at both sizes are listed below
-for each pattern: sublists alternating 16 and 1 entries with adversarial finish tags, equal-weight flows of one
-frame each (case C3 of the wfq_sched Design Review), random traffic, and an adversary that picks each insertion and
-delete to raise the owed count.
+The configured block has N = 48. The sublist count stays within N as long as no more than 7 merges (at 128
+entries) or 3 merges (at 48) are owed at once.
 
-=========================  ====  =========  ===========  ==============  ==============
-Pattern                    N     Most       Most owed    Enqueues per    Grants per
-                                 sublists   merges       1,000 cycles    1,000 cycles
-=========================  ====  =========  ===========  ==============  ==============
-Alternating 16 and 1       128
-Alternating 16 and 1       48
-One frame per flow (C3)    128
-One frame per flow (C3)    48
-Random                     128
-Random                     48
-Greedy adversary           128
-Greedy adversary           48
-=========================  ====  =========  ===========  ==============  ==============
+A slot model of the row unit checks this at both ends of the range. It first visits every reachable state of six
+scaled configurations, with rows of 4 to 16 entries, and confirms that the count stays within the bound and that one
+merge clears the owed pairs. It then plays the row unit slot by slot with the port budget of section 4.2 and the rules
+of section 4.3. In each slot it checks that the count stays within N and within the bound above, that no split finds
+every summary entry in use, that at most one merge is owed and none is left owed after the slot, and that no enqueue
+insertion waits more than four slots. The required workloads must also keep at least 333 enqueues per 1,000 cycles.
+
+The model runs its default policy, which refines the order of section 4.2 in three ways.
+
+* An enqueue insertion that was refused in an earlier slot goes ahead of the head-status reinsertion. After the
+  owed merge, up to two enqueue insertions are served first, then the reinsertion, then any enqueue insertion that
+  still fits. Otherwise the order of section 4.2 holds.
+* While the enqueue insertion at the head of the queue has been refused in two slots or more, the decision is held,
+  so that no delete makes a merge owed in the slot after.
+* An insertion into a full row whose move would need a read that the slot no longer has splits the row instead. It
+  does so only when both halves still pair with their neighbours to at least 17 entries, that is when the previous
+  sublist holds at least 9 entries or there is none, and the next holds at least 8 or there is none. Otherwise the
+  insertion waits.
+
+At most one merge is made per slot, ahead of the insertions. It takes one read when one of its rows was read in the
+slot before, and two reads otherwise. A delete that empties a sublist owes a merge in the next slot.
+
+The figures below come from ``python3 model/row_model.py --entries 48`` and ``python3 model/row_model.py --entries
+128``, with the model at commit 9e16ddd and its default settings. These are the policy above, three seeds for each
+seeded pattern and 6,000 measured slots per run after the fill. Both runs pass every check. The patterns are listed
+below.
+
+* Alternating 16 and 1 entries, preloaded up to the bound, with an adversary that fills full rows or raises the
+  sublist count.
+* Greedy and random adversaries that choose every insertion and delete, starting from an empty structure.
+* Equal-weight flows of one frame each, case C3 of the wfq_sched Design Review.
+* Random weights and lengths with one frame per flow.
+* Deep flows of up to eight frames, with new flows arriving.
+* Rate adversaries, which aim at the enqueue rate.
+
+The results are listed below, with the most and least values over the runs of each pattern.
+
+=============================  ====  =========  ===========  ==============  ==============
+Pattern                        N     Most       Most owed    Least enqueues  Least grants
+                                     sublists   merges       per 1,000       per 1,000
+                                                             cycles          cycles
+=============================  ====  =========  ===========  ==============  ==============
+Alternating 16 and 1           128   121        1            –               –
+Alternating 16 and 1           48    45         1            –               –
+Greedy and random adversaries  128   102        1            –               –
+Greedy and random adversaries  48    37         1            –               –
+One frame per flow (C3)        128   66         1            333.3           333.3
+One frame per flow (C3)        48    26         1            333.3           333.3
+Random, one frame per flow     128   85         1            333.3           333.2
+Random, one frame per flow     48    35         1            333.3           333.3
+Deep flows and new flows       128   87         1            333.3           326.2
+Deep flows and new flows       48    34         1            333.3           328.6
+Rate adversaries               128   118        1            332.0           311.2
+Rate adversaries               48    43         1            332.7           326.3
+=============================  ====  =========  ===========  ==============  ==============
+
+The model gives rates only for the rate runs, so the first two patterns have none. The required workloads are the
+C3 and random patterns, which keep 333.3 enqueues per 1,000 cycles at both sizes. No run owed more than one merge at
+a time, every merge took one read, and no enqueue insertion waited more than three slots. The most sublists at 48
+entries, 45, come from the run preloaded at the bound of 2 × floor(384 / 17) + 1 = 45.
 
 4.5 Eligible latency
 --------------------
@@ -419,6 +502,9 @@ edges, with 2 edges to spare for the enqueue and 3 for the head status.
 An enqueue that meets a ring access waits one slot more, because the ring access takes its slot. That case counts as
 contention.
 
+The latency run of the testbench measures a longer enqueue path than the worst case above, still within the 12-cycle
+limit. Section 12 lists the difference as an open item.
+
 4.6 Grant-to-eligible loop
 --------------------------
 
@@ -440,18 +526,26 @@ One flow thus receives at most one grant in six slots, which is 1/6 of the decis
 runs at full rate only when at least six flows are backlogged, which leaves a stored flow in each slot while up to
 five others are in flight. With a QM that answers in one cycle, four flows are enough.
 
+The few-flows run of the testbench measures both loops: four flows reach full rate with a QM that answers in one
+cycle, and six flows with an 8-cycle answer, where five flows give 277 grants per 1,000 cycles (commit 47afdff).
+
 4.7 Outstanding grants
 ----------------------
 
-The scheduler keeps at most four grants outstanding. Each grant holds an in-flight record with its flow, start tag,
-finish tag and R, from the grant register edge until its head status is taken. A decision needs a free record.
+The scheduler keeps at most four grants outstanding. A grant is outstanding from its grant register edge until its
+head status is in the head-status input register, which counts as the answer. Each grant holds an in-flight record
+with its flow, its finish tag as charged in section 3.2 and R, and the answer adds the head length and the empty
+flag. The record stays after the answer until the status is written to the flow context and, for a non-empty
+status, the reinsertion has been handed to the row unit. The records have eight storage entries, so that answered
+records can finish these steps while four newer grants are outstanding. A decision needs a free storage entry and
+fewer than four outstanding grants, or four of which one is answered in the same cycle.
 
-Four records suffice at the largest QM latency of 8 cycles. The record of a grant decided at cycle 0 is taken at
-edge 3 and freed at the transfer edge of the head status, edge 12 at the latest. The decision four slots later
-samples its enable in cycle 12 and finds that record free, while the grants of the three slots between hold the
-other three records. Full rate therefore needs both the four records and the 8-cycle answer. A QM that answered in 9
-cycles would free the record one edge too late and cost every fourth slot its grant. A grant held by
-``qm_gnt_ready`` low keeps its record longer in the same way, because the latency counts from the transfer.
+Four outstanding grants suffice at the largest QM latency of 8 cycles. A grant decided at cycle 0 becomes
+outstanding at edge 3 and is answered at the transfer edge of its head status, edge 12 at the latest. The decision
+four slots later samples its enable in cycle 12 and finds that grant answered, while the grants of the three slots
+between are the other three outstanding. Full rate therefore needs both the limit of four and the 8-cycle answer. A
+QM that answered in 9 cycles would answer one edge too late and cost every fourth slot its grant. A grant held by
+``qm_gnt_ready`` low stays outstanding longer in the same way, because the latency counts from the transfer.
 
 5 Grants, credits and head status
 =================================
@@ -461,10 +555,11 @@ decision takes its credit, and a grant waiting in the queue already holds one. S
 gives the rules of the counter.
 
 The QM answers every grant with exactly one head status, in grant order. A head status is matched with the oldest
-outstanding record. A non-empty head status starts the reinsertion of section 3.2 and writes the new head length
-into the low half at C2. An empty head status writes the low half at C2 with the active bit and the length cleared,
-and the high half at the next C0 with {F_record, R} from a pending register. It also clears the age of the flow and
-lowers the flow count. A head status that matches no outstanding grant is dropped and counts a protocol error.
+outstanding grant. A non-empty head status starts the reinsertion of section 3.2 and writes the new head length into
+the low half at C2. An empty head status writes the low half at C2 with the active bit and the length cleared, and
+the high half at the next C0 with {F_record, R} from a pending register. It also restarts the age of the flow, as
+section 3.5 states, and lowers the flow count. A head status that matches no outstanding grant is dropped and counts
+a protocol error.
 
 The flow count rises by one at each enqueue with the new-flow flag and falls by one at each empty head status. The
 wfq_sched Interface gives the port-level rules and the outcome wherever requests meet.
@@ -551,26 +646,32 @@ the flops.
 ----------
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through a two-stage
-``wfq_reset_sync`` in their own domain. Core flops use a synchronous reset from that synchronizer, because ASAP7's
-scan flops have no asynchronous reset, and only flops that must hold a value at reset are reset. Every clock-gate
-enable that feeds a reset flop includes the reset. Each domain receives the reset state of the other, and the
-sweep-done level of the core, through a synchronizer, and keeps its side of the handshake idle while the other is in
-reset.
+``wfq_reset_sync`` in their own domain, on the second or third rising edge of their clock after the input rises.
+Core flops use a synchronous reset from that synchronizer, because ASAP7's scan flops have no asynchronous reset,
+and only flops that must hold a value at reset are reset. Every clock-gate enable that feeds a reset flop includes
+the reset. Each domain receives the reset state of the other through a synchronizer and keeps its side of the
+handshake idle while the other is in reset. The sweep-done level of the core does not cross into the ring domain.
+The core checks it at the moment it serves a request and refuses every request while the sweep runs.
 
 During the core reset ``qm_enq_ready`` and ``qm_gnt_valid`` are low and head status is dropped. After release the
-sweep of section 6.3 runs. The credit counter is 0 after the reset.
+sweep of section 6.3 runs. The credit counter is 0 after the reset. The core reset clears the parity and protocol
+error counts. The ring refusal count lives in the ring domain, and only the ring reset clears it.
 
-The minimum reset lengths follow from the handshake loop, counted in the slower clock. A two-flop synchronizer
-passes a level in at most three edges of its clock, one for the level to meet an edge and two stages.
+The minimum reset lengths follow from the handshake loop. A two-flop synchronizer passes a level in at most three
+edges of its clock, one for the level to meet an edge and two stages.
 
-* ``rst_n``. The ring side must see the reset level of the core (three ``ring_clk`` edges, 15 ns), return its
-  request to idle (one ``ring_clk`` cycle, 5 ns), and the idle request must pass the synchronizer in the core (three
-  ``clk`` edges, 2.7 ns) before the core leaves reset. This is 22.7 ns.
-* ``ring_rst_n``. The core must see the reset level of the ring (2.7 ns) and drop its acknowledge (one ``clk``
-  cycle, 0.9 ns), and the idle acknowledge must pass the synchronizer in the ring (15 ns) before the ring leaves
-  reset. The ring flops also need a ``ring_clk`` edge while in reset, which these 15 ns include. This is 18.6 ns.
+* ``rst_n``. The ring side must see the reset level of the core (three ``ring_clk`` edges, 15 ns) and withdraw its
+  request at the next ``ring_clk`` edge (5 ns). The request synchronizer of the core keeps sampling during the reset.
+  The core serves again no earlier than the third ``clk`` edge after ``rst_n`` rises, on the request level taken by
+  the first of these edges. The withdrawn request must therefore be low by the time ``rst_n`` rises, with one ``clk``
+  cycle (0.9 ns) for the first synchronizer stage. This is 15 + 5 + 0.9 = 20.9 ns, about 21 ns.
+* ``ring_rst_n``. The loop adds no length here. The ring side raises no new request before a whole request frame of
+  eight ``ring_clk`` cycles has arrived after the release. By then the withdrawn request has reached the core and the
+  dropped acknowledge has come back, at most 5 + 2.7 + 0.9 + 15 = 23.6 ns after the reset began. The length is set
+  so that a ``ring_clk`` edge falls while the input is low (5 ns), with one ``clk`` cycle of margin. This is
+  5 + 0.9 = 5.9 ns, about 6 ns.
 
-Both resets are specified at eight ``ring_clk`` cycles, 40 ns, which covers either loop with more than 17 ns to
+Both resets are specified at eight ``ring_clk`` cycles, 40 ns, which covers either derivation with at least 19 ns to
 spare. For ``rst_n`` this is 40 / 0.9 = 44.4, rounded up to 45 ``clk`` cycles. The testbench applies each reset at
 this length.
 
@@ -592,19 +693,21 @@ that received no response, because each write in the register map can be repeate
      - Requests for this node are answered refused until the sweep ends. Other frames are forwarded.
      - The frame being received or sent is lost. ``ring_out_data`` and ``ring_out_frame`` are low during the reset.
    * - Request raised, not yet seen by the core
-     - The ring side withdraws the request and answers refused. No access is made.
+     - The ring side withdraws the request when it sees the core reset and answers refused. No access is made.
      - The request is withdrawn. If the core has already taken it, the access completes with no response.
    * - Access in progress in the core
      - The access is abandoned and the ring side answers refused. A partial access leaves no effect, because the
        core's state after release is the reset state.
-     - The access completes in the core and no response is sent.
+     - The access completes in the core and no response is sent. A context access that sees the ring reset
+       withholds its acknowledge.
    * - Acknowledge raised, not yet seen by the ring
-     - The ring side answers done if it saw the acknowledge first, else refused. A completed write is undone by the
-       reset and the sweep.
-     - The core drops its acknowledge when it sees the ring reset. No response is sent.
+     - The ring side answers done if the acknowledge reaches it no later than the reset level, else refused. A
+       completed write is undone by the reset and the sweep.
+     - The core drops its acknowledge when the withdrawn request reaches it. No response is sent.
    * - Response being sent, or request and acknowledge returning to idle
      - The response already taken is sent complete. The handshake returns to idle.
-     - The response frame is cut off. The core drops its acknowledge and returns to idle.
+     - The response frame is cut off. The core drops its acknowledge when the idle request reaches it and returns
+       to idle.
 
 A reset of both domains together leaves the registers and the context in the reset state, and the ring is refused
 until the sweep ends.
@@ -785,8 +888,8 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
      - Idle latency from enqueue and from head status to the first possible grant, in each slot phase, against
        section 4.5, and the loop of section 4.6.
    * - ``fill``
-     - Fill to ``8 * SUMMARY_ENTRIES`` flows with adversarial finish order (sublists alternating 16 and 1), enqueue
-       held at capacity, no flow lost.
+     - Fill to ``8 * SUMMARY_ENTRIES`` flows, 384 in the configured block, with adversarial finish order
+       (sublists alternating 16 and 1), enqueue held at capacity, no flow lost.
    * - ``few_flows``
      - One to six backlogged flows and shares below the port rate. The grant interval of each flow against the loop,
        full rate from six flows, and an in-flight flow whose next start V must not pass.
@@ -839,3 +942,34 @@ The project's checks cover what the testbench and the sign-off do not, as listed
      - Skew at the port registers, and slew at each clock-tree pin where the constraints limit it
    * - Latency
      - The 12-cycle eligible latency of section 4.5
+
+12 Open items
+=============
+
+The measurements below fall short of the figures that this specification states. The specified figures stand, and
+each item stays open until a run meets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Item
+     - Specified
+     - Measured
+   * - Enqueue eligible latency, section 4.5
+     - At most 10 edges by the stage count, within the 12-cycle limit
+     - 12 cycles at worst over the nine enqueue phases and nine head-status phases of the latency run, on the RTL
+       of commit f07951b. The worst comes from enqueues, and the head-status phases give at most 9.
+   * - Setup at the slow corner, section 10
+     - Closed at 900 ps
+     - Worst slack −239 ps after placement at ``SUMMARY_ENTRIES`` = 48 (run record R02), in the C0, C1 and C2
+       paths, and −345 ps at 128 entries (R01).
+   * - Cell count, section 1.3
+     - About 75,000 instances
+     - 85,763 synthesized cells at 48 entries and 101,642 placed instances (R02).
+   * - Row-unit policy against its model, section 4.4
+     - The model proves the bound and the rates for the policy it runs
+     - The row unit as built differs from the model: its enqueue queue holds four insertions, a refused queue head
+       goes first after two refusals, the decision is held after three slots lost to merges, and a full row splits
+       when its neighbour is still being written. The bound argument does not depend on these, but the model's rate
+       figures do not cover the RTL, whose rates rest on the workload and deep-flows runs.
