@@ -89,7 +89,13 @@ module wfq_summary
   // --------------------------------------------------------------------------
   logic                    entry_valid   [N];
   tag_t                    entry_least   [N];
+  tag_t                    landed_least  [N];
+  logic [N-1:0]            start_owed;
+  logic [N-1:0]            owed_port1;
+  logic [N-1:0]            owed_port2;
+  logic [N-1:0]            owed_delete;
   tag_t                    entry_second  [N];
+  tag_t                    landed_second [N];
   tag_t                    entry_head    [N];
   logic [ROW_ENTRIES-1:0]  entry_mask    [N];
   logic [4:0]              entry_count   [N];
@@ -105,6 +111,36 @@ module wfq_summary
 
   assign entries_full        = entry_valid[N-1];
   assign entries_nearly_full = entry_valid[N-2];
+
+  // --------------------------------------------------------------------------
+  // Tag compare
+  // --------------------------------------------------------------------------
+  // Same result as tag_le, written as a magnitude tree on the low bits
+  // rather than a subtraction. Bit 18 of b - a is the exclusive or of both
+  // top bits and the borrow out of the low bits.
+  localparam int LOW_BITS  = TAG_BITS - 1;
+  localparam int LOW_SPAN  = 32;
+
+  function automatic logic at_or_before(input tag_t a, input tag_t b);
+    logic [LOW_SPAN-1:0] greater;
+    logic [LOW_SPAN-1:0] equal;
+    for (int i = 0; i < LOW_SPAN; i++) begin
+      if (i < LOW_BITS) begin
+        greater[i] = a[i] && !b[i];
+        equal[i]   = a[i] == b[i];
+      end else begin
+        greater[i] = 1'b0;
+        equal[i]   = 1'b1;
+      end
+    end
+    for (int width = LOW_SPAN / 2; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        greater[node] = greater[2*node+1] || (equal[2*node+1] && greater[2*node]);
+        equal[node]   = equal[2*node+1] && equal[2*node];
+      end
+    end
+    return !(a[TAG_BITS-1] ^ b[TAG_BITS-1] ^ greater[0]);
+  endfunction
 
   // --------------------------------------------------------------------------
   // First-one select over the entries
@@ -136,23 +172,60 @@ module wfq_summary
   logic [N-1:0] decision_onehot;
   logic [N-1:0] winner_onehot;
 
+  // An entry that landed in the last cycle is compared on the register
+  // that still holds its least start tag
+  tag_t owed_port1_least;
+  tag_t owed_port2_least;
+  tag_t owed_delete_least;
+  logic port1_eligible;
+  logic port2_eligible;
+  logic delete_eligible;
+
+  assign port1_eligible  = at_or_before(owed_port1_least, threshold);
+  assign port2_eligible  = at_or_before(owed_port2_least, threshold);
+  assign delete_eligible = at_or_before(owed_delete_least, threshold);
+
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      eligible[e] = stored[e] && tag_le(entry_least[e], threshold);
+      eligible[e] = stored[e] && ((owed_port1[e] && port1_eligible) ||
+                                  (owed_port2[e] && port2_eligible) ||
+                                  (owed_delete[e] && delete_eligible) ||
+                                  (!start_owed[e] && at_or_before(landed_least[e], threshold)));
     end
   end
 
   assign decision_onehot = first_one(eligible);
-  assign decision_found  = |eligible;
+
+  // The pointer and mask reach the store through a tree of 2:1 selects
+  // steered by the eligible bits. The one-hot winner only feeds registers.
+  logic                    choice_found   [LEAVES];
+  logic [ROW_PTR_BITS-1:0] choice_pointer [LEAVES];
+  logic [ROW_ENTRIES-1:0]  choice_mask    [LEAVES];
 
   always_comb begin
-    decision_pointer = '0;
-    decision_mask    = '0;
-    for (int e = 0; e < N; e++) begin
-      decision_pointer = decision_pointer | ({ROW_PTR_BITS{decision_onehot[e]}} & entry_pointer[e]);
-      decision_mask    = decision_mask | ({ROW_ENTRIES{decision_onehot[e]}} & entry_mask[e]);
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      if (leaf < N) begin
+        choice_found[leaf]   = eligible[leaf];
+        choice_pointer[leaf] = entry_pointer[leaf];
+        choice_mask[leaf]    = entry_mask[leaf];
+      end else begin
+        choice_found[leaf]   = 1'b0;
+        choice_pointer[leaf] = '0;
+        choice_mask[leaf]    = '0;
+      end
+    end
+    for (int width = LEAVES / 2; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        choice_pointer[node] = choice_found[2*node] ? choice_pointer[2*node] : choice_pointer[2*node+1];
+        choice_mask[node]    = choice_found[2*node] ? choice_mask[2*node] : choice_mask[2*node+1];
+        choice_found[node]   = choice_found[2*node] || choice_found[2*node+1];
+      end
     end
   end
+
+  assign decision_found   = choice_found[0];
+  assign decision_pointer = {ROW_PTR_BITS{choice_found[0]}} & choice_pointer[0];
+  assign decision_mask    = {ROW_ENTRIES{choice_found[0]}} & choice_mask[0];
 
   // The winner's entry stays selected until the next decision search
   always_ff @(posedge clk) begin
@@ -172,8 +245,8 @@ module wfq_summary
   assign winner_index = encode(winner_onehot);
 
   // The winner's two least start tags are selected in C1 and held for C2,
-  // which keeps the entry select out of the virtual-time path. Entries change
-  // only at the end of C2, so the C1 select is exact.
+  // which keeps the entry select out of the virtual-time path. The landed
+  // tags are final from C1 to the end of C2, so the C1 select is exact.
   tag_t selected_least;
   tag_t selected_second;
 
@@ -181,8 +254,8 @@ module wfq_summary
     selected_least  = '0;
     selected_second = '0;
     for (int e = 0; e < N; e++) begin
-      selected_least  = selected_least | ({TAG_BITS{winner_onehot[e]}} & entry_least[e]);
-      selected_second = selected_second | ({TAG_BITS{winner_onehot[e]}} & entry_second[e]);
+      selected_least  = selected_least | ({TAG_BITS{winner_onehot[e]}} & landed_least[e]);
+      selected_second = selected_second | ({TAG_BITS{winner_onehot[e]}} & landed_second[e]);
     end
   end
 
@@ -282,7 +355,7 @@ module wfq_summary
   // Least-start tree
   // --------------------------------------------------------------------------
   // Five levels in C1 with the winner's entry left out, two more in C2. The
-  // summary only changes at the end of C2, so the result is exact for it.
+  // landed tags hold from C1 to the end of C2, so the result is exact for it.
   logic [LEAVES-1:0] leaf_valid;
   tag_t              leaf_tag [LEAVES];
   logic              stage_valid [4];
@@ -294,7 +367,7 @@ module wfq_summary
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
       if (leaf < N) begin
         leaf_valid[leaf] = stored[leaf] && !(winner_taken && winner_onehot[leaf]);
-        leaf_tag[leaf]   = entry_least[leaf];
+        leaf_tag[leaf]   = landed_least[leaf];
       end else begin
         leaf_valid[leaf] = 1'b0;
         leaf_tag[leaf]   = '0;
@@ -357,11 +430,17 @@ module wfq_summary
   // --------------------------------------------------------------------------
   // A split opens index land_index+1 (written by port 2); a merge removes
   // index land_index+1. The deleted entry follows its shift. Each entry has
-  // three clock gates: the link fields (valid, pointer), the head and the
-  // content fields (mask, count, least, second). A delete changes the
-  // content and, unless it empties the sublist, the head. With
-  // every source deselected during reset, the fields of entry 0 clear to an
-  // empty sublist on row 0.
+  // four clock gates: the link fields (valid, pointer), the head, the
+  // content fields (mask, count) and the start tags (least, second). A
+  // delete changes the content and, unless it empties the sublist, the head.
+  // With every source deselected during reset, the fields of entry 0 clear
+  // to an empty sublist on row 0.
+  //
+  // The least and second-least start tags from a port or a delete land one
+  // cycle late, from registers, which keeps the broadcast to every entry
+  // out of the landing paths. In C0 the entry's tags are read from those
+  // registers. The C1 and C2 readers take the landed tags, which are exact
+  // by then.
   logic [N-1:0] from_previous;
   logic [N-1:0] from_next;
   logic [N-1:0] port1_hit;
@@ -370,9 +449,14 @@ module wfq_summary
   logic [N-1:0] link_enable;
   logic [N-1:0] content_enable;
   logic [N-1:0] head_enable;
+  logic [N-1:0] start_enable;
   logic [N-1:0] link_clk;
   logic [N-1:0] head_clk;
   logic [N-1:0] content_clk;
+  logic [N-1:0] start_clk;
+  tag_t         owed_port1_second;
+  tag_t         owed_port2_second;
+  tag_t         owed_delete_second;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
@@ -391,6 +475,25 @@ module wfq_summary
       link_enable[e]    = core_reset || from_previous[e] || from_next[e] || (port1_hit[e] && !p1_keep_head) || port2_hit[e];
       head_enable[e]    = link_enable[e] || (delete_hit[e] && (delete_count != 5'd0) && !port1_hit[e] && !port2_hit[e]);
       content_enable[e] = core_reset || from_previous[e] || from_next[e] || port1_hit[e] || port2_hit[e] || delete_hit[e];
+      start_enable[e]   = core_reset || from_previous[e] || from_next[e] || start_owed[e];
+    end
+  end
+
+  // Landings are a slot apart, so nothing lands while a tag is owed
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(land_valid && (|start_owed)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land_valid) begin
+      owed_port1_least   <= p1_least;
+      owed_port2_least   <= p2_least;
+      owed_delete_least  <= delete_least;
+      owed_port1_second  <= p1_second;
+      owed_port2_second  <= p2_second;
+      owed_delete_second <= delete_second;
     end
   end
 
@@ -407,6 +510,11 @@ module wfq_summary
     logic                    valid_q;
     tag_t                    least_q;
     tag_t                    second_q;
+    logic                    from_port1;
+    logic                    from_port2;
+    logic                    from_delete;
+    tag_t                    owed_least;
+    tag_t                    owed_second;
     tag_t                    head_q;
     logic [ROW_ENTRIES-1:0]  mask_q;
     logic [4:0]              count_q;
@@ -420,8 +528,10 @@ module wfq_summary
     logic [ROW_PTR_BITS-1:0] neighbour_pointer;
 
     assign entry_valid[e]   = valid_q;
-    assign entry_least[e]   = least_q;
-    assign entry_second[e]  = second_q;
+    assign entry_least[e]   = start_owed[e] ? owed_least : least_q;
+    assign entry_second[e]  = start_owed[e] ? owed_second : second_q;
+    assign landed_least[e]  = least_q;
+    assign landed_second[e] = second_q;
     assign entry_head[e]    = head_q;
     assign entry_mask[e]    = mask_q;
     assign entry_count[e]   = count_q;
@@ -448,6 +558,13 @@ module wfq_summary
       .gated_clk   (content_clk[e])
     );
 
+    wfq_clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (start_enable[e]),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk[e])
+    );
+
     // One source per field group
     assign select_port1     = port1_hit[e];
     assign select_port2     = port2_hit[e] && !port1_hit[e];
@@ -469,8 +586,8 @@ module wfq_summary
       if (e > 0) begin
         if (from_previous[e]) begin
           neighbour_valid   = entry_valid[e-1];
-          neighbour_least   = entry_least[e-1];
-          neighbour_second  = entry_second[e-1];
+          neighbour_least   = landed_least[e-1];
+          neighbour_second  = landed_second[e-1];
           neighbour_head    = entry_head[e-1];
           neighbour_mask    = entry_mask[e-1];
           neighbour_count   = entry_count[e-1];
@@ -480,8 +597,8 @@ module wfq_summary
       if (e < N - 1) begin
         if (from_next[e]) begin
           neighbour_valid   = entry_valid[e+1];
-          neighbour_least   = entry_least[e+1];
-          neighbour_second  = entry_second[e+1];
+          neighbour_least   = landed_least[e+1];
+          neighbour_second  = landed_second[e+1];
           neighbour_head    = entry_head[e+1];
           neighbour_mask    = entry_mask[e+1];
           neighbour_count   = entry_count[e+1];
@@ -528,14 +645,37 @@ module wfq_summary
                   ({5{select_port2}} & p2_count) |
                   ({5{select_delete}} & delete_count) |
                   ({5{content_previous || content_next}} & neighbour_count);
-      least_q  <= ({TAG_BITS{select_port1}} & p1_least) |
-                  ({TAG_BITS{select_port2}} & p2_least) |
-                  ({TAG_BITS{select_delete}} & delete_least) |
-                  ({TAG_BITS{content_previous || content_next}} & neighbour_least);
-      second_q <= ({TAG_BITS{select_port1}} & p1_second) |
-                  ({TAG_BITS{select_port2}} & p2_second) |
-                  ({TAG_BITS{select_delete}} & delete_second) |
-                  ({TAG_BITS{content_previous || content_next}} & neighbour_second);
+    end
+
+    // Start tags
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        from_port1  <= 1'b0;
+        from_port2  <= 1'b0;
+        from_delete <= 1'b0;
+      end else begin
+        from_port1  <= select_port1;
+        from_port2  <= select_port2;
+        from_delete <= select_delete;
+      end
+    end
+
+    assign owed_port1[e]  = from_port1;
+    assign owed_port2[e]  = from_port2;
+    assign owed_delete[e] = from_delete;
+    assign start_owed[e]  = from_port1 || from_port2 || from_delete;
+    assign owed_least     = ({TAG_BITS{from_port1}} & owed_port1_least) |
+                            ({TAG_BITS{from_port2}} & owed_port2_least) |
+                            ({TAG_BITS{from_delete}} & owed_delete_least);
+    assign owed_second    = ({TAG_BITS{from_port1}} & owed_port1_second) |
+                            ({TAG_BITS{from_port2}} & owed_port2_second) |
+                            ({TAG_BITS{from_delete}} & owed_delete_second);
+
+    always_ff @(posedge start_clk[e]) begin
+      least_q  <= ({TAG_BITS{content_previous || content_next}} & neighbour_least) |
+                  ({TAG_BITS{start_owed[e] && !core_reset}} & owed_least);
+      second_q <= ({TAG_BITS{content_previous || content_next}} & neighbour_second) |
+                  ({TAG_BITS{start_owed[e] && !core_reset}} & owed_second);
     end
   end
 
