@@ -11,6 +11,7 @@ import sys
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+REGISTER = re.compile(r"(SDF|DFF|ASYNC_DFF|ICG|DHL|DLL)")
 DUAL_PREFIXES = [("AND", "OR"), ("NAND", "NOR"), ("AOI", "OAI"), ("AO", "OA"), ("XOR", "XNOR")]
 
 
@@ -23,6 +24,12 @@ def dual_cell(cell, cells_in_use):
                 if candidate in cells_in_use:
                     return candidate
     return None
+
+
+def inverse_cell(cell):
+    # An inverter becomes a buffer of the same threshold voltage; both have pins A and Y
+    match = re.match(r"INVx\w+_ASAP7_75t_(\w+)$", cell)
+    return f"BUFx2_ASAP7_75t_{match.group(1)}" if match else None
 
 
 def main():
@@ -54,7 +61,7 @@ def main():
         if net not in driver:
             sys.exit(f"break_netlist.py: nothing drives {net}")
         cell, name, pins, _ = instances[driver[net]]
-        if "D" in pins:
+        if REGISTER.match(cell):
             break
         if not re.match(r"(BUF|INV|HB)", cell):
             sys.exit(f"break_netlist.py: {args.port} is not registered ({name} is {cell})")
@@ -63,23 +70,28 @@ def main():
     # Nearest gate in the register's data cone that has a dual
     queue = [pins["D"]]
     seen = set(queue)
+    fallback = None
     while queue:
         net = queue.pop(0)
         if net not in driver:
             continue
         index = driver[net]
         cell, name, pins, match = instances[index]
-        if "D" in pins or "SE" in pins:
+        if REGISTER.match(cell):
             continue
         into = dual_cell(cell, cells_in_use)
         if into:
             break
+        if fallback is None and inverse_cell(cell):
+            fallback = (cell, name, match, inverse_cell(cell))
         for pin, input_net in pins.items():
             if pin not in OUTPUT_PINS and input_net not in seen:
                 seen.add(input_net)
                 queue.append(input_net)
     else:
-        sys.exit(f"break_netlist.py: no gate with a dual in the data cone of {args.port}")
+        if fallback is None:
+            sys.exit(f"break_netlist.py: no gate with a dual or an inverter in the data cone of {args.port}")
+        cell, name, match, into = fallback
 
     start = match.start(1)
     text = text[:start] + into + text[start + len(cell) :]
