@@ -200,7 +200,7 @@ early: $(PLACED_DEF)
 	signoff run signoff/wfq_sched.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 bench:
-	signoff run signoff/wfq_sched.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run signoff/wfq_sched.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
 
 model:
 	python3 model/row_model.py --entries 48

@@ -104,13 +104,14 @@ of the wfq_sched Specification, and run records are named by their number.
      - Serious
      - S_floor includes the finish tags of in-flight grants, and the threshold is T = max(V, least stored start
        tag).
-     - ``few_flows``
+     - ``tag_wrap`` (V never passes the next start of an in-flight flow), ``few_flows``
    * - C2
      - Two flows with reciprocal 1.5 are reinserted from their finish tags without regard to V. Their tags fall
        behind V without limit and alias.
      - Serious
      - Reinsertion start tag S = max(V, F_winner).
-     - ``tag_wrap``
+     - None yet. The model checks every reinsertion tag exactly in paced segments, but no run drives weights that
+       sum above 1, so the lag case itself is open and listed.
    * - C3
      - Equal-weight flows of one frame each make each delete owe a merge. Maintenance then takes enqueue slots, and
        only 213 enqueues per 1,000 cycles are accepted.

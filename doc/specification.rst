@@ -962,11 +962,11 @@ each item stays open until a run meets them.
        of commit f07951b. The worst comes from enqueues, and the head-status phases give at most 9.
    * - Setup at the slow corner, section 10
      - Closed at 900 ps
-     - Worst slack −239 ps after placement at ``SUMMARY_ENTRIES`` = 48 (run record R02), in the C0, C1 and C2
-       paths, and −345 ps at 128 entries (R01).
+     - Worst slack −195 ps after placement at ``SUMMARY_ENTRIES`` = 48 (run record R03), in the C2 V update and
+       the C0 and C1 store and context addresses; −345 ps at 128 entries (R01).
    * - Cell count, section 1.3
      - About 75,000 instances
-     - 85,763 synthesized cells at 48 entries and 101,642 placed instances (R02).
+     - 88,384 synthesized cells at 48 entries and 105,149 placed instances (R03).
    * - Row-unit policy against its model, section 4.4
      - The model proves the bound and the rates for the policy it runs
      - The row unit as built differs from the model: its enqueue queue holds four insertions, a refused queue head

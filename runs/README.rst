@@ -18,4 +18,5 @@ Run    RTL commit  Stage        WNS (ps)    TNS (ns)   Hold (ps)  Overflow     D
 R01    after       placement    -345        -2,004     +14.5      not routed   not routed  164,561 instances, 22,201
        d4a81ba
 R02    7a22b21     placement    -239        -1,007     +13.1      not routed   not routed  101,642 instances, 13,974
+R03    030096d     placement    -195        -281       +17.4      not routed   not routed  105,149 instances, 14,234
 =====  ==========  ===========  ==========  =========  =========  ===========  ==========  ===========================
