@@ -25,14 +25,14 @@ routing, GDS and the full `signoff run` are not reached yet, and placed setup
 timing misses 900 ps by 195 ps. The RTL is not frozen.
 
 The table gives the targets against what has been measured. Figures name the
-run that made them; all come from commit 030096d or earlier, as noted.
+run and the commit that made them.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Grants per 1,000 cycles, sustained | at least 333 | 333 | `+test=workload`, commit 47afdff | met on RTL |
-| Enqueues per 1,000 cycles, sustained | at least 333 | 333 | `+test=workload`, commit 47afdff | met on RTL |
-| Eligible latency | at most 12 cycles | 12 | `+test=latency`, commit 47afdff | met on RTL |
-| Bench runs | 12 pass | 12 pass | signoff `bench`, commit 47afdff | met on RTL |
+| Grants per 1,000 cycles, sustained | at least 333 | 333 | `+test=workload`, commit 6575161 | met on RTL |
+| Enqueues per 1,000 cycles, sustained | at least 333 | 333 | `+test=workload`, commit 6575161 | met on RTL |
+| Eligible latency | at most 12 cycles | 12 | `+test=latency`, commit 6575161 | met on RTL |
+| Bench runs | 12 pass | 12 pass | signoff `bench`, commit 6575161 | met on RTL |
 | Sublist bound | at most `SUMMARY_ENTRIES` sublists | 45 of 48, 121 of 128 | row-unit model, commit 9e16ddd | proved in the model |
 | Setup at SS, 900 ps | slack at least 0 | -195 ps (placed) | R03 | open |
 | Hold at SS and FF | slack at least 0 | +17 ps at SS, ideal clock (placed) | R03 | not measured after the tree |
@@ -40,7 +40,9 @@ run that made them; all come from commit 030096d or earlier, as noted.
 | Outline | 1.3:1 at 61% start | 198.1 x 152.6 um core, 60.9% | R03 | met, not frozen |
 | Keep-out, pin sides, macro orientation, chains | specification section 8 | all pass | floorplan check on R03 | met |
 | SLVT share | at most 28% | 25.0% | R03 | met at placement |
-| Placed netlist equal to RTL | proved | proved, 2,981 points | `make equiv` on R01's layout | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 20 of 30, 9 of 20 | signoff `mutants`, commit 6575161 | open |
+| Placed netlist equal to RTL | proved | EQUIVALENT, scan_en held at 0 | `make equiv`, commit 6575161 | met |
+| SDC against the limits, constrained endpoints, exceptions | pass | pass (SIGNOFF PARTIAL) | `make early`, commit 6575161 | met at placement |
 | Static IR drop | within 3% | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
 | Clock slew, skew, latency | specification section 10 | not run | | open |
@@ -48,6 +50,9 @@ run that made them; all come from commit 030096d or earlier, as noted.
 Open items are listed with their figures in `signoff/pending` and in the
 specification, section 12 (Open items). Records of each run that decided
 something are in `runs/`.
+
+The CI run of commit 6575161 (`bash .ci/run` in a fresh clone with an empty
+HOME) ended `ci: 9 passed, 0 failed` in about 20 minutes.
 
 ## What the project needs
 
