@@ -55,8 +55,8 @@ def count_bound(stored, owed, capacity=ROW_ENTRIES):
 # Policy
 # ----------------------------------------------------------------------------
 
-CONTRACT_POLICY = {
-    "name":                 "contract",
+BASELINE_POLICY = {
+    "name":                 "baseline",
     "waited_enqueue_first": False,
     "hold_decision_after":  0,
     "split_when_short":     False,
@@ -65,7 +65,7 @@ CONTRACT_POLICY = {
 # An enqueue insertion refused in an earlier slot is served ahead of the
 # reinsertion, and one refused in two slots holds the next decision, so that
 # no delete makes a merge owed in the slot after.
-PRIORITY_POLICY = dict(CONTRACT_POLICY, name="priority",
+PRIORITY_POLICY = dict(BASELINE_POLICY, name="priority",
                        waited_enqueue_first=True, hold_decision_after=2)
 
 # A full target whose move does not fit the ports left in the slot splits
@@ -73,7 +73,7 @@ PRIORITY_POLICY = dict(CONTRACT_POLICY, name="priority",
 REVISED_POLICY = dict(PRIORITY_POLICY, name="revised", split_when_short=True)
 
 POLICIES = {policy["name"]: policy
-            for policy in (CONTRACT_POLICY, PRIORITY_POLICY, REVISED_POLICY)}
+            for policy in (BASELINE_POLICY, PRIORITY_POLICY, REVISED_POLICY)}
 
 
 # ----------------------------------------------------------------------------
