@@ -1085,6 +1085,7 @@ module wfq_tb;
     int     held;
     int     spent;
     int     order_index;
+    int     count;
     longint refill_start;
     check_mode = CHECK_EXACT;
 
@@ -1154,6 +1155,80 @@ module wfq_tb;
     if (model.vtime_known)
       check_vtime("after the drain");
     resync_vtime();
+
+    // The adversarial fill once more with two frames per flow. The second
+    // frames are short, so each reinsertion lands among the full rows near
+    // its first position. The drain is checked grant by grant.
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    hs_len_min   = 1;
+    hs_len_max   = 2000;
+    index = 0;
+    for (int p = 0; p < CAPACITY; p++)
+      if (p % 17 != 16) begin
+        enqueue(fill_flow(index) + 2, 16 * p + 8, 1'b1, 2);
+        index++;
+      end
+    foreach (singles[i]) begin
+      enqueue(fill_flow(index) + 2, 16 * singles[i] + 8, 1'b1, 2);
+      index++;
+    end
+    wait_enqueues(8000);
+    wait_cycles(60);
+    check_status_count();
+    credit_pending = 2 * CAPACITY;
+    wait_drained(8000);
+    wait_cycles(30);
+    note($sformatf("second fill drained with reinsertions at cycle %0d", cycle));
+    check_all_granted();
+    check_status_count();
+    if (model.vtime_known)
+      check_vtime("after the drain with reinsertions");
+    resync_vtime();
+    hs_len_min = 64;
+    hs_len_max = 16383;
+
+    // Flows back with their last finish tags ahead of V fill the first
+    // sublists and are not eligible, while a few deep flows at V sit behind
+    // them. Decisions and deletes then fall on later summary entries. The
+    // flows return in the order of the adversarial fill, and their number
+    // changes from round to round.
+    for (int round = 0; round < 6; round++) begin
+      count = (round < 5) ? 153 + 42 * round : 348;
+      for (int i = 0; i < count; i++)
+        enqueue(fill_flow(i), 16383);
+      wait_enqueues(8000);
+      wait_cycles(30);
+      credit_pending = count;
+      wait_drained(8000);
+      wait_cycles(30);
+      index = 0;
+      for (int p = 0; p < count; p++)
+        if (p % 17 != 16) begin
+          enqueue(fill_flow(index), 4 * p + 1);
+          index++;
+        end
+      foreach (singles[i])
+        if (singles[i] < count) begin
+          enqueue(fill_flow(index), 4 * singles[i] + 1);
+          index++;
+        end
+      for (int i = 0; i < 6; i++) begin
+        flow_length[fill_flow(CAPACITY - 1 - i)] = 16383;
+        enqueue(fill_flow(CAPACITY - 1 - i), 16383, 1'b1, 3);
+      end
+      wait_enqueues(8000);
+      wait_cycles(60);
+      credit_pending = count + 18;
+      wait_drained(8000);
+      wait_cycles(30);
+      note($sformatf("round %0d with %0d flows ahead of V drained at cycle %0d", round, count, cycle));
+      check_all_granted();
+      if (model.vtime_known)
+        check_vtime("after flows ahead of V");
+      resync_vtime();
+    end
 
     // Refill to capacity with no credits, then one offer held beyond it
     check_mode     = CHECK_RELAXED;
@@ -1469,13 +1544,17 @@ module wfq_tb;
     longint      pass_start;
     int          x;
     int          y;
+    int          other;
     int          wraps;
 
     check_mode   = CHECK_EXACT;
     hs_delay_min = 2;
     hs_delay_max = 2;
-    x = 11;
-    y = 12;
+    // Idle flows in two age groups, and a flow of a third group with the
+    // same place in its group as flow x
+    x     = 843;
+    y     = 780;
+    other = 11;
 
     // Two deep flows of maximum increment move V by about 2^16 per grant
     flow_length[1] = 16383;
@@ -1499,6 +1578,15 @@ module wfq_tb;
 
     // Flow x comes back after V moved 300,000 to about 430,000 units: its last
     // finish tag now looks up to 2^18 ahead, and age 3 must start it at V
+    while (model.v_advance - travelled < 64'd280000 * 128 && errors < 20)
+      paced_grants(1);
+
+    // A restart in another group leaves the age of flow x at 3
+    enqueue(other, 64);
+    wait_enqueues(100);
+    wait_cycles(30);
+    while (model.active[other] && errors < 20)
+      paced_grants(1);
     while (model.v_advance - travelled < 64'd300000 * 128 && errors < 20)
       paced_grants(1);
     note($sformatf("flow %0d back after V moved %0d units, age %0d, last finish %0d, V %0d",
@@ -1525,6 +1613,13 @@ module wfq_tb;
       paced_grants(1);
     v_idle_y = model.vtime;
     check_context_high(y);
+
+    // A later restart in another group leaves the age of flow y at 0
+    enqueue(other, 64);
+    wait_enqueues(100);
+    wait_cycles(30);
+    while (model.active[other] && errors < 20)
+      paced_grants(1);
     note($sformatf("flow %0d back after V moved %0d units, last finish %0d, V %0d, age %0d",
                    y, model.vtag() - v_idle_y[25:7], model.last_finish[y], model.vtag(), model.age[y]));
     if (model.distance(model.last_finish[y]) < 20000)
@@ -1753,6 +1848,17 @@ module wfq_tb;
     check_register(16'h1000 + 16'(4 * 39), 32'd4095, 32'hFFFF_FFFF, "WEIGHT of flow 39 after the sweep");
     check_register(16'h2000 + 16'(8 * 39), 32'd0, 32'hFFFF_FFFF, "CTX_LOW of flow 39 after the sweep");
     check_context_high(40);
+
+    // Both halves of idle flows in every bank, reserved bits and parity included
+    for (int bank = 0; bank < 4; bank++)
+      for (int member = 0; member < 2; member++) begin
+        flow = 256 * bank + 57 + 150 * member;
+        check_register(16'h2000 + 16'(8 * flow), 32'd0, 32'hFFFF_FFFF,
+                       $sformatf("CTX_LOW of flow %0d after the sweep", flow));
+        check_register(16'h2004 + 16'(8 * flow), 32'h0000_0FFF, 32'hFFFF_FFFF,
+                       $sformatf("CTX_HIGH of flow %0d after the sweep", flow));
+      end
+    check_register(REG_ERRORS, 32'd0, 32'h00FF_FFFF, "ERRORS after reading the swept context");
 
     // Weight write to a backlogged flow
     check_mode   = CHECK_EXACT;
@@ -2059,6 +2165,44 @@ module wfq_tb;
     wait_enqueues(100);
   endtask
 
+  // Core reset while the empty status of the fourth grant since the last
+  // reset waits for its context write. After the sweep, an enqueue of that
+  // flow must be taken and granted as if the status had never come.
+  task automatic reset_in_status_write(int delay, int offset);
+    int flow;
+    int spent;
+    core_reset_pulse(CORE_RESET_MIN);
+    restart_after_core_reset(1'b0);
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = delay;
+    hs_delay_max = delay;
+    for (int f = 0; f < 4; f++)
+      enqueue(710 + f, 300 + 100 * f);
+    wait_enqueues(100);
+    wait_cycles(30);
+    credit_pending = 4;
+    spent = 0;
+    while (hs_sent < 4 && spent < 300) begin
+      wait_cycles(1);
+      spent++;
+    end
+    if (hs_sent < 4) begin
+      fail("four grants not answered before the reset");
+      return;
+    end
+    flow = int'(qm_hs_flow);
+    wait_cycles(offset);
+    core_reset_pulse(CORE_RESET_MIN);
+    restart_after_core_reset(1'b0);
+    credit_pending = 1;
+    enqueue(flow, 700);
+    wait_enqueues(300);
+    wait_drained(300);
+    if (granted[flow] != 1)
+      fail($sformatf("flow %0d not granted after a reset during its empty status (delay %0d, offset %0d)",
+                     flow, delay, offset));
+  endtask
+
   task automatic test_resets();
     logic [7:0]  opcode;
     logic [31:0] value;
@@ -2091,6 +2235,11 @@ module wfq_tb;
       check_vtime($sformatf("after core reset %0d", round));
       wait_drained(100);
     end
+
+    // Core reset in the empty-status write of each slot phase
+    for (int delay = 1; delay <= 3; delay++)
+      for (int offset = 0; offset < 3; offset++)
+        reset_in_status_write(delay, offset);
 
     // Ring reset alone in mid-traffic: the core keeps scheduling
     random_traffic(300);
@@ -2246,6 +2395,13 @@ module wfq_tb;
     check_all_granted();
     check_status_count();
     check_grant_counter();
+
+    // Low halves of idle flows after traffic, one flow in every 64
+    for (flow = 13; flow < FLOWS; flow += 64)
+      if (!model.active[flow])
+        check_register(16'h2000 + 16'(8 * flow), 32'd0, 32'hFFFF_FFFF,
+                       $sformatf("CTX_LOW of idle flow %0d after traffic", flow));
+    check_register(REG_ERRORS, 32'd0, 32'h0000_00FF, "parity errors after traffic");
   endtask
 
   // ===========================================================================
@@ -2279,7 +2435,7 @@ module wfq_tb;
     case (test_name)
       "workload":   limit_cycles = 30000;
       "latency":    limit_cycles = 5000;
-      "fill":       limit_cycles = 30000;
+      "fill":       limit_cycles = 50000;
       "few_flows":  limit_cycles = 20000;
       "deep_flows": limit_cycles = 30000;
       "refill":     limit_cycles = 30000;
