@@ -32,7 +32,7 @@ run and the commit that made them.
 | Grants per 1,000 cycles, sustained | at least 333 | 333 | `+test=workload`, commit 6575161 | met on RTL |
 | Enqueues per 1,000 cycles, sustained | at least 333 | 333 | `+test=workload`, commit 6575161 | met on RTL |
 | Eligible latency | at most 12 cycles | 12 | `+test=latency`, commit 6575161 | met on RTL |
-| Bench runs | 12 pass | 12 pass | signoff `bench`, commit 6575161 | met on RTL |
+| Bench runs | 12 pass | 12 pass | signoff `bench`, commit 9f4f768 | met on RTL |
 | Sublist bound | at most `SUMMARY_ENTRIES` sublists | 45 of 48, 121 of 128 | row-unit model, commit 9e16ddd | proved in the model |
 | Setup at SS, 900 ps | slack at least 0 | -195 ps (placed) | R03 | open |
 | Hold at SS and FF | slack at least 0 | +17 ps at SS, ideal clock (placed) | R03 | not measured after the tree |
@@ -40,7 +40,7 @@ run and the commit that made them.
 | Outline | 1.3:1 at 61% start | 198.1 x 152.6 um core, 60.9% | R03 | met, not frozen |
 | Keep-out, pin sides, macro orientation, chains | specification section 8 | all pass | floorplan check on R03 | met |
 | SLVT share | at most 28% | 25.0% | R03 | met at placement |
-| Mutants caught | 85% of 30, 70% of 20 in control | 20 of 30, 9 of 20 | signoff `mutants`, commit 6575161 | open |
+| Mutants caught | 85% of 30, 70% of 20 in control | 23 of 30, 10 of 20 | signoff `mutants`, commit 9f4f768 | open |
 | Placed netlist equal to RTL | proved | EQUIVALENT, scan_en held at 0 | `make equiv`, commit 6575161 | met |
 | SDC against the limits, constrained endpoints, exceptions | pass | pass (SIGNOFF PARTIAL) | `make early`, commit 6575161 | met at placement |
 | Static IR drop | within 3% | not run | | open |
