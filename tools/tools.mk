@@ -35,12 +35,18 @@ endef
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
+# Off-track wires and moved tracks let the router through the row unit's
+# densest spots between the store groups.
+ROUTER_DETAIL_ARGS = -droute_end_iter 64 -verbose 1 -spread_off_track
+
 # The flow's make runs each stage unconditionally (do-STEP); the project's
 # Makefile decides what is out of date.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath flow/config.mk) \
             WORK_HOME=$(abspath $(FLOW_WORK)) \
             OPENROAD_EXE=$(LAYPNR) \
+            POST_DETAIL_ROUTE_TCL=$(abspath tools/route_finish.tcl) \
+            DETAILED_ROUTE_ARGS="$(ROUTER_DETAIL_ARGS)" \
             NUM_CORES=$(NUM_CORES)
 
 # $(1) flow steps, $(2) log
