@@ -103,7 +103,7 @@ PLACE_DB     := $(RESULTS)/3_place.odb
 PLACED_DEF   := $(RESULTS)/3_place.def
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_landing.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS     := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/vt_cap.tcl
+PLACE_SCRIPTS     := flow/config.mk flow/padding.tcl flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/vt_cap.tcl
 
 $(STAMPS)/floorplan.sha: FORCE $(NETLIST)
 	$(call content-stamp,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(KIT_MACRO_LIST),$(FLOORPLAN_CORE_SIZE))
@@ -137,6 +137,56 @@ PLACE_REPORT_LIBS = $(foreach kind,$(CELL_LIB_KINDS),$(foreach vt,L SL,$(firstwo
                     $(DESIGN_MACRO_LIBS)
 
 place: $(PLACED_DEF)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, final layout and GDS
+# ----------------------------------------------------------------------------
+CTS_DB    := $(RESULTS)/4_cts.odb
+GRT_DB    := $(RESULTS)/5_1_grt.odb
+ROUTE_DB  := $(RESULTS)/5_route.odb
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_GDS := $(RESULTS)/6_final.gds
+
+CTS_SCRIPTS   := flow/config.mk flow/padding.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/vt_cap.tcl
+GRT_SCRIPTS   := flow/config.mk flow/padding.tcl flow/grt_post.tcl flow/vt_cap.tcl
+ROUTE_SCRIPTS := flow/config.mk tools/tools.mk tools/route_finish.tcl
+FINAL_SCRIPTS := flow/config.mk flow/final_pre.tcl
+
+$(STAMPS)/cts.sha: FORCE $(PLACE_DB)
+	$(call content-stamp,$(CTS_SCRIPTS) $(FUNC_SDC) $(STAMPS)/place.sha)
+
+$(CTS_DB): $(STAMPS)/cts.sha
+	$(call run-flow,4_1_cts 4_cts,$(FLOW_WORK)/cts.log)
+	@grep -h '^cts:\|^slvt:' $(FLOW_LOGS)/4_1_cts.log | tail -4
+
+$(STAMPS)/grt.sha: FORCE $(CTS_DB)
+	$(call content-stamp,$(GRT_SCRIPTS) $(STAMPS)/cts.sha)
+
+$(GRT_DB): $(STAMPS)/grt.sha
+	$(call run-flow,5_1_grt,$(FLOW_WORK)/grt.log)
+	@grep -h '^slvt:\|overflow' $(FLOW_LOGS)/5_1_grt.log | tail -4
+
+$(STAMPS)/route.sha: FORCE $(GRT_DB)
+	$(call content-stamp,$(ROUTE_SCRIPTS) $(STAMPS)/grt.sha)
+
+$(ROUTE_DB): $(STAMPS)/route.sha
+	$(call run-flow,5_2_route 5_3_fillcell 5_route 5_route.sdc,$(FLOW_WORK)/route.log)
+
+$(STAMPS)/final.sha: FORCE $(ROUTE_DB)
+	$(call content-stamp,$(FINAL_SCRIPTS) $(STAMPS)/route.sha)
+
+$(FINAL_DEF): $(STAMPS)/final.sha
+	$(call run-flow,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report,$(FLOW_WORK)/final.log)
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(call run-flow,gds,$(FLOW_WORK)/gds.log)
+
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+.PHONY: cts grt route final
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -19,6 +19,8 @@ export CORNER          = WC
 export CORNERS         = slow fast
 
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/wfq_sched.func.sdc
+# The flow unsets SDC_FILE after synthesis; the clock-tree hook sources it again
+export FUNC_SDC_FILE   = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -38,9 +40,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Cells
 # ----------------------------------------------------------------------------
 # DFFHQx4 has no scan twin and the layout swaps DFFHQN for SDFH itself; the
-# instantiated ICGs must stay usable. The platform sets this list with '=',
+# instantiated ICGs must stay usable. The weak xp cells crowd the pins, but
+# the HB delay cells among them stay usable for hold on the macro inputs,
+# where one replaces several buffers. The platform sets this list with '=',
 # so the project's list is an override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL*
+XP_FAMILIES = A2O1A1I A2O1A1O1I AOI HA INV MAJI NAND NOR O2A1O1I OAI XNOR XOR
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach family,$(XP_FAMILIES),$(family)*xp*_ASAP7*) \
+                                 DFFHQx4_* DFFLQ* SDFL* DHL* DLL*
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -62,9 +68,12 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export PRE_TAPCELL_TCL      = $(FLOW_DIR)/keepout.tcl
 export MACRO_PLACE_HALO     = 2 2
-export MACRO_ROWS_HALO_X    = 3
-export MACRO_ROWS_HALO_Y    = 1.5
+export MACRO_ROWS_HALO_X    = 4.0
+export MACRO_ROWS_HALO_Y    = 3.0
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+# Core M5 and M6 straps; the macro script sets the store's pin edges between them
+export PDN_STRAP_PITCH      = 5.4
+export PDN_M5_OFFSET        = 0.300
 export POST_PDN_TCL         = $(FLOW_DIR)/pdn_landing.tcl
 
 # ----------------------------------------------------------------------------
@@ -72,11 +81,14 @@ export POST_PDN_TCL         = $(FLOW_DIR)/pdn_landing.tcl
 # ----------------------------------------------------------------------------
 export SCAN_CHAINS                   = 12
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export PADDING_TCL                   = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(PADDING_TCL)
+export PRE_DETAIL_PLACE_TCL          = $(PADDING_TCL)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
-export PLACE_DENSITY                 = 0.68
+export PLACE_DENSITY                 = 0.64
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export TNS_END_PERCENT               = 100
@@ -85,6 +97,31 @@ export SKIP_REPORT_METRICS           = 1
 # SLVT share after placement repair, below the cap of 28% for the later steps
 export SLVT_SHARE_LIMIT              = 0.25
 export VT_CAP_TCL                    = $(FLOW_DIR)/vt_cap.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and its repair
+# ----------------------------------------------------------------------------
+# The flow's own repair at this step would still see the ideal port budgets;
+# the post-tree hook sources the constraints again and repairs then.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 3
+
+# SLVT share after each later repair, below the cap of 28%
+export SLVT_SHARE_LIMIT_ROUTE = 0.27
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL   = $(PADDING_TCL)
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_pre.tcl
 
 # ----------------------------------------------------------------------------
 # Routing layers

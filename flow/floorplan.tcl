@@ -14,18 +14,33 @@ set site_w    [ord::dbu_to_microns [$site getWidth]]
 set row_h     [ord::dbu_to_microns [$site getHeight]]
 
 # ----------------------------------------------------------------------------
-# Synthesized area
+# Area at the start of placement
 # ----------------------------------------------------------------------------
+# Scan flops are swapped in before placement starts, so each plain flop is
+# counted at the size of its scan twin.
+proc master_area {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+set db         [ord::get_db]
 set cell_area  0.0
 set macro_area 0.0
+set scan_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area   [master_area $master]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$twin ne "NULL"} {
+      set scan_area [expr {$scan_area + [master_area $twin] - $area}]
+      set area      [master_area $twin]
+    }
+  }
+  set cell_area [expr {$cell_area + $area}]
 }
 
 # ----------------------------------------------------------------------------
@@ -55,8 +70,8 @@ unset -nocomplain ::env(CORE_UTILIZATION)
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
 puts [format "outline: %s core %.3f x %.3f um (aspect %.3f), die %.3f x %.3f um" \
   $origin $core_w $core_h [expr {$core_w / $core_h}] $die_w $die_h]
-puts [format "outline: cells %.1f um2, macros %.1f um2, starting utilization %.2f%%" \
-  $cell_area $macro_area $utilization]
+puts [format "outline: cells %.1f um2 (%.1f um2 of it for scan), macros %.1f um2, starting utilization %.2f%%" \
+  $cell_area $scan_area $macro_area $utilization]
 
 set record [open $::env(RESULTS_DIR)/outline.txt w]
 puts $record "origin $origin"
@@ -64,6 +79,7 @@ puts $record [format "core_width_um %.3f" $core_w]
 puts $record [format "core_height_um %.3f" $core_h]
 puts $record [format "core_margin_um %.3f" $margin]
 puts $record [format "cell_area_um2 %.3f" $cell_area]
+puts $record [format "scan_area_um2 %.3f" $scan_area]
 puts $record [format "macro_area_um2 %.3f" $macro_area]
 puts $record [format "start_utilization_pct %.3f" $utilization]
 close $record

@@ -46,13 +46,23 @@ set context_h [ord::dbu_to_microns [$context_master getHeight]]
 # ----------------------------------------------------------------------------
 # Spacing
 # ----------------------------------------------------------------------------
-# Pin channels carry one column's M4 pins up to M5; the row unit lies in the
-# channel between the two store groups.
-set edge_gap      1.08
-set stack_gap     1.08
-set pin_channel   6.0
-set row_unit_gap  26.0
-set context_gap   8.0
+# Over a macro only M6 runs east to west, so the gaps between stacked macros
+# are left open for M2 and M4.
+set edge_gap    1.08
+set stack_gap   6.0
+set context_gap 7.5
+
+# A core M5 strap pair beside a store pin edge leaves the M4 pins no way up,
+# so every pin edge stands midway between two pairs. Pin channels are then
+# three strap pitches less a macro width (7.84 um), and the row unit's channel
+# between the groups is seven pitches (37.8 um), wide enough to hold the row
+# registers.
+set strap_pitch  $::env(PDN_STRAP_PITCH)
+set strap_centre [expr {$core_x0 + $::env(PDN_M5_OFFSET) + 0.096}]
+proc between_straps {x pitch centre} {
+  set steps [expr {floor(($x - $centre - $pitch / 2.0) / $pitch)}]
+  return [expr {$centre + $pitch / 2.0 + $steps * $pitch}]
+}
 
 # ----------------------------------------------------------------------------
 # Sublist store: four columns of three, two groups facing each other
@@ -60,10 +70,10 @@ set context_gap   8.0
 # Pins lie on the west edge in R0 and on the east edge in MY. The east group
 # faces west (R0) and the west group east (MY), so both inner columns face
 # the row unit, and each outer column faces the back of its inner column.
-set east_outer_x [expr {$core_x1 - $edge_gap - $store_w}]
-set east_inner_x [expr {$east_outer_x - $pin_channel - $store_w}]
-set west_inner_x [expr {$east_inner_x - $row_unit_gap - $store_w}]
-set west_outer_x [expr {$west_inner_x - $pin_channel - $store_w}]
+set east_outer_x [between_straps [expr {$core_x1 - $edge_gap - $store_w}] $strap_pitch $strap_centre]
+set east_inner_x [expr {$east_outer_x - 3 * $strap_pitch}]
+set west_inner_x [expr {$east_inner_x - 7 * $strap_pitch - $store_w}]
+set west_outer_x [expr {$west_inner_x - 3 * $strap_pitch}]
 set store_y0     [expr {$core_y0 + $edge_gap}]
 set store_top    [expr {$store_y0 + 3 * $store_h + 2 * $stack_gap}]
 
@@ -81,9 +91,25 @@ foreach level {0 1 2} {
 foreach level {0 1 2} {
   lappend slots [list $west_outer_x $level MY] [list $east_outer_x $level R0]
 }
+# Pin centres midway between M5 tracks. A via dropped onto a pin reaches with
+# its M4 enclosure too close to the macro's own M4 supply shapes, so each pin
+# is reached by an M4 stub from outside the macro.
+set m5_tracks    [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set track_xs     [$m5_tracks getGridX]
+set track_origin [ord::dbu_to_microns [lindex $track_xs 0]]
+set track_step   [expr {[ord::dbu_to_microns [lindex $track_xs 1]] - $track_origin}]
+set pin_box      [lindex [[lindex [[$store_master findMTerm raddr_in\[0\]] getMPins] 0] getGeometry] 0]
+set pin_offset   [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+
 foreach inst $store slot $slots {
   lassign $slot x level orientation
-  put $inst $x [expr {$store_y0 + $level * ($store_h + $stack_gap)}] $orientation
+  if {$orientation eq "MY"} {
+    set pin_x [expr {$x + $store_w - $pin_offset}]
+  } else {
+    set pin_x [expr {$x + $pin_offset}]
+  }
+  set off_track [expr {$track_origin + $track_step / 2.0 + round(($pin_x - $track_origin - $track_step / 2.0) / $track_step) * $track_step}]
+  put $inst [expr {$x + $off_track - $pin_x}] [expr {$store_y0 + $level * ($store_h + $stack_gap)}] $orientation
 }
 
 # ----------------------------------------------------------------------------

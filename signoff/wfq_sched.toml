@@ -12,8 +12,8 @@ patience = 3
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/synth/wfq_sched.v"
-def   = "build/flow/results/asap7/wfq_sched/base/3_place.def"
-gds   = "build/flow/final/wfq_sched.gds"
+def   = "build/flow/results/asap7/wfq_sched/base/6_final.def"
+gds   = "build/flow/results/asap7/wfq_sched/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -67,3 +67,44 @@ output_ns = [0.0, 0.360]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Feed points where the chip grid joins the block's M9 straps, as the
+# integration notes give them, each on the nearest strap of its net
+[power]
+sources.VDD = [
+  ["M9", 8.06, 21.6],
+  ["M9", 51.26, 21.6],
+  ["M9", 94.46, 21.6],
+  ["M9", 137.66, 21.6],
+  ["M9", 180.86, 21.6],
+  ["M9", 8.06, 64.8],
+  ["M9", 51.26, 64.8],
+  ["M9", 94.46, 64.8],
+  ["M9", 137.66, 64.8],
+  ["M9", 180.86, 64.8],
+  ["M9", 8.06, 108.0],
+  ["M9", 51.26, 108.0],
+  ["M9", 94.46, 108.0],
+  ["M9", 137.66, 108.0],
+  ["M9", 180.86, 108.0]
+]
+sources.VSS = [
+  ["M9", 26.46, 43.2],
+  ["M9", 69.66, 43.2],
+  ["M9", 112.86, 43.2],
+  ["M9", 156.06, 43.2],
+  ["M9", 199.26, 43.2],
+  ["M9", 26.46, 86.4],
+  ["M9", 69.66, 86.4],
+  ["M9", 112.86, 86.4],
+  ["M9", 156.06, 86.4],
+  ["M9", 199.26, 86.4],
+  ["M9", 26.46, 129.6],
+  ["M9", 69.66, 129.6],
+  ["M9", 112.86, 129.6],
+  ["M9", 156.06, 129.6],
+  ["M9", 199.26, 129.6]
+]
