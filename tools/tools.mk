@@ -9,6 +9,7 @@
 GATESYN ?= gatesyn
 LAYPNR  ?= $(shell command -v laypnr)
 EQCHECK ?= eqcheck
+POPPY   ?= poppy
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -119,4 +120,19 @@ define expect-difference
 	@status=0; $(call equivalence-command,$(1)) || status=$$?; \
 	if [ $$status -ne 1 ]; then tail -20 $(1)/eqcheck.out; echo "equivalence: eqcheck exit $$status on a faulty netlist, not 1"; exit 1; fi
 	@grep -h 'Verdict' $(1)/eqcheck.out
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+SIMULATION_TIMEOUT_S ?= 600
+
+# $(1) file list, $(2) top module, $(3) plusargs, $(4) log, $(5) netlist to
+# simulate the kit's cell models without their specify blocks. Registers start
+# unknown; an exit other than 0, a time-out included, fails the run.
+define run-simulation
+	mkdir -p $(dir $(4))
+	timeout $(SIMULATION_TIMEOUT_S) $(POPPY) sim -f $(1) --top $(2) --threads 4 --build-threads 4 \
+	  $(if $(filter netlist,$(5)),-nospecify) $(3) > $(4) 2>&1 || \
+	  { status=$$?; tail -20 $(4); echo "simulation: $(2) ended with exit $$status"; exit 1; }
 endef
