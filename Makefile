@@ -246,6 +246,119 @@ equiv-fails: $(EQUIV_NETLIST) $(NETLIST)
 
 .PHONY: equiv equiv-fails
 
+# ----------------------------------------------------------------------------
+# Scan shift through the layout netlist
+# ----------------------------------------------------------------------------
+# Every chain of the chain list is traced in the netlist and shifted in the
+# simulator with scan_en high and both clocks at the shift rate. SCAN_NETLIST
+# may name any layout netlist with its chains stitched, routed included.
+SCAN_DIR      := $(BUILD)/scan
+SCAN_NETLIST  ?= $(PLACED_NETLIST)
+SCAN_CHAINS   ?= $(RESULTS)/scan_chains.txt
+CELL_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS  := $(foreach m,$(DESIGN_MACROS),rtl/macros/$(m).v)
+SCAN_BENCH    := tests/scan/scan_tb.sv
+
+$(PLACED_NETLIST): $(EQUIV_NETLIST) ;
+$(RESULTS)/scan_chains.txt: $(PLACE_DB) ;
+
+# $(1) netlist, $(2) working folder
+define scan-shift
+	python3 scripts/check_scan.py prepare --netlist $(1) --chains $(SCAN_CHAINS) --cell-models $(CELL_MODELS) \
+	  --macro-models $(MACRO_MODELS) --bench $(SCAN_BENCH) --out $(2)
+	$(call run-simulation,$(2)/sources.f,scan_tb,$$(cat $(2)/plusargs),$(2)/shift.log,netlist)
+endef
+
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH)
+	$(call scan-shift,$(SCAN_NETLIST),$(SCAN_DIR)/shift)
+	python3 scripts/check_scan.py judge --structure $(SCAN_DIR)/shift/structure.json --log $(SCAN_DIR)/shift/shift.log
+
+# A copy of the netlist with the scan inputs of two flops in chains 2 and 5
+# swapped and one in chain 11 left open; the shift itself must refuse each of
+# the three chains, so a fault seen only by the trace, or a crash, is no refusal.
+check-scan-fails: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH)
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/break_scan.py $(SCAN_NETLIST) $(SCAN_DIR)/broken.v
+	$(call scan-shift,$(SCAN_DIR)/broken.v,$(SCAN_DIR)/broken)
+	@if python3 scripts/check_scan.py judge --structure $(SCAN_DIR)/broken/structure.json \
+	    --log $(SCAN_DIR)/broken/shift.log > $(SCAN_DIR)/broken.log 2>&1; then \
+	  cat $(SCAN_DIR)/broken.log; echo "check-scan-fails: the check passed a broken netlist"; exit 1; \
+	fi
+	@grep FAIL $(SCAN_DIR)/broken.log
+	@for chain in 2 5 11; do \
+	  grep -q "^FAIL chain $$chain:.*shift:" $(SCAN_DIR)/broken.log || { echo "check-scan-fails: no shift failure for chain $$chain"; exit 1; }; \
+	done
+	@echo "check-scan-fails: the check refused the broken netlist, as it must"
+
+.PHONY: check-scan check-scan-fails
+
+# ----------------------------------------------------------------------------
+# Four-state simulation after reset
+# ----------------------------------------------------------------------------
+# From an unknown start, no control output of the RTL may be unknown once both
+# resets are released, under a few hundred cycles of traffic and ring reads.
+SIMULATION_SOURCES := rtl/wfq_pkg.sv $(filter-out rtl/wfq_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(MACRO_MODELS)
+FOURSTATE_DIR      ?= $(BUILD)/fourstate/rtl
+FOURSTATE_SOURCES  ?= $(SIMULATION_SOURCES)
+FOURSTATE_BENCH    := tests/fourstate/fourstate_tb.sv
+
+check-fourstate: $(FOURSTATE_SOURCES) $(FOURSTATE_BENCH)
+	@mkdir -p $(FOURSTATE_DIR)
+	@printf '%s\n' $(abspath $(FOURSTATE_SOURCES) $(FOURSTATE_BENCH)) > $(FOURSTATE_DIR)/sources.f
+	$(call run-simulation,$(FOURSTATE_DIR)/sources.f,fourstate_tb,,$(FOURSTATE_DIR)/run.log)
+	@grep '^FOURSTATE' $(FOURSTATE_DIR)/run.log
+	@grep -qx 'FOURSTATE PASS' $(FOURSTATE_DIR)/run.log && ! grep -q 'FOURSTATE FAIL' $(FOURSTATE_DIR)/run.log
+
+# A copy of the RTL without the reset of the grant queue's valid bits; the
+# check must fail by naming qm_gnt_valid unknown, not by a crash.
+FOURSTATE_BROKEN := $(BUILD)/fourstate/broken
+
+check-fourstate-fails: $(SIMULATION_SOURCES) $(FOURSTATE_BENCH)
+	python3 scripts/drop_reset.py --file rtl/wfq_grant.sv --register queue_valid --out $(FOURSTATE_BROKEN)/rtl $(SIMULATION_SOURCES)
+	@if $(MAKE) --no-print-directory check-fourstate FOURSTATE_DIR=$(FOURSTATE_BROKEN) \
+	    FOURSTATE_SOURCES="$(addprefix $(FOURSTATE_BROKEN)/rtl/,$(notdir $(SIMULATION_SOURCES)))" > $(FOURSTATE_BROKEN).log 2>&1; then \
+	  cat $(FOURSTATE_BROKEN).log; echo "check-fourstate-fails: the check passed the RTL without the reset"; exit 1; \
+	fi
+	@grep -m 3 'FOURSTATE FAIL' $(FOURSTATE_BROKEN)/run.log
+	@grep -q 'FOURSTATE FAIL clk cycle [0-9]*: qm_gnt_valid is x' $(FOURSTATE_BROKEN)/run.log || \
+	  { echo "check-fourstate-fails: qm_gnt_valid not reported unknown"; exit 1; }
+	@echo "check-fourstate-fails: the check refused the RTL without the reset, as it must"
+
+.PHONY: check-fourstate check-fourstate-fails
+
+# ----------------------------------------------------------------------------
+# Eligible latency of the bench
+# ----------------------------------------------------------------------------
+# The bench's latency run measures the worst latency from an enqueue or head
+# status to an eligible entry, without contention; the specification's limit
+# is 12 cycles.
+LATENCY_DIR          := $(BUILD)/latency
+LATENCY_LIMIT_CYCLES := 12
+BENCH_SOURCES        := tb/wfq_model.sv tb/wfq_tb.sv
+
+check-latency: $(SIMULATION_SOURCES) $(BENCH_SOURCES)
+	@mkdir -p $(LATENCY_DIR)
+	@printf '%s\n' $(abspath $(SIMULATION_SOURCES) $(BENCH_SOURCES)) > $(LATENCY_DIR)/sources.f
+	$(call run-simulation,$(LATENCY_DIR)/sources.f,wfq_tb,+test=latency,$(LATENCY_DIR)/latency.log)
+	python3 scripts/check_latency.py --log $(LATENCY_DIR)/latency.log --limit $(LATENCY_LIMIT_CYCLES)
+
+# Copies of the run's log with the figure raised to 13 and with it removed;
+# the check must refuse each for its own reason.
+check-latency-fails: check-latency
+	sed 's/^FIGURE eligible_latency_cycles .*/FIGURE eligible_latency_cycles 13/' $(LATENCY_DIR)/latency.log > $(LATENCY_DIR)/raised.log
+	sed '/^FIGURE eligible_latency_cycles/d' $(LATENCY_DIR)/latency.log > $(LATENCY_DIR)/removed.log
+	@for copy in raised removed; do \
+	  if python3 scripts/check_latency.py --log $(LATENCY_DIR)/$$copy.log --limit $(LATENCY_LIMIT_CYCLES) > $(LATENCY_DIR)/$$copy.out; then \
+	    cat $(LATENCY_DIR)/$$copy.out; echo "check-latency-fails: the check passed the $$copy figure"; exit 1; \
+	  fi; \
+	  cat $(LATENCY_DIR)/$$copy.out; \
+	done
+	@grep -q 'FAIL eligible latency: 13 cycles' $(LATENCY_DIR)/raised.out || { echo "check-latency-fails: 13 cycles not refused"; exit 1; }
+	@grep -q 'FAIL eligible latency: no eligible_latency_cycles figure' $(LATENCY_DIR)/removed.out || { echo "check-latency-fails: missing figure not refused"; exit 1; }
+	@echo "check-latency-fails: the check refused both copies, as it must"
+
+.PHONY: check-latency check-latency-fails
+
 early: $(PLACED_DEF)
 	signoff run signoff/wfq_sched.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
