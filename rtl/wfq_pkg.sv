@@ -47,4 +47,48 @@ package wfq_pkg;
     return tag_le(a, b) ? a : b;
   endfunction
 
+  // Order of four tags by their six pairwise compares, invalid tags last and
+  // ties to the lower index: the first three places of the order
+  typedef struct packed {
+    logic [3:0] first;
+    logic [3:0] second;
+    logic [3:0] third;
+  } order_t;
+
+  function automatic order_t order_of_four(input logic [3:0] valid, input tag_t [3:0] tags);
+    order_t     order;
+    logic [3:0] ahead [4];
+    logic [1:0] count;
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (j < k) begin
+          ahead[j][k] = valid[j] && (!valid[k] || tag_le(tags[j], tags[k]));
+        end else if (j > k) begin
+          ahead[j][k] = valid[j] && (!valid[k] || !tag_le(tags[k], tags[j]));
+        end else begin
+          ahead[j][k] = 1'b0;
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      count = '0;
+      for (int j = 0; j < 4; j++) begin
+        count = count + {1'b0, ahead[j][k]};
+      end
+      order.first[k]  = valid[k] && (count == 2'd0);
+      order.second[k] = valid[k] && (count == 2'd1);
+      order.third[k]  = valid[k] && (count == 2'd2);
+    end
+    return order;
+  endfunction
+
+  function automatic tag_t pick_tag(input logic [3:0] pick, input tag_t [3:0] tags);
+    tag_t picked;
+    picked = '0;
+    for (int i = 0; i < 4; i++) begin
+      picked = picked | ({TAG_BITS{pick[i]}} & tags[i]);
+    end
+    return picked;
+  endfunction
+
 endpackage

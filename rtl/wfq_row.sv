@@ -6,41 +6,46 @@
 module wfq_row
   import wfq_pkg::*;
 #(
-  parameter int SUMMARY_ENTRIES = 128
+  parameter int SUMMARY_ENTRIES  = 128,
+  parameter int THRESHOLD_COPIES = 17,
+  parameter int STAGE_NODES      = 4,
+  parameter int STORED_TAGS      = 6
 ) (
-  input  logic                 clk,
-  input  logic                 core_reset,
-  input  logic                 scan_en,
-  input  logic [2:0]           slot_phase,
+  input  logic                        clk,
+  input  logic                        core_reset,
+  input  logic                        scan_en,
+  input  logic [2:0]                  slot_phase,
 
   // Decision
-  input  logic                 decision_enable,
-  input  tag_t                 threshold,
-  output logic                 win_read_valid,
-  output logic [FLOW_BITS-1:0] win_read_flow,
-  output logic                 win_valid,
-  output logic [FLOW_BITS-1:0] win_flow,
-  output tag_t                 win_start,
-  output tag_t                 win_finish,
-  output logic                 structure_empty,
+  input  logic                        decision_enable,
+  input  tag_t                        threshold,
+  input  tag_t [THRESHOLD_COPIES-1:0] threshold_copies,
+  output logic                        win_read_valid,
+  output logic [FLOW_BITS-1:0]        win_read_flow,
+  output logic                        win_valid,
+  output logic [FLOW_BITS-1:0]        win_flow,
+  output tag_t                        win_start,
+  output tag_t                        win_finish,
+  output logic                        structure_empty,
 
   // Insertions
-  input  logic                 hs_ins_valid,
-  input  logic [FLOW_BITS-1:0] hs_ins_flow,
-  input  tag_t                 hs_ins_start,
-  input  tag_t                 hs_ins_finish,
-  output logic                 hs_ins_ready,
-  input  logic                 enq_ins_valid,
-  input  logic [FLOW_BITS-1:0] enq_ins_flow,
-  input  tag_t                 enq_ins_start,
-  input  tag_t                 enq_ins_finish,
-  output logic                 enq_ins_ready,
+  input  logic                        hs_ins_valid,
+  input  logic                        hs_ins_written,
+  input  logic [FLOW_BITS-1:0]        hs_ins_flow,
+  input  tag_t                        hs_ins_start,
+  input  tag_t                        hs_ins_finish,
+  output logic                        hs_ins_ready,
+  input  logic                        enq_ins_valid,
+  input  logic [FLOW_BITS-1:0]        enq_ins_flow,
+  input  tag_t                        enq_ins_start,
+  input  tag_t                        enq_ins_finish,
+  output logic                        enq_ins_ready,
 
   // Least start tags for virtual time, C2
-  output logic                 stored_least_valid,
-  output tag_t                 stored_least,
-  output logic                 pending_least_valid,
-  output tag_t                 pending_least
+  output logic [STORED_TAGS-1:0]      stored_valid,
+  output tag_t [STORED_TAGS-1:0]      stored_tags,
+  output logic                        pending_least_valid,
+  output tag_t                        pending_least
 );
 
   // --------------------------------------------------------------------------
@@ -191,41 +196,52 @@ module wfq_row
     return stage;
   endfunction
 
-  function automatic least_pair_t combine(input least_pair_t a, input least_pair_t b);
+  // Least and second-least start tags of a row from the first two places of
+  // each group of four: the order of the four group leasts, and the second
+  // is the lesser of the second group least and the second of the leading
+  // group. Within the tag window this equals a tree of pairwise minimums.
+  function automatic least_pair_t least_of_groups(input logic [3:0] group_valid, input tag_t [3:0] group_least,
+                                                  input logic [3:0] group_second_valid, input tag_t [3:0] group_second);
+    order_t      top;
+    logic        other_valid;
+    tag_t        other;
+    logic        inner_valid;
+    tag_t        inner;
     least_pair_t result;
-    if (!a.least_valid) begin
-      result = b;
-    end else if (!b.least_valid) begin
-      result = a;
-    end else if (tag_le(a.least, b.least)) begin
-      result.least_valid  = 1'b1;
-      result.least        = a.least;
-      result.second_valid = 1'b1;
-      result.second       = (a.second_valid && tag_le(a.second, b.least)) ? a.second : b.least;
-    end else begin
-      result.least_valid  = 1'b1;
-      result.least        = b.least;
-      result.second_valid = 1'b1;
-      result.second       = (b.second_valid && tag_le(b.second, a.least)) ? b.second : a.least;
+    top                 = order_of_four(group_valid, group_least);
+    result.least_valid  = |group_valid;
+    result.least        = pick_tag(top.first, group_least);
+    other_valid         = |top.second;
+    other               = pick_tag(top.second, group_least);
+    inner_valid         = |(top.first & group_second_valid);
+    inner               = pick_tag(top.first, group_second);
+    result.second_valid = other_valid || inner_valid;
+    result.second       = inner;
+    if (other_valid && !(inner_valid && tag_le(inner, other))) begin
+      result.second = other;
     end
     return result;
   endfunction
 
   function automatic least_pair_t least_two(input logic [ROW_ENTRIES*TAG_BITS-1:0] starts,
                                             input logic [ROW_ENTRIES-1:0] mask);
-    least_pair_t level [ROW_ENTRIES];
-    for (int i = 0; i < ROW_ENTRIES; i++) begin
-      level[i].least_valid  = mask[i];
-      level[i].least        = starts[TAG_BITS*i +: TAG_BITS];
-      level[i].second_valid = 1'b0;
-      level[i].second       = '0;
-    end
-    for (int width = ROW_ENTRIES / 2; width >= 1; width = width / 2) begin
-      for (int node = 0; node < width; node++) begin
-        level[node] = combine(level[2*node], level[2*node+1]);
+    order_t     group_order;
+    logic [3:0] group_valid;
+    logic [3:0] group_second_valid;
+    tag_t [3:0] group_least;
+    tag_t [3:0] group_second;
+    for (int group = 0; group < 4; group++) begin
+      tag_t [3:0] tags;
+      for (int i = 0; i < 4; i++) begin
+        tags[i] = starts[TAG_BITS*(4*group+i) +: TAG_BITS];
       end
+      group_order               = order_of_four(mask[4*group +: 4], tags);
+      group_valid[group]        = |group_order.first;
+      group_second_valid[group] = |group_order.second;
+      group_least[group]        = pick_tag(group_order.first, tags);
+      group_second[group]       = pick_tag(group_order.second, tags);
     end
-    return level[0];
+    return least_of_groups(group_valid, group_least, group_second_valid, group_second);
   endfunction
 
   function automatic logic [ROW_ENTRIES*TAG_BITS-1:0] row_starts(input row_t row);
@@ -287,8 +303,9 @@ module wfq_row
   logic [6:0]              merge_index;
   logic [ROW_PTR_BITS-1:0] merge_pointer;
   logic [ROW_ENTRIES-1:0]  merge_mask;
-  logic                    tree_valid;
-  tag_t                    tree_least;
+  logic [4:0]              merge_count;
+  logic [STAGE_NODES-1:0]  tree_valid;
+  tag_t [STAGE_NODES-1:0]  tree_tags;
   logic                    land_valid;
   logic                    land_split;
   logic                    land_merge;
@@ -318,22 +335,26 @@ module wfq_row
   tag_t                    delete_second;
   tag_t                    delete_head;
 
-  logic                    store_read_enable;
-  logic [ROW_PTR_BITS-1:0] store_read_address;
+  localparam int STORE_MACROS = ROW_BITS / 64;
+
+  logic [STORE_MACROS-1:0]                   store_read_enable;
+  logic [STORE_MACROS-1:0][ROW_PTR_BITS-1:0] store_read_address;
   logic [ROW_BITS-1:0]     store_read_data;
   logic                    store_write_enable;
   logic [ROW_PTR_BITS-1:0] store_write_address;
   logic [ROW_BITS-1:0]     store_write_data;
 
   wfq_summary #(
-    .SUMMARY_ENTRIES (SUMMARY_ENTRIES)
+    .SUMMARY_ENTRIES  (SUMMARY_ENTRIES),
+    .THRESHOLD_COPIES (THRESHOLD_COPIES),
+    .STAGE_NODES      (STAGE_NODES)
   ) u_summary (
     .clk                 (clk),
     .core_reset          (core_reset),
     .scan_en             (scan_en),
     .slot_phase          (slot_phase),
     .decision_request    (phase_c0 && decision_enable && !decision_hold),
-    .threshold           (threshold),
+    .threshold_copies    (threshold_copies),
     .decision_found      (decision_found),
     .decision_pointer    (decision_pointer),
     .decision_mask       (decision_mask),
@@ -358,8 +379,9 @@ module wfq_row
     .merge_index         (merge_index),
     .merge_pointer       (merge_pointer),
     .merge_mask          (merge_mask),
+    .merge_count         (merge_count),
     .tree_valid          (tree_valid),
-    .tree_least          (tree_least),
+    .tree_tags           (tree_tags),
     .land_valid          (land_valid),
     .land_split          (land_split),
     .land_merge          (land_merge),
@@ -453,8 +475,27 @@ module wfq_row
     end
   end
 
-  assign win_read_valid = phase_c1 && dec1_valid && (|row_eligible);
-  assign win_read_flow  = row_winner.flow;
+  // The context read address takes the winner's flow through a tree of 2:1
+  // selects steered by the eligible bits, beside the one-hot select that
+  // feeds only registers.
+  logic                 pick_found [ROW_ENTRIES];
+  logic [FLOW_BITS-1:0] pick_flow  [ROW_ENTRIES];
+
+  always_comb begin
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      pick_found[i] = row_eligible[i];
+      pick_flow[i]  = decision_row[i].flow;
+    end
+    for (int width = ROW_ENTRIES / 2; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        pick_flow[node]  = pick_found[2*node] ? pick_flow[2*node] : pick_flow[2*node+1];
+        pick_found[node] = pick_found[2*node] || pick_found[2*node+1];
+      end
+    end
+  end
+
+  assign win_read_valid = phase_c1 && dec1_valid && pick_found[0];
+  assign win_read_flow  = pick_flow[0];
 
   // Finish tags of the first two flows of the row, for the entry's head after
   // the delete. They depend on the mask alone, not on the winner select.
@@ -479,6 +520,19 @@ module wfq_row
     end
   end
 
+  // Order of each group of four flows of the row, for the delete in C2
+  order_t row_order [4];
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      tag_t [3:0] tags;
+      for (int i = 0; i < 4; i++) begin
+        tags[i] = decision_row[4*group+i].start;
+      end
+      row_order[group] = order_of_four(dec1_mask[4*group +: 4], tags);
+    end
+  end
+
   // Winner registers, held from C2 until the next C1
   logic                            dec2_valid;
   logic [3:0]                      dec2_position;
@@ -488,6 +542,8 @@ module wfq_row
   logic [3:0]                      dec2_first;
   tag_t                            dec2_head;
   tag_t                            dec2_next;
+  order_t                          dec2_order [4];
+  logic [ROW_ENTRIES-1:0]          dec2_taken;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -509,6 +565,8 @@ module wfq_row
       dec2_first    <= head_first_position;
       dec2_head     <= head_first_finish;
       dec2_next     <= head_next_finish;
+      dec2_order    <= row_order;
+      dec2_taken    <= row_onehot;
     end
   end
 
@@ -520,7 +578,39 @@ module wfq_row
   logic        new_least_valid;
   tag_t        new_least;
 
-  assign decision_pair  = least_two(dec2_starts, dec2_mask);
+  // The order of each group was found in C1 with the winner still in, so a
+  // group that held the winner moves up its later places.
+  logic [3:0] delete_valid_first;
+  logic [3:0] delete_valid_second;
+  tag_t [3:0] delete_group_least;
+  tag_t [3:0] delete_group_second;
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      logic [3:0] first;
+      logic [3:0] second;
+      logic [3:0] taken;
+      tag_t [3:0] tags;
+      for (int i = 0; i < 4; i++) begin
+        tags[i] = dec2_starts[TAG_BITS*(4*group+i) +: TAG_BITS];
+      end
+      taken  = dec2_taken[4*group +: 4];
+      first  = dec2_order[group].first;
+      second = dec2_order[group].second;
+      if (|(taken & dec2_order[group].first)) begin
+        first  = dec2_order[group].second;
+        second = dec2_order[group].third;
+      end else if (|(taken & dec2_order[group].second)) begin
+        second = dec2_order[group].third;
+      end
+      delete_valid_first[group]  = |first;
+      delete_valid_second[group] = |second;
+      delete_group_least[group]  = pick_tag(first, tags);
+      delete_group_second[group] = pick_tag(second, tags);
+    end
+  end
+
+  assign decision_pair  = least_of_groups(delete_valid_first, delete_group_least, delete_valid_second, delete_group_second);
   assign decision_count = popcount(dec2_mask);
 
   // The entry's new least start tag for virtual time is a 2:1 select
@@ -706,8 +796,17 @@ module wfq_row
   assign hs_insertion.flow_finish = hs_ins_finish;
   assign hs_insertion.flow        = hs_ins_flow;
 
-  assign primary_from_hs = hs_ins_valid && !head_waited;
-  assign primary         = primary_from_hs ? hs_insertion : queue[0];
+  // In C0 a reinsertion is offered exactly when its new head length is
+  // written, which the tag unit gives from flops
+  assign primary_from_hs = hs_ins_written && !head_waited;
+
+  always_comb begin
+    primary = queue[0];
+    if (primary_from_hs) begin
+      primary       = hs_insertion;
+      primary.valid = 1'b1;
+    end
+  end
 
   // Two splits in a row may not overfill the summary
   assign split_ok = !entries_full && !((back_spill == SPILL_SPLIT) && (back_kind == KIND_INSERT) && entries_nearly_full);
@@ -919,7 +1018,7 @@ module wfq_row
         front_index_a   <= merge_index;
         front_pointer_a <= merge_pointer;
         front_mask_a    <= merge_mask;
-        front_count_a   <= popcount(merge_mask);
+        front_count_a   <= merge_count;
       end else begin
         front_index_a   <= search_index;
         front_pointer_a <= fetch_pointer;
@@ -1274,9 +1373,12 @@ module wfq_row
   end
 
   // Free rows
+  // The pool changes only when an operation lands at the end of C2, so the
+  // first free row is found a cycle early and registered.
   logic [ROWS-1:0]         free_rows;
   logic [ROWS-1:0]         free_before;
   logic [ROWS-1:0]         free_onehot;
+  logic [ROW_PTR_BITS-1:0] free_first;
   logic [ROW_PTR_BITS-1:0] free_pointer;
 
   always_comb begin
@@ -1284,13 +1386,17 @@ module wfq_row
     for (int step = 1; step < ROWS; step = step * 2) begin
       free_before = free_before | (free_before << step);
     end
-    free_onehot  = free_rows & ~(free_before << 1);
-    free_pointer = '0;
+    free_onehot = free_rows & ~(free_before << 1);
+    free_first  = '0;
     for (int r = 0; r < ROWS; r++) begin
       if (free_onehot[r]) begin
-        free_pointer = free_pointer | ROW_PTR_BITS'(r);
+        free_first = free_first | ROW_PTR_BITS'(r);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    free_pointer <= free_first;
   end
 
   // Landing, C2: late delete, least start tags, summary ports
@@ -1399,24 +1505,59 @@ module wfq_row
   // second image write. The decision never reads a row still being written.
   // The next operation's reads of rows still landing are replaced by the
   // image registers, so the macro's old word is never used.
+
+  // The decision's address and enable arrive last in C0. Each column of three
+  // macros gets its own select, steered by its own copy of the C0 flag, so no
+  // one gate drives all twelve macros.
+  localparam int READ_GROUPS = 4;
+
+  logic [READ_GROUPS-1:0]  read_slot_c0;
+  logic                    maintenance_read_enable;
+  logic [ROW_PTR_BITS-1:0] maintenance_read_address;
+  logic                    decision_read_enable;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_slot_c0 <= '1;
+    end else begin
+      read_slot_c0 <= {READ_GROUPS{phase_c2}};
+    end
+  end
+
+  assign decision_read_enable = decision_enable && !decision_hold && decision_found;
+
   always_comb begin
-    store_read_enable   = 1'b0;
-    store_read_address  = decision_pointer;
+    maintenance_read_enable  = front_has_b && (front_kind != KIND_NONE) && phase_c2;
+    maintenance_read_address = front_pointer_b;
+    if (phase_c1) begin
+      maintenance_read_enable  = front_kind != KIND_NONE;
+      maintenance_read_address = front_pointer_a;
+    end
+  end
+
+  // Macros 0, 2, 4 and 1, 3, 5 form the inner columns, 6, 8, 10 and 7, 9, 11
+  // the outer ones
+  always_comb begin
+    for (int macro = 0; macro < STORE_MACROS; macro++) begin
+      int group;
+      group = (macro % 2) + ((macro >= 6) ? 2 : 0);
+      store_read_enable[macro]  = maintenance_read_enable;
+      store_read_address[macro] = maintenance_read_address;
+      if (read_slot_c0[group]) begin
+        store_read_enable[macro]  = decision_read_enable;
+        store_read_address[macro] = decision_pointer;
+      end
+    end
+  end
+
+  always_comb begin
     store_write_enable  = 1'b0;
     store_write_address = back_pointer_a;
     store_write_data    = pack_row(image1);
-    if (phase_c0) begin
-      store_read_enable  = decision_take;
-      store_read_address = decision_pointer;
-    end
     if (phase_c1) begin
-      store_read_enable  = front_kind != KIND_NONE;
-      store_read_address = front_pointer_a;
       store_write_enable = back_insert_a;
     end
     if (phase_c2) begin
-      store_read_enable  = front_has_b && (front_kind != KIND_NONE);
-      store_read_address = front_pointer_b;
       if (back_kind == KIND_MERGE) begin
         store_write_enable = 1'b1;
       end else if (back_kind == KIND_INSERT && image2_used) begin
@@ -1448,14 +1589,19 @@ module wfq_row
   logic [TAG_BITS:0] queue_pair;
   logic [TAG_BITS:0] landing_pair;
   logic [TAG_BITS:0] front_pair;
-  logic [TAG_BITS:0] kept_pair;
-  logic [TAG_BITS:0] stored_pair;
+
+  // The queue's four start tags are ordered at once
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  tag_t [QUEUE_DEPTH-1:0] queue_starts;
+  order_t                 queue_order;
 
   always_comb begin
-    queue_pair = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_pair = least_of(queue_pair[TAG_BITS], queue_pair[TAG_BITS-1:0], queue[i].valid, queue[i].flow_start);
+      queue_valid[i]  = queue[i].valid;
+      queue_starts[i] = queue[i].flow_start;
     end
+    queue_order = order_of_four(queue_valid, queue_starts);
+    queue_pair  = {|queue_valid, pick_tag(queue_order.first, queue_starts)};
   end
 
   assign landing_pair = least_of(back_x.valid && (back_kind == KIND_INSERT), back_x.flow_start,
@@ -1471,12 +1617,9 @@ module wfq_row
   end
 
   // Entries other than the winner's, the winner's remaining flows, and the
-  // insertions landing in this slot
-  assign kept_pair   = least_of(tree_valid, tree_least, new_least_valid, new_least);
-  assign stored_pair = least_of(kept_pair[TAG_BITS], kept_pair[TAG_BITS-1:0], landing_least_valid, landing_least);
-
-  assign stored_least_valid  = stored_pair[TAG_BITS];
-  assign stored_least        = stored_pair[TAG_BITS-1:0];
+  // insertions landing in this slot. Virtual time takes their minimum.
+  assign stored_valid        = {landing_least_valid, new_least_valid, tree_valid};
+  assign stored_tags         = {landing_least, new_least, tree_tags};
   assign pending_least_valid = front_least_valid;
   assign pending_least       = front_least;
 
@@ -1484,8 +1627,10 @@ module wfq_row
   // Checks
   // ==========================================================================
   // The entry chosen in C0 holds a flow at or below T, the free pool is never
-  // empty when a split lands, and a reinsertion taken in C1 is still offered
-  // when it is acknowledged.
+  // empty when a split lands and its registered first row is current, an
+  // entry's count is the size of its mask, a reinsertion is offered in C0
+  // only once written, and a reinsertion taken in C1 is still offered when it
+  // is acknowledged.
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       if (phase_c1 && dec1_valid) begin
@@ -1493,6 +1638,13 @@ module wfq_row
       end
       if (land_split) begin
         assert (|free_rows);
+        assert (free_pointer == free_first);
+      end
+      if (phase_c0) begin
+        assert (hs_ins_written == hs_ins_valid);
+      end
+      if (phase_c0 && merge_found) begin
+        assert (popcount(merge_mask) == merge_count);
       end
       if (phase_c2 && hs_taken_secondary) begin
         assert (hs_ins_valid && (hs_ins_flow == front_y.flow));
@@ -1504,7 +1656,7 @@ module wfq_row
     if (core_reset) begin
       structure_empty <= 1'b1;
     end else if (phase_c2) begin
-      structure_empty <= !stored_least_valid;
+      structure_empty <= !(|stored_valid);
     end
   end
 

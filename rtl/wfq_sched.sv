@@ -92,6 +92,7 @@ module wfq_sched
   logic                   records_free;
 
   logic                   hs_ins_valid;
+  logic                   hs_ins_written;
   logic [FLOW_BITS-1:0]   hs_ins_flow;
   tag_t                   hs_ins_start;
   tag_t                   hs_ins_finish;
@@ -102,15 +103,24 @@ module wfq_sched
   tag_t                   enq_ins_finish;
   logic                   enq_ins_ready;
 
-  logic                   stored_least_valid;
-  tag_t                   stored_least;
-  logic                   pending_least_valid;
-  tag_t                   pending_least;
-  logic                   inflight_min_valid;
-  tag_t                   inflight_min_finish;
-  logic [VTIME_BITS-1:0]  vtime;
-  tag_t                   threshold;
-  logic                   age_tick;
+  // T goes out in one copy for each eight summary entries and one more for
+  // the summary's landing registers. Virtual time takes one least start tag
+  // for each 16 entries and two more, for the winner's row and the rows
+  // landing in the slot.
+  localparam int THRESHOLD_COPIES = (SUMMARY_ENTRIES + 7) / 8 + 1;
+  localparam int STAGE_NODES      = (SUMMARY_ENTRIES + 15) / 16;
+  localparam int STORED_TAGS      = STAGE_NODES + 2;
+
+  logic [STORED_TAGS-1:0]      stored_valid;
+  tag_t [STORED_TAGS-1:0]      stored_tags;
+  logic                        pending_least_valid;
+  tag_t                        pending_least;
+  logic                        inflight_min_valid;
+  tag_t                        inflight_min_finish;
+  logic [VTIME_BITS-1:0]       vtime;
+  tag_t                        threshold;
+  tag_t [THRESHOLD_COPIES-1:0] threshold_copies;
+  logic                        age_tick;
 
   logic [31:0]            grant_rdata_high;
   logic [31:0]            grant_rdata_low;
@@ -157,7 +167,10 @@ module wfq_sched
   // Decision loop
   // --------------------------------------------------------------------------
   wfq_row #(
-    .SUMMARY_ENTRIES (SUMMARY_ENTRIES)
+    .SUMMARY_ENTRIES  (SUMMARY_ENTRIES),
+    .THRESHOLD_COPIES (THRESHOLD_COPIES),
+    .STAGE_NODES      (STAGE_NODES),
+    .STORED_TAGS      (STORED_TAGS)
   ) u_row (
     .clk                 (clk),
     .core_reset          (core_reset),
@@ -165,6 +178,7 @@ module wfq_sched
     .slot_phase          (slot_phase),
     .decision_enable     (decision_enable),
     .threshold           (threshold),
+    .threshold_copies    (threshold_copies),
     .win_read_valid      (win_read_valid),
     .win_read_flow       (win_read_flow),
     .win_valid           (win_valid),
@@ -173,6 +187,7 @@ module wfq_sched
     .win_finish          (win_finish),
     .structure_empty     (structure_empty),
     .hs_ins_valid        (hs_ins_valid),
+    .hs_ins_written      (hs_ins_written),
     .hs_ins_flow         (hs_ins_flow),
     .hs_ins_start        (hs_ins_start),
     .hs_ins_finish       (hs_ins_finish),
@@ -182,27 +197,31 @@ module wfq_sched
     .enq_ins_start       (enq_ins_start),
     .enq_ins_finish      (enq_ins_finish),
     .enq_ins_ready       (enq_ins_ready),
-    .stored_least_valid  (stored_least_valid),
-    .stored_least        (stored_least),
+    .stored_valid        (stored_valid),
+    .stored_tags         (stored_tags),
     .pending_least_valid (pending_least_valid),
     .pending_least       (pending_least)
   );
 
-  wfq_vtime u_vtime (
+  wfq_vtime #(
+    .STORED_TAGS      (STORED_TAGS),
+    .THRESHOLD_COPIES (THRESHOLD_COPIES)
+  ) u_vtime (
     .clk                 (clk),
     .core_reset          (core_reset),
     .slot_phase          (slot_phase),
     .win_valid           (win_valid),
     .win_finish          (win_charged_finish),
     .grant_rdata_low     (grant_rdata_low),
-    .stored_least_valid  (stored_least_valid),
-    .stored_least        (stored_least),
+    .stored_valid        (stored_valid),
+    .stored_tags         (stored_tags),
     .pending_least_valid (pending_least_valid),
     .pending_least       (pending_least),
     .inflight_min_valid  (inflight_min_valid),
     .inflight_min_finish (inflight_min_finish),
     .vtime               (vtime),
     .threshold           (threshold),
+    .threshold_copies    (threshold_copies),
     .age_tick            (age_tick)
   );
 
@@ -233,6 +252,7 @@ module wfq_sched
     .records_free        (records_free),
     .win_charged_finish  (win_charged_finish),
     .hs_ins_valid        (hs_ins_valid),
+    .hs_ins_written      (hs_ins_written),
     .hs_ins_flow         (hs_ins_flow),
     .hs_ins_start        (hs_ins_start),
     .hs_ins_finish       (hs_ins_finish),

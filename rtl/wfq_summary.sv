@@ -6,79 +6,82 @@
 module wfq_summary
   import wfq_pkg::*;
 #(
-  parameter int SUMMARY_ENTRIES = 128
+  parameter int SUMMARY_ENTRIES  = 128,
+  parameter int THRESHOLD_COPIES = 17,
+  parameter int STAGE_NODES      = 4
 ) (
-  input  logic                    clk,
-  input  logic                    core_reset,
-  input  logic                    scan_en,
-  input  logic [2:0]              slot_phase,
+  input  logic                        clk,
+  input  logic                        core_reset,
+  input  logic                        scan_en,
+  input  logic [2:0]                  slot_phase,
 
   // Decision search, C0
-  input  logic                    decision_request,
-  input  tag_t                    threshold,
-  output logic                    decision_found,
-  output logic [ROW_PTR_BITS-1:0] decision_pointer,
-  output logic [ROW_ENTRIES-1:0]  decision_mask,
-  output tag_t                    winner_least,
-  output tag_t                    winner_second,
-  output logic                    winner_taken,
-  output logic [6:0]              winner_index,
+  input  logic                        decision_request,
+  input  tag_t [THRESHOLD_COPIES-1:0] threshold_copies,
+  output logic                        decision_found,
+  output logic [ROW_PTR_BITS-1:0]     decision_pointer,
+  output logic [ROW_ENTRIES-1:0]      decision_mask,
+  output tag_t                        winner_least,
+  output tag_t                        winner_second,
+  output logic                        winner_taken,
+  output logic [6:0]                  winner_index,
 
   // Insertion-target search, C0 and C1
-  input  tag_t                    search_finish,
-  output logic [6:0]              search_index,
-  output logic [4:0]              search_count,
-  output logic                    search_prev_valid,
-  output logic [4:0]              search_prev_count,
-  output logic                    search_next_valid,
-  output logic [4:0]              search_next_count,
-  output logic                    entries_full,
-  output logic                    entries_nearly_full,
+  input  tag_t                        search_finish,
+  output logic [6:0]                  search_index,
+  output logic [4:0]                  search_count,
+  output logic                        search_prev_valid,
+  output logic [4:0]                  search_prev_count,
+  output logic                        search_next_valid,
+  output logic [4:0]                  search_next_count,
+  output logic                        entries_full,
+  output logic                        entries_nearly_full,
 
   // Entry fetch, target or by index
-  input  logic                    fetch_by_index,
-  input  logic [6:0]              fetch_index,
-  output logic [ROW_PTR_BITS-1:0] fetch_pointer,
-  output logic [ROW_ENTRIES-1:0]  fetch_mask,
+  input  logic                        fetch_by_index,
+  input  logic [6:0]                  fetch_index,
+  output logic [ROW_PTR_BITS-1:0]     fetch_pointer,
+  output logic [ROW_ENTRIES-1:0]      fetch_mask,
 
   // Merge finder, C0
-  output logic                    merge_found,
-  output logic [6:0]              merge_index,
-  output logic [ROW_PTR_BITS-1:0] merge_pointer,
-  output logic [ROW_ENTRIES-1:0]  merge_mask,
+  output logic                        merge_found,
+  output logic [6:0]                  merge_index,
+  output logic [ROW_PTR_BITS-1:0]     merge_pointer,
+  output logic [ROW_ENTRIES-1:0]      merge_mask,
+  output logic [4:0]                  merge_count,
 
-  // Least start tag over the entries, C2
-  output logic                    tree_valid,
-  output tag_t                    tree_least,
+  // Least start tags over groups of 16 entries, C2
+  output logic [STAGE_NODES-1:0]      tree_valid,
+  output tag_t [STAGE_NODES-1:0]      tree_tags,
 
   // Landing, C2
-  input  logic                    land_valid,
-  input  logic                    land_split,
-  input  logic                    land_merge,
-  input  logic [6:0]              land_index,
-  input  logic                    p1_valid,
-  input  logic [6:0]              p1_index,
-  input  logic [ROW_PTR_BITS-1:0] p1_pointer,
-  input  logic                    p1_keep_head,
-  input  tag_t                    p1_head,
-  input  logic [ROW_ENTRIES-1:0]  p1_mask,
-  input  logic [4:0]              p1_count,
-  input  tag_t                    p1_least,
-  input  tag_t                    p1_second,
-  input  logic                    p2_valid,
-  input  logic [6:0]              p2_index,
-  input  logic [ROW_PTR_BITS-1:0] p2_pointer,
-  input  tag_t                    p2_head,
-  input  logic [ROW_ENTRIES-1:0]  p2_mask,
-  input  logic [4:0]              p2_count,
-  input  tag_t                    p2_least,
-  input  tag_t                    p2_second,
-  input  logic                    delete_valid,
-  input  logic [ROW_ENTRIES-1:0]  delete_mask,
-  input  logic [4:0]              delete_count,
-  input  tag_t                    delete_least,
-  input  tag_t                    delete_second,
-  input  tag_t                    delete_head
+  input  logic                        land_valid,
+  input  logic                        land_split,
+  input  logic                        land_merge,
+  input  logic [6:0]                  land_index,
+  input  logic                        p1_valid,
+  input  logic [6:0]                  p1_index,
+  input  logic [ROW_PTR_BITS-1:0]     p1_pointer,
+  input  logic                        p1_keep_head,
+  input  tag_t                        p1_head,
+  input  logic [ROW_ENTRIES-1:0]      p1_mask,
+  input  logic [4:0]                  p1_count,
+  input  tag_t                        p1_least,
+  input  tag_t                        p1_second,
+  input  logic                        p2_valid,
+  input  logic [6:0]                  p2_index,
+  input  logic [ROW_PTR_BITS-1:0]     p2_pointer,
+  input  tag_t                        p2_head,
+  input  logic [ROW_ENTRIES-1:0]      p2_mask,
+  input  logic [4:0]                  p2_count,
+  input  tag_t                        p2_least,
+  input  tag_t                        p2_second,
+  input  logic                        delete_valid,
+  input  logic [ROW_ENTRIES-1:0]      delete_mask,
+  input  logic [4:0]                  delete_count,
+  input  tag_t                        delete_least,
+  input  tag_t                        delete_second,
+  input  tag_t                        delete_head
 );
 
   localparam int N      = SUMMARY_ENTRIES;
@@ -181,16 +184,23 @@ module wfq_summary
   logic port2_eligible;
   logic delete_eligible;
 
-  assign port1_eligible  = at_or_before(owed_port1_least, threshold);
-  assign port2_eligible  = at_or_before(owed_port2_least, threshold);
-  assign delete_eligible = at_or_before(owed_delete_least, threshold);
+  // Each group of eight entries compares against its own copy of T, the
+  // landing registers against the last copy
+  localparam int THRESHOLD_GROUP = 8;
+
+  tag_t owed_threshold;
+
+  assign owed_threshold  = threshold_copies[THRESHOLD_COPIES-1];
+  assign port1_eligible  = at_or_before(owed_port1_least, owed_threshold);
+  assign port2_eligible  = at_or_before(owed_port2_least, owed_threshold);
+  assign delete_eligible = at_or_before(owed_delete_least, owed_threshold);
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
       eligible[e] = stored[e] && ((owed_port1[e] && port1_eligible) ||
                                   (owed_port2[e] && port2_eligible) ||
                                   (owed_delete[e] && delete_eligible) ||
-                                  (!start_owed[e] && at_or_before(landed_least[e], threshold)));
+                                  (!start_owed[e] && at_or_before(landed_least[e], threshold_copies[e / THRESHOLD_GROUP])));
     end
   end
 
@@ -223,8 +233,10 @@ module wfq_summary
     end
   end
 
+  // The pointer is left unqualified, because it is read only with the found
+  // bit, and the store address then carries one gate less.
   assign decision_found   = choice_found[0];
-  assign decision_pointer = {ROW_PTR_BITS{choice_found[0]}} & choice_pointer[0];
+  assign decision_pointer = choice_pointer[0];
   assign decision_mask    = {ROW_ENTRIES{choice_found[0]}} & choice_mask[0];
 
   // The winner's entry stays selected until the next decision search
@@ -345,83 +357,97 @@ module wfq_summary
   always_comb begin
     merge_pointer = '0;
     merge_mask    = '0;
+    merge_count   = '0;
     for (int e = 0; e < N; e++) begin
       merge_pointer = merge_pointer | ({ROW_PTR_BITS{merge_onehot[e]}} & entry_pointer[e]);
       merge_mask    = merge_mask | ({ROW_ENTRIES{merge_onehot[e]}} & entry_mask[e]);
+      merge_count   = merge_count | ({5{merge_onehot[e]}} & entry_count[e]);
     end
   end
 
   // --------------------------------------------------------------------------
   // Least-start tree
   // --------------------------------------------------------------------------
-  // Five levels in C1 with the winner's entry left out, two more in C2. The
-  // landed tags hold from C1 to the end of C2, so the result is exact for it.
-  logic [LEAVES-1:0] leaf_valid;
-  tag_t              leaf_tag [LEAVES];
-  logic              stage_valid [4];
-  tag_t              stage_tag   [4];
-  logic              level_valid [LEAVES];
-  tag_t              level_tag   [LEAVES];
+  // Entries go in groups of four. In C0 each group is ordered from the tags
+  // that land at its end, and the first two places are registered. In C1 a
+  // group whose first is the winner's entry offers its second, and a
+  // four-way node over four groups gives one node for each 16 entries.
+  // Virtual time takes the nodes in C2. The landed tags hold from C1 to the
+  // end of C2, so the result is exact for it. A four-way node orders its
+  // tags by their six pairwise compares, which within the tag window equals
+  // two levels of minimums.
+  localparam int GROUPS = (N + 3) / 4;
+
+  logic [4*GROUPS-1:0]      order_valid;
+  tag_t [4*GROUPS-1:0]      order_tag;
+  tag_t [4*GROUPS-1:0]      landed_tag;
+  logic [4*GROUPS-1:0]      winner_leaf;
+  logic [3:0]               group_first  [GROUPS];
+  logic [3:0]               group_second [GROUPS];
+  logic [4*STAGE_NODES-1:0] group_valid;
+  tag_t [4*STAGE_NODES-1:0] group_least;
 
   always_comb begin
-    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+    for (int leaf = 0; leaf < 4 * GROUPS; leaf++) begin
       if (leaf < N) begin
-        leaf_valid[leaf] = stored[leaf] && !(winner_taken && winner_onehot[leaf]);
-        leaf_tag[leaf]   = landed_least[leaf];
+        order_valid[leaf] = stored[leaf];
+        order_tag[leaf]   = entry_least[leaf];
+        landed_tag[leaf]  = landed_least[leaf];
+        winner_leaf[leaf] = winner_taken && winner_onehot[leaf];
       end else begin
-        leaf_valid[leaf] = 1'b0;
-        leaf_tag[leaf]   = '0;
+        order_valid[leaf] = 1'b0;
+        order_tag[leaf]   = '0;
+        landed_tag[leaf]  = '0;
+        winner_leaf[leaf] = 1'b0;
       end
     end
   end
 
+  order_t entry_order [GROUPS];
+
   always_comb begin
-    for (int leaf = 0; leaf < LEAVES; leaf++) begin
-      level_valid[leaf] = leaf_valid[leaf];
-      level_tag[leaf]   = leaf_tag[leaf];
-    end
-    for (int width = LEAVES / 2; width >= 4; width = width / 2) begin
-      for (int node = 0; node < width; node++) begin
-        if (!level_valid[2*node]) begin
-          level_tag[node] = level_tag[2*node+1];
-        end else if (!level_valid[2*node+1]) begin
-          level_tag[node] = level_tag[2*node];
-        end else begin
-          level_tag[node] = tag_min(level_tag[2*node], level_tag[2*node+1]);
-        end
-        level_valid[node] = level_valid[2*node] || level_valid[2*node+1];
-      end
+    for (int group = 0; group < GROUPS; group++) begin
+      entry_order[group] = order_of_four(order_valid[4*group +: 4], order_tag[4*group +: 4]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int node = 0; node < 4; node++) begin
-      stage_valid[node] <= level_valid[node];
-      stage_tag[node]   <= level_tag[node];
+    if (slot_phase[0]) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_first[group]  <= entry_order[group].first;
+        group_second[group] <= entry_order[group].second;
+      end
     end
   end
 
-  logic pair_valid [2];
-  tag_t pair_tag   [2];
-
   always_comb begin
-    for (int node = 0; node < 2; node++) begin
-      pair_valid[node] = stage_valid[2*node] || stage_valid[2*node+1];
-      if (!stage_valid[2*node]) begin
-        pair_tag[node] = stage_tag[2*node+1];
-      end else if (!stage_valid[2*node+1]) begin
-        pair_tag[node] = stage_tag[2*node];
-      end else begin
-        pair_tag[node] = tag_min(stage_tag[2*node], stage_tag[2*node+1]);
+    for (int group = 0; group < 4 * STAGE_NODES; group++) begin
+      group_valid[group] = 1'b0;
+      group_least[group] = '0;
+      if (group < GROUPS) begin
+        logic [3:0] pick;
+        pick = group_first[group];
+        if (|(group_first[group] & winner_leaf[4*group +: 4])) begin
+          pick = group_second[group];
+        end
+        group_valid[group] = |pick;
+        group_least[group] = pick_tag(pick, landed_tag[4*group +: 4]);
       end
     end
-    tree_valid = pair_valid[0] || pair_valid[1];
-    if (!pair_valid[0]) begin
-      tree_least = pair_tag[1];
-    end else if (!pair_valid[1]) begin
-      tree_least = pair_tag[0];
-    end else begin
-      tree_least = tag_min(pair_tag[0], pair_tag[1]);
+  end
+
+  logic [3:0] node_first [STAGE_NODES];
+
+  always_comb begin
+    for (int node = 0; node < STAGE_NODES; node++) begin
+      node_first[node] = order_of_four(group_valid[4*node +: 4], group_least[4*node +: 4]).first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int node = 0; node < STAGE_NODES; node++) begin
+      tree_valid[node] <= |group_valid[4*node +: 4];
+      tree_tags[node]  <= pick_tag(node_first[node], group_least[4*node +: 4]);
     end
   end
 

@@ -37,6 +37,7 @@ module wfq_tag
 
   // Insertions
   output logic                   hs_ins_valid,
+  output logic                   hs_ins_written,
   output logic [FLOW_BITS-1:0]   hs_ins_flow,
   output logic [TAG_BITS-1:0]    hs_ins_start,
   output logic [TAG_BITS-1:0]    hs_ins_finish,
@@ -528,7 +529,8 @@ module wfq_tag
     end
   end
 
-  assign hs_ins_valid = hs_out_valid && (hs_out_written || (!slot_phase[0] && (write_index == hs_out_index)));
+  assign hs_ins_valid   = hs_out_valid && (hs_out_written || (!slot_phase[0] && (write_index == hs_out_index)));
+  assign hs_ins_written = hs_out_valid && hs_out_written;
 
   // --------------------------------------------------------------------------
   // Head-status write, low half in C2
