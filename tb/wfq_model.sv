@@ -70,6 +70,7 @@ class wfq_model;
   longint    grant_count;
   int        floor_inflight_events;
   int        floor_stored_events;
+  int        restarts_at_v;
   int        age_ticks;
   longint    crossing_count;
   int        unchecked;
@@ -153,6 +154,7 @@ class wfq_model;
     grant_count           = 0;
     floor_inflight_events = 0;
     floor_stored_events   = 0;
+    restarts_at_v         = 0;
     age_ticks             = 0;
     crossing_count        = 0;
     unchecked             = 0;
@@ -465,6 +467,8 @@ class wfq_model;
       flow_count--;
     end
     else begin
+      if (tag_lt(record.finish, vtag()))
+        restarts_at_v++;
       insert(flow, tag_max(vtag(), record.finish), length, record.recip, cycle, record.finish_high, 1'b0,
              record.known);
       by_enqueue[flow] = 1'b0;

@@ -145,6 +145,7 @@ module wfq_tb;
   int        flow_length     [FLOWS];
   int        refill_offset   [FLOWS];
   int        refill_length   [FLOWS];
+  int        refill_gap      [FLOWS];
   longint    port_edge       [FLOWS];
   longint    last_grant_edge [FLOWS];
   int        max_interval    [FLOWS];
@@ -275,6 +276,7 @@ module wfq_tb;
       granted[f]         = 0;
       refill_offset[f]   = -1;
       refill_length[f]   = 0;
+      refill_gap[f]      = -1;
       flow_length[f]     = 0;
       port_edge[f]       = 0;
       last_grant_edge[f] = 0;
@@ -344,10 +346,11 @@ module wfq_tb;
   endfunction
 
   function automatic void on_grant();
-    int    flow;
-    int    predicted;
-    int    offender;
-    string reason;
+    int        flow;
+    int        predicted;
+    int        offender;
+    string     reason;
+    enq_item_t refill_item;
 
     flow = int'(qm_gnt_flow);
     if (trace)
@@ -411,6 +414,17 @@ module wfq_tb;
       max_interval[flow] = int'(cycle - last_grant_edge[flow]);
     last_grant_edge[flow] = cycle;
     hs_queue.push_back({10'(flow), 64'(cycle + random_range(hs_delay_min, hs_delay_max))});
+
+    // New-flow enqueue timed from the empty status, which may share its cycle
+    if (refill_gap[flow] >= 0) begin
+      refill_item.flow       = 10'(flow);
+      refill_item.length     = 14'(refill_length[flow]);
+      refill_item.new_flow   = 1'b1;
+      refill_item.depth      = 32'd1;
+      refill_item.not_before = hs_queue[$].due + 64'(refill_gap[flow]);
+      enq_fifo.push_front(refill_item);
+      refill_gap[flow] = -1;
+    end
   endfunction
 
   function automatic void on_head_status();
@@ -507,11 +521,19 @@ module wfq_tb;
       gnt_valid_before = qm_gnt_valid;
       gnt_stalled_flow = qm_gnt_flow;
 
-      // Enqueue, head status, credits
-      if (qm_enq_valid && qm_enq_ready && enq_driving)
-        on_enqueue();
-      if (qm_hs_valid)
+      // Enqueue, head status, credits. A status meeting a new-flow enqueue of
+      // its flow is taken first.
+      if (qm_hs_valid && qm_enq_valid && qm_enq_ready && enq_driving && qm_enq_new_flow &&
+          qm_enq_flow == qm_hs_flow) begin
         on_head_status();
+        on_enqueue();
+      end
+      else begin
+        if (qm_enq_valid && qm_enq_ready && enq_driving)
+          on_enqueue();
+        if (qm_hs_valid)
+          on_head_status();
+      end
       if (mac_credit_valid)
         credits_given += mac_credit_count;
 
@@ -1266,6 +1288,259 @@ module wfq_tb;
     check_all_granted();
     check_status_count();
     check_grant_counter();
+
+    fill_to_bound();
+  endtask
+
+  // ===========================================================================
+  // Fill, continued: sublists alternating 1 and 16 up to the bound
+  // ===========================================================================
+  // Flows that hold a start tag ahead of V stay in the structure while the
+  // flows at V between them are taken in finish order. Each full row is split
+  // by one insertion, its upper half filled to 16 and its lower half emptied
+  // down to one flow, from the first row to the last, which leaves 44
+  // sublists of 1 and 16 in turn.
+  localparam int BOUND_ROWS     = 22;
+  localparam int BOUND_SLOTS    = 24;
+  localparam int BOUND_SPACING  = 16;
+  localparam int BOUND_ROW_SPAN = BOUND_SLOTS * BOUND_SPACING;
+  localparam int BOUND_AT_V     = 7;
+  localparam int LEAD_LENGTH    = 1600;
+  localparam int KEEPER_LENGTH  = 900;
+  localparam int MOVE_LENGTH    = 15000;
+
+  bit          bound_taken [FLOWS];
+  logic [18:0] bound_base;
+
+  // An idle flow whose new-flow enqueue would start at V
+  function automatic int take_flow_at_v();
+    for (int f = 0; f < FLOWS; f++)
+      if (!bound_taken[f] && !model.active[f] && !flow_queued(f) && model.enqueue_known(f) &&
+          model.enqueue_start(f) == model.vtag()) begin
+        bound_taken[f] = 1'b1;
+        return f;
+      end
+    fail("no idle flow left whose start tag is V");
+    return 0;
+  endfunction
+
+  function automatic logic [18:0] finish_for(int flow, logic [18:0] start, int length);
+    return start + wfq_model::increment(14'(length), model.recip[flow]);
+  endfunction
+
+  // Shortest frame that gives the flow a finish tag at or after the target
+  function automatic int length_for(int flow, logic [18:0] target);
+    logic [18:0] start;
+    int          needed;
+    int          length;
+    start  = model.enqueue_start(flow);
+    needed = int'(19'(target - start));
+    if (needed < 8 || needed > 131000) begin
+      fail($sformatf("finish target %0d out of reach of flow %0d starting at %0d", target, flow, start));
+      return 1;
+    end
+    length = needed * 512 / int'(model.recip[flow]);
+    if (length < 1)
+      length = 1;
+    while (length < 16383 && wfq_model::tag_lt(finish_for(flow, start, length), target))
+      length++;
+    while (length > 1 && !wfq_model::tag_lt(finish_for(flow, start, length - 1), target))
+      length--;
+    return length;
+  endfunction
+
+  function automatic logic [18:0] bound_target(int row, int slot);
+    return bound_base + 19'(BOUND_ROW_SPAN * row + BOUND_SPACING * slot);
+  endfunction
+
+  task automatic enqueue_at(int flow, logic [18:0] target, int depth = 1);
+    enqueue(flow, length_for(flow, target), 1'b1, depth);
+  endtask
+
+  // A flow at V inserted at the target, then granted alone
+  task automatic probe_at(logic [18:0] target);
+    int flow;
+    int earlier;
+    flow   = take_flow_at_v();
+    earlier = granted[flow];
+    enqueue_at(flow, target);
+    wait_enqueues(200);
+    wait_cycles(30);
+    paced_grants(1);
+    if (granted[flow] != earlier + 1)
+      fail($sformatf("flow %0d at V inserted at finish %0d not granted alone", flow, target));
+  endtask
+
+  task automatic fill_to_bound();
+    int          anchor;
+    int          slot_flow[BOUND_ROWS][BOUND_SLOTS];
+    int          grants_before[FLOWS];
+    int          first;
+    int          count;
+    int          spent;
+    logic [18:0] lead_start;
+    logic [18:0] keeper_start;
+
+    burn_credits(1000, 1023);
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    for (int f = 0; f < FLOWS; f++) begin
+      bound_taken[f]   = 1'b0;
+      flow_length[f]   = 0;
+      grants_before[f] = granted[f];
+    end
+
+    // Roles by slot: flows at V in slots 0 to 6, a leading keeper in slot 7,
+    // then leading flows, eight above, one that splits the row and seven
+    // that fill its upper half. The anchor takes the last row's slot 15.
+    anchor = take_flow_at_v();
+    for (int row = 0; row < BOUND_ROWS; row++)
+      for (int slot = 0; slot < BOUND_SLOTS; slot++)
+        slot_flow[row][slot] = (slot < BOUND_AT_V) ? take_flow_at_v() : -1;
+
+    // Leading flows granted once from V, so that their last finish tags lead
+    // V. The anchor stays at V with the latest finish and holds V back. The
+    // keepers of the first two rows lead by less.
+    enqueue(anchor, 16383);
+    count = 0;
+    for (int row = 0; row < BOUND_ROWS; row++)
+      for (int slot = BOUND_AT_V; slot < BOUND_SLOTS; slot++)
+        if (row == BOUND_ROWS - 1 && slot == 15)
+          slot_flow[row][slot] = anchor;
+        else begin
+          slot_flow[row][slot] = take_flow_at_v();
+          enqueue(slot_flow[row][slot], (row < 2 && slot == 7) ? KEEPER_LENGTH : LEAD_LENGTH);
+          count++;
+        end
+    wait_enqueues(8000);
+    wait_cycles(60);
+    first = int'(gnt_transfers);
+    credit_pending += count;
+    while (gnt_transfers < first + count && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+    check_vtime("after the lead grants");
+    lead_start   = model.enqueue_start(slot_flow[0][8]);
+    keeper_start = model.enqueue_start(slot_flow[0][7]);
+    note($sformatf("bound: %0d flows lead V %0d by %0d units, two keepers by %0d", count, model.vtag(),
+                   model.distance(lead_start), model.distance(keeper_start)));
+    bound_base = lead_start + 19'd100;
+
+    // Full rows in ascending finish order
+    for (int row = 0; row < BOUND_ROWS; row++) begin
+      for (int slot = 0; slot < 16; slot++)
+        if (slot_flow[row][slot] != anchor)
+          enqueue_at(slot_flow[row][slot], bound_target(row, slot));
+      if (enq_fifo.size() > 32)
+        wait_enqueues(2000);
+    end
+    wait_enqueues(4000);
+    wait_cycles(60);
+    check_status_count();
+
+    // Two flows at V that finish after all others split the last row. They
+    // stay, with the anchor, until the drain.
+    for (int i = 0; i < 2; i++)
+      enqueue(take_flow_at_v(), 16383);
+    wait_enqueues(200);
+    wait_cycles(30);
+
+    // Split, upper half to 16, lower half down to its keeper
+    for (int row = 0; row < BOUND_ROWS; row++) begin
+      for (int slot = 16; slot < BOUND_SLOTS; slot++)
+        enqueue_at(slot_flow[row][slot], bound_target(row, slot));
+      wait_enqueues(400);
+      wait_cycles(60);
+      paced_grants(BOUND_AT_V, BOUND_AT_V, 30);
+      for (int slot = 0; slot < BOUND_AT_V; slot++)
+        if (granted[slot_flow[row][slot]] != grants_before[slot_flow[row][slot]] + 1)
+          fail($sformatf("row %0d: flow %0d at V not granted", row, slot_flow[row][slot]));
+    end
+    check_status_count();
+    check_vtime("with sublists at the bound");
+    note($sformatf("bound: %0d flows held, V %0d, leading starts %0d units ahead", model.flow_count, model.vtag(),
+                   model.distance(lead_start)));
+
+    // V moved past the first two keepers. The first is taken, which owes a
+    // merge of the first two sublists. The second is taken in the slot in
+    // which that merge lands, so its emptied sublist moves down into the
+    // second entry as the merge lands. Flows at V arrive for later
+    // sublists meanwhile, one per slot.
+    while (!wfq_model::tag_le(keeper_start, model.vtag()) && errors < 20) begin
+      enqueue(take_flow_at_v(), MOVE_LENGTH);
+      wait_enqueues(200);
+      wait_cycles(30);
+      paced_grants(1);
+    end
+    first = int'(gnt_transfers);
+    credit_pending += 1;
+    spent = 0;
+    while (!qm_gnt_valid && spent < 100) begin
+      wait_cycles(1);
+      spent++;
+    end
+    credit_pending += 1;
+    for (int i = 0; i < 4; i++) begin
+      enqueue_at(take_flow_at_v(), bound_target(8 + i, 7) + 19'd8);
+      wait_cycles(3);
+    end
+    wait_enqueues(200);
+    wait_cycles(30);
+    for (int row = 0; row < 2; row++)
+      if (granted[slot_flow[row][7]] != grants_before[slot_flow[row][7]] + 2)
+        fail($sformatf("keeper %0d of row %0d not granted", slot_flow[row][7], row));
+    paced_grants(4);
+
+    // One flow at V into each sublist in turn, granted alone with its start
+    // tag equal to the threshold. The second pass has V in the other half of
+    // its 2^11 window.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int row = 0; row < BOUND_ROWS; row++) begin
+        if (row > 1)
+          probe_at(bound_target(row, 7) + 19'd8);
+        probe_at(bound_target(row, 16) + 19'd8);
+      end
+      while (pass == 0 && !(model.vtag()[10] && model.vtag()[9:0] < 10'd600) && errors < 20) begin
+        enqueue(take_flow_at_v(), MOVE_LENGTH);
+        wait_enqueues(200);
+        wait_cycles(30);
+        paced_grants(1);
+      end
+    end
+
+    // Three flows at V around each sublist boundary. The first goes to the end
+    // of the sublist below the boundary, the second into the sublist above,
+    // and the third into the sublist below ahead of the first, which moves
+    // the first across the boundary.
+    for (int row = 2; row < BOUND_ROWS; row++) begin
+      enqueue_at(take_flow_at_v(), bound_target(row - 1, 22) + 19'd8);
+      wait_enqueues(200);
+      wait_cycles(30);
+      enqueue_at(take_flow_at_v(), bound_target(row, 7) + 19'd8);
+      wait_enqueues(200);
+      wait_cycles(30);
+      enqueue_at(take_flow_at_v(), bound_target(row - 1, 21) + 19'd8);
+      wait_enqueues(200);
+      wait_cycles(30);
+      paced_grants(3);
+    end
+    check_vtime("after the probes at the bound");
+    note($sformatf("bound: probes done, V %0d, leading starts %0d units ahead", model.vtag(),
+                   model.distance(lead_start)));
+    if (model.distance(lead_start) <= 0)
+      fail("leading flows no longer ahead of V");
+
+    // Drain in finish order
+    credit_pending += model.flow_count;
+    wait_drained(8000);
+    wait_cycles(30);
+    check_all_granted();
+    check_status_count();
+    if (model.vtime_known)
+      check_vtime("after the drain from the bound");
   endtask
 
   // ===========================================================================
@@ -1448,6 +1723,10 @@ module wfq_tb;
   // ===========================================================================
   task automatic test_refill();
     int target;
+    int flow;
+    int first;
+    int worst;
+    int spent;
     longint limit;
     check_mode   = CHECK_EXACT;
     hs_delay_min = 2;
@@ -1531,6 +1810,42 @@ module wfq_tb;
     check_vtime("after the refills");
     wait_drained(500);
     wait_cycles(20);
+    check_all_granted();
+
+    // A new-flow enqueue in the cycle of its flow's empty status, or up to
+    // three cycles later, in each slot phase. A context read that meets the
+    // status write in its C2 does not wait, so the flow is eligible within
+    // the limit.
+    worst = 0;
+    for (int delay = 1; delay <= 3; delay++)
+      for (int gap = 0; gap <= 3; gap++) begin
+        flow         = 640 + 4 * delay + gap;
+        hs_delay_min = delay;
+        hs_delay_max = delay;
+        enqueue(flow, 300);
+        wait_enqueues(100);
+        wait_cycles(30);
+        first              = granted[flow];
+        refill_gap[flow]    = gap;
+        refill_length[flow] = 300;
+        credit_pending += 2;
+        spent = 0;
+        while (granted[flow] < first + 2 && spent < 200) begin
+          wait_cycles(1);
+          spent++;
+        end
+        if (granted[flow] < first + 2)
+          fail($sformatf("flow %0d refilled %0d cycles after its empty status not granted", flow, gap));
+        note($sformatf("refill %0d cycles after the empty status %0d cycles after the grant: eligible latency %0d",
+                       gap, delay, latency_last));
+        if (latency_last > worst)
+          worst = latency_last;
+        wait_drained(200);
+        wait_cycles(20 + delay);
+      end
+    if (worst > LATENCY_LIMIT)
+      fail($sformatf("refill eligible latency %0d cycles, the limit is %0d", worst, LATENCY_LIMIT));
+    check_vtime("after the refills at the status");
     check_all_granted();
   endtask
 
@@ -1670,6 +1985,55 @@ module wfq_tb;
     check_mode  = CHECK_NONE;
     credit_auto = 1'b1;
     wait_drained(2000);
+    wait_cycles(20);
+    check_all_granted();
+
+    // Three flows of share 2/3 (R = 6) sum to twice the port rate. They fall
+    // behind V by half a frame each round, and each reinsertion restarts from
+    // V. Paced and exact with one and with two grants outstanding, then
+    // drained and read back.
+    burn_credits(900, 931);
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    model.restarts_at_v = 0;
+    for (int f = 50; f < 53; f++) begin
+      set_weight(f, 6);
+      flow_length[f] = 4000 + 1000 * (f - 50);
+      enqueue(f, flow_length[f], 1'b1, 400);
+    end
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(30);
+    hs_delay_min = 8;
+    hs_delay_max = 8;
+    paced_grants(30, 2, 30);
+    check_vtime("after paced grants to shares above the port rate");
+    note($sformatf("shares above the port rate: %0d reinsertions restarted at V", model.restarts_at_v));
+    if (model.restarts_at_v < 40)
+      fail($sformatf("only %0d reinsertions of flows behind V", model.restarts_at_v));
+    for (int f = 50; f < 53; f++)
+      truncate(f);
+    paced_grants(3);
+    wait_drained(400);
+    wait_cycles(20);
+    for (int f = 50; f < 53; f++)
+      check_context_high(f);
+
+    // The same shares at full rate, with relaxed checks
+    check_mode   = CHECK_RELAXED;
+    hs_delay_min = 1;
+    hs_delay_max = 8;
+    for (int f = 50; f < 53; f++)
+      enqueue(f, flow_length[f], 1'b1, 400);
+    credit_auto  = 1'b1;
+    wait_cycles(1500);
+    for (int f = 50; f < 53; f++) begin
+      truncate(f);
+      flow_length[f] = 0;
+    end
+    wait_drained(400);
     wait_cycles(20);
     check_all_granted();
   endtask
@@ -1929,6 +2293,42 @@ module wfq_tb;
     check_grant_counter();
     check_register(REG_CREDITS, 32'(credits_given - gnt_transfers), 32'h0000_0FFF, "CREDITS");
     check_all_granted();
+
+    // Weight writes racing the grants and empty statuses of their flows at
+    // full rate, one deep flow and two that go idle and return at once. The
+    // writes meet grant reads and empty-status writes of their flows in
+    // varying cycles. Each flow then holds the last weight written.
+    check_mode      = CHECK_NONE;
+    hs_delay_min    = 1;
+    hs_delay_max    = 3;
+    flow_length[45] = 600;
+    enqueue(45, 600, 1'b1, 100000);
+    auto_flow_low   = 46;
+    auto_flow_high  = 47;
+    auto_len_min    = 64;
+    auto_len_max    = 600;
+    auto_depth      = 1;
+    auto_enq        = 1'b1;
+    credit_auto     = 1'b1;
+    for (int i = 0; i < 36; i++) begin
+      flow = (i % 4 == 0) ? 45 : 46 + i % 2;
+      set_weight(flow, 64 + 29 * i);
+      wait_cycles(i % 7);
+    end
+    auto_enq = 1'b0;
+    truncate(45);
+    wait_drained(2000);
+    wait_cycles(20);
+    for (int f = 45; f < 48; f++) begin
+      check_register(16'h1000 + 16'(4 * f), 32'(model.recip[f]), 32'hFFFF_FFFF, $sformatf("WEIGHT of flow %0d", f));
+      ring_read(16'h2004 + 16'(8 * f), value);
+      if (value[11:0] != model.recip[f] || ^value != 1'b0)
+        fail($sformatf("CTX_HIGH of flow %0d reads 0x%08h after the racing writes, weight %0d", f, value,
+                       model.recip[f]));
+    end
+    check_register(REG_ERRORS, 32'd0, 32'h0000_00FF, "parity errors after the racing writes");
+    check_status_count();
+    check_all_granted();
   endtask
 
   task automatic wait_ring_idle(int count);
@@ -2009,6 +2409,27 @@ module wfq_tb;
     check_register(REG_ERRORS, 32'(protocol) << 8, 32'h00FF_FFFF, "ERRORS after clearing parity");
 
     wait_drained(200);
+
+    // Parity counter saturates: a deep flow whose high half has a wrong parity
+    // bit, read by its enqueue and by each of its grants
+    flow     = 310;
+    bad_high = model.high_word(flow) ^ 32'h8000_0000;
+    ring_write(16'h2004 + 16'(8 * flow), bad_high);
+    flow_length[flow] = 200;
+    enqueue(flow, 200, 1'b1, 300);
+    wait_enqueues(100);
+    credit_pending += 300;
+    while (granted[flow] < 300 && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_drained(200);
+    wait_cycles(10);
+    flow_length[flow] = 0;
+    check_register(REG_ERRORS, (32'(protocol) << 8) | 32'd255, 32'h00FF_FFFF,
+                   "ERRORS with the parity counter saturated");
+    check_context_high(flow);
+    ring_write(REG_ERRORS, 32'h0000_00FF);
+    check_register(REG_ERRORS, 32'(protocol) << 8, 32'h00FF_FFFF,
+                   "ERRORS after clearing the saturated parity count");
 
     // Credit overflow: exactly full, then one more
     credit_pending = 4095 - int'(credits_given - gnt_transfers);
@@ -2435,7 +2856,7 @@ module wfq_tb;
     case (test_name)
       "workload":   limit_cycles = 30000;
       "latency":    limit_cycles = 5000;
-      "fill":       limit_cycles = 50000;
+      "fill":       limit_cycles = 80000;
       "few_flows":  limit_cycles = 20000;
       "deep_flows": limit_cycles = 30000;
       "refill":     limit_cycles = 30000;
