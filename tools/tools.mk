@@ -46,7 +46,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath flow/config.mk) \
             WORK_HOME=$(abspath $(FLOW_WORK)) \
             OPENROAD_EXE=$(LAYPNR) \
-            POST_DETAIL_ROUTE_TCL=$(abspath tools/route_finish.tcl) \
+            POST_DETAIL_ROUTE_TCL=$(abspath tools/route_post.tcl) \
             DETAILED_ROUTE_ARGS="$(ROUTER_DETAIL_ARGS)" \
             NUM_CORES=$(NUM_CORES)
 

@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# route_post.tcl
+# Routed database: markers mended, timing repaired on extracted wires
+# ----------------------------------------------------------------------------
+
+# Nets that still carry a marker lose their wires and are routed again
+# around the wires that stand, without timing, which lets the few nets take
+# any free track; three rounds at most.
+proc mend_markers {report} {
+  set remaining [finish_route]
+  puts "route: $remaining markers left after finish_route"
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    detailed_route -check_only -output_drc $report -verbose 0
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set markers [regexp -all {violation type} $text]
+    set names   [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
+    puts "route: round $round, $markers markers on [llength $names] nets"
+    if {$markers == 0} {
+      return 0
+    }
+    foreach item $names {
+      set net [$block findNet [string range $item 4 end]]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -droute_end_iter 64 -verbose 0 -spread_off_track -no_timing
+  }
+  detailed_route -check_only -output_drc $report -verbose 0
+  set file [open $report]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
+  return $markers
+}
+
+set report $::env(REPORTS_DIR)/5_route_markers.rpt
+mend_markers $report
+
+# ----------------------------------------------------------------------------
+# Timing ECO on extracted parasitics
+# ----------------------------------------------------------------------------
+# Placement and global-route parasitics miss the detailed wires: hold at the
+# macro inputs, where the macros' own clock buffers add wire, was 40 ps short
+# on the first extraction. Setup and hold are repaired at both corners on
+# extracted wires, and each round is routed and extracted again.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -extract_args [list -ext_model_file $rules] \
+  -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN)
+
+puts "route: [mend_markers $report] markers at the end"
