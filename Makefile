@@ -149,7 +149,7 @@ FINAL_GDS := $(RESULTS)/6_final.gds
 
 CTS_SCRIPTS   := flow/config.mk flow/padding.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/vt_cap.tcl
 GRT_SCRIPTS   := flow/config.mk flow/padding.tcl flow/grt_post.tcl flow/vt_cap.tcl
-ROUTE_SCRIPTS := flow/config.mk tools/tools.mk tools/route_finish.tcl
+ROUTE_SCRIPTS := flow/config.mk tools/tools.mk tools/route_post.tcl
 FINAL_SCRIPTS := flow/config.mk flow/final_pre.tcl
 
 $(STAMPS)/cts.sha: FORCE $(PLACE_DB)
@@ -181,12 +181,28 @@ $(FINAL_DEF): $(STAMPS)/final.sha
 $(FINAL_GDS): $(FINAL_DEF)
 	$(call run-flow,gds,$(FLOW_WORK)/gds.log)
 
+# Extracted timing of the routed layout at both corners
+ROUTED_SUMMARY := $(FLOW_WORK)/reports/routed_summary.txt
+SLOW_LIBS       = $(foreach kind,$(CELL_LIB_KINDS),$(foreach vt,L SL,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)VT_SS_nldm_2*.lib*)))) \
+                  $(DESIGN_MACRO_LIBS)
+FAST_LIBS       = $(foreach kind,$(CELL_LIB_KINDS),$(foreach vt,L SL,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)VT_FF_nldm_2*.lib*)))) \
+                  $(DESIGN_MACRO_LIBS)
+
+$(ROUTED_SUMMARY): $(ROUTE_DB) flow/report_routed.tcl $(FUNC_SDC)
+	ROUTED_DB=$(abspath $(ROUTE_DB)) REPORT_DIR=$(abspath $(FLOW_WORK)/reports) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FLOW_HOME=$(FLOW_HOME) \
+	$(call run-layout-script,flow/report_routed.tcl,$(FLOW_WORK)/report_routed.log)
+	@cat $@
+
 cts: $(CTS_DB)
 grt: $(GRT_DB)
-route: $(ROUTE_DB)
+route: $(ROUTE_DB) $(ROUTED_SUMMARY)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
-.PHONY: cts grt route final
+check-routed-slack: $(ROUTED_SUMMARY)
+	python3 scripts/check_placed_slack.py --stage routed --summary $(ROUTED_SUMMARY)
+
+.PHONY: cts grt route final check-routed-slack
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -197,7 +213,8 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(CHECK_ARGS)
 
 # A copy of the placed layout with a cell moved into the keep-out, a store
-# macro turned R180 and a MAC pin moved north; the check must refuse each
+# macro turned R180, a MAC pin moved north and the AO and OA cells turned
+# SLVT; the check must refuse each
 # fault by name, so a crash of the check does not count as a refusal.
 CHECK_ARGS = --config flow/config.mk --outline $(RESULTS)/outline.txt \
              --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(DESIGN_MACRO_LEFS) \
@@ -210,26 +227,41 @@ check-floorplan-fails: $(PLACED_DEF)
 	  cat $(CHECK_DIR)/broken.log; echo "check-floorplan-fails: the check passed a broken layout"; exit 1; \
 	fi
 	@grep FAIL $(CHECK_DIR)/broken.log
-	@for name in "keep-out cells" "macro orientation" "pin sides"; do \
+	@for name in "keep-out cells" "macro orientation" "pin sides" "Vt mix"; do \
 	  grep -q "^FAIL $$name" $(CHECK_DIR)/broken.log || { echo "check-floorplan-fails: no failure for $$name"; exit 1; }; \
 	done
 	@echo "check-floorplan-fails: the check refused the broken layout, as it must"
 
+# The same targets held to the final layout. The flow removes the keep-out's
+# routing blockages after routing, so there the check looks for shapes alone.
+check-final: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --routed $(CHECK_ARGS)
+
+.PHONY: check-final
+
 # ----------------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the routed netlist with the RTL
 # ----------------------------------------------------------------------------
-# The placed netlist holds the scan flops, stitched. scan_en is held low, and
-# the scan outputs, tied low in the RTL, are left out of both designs.
+# The routed netlist holds the scan flops, stitched, the clock tree and the
+# repair and hold cells. scan_en is held low, and the scan outputs, tied low
+# in the RTL, are left out of both designs. The placed netlist is written too,
+# for the scan check.
 EQUIV_DIR      := $(BUILD)/equiv
 PLACED_NETLIST := $(EQUIV_DIR)/$(DESIGN_TOP).placed.v
+ROUTED_NETLIST := $(EQUIV_DIR)/$(DESIGN_TOP).routed.v
 EQUIV_NETLIST  := $(EQUIV_DIR)/$(DESIGN_TOP).checked.v
 EQUIV_CLOCKS   := clk ring_clk
 EQUIV_HELD     := scan_en=0
 EQUIV_REMOVED  := scan_out
 EQUIV_LIBS      = $(PLACE_REPORT_LIBS)
 
-$(EQUIV_NETLIST): $(PLACE_DB) flow/write_netlist.tcl
-	$(call write-layout-netlist,$(PLACE_DB),$(PLACED_NETLIST),$@,$(EQUIV_REMOVED),$(EQUIV_DIR)/write_netlist.log)
+$(EQUIV_NETLIST): $(ROUTE_DB) flow/write_netlist.tcl
+	$(call write-layout-netlist,$(ROUTE_DB),$(ROUTED_NETLIST),$@,$(EQUIV_REMOVED),$(EQUIV_DIR)/write_netlist.log)
+
+$(ROUTED_NETLIST): $(EQUIV_NETLIST) ;
+
+$(PLACED_NETLIST): $(PLACE_DB) flow/write_netlist.tcl
+	$(call write-layout-netlist,$(PLACE_DB),$@,$(EQUIV_DIR)/placed.checked.v,$(EQUIV_REMOVED),$(EQUIV_DIR)/write_placed.log)
 
 equiv: $(EQUIV_NETLIST) $(NETLIST)
 	$(call prepare-equivalence,$(EQUIV_DIR)/run,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(RTL_SOURCES),$(EQUIV_LIBS),$(EQUIV_CLOCKS),$(EQUIV_HELD),$(EQUIV_REMOVED))
@@ -253,13 +285,12 @@ equiv-fails: $(EQUIV_NETLIST) $(NETLIST)
 # simulator with scan_en high and both clocks at the shift rate. SCAN_NETLIST
 # may name any layout netlist with its chains stitched, routed included.
 SCAN_DIR      := $(BUILD)/scan
-SCAN_NETLIST  ?= $(PLACED_NETLIST)
+SCAN_NETLIST  ?= $(ROUTED_NETLIST)
 SCAN_CHAINS   ?= $(RESULTS)/scan_chains.txt
 CELL_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS  := $(foreach m,$(DESIGN_MACROS),rtl/macros/$(m).v)
 SCAN_BENCH    := tests/scan/scan_tb.sv
 
-$(PLACED_NETLIST): $(EQUIV_NETLIST) ;
 $(RESULTS)/scan_chains.txt: $(PLACE_DB) ;
 
 # $(1) netlist, $(2) working folder

@@ -118,6 +118,9 @@ export SLVT_SHARE_LIMIT_ROUTE = 0.27
 export PRE_GLOBAL_ROUTE_TCL   = $(PADDING_TCL)
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
 
+# Hold margin of the timing repair on the routed, extracted design
+export ROUTE_HOLD_MARGIN      = 3
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------

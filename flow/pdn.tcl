@@ -28,10 +28,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pi
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
 # M7 straps, cut to short landings under the M8 mesh once the grid is built;
-# M8 and M9 mesh
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.7
+# M8 and M9 mesh. M8 and M9 carry no signals, so their straps take the
+# layers' widest wire (2.0 um) at a 10.8 um pitch a net, which spreads the
+# feed points' current with 40% of the resistance of 1.6 um straps at 21.6 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 3.4   -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 3.4   -pitch 10.8 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -5,14 +5,15 @@
 
 # SLVT cells that lose least by it go back to their LVT twins (same size and
 # pins) until the share of SLVT instances is at SLVT_SHARE_LIMIT. Repair
-# spends SLVT freely while timing is missed, and the cap is 28% of all
-# instances, so each repair step leaves the later ones some room.
+# spends SLVT freely while timing is missed, and the cap is 28% of the
+# logic cells (taps and fillers left out), so each repair step leaves the
+# later ones some room.
 set limit  $::env(SLVT_SHARE_LIMIT)
 set block  [ord::get_db_block]
 set total  0
 set slvt   {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
     continue
   }
   incr total

@@ -4,21 +4,21 @@
 # ----------------------------------------------------------------------------
 
 read_db $::env(LAYOUT_DB)
+
+# Well taps and fillers carry no logic and have no timing or simulation view
+set block    [ord::get_db_block]
+set physical 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
+    odb::dbInst_destroy $inst
+    incr physical
+  }
+}
 write_verilog $::env(NETLIST_FILE)
 
 # ----------------------------------------------------------------------------
 # Copy for the equivalence check
 # ----------------------------------------------------------------------------
-# Well taps carry no logic and have no timing view, so the copy drops them.
-set block [ord::get_db_block]
-set taps 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-    odb::dbInst_destroy $inst
-    incr taps
-  }
-}
-
 # Ports that the reference lacks; their nets stay inside
 set removed 0
 foreach port [$block getBTerms] {
@@ -36,4 +36,4 @@ if {$removed == 0 && [llength $::env(REMOVED_PORTS)]} {
 }
 
 write_verilog $::env(CHECK_NETLIST_FILE)
-puts "check netlist: $taps well taps and $removed ports removed"
+puts "netlist: $physical taps and fillers left out; check copy without $removed ports"

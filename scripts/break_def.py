@@ -33,7 +33,16 @@ def main():
         return "%s+ PLACED ( %d %d ) N" % (match.group(0)[:match.start(2) - match.start(0)], (die[0] + die[2]) // 2, die[3])
     text = re.sub(r"- (mac_credit_valid) \+ NET .*?(\+ PLACED \( -?\d+ -?\d+ \) \S+)", move_pin, text, count=1, flags=re.S)
 
-    if len(faults) != 3:
+    # Every LVT AO and OA cell turned SLVT, past the share allowed
+    count = [0]
+    def to_slvt(match):
+        count[0] += 1
+        return "- %s %s_ASAP7_75t_SL " % (match.group(1), match.group(2))
+    text = re.sub(r"- (\S+) ((?:AO|OA)\w*x\w*)_ASAP7_75t_L ", to_slvt, text)
+    if count[0]:
+        faults.append("%d AO and OA cells turned SLVT" % count[0])
+
+    if len(faults) != 4:
         print("break_def.py: could not make every fault in %s (%s)" % (source, "; ".join(faults)))
         return 1
     open(target, "w").write(text)

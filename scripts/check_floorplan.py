@@ -18,6 +18,8 @@ PLACED_UTILIZATION_LIMIT = 75.0
 KEEPOUT_TOLERANCE_UM = 0.1
 REPEATERS = ("BUF", "INV", "CKINV", "HB")
 START_UTILIZATION_TOLERANCE = 0.5
+SLVT_SHARE_LIMIT = 28.0
+PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
 
 
 # ----------------------------------------------------------------------------
@@ -215,6 +217,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--outline", required=True)
     parser.add_argument("--lef", action="append", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="a final layout, whose routing blockages the flow has removed after routing")
     arguments = parser.parse_args()
 
     settings = read_make_settings(arguments.config)
@@ -264,8 +268,10 @@ def main():
     # Keep-out: blockages, cells, shapes on M1 to M4, pins
     placement_blocked = any(kind == "PLACEMENT" and covers(box, keepout_inner) for kind, box in layout["blockages"])
     layers_blocked = {kind for kind, box in layout["blockages"] if kind != "PLACEMENT" and covers(box, keepout_inner)}
-    report.result(placement_blocked and KEEPOUT_LAYERS <= layers_blocked, "keep-out blockages",
-                  "placement %s, routing on %s" % ("yes" if placement_blocked else "no", " ".join(sorted(layers_blocked)) or "none"))
+    routing_blocked = KEEPOUT_LAYERS <= layers_blocked or arguments.routed
+    report.result(placement_blocked and routing_blocked, "keep-out blockages",
+                  "placement %s, routing on %s%s" % ("yes" if placement_blocked else "no", " ".join(sorted(layers_blocked)) or "none",
+                                                     " (removed after routing; shapes checked below)" if arguments.routed and not layers_blocked else ""))
 
     intruders = []
     for name, master, status, location, orient in layout["components"]:
@@ -427,6 +433,14 @@ def main():
     report.result(top == "M7" and not high_signal and {"M8", "M9"} <= power_layers, "routing layers",
                   "signals up to %s, power on %s%s" % (top, " ".join(sorted(power_layers)),
                                                      "; signal wires above M7: " + " ".join(high_signal[:5]) if high_signal else ""))
+
+    # Vt mix: share of SLVT among the standard cells that carry logic
+    logic = [master for name, master, status, location, orient in layout["components"]
+             if master not in (STORE_MACRO, CONTEXT_MACRO) and not master.startswith(PHYSICAL_ONLY)]
+    slvt = sum(1 for master in logic if master.endswith("_SL"))
+    share = 100.0 * slvt / len(logic) if logic else 100.0
+    report.result(bool(logic) and share <= SLVT_SHARE_LIMIT, "Vt mix",
+                  "%d SLVT of %d logic cells, %.1f%% (limit %.0f%%)" % (slvt, len(logic), share, SLVT_SHARE_LIMIT))
 
     if report.failures:
         print("FAIL floorplan check: %d of the checks above failed" % report.failures)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # check_placed_slack.py
-# Holds placed slack to zero or a pending row
+# Holds placed or routed slack to zero or a pending row
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -12,18 +12,19 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--summary", required=True)
 parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--stage", default="placed")
 arguments = parser.parse_args()
 
 # Placed figures
 try:
     text = open(arguments.summary).read()
 except OSError as error:
-    sys.exit(f"FAIL placed slack: no summary ({error})")
+    sys.exit(f"FAIL {arguments.stage} slack: no summary ({error})")
 
 setup = re.search(r"^setup WNS (-?[0-9.]+) ps", text, re.M)
 hold = re.search(r"^hold worst slack (-?[0-9.]+) ps", text, re.M)
 if not setup or not hold:
-    sys.exit("FAIL placed slack: the summary has no setup or hold line")
+    sys.exit(f"FAIL {arguments.stage} slack: the summary has no setup or hold line")
 
 # Pending rows
 keys = []
@@ -45,11 +46,11 @@ for kind, match in (("setup", setup), ("hold", hold)):
     slack = float(match.group(1))
     item = f"wfq_sched:slack:{kind}/func/slow"
     if slack >= 0:
-        print(f"pass placed {kind} slack {slack:.1f} ps")
+        print(f"pass {arguments.stage} {kind} slack {slack:.1f} ps")
     elif listed(item):
-        print(f"open placed {kind} slack {slack:.1f} ps, listed in {arguments.pending}")
+        print(f"open {arguments.stage} {kind} slack {slack:.1f} ps, listed in {arguments.pending}")
     else:
-        print(f"FAIL placed {kind} slack {slack:.1f} ps, not listed as {item} in {arguments.pending}")
+        print(f"FAIL {arguments.stage} {kind} slack {slack:.1f} ps, not listed as {item} in {arguments.pending}")
         failed = True
 
 sys.exit(1 if failed else 0)

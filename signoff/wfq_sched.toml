@@ -108,3 +108,38 @@ sources.VSS = [
   ["M9", 156.06, 129.6],
   ["M9", 199.26, 129.6]
 ]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and ring_clk, and the asynchronous resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.core_ack", "u_ring.ring_req"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.reset"]
+reason = "ring reset pin, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.reset"]
+reason = "core reset pin, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.reset", "u_ring_reset_sync.reset"]
+reason = "each domain's reset state, seen by the other domain through a synchronizer so that it holds its side of the handshake idle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.core_refused", "u_ring.core_rdata"]
+reason = "read data and refusal flag held by the core until the request falls, taken by the ring side only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.request_write", "u_ring.request_data", "u_ring.request_target", "u_ring.request_flow"]
+reason = "ring request held by the ring side until the acknowledge, taken by the core only after the synchronized request level"
