@@ -12,6 +12,7 @@ class wfq_model;
   localparam int RECORDS     = 4;
   localparam int RESET_RECIP = 4095;
   localparam int TAG_LAG     = 12;
+  localparam int RECORD_HOLD = 12;
 
   typedef struct packed {
     logic [9:0]  flow;
@@ -66,6 +67,8 @@ class wfq_model;
   longint    now_cycle;
   int        settle_window;
   record_t   records[$];
+  bit [18:0] released_finish[$];
+  longint    released_cycle[$];
   int        flow_count;
   longint    grant_count;
   int        floor_inflight_events;
@@ -146,10 +149,14 @@ class wfq_model;
     now_cycle             = 0;
     settle_window         = 40;
     records.delete();
+    released_finish.delete();
+    released_cycle.delete();
     bound_flow.delete();
     bound_cycle.delete();
     history_cycle.delete();
     history_vtime.delete();
+    history_cycle.push_back(0);
+    history_vtime.push_back('0);
     flow_count            = 0;
     grant_count           = 0;
     floor_inflight_events = 0;
@@ -357,7 +364,8 @@ class wfq_model;
       record.finish = finish_tag[flow] - (start_tag[flow] - vtag());
       early_grants++;
     end
-    settle_bound(flow, vtag());
+    // The tag was made from V at most TAG_LAG cycles after the port
+    settle_bound(flow, vtag_at(stored_cycle[flow] + TAG_LAG));
     record.finish_high = tag_le(start_high[flow], vtag()) ? finish_high[flow] : vtag() + step[flow];
     record.recip  = recip[flow];
     record.length = head_length[flow];
@@ -380,6 +388,27 @@ class wfq_model;
       end
     advance_vtime(raise(advanced, have_floor, floor_tag));
 
+    // A record answered in the last few cycles may still be held by the
+    // scheduler until its status is written, and then also takes part
+    while (released_cycle.size() > 0 && released_cycle[0] + RECORD_HOLD < now_cycle) begin
+      void'(released_cycle.pop_front());
+      void'(released_finish.pop_front());
+    end
+    have_floor = have_stored;
+    floor_tag  = stored_floor;
+    foreach (records[i])
+      if (!have_floor || distance(records[i].finish) < distance(floor_tag)) begin
+        floor_tag  = records[i].finish;
+        have_floor = 1'b1;
+      end
+    foreach (released_finish[i])
+      if (!have_floor || distance(released_finish[i]) < distance(floor_tag)) begin
+        floor_tag  = released_finish[i];
+        have_floor = 1'b1;
+      end
+    if (raise(advanced, have_floor, floor_tag) != vtime)
+      vtime_known = 1'b0;
+
     // Count the grants where a record other than the winner's held V back
     have_floor = have_stored;
     floor_tag  = stored_floor;
@@ -397,7 +426,7 @@ class wfq_model;
     v_advance += longint'(26'(vtime - previous));
     history_cycle.push_back(now_cycle);
     history_vtime.push_back(vtime);
-    if (history_cycle.size() > 256) begin
+    if (history_cycle.size() > 1024) begin
       void'(history_cycle.pop_front());
       void'(history_vtime.pop_front());
     end
@@ -454,6 +483,8 @@ class wfq_model;
     if (records.size() == 0 || records[0].flow != 10'(flow))
       return 1;
     record = records.pop_front();
+    released_finish.push_back(record.finish);
+    released_cycle.push_back(cycle);
     if (empty) begin
       last_finish[flow] = record.finish;
       last_finish_high[flow] = record.finish_high;

@@ -1850,6 +1850,113 @@ module wfq_tb;
   endtask
 
   // ===========================================================================
+  // Run 7, first part: start tags leading V across the summary
+  // ===========================================================================
+  // Every stored start tag leads V, so each grant moves V to the least start
+  // tag left. Finish position p follows the anchor in the first sublist and
+  // sits in column (p + 1) / 16 at row place (p + 1) % 16, one column per full
+  // sublist. The start tags take one row place per round and the columns from
+  // the last down, so that the next start tag after a grant lies in the
+  // entry below and finishes after the start tag that follows it.
+  localparam int LEAD_COLUMNS  = 23;
+  localparam int LEAD_FLOWS    = 16 * LEAD_COLUMNS - 1;
+  localparam int LEAD_ANCHOR   = 98;
+  localparam int LEAD_FIRST    = 100;
+  localparam int LEAD_SPLITTER = LEAD_FIRST + LEAD_FLOWS + 3;
+  localparam int LEAD_START    = 28000;
+  localparam int LEAD_SPACING  = 200;
+  localparam int LEAD_FINISH   = 131100;
+  localparam int LEAD_STEP     = 32;
+  localparam int LEAD_CHECKED  = 2 * LEAD_COLUMNS;
+
+  function automatic int lead_rank(int position);
+    int column;
+    int place;
+    column = (position + 1) / 16;
+    place  = (position + 1) % 16;
+    return place * LEAD_COLUMNS + LEAD_COLUMNS - 1 - column;
+  endfunction
+
+  task automatic leading_starts();
+    logic [18:0] base;
+    int          flow;
+    int          first;
+    int          count;
+
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    base = model.vtag();
+    for (int f = LEAD_ANCHOR; f <= LEAD_SPLITTER; f++)
+      if (model.active[f] || model.enqueue_start(f) != base)
+        fail($sformatf("flow %0d does not start at V for the leading start tags", f));
+
+    // One grant from V leaves each flow's last finish tag at its start tag
+    // to come. The anchor stays at V behind them with the latest finish.
+    enqueue(LEAD_ANCHOR, 16383);
+    for (int p = 0; p < LEAD_FLOWS; p++)
+      enqueue_at(LEAD_FIRST + p, base + 19'(LEAD_START + LEAD_SPACING * lead_rank(p)));
+    enqueue_at(LEAD_SPLITTER, base + 19'(LEAD_START + LEAD_SPACING * 16 * LEAD_COLUMNS));
+    wait_enqueues(8000);
+    wait_cycles(60);
+    first = int'(gnt_transfers);
+    credit_pending += LEAD_FLOWS + 1;
+    while (gnt_transfers < first + LEAD_FLOWS + 1 && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+    if (!model.stored[LEAD_ANCHOR])
+      fail("anchor of the leading start tags granted too early");
+
+    // Full sublists in ascending finish order, a few slots apart so that each
+    // insertion into a full row moves its head into the previous one
+    for (int p = 0; p < LEAD_FLOWS; p++) begin
+      flow = LEAD_FIRST + p;
+      if (!wfq_model::tag_lt(model.vtag(), model.enqueue_start(flow)))
+        fail($sformatf("flow %0d does not lead V %0d", flow, model.vtag()));
+      enqueue_at(flow, base + 19'(LEAD_FINISH + LEAD_STEP * p));
+      wait_enqueues(200);
+      wait_cycles(9);
+    end
+    wait_cycles(60);
+
+    // One more insertion splits the full sublist of column 10 between full
+    // neighbours, which shifts every later summary entry up by one
+    enqueue_at(LEAD_SPLITTER, base + 19'(LEAD_FINISH + LEAD_STEP * 167 + LEAD_STEP / 2));
+    wait_enqueues(200);
+    wait_cycles(150);
+    check_status_count();
+
+    // The anchor's grant moves V to the least start tag. The first rounds are
+    // paced with V read after each grant, the rest go at full rate.
+    paced_grants(1);
+    if (granted[LEAD_ANCHOR] != 1)
+      fail("anchor of the leading start tags not granted first");
+    check_vtime("after the anchor of the leading start tags");
+    for (int i = 0; i < LEAD_CHECKED && errors < 20; i++) begin
+      paced_grants(1);
+      if (!model.vtime_known)
+        fail("V unknown among the leading start tags");
+      check_vtime($sformatf("after leading start tag %0d", i));
+    end
+
+    // The last grants are paced, because the floor then comes from the
+    // in-flight records
+    first = int'(gnt_transfers);
+    count = model.stored_count - 4;
+    credit_pending += count;
+    while (gnt_transfers < first + count && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+    paced_grants(4);
+    wait_drained(400);
+    wait_cycles(30);
+    check_all_granted();
+    check_vtime("after the leading start tags");
+  endtask
+
+  // ===========================================================================
   // Run 7: tag wrap, idle aliasing, V not jumping past an in-flight flow
   // ===========================================================================
   task automatic test_tag_wrap();
@@ -1870,6 +1977,7 @@ module wfq_tb;
     x     = 843;
     y     = 780;
     other = 11;
+    leading_starts();
 
     // Two deep flows of maximum increment move V by about 2^16 per grant
     flow_length[1] = 16383;
