@@ -52,6 +52,6 @@ mend_markers $report
 # extracted wires, and each round is routed and extracted again.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_routed_timing -extract_args [list -ext_model_file $rules] \
-  -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN)
+  -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) -all_gains
 
 puts "route: [mend_markers $report] markers at the end"

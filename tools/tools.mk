@@ -36,6 +36,9 @@ endef
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
+# The tree may spend up to 45 ps of skew on setup where it pays.
+ROUTER_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -useful_skew 45
+
 # Off-track wires and moved tracks let the router through the row unit's
 # densest spots between the store groups.
 ROUTER_DETAIL_ARGS = -droute_end_iter 64 -verbose 1 -spread_off_track
@@ -48,6 +51,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             OPENROAD_EXE=$(LAYPNR) \
             POST_DETAIL_ROUTE_TCL=$(abspath tools/route_post.tcl) \
             DETAILED_ROUTE_ARGS="$(ROUTER_DETAIL_ARGS)" \
+            CTS_ARGS="$(ROUTER_CTS_ARGS)" \
             NUM_CORES=$(NUM_CORES)
 
 # $(1) flow steps, $(2) log
