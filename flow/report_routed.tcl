@@ -37,6 +37,37 @@ set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 puts $summary [format "setup WNS %.1f ps, TNS %.1f ps (slow and fast corners, extracted)" $wns $tns]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts $summary [format "hold worst slack %.1f ps (slow and fast corners, extracted)" $hold]
+
+# Worst path of each stage, as in the placed report
+proc macro_pins {master pattern} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name == $master"] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[string match $pattern [get_property $pin lib_pin_name]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+set stages [list \
+  c0_store_read_address          [macro_pins fakeregfile_128x64 raddr_in*] \
+  c1_context_address             [macro_pins fakeram7_256x32 addr_in*] \
+  store_write                    [macro_pins fakeregfile_128x64 w*_in*] \
+  context_write                  [macro_pins fakeram7_256x32 wd_in*] \
+  from_store_read_data           [macro_pins fakeregfile_128x64 rdata_out*] \
+  from_context_read_data         [macro_pins fakeram7_256x32 rd_out*]]
+foreach {stage pins} $stages {
+  if {[string match from_* $stage]} {
+    set path [find_timing_paths -from $pins -path_delay max]
+  } else {
+    set path [find_timing_paths -to $pins -path_delay max]
+  }
+  if {[llength $path]} {
+    puts $summary [format "stage %-24s worst slack %8.1f ps at %s" $stage \
+      [get_property [lindex $path 0] slack] [get_full_name [get_property [lindex $path 0] endpoint]]]
+  }
+}
 close $summary
 
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/routed_setup_ends.txt

@@ -75,21 +75,21 @@ load_ff = 4
 # integration notes give them, each on the nearest strap of its net
 [power]
 sources.VDD = [
-  ["M9", 8.06, 21.6],
-  ["M9", 51.26, 21.6],
-  ["M9", 94.46, 21.6],
-  ["M9", 137.66, 21.6],
-  ["M9", 180.86, 21.6],
-  ["M9", 8.06, 64.8],
-  ["M9", 51.26, 64.8],
-  ["M9", 94.46, 64.8],
-  ["M9", 137.66, 64.8],
-  ["M9", 180.86, 64.8],
-  ["M9", 8.06, 108.0],
-  ["M9", 51.26, 108.0],
-  ["M9", 94.46, 108.0],
-  ["M9", 137.66, 108.0],
-  ["M9", 180.86, 108.0]
+  ["M9", 10.26, 21.6],
+  ["M9", 53.46, 21.6],
+  ["M9", 96.66, 21.6],
+  ["M9", 139.86, 21.6],
+  ["M9", 183.06, 21.6],
+  ["M9", 10.26, 64.8],
+  ["M9", 53.46, 64.8],
+  ["M9", 96.66, 64.8],
+  ["M9", 139.86, 64.8],
+  ["M9", 183.06, 64.8],
+  ["M9", 10.26, 108.0],
+  ["M9", 53.46, 108.0],
+  ["M9", 96.66, 108.0],
+  ["M9", 139.86, 108.0],
+  ["M9", 183.06, 108.0]
 ]
 sources.VSS = [
   ["M9", 26.46, 43.2],
