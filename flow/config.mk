@@ -51,12 +51,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach family,$(XP_FAMILIES),$(
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline: 1.3 wide to 1 tall, 61% of the core taken by the synthesized cells
-# and the macros. Set FLOORPLAN_CORE_SIZE to "width height" in um to freeze it.
+# Outline: 1.3 wide to 1 tall, 61% of the core taken by the cells, counted
+# with their scan twins, and the macros. Frozen at RTL freeze (commit 9bb329b,
+# SUMMARY_ENTRIES = 48) at the size that rule gave: core 203.418 x 156.600 um.
 export FLOORPLAN_UTILIZATION = 0.61
 export FLOORPLAN_ASPECT      = 1.3
 export FLOORPLAN_CORE_MARGIN = 2.16
-export FLOORPLAN_CORE_SIZE   =
+export FLOORPLAN_CORE_SIZE   = 203.418 156.600
 
 # North-east keep-out for the process monitor, as shares of the core
 export KEEPOUT_WIDTH_SHARE  = 0.15
