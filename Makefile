@@ -394,17 +394,18 @@ early: $(PLACED_DEF)
 	signoff run signoff/wfq_sched.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 bench:
-	signoff run signoff/wfq_sched.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run signoff/wfq_sched.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 model:
 	python3 model/row_model.py --entries 48
 	python3 model/row_model.py --entries 128
 
-# Picture of the placed layout, for the README
+# Picture of the final layout, for the README, with the wires hidden so that
+# the macros, the keep-out and the cell rows stay visible
 LAYOUT_PNG := $(FLOW_WORK)/reports/layout.png
 
-$(LAYOUT_PNG): $(PLACED_DEF) flow/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(PLACED_DEF)) IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.45 \
+$(LAYOUT_PNG): $(FINAL_DEF) flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(FINAL_DEF)) IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.45 \
 	IMAGE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(DESIGN_MACRO_LEFS)" \
 	openroad -exit -no_init flow/layout_image.tcl > $(FLOW_WORK)/layout_image.log 2>&1 || (tail -20 $(FLOW_WORK)/layout_image.log; exit 1)
 
@@ -413,10 +414,32 @@ image: $(LAYOUT_PNG)
 check-placed-slack: $(PLACED_DEF)
 	python3 scripts/check_placed_slack.py --summary $(FLOW_WORK)/reports/placed_summary.txt
 
-CI_STEPS = bench model place check-floorplan check-floorplan-fails check-placed-slack early equiv equiv-fails
+CI_STEPS = bench model place check-floorplan check-floorplan-fails check-placed-slack early \
+           route check-routed-slack equiv equiv-fails check-scan check-scan-fails \
+           check-fourstate check-fourstate-fails check-latency check-latency-fails
 
 ci:
 	bash scripts/run_ci.sh $(CI_STEPS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The layout from a clean checkout to GDS, the sign-off command (both modes,
+# every corner), then the project's own checks and their broken-input runs.
+# Every step runs; the target fails if any of them failed.
+SIGNOFF_CORES ?= 6
+OWN_CHECKS     = check-final check-floorplan-fails check-scan check-scan-fails \
+                 check-fourstate check-fourstate-fails check-latency check-latency-fails
+
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	@status=0; \
+	signoff run signoff/wfq_sched.toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOW_WORK) $(STAMPS) $(CHECK_DIR)

@@ -13,10 +13,10 @@ The size was chosen after the first synthesis. At 128 entries the block gave 136
 times the planned 75,000 and more than one sign-off level fits on the build machine. The value 48 is the bottom of the
 accepted range and the value that comes nearest 75,000 cells, as section 1.3 of the wfq_sched Specification states.
 
-The outline is a 1.3:1 rectangle of about 196.8 × 151.4 um with a keep-out in its north-east corner. All
-coordinates below are relative to the lower-left corner of the block. They follow from the floorplan in the
-wfq_sched Specification and stay provisional until RTL freeze, when the outline is fixed. Signals use M1 to M7, and
-M8 and M9 carry the block's power.
+The outline was fixed at RTL freeze. The die is 207.738 × 160.920 um (33,429 um²), with a core of 203.418 × 156.600
+um inset by 2.16 um on every side and a keep-out in its north-east corner. All coordinates below are relative to the
+lower-left corner of the die, and they are those of the final layout. Signals use M1 to M7, and M8 and M9 carry the
+block's power.
 
 2 Pins
 ======
@@ -36,34 +36,34 @@ section 1 of the wfq_sched Interface, and vector bits go in ascending order. The
    * - West
      - QM enqueue (``qm_enq_*``)
      - 27
-     - Northernmost group, beside the tag unit
+     - Northernmost group, beside the tag unit, y = 106.6 to 109.1 um
    * - West
      - QM head status (``qm_hs_*``)
      - 26
-     - Below the enqueue group
+     - Below the enqueue group, y = 54.4 to 56.8 um
    * - West
      - QM grant (``qm_gnt_*``)
      - 12
-     - Southernmost group, beside the grant output registers
+     - Southernmost group, beside the grant output registers, y = 2.2 to 3.6 um
    * - East
      - MAC credits (``mac_credit_*``)
      - 9
-     - Between the top of the sublist store and the keep-out, y = 108 to 120 um
+     - Between the top of the sublist store and the keep-out, y = 117.1 to 117.9 um
    * - South
      - Register ring (``ring_in_*``, ``ring_out_*``) with ``ring_clk`` and ``ring_rst_n``
      - 20
-     - West of the sublist store, x = 30 to 85 um, inputs west of outputs
+     - West of the sublist store, x = 37.6 to 46.5 um, inputs west of outputs
    * - South
      - ``clk``, ``rst_n``
      - 2
-     - Near the middle of the edge, x = 90 to 110 um
+     - ``rst_n`` at x = 5.2 um and ``clk`` at x = 111.3 um
    * - North
      - Scan (``scan_en``, ``scan_in``, ``scan_out``)
      - 25
-     - West half, x = 10 to 98 um
+     - West half, x = 2.7 to 103.8 um
 
-No pin lies on the part of the north or east edge that borders the keep-out, that is x above 167.3 um on the north
-edge or y above 121.1 um on the east edge.
+No pin lies on the part of the north or east edge that borders the keep-out, that is x above 175.0 um on the north
+edge or y above 127.5 um on the east edge.
 
 3 Clocks and resets
 ===================
@@ -131,8 +131,9 @@ more heavily uses part of its budget.
 5.1 Supply pins
 ---------------
 
-The block has one supply, VDD, and one ground, VSS. Its supply pins are its vertical M9 straps, with VDD at
-x = 10.8 + 21.6k um and VSS at x = 21.6 + 21.6k um for k = 0 to 8, each running the full height of the block. The
+The block has one supply, VDD, and one ground, VSS. Its supply pins are its vertical M9 straps, 2.0 um wide, with VDD
+centred at x = 10.26 + 10.8k um and VSS at x = 4.86 + 10.8k um for k = 0 to 18, each running the full height of the
+core. The
 grid below them is described in section 9 of the wfq_sched Specification. The macros add 24.4 mW, 1.5 mW for each of
 the twelve fakeregfile_128x64 and 0.8 mW for each of the eight fakeram7_256x32.
 
@@ -141,7 +142,7 @@ the twelve fakeregfile_128x64 and 0.8 mW for each of the eight fakeram7_256x32.
 
 The chip grid joins the block on its M9 straps at the feed points below. They form two interleaved square arrays at
 an assumed bump pitch of 43.2 um, VDD at (10.8 + 43.2i, 21.6 + 43.2j) and VSS at (21.6 + 43.2i, 43.2 + 43.2j) for
-i = 0 to 4 and j = 0 to 2. Each feed lies on a strap of its net. The floorplan fixes the exact numbers.
+i = 0 to 4 and j = 0 to 2. Each feed lies on the nearest strap of its net, at the coordinates below.
 
 .. list-table::
    :header-rows: 1
@@ -152,22 +153,22 @@ i = 0 to 4 and j = 0 to 2. Each feed lies on a strap of its net. The floorplan f
      - x (um)
    * - VDD
      - 21.6
-     - 10.8, 54.0, 97.2, 140.4, 183.6
+     - 10.26, 53.46, 96.66, 139.86, 183.06
    * - VDD
      - 64.8
-     - 10.8, 54.0, 97.2, 140.4, 183.6
+     - 10.26, 53.46, 96.66, 139.86, 183.06
    * - VDD
      - 108.0
-     - 10.8, 54.0, 97.2, 140.4, 183.6
+     - 10.26, 53.46, 96.66, 139.86, 183.06
    * - VSS
      - 43.2
-     - 21.6, 64.8, 108.0, 151.2, 194.4
+     - 26.46, 69.66, 112.86, 156.06, 199.26
    * - VSS
      - 86.4
-     - 21.6, 64.8, 108.0, 151.2, 194.4
+     - 26.46, 69.66, 112.86, 156.06, 199.26
    * - VSS
      - 129.6
-     - 21.6, 64.8, 108.0, 151.2, 194.4
+     - 26.46, 69.66, 112.86, 156.06, 199.26
 
 The static IR drop of the block is computed from these 30 points and must stay within 3% of the supply per rail at
 the typical corner. That limit is the share of the block. The drop of the chip grid up to the feed points adds to it
@@ -177,7 +178,7 @@ and is budgeted at the chip level.
 ==========
 
 The north-east corner is kept free for the process monitor. The keep-out spans 15% of the width and 20% of the
-height, from x = 167.3 um and y = 121.1 um to the corner, 29.5 × 30.3 um. It contains no cells of the block and no
+height of the core, from x = 175.0 um and y = 127.5 um to the corner of the die. It contains no cells of the block and no
 routing on M1 to M4. Block signals on M5 to M7 and the M8 and M9 power straps may cross it. The wires of the monitor
 leave the keep-out across the north or east edge of the block on M1 to M4.
 

@@ -8,7 +8,8 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Supply nets hidden, so cells and macros stay visible
+# Nets hidden, so cells, macros and the keep-out stay visible
 save_image -resolution $::env(IMAGE_RESOLUTION) \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_PNG)
