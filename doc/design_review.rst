@@ -72,20 +72,20 @@ of the wfq_sched Specification, and run records are named by their number.
        facing one way push about 1,170 nets over the inner column.
      - Serious
      - Four columns of three, as two groups facing each other across the row unit.
-     - Floorplan check
+     - Floorplan check on the placed and final layouts
    * - R9
      - The V update through a 16-way masked minimum, and a split in C2, exceed the usable period of about 830 ps.
      - Serious
      - Second-least start tag kept per summary entry, which makes the new least start tag a 2:1 select. Splits,
        moves and merges on registered rows.
-     - Placed timing, run record R01
+     - Placed timing, run record R01, and routed timing at sign-off
    * - R10
      - C1 ends at all eight flow-context macros. The far pair and hold buffers on the address net take C1 past 830
        ps.
      - Serious
      - Flow context as one compact block beside the row unit, C1 budgeted to the farthest macro, hold delay only on
        registered short branches.
-     - Placed timing, run record R01
+     - Placed timing, run record R01, and routed timing at sign-off
    * - R11
      - The unit estimates summed to 59,100 cells, short of the stated size.
      - Minor
@@ -110,8 +110,7 @@ of the wfq_sched Specification, and run records are named by their number.
        behind V without limit and alias.
      - Serious
      - Reinsertion start tag S = max(V, F_winner).
-     - None yet. The model checks every reinsertion tag exactly in paced segments, but no run drives weights that
-       sum above 1, so the lag case itself is open and listed.
+     - ``tag_wrap`` (three flows whose shares sum to twice the port rate)
    * - C3
      - Equal-weight flows of one frame each make each delete owe a merge. Maintenance then takes enqueue slots, and
        only 213 enqueues per 1,000 cycles are accepted.

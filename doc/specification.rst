@@ -119,14 +119,41 @@ decision path is shown below.
    * - Cycle
      - Decision path
    * - C0
-     - The least start tag of each summary entry is compared with the threshold T. The first eligible entry in
-       finish order is taken, and its row pointer drives the sublist-store read address.
+     - The least start tag of each summary entry is compared with the threshold T, each group of eight entries
+       against its own copy of T. The first eligible entry in finish order is taken, and its row pointer drives the
+       sublist-store read address. Each store column of three macros takes the address and read enable from its own
+       select, steered by its own registered copy of the C0 flag.
    * - C1
-     - The row leaves the macros. The first eligible entry of the row in finish order is taken, and its flow drives
-       the grant read address of both flow-context halves.
+     - The row leaves the macros. The first eligible entry of the row in finish order is taken. Its flow reaches the
+       grant read address of both flow-context halves through a tree of 2:1 selects steered by the eligible bits.
    * - C2
      - Head length L and weight reciprocal R leave the flow context. The winner's valid bit is cleared, the entry's
        new least start tag is selected, V is updated and the grant is registered.
+
+Beside the decision path the summary array, the row unit and the tag unit prepare the next update of V and the
+insertions. Their work in each cycle is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Work beside the decision path
+   * - C0
+     - The summary entries are taken in groups of four. Each group is ordered by least start tag from the tags that
+       land at the end of C0, and its first two places are registered. The tag unit gives the row unit a registered
+       ``hs_ins_written``, and the row unit takes the head-status reinsertion in C0 only once its record is written.
+   * - C1
+     - A group whose first place is the winner's entry offers its second place instead. A four-way node over four
+       groups gives one least start tag for each 16 entries, and these are registered. The row unit orders each
+       group of four flows of the winner's row by start tag, for the delete.
+   * - C2
+     - Virtual time takes these tags, the new least start tag of the winner's entry and the least start tag of the
+       rows landing in the slot. The row unit removes the winner from the order of its group and forms the least
+       and second-least start tags of the entry after the delete.
+
+This least-start tree therefore runs over C0, C1 and C2, one stage in each. The free-row pool changes only when an
+operation lands at the end of C2, so the first free row is found a cycle early and registered.
 
 A decision is made only when the decision enable is high at C0. It requires a MAC credit, room in the grant queue,
 fewer than four grants outstanding and a non-empty structure. Otherwise the slot makes no grant.
@@ -216,9 +243,24 @@ F_winner − (S_winner − V). The next start tag of an in-flight flow is at lea
 Including those tags keeps V from passing the next start tag of a flow that is in flight. When nothing is stored or
 in flight, V' = V + L.
 
+The candidates for S_floor are the least start tag of each group of 16 summary entries from the least-start tree of
+section 2.1, the new least start tag of the winner's entry, the least start tag of the rows landing in the slot, the
+least start tag of the pending insertions, the least finish tag of the in-flight records and the charged finish tag
+of this slot's winner. At 48 entries these are eight candidates. All pairs of candidates are compared at once, and
+S_floor is the candidate at or before every other. Each candidate is also compared with V + L. The difference
+V − 128 × C for candidate C comes from registers, so only a short carry out of the low 14 bits follows the head
+length, and these compares run beside the V + L add. The select of V' comes last.
+
+The pairwise minimum equals the minimum that a tree of two-input minimums would give only while all candidates lie
+less than 2^18 apart, because only there is the modular order total. It relies on the span of section 3.4, which
+keeps start tags and in-flight finish tags less than 2^17 ahead of V and bounds how far a start tag can fall behind
+it.
+
 The eligibility threshold used at C0 is T = max(V, S_min_stored), where S_min_stored is the least start tag over the
 summary entries. A non-empty structure therefore always has an eligible flow, and a slot with a decision enable
-never goes idle while a flow is stored.
+never goes idle while a flow is stored. T is loaded with V at the end of C2 into one copy for each eight summary
+entries and one more for the landing registers of the summary array, seven copies at 48 entries. Each group of eight
+entries compares against its own copy in C0.
 
 3.4 Largest tag span
 --------------------
@@ -639,8 +681,8 @@ uncertainties.
 
 ``ring_clk`` is asynchronous to ``clk``. A ring request crosses into the core by a four-phase level handshake, with
 a two-flop ``wfq_sync`` on the request and on the acknowledge. Address, write data and read data are held while the
-handshake is open. The SRAM clock pins join the register tree after clock tree synthesis to match their arrival to
-the flops.
+handshake is open. The SRAM clock pins join the register tree once it is built, so that they are clocked at the
+depth of the flops, as section 10 describes.
 
 7.2 Resets
 ----------
@@ -728,9 +770,10 @@ per entry.
 8.1 Outline
 -----------
 
-The outline is a 1.3:1 rectangle, wider than tall, sized for 61% utilization at the start of placement. The core
-area follows from the estimated cell area and the macro area, as derived below. The figures are provisional until
-RTL freeze, when the cell area of the first synthesis replaces the estimate and the outline is fixed.
+The outline is a 1.3:1 rectangle, wider than tall, sized for 61% utilization at the start of placement. Scan flops
+are swapped in before placement starts, so the cell area counts each flop at the size of its scan twin. The outline
+was fixed at RTL freeze, on RTL commit 9bb329b with ``SUMMARY_ENTRIES`` = 48, from the cell area of that synthesis.
+The derivation is given below.
 
 .. list-table::
    :header-rows: 1
@@ -738,33 +781,42 @@ RTL freeze, when the cell area of the first synthesis replaces the estimate and 
 
    * - Item
      - Value
-   * - Standard cells (estimate)
-     - 12,000 um²
+   * - Standard cells, flops at the size of their scan twins
+     - 13,234.8 um², of which 970.8 um² for scan
    * - 12 × fakeregfile_128x64, 8.36 × 33.6 um
-     - 12 × 280.9 = 3,370.8 um²
+     - 3,370.75 um²
    * - 8 × fakeram7_256x32, 8.36 × 42.0 um
-     - 8 × 351.1 = 2,809.0 um²
+     - 2,808.96 um²
+   * - Macros together
+     - 6,179.7 um²
    * - Total placed area
-     - 18,179.7 um²
+     - 19,414.5 um²
    * - Core area at 61%
-     - 18,179.7 / 0.61 = 29,803 um²
-   * - Height, sqrt(29,803 / 1.3)
-     - 151.4 um
-   * - Width, 1.3 × 151.4
-     - 196.8 um
+     - 19,414.5 / 0.61 = 31,827 um²
+   * - Height, sqrt(31,827 / 1.3), rounded up to whole rows
+     - 156.600 um
+   * - Width, 1.3 × 156.47 um, rounded up to whole sites
+     - 203.418 um
+   * - Core
+     - 203.418 × 156.600 um = 31,855 um², 60.95% at the start of placement
+   * - Core margin
+     - 2.16 um
+   * - Die
+     - 207.738 × 160.920 um = 33,429 um²
 
-The north-east keep-out for the process monitor is 15% of the width by 20% of the height, 29.5 × 30.3 um, from
-x = 167.3 um and y = 121.1 um to the corner. It carries a hard placement blockage and routing blockages on M1 to M4.
+The north-east keep-out for the process monitor is 15% of the core width by 20% of its height, 30.5 × 31.3 um of
+core, with its edges on whole sites and rows. It reaches from x = 175.0 um and y = 127.5 um to the corner of the
+die. It carries a hard placement blockage and routing blockages on M1 to M4.
 
-Below the keep-out 121.1 um of height remain. A column of four fakeregfiles is 4 × 33.6 = 134.4 um tall and does not
-fit, while a column of three, 100.8 um, fits with room for halos. The sublist store is therefore four columns of
-three.
+Below the keep-out 125.3 um of core height remain. A column of four fakeregfiles is 4 × 33.6 = 134.4 um tall and
+does not fit, while a column of three with two gaps of 6 um, 112.8 um, fits. The sublist store is therefore four
+columns of three.
 
 8.2 Macro arrangement
 ---------------------
 
-The macros stand upright in R0 or MY, because their pins lie along one long edge on M4. The first floorplan follows
-the data flow, with the regions listed below.
+The macros stand upright in R0 or MY, because their pins lie along one long edge on M4. The floorplan follows the
+data flow, with the regions listed below.
 
 .. list-table::
    :header-rows: 1
@@ -775,11 +827,13 @@ the data flow, with the regions listed below.
    * - West band, full height
      - QM pins, tag unit, grant output registers
    * - East, from the south edge up to below the keep-out
-     - Sublist store as two groups of two columns facing each other across the row unit, about 70 um wide and 105 um
-       tall, with the start-tag macros nearest the compare logic
+     - Sublist store as two groups of two columns facing each other across the row unit, from x = 115.7 to
+       202.6 um and y = 3.2 to 116.0 um, with the start-tag macros in the inner columns, nearest the compare logic
+   * - Between the two store groups
+     - Row unit, in a channel from x = 140.3 to 178.1 um
    * - West of the sublist store, against its west group
-     - Flow context as four back-to-back pairs in one compact block, about 95 um wide and at least 46 um tall, with
-       pin channels between pairs
+     - Flow context as four back-to-back pairs, one per bank, from x = 18.8 to 108.2 um and y = 38.6 to 80.6 um,
+       with the pairs 7.5 um apart
    * - Centre and west of centre, beside the flow-context block
      - Summary array, virtual-time unit
    * - South edge, west of the sublist store
@@ -789,9 +843,27 @@ the data flow, with the regions listed below.
    * - North-east corner
      - Keep-out
 
-Both columns of a store group face the row unit. The outer column reaches it over the inner one on M5 to M7, about
-400 nets per group, or a quarter of M6 there. The flow-context block is 42.0 um of macro plus a 2 um halo above and
-below, hence at least 46 um tall. It sits beside the row unit, because the C1 path ends at its farthest macro.
+Both columns of a store group face the row unit. Each outer column faces the back of its inner column across a pin
+channel, and its nets, about 400 per group, reach the row unit over the inner column on M5 to M7. The flow-context
+block is 42.0 um of macro plus a 2 um halo above and below, hence at least 46 um tall. It sits beside the row unit,
+because the C1 path ends at its farthest macro.
+
+The store columns are placed on the core M5 strap grid of section 9, whose pitch is 5.4 um. A strap pair beside a
+pin edge would leave the M4 pins no way up, so every store pin edge stands midway between two strap pairs. The row
+unit's channel between the inner pin edges of the two groups is seven strap pitches, 37.8 um, wide enough to hold
+the row registers. Each pin channel between an outer column and the back of its inner column is three strap pitches
+less a macro width, 7.84 um, and carries no cell rows.
+
+The pin centres of the store macros stand midway between M5 tracks, and each pin is reached by an M4 stub from
+outside the macro. With the pins centred on tracks the router dropped vias onto them whose M4 enclosure came within
+spacing of the macro's own M4 supply shapes.
+
+Over a macro M2 and M4 are blocked, so only M6 runs east to west, and the first route overflowed over the macros by
+4,839 tracks. Stacked store macros therefore stand 6 um apart, so that M2 and M4 can pass east to west between them.
+
+The shift and insert network of the row unit is built from AO and OA cells with many pins, packed tightly between
+the store groups. An AO or OA cell of six pins keeps one free site on either side, and one of seven pins or more
+keeps two, so that M2 keeps enough tracks there.
 
 9 Power grid
 ============
@@ -816,23 +888,26 @@ Signals use M1 to M7, and M8 and M9 carry power only. The grid is built from the
      - Grid over each macro's M4 supply pins
    * - M7
      - Vertical
-     - Short landing straps from M6 to M8
+     - Landing straps at a 10.8 um pitch from M6 to M8, cut to 3.5 um either side of each M8 strap
    * - M8, M9
      - Horizontal, vertical
-     - Mesh, one VDD and one VSS strap every 21.6 um
+     - Mesh of 2.0 um straps, the widest wire of the layers, with one VDD and one VSS strap every 10.8 um
+
+The M7 straps in the row unit's channel between the store groups get no landings, because their via stacks left M6
+and M7 no room in the densest logic there. The M6 straps in the channel are fed from the landings on either side.
 
 The supply pins of the block are its M9 straps. The chip grid feeds them at the points that the wfq_sched
-Integration Notes give with the strap positions, and the static IR drop is computed from those points. It must stay
-within 3% per rail at the typical corner, which is 21 mV at 0.7 V, with 1.5 mW per fakeregfile_128x64 and 0.8 mW per
-fakeram7_256x32, 24.4 mW of macro power in all.
+Integration Notes give, each on the nearest M9 strap of its net, and the static IR drop is computed from those
+points. It must stay within 3% per rail at the typical corner, which is 21 mV at 0.7 V, with 1.5 mW per
+fakeregfile_128x64 and 0.8 mW per fakeram7_256x32, 24.4 mW of macro power in all.
 
 10 Timing plan
 ==============
 
 Setup is closed at SS (0.63 V, 100 °C) and hold at SS and FF, with 5% OCV on cells and nets and 10% on the
 typical-only macro views. LVT is the primary threshold voltage and gives the flops and the clock tree. SLVT is
-placed by slack and limited to 28% of instances. Of the 900 ps period, 873 ps remain after the 27 ps uncertainty and
-about 830 ps after the 5% derate.
+placed by slack and limited to 28% of the logic cells. Of the 900 ps period, 873 ps remain after the 27 ps
+uncertainty and about 830 ps after the 5% derate.
 
 The macro views give 218 ps from clock to output and 50 ps of setup and hold. With the 10% derate these become 240
 ps and 55 ps, and the macro inputs need 55 + 8 = 63 ps of hold at FF. A 19-bit compare-and-select level costs about
@@ -846,14 +921,15 @@ ps and 55 ps, and the macro inputs need 55 + 8 = 63 ps of hold at FF. A 19-bit c
      - Content
      - Estimate
    * - C0
-     - 19-bit compare and first-one select over all entries, pointer mux, wire to 12 macros, 55 ps address setup
+     - 19-bit compare against a copy of T per eight entries and first-one select over all entries, pointer mux,
+       one select per store column, wire to its three macros, 55 ps address setup
      - 660 ps
    * - C1
-     - 240 ps macro output, 16 compares, 16-way select, flow mux, wire to the farthest flow-context macro, 55 ps
-       setup
+     - 240 ps macro output, 16 compares, tree of 2:1 selects for the flow, wire to the farthest flow-context macro,
+       55 ps setup
      - 810 ps
    * - C2, V update
-     - 240 ps flow-context output, V add, 2:1 least-tag select, merge with the S_floor terms, max
+     - 240 ps flow-context output, V add beside the short carries of the compares against V + L, select of V'
      - 700 ps
    * - Insertion
      - 240 ps row output, forwarding mux, position compare, shift-insert, write setup
@@ -861,9 +937,22 @@ ps and 55 ps, and the macro inputs need 55 + 8 = 63 ps of hold at FF. A 19-bit c
 
 C1 sets the floorplan. The winner select of the row unit sits between the store groups and beside the flow-context
 block. The second-least start tag kept in each summary entry turns the new least start tag in C2 into a 2:1 select.
-Splits, moves and merges work on registered rows. Hold delay goes only on the registered short branches ahead of the
-address and write-data muxes, never on the C0 and C1 endpoint nets. All outputs come from flops. The port budgets
-are given in the wfq_sched Integration Notes.
+The S_floor candidates are compared in pairs, as section 3.3 describes. Splits, moves and merges work on registered
+rows. Hold delay goes only on the registered short branches ahead of the address and write-data muxes, never on the
+C0 and C1 endpoint nets. All outputs come from flops. The port budgets are given in the wfq_sched Integration Notes.
+
+The macro clock pins are taken off the clock before the clock tree is built, so that the tree does not give the
+macros a tree of their own ahead of the flops. Once the tree is built, each macro gets a copy of its nearest leaf
+buffer, driven from that leaf's parent net and placed at the macro's clock pins. The macros are thus clocked at the
+depth of the flops. Clock wires are estimated on M5. The constraints are sourced again once the tree is built, so
+that the port budgets count from the mean clock arrival at the port registers.
+
+Setup and hold are repaired at both corners after the clock tree and again after global routing. After detailed
+routing they are repaired on extracted wires, and each round is routed and extracted again. Hold repair uses the HB
+delay cells. The repairs after placement, after the clock tree and after global routing are each followed by a cap
+on SLVT, which swaps the SLVT cells that lose least back to their LVT twins. The cap is 25% of the logic cells after
+the placement repair and 27% after the two later ones, below the limit, which the final layout check of section 11.2
+holds.
 
 11 Verification plan
 ====================
@@ -889,7 +978,8 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        section 4.5, and the loop of section 4.6.
    * - ``fill``
      - Fill to ``8 * SUMMARY_ENTRIES`` flows, 384 in the configured block, with adversarial finish order
-       (sublists alternating 16 and 1), enqueue held at capacity, no flow lost.
+       (sublists alternating 16 and 1), enqueue held at capacity, no flow lost. Up to 44 sublists alternating 1
+       and 16, with every sublist boundary probed by a flow at V, and a delete that coincides with a merge landing.
    * - ``few_flows``
      - One to six backlogged flows and shares below the port rate. The grant interval of each flow against the loop,
        full rate from six flows, and an in-flight flow whose next start V must not pass.
@@ -898,19 +988,23 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        first grants.
    * - ``refill``
      - Empty head status followed by a new-flow enqueue of the same flow in each slot phase and in adjacent cycles,
-       and the meaning of the new-flow flag.
+       and the meaning of the new-flow flag. A new-flow enqueue in the same cycle as the empty status of its flow
+       and up to three cycles later, in each slot phase, against the limit of section 4.5.
    * - ``tag_wrap``
      - V and the tags through several wraps of 2^19, flows idle for ages 0 to 3 and across the 2 × 2^16 to 3 × 2^16
-       band, reinsertion starts against V.
+       band, reinsertion starts against V. Three backlogged flows whose shares sum to twice the port rate, whose
+       reinsertions restart at V. An opening with leading start tags over 23 full sublists, the next start stepped
+       down one row place per round, then a split of a full sublist between full neighbours, with every grant and
+       the VTIME readings checked.
    * - ``credits``
      - Credit counting, zero credits, saturation and overflow, grant backpressure with ``qm_gnt_ready`` low, and
        credits after reset.
    * - ``ring``
      - Register reads and writes, hop forwarding, refusals, weight writes to backlogged and in-flight flows, raw
-       context access.
+       context access. Weight writes racing grants and empty statuses, with each weight read back.
    * - ``errors``
      - Parity errors through raw context writes, head status with no grant, credit overflow, clearing of the error
-       counters.
+       counters, and the parity error counter saturated at 255.
    * - ``resets``
      - Each reset alone at its minimum length in each handshake phase and in mid-traffic, both together, from a
        random start state, and an access on each port in the first cycle after each reset ends.
@@ -920,28 +1014,42 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
 11.2 Other checks
 -----------------
 
-The project's checks cover what the testbench and the sign-off do not, as listed below.
+The project's checks cover what the testbench and the sign-off do not. Each is run by its own make target, as listed
+below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 26 22 52
 
    * - Check
+     - Target
      - What it covers
    * - Row-unit cycle model
-     - The sublist bound of section 4.4 at 48 and 128 entries, run before the RTL of the row unit
+     - ``make model``
+     - The sublist bound of section 4.4 at 48 and 128 entries
    * - Four-state reset simulation
-     - No control output is unknown after reset
+     - ``make check-fourstate``
+     - No control output of the RTL is unknown once both resets are released, from an unknown start
    * - Scan shift simulation
-     - A pattern shifted through each chain in the ``shift`` mode
+     - ``make check-scan``
+     - All 12 chains traced in the routed netlist and shifted in the simulator with ``scan_en`` high
    * - Floorplan check
-     - Utilization, keep-out, pin sides, macro orientation, scan chains and routing layers on the placed design
-   * - Vt mix
-     - SLVT at most 28% of instances
-   * - Clock checks
-     - Skew at the port registers, and slew at each clock-tree pin where the constraints limit it
+     - ``make check-floorplan``
+     - Outline, utilization, keep-out, pin sides, macro orientation, scan chains, routing layers and the SLVT share
+       of the logic cells against the limit of section 10, on the placed layout
+   * - Final layout check
+     - ``make check-final``
+     - The targets of the floorplan check on the final layout
    * - Latency
-     - The 12-cycle eligible latency of section 4.5
+     - ``make check-latency``
+     - The 12-cycle eligible latency of section 4.5, from the latency run
+
+The four-state, scan, floorplan and latency checks each have a target with the suffix ``-fails``, which feeds the
+check a broken input and must see it refused. The final layout check runs the script of the floorplan check.
+
+The skew at the port registers and the clock slew are measured by the clocks check of the sign-off, so the project
+has no script of its own for them. The constraints set no slew limit on clock paths, so no check of clock slew per
+pin is needed.
 
 12 Open items
 =============
