@@ -8,9 +8,11 @@ Runs
 ==========
 
 Each row is one run that decided something, with its record beside this file.
-Slack is at the slow corner with placement parasitics and ideal clocks, and
-hold is the ideal-clock figure. Overflow and DRC are not reached before
-routing.
+For placed runs, slack is at the slow corner with placement parasitics and
+ideal clocks, and hold is the ideal-clock figure. For routed runs, slack and
+hold are the sign-off command's (setup at SS, hold at the worse of SS and FF),
+overflow is that of global routing in gcell edges, all with free tracks, and
+DRC counts the router's markers and the sign-off DRC's violations.
 
 =====  ==========  ===========  ==========  =========  =========  ===========  ==========  ===========================
 Run    RTL commit  Stage        WNS (ps)    TNS (ns)   Hold (ps)  Overflow     DRC         Area (cells, um2)
@@ -19,4 +21,6 @@ R01    after       placement    -345        -2,004     +14.5      not routed   n
        d4a81ba
 R02    7a22b21     placement    -239        -1,007     +13.1      not routed   not routed  101,642 instances, 13,974
 R03    030096d     placement    -195        -281       +17.4      not routed   not routed  105,149 instances, 14,234
+R04    b58cbeb     sign-off     -231.7      -277.5     +2.6       220 edges    0, 0        105,190 instances, 14,553
+R05    9bb329b     sign-off     -38.9       -11.8      +7.0       222 edges    0, 0        107,463 instances, 14,903
 =====  ==========  ===========  ==========  =========  =========  ===========  ==========  ===========================
