@@ -1054,27 +1054,41 @@ pin is needed.
 12 Open items
 =============
 
-The measurements below fall short of the figures that this specification states. The specified figures stand, and
-each item stays open until a run meets them.
+The measurements below fall short of the figures that this specification states, or a reasoned case shows that a
+rule can be broken. The specified figures stand, and each item stays open until a run meets them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 36 42
+   :widths: 22 34 44
 
    * - Item
      - Specified
-     - Measured
-   * - Enqueue eligible latency, section 4.5
-     - At most 10 edges by the stage count, within the 12-cycle limit
-     - 12 cycles at worst over the nine enqueue phases and nine head-status phases of the latency run, on the RTL
-       of commit f07951b. The worst comes from enqueues, and the head-status phases give at most 9.
+     - Measured or found
    * - Setup at the slow corner, section 10
      - Closed at 900 ps
-     - Worst slack −195 ps after placement at ``SUMMARY_ENTRIES`` = 48 (run record R03), in the C2 V update and
-       the C0 and C1 store and context addresses; −345 ps at 128 entries (R01).
+     - Worst slack −38.9 ps at SS over 804 of 28,146 endpoints on the routed layout of run record R05 (RTL commit
+       9bb329b). The worst paths leave the store macros in C1 and run through the least-start tree of the summary
+       array. TT and FF meet with +128.7 ps and +206.1 ps.
+   * - Static IR drop, section 9
+     - Within 3% per rail at the typical corner
+     - 4.36% on VDD and 8.94% on VSS (R05). Sign-off counts the macros' Liberty clock-pin energy on top of the
+       specified macro power, so the macros draw 123.9 of 157.6 mW, and the drop peaks under the store.
    * - Cell count, section 1.3
      - About 75,000 instances
-     - 88,384 synthesized cells at 48 entries and 105,149 placed instances (R03).
+     - 86,601 synthesized cells at 48 entries and 107,463 placed instances after routing (R05).
+   * - Tag span, section 3.4
+     - Every pair of tags that a compare meets lies less than 2^18 apart
+     - Found by reasoning, not seen in a run. By the bounds of section 3.4, a stored start tag 131,161 units behind
+       V and a winner's charged finish tag 131,033 ahead can meet in the floor compare of one slot, 262,194 units
+       apart and 50 units over 2^18. The tree of minimums before commit 9bb329b compared the same pair.
+   * - Hold delay, section 10
+     - Never on the C0 and C1 endpoint nets
+     - Two hold cells drive C0 endpoint nets in R05, one store read-address bit and one read enable. The other 733
+       hold cells at macro inputs sit on the write data.
+   * - Enqueue eligible latency, section 4.5
+     - At most 10 edges by the stage count, within the 12-cycle limit
+     - 12 cycles at worst over the enqueue and head-status phases of the latency run, on the RTL of commit 9bb329b
+       (R05). On the RTL of commit f07951b the worst came from enqueues and the head-status phases gave at most 9.
    * - Row-unit policy against its model, section 4.4
      - The model proves the bound and the rates for the policy it runs
      - The row unit as built differs from the model: its enqueue queue holds four insertions, a refused queue head

@@ -11,48 +11,65 @@ finish tag) is rebanked from the withdrawn 256x64 single-port macro onto eight
 fakeram7_256x32 macros with the same word layout and one-cycle read. The block
 is configured with `SUMMARY_ENTRIES` = 48 (384 flows at once).
 
-![Placed layout, run R03](doc/layout.png)
+![Final layout, run R05](doc/layout.png)
 
-The picture is the placed layout of run R03 (RTL commit 030096d), drawn by
-`make image`: the sublist store as four columns of three on the east side,
-the flow context as four back-to-back pairs west of it, and the process-monitor
-keep-out in the north-east corner.
+The picture is the final layout of run R05 (RTL commit 9bb329b), drawn by
+`make image` with the wires hidden: the sublist store as four columns of three
+in two groups facing the row unit's channel, the flow context as four
+back-to-back pairs west of it, and the process-monitor keep-out in the
+north-east corner.
 
 ## Status
 
-The design is **not signed off**. It is placed at full size; clock tree,
-routing, GDS and the full `signoff run` are not reached yet, and placed setup
-timing misses 900 ps by 195 ps. The RTL is not frozen.
+The design is **not signed off**. The frozen RTL is routed to GDS on the
+frozen outline, and the whole sign-off command has run on it (run R05): 26
+checks pass, setup at SS misses 900 ps by 38.9 ps, and the static IR drop is
+over its 3% limit. Both stay open in `signoff/pending` with their figures.
 
-The table gives the targets against what has been measured. Figures name the
-run and the commit that made them.
+**RTL freeze** is declared at commit 9bb329b with `SUMMARY_ENTRIES` = 48. The
+outline is frozen at the size that 61% starting utilization at 1.3:1 gave for
+that RTL: core 203.418 x 156.600 um, die 207.738 x 160.920 um (33,429 um2),
+core margin 2.16 um. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test.
+
+The table gives the targets against what has been measured. Figures are from
+the sign-off run of R05 (commit 45e6980, recorded at commit 473ef24) unless
+the source says otherwise.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Grants per 1,000 cycles, sustained | at least 333 | 333 | `+test=workload`, commit 6575161 | met on RTL |
-| Enqueues per 1,000 cycles, sustained | at least 333 | 333 | `+test=workload`, commit 6575161 | met on RTL |
-| Eligible latency | at most 12 cycles | 12 | `+test=latency`, commit 6575161 | met on RTL |
-| Bench runs | 12 pass | 12 pass | signoff `bench`, commit 9f4f768 | met on RTL |
-| Sublist bound | at most `SUMMARY_ENTRIES` sublists | 45 of 48, 121 of 128 | row-unit model, commit 9e16ddd | proved in the model |
-| Setup at SS, 900 ps | slack at least 0 | -195 ps (placed) | R03 | open |
-| Hold at SS and FF | slack at least 0 | +17 ps at SS, ideal clock (placed) | R03 | not measured after the tree |
-| Cells | about 75,000 | 88,384 synthesized, 105,149 placed | R03 | open |
-| Outline | 1.3:1 at 61% start | 198.1 x 152.6 um core, 60.9% | R03 | met, not frozen |
-| Keep-out, pin sides, macro orientation, chains | specification section 8 | all pass | floorplan check on R03 | met |
-| SLVT share | at most 28% | 25.0% | R03 | met at placement |
-| Mutants caught | 85% of 30, 70% of 20 in control | 23 of 30, 10 of 20 | signoff `mutants`, commit 9f4f768 | open |
-| Placed netlist equal to RTL | proved | EQUIVALENT, scan_en held at 0 | `make equiv`, commit 6575161 | met |
-| SDC against the limits, constrained endpoints, exceptions | pass | pass (SIGNOFF PARTIAL) | `make early`, commit 6575161 | met at placement |
-| Static IR drop | within 3% | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
-| Clock slew, skew, latency | specification section 10 | not run | | open |
+| Grants per 1,000 cycles, sustained | at least 333 | 333 | sign-off `bench`, R05 | met |
+| Enqueues per 1,000 cycles, sustained | at least 333 | 333 | sign-off `bench`, R05 | met |
+| Eligible latency | at most 12 cycles | 12 | `make check-latency`, R05 | met |
+| Bench runs | 12 pass | 12 pass, on RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim`, R05 | met |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | sign-off `coverage`, R05 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off `mutants`, R05 | met |
+| Setup at SS, 900 ps | slack at least 0 | -38.9 ps, 804 endpoints | sign-off `slack`, R05 | open |
+| Setup at TT and FF | slack at least 0 | +128.7 ps, +206.1 ps | sign-off `slack`, R05 | met |
+| Hold at SS and FF | slack at least 0 | +18.8 ps, +7.0 ps | sign-off `slack`, R05 | met |
+| Shift mode at 100 MHz | slack at least 0 | setup +681.9 ps, hold +7.0 ps | sign-off `slack`, R05 | met |
+| Clocks, port skew | at mean arrival | skew 37 ps, port skew 12.9 ps, slew 29.4 ps | sign-off `clocks`, R05 | met |
+| Static IR drop | within 3% per rail | 4.36% VDD, 8.94% VSS | sign-off `ir`, R05 | open |
+| DRC, LVS, routing | clean | 0 router markers, 0 DRC violations, LVS pass | sign-off, R05 | met |
+| Equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`, R05 | met |
+| Crossings | every one listed with its scheme | pass | sign-off `crossings`, R05 | met |
+| Cells | about 75,000 | 86,601 synthesized, 107,463 placed | sign-off `size`, R05 | over the estimate |
+| Outline | 1.3:1 at 61% start, frozen | 203.418 x 156.600 um core, 60.95% | `make check-final`, R05 | met |
+| Keep-out, pin sides, macro orientation, chains, layers | specification section 8 | all pass | `make check-final`, R05 | met |
+| SLVT share | at most 28% of instances | 25.1% of logic cells | `make check-final`, R05 | met |
+| Scan shift, 12 chains | every chain shifts | 11 x 1,197-1,198 flops and 144 on `ring_clk` pass | `make check-scan`, R05 | met |
+| No unknown control output after reset | four-state run | pass | `make check-fourstate`, R05 | met |
+
+Sign-off's figures rest on the typical-only views of the two macros and are
+estimates for every path and every milliwatt that touches them. Sign-off adds
+the macros' Liberty clock-pin energy to the specified 1.5 mW and 0.8 mW a
+macro, so the twenty macros draw 123.9 of the block's 157.6 mW there. The
+design is one level, so there is no flat timing across a hierarchy to run.
 
 Open items are listed with their figures in `signoff/pending` and in the
 specification, section 12 (Open items). Records of each run that decided
-something are in `runs/`.
-
-The CI run of commit 6575161 (`bash .ci/run` in a fresh clone with an empty
-HOME) ended `ci: 9 passed, 0 failed` in about 20 minutes.
+something are in `runs/`, with the sign-off figures of R05 in
+`runs/signoff.csv`.
 
 ## What the project needs
 
@@ -60,16 +77,18 @@ HOME) ended `ci: 9 passed, 0 failed` in about 20 minutes.
 - the synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the step each one runs
 - OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`, default
-  `/opt/orfs/flow`), OpenROAD for the picture, Verilator, Python 3
+  `/opt/orfs/flow`), OpenROAD and KLayout for the picture and the GDS,
+  Verilator, Python 3
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench on the RTL, the row-unit model, synthesis and placement at full size, the floorplan check and its refusal of a broken layout, placed slack against `signoff/pending`, `signoff run --early` on the placed DEF, and the equivalence proof with its refusal of a broken netlist |
-| `make bench` | `signoff run --only lock,design,bench` |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the row-unit model, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed and routed slack against `signoff/pending`, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run |
+| `make signoff` | the layout from a clean checkout to GDS, `signoff run signoff/wfq_sched.toml` (both modes, every corner), then the project's own checks on the final layout |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make model` | the row-unit model at 48 and 128 entries |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saved in `build/` and rerun only when its inputs change |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each saved in `build/` and rerun only when the content of its inputs changes |
 | `make image` | the layout picture |
 
 `bash .ci/run` installs what the checks need and runs `make ci`. `build/` is
@@ -81,7 +100,7 @@ the place for every generated file and is never committed.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, with the macro models in `rtl/macros/` |
 | `tb/` | the top testbench and its reference model |
-| `tests/unit/` | unit testbenches of the decision loop, the tag side and the ring |
+| `tests/` | unit testbenches, and the benches of the scan and four-state checks |
 | `model/` | the row unit's slot model |
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/` | flow settings and layout scripts |
@@ -89,4 +108,4 @@ the place for every generated file and is never committed.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, memory map, integration notes |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the recorded sign-off figures |
