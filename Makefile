@@ -9,6 +9,7 @@ SHELL       := /bin/bash
 
 NUM_CORES     ?= 4
 FLOW_HOME     ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
 BUILD         := build
