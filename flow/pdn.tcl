@@ -38,8 +38,11 @@ add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 3.4   -pitch 10.8 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# pdngen's own V6 arrays stand 34 nm apart, closer than the deck allows.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+# pdngen's own V6 arrays stand 34 nm apart, closer than the deck's 45 nm.
+# At a 78 nm pitch each M6 and M7 crossing holds 28 cuts, and the landings
+# carry the macros' current down to M6 with a fifth of the resistance of a
+# sparse array.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 # The default V8 arrays break the layout's via rules.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -11,32 +11,8 @@ set m7    [$tech findLayer M7]
 # crosses an M6 strap of its own net (5.4 um apart) and leaves M7 to signals.
 set reach [ord::microns_to_dbu 3.5]
 
-# The row unit's channel between the two store groups holds the densest
-# logic, where the via stacks of a landing leave M6 and M7 no room. Straps
-# there get no landing, and the M6 straps feed that channel from the
-# landings on either side, 21.6 um apart.
-set columns {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set box [$inst getBBox]
-    lappend columns [list [$box xMin] [$box xMax]]
-  }
-}
-set columns [lsort -integer -index 0 -unique $columns]
-set channel_x0 0
-set channel_x1 0
-for {set i 1} {$i < [llength $columns]} {incr i} {
-  set space_x0 [lindex $columns [expr {$i - 1}] 1]
-  set space_x1 [lindex $columns $i 0]
-  if {$space_x1 - $space_x0 > $channel_x1 - $channel_x0} {
-    set channel_x0 $space_x0
-    set channel_x1 $space_x1
-  }
-}
-
 set kept    0
 set removed 0
-set skipped 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
@@ -65,12 +41,6 @@ foreach net_name {VDD VSS} {
     foreach strap $straps7 {
       set x0 [$strap xMin]
       set x1 [$strap xMax]
-      if {$x0 >= $channel_x0 && $x1 <= $channel_x1} {
-        odb::dbSBox_destroy $strap
-        incr removed
-        incr skipped
-        continue
-      }
       foreach mesh $straps8 {
         if {[$mesh xMin] > $x0 || [$mesh xMax] < $x1} {
           continue
@@ -106,5 +76,4 @@ foreach net_name {VDD VSS} {
   }
 }
 
-puts [format "pdn: %d M7 straps cut into %d landings under the M8 mesh, %d in the row unit's channel (%.1f to %.1f um) left out" \
-  $removed $kept $skipped [ord::dbu_to_microns $channel_x0] [ord::dbu_to_microns $channel_x1]]
+puts [format "pdn: %d M7 straps cut into %d landings under the M8 mesh" $removed $kept]
