@@ -412,6 +412,23 @@ $(LAYOUT_PNG): $(FINAL_DEF) flow/layout_image.tcl
 
 image: $(LAYOUT_PNG)
 
+# Feed points of sign-off under the bump pads, from the M9 straps of the final
+# layout; the file is committed, so run this after a change of the grid.
+FEED_POINT_ARGS := --pad 16 --step 2
+
+feed-points: $(FINAL_DEF)
+	python3 scripts/feed_points.py --def $(FINAL_DEF) $(FEED_POINT_ARGS) --out signoff/feed_points.toml
+
+# The committed feed points must be those of the layout at hand.
+check-feed-points: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/ir
+	python3 scripts/feed_points.py --def $(FINAL_DEF) $(FEED_POINT_ARGS) --out $(BUILD)/ir/feed_points.toml
+	@cmp -s $(BUILD)/ir/feed_points.toml signoff/feed_points.toml || \
+	  { echo "check-feed-points: signoff/feed_points.toml differs from the final layout's straps; run make feed-points"; exit 1; }
+	@echo "check-feed-points: the feed points lie on the final layout's straps"
+
+.PHONY: feed-points check-feed-points
+
 check-placed-slack: $(PLACED_DEF)
 	python3 scripts/check_placed_slack.py --summary $(FLOW_WORK)/reports/placed_summary.txt
 
@@ -429,7 +446,7 @@ ci:
 # every corner), then the project's own checks and their broken-input runs.
 # Every step runs; the target fails if any of them failed.
 SIGNOFF_CORES ?= 6
-OWN_CHECKS     = check-final check-floorplan-fails check-scan check-scan-fails \
+OWN_CHECKS     = check-feed-points check-final check-floorplan-fails check-scan check-scan-fails \
                  check-fourstate check-fourstate-fails check-latency check-latency-fails
 
 signoff: $(FINAL_DEF) $(FINAL_GDS)

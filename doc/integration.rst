@@ -140,39 +140,30 @@ the twelve fakeregfile_128x64 and 0.8 mW for each of the eight fakeram7_256x32.
 5.2 Feed points
 ---------------
 
-The chip grid joins the block on its M9 straps at the feed points below. They form two interleaved square arrays at
-an assumed bump pitch of 43.2 um, VDD at (10.8 + 43.2i, 21.6 + 43.2j) and VSS at (21.6 + 43.2i, 43.2 + 43.2j) for
-i = 0 to 4 and j = 0 to 2. Each feed lies on the nearest strap of its net, at the coordinates below.
+The chip grid joins the block through bump pads over its M9 straps. The pads form two interleaved square arrays at
+an assumed bump pitch of 43.2 um, with the pad centres below. Each pad is 16 um square, and its via array joins every
+M9 strap of its net that lies wholly under it, over the 16 um that the pad covers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 14 30 56
 
    * - Net
-     - y (um)
-     - x (um)
+     - Pad centres (um)
+     - Straps under each pad
    * - VDD
-     - 21.6
-     - 10.26, 53.46, 96.66, 139.86, 183.06
-   * - VDD
-     - 64.8
-     - 10.26, 53.46, 96.66, 139.86, 183.06
-   * - VDD
-     - 108.0
-     - 10.26, 53.46, 96.66, 139.86, 183.06
+     - (10.8 + 43.2i, 21.6 + 43.2j)
+     - one, at x = 10.26 + 43.2i
    * - VSS
-     - 43.2
-     - 26.46, 69.66, 112.86, 156.06, 199.26
-   * - VSS
-     - 86.4
-     - 26.46, 69.66, 112.86, 156.06, 199.26
-   * - VSS
-     - 129.6
-     - 26.46, 69.66, 112.86, 156.06, 199.26
+     - (21.6 + 43.2i, 43.2 + 43.2j)
+     - two, at x = 15.66 + 43.2i and 26.46 + 43.2i
 
-The static IR drop of the block is computed from these 30 points and must stay within 3% of the supply per rail at
-the typical corner. That limit is the share of the block. The drop of the chip grid up to the feed points adds to it
-and is budgeted at the chip level.
+Here i runs from 0 to 4 and j from 0 to 2, so each net has 15 pads. Sign-off feeds each covered strap at points
+2 um apart along the pad, 120 points on VDD and 240 on VSS, which scripts/feed_points.py writes from the final layout.
+
+The static IR drop of the block is computed from these points and must stay within 3% of the supply per rail at the
+typical corner. That limit is the share of the block. The drop of the chip grid up to the pads adds to it and is
+budgeted at the chip level.
 
 6 Keep-out
 ==========

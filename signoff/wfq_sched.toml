@@ -3,7 +3,9 @@
 # Sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
 
-include = "signoff/wfq_sched.limits.toml"
+# The feed points under the bump pads are written from the final DEF by
+# scripts/feed_points.py (make feed-points).
+include = ["signoff/wfq_sched.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 patience = 3
 
@@ -67,47 +69,6 @@ output_ns = [0.0, 0.360]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-# Feed points where the chip grid joins the block's M9 straps, as the
-# integration notes give them, each on the nearest strap of its net
-[power]
-sources.VDD = [
-  ["M9", 10.26, 21.6],
-  ["M9", 53.46, 21.6],
-  ["M9", 96.66, 21.6],
-  ["M9", 139.86, 21.6],
-  ["M9", 183.06, 21.6],
-  ["M9", 10.26, 64.8],
-  ["M9", 53.46, 64.8],
-  ["M9", 96.66, 64.8],
-  ["M9", 139.86, 64.8],
-  ["M9", 183.06, 64.8],
-  ["M9", 10.26, 108.0],
-  ["M9", 53.46, 108.0],
-  ["M9", 96.66, 108.0],
-  ["M9", 139.86, 108.0],
-  ["M9", 183.06, 108.0]
-]
-sources.VSS = [
-  ["M9", 26.46, 43.2],
-  ["M9", 69.66, 43.2],
-  ["M9", 112.86, 43.2],
-  ["M9", 156.06, 43.2],
-  ["M9", 199.26, 43.2],
-  ["M9", 26.46, 86.4],
-  ["M9", 69.66, 86.4],
-  ["M9", 112.86, 86.4],
-  ["M9", 156.06, 86.4],
-  ["M9", 199.26, 86.4],
-  ["M9", 26.46, 129.6],
-  ["M9", 69.66, 129.6],
-  ["M9", 112.86, 129.6],
-  ["M9", 156.06, 129.6],
-  ["M9", 199.26, 129.6]
-]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk, and the asynchronous resets
