@@ -54,4 +54,30 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_routed_timing -extract_args [list -ext_model_file $rules] \
   -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) -all_gains
 
+# ----------------------------------------------------------------------------
+# Later clocks for the registers that still miss setup narrowly
+# ----------------------------------------------------------------------------
+# flow/eco_skew.tcl buffers their clock pins; hold and setup are then repaired
+# again on extracted wires. The whole try is taken back, wires and all,
+# unless it ends with better setup and hold met. The repair leaves its working
+# parasitics in the session, so each judgement extracts first.
+extract_parasitics -for_timing -ext_model_file $rules
+set setup_before [sta::worst_slack_cmd max]
+if {$setup_before < 0} {
+  begin_trial
+  source $::env(ECO_SKEW_TCL)
+  repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) -all_gains
+  extract_parasitics -for_timing -ext_model_file $rules
+  set setup_after [sta::worst_slack_cmd max]
+  set hold_after  [sta::worst_slack_cmd min]
+  if {$setup_after > $setup_before && $hold_after >= 0} {
+    end_trial -keep
+    puts [format "route: clock ECO kept, setup %.1f ps to %.1f ps" [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}]]
+  } else {
+    end_trial -undo
+    puts [format "route: clock ECO taken back, setup %.1f ps, hold %.1f ps" [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}]]
+  }
+}
+
 puts "route: [mend_markers $report] markers at the end"

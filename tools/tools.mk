@@ -44,7 +44,8 @@ ROUTER_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -useful_skew 45
 ROUTER_DETAIL_ARGS = -droute_end_iter 64 -verbose 1 -spread_off_track
 
 # The flow's make runs each stage unconditionally (do-STEP); the project's
-# Makefile decides what is out of date.
+# Makefile decides what is out of date. effort.tcl stands in for the
+# platform's own start-up script, which it sources first.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath flow/config.mk) \
             WORK_HOME=$(abspath $(FLOW_WORK)) \
@@ -52,6 +53,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             POST_DETAIL_ROUTE_TCL=$(abspath tools/route_post.tcl) \
             DETAILED_ROUTE_ARGS="$(ROUTER_DETAIL_ARGS)" \
             CTS_ARGS="$(ROUTER_CTS_ARGS)" \
+            PLATFORM_TCL=$(abspath tools/effort.tcl) \
             NUM_CORES=$(NUM_CORES)
 
 # $(1) flow steps, $(2) log
