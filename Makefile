@@ -103,7 +103,7 @@ FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 PLACE_DB     := $(RESULTS)/3_place.odb
 PLACED_DEF   := $(RESULTS)/3_place.def
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_landing.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := tools/tools.mk tools/effort.tcl flow/config.mk flow/floorplan.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_landing.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS     := flow/config.mk flow/padding.tcl flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/vt_cap.tcl
 
 $(STAMPS)/floorplan.sha: FORCE $(NETLIST)
@@ -150,7 +150,7 @@ FINAL_GDS := $(RESULTS)/6_final.gds
 
 CTS_SCRIPTS   := flow/config.mk tools/tools.mk flow/padding.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/vt_cap.tcl
 GRT_SCRIPTS   := flow/config.mk flow/padding.tcl flow/grt_post.tcl flow/vt_cap.tcl
-ROUTE_SCRIPTS := flow/config.mk tools/tools.mk tools/route_post.tcl
+ROUTE_SCRIPTS := flow/config.mk tools/tools.mk tools/route_post.tcl flow/eco_skew.tcl
 FINAL_SCRIPTS := flow/config.mk flow/final_pre.tcl
 
 $(STAMPS)/cts.sha: FORCE $(PLACE_DB)

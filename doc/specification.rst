@@ -888,17 +888,19 @@ Signals use M1 to M7, and M8 and M9 carry power only. The grid is built from the
      - Grid over each macro's M4 supply pins
    * - M7
      - Vertical
-     - Landing straps at a 10.8 um pitch from M6 to M8, cut to 3.5 um either side of each M8 strap
+     - Landing straps at a 10.8 um pitch from M6 to M8, cut to 3.5 um either side of each M8 strap, each joined to
+       the M6 straps that it crosses by 28 cuts at a 78 nm pitch
    * - M8, M9
      - Horizontal, vertical
      - Mesh of 2.0 um straps, the widest wire of the layers, with one VDD and one VSS strap every 10.8 um
 
-The M7 straps in the row unit's channel between the store groups get no landings, because their via stacks left M6
-and M7 no room in the densest logic there. The M6 straps in the channel are fed from the landings on either side.
+Every M7 strap gets its landings, those in the row unit's channel between the store groups included, because the
+store macros' current is highest there. With the landings left out of the channel and six V6 cuts to a crossing, the
+step from M7 down to M6 carried the largest share of the drop.
 
-The supply pins of the block are its M9 straps. The chip grid feeds them at the points that the wfq_sched
-Integration Notes give, each on the nearest M9 strap of its net, and the static IR drop is computed from those
-points. It must stay within 3% per rail at the typical corner, which is 21 mV at 0.7 V, with 1.5 mW per
+The supply pins of the block are its M9 straps. The chip grid feeds them through the bump pads that the wfq_sched
+Integration Notes give, each joining the M9 straps of its net that lie under it, and the static IR drop is computed
+from the points under those pads. It must stay within 3% per rail at the typical corner, which is 21 mV at 0.7 V, with 1.5 mW per
 fakeregfile_128x64 and 0.8 mW per fakeram7_256x32, 24.4 mW of macro power in all.
 
 10 Timing plan

@@ -122,6 +122,14 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
 # Hold margin of the timing repair on the routed, extracted design
 export ROUTE_HOLD_MARGIN      = 3
 
+# Routed clock ECO: ends under 0 ps whose launched paths keep 60 ps and whose
+# hold keeps 30 ps get a BUFx4f ahead of their clock pins (about 20 ps at SS).
+export ECO_SKEW_TCL              = $(FLOW_DIR)/eco_skew.tcl
+export ECO_SKEW_SETUP_TARGET_PS  = 0
+export ECO_SKEW_DOWN_SLACK_PS    = 60
+export ECO_SKEW_HOLD_SLACK_PS    = 30
+export ECO_SKEW_BUFFER           = BUFx4f_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
