@@ -200,10 +200,29 @@ grt: $(GRT_DB)
 route: $(ROUTE_DB) $(ROUTED_SUMMARY)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
-check-routed-slack: $(ROUTED_SUMMARY)
-	python3 scripts/check_placed_slack.py --stage routed --summary $(ROUTED_SUMMARY)
+# Stage allowances
+# Placement parasitics are an estimate, and the trial netlist was held to
+# about 5% of the period there. The routed report reads about 6 ps below the
+# sign-off extraction (run R06: -5.8 ps against +0.25 ps), so it gets 1% of
+# the period. Sign-off itself judges setup at zero.
+PLACED_SLACK_ALLOWANCE_PS ?= 50
+ROUTED_SLACK_ALLOWANCE_PS ?= 9
 
-.PHONY: cts grt route final check-routed-slack
+check-routed-slack: $(ROUTED_SUMMARY)
+	python3 scripts/check_placed_slack.py --stage routed --allow-ps $(ROUTED_SLACK_ALLOWANCE_PS) --summary $(ROUTED_SUMMARY)
+
+# The check must refuse a routed miss beyond its allowance
+check-slack-fails: $(ROUTED_SUMMARY)
+	@mkdir -p $(CHECK_DIR)
+	sed 's/^setup WNS [-0-9.]* ps/setup WNS -20.0 ps/' $(ROUTED_SUMMARY) > $(CHECK_DIR)/routed_missed.txt
+	@if python3 scripts/check_placed_slack.py --stage routed --allow-ps $(ROUTED_SLACK_ALLOWANCE_PS) \
+	    --summary $(CHECK_DIR)/routed_missed.txt --pending /dev/null > $(CHECK_DIR)/routed_missed.out; then \
+	  cat $(CHECK_DIR)/routed_missed.out; echo "check-slack-fails: the check passed a 20 ps miss"; exit 1; \
+	fi
+	@grep -q '^FAIL routed setup slack -20.0 ps' $(CHECK_DIR)/routed_missed.out || { echo "check-slack-fails: no setup failure"; exit 1; }
+	@echo "check-slack-fails: the check refused the 20 ps miss, as it must"
+
+.PHONY: cts grt route final check-routed-slack check-slack-fails
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -430,10 +449,10 @@ check-feed-points: $(FINAL_DEF)
 .PHONY: feed-points check-feed-points
 
 check-placed-slack: $(PLACED_DEF)
-	python3 scripts/check_placed_slack.py --summary $(FLOW_WORK)/reports/placed_summary.txt
+	python3 scripts/check_placed_slack.py --allow-ps $(PLACED_SLACK_ALLOWANCE_PS) --summary $(FLOW_WORK)/reports/placed_summary.txt
 
 CI_STEPS = bench model place check-floorplan check-floorplan-fails check-placed-slack early \
-           route check-routed-slack equiv equiv-fails check-scan check-scan-fails \
+           route check-routed-slack check-slack-fails equiv equiv-fails check-scan check-scan-fails \
            check-fourstate check-fourstate-fails check-latency check-latency-fails
 
 ci:

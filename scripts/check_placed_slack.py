@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # check_placed_slack.py
-# Holds placed or routed slack to zero or a pending row
+# Holds flow slack to its stage allowance or a pending row
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -13,6 +13,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--summary", required=True)
 parser.add_argument("--pending", default="signoff/pending")
 parser.add_argument("--stage", default="placed")
+parser.add_argument("--allow-ps", type=float, default=0.0)
 arguments = parser.parse_args()
 
 # Placed figures
@@ -47,6 +48,8 @@ for kind, match in (("setup", setup), ("hold", hold)):
     item = f"wfq_sched:slack:{kind}/func/slow"
     if slack >= 0:
         print(f"pass {arguments.stage} {kind} slack {slack:.1f} ps")
+    elif kind == "setup" and slack >= -arguments.allow_ps:
+        print(f"pass {arguments.stage} {kind} slack {slack:.1f} ps, within the stage's allowance of {arguments.allow_ps:.1f} ps")
     elif listed(item):
         print(f"open {arguments.stage} {kind} slack {slack:.1f} ps, listed in {arguments.pending}")
     else:
