@@ -85,8 +85,9 @@ of the wfq_sched Specification, and run records are named by their number.
      - Serious
      - Flow context as one compact block beside the row unit, C1 budgeted to the farthest macro, hold delay only on
        registered short branches.
-     - Placed timing, run record R01, and routed timing at sign-off, run record R05. No hold cell drives a context
-       address pin there, but two drive C0 store pins, which the Open items of the specification list.
+     - Placed timing, run record R01, and routed timing at sign-off, run records R05 and R06. C1 meets at sign-off
+       in R06, but two hold cells drive context address pins there and one a C0 store pin, which the Open items of
+       the specification list.
    * - R11
      - The unit estimates summed to 59,100 cells, short of the stated size.
      - Minor

@@ -1066,18 +1066,9 @@ rule can be broken. The specified figures stand, and each item stays open until 
    * - Item
      - Specified
      - Measured or found
-   * - Setup at the slow corner, section 10
-     - Closed at 900 ps
-     - Worst slack −38.9 ps at SS over 804 of 28,146 endpoints on the routed layout of run record R05 (RTL commit
-       9bb329b). The worst paths leave the store macros in C1 and run through the least-start tree of the summary
-       array. TT and FF meet with +128.7 ps and +206.1 ps.
-   * - Static IR drop, section 9
-     - Within 3% per rail at the typical corner
-     - 4.36% on VDD and 8.94% on VSS (R05). Sign-off counts the macros' Liberty clock-pin energy on top of the
-       specified macro power, so the macros draw 123.9 of 157.6 mW, and the drop peaks under the store.
    * - Cell count, section 1.3
      - About 75,000 instances
-     - 86,601 synthesized cells at 48 entries and 107,463 placed instances after routing (R05).
+     - 86,601 synthesized cells at 48 entries and 109,880 placed instances after routing (R06).
    * - Tag span, section 3.4
      - Every pair of tags that a compare meets lies less than 2^18 apart
      - Found by reasoning, not seen in a run. By the bounds of section 3.4, a stored start tag 131,161 units behind
@@ -1085,12 +1076,13 @@ rule can be broken. The specified figures stand, and each item stays open until 
        apart and 50 units over 2^18. The tree of minimums before commit 9bb329b compared the same pair.
    * - Hold delay, section 10
      - Never on the C0 and C1 endpoint nets
-     - Two hold cells drive C0 endpoint nets in R05, one store read-address bit and one read enable. The other 733
-       hold cells at macro inputs sit on the write data.
+     - Three hold cells drive C0 and C1 endpoint nets in R06, two context address bits and one store read enable,
+       although setup meets. The other 744 hold cells at macro inputs sit on write data, write addresses and write
+       enables.
    * - Enqueue eligible latency, section 4.5
      - At most 10 edges by the stage count, within the 12-cycle limit
      - 12 cycles at worst over the enqueue and head-status phases of the latency run, on the RTL of commit 9bb329b
-       (R05). On the RTL of commit f07951b the worst came from enqueues and the head-status phases gave at most 9.
+       (R05, R06). On the RTL of commit f07951b the worst came from enqueues and the head-status phases gave at most 9.
    * - Row-unit policy against its model, section 4.4
      - The model proves the bound and the rates for the policy it runs
      - The row unit as built differs from the model: its enqueue queue holds four insertions, a refused queue head

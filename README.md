@@ -11,20 +11,26 @@ finish tag) is rebanked from the withdrawn 256x64 single-port macro onto eight
 fakeram7_256x32 macros with the same word layout and one-cycle read. The block
 is configured with `SUMMARY_ENTRIES` = 48 (384 flows at once).
 
-![Final layout, run R05](doc/layout.png)
+![Final layout, run R06](doc/layout.png)
 
-The picture is the final layout of run R05 (RTL commit 9bb329b), drawn by
-`make image` with the wires hidden: the sublist store as four columns of three
-in two groups facing the row unit's channel, the flow context as four
-back-to-back pairs west of it, and the process-monitor keep-out in the
-north-east corner.
+The picture is the final layout of run R06 (RTL commit 9bb329b, flow of
+commit 710f9a8), drawn by `make image` with the wires hidden: the sublist
+store as four columns of three in two groups facing the row unit's channel,
+the flow context as four back-to-back pairs west of it, and the
+process-monitor keep-out in the north-east corner.
 
 ## Status
 
-The design is **not signed off**. The frozen RTL is routed to GDS on the
-frozen outline, and the whole sign-off command has run on it (run R05): 26
-checks pass, setup at SS misses 900 ps by 38.9 ps, and the static IR drop is
-over its 3% limit. Both stay open in `signoff/pending` with their figures.
+The design is **signed off**: the whole sign-off command gives SIGNOFF PASS on
+the routed GDS of run R06 in both modes (func and shift) at SS, TT and FF, and
+the project's own checks of `make signoff` pass on the same layout. Setup at
+SS is met by 0.25 ps, so the margin is, in effect, zero. The pending list
+`signoff/pending` is empty. The mutation check passes with six survivors,
+which are still to get better tests, and the specification, section 12 (Open
+items), lists what falls short of the specification's own figures without
+failing a sign-off bar: the cell count, the tag span found by reasoning, three
+hold cells on C0 and C1 endpoint nets, the 12-cycle worst latency and the row
+unit's policy against its model.
 
 **RTL freeze** is declared at commit 9bb329b with `SUMMARY_ENTRIES` = 48. The
 outline is frozen at the size that 61% starting utilization at 1.3:1 gave for
@@ -33,43 +39,45 @@ core margin 2.16 um. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test.
 
 The table gives the targets against what has been measured. Figures are from
-the sign-off run of R05 (commit 45e6980, recorded at commit 473ef24) unless
-the source says otherwise.
+the sign-off run of R06 (layout from a clean checkout of commit 710f9a8,
+sign-off at commit 946e4f9, recorded at commit 4843ec7) unless the source says
+otherwise.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Grants per 1,000 cycles, sustained | at least 333 | 333 | sign-off `bench`, R05 | met |
-| Enqueues per 1,000 cycles, sustained | at least 333 | 333 | sign-off `bench`, R05 | met |
-| Eligible latency | at most 12 cycles | 12 | `make check-latency`, R05 | met |
-| Bench runs | 12 pass | 12 pass, on RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim`, R05 | met |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | sign-off `coverage`, R05 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off `mutants`, R05 | met |
-| Setup at SS, 900 ps | slack at least 0 | -38.9 ps, 804 endpoints | sign-off `slack`, R05 | open |
-| Setup at TT and FF | slack at least 0 | +128.7 ps, +206.1 ps | sign-off `slack`, R05 | met |
-| Hold at SS and FF | slack at least 0 | +18.8 ps, +7.0 ps | sign-off `slack`, R05 | met |
-| Shift mode at 100 MHz | slack at least 0 | setup +681.9 ps, hold +7.0 ps | sign-off `slack`, R05 | met |
-| Clocks, port skew | at mean arrival | skew 37 ps, port skew 12.9 ps, slew 29.4 ps | sign-off `clocks`, R05 | met |
-| Static IR drop | within 3% per rail | 4.36% VDD, 8.94% VSS | sign-off `ir`, R05 | open |
-| DRC, LVS, routing | clean | 0 router markers, 0 DRC violations, LVS pass | sign-off, R05 | met |
-| Equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`, R05 | met |
-| Crossings | every one listed with its scheme | pass | sign-off `crossings`, R05 | met |
-| Cells | about 75,000 | 86,601 synthesized, 107,463 placed | sign-off `size`, R05 | over the estimate |
-| Outline | 1.3:1 at 61% start, frozen | 203.418 x 156.600 um core, 60.95% | `make check-final`, R05 | met |
-| Keep-out, pin sides, macro orientation, chains, layers | specification section 8 | all pass | `make check-final`, R05 | met |
-| SLVT share | at most 28% of instances | 25.1% of logic cells | `make check-final`, R05 | met |
-| Scan shift, 12 chains | every chain shifts | 11 x 1,197-1,198 flops and 144 on `ring_clk` pass | `make check-scan`, R05 | met |
-| No unknown control output after reset | four-state run | pass | `make check-fourstate`, R05 | met |
+| Grants per 1,000 cycles, sustained | at least 333 | 333 | sign-off `bench`, R06 | met |
+| Enqueues per 1,000 cycles, sustained | at least 333 | 333 | sign-off `bench`, R06 | met |
+| Eligible latency | at most 12 cycles | 12 | `make check-latency`, R06 | met |
+| Bench runs | 12 pass | 12 pass, on RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim`, R06 | met |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | sign-off `coverage`, R06 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% (six survivors) | sign-off `mutants`, R06 | met |
+| Setup at SS, 900 ps | slack at least 0 | +0.25 ps | sign-off `slack`, R06 | met |
+| Setup at TT and FF | slack at least 0 | +158.6 ps, +230.7 ps | sign-off `slack`, R06 | met |
+| Hold at SS and FF | slack at least 0 | +19.8 ps, +7.0 ps | sign-off `slack`, R06 | met |
+| Shift mode at 100 MHz | slack at least 0 | setup +658.4 ps, hold +7.0 ps | sign-off `slack`, R06 | met |
+| Clocks, port skew | at mean arrival | skew 44.6 ps, port skew 11.9 ps, slew 33.4 ps | sign-off `clocks`, R06 | met |
+| Static IR drop | within 3% per rail | 2.87% VDD, 2.35% VSS | sign-off `ir`, R06 | met |
+| DRC, LVS, routing | clean | 0 router markers, 0 DRC violations, LVS pass | sign-off, R06 | met |
+| Equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`, R06 | met |
+| Crossings | every one listed with its scheme | pass | sign-off `crossings`, R06 | met |
+| Cells | about 75,000 | 86,601 synthesized, 109,880 placed | sign-off `size`, `placement`, R06 | over the estimate |
+| Outline | 1.3:1 at 61% start, frozen | 203.418 x 156.600 um core, 60.95% | `make check-final`, R06 | met |
+| Keep-out, pin sides, macro orientation, chains, layers | specification section 8 | all pass | `make check-final`, R06 | met |
+| SLVT share | at most 28% of instances | 26.8% of logic cells | `make check-final`, R06 | met |
+| Scan shift, 12 chains | every chain shifts | 11 x 1,197-1,198 flops and 144 on `ring_clk` pass | `make check-scan`, R06 | met |
+| No unknown control output after reset | four-state run | pass | `make check-fourstate`, R06 | met |
 
 Sign-off's figures rest on the typical-only views of the two macros and are
 estimates for every path and every milliwatt that touches them. Sign-off adds
 the macros' Liberty clock-pin energy to the specified 1.5 mW and 0.8 mW a
-macro, so the twenty macros draw 123.9 of the block's 157.6 mW there. The
-design is one level, so there is no flat timing across a hierarchy to run.
+macro, so the twenty macros draw 123.8 of the block's 158.8 mW there, and the
+drop is computed at that power. The static drop is computed with each bump fed
+under its 16 um pad, as the integration notes state. The design is one level,
+so there is no flat timing across a hierarchy to run.
 
-Open items are listed with their figures in `signoff/pending` and in the
-specification, section 12 (Open items). Records of each run that decided
-something are in `runs/`, with the sign-off figures of R05 in
-`runs/signoff.csv`.
+Open items are listed in the specification, section 12 (Open items). Records
+of each run that decided something are in `runs/`, with the sign-off figures
+of R06 in `runs/signoff.csv`.
 
 ## What the project needs
 
@@ -84,7 +92,7 @@ something are in `runs/`, with the sign-off figures of R05 in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the row-unit model, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed and routed slack against `signoff/pending`, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the row-unit model, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed and routed slack against their stage allowances and `signoff/pending`, with the routed check's refusal of a 20 ps miss, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run |
 | `make signoff` | the layout from a clean checkout to GDS, `signoff run signoff/wfq_sched.toml` (both modes, every corner), then the project's own checks on the final layout |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make model` | the row-unit model at 48 and 128 entries |
