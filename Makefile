@@ -25,7 +25,7 @@ RTL_SOURCES   ?= rtl/wfq_pkg.sv $(sort $(filter-out rtl/wfq_pkg.sv rtl/wfq_clock
 
 include tools/tools.mk
 
-.PHONY: all image synth synth-units floorplan place early check-floorplan check-floorplan-fails check-placed-slack bench model ci clean
+.PHONY: all views image synth synth-units floorplan place early check-floorplan check-floorplan-fails check-placed-slack bench model ci clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -457,6 +457,60 @@ CI_STEPS = bench model place check-floorplan check-floorplan-fails check-placed-
 
 ci:
 	bash scripts/run_ci.sh $(CI_STEPS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract LEF, netlist, SPEF and the SDC by mode, with a Liberty model for
+# each corner and mode. The models are written from a copy of the SDC without
+# the driving cell, which would otherwise be counted into every arc.
+VIEWS_DIR    := $(BUILD)/views
+FINAL_DB     := $(RESULTS)/6_final.odb
+VIEW_CORNERS := slow fast
+VIEW_MODES   := func shift
+VIEW_LIBS_slow := $(SLOW_LIBS)
+VIEW_LIBS_fast := $(FAST_LIBS)
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef .func.sdc .shift.sdc) \
+              $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner)_$(mode).lib))
+
+# $(1) view, $(2) file, $(3) further settings
+define write-view
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_KIND=$(1) VIEW_FILE=$(abspath $(2)) VIEW_DB=$(abspath $(FINAL_DB)) FLOW_HOME=$(FLOW_HOME) $(3) \
+	$(call run-layout-script,flow/write_views.tcl,$(VIEWS_DIR)/$(notdir $(2)).log)
+endef
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/model/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FINAL_DEF) flow/write_views.tcl
+	$(call write-view,lef,$@)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(FINAL_DEF) flow/write_views.tcl
+	$(call write-view,netlist,$@)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).spef: $(FINAL_DEF) flow/write_views.tcl
+	$(call write-view,spef,$@)
+
+.SECONDEXPANSION:
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).spef $(VIEWS_DIR)/model/$(DESIGN_TOP).$$(word 2,$$(subst _, ,$$*)).sdc flow/write_views.tcl
+	$(call write-view,liberty,$@,VIEW_NAME=$(DESIGN_TOP)_$* VIEW_SPEF=$(abspath $<) \
+	  VIEW_SDC=$(abspath $(word 2,$^)) VIEW_LIBS="$(VIEW_LIBS_$(word 1,$(subst _, ,$*)))")
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+.PHONY: views
 
 # ----------------------------------------------------------------------------
 # Sign-off

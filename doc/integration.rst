@@ -185,26 +185,42 @@ location after placement, and their order is delivered with the netlist.
 8 Hand-off views
 ================
 
-The block is handed off with the views below.
+The block is handed off with the views below. ``make views`` writes them from the final layout into
+``build/views``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 16 30 54
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``wfq_sched.gds``
      - Full layout, macros merged
    * - Abstract LEF
+     - ``wfq_sched.lef``
      - Outline, pins, M9 supply straps, obstructions on M1 to M7 and the keep-out
    * - Liberty
+     - ``wfq_sched_slow_func.lib``, ``wfq_sched_slow_shift.lib``, ``wfq_sched_fast_func.lib``,
+       ``wfq_sched_fast_shift.lib``
      - Timing models at the slow corner (SS, 0.63 V, 100 °C) and the fast corner, for the ``func`` and ``shift``
-       modes
+       modes, on the extracted parasitics below
    * - Netlist
-     - Final netlist with scan stitched
+     - ``wfq_sched.v``
+     - Final netlist with scan stitched, without well taps and fillers
    * - SPEF
-     - Extracted parasitics of the final layout
+     - ``wfq_sched.spef``
+     - Extracted parasitics of the final layout. One set of extraction rules serves both corners.
    * - SDC
+     - ``wfq_sched.func.sdc``, ``wfq_sched.shift.sdc``
      - Block constraints by mode, with the clocks, port budgets, driving cell and loads above
    * - Memory map
-     - The wfq_sched Memory Map, with the role, address, contents and read cycle of each macro
+     - The wfq_sched Memory Map
+     - The role, address, contents and read cycle of each macro
+
+Each Liberty model is written in a session that holds only its own corner, so that the fast model does not take the
+slow clock-to-output delays. The models are written from a copy of the block's SDC without its driving cell, because
+that cell's delay would otherwise be counted into every arc, which would make hold at the chip look better than it is.
+Path exceptions with ``-through`` or ``-to`` are left out of the models, so a model can be tighter than the block
+itself. The block's own sign-off stands for those paths.

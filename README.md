@@ -97,6 +97,7 @@ of R06 in `runs/signoff.csv`.
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make model` | the row-unit model at 48 and 128 entries |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each saved in `build/` and rerun only when the content of its inputs changes |
+| `make views` | the hand-off views in `build/views`: GDS, abstract LEF, netlist, SPEF, the SDC by mode and a Liberty model for each corner and mode |
 | `make image` | the layout picture |
 
 `bash .ci/run` installs what the checks need and runs `make ci`. `build/` is
