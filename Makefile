@@ -515,14 +515,15 @@ views: $(VIEW_FILES)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The layout from a clean checkout to GDS, the sign-off command (both modes,
-# every corner), then the project's own checks and their broken-input runs.
+# The layout from a clean checkout to GDS and the hand-off views, the sign-off
+# command (both modes, every corner), then the project's own checks and their
+# broken-input runs.
 # Every step runs; the target fails if any of them failed.
 SIGNOFF_CORES ?= 6
 OWN_CHECKS     = check-feed-points check-final check-floorplan-fails check-scan check-scan-fails \
                  check-fourstate check-fourstate-fails check-latency check-latency-fails
 
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_FILES)
 	@status=0; \
 	signoff run signoff/wfq_sched.toml -j $(SIGNOFF_CORES) || status=1; \
 	for check in $(OWN_CHECKS); do \
