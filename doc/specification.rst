@@ -1079,17 +1079,17 @@ cycles in which the mutated term differs from the original. No formal proof was 
    * - ``wfq_summary``, count of entry 47, bit 1 of the port-2 count inverted
      - Port 2 writes entry 47 only when the summary already holds 47 sublists, as explained below.
    * - ``wfq_summary``, delete select of entry 18, the port-2 term stuck at 1
-     - A delete and a port-2 landing meet on one entry only when the winner's row is the row whose image port 2 writes. The
-       winner is then found in the image of that row and deleted late, so the summary delete is not applied. No run
+     - A delete and a port-2 landing meet on one entry only when the winner's row is the row whose image port 2
+       writes. The winner is then found in that image and deleted late, so the summary delete is not applied. No run
        has the two meet on any entry.
    * - ``wfq_summary``, valid bit of entry 47, the shift term stuck at 0
      - A shift into entry 47 needs a split while the summary holds 47 sublists, as explained below.
    * - ``wfq_row``, ``split_pairs``, the term of the next count stuck at 1
      - A full row whose next sublist has room but is still being written then splits, although that sublist holds
-       fewer than 8 flows, and a merge follows, where the row unit as built waits one slot. The flows and their
-       order are the same, and the ports show the change only in the timing of later grants, which the wfq_sched
-       Interface bounds but does not fix. The workload, deep-flows and credits runs meet the case, and in the
-       credits run the mutant makes one grant a slot earlier.
+       fewer than 8 flows, and a merge follows, where the row unit as built waits one slot. The structure holds
+       the same flows in the same finish order, and the ports show the change only in the timing of later grants,
+       which the wfq_sched Interface bounds but does not fix. The workload, deep-flows and credits runs meet the
+       case, and in the credits run the mutant makes one grant a slot earlier.
 
 Entry 46 is written only when 47 sublists are held. By the bound of section 4.4, 47 sublists of at most 384 flows
 need two merges owed at once and at least 377 flows stored. A merge is planned ahead of any insertion in the slot
