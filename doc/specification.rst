@@ -1057,8 +1057,8 @@ pin is needed.
 ----------------------
 
 The mutation check of the sign-off draws its mutants from the text of each expression, so the same six survive every
-run on this RTL. None of them changes an output in any run of the testbench, and the reasoning below finds no input
-sequence that would make it do so. Each reason rests on the RTL and on counts, taken in all twelve runs, of the
+run on this RTL. None of them makes a run of the testbench fail, and the reasoning below finds no input sequence
+that would let a check built from this specification catch it. Each reason rests on the RTL and on counts, taken in all twelve runs, of the
 cycles in which the mutated term differs from the original. No formal proof was run. The six are listed below.
 
 .. list-table::

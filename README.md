@@ -25,12 +25,15 @@ The design is **signed off**: the whole sign-off command gives SIGNOFF PASS on
 the routed GDS of run R06 in both modes (func and shift) at SS, TT and FF, and
 the project's own checks of `make signoff` pass on the same layout. Setup at
 SS is met by 0.25 ps, so the margin is, in effect, zero. The pending list
-`signoff/pending` is empty. The mutation check passes with six survivors,
-which are still to get better tests, and the specification, section 12 (Open
-items), lists what falls short of the specification's own figures without
-failing a sign-off bar: the cell count, the tag span found by reasoning, three
-hold cells on C0 and C1 endpoint nets, the 12-cycle worst latency and the row
-unit's policy against its model.
+`signoff/pending` is empty.
+
+The mutation check passes with six survivors. No better test was found for
+them, and the specification gives the reasoning for each in section 11.3
+(Surviving mutants). Section 12 (Open items) of the specification lists what
+falls short of the specification's own figures without failing a sign-off
+bar: the cell count, the tag span found by reasoning, three hold cells on C0
+and C1 endpoint nets, the 12-cycle worst latency and the row unit's policy
+against its model.
 
 **RTL freeze** is declared at commit 9bb329b with `SUMMARY_ENTRIES` = 48. The
 outline is frozen at the size that 61% starting utilization at 1.3:1 gave for
