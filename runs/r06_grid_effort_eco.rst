@@ -216,9 +216,26 @@ passed: the final floorplan check (26.8% SLVT of 109,880 logic cells), the
 scan shift through all 12 chains, the four-state run, the 12-cycle latency
 check and the feed-point check, each with its run on a broken input.
 
+A second clean checkout, of commit d90994e, then ran ``make signoff
+NUM_CORES=8`` from an empty build folder in 42 minutes. Its final DEF is
+identical, byte for byte, to the one above, the hand-off views were written,
+and the verdict and the own checks read as below.
+
+::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS wfq_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    check-feed-points: the feed points lie on the final layout's straps
+    PASS Vt mix                 29462 SLVT of 109880 logic cells, 26.8% (limit 28%)
+    PASS floorplan check
+    check_scan: 12 chains, all pass
+    FOURSTATE PASS
+    PASS eligible latency: 12 cycles, the limit is 12
+
 Setup at SS is met by 0.25 ps, so any later change of the layout must be
 judged against a margin that is, in effect, zero. The mutation check passed
-with six survivors, listed in its report, which need better tests.
+with six survivors. No better test was found for them, and the specification
+gives the reasoning in section 11.3 (Surviving mutants).
 
 6 Unchecked
 ===========

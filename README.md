@@ -21,9 +21,10 @@ process-monitor keep-out in the north-east corner.
 
 ## Status
 
-The design is **signed off**: the whole sign-off command gives SIGNOFF PASS on
-the routed GDS of run R06 in both modes (func and shift) at SS, TT and FF, and
-the project's own checks of `make signoff` pass on the same layout. Setup at
+The design is **signed off**: `make signoff` from a clean checkout of commit
+d90994e rebuilt the layout of run R06 to GDS, and the whole sign-off command
+gave SIGNOFF PASS on it in both modes (func and shift) at SS, TT and FF, with
+the project's own checks passing on the same layout. Setup at
 SS is met by 0.25 ps, so the margin is, in effect, zero. The pending list
 `signoff/pending` is empty.
 
