@@ -116,7 +116,7 @@ export SLVT_SHARE_LIMIT_ROUTE = 0.27
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL   = $(PADDING_TCL)
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
 
 # Hold margin of the timing repair on the routed, extracted design
