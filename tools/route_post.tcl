@@ -5,11 +5,42 @@
 
 # Nets that still carry a marker lose their wires and are routed again
 # around the wires that stand, without timing, which lets the few nets take
-# any free track; three rounds at most.
+# any free track; three rounds at most. Markers that a round leaves as many
+# as before usually sit at a crowded pin, so the next round also routes the
+# nets of every pin within 1.5 um of them again.
+proc nets_near_markers {block text} {
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {int(1.5 * $units)}]
+  set boxes {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    lappend boxes [list [expr {int($x0 * $units) - $reach}] [expr {int($y0 * $units) - $reach}] \
+                        [expr {int($x1 * $units) + $reach}] [expr {int($y1 * $units) + $reach}]]
+  }
+  set names {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+          lappend names "net:[$net getName]"
+          break
+        }
+      }
+    }
+  }
+  return $names
+}
+
 proc mend_markers {report} {
   set remaining [finish_route]
   puts "route: $remaining markers left after finish_route"
   set block [ord::get_db_block]
+  set previous -1
   for {set round 1} {$round <= 3} {incr round} {
     detailed_route -check_only -output_drc $report -verbose 0
     set file [open $report]
@@ -21,6 +52,11 @@ proc mend_markers {report} {
     if {$markers == 0} {
       return 0
     }
+    if {$markers == $previous} {
+      set names [lsort -unique [concat $names [nets_near_markers $block $text]]]
+      puts "route: round $round routes [llength $names] nets again, with those of the pins near the markers"
+    }
+    set previous $markers
     foreach item $names {
       set net [$block findNet [string range $item 4 end]]
       if {$net eq "NULL" || [$net isSpecial]} {
