@@ -257,7 +257,28 @@ check-floorplan-fails: $(PLACED_DEF)
 check-final: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --routed $(CHECK_ARGS)
 
-.PHONY: check-final
+# No hold cell on the C0 and C1 endpoint nets of the routed layout. The broken
+# run guards the write data too, which carries hold cells by design, and must
+# fail.
+C0_C1_PINS := fakeregfile_128x64/raddr_in* fakeregfile_128x64/ren_in fakeram7_256x32/addr_in* fakeram7_256x32/ce_in
+
+check-hold-cells: $(ROUTE_DB)
+	@mkdir -p $(CHECK_DIR)
+	LAYOUT_DB=$(abspath $(ROUTE_DB)) GUARDED_PINS="$(C0_C1_PINS)" \
+	$(call run-layout-script,scripts/check_hold_cells.tcl,$(CHECK_DIR)/hold_cells.log)
+	@grep '^PASS\|^FAIL' $(CHECK_DIR)/hold_cells.log
+
+check-hold-cells-fails: $(ROUTE_DB)
+	@mkdir -p $(CHECK_DIR)
+	@if LAYOUT_DB=$(abspath $(ROUTE_DB)) GUARDED_PINS="$(C0_C1_PINS) fakeregfile_128x64/wdata_in*" \
+	    $(call run-layout-script,scripts/check_hold_cells.tcl,$(CHECK_DIR)/hold_cells_broken.log); then \
+	  cat $(CHECK_DIR)/hold_cells_broken.log; echo "check-hold-cells-fails: the check passed with the write data guarded"; exit 1; \
+	fi
+	@grep '^FAIL hold cells on guarded pins' $(CHECK_DIR)/hold_cells_broken.log || \
+	  { tail -5 $(CHECK_DIR)/hold_cells_broken.log; echo "check-hold-cells-fails: no failure line"; exit 1; }
+	@echo "check-hold-cells-fails: the check refused the write-data hold cells, as it must"
+
+.PHONY: check-final check-hold-cells check-hold-cells-fails
 
 # ----------------------------------------------------------------------------
 # Equivalence of the routed netlist with the RTL
@@ -452,7 +473,7 @@ check-placed-slack: $(PLACED_DEF)
 	python3 scripts/check_placed_slack.py --allow-ps $(PLACED_SLACK_ALLOWANCE_PS) --summary $(FLOW_WORK)/reports/placed_summary.txt
 
 CI_STEPS = bench model place check-floorplan check-floorplan-fails check-placed-slack early \
-           route check-routed-slack check-slack-fails equiv equiv-fails check-scan check-scan-fails \
+           route check-routed-slack check-slack-fails check-hold-cells check-hold-cells-fails equiv equiv-fails check-scan check-scan-fails \
            check-fourstate check-fourstate-fails check-latency check-latency-fails
 
 ci:
@@ -520,7 +541,7 @@ views: $(VIEW_FILES)
 # broken-input runs.
 # Every step runs; the target fails if any of them failed.
 SIGNOFF_CORES ?= 6
-OWN_CHECKS     = check-feed-points check-final check-floorplan-fails check-scan check-scan-fails \
+OWN_CHECKS     = check-feed-points check-final check-hold-cells check-hold-cells-fails check-floorplan-fails check-scan check-scan-fails \
                  check-fourstate check-fourstate-fails check-latency check-latency-fails
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_FILES)
