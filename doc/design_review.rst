@@ -85,9 +85,8 @@ of the wfq_sched Specification, and run records are named by their number.
      - Serious
      - Flow context as one compact block beside the row unit, C1 budgeted to the farthest macro, hold delay only on
        registered short branches.
-     - Placed timing, run record R01, and routed timing at sign-off, run records R05 and R06. C1 meets at sign-off
-       in R06, but two hold cells drive context address pins there and one a C0 store pin, which the Open items of
-       the specification list.
+     - Placed timing, run record R01, and routed timing at sign-off, run records R05 to R07. In R07 the C0 and C1
+       nets are closed to repair from global routing on, no hold cell drives a C0 or C1 pin, and setup at SS meets.
    * - R11
      - The unit estimates summed to 59,100 cells, short of the stated size.
      - Minor

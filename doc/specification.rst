@@ -951,7 +951,8 @@ that the port budgets count from the mean clock arrival at the port registers.
 
 Setup and hold are repaired at both corners after the clock tree and again after global routing. After detailed
 routing they are repaired on extracted wires, and each round is routed and extracted again. Hold repair uses the HB
-delay cells. The repairs after placement, after the clock tree and after global routing are each followed by a cap
+delay cells. The nets that drive the store's read address and enable and the context's address and enable are closed
+to repair from global routing on, which keeps hold delay on the branches ahead of the muxes. The repairs after placement, after the clock tree and after global routing are each followed by a cap
 on SLVT, which swaps the SLVT cells that lose least back to their LVT twins. The cap is 25% of the logic cells after
 the placement repair and 27% after the two later ones, below the limit, which the final layout check of section 11.2
 holds.
@@ -1114,21 +1115,16 @@ rule can be broken. The specified figures stand, and each item stays open until 
      - Measured or found
    * - Cell count, section 1.3
      - About 75,000 instances
-     - 86,601 synthesized cells at 48 entries and 109,880 placed instances after routing (R06).
+     - 86,601 synthesized cells at 48 entries and 110,040 placed instances after routing (R07).
    * - Tag span, section 3.4
      - Every pair of tags that a compare meets lies less than 2^18 apart
      - Found by reasoning, not seen in a run. By the bounds of section 3.4, a stored start tag 131,161 units behind
        V and a winner's charged finish tag 131,033 ahead can meet in the floor compare of one slot, 262,194 units
        apart and 50 units over 2^18. The tree of minimums before commit 9bb329b compared the same pair.
-   * - Hold delay, section 10
-     - Never on the C0 and C1 endpoint nets
-     - Three hold cells drive C0 and C1 endpoint nets in R06, two context address bits and one store read enable,
-       although setup meets. The other 744 hold cells at macro inputs sit on write data, write addresses and write
-       enables.
    * - Enqueue eligible latency, section 4.5
      - At most 10 edges by the stage count, within the 12-cycle limit
      - 12 cycles at worst over the enqueue and head-status phases of the latency run, on the RTL of commit 9bb329b
-       (R05, R06). On the RTL of commit f07951b the worst came from enqueues and the head-status phases gave at most 9.
+       (R05 to R07). On the RTL of commit f07951b the worst came from enqueues and the head-status phases gave at most 9.
    * - Row-unit policy against its model, section 4.4
      - The model proves the bound and the rates for the policy it runs
      - The row unit as built differs from the model: its enqueue queue holds four insertions, a refused queue head

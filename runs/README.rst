@@ -24,4 +24,5 @@ R03    030096d     placement    -195        -281       +17.4      not routed   n
 R04    b58cbeb     sign-off     -231.7      -277.5     +2.6       220 edges    0, 0        105,190 instances, 14,553
 R05    9bb329b     sign-off     -38.9       -11.8      +7.0       222 edges    0, 0        107,463 instances, 14,903
 R06    9bb329b     sign-off     +0.25       0          +7.0       256 edges    0, 0        109,880 instances, 15,357
+R07    9bb329b     sign-off     +0.65       0          +7.0       256 edges    0, 0        110,040 instances, 15,362
 =====  ==========  ===========  ==========  =========  =========  ===========  ==========  ===========================
