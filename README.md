@@ -11,10 +11,10 @@ finish tag) is rebanked from the withdrawn 256x64 single-port macro onto eight
 fakeram7_256x32 macros with the same word layout and one-cycle read. The block
 is configured with `SUMMARY_ENTRIES` = 48 (384 flows at once).
 
-![Final layout, run R06](doc/layout.png)
+![Final layout, run R07](doc/layout.png)
 
-The picture is the final layout of run R06 (RTL commit 9bb329b, flow of
-commit 710f9a8), drawn by `make image` with the wires hidden: the sublist
+The picture is the final layout of run R07 (RTL commit 9bb329b, flow of
+commit 3502ed2), drawn by `make image` with the wires hidden: the sublist
 store as four columns of three in two groups facing the row unit's channel,
 the flow context as four back-to-back pairs west of it, and the
 process-monitor keep-out in the north-east corner.
@@ -22,19 +22,18 @@ process-monitor keep-out in the north-east corner.
 ## Status
 
 The design is **signed off**: `make signoff` from a clean checkout of commit
-d90994e rebuilt the layout of run R06 to GDS, and the whole sign-off command
-gave SIGNOFF PASS on it in both modes (func and shift) at SS, TT and FF, with
-the project's own checks passing on the same layout. Setup at
-SS is met by 0.25 ps, so the margin is, in effect, zero. The pending list
+3502ed2 built the layout of run R07 to GDS and its hand-off views, and the
+whole sign-off command gave SIGNOFF PASS on it in both modes (func and shift)
+at SS, TT and FF, with the project's own checks passing on the same layout.
+Setup at SS is met by 0.65 ps, so the margin is, in effect, zero. The pending list
 `signoff/pending` is empty.
 
 The mutation check passes with six survivors. No better test was found for
 them, and the specification gives the reasoning for each in section 11.3
 (Surviving mutants). Section 12 (Open items) of the specification lists what
 falls short of the specification's own figures without failing a sign-off
-bar: the cell count, the tag span found by reasoning, three hold cells on C0
-and C1 endpoint nets, the 12-cycle worst latency and the row unit's policy
-against its model.
+bar: the cell count, the tag span found by reasoning, the 12-cycle worst
+latency and the row unit's policy against its model.
 
 **RTL freeze** is declared at commit 9bb329b with `SUMMARY_ENTRIES` = 48. The
 outline is frozen at the size that 61% starting utilization at 1.3:1 gave for
@@ -43,33 +42,33 @@ core margin 2.16 um. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test.
 
 The table gives the targets against what has been measured. Figures are from
-the sign-off run of R06 (layout from a clean checkout of commit 710f9a8,
-sign-off at commit 946e4f9, recorded at commit 4843ec7) unless the source says
-otherwise.
+the clean `make signoff` of run R07 at commit 3502ed2, recorded at commit
+d732fcd, unless the source says otherwise.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Grants per 1,000 cycles, sustained | at least 333 | 333 | sign-off `bench`, R06 | met |
-| Enqueues per 1,000 cycles, sustained | at least 333 | 333 | sign-off `bench`, R06 | met |
-| Eligible latency | at most 12 cycles | 12 | `make check-latency`, R06 | met |
-| Bench runs | 12 pass | 12 pass, on RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim`, R06 | met |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | sign-off `coverage`, R06 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% (six survivors) | sign-off `mutants`, R06 | met |
-| Setup at SS, 900 ps | slack at least 0 | +0.25 ps | sign-off `slack`, R06 | met |
-| Setup at TT and FF | slack at least 0 | +158.6 ps, +230.7 ps | sign-off `slack`, R06 | met |
-| Hold at SS and FF | slack at least 0 | +19.8 ps, +7.0 ps | sign-off `slack`, R06 | met |
-| Shift mode at 100 MHz | slack at least 0 | setup +658.4 ps, hold +7.0 ps | sign-off `slack`, R06 | met |
-| Clocks, port skew | at mean arrival | skew 44.6 ps, port skew 11.9 ps, slew 33.4 ps | sign-off `clocks`, R06 | met |
-| Static IR drop | within 3% per rail | 2.87% VDD, 2.35% VSS | sign-off `ir`, R06 | met |
-| DRC, LVS, routing | clean | 0 router markers, 0 DRC violations, LVS pass | sign-off, R06 | met |
-| Equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`, R06 | met |
-| Crossings | every one listed with its scheme | pass | sign-off `crossings`, R06 | met |
-| Cells | about 75,000 | 86,601 synthesized, 109,880 placed | sign-off `size`, `placement`, R06 | over the estimate |
-| Outline | 1.3:1 at 61% start, frozen | 203.418 x 156.600 um core, 60.95% | `make check-final`, R06 | met |
-| Keep-out, pin sides, macro orientation, chains, layers | specification section 8 | all pass | `make check-final`, R06 | met |
-| SLVT share | at most 28% of instances | 26.8% of logic cells | `make check-final`, R06 | met |
-| Scan shift, 12 chains | every chain shifts | 11 x 1,197-1,198 flops and 144 on `ring_clk` pass | `make check-scan`, R06 | met |
-| No unknown control output after reset | four-state run | pass | `make check-fourstate`, R06 | met |
+| Grants per 1,000 cycles, sustained | at least 333 | 333 | sign-off `bench`, R07 | met |
+| Enqueues per 1,000 cycles, sustained | at least 333 | 333 | sign-off `bench`, R07 | met |
+| Eligible latency | at most 12 cycles | 12 | `make check-latency`, R07 | met |
+| Bench runs | 12 pass | 12 pass, on RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim`, R07 | met |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | sign-off `coverage`, R07 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% (six survivors) | sign-off `mutants`, R07 | met |
+| Setup at SS, 900 ps | slack at least 0 | +0.65 ps | sign-off `slack`, R07 | met |
+| Setup at TT and FF | slack at least 0 | +158.0 ps, +229.9 ps | sign-off `slack`, R07 | met |
+| Hold at SS and FF | slack at least 0 | +19.3 ps, +7.0 ps | sign-off `slack`, R07 | met |
+| Shift mode at 100 MHz | slack at least 0 | setup +658.6 ps, hold +7.0 ps | sign-off `slack`, R07 | met |
+| Clocks, port skew | at mean arrival | skew 45.3 ps, port skew 13.6 ps, slew 34.2 ps | sign-off `clocks`, R07 | met |
+| Hold delay off the C0 and C1 nets | no hold cell there | 0 of 5,368 hold cells | `make check-hold-cells`, R07 | met |
+| Static IR drop | within 3% per rail | 2.87% VDD, 2.35% VSS | sign-off `ir`, R07 | met |
+| DRC, LVS, routing | clean | 0 router markers, 0 DRC violations, LVS pass | sign-off, R07 | met |
+| Equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`, R07 | met |
+| Crossings | every one listed with its scheme | pass | sign-off `crossings`, R07 | met |
+| Cells | about 75,000 | 86,601 synthesized, 110,040 placed | sign-off `size`, `placement`, R07 | over the estimate |
+| Outline | 1.3:1 at 61% start, frozen | 203.418 x 156.600 um core, 60.95% | `make check-final`, R07 | met |
+| Keep-out, pin sides, macro orientation, chains, layers | specification section 8 | all pass | `make check-final`, R07 | met |
+| SLVT share | at most 28% of instances | 26.8% of logic cells | `make check-final`, R07 | met |
+| Scan shift, 12 chains | every chain shifts | 11 x 1,197-1,198 flops and 144 on `ring_clk` pass | `make check-scan`, R07 | met |
+| No unknown control output after reset | four-state run | pass | `make check-fourstate`, R07 | met |
 
 Sign-off's figures rest on the typical-only views of the two macros and are
 estimates for every path and every milliwatt that touches them. Sign-off adds
@@ -81,7 +80,7 @@ so there is no flat timing across a hierarchy to run.
 
 Open items are listed in the specification, section 12 (Open items). Records
 of each run that decided something are in `runs/`, with the sign-off figures
-of R06 in `runs/signoff.csv`.
+of R07 in `runs/signoff.csv`.
 
 ## What the project needs
 
@@ -96,7 +95,7 @@ of R06 in `runs/signoff.csv`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the row-unit model, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed and routed slack against their stage allowances and `signoff/pending`, with the routed check's refusal of a 20 ps miss, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the row-unit model, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed and routed slack against their stage allowances and `signoff/pending`, with the routed check's refusal of a 20 ps miss, the check that no hold cell drives a C0 or C1 macro pin with its refusal of guarded write data, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run |
 | `make signoff` | the layout from a clean checkout to GDS and the hand-off views, `signoff run signoff/wfq_sched.toml` (both modes, every corner), then the project's own checks on the final layout |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make model` | the row-unit model at 48 and 128 entries |
