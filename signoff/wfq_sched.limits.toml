@@ -68,3 +68,8 @@ min    = 333
 [[goal]]
 figure = "bench_enqueues_per_kcycle"
 min    = 333
+
+# Outline frozen at RTL freeze: die 207.738 x 160.920 um at 1.3:1, 61% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 33429.2
