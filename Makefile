@@ -497,9 +497,9 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef .func.sd
 
 # $(1) view, $(2) file, $(3) further settings
 define write-view
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(dir $(2))
 	VIEW_KIND=$(1) VIEW_FILE=$(abspath $(2)) VIEW_DB=$(abspath $(FINAL_DB)) FLOW_HOME=$(FLOW_HOME) $(3) \
-	$(call run-layout-script,flow/write_views.tcl,$(VIEWS_DIR)/$(notdir $(2)).log)
+	$(call run-layout-script,flow/write_views.tcl,$(2).log)
 endef
 
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
@@ -514,8 +514,32 @@ $(VIEWS_DIR)/model/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FINAL_DEF) flow/write_views.tcl
-	$(call write-view,lef,$@)
+# The abstract obstructs every layer in use over the whole die; the keep-out
+# is then cut out of M1 to M4 and the implant layers, which it leaves free.
+LEF_KEEPOUT_ARGS = --config flow/config.mk --outline $(RESULTS)/outline.txt
+BLOATED_LEF     := $(VIEWS_DIR)/lef/$(DESIGN_TOP).bloated.lef
+
+$(BLOATED_LEF): $(FINAL_DEF) flow/write_views.tcl
+	$(call write-view,lef,$@,VIEW_KEEPOUT=$(abspath $(VIEWS_DIR)/lef/keepout.txt))
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BLOATED_LEF) scripts/lef_keepout.py
+	python3 scripts/lef_keepout.py open --lef $< --keepout $(VIEWS_DIR)/lef/keepout.txt --config flow/config.mk \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $@
+	python3 scripts/lef_keepout.py check --lef $@ $(LEF_KEEPOUT_ARGS)
+
+check-lef-keepout: $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	python3 scripts/lef_keepout.py check --lef $< $(LEF_KEEPOUT_ARGS)
+
+# The abstract as written, with the keep-out still closed; the check must
+# refuse it for the keep-out, so a crash is no refusal.
+check-lef-keepout-fails: $(BLOATED_LEF)
+	@if python3 scripts/lef_keepout.py check --lef $< $(LEF_KEEPOUT_ARGS) > $(VIEWS_DIR)/lef/bloated.check 2>&1; then \
+	  cat $(VIEWS_DIR)/lef/bloated.check; echo "check-lef-keepout-fails: the check passed the closed keep-out"; exit 1; \
+	fi
+	@cat $(VIEWS_DIR)/lef/bloated.check
+	@grep -q '^FAIL keep-out open  *4 obstructions on M1-M4' $(VIEWS_DIR)/lef/bloated.check || \
+	  { echo "check-lef-keepout-fails: no keep-out failure"; exit 1; }
+	@echo "check-lef-keepout-fails: the check refused the closed keep-out, as it must"
 
 $(VIEWS_DIR)/$(DESIGN_TOP).v: $(FINAL_DEF) flow/write_views.tcl
 	$(call write-view,netlist,$@)
@@ -531,7 +555,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).spef $(VIEWS_DIR)/m
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
-.PHONY: views
+.PHONY: views check-lef-keepout check-lef-keepout-fails
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -542,7 +566,7 @@ views: $(VIEW_FILES)
 # Every step runs; the target fails if any of them failed.
 SIGNOFF_CORES ?= 6
 OWN_CHECKS     = check-feed-points check-final check-hold-cells check-hold-cells-fails check-floorplan-fails check-scan check-scan-fails \
-                 check-fourstate check-fourstate-fails check-latency check-latency-fails
+                 check-fourstate check-fourstate-fails check-latency check-latency-fails check-lef-keepout check-lef-keepout-fails
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_FILES)
 	@status=0; \

@@ -17,6 +17,25 @@ set block [ord::get_db_block]
 switch $view {
   lef {
     write_abstract_lef -bloat_occupied_layers $file
+
+    # The keep-out as the layout holds it, for the post-process that opens it
+    set die [$block getDieArea]
+    set keepout {}
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        lappend keepout $box
+      }
+    }
+    if {[llength $keepout] != 1} {
+      error "write_views.tcl: [llength $keepout] placement blockages at the north-east corner, not one"
+    }
+    set box [lindex $keepout 0]
+    set out [open $::env(VIEW_KEEPOUT) w]
+    puts $out [format "keepout %.3f %.3f %.3f %.3f" \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    close $out
   }
 
   netlist {
