@@ -491,6 +491,8 @@ VIEW_CORNERS := slow fast
 VIEW_MODES   := func shift
 VIEW_LIBS_slow := $(SLOW_LIBS)
 VIEW_LIBS_fast := $(FAST_LIBS)
+TYPICAL_LIBS    = $(foreach kind,$(CELL_LIB_KINDS),$(foreach vt,L SL,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)VT_TT_nldm_2*.lib*)))) \
+                  $(DESIGN_MACRO_LIBS)
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef .func.sdc .shift.sdc) \
               $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner)_$(mode).lib))
@@ -506,11 +508,15 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# The constraints resolved on the final layout at the sign-off corners, so
+# that they source nothing outside the views
+$(VIEWS_DIR)/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc $(VIEWS_DIR)/$(DESIGN_TOP).spef $(FINAL_DEF) flow/write_views.tcl
+	$(call write-view,sdc,$@,VIEW_SDC_SOURCE=$(abspath $<) VIEW_SPEF=$(abspath $(word 2,$^)) VIEW_CORNERS="SS TT FF" \
+	  VIEW_LIBS_SS="$(SLOW_LIBS)" VIEW_LIBS_TT="$(TYPICAL_LIBS)" VIEW_LIBS_FF="$(FAST_LIBS)")
+	@grep -q 'reference_pin' $@ || { echo "views: $@ has no port budget with a reference register"; exit 1; }
+	@! grep -nE '^\s*source\b|clock_tree_built|at_mean_arrival' $@ || { echo "views: $@ does not stand alone"; exit 1; }
 
-$(VIEWS_DIR)/model/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc
+$(VIEWS_DIR)/model/$(DESIGN_TOP).%.sdc: $(VIEWS_DIR)/$(DESIGN_TOP).%.sdc
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
