@@ -482,9 +482,10 @@ ci:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, abstract LEF, netlist, SPEF and the SDC by mode, with a Liberty model for
-# each corner and mode. The models are written from a copy of the SDC without
-# the driving cell, which would otherwise be counted into every arc.
+# GDS, abstract LEF, netlist, SPEF, the SDC by mode, a Liberty model for each
+# corner and mode, the scan chains and the GDS cells that hold no layout. The
+# models are written from a copy of the SDC without the driving cell, which
+# would otherwise be counted into every arc.
 VIEWS_DIR    := $(BUILD)/views
 FINAL_DB     := $(RESULTS)/6_final.odb
 VIEW_CORNERS := slow fast
@@ -494,7 +495,7 @@ VIEW_LIBS_fast := $(FAST_LIBS)
 TYPICAL_LIBS    = $(foreach kind,$(CELL_LIB_KINDS),$(foreach vt,L SL,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)VT_TT_nldm_2*.lib*)))) \
                   $(DESIGN_MACRO_LIBS)
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef .func.sdc .shift.sdc) \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef .func.sdc .shift.sdc .scandef .gds_cells.txt) \
               $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner)_$(mode).lib))
 
 # $(1) view, $(2) file, $(3) further settings
@@ -507,6 +508,10 @@ endef
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# The kit's macros come as empty cells; the list says which.
+$(VIEWS_DIR)/$(DESIGN_TOP).gds_cells.txt: $(VIEWS_DIR)/$(DESIGN_TOP).gds scripts/gds_cells.py
+	python3 scripts/gds_cells.py --gds $< --top $(DESIGN_TOP) --out $@
 
 # The constraints resolved on the final layout at the sign-off corners, so
 # that they source nothing outside the views
@@ -552,6 +557,10 @@ $(VIEWS_DIR)/$(DESIGN_TOP).v: $(FINAL_DEF) flow/write_views.tcl
 
 $(VIEWS_DIR)/$(DESIGN_TOP).spef: $(FINAL_DEF) flow/write_views.tcl
 	$(call write-view,spef,$@)
+
+# Chains traced in the handed-off netlist, in DEF's SCANCHAINS form
+$(VIEWS_DIR)/$(DESIGN_TOP).scandef: $(VIEWS_DIR)/$(DESIGN_TOP).v $(SCAN_CHAINS) scripts/scan_def.py scripts/check_scan.py
+	python3 scripts/scan_def.py --netlist $< --chains $(SCAN_CHAINS) --design $(DESIGN_TOP) --out $@
 
 .SECONDEXPANSION:
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).spef $(VIEWS_DIR)/model/$(DESIGN_TOP).$$(word 2,$$(subst _, ,$$*)).sdc flow/write_views.tcl
