@@ -573,6 +573,40 @@ views: $(VIEW_FILES)
 .PHONY: views check-lef-keepout check-lef-keepout-fails
 
 # ----------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ----------------------------------------------------------------------------
+# The abstract and the func models are read, as the chip would read them,
+# under a small top that registers the QM, MAC and ring ports with flops of
+# the kit, with the block's SDC. One session a corner. The arcs at those ports
+# are then set against the sign-off run's port slacks. A record of one run,
+# not a check.
+READBACK_DIR     := $(BUILD)/views-readback
+READBACK_TOP     := $(READBACK_DIR)/wfq_readback_top.v
+READBACK_FLOP    := DFFHQNx1_ASAP7_75t_L
+READBACK_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN_TOP)/timing/func
+READBACK_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $(abspath $(VIEWS_DIR)/$(DESIGN_TOP).lef)
+
+$(READBACK_TOP): $(VIEWS_DIR)/$(DESIGN_TOP).lef scripts/readback_top.py
+	@mkdir -p $(dir $@)
+	python3 scripts/readback_top.py --lef $< --block $(DESIGN_TOP) --top wfq_readback_top --flop $(READBACK_FLOP) --out $@
+
+$(READBACK_DIR)/readback_%.log: $(READBACK_TOP) $(VIEWS_DIR)/$(DESIGN_TOP)_%_func.lib $(VIEWS_DIR)/$(DESIGN_TOP).func.sdc \
+                                $(VIEWS_DIR)/$(DESIGN_TOP).lef flow/views_readback.tcl
+	READBACK_CORNER=$* READBACK_BLOCK=$(DESIGN_TOP) READBACK_TOP=$(abspath $(READBACK_TOP)) READBACK_TOP_NAME=wfq_readback_top \
+	READBACK_LEFS="$(READBACK_LEFS)" READBACK_LIBS="$(filter-out $(DESIGN_MACRO_LIBS),$(VIEW_LIBS_$*))" \
+	READBACK_MODEL=$(abspath $(VIEWS_DIR)/$(DESIGN_TOP)_$*_func.lib) READBACK_SDC=$(abspath $(VIEWS_DIR)/$(DESIGN_TOP).func.sdc) \
+	$(call run-layout-script,flow/views_readback.tcl,$@)
+
+views-readback: $(READBACK_DIR)/readback_slow.log $(READBACK_DIR)/readback_fast.log scripts/readback_compare.py
+	python3 scripts/readback_compare.py $(foreach corner,slow fast,--readback $(corner) $(READBACK_DIR)/readback_$(corner).log) \
+	  $(foreach corner,slow fast,--model $(corner) $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner)_func.lib) \
+	  --signoff $(READBACK_SIGNOFF) --sdc $(VIEWS_DIR)/$(DESIGN_TOP).func.sdc --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef \
+	  --out $(READBACK_DIR)/comparison.txt
+
+.PHONY: views-readback
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The layout from a clean checkout to GDS and the hand-off views, the sign-off
