@@ -578,8 +578,8 @@ views: $(VIEW_FILES)
 # The abstract and the func models are read, as the chip would read them,
 # under a small top that registers the QM, MAC and ring ports with flops of
 # the kit, with the block's SDC. One session a corner. The arcs at those ports
-# are then set against the sign-off run's port slacks. A record of one run,
-# not a check.
+# are then set against the same ports timed from the handed-off netlist and
+# against the sign-off run's port slacks. A record of one run, not a check.
 READBACK_DIR     := $(BUILD)/views-readback
 READBACK_TOP     := $(READBACK_DIR)/wfq_readback_top.v
 READBACK_FLOP    := DFFHQNx1_ASAP7_75t_L
@@ -591,16 +591,29 @@ $(READBACK_TOP): $(VIEWS_DIR)/$(DESIGN_TOP).lef scripts/readback_top.py
 	@mkdir -p $(dir $@)
 	python3 scripts/readback_top.py --lef $< --block $(DESIGN_TOP) --top wfq_readback_top --flop $(READBACK_FLOP) --out $@
 
-$(READBACK_DIR)/readback_%.log: $(READBACK_TOP) $(VIEWS_DIR)/$(DESIGN_TOP)_%_func.lib $(VIEWS_DIR)/$(DESIGN_TOP).func.sdc \
-                                $(VIEWS_DIR)/$(DESIGN_TOP).lef flow/views_readback.tcl
-	READBACK_CORNER=$* READBACK_BLOCK=$(DESIGN_TOP) READBACK_TOP=$(abspath $(READBACK_TOP)) READBACK_TOP_NAME=wfq_readback_top \
-	READBACK_LEFS="$(READBACK_LEFS)" READBACK_LIBS="$(filter-out $(DESIGN_MACRO_LIBS),$(VIEW_LIBS_$*))" \
-	READBACK_MODEL=$(abspath $(VIEWS_DIR)/$(DESIGN_TOP)_$*_func.lib) READBACK_SDC=$(abspath $(VIEWS_DIR)/$(DESIGN_TOP).func.sdc) \
+$(READBACK_DIR)/model_%.log: $(READBACK_TOP) $(VIEWS_DIR)/$(DESIGN_TOP)_%_func.lib $(VIEWS_DIR)/$(DESIGN_TOP).func.sdc \
+                             $(VIEWS_DIR)/$(DESIGN_TOP).lef flow/views_readback.tcl
+	READBACK_VIEW=model READBACK_CORNER=$* READBACK_BLOCK=$(DESIGN_TOP) READBACK_LIBS="$(filter-out $(DESIGN_MACRO_LIBS),$(VIEW_LIBS_$*))" \
+	READBACK_LEFS="$(READBACK_LEFS)" READBACK_MODEL=$(abspath $(VIEWS_DIR)/$(DESIGN_TOP)_$*_func.lib) \
+	READBACK_TOP=$(abspath $(READBACK_TOP)) READBACK_TOP_NAME=wfq_readback_top READBACK_SDC=$(abspath $(VIEWS_DIR)/$(DESIGN_TOP).func.sdc) \
 	$(call run-layout-script,flow/views_readback.tcl,$@)
 
-views-readback: $(READBACK_DIR)/readback_slow.log $(READBACK_DIR)/readback_fast.log scripts/readback_compare.py
-	python3 scripts/readback_compare.py $(foreach corner,slow fast,--readback $(corner) $(READBACK_DIR)/readback_$(corner).log) \
-	  $(foreach corner,slow fast,--model $(corner) $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner)_func.lib) \
+# The same ports timed in the block itself from the handed-off netlist, SPEF
+# and SDC, which must read on their own
+$(READBACK_DIR)/netlist_%.log: $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).spef $(VIEWS_DIR)/$(DESIGN_TOP).func.sdc \
+                               flow/views_readback.tcl
+	@mkdir -p $(dir $@)
+	READBACK_VIEW=netlist READBACK_CORNER=$* READBACK_BLOCK=$(DESIGN_TOP) READBACK_LIBS="$(VIEW_LIBS_$*)" \
+	READBACK_NETLIST=$(abspath $(VIEWS_DIR)/$(DESIGN_TOP).v) READBACK_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN_TOP).spef) \
+	READBACK_SDC=$(abspath $(VIEWS_DIR)/$(DESIGN_TOP).func.sdc) \
+	$(call run-layout-script,flow/views_readback.tcl,$@)
+
+READBACK_CORNERS := slow fast
+READBACK_LOGS    := $(foreach view,model netlist,$(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/$(view)_$(corner).log))
+
+views-readback: $(READBACK_LOGS) scripts/readback_compare.py
+	python3 scripts/readback_compare.py $(foreach corner,$(READBACK_CORNERS),--run $(corner) $(READBACK_DIR)/model_$(corner).log \
+	  $(READBACK_DIR)/netlist_$(corner).log --model $(corner) $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner)_func.lib) \
 	  --signoff $(READBACK_SIGNOFF) --sdc $(VIEWS_DIR)/$(DESIGN_TOP).func.sdc --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef \
 	  --out $(READBACK_DIR)/comparison.txt
 

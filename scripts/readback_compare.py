@@ -21,29 +21,34 @@ def fail(message):
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
-READBACK_PORT = re.compile(r"^READBACK (\w+) port (\S+) (input|output) (\w+) (-?[\d.]+) (-?[\d.]+)$")
-READBACK_SDC = re.compile(r"^READBACK (\w+) sdc applied (\d+) budgets_left (\d+) macro_derates_left (\d+)$")
-READBACK_COUNT = re.compile(r"^READBACK (\w+) ports (\d+)$")
+READBACK_PORT = re.compile(r"^READBACK (\w+) (model|netlist) port (\S+) (input|output) (\w+) (-?[\d.]+) (-?[\d.]+)$")
+READBACK_SDC = re.compile(r"^READBACK (\w+) model sdc applied (\d+) budgets_left (\d+) macro_derates_left (\d+)$")
+READBACK_READ = re.compile(r"^READBACK (\w+) netlist sdc read$")
+READBACK_COUNT = re.compile(r"^READBACK (\w+) (model|netlist) ports (\d+)$")
 
 
-def read_readback(path):
+def read_readback(path, view):
+    """{(port, check): (direction, value, slack)} of one session, and its summary."""
     figures = {}
     summary = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.startswith("READBACK "):
             continue
         match = READBACK_PORT.match(line)
-        if match:
-            figures[(match[2], match[4])] = (match[3], float(match[5]), float(match[6]))
+        if match and match[2] == view:
+            figures[(match[3], match[5])] = (match[4], float(match[6]), float(match[7]))
             continue
         match = READBACK_SDC.match(line)
         if match:
             summary["sdc"] = match.groups()[1:]
             continue
+        if READBACK_READ.match(line):
+            summary["sdc"] = ()
+            continue
         match = READBACK_COUNT.match(line)
-        if not match:
+        if not match or match[2] != view:
             fail(f"{path}:{number}: unparsed line '{line}'")
-        summary["ports"] = int(match[2])
+        summary["ports"] = int(match[3])
     if "sdc" not in summary or summary.get("ports") is None:
         fail(f"{path}: the run did not finish")
     if 2 * summary["ports"] != len(figures):
@@ -126,7 +131,7 @@ def implied(direction, kind, value, budget, clock, reference, derates):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--readback", nargs=2, action="append", metavar=("CORNER", "LOG"), required=True)
+    parser.add_argument("--run", nargs=3, action="append", metavar=("CORNER", "MODEL_LOG", "NETLIST_LOG"), required=True)
     parser.add_argument("--signoff", required=True, help="sign-off timing folder of the func mode")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--lef", required=True)
@@ -149,16 +154,20 @@ def main():
     clocks, budgets, derates = read_sdc(arguments.sdc)
     rows = []
     ports = []
-    for corner, path in arguments.readback:
+    for corner, model_log, netlist_log in arguments.run:
         if corner not in CORNERS:
             fail(f"unknown corner {corner}")
-        figures, summary = read_readback(path)
+        figures, summary = read_readback(model_log, "model")
+        netlist, _ = read_readback(netlist_log, "netlist")
+        if set(netlist) != set(figures):
+            fail(f"{corner}: the model and the netlist runs cover different ports")
         signoff_path = Path(arguments.signoff) / CORNERS[corner] / "sta.tsv"
         if not signoff_path.is_file():
             fail(f"{signoff_path}: missing")
         slacks, references = read_signoff(signoff_path)
         applied, left, macro_derates = summary["sdc"]
-        lines.append(f"SDC {corner}: {applied} commands applied, {left} port budgets and {macro_derates} macro derates left to the block")
+        lines.append(f"SDC {corner}: read in full with the netlist; at the top {applied} commands applied, "
+                     f"{left} port budgets and {macro_derates} macro derates left to the block")
         for prefix, wanted, label in GROUPS:
             entries = {}
             for (port, kind), (direction, value, top_slack) in figures.items():
@@ -170,38 +179,43 @@ def main():
                     fail(f"{port}: no budget in {arguments.sdc}")
                 budget = {"max": budgets[(port, "max")][1], "min": budgets[(port, "min")][1]}
                 model_slack = implied(direction, kind, value, budget, clocks[clock_name], references[clock_name], derates)
+                netlist_slack = netlist[(port, kind)][2]
                 signoff_slack = slacks.get((port, side))
-                entries.setdefault(side, []).append((port, value, model_slack, signoff_slack, top_slack))
-                ports.append(f"{corner},{port},{direction},{kind},{value:.1f},{model_slack:.1f},"
+                entries.setdefault(side, []).append((port, value, model_slack, netlist_slack, signoff_slack, top_slack))
+                ports.append(f"{corner},{port},{direction},{kind},{value:.1f},{model_slack:.1f},{netlist_slack:.1f},"
                              f"{'' if signoff_slack is None else f'{signoff_slack:.1f}'},{top_slack:.1f}")
             if not entries:
                 fail(f"{label}: no ports in the read-back")
             for side in ("max", "min"):
                 group = entries[side]
-                worst_arc = max(value for _, value, _, _, _ in group) if side == "max" or wanted == "input" \
-                    else min(value for _, value, _, _, _ in group)
+                values = [entry[1] for entry in group]
+                worst_arc = min(values) if side == "min" and wanted == "output" else max(values)
                 worst_model = min(group, key=lambda entry: entry[2])
-                compared = [entry for entry in group if entry[3] is not None]
-                worst_signoff = min(compared, key=lambda entry: entry[3]) if compared else None
+                worst_netlist = min(group, key=lambda entry: entry[3])
+                compared = [entry for entry in group if entry[4] is not None]
+                worst_signoff = min(compared, key=lambda entry: entry[4]) if compared else None
                 rows.append((corner, label, "setup" if side == "max" else "hold", worst_arc,
-                             worst_model[2], worst_model[0],
-                             worst_signoff[3] if worst_signoff else None, worst_signoff[0] if worst_signoff else "",
-                             len(compared), len(group), min(entry[4] for entry in group)))
+                             worst_model[2], worst_model[0], worst_netlist[3], worst_netlist[0],
+                             worst_signoff[4] if worst_signoff else None, worst_signoff[0] if worst_signoff else "",
+                             len(compared), len(group), min(entry[5] for entry in group)))
 
-    # Table: the worst port of each group by the model and by sign-off
+    # Table: the worst port of each group by the model, the netlist and sign-off
     lines.append("")
-    lines.append("corner  ports         check  arc_ps  model_slack_ps  port                 "
-                 "signoff_slack_ps  port                 difference_ps  signoff_ports  top_slack_ps")
+    lines.append("corner  ports         check  arc_ps  model_ps  port                 netlist_ps  port"
+                 "                 signoff_ps  port                 model-netlist  netlist-signoff  signoff_ports"
+                 "  top_slack_ps")
     for row in rows:
-        corner, label, check, arc, model_slack, model_port, signoff_slack, signoff_port, compared, count, top_slack = row
+        corner, label, check, arc, model_slack, model_port, netlist_slack, netlist_port, signoff_slack, signoff_port, \
+            compared, count, top_slack = row
         signoff_text = "-" if signoff_slack is None else f"{signoff_slack:.1f}"
-        difference = "-" if signoff_slack is None else f"{model_slack - signoff_slack:+.1f}"
-        lines.append(f"{corner:6s}  {label:12s}  {check:5s}  {arc:6.1f}  {model_slack:14.1f}  {model_port:19s}  "
-                     f"{signoff_text:>16s}  {signoff_port:19s}  {difference:>13s}  {compared:5d} of {count:<3d}  "
+        against_signoff = "-" if signoff_slack is None else f"{netlist_slack - signoff_slack:+.1f}"
+        lines.append(f"{corner:6s}  {label:12s}  {check:5s}  {arc:6.1f}  {model_slack:8.1f}  {model_port:19s}  "
+                     f"{netlist_slack:10.1f}  {netlist_port:19s}  {signoff_text:>10s}  {signoff_port:19s}  "
+                     f"{model_slack - netlist_slack:+13.1f}  {against_signoff:>15s}  {compared:5d} of {count:<3d}  "
                      f"{top_slack:12.1f}")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     Path(arguments.out).with_suffix(".csv").write_text(
-        "corner,port,direction,check,arc_ps,model_slack_ps,signoff_slack_ps,top_slack_ps\n" + "\n".join(ports) + "\n")
+        "corner,port,direction,check,arc_ps,model_slack_ps,netlist_slack_ps,signoff_slack_ps,top_slack_ps\n" + "\n".join(ports) + "\n")
     print("\n".join(lines))
     sys.exit(1 if failures else 0)
 
