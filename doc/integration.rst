@@ -171,7 +171,9 @@ budgeted at the chip level.
 The north-east corner is kept free for the process monitor. The keep-out spans 15% of the width and 20% of the
 height of the core, from x = 175.0 um and y = 127.5 um to the corner of the die. It contains no cells of the block and no
 routing on M1 to M4. Block signals on M5 to M7 and the M8 and M9 power straps may cross it. The wires of the monitor
-leave the keep-out across the north or east edge of the block on M1 to M4.
+leave the keep-out across the north or east edge of the block on M1 to M4. The abstract LEF leaves the keep-out open on
+M1 to M4 and on the threshold-voltage implant layers, from x = 175.014 um and y = 127.512 um, the edges to which the
+layout snapped it, so that the monitor can be placed and routed there.
 
 7 Scan
 ======
@@ -180,10 +182,15 @@ The block has twelve scan chains, tested in the ``shift`` mode at 100 MHz with `
 from ``scan_in[n]`` to ``scan_out[n]`` and holds about 1,000 flops. The flops of the ring domain form a separate
 chain, and no chain crosses clock domains. Reset synchronizers are not in any chain. ``scan_en`` also drives the
 test enable of the clock gates, and the chip must hold it low in functional mode. The chains are stitched by
-location after placement, and their order is delivered with the netlist.
+location after placement, and their order is delivered as a scan DEF traced from the final netlist (section 8). Each
+scan flop shifts from its ``SI`` pin to its ``QN`` pin, so every flop inverts, and the scan DEF gives the parity of
+each chain: on R07 the chains of 1,197 flops deliver the complement of what entered at ``scan_in``.
 
 8 Hand-off views
 ================
+
+8.1 Files
+---------
 
 The block is handed off with the views below. ``make views`` writes them from the final layout into
 ``build/views``.
@@ -197,15 +204,20 @@ The block is handed off with the views below. ``make views`` writes them from th
      - Content
    * - GDS
      - ``wfq_sched.gds``
-     - Full layout, macros merged
+     - Layout of the block, with the standard cells merged. The twelve fakeregfile_128x64 and eight fakeram7_256x32
+       instances are empty cells (section 8.2).
+   * - Empty cells
+     - ``wfq_sched.gds_cells.txt``
+     - The cells that the GDS places but that hold no layout, with their instance counts
    * - Abstract LEF
      - ``wfq_sched.lef``
-     - Outline, pins, M9 supply straps, obstructions on M1 to M7 and the keep-out
+     - Outline, signal pins, VDD and VSS pins on the M9 straps, and obstructions on M1 to M9 over the whole die, with
+       the keep-out cut out of M1 to M4 and the implant layers
    * - Liberty
      - ``wfq_sched_slow_func.lib``, ``wfq_sched_slow_shift.lib``, ``wfq_sched_fast_func.lib``,
        ``wfq_sched_fast_shift.lib``
      - Timing models at the slow corner (SS, 0.63 V, 100 °C) and the fast corner, for the ``func`` and ``shift``
-       modes, on the extracted parasitics below
+       modes, on the extracted parasitics below. Each clock pin carries the insertion delay of its tree.
    * - Netlist
      - ``wfq_sched.v``
      - Final netlist with scan stitched, without well taps and fillers
@@ -214,13 +226,51 @@ The block is handed off with the views below. ``make views`` writes them from th
      - Extracted parasitics of the final layout. One set of extraction rules serves both corners.
    * - SDC
      - ``wfq_sched.func.sdc``, ``wfq_sched.shift.sdc``
-     - Block constraints by mode, with the clocks, port budgets, driving cell and loads above
+     - Block constraints by mode, resolved on the final layout (section 8.3)
+   * - Scan chains
+     - ``wfq_sched.scandef``
+     - The twelve chains as a DEF ``SCANCHAINS`` section, each from ``scan_in[n]`` to ``scan_out[n]`` with its flops
+       in shift order, and a table of lengths, clocks and inversion parity
    * - Memory map
      - The wfq_sched Memory Map
      - The role, address, contents and read cycle of each macro
 
+8.2 Macro layouts
+-----------------
+
+The kit has no layout for fakeregfile_128x64 and fakeram7_256x32, only their LEF and Liberty views, and the layout
+flow writes their instances into the GDS as empty cells of the same names. The
+hand-off GDS therefore holds no layout for the twenty macros. The chip merge must take the layout of both macros from
+the memory release, by cell name, and DRC and LVS of the block inside the macros are only as complete as that merge.
+
+8.3 Constraints
+---------------
+
+The project's constraints compute the port budgets on the layout, from the mean clock arrival at the registers.
+``make views`` loads them on the final layout with the clock tree built, at SS, TT and FF at once, and writes them
+back resolved. Each port delay then names its reference register, the register whose clock arrival is nearest the
+mean of all registers at every corner, and the file sources nothing. The header of each file names the two reference
+registers and the mean arrival of each clock. The driving cell is given without its library, so that the file reads
+at any corner. The reference registers are named in the handed-off netlist, so the SDC serves timing of the block from
+its netlist and SPEF. At the chip, where the block is a Liberty model, the chip's own registers take the place of
+the port budgets.
+
+8.4 Timing models
+-----------------
+
 Each Liberty model is written in a session that holds only its own corner, so that the fast model does not take the
-slow clock-to-output delays. The models are written from a copy of the block's SDC without its driving cell, because
-that cell's delay would otherwise be counted into every arc, which would make hold at the chip look better than it is.
+slow clock-to-output delays. The models are written from the handed-off SDC without its driving cell, because that
+cell's delay would otherwise be counted into every arc, which would make hold at the chip look better than it is.
 Path exceptions with ``-through`` or ``-to`` are left out of the models, so a model can be tighter than the block
 itself. The block's own sign-off stands for those paths.
+
+The setup and hold constraints of the models include the block's derates. Their clock-to-output delays and clock
+insertion delays do not, and take the chip's derates as the delay of any cell does. The arcs are read at the chip's
+slews and loads, while the block's budgets assume a BUFx4_ASAP7_75t_L driver and a 4 fF load. The record Hand-off Views Read Back on R07 compares the models with the netlist views and with
+sign-off at every QM, MAC and ring port.
+
+The models give the insertion delay of the block's trees at each clock pin. In the slow model it lies between 217 and
+319 ps on ``clk`` and between 44 and 52 ps on ``ring_clk``, at the smallest clock slew of the tables. A chip register
+on the same clock net as the block's clock pin, with no tree of its own, sees the edge that much earlier than the
+block's registers, and hold into the block's inputs then fails. The chip's tree must deliver the clock to the
+neighbours' port registers at the block's mean register arrival, which the port budgets of section 4 assume.

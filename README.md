@@ -100,7 +100,8 @@ of R07 in `runs/signoff.csv`.
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make model` | the row-unit model at 48 and 128 entries |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each saved in `build/` and rerun only when the content of its inputs changes |
-| `make views` | the hand-off views in `build/views`: GDS, abstract LEF, netlist, SPEF, the SDC by mode and a Liberty model for each corner and mode |
+| `make views` | the hand-off views in `build/views`: GDS with the list of its empty macro cells, abstract LEF with the keep-out open on M1 to M4 and its check, netlist, SPEF, the SDC by mode resolved on the layout, a Liberty model for each corner and mode, and the scan chains as a scan DEF |
+| `make views-readback` | the abstract, the func models and the SDC read back under a small top, and the netlist views at block level, with their port figures set against the sign-off run's (a record, not a check) |
 | `make image` | the layout picture |
 
 `bash .ci/run` installs what the checks need and runs `make ci`. `build/` is
