@@ -22,6 +22,10 @@ module wfq_tb;
   localparam int RATE_TARGET     = 333;
   localparam int FILL_OFFERS     = 4;
 
+  // Eligible latency by the slot cycle of the transfer, C0 to C2
+  localparam int ENQUEUE_LATENCY [3] = '{11, 10, 12};
+  localparam int STATUS_LATENCY  [3] = '{8, 7, 6};
+
   localparam logic [15:0] REG_ID      = 16'h0000;
   localparam logic [15:0] REG_STATUS  = 16'h0004;
   localparam logic [15:0] REG_ERRORS  = 16'h0008;
@@ -198,6 +202,7 @@ module wfq_tb;
   int        relaxed_checks;
   int        queued_unchecked;
   int        latency_last;
+  longint    latency_edge;
   bit        engine_enable;
   longint    release_edge;
   int        reset_edges;
@@ -362,6 +367,7 @@ module wfq_tb;
       window_gnt++;
     granted[flow]++;
     latency_last = int'(gnt_first_edge - port_edge[flow]) - 4;
+    latency_edge = port_edge[flow];
 
     if (granted[flow] > expected_grants[flow])
       fail($sformatf("flow %0d granted %0d times for %0d frames", flow, granted[flow], expected_grants[flow]));
@@ -1026,37 +1032,116 @@ module wfq_tb;
   // ===========================================================================
   // Run 2: idle latency
   // ===========================================================================
+  // A grant that finds the grant queue empty is first high in a C0 cycle, so
+  // the slot cycle that ends at an edge follows from such a grant.
+  longint slot_reference;
+  int     latency_worst [2][3];
+  int     latency_count [2][3];
+
+  localparam int FROM_ENQUEUE = 0;
+  localparam int FROM_STATUS  = 1;
+
+  function automatic int slot_cycle(longint clock_edge);
+    return int'(((clock_edge - slot_reference) % 3 + 3) % 3);
+  endfunction
+
+  // Next edge at least three cycles ahead that ends the given slot cycle
+  function automatic longint edge_ending(int phase);
+    longint clock_edge;
+    clock_edge = cycle + 3;
+    while (slot_cycle(clock_edge) != phase)
+      clock_edge++;
+    return clock_edge;
+  endfunction
+
+  function automatic string port_name(int source);
+    return (source == FROM_ENQUEUE) ? "enqueue" : "head status";
+  endfunction
+
+  // Grant number count of the flow, then its latency against the derived one
+  task automatic latency_grant(int flow, int count, int source);
+    int spent;
+    int phase;
+    int derived;
+    spent = 0;
+    while (granted[flow] < count && spent < 200) begin
+      wait_cycles(1);
+      spent++;
+    end
+    if (granted[flow] < count) begin
+      fail($sformatf("flow %0d not granted within 200 cycles of its %s", flow, port_name(source)));
+      return;
+    end
+    if (!gnt_fresh || slot_cycle(gnt_first_edge) != 0)
+      fail($sformatf("grant of flow %0d first high in C%0d, fresh %0d", flow, slot_cycle(gnt_first_edge), gnt_fresh));
+
+    phase   = slot_cycle(latency_edge);
+    derived = (source == FROM_ENQUEUE) ? ENQUEUE_LATENCY[phase] : STATUS_LATENCY[phase];
+    note($sformatf("%s of flow %0d at edge %0d in C%0d: eligible latency %0d cycles, derived %0d",
+                   port_name(source), flow, latency_edge, phase, latency_last, derived));
+    if (latency_last != derived)
+      fail($sformatf("%s in C%0d: eligible latency %0d cycles, derived %0d", port_name(source), phase,
+                     latency_last, derived));
+    latency_count[source][phase]++;
+    if (latency_last > latency_worst[source][phase])
+      latency_worst[source][phase] = latency_last;
+  endtask
+
   task automatic test_latency();
     int worst;
     int flow;
+    int derived;
     worst       = 0;
     check_mode  = CHECK_EXACT;
     credit_pending = 40;
+    for (int source = 0; source < 2; source++)
+      for (int phase = 0; phase < 3; phase++) begin
+        latency_worst[source][phase] = 0;
+        latency_count[source][phase] = 0;
+      end
     wait_cycles(10);
-    for (int phase = 0; phase < 3; phase++)
+
+    // Slot phase from the first grant
+    hs_delay_min   = 1;
+    hs_delay_max   = 1;
+    slot_reference = 0;
+    enqueue(10, 200);
+    wait_enqueues(100);
+    while (granted[10] < 1 && cycle < cycle_limit)
+      wait_cycles(1);
+    slot_reference = gnt_first_edge;
+    latency_grant(10, 1, FROM_ENQUEUE);
+    wait_drained(200);
+    wait_cycles(20);
+
+    // Enqueue in each slot cycle, then its head status in each slot cycle.
+    // The grant transfers at the end of a C0 cycle, so a status delay of 1, 2
+    // or 3 cycles puts the status transfer in C1, C2 or C0.
+    for (int enqueue_phase = 0; enqueue_phase < 3; enqueue_phase++)
       for (int delay = 1; delay <= 3; delay++) begin
-        flow = 3 * phase + delay;
+        flow = 3 * enqueue_phase + delay;
         hs_delay_min = delay;
         hs_delay_max = delay;
-        while ((cycle + 1) % 3 != phase)
-          wait_cycles(1);
-        enqueue(flow, 200, 1'b1, 2);
+        enqueue(flow, 200, 1'b1, 2, edge_ending(enqueue_phase));
         wait_enqueues(100);
-        while (granted[flow] < 1)
-          wait_cycles(1);
-        note($sformatf("enqueue of flow %0d at edge %0d: eligible latency %0d cycles",
-                       flow, port_edge[flow], latency_last));
-        if (latency_last > worst)
-          worst = latency_last;
-        while (granted[flow] < 2 && cycle < cycle_limit)
-          wait_cycles(1);
-        note($sformatf("head status of flow %0d after %0d cycles: eligible latency %0d cycles",
-                       flow, delay, latency_last));
-        if (latency_last > worst)
-          worst = latency_last;
+        latency_grant(flow, 1, FROM_ENQUEUE);
+        latency_grant(flow, 2, FROM_STATUS);
         wait_drained(200);
-        wait_cycles(20 + phase);
+        wait_cycles(20);
       end
+
+    // Per slot cycle of the transfer
+    for (int source = 0; source < 2; source++)
+      for (int phase = 0; phase < 3; phase++) begin
+        derived = (source == FROM_ENQUEUE) ? ENQUEUE_LATENCY[phase] : STATUS_LATENCY[phase];
+        $display("INFO latency %s in C%0d: measured %0d, derived %0d cycles over %0d transfers", port_name(source),
+                 phase, latency_worst[source][phase], derived, latency_count[source][phase]);
+        if (latency_count[source][phase] == 0)
+          fail($sformatf("no %s transferred in C%0d", port_name(source), phase));
+        if (latency_worst[source][phase] > worst)
+          worst = latency_worst[source][phase];
+      end
+
     $display("FIGURE eligible_latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT)
       fail($sformatf("eligible latency %0d cycles, the limit is %0d", worst, LATENCY_LIMIT));
