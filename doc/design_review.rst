@@ -6,7 +6,7 @@ wfq_sched Design Review
 ==========
 
 The plan was checked against the requirements by working concrete cases through it and recomputing its budgets.
-Findings R1 to R12 concern the plan, and C1 to C7 the micro-architecture decisions that refine it. Each finding has
+Findings R1 to R12 concern the plan, and C1 to C8 the micro-architecture decisions that refine it. Each finding has
 a failing case, and the fix is part of the specification. The findings are listed below, each with the test or run
 that covers it. Bench runs are named by their ``+test=`` argument, the row-unit model is the slot model of section 4.4
 of the wfq_sched Specification, and run records are named by their number.
@@ -144,3 +144,14 @@ of the wfq_sched Specification, and run records are named by their number.
      - Serious
      - A winner taken above V is charged from V. Its in-flight record keeps F_winner − (S_winner − V).
      - ``few_flows``, ``tag_wrap``
+   * - C8
+     - An enqueue transferred in a C2 cycle reaches the summary 12 edges after its transfer, where the stage count
+       gave at most 10. The count took the input register as an edge of its own, though the transfer edge loads it,
+       and left out the insertion queue, the compaction of the row before the insert and the row write before the
+       summary write. For the head status it counted two edges of tag arithmetic and a wait of up to two cycles,
+       where the product formed beside the input register and the plan in C1 give one edge and a wait of at most one.
+     - Minor
+     - Eligible latency derived again stage by stage for a transfer in each slot cycle: enqueue 11, 10 and 12 edges,
+       head status 8, 7 and 6. The RTL is unchanged, because each stage is bound to its slot cycle and none waits
+       without cause. The worst enqueue meets the 12-cycle limit with none to spare.
+     - ``latency``, ``make check-latency``

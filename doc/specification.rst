@@ -494,58 +494,109 @@ entries, 45, come from the run preloaded at the bound of 2 × floor(384 / 17) + 
 --------------------
 
 A flow must be eligible in the structure within 12 cycles of its enqueue or head status when nothing contends. The
-latency counts clock edges from the edge that transfers the request into the input register to the edge that writes
-the summary entry. The slot alignment places the summary write on the last edge of a slot, and the entry takes part
-in the decision of the next C0 without a further wait. The stages are listed below.
+latency counts clock edges from the edge that transfers the request into its input register, edge 0, to the edge
+that writes the summary entry. A transfer in C0, C1 or C2 is one whose transfer edge ends a cycle of that phase. The
+summary is written only on the last edge of a slot, and the entry takes part in the decision of the next C0 without
+a further wait.
+
+Every stage of both paths is bound to one cycle of the slot. The enqueue reads the high half of the flow context
+only in C2, and the row unit plans an enqueue insertion only in C0. The row unit lands an insertion at the end of
+the slot after the one that planned it, because every operation lands at the end of C2, where the summary entries,
+the free-row pool and virtual time take its result. The stages of the enqueue path are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 56 22 22
 
-   * - Stage
-     - Enqueue (edges)
-     - Head status (edges)
-   * - Input register
-     - 1
-     - 1
-   * - Slot alignment
+   * - Enqueue stage
+     - Cycle
+     - Edges
+   * - Wait in the input register for the context read
+     - C0, C1
      - 0 to 2
-     - 0 to 2
-   * - Flow-context read (high half, C2)
+   * - Flow-context read of the high half
+     - C2
      - 1
-     - 0
-   * - Tag arithmetic
-     - 2
-     - 2
-   * - Target search
+   * - Start tag and carry-save product L × R
+     - C0
      - 1
+   * - Finish-tag add into the insertion register
+     - C1
+     - 1
+   * - Insertion queue
+     - C2
+     - 1
+   * - Target search and plan
+     - C0
      - 1
    * - Row read
+     - C1
      - 1
+   * - Compaction of the row and insert positions
+     - C2
      - 1
-   * - Insert
+   * - Insertion into the row image
+     - C0
      - 1
+   * - Row write
+     - C1
      - 1
    * - Summary write
+     - C2
      - 1
+   * - Total
+     -
+     - 10 to 12
+
+The edge in the insertion queue costs no time of its own, because the plan waits for C0 in any case. The row image
+is written to the store in C1 and its least start tags reach the summary in C2, so a plain insertion passes the
+cycle in which a move, a split or a second insertion forms its second image.
+
+The head-status path needs no context read, because R and F_winner come from the in-flight record. Its product
+L × R is formed in the transfer cycle from the port, with R of the oldest unanswered record, so the insertion
+register is loaded at edge 1. The row unit takes the reinsertion in C0 as the primary insertion, with the stages
+above from the plan on. In C1 it takes it as the secondary insertion, into row B, which is read in C2, compacted in
+C0, inserted in C1 and written with the summary in C2, five edges in all. A reinsertion whose insertion register is
+loaded for a C2 cycle waits for the next C0.
+
+The latency of each transfer cycle follows from these stages and is listed below. Edges are counted from the
+transfer edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Transfer in
+     - Enqueue context read, edge
+     - Enqueue summary write, edge
+     - Head-status plan
+     - Head-status summary write, edge
+   * - C0
+     - 2
+     - 11
+     - C0, edge 2 to 3
+     - 8
+   * - C1
      - 1
-   * - Worst case
      - 10
-     - 9
+     - C0, edge 1 to 2
+     - 7
+   * - C2
+     - 3
+     - 12
+     - C1, edge 1 to 2
+     - 6
 
-The context read of an enqueue is fixed at C2, and a slot has one C2. The worst alignment therefore occurs for an
-enqueue transferred in a C2 cycle. Its input register is loaded at the edge that starts C0, and the read waits
-through C0 and C1, two cycles. The head-status path needs no context read, because its R and finish tag come from
-the in-flight record. The six stages after its alignment take two whole slots, and the summary write ends a C2 only
-when the tag arithmetic begins on the edge that starts a C0 cycle. A head status transferred in a C0 cycle loads its
-input register at the edge that starts C1 and waits two cycles, which is its worst case. Both paths stay within 12
-edges, with 2 edges to spare for the enqueue and 3 for the head status.
+The worst cases are 12 edges for an enqueue transferred in C2, which meets the limit with none to spare, and 8
+edges for a head status transferred in C0. An enqueue that meets a ring access waits one slot more, because the ring
+access takes its slot. That case counts as contention, as does a wait behind another insertion or a merge.
 
-An enqueue that meets a ring access waits one slot more, because the ring access takes its slot. That case counts as
-contention.
-
-The latency run of the testbench measures a longer enqueue path than the worst case above, still within the 12-cycle
-limit. Section 12 lists the difference as an open item.
+At the ports, the decision that follows the summary write registers its grant at the third edge after the write, so
+with the grant queue empty ``qm_gnt_valid`` is first high in a C0 cycle (section 4.6). The grant transfers at the
+fourth edge when ``qm_gnt_ready`` is high, and the latency run of the testbench measures each latency as the grant's
+transfer edge minus 4. It takes the slot phase from the first cycle of such a grant, transfers an enqueue and a head
+status in each of C0, C1 and C2, and fails unless each measured latency equals the table above. In ``make
+check-latency`` at commit f0e1f2a each of the 19 transfers measured its derived latency, and the worst was 12 cycles.
 
 4.6 Grant-to-eligible loop
 --------------------------
@@ -977,8 +1028,9 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        ``FIGURE enqueues_per_kcycle N``, each at least 333. It confirms the latencies of the wfq_sched Memory Map
        and gives the activity for power.
    * - ``latency``
-     - Idle latency from enqueue and from head status to the first possible grant, in each slot phase, against
-       section 4.5, and the loop of section 4.6.
+     - Idle latency from enqueue and from head status to the first possible grant, with each port transferring in
+       C0, C1 and C2. Each measured latency must equal its derived figure in section 4.5, and the worst must stay
+       within 12 cycles. Each grant must first be high in a C0 cycle, as the loop of section 4.6 states.
    * - ``fill``
      - Fill to ``8 * SUMMARY_ENTRIES`` flows, 384 in the configured block, with adversarial finish order
        (sublists alternating 16 and 1), enqueue held at capacity, no flow lost. Up to 44 sublists alternating 1
@@ -1121,10 +1173,6 @@ rule can be broken. The specified figures stand, and each item stays open until 
      - Found by reasoning, not seen in a run. By the bounds of section 3.4, a stored start tag 131,161 units behind
        V and a winner's charged finish tag 131,033 ahead can meet in the floor compare of one slot, 262,194 units
        apart and 50 units over 2^18. The tree of minimums before commit 9bb329b compared the same pair.
-   * - Enqueue eligible latency, section 4.5
-     - At most 10 edges by the stage count, within the 12-cycle limit
-     - 12 cycles at worst over the enqueue and head-status phases of the latency run, on the RTL of commit 9bb329b
-       (R05 to R07). On the RTL of commit f07951b the worst came from enqueues and the head-status phases gave at most 9.
    * - Row-unit policy against its model, section 4.4
      - The model proves the bound and the rates for the policy it runs
      - The row unit as built differs from the model: its enqueue queue holds four insertions, a refused queue head

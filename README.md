@@ -32,8 +32,8 @@ The mutation check passes with six survivors. No better test was found for
 them, and the specification gives the reasoning for each in section 11.3
 (Surviving mutants). Section 12 (Open items) of the specification lists what
 falls short of the specification's own figures without failing a sign-off
-bar: the cell count, the tag span found by reasoning, the 12-cycle worst
-latency and the row unit's policy against its model.
+bar: the cell count, the tag span found by reasoning and the row unit's
+policy against its model.
 
 **RTL freeze** is declared at commit 9bb329b with `SUMMARY_ENTRIES` = 48. The
 outline is frozen at the size that 61% starting utilization at 1.3:1 gave for
