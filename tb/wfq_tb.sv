@@ -1812,6 +1812,7 @@ module wfq_tb;
     int first;
     int worst;
     int spent;
+    int phase;
     longint limit;
     check_mode   = CHECK_EXACT;
     hs_delay_min = 2;
@@ -1921,8 +1922,17 @@ module wfq_tb;
         end
         if (granted[flow] < first + 2)
           fail($sformatf("flow %0d refilled %0d cycles after its empty status not granted", flow, gap));
-        note($sformatf("refill %0d cycles after the empty status %0d cycles after the grant: eligible latency %0d",
-                       gap, delay, latency_last));
+
+        // The refill keeps the latency of an enqueue in its slot cycle
+        slot_reference = gnt_first_edge;
+        phase          = slot_cycle(latency_edge);
+        note($sformatf("refill %0d cycles after the empty status %0d after the grant, in C%0d: %0d cycles, derived %0d",
+                       gap, delay, phase, latency_last, ENQUEUE_LATENCY[phase]));
+        if (!gnt_fresh)
+          fail($sformatf("grant of refilled flow %0d waited in the grant queue", flow));
+        if (latency_last != ENQUEUE_LATENCY[phase])
+          fail($sformatf("refill in C%0d: eligible latency %0d cycles, derived %0d", phase, latency_last,
+                         ENQUEUE_LATENCY[phase]));
         if (latency_last > worst)
           worst = latency_last;
         wait_drained(200);
