@@ -588,8 +588,10 @@ transfer edge.
      - 6
 
 The worst cases are 12 edges for an enqueue transferred in C2, which meets the limit with none to spare, and 8
-edges for a head status transferred in C0. An enqueue that meets a ring access waits one slot more, because the ring
-access takes its slot. That case counts as contention, as does a wait behind another insertion or a merge.
+edges for a head status transferred in C0. A new-flow enqueue that follows an empty head status of its flow keeps
+the figure of its transfer cycle, because its context read waits only for the low-half write of that status, which
+falls in the same C2 (section 3.2). An enqueue that meets a ring access waits one slot more, because the ring access
+takes its slot. That case counts as contention, as does a wait behind another insertion or a merge.
 
 At the ports, the decision that follows the summary write registers its grant at the third edge after the write, so
 with the grant queue empty ``qm_gnt_valid`` is first high in a C0 cycle (section 4.6). The grant transfers at the
@@ -1044,7 +1046,7 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
    * - ``refill``
      - Empty head status followed by a new-flow enqueue of the same flow in each slot phase and in adjacent cycles,
        and the meaning of the new-flow flag. A new-flow enqueue in the same cycle as the empty status of its flow
-       and up to three cycles later, in each slot phase, against the limit of section 4.5.
+       and up to three cycles later, in each slot phase, against the derived latency of section 4.5.
    * - ``tag_wrap``
      - V and the tags through several wraps of 2^19, flows idle for ages 0 to 3 and across the 2 × 2^16 to 3 × 2^16
        band, reinsertion starts against V. Three backlogged flows whose shares sum to twice the port rate, whose
