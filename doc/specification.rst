@@ -597,8 +597,9 @@ At the ports, the decision that follows the summary write registers its grant at
 with the grant queue empty ``qm_gnt_valid`` is first high in a C0 cycle (section 4.6). The grant transfers at the
 fourth edge when ``qm_gnt_ready`` is high, and the latency run of the testbench measures each latency as the grant's
 transfer edge minus 4. It takes the slot phase from the first cycle of such a grant, transfers an enqueue and a head
-status in each of C0, C1 and C2, and fails unless each measured latency equals the table above. In ``make
-check-latency`` at commit f0e1f2a each of the 19 transfers measured its derived latency, and the worst was 12 cycles.
+status in each of C0, C1 and C2, and fails unless each measured latency equals the table above. In
+``make check-latency`` at commit f0e1f2a each of the 19 transfers measured its derived latency, and the worst was 12
+cycles.
 
 4.6 Grant-to-eligible loop
 --------------------------
