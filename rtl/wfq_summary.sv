@@ -705,4 +705,120 @@ module wfq_summary
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Sublist bound checks
+  // --------------------------------------------------------------------------
+  // Bounds proved by the row unit's slot model
+  localparam int FLOW_LIMIT    = 8 * N;
+  localparam int PAIR_FLOWS    = ROW_ENTRIES + 1;
+  localparam int SUBLIST_BOUND = 2 * (FLOW_LIMIT / PAIR_FLOWS) + 1;
+  localparam int MOST_OWED     = 1;
+
+  function automatic int sublist_count(input logic merging);
+    int total;
+    total = 0;
+    for (int e = 0; e < N; e++) begin
+      total = total + int'(entry_valid[e]);
+    end
+    return total - int'(merging);
+  endfunction
+
+  // Merges that clear every pair of 16 flows or fewer, taken from the left
+  // as the model takes them, with the merge at merge_at already made
+  function automatic int merges_needed(input logic merging, input logic [6:0] merge_at);
+    int flows [N];
+    int depth;
+    int merges;
+    int current;
+    depth  = 0;
+    merges = 0;
+    for (int e = 0; e < N; e++) begin
+      flows[e] = 0;
+    end
+    for (int e = 0; e < N; e++) begin
+      if (entry_valid[e] && !(merging && (7'(e) == merge_at + 7'd1))) begin
+        current = int'(entry_count[e]);
+        if (merging && (7'(e) == merge_at) && (e < N - 1)) begin
+          current = current + int'(entry_count[e+1]);
+        end
+        for (int step = 0; step < N; step++) begin
+          if (depth > 0) begin
+            if (flows[depth-1] + current <= ROW_ENTRIES) begin
+              current = current + flows[depth-1];
+              depth   = depth - 1;
+              merges  = merges + 1;
+            end
+          end
+        end
+        flows[depth] = current;
+        depth        = depth + 1;
+      end
+    end
+    return merges;
+  endfunction
+
+  // Pairs of 16 flows or fewer after a landing that no merge is owed for. A
+  // pair is owed when it was so before the landing, mapped through its
+  // split or merge, or when the landing's delete reached one of its
+  // entries. A pair that shares an entry with an owed pair is covered too,
+  // because that merge takes the shared entry with it.
+  function automatic logic [N-1:0] uncaused_pairs(input logic [N-1:0] earlier, input logic split, input logic merge,
+                                                  input logic [6:0] at, input logic [N-1:0] deleted);
+    logic [N-1:0] carried;
+    logic [N-1:0] touched;
+    logic [N-1:0] owed;
+    for (int e = 0; e < N; e++) begin
+      carried[e] = earlier[e];
+      if (split && (7'(e) == at)) begin
+        carried[e] = 1'b0;
+      end else if (split && (7'(e) > at)) begin
+        carried[e] = (e > 0) ? earlier[e-1] : 1'b0;
+      end else if (merge && (7'(e) >= at)) begin
+        carried[e] = (e < N - 1) ? earlier[e+1] : 1'b0;
+      end
+      touched[e] = deleted[e] || ((e < N - 1) ? deleted[e+1] : 1'b0);
+    end
+    owed = pair_sparse & (carried | touched);
+    return pair_sparse & ~owed & ~(owed << 1) & ~(owed >> 1);
+  endfunction
+
+  function automatic int lowest_index(input logic [N-1:0] bits);
+    for (int e = 0; e < N; e++) begin
+      if (bits[e]) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The bound and the owed merges are sampled in C2, before the landing
+  // edge, with the merge that lands at this edge counted as made. The
+  // summary then holds every delete up to the last slot's and every merge
+  // planned up to the last slot, as the model's state does at the end of
+  // the last slot. A split landing at this edge must find a free entry.
+  // Each pair of 16 flows or fewer is checked in the next C0, against the
+  // pairs before the landing and the entries that its delete reached, in
+  // the summary or folded into a landing row.
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      if (slot_phase[2]) begin
+        sublist_bound: assert ((sublist_count(land_merge) <= SUBLIST_BOUND + merges_needed(land_merge, land_index)) &&
+                               (sublist_count(1'b0) + int'(land_split) <= N))
+          else $error("sublist_bound: %0d sublists with %0d merges owed, bound %0d plus owed and at most %0d",
+                      sublist_count(land_merge), merges_needed(land_merge, land_index), SUBLIST_BOUND, N);
+        merges_owed: assert (merges_needed(land_merge, land_index) <= MOST_OWED)
+          else $error("merges_owed: %0d merges owed, at most %0d", merges_needed(land_merge, land_index), MOST_OWED);
+      end
+      if (slot_phase[0] && !$past(core_reset)) begin
+        sparse_pairs: assert (uncaused_pairs($past(pair_sparse), $past(land_split), $past(land_merge), $past(land_index),
+                                             $past(delete_hit | ({N{winner_taken && !delete_valid}} & (port1_hit | port2_hit)))) == '0)
+          else $error("sparse_pairs: entries %0d and %0d hold 16 flows or fewer with no merge owed",
+                      lowest_index(uncaused_pairs($past(pair_sparse), $past(land_split), $past(land_merge), $past(land_index),
+                                                 $past(delete_hit | ({N{winner_taken && !delete_valid}} & (port1_hit | port2_hit))))),
+                      lowest_index(uncaused_pairs($past(pair_sparse), $past(land_split), $past(land_merge), $past(land_index),
+                                                 $past(delete_hit | ({N{winner_taken && !delete_valid}} & (port1_hit | port2_hit))))) + 1);
+      end
+    end
+  end
+
 endmodule
