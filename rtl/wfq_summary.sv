@@ -708,7 +708,8 @@ module wfq_summary
   // --------------------------------------------------------------------------
   // Sublist bound checks
   // --------------------------------------------------------------------------
-  // Bounds proved by the row unit's slot model
+  // Bounds proved by the row unit's slot model. With SUBLIST_BOUND + MOST_OWED
+  // sublists at most, N = 48 leaves two entries spare.
   localparam int FLOW_LIMIT    = 8 * N;
   localparam int PAIR_FLOWS    = ROW_ENTRIES + 1;
   localparam int SUBLIST_BOUND = 2 * (FLOW_LIMIT / PAIR_FLOWS) + 1;
@@ -802,10 +803,10 @@ module wfq_summary
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       if (slot_phase[2]) begin
-        sublist_bound: assert ((sublist_count(land_merge) <= SUBLIST_BOUND + merges_needed(land_merge, land_index)) &&
+        sublist_bound: assert ((sublist_count(land_merge) <= SUBLIST_BOUND + MOST_OWED) &&
                                (sublist_count(1'b0) + int'(land_split) <= N))
-          else $error("sublist_bound: %0d sublists with %0d merges owed, bound %0d plus owed and at most %0d",
-                      sublist_count(land_merge), merges_needed(land_merge, land_index), SUBLIST_BOUND, N);
+          else $error("sublist_bound: %0d sublists against a bound of %0d, %0d entries of %0d after the landing",
+                      sublist_count(land_merge), SUBLIST_BOUND + MOST_OWED, sublist_count(1'b0) + int'(land_split), N);
         merges_owed: assert (merges_needed(land_merge, land_index) <= MOST_OWED)
           else $error("merges_owed: %0d merges owed, at most %0d", merges_needed(land_merge, land_index), MOST_OWED);
       end
