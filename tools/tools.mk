@@ -132,13 +132,25 @@ endef
 # Simulation
 # ----------------------------------------------------------------------------
 SIMULATION_TIMEOUT_S ?= 600
+SIMULATION_THREADS   ?= 4
 
 # $(1) file list, $(2) top module, $(3) plusargs, $(4) log, $(5) netlist to
 # simulate the kit's cell models without their specify blocks. Registers start
 # unknown; an exit other than 0, a time-out included, fails the run.
 define run-simulation
 	mkdir -p $(dir $(4))
-	timeout $(SIMULATION_TIMEOUT_S) $(POPPY) sim -f $(1) --top $(2) --threads 4 --build-threads 4 \
+	timeout $(SIMULATION_TIMEOUT_S) $(POPPY) sim -f $(1) --top $(2) --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) \
 	  $(if $(filter netlist,$(5)),-nospecify) $(3) > $(4) 2>&1 || \
 	  { status=$$?; tail -20 $(4); echo "simulation: $(2) ended with exit $$status"; exit 1; }
+endef
+
+# $(1) file list, $(2) top module, $(3) plusargs, $(4) log, $(5) message. For
+# RTL with a known fault only a run that ends with an exit other than 0 and
+# prints the message passes; a pass, a time-out or another failure does not.
+define expect-simulation-failure
+	mkdir -p $(dir $(4))
+	@status=0; timeout $(SIMULATION_TIMEOUT_S) $(POPPY) sim -f $(1) --top $(2) --threads $(SIMULATION_THREADS) \
+	  --build-threads $(SIMULATION_THREADS) $(3) > $(4) 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then tail -5 $(4); echo "simulation: $(2) ended with exit $$status, not a failure"; exit 1; fi; \
+	grep -m 1 '$(5)' $(4) || { tail -5 $(4); echo "simulation: $(2) failed without '$(5)'"; exit 1; }
 endef
