@@ -431,6 +431,36 @@ check-latency-fails: check-latency
 
 .PHONY: check-latency check-latency-fails
 
+# ----------------------------------------------------------------------------
+# Row-unit assertions against broken rules
+# ----------------------------------------------------------------------------
+# Each copy of the RTL breaks one rule of the row unit, and the bench run that
+# meets the rule must fail on the assertion that guards it, by its message.
+ROW_CHECK_DIR := $(BUILD)/row-assertions
+
+# $(1) copy, $(2) file, $(3) sed script, $(4) bench run, $(5) assertion
+define break-row-rule
+	rm -rf $(ROW_CHECK_DIR)/$(1)
+	mkdir -p $(ROW_CHECK_DIR)/$(1)
+	cp $(SIMULATION_SOURCES) $(BENCH_SOURCES) $(ROW_CHECK_DIR)/$(1)/
+	sed -i -e '$(3)' $(ROW_CHECK_DIR)/$(1)/$(notdir $(2))
+	@! cmp -s $(2) $(ROW_CHECK_DIR)/$(1)/$(notdir $(2)) || { echo "check-row-assertions-fails: the $(1) edit matched nothing"; exit 1; }
+	@printf '%s\n' $(abspath $(addprefix $(ROW_CHECK_DIR)/$(1)/,$(notdir $(SIMULATION_SOURCES) $(BENCH_SOURCES)))) > $(ROW_CHECK_DIR)/$(1)/sources.f
+	$(call expect-simulation-failure,$(ROW_CHECK_DIR)/$(1)/sources.f,wfq_tb,+test=$(4),$(ROW_CHECK_DIR)/$(1)/run.log,$(5): )
+endef
+
+# Merges only of pairs of four flows or fewer, no merge planned at all, and a
+# full row that splits without looking for room in its neighbours. With at
+# most 384 flows stored the bound is passed only with two merges owed, so the
+# second copy fails on both of those assertions.
+check-row-assertions-fails: $(SIMULATION_SOURCES) $(BENCH_SOURCES)
+	$(call break-row-rule,small_merge,rtl/wfq_summary.sv,s/(pair_sum\[e\] <= 6.d16)/(pair_sum[e] + 12 <= 16)/,fill,merges_owed)
+	$(call break-row-rule,no_merge,rtl/wfq_row.sv,s/assign merge_ok = merge_found/assign merge_ok = 0 \&\& merge_found/,fill,sublist_bound)
+	$(call break-row-rule,no_room,rtl/wfq_row.sv,s/assign next_room   = .*/assign next_room   = 0;/;s/assign prev_room   = .*/assign prev_room   = 0;/,fill,sparse_pairs)
+	@echo "check-row-assertions-fails: the three copies failed on their assertions, as they must"
+
+.PHONY: check-row-assertions-fails
+
 early: $(PLACED_DEF)
 	signoff run signoff/wfq_sched.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
