@@ -6,8 +6,9 @@ wfq_sched Design Review
 ==========
 
 The plan was checked against the requirements by working concrete cases through it and recomputing its budgets.
-Findings R1 to R12 concern the plan, and C1 to C7 the micro-architecture decisions that refine it. Each finding has
-a failing case, and the fix is part of the specification. The findings are listed below, each with the test or run
+Findings R1 to R12 concern the plan, and C1 to C7 the micro-architecture decisions that refine it. Each of these has
+a failing case, and the fix is part of the specification. C8 was found later in the RTL by an assertion of section
+4.4 of the wfq_sched Specification and has no fix in the frozen RTL. The findings are listed below, each with the test or run
 that covers it. Bench runs are named by their ``+test=`` argument, the row-unit model is the slot model of section 4.4
 of the wfq_sched Specification, and run records are named by their number.
 
@@ -46,7 +47,7 @@ of the wfq_sched Specification, and run records are named by their number.
      - Serious
      - Delete by valid mask, move into a neighbour with room before any split, split only between full neighbours,
        enqueue held at ``8 * SUMMARY_ENTRIES`` flows, bound proved at 48 and 128 entries.
-     - Row-unit model, ``fill``
+     - Row-unit model, ``fill``, the sublist assertions in every run
    * - R5
      - A ring write changes the weight of flow 5 while it is in flight. The later empty-status write restores the
        old weight from the in-flight record, because the 256x32 macro has no bit mask.
@@ -144,3 +145,12 @@ of the wfq_sched Specification, and run records are named by their number.
      - Serious
      - A winner taken above V is charged from V. Its in-flight record keeps F_winner − (S_winner − V).
      - ``few_flows``, ``tag_wrap``
+   * - C8
+     - A full row is planned to split between two full neighbours while its previous neighbour is itself splitting
+       and loses a flow to the same slot's delete. The second split lands beside a sublist of 8 flows, and the pair
+       of 16 was made by no delete.
+     - Minor
+     - None in the frozen RTL. The merge owed for the other pair of that sublist removes it, so at most one merge is
+       owed and the bound holds. Listed in section 12 of the wfq_sched Specification.
+     - ``sparse_pairs``, ``merges_owed`` and ``sublist_bound`` assertions in every run, ``deep_flows``,
+       ``make check-row-assertions-fails``

@@ -490,6 +490,46 @@ C3 and random patterns, which keep 333.3 enqueues per 1,000 cycles at both sizes
 a time, every merge took one read, and no enqueue insertion waited more than three slots. The most sublists at 48
 entries, 45, come from the run preloaded at the bound of 2 × floor(384 / 17) + 1 = 45.
 
+The RTL is held to these figures by three assertions at the end of ``wfq_summary``. They are active in every run
+of the testbench, and synthesis ignores them. ``make synth`` at commit f6a65b9 wrote the same netlist as for the RTL
+without them. The summary's counts and valid bits change only at the landing edge
+that ends C2, so the sample points below are chosen against that edge. The assertions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Assertion
+     - Property
+     - Sampled
+   * - ``sublist_bound``
+     - At most 2 × floor(8N / 17) + 1 + 1 = 46 sublists at N = 48, and a split lands only while a summary entry is
+       free
+     - In C2, before the landing edge, with the merge that lands at that edge counted as made
+   * - ``merges_owed``
+     - At most one merge owed. The owed merges are those that clear every pair of 16 flows or fewer when made from
+       the left, as the model counts them.
+     - In C2, as above
+   * - ``sparse_pairs``
+     - Every pair of adjacent sublists that holds 16 flows or fewer is owed. It was so before the landing, the
+       landing's delete reached one of its sublists, or it shares a sublist with such a pair.
+     - In the C0 after each landing
+
+A delete lands at the end of its own slot, and a merge planned in C0 lands at the end of the next slot. In C2 the
+summary therefore holds every delete up to the last slot's and every merge planned up to the last slot, once the
+landing merge is counted. This is the model's state at the end of the last slot, in which the merge of a slot comes
+before its delete, so a merge still in flight is not counted as owed. The pair check needs the pairs from before
+the landing as well as after it, so it runs in the next C0 on the landed state and on the split, merge and delete of
+the landing cycle. A delete that finds its row in a landing image is folded into that image, so both landing rows
+count as reached by it. A pair that shares a sublist with an owed pair is accepted because the owed merge takes that
+sublist with it. Section 12 lists the run in which this occurs.
+
+The bound and the owed merges are named parameters of the module (``SUBLIST_BOUND`` and ``MOST_OWED``). With at most
+384 flows stored, more than 46 sublists need at least two owed merges, so ``sublist_bound`` fails together with
+``merges_owed`` unless a split lands in a full summary. In the twelve runs of the testbench on the RTL of commit
+c25b734, with a copy of ``wfq_summary`` that prints the peaks, none of the assertions fired. The most sublists were
+44 (fill), the most owed merges 1, and the most pairs of 16 flows or fewer at once 3 (deep_flows, credits, random).
+
 4.5 Eligible latency
 --------------------
 
@@ -1050,6 +1090,10 @@ below.
 The four-state, scan, floorplan and latency checks each have a target with the suffix ``-fails``, which feeds the
 check a broken input and must see it refused. The final layout check runs the script of the floorplan check.
 
+The assertions of section 4.4 are seen to fail by ``make check-row-assertions-fails``, which breaks one rule of the
+row unit in each of three copies of the RTL and passes only when the fill run of each copy fails in the simulator
+with the message of ``merges_owed``, ``sublist_bound`` or ``sparse_pairs`` in turn.
+
 The skew at the port registers and the clock slew are measured by the clocks check of the sign-off, so the project
 has no script of its own for them. The constraints set no slew limit on clock paths, so no check of clock slew per
 pin is needed.
@@ -1125,6 +1169,15 @@ rule can be broken. The specified figures stand, and each item stays open until 
      - At most 10 edges by the stage count, within the 12-cycle limit
      - 12 cycles at worst over the enqueue and head-status phases of the latency run, on the RTL of commit 9bb329b
        (R05 to R07). On the RTL of commit f07951b the worst came from enqueues and the head-status phases gave at most 9.
+   * - Split beside a landing split, section 4.3
+     - A full row splits only between full neighbours, or where both halves pair to 17 or more with them, so only a
+       delete leaves a pair of 16 flows or fewer
+     - Seen by ``sparse_pairs`` in the deep_flows run on the RTL of commit c25b734, about 3.76 us into the run. A full
+       row planned between two full neighbours split one slot after its previous neighbour had split and lost a flow
+       to a delete, because the plan read that neighbour's count from before the landing. Sublists 3 and 4 were left
+       with 8 flows each. The merge owed for sublists 2 and 3 takes sublist 3 with it, so one merge still clears both
+       pairs and the assertion accepts the pair. The reasoning of section 11.3 on entry 46 assumes that no split
+       leaves such a pair.
    * - Row-unit policy against its model, section 4.4
      - The model proves the bound and the rates for the policy it runs
      - The row unit as built differs from the model: its enqueue queue holds four insertions, a refused queue head
