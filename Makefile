@@ -504,7 +504,7 @@ check-placed-slack: $(PLACED_DEF)
 
 CI_STEPS = bench model place check-floorplan check-floorplan-fails check-placed-slack early \
            route check-routed-slack check-slack-fails check-hold-cells check-hold-cells-fails equiv equiv-fails check-scan check-scan-fails \
-           check-fourstate check-fourstate-fails check-latency check-latency-fails
+           check-fourstate check-fourstate-fails check-latency check-latency-fails check-row-assertions-fails
 
 ci:
 	bash scripts/run_ci.sh $(CI_STEPS)
@@ -572,7 +572,7 @@ views: $(VIEW_FILES)
 # Every step runs; the target fails if any of them failed.
 SIGNOFF_CORES ?= 6
 OWN_CHECKS     = check-feed-points check-final check-hold-cells check-hold-cells-fails check-floorplan-fails check-scan check-scan-fails \
-                 check-fourstate check-fourstate-fails check-latency check-latency-fails
+                 check-fourstate check-fourstate-fails check-latency check-latency-fails check-row-assertions-fails
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_FILES)
 	@status=0; \
