@@ -5,125 +5,184 @@ wfq_sched Integration Notes
 1 Block
 =======
 
-wfq_sched is delivered as one flat hard block on ASAP7, and the chip carries eight of them, one per 400G egress port
-group. Each block is configured with ``SUMMARY_ENTRIES`` = 48 and schedules up to 384 flows at once, backlogged or
-in flight, out of 1,024 flow ids. The queue manager sees ``qm_enq_ready`` low while 384 flows are held.
+wfq_sched is one flat hard block on ASAP7, and the chip carries eight of them, one per 400G egress port group. It is
+configured with ``SUMMARY_ENTRIES`` = 48. Its clocks are ``clk`` at 0.900 ns and ``ring_clk`` at 5.000 ns, and it
+has one supply and one ground. Signals use M1 to M7, and M8 and M9 carry the block's power.
 
-The size was chosen after the first synthesis. At 128 entries the block gave 136,808 cells (run record R01), 1.8
-times the planned 75,000 and more than one sign-off level fits on the build machine. The value 48 is the bottom of the
-accepted range and the value that comes nearest 75,000 cells, as section 1.3 of the wfq_sched Specification states.
+The outline was fixed at RTL freeze and is given below. All coordinates in these notes are relative to the lower-left
+corner of the die.
 
-The outline was fixed at RTL freeze. The die is 207.738 × 160.920 um (33,429 um²), with a core of 203.418 × 156.600
-um inset by 2.16 um on every side and a keep-out in its north-east corner. All coordinates below are relative to the
-lower-left corner of the die, and they are those of the final layout. Signals use M1 to M7, and M8 and M9 carry the
-block's power.
+.. table:: Outline
+
+   ===========  ==================================
+   Item         Value
+   ===========  ==================================
+   Die          207.738 x 160.920 um, 33,429 um2
+   Core         203.418 x 156.600 um, 31,855 um2
+   Core margin  2.160 um on every side
+   Keep-out     North-east corner, section 6
+   ===========  ==================================
+
+Figures taken from a layout name their run. The figures of run R07 come from the layout of commit 3502ed2, whose
+sign-off results were recorded at commit d732fcd.
 
 2 Pins
 ======
 
-Pins are placed by interface, in the order of the data flow inside the block. Pins on the west and east edges are on
-M4, and pins on the north and south edges on M5. Within an interface the pins follow the order of the port list in
-section 1 of the wfq_sched Interface, and vector bits go in ascending order. The sides and spans are listed below.
+2.1 Placement
+-------------
 
-.. list-table::
+Pins are placed by interface, on the edge that faces the neighbour, in the regions listed below. Pins on the west
+and east edges are on M4, and pins on the north and south edges on M5. Within its region the layout tool orders the
+pins, so the bits of a bus are not in index order and their order can change from one run to the next.
+
+.. list-table:: Pin regions
    :header-rows: 1
-   :widths: 14 30 12 44
+   :widths: 10 34 56
 
    * - Edge
-     - Interface
-     - Pins
-     - Span and order
+     - Ports
+     - Region
    * - West
-     - QM enqueue (``qm_enq_*``)
-     - 27
-     - Northernmost group, beside the tag unit, y = 106.6 to 109.1 um
+     - ``qm_enq_*``
+     - North third of the core's west edge
    * - West
-     - QM head status (``qm_hs_*``)
-     - 26
-     - Below the enqueue group, y = 54.4 to 56.8 um
+     - ``qm_hs_*``
+     - Middle third of the core's west edge
    * - West
-     - QM grant (``qm_gnt_*``)
-     - 12
-     - Southernmost group, beside the grant output registers, y = 2.2 to 3.6 um
+     - ``qm_gnt_*``
+     - South third of the core's west edge
    * - East
-     - MAC credits (``mac_credit_*``)
-     - 9
-     - Between the top of the sublist store and the keep-out, y = 117.1 to 117.9 um
+     - ``mac_credit_*``
+     - From 1 um above the sublist store to 1 um below the keep-out
    * - South
-     - Register ring (``ring_in_*``, ``ring_out_*``) with ``ring_clk`` and ``ring_rst_n``
-     - 20
-     - West of the sublist store, x = 37.6 to 46.5 um, inputs west of outputs
-   * - South
-     - ``clk``, ``rst_n``
-     - 2
-     - ``rst_n`` at x = 5.2 um and ``clk`` at x = 111.3 um
+     - ``ring_*``, ``clk``, ``rst_n``
+     - From the west end of the core to 1 um west of the sublist store
    * - North
-     - Scan (``scan_en``, ``scan_in``, ``scan_out``)
-     - 25
-     - West half, x = 2.7 to 103.8 um
+     - ``scan_*``
+     - West half of the die
 
-No pin lies on the part of the north or east edge that borders the keep-out, that is x above 175.0 um on the north
-edge or y above 127.5 um on the east edge.
+No pin lies on the stretch of the north or east edge that borders the keep-out.
+
+2.2 Coordinates
+---------------
+
+The tables of this section are generated from the final DEF by ``python3 scripts/pin_table.py --run R07 --out
+doc/pins.inc``, run after ``make final``. They are refreshed by the same command from the release run.
+
+.. include:: pins.inc
 
 3 Clocks and resets
 ===================
 
-``clk`` (0.900 ns) and ``ring_clk`` (5.000 ns) are asynchronous to each other and meet only in the ring unit,
-through synchronizers. Each clock enters as one pin and has a separate tree inside the block, balanced to the SRAM
-clock pins. The timing models give the insertion delay of each clock, for the chip to balance the registers of the
-block against those of the neighbours. In the ``shift`` mode both clocks run at 10 ns.
+3.1 Clocks
+----------
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously. Each is released inside the block
-through a two-stage synchronizer of its domain, and the chip needs no reset synchronizer for the block. Section 7.2
-of the wfq_sched Specification gives the minimum reset lengths. The queue manager and the MAC must restart with the
-core reset. The MAC returns its credits after the release, as section 3 of the wfq_sched Interface states.
+Each clock enters on one pin and drives its own tree inside the block. The two clocks are asynchronous to each other
+and meet only in the ring unit, through synchronizers. The SRAM clock pins are clocked at the depth of the flops. The
+clocks are listed below.
+
+.. table:: Clocks
+
+   ============  =====  ===========  ===========  ========================
+   Clock         Edge   ``func``     ``shift``    Pin capacitance, SS
+   ============  =====  ===========  ===========  ========================
+   ``clk``       South  0.900 ns     10.000 ns    2.99 fF (R07)
+   ``ring_clk``  South  5.000 ns     10.000 ns    3.64 fF (R07)
+   ============  =====  ===========  ===========  ========================
+
+The insertion delay is the mean clock arrival at the block's flops, measured from the clock pin. Port budgets count
+from this arrival (section 4), so the chip's tree must deliver the clock to the block's pin earlier than to the
+neighbour's flops by this delay. The figures below come from the clock and timing reports of the sign-off of run R07,
+at the slow (SS), typical (TT) and fast (FF) corners. The macros are not counted among the flops.
+
+.. table:: Insertion delay and skew, run R07
+
+   ============================================  =============  =============  =============
+   Figure (ps)                                   SS             TT             FF
+   ============================================  =============  =============  =============
+   ``clk`` insertion delay, mean                         254.9          193.3          158.5
+   ``clk`` arrival, least to greatest              241.2-286.5    183.0-214.9    150.2-174.7
+   ``clk`` skew over 13,173 flops                         45.3           31.9           24.6
+   ``clk`` skew at 217 port registers                     13.6           10.0            8.1
+   ``ring_clk`` insertion delay, mean                     58.3           43.3           34.8
+   ``ring_clk`` arrival, least to greatest           57.6-59.0      42.5-44.0      33.9-35.4
+   ``ring_clk`` skew at 25 port registers                  0.7            0.7            0.7
+   ============================================  =============  =============  =============
+
+The skew at the port registers is the greatest distance of a port register's clock arrival from the mean. Sign-off
+holds it to 45 ps for ``clk`` and 250 ps for ``ring_clk`` in the ``func`` mode. The worst clock slew at a flop is
+34.2 ps at TT (R07), against the sign-off limit of 60 ps. The Liberty models of section 8 carry the insertion delay
+of each clock as clock-tree arcs.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low, may be asserted and
+released asynchronously, and are released inside the block through a two-stage synchronizer of their own domain, so
+the chip needs no reset synchronizer for the block. Both clocks must run while either reset is low, because the core
+flops take a synchronous reset from their synchronizer and the reset length covers the handshake between the domains.
+Each reset's minimum length and its effect alone are listed below.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 13 17 35 35
+
+   * - Reset
+     - Minimum length
+     - Released
+     - Effect when asserted alone
+   * - ``rst_n``
+     - 40 ns, 45 ``clk`` cycles
+     - On the second or third rising ``clk`` edge after the pin rises. A 256-cycle sweep of the flow context
+       follows, during which ``qm_enq_ready`` is low and ring requests for the node are refused.
+     - ``qm_enq_ready`` and ``qm_gnt_valid`` are low and head status is dropped. The credit counter is 0, and the
+       MAC returns its credits after the release. The ring node keeps forwarding other frames. A ring access in
+       flight is answered refused, or done if it had completed, and a write answered done is still undone by the
+       reset and the sweep.
+   * - ``ring_rst_n``
+     - 40 ns, 8 ``ring_clk`` cycles
+     - On the second or third rising ``ring_clk`` edge after the pin rises
+     - ``ring_out_data`` and ``ring_out_frame`` are low and ``ring_in_*`` is ignored. The frame in progress is lost,
+       and a ring access in flight gets no response. The QM and MAC interfaces work on without a break.
+
+The length of 40 ns is derived in section 7.2 of the wfq_sched Specification. Section 7.3 gives the outcome of a
+reset of one domain in each phase of a ring transfer, and section 5 of the wfq_sched Interface gives the state of
+each port during and after each reset. The ring master may repeat any request that received no response, because
+every write in the register map can be repeated without harm. The QM and the MAC must restart with the core reset.
 
 4 Port budgets
 ==============
 
-The budgets are counted from the mean clock arrival at the port registers. An input budget is the latest time after
-that arrival at which the input is valid at the pin, and an output budget is the time that the neighbour needs
-before the next edge. The budgets are listed below.
+A budget counts from the mean clock arrival at the port registers of section 3.1. An input budget (max) is the latest
+time after that arrival at which the input is valid at the pin, and the input must hold until the arrival itself
+(min 0). An output budget (max) is the time that the neighbour needs ahead of the next edge, and an output can change
+at the earliest at the arrival (min 0). The budgets of the constraints are listed below by mode.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 16 16 16 26
+.. table:: Port budgets by mode
 
-   * - Ports
-     - Clock
-     - Input
-     - Output
-     - Neighbour
-   * - ``qm_*``
-     - ``clk``
-     - 360 ps
-     - 360 ps
-     - Queue manager, adjacent on the west
-   * - ``mac_*``
-     - ``clk``
-     - 450 ps
-     -
-     - Egress MAC
-   * - ``ring_in_*``
-     - ``ring_clk``
-     - 2.25 ns
-     -
-     - Previous ring node
-   * - ``ring_out_*``
-     - ``ring_clk``
-     -
-     - 2.25 ns
-     - Next ring node
-   * - ``scan_*``
-     - both
-     - shift only
-     - shift only
-     - Test access
+   ======================================================  ============  ============  ============
+   Ports                                                   Clock         ``func``      ``shift``
+   ======================================================  ============  ============  ============
+   ``qm_*`` inputs and outputs                             ``clk``       360 ps        360 ps
+   ``mac_credit_*`` inputs                                 ``clk``       450 ps        450 ps
+   ``ring_in_*`` inputs, ``ring_out_*`` outputs            ``ring_clk``  2,250 ps      2,250 ps
+   ``scan_in[10:0]``, ``scan_out[10:0]``                   ``clk``       360 ps        3,000 ps
+   ``scan_in[11]``, ``scan_out[11]``                       ``ring_clk``  360 ps        3,000 ps
+   ``scan_en``                                             none          held at 0     held at 1
+   ``rst_n``, ``ring_rst_n``                               none          900 ps        900 ps
+   ======================================================  ============  ============  ============
 
-Each output is driven straight from a flop, and each QM and MAC input goes to a flop through a short path. The
-constraints drive the inputs from a BUFx4_ASAP7_75t_L, a buffer of the primary threshold voltage, and load the
-outputs with 4 fF, which stands for a flop or buffer of the neighbour. A neighbour that drives more weakly or loads
-more heavily uses part of its budget.
+The reset pins carry no budget against a clock. The constraints bound the path from each reset pin to the first stage
+of its synchronizer to 900 ps and leave its hold side untimed. Sign-off checks the constraints against budgets of its
+own configuration. These are 360 ps for ``qm_*`` and ``scan_*``, 450 ps for ``mac_credit_*`` and 2,250 ps for
+``ring_*`` in ``func``, and 360 ps for every port in ``shift``, so the budgets above are equal or tighter.
+
+Every output is driven straight from a flop. The constraints drive every input from a BUFx4_ASAP7_75t_L and load
+every output with 4 fF, which stand for a flop or buffer of the neighbour. A neighbour that drives more weakly or
+loads more heavily uses part of its budget. The input capacitances of the slow model of R07 reach 35.1 fF on the
+``mac_credit_*`` inputs, 18.5 fF on the ``qm_*`` inputs, 18.6 fF on ``scan_in`` and 15.9 fF on ``scan_en``. The
+``ring_in_*`` inputs are below 1 fF.
 
 5 Power
 =======
@@ -131,11 +190,24 @@ more heavily uses part of its budget.
 5.1 Supply pins
 ---------------
 
-The block has one supply, VDD, and one ground, VSS. Its supply pins are its vertical M9 straps, 2.0 um wide, with VDD
-centred at x = 10.26 + 10.8k um and VSS at x = 4.86 + 10.8k um for k = 0 to 18, each running the full height of the
-core. The
-grid below them is described in section 9 of the wfq_sched Specification. The macros add 24.4 mW, 1.5 mW for each of
-the twelve fakeregfile_128x64 and 0.8 mW for each of the eight fakeram7_256x32.
+The block has one supply, VDD, and one ground, VSS. The supply pins are the block's vertical M9 straps, 19 for each
+net, listed in section 2.2. The grid below them is described in section 9 of the wfq_sched Specification. Sign-off
+gives the power below for the sustained-workload run of the testbench at TT in the ``func`` mode.
+
+.. table:: Power at TT, run R07
+
+   ====================================  ===========
+   Figure                                Value
+   ====================================  ===========
+   Total                                 158.8 mW
+   Macros, 20                            123.8 mW
+   Clock tree                            6.8 mW
+   Leakage                               3.1 mW
+   ====================================  ===========
+
+These figures are estimates. The macros have typical views only, and sign-off takes their power as the Liberty
+clock-pin energy plus the specified 1.5 mW for each fakeregfile_128x64 and 0.8 mW for each fakeram7_256x32. The
+activity comes from a simulation without cell delays, so glitch power is left out.
 
 5.2 Feed points
 ---------------
@@ -144,83 +216,188 @@ The chip grid joins the block through bump pads over its M9 straps. The pads for
 an assumed bump pitch of 43.2 um, with the pad centres below. Each pad is 16 um square, and its via array joins every
 M9 strap of its net that lies wholly under it, over the 16 um that the pad covers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 30 56
+.. table:: Bump pads
 
-   * - Net
-     - Pad centres (um)
-     - Straps under each pad
-   * - VDD
-     - (10.8 + 43.2i, 21.6 + 43.2j)
-     - one, at x = 10.26 + 43.2i
-   * - VSS
-     - (21.6 + 43.2i, 43.2 + 43.2j)
-     - two, at x = 15.66 + 43.2i and 26.46 + 43.2i
+   =====  ==============================  =====================================
+   Net    Pad centres (um)                M9 straps under each pad, x (um)
+   =====  ==============================  =====================================
+   VDD    (10.8 + 43.2i, 21.6 + 43.2j)    10.26 + 43.2i
+   VSS    (21.6 + 43.2i, 43.2 + 43.2j)    15.66 + 43.2i and 26.46 + 43.2i
+   =====  ==============================  =====================================
 
-Here i runs from 0 to 4 and j from 0 to 2, so each net has 15 pads. Sign-off feeds each covered strap at points
-2 um apart along the pad, 120 points on VDD and 240 on VSS, which scripts/feed_points.py writes from the final layout.
+Here i runs from 0 to 4 and j from 0 to 2, so each net has 15 pads. Sign-off feeds each covered strap at points 2 um
+apart along the pad, 120 points on VDD and 240 on VSS. ``make feed-points`` writes them from the final layout with
+scripts/feed_points.py into the sign-off configuration. A chip bump map that differs from this one needs new feed
+points and a new run of the IR-drop check.
 
-The static IR drop of the block is computed from these points and must stay within 3% of the supply per rail at the
-typical corner. That limit is the share of the block. The drop of the chip grid up to the pads adds to it and is
-budgeted at the chip level.
+5.3 IR-drop share
+-----------------
+
+Static IR drop is computed from ideal sources at the feed points and must stay within 3% of the supply per rail at
+TT, 21 mV at 0.7 V. In the chip the drop of the package, the bumps and the chip grid above the feed points adds to
+the drop of the block, so the chip's limit is shared between the two levels. The share that the block uses is
+listed below.
+
+.. table:: IR-drop share, run R07
+
+   =====  ===========  ========================  ================================
+   Rail   Limit        Block drop                Left of 3% for the levels above
+   =====  ===========  ========================  ================================
+   VDD    3%, 21 mV    2.87%, 20.1 mV            0.13%, 0.9 mV
+   VSS    3%, 21 mV    2.35%, 16.5 mV            0.65%, 4.5 mV
+   =====  ===========  ========================  ================================
+
+Both worst points lie in the sublist store, at (198.5, 99.4) um on VDD and at (173.7, 35.1) um on VSS (R07). A
+chip that holds the whole path from the supply to the cells to 3% per rail therefore has almost nothing left for its
+own grid on VDD. The chip's split of the limit must give the block at least the share above.
 
 6 Keep-out
 ==========
 
-The north-east corner is kept free for the process monitor. The keep-out spans 15% of the width and 20% of the
-height of the core, from x = 175.0 um and y = 127.5 um to the corner of the die. It contains no cells of the block and no
-routing on M1 to M4. Block signals on M5 to M7 and the M8 and M9 power straps may cross it. The wires of the monitor
-leave the keep-out across the north or east edge of the block on M1 to M4.
+The north-east corner is kept free for the process monitor. The keep-out is 15% of the core width by 20% of its
+height, snapped outward to whole sites and rows and carried out to the corner of the die. Its extent is given below.
+
+.. table:: Keep-out, run R07
+
+   ========  ===================================
+   Edge      Coordinate
+   ========  ===================================
+   West      x = 175.014 um
+   South     y = 127.512 um
+   East      x = 207.738 um, the die edge
+   North     y = 160.920 um, the die edge
+   ========  ===================================
+
+The keep-out holds no cells of the block and no routing of the block on M1 to M4, which the final layout check of
+R07 confirms. The block's M8 and M9 supply straps cross it, and its signal routing on M5 to M7 may cross it. The
+abstract LEF does not yet show this opening (section 9).
 
 7 Scan
 ======
 
-The block has twelve scan chains, tested in the ``shift`` mode at 100 MHz with ``scan_en`` high. Each chain runs
-from ``scan_in[n]`` to ``scan_out[n]`` and holds about 1,000 flops. The flops of the ring domain form a separate
-chain, and no chain crosses clock domains. Reset synchronizers are not in any chain. ``scan_en`` also drives the
-test enable of the clock gates, and the chip must hold it low in functional mode. The chains are stitched by
-location after placement, and their order is delivered with the netlist.
+The block has twelve scan chains, shifted in the ``shift`` mode at 100 MHz with ``scan_en`` high and both clocks at
+10 ns. The chip must hold ``scan_en`` low in functional mode, which the ``func`` constraints assume. ``scan_en`` also
+drives the test enable of every clock gate. The chains are stitched by location after placement, and their order
+stands in the netlist only. The RTL drives ``scan_out`` low, so the chains shift in the netlist and not in an RTL
+simulation. The chains of the final netlist of R07 are listed below. An inverting chain delivers at ``scan_out`` the
+complement of the bit shifted in.
+
+.. table:: Scan chains, run R07
+
+   =======  ===============  ================  ============  =======  ==========
+   Chain    Input            Output            Clock         Flops    Inverting
+   =======  ===============  ================  ============  =======  ==========
+   0 to 4   ``scan_in[n]``   ``scan_out[n]``   ``clk``       1,197    yes
+   5        ``scan_in[5]``   ``scan_out[5]``   ``clk``       1,198    no
+   6 to 9   ``scan_in[n]``   ``scan_out[n]``   ``clk``       1,197    yes
+   10       ``scan_in[10]``  ``scan_out[10]``  ``clk``       1,198    no
+   11       ``scan_in[11]``  ``scan_out[11]``  ``ring_clk``  144      no
+   =======  ===============  ================  ============  =======  ==========
+
+The chains hold 13,313 of the block's 13,321 flops. No chain crosses clock domains, and the reset synchronizers stay
+off the chains. The scan shift simulation of R07 shifted every chain through in the final netlist.
 
 8 Hand-off views
 ================
 
-The block is handed off with the views below. ``make views`` writes them from the final layout into
-``build/views``.
+``make views`` writes the hand-off views from the final layout into ``build/views``, and ``make signoff`` builds
+them too. The views are listed below.
 
-.. list-table::
+.. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 16 30 54
+   :widths: 14 32 54
 
    * - View
      - File
      - Content
    * - GDS
      - ``wfq_sched.gds``
-     - Full layout, macros merged
+     - The final layout. The 20 macros are cells without geometry, so their layout comes from the memory release at
+       the chip merge.
    * - Abstract LEF
      - ``wfq_sched.lef``
-     - Outline, pins, M9 supply straps, obstructions on M1 to M7 and the keep-out
+     - Outline, signal pins, the M9 supply straps, and an obstruction over the whole die on M1 to M9
    * - Liberty
      - ``wfq_sched_slow_func.lib``, ``wfq_sched_slow_shift.lib``, ``wfq_sched_fast_func.lib``,
        ``wfq_sched_fast_shift.lib``
-     - Timing models at the slow corner (SS, 0.63 V, 100 °C) and the fast corner, for the ``func`` and ``shift``
-       modes, on the extracted parasitics below
+     - Timing models at SS (0.63 V, 100 °C) and FF for each mode, on the extracted parasitics, with clock-tree arcs
    * - Netlist
      - ``wfq_sched.v``
-     - Final netlist with scan stitched, without well taps and fillers
+     - The final netlist with the chains stitched, without well taps and fillers
    * - SPEF
      - ``wfq_sched.spef``
-     - Extracted parasitics of the final layout. One set of extraction rules serves both corners.
+     - Parasitics of the final layout. One set of extraction rules serves both corners.
    * - SDC
      - ``wfq_sched.func.sdc``, ``wfq_sched.shift.sdc``
-     - Block constraints by mode, with the clocks, port budgets, driving cell and loads above
+     - Copies of the block constraints by mode
    * - Memory map
      - The wfq_sched Memory Map
      - The role, address, contents and read cycle of each macro
 
 Each Liberty model is written in a session that holds only its own corner, so that the fast model does not take the
-slow clock-to-output delays. The models are written from a copy of the block's SDC without its driving cell, because
-that cell's delay would otherwise be counted into every arc, which would make hold at the chip look better than it is.
-Path exceptions with ``-through`` or ``-to`` are left out of the models, so a model can be tighter than the block
-itself. The block's own sign-off stands for those paths.
+slow clock-to-output delays. The models are written from a copy of the constraints without the driving cell, because
+that cell's delay would otherwise be counted into every arc. Path exceptions with ``-through`` or ``-to`` are left
+out of the models, so a model can be tighter than the block. The macros' timing in every view rests on their
+typical-only Liberty views with a 10% derate, and is an estimate.
+
+The handed-off SDC does not stand alone yet. Both constraint files source the procedure file of the sign-off command
+(``/opt/signoff/sdc.tcl``), which lies outside the views, for ``at_mean_arrival``. That procedure sets every port
+budget against a reference flop inside the block, chosen when the file is read on the built clock tree. The files
+also depend on the Tcl variable ``::clock_tree_built``. Nothing else is sourced.
+
+9 Known limits
+==============
+
+The open items of section 12 of the wfq_sched Specification and the limits of the hand-off are listed below with
+their figures. Each stays open until a run or a change of the views meets it.
+
+.. list-table:: Known limits
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Specified or needed
+     - Measured or found
+   * - Cell count
+     - About 75,000 instances
+     - 86,601 synthesized cells at 48 entries, 110,040 placed instances after routing (R07)
+   * - Tag span
+     - Every pair of tags that a compare meets lies less than 2^18 apart
+     - Found by reasoning, not seen in a run. A stored start tag and a winner's charged finish tag can meet 262,194
+       units apart, 50 units over 2^18.
+   * - Enqueue eligible latency
+     - At most 10 edges by the stage count, within the 12-cycle limit
+     - 12 cycles at worst in the latency run (R05 to R07)
+   * - Row-unit policy against its model
+     - The model proves the bound and the rates for the policy it runs
+     - The row unit differs from the model in four rules. The bound holds, and the rates rest on the workload and
+       deep-flows runs.
+   * - Setup margin at SS
+     - Slack at least 0
+     - +0.65 ps (R07), met with no margin
+   * - Macro views
+     - Corner views of the macros
+     - Typical views only. Timing and power of every path that touches a macro are estimates.
+   * - Stand-alone SDC
+     - Nothing sourced from outside the views
+     - Both constraint files source the sign-off command's procedure file (section 8)
+   * - Keep-out in the abstract
+     - M1 to M4 open over the keep-out
+     - The abstract LEF obstructs M1 to M9 over the whole die, the keep-out included
+   * - Macro layout in the GDS
+     - The full layout
+     - The macros are empty cells, and sign-off DRC and LVS took them as their LEF pins
+   * - DRC coverage
+     - The whole die
+     - The DRC deck ran on 72 of the die's 357 windows (R07). Markers of 15 rules that stock blocks also break,
+       77,177 of them, are not judged.
+   * - LVS
+     - Device-level comparison
+     - The kit has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, and no device was
+       extracted (R07).
+   * - Scan description
+     - A chain description for test pattern generation
+     - The chain order stands in the netlist only
+   * - IR-drop share
+     - A split of the chip's limit between the levels
+     - The block uses 2.87% on VDD and 2.35% on VSS of 3% (R07, section 5.3)
