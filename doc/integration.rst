@@ -144,7 +144,7 @@ Each reset's minimum length and its effect alone are listed below.
      - 40 ns, 8 ``ring_clk`` cycles
      - On the second or third rising ``ring_clk`` edge after the pin rises
      - ``ring_out_data`` and ``ring_out_frame`` are low and ``ring_in_*`` is ignored. The frame in progress is lost,
-       and a ring access in flight gets no response. The QM and MAC interfaces work on without a break.
+       and a ring access in flight gets no complete response. The QM and MAC interfaces work on without a break.
 
 The length of 40 ns is derived in section 7.2 of the wfq_sched Specification. Section 7.3 gives the outcome of a
 reset of one domain in each phase of a ring transfer, and section 5 of the wfq_sched Interface gives the state of
@@ -191,7 +191,7 @@ loads more heavily uses part of its budget. The input capacitances of the slow m
 ---------------
 
 The block has one supply, VDD, and one ground, VSS. The supply pins are the block's vertical M9 straps, 19 for each
-net, listed in section 2.2. The grid below them is described in section 9 of the wfq_sched Specification. Sign-off
+net in R07, listed in section 2.2. The grid below them is described in section 9 of the wfq_sched Specification. Sign-off
 gives the power below for the sustained-workload run of the testbench at TT in the ``func`` mode.
 
 .. table:: Power at TT, run R07
@@ -218,15 +218,15 @@ M9 strap of its net that lies wholly under it, over the 16 um that the pad cover
 
 .. table:: Bump pads
 
-   =====  ==============================  =====================================
-   Net    Pad centres (um)                M9 straps under each pad, x (um)
-   =====  ==============================  =====================================
+   =====  ==============================  ==========================================
+   Net    Pad centres (um)                M9 straps under each pad, x (um), R07
+   =====  ==============================  ==========================================
    VDD    (10.8 + 43.2i, 21.6 + 43.2j)    10.26 + 43.2i
    VSS    (21.6 + 43.2i, 43.2 + 43.2j)    15.66 + 43.2i and 26.46 + 43.2i
-   =====  ==============================  =====================================
+   =====  ==============================  ==========================================
 
 Here i runs from 0 to 4 and j from 0 to 2, so each net has 15 pads. Sign-off feeds each covered strap at points 2 um
-apart along the pad, 120 points on VDD and 240 on VSS. ``make feed-points`` writes them from the final layout with
+apart along the pad, 120 points on VDD and 240 on VSS in R07. ``make feed-points`` writes them from the final layout with
 scripts/feed_points.py into the sign-off configuration. A chip bump map that differs from this one needs new feed
 points and a new run of the IR-drop check.
 
@@ -279,7 +279,7 @@ The block has twelve scan chains, shifted in the ``shift`` mode at 100 MHz with 
 10 ns. The chip must hold ``scan_en`` low in functional mode, which the ``func`` constraints assume. ``scan_en`` also
 drives the test enable of every clock gate. The chains are stitched by location after placement, and their order
 stands in the netlist only. The RTL drives ``scan_out`` low, so the chains shift in the netlist and not in an RTL
-simulation. The chains of the final netlist of R07 are listed below. An inverting chain delivers at ``scan_out`` the
+simulation. The chains of the routed netlist of R07 are listed below. An inverting chain delivers at ``scan_out`` the
 complement of the bit shifted in.
 
 .. table:: Scan chains, run R07
@@ -295,7 +295,7 @@ complement of the bit shifted in.
    =======  ===============  ================  ============  =======  ==========
 
 The chains hold 13,313 of the block's 13,321 flops. No chain crosses clock domains, and the reset synchronizers stay
-off the chains. The scan shift simulation of R07 shifted every chain through in the final netlist.
+off the chains. The scan shift simulation of R07 shifted every chain through in the routed netlist.
 
 8 Hand-off views
 ================
