@@ -191,8 +191,8 @@ loads more heavily uses part of its budget. The input capacitances of the slow m
 ---------------
 
 The block has one supply, VDD, and one ground, VSS. The supply pins are the block's vertical M9 straps, 19 for each
-net in R07, listed in section 2.2. The grid below them is described in section 9 of the wfq_sched Specification. Sign-off
-gives the power below for the sustained-workload run of the testbench at TT in the ``func`` mode.
+net in R07, listed in section 2.2. The grid below them is described in section 9 of the wfq_sched Specification.
+Sign-off gives the power below for the sustained-workload run of the testbench at TT in the ``func`` mode.
 
 .. table:: Power at TT, run R07
 
@@ -226,8 +226,8 @@ M9 strap of its net that lies wholly under it, over the 16 um that the pad cover
    =====  ==============================  ==========================================
 
 Here i runs from 0 to 4 and j from 0 to 2, so each net has 15 pads. Sign-off feeds each covered strap at points 2 um
-apart along the pad, 120 points on VDD and 240 on VSS in R07. ``make feed-points`` writes them from the final layout with
-scripts/feed_points.py into the sign-off configuration. A chip bump map that differs from this one needs new feed
+apart along the pad, 120 points on VDD and 240 on VSS in R07. ``make feed-points`` writes them from the final layout
+with scripts/feed_points.py into the sign-off configuration. A chip bump map that differs from this one needs new feed
 points and a new run of the IR-drop check.
 
 5.3 IR-drop share
