@@ -441,14 +441,17 @@ model:
 	python3 model/row_model.py --entries 48
 	python3 model/row_model.py --entries 128
 
-# Picture of the final layout, for the README, with the wires hidden so that
-# the macros, the keep-out and the cell rows stay visible
-LAYOUT_PNG := $(FLOW_WORK)/reports/layout.png
+# Picture of the final layout, for the README, with the cells coloured by unit
+# and the wires hidden; the unit report beside it shows how the cells of the
+# flat netlist were attributed.
+LAYOUT_PNG  := $(FLOW_WORK)/reports/layout.png
+IMAGE_TITLE ?= $(DESIGN_TOP), final layout
+IMAGE_LEFS   = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(DESIGN_MACRO_LEFS)
 
-$(LAYOUT_PNG): $(FINAL_DEF) flow/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(FINAL_DEF)) IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.45 \
-	IMAGE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(DESIGN_MACRO_LEFS)" \
-	openroad -exit -no_init flow/layout_image.tcl > $(FLOW_WORK)/layout_image.log 2>&1 || (tail -20 $(FLOW_WORK)/layout_image.log; exit 1)
+$(LAYOUT_PNG): $(FINAL_DEF) scripts/layout_image.py
+	@mkdir -p $(dir $@)
+	python3 scripts/layout_image.py --def $(FINAL_DEF) $(addprefix --lef ,$(IMAGE_LEFS)) \
+	  --title "$(IMAGE_TITLE)" --out $@ | tee $(FLOW_WORK)/reports/layout_units.txt
 
 image: $(LAYOUT_PNG)
 

@@ -88,8 +88,8 @@ of R07 in `runs/signoff.csv`.
 - the synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the step each one runs
 - OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`, default
-  `/opt/orfs/flow`), OpenROAD and KLayout for the picture and the GDS,
-  Verilator, Python 3
+  `/opt/orfs/flow`), OpenROAD, and KLayout with its Python module for the
+  picture and the GDS, Verilator, Python 3
 
 ## Commands
 
