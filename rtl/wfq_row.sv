@@ -1660,4 +1660,47 @@ module wfq_row
     end
   end
 
+  // ==========================================================================
+  // Store schedule
+  // ==========================================================================
+  // Checked at the wrapper pins of each macro. C0 reads the decision row, C1
+  // row A and C2 row B of the operation being read. C1 writes the first image
+  // and C2 the second or the merged row of the operation landing. No macro is
+  // written in C0.
+  for (genvar macro = 0; macro < STORE_MACROS; macro++) begin : g_store_schedule
+    always_ff @(posedge clk) begin
+      if (!core_reset) begin
+        assert ((u_store.g_macro[macro].u_sram.read_enable == u_store.g_macro[0].u_sram.read_enable) &&
+                (!u_store.g_macro[0].u_sram.read_enable ||
+                 (u_store.g_macro[macro].u_sram.read_address == u_store.g_macro[0].u_sram.read_address)))
+          else $error("sublist store macro %0d: read apart from the rest of the row", macro);
+        if (phase_c0 && u_store.g_macro[macro].u_sram.read_enable) begin
+          assert (decision_read_enable && (u_store.g_macro[macro].u_sram.read_address == decision_pointer))
+            else $error("sublist store macro %0d: read in C0 other than the decision row", macro);
+        end
+        if (phase_c1 && u_store.g_macro[macro].u_sram.read_enable) begin
+          assert ((front_kind != KIND_NONE) && (u_store.g_macro[macro].u_sram.read_address == front_pointer_a))
+            else $error("sublist store macro %0d: read in C1 other than row A", macro);
+        end
+        if (phase_c2 && u_store.g_macro[macro].u_sram.read_enable) begin
+          assert ((front_kind != KIND_NONE) && front_has_b && (u_store.g_macro[macro].u_sram.read_address == front_pointer_b))
+            else $error("sublist store macro %0d: read in C2 other than row B", macro);
+        end
+        if (phase_c0) begin
+          assert (!u_store.g_macro[macro].u_sram.write_enable)
+            else $error("sublist store macro %0d: write in C0", macro);
+        end
+        if (phase_c1 && u_store.g_macro[macro].u_sram.write_enable) begin
+          assert (back_insert_a && (u_store.g_macro[macro].u_sram.write_address == back_pointer_a))
+            else $error("sublist store macro %0d: write in C1 other than the first image", macro);
+        end
+        if (phase_c2 && u_store.g_macro[macro].u_sram.write_enable) begin
+          assert (((back_kind == KIND_MERGE) && (u_store.g_macro[macro].u_sram.write_address == back_pointer_a)) ||
+                  ((back_kind == KIND_INSERT) && image2_used && (u_store.g_macro[macro].u_sram.write_address == p2_pointer)))
+            else $error("sublist store macro %0d: write in C2 other than the second image or merged row", macro);
+        end
+      end
+    end
+  end
+
 endmodule
