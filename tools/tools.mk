@@ -132,13 +132,25 @@ endef
 # Simulation
 # ----------------------------------------------------------------------------
 SIMULATION_TIMEOUT_S ?= 600
+SIMULATION_THREADS   ?= 4
 
 # $(1) file list, $(2) top module, $(3) plusargs, $(4) log, $(5) netlist to
 # simulate the kit's cell models without their specify blocks. Registers start
 # unknown; an exit other than 0, a time-out included, fails the run.
 define run-simulation
 	mkdir -p $(dir $(4))
-	timeout $(SIMULATION_TIMEOUT_S) $(POPPY) sim -f $(1) --top $(2) --threads 4 --build-threads 4 \
+	timeout $(SIMULATION_TIMEOUT_S) $(POPPY) sim -f $(1) --top $(2) --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) \
 	  $(if $(filter netlist,$(5)),-nospecify) $(3) > $(4) 2>&1 || \
 	  { status=$$?; tail -20 $(4); echo "simulation: $(2) ended with exit $$status"; exit 1; }
+endef
+
+# A run that must fail. It passes only when the simulator ends with exit 1, its
+# code for an error or a failed assertion, and the log holds the message $(5);
+# a time-out or a failed build does not pass. $(1) to $(4) as above.
+define expect-simulation-failure
+	mkdir -p $(dir $(4))
+	@status=0; timeout $(SIMULATION_TIMEOUT_S) $(POPPY) sim -f $(1) --top $(2) \
+	  --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) $(3) > $(4) 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then tail -20 $(4); echo "simulation: $(2) ended with exit $$status, not 1"; exit 1; fi
+	@grep -m 3 -F '$(5)' $(4) || { tail -20 $(4); echo "simulation: $(2) failed without the message '$(5)'"; exit 1; }
 endef
