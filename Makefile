@@ -431,6 +431,72 @@ check-latency-fails: check-latency
 
 .PHONY: check-latency check-latency-fails
 
+# ----------------------------------------------------------------------------
+# Macro access schedule
+# ----------------------------------------------------------------------------
+# A copy of the RTL whose first-image store write is moved from C1 to C0, and
+# one whose high-half write of C0 is made a read; the bench's workload run must
+# fail on the store and on the flow-context schedule assertion.
+SCHEDULE_SHIFT_DIR     := $(BUILD)/schedule-shift
+SCHEDULE_SHIFT_MESSAGE := sublist store macro 0: write in C0
+SCHEDULE_READ_DIR      := $(BUILD)/schedule-read
+SCHEDULE_READ_MESSAGE  := high half access in C0 other than the empty-status write
+
+check-schedule-assertion-fails: $(SIMULATION_SOURCES) $(BENCH_SOURCES)
+	rm -rf $(SCHEDULE_SHIFT_DIR)
+	mkdir -p $(SCHEDULE_SHIFT_DIR)/rtl
+	cp $(SIMULATION_SOURCES) $(SCHEDULE_SHIFT_DIR)/rtl/
+	@line=$$(grep -n 'store_write_enable = back_insert_a;' rtl/wfq_row.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "check-schedule-assertion-fails: the first-image write is not found"; exit 1; }; \
+	sed -i "$$((line - 1))s/if (phase_c1) begin/if (phase_c0) begin/" $(SCHEDULE_SHIFT_DIR)/rtl/wfq_row.sv
+	@! cmp -s rtl/wfq_row.sv $(SCHEDULE_SHIFT_DIR)/rtl/wfq_row.sv || { echo "check-schedule-assertion-fails: the write was not moved"; exit 1; }
+	diff rtl/wfq_row.sv $(SCHEDULE_SHIFT_DIR)/rtl/wfq_row.sv || true
+	@printf '%s\n' $(abspath $(addprefix $(SCHEDULE_SHIFT_DIR)/rtl/,$(notdir $(SIMULATION_SOURCES))) $(BENCH_SOURCES)) > $(SCHEDULE_SHIFT_DIR)/sources.f
+	$(call expect-simulation-failure,$(SCHEDULE_SHIFT_DIR)/sources.f,wfq_tb,+test=workload,$(SCHEDULE_SHIFT_DIR)/workload.log,$(SCHEDULE_SHIFT_MESSAGE))
+	rm -rf $(SCHEDULE_READ_DIR)
+	mkdir -p $(SCHEDULE_READ_DIR)/rtl
+	cp $(SIMULATION_SOURCES) $(SCHEDULE_READ_DIR)/rtl/
+	sed -i "0,/high_other_write = 1'b1;/s//high_other_write = 1'b0;/" $(SCHEDULE_READ_DIR)/rtl/wfq_flow_ctx.sv
+	@! cmp -s rtl/wfq_flow_ctx.sv $(SCHEDULE_READ_DIR)/rtl/wfq_flow_ctx.sv || { echo "check-schedule-assertion-fails: the high-half write was not changed"; exit 1; }
+	diff rtl/wfq_flow_ctx.sv $(SCHEDULE_READ_DIR)/rtl/wfq_flow_ctx.sv || true
+	@printf '%s\n' $(abspath $(addprefix $(SCHEDULE_READ_DIR)/rtl/,$(notdir $(SIMULATION_SOURCES))) $(BENCH_SOURCES)) > $(SCHEDULE_READ_DIR)/sources.f
+	$(call expect-simulation-failure,$(SCHEDULE_READ_DIR)/sources.f,wfq_tb,+test=workload,$(SCHEDULE_READ_DIR)/workload.log,$(SCHEDULE_READ_MESSAGE))
+	@echo "check-schedule-assertion-fails: both faulty copies failed their schedule assertion, as they must"
+
+# The bench's workload run with a counter bound to every macro wrapper; the
+# counts by slot cycle are held to the memory map's schedule.
+MEMMAP_DIR     := $(BUILD)/memmap-confirm
+MEMMAP_SOURCES := tests/memmap/memmap_count.sv tests/memmap/memmap_bind.sv
+
+memory-map-confirm: $(SIMULATION_SOURCES) $(BENCH_SOURCES) $(MEMMAP_SOURCES) scripts/check_memory_map.py
+	@mkdir -p $(MEMMAP_DIR)
+	@printf '%s\n' $(abspath $(SIMULATION_SOURCES) $(BENCH_SOURCES) $(MEMMAP_SOURCES)) > $(MEMMAP_DIR)/sources.f
+	$(call run-simulation,$(MEMMAP_DIR)/sources.f,wfq_tb,+test=workload,$(MEMMAP_DIR)/workload.log)
+	python3 scripts/check_memory_map.py --log $(MEMMAP_DIR)/workload.log
+
+# Copies of the run's log with a store write in C0, with the grant reads of
+# bank 2 removed from its high half, and without the count of bank 3's low
+# half; the check must refuse each for its own reason.
+memory-map-confirm-fails: memory-map-confirm
+	sed -E 's/^(MEMMAP \S+g_macro\[5\]\S+ reads [0-9]+ [0-9]+ [0-9]+ writes )0 /\11 /' $(MEMMAP_DIR)/workload.log > $(MEMMAP_DIR)/shifted.log
+	sed -E 's/^(MEMMAP \S+g_bank\[2\]\.u_high\S+ reads [0-9]+ )[0-9]+ /\10 /' $(MEMMAP_DIR)/workload.log > $(MEMMAP_DIR)/unused.log
+	sed -E '/^MEMMAP \S+g_bank\[3\]\.u_low\./d' $(MEMMAP_DIR)/workload.log > $(MEMMAP_DIR)/missing.log
+	@for copy in shifted unused missing; do \
+	  if python3 scripts/check_memory_map.py --log $(MEMMAP_DIR)/$$copy.log > $(MEMMAP_DIR)/$$copy.out; then \
+	    cat $(MEMMAP_DIR)/$$copy.out; echo "memory-map-confirm-fails: the check passed the $$copy copy"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(MEMMAP_DIR)/$$copy.out; \
+	done
+	@grep -q 'FAIL memory map: u_row.u_store.g_macro\[5\].u_sram: 1 writes in C0, outside the schedule' $(MEMMAP_DIR)/shifted.out || \
+	  { echo "memory-map-confirm-fails: the C0 write not refused"; exit 1; }
+	@grep -q 'FAIL memory map: u_flow_ctx.g_bank\[2\].u_high: no read in C1, which the workload uses' $(MEMMAP_DIR)/unused.out || \
+	  { echo "memory-map-confirm-fails: the missing grant reads not refused"; exit 1; }
+	@grep -q 'FAIL memory map: u_flow_ctx.g_bank\[3\].u_low has no count' $(MEMMAP_DIR)/missing.out || \
+	  { echo "memory-map-confirm-fails: the missing count not refused"; exit 1; }
+	@echo "memory-map-confirm-fails: the check refused all three copies, as it must"
+
+.PHONY: check-schedule-assertion-fails memory-map-confirm memory-map-confirm-fails
+
 early: $(PLACED_DEF)
 	signoff run signoff/wfq_sched.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
@@ -474,7 +540,8 @@ check-placed-slack: $(PLACED_DEF)
 
 CI_STEPS = bench model place check-floorplan check-floorplan-fails check-placed-slack early \
            route check-routed-slack check-slack-fails check-hold-cells check-hold-cells-fails equiv equiv-fails check-scan check-scan-fails \
-           check-fourstate check-fourstate-fails check-latency check-latency-fails
+           check-fourstate check-fourstate-fails check-latency check-latency-fails \
+           check-schedule-assertion-fails memory-map-confirm memory-map-confirm-fails
 
 ci:
 	bash scripts/run_ci.sh $(CI_STEPS)
@@ -542,7 +609,8 @@ views: $(VIEW_FILES)
 # Every step runs; the target fails if any of them failed.
 SIGNOFF_CORES ?= 6
 OWN_CHECKS     = check-feed-points check-final check-hold-cells check-hold-cells-fails check-floorplan-fails check-scan check-scan-fails \
-                 check-fourstate check-fourstate-fails check-latency check-latency-fails
+                 check-fourstate check-fourstate-fails check-latency check-latency-fails \
+           check-schedule-assertion-fails memory-map-confirm memory-map-confirm-fails
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_FILES)
 	@status=0; \
