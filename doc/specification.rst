@@ -1046,9 +1046,17 @@ below.
    * - Latency
      - ``make check-latency``
      - The 12-cycle eligible latency of section 4.5, from the latency run
+   * - Memory-map schedule
+     - ``make memory-map-confirm``
+     - The reads and writes of every macro in each slot cycle of the workload run, against the schedule of the
+       wfq_sched Memory Map
+   * - Schedule assertions
+     - ``make check-schedule-assertion-fails``
+     - The macro schedule assertions of the RTL fail on a copy with a store write moved from C1 to C0 and on a copy
+       with the high-half write of C0 made a read
 
-The four-state, scan, floorplan and latency checks each have a target with the suffix ``-fails``, which feeds the
-check a broken input and must see it refused. The final layout check runs the script of the floorplan check.
+The four-state, scan, floorplan, latency and memory-map checks each have a target with the suffix ``-fails``, which
+feeds the check a broken input and must see it refused. The final layout check runs the script of the floorplan check.
 
 The skew at the port registers and the clock slew are measured by the clocks check of the sign-off, so the project
 has no script of its own for them. The constraints set no slew limit on clock paths, so no check of clock slew per
@@ -1131,3 +1139,8 @@ rule can be broken. The specified figures stand, and each item stays open until 
        goes first after two refusals, the decision is held after three slots lost to merges, and a full row splits
        when its neighbour is still being written. The bound argument does not depend on these, but the model's rate
        figures do not cover the RTL, whose rates rest on the workload and deep-flows runs.
+   * - Store writes per slot, section 4.2
+     - Three row writes per slot in the port budget, which the slot model of section 4.4 may spend
+     - The row unit writes the store only in C1 and C2, at most two rows per slot, and never in C0. The assertions
+       and the workload counts of the wfq_sched Memory Map, section 5, confirm this on commit c219bad. The model's
+       write budget is one row wider than the RTL's, which adds to the differences of the item above.

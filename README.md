@@ -95,10 +95,11 @@ of R07 in `runs/signoff.csv`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the row-unit model, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed and routed slack against their stage allowances and `signoff/pending`, with the routed check's refusal of a 20 ps miss, the check that no hold cell drives a C0 or C1 macro pin with its refusal of guarded write data, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the row-unit model, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed and routed slack against their stage allowances and `signoff/pending`, with the routed check's refusal of a 20 ps miss, the check that no hold cell drives a C0 or C1 macro pin with its refusal of guarded write data, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run, the macro schedule assertions on two faulty copies of the RTL, and the memory-map check of the workload run with its refusal of faulty logs |
 | `make signoff` | the layout from a clean checkout to GDS and the hand-off views, `signoff run signoff/wfq_sched.toml` (both modes, every corner), then the project's own checks on the final layout |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make model` | the row-unit model at 48 and 128 entries |
+| `make memory-map-confirm` | the workload run with every macro's reads and writes counted by slot cycle and held to the memory map's schedule |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each saved in `build/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, netlist, SPEF, the SDC by mode and a Liberty model for each corner and mode |
 | `make image` | the layout picture |
@@ -112,7 +113,7 @@ the place for every generated file and is never committed.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, with the macro models in `rtl/macros/` |
 | `tb/` | the top testbench and its reference model |
-| `tests/` | unit testbenches, and the benches of the scan and four-state checks |
+| `tests/` | unit testbenches, the benches of the scan and four-state checks, and the macro access counter of the memory-map check |
 | `model/` | the row unit's slot model |
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/` | flow settings and layout scripts |
