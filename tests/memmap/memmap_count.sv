@@ -18,17 +18,18 @@ module memmap_count (
   // The slot phase and the sweep are taken from the block's top, so that the
   // count follows the cycles that the RTL itself uses.
   always @(posedge clk) begin
-    if (wfq_tb.dut.core_reset !== 1'b0) begin
-    end else if (wfq_tb.dut.u_flow_ctx.sweep_done !== 1'b1) begin
-      sweep_reads  += (read === 1'b1);
-      sweep_writes += (write === 1'b1);
-    end else if (!$onehot(wfq_tb.dut.slot_phase) || $isunknown({read, write})) begin
-      unknown_phase++;
-    end else begin
-      for (int cycle = 0; cycle < 3; cycle++) begin
-        if (wfq_tb.dut.slot_phase[cycle]) begin
-          reads[cycle]  += read;
-          writes[cycle] += write;
+    if (wfq_tb.dut.core_reset === 1'b0) begin
+      if (wfq_tb.dut.u_flow_ctx.sweep_done !== 1'b1) begin
+        sweep_reads  += (read === 1'b1);
+        sweep_writes += (write === 1'b1);
+      end else if (!$onehot(wfq_tb.dut.slot_phase) || $isunknown({read, write})) begin
+        unknown_phase++;
+      end else begin
+        for (int cycle = 0; cycle < 3; cycle++) begin
+          if (wfq_tb.dut.slot_phase[cycle]) begin
+            reads[cycle]  += read;
+            writes[cycle] += write;
+          end
         end
       end
     end
