@@ -80,6 +80,11 @@ class wfq_model;
   int        early_grants;
   longint    v_advance;
 
+  // Largest spans met by the compares, in tag units
+  int        span_behind;
+  int        span_ahead;
+  int        span_floor;
+
   function new();
     reset();
   endfunction
@@ -167,6 +172,9 @@ class wfq_model;
     unchecked             = 0;
     early_grants          = 0;
     v_advance             = 0;
+    span_behind           = 0;
+    span_ahead            = 0;
+    span_floor            = 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -273,7 +281,7 @@ class wfq_model;
     found = 1'b0;
     smin  = '0;
     for (int f = 0; f < FLOWS; f++)
-      if (stored[f] && (!found || tag_lt(start_tag[f], smin))) begin
+      if (stored[f] && (!found || distance(start_tag[f]) < distance(smin))) begin
         smin  = start_tag[f];
         found = 1'b1;
       end
@@ -287,6 +295,15 @@ class wfq_model;
     return vtag();
   endfunction
 
+  // Place of a finish tag counted from 2^17 units behind V. Every finish tag
+  // of an eligible flow lies in this window, so the order does not rest on
+  // the modular compare of two finish tags.
+  function int finish_place(bit [18:0] tag);
+    bit [18:0] offset;
+    offset = tag - (vtag() - 19'(1 << 17));
+    return int'(offset);
+  endfunction
+
   // Least finish tag among eligible flows, ties to the earlier insertion
   function int predict();
     bit [18:0] t;
@@ -295,10 +312,47 @@ class wfq_model;
     best = -1;
     for (int f = 0; f < FLOWS; f++)
       if (stored[f] && tag_le(start_tag[f], t))
-        if (best < 0 || tag_lt(finish_tag[f], finish_tag[best]) ||
+        if (best < 0 || finish_place(finish_tag[f]) < finish_place(finish_tag[best]) ||
             (finish_tag[f] == finish_tag[best] && order[f] < order[best]))
           best = f;
     return best;
+  endfunction
+
+  // Stored start tags against V before the delete, then the floor candidates
+  // after it: stored start tags and in-flight finish tags, the winner's included
+  function void measure_spans(bit after_delete);
+    int low;
+    int high;
+    int d;
+    bit any;
+    any  = 1'b0;
+    low  = 0;
+    high = 0;
+    for (int f = 0; f < FLOWS; f++)
+      if (stored[f]) begin
+        d = distance(start_tag[f]);
+        if (!after_delete && -d > span_behind)
+          span_behind = -d;
+        if (!any || d < low)
+          low = d;
+        if (!any || d > high)
+          high = d;
+        any = 1'b1;
+      end
+    if (!after_delete)
+      return;
+    foreach (records[i]) begin
+      d = distance(records[i].finish);
+      if (d > span_ahead)
+        span_ahead = d;
+      if (!any || d < low)
+        low = d;
+      if (!any || d > high)
+        high = d;
+      any = 1'b1;
+    end
+    if (any && high - low > span_floor)
+      span_floor = high - low;
   endfunction
 
   // V held after the last grant at or before a cycle
@@ -354,6 +408,7 @@ class wfq_model;
     bit [25:0] candidate;
     bit [25:0] previous;
 
+    measure_spans(1'b0);
     record.flow   = 10'(flow);
     record.start  = start_tag[flow];
     record.finish = finish_tag[flow];
@@ -374,6 +429,7 @@ class wfq_model;
     stored[flow] = 1'b0;
     stored_count--;
     grant_count++;
+    measure_spans(1'b1);
 
     // Floor over stored starts and in-flight finishes (the winner included)
     previous = vtime;
