@@ -1957,6 +1957,97 @@ module wfq_tb;
   endtask
 
   // ===========================================================================
+  // Largest tag span
+  // ===========================================================================
+  // Flow SPAN_LONG has the largest increment and waits eligible while six
+  // flows of share 1 take the port, so its start tag falls more than one
+  // increment behind V. Two flows of the largest increment then start
+  // together at V, and the first leaves its finish tag one increment ahead
+  // while the second waits at V.
+  localparam int SPAN_LONG      = 60;
+  localparam int SPAN_FAST      = 61;
+  localparam int SPAN_FAST_NUM  = 6;
+  localparam int SPAN_AHEAD     = 68;
+  localparam int SPAN_RECIP_MAX = 4095;
+  localparam int SPAN_LENGTH    = 16383;
+  localparam int DELTA_MAX      = 131033;
+  localparam int TAG_HALF       = 1 << 18;
+
+  task automatic tag_span();
+    int pairs;
+
+    burn_credits(900, 931);
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 8;
+    hs_delay_max = 8;
+    set_weight(SPAN_LONG, SPAN_RECIP_MAX);
+    set_weight(SPAN_AHEAD, SPAN_RECIP_MAX);
+    set_weight(SPAN_AHEAD + 1, SPAN_RECIP_MAX);
+    for (int f = SPAN_FAST; f < SPAN_FAST + SPAN_FAST_NUM; f++) begin
+      set_weight(f, 4);
+      flow_length[f] = SPAN_LENGTH;
+    end
+    if (model.enqueue_start(SPAN_LONG) != model.vtag())
+      fail($sformatf("flow %0d does not start at V for the tag span", SPAN_LONG));
+    model.span_behind = 0;
+    model.span_ahead  = 0;
+    model.span_floor  = 0;
+
+    // Start tag behind V
+    enqueue(SPAN_LONG, SPAN_LENGTH);
+    wait_enqueues(100);
+    wait_cycles(30);
+    for (int f = SPAN_FAST; f < SPAN_FAST + SPAN_FAST_NUM; f++)
+      enqueue(f, SPAN_LENGTH, 1'b1, 200);
+    wait_enqueues(100);
+    wait_cycles(30);
+    pairs = 0;
+    while (model.stored[SPAN_LONG] && errors < 20 && cycle < cycle_limit - 10000) begin
+      paced_grants(2, 2, 30);
+      pairs++;
+      if (pairs % 128 == 0)
+        check_vtime($sformatf("after %0d grants of the tag span", 2 * pairs));
+    end
+    if (model.stored[SPAN_LONG])
+      fail($sformatf("flow %0d still waits after %0d grants", SPAN_LONG, 2 * pairs));
+    check_vtime("after the grant of the flow behind V");
+    note($sformatf("tag span: flow %0d granted after %0d grants, its start tag %0d units behind V",
+                   SPAN_LONG, 2 * pairs, model.span_behind));
+    for (int f = SPAN_FAST; f < SPAN_FAST + SPAN_FAST_NUM; f++)
+      truncate(f);
+    paced_grants(SPAN_FAST_NUM);
+    wait_drained(600);
+    wait_cycles(20);
+
+    // Finish tag ahead of V
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    enqueue(SPAN_AHEAD, SPAN_LENGTH);
+    enqueue(SPAN_AHEAD + 1, SPAN_LENGTH);
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(1);
+    if (granted[SPAN_AHEAD] != 1)
+      fail($sformatf("flow %0d not granted first of two equal finish tags", SPAN_AHEAD));
+    check_vtime("after the first grant of the two flows at V");
+    paced_grants(1);
+    wait_drained(400);
+    wait_cycles(20);
+    check_vtime("after the tag span");
+    check_all_granted();
+
+    note($sformatf("tag span: start tags %0d units behind V, finish tags %0d ahead, floor candidates %0d apart, limit %0d",
+                   model.span_behind, model.span_ahead, model.span_floor, TAG_HALF));
+    if (model.span_behind < DELTA_MAX + 128)
+      fail($sformatf("stimulus left start tags only %0d units behind V", model.span_behind));
+    if (model.span_ahead < DELTA_MAX)
+      fail($sformatf("stimulus left finish tags only %0d units ahead of V", model.span_ahead));
+    if (model.span_floor >= TAG_HALF)
+      fail($sformatf("floor candidates %0d units apart", model.span_floor));
+  endtask
+
+  // ===========================================================================
   // Run 7: tag wrap, idle aliasing, V not jumping past an in-flight flow
   // ===========================================================================
   task automatic test_tag_wrap();
@@ -2144,6 +2235,7 @@ module wfq_tb;
     wait_drained(400);
     wait_cycles(20);
     check_all_granted();
+    tag_span();
   endtask
 
   // ===========================================================================
@@ -2968,7 +3060,7 @@ module wfq_tb;
       "few_flows":  limit_cycles = 20000;
       "deep_flows": limit_cycles = 30000;
       "refill":     limit_cycles = 30000;
-      "tag_wrap":   limit_cycles = 40000;
+      "tag_wrap":   limit_cycles = 80000;
       "credits":    limit_cycles = 20000;
       "ring":       limit_cycles = 30000;
       "errors":     limit_cycles = 20000;
