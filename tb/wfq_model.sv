@@ -84,6 +84,7 @@ class wfq_model;
   int        span_behind;
   int        span_ahead;
   int        span_floor;
+  int        span_insert;
 
   function new();
     reset();
@@ -175,6 +176,7 @@ class wfq_model;
     span_behind           = 0;
     span_ahead            = 0;
     span_floor            = 0;
+    span_insert           = 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -233,8 +235,22 @@ class wfq_model;
   // ---------------------------------------------------------------------------
   function void insert(int flow, bit [18:0] start, bit [13:0] length, bit [11:0] r, longint cycle,
                        bit [18:0] high_base, bit no_base, bit base_known);
+    int place;
+    int gap;
     start_tag[flow]    = start;
     finish_tag[flow]   = start + increment(length, r);
+
+    // Finish tags that the insertion is ordered against
+    place = finish_place(finish_tag[flow]);
+    for (int f = 0; f < FLOWS; f++)
+      if (stored[f]) begin
+        gap = place - finish_place(finish_tag[f]);
+        if (gap < 0)
+          gap = -gap;
+        if (gap > span_insert)
+          span_insert = gap;
+      end
+
     step[flow]         = increment(length, r);
     base_high[flow]    = high_base;
     base_none[flow]    = no_base;

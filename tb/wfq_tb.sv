@@ -2047,6 +2047,87 @@ module wfq_tb;
       fail($sformatf("floor candidates %0d units apart", model.span_floor));
   endtask
 
+  // Insertion behind a stale V: flow X takes V at its context read, and two
+  // grants land before X does. The second winner is taken early and charged
+  // from the newer V, and its reinsertion then lies 2 x 131,033 ahead of that
+  // V, 262,193 units ahead of the finish tag of X. The credits for the two
+  // grants are given at six offsets from the enqueue of X, so that one of
+  // them meets the slot in which X takes V.
+  localparam int STALE_FIRST    = 70;
+  localparam int STALE_OFFSETS  = 6;
+
+  task automatic insertion_span();
+    int y;
+    int w;
+    int x;
+    int n;
+    int first;
+    int span;
+    int worst;
+
+    worst = 0;
+    for (int offset = 0; offset < STALE_OFFSETS; offset++) begin
+      y = STALE_FIRST + 4 * offset;
+      w = y + 1;
+      x = y + 2;
+      n = y + 3;
+      check_mode   = CHECK_EXACT;
+      hs_delay_min = 2;
+      hs_delay_max = 2;
+      set_weight(y, 8);
+      set_weight(w, SPAN_RECIP_MAX);
+      set_weight(x, 4);
+      set_weight(n, 4);
+      flow_length[y] = SPAN_LENGTH;
+      flow_length[w] = SPAN_LENGTH;
+
+      // W first with a short frame, so that it returns 160 units ahead of V
+      // while Y still waits at V
+      enqueue(w, 20, 1'b1, 3);
+      enqueue(y, SPAN_LENGTH);
+      wait_enqueues(100);
+      wait_cycles(30);
+      paced_grants(1);
+      if (granted[w] != 1)
+        fail($sformatf("flow %0d not granted ahead of flow %0d", w, y));
+
+      // Two grants while X is on its way into the structure
+      check_mode = CHECK_NONE;
+      model.span_insert = 0;
+      enqueue(x, 1);
+      wait_enqueues(100);
+      wait_cycles(offset);
+      first = int'(gnt_transfers);
+      credit_pending += 2;
+      while (gnt_transfers < first + 2 && cycle < cycle_limit)
+        wait_cycles(1);
+      wait_head_status();
+      wait_cycles(40);
+      span = model.span_insert;
+      if (span > worst)
+        worst = span;
+
+      // The next flow at V is placed by its finish tag, and X goes first
+      enqueue(n, 1280);
+      wait_enqueues(100);
+      wait_cycles(30);
+      check_mode = CHECK_EXACT;
+      note($sformatf("insertion span at offset %0d: finish tags %0d units apart", offset, span));
+      paced_grants(1);
+      if (granted[x] != 1)
+        fail($sformatf("flow %0d with the least finish tag not granted first", x));
+      check_mode  = CHECK_NONE;
+      credit_auto = 1'b1;
+      wait_drained(600);
+      burn_credits(900, 931);
+      resync_vtime();
+    end
+    check_all_granted();
+    note($sformatf("insertion span: finish tags up to %0d units apart, limit %0d", worst, TAG_HALF));
+    if (worst <= TAG_HALF)
+      fail($sformatf("stimulus placed finish tags only %0d units apart", worst));
+  endtask
+
   // ===========================================================================
   // Run 7: tag wrap, idle aliasing, V not jumping past an in-flight flow
   // ===========================================================================
@@ -2236,6 +2317,7 @@ module wfq_tb;
     wait_cycles(20);
     check_all_granted();
     tag_span();
+    insertion_span();
   endtask
 
   // ===========================================================================
