@@ -39,6 +39,36 @@ package wfq_pkg;
     return !difference[TAG_BITS-1];
   endfunction
 
+  // Two finish tags can lie 2^18 or more apart, where tag_le turns. One of
+  // such a pair is then less than 2^16 ahead of V and the other at least
+  // 3 x 2^16 ahead, and the top three bits of each against those of V order
+  // the pair. Every other pair is ordered as by tag_le. The borrow out of the
+  // low bits arrives last, so it only selects between two early results.
+  function automatic logic finish_le(input logic [2:0] vtime_top, input tag_t a, input tag_t b);
+    logic [2:0] a_band;
+    logic [2:0] b_band;
+    logic       a_near;
+    logic       a_far;
+    logic       b_near;
+    logic       b_far;
+    logic       banded;
+    logic       top_differs;
+    logic       borrow;
+    a_band      = a[TAG_BITS-1:TAG_BITS-3] - vtime_top;
+    b_band      = b[TAG_BITS-1:TAG_BITS-3] - vtime_top;
+    a_near      = (a_band == 3'd7) || (a_band <= 3'd1);
+    a_far       = (a_band >= 3'd3) && (a_band <= 3'd5);
+    b_near      = (b_band == 3'd7) || (b_band <= 3'd1);
+    b_far       = (b_band >= 3'd3) && (b_band <= 3'd5);
+    banded      = (a_near && b_far) || (a_far && b_near);
+    top_differs = a[TAG_BITS-1] ^ b[TAG_BITS-1];
+    borrow      = b[TAG_BITS-2:0] < a[TAG_BITS-2:0];
+    if (borrow) begin
+      return banded ? a_near : top_differs;
+    end
+    return banded ? a_near : !top_differs;
+  endfunction
+
   function automatic tag_t tag_max(input tag_t a, input tag_t b);
     return tag_le(a, b) ? b : a;
   endfunction

@@ -18,6 +18,7 @@ module wfq_row
 
   // Decision
   input  logic                        decision_enable,
+  input  tag_t                        vtime_tag,
   input  tag_t                        threshold,
   input  tag_t [THRESHOLD_COPIES-1:0] threshold_copies,
   output logic                        win_read_valid,
@@ -252,10 +253,10 @@ module wfq_row
     return starts;
   endfunction
 
-  function automatic logic [4:0] count_le(input row_t row, input tag_t finish);
+  function automatic logic [4:0] count_le(input row_t row, input logic [2:0] top, input tag_t finish);
     logic [ROW_ENTRIES-1:0] below;
     for (int i = 0; i < ROW_ENTRIES; i++) begin
-      below[i] = row[i].valid && tag_le(row[i].finish, finish);
+      below[i] = row[i].valid && finish_le(top, row[i].finish, finish);
     end
     return popcount(below);
   endfunction
@@ -275,6 +276,10 @@ module wfq_row
   assign phase_c0 = slot_phase[0];
   assign phase_c1 = slot_phase[1];
   assign phase_c2 = slot_phase[2];
+
+  logic [2:0] vtime_top;
+
+  assign vtime_top = vtime_tag[TAG_BITS-1:TAG_BITS-3];
 
   // --------------------------------------------------------------------------
   // Summary and store
@@ -362,6 +367,7 @@ module wfq_row
     .winner_second       (winner_second),
     .winner_taken        (winner_taken),
     .winner_index        (winner_index),
+    .vtime_top           (vtime_top),
     .search_finish       (search_finish),
     .search_index        (search_index),
     .search_count        (search_count),
@@ -1123,8 +1129,8 @@ module wfq_row
 
   assign incoming_compact = compact(incoming_raw);
   assign incoming_count   = popcount(incoming_mask);
-  assign position_x       = count_le(incoming_raw, front_x.flow_finish);
-  assign position_y       = count_le(incoming_raw, incoming_finish_y);
+  assign position_x       = count_le(incoming_raw, vtime_top, front_x.flow_finish);
+  assign position_y       = count_le(incoming_raw, vtime_top, incoming_finish_y);
 
   // ==========================================================================
   // Maintenance back: images (C0, C1), landing (C2)
@@ -1182,7 +1188,8 @@ module wfq_row
 
   // A reinsertion goes before an enqueue insertion of equal finish tag
   assign y_here  = back_y.valid && back_y_same;
-  assign x_first = back_y_from_hs ? !tag_le(back_y.flow_finish, back_x.flow_finish) : tag_le(back_x.flow_finish, back_y.flow_finish);
+  assign x_first = back_y_from_hs ? !finish_le(vtime_top, back_y.flow_finish, back_x.flow_finish)
+                                   : finish_le(vtime_top, back_x.flow_finish, back_y.flow_finish);
 
   always_comb begin
     index_x        = back_position_x + {4'd0, y_here && !x_first};

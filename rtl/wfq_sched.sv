@@ -177,6 +177,7 @@ module wfq_sched
     .scan_en             (scan_en),
     .slot_phase          (slot_phase),
     .decision_enable     (decision_enable),
+    .vtime_tag           (vtime[VTIME_BITS-1:VTIME_FRACTION]),
     .threshold           (threshold),
     .threshold_copies    (threshold_copies),
     .win_read_valid      (win_read_valid),

@@ -27,6 +27,7 @@ module wfq_summary
   output logic [6:0]                  winner_index,
 
   // Insertion-target search, C0 and C1
+  input  logic [2:0]                  vtime_top,
   input  tag_t                        search_finish,
   output logic [6:0]                  search_index,
   output logic [4:0]                  search_count,
@@ -289,7 +290,7 @@ module wfq_summary
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      head_le[e] = entry_valid[e] && tag_le(entry_head[e], search_finish);
+      head_le[e] = entry_valid[e] && finish_le(vtime_top, entry_head[e], search_finish);
     end
     for (int e = 0; e < N - 1; e++) begin
       target_onehot[e] = head_le[e] && !head_le[e+1];
