@@ -6,7 +6,7 @@ wfq_sched Design Review
 ==========
 
 The plan was checked against the requirements by working concrete cases through it and recomputing its budgets.
-Findings R1 to R12 concern the plan, and C1 to C7 the micro-architecture decisions that refine it. Each finding has
+Findings R1 to R12 concern the plan, and C1 to C8 the micro-architecture decisions that refine it. Each finding has
 a failing case, and the fix is part of the specification. The findings are listed below, each with the test or run
 that covers it. Bench runs are named by their ``+test=`` argument, the row-unit model is the slot model of section 4.4
 of the wfq_sched Specification, and run records are named by their number.
@@ -144,3 +144,14 @@ of the wfq_sched Specification, and run records are named by their number.
      - Serious
      - A winner taken above V is charged from V. Its in-flight record keeps F_winner − (S_winner − V).
      - ``few_flows``, ``tag_wrap``
+   * - C8
+     - Flow X enqueues a one-byte frame and takes V. Before X lands, one grant moves V by 128 units and flow W
+       (R = 4,095) is then taken early and charged from the newer V. W's reinsertion finishes 262,193 units after X,
+       and the modular compare puts it before X. A flow at V inserted next lands between them and is granted ahead
+       of X, whose finish tag is less.
+     - Serious
+     - Finish tags of an insertion are compared in a banded order against V wherever a pair can lie 2^18 or more
+       apart. The floor pair formed earlier from separate bounds, a start tag 131,161 units behind V and a finish
+       tag 131,033 ahead, cannot occur, because a grant's finish tag is at or before that of every eligible stored
+       flow. Every compare has a derived span, listed in section 3.4 of the wfq_sched Specification.
+     - ``tag_wrap`` (directed tag-span phases)

@@ -252,9 +252,8 @@ V − 128 × C for candidate C comes from registers, so only a short carry out o
 length, and these compares run beside the V + L add. The select of V' comes last.
 
 The pairwise minimum equals the minimum that a tree of two-input minimums would give only while all candidates lie
-less than 2^18 apart, because only there is the modular order total. It relies on the span of section 3.4, which
-keeps start tags and in-flight finish tags less than 2^17 ahead of V and bounds how far a start tag can fall behind
-it.
+less than 2^18 apart, because only there is the modular order total. Section 3.4 shows that the candidates of one
+slot always lie less than 2^18 apart.
 
 The eligibility threshold used at C0 is T = max(V, S_min_stored), where S_min_stored is the least start tag over the
 summary entries. A non-empty structure therefore always has an eligible flow, and a slot with a decision enable
@@ -265,8 +264,10 @@ entries compares against its own copy in C0.
 3.4 Largest tag span
 --------------------
 
-The modular compare orders two tags correctly when they are less than 2^18 = 262,144 units apart. This section shows
-that all live tags stay within that window, with start tags and last finish tags less than 2^17 ahead of V.
+The modular compare orders two tags correctly when they are less than 2^18 = 262,144 units apart. This section
+bounds every tag against V and then each pair of tags that a compare of the design meets. Two finish tags can lie
+more than 2^18 apart, so the finish-tag compares of an insertion use the banded order given at the end of the
+section.
 
 First, a finish tag exceeds its own start tag by at most Δmax = 131,033, which is below 2^17.
 
@@ -285,15 +286,113 @@ units, and less than 2^17, ahead of V when it is made.
 
 Third, a finish tag lies at most 130,905 + 131,033 = 261,938 units ahead of V.
 
-Fourth, a tag falls behind V only while its flow waits in the structure as eligible. When the shares 4 / R of the
-backlogged flows sum to at most 1, WF2Q+ grants each frame before V passes its finish tag by more than one frame of
-the largest length, which is 16,383 / 128 = 128 units. The start rules then restart a late flow at V, and the lag
-does not build up over several frames.
+Fourth, a tag falls behind V only while its flow waits as eligible, stored or on its way into the structure. When
+the shares 4 / R of the backlogged flows sum to at most 1, WF2Q+ grants each frame before V passes its finish tag by
+more than one frame of the largest length, which is 16,383 / 128 = 128 units. The lag stays bounded when the shares
+sum to more. Once V passes the finish tag F of a waiting flow, every start tag made later is at least V, so every
+frame with a finish tag at or before F already exists, stored, on its way in or in flight. Each other flow holds at
+most one such frame that is not yet granted, and V moves by at most 128 units at each grant, because the waiting
+flow's start tag is a floor candidate behind V. V therefore passes F by at most 8 × ``SUMMARY_ENTRIES`` × 128 =
+49,152 units. Finish tags lie at most 49,152 units behind V, and start tags at most 49,152 + 131,033 = 180,185.
 
-Finish tags therefore span at most 128 + 261,938 = 262,066 units, 78 units less than 2^18, and start tags lie
-between V − 128 − 131,033 and V + 130,905. Each compare of the design (start tag against T, finish tag against
-finish tag, last finish tag against V) is between two tags less than 2^18 apart, where the 19-bit modular compare is
-exact.
+Fifth, an insertion takes V at a fixed stage (section 3.2) and lands a few slots later, three without contention by
+section 4.5. Each grant in between moves V by at most 128 units. P denotes this movement, 128 units for each grant
+between the stage that takes V and the landing. The bounds below hold while P stays below 65,742 units, that is
+while an insertion lands within 513 grants of taking V.
+
+Sixth, the winner is the eligible flow with the least finish tag. A finish tag F given by a grant is therefore at or
+before the finish tag of every flow that was stored and eligible at that grant. For any stored or pending start tag
+S_X, either X was stored and eligible at the grant, and F ≤ S_X + Δ_X, or X took V after the grant or was pending
+or not eligible at it, and S_X is at least V at the grant less P. In both cases F lies at most 131,033 + P units
+ahead of S_X, and a start tag made from F lies at most that far ahead of S_X too.
+
+The compares of the design and the largest span that each can meet are listed below, in units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 16 26
+
+   * - Compare
+     - Tags met
+     - Largest span
+     - Reason
+   * - Eligibility in C0 and C1, and of landing and owed summary entries
+     - Start tag against T
+     - 180,185, or 130,905 + P
+     - T = V while a stored start tag lies behind V. Otherwise every stored start tag is above V.
+   * - Early winner test in the tag unit
+     - Start tag against V
+     - 180,185
+     - Fourth and Second
+   * - Least-start tree, row order of four, least of the queue, the stored least of T
+     - Start tag against start tag
+     - 180,185, or 131,033 + P
+     - Fourth and Sixth
+   * - S_floor pairs of section 3.3
+     - Start tags and in-flight finish tags
+     - 180,185, or 131,033 + P
+     - Fourth and Sixth. Two finish tags in flight lie within 49,152 + 131,033.
+   * - Floor candidates against V + L
+     - Start or finish tag against V
+     - 180,185
+     - Fourth and Second
+   * - Reinsertion start, max(V, F_winner)
+     - Record finish tag against V
+     - 131,033
+     - Second and Fourth
+   * - Enqueue start, max(V, F_last), age below 3
+     - Last finish tag against V
+     - 246,144
+     - Section 3.5
+   * - Least finish tag of the in-flight records
+     - Finish tag against finish tag
+     - 180,185
+     - Second and Fourth
+   * - Insertion position in a row, order of two insertions into one row, insertion-target search
+     - Finish tag against finish tag
+     - 311,090 + P
+     - Banded order below
+
+Every compare but the last meets two tags less than 2^18 apart, where the 19-bit modular compare is exact. The pair
+of the floor compare formed from the separate bounds, a stored start tag 131,161 units behind V and a winner's finish
+tag 131,033 ahead, cannot occur, because by the sixth point such a finish tag lies at most 131,033 + P ahead of the
+start tag.
+
+Finish tags lie from 49,152 units behind V to 261,938 + P ahead, a range wider than 2^18. For example, an enqueue
+of one byte takes V, and two grants land before it does, the first moving V by 128 units. The second winner is taken
+early and charged from the newer V. Its reinsertion then finishes 2 × 131,033 units after that V and 262,193 units
+after the finish tag of the enqueue. The insertion compares of finish tags therefore use a banded order. With b = (F[18:16] − V[18:16]) mod 8
+for a finish tag F, a tag with b of 7, 0 or 1 lies less than 2^17 ahead of V, and a tag with b of 3, 4 or 5 lies
+2^17 or more ahead. When one tag of a pair falls in the first band and the other in the second, the first is the
+earlier. Every other pair is ordered by the modular compare. A pair 2^18 or more apart always has one tag less than
+2^16 ahead of V and the other at least 3 × 2^16 ahead, so the order is exact while every finish tag lies from 2^16
+behind V to less than 5 × 2^16 = 327,680 ahead of it.
+
+The bounds assume that every last finish tag comes from a grant. A CTX_HIGH write to an idle flow (wfq_sched
+Interface, section 4) must keep the last finish tag between V − 246,144 and V + 130,905, or the next enqueue of that
+flow is ordered as the modular compare finds it.
+
+The spans reached by the tag_wrap run of the testbench on the RTL of commit ac59c4b are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Measure
+     - Reached
+     - Bound
+   * - Stored start tag behind V, six flows of share 1 beside one flow of R = 4,095
+     - 131,575
+     - 180,185
+   * - In-flight finish tag ahead of V
+     - 131,033
+     - 131,033
+   * - Floor candidates of one grant
+     - 131,319
+     - 180,185
+   * - Finish tags of an insertion and a stored flow
+     - 262,193
+     - 311,090 + P
 
 3.5 Idle aliasing
 -----------------
@@ -320,15 +419,15 @@ units. The age therefore gives the following guarantees.
   130,905 units ahead of V. F_last now lies behind V, and S = V is the result that max(V, F_last) would give without
   aliasing. This holds however long the flow has been idle, also after any number of wraps of V.
 * Age 0, 1 or 2 means that V has advanced by less than 3 × 2^16 = 196,608 units. When the flow went idle, F_last was
-  at least V − 512, because its frame was granted before V passed F_last by more than 128 units and at most three
-  more grants of at most 128 units each came before the head status. F_last therefore lies between
-  V − 196,608 − 512 = V − 197,120 and V + 130,905, well inside the modular window of ±2^18, where the compare in
-  max(V, F_last) is exact.
+  at least V − 49,536, because its frame was granted before V passed F_last by more than 49,152 units (section 3.4)
+  and at most three more grants of at most 128 units each came before the head status. With shares that sum to at
+  most 1 the lag is 128 units and the bound V − 512. F_last therefore lies between V − 196,608 − 49,536 = V − 246,144
+  and V + 130,905, inside the modular window of ±2^18, where the compare in max(V, F_last) is exact.
 
 The age cannot tell a flow idle for at least 2 × 2^16 and less than 3 × 2^16 units of V, which may still have age 2,
 from a recently idle one. Such a flow keeps S = max(V, F_last). This is correct, because F_last then lies behind V
-and the compare, still inside the window, gives V. The window in use is V − 197,120 to V + 130,905, which leaves
-65,024 units to the 2^18 limit behind V.
+and the compare, still inside the window, gives V. The window in use is V − 246,144 to V + 130,905, which leaves
+16,000 units to the 2^18 limit behind V.
 
 An enqueue that follows an empty head status of its flow waits for the status to be written, as section 3.2
 states. It then takes F_last from the pending register or from the context, with the age of the flow restarted.
@@ -998,7 +1097,9 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        band, reinsertion starts against V. Three backlogged flows whose shares sum to twice the port rate, whose
        reinsertions restart at V. An opening with leading start tags over 23 full sublists, the next start stepped
        down one row place per round, then a split of a full sublist between full neighbours, with every grant and
-       the VTIME readings checked.
+       the VTIME readings checked. The tag spans of section 3.4: a start tag more than Δmax + 128 behind V, a finish
+       tag Δmax ahead, and an enqueue overtaken by an early winner whose reinsertion finishes more than 2^18 after
+       it, tried at six credit offsets.
    * - ``credits``
      - Credit counting, zero credits, saturation and overflow, grant backpressure with ``qm_gnt_ready`` low, and
        credits after reset.
@@ -1116,11 +1217,10 @@ rule can be broken. The specified figures stand, and each item stays open until 
    * - Cell count, section 1.3
      - About 75,000 instances
      - 86,601 synthesized cells at 48 entries and 110,040 placed instances after routing (R07).
-   * - Tag span, section 3.4
-     - Every pair of tags that a compare meets lies less than 2^18 apart
-     - Found by reasoning, not seen in a run. By the bounds of section 3.4, a stored start tag 131,161 units behind
-       V and a winner's charged finish tag 131,033 ahead can meet in the floor compare of one slot, 262,194 units
-       apart and 50 units over 2^18. The tree of minimums before commit 9bb329b compared the same pair.
+   * - Insertion wait, section 3.4
+     - An insertion lands within 513 grants of taking V, so that every compare stays exact
+     - Found by reasoning. Section 4.5 gives three slots without contention, but no bound on the wait in the
+       insertion queue is derived, and no run measures the longest wait.
    * - Enqueue eligible latency, section 4.5
      - At most 10 edges by the stage count, within the 12-cycle limit
      - 12 cycles at worst over the enqueue and head-status phases of the latency run, on the RTL of commit 9bb329b

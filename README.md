@@ -32,8 +32,15 @@ The mutation check passes with six survivors. No better test was found for
 them, and the specification gives the reasoning for each in section 11.3
 (Surviving mutants). Section 12 (Open items) of the specification lists what
 falls short of the specification's own figures without failing a sign-off
-bar: the cell count, the tag span found by reasoning, the 12-cycle worst
-latency and the row unit's policy against its model.
+bar: the cell count, the insertion wait that the tag spans assume, the
+12-cycle worst latency and the row unit's policy against its model.
+
+The RTL changed after run R07. Commit ac59c4b orders the finish tags of an
+insertion by their band against V, because the tag_wrap run found two finish
+tags 262,193 units apart, where the modular compare fails (specification,
+section 3.4). `make synth` at that commit gives 88,997 cells and meets the clock by its layout
+estimate, but no layout or sign-off run has been made on this RTL, so the
+figures below belong to the RTL of commit 9bb329b.
 
 **RTL freeze** is declared at commit 9bb329b with `SUMMARY_ENTRIES` = 48. The
 outline is frozen at the size that 61% starting utilization at 1.3:1 gave for
