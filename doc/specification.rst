@@ -1216,7 +1216,8 @@ rule can be broken. The specified figures stand, and each item stays open until 
      - Measured or found
    * - Cell count, section 1.3
      - About 75,000 instances
-     - 86,601 synthesized cells at 48 entries and 110,040 placed instances after routing (R07).
+     - 86,601 synthesized cells at 48 entries and 110,040 placed instances after routing (R07). 88,997 synthesized
+       cells on the RTL of commit ac59c4b (``make synth``), which adds the banded finish-tag compare of section 3.4.
    * - Insertion wait, section 3.4
      - An insertion lands within 513 grants of taking V, so that every compare stays exact
      - Found by reasoning. Section 4.5 gives three slots without contention, but no bound on the wait in the
