@@ -6,8 +6,10 @@ wfq_sched Design Review
 ==========
 
 The plan was checked against the requirements by working concrete cases through it and recomputing its budgets.
-Findings R1 to R12 concern the plan, and C1 to C7 the micro-architecture decisions that refine it. Each finding has
-a failing case, and the fix is part of the specification. The findings are listed below, each with the test or run
+Findings R1 to R12 concern the plan, and C1 to C10 the micro-architecture decisions that refine it. Each of these has
+a failing case, and the fix is part of the specification. C9 was found later in the RTL by an assertion of section
+4.4 of the wfq_sched Specification and has no fix in the frozen RTL. C10 was found by a directed run and is fixed in
+the RTL. The findings are listed below, each with the test or run
 that covers it. Bench runs are named by their ``+test=`` argument, the row-unit model is the slot model of section 4.4
 of the wfq_sched Specification, and run records are named by their number.
 
@@ -46,7 +48,7 @@ of the wfq_sched Specification, and run records are named by their number.
      - Serious
      - Delete by valid mask, move into a neighbour with room before any split, split only between full neighbours,
        enqueue held at ``8 * SUMMARY_ENTRIES`` flows, bound proved at 48 and 128 entries.
-     - Row-unit model, ``fill``
+     - Row-unit model, ``fill``, the sublist assertions in every run
    * - R5
      - A ring write changes the weight of flow 5 while it is in flight. The later empty-status write restores the
        old weight from the in-flight record, because the 256x32 macro has no bit mask.
@@ -144,3 +146,34 @@ of the wfq_sched Specification, and run records are named by their number.
      - Serious
      - A winner taken above V is charged from V. Its in-flight record keeps F_winner − (S_winner − V).
      - ``few_flows``, ``tag_wrap``
+   * - C8
+     - An enqueue transferred in a C2 cycle reaches the summary 12 edges after its transfer, where the stage count
+       gave at most 10. The count took the input register as an edge of its own, though the transfer edge loads it,
+       and left out the insertion queue, the compaction of the row before the insert and the row write before the
+       summary write. For the head status it counted two edges of tag arithmetic and a wait of up to two cycles,
+       where the product formed beside the input register and the plan in C1 give one edge and a wait of at most one.
+     - Minor
+     - Eligible latency derived again stage by stage for a transfer in each slot cycle: enqueue 11, 10 and 12 edges,
+       head status 8, 7 and 6. The RTL is unchanged, because each stage is bound to its slot cycle and none waits
+       without cause. The worst enqueue meets the 12-cycle limit with none to spare.
+     - ``latency``, ``make check-latency``
+   * - C9
+     - A full row is planned to split between two full neighbours while its previous neighbour is itself splitting
+       and loses a flow to the same slot's delete. The second split lands beside a sublist of 8 flows, and the pair
+       of 16 was made by no delete.
+     - Minor
+     - None in the frozen RTL. The merge owed for the other pair of that sublist removes it, so at most one merge is
+       owed and the bound holds. Listed in section 12 of the wfq_sched Specification.
+     - ``sparse_pairs``, ``merges_owed`` and ``sublist_bound`` assertions in every run, ``deep_flows``,
+       ``make check-row-assertions-fails``
+   * - C10
+     - Flow X enqueues a one-byte frame and takes V. Before X lands, one grant moves V by 128 units and flow W
+       (R = 4,095) is then taken early and charged from the newer V. W's reinsertion finishes 262,193 units after X,
+       and the modular compare puts it before X. A flow at V inserted next lands between them and is granted ahead
+       of X, whose finish tag is less.
+     - Serious
+     - Finish tags of an insertion are compared in a banded order against V wherever a pair can lie 2^18 or more
+       apart. The floor pair formed earlier from separate bounds, a start tag 131,161 units behind V and a finish
+       tag 131,033 ahead, cannot occur, because a grant's finish tag is at or before that of every eligible stored
+       flow. Every compare has a derived span, listed in section 3.4 of the wfq_sched Specification.
+     - ``tag_wrap`` (directed tag-span phases)

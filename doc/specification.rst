@@ -252,9 +252,8 @@ V − 128 × C for candidate C comes from registers, so only a short carry out o
 length, and these compares run beside the V + L add. The select of V' comes last.
 
 The pairwise minimum equals the minimum that a tree of two-input minimums would give only while all candidates lie
-less than 2^18 apart, because only there is the modular order total. It relies on the span of section 3.4, which
-keeps start tags and in-flight finish tags less than 2^17 ahead of V and bounds how far a start tag can fall behind
-it.
+less than 2^18 apart, because only there is the modular order total. Section 3.4 shows that the candidates of one
+slot always lie less than 2^18 apart.
 
 The eligibility threshold used at C0 is T = max(V, S_min_stored), where S_min_stored is the least start tag over the
 summary entries. A non-empty structure therefore always has an eligible flow, and a slot with a decision enable
@@ -265,8 +264,10 @@ entries compares against its own copy in C0.
 3.4 Largest tag span
 --------------------
 
-The modular compare orders two tags correctly when they are less than 2^18 = 262,144 units apart. This section shows
-that all live tags stay within that window, with start tags and last finish tags less than 2^17 ahead of V.
+The modular compare orders two tags correctly when they are less than 2^18 = 262,144 units apart. This section
+bounds every tag against V and then each pair of tags that a compare of the design meets. Two finish tags can lie
+more than 2^18 apart, so the finish-tag compares of an insertion use the banded order given at the end of the
+section.
 
 First, a finish tag exceeds its own start tag by at most Δmax = 131,033, which is below 2^17.
 
@@ -285,15 +286,113 @@ units, and less than 2^17, ahead of V when it is made.
 
 Third, a finish tag lies at most 130,905 + 131,033 = 261,938 units ahead of V.
 
-Fourth, a tag falls behind V only while its flow waits in the structure as eligible. When the shares 4 / R of the
-backlogged flows sum to at most 1, WF2Q+ grants each frame before V passes its finish tag by more than one frame of
-the largest length, which is 16,383 / 128 = 128 units. The start rules then restart a late flow at V, and the lag
-does not build up over several frames.
+Fourth, a tag falls behind V only while its flow waits as eligible, stored or on its way into the structure. When
+the shares 4 / R of the backlogged flows sum to at most 1, WF2Q+ grants each frame before V passes its finish tag by
+more than one frame of the largest length, which is 16,383 / 128 = 128 units. The lag stays bounded when the shares
+sum to more. Once V passes the finish tag F of a waiting flow, every start tag made later is at least V, so every
+frame with a finish tag at or before F already exists, stored, on its way in or in flight. Each other flow holds at
+most one such frame that is not yet granted, and V moves by at most 128 units at each grant, because the waiting
+flow's start tag is a floor candidate behind V. V therefore passes F by at most 8 × ``SUMMARY_ENTRIES`` × 128 =
+49,152 units. Finish tags lie at most 49,152 units behind V, and start tags at most 49,152 + 131,033 = 180,185.
 
-Finish tags therefore span at most 128 + 261,938 = 262,066 units, 78 units less than 2^18, and start tags lie
-between V − 128 − 131,033 and V + 130,905. Each compare of the design (start tag against T, finish tag against
-finish tag, last finish tag against V) is between two tags less than 2^18 apart, where the 19-bit modular compare is
-exact.
+Fifth, an insertion takes V at a fixed stage (section 3.2) and lands a few slots later, three without contention by
+section 4.5. Each grant in between moves V by at most 128 units. P denotes this movement, 128 units for each grant
+between the stage that takes V and the landing. The bounds below hold while P stays below 65,742 units, that is
+while an insertion lands within 513 grants of taking V.
+
+Sixth, the winner is the eligible flow with the least finish tag. A finish tag F given by a grant is therefore at or
+before the finish tag of every flow that was stored and eligible at that grant. For any stored or pending start tag
+S_X, either X was stored and eligible at the grant, and F ≤ S_X + Δ_X, or X took V after the grant or was pending
+or not eligible at it, and S_X is at least V at the grant less P. In both cases F lies at most 131,033 + P units
+ahead of S_X, and a start tag made from F lies at most that far ahead of S_X too.
+
+The compares of the design and the largest span that each can meet are listed below, in units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 16 26
+
+   * - Compare
+     - Tags met
+     - Largest span
+     - Reason
+   * - Eligibility in C0 and C1, and of landing and owed summary entries
+     - Start tag against T
+     - 180,185, or 130,905 + P
+     - T = V while a stored start tag lies behind V. Otherwise every stored start tag is above V.
+   * - Early winner test in the tag unit
+     - Start tag against V
+     - 180,185
+     - Fourth and Second
+   * - Least-start tree, row order of four, least of the queue, the stored least of T
+     - Start tag against start tag
+     - 180,185, or 131,033 + P
+     - Fourth and Sixth
+   * - S_floor pairs of section 3.3
+     - Start tags and in-flight finish tags
+     - 180,185, or 131,033 + P
+     - Fourth and Sixth. Two finish tags in flight lie within 49,152 + 131,033.
+   * - Floor candidates against V + L
+     - Start or finish tag against V
+     - 180,185
+     - Fourth and Second
+   * - Reinsertion start, max(V, F_winner)
+     - Record finish tag against V
+     - 131,033
+     - Second and Fourth
+   * - Enqueue start, max(V, F_last), age below 3
+     - Last finish tag against V
+     - 246,144
+     - Section 3.5
+   * - Least finish tag of the in-flight records
+     - Finish tag against finish tag
+     - 180,185
+     - Second and Fourth
+   * - Insertion position in a row, order of two insertions into one row, insertion-target search
+     - Finish tag against finish tag
+     - 311,090 + P
+     - Banded order below
+
+Every compare but the last meets two tags less than 2^18 apart, where the 19-bit modular compare is exact. The pair
+of the floor compare formed from the separate bounds, a stored start tag 131,161 units behind V and a winner's finish
+tag 131,033 ahead, cannot occur, because by the sixth point such a finish tag lies at most 131,033 + P ahead of the
+start tag.
+
+Finish tags lie from 49,152 units behind V to 261,938 + P ahead, a range wider than 2^18. For example, an enqueue
+of one byte takes V, and two grants land before it does, the first moving V by 128 units. The second winner is taken
+early and charged from the newer V. Its reinsertion then finishes 2 × 131,033 units after that V and 262,193 units
+after the finish tag of the enqueue. The insertion compares of finish tags therefore use a banded order. With b = (F[18:16] − V[18:16]) mod 8
+for a finish tag F, a tag with b of 7, 0 or 1 lies less than 2^17 ahead of V, and a tag with b of 3, 4 or 5 lies
+2^17 or more ahead. When one tag of a pair falls in the first band and the other in the second, the first is the
+earlier. Every other pair is ordered by the modular compare. A pair 2^18 or more apart always has one tag less than
+2^16 ahead of V and the other at least 3 × 2^16 ahead, so the order is exact while every finish tag lies from 2^16
+behind V to less than 5 × 2^16 = 327,680 ahead of it.
+
+The bounds assume that every last finish tag comes from a grant. A CTX_HIGH write to an idle flow (wfq_sched
+Interface, section 4) must keep the last finish tag between V − 246,144 and V + 130,905, or the next enqueue of that
+flow is ordered as the modular compare finds it.
+
+The spans reached by the tag_wrap run of the testbench on the RTL of commit ac59c4b are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Measure
+     - Reached
+     - Bound
+   * - Stored start tag behind V, six flows of share 1 beside one flow of R = 4,095
+     - 131,575
+     - 180,185
+   * - In-flight finish tag ahead of V
+     - 131,033
+     - 131,033
+   * - Floor candidates of one grant
+     - 131,319
+     - 180,185
+   * - Finish tags of an insertion and a stored flow
+     - 262,193
+     - 311,090 + P
 
 3.5 Idle aliasing
 -----------------
@@ -320,15 +419,15 @@ units. The age therefore gives the following guarantees.
   130,905 units ahead of V. F_last now lies behind V, and S = V is the result that max(V, F_last) would give without
   aliasing. This holds however long the flow has been idle, also after any number of wraps of V.
 * Age 0, 1 or 2 means that V has advanced by less than 3 × 2^16 = 196,608 units. When the flow went idle, F_last was
-  at least V − 512, because its frame was granted before V passed F_last by more than 128 units and at most three
-  more grants of at most 128 units each came before the head status. F_last therefore lies between
-  V − 196,608 − 512 = V − 197,120 and V + 130,905, well inside the modular window of ±2^18, where the compare in
-  max(V, F_last) is exact.
+  at least V − 49,536, because its frame was granted before V passed F_last by more than 49,152 units (section 3.4)
+  and at most three more grants of at most 128 units each came before the head status. With shares that sum to at
+  most 1 the lag is 128 units and the bound V − 512. F_last therefore lies between V − 196,608 − 49,536 = V − 246,144
+  and V + 130,905, inside the modular window of ±2^18, where the compare in max(V, F_last) is exact.
 
 The age cannot tell a flow idle for at least 2 × 2^16 and less than 3 × 2^16 units of V, which may still have age 2,
 from a recently idle one. Such a flow keeps S = max(V, F_last). This is correct, because F_last then lies behind V
-and the compare, still inside the window, gives V. The window in use is V − 197,120 to V + 130,905, which leaves
-65,024 units to the 2^18 limit behind V.
+and the compare, still inside the window, gives V. The window in use is V − 246,144 to V + 130,905, which leaves
+16,000 units to the 2^18 limit behind V.
 
 An enqueue that follows an empty head status of its flow waits for the status to be written, as section 3.2
 states. It then takes F_last from the pending register or from the context, with the age of the flow restarted.
@@ -490,62 +589,156 @@ C3 and random patterns, which keep 333.3 enqueues per 1,000 cycles at both sizes
 a time, every merge took one read, and no enqueue insertion waited more than three slots. The most sublists at 48
 entries, 45, come from the run preloaded at the bound of 2 × floor(384 / 17) + 1 = 45.
 
+The RTL is held to these figures by three assertions at the end of ``wfq_summary``. They are active in every run
+of the testbench, and synthesis ignores them. ``make synth`` at commit f6a65b9 wrote the same netlist as for the RTL
+without them. The summary's counts and valid bits change only at the landing edge
+that ends C2, so the sample points below are chosen against that edge. The assertions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Assertion
+     - Property
+     - Sampled
+   * - ``sublist_bound``
+     - At most 2 × floor(8N / 17) + 1 + 1 = 46 sublists at N = 48, and a split lands only while a summary entry is
+       free
+     - In C2, before the landing edge, with the merge that lands at that edge counted as made
+   * - ``merges_owed``
+     - At most one merge owed. The owed merges are those that clear every pair of 16 flows or fewer when made from
+       the left, as the model counts them.
+     - In C2, as above
+   * - ``sparse_pairs``
+     - Every pair of adjacent sublists that holds 16 flows or fewer is owed. It was so before the landing, the
+       landing's delete reached one of its sublists, or it shares a sublist with such a pair.
+     - In the C0 after each landing
+
+A delete lands at the end of its own slot, and a merge planned in C0 lands at the end of the next slot. In C2 the
+summary therefore holds every delete up to the last slot's and every merge planned up to the last slot, once the
+landing merge is counted. This is the model's state at the end of the last slot, in which the merge of a slot comes
+before its delete, so a merge still in flight is not counted as owed. The pair check needs the pairs from before
+the landing as well as after it, so it runs in the next C0 on the landed state and on the split, merge and delete of
+the landing cycle. A delete that finds its row in a landing image is folded into that image, so both landing rows
+count as reached by it. A pair that shares a sublist with an owed pair is accepted because the owed merge takes that
+sublist with it. Section 12 lists the run in which this occurs.
+
+The bound and the owed merges are named parameters of the module (``SUBLIST_BOUND`` and ``MOST_OWED``). With at most
+384 flows stored, more than 46 sublists need at least two owed merges, so ``sublist_bound`` fails together with
+``merges_owed`` unless a split lands in a full summary. In the twelve runs of the testbench on the RTL of commit
+c25b734, with a copy of ``wfq_summary`` that prints the peaks, none of the assertions fired. The most sublists were
+44 (fill), the most owed merges 1, and the most pairs of 16 flows or fewer at once 3 (deep_flows, credits, random).
+
 4.5 Eligible latency
 --------------------
 
 A flow must be eligible in the structure within 12 cycles of its enqueue or head status when nothing contends. The
-latency counts clock edges from the edge that transfers the request into the input register to the edge that writes
-the summary entry. The slot alignment places the summary write on the last edge of a slot, and the entry takes part
-in the decision of the next C0 without a further wait. The stages are listed below.
+latency counts clock edges from the edge that transfers the request into its input register, edge 0, to the edge
+that writes the summary entry. A transfer in C0, C1 or C2 is one whose transfer edge ends a cycle of that phase. The
+summary is written only on the last edge of a slot, and the entry takes part in the decision of the next C0 without
+a further wait.
+
+Every stage of both paths is bound to one cycle of the slot. The enqueue reads the high half of the flow context
+only in C2, and the row unit plans an enqueue insertion only in C0. The row unit lands an insertion at the end of
+the slot after the one that planned it, because every operation lands at the end of C2, where the summary entries,
+the free-row pool and virtual time take its result. The stages of the enqueue path are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 56 22 22
 
-   * - Stage
-     - Enqueue (edges)
-     - Head status (edges)
-   * - Input register
-     - 1
-     - 1
-   * - Slot alignment
+   * - Enqueue stage
+     - Cycle
+     - Edges
+   * - Wait in the input register for the context read
+     - C0, C1
      - 0 to 2
-     - 0 to 2
-   * - Flow-context read (high half, C2)
+   * - Flow-context read of the high half
+     - C2
      - 1
-     - 0
-   * - Tag arithmetic
-     - 2
-     - 2
-   * - Target search
+   * - Start tag and carry-save product L × R
+     - C0
      - 1
+   * - Finish-tag add into the insertion register
+     - C1
+     - 1
+   * - Insertion queue
+     - C2
+     - 1
+   * - Target search and plan
+     - C0
      - 1
    * - Row read
+     - C1
      - 1
+   * - Compaction of the row and insert positions
+     - C2
      - 1
-   * - Insert
+   * - Insertion into the row image
+     - C0
      - 1
+   * - Row write
+     - C1
      - 1
    * - Summary write
+     - C2
      - 1
+   * - Total
+     -
+     - 10 to 12
+
+The edge in the insertion queue costs no time of its own, because the plan waits for C0 in any case. The row image
+is written to the store in C1 and its least start tags reach the summary in C2, so a plain insertion passes the
+cycle in which a move, a split or a second insertion forms its second image.
+
+The head-status path needs no context read, because R and F_winner come from the in-flight record. Its product
+L × R is formed in the transfer cycle from the port, with R of the oldest unanswered record, so the insertion
+register is loaded at edge 1. The row unit takes the reinsertion in C0 as the primary insertion, with the stages
+above from the plan on. In C1 it takes it as the secondary insertion, into row B, which is read in C2, compacted in
+C0, inserted in C1 and written with the summary in C2, five edges in all. A reinsertion whose insertion register is
+loaded for a C2 cycle waits for the next C0.
+
+The latency of each transfer cycle follows from these stages and is listed below. Edges are counted from the
+transfer edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Transfer in
+     - Enqueue context read, edge
+     - Enqueue summary write, edge
+     - Head-status plan
+     - Head-status summary write, edge
+   * - C0
+     - 2
+     - 11
+     - C0, edge 2 to 3
+     - 8
+   * - C1
      - 1
-   * - Worst case
      - 10
-     - 9
+     - C0, edge 1 to 2
+     - 7
+   * - C2
+     - 3
+     - 12
+     - C1, edge 1 to 2
+     - 6
 
-The context read of an enqueue is fixed at C2, and a slot has one C2. The worst alignment therefore occurs for an
-enqueue transferred in a C2 cycle. Its input register is loaded at the edge that starts C0, and the read waits
-through C0 and C1, two cycles. The head-status path needs no context read, because its R and finish tag come from
-the in-flight record. The six stages after its alignment take two whole slots, and the summary write ends a C2 only
-when the tag arithmetic begins on the edge that starts a C0 cycle. A head status transferred in a C0 cycle loads its
-input register at the edge that starts C1 and waits two cycles, which is its worst case. Both paths stay within 12
-edges, with 2 edges to spare for the enqueue and 3 for the head status.
+The worst cases are 12 edges for an enqueue transferred in C2, which meets the limit with none to spare, and 8
+edges for a head status transferred in C0. A new-flow enqueue that follows an empty head status of its flow keeps
+the figure of its transfer cycle, because its context read waits only for the low-half write of that status, which
+falls in the same C2 (section 3.2). An enqueue that meets a ring access waits one slot more, because the ring access
+takes its slot. That case counts as contention, as does a wait behind another insertion or a merge.
 
-An enqueue that meets a ring access waits one slot more, because the ring access takes its slot. That case counts as
-contention.
-
-The latency run of the testbench measures a longer enqueue path than the worst case above, still within the 12-cycle
-limit. Section 12 lists the difference as an open item.
+At the ports, the decision that follows the summary write registers its grant at the third edge after the write, so
+with the grant queue empty ``qm_gnt_valid`` is first high in a C0 cycle (section 4.6). The grant transfers at the
+fourth edge when ``qm_gnt_ready`` is high, and the latency run of the testbench measures each latency as the grant's
+transfer edge minus 4. It takes the slot phase from the first cycle of such a grant, transfers an enqueue and a head
+status in each of C0, C1 and C2, and fails unless each measured latency equals the table above. In
+``make check-latency`` at commit f0e1f2a each of the 19 transfers measured its derived latency, and the worst was 12
+cycles.
 
 4.6 Grant-to-eligible loop
 --------------------------
@@ -977,8 +1170,9 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        ``FIGURE enqueues_per_kcycle N``, each at least 333. It confirms the latencies of the wfq_sched Memory Map
        and gives the activity for power.
    * - ``latency``
-     - Idle latency from enqueue and from head status to the first possible grant, in each slot phase, against
-       section 4.5, and the loop of section 4.6.
+     - Idle latency from enqueue and from head status to the first possible grant, with each port transferring in
+       C0, C1 and C2. Each measured latency must equal its derived figure in section 4.5, and the worst must stay
+       within 12 cycles. Each grant must first be high in a C0 cycle, as the loop of section 4.6 states.
    * - ``fill``
      - Fill to ``8 * SUMMARY_ENTRIES`` flows, 384 in the configured block, with adversarial finish order
        (sublists alternating 16 and 1), enqueue held at capacity, no flow lost. Up to 44 sublists alternating 1
@@ -992,13 +1186,15 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
    * - ``refill``
      - Empty head status followed by a new-flow enqueue of the same flow in each slot phase and in adjacent cycles,
        and the meaning of the new-flow flag. A new-flow enqueue in the same cycle as the empty status of its flow
-       and up to three cycles later, in each slot phase, against the limit of section 4.5.
+       and up to three cycles later, in each slot phase, against the derived latency of section 4.5.
    * - ``tag_wrap``
      - V and the tags through several wraps of 2^19, flows idle for ages 0 to 3 and across the 2 × 2^16 to 3 × 2^16
        band, reinsertion starts against V. Three backlogged flows whose shares sum to twice the port rate, whose
        reinsertions restart at V. An opening with leading start tags over 23 full sublists, the next start stepped
        down one row place per round, then a split of a full sublist between full neighbours, with every grant and
-       the VTIME readings checked.
+       the VTIME readings checked. The tag spans of section 3.4: a start tag more than Δmax + 128 behind V, a finish
+       tag Δmax ahead, and an enqueue overtaken by an early winner whose reinsertion finishes more than 2^18 after
+       it, tried at six credit offsets.
    * - ``credits``
      - Credit counting, zero credits, saturation and overflow, grant backpressure with ``qm_gnt_ready`` low, and
        credits after reset.
@@ -1046,9 +1242,21 @@ below.
    * - Latency
      - ``make check-latency``
      - The 12-cycle eligible latency of section 4.5, from the latency run
+   * - Memory-map schedule
+     - ``make memory-map-confirm``
+     - The reads and writes of every macro in each slot cycle of the workload run, against the schedule of the
+       wfq_sched Memory Map
+   * - Schedule assertions
+     - ``make check-schedule-assertion-fails``
+     - The macro schedule assertions of the RTL fail on a copy with a store write moved from C1 to C0 and on a copy
+       with the high-half write of C0 made a read
 
-The four-state, scan, floorplan and latency checks each have a target with the suffix ``-fails``, which feeds the
-check a broken input and must see it refused. The final layout check runs the script of the floorplan check.
+The four-state, scan, floorplan, latency and memory-map checks each have a target with the suffix ``-fails``, which
+feeds the check a broken input and must see it refused. The final layout check runs the script of the floorplan check.
+
+The assertions of section 4.4 are seen to fail by ``make check-row-assertions-fails``, which breaks one rule of the
+row unit in each of three copies of the RTL and passes only when the fill run of each copy fails in the simulator
+with the message of ``merges_owed``, ``sublist_bound`` or ``sparse_pairs`` in turn.
 
 The skew at the port registers and the clock slew are measured by the clocks check of the sign-off, so the project
 has no script of its own for them. The constraints set no slew limit on clock paths, so no check of clock slew per
@@ -1115,19 +1323,29 @@ rule can be broken. The specified figures stand, and each item stays open until 
      - Measured or found
    * - Cell count, section 1.3
      - About 75,000 instances
-     - 86,601 synthesized cells at 48 entries and 110,040 placed instances after routing (R07).
-   * - Tag span, section 3.4
-     - Every pair of tags that a compare meets lies less than 2^18 apart
-     - Found by reasoning, not seen in a run. By the bounds of section 3.4, a stored start tag 131,161 units behind
-       V and a winner's charged finish tag 131,033 ahead can meet in the floor compare of one slot, 262,194 units
-       apart and 50 units over 2^18. The tree of minimums before commit 9bb329b compared the same pair.
-   * - Enqueue eligible latency, section 4.5
-     - At most 10 edges by the stage count, within the 12-cycle limit
-     - 12 cycles at worst over the enqueue and head-status phases of the latency run, on the RTL of commit 9bb329b
-       (R05 to R07). On the RTL of commit f07951b the worst came from enqueues and the head-status phases gave at most 9.
+     - 86,601 synthesized cells at 48 entries and 110,040 placed instances after routing (R07). 88,997 synthesized
+       cells on the RTL of commit ac59c4b (``make synth``), which adds the banded finish-tag compare of section 3.4.
+   * - Insertion wait, section 3.4
+     - An insertion lands within 513 grants of taking V, so that every compare stays exact
+     - Found by reasoning. Section 4.5 gives three slots without contention, but no bound on the wait in the
+       insertion queue is derived, and no run measures the longest wait.
+   * - Split beside a landing split, section 4.3
+     - A full row splits only between full neighbours, or where both halves pair to 17 or more with them, so only a
+       delete leaves a pair of 16 flows or fewer
+     - Seen by ``sparse_pairs`` in the deep_flows run on the RTL of commit c25b734, about 3.76 us into the run. A full
+       row planned between two full neighbours split one slot after its previous neighbour had split and lost a flow
+       to a delete, because the plan read that neighbour's count from before the landing. Sublists 3 and 4 were left
+       with 8 flows each. The merge owed for sublists 2 and 3 takes sublist 3 with it, so one merge still clears both
+       pairs and the assertion accepts the pair. The reasoning of section 11.3 on entry 46 assumes that no split
+       leaves such a pair.
    * - Row-unit policy against its model, section 4.4
      - The model proves the bound and the rates for the policy it runs
      - The row unit as built differs from the model: its enqueue queue holds four insertions, a refused queue head
        goes first after two refusals, the decision is held after three slots lost to merges, and a full row splits
        when its neighbour is still being written. The bound argument does not depend on these, but the model's rate
        figures do not cover the RTL, whose rates rest on the workload and deep-flows runs.
+   * - Store writes per slot, section 4.2
+     - Three row writes per slot in the port budget, which the slot model of section 4.4 may spend
+     - The row unit writes the store only in C1 and C2, at most two rows per slot, and never in C0. The assertions
+       and the workload counts of the wfq_sched Memory Map, section 5, confirm this on commit c219bad. The model's
+       write budget is one row wider than the RTL's, which adds to the differences of the item above.

@@ -18,6 +18,7 @@ module wfq_row
 
   // Decision
   input  logic                        decision_enable,
+  input  tag_t                        vtime_tag,
   input  tag_t                        threshold,
   input  tag_t [THRESHOLD_COPIES-1:0] threshold_copies,
   output logic                        win_read_valid,
@@ -252,10 +253,10 @@ module wfq_row
     return starts;
   endfunction
 
-  function automatic logic [4:0] count_le(input row_t row, input tag_t finish);
+  function automatic logic [4:0] count_le(input row_t row, input logic [2:0] top, input tag_t finish);
     logic [ROW_ENTRIES-1:0] below;
     for (int i = 0; i < ROW_ENTRIES; i++) begin
-      below[i] = row[i].valid && tag_le(row[i].finish, finish);
+      below[i] = row[i].valid && finish_le(top, row[i].finish, finish);
     end
     return popcount(below);
   endfunction
@@ -275,6 +276,10 @@ module wfq_row
   assign phase_c0 = slot_phase[0];
   assign phase_c1 = slot_phase[1];
   assign phase_c2 = slot_phase[2];
+
+  logic [2:0] vtime_top;
+
+  assign vtime_top = vtime_tag[TAG_BITS-1:TAG_BITS-3];
 
   // --------------------------------------------------------------------------
   // Summary and store
@@ -362,6 +367,7 @@ module wfq_row
     .winner_second       (winner_second),
     .winner_taken        (winner_taken),
     .winner_index        (winner_index),
+    .vtime_top           (vtime_top),
     .search_finish       (search_finish),
     .search_index        (search_index),
     .search_count        (search_count),
@@ -1123,8 +1129,8 @@ module wfq_row
 
   assign incoming_compact = compact(incoming_raw);
   assign incoming_count   = popcount(incoming_mask);
-  assign position_x       = count_le(incoming_raw, front_x.flow_finish);
-  assign position_y       = count_le(incoming_raw, incoming_finish_y);
+  assign position_x       = count_le(incoming_raw, vtime_top, front_x.flow_finish);
+  assign position_y       = count_le(incoming_raw, vtime_top, incoming_finish_y);
 
   // ==========================================================================
   // Maintenance back: images (C0, C1), landing (C2)
@@ -1182,7 +1188,8 @@ module wfq_row
 
   // A reinsertion goes before an enqueue insertion of equal finish tag
   assign y_here  = back_y.valid && back_y_same;
-  assign x_first = back_y_from_hs ? !tag_le(back_y.flow_finish, back_x.flow_finish) : tag_le(back_x.flow_finish, back_y.flow_finish);
+  assign x_first = back_y_from_hs ? !finish_le(vtime_top, back_y.flow_finish, back_x.flow_finish)
+                                   : finish_le(vtime_top, back_x.flow_finish, back_y.flow_finish);
 
   always_comb begin
     index_x        = back_position_x + {4'd0, y_here && !x_first};
@@ -1657,6 +1664,49 @@ module wfq_row
       structure_empty <= 1'b1;
     end else if (phase_c2) begin
       structure_empty <= !(|stored_valid);
+    end
+  end
+
+  // ==========================================================================
+  // Store schedule
+  // ==========================================================================
+  // Checked at the wrapper pins of each macro. C0 reads the decision row, C1
+  // row A and C2 row B of the operation being read. C1 writes the first image
+  // and C2 the second or the merged row of the operation landing. No macro is
+  // written in C0.
+  for (genvar macro = 0; macro < STORE_MACROS; macro++) begin : g_store_schedule
+    always_ff @(posedge clk) begin
+      if (!core_reset) begin
+        assert ((u_store.g_macro[macro].u_sram.read_enable == u_store.g_macro[0].u_sram.read_enable) &&
+                (!u_store.g_macro[0].u_sram.read_enable ||
+                 (u_store.g_macro[macro].u_sram.read_address == u_store.g_macro[0].u_sram.read_address)))
+          else $error("sublist store macro %0d: read apart from the rest of the row", macro);
+        if (phase_c0 && u_store.g_macro[macro].u_sram.read_enable) begin
+          assert (decision_read_enable && (u_store.g_macro[macro].u_sram.read_address == decision_pointer))
+            else $error("sublist store macro %0d: read in C0 other than the decision row", macro);
+        end
+        if (phase_c1 && u_store.g_macro[macro].u_sram.read_enable) begin
+          assert ((front_kind != KIND_NONE) && (u_store.g_macro[macro].u_sram.read_address == front_pointer_a))
+            else $error("sublist store macro %0d: read in C1 other than row A", macro);
+        end
+        if (phase_c2 && u_store.g_macro[macro].u_sram.read_enable) begin
+          assert ((front_kind != KIND_NONE) && front_has_b && (u_store.g_macro[macro].u_sram.read_address == front_pointer_b))
+            else $error("sublist store macro %0d: read in C2 other than row B", macro);
+        end
+        if (phase_c0) begin
+          assert (!u_store.g_macro[macro].u_sram.write_enable)
+            else $error("sublist store macro %0d: write in C0", macro);
+        end
+        if (phase_c1 && u_store.g_macro[macro].u_sram.write_enable) begin
+          assert (back_insert_a && (u_store.g_macro[macro].u_sram.write_address == back_pointer_a))
+            else $error("sublist store macro %0d: write in C1 other than the first image", macro);
+        end
+        if (phase_c2 && u_store.g_macro[macro].u_sram.write_enable) begin
+          assert (((back_kind == KIND_MERGE) && (u_store.g_macro[macro].u_sram.write_address == back_pointer_a)) ||
+                  ((back_kind == KIND_INSERT) && image2_used && (u_store.g_macro[macro].u_sram.write_address == p2_pointer)))
+            else $error("sublist store macro %0d: write in C2 other than the second image or merged row", macro);
+        end
+      end
     end
   end
 

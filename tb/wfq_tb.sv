@@ -22,6 +22,10 @@ module wfq_tb;
   localparam int RATE_TARGET     = 333;
   localparam int FILL_OFFERS     = 4;
 
+  // Eligible latency by the slot cycle of the transfer, C0 to C2
+  localparam int ENQUEUE_LATENCY [3] = '{11, 10, 12};
+  localparam int STATUS_LATENCY  [3] = '{8, 7, 6};
+
   localparam logic [15:0] REG_ID      = 16'h0000;
   localparam logic [15:0] REG_STATUS  = 16'h0004;
   localparam logic [15:0] REG_ERRORS  = 16'h0008;
@@ -198,6 +202,7 @@ module wfq_tb;
   int        relaxed_checks;
   int        queued_unchecked;
   int        latency_last;
+  longint    latency_edge;
   bit        engine_enable;
   longint    release_edge;
   int        reset_edges;
@@ -362,6 +367,7 @@ module wfq_tb;
       window_gnt++;
     granted[flow]++;
     latency_last = int'(gnt_first_edge - port_edge[flow]) - 4;
+    latency_edge = port_edge[flow];
 
     if (granted[flow] > expected_grants[flow])
       fail($sformatf("flow %0d granted %0d times for %0d frames", flow, granted[flow], expected_grants[flow]));
@@ -1026,37 +1032,116 @@ module wfq_tb;
   // ===========================================================================
   // Run 2: idle latency
   // ===========================================================================
+  // A grant that finds the grant queue empty is first high in a C0 cycle, so
+  // the slot cycle that ends at an edge follows from such a grant.
+  longint slot_reference;
+  int     latency_worst [2][3];
+  int     latency_count [2][3];
+
+  localparam int FROM_ENQUEUE = 0;
+  localparam int FROM_STATUS  = 1;
+
+  function automatic int slot_cycle(longint clock_edge);
+    return int'(((clock_edge - slot_reference) % 3 + 3) % 3);
+  endfunction
+
+  // Next edge at least three cycles ahead that ends the given slot cycle
+  function automatic longint edge_ending(int phase);
+    longint clock_edge;
+    clock_edge = cycle + 3;
+    while (slot_cycle(clock_edge) != phase)
+      clock_edge++;
+    return clock_edge;
+  endfunction
+
+  function automatic string port_name(int source);
+    return (source == FROM_ENQUEUE) ? "enqueue" : "head status";
+  endfunction
+
+  // Grant number count of the flow, then its latency against the derived one
+  task automatic latency_grant(int flow, int count, int source);
+    int spent;
+    int phase;
+    int derived;
+    spent = 0;
+    while (granted[flow] < count && spent < 200) begin
+      wait_cycles(1);
+      spent++;
+    end
+    if (granted[flow] < count) begin
+      fail($sformatf("flow %0d not granted within 200 cycles of its %s", flow, port_name(source)));
+      return;
+    end
+    if (!gnt_fresh || slot_cycle(gnt_first_edge) != 0)
+      fail($sformatf("grant of flow %0d first high in C%0d, fresh %0d", flow, slot_cycle(gnt_first_edge), gnt_fresh));
+
+    phase   = slot_cycle(latency_edge);
+    derived = (source == FROM_ENQUEUE) ? ENQUEUE_LATENCY[phase] : STATUS_LATENCY[phase];
+    note($sformatf("%s of flow %0d at edge %0d in C%0d: eligible latency %0d cycles, derived %0d",
+                   port_name(source), flow, latency_edge, phase, latency_last, derived));
+    if (latency_last != derived)
+      fail($sformatf("%s in C%0d: eligible latency %0d cycles, derived %0d", port_name(source), phase,
+                     latency_last, derived));
+    latency_count[source][phase]++;
+    if (latency_last > latency_worst[source][phase])
+      latency_worst[source][phase] = latency_last;
+  endtask
+
   task automatic test_latency();
     int worst;
     int flow;
+    int derived;
     worst       = 0;
     check_mode  = CHECK_EXACT;
     credit_pending = 40;
+    for (int source = 0; source < 2; source++)
+      for (int phase = 0; phase < 3; phase++) begin
+        latency_worst[source][phase] = 0;
+        latency_count[source][phase] = 0;
+      end
     wait_cycles(10);
-    for (int phase = 0; phase < 3; phase++)
+
+    // Slot phase from the first grant
+    hs_delay_min   = 1;
+    hs_delay_max   = 1;
+    slot_reference = 0;
+    enqueue(10, 200);
+    wait_enqueues(100);
+    while (granted[10] < 1 && cycle < cycle_limit)
+      wait_cycles(1);
+    slot_reference = gnt_first_edge;
+    latency_grant(10, 1, FROM_ENQUEUE);
+    wait_drained(200);
+    wait_cycles(20);
+
+    // Enqueue in each slot cycle, then its head status in each slot cycle.
+    // The grant transfers at the end of a C0 cycle, so a status delay of 1, 2
+    // or 3 cycles puts the status transfer in C1, C2 or C0.
+    for (int enqueue_phase = 0; enqueue_phase < 3; enqueue_phase++)
       for (int delay = 1; delay <= 3; delay++) begin
-        flow = 3 * phase + delay;
+        flow = 3 * enqueue_phase + delay;
         hs_delay_min = delay;
         hs_delay_max = delay;
-        while ((cycle + 1) % 3 != phase)
-          wait_cycles(1);
-        enqueue(flow, 200, 1'b1, 2);
+        enqueue(flow, 200, 1'b1, 2, edge_ending(enqueue_phase));
         wait_enqueues(100);
-        while (granted[flow] < 1)
-          wait_cycles(1);
-        note($sformatf("enqueue of flow %0d at edge %0d: eligible latency %0d cycles",
-                       flow, port_edge[flow], latency_last));
-        if (latency_last > worst)
-          worst = latency_last;
-        while (granted[flow] < 2 && cycle < cycle_limit)
-          wait_cycles(1);
-        note($sformatf("head status of flow %0d after %0d cycles: eligible latency %0d cycles",
-                       flow, delay, latency_last));
-        if (latency_last > worst)
-          worst = latency_last;
+        latency_grant(flow, 1, FROM_ENQUEUE);
+        latency_grant(flow, 2, FROM_STATUS);
         wait_drained(200);
-        wait_cycles(20 + phase);
+        wait_cycles(20);
       end
+
+    // Per slot cycle of the transfer
+    for (int source = 0; source < 2; source++)
+      for (int phase = 0; phase < 3; phase++) begin
+        derived = (source == FROM_ENQUEUE) ? ENQUEUE_LATENCY[phase] : STATUS_LATENCY[phase];
+        $display("INFO latency %s in C%0d: measured %0d, derived %0d cycles over %0d transfers", port_name(source),
+                 phase, latency_worst[source][phase], derived, latency_count[source][phase]);
+        if (latency_count[source][phase] == 0)
+          fail($sformatf("no %s transferred in C%0d", port_name(source), phase));
+        if (latency_worst[source][phase] > worst)
+          worst = latency_worst[source][phase];
+      end
+
     $display("FIGURE eligible_latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT)
       fail($sformatf("eligible latency %0d cycles, the limit is %0d", worst, LATENCY_LIMIT));
@@ -1727,6 +1812,7 @@ module wfq_tb;
     int first;
     int worst;
     int spent;
+    int phase;
     longint limit;
     check_mode   = CHECK_EXACT;
     hs_delay_min = 2;
@@ -1836,8 +1922,17 @@ module wfq_tb;
         end
         if (granted[flow] < first + 2)
           fail($sformatf("flow %0d refilled %0d cycles after its empty status not granted", flow, gap));
-        note($sformatf("refill %0d cycles after the empty status %0d cycles after the grant: eligible latency %0d",
-                       gap, delay, latency_last));
+
+        // The refill keeps the latency of an enqueue in its slot cycle
+        slot_reference = gnt_first_edge;
+        phase          = slot_cycle(latency_edge);
+        note($sformatf("refill %0d cycles after the empty status %0d after the grant, in C%0d: %0d cycles, derived %0d",
+                       gap, delay, phase, latency_last, ENQUEUE_LATENCY[phase]));
+        if (!gnt_fresh)
+          fail($sformatf("grant of refilled flow %0d waited in the grant queue", flow));
+        if (latency_last != ENQUEUE_LATENCY[phase])
+          fail($sformatf("refill in C%0d: eligible latency %0d cycles, derived %0d", phase, latency_last,
+                         ENQUEUE_LATENCY[phase]));
         if (latency_last > worst)
           worst = latency_last;
         wait_drained(200);
@@ -1954,6 +2049,178 @@ module wfq_tb;
     wait_cycles(30);
     check_all_granted();
     check_vtime("after the leading start tags");
+  endtask
+
+  // ===========================================================================
+  // Largest tag span
+  // ===========================================================================
+  // Flow SPAN_LONG has the largest increment and waits eligible while six
+  // flows of share 1 take the port, so its start tag falls more than one
+  // increment behind V. Two flows of the largest increment then start
+  // together at V, and the first leaves its finish tag one increment ahead
+  // while the second waits at V.
+  localparam int SPAN_LONG      = 60;
+  localparam int SPAN_FAST      = 61;
+  localparam int SPAN_FAST_NUM  = 6;
+  localparam int SPAN_AHEAD     = 68;
+  localparam int SPAN_RECIP_MAX = 4095;
+  localparam int SPAN_LENGTH    = 16383;
+  localparam int DELTA_MAX      = 131033;
+  localparam int TAG_HALF       = 1 << 18;
+
+  task automatic tag_span();
+    int pairs;
+
+    burn_credits(900, 931);
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 8;
+    hs_delay_max = 8;
+    set_weight(SPAN_LONG, SPAN_RECIP_MAX);
+    set_weight(SPAN_AHEAD, SPAN_RECIP_MAX);
+    set_weight(SPAN_AHEAD + 1, SPAN_RECIP_MAX);
+    for (int f = SPAN_FAST; f < SPAN_FAST + SPAN_FAST_NUM; f++) begin
+      set_weight(f, 4);
+      flow_length[f] = SPAN_LENGTH;
+    end
+    if (model.enqueue_start(SPAN_LONG) != model.vtag())
+      fail($sformatf("flow %0d does not start at V for the tag span", SPAN_LONG));
+    model.span_behind = 0;
+    model.span_ahead  = 0;
+    model.span_floor  = 0;
+
+    // Start tag behind V
+    enqueue(SPAN_LONG, SPAN_LENGTH);
+    wait_enqueues(100);
+    wait_cycles(30);
+    for (int f = SPAN_FAST; f < SPAN_FAST + SPAN_FAST_NUM; f++)
+      enqueue(f, SPAN_LENGTH, 1'b1, 200);
+    wait_enqueues(100);
+    wait_cycles(30);
+    pairs = 0;
+    while (model.stored[SPAN_LONG] && errors < 20 && cycle < cycle_limit - 10000) begin
+      paced_grants(2, 2, 30);
+      pairs++;
+      if (pairs % 128 == 0)
+        check_vtime($sformatf("after %0d grants of the tag span", 2 * pairs));
+    end
+    if (model.stored[SPAN_LONG])
+      fail($sformatf("flow %0d still waits after %0d grants", SPAN_LONG, 2 * pairs));
+    check_vtime("after the grant of the flow behind V");
+    note($sformatf("tag span: flow %0d granted after %0d grants, its start tag %0d units behind V",
+                   SPAN_LONG, 2 * pairs, model.span_behind));
+    for (int f = SPAN_FAST; f < SPAN_FAST + SPAN_FAST_NUM; f++)
+      truncate(f);
+    paced_grants(SPAN_FAST_NUM);
+    wait_drained(600);
+    wait_cycles(20);
+
+    // Finish tag ahead of V
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    enqueue(SPAN_AHEAD, SPAN_LENGTH);
+    enqueue(SPAN_AHEAD + 1, SPAN_LENGTH);
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(1);
+    if (granted[SPAN_AHEAD] != 1)
+      fail($sformatf("flow %0d not granted first of two equal finish tags", SPAN_AHEAD));
+    check_vtime("after the first grant of the two flows at V");
+    paced_grants(1);
+    wait_drained(400);
+    wait_cycles(20);
+    check_vtime("after the tag span");
+    check_all_granted();
+
+    note($sformatf("tag span: start tags %0d units behind V, finish tags %0d ahead, floor candidates %0d apart, limit %0d",
+                   model.span_behind, model.span_ahead, model.span_floor, TAG_HALF));
+    if (model.span_behind < DELTA_MAX + 128)
+      fail($sformatf("stimulus left start tags only %0d units behind V", model.span_behind));
+    if (model.span_ahead < DELTA_MAX)
+      fail($sformatf("stimulus left finish tags only %0d units ahead of V", model.span_ahead));
+    if (model.span_floor >= TAG_HALF)
+      fail($sformatf("floor candidates %0d units apart", model.span_floor));
+  endtask
+
+  // Insertion behind a stale V: flow X takes V at its context read, and two
+  // grants land before X does. The second winner is taken early and charged
+  // from the newer V, and its reinsertion then lies 2 x 131,033 ahead of that
+  // V, 262,193 units ahead of the finish tag of X. The credits for the two
+  // grants are given at six offsets from the enqueue of X, so that one of
+  // them meets the slot in which X takes V.
+  localparam int STALE_FIRST    = 70;
+  localparam int STALE_OFFSETS  = 6;
+
+  task automatic insertion_span();
+    int y;
+    int w;
+    int x;
+    int n;
+    int first;
+    int span;
+    int worst;
+
+    worst = 0;
+    for (int offset = 0; offset < STALE_OFFSETS; offset++) begin
+      y = STALE_FIRST + 4 * offset;
+      w = y + 1;
+      x = y + 2;
+      n = y + 3;
+      check_mode   = CHECK_EXACT;
+      hs_delay_min = 2;
+      hs_delay_max = 2;
+      set_weight(y, 8);
+      set_weight(w, SPAN_RECIP_MAX);
+      set_weight(x, 4);
+      set_weight(n, 4);
+      flow_length[y] = SPAN_LENGTH;
+      flow_length[w] = SPAN_LENGTH;
+
+      // W first with a short frame, so that it returns 160 units ahead of V
+      // while Y still waits at V
+      enqueue(w, 20, 1'b1, 3);
+      enqueue(y, SPAN_LENGTH);
+      wait_enqueues(100);
+      wait_cycles(30);
+      paced_grants(1);
+      if (granted[w] != 1)
+        fail($sformatf("flow %0d not granted ahead of flow %0d", w, y));
+
+      // Two grants while X is on its way into the structure
+      check_mode = CHECK_NONE;
+      model.span_insert = 0;
+      enqueue(x, 1);
+      wait_enqueues(100);
+      wait_cycles(offset);
+      first = int'(gnt_transfers);
+      credit_pending += 2;
+      while (gnt_transfers < first + 2 && cycle < cycle_limit)
+        wait_cycles(1);
+      wait_head_status();
+      wait_cycles(40);
+      span = model.span_insert;
+      if (span > worst)
+        worst = span;
+
+      // The next flow at V is placed by its finish tag, and X goes first
+      enqueue(n, 1280);
+      wait_enqueues(100);
+      wait_cycles(30);
+      check_mode = CHECK_EXACT;
+      note($sformatf("insertion span at offset %0d: finish tags %0d units apart", offset, span));
+      paced_grants(1);
+      if (granted[x] != 1)
+        fail($sformatf("flow %0d with the least finish tag not granted first", x));
+      check_mode  = CHECK_NONE;
+      credit_auto = 1'b1;
+      wait_drained(600);
+      burn_credits(900, 931);
+      resync_vtime();
+    end
+    check_all_granted();
+    note($sformatf("insertion span: finish tags up to %0d units apart, limit %0d", worst, TAG_HALF));
+    if (worst <= TAG_HALF)
+      fail($sformatf("stimulus placed finish tags only %0d units apart", worst));
   endtask
 
   // ===========================================================================
@@ -2144,6 +2411,8 @@ module wfq_tb;
     wait_drained(400);
     wait_cycles(20);
     check_all_granted();
+    tag_span();
+    insertion_span();
   endtask
 
   // ===========================================================================
@@ -2968,7 +3237,7 @@ module wfq_tb;
       "few_flows":  limit_cycles = 20000;
       "deep_flows": limit_cycles = 30000;
       "refill":     limit_cycles = 30000;
-      "tag_wrap":   limit_cycles = 40000;
+      "tag_wrap":   limit_cycles = 80000;
       "credits":    limit_cycles = 20000;
       "ring":       limit_cycles = 30000;
       "errors":     limit_cycles = 20000;

@@ -32,8 +32,15 @@ The mutation check passes with six survivors. No better test was found for
 them, and the specification gives the reasoning for each in section 11.3
 (Surviving mutants). Section 12 (Open items) of the specification lists what
 falls short of the specification's own figures without failing a sign-off
-bar: the cell count, the tag span found by reasoning, the 12-cycle worst
-latency and the row unit's policy against its model.
+bar: the cell count, the insertion wait that the tag spans assume, the
+split seen beside a landing split and the row unit's policy against its model.
+
+The RTL changed after run R07. Commit ac59c4b orders the finish tags of an
+insertion by their band against V, because the tag_wrap run found two finish
+tags 262,193 units apart, where the modular compare fails (specification,
+section 3.4). `make synth` at that commit gives 88,997 cells and meets the clock by its layout
+estimate, but no layout or sign-off run has been made on this RTL, so the
+figures below belong to the RTL of commit 9bb329b.
 
 **RTL freeze** is declared at commit 9bb329b with `SUMMARY_ENTRIES` = 48. The
 outline is frozen at the size that 61% starting utilization at 1.3:1 gave for
@@ -88,17 +95,18 @@ of R07 in `runs/signoff.csv`.
 - the synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the step each one runs
 - OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`, default
-  `/opt/orfs/flow`), OpenROAD and KLayout for the picture and the GDS,
-  Verilator, Python 3
+  `/opt/orfs/flow`), OpenROAD, and KLayout with its Python module for the
+  picture and the GDS, Verilator, Python 3
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the row-unit model, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed and routed slack against their stage allowances and `signoff/pending`, with the routed check's refusal of a 20 ps miss, the check that no hold cell drives a C0 or C1 macro pin with its refusal of guarded write data, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the row-unit model, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed and routed slack against their stage allowances and `signoff/pending`, with the routed check's refusal of a 20 ps miss, the check that no hold cell drives a C0 or C1 macro pin with its refusal of guarded write data, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run, the macro schedule assertions on two faulty copies of the RTL, and the memory-map check of the workload run with its refusal of faulty logs |
 | `make signoff` | the layout from a clean checkout to GDS and the hand-off views, `signoff run signoff/wfq_sched.toml` (both modes, every corner), then the project's own checks on the final layout |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make model` | the row-unit model at 48 and 128 entries |
+| `make memory-map-confirm` | the workload run with every macro's reads and writes counted by slot cycle and held to the memory map's schedule |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each saved in `build/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS with the list of its empty macro cells, abstract LEF with the keep-out open on M1 to M4 and its check, netlist, SPEF, the SDC by mode resolved on the layout, a Liberty model for each corner and mode, and the scan chains as a scan DEF |
 | `make views-readback` | the abstract, the func models and the SDC read back under a small top, and the netlist views at block level, with their port figures set against the sign-off run's (a record, not a check) |
@@ -113,7 +121,7 @@ the place for every generated file and is never committed.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, with the macro models in `rtl/macros/` |
 | `tb/` | the top testbench and its reference model |
-| `tests/` | unit testbenches, and the benches of the scan and four-state checks |
+| `tests/` | unit testbenches, the benches of the scan and four-state checks, and the macro access counter of the memory-map check |
 | `model/` | the row unit's slot model |
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/` | flow settings and layout scripts |
