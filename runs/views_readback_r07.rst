@@ -33,8 +33,8 @@ Four faults of the earlier views were found, and the table gives each with the v
 View            Before                                        After
 ==============  ============================================  ==================================================
 SDC             copies of the project's constraints, which    written with ``write_sdc`` from the final layout at
-                source the sign-off command's SDC helper      SS, TT and FF, 405 lines, each of the 232 port
-                and read ``::clock_tree_built``               delays with its reference register; nothing sourced
+                source the sign-off command's procedure       SS, TT and FF, 405 lines, each of the 232 port
+                file and read ``::clock_tree_built``          delays with its reference register; nothing sourced
 Abstract LEF    M1 to M9 obstructed over the whole die,       the keep-out cut out of M1 to M4 and the four
                 keep-out included                             implant layers; M5 to M9 unchanged
 GDS             said to hold the macros                       the 20 macro instances are empty cells, listed in
@@ -136,11 +136,11 @@ from its clock pin, cannot give. At the inputs, model and netlist agree within 9
 the model is 19.2 ps worse; that difference was not traced.
 
 The netlist views agree with sign-off within 13.5 ps, except at the QM outputs, which they read 28.0 and 31.0 ps
-lower at SS, for setup and hold, and 12.5 and 19.2 ps lower at FF. With the sign-off run's own parasitics and its SS reference register in place of the views', the
-layout tool still gave 216.4 ps for setup and 123.5 ps for hold at these outputs. With the project's own
-constraints, which source the helper, it gave 215.3 and 122.2 ps. The difference therefore lies neither in the
-resolved SDC nor in the extraction, but between the layout tool's timer and the sign-off command's at these paths.
-It was not pursued, because the views give the lower figures.
+lower at SS, for setup and hold, and 12.5 and 19.2 ps lower at FF. With the sign-off run's own parasitics and its SS
+reference register in place of the views', the layout tool still gave 216.4 ps for setup and 123.5 ps for hold at
+these outputs. With the project's own constraints, which source the procedure file, it gave 215.3 and 122.2 ps. The
+difference therefore lies neither in the resolved SDC nor in the extraction, but between the layout tool's timer and
+the sign-off command's at these paths. It was not pursued, because the views give the lower figures.
 
 With the top's registers on the bare clock net, hold into the block's QM inputs failed at the top by up to 127.1 ps
 at SS and 84.4 ps at FF, and into the MAC inputs by 5.7 ps at FF. These registers see the clock edge before the
