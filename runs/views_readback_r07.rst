@@ -49,8 +49,8 @@ written from the resolved SDC, came out byte for byte as before. A slow model wr
 derates had the same clock-to-output and clock insertion tables but other setup and hold constraints, so the
 constraints carry the block's derates and the delays do not.
 
-2.2 Keep-out check
-------------------
+2.2 Checks
+----------
 
 The check of the abstract refused the abstract as written and passed the opened one.
 
@@ -63,6 +63,14 @@ The check of the abstract refused the abstract as written and passed the opened 
     lef_keepout: opened 175.014 127.512 207.738 160.920 um on LVTN LVTP SLVTN SLVTP M1 M2 M3 M4
     PASS keep-out open        0 obstructions on M1-M4 over the keep-out (175.065, 127.440) to (207.738, 160.920) um
     PASS obstructions         M1-M7 obstruct the block outside the keep-out
+
+The two tests that the SDC rule runs on each written file were run once by hand on the project's own constraints,
+which they must refuse, and each did.
+
+::
+
+    views: constraints/wfq_sched.func.sdc has no port budget with a reference register
+    views: constraints/wfq_sched.func.sdc does not stand alone
 
 The scan DEF generator was also run once on the broken netlist of ``make check-scan-fails``, and stopped with
 ``check_scan: chain 2: reaches scan_in[5] instead of scan_in[2]``.
