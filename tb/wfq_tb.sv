@@ -2223,6 +2223,113 @@ module wfq_tb;
       fail($sformatf("stimulus placed finish tags only %0d units apart", worst));
   endtask
 
+  // Pending enqueue in the floor: flow W of the largest increment is the only
+  // flow stored and is granted in the slot in which a one-byte enqueue of
+  // flow E takes V. E's start tag must hold V to V + L. The enqueue is
+  // transferred in C2, C0 and C1 before that slot, which all take V at its
+  // C0. Flow Y then starts from a last finish tag written through CTX_HIGH,
+  // the furthest ahead of V that the register allows, and flow N at V. A V
+  // that passed E's start puts Y more than 2^18 after E and N ahead of E.
+  localparam int FLOOR_FIRST   = 500;
+  localparam int FLOOR_CASES   = 3;
+  localparam int FLOOR_LEAD    = 130905;
+  localparam int FLOOR_REF     = 496;
+
+  task automatic floor_pending();
+    int          w;
+    int          e;
+    int          y;
+    int          n;
+    longint      w_edge;
+    logic [31:0] value;
+    logic [18:0] lead_tag;
+    logic [30:0] body;
+
+    burn_credits(900, 931);
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+
+    // Slot phase from a grant that finds the grant queue empty
+    enqueue(FLOOR_REF, 64);
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(1);
+    if (!gnt_fresh)
+      fail("reference grant of the floor phase found the grant queue busy");
+    slot_reference = gnt_first_edge;
+    wait_drained(200);
+    wait_cycles(20);
+
+    for (int offset = 0; offset < FLOOR_CASES; offset++) begin
+      w = FLOOR_FIRST + 4 * offset;
+      e = w + 1;
+      y = w + 2;
+      n = w + 3;
+      set_weight(w, SPAN_RECIP_MAX);
+      set_weight(e, SPAN_RECIP_MAX);
+      set_weight(y, SPAN_RECIP_MAX);
+      set_weight(n, 4);
+
+      // Y goes idle now, so that its age stays below 3
+      enqueue(y, 64);
+      wait_enqueues(100);
+      wait_cycles(30);
+      paced_grants(1);
+      wait_drained(200);
+      wait_cycles(20);
+      resync_vtime();
+      for (int f = w; f <= n; f++)
+        if (f != y && model.enqueue_start(f) != model.vtag())
+          fail($sformatf("flow %0d does not start at V for the floor phase", f));
+
+      // W lands with a credit waiting and is decided in the first slot after
+      // its summary write. E's transfer edge sets the slot that takes V.
+      check_mode = CHECK_NONE;
+      credit_pending += 1;
+      wait_cycles(10);
+      w_edge = edge_ending(1);
+      enqueue(w, SPAN_LENGTH, 1'b1, 1, w_edge);
+      enqueue(e, 1, 1'b1, 1, w_edge + 7 + offset);
+      while (granted[w] < 1 && cycle < cycle_limit)
+        wait_cycles(1);
+      if (port_edge[w] != w_edge || port_edge[e] != w_edge + 7 + offset)
+        fail($sformatf("floor phase transfers at edges %0d and %0d, planned %0d and %0d", port_edge[w],
+                       port_edge[e], w_edge, w_edge + 7 + offset));
+      if (latency_last != ENQUEUE_LATENCY[1] || granted[e] != 0)
+        fail($sformatf("flow %0d granted %0d cycles after its eligible latency, not in the slot of flow %0d",
+                       w, latency_last - ENQUEUE_LATENCY[1], e));
+      wait_head_status();
+      wait_cycles(40);
+      check_vtime($sformatf("after the grant that met the start of flow %0d in C%0d", e, (2 + offset) % 3));
+
+      // Y's last finish tag as far ahead of V as the register allows
+      ring_read(REG_VTIME, value);
+      note($sformatf("floor phase: enqueue in C%0d, V %0d units past its start tag after the grant of flow %0d",
+                     (2 + offset) % 3, 19'(value[25:7] - model.start_tag[e]), w));
+      lead_tag = value[25:7] + 19'(FLOOR_LEAD);
+      body     = {lead_tag, 12'(SPAN_RECIP_MAX)};
+      ring_write(16'h2004 + 16'(8 * y), {^body, body});
+      model.raw_high_write(y, {^body, body});
+      enqueue(y, 32);
+      enqueue(n, 1280);
+      wait_enqueues(100);
+      wait_cycles(30);
+
+      // E has the least finish tag and goes first
+      check_mode = CHECK_EXACT;
+      paced_grants(1);
+      if (granted[e] != 1)
+        fail($sformatf("flow %0d with the least finish tag not granted first", e));
+      paced_grants(2);
+      wait_drained(400);
+      wait_cycles(20);
+      check_vtime($sformatf("after the flows behind the start of flow %0d", e));
+    end
+    check_all_granted();
+  endtask
+
   // ===========================================================================
   // Run 7: tag wrap, idle aliasing, V not jumping past an in-flight flow
   // ===========================================================================
@@ -2413,6 +2520,7 @@ module wfq_tb;
     check_all_granted();
     tag_span();
     insertion_span();
+    floor_pending();
   endtask
 
   // ===========================================================================
