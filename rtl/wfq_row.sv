@@ -41,6 +41,10 @@ module wfq_row
   input  tag_t                        enq_ins_start,
   input  tag_t                        enq_ins_finish,
   output logic                        enq_ins_ready,
+  input  logic                        enq_tag_valid,
+  input  tag_t                        enq_tag_start,
+  input  logic                        enq_skid_valid,
+  input  tag_t                        enq_skid_start,
 
   // Least start tags for virtual time, C2
   output logic [STORED_TAGS-1:0]      stored_valid,
@@ -1580,8 +1584,6 @@ module wfq_row
   // ==========================================================================
   logic landing_least_valid;
   tag_t landing_least;
-  logic front_least_valid;
-  tag_t front_least;
 
   function automatic logic [TAG_BITS:0] least_of(input logic a_valid, input tag_t a, input logic b_valid, input tag_t b);
     if (!a_valid) begin
@@ -1595,7 +1597,8 @@ module wfq_row
 
   logic [TAG_BITS:0] queue_pair;
   logic [TAG_BITS:0] landing_pair;
-  logic [TAG_BITS:0] front_pair;
+  logic [TAG_BITS:0] held_pair;
+  logic [TAG_BITS:0] pending_pair;
 
   // The queue's four start tags are ordered at once
   logic [QUEUE_DEPTH-1:0] queue_valid;
@@ -1613,22 +1616,32 @@ module wfq_row
 
   assign landing_pair = least_of(back_x.valid && (back_kind == KIND_INSERT), back_x.flow_start,
                                  back_y.valid && (back_kind == KIND_INSERT), back_y.flow_start);
-  assign front_pair   = least_of(front_x.valid && (front_kind == KIND_INSERT), front_x.flow_start,
+
+  // Pending insertions: the planned one and the enqueues that have taken V
+  // in the tag unit are ordered like the queue, and the two orders meet last
+  logic [3:0] held_valid;
+  tag_t [3:0] held_starts;
+  order_t     held_order;
+
+  assign held_valid  = {enq_skid_valid, enq_ins_valid, enq_tag_valid, front_x.valid && (front_kind == KIND_INSERT)};
+  assign held_starts = {enq_skid_start, enq_ins_start, enq_tag_start, front_x.flow_start};
+  assign held_order  = order_of_four(held_valid, held_starts);
+
+  assign held_pair    = {|held_valid, pick_tag(held_order.first, held_starts)};
+  assign pending_pair = least_of(held_pair[TAG_BITS], held_pair[TAG_BITS-1:0],
                                  queue_pair[TAG_BITS], queue_pair[TAG_BITS-1:0]);
 
   always_ff @(posedge clk) begin
     if (phase_c1) begin
       {landing_least_valid, landing_least} <= landing_pair;
-      {front_least_valid, front_least}     <= front_pair;
+      {pending_least_valid, pending_least} <= pending_pair;
     end
   end
 
   // Entries other than the winner's, the winner's remaining flows, and the
   // insertions landing in this slot. Virtual time takes their minimum.
-  assign stored_valid        = {landing_least_valid, new_least_valid, tree_valid};
-  assign stored_tags         = {landing_least, new_least, tree_tags};
-  assign pending_least_valid = front_least_valid;
-  assign pending_least       = front_least;
+  assign stored_valid = {landing_least_valid, new_least_valid, tree_valid};
+  assign stored_tags  = {landing_least, new_least, tree_tags};
 
   // ==========================================================================
   // Checks

@@ -102,6 +102,10 @@ module wfq_sched
   tag_t                   enq_ins_start;
   tag_t                   enq_ins_finish;
   logic                   enq_ins_ready;
+  logic                   enq_tag_valid;
+  tag_t                   enq_tag_start;
+  logic                   enq_skid_valid;
+  tag_t                   enq_skid_start;
 
   // T goes out in one copy for each eight summary entries and one more for
   // the summary's landing registers. Virtual time takes one least start tag
@@ -198,6 +202,10 @@ module wfq_sched
     .enq_ins_start       (enq_ins_start),
     .enq_ins_finish      (enq_ins_finish),
     .enq_ins_ready       (enq_ins_ready),
+    .enq_tag_valid       (enq_tag_valid),
+    .enq_tag_start       (enq_tag_start),
+    .enq_skid_valid      (enq_skid_valid),
+    .enq_skid_start      (enq_skid_start),
     .stored_valid        (stored_valid),
     .stored_tags         (stored_tags),
     .pending_least_valid (pending_least_valid),
@@ -263,6 +271,10 @@ module wfq_sched
     .enq_ins_start       (enq_ins_start),
     .enq_ins_finish      (enq_ins_finish),
     .enq_ins_ready       (enq_ins_ready),
+    .enq_tag_valid       (enq_tag_valid),
+    .enq_tag_start       (enq_tag_start),
+    .enq_skid_valid      (enq_skid_valid),
+    .enq_skid_start      (enq_skid_start),
     .vtime               (vtime),
     .inflight_min_valid  (inflight_min_valid),
     .inflight_min_finish (inflight_min_finish),

@@ -47,6 +47,10 @@ module wfq_tag
   output logic [TAG_BITS-1:0]    enq_ins_start,
   output logic [TAG_BITS-1:0]    enq_ins_finish,
   input  logic                   enq_ins_ready,
+  output logic                   enq_tag_valid,
+  output logic [TAG_BITS-1:0]    enq_tag_start,
+  output logic                   enq_skid_valid,
+  output logic [TAG_BITS-1:0]    enq_skid_start,
 
   // Virtual time
   input  logic [VTIME_BITS-1:0]  vtime,
@@ -207,7 +211,6 @@ module wfq_tag
   logic                   enqueue_consume;
   logic                   enqueue_blocked;
   logic                   ring_blocked;
-  logic                   enq_tag_valid;
   logic                   enq_tag_advance;
 
   assign enqueue_accept  = qm_enq_valid && qm_enq_ready;
@@ -653,15 +656,14 @@ module wfq_tag
   // Enqueue tag stage: start tag and multiply registered in C0
   // --------------------------------------------------------------------------
   // The start tag takes V in C0, so that a row unit holding back insertions
-  // delays the insertion but not the V it starts from.
+  // delays the insertion but not the V it starts from. From that edge on the
+  // tag stage, insertion register and skid entry go to the row unit, which
+  // counts their start tags in the floor of V.
   logic [FLOW_BITS-1:0]      enq_tag_flow;
-  logic [TAG_BITS-1:0]       enq_tag_start;
   logic [2*PRODUCT_BITS-1:0] enq_tag_product;
   logic                      enq_ins_transfer;
   logic                      enq_head_free;
-  logic                      enq_skid_valid;
   logic [FLOW_BITS-1:0]      enq_skid_flow;
-  logic [TAG_BITS-1:0]       enq_skid_start;
   logic [TAG_BITS-1:0]       enq_skid_finish;
 
   assign enq_ins_transfer = enq_ins_valid && enq_ins_ready;
