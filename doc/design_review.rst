@@ -6,12 +6,13 @@ wfq_sched Design Review
 ==========
 
 The plan was checked against the requirements by working concrete cases through it and recomputing its budgets.
-Findings R1 to R12 concern the plan, and C1 to C10 the micro-architecture decisions that refine it. Each of these has
+Findings R1 to R12 concern the plan, and C1 to C12 the micro-architecture decisions that refine it. Each of these has
 a failing case, and the fix is part of the specification. C9 was found later in the RTL by an assertion of section
 4.4 of the wfq_sched Specification and has no fix in the frozen RTL. C10 was found by a directed run and is fixed in
-the RTL. The findings are listed below, each with the test or run
-that covers it. Bench runs are named by their ``+test=`` argument, the row-unit model is the slot model of section 4.4
-of the wfq_sched Specification, and run records are named by their number.
+the RTL. C11 and C12 were found by a design check of the change for C10. C11 is fixed in the RTL, and C12 restates
+a limit of the specification. The findings are listed below, each with the test or run that covers it. Bench runs
+are named by their ``+test=`` argument, the row-unit model is the slot model of section 4.4 of the wfq_sched
+Specification, and run records are named by their number.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +178,29 @@ of the wfq_sched Specification, and run records are named by their number.
        tag 131,033 ahead, cannot occur, because a grant's finish tag is at or before that of every eligible stored
        flow. Every compare has a derived span, listed in section 3.4 of the wfq_sched Specification.
      - ``tag_wrap`` (directed tag-span phases)
+   * - C11
+     - Flow W (R = 4,095, 16,383 bytes, start V, finish V + 131,033) is the only flow stored and nothing is in
+       flight. A one-byte new-flow enqueue of flow E takes V in C0 of the slot in which W is granted. E reaches the
+       row unit's queue only at the C2 edge, after the pending least start tag was registered at the C1 edge, so V
+       jumps to W's finish tag where V + L gives V + 127. E lands 131,025 units behind V, past the lag bound and the
+       banded window, and a flow at V is then granted ahead of E. With the queue full, an enqueue was missed for
+       several updates.
+     - Serious
+     - The tag stage, insertion register and skid entry of the enqueue path go to the row unit, which orders them
+       with the planned insertion and registers their least with that of the queue at the C1 edge as the pending
+       candidate. The V update takes the same register, so its path gets no deeper. The candidates of S_floor are
+       listed with the point at which each is taken in section 3.3 of the wfq_sched Specification.
+     - ``tag_wrap`` (pending-enqueue phase, the enqueue transferred in C2, C0 and C1), seen to fail on the RTL
+       before the fix. ``make synth`` before and after.
+   * - C12
+     - An insertion's own finish tag lags V by up to P − Δ when it lands. After 513 grants of 16,383 bytes P is
+       65,660, and a one-byte enqueue lands 65,659 units behind V, in band 6 when V[15:0] is below 123. Against a
+       stored finish tag 196,485 units or more ahead of V the modular compare then orders the pair wrongly, although P
+       stays below the stated limit of 65,742.
+     - Minor
+     - The lag bound becomes B = max(49,152, P + 1,536), which adds the frames still on their way in that can be
+       granted first. The limit becomes P at most 63,488 units, an insertion landing within 496 grants of taking V,
+       set by B at most 2^16, by the ahead side of the banded order and by the idle window of section 3.5 of the
+       wfq_sched Specification, which reaches V − 262,016 at that limit.
+     - Found by reasoning. The insertion wait is not bounded by any run, and it stays an open item in section 12
+       of the wfq_sched Specification.

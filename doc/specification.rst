@@ -146,7 +146,8 @@ insertions. Their work in each cycle is listed below.
    * - C1
      - A group whose first place is the winner's entry offers its second place instead. A four-way node over four
        groups gives one least start tag for each 16 entries, and these are registered. The row unit orders each
-       group of four flows of the winner's row by start tag, for the delete.
+       group of four flows of the winner's row by start tag, for the delete, and registers the least start tags of
+       the insertions landing in the slot and of the pending insertions (section 3.3).
    * - C2
      - Virtual time takes these tags, the new least start tag of the winner's entry and the least start tag of the
        rows landing in the slot. The row unit removes the winner from the order of its group and forms the least
@@ -217,7 +218,8 @@ with the enqueue, or the new head length given with the head status.
 
 Each source takes V at a fixed stage. An enqueue takes V in the C0 cycle in which its context read returns F_last
 and R. A reinsertion takes V in the cycle in which its head status is issued to the tag arithmetic. A later wait in
-the insertion queue of the row unit delays the insertion but does not change its start tag.
+the insertion queue of the row unit delays the insertion but does not change its start tag. From the edge that takes
+V, the start tag holds V back as a candidate of S_floor (section 3.3) until the flow is granted.
 
 An enqueue with the new-flow flag waits with its context read while an empty head status of the same flow is
 registered but not yet written to the low half. Once that status is written, F_last comes from the pending
@@ -243,13 +245,48 @@ F_winner − (S_winner − V). The next start tag of an in-flight flow is at lea
 Including those tags keeps V from passing the next start tag of a flow that is in flight. When nothing is stored or
 in flight, V' = V + L.
 
-The candidates for S_floor are the least start tag of each group of 16 summary entries from the least-start tree of
-section 2.1, the new least start tag of the winner's entry, the least start tag of the rows landing in the slot, the
-least start tag of the pending insertions, the least finish tag of the in-flight records and the charged finish tag
-of this slot's winner. At 48 entries these are eight candidates. All pairs of candidates are compared at once, and
-S_floor is the candidate at or before every other. Each candidate is also compared with V + L. The difference
-V − 128 × C for candidate C comes from registers, so only a short carry out of the low 14 bits follows the head
-length, and these compares run beside the V + L add. The select of V' comes last.
+The candidates for S_floor are listed below, with the insertions or flows that each covers and the point at which
+it is taken for the V update at the end of C2. At 48 entries these are eight candidates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Candidate
+     - Covers
+     - Taken
+   * - Least start tag of each group of 16 summary entries, three at 48 entries
+     - Every stored flow outside the winner's entry, by the least-start tree of section 2.1
+     - Registered at the C1 edge, from the entries as they stand in C0
+   * - New least start tag of the winner's entry
+     - The flows left in the winner's entry after the delete
+     - Formed in C2
+   * - Least start tag of the landing insertions
+     - The one or two insertions of the row operation that lands at the end of this C2
+     - Registered at the C1 edge
+   * - Least start tag of the pending insertions
+     - The insertion planned in C0 when the front operation of the row unit is an insertion, the four entries of
+       the row unit's enqueue queue, and the tag stage, insertion register and skid entry of the tag unit's
+       enqueue path
+     - Registered at the C1 edge
+   * - Least finish tag of the in-flight records
+     - Every record that is not answered by an empty status and not yet handed to the row unit as a reinsertion
+     - Two registered levels, from the records as they stand in C0
+   * - Charged finish tag of this slot's winner
+     - The grant of this slot
+     - Formed in C2
+
+An enqueue takes V at the C0 edge and sits in the tag stage through C1, so the V update at the end of that slot
+counts it already. It then moves through the insertion register, the skid entry, the queue and the planned and
+landing insertions into a summary entry, and each of these is a candidate, so it is counted at every later update
+until its grant. A reinsertion starts at or after the finish tag of its record, so the record stands for it from the
+cycle that takes V until the row unit takes the reinsertion. Taken in C0 it is the planned insertion, and taken in C1
+it is covered by its record until the end of that slot and lands in the next.
+
+All pairs of candidates are compared at once, and S_floor is the candidate at or before every other. Each candidate
+is also compared with V + L. The difference V − 128 × C for candidate C comes from registers, so only a short carry
+out of the low 14 bits follows the head length, and these compares run beside the V + L add. The select of V' comes
+last.
 
 The pairwise minimum equals the minimum that a tree of two-input minimums would give only while all candidates lie
 less than 2^18 apart, because only there is the modular order total. Section 3.4 shows that the candidates of one
@@ -292,13 +329,26 @@ more than one frame of the largest length, which is 16,383 / 128 = 128 units. Th
 sum to more. Once V passes the finish tag F of a waiting flow, every start tag made later is at least V, so every
 frame with a finish tag at or before F already exists, stored, on its way in or in flight. Each other flow holds at
 most one such frame that is not yet granted, and V moves by at most 128 units at each grant, because the waiting
-flow's start tag is a floor candidate behind V. V therefore passes F by at most 8 × ``SUMMARY_ENTRIES`` × 128 =
-49,152 units. Finish tags lie at most 49,152 units behind V, and start tags at most 49,152 + 131,033 = 180,185.
+flow's start tag is a floor candidate behind V, whether the flow is stored or still on its way in (section 3.3).
+While every grant after V passes F goes to a frame that finishes at or before F, as it does once the flow is stored,
+V therefore passes F by at most 8 × ``SUMMARY_ENTRIES`` × 128 = 49,152 units.
 
 Fifth, an insertion takes V at a fixed stage (section 3.2) and lands a few slots later, three without contention by
-section 4.5. Each grant in between moves V by at most 128 units. P denotes this movement, 128 units for each grant
-between the stage that takes V and the landing. The bounds below hold while P stays below 65,742 units, that is
-while an insertion lands within 513 grants of taking V.
+section 4.5. Each grant in between moves V by at most 128 units past the insertion's start tag, because that start
+tag is a floor candidate. P denotes this movement, 128 units for each grant between the stage that takes V and the
+landing. The insertion's own finish tag therefore lands up to P − Δ behind V, and more grants can follow before it
+is granted. If a grant after V passes F goes to a frame that finishes after F, no stored frame then finishes at or
+before F. Only the frames on their way in at that grant can still go before the insertion, at most 12 besides its
+own: the tag stage, insertion register and skid entry of the enqueue path, the two stages of the reinsertion path,
+the row unit's queue of four and the two insertions each of the planned and the landing operation. Otherwise the
+count of the fourth point holds. Finish tags therefore lie at most
+
+   B = max(49,152, P + 12 × 128) = max(49,152, P + 1,536)
+
+units behind V, and start tags at most B + 131,033. The bounds of this section hold while P is at most 63,488 units,
+that is while an insertion lands within 496 grants of taking V. Three limits set this figure: B at most 2^16 for the
+banded order below, 261,938 + P below 5 × 2^16 for the same order ahead of V, and B + 384 + 196,608 below 2^18 for
+the idle window of section 3.5. At that limit B is 65,024 and start tags lie at most 196,057 units behind V.
 
 Sixth, the winner is the eligible flow with the least finish tag. A finish tag F given by a grant is therefore at or
 before the finish tag of every flow that was stored and eligible at that grant. For any stored or pending start tag
@@ -318,39 +368,40 @@ The compares of the design and the largest span that each can meet are listed be
      - Reason
    * - Eligibility in C0 and C1, and of landing and owed summary entries
      - Start tag against T
-     - 180,185, or 130,905 + P
+     - B + 131,033, or 130,905 + P
      - T = V while a stored start tag lies behind V. Otherwise every stored start tag is above V.
    * - Early winner test in the tag unit
      - Start tag against V
-     - 180,185
-     - Fourth and Second
-   * - Least-start tree, row order of four, least of the queue, the stored least of T
+     - B + 131,033
+     - Fifth and Second
+   * - Least-start tree, row order of four, least of the queue and of the other pending insertions, the stored
+       least of T
      - Start tag against start tag
-     - 180,185, or 131,033 + P
-     - Fourth and Sixth
+     - B + 131,033, or 131,033 + P
+     - Fifth and Sixth
    * - S_floor pairs of section 3.3
      - Start tags and in-flight finish tags
-     - 180,185, or 131,033 + P
-     - Fourth and Sixth. Two finish tags in flight lie within 49,152 + 131,033.
+     - B + 131,033, or 131,033 + P
+     - Fifth and Sixth. Two finish tags in flight lie within B + 131,033.
    * - Floor candidates against V + L
      - Start or finish tag against V
-     - 180,185
-     - Fourth and Second
+     - B + 131,033
+     - Fifth and Second
    * - Reinsertion start, max(V, F_winner)
      - Record finish tag against V
      - 131,033
-     - Second and Fourth
+     - Second and Fifth
    * - Enqueue start, max(V, F_last), age below 3
      - Last finish tag against V
-     - 246,144
+     - B + 196,992
      - Section 3.5
    * - Least finish tag of the in-flight records
      - Finish tag against finish tag
-     - 180,185
-     - Second and Fourth
+     - B + 131,033
+     - Second and Fifth
    * - Insertion position in a row, order of two insertions into one row, insertion-target search
      - Finish tag against finish tag
-     - 311,090 + P
+     - 261,938 + P + B
      - Banded order below
 
 Every compare but the last meets two tags less than 2^18 apart, where the 19-bit modular compare is exact. The pair
@@ -358,7 +409,7 @@ of the floor compare formed from the separate bounds, a stored start tag 131,161
 tag 131,033 ahead, cannot occur, because by the sixth point such a finish tag lies at most 131,033 + P ahead of the
 start tag.
 
-Finish tags lie from 49,152 units behind V to 261,938 + P ahead, a range wider than 2^18. For example, an enqueue
+Finish tags lie from B units behind V to 261,938 + P ahead, a range wider than 2^18. For example, an enqueue
 of one byte takes V, and two grants land before it does, the first moving V by 128 units. The second winner is taken
 early and charged from the newer V. Its reinsertion then finishes 2 × 131,033 units after that V and 262,193 units
 after the finish tag of the enqueue. The insertion compares of finish tags therefore use a banded order. With b = (F[18:16] − V[18:16]) mod 8
@@ -366,7 +417,7 @@ for a finish tag F, a tag with b of 7, 0 or 1 lies less than 2^17 ahead of V, an
 2^17 or more ahead. When one tag of a pair falls in the first band and the other in the second, the first is the
 earlier. Every other pair is ordered by the modular compare. A pair 2^18 or more apart always has one tag less than
 2^16 ahead of V and the other at least 3 × 2^16 ahead, so the order is exact while every finish tag lies from 2^16
-behind V to less than 5 × 2^16 = 327,680 ahead of it.
+behind V to less than 5 × 2^16 = 327,680 ahead of it, which the limit on P keeps.
 
 The bounds assume that every last finish tag comes from a grant. A CTX_HIGH write to an idle flow (wfq_sched
 Interface, section 4) must keep the last finish tag between V − 246,144 and V + 130,905, or the next enqueue of that
@@ -383,16 +434,22 @@ The spans reached by the tag_wrap run of the testbench on the RTL of commit ac59
      - Bound
    * - Stored start tag behind V, six flows of share 1 beside one flow of R = 4,095
      - 131,575
-     - 180,185
+     - B + 131,033
    * - In-flight finish tag ahead of V
      - 131,033
      - 131,033
    * - Floor candidates of one grant
      - 131,319
-     - 180,185
+     - B + 131,033
    * - Finish tags of an insertion and a stored flow
      - 262,193
-     - 311,090 + P
+     - 261,938 + P + B
+
+In the same run on the RTL of commit c13cad8, a one-byte enqueue takes V in the slot of the grant of the only stored
+flow, whose frame of 16,383 bytes at R = 4,095 finishes 131,033 units ahead. In each of its three transfer cycles V
+ends 127 units past the enqueue's start tag, the advance of V + L for the granted frame. On the RTL before that
+commit the enqueue was not yet a floor candidate, V ended 131,033 units past its start tag and a flow at V was
+granted ahead of it.
 
 3.5 Idle aliasing
 -----------------
@@ -419,15 +476,17 @@ units. The age therefore gives the following guarantees.
   130,905 units ahead of V. F_last now lies behind V, and S = V is the result that max(V, F_last) would give without
   aliasing. This holds however long the flow has been idle, also after any number of wraps of V.
 * Age 0, 1 or 2 means that V has advanced by less than 3 × 2^16 = 196,608 units. When the flow went idle, F_last was
-  at least V − 49,536, because its frame was granted before V passed F_last by more than 49,152 units (section 3.4)
+  at least V − (B + 384), because its frame was granted before V passed F_last by more than B units (section 3.4)
   and at most three more grants of at most 128 units each came before the head status. With shares that sum to at
-  most 1 the lag is 128 units and the bound V − 512. F_last therefore lies between V − 196,608 − 49,536 = V − 246,144
-  and V + 130,905, inside the modular window of ±2^18, where the compare in max(V, F_last) is exact.
+  most 1 and no wait of the insertion the lag is 128 units and the bound V − 512. F_last therefore lies between
+  V − (B + 196,992) and V + 130,905. B is 49,152 while insertions land within 372 grants of taking V, which gives
+  V − 246,144, and at most 65,024 at the limit on P, which gives V − 262,016. Both lie inside the modular window of
+  ±2^18, where the compare in max(V, F_last) is exact.
 
 The age cannot tell a flow idle for at least 2 × 2^16 and less than 3 × 2^16 units of V, which may still have age 2,
 from a recently idle one. Such a flow keeps S = max(V, F_last). This is correct, because F_last then lies behind V
-and the compare, still inside the window, gives V. The window in use is V − 246,144 to V + 130,905, which leaves
-16,000 units to the 2^18 limit behind V.
+and the compare, still inside the window, gives V. The window in use reaches from V − 262,016 to V + 130,905 at the
+limit on P, which leaves 128 units to the 2^18 limit behind V.
 
 An enqueue that follows an empty head status of its flow waits for the status to be written, as section 3.2
 states. It then takes F_last from the pending register or from the context, with the age of the flow restarted.
@@ -1194,7 +1253,9 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        down one row place per round, then a split of a full sublist between full neighbours, with every grant and
        the VTIME readings checked. The tag spans of section 3.4: a start tag more than Δmax + 128 behind V, a finish
        tag Δmax ahead, and an enqueue overtaken by an early winner whose reinsertion finishes more than 2^18 after
-       it, tried at six credit offsets.
+       it, tried at six credit offsets. A one-byte enqueue, transferred in C2, C0 and C1, that takes V in the slot
+       of the grant of the only stored flow, with V read back after the grant and the enqueue granted ahead of a
+       flow at V and of a flow whose last finish tag is written through CTX_HIGH 130,905 units ahead of V.
    * - ``credits``
      - Credit counting, zero credits, saturation and overflow, grant backpressure with ``qm_gnt_ready`` low, and
        credits after reset.
@@ -1325,10 +1386,13 @@ rule can be broken. The specified figures stand, and each item stays open until 
      - About 75,000 instances
      - 86,601 synthesized cells at 48 entries and 110,040 placed instances after routing (R07). 88,997 synthesized
        cells on the RTL of commit ac59c4b (``make synth``), which adds the banded finish-tag compare of section 3.4.
+       89,225 synthesized cells on the RTL of commit c13cad8 (``make synth``), which adds the enqueue stages of the
+       tag unit to the pending candidate of section 3.3.
    * - Insertion wait, section 3.4
-     - An insertion lands within 513 grants of taking V, so that every compare stays exact
+     - An insertion lands within 496 grants of taking V, so that every compare stays exact
      - Found by reasoning. Section 4.5 gives three slots without contention, but no bound on the wait in the
-       insertion queue is derived, and no run measures the longest wait.
+       insertion queue is derived, and no run measures the longest wait. The limit of 496 grants comes from the lag
+       bound B of section 3.4, which counts the insertion's own lag behind V.
    * - Split beside a landing split, section 4.3
      - A full row splits only between full neighbours, or where both halves pair to 17 or more with them, so only a
        delete leaves a pair of 16 flows or fewer
