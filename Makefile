@@ -437,9 +437,13 @@ early: $(PLACED_DEF)
 bench:
 	signoff run signoff/wfq_sched.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
+# Each run writes its report; the target fails when any of the three does.
 model:
-	python3 model/row_model.py --entries 48
-	python3 model/row_model.py --entries 128
+	@status=0; \
+	python3 model/row_model.py --scaled || status=1; \
+	python3 model/row_model.py --entries 48 || status=1; \
+	python3 model/row_model.py --entries 128 || status=1; \
+	exit $$status
 
 # Picture of the final layout, for the README, with the wires hidden so that
 # the macros, the keep-out and the cell rows stay visible

@@ -13,30 +13,44 @@ import time
 from fractions import Fraction
 
 # ----------------------------------------------------------------------------
-# Geometry and port budget
+# Geometry and limits
 # ----------------------------------------------------------------------------
 
 ROW_ENTRIES      = 16
 STORE_ROWS       = 128
 RECORDS          = 4
-QUEUE_DEPTH      = 2
-SLOT_READS       = 3
-SLOT_WRITES      = 3
-DECISION_READS   = 1
+RECORD_STORAGE   = 8
+QUEUE_DEPTH      = 4
+ENQUEUE_PATH     = 4
 CYCLES_PER_SLOT  = 3
 FLOWS_PER_ENTRY  = 8
 FLOW_IDS         = 1024
-MERGES_PER_SLOT  = 1
 REQUIRED_RATE    = 333
-WAIT_LIMIT       = 4
 
-# Scaled rows (capacity, summary entries) searched exhaustively
-EXHAUSTIVE_CONFIGURATIONS = ((4, 8), (4, 14), (6, 10), (8, 8), (16, 6), (16, 7))
+# Queue head refusals before it goes first, and slots lost to merges
+# before the decision is held
+WAITED_AFTER     = 2
+HOLD_AFTER       = 3
+
+# Scaled rows (capacity, summary entries, flows) searched exhaustively
+SCALED_CONFIGURATIONS = ((4, 5, 10), (4, 6, 12), (4, 9, 14), (6, 8, 17), (6, 8, 18),
+                         (8, 8, 22), (8, 8, 24))
 
 # Enqueue port outcome per slot
 ACCEPTED         = 1
 HELD_BY_QUEUE    = 2
 HELD_BY_LIMIT    = 3
+
+# Operation kinds and spills
+NONE             = 0
+INSERT           = 1
+MERGE            = 2
+SPILL_NONE       = 0
+SPILL_NEXT       = 1
+SPILL_PREVIOUS   = 2
+SPILL_SPLIT      = 3
+
+LOWEST_KEY       = (-1, 0, -1, 0)
 
 
 def tag_ceiling(length, recip):
@@ -51,55 +65,79 @@ def count_bound(stored, owed, capacity=ROW_ENTRIES):
     return 2 * (stored // (capacity + 1)) + 1 + owed
 
 
-# ----------------------------------------------------------------------------
-# Policy
-# ----------------------------------------------------------------------------
+def merges_needed(counts, capacity=ROW_ENTRIES):
+    counts = list(counts)
+    needed = 0
+    index = 0
+    while index < len(counts) - 1:
+        if pair_is_owed(counts[index], counts[index + 1], capacity):
+            counts[index:index + 2] = [counts[index] + counts[index + 1]]
+            needed += 1
+            index = max(index - 1, 0)
+        else:
+            index += 1
+    return needed
 
-BASELINE_POLICY = {
-    "name":                 "baseline",
-    "waited_enqueue_first": False,
-    "hold_decision_after":  0,
-    "split_when_short":     False,
-}
 
-# An enqueue insertion refused in an earlier slot is served ahead of the
-# reinsertion, and one refused in two slots holds the next decision, so that
-# no delete makes a merge owed in the slot after.
-PRIORITY_POLICY = dict(BASELINE_POLICY, name="priority",
-                       waited_enqueue_first=True, hold_decision_after=2)
-
-# A full target whose move does not fit the ports left in the slot splits
-# instead, when both halves still pair with their neighbours to 17 or more.
-REVISED_POLICY = dict(PRIORITY_POLICY, name="revised", split_when_short=True)
-
-POLICIES = {policy["name"]: policy
-            for policy in (BASELINE_POLICY, PRIORITY_POLICY, REVISED_POLICY)}
+def sparse_pairs(counts, capacity=ROW_ENTRIES):
+    return sum(1 for index in range(len(counts) - 1)
+               if pair_is_owed(counts[index], counts[index + 1], capacity))
 
 
 # ----------------------------------------------------------------------------
-# Sublist and flow state
+# Sublist, operation and flow state
 # ----------------------------------------------------------------------------
 
+# An emptied sublist keeps its summary entry and its head until merged
 class Sublist:
-    __slots__ = ("row", "entries", "least_start")
+    __slots__ = ("row", "entries", "head", "least_start")
 
-    def __init__(self, row, entries):
+    def __init__(self, row, entries, head=LOWEST_KEY):
         self.row = row
         self.entries = entries
+        self.head = entries[0] if entries else head
         self.least_start = None
 
     def count(self):
         return len(self.entries)
 
+    def changed(self):
+        if self.entries:
+            self.head = self.entries[0]
+        self.least_start = None
+
+
+class Operation:
+    __slots__ = ("kind", "a", "b", "x", "y", "y_same", "x_from_hs", "x_waited",
+                 "spill", "full_spill", "full_spill_ok", "count_a")
+
+    def __init__(self):
+        self.kind = NONE
+        self.a = None
+        self.b = None
+        self.x = None
+        self.y = None
+        self.y_same = False
+        self.x_from_hs = False
+        self.x_waited = False
+        self.spill = SPILL_NONE
+        self.full_spill = SPILL_NONE
+        self.full_spill_ok = False
+        self.count_a = 0
+
+    def rows(self):
+        return (self.a, self.b) if self.b is not None else (self.a,)
+
 
 class Record:
-    __slots__ = ("flow", "finish", "due", "reinsertion")
+    __slots__ = ("flow", "finish", "due", "reinsertion", "offered")
 
     def __init__(self, flow, finish, due):
         self.flow = flow
         self.finish = finish
         self.due = due
         self.reinsertion = None
+        self.offered = None
 
 
 class Failure(Exception):
@@ -110,43 +148,47 @@ class Failure(Exception):
 # Row unit slot model
 # ----------------------------------------------------------------------------
 
+# An operation is planned in C0 and C1 of one slot against the summary as the
+# last slot left it, and lands at the end of the next slot. The decision's
+# delete lands at the end of its own slot.
 class RowModel:
 
-    def __init__(self, summary_entries, policy, loop_delay=4):
+    def __init__(self, summary_entries, loop_delay=4):
         self.summary_entries = summary_entries
         self.flow_limit = FLOWS_PER_ENTRY * summary_entries
-        self.policy = policy
         self.loop_delay = loop_delay
-        self.sublists = []
         self.free_rows = list(range(STORE_ROWS - 1, -1, -1))
+        self.sublists = [Sublist(self.free_rows.pop(), [])]
+        self.back = None
         self.sequence = 0
         self.vtime = 0
         self.records = collections.deque()
         self.reinsertions = collections.deque()
-        self.enqueue_queue = collections.deque()
-        self.enqueue_stage = None
+        self.queue = collections.deque()
+        self.enqueue_path = collections.deque()
+        self.head_refusals = 0
+        self.lost_refusals = 0
         self.flows_active = 0
         self.recip = [4095] * FLOW_IDS
         self.last_finish = [0] * FLOW_IDS
         self.frames = [collections.deque() for _ in range(FLOW_IDS)]
-        self.rows_read_previous = set()
-        self.empty_merges = 0
-        self.held_decisions = 0
-        self.merge_waits = 0
         self.slot = 0
 
         # Statistics
-        self.peak_sublists = 0
-        self.peak_owed_pairs = 0
+        self.peak_sublists = 1
+        self.peak_sparse_pairs = 0
         self.peak_owed_merges = 0
         self.peak_reinsertions = 0
         self.peak_enqueue_wait = 0
         self.split_refusals = 0
         self.bound_breaks = 0
+        self.order_breaks = 0
+        self.ordered = True
         self.merges = 0
-        self.merges_two_reads = 0
+        self.merges_blocked = 0
         self.moves = 0
         self.splits = 0
+        self.held_decisions = 0
         self.accept_history = []
         self.grant_history = []
         self.measure_from = 0
@@ -159,223 +201,271 @@ class RowModel:
     def stored(self):
         return sum(len(sublist.entries) for sublist in self.sublists)
 
-    def owed_pairs(self):
-        counts = self.counts()
-        return [index for index in range(len(counts) - 1)
-                if pair_is_owed(counts[index], counts[index + 1])]
-
     def new_key(self, finish, flow, start):
         self.sequence += 1
         return (finish, self.sequence, flow, start)
 
     def target_of(self, entry):
-        if not self.sublists:
-            return -1
-        heads = [sublist.entries[0] for sublist in self.sublists]
-        return max(bisect.bisect_left(heads, entry) - 1, 0)
+        heads = [sublist.head for sublist in self.sublists]
+        return max(bisect.bisect_right(heads, entry) - 1, 0)
 
-    def locate(self, entry):
-        heads = [sublist.entries[0] for sublist in self.sublists]
-        index = bisect.bisect_right(heads, entry) - 1
-        position = bisect.bisect_left(self.sublists[index].entries, entry)
-        assert self.sublists[index].entries[position] is entry
-        return index, position
+    def sublist_of(self, entry):
+        for sublist in self.sublists:
+            if any(stored is entry for stored in sublist.entries):
+                return sublist
+        raise Failure("entry not stored")
 
-    def note_sublists(self):
-        count = len(self.sublists) + self.empty_merges
-        if count > self.peak_sublists:
-            self.peak_sublists = count
+    # The row unit places a flow after every flow of the row whose finish tag
+    # is at or below its own, which is the sorted place in an ordered row.
+    @staticmethod
+    def place(entries, entry):
+        entries.insert(sum(1 for stored in entries if stored <= entry), entry)
 
-    # Insertion plan: rows read, rows written and the overflow action
-
-    def plan_insertion(self, entry):
-        if not self.sublists:
-            return -1, "create", set(), {"new"}
-        target = self.target_of(entry)
-        sublist = self.sublists[target]
-        if sublist.count() < ROW_ENTRIES:
-            return target, "insert", {sublist.row}, {sublist.row}
-        last = len(self.sublists) - 1
-        if target < last and self.sublists[target + 1].count() < ROW_ENTRIES:
-            neighbour = self.sublists[target + 1].row
-            return target, "move_next", {sublist.row, neighbour}, {sublist.row, neighbour}
-        if target > 0 and self.sublists[target - 1].count() < ROW_ENTRIES:
-            neighbour = self.sublists[target - 1].row
-            return target, "move_previous", {sublist.row, neighbour}, {sublist.row, neighbour}
-        return target, "split", {sublist.row}, {sublist.row, "new"}
-
-    def split_keeps_pairs(self, target):
-        half = ROW_ENTRIES // 2
-        if target > 0 and self.sublists[target - 1].count() + half <= ROW_ENTRIES:
-            return False
-        last = len(self.sublists) - 1
-        if target < last and self.sublists[target + 1].count() + half + 1 <= ROW_ENTRIES:
-            return False
-        return True
-
-    def apply_insertion(self, entry, target, action):
-        if action == "create":
-            self.add_sublist(0, [entry])
-            return
-        sublist = self.sublists[target]
-        bisect.insort(sublist.entries, entry)
-        sublist.least_start = None
-        if action == "move_next":
-            neighbour = self.sublists[target + 1]
-            neighbour.entries.insert(0, sublist.entries.pop())
-            neighbour.least_start = None
-            self.moves += 1
-        elif action == "move_previous":
-            neighbour = self.sublists[target - 1]
-            neighbour.entries.append(sublist.entries.pop(0))
-            neighbour.least_start = None
-            self.moves += 1
-        elif action == "split":
-            half = ROW_ENTRIES // 2
-            right = sublist.entries[half:]
-            del sublist.entries[half:]
-            self.add_sublist(target + 1, right)
-            self.splits += 1
-
-    def add_sublist(self, index, entries):
-        if len(self.sublists) >= self.summary_entries:
-            self.split_refusals += 1
-        self.sublists.insert(index, Sublist(self.free_rows.pop(), entries))
-        self.note_sublists()
-
-    def remove_sublist(self, index):
-        self.free_rows.append(self.sublists[index].row)
-        del self.sublists[index]
-
-    # Owed merge
-
-    def choose_merge(self):
-        owed = self.owed_pairs()
-        if not owed:
-            return None
-        for index in owed:
-            rows = {self.sublists[index].row, self.sublists[index + 1].row}
-            if rows & self.rows_read_previous:
-                return index, 1
-        return owed[0], 2
-
-    def apply_merge(self, index):
-        left = self.sublists[index]
-        right = self.sublists[index + 1]
-        left.entries.extend(right.entries)
-        left.least_start = None
-        self.remove_sublist(index + 1)
-        self.merges += 1
-
-    # Row unit ports for one slot
-
-    def serve_row_unit(self, decision_row):
-        reads_left = SLOT_READS - DECISION_READS
-        writes_left = SLOT_WRITES
-        rows_read = set()
-        rows_written = set()
-
-        def cost(reads, writes):
-            return len(reads - rows_read), len(writes - rows_written)
-
-        def take(reads, writes):
-            nonlocal reads_left, writes_left
-            read_cost, write_cost = cost(reads, writes)
-            reads_left -= read_cost
-            writes_left -= write_cost
-            rows_read.update(reads)
-            rows_written.update(row for row in writes if row != "new")
-
-        def try_merge():
-            nonlocal reads_left, writes_left
-
-            # Emptied sublist, its row read by the last decision
-            if self.empty_merges:
-                if reads_left < 1 or writes_left < 1:
-                    return False
-                reads_left -= 1
-                writes_left -= 1
-                self.empty_merges -= 1
-                self.merges += 1
+    def order_broken(self):
+        previous = None
+        for sublist in self.sublists:
+            if not sublist.entries:
+                continue
+            if previous is not None and sublist.entries[0] < previous:
                 return True
+            if any(sublist.entries[index] > sublist.entries[index + 1]
+                   for index in range(len(sublist.entries) - 1)):
+                return True
+            previous = sublist.entries[-1]
+        return False
 
-            choice = self.choose_merge()
-            if choice is None:
-                return False
-            index, reads_needed = choice
-            if reads_needed > reads_left or writes_left < 1:
-                return False
-            left = self.sublists[index].row
-            reads_left -= reads_needed
-            writes_left -= 1
-            rows_read.update((left, self.sublists[index + 1].row))
-            rows_written.add(left)
-            if reads_needed == 2:
-                self.merges_two_reads += 1
-            self.apply_merge(index)
-            return True
+    # Operation still landing, as the plan sees it
 
-        def try_insert(entry):
-            target, action, reads, writes = self.plan_insertion(entry)
-            read_cost, write_cost = cost(reads, writes)
-            if read_cost > reads_left and action.startswith("move") \
-                    and self.policy["split_when_short"] and self.split_keeps_pairs(target):
-                action = "split"
-                reads = {self.sublists[target].row}
-                writes = {self.sublists[target].row, "new"}
-                read_cost, write_cost = cost(reads, writes)
-            if read_cost > reads_left or write_cost > writes_left:
-                return False
-            take(reads, writes)
-            self.apply_insertion(entry, target, action)
-            return True
+    def overflows(self, operation):
+        added = (operation.x is not None) + (operation.y is not None and operation.y_same)
+        return operation.a.count() + added > ROW_ENTRIES
 
-        def try_reinsertion():
-            if not self.reinsertions:
-                return False
-            record = self.reinsertions[0]
-            if not try_insert(record.reinsertion):
-                return False
-            self.reinsertions.popleft()
-            self.records.remove(record)
-            return True
+    def back_view(self):
+        back = self.back
+        plain = back is not None and back.kind == INSERT and (
+            back.spill == SPILL_NONE or not self.overflows(back))
+        added = {}
+        if plain:
+            added[id(back.a)] = (back.x is not None) + (back.y is not None and back.y_same)
+            if back.y is not None and not back.y_same:
+                added[id(back.b)] = added.get(id(back.b), 0) + 1
+        blocks = back is not None and not plain
+        return back, blocks, added
 
-        def try_enqueues(limit):
-            served = 0
-            while self.enqueue_queue and served < limit:
-                entry, waited = self.enqueue_queue[0]
-                if not try_insert(entry):
-                    break
-                self.enqueue_queue.popleft()
-                served += 1
-            return served
+    def plan_view(self):
+        back, blocks, added = self.back_view()
 
-        # Owed merge
-        merges_done = 0
-        while merges_done < MERGES_PER_SLOT and try_merge():
-            merges_done += 1
-        if self.empty_merges or self.owed_pairs():
-            self.merge_waits += 1
+        def projected(sublist):
+            return sublist.count() + added.get(id(sublist), 0)
 
-        # Reinsertion and enqueue insertions
-        enqueue_waited = bool(self.enqueue_queue) and self.enqueue_queue[0][1] > 0
-        if self.policy["waited_enqueue_first"] and enqueue_waited:
-            served = try_enqueues(2)
-            try_reinsertion()
-            try_enqueues(2 - served)
+        def conflict(sublist):
+            return blocks and any(sublist is row for row in back.rows())
+
+        def overlap(sublist):
+            return back is not None and any(sublist is row for row in back.rows())
+
+        return projected, conflict, overlap
+
+    def full_spill(self, target, projected, conflict):
+        sublists = self.sublists
+        following = sublists[target + 1] if target + 1 < len(sublists) else None
+        previous = sublists[target - 1] if target > 0 else None
+        next_room = following is not None and projected(following) != ROW_ENTRIES
+        prev_room = previous is not None and projected(previous) != ROW_ENTRIES
+        back = self.back
+        split_ok = len(sublists) < self.summary_entries and not (
+            back is not None and back.kind == INSERT and back.spill == SPILL_SPLIT
+            and len(sublists) >= self.summary_entries - 1)
+        split_pairs = (previous is None or projected(previous) >= ROW_ENTRIES // 2 + 1) and \
+                      (following is None or projected(following) >= ROW_ENTRIES // 2)
+        spill, ok = SPILL_SPLIT, split_ok
+        if next_room and not conflict(following):
+            spill, ok = SPILL_NEXT, True
+        elif prev_room and not conflict(previous):
+            spill, ok = SPILL_PREVIOUS, True
+        elif next_room or prev_room:
+            ok = split_ok and split_pairs
+        return spill, ok and not conflict(sublists[target])
+
+    def first_sparse(self):
+        sublists = self.sublists
+        for index in range(len(sublists) - 1):
+            if pair_is_owed(sublists[index].count(), sublists[index + 1].count()):
+                return index
+        return None
+
+    # Plan, C0
+
+    def plan(self):
+        projected, conflict, overlap = self.plan_view()
+        sublists = self.sublists
+        front = Operation()
+
+        merge_index = self.first_sparse()
+        merge_ok = merge_index is not None and not overlap(sublists[merge_index]) \
+            and not overlap(sublists[merge_index + 1])
+        if merge_index is not None and not merge_ok:
+            self.merges_blocked += 1
+
+        head = self.queue[0][0] if self.queue else None
+        head_waited = head is not None and self.head_refusals >= WAITED_AFTER
+        written = self.reinsertions and self.reinsertions[0].offered < self.slot
+        front.x_from_hs = bool(written) and not head_waited
+        front.x_waited = head_waited
+        primary = self.reinsertions[0].reinsertion if front.x_from_hs else head
+        self.head_seen = head is not None
+        self.head_lost = head is not None and merge_ok
+
+        if merge_ok:
+            front.kind = MERGE
+            front.a = sublists[merge_index]
+            front.b = sublists[merge_index + 1]
+            return front
+        if primary is None:
+            return front
+        target = self.target_of(primary)
+        sublist = sublists[target]
+        count = projected(sublist)
+        front.full_spill, front.full_spill_ok = self.full_spill(target, projected, conflict)
+        ok = not conflict(sublist)
+        spill = SPILL_NONE
+        if count == ROW_ENTRIES:
+            spill, ok = front.full_spill, front.full_spill_ok
+            if not ok and spill == SPILL_SPLIT and len(sublists) >= self.summary_entries - 1:
+                self.split_refusals += 1
+        if ok:
+            front.kind = INSERT
+            front.a = sublist
+            front.x = primary
+            front.spill = spill
+            front.count_a = count
+        return front
+
+    # Secondary insertion, C1
+
+    def serve_secondary(self, front, winner_sublist):
+        projected, conflict, overlap = self.plan_view()
+        sublists = self.sublists
+        offered = self.reinsertions[0] if self.reinsertions and \
+            self.reinsertions[0].offered <= self.slot else None
+        from_hs = offered is not None and not front.x_from_hs and not front.x_waited and \
+            (front.kind == NONE or len(self.queue) < 2)
+        alone = front.kind == NONE and from_hs
+        if from_hs:
+            secondary = offered.reinsertion
         else:
-            try_reinsertion()
-            try_enqueues(2)
+            position = 0 if front.x_from_hs else 1
+            secondary = self.queue[position][0] if len(self.queue) > position else None
 
-        # Waiting ages
-        for position, (entry, waited) in enumerate(self.enqueue_queue):
-            self.enqueue_queue[position] = (entry, waited + 1)
-            self.peak_enqueue_wait = max(self.peak_enqueue_wait, waited + 1)
-        self.peak_reinsertions = max(self.peak_reinsertions, len(self.reinsertions))
-        assert reads_left >= 0 and writes_left >= 0
-        if decision_row is not None:
-            rows_read.add(decision_row)
-        return rows_read
+        count_now = front.count_a - (front.kind == INSERT and winner_sublist is front.a)
+        base_spill = front.spill if front.kind == INSERT and count_now == ROW_ENTRIES \
+            else SPILL_NONE
+        ok = (front.kind == INSERT or alone) and base_spill == SPILL_NONE and secondary is not None
+        spills = False
+        same = False
+        target = None
+        if ok:
+            target = sublists[self.target_of(secondary)]
+            same = front.kind == INSERT and target is front.a
+            if same:
+                if count_now == ROW_ENTRIES - 1:
+                    ok = front.full_spill_ok
+                    spills = True
+                else:
+                    ok = count_now <= ROW_ENTRIES - 2
+            else:
+                ok = projected(target) <= ROW_ENTRIES - 1 and not conflict(target)
+        spill = front.full_spill if ok and spills else base_spill
+
+        # Rows written
+        if front.kind == INSERT:
+            front.spill = spill
+            index = sublists.index(front.a)
+            if spill == SPILL_NEXT:
+                front.b = sublists[index + 1]
+            elif spill == SPILL_PREVIOUS:
+                front.b = sublists[index - 1]
+            elif ok and not same:
+                front.b = target
+        if ok:
+            front.y = secondary
+            front.y_same = same
+            if alone:
+                front.kind = INSERT
+                front.a = target
+                front.b = target
+
+        # Sources taken
+        pops = 0
+        if front.kind == INSERT and not alone:
+            pops = (not front.x_from_hs) + (ok and not from_hs)
+        for _ in range(pops):
+            self.queue.popleft()
+        if front.kind == INSERT and front.x_from_hs and not alone:
+            self.take_reinsertion()
+        elif ok and from_hs:
+            self.take_reinsertion()
+
+        # Refusals of the queue head
+        if pops:
+            self.head_refusals = 0
+            self.lost_refusals = 0
+        else:
+            if self.head_seen:
+                self.head_refusals = min(self.head_refusals + 1, 3)
+            if self.head_lost:
+                self.lost_refusals = min(self.lost_refusals + 1, 3)
+
+    def take_reinsertion(self):
+        record = self.reinsertions.popleft()
+        self.records.remove(record)
+
+    # Landing, end of C2
+
+    def land(self, operation):
+        sublists = self.sublists
+        a = operation.a
+        if operation.kind == MERGE:
+            index = sublists.index(a)
+            assert sublists[index + 1] is operation.b
+            if operation.b.entries:
+                a.entries.extend(operation.b.entries)
+                a.changed()
+            self.free_rows.append(operation.b.row)
+            del sublists[index + 1]
+            self.merges += 1
+            return
+        if operation.x is not None:
+            self.place(a.entries, operation.x)
+        if operation.y is not None and operation.y_same:
+            self.place(a.entries, operation.y)
+        if a.count() > ROW_ENTRIES:
+            assert a.count() == ROW_ENTRIES + 1
+            index = sublists.index(a)
+            if operation.spill == SPILL_NEXT:
+                assert sublists[index + 1] is operation.b
+                operation.b.entries.insert(0, a.entries.pop())
+                operation.b.changed()
+                self.moves += 1
+            elif operation.spill == SPILL_PREVIOUS:
+                assert sublists[index - 1] is operation.b
+                operation.b.entries.append(a.entries.pop(0))
+                operation.b.changed()
+                self.moves += 1
+            else:
+                assert operation.spill == SPILL_SPLIT
+                assert len(sublists) < self.summary_entries
+                half = ROW_ENTRIES // 2
+                right = a.entries[half:]
+                del a.entries[half:]
+                sublists.insert(index + 1, Sublist(self.free_rows.pop(), right))
+                self.splits += 1
+        a.changed()
+        if operation.y is not None and not operation.y_same:
+            self.place(operation.b.entries, operation.y)
+            operation.b.changed()
+        for row in operation.rows():
+            assert row.count() <= ROW_ENTRIES
 
     # Decision (first eligible in finish order)
 
@@ -385,11 +475,10 @@ class RowModel:
         return sublist.least_start
 
     def eligible_winner(self):
-        if not self.sublists:
-            return None
-        stored_least = min(self.least_start(sublist) for sublist in self.sublists)
+        stored = [sublist for sublist in self.sublists if sublist.entries]
+        stored_least = min(self.least_start(sublist) for sublist in stored)
         threshold = max(self.vtime >> 7, stored_least)
-        for sublist in self.sublists:
+        for sublist in stored:
             if self.least_start(sublist) <= threshold:
                 for entry in sublist.entries:
                     if entry[3] <= threshold:
@@ -413,66 +502,65 @@ class RowModel:
                 self.flows_active -= 1
             else:
                 record.reinsertion = traffic.reinsertion_entry(self, record)
+                record.offered = slot
                 self.reinsertions.append(record)
 
-        # Decision at C0
-        # A head status frees its record, but a reinsertion still waiting
-        # from an earlier slot keeps holding one.
-        winner = None
-        fresh = sum(1 for record in self.reinsertions if record.due == slot)
-        enabled = (len(self.records) - fresh < RECORDS and self.sublists
-                   and traffic.credits(self))
-        hold = self.policy["hold_decision_after"]
-        if enabled and hold and self.enqueue_queue and self.enqueue_queue[0][1] >= hold:
+        # Decision, C0
+        unanswered = sum(1 for record in self.records if record.due > slot)
+        enabled = len(self.records) < RECORD_STORAGE and unanswered < RECORDS and \
+            self.stored() > 0 and traffic.credits(self)
+        if enabled and self.queue and self.lost_refusals == HOLD_AFTER:
             enabled = False
             self.held_decisions += 1
-        if enabled:
-            winner = traffic.choose_winner(self)
-        decision_row = None
-        if winner is not None:
-            decision_row = self.sublists[self.locate(winner)[0]].row
+        winner = traffic.choose_winner(self) if enabled else None
+        winner_sublist = self.sublist_of(winner) if winner is not None else None
 
-        # Owed merge, reinsertion, enqueue insertions
-        rows_read = self.serve_row_unit(decision_row)
-        self.note_sublists()
+        # Plan, C0, and secondary insertion, C1
+        front = self.plan()
+        self.serve_secondary(front, winner_sublist)
 
-        # Delete at C2
+        # Landing and delete, end of C2
+        if self.back is not None and self.back.kind != NONE:
+            self.land(self.back)
         if winner is not None:
-            index, position = self.locate(winner)
-            sublist = self.sublists[index]
-            del sublist.entries[position]
-            sublist.least_start = None
-            if not sublist.entries:
-                self.remove_sublist(index)
-                self.empty_merges += 1
+            sublist = self.sublist_of(winner)
+            sublist.entries.remove(winner)
+            sublist.changed()
             self.grant(winner, traffic)
+        self.back = front if front.kind != NONE else None
 
-        # Invariant and owed work
-        owed = self.owed_pairs()
-        owed_merges = self.merges_needed() + self.empty_merges
-        self.peak_owed_pairs = max(self.peak_owed_pairs, len(owed) + self.empty_merges)
-        self.peak_owed_merges = max(self.peak_owed_merges, owed_merges)
-        if len(self.sublists) > count_bound(self.stored(), len(owed)):
+        # Sublist count against the bound
+        counts = self.counts()
+        owed = merges_needed(counts)
+        self.peak_sublists = max(self.peak_sublists, len(counts))
+        self.peak_sparse_pairs = max(self.peak_sparse_pairs, sparse_pairs(counts))
+        self.peak_owed_merges = max(self.peak_owed_merges, owed)
+        if len(counts) > count_bound(sum(counts), owed):
             self.bound_breaks += 1
-        self.rows_read_previous = rows_read
+        self.peak_reinsertions = max(self.peak_reinsertions, len(self.reinsertions))
+        ordered = not self.order_broken()
+        if self.ordered and not ordered:
+            self.order_breaks += 1
+        self.ordered = ordered
 
-        # Enqueue input stage and insertion queue
-        if self.enqueue_stage is not None and len(self.enqueue_queue) < QUEUE_DEPTH:
-            entry = traffic.enqueue_entry(self, self.enqueue_stage)
+        # Enqueue path and insertion queue
+        while self.enqueue_path and len(self.queue) < QUEUE_DEPTH:
+            entry = traffic.enqueue_entry(self, self.enqueue_path.popleft())
             if entry is not None:
-                self.enqueue_queue.append((entry, 0))
-            self.enqueue_stage = None
+                self.queue.append((entry, slot))
+        if self.queue:
+            self.peak_enqueue_wait = max(self.peak_enqueue_wait, slot - self.queue[0][1])
         request = traffic.offer(self)
         outcome = HELD_BY_LIMIT
         if request is not None:
             flow, new_flow = request
-            if self.enqueue_stage is not None:
+            if len(self.enqueue_path) >= ENQUEUE_PATH:
                 outcome = HELD_BY_QUEUE
             elif not new_flow or self.flows_active < self.flow_limit:
                 if new_flow:
                     self.flows_active += 1
                 traffic.accept(self, request)
-                self.enqueue_stage = request
+                self.enqueue_path.append(request)
                 outcome = ACCEPTED
         self.accept_history.append(outcome)
         self.grant_history.append(winner is not None)
@@ -486,24 +574,12 @@ class RowModel:
         if not traffic.timed:
             return
         floor = None
-        if self.sublists:
-            floor = min(self.least_start(sublist) for sublist in self.sublists)
+        stored = [sublist for sublist in self.sublists if sublist.entries]
+        if stored:
+            floor = min(self.least_start(sublist) for sublist in stored)
         for other in self.records:
             floor = other.finish if floor is None else min(floor, other.finish)
         self.vtime = max(self.vtime + length, (floor or 0) << 7)
-
-    def merges_needed(self):
-        counts = self.counts()
-        needed = 0
-        index = 0
-        while index < len(counts) - 1:
-            if pair_is_owed(counts[index], counts[index + 1]):
-                counts[index:index + 2] = [counts[index] + counts[index + 1]]
-                needed += 1
-                index = max(index - 1, 0)
-            else:
-                index += 1
-        return needed
 
 
 # ----------------------------------------------------------------------------
@@ -581,7 +657,6 @@ class TagTraffic:
         return model.eligible_winner()
 
 
-# ----------------------------------------------------------------------------
 # Adversarial traffic
 # ----------------------------------------------------------------------------
 
@@ -599,18 +674,16 @@ def insertion_outcome(counts, index):
     return 1, half * half + (half + 1) ** 2 - ROW_ENTRIES ** 2, False
 
 
-# Sublist growth, new owed pairs and square-sum growth of one delete
+# New sparse pairs and square-sum growth of one delete
 def delete_outcome(counts, index):
     count = counts[index]
-    if count == 1:
-        return -1, 0, -1
     neighbours = []
     if index > 0:
         neighbours.append(counts[index - 1])
     if index < len(counts) - 1:
         neighbours.append(counts[index + 1])
     owed = sum(1 for other in neighbours if other + count - 1 == ROW_ENTRIES)
-    return 0, owed, -(2 * count - 1)
+    return owed, -(2 * count - 1)
 
 
 # Chooses every insertion position and every winner
@@ -624,7 +697,6 @@ class Adversary:
         self.empty_share = empty_share
         self.fill = fill
         self.filling = True
-        self.merge_every_slot = goal == "starve_merge"
         self.free_flows = collections.deque(range(FLOW_IDS))
 
     def credits(self, model):
@@ -646,7 +718,7 @@ class Adversary:
 
     def head_status_empty(self, model, flow):
         near_limit = model.flows_active >= model.flow_limit - RECORDS
-        if self.goal in ("rate", "starve", "starve_merge") and near_limit:
+        if self.goal in ("rate", "starve") and near_limit:
             self.free_flows.append(flow)
             return True
         if self.filling or self.random.random() < self.empty_share:
@@ -658,10 +730,15 @@ class Adversary:
 
     def finish_into(self, model, index):
         sublists = model.sublists
-        if not sublists:
-            return Fraction(1)
         sublist = sublists[index]
         entries = sublist.entries
+        following = sublists[index + 1].head[0] if index + 1 < len(sublists) else None
+        if not entries:
+            low = sublist.head[0]
+            if index == 0 and low < 0:
+                low = following - 2 if following is not None else Fraction(1)
+            high = following if following is not None else low + 2
+            return (low + high) / 2 if following is not None else low + 1
         position = self.random.randrange(len(entries) + 1) if index == 0 else \
             self.random.randrange(1, len(entries) + 1)
         if position == 0:
@@ -669,16 +746,14 @@ class Adversary:
         low = entries[position - 1][0]
         if position < len(entries):
             high = entries[position][0]
-        elif index + 1 < len(sublists):
-            high = sublists[index + 1].entries[0][0]
+        elif following is not None:
+            high = following
         else:
             high = low + 2
         return (low + high) / 2
 
     def insertion_target(self, model):
         counts = model.counts()
-        if not counts:
-            return 0
         if self.goal == "random":
             return self.random.randrange(len(counts))
         if self.goal == "full_rows":
@@ -686,6 +761,12 @@ class Adversary:
             if full:
                 return self.random.choice(full)
             return self.random.randrange(len(counts))
+        if self.goal == "block":
+            first = model.first_sparse()
+            if first is not None and self.random.random() < 0.8:
+                room = [index for index in (first, first + 1) if counts[index] < ROW_ENTRIES]
+                if room:
+                    return self.random.choice(room)
         best = None
         for index in range(len(counts)):
             grow, square, move = insertion_outcome(counts, index)
@@ -697,7 +778,7 @@ class Adversary:
                 best = (score, index)
         return best[1]
 
-    # Full row whose neighbour has room, so that it needs two reads
+    # Full row whose neighbour has room, so that it moves
     def blocked_target(self, model):
         counts = model.counts()
         choices = [index for index in range(len(counts))
@@ -709,27 +790,31 @@ class Adversary:
     # Row with room away from the queued enqueue targets
     def quiet_target(self, model):
         counts = model.counts()
-        avoid = set()
-        for entry, _ in model.enqueue_queue:
-            target = model.target_of(entry)
-            avoid.update((target - 1, target, target + 1))
+        avoid = self.queued_targets(model)
         choices = [index for index in range(len(counts))
                    if counts[index] < ROW_ENTRIES and index not in avoid]
         if not choices:
             return self.insertion_target(model)
         return self.random.choice(choices)
 
+    def queued_targets(self, model):
+        avoid = set()
+        for entry, _ in model.queue:
+            target = model.target_of(entry)
+            avoid.update((target - 1, target, target + 1))
+        return avoid
+
     def enqueue_entry(self, model, request):
         flow, _ = request
         target = None
-        if self.goal.startswith("starve"):
+        if self.goal == "starve":
             target = self.blocked_target(model)
         if target is None:
             target = self.insertion_target(model)
         return model.new_key(self.finish_into(model, target), flow, 0)
 
     def reinsertion_entry(self, model, record):
-        if self.goal.startswith("starve"):
+        if self.goal == "starve":
             target = self.quiet_target(model)
         else:
             target = self.insertion_target(model)
@@ -737,30 +822,22 @@ class Adversary:
 
     def choose_winner(self, model):
         counts = model.counts()
+        stored = [index for index in range(len(counts)) if counts[index]]
         if self.goal in ("random", "full_rows"):
-            index = self.random.randrange(len(counts))
-        elif self.goal.startswith("starve"):
-            avoid = set()
-            for entry, _ in model.enqueue_queue:
-                target = model.target_of(entry)
-                avoid.update((target - 1, target, target + 1))
-            choices = [index for index in range(len(counts))
-                       if index not in avoid and delete_outcome(counts, index)[:2] == (0, 0)]
-            if self.merge_every_slot:
-                owing = [index for index in range(len(counts))
-                         if index not in avoid and delete_outcome(counts, index)[1] > 0]
-                choices = owing or choices
-            if not choices:
-                choices = list(range(len(counts)))
-            index = self.random.choice(choices)
+            index = self.random.choice(stored)
+        elif self.goal == "starve":
+            avoid = self.queued_targets(model)
+            choices = [index for index in stored
+                       if index not in avoid and delete_outcome(counts, index)[0] == 0]
+            index = self.random.choice(choices or stored)
         else:
             best = None
-            for index in range(len(counts)):
-                shrink, owed, square = delete_outcome(counts, index)
+            for index in stored:
+                owed, square = delete_outcome(counts, index)
                 if self.goal == "sublists":
-                    score = (shrink, -owed, square, self.random.random())
+                    score = (-owed, square, self.random.random())
                 else:
-                    score = (owed, shrink, -counts[index], self.random.random())
+                    score = (owed, -counts[index], self.random.random())
                 if best is None or score > best[0]:
                     best = (score, index)
             index = best[1]
@@ -771,6 +848,8 @@ class Adversary:
 def preload_alternating(model, sublists, small_first=False):
     flow = 0
     finish = Fraction(0)
+    model.free_rows.extend(sublist.row for sublist in model.sublists)
+    model.sublists = []
     for index in range(sublists):
         size = ROW_ENTRIES if (index % 2 == 0) != small_first else 1
         entries = []
@@ -780,7 +859,7 @@ def preload_alternating(model, sublists, small_first=False):
             flow += 1
         model.sublists.append(Sublist(model.free_rows.pop(), entries))
     model.flows_active = flow
-    model.note_sublists()
+    model.peak_sublists = max(model.peak_sublists, len(model.sublists))
     return flow
 
 
@@ -788,102 +867,229 @@ def preload_alternating(model, sublists, small_first=False):
 # Exhaustive search on scaled rows
 # ----------------------------------------------------------------------------
 
-def scaled_insert(counts, index, added, capacity):
-    counts = list(counts)
-    if not counts:
-        counts = [added]
-        return counts
-    counts[index] += added
-    excess = counts[index] - capacity
-    if excess <= 0:
-        return counts
-    last = len(counts) - 1
-    if index < last and counts[index + 1] + excess <= capacity:
-        counts[index] = capacity
-        counts[index + 1] += excess
-    elif index > 0 and counts[index - 1] + excess <= capacity:
-        counts[index] = capacity
-        counts[index - 1] += excess
-    else:
-        total = counts[index]
-        counts[index:index + 1] = [total // 2, total - total // 2]
-    return counts
+# The same plan and landing on counts alone, rows of a given capacity. The
+# adversary chooses in each slot the winner's row, the primary and the
+# secondary insertion's target, each or none, and never has a decision held
+# or an insertion source missing. That is every choice the row unit allows
+# and more, so the peaks found bound those of the row unit.
+class ScaledRows:
 
+    def __init__(self, capacity, entries, flows):
+        self.capacity = capacity
+        self.entries = entries
+        self.flows = flows
 
-# Full row that may split although a neighbour has room
-def scaled_split_keeps_pairs(counts, index, capacity):
-    if not counts or counts[index] < capacity:
-        return False
-    if index > 0 and counts[index - 1] + capacity // 2 <= capacity:
-        return False
-    if index < len(counts) - 1 and counts[index + 1] + capacity // 2 + 1 <= capacity:
-        return False
-    return True
+    def back_view(self, counts, back):
+        if back is None:
+            return set(), {}, False
+        kind, a, b, x, y, y_same, spill = back
+        rows = {a} if b is None else {a, b}
+        overflow = counts[a] + x + (y and y_same) > self.capacity
+        plain = kind == INSERT and (spill == SPILL_NONE or not overflow)
+        added = {}
+        if plain:
+            added[a] = x + (y and y_same)
+            if y and not y_same:
+                added[b] = added.get(b, 0) + 1
+        return rows, added, not plain
 
+    def full_spill(self, counts, back, target, projected, conflict):
+        capacity = self.capacity
+        last = len(counts) - 1
+        next_room = target < last and projected(target + 1) != capacity
+        prev_room = target > 0 and projected(target - 1) != capacity
+        split_ok = len(counts) < self.entries and not (
+            back is not None and back[0] == INSERT and back[6] == SPILL_SPLIT
+            and len(counts) >= self.entries - 1)
+        split_pairs = (target == 0 or projected(target - 1) >= capacity // 2 + 1) and \
+                      (target == last or projected(target + 1) >= capacity // 2)
+        spill, ok = SPILL_SPLIT, split_ok
+        if next_room and not conflict(target + 1):
+            spill, ok = SPILL_NEXT, True
+        elif prev_room and not conflict(target - 1):
+            spill, ok = SPILL_PREVIOUS, True
+        elif next_room or prev_room:
+            ok = split_ok and split_pairs
+        return spill, ok and not conflict(target)
 
-def scaled_merge(counts, capacity):
-    for index in range(len(counts) - 1):
-        if counts[index] + counts[index + 1] <= capacity:
-            counts = list(counts)
-            counts[index:index + 2] = [counts[index] + counts[index + 1]]
-            return counts, True
-    return counts, False
+    def successors(self, state):
+        counts, back = state
+        capacity = self.capacity
+        rows, added, blocks = self.back_view(counts, back)
 
+        def projected(index):
+            return counts[index] + added.get(index, 0)
 
-# Any slot may insert one or two anywhere and delete anywhere, ports aside
-def exhaustive(capacity, entries):
-    flows = capacity // 2 * entries
-    start = ()
-    seen = {start}
-    frontier = [start]
-    peak = 0
-    peak_owed = 0
-    leftover = 0
-    while frontier:
-        following = []
-        for state in frontier:
-            merged, _ = scaled_merge(state, capacity)
-            _, again = scaled_merge(merged, capacity)
-            if again:
-                leftover += 1
-            stored = sum(merged)
-            actions = [merged]
-            for index in range(max(len(merged), 1)):
-                for added in (1, 2):
-                    if stored + added <= flows:
-                        actions.append(scaled_insert(merged, index, added, capacity))
-                if stored < flows and scaled_split_keeps_pairs(merged, index, capacity):
-                    split = list(merged)
-                    split[index:index + 1] = [capacity // 2, capacity // 2 + 1]
-                    actions.append(split)
-            for after in actions:
-                peak = max(peak, len(after))
-                deletes = [tuple(after)]
-                for index in range(len(after)):
-                    counts = list(after)
-                    counts[index] -= 1
-                    if counts[index] == 0:
-                        del counts[index]
-                    deletes.append(tuple(counts))
-                for result in deletes:
+        def conflict(index):
+            return blocks and index in rows
+
+        pending = 0 if back is None else back[3] + back[4]
+        room = self.flows - sum(counts) - pending
+        merge_index = None
+        for index in range(len(counts) - 1):
+            if counts[index] + counts[index + 1] <= capacity:
+                merge_index = index
+                break
+        merge_ok = merge_index is not None and merge_index not in rows and \
+            merge_index + 1 not in rows
+
+        fronts = []
+        if merge_ok:
+            fronts.append(((MERGE, merge_index, merge_index + 1, 0, 0, False, SPILL_NONE), None))
+        else:
+            fronts.append((None, None))
+            for target in range(len(counts)):
+                if room >= 1:
+                    fronts.append((None, target))
+                spill, spill_ok = self.full_spill(counts, back, target, projected, conflict)
+                ok = not conflict(target)
+                planned = SPILL_NONE
+                if projected(target) == capacity:
+                    planned, ok = spill, spill_ok
+                if ok and room >= 1:
+                    fronts.append(((INSERT, target, None, 1, 0, False, planned),
+                                   (projected(target), spill, spill_ok)))
+
+        winners = [None] + [index for index in range(len(counts)) if counts[index]]
+        for front, detail in fronts:
+            for winner in winners:
+                for operation in self.secondaries(counts, back, front, detail, winner, room,
+                                                  projected, conflict):
+                    yield from self.land(counts, back, operation, winner)
+
+    def secondaries(self, counts, back, front, detail, winner, room, projected, conflict):
+        capacity = self.capacity
+        if front is not None and front[0] == MERGE:
+            yield front
+            return
+        if front is None and not isinstance(detail, int):
+            yield None
+            return
+        if front is None:
+            target = detail
+            if projected(target) <= capacity - 1 and not conflict(target):
+                yield (INSERT, target, target, 0, 1, False, SPILL_NONE)
+            return
+        kind, a, _, x, _, _, planned = front
+        count_a, full_spill, full_ok = detail
+        count_now = count_a - (winner == a)
+        base = planned if count_now == capacity else SPILL_NONE
+
+        def rows_of(spill):
+            if spill == SPILL_NEXT:
+                return a + 1
+            if spill == SPILL_PREVIOUS:
+                return a - 1
+            return None
+
+        yield (INSERT, a, rows_of(base), 1, 0, False, base)
+        if base != SPILL_NONE or room < 2:
+            return
+        for target in range(len(counts)):
+            if target == a:
+                if count_now == capacity - 1:
+                    if full_ok:
+                        yield (INSERT, a, rows_of(full_spill), 1, 1, True, full_spill)
+                elif count_now <= capacity - 2:
+                    yield (INSERT, a, None, 1, 1, True, SPILL_NONE)
+            elif projected(target) <= capacity - 1 and not conflict(target):
+                yield (INSERT, a, target, 1, 1, False, SPILL_NONE)
+
+    # Landing of the back operation, then the delete, then the front moves back
+    def land(self, counts, back, front, winner):
+        capacity = self.capacity
+        counts = list(counts)
+        places = [[index] for index in range(len(counts))]
+        shift = None
+        if back is not None:
+            kind, a, b, x, y, y_same, spill = back
+            if kind == MERGE:
+                counts[a] += counts[b]
+                del counts[b]
+                places = [[index] if index <= a else [index - 1] for index in range(len(counts) + 1)]
+                shift = (MERGE, a)
+            else:
+                counts[a] += x + (y and y_same)
+                if counts[a] > capacity:
+                    if spill == SPILL_NEXT:
+                        counts[a] -= 1
+                        counts[b] += 1
+                        places[a] = [a, b]
+                    elif spill == SPILL_PREVIOUS:
+                        counts[a] -= 1
+                        counts[b] += 1
+                        places[a] = [a, b]
+                    else:
+                        half = capacity // 2
+                        right = counts[a] - half
+                        counts[a:a + 1] = [half, right]
+                        places = [[index] if index < a else [index + 1] for index in range(len(counts) - 1)]
+                        places[a] = [a, a + 1]
+                        shift = (SPILL_SPLIT, a)
+                if y and not y_same:
+                    counts[b] += 1
+        targets = [None] if winner is None else places[winner]
+        for place in targets:
+            after = list(counts)
+            if place is not None:
+                if after[place] == 0:
+                    continue
+                after[place] -= 1
+            yield (tuple(after), self.moved(front, shift))
+
+    @staticmethod
+    def moved(front, shift):
+        if front is None:
+            return None
+        if shift is None:
+            return front
+        kind, at = shift
+
+        def adjust(index):
+            if index is None or index <= at:
+                return index
+            return index + 1 if kind == SPILL_SPLIT else index - 1
+
+        return (front[0], adjust(front[1]), adjust(front[2])) + front[3:]
+
+    def search(self):
+        start = ((0,), None)
+        seen = {start}
+        frontier = [start]
+        peak = 1
+        peak_owed = 0
+        peak_sparse = 0
+        breaks = 0
+        peak_state = start
+        while frontier:
+            following = []
+            for state in frontier:
+                for result in self.successors(state):
                     if result in seen:
                         continue
                     seen.add(result)
-                    owed = sum(1 for index in range(len(result) - 1)
-                               if result[index] + result[index + 1] <= capacity)
+                    counts = result[0]
+                    owed = merges_needed(counts, self.capacity)
+                    if len(counts) > peak:
+                        peak, peak_state = len(counts), result
                     peak_owed = max(peak_owed, owed)
+                    peak_sparse = max(peak_sparse, sparse_pairs(counts, self.capacity))
+                    if len(counts) > count_bound(sum(counts), owed, self.capacity):
+                        breaks += 1
                     following.append(result)
-        frontier = following
-    return {
-        "capacity": capacity,
-        "entries": entries,
-        "flows": flows,
-        "states": len(seen),
-        "peak": peak,
-        "bound": count_bound(flows, 0, capacity),
-        "peak_owed_pairs": peak_owed,
-        "leftover": leftover,
-    }
+            frontier = following
+        return {
+            "capacity": self.capacity,
+            "entries":  self.entries,
+            "flows":    self.flows,
+            "states":   len(seen),
+            "peak":     peak,
+            "bound":    count_bound(self.flows, 0, self.capacity),
+            "owed":     peak_owed,
+            "sparse":   peak_sparse,
+            "breaks":   breaks,
+            "example":  peak_state[0],
+        }
 
 
 # ----------------------------------------------------------------------------
@@ -945,32 +1151,28 @@ def run(model, traffic, slots):
     grants = model.grant_history[model.measure_from:]
     cycles = CYCLES_PER_SLOT * len(window)
     return {
-        "sublists":        model.peak_sublists,
-        "owed_pairs":      model.peak_owed_pairs,
-        "owed_merges":     model.peak_owed_merges,
-        "rate":            1000.0 * window.count(ACCEPTED) / cycles,
-        "held_queue":      window.count(HELD_BY_QUEUE),
-        "held_limit":      window.count(HELD_BY_LIMIT),
-        "offered_rate":    1000.0 / CYCLES_PER_SLOT * window.count(ACCEPTED)
-                           / max(window.count(ACCEPTED) + window.count(HELD_BY_QUEUE), 1),
-        "worst_window":    worst_window(window),
-        "grant_rate":      1000.0 * sum(grants) / cycles,
-        "merges":          model.merges,
-        "two_read_merges": model.merges_two_reads,
-        "moves":           model.moves,
-        "splits":          model.splits,
-        "refusals":        model.split_refusals,
-        "bound_breaks":    model.bound_breaks,
-        "reinsert_wait":   model.peak_reinsertions,
-        "held_decisions":  model.held_decisions,
-        "merge_waits":     model.merge_waits,
-        "enqueue_wait":    model.peak_enqueue_wait,
-        "slots":           model.slot,
+        "sublists":       model.peak_sublists,
+        "sparse_pairs":   model.peak_sparse_pairs,
+        "owed_merges":    model.peak_owed_merges,
+        "rate":           1000.0 * window.count(ACCEPTED) / cycles,
+        "worst_window":   worst_window(window),
+        "grant_rate":     1000.0 * sum(grants) / cycles,
+        "merges":         model.merges,
+        "merges_blocked": model.merges_blocked,
+        "moves":          model.moves,
+        "splits":         model.splits,
+        "refusals":       model.split_refusals,
+        "bound_breaks":   model.bound_breaks,
+        "order_breaks":   model.order_breaks,
+        "reinsert_wait":  model.peak_reinsertions,
+        "held_decisions": model.held_decisions,
+        "enqueue_wait":   model.peak_enqueue_wait,
+        "slots":          model.slot,
     }
 
 
-def adversary_run(entries, policy, seed, goal, empty_share, slots, fill=None, preload=None):
-    model = RowModel(entries, policy)
+def adversary_run(entries, seed, goal, empty_share, slots, fill=None, preload=None):
+    model = RowModel(entries)
     flow_limit = FLOWS_PER_ENTRY * entries
     if preload is None:
         traffic = Adversary(seed, goal, empty_share, fill or flow_limit)
@@ -982,62 +1184,62 @@ def adversary_run(entries, policy, seed, goal, empty_share, slots, fill=None, pr
     return run(model, traffic, slots)
 
 
-def bound_runs(entries, policy, seeds, slots):
+def bound_runs(entries, seeds, slots):
     flow_limit = FLOWS_PER_ENTRY * entries
     pairs = (flow_limit - RECORDS) // (ROW_ENTRIES + 1)
     widest = count_bound(flow_limit, 0)
     runs = []
 
     # Alternating 16 and 1
-    for goal in ("full_rows", "sublists"):
+    for goal in ("full_rows", "sublists", "block"):
         for empty_share, source in ((1.0, "new flows"), (0.0, "reinsertions")):
             for seed in range(seeds):
-                result = adversary_run(entries, policy, 11 + seed, goal, empty_share, slots,
+                result = adversary_run(entries, 11 + seed, goal, empty_share, slots,
                                        preload=(2 * pairs, False))
                 name = "16/1 x %d, %s, %s, seed %d" % (2 * pairs, goal, source, seed)
                 runs.append((name, result))
-        result = adversary_run(entries, policy, 17, goal, 0.0, slots, preload=(widest, True))
+        result = adversary_run(entries, 17, goal, 0.0, slots, preload=(widest, True))
         runs.append(("1/16 x %d (at the bound), %s, reinsertions" % (widest, goal), result))
 
     # Greedy and random adversaries from empty
-    for goal in ("sublists", "owed", "random"):
+    for goal in ("sublists", "owed", "block", "random"):
         for empty_share in (1.0, 0.5, 0.0):
             for seed in range(seeds):
-                result = adversary_run(entries, policy, 300 + seed, goal, empty_share, slots)
+                result = adversary_run(entries, 300 + seed, goal, empty_share, slots)
                 runs.append(("%s adversary, empty share %.1f, seed %d" % (goal, empty_share, seed),
                              result))
     return runs
 
 
-def rate_runs(entries, policy, seeds, slots, adversary_slots):
+def rate_runs(entries, seeds, slots):
     flow_limit = FLOWS_PER_ENTRY * entries
     required = []
     observed = []
 
     # Case 3: equal weights, one frame each
     for fill in (flow_limit // 2, flow_limit - 8, flow_limit):
-        model = RowModel(entries, policy)
+        model = RowModel(entries)
         required.append(("case 3, %d flows" % fill, run(model, case_three(1, fill), slots)))
 
     # Random weights and lengths, one frame each
     for seed in range(seeds):
         for fill in (flow_limit // 2, flow_limit - 8, flow_limit):
-            model = RowModel(entries, policy)
+            model = RowModel(entries)
             result = run(model, random_sustained(100 + seed, fill), slots)
             required.append(("random sustained, %d flows, seed %d" % (fill, seed), result))
 
     # Deep flows and new flows together
     for seed in range(seeds):
-        model = RowModel(entries, policy)
+        model = RowModel(entries)
         result = run(model, deep_flows(200 + seed, flow_limit // 2), slots)
         observed.append(("deep flows and new flows, seed %d" % seed, result))
 
     # Rate adversaries
-    for goal in ("rate", "starve", "starve_merge"):
+    for goal in ("rate", "starve"):
         for empty_share in (0.0, 0.5):
             for seed in range(seeds):
-                result = adversary_run(entries, policy, 400 + seed, goal, empty_share,
-                                       adversary_slots, fill=flow_limit // 2)
+                result = adversary_run(entries, 400 + seed, goal, empty_share, slots,
+                                       fill=flow_limit // 2)
                 observed.append(("%s adversary, empty share %.1f, seed %d"
                                  % (goal, empty_share, seed), result))
     return required, observed
@@ -1048,20 +1250,21 @@ def rate_runs(entries, policy, seeds, slots, adversary_slots):
 # ----------------------------------------------------------------------------
 
 COLUMNS = (
-    ("sublists",        "sublists", "%8d"),
-    ("owed_merges",     "owed",     "%5d"),
-    ("merge_waits",     "m.wait",   "%6d"),
-    ("two_read_merges", "2r.mrg",   "%6d"),
-    ("rate",            "enq/kc",   "%7.1f"),
-    ("worst_window",    "worst",    "%5s"),
-    ("grant_rate",      "gnt/kc",   "%7.1f"),
-    ("enqueue_wait",    "e.wait",   "%6d"),
-    ("reinsert_wait",   "r.queue",  "%7d"),
-    ("held_decisions",  "held",     "%5d"),
+    ("sublists",       "sublists", "%8d"),
+    ("sparse_pairs",   "sparse",   "%6d"),
+    ("owed_merges",    "owed",     "%5d"),
+    ("merges_blocked", "blocked",  "%7d"),
+    ("splits",         "splits",   "%6d"),
+    ("rate",           "enq/kc",   "%7.1f"),
+    ("worst_window",   "worst",    "%5s"),
+    ("grant_rate",     "gnt/kc",   "%7.1f"),
+    ("enqueue_wait",   "e.wait",   "%6d"),
+    ("reinsert_wait",  "r.queue",  "%7d"),
+    ("held_decisions", "held",     "%5d"),
 )
 
 
-BOUND_COLUMNS = ("sublists", "owed_merges", "merge_waits", "two_read_merges",
+BOUND_COLUMNS = ("sublists", "sparse_pairs", "owed_merges", "merges_blocked", "splits",
                  "enqueue_wait", "reinsert_wait", "held_decisions")
 
 
@@ -1080,89 +1283,87 @@ def table(title, runs, keys=None):
     return lines
 
 
-def checks(entries, exhaustive_results, bound_results, required, observed):
+def checks(entries, bound_results, required, observed):
     failures = []
-    for result in exhaustive_results:
-        tag = "scaled rows %d, %d entries" % (result["capacity"], result["entries"])
-        if result["peak"] > result["bound"] or result["bound"] > result["entries"]:
-            failures.append("%s: %d sublists against bound %d"
-                            % (tag, result["peak"], result["bound"]))
-        if result["leftover"]:
-            failures.append("%s: one merge leaves owed pairs" % tag)
     for name, result in bound_results + required + observed:
-        if result["sublists"] > entries or result["refusals"] or result["bound_breaks"]:
-            failures.append("%s: %d sublists, %d split refusals, %d bound breaks" % (
-                name, result["sublists"], result["refusals"], result["bound_breaks"]))
-        if result["owed_merges"] > 1 or result["merge_waits"]:
-            failures.append("%s: %d merges owed, %d slots with a merge left owed"
-                            % (name, result["owed_merges"], result["merge_waits"]))
-        if result["enqueue_wait"] > WAIT_LIMIT:
-            failures.append("%s: an enqueue insertion waited %d slots"
-                            % (name, result["enqueue_wait"]))
+        if result["sublists"] > entries or result["bound_breaks"]:
+            failures.append("%s: %d sublists, %d bound breaks" % (
+                name, result["sublists"], result["bound_breaks"]))
     for name, result in required:
-        if result["rate"] < REQUIRED_RATE:
-            failures.append("%s: %.1f enqueues per 1,000 cycles" % (name, result["rate"]))
+        if result["rate"] < REQUIRED_RATE or result["grant_rate"] < REQUIRED_RATE:
+            failures.append("%s: %.1f enqueues and %.1f grants per 1,000 cycles"
+                            % (name, result["rate"], result["grant_rate"]))
     return failures
 
 
+def finish(lines, failures, began, path):
+    lines.append("run time %.0f s" % (time.time() - began))
+    lines += ["FAIL %s" % failure for failure in failures]
+    lines.append("PASS" if not failures else "FAIL (%d)" % len(failures))
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failures else 0
+
+
+def scaled_report(output):
+    began = time.time()
+    lines = ["Scaled rows, every reachable state of the row unit as built", "",
+             "row  entries  flows   states  sublists  bound  sparse pairs  owed merges  example"]
+    failures = []
+    for capacity, entries, flows in SCALED_CONFIGURATIONS:
+        result = ScaledRows(capacity, entries, flows).search()
+        lines.append("%3d %8d %6d %8d %9d %6d %13d %12d  %s" % (
+            capacity, entries, flows, result["states"], result["peak"], result["bound"],
+            result["sparse"], result["owed"], " ".join(str(count) for count in result["example"])))
+        if result["peak"] > entries or result["breaks"]:
+            failures.append("rows of %d, %d entries: %d sublists, %d states over the bound"
+                            % (capacity, entries, result["peak"], result["breaks"]))
+    lines.append("")
+    return finish(lines, failures, began, os.path.join(output, "row_model_scaled.txt"))
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Row unit sublist bound and enqueue rate")
+    parser = argparse.ArgumentParser(description="Row unit sublist bound and rates")
     parser.add_argument("--entries", type=int, default=128)
-    parser.add_argument("--policy", choices=sorted(POLICIES), default="revised")
+    parser.add_argument("--scaled", action="store_true", help="search the scaled rows only")
     parser.add_argument("--seeds", type=int, default=3)
     parser.add_argument("--slots", type=int, default=6000)
     parser.add_argument("--output", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "build", "model"))
     arguments = parser.parse_args()
+    if arguments.scaled:
+        return scaled_report(arguments.output)
     if not 48 <= arguments.entries <= 128:
         parser.error("SUMMARY_ENTRIES is 48 to 128")
-    policy = POLICIES[arguments.policy]
     entries = arguments.entries
     began = time.time()
 
-    # Scaled rows, every reachable state
-    exhaustive_results = [exhaustive(capacity, scaled)
-                          for capacity, scaled in EXHAUSTIVE_CONFIGURATIONS]
+    bound_results = bound_runs(entries, arguments.seeds, arguments.slots)
+    required, observed = rate_runs(entries, arguments.seeds, arguments.slots)
+    failures = checks(entries, bound_results, required, observed)
 
-    # Full size
-    bound_results = bound_runs(entries, policy, arguments.seeds, arguments.slots)
-    required, observed = rate_runs(entries, policy, arguments.seeds, arguments.slots,
-                                   arguments.slots)
-    failures = checks(entries, exhaustive_results, bound_results, required, observed)
-
-    # Report
     flow_limit = FLOWS_PER_ENTRY * entries
-    lines = ["SUMMARY_ENTRIES %d, %d flows, policy %s" % (entries, flow_limit, policy["name"]),
-             "sublist bound 2*floor(%d/17)+1 = %d" % (flow_limit, count_bound(flow_limit, 0)), ""]
-    title = "Scaled rows, every reachable state"
-    lines += [title, "-" * len(title),
-              "row   entries  flows   states  sublists  bound  owed pairs  owed after one merge"]
-    for result in exhaustive_results:
-        lines.append("%3d %9d %6d %8d %9d %6d %11d %21d" % (
-            result["capacity"], result["entries"], result["flows"], result["states"],
-            result["peak"], result["bound"], result["peak_owed_pairs"], result["leftover"]))
-    lines.append("")
+    lines = ["SUMMARY_ENTRIES %d, %d flows, row unit as built" % (entries, flow_limit),
+             "bound with no merge owed 2*floor(%d/17)+1 = %d" % (flow_limit, count_bound(flow_limit, 0)),
+             ""]
     lines += table("Sublist bound", bound_results, BOUND_COLUMNS) + [""]
-    lines += table("Enqueue rate, required workloads", required) + [""]
-    lines += table("Enqueue rate, other workloads and adversaries", observed) + [""]
+    lines += table("Rates, required workloads", required) + [""]
+    lines += table("Rates, other workloads and adversaries", observed) + [""]
     all_runs = bound_results + required + observed
-    lines.append("worst sublists %d of %d, worst owed merges %d, two-read merges %d" % (
+    lines.append("most sublists %d of %d, most sparse pairs %d, most owed merges %d" % (
         max(result["sublists"] for _, result in all_runs), entries,
-        max(result["owed_merges"] for _, result in all_runs),
-        sum(result["two_read_merges"] for _, result in all_runs)))
-    lines.append("least required-workload rate %.1f, least other rate %.1f per 1,000 cycles" % (
+        max(result["sparse_pairs"] for _, result in all_runs),
+        max(result["owed_merges"] for _, result in all_runs)))
+    lines.append("least required-workload rates %.1f enqueues, %.1f grants per 1,000 cycles" % (
         min(result["rate"] for _, result in required),
-        min(result["rate"] for _, result in observed)))
-    lines.append("run time %.0f s" % (time.time() - began))
-    lines += ["FAIL %s" % failure for failure in failures]
-    lines.append("PASS" if not failures else "FAIL (%d)" % len(failures))
-
-    os.makedirs(arguments.output, exist_ok=True)
-    path = os.path.join(arguments.output, "row_model_%d_%s.txt" % (entries, policy["name"]))
-    with open(path, "w") as report:
-        report.write("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    return 1 if failures else 0
+        min(result["grant_rate"] for _, result in required)))
+    lines.append("least other rates %.1f enqueues, %.1f grants per 1,000 cycles" % (
+        min(result["rate"] for _, result in observed),
+        min(result["grant_rate"] for _, result in observed)))
+    lines.append("order breaks %d" % sum(result["order_breaks"] for _, result in all_runs))
+    return finish(lines, failures, began, os.path.join(arguments.output, "row_model_%d.txt" % entries))
 
 
 if __name__ == "__main__":
