@@ -1261,11 +1261,12 @@ COLUMNS = (
     ("enqueue_wait",   "e.wait",   "%6d"),
     ("reinsert_wait",  "r.queue",  "%7d"),
     ("held_decisions", "held",     "%5d"),
+    ("order_breaks",   "order",    "%5d"),
 )
 
 
 BOUND_COLUMNS = ("sublists", "sparse_pairs", "owed_merges", "merges_blocked", "splits",
-                 "enqueue_wait", "reinsert_wait", "held_decisions")
+                 "enqueue_wait", "reinsert_wait", "held_decisions", "order_breaks")
 
 
 def table(title, runs, keys=None):
