@@ -1092,6 +1092,81 @@ class ScaledRows:
         }
 
 
+# One choice of the adversary played on counts: the winner's row and the
+# primary insertion's target, with no secondary insertion
+def scaled_step(rows, state, winner, target):
+    counts, back = state
+    capacity = rows.capacity
+    landing, added, blocks = rows.back_view(counts, back)
+
+    def projected(index):
+        return counts[index] + added.get(index, 0)
+
+    def conflict(index):
+        return blocks and index in landing
+
+    pending = 0 if back is None else back[3] + back[4]
+    room = rows.flows - sum(counts) - pending
+    merge_index = next((index for index in range(len(counts) - 1)
+                        if counts[index] + counts[index + 1] <= capacity), None)
+    merge_ok = merge_index is not None and merge_index not in landing and \
+        merge_index + 1 not in landing
+    if merge_ok:
+        front, detail = (MERGE, merge_index, merge_index + 1, 0, 0, False, SPILL_NONE), None
+    else:
+        spill, spill_ok = rows.full_spill(counts, back, target, projected, conflict)
+        ok = not conflict(target)
+        planned = SPILL_NONE
+        if projected(target) == capacity:
+            planned, ok = spill, spill_ok
+        if not ok or room < 1:
+            raise Failure("insertion into row %d refused" % target)
+        front = (INSERT, target, None, 1, 0, False, planned)
+        detail = (projected(target), spill, spill_ok)
+    operation = next(rows.secondaries(counts, back, front, detail, winner, room,
+                                      projected, conflict))
+    after = next(rows.land(counts, back, operation, winner))
+    return after, merge_index, merge_ok, front
+
+
+# From 45 sublists alternating 1 and 16 (375 flows), the first row is filled
+# from the second while each slot's insertion keeps the first sparse pair's
+# merge waiting, then the second is refilled from the third and fourth, and
+# the full first row splits beside the full second one.
+def most_sublists_plan(slot):
+    if slot <= 14:
+        return 1, 0
+    if slot == 15:
+        return 1, 1
+    if slot == 16:
+        return 2, 1
+    if slot <= 30:
+        return 3, 1
+    if slot == 31:
+        return 3, 0
+    return 3, None
+
+
+def most_sublists_witness():
+    rows = ScaledRows(ROW_ENTRIES, 48, FLOWS_PER_ENTRY * 48)
+    state = (tuple([1, ROW_ENTRIES] * 22 + [1]), None)
+    lines = ["slot  winner  insertion  merge      sublists  flows  owed  first rows"]
+    peak = (len(state[0]), 0)
+    for slot in range(33):
+        winner, target = most_sublists_plan(slot)
+        state, merge_index, merge_ok, front = scaled_step(rows, state, winner, target)
+        counts = state[0]
+        merge = "-" if merge_index is None else \
+            ("%d planned" % merge_index if merge_ok else "%d waits" % merge_index)
+        insertion = "-" if front[0] != INSERT else \
+            "%d%s" % (front[1], " split" if front[6] == SPILL_SPLIT else "")
+        lines.append("%4d %7d %10s  %-10s %8d %6d %5d  %s" % (
+            slot, winner, insertion, merge, len(counts), sum(counts), merges_needed(counts),
+            " ".join(str(count) for count in counts[:7])))
+        peak = max(peak, (len(counts), -sum(counts)))
+    return peak[0], -peak[1], lines
+
+
 # ----------------------------------------------------------------------------
 # Workloads
 # ----------------------------------------------------------------------------
@@ -1322,6 +1397,11 @@ def scaled_report(output):
             failures.append("rows of %d, %d entries: %d sublists, %d states over the bound"
                             % (capacity, entries, result["peak"], result["breaks"]))
     lines.append("")
+    sublists, flows, witness = most_sublists_witness()
+    lines += ["Most sublists at 48 entries, one sequence on counts", ""] + witness
+    lines += ["", "%d sublists with %d flows stored" % (sublists, flows), ""]
+    if sublists <= count_bound(FLOWS_PER_ENTRY * 48, 0) or flows > FLOWS_PER_ENTRY * 48:
+        failures.append("the sequence does not pass the bound with no merge owed")
     return finish(lines, failures, began, os.path.join(output, "row_model_scaled.txt"))
 
 
