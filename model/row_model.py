@@ -1303,6 +1303,15 @@ def rate_runs(entries, seeds, slots):
             result = run(model, random_sustained(100 + seed, fill), slots)
             required.append(("random sustained, %d flows, seed %d" % (fill, seed), result))
 
+    # Testbench workload run: 352 flows of one frame, lengths of 1 to 16,383
+    # bytes, every weight reciprocal 4,095, and the same with reciprocal 64
+    for recip in (4095, 64):
+        for seed in range(seeds):
+            model = RowModel(entries)
+            traffic = TagTraffic(500 + seed, flow_limit - 32, fixed(recip), uniform(1, 16383), fixed(1))
+            observed.append(("workload run, reciprocal %d, seed %d" % (recip, seed),
+                             run(model, traffic, slots)))
+
     # Deep flows and new flows together
     for seed in range(seeds):
         model = RowModel(entries)
