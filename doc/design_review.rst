@@ -6,7 +6,8 @@ wfq_sched Design Review
 ==========
 
 The plan was checked against the requirements by working concrete cases through it and recomputing its budgets.
-Findings R1 to R12 concern the plan, and C1 to C7 the micro-architecture decisions that refine it. Each finding has
+Findings R1 to R12 concern the plan, C1 to C7 the micro-architecture decisions that refine it, and C8 to C10 the
+row unit as built against its slot model. Each finding has
 a failing case, and the fix is part of the specification. The findings are listed below, each with the test or run
 that covers it. Bench runs are named by their ``+test=`` argument, the row-unit model is the slot model of section 4.4
 of the wfq_sched Specification, and run records are named by their number.
@@ -144,3 +145,26 @@ of the wfq_sched Specification, and run records are named by their number.
      - Serious
      - A winner taken above V is charged from V. Its in-flight record keeps F_winner − (S_winner − V).
      - ``few_flows``, ``tag_wrap``
+   * - C8
+     - The sublist bound was shown in a model of a policy that the row unit does not run. As built, a planned merge
+       takes the slot, only the first sparse pair is tried, and an insertion into one of its rows in every slot
+       keeps that merge waiting. From 45 sublists alternating 1 and 16, 33 slots reach 46 sublists at 48 entries
+       with 374 flows, one over the bound with no merge owed.
+     - Serious
+     - The slot model plays the policy as built, and the bound is stated with the merges owed. Whether 47 sublists
+       can be reached is open (section 11.3 of the wfq_sched Specification).
+     - Row-unit model, scaled search and the sequence to 46 sublists
+   * - C9
+     - Flows of equal or small weight fill the last sublists. A move out of a full row refuses the next slot's
+       insertion into it and merges take whole slots, so the enqueue rate falls below 333 per 1,000 cycles: 314.1
+       for case C3 at 48 entries in the model, and 286 in the workload run with every weight reciprocal at 64.
+     - Serious
+     - None, because the RTL is frozen. Listed as an open item.
+     - Row-unit model, workload run with reciprocal 64
+   * - C10
+     - A plain insertion still landing is not in the heads that the target search compares. After the first flow
+       of its sublist is deleted, a later insertion with a finish tag between the landing one and the new head goes
+       into the sublist before, which then ends above the next one's head.
+     - Minor
+     - None, because the RTL is frozen. Listed as an open item.
+     - Row-unit model, order breaks

@@ -344,7 +344,7 @@ Each row is kept in finish order, with the flow and both tags per entry. A grant
 returns by reinsertion when its head status reports more frames.
 
 Each slot serves up to two insertions. The head-status reinsertion cannot be refused, and there is at most one per
-grant. Enqueue insertions wait in a queue of two behind the tag arithmetic. Each source has separate tag arithmetic
+grant. Enqueue insertions wait in a queue of four behind the tag arithmetic. Each source has separate tag arithmetic
 and target search. Two insertions into one sublist in a slot are made as one read-modify-write. A row written in a
 slot is forwarded to reads of it in the next two slots.
 
@@ -355,7 +355,7 @@ The two-port store gives three row reads and three row writes per slot. The deci
 reads and the three writes serve, in this order of priority, an owed merge, the head-status reinsertion and the
 enqueue insertions. Maintenance uses the read and write of the reinsertion in slots without one, and two enqueue
 insertions may go in one slot when nothing else needs the ports, which wins back an enqueue slot lost to
-maintenance. The uses in one slot are listed below.
+maintenance. In the row unit as built, a slot that plans a merge makes no insertion (section 4.4.1). The uses in one slot are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -400,14 +400,15 @@ configured block, because a reinsertion cannot be refused.
 -----------------
 
 The invariant is that any two finish-adjacent sublists hold at least 17 entries together, except for pairs whose
-merge is owed. Carrying out every owed merge removes one sublist each and leaves a structure in which the invariant
-holds everywhere, since a merged sublist is larger than either part. In that structure the k sublists contain
-floor(k / 2) disjoint adjacent pairs of at least 17 entries each, and together they hold at most 8N flows for
-N = ``SUMMARY_ENTRIES``. So 17 × floor(k / 2) ≤ 8N, and
+merge is owed. A pair is owed a merge while its counts sum to 16 or fewer, and m denotes the number of merges that
+would clear every such pair. Carrying out those merges leaves a structure in which the invariant holds everywhere,
+since a merged sublist is larger than either part. In that structure the k − m sublists contain floor((k − m) / 2)
+disjoint adjacent pairs of at least 17 entries each, and together they hold the S stored flows, at most 8N for
+N = ``SUMMARY_ENTRIES``. So 17 × floor((k − m) / 2) ≤ S, and
 
-   k ≤ 2 × floor(8N / 17) + 1 + owed.
+   k ≤ 2 × floor(S / 17) + 1 + m.
 
-The bound for the two ends of the accepted range is worked out below.
+The bound with no merge owed is worked out below for the two ends of the accepted range.
 
 .. list-table::
    :header-rows: 1
@@ -426,69 +427,126 @@ The bound for the two ends of the accepted range is worked out below.
      - 2 × 22 + 1 = 45
      - 3
 
-The configured block has N = 48. The sublist count stays within N as long as no more than 7 merges (at 128
-entries) or 3 merges (at 48) are owed at once.
+The row unit never makes more than N sublists, because a split is refused while every summary entry is in use, or
+all but one while another split is landing. The bound above decides how far below N the count stays, and that
+depends on how long merges can be kept owed.
 
-A slot model of the row unit checks this at both ends of the range. It first visits every reachable state of six
-scaled configurations, with rows of 4 to 16 entries, and confirms that the count stays within the bound and that one
-merge clears the owed pairs. It then plays the row unit slot by slot with the port budget of section 4.2 and the rules
-of section 4.3. In each slot it checks that the count stays within N and within the bound above, that no split finds
-every summary entry in use, that at most one merge is owed and none is left owed after the slot, and that no enqueue
-insertion waits more than four slots. The required workloads must also keep at least 333 enqueues per 1,000 cycles.
+4.4.1 Row-unit policy as built
+..............................
 
-The model runs its default policy, which refines the order of section 4.2 in three ways.
+The slot model in ``model/row_model.py`` plays the row unit of ``wfq_row`` and ``wfq_summary`` slot by slot. It
+represents the following behaviour of the RTL.
 
-* An enqueue insertion that was refused in an earlier slot goes ahead of the head-status reinsertion. After the
-  owed merge, up to two enqueue insertions are served first, then the reinsertion, then any enqueue insertion that
-  still fits. Otherwise the order of section 4.2 holds.
-* While the enqueue insertion at the head of the queue has been refused in two slots or more, the decision is held,
-  so that no delete makes a merge owed in the slot after.
-* An insertion into a full row whose move would need a read that the slot no longer has splits the row instead. It
-  does so only when both halves still pair with their neighbours to at least 17 entries, that is when the previous
-  sublist holds at least 9 entries or there is none, and the next holds at least 8 or there is none. Otherwise the
-  insertion waits.
+* An operation is planned in C0 and C1 of one slot against the summary entries as the previous slot left them, and
+  lands at the end of C2 of the next slot. The delete of a decision lands at the end of its own slot. An insertion
+  still landing is projected into the counts that the plan reads, but not into the heads that the target search
+  compares, and a row of a merge, move or split still landing is not used by the plan at all.
+* In C0 the first pair in finish order whose counts sum to 16 or fewer is merged, unless one of its rows belongs to
+  the operation still landing, in which case no merge is planned in that slot. A slot that plans a merge makes no
+  insertion.
+* Otherwise C0 plans the primary insertion. It is the head-status reinsertion once its head length is written,
+  else the head of the enqueue queue. The queue holds four insertions behind the tag unit's input, tag, insertion
+  and skid registers. A queue head refused in two slots goes first, and the reinsertion then waits.
+* A full target row moves its tail entry to the next sublist, or else its head entry to the previous one, when that
+  sublist has room and is not being written. It splits into rows of 8 and 9 when both neighbours are full or absent,
+  or when a neighbour with room is being written and the previous sublist holds at least 9 entries and the next at
+  least 8 (or is absent). Otherwise the insertion waits.
+* In C1 a secondary insertion is planned. It is the queue head when the primary is the reinsertion. Otherwise it
+  is the reinsertion, if the queue head has not gone first and the queue holds no second insertion, or else the
+  second queued insertion. It goes into a row that holds at most 15 entries, or into the primary's row when both fit
+  in 17 with the primary's move or split. It is not planned when the primary overflows its row. With no primary,
+  the reinsertion goes alone.
+* The decision is held while the queue head has lost three slots to merges.
+* A sublist emptied by a delete keeps its summary entry, count 0 and its head until it is merged.
 
-At most one merge is made per slot, ahead of the insertions. It takes one read when one of its rows was read in the
-slot before, and two reads otherwise. A delete that empties a sublist owes a merge in the next slot.
+The model abstracts the rest. It keeps each sublist as a list of entries and applies a landing to it exactly, which
+the RTL achieves by forwarding rows, so the store ports, images and compaction are not modelled. The reinsertion is
+offered to the secondary insertion in the slot of its head status and to the primary from the next slot on. Credits
+are always available, at most four grants are outstanding and eight records held, and the QM answers a grant four
+slots after it. Ring accesses take no enqueue slot. Traffic from tags (the C3, random and deep-flow workloads) uses
+the tag arithmetic of section 3 and picks the first eligible flow. The adversaries choose each insertion's sublist
+and each winner freely, without regard to eligibility, so they can reach states that real tags cannot, but no run of
+them covers every choice.
 
-The figures below come from ``python3 model/row_model.py --entries 48`` and ``python3 model/row_model.py --entries
-128``, with the model at commit 9e16ddd and its default settings. These are the policy above, three seeds for each
-seeded pattern and 6,000 measured slots per run after the fill. Both runs pass every check. The patterns are listed
-below.
+4.4.2 Scaled rows
+.................
 
-* Alternating 16 and 1 entries, preloaded up to the bound, with an adversary that fills full rows or raises the
-  sublist count.
-* Greedy and random adversaries that choose every insertion and delete, starting from an empty structure.
-* Equal-weight flows of one frame each, case C3 of the wfq_sched Design Review.
-* Random weights and lengths with one frame per flow.
-* Deep flows of up to eight frames, with new flows arriving.
-* Rate adversaries, which aim at the enqueue rate.
+The scaled search visits every state reachable on counts alone, for rows of 4 to 8 entries with the thresholds
+scaled (halves of C/2 and C/2 + 1, neighbours of C/2 + 1 and C/2 for a split beside a row being written). In each
+slot the adversary chooses the winner's row and the targets of the primary and secondary insertions, each or none,
+and the stored flows stay within the given total. Decisions are never held and an insertion source is never
+missing, so the search covers every choice of the row unit and more. The results are listed below, from ``python3
+model/row_model.py --scaled`` at commit 8c69788 (run time 80 s).
 
-The results are listed below, with the most and least values over the runs of each pattern.
+=====  =======  =====  =======  ========  ==============  ============  ===========
+Row    Entries  Flows  States   Most      Bound with no   Most sparse   Most owed
+                                sublists  merge owed      pairs         merges
+=====  =======  =====  =======  ========  ==============  ============  ===========
+4      5        10     5,309    5         5               3             3
+4      6        12     37,359   6         5               5             4
+4      9        14     55,220   6         5               5             4
+6      8        17     25,651   5         5               4             3
+6      8        18     174,766  6         5               4             4
+8      8        22     62,680   5         5               4             3
+8      8        24     582,336  6         5               4             4
+=====  =======  =====  =======  ========  ==============  ============  ===========
 
-=============================  ====  =========  ===========  ==============  ==============
-Pattern                        N     Most       Most owed    Least enqueues  Least grants
-                                     sublists   merges       per 1,000       per 1,000
-                                                             cycles          cycles
-=============================  ====  =========  ===========  ==============  ==============
-Alternating 16 and 1           128   121        1            –               –
-Alternating 16 and 1           48    45         1            –               –
-Greedy and random adversaries  128   102        1            –               –
-Greedy and random adversaries  48    37         1            –               –
-One frame per flow (C3)        128   66         1            333.3           333.3
-One frame per flow (C3)        48    26         1            333.3           333.3
-Random, one frame per flow     128   85         1            333.3           333.2
-Random, one frame per flow     48    35         1            333.3           333.3
-Deep flows and new flows       128   87         1            333.3           326.2
-Deep flows and new flows       48    34         1            333.3           328.6
-Rate adversaries               128   118        1            332.0           311.2
-Rate adversaries               48    43         1            332.7           326.3
-=============================  ====  =========  ===========  ==============  ==============
+The policy as built exceeds the bound with no merge owed by one sublist in four of the seven configurations, and by
+two in none. Merges stay owed because only the first sparse pair is tried, and an insertion into one of its rows in
+every slot keeps that merge waiting while deletes empty the rows behind it.
 
-The model gives rates only for the rate runs, so the first two patterns have none. The required workloads are the
-C3 and random patterns, which keep 333.3 enqueues per 1,000 cycles at both sizes. No run owed more than one merge at
-a time, every merge took one read, and no enqueue insertion waited more than three slots. The most sublists at 48
-entries, 45, come from the run preloaded at the bound of 2 × floor(384 / 17) + 1 = 45.
+4.4.3 Full size
+...............
+
+The same run plays a sequence on counts at N = 48. It starts from 45 sublists alternating 1 and 16 (375 flows),
+fills the first row from the second while each slot inserts into the first row, refills the second from the third
+and fourth, and splits the full first row beside the full second one in slot 31. At the end of slot 32 the structure
+holds 46 sublists with 374 flows stored and two merges owed, one above the bound with no merge owed. The merge that
+follows lands a slot later. Whether 47 sublists can be reached is not settled (section 11.3).
+
+The full-size runs play the same patterns as before: sublists alternating 16 and 1 preloaded up to the bound, with
+adversaries that fill full rows, raise the sublist count or keep the first merge waiting; greedy and random
+adversaries from an empty structure; equal-weight flows of one frame each (case C3 of the wfq_sched Design Review);
+random weights and lengths with one frame per flow; deep flows of up to eight frames with new flows arriving; and
+rate adversaries. Each run has three seeds where seeded and 6,000 measured slots after the fill. The figures below
+come from ``make model`` at commit 8c69788, which runs ``python3 model/row_model.py --entries 48`` (78 s) and
+``--entries 128`` (194 s), with the most and least values over the runs of each pattern.
+
+The results are listed below. The order breaks count the slots in which a sublist left finish order
+(section 12).
+
+==============================  ====  ========  ======  ======  ==========  ==========  ======
+Pattern                         N     Most      Most    Most    Least       Least       Order
+                                      sublists  sparse  owed    enqueues    grants      breaks
+                                                pairs   merges  per 1,000   per 1,000
+                                                                cycles      cycles
+==============================  ====  ========  ======  ======  ==========  ==========  ======
+Alternating 16 and 1            128   121       49      26      –           –           1
+Alternating 16 and 1            48    45        18      10      –           –           9
+Greedy and random adversaries   128   94        4       3       –           –           4
+Greedy and random adversaries   48    40        4       2       –           –           3
+One frame per flow (C3)         128   65        1       1       278.6       333.3       0
+One frame per flow (C3)         48    25        1       1       314.1       333.3       0
+Random, one frame per flow      128   80        1       1       309.2       333.3       0
+Random, one frame per flow      48    32        1       1       319.6       333.3       0
+Workload run, reciprocal 4,095  128   81        3       2       333.3       333.3       0
+Workload run, reciprocal 4,095  48    31        3       2       333.3       333.3       0
+Workload run, reciprocal 64     128   76        1       1       279.4       333.3       0
+Workload run, reciprocal 64     48    29        1       1       315.0       333.3       0
+Deep flows and new flows        128   80        1       1       315.8       251.0       0
+Deep flows and new flows        48    32        1       1       326.4       256.8       0
+Rate adversaries                128   115       4       3       101.7       211.9       3
+Rate adversaries                48    42        4       2       101.0       213.9       4
+==============================  ====  ========  ======  ======  ==========  ==========  ======
+
+The grant rate holds 333.3 in the required workloads, but the enqueue rate does not. The rows of equal or small
+weights fill at the tail of the finish order, so that a move out of a full row refuses the next slot's insertion
+into it, and merges take whole slots. The required workloads reach 314.1 enqueues per 1,000 cycles at 48 entries and
+278.6 at 128, against 333, so ``make model`` fails. With every weight reciprocal at 4,095, as in the workload run of
+the testbench, the model gives 333.3, and with reciprocal 64 it gives 315.0. With deep flows and new flows arriving
+together, a queue head refused in two slots holds back the reinsertion, the records fill and the grant rate falls to
+256.8 at 48 entries. Section 12 lists these shortfalls. The most owed merges at once, 10 at 48 entries, come from the
+adversary that keeps the first merge waiting, and no bound on them follows from the model.
 
 4.5 Eligible latency
 --------------------
@@ -1027,9 +1085,9 @@ below.
    * - Check
      - Target
      - What it covers
-   * - Row-unit cycle model
+   * - Row-unit slot model
      - ``make model``
-     - The sublist bound of section 4.4 at 48 and 128 entries
+     - The policy of section 4.4.1 at 48 and 128 entries, the scaled search and the sequence to 46 sublists
    * - Four-state reset simulation
      - ``make check-fourstate``
      - No control output of the RTL is unknown once both resets are released, from an unknown start
@@ -1092,13 +1150,25 @@ cycles in which the mutated term differs from the original. No formal proof was 
        which the wfq_sched Interface bounds but does not fix. The workload, deep-flows and credits runs meet the
        case, and in the credits run the mutant makes one grant a slot earlier.
 
-Entry 46 is written only when 47 sublists are held. By the bound of section 4.4, 47 sublists of at most 384 flows
-need two merges owed at once and at least 377 flows stored. A merge is planned ahead of any insertion in the slot
-after its pair becomes sparse, unless its own rows are landing, and a split is made only where both halves still
-pair to 17 or more with their neighbours. From the 45 sublists that the bound allows with no merge owed, two splits
-would have to land before the merge that a delete owes. Each full row that may split costs at least 7 flows over
-the 375 of the bound, so 384 flows leave room for one, not for two. The fill run reaches 44 sublists, the most of any
-run. No input sequence that reaches entry 46 was found, and none was shown not to exist.
+Both mutants of entry 47 act only when a split lands while 47 sublists are held. With at most 384 flows stored, the
+bound of section 4.4 allows 46 sublists only with a merge owed, 47 only with two and 48 only with three, so the
+question is how long the row unit as built keeps merges owed. The slot model settles part of it.
+
+* 46 sublists can be reached. The sequence of section 4.4.3 does so in 33 slots from 45 sublists alternating 1 and
+  16, with 374 flows stored and two merges owed at the end of slot 32. It was played on counts with the row unit's
+  plan and landing, not on the RTL, and its winners and insertion rows have not yet been turned into tags that the
+  testbench could send.
+* In the scaled search of section 4.4.2, which visits every reachable state of seven configurations with rows of 4
+  to 8 entries, the count never passes the bound with no merge owed by two. That search does not cover rows of 16.
+* The mechanism of the sequence gives one sublist over that bound and no more. A split is planned only in a slot
+  whose first sparse pair waits for a row still landing. In the next slot the split itself is landing, and its row
+  is full and has no sparse neighbour, so the first sparse pair is merged there and lands before a second split
+  could. This is reasoning about the one mechanism found, not a proof that no other exists.
+
+Whether 47 sublists can be reached at 48 entries is therefore not settled. No exhaustive or bounded search of 48
+entries with 384 flows was run, because its states are far beyond a visit of every one, and none of the model runs
+found more than 46. The two mutants of entry 47 stay listed without a proof either way, and section 12 lists the
+question.
 
 12 Open items
 =============
@@ -1125,9 +1195,33 @@ rule can be broken. The specified figures stand, and each item stays open until 
      - At most 10 edges by the stage count, within the 12-cycle limit
      - 12 cycles at worst over the enqueue and head-status phases of the latency run, on the RTL of commit 9bb329b
        (R05 to R07). On the RTL of commit f07951b the worst came from enqueues and the head-status phases gave at most 9.
-   * - Row-unit policy against its model, section 4.4
-     - The model proves the bound and the rates for the policy it runs
-     - The row unit as built differs from the model: its enqueue queue holds four insertions, a refused queue head
-       goes first after two refusals, the decision is held after three slots lost to merges, and a full row splits
-       when its neighbour is still being written. The bound argument does not depend on these, but the model's rate
-       figures do not cover the RTL, whose rates rest on the workload and deep-flows runs.
+   * - Enqueue rate, sections 2.2 and 4.4
+     - At least 333 enqueues per 1,000 cycles, sustained
+     - The slot model of the row unit as built (``make model``, commit 8c69788) gives 314.1 for case C3 and 319.6
+       for random weights at 48 entries, and 278.6 and 309.2 at 128. A move out of a full row refuses the next
+       slot's insertion into that row, and a planned merge takes the slot's insertions, so sublists that fill at
+       the tail of the finish order lose enqueue slots. The workload run of the testbench meets 333 with every
+       weight reciprocal at 4,095, and gives 286 when the reset reciprocal (``RESET_RECIP`` in ``wfq_pkg`` and in the
+       testbench's model) is set to 64 in a copy of commit 1254736. The model gives 315.0 for that case.
+   * - Grant rate with deep flows, sections 2.2 and 4.4
+     - At least 333 grants per 1,000 cycles, sustained
+     - Found by the model, not seen in a run. With deep flows and new flows arriving together, the model gives
+       256.8 grants per 1,000 cycles at 48 entries. A queue head refused in two slots holds back the reinsertion, the
+       records fill and decisions wait. The deep-flows run of the testbench, with fewer new flows, meets 333.
+   * - Finish order of the sublists, section 4.1
+     - Each sublist holds flows whose finish tags lie below those of the next sublist
+     - Found by the model, not seen in a run. The target search compares summary heads, which do not yet include a
+       plain insertion still landing. When the first flow of that sublist is deleted meanwhile, a later insertion
+       whose finish tag lies between the landing one and the new head goes into the sublist before it, which then
+       ends above the next one's head. A flow can then be granted ahead of an eligible flow with a smaller finish
+       tag. The model counts 16 such slots at 48 entries, all in adversary runs.
+   * - Owed merges, section 4.4
+     - The bound of section 4.4 holds with the merges owed, which the row unit must clear
+     - Only the first sparse pair is tried, and it waits while one of its rows is still landing. An insertion into
+       that row in every slot keeps the merge waiting for as long as the insertions last. The model reaches 10
+       merges owed at once (18 sparse pairs) at 48 entries and 26 (49 sparse pairs) at 128. No bound on them is
+       proven.
+   * - Most sublists at 48 entries, section 11.3
+     - The surviving mutants of entry 47 act only when a split lands while 47 sublists are held
+     - 46 sublists are reached on counts (section 4.4.3). 47 are neither reached nor excluded, and the sequence to
+       46 has not yet been played on the RTL.
