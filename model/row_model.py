@@ -1167,6 +1167,73 @@ def most_sublists_witness():
     return peak[0], -peak[1], lines
 
 
+# The same sequence through the slot model with entries, the enqueue path,
+# the queue, the records and the flow limit. New flows of one frame fill the
+# first row and then the second, and every winner leaves the structure.
+class MostSublists:
+
+    timed = False
+    lead = 5
+
+    def __init__(self, free_flows):
+        self.free_flows = collections.deque(free_flows)
+        self.offered = 0
+        self.made = 0
+        self.decided = 0
+        self.filling = False
+
+    def credits(self, model):
+        return model.slot >= self.lead
+
+    def offer(self, model):
+        if self.offered >= 32 or model.slot < self.lead - 2:
+            return None
+        return (self.free_flows[0], True)
+
+    def accept(self, model, request):
+        self.free_flows.popleft()
+        self.offered += 1
+
+    def granted_length(self, model, flow):
+        return 0
+
+    def head_status_empty(self, model, flow):
+        return True
+
+    # Preloaded finish tags are 16 apart: the first row holds 16, the second
+    # 32 to 272 and the third 288
+    def enqueue_entry(self, model, request):
+        index = self.made
+        self.made += 1
+        if index < 15:
+            finish = 16 + Fraction(index + 1, 100)
+        elif index < 31:
+            finish = 272 + Fraction(index - 14, 100)
+        else:
+            finish = Fraction(100)
+        return model.new_key(finish, request[0], 0)
+
+    def reinsertion_entry(self, model, record):
+        raise Failure("no reinsertion in this sequence")
+
+    def choose_winner(self, model):
+        index = self.decided
+        self.decided += 1
+        row = 1 if index <= 15 else 2 if index == 16 else 3
+        return model.sublists[row].entries[0]
+
+
+def most_sublists_played():
+    model = RowModel(48)
+    stored = preload_alternating(model, 45, small_first=True)
+    traffic = MostSublists(range(stored, FLOW_IDS))
+    peak = (0, 0, 0)
+    for _ in range(MostSublists.lead + 33):
+        model.step(traffic)
+        peak = max(peak, (len(model.sublists), model.slot - 1, model.flows_active))
+    return peak
+
+
 # ----------------------------------------------------------------------------
 # Workloads
 # ----------------------------------------------------------------------------
@@ -1408,7 +1475,12 @@ def scaled_report(output):
     lines.append("")
     sublists, flows, witness = most_sublists_witness()
     lines += ["Most sublists at 48 entries, one sequence on counts", ""] + witness
-    lines += ["", "%d sublists with %d flows stored" % (sublists, flows), ""]
+    lines += ["", "%d sublists with %d flows stored" % (sublists, flows)]
+    played, slot, active = most_sublists_played()
+    lines += ["%d sublists in slot %d of the slot model with entries, %d flows active"
+              % (played, slot, active), ""]
+    if played <= count_bound(FLOWS_PER_ENTRY * 48, 0) or active > FLOWS_PER_ENTRY * 48:
+        failures.append("the sequence with entries does not pass the bound with no merge owed")
     if sublists <= count_bound(FLOWS_PER_ENTRY * 48, 0) or flows > FLOWS_PER_ENTRY * 48:
         failures.append("the sequence does not pass the bound with no merge owed")
     return finish(lines, failures, began, os.path.join(output, "row_model_scaled.txt"))
