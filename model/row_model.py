@@ -1167,66 +1167,92 @@ def most_sublists_witness():
     return peak[0], -peak[1], lines
 
 
-# The same sequence through the slot model with entries, the enqueue path,
-# the queue, the records and the flow limit. New flows of one frame fill the
-# first row and then the second, and every winner leaves the structure.
+# The same sequence through the slot model with entries and tags. The first
+# row holds flows that start after V, the second, third and fourth flows that
+# are eligible, so the first eligible flow in finish order is the second row's
+# head until it empties, then the third's and the fourth's. New flows of one
+# frame, whose last finish tags lie after V, refill the first row and then the
+# second, and every winner leaves the structure.
+MOST_SUBLISTS_V = 1000
+
+
 class MostSublists:
 
-    timed = False
+    timed = True
     lead = 5
 
     def __init__(self, free_flows):
         self.free_flows = collections.deque(free_flows)
         self.offered = 0
-        self.made = 0
-        self.decided = 0
         self.filling = False
+        self.plan = [(2002 + index, 2003 + index) for index in range(15)]
+        self.plan += [(3000 + index, 5016 + index) for index in range(16)]
+        self.plan.append((2500, 4000))
+
+    def preload(self, model):
+        model.free_rows.extend(sublist.row for sublist in model.sublists)
+        model.sublists = []
+        flow = 0
+        eligible = MOST_SUBLISTS_V - 100
+        rows = [[(2000, 2001)],
+                [(eligible, 5000 + index) for index in range(16)],
+                [(eligible, 5100)],
+                [(eligible, 5200 + index) for index in range(16)]]
+        finish = 6000
+        for index in range(41):
+            rows.append([(eligible, finish + place) for place in range(1 if index % 2 == 0 else 16)])
+            finish += 16
+        for tags in rows:
+            entries = []
+            for start, finish in tags:
+                entries.append(model.new_key(finish, flow, start))
+                flow += 1
+            model.sublists.append(Sublist(model.free_rows.pop(), entries))
+        model.flows_active = flow
+        model.vtime = MOST_SUBLISTS_V << 7
+        return flow
 
     def credits(self, model):
         return model.slot >= self.lead
 
     def offer(self, model):
-        if self.offered >= 32 or model.slot < self.lead - 2:
+        if self.offered >= len(self.plan) or model.slot < self.lead - 2:
             return None
         return (self.free_flows[0], True)
 
+    # Reciprocal 512 makes the finish increment equal to the length in bytes
     def accept(self, model, request):
-        self.free_flows.popleft()
+        flow = self.free_flows.popleft()
+        start, finish = self.plan[self.offered]
         self.offered += 1
+        model.last_finish[flow] = start
+        model.recip[flow] = 512
+        model.frames[flow].append(finish - start)
 
-    def granted_length(self, model, flow):
-        return 0
-
-    def head_status_empty(self, model, flow):
-        return True
-
-    # Preloaded finish tags are 16 apart: the first row holds 16, the second
-    # 32 to 272 and the third 288
     def enqueue_entry(self, model, request):
-        index = self.made
-        self.made += 1
-        if index < 15:
-            finish = 16 + Fraction(index + 1, 100)
-        elif index < 31:
-            finish = 272 + Fraction(index - 14, 100)
-        else:
-            finish = Fraction(100)
-        return model.new_key(finish, request[0], 0)
+        flow = request[0]
+        start = max(model.vtime >> 7, model.last_finish[flow])
+        finish = start + tag_ceiling(model.frames[flow][0], model.recip[flow])
+        return model.new_key(finish, flow, start)
 
     def reinsertion_entry(self, model, record):
         raise Failure("no reinsertion in this sequence")
 
+    def granted_length(self, model, flow):
+        return model.frames[flow].popleft() if model.frames[flow] else 64
+
+    def head_status_empty(self, model, flow):
+        return True
+
     def choose_winner(self, model):
-        index = self.decided
-        self.decided += 1
-        row = 1 if index <= 15 else 2 if index == 16 else 3
-        return model.sublists[row].entries[0]
+        return model.eligible_winner()
 
 
 def most_sublists_played():
     model = RowModel(48)
-    stored = preload_alternating(model, 45, small_first=True)
-    traffic = MostSublists(range(stored, FLOW_IDS))
+    traffic = MostSublists(range(FLOW_IDS))
+    stored = traffic.preload(model)
+    traffic.free_flows = collections.deque(range(stored, FLOW_IDS))
     peak = (0, 0, 0)
     for _ in range(MostSublists.lead + 33):
         model.step(traffic)
@@ -1477,10 +1503,10 @@ def scaled_report(output):
     lines += ["Most sublists at 48 entries, one sequence on counts", ""] + witness
     lines += ["", "%d sublists with %d flows stored" % (sublists, flows)]
     played, slot, active = most_sublists_played()
-    lines += ["%d sublists in slot %d of the slot model with entries, %d flows active"
+    lines += ["%d sublists in slot %d of the slot model with entries and tags, %d flows active"
               % (played, slot, active), ""]
     if played <= count_bound(FLOWS_PER_ENTRY * 48, 0) or active > FLOWS_PER_ENTRY * 48:
-        failures.append("the sequence with entries does not pass the bound with no merge owed")
+        failures.append("the sequence with tags does not pass the bound with no merge owed")
     if sublists <= count_bound(FLOWS_PER_ENTRY * 48, 0) or flows > FLOWS_PER_ENTRY * 48:
         failures.append("the sequence does not pass the bound with no merge owed")
     return finish(lines, failures, began, os.path.join(output, "row_model_scaled.txt"))
