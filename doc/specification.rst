@@ -476,7 +476,7 @@ scaled (halves of C/2 and C/2 + 1, neighbours of C/2 + 1 and C/2 for a split bes
 slot the adversary chooses the winner's row and the targets of the primary and secondary insertions, each or none,
 and the stored flows stay within the given total. Decisions are never held and an insertion source is never
 missing, so the search covers every choice of the row unit and more. The results are listed below, from ``python3
-model/row_model.py --scaled`` at commit 1d93f03 (run time 86 s).
+model/row_model.py --scaled`` at commit 11b1cab (run time 82 s).
 
 =====  =======  =====  =======  ========  ==============  ============  ===========
 Row    Entries  Flows  States   Most      Bound with no   Most sparse   Most owed
@@ -502,10 +502,12 @@ The same run plays a sequence on counts at N = 48. It starts from 45 sublists al
 fills the first row from the second while each slot inserts into the first row, refills the second from the third
 and fourth, and splits the full first row beside the full second one in slot 31. At the end of slot 32 the structure
 holds 46 sublists with 374 flows stored and two merges owed, one above the bound with no merge owed. The merge that
-follows lands a slot later. The run then plays the same sequence through the slot model with entries, where new flows
-of one frame pass the enqueue path and queue into the first and second rows, every winner leaves the structure, and
-the records and the flow limit hold. It reaches 46 sublists in slot 37 with 378 flows active. Whether 47 sublists can
-be reached is not settled (section 11.3).
+follows lands a slot later. The run then plays the same sequence through the slot model with entries and tags. The
+first row holds flows that start after V and the next three rows eligible flows, so that the first eligible flow in
+finish order is the intended winner of each slot. New flows of one frame, whose last finish tags lie after V, pass the
+enqueue path and queue into the first row and then the second, every winner leaves the structure, and the records
+and the flow limit hold. It reaches 46 sublists in slot 37 with 378 flows active. Whether 47 sublists can be reached
+is not settled (section 11.3).
 
 The full-size runs play the same patterns as before: sublists alternating 16 and 1 preloaded up to the bound, with
 adversaries that fill full rows, raise the sublist count or keep the first merge waiting; greedy and random
@@ -1158,9 +1160,8 @@ bound of section 4.4 allows 46 sublists only with a merge owed, 47 only with two
 question is how long the row unit as built keeps merges owed. The slot model settles part of it.
 
 * 46 sublists can be reached. The sequence of section 4.4.3 does so in 33 slots from 45 sublists alternating 1 and
-  16, with 374 flows stored and two merges owed at the end of slot 32, on counts and in the slot model with
-  entries. It was not played on the RTL, and its winners and insertion rows have not yet been turned into start and
-  finish tags that the testbench could send.
+  16, with 374 flows stored and two merges owed at the end of slot 32, on counts and in the slot model with entries
+  and tags. It has not been played on the RTL, and a testbench run of it is still to be written.
 * In the scaled search of section 4.4.2, which visits every reachable state of seven configurations with rows of 4
   to 8 entries, the count never passes the bound with no merge owed by two. That search does not cover rows of 16.
 * The mechanism of the sequence gives one sublist over that bound and no more. A split is planned only in a slot
