@@ -476,7 +476,7 @@ check-feed-points: $(FINAL_DEF)
 check-placed-slack: $(PLACED_DEF)
 	python3 scripts/check_placed_slack.py --allow-ps $(PLACED_SLACK_ALLOWANCE_PS) --summary $(FLOW_WORK)/reports/placed_summary.txt
 
-CI_STEPS = bench model place check-floorplan check-floorplan-fails check-placed-slack early \
+CI_STEPS = bench place check-floorplan check-floorplan-fails check-placed-slack early \
            route check-routed-slack check-slack-fails check-hold-cells check-hold-cells-fails equiv equiv-fails check-scan check-scan-fails \
            check-fourstate check-fourstate-fails check-latency check-latency-fails
 

@@ -1227,5 +1227,5 @@ rule can be broken. The specified figures stand, and each item stays open until 
        proven.
    * - Most sublists at 48 entries, section 11.3
      - The surviving mutants of entry 47 act only when a split lands while 47 sublists are held
-     - 46 sublists are reached on counts (section 4.4.3). 47 are neither reached nor excluded, and the sequence to
-       46 has not yet been played on the RTL.
+     - 46 sublists are reached on counts and in the slot model with tags (section 4.4.3). 47 are neither reached
+       nor excluded, and the sequence to 46 has not yet been played on the RTL.

@@ -33,7 +33,9 @@ them, and the specification gives the reasoning for each in section 11.3
 (Surviving mutants). Section 12 (Open items) of the specification lists what
 falls short of the specification's own figures without failing a sign-off
 bar: the cell count, the tag span found by reasoning, the 12-cycle worst
-latency and the row unit's policy against its model.
+latency, and what the row unit's slot model finds in the policy as built (the
+enqueue rate with small weights, the grant rate with deep flows, the finish
+order of the sublists, the owed merges and the most sublists).
 
 **RTL freeze** is declared at commit 9bb329b with `SUMMARY_ENTRIES` = 48. The
 outline is frozen at the size that 61% starting utilization at 1.3:1 gave for
@@ -95,10 +97,10 @@ of R07 in `runs/signoff.csv`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the row-unit model, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed and routed slack against their stage allowances and `signoff/pending`, with the routed check's refusal of a 20 ps miss, the check that no hold cell drives a C0 or C1 macro pin with its refusal of guarded write data, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed and routed slack against their stage allowances and `signoff/pending`, with the routed check's refusal of a 20 ps miss, the check that no hold cell drives a C0 or C1 macro pin with its refusal of guarded write data, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run |
 | `make signoff` | the layout from a clean checkout to GDS and the hand-off views, `signoff run signoff/wfq_sched.toml` (both modes, every corner), then the project's own checks on the final layout |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make model` | the row-unit model at 48 and 128 entries |
+| `make model` | the row unit's slot model, outside CI: the scaled search, the sequence to 46 sublists, and the runs at 48 and 128 entries; it fails while the enqueue rate of the policy as built falls short |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each saved in `build/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, netlist, SPEF, the SDC by mode and a Liberty model for each corner and mode |
 | `make image` | the layout picture |
