@@ -118,7 +118,8 @@ of the wfq_sched Specification, and run records are named by their number.
        only 213 enqueues per 1,000 cycles are accepted.
      - Serious
      - Maintenance uses the read and write of the reinsertion in slots without one. Enqueue insertions queue (two
-       entries), and two may go in one slot to win back a lost slot.
+       entries), and two may go in one slot to win back a lost slot. The row unit as built queues four and makes no
+       insertion in a slot that plans a merge, and its model falls short on this case (C9).
      - Row-unit model, ``workload``
    * - C4
      - The new-flow flag had no defined meaning. Read one way a flow is lost, read the other way it is held twice.
