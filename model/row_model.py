@@ -6,6 +6,7 @@
 import argparse
 import bisect
 import collections
+import functools
 import os
 import random
 import sys
@@ -1260,6 +1261,27 @@ def most_sublists_played():
     return peak
 
 
+# Fewest flows in a row of sublists with no sparse pair that holds a sublist
+# of at least row_least flows whose neighbours hold at least previous_least
+# and next_least, or are absent
+def least_flows(sublists, row_least, previous_least, next_least):
+    @functools.lru_cache(maxsize=None)
+    def least(index, previous, found, waiting):
+        if index == sublists:
+            return 0 if found or waiting else None
+        best = None
+        for count in range(ROW_ENTRIES + 1):
+            if previous is not None and previous + count <= ROW_ENTRIES:
+                continue
+            rest = least(index + 1, count, found or (waiting and count >= next_least),
+                         count >= row_least and (previous is None or previous >= previous_least))
+            if rest is not None and (best is None or count + rest < best):
+                best = count + rest
+        return best
+
+    return least(0, None, False, False)
+
+
 # ----------------------------------------------------------------------------
 # Workloads
 # ----------------------------------------------------------------------------
@@ -1507,6 +1529,17 @@ def scaled_report(output):
               % (played, slot, active), ""]
     if played <= count_bound(FLOWS_PER_ENTRY * 48, 0) or active > FLOWS_PER_ENTRY * 48:
         failures.append("the sequence with tags does not pass the bound with no merge owed")
+
+    # A split that would land beside 46 sublists needs 45 sublists with no
+    # sparse pair and a row about to split, in one of two views
+    lines += ["Fewest flows in 45 sublists with no sparse pair and a row that may split", ""]
+    for title, least in (("full row, neighbours of 9 and 8 or more", (16, 9, 8)),
+                         ("15 or more, neighbours of 8 and 7 or more", (15, 8, 7))):
+        flows_needed = least_flows(45, *least)
+        lines.append("%-44s %d" % (title, flows_needed))
+        if flows_needed <= FLOWS_PER_ENTRY * 48:
+            failures.append("45 sublists with a row that may split fit in %d flows" % flows_needed)
+    lines.append("")
     if sublists <= count_bound(FLOWS_PER_ENTRY * 48, 0) or flows > FLOWS_PER_ENTRY * 48:
         failures.append("the sequence does not pass the bound with no merge owed")
     return finish(lines, failures, began, os.path.join(output, "row_model_scaled.txt"))
