@@ -152,9 +152,9 @@ of the wfq_sched Specification, and run records are named by their number.
        keeps that merge waiting. From 45 sublists alternating 1 and 16, 33 slots reach 46 sublists at 48 entries
        with 374 flows, one over the bound with no merge owed.
      - Serious
-     - The slot model plays the policy as built, and the bound is stated with the merges owed. Whether 47 sublists
-       can be reached is open (section 11.3 of the wfq_sched Specification).
-     - Row-unit model, scaled search and the sequence to 46 sublists
+     - The slot model plays the policy as built, and the bound is stated with the merges owed. 47 sublists are
+       shown unreachable at 48 entries by the argument of section 11.3 of the wfq_sched Specification.
+     - Row-unit model, scaled search, the sequence to 46 sublists and the fewest flows for a split beside 45
    * - C9
      - Flows of equal or small weight fill the last sublists. A move out of a full row refuses the next slot's
        insertion into it and merges take whole slots, so the enqueue rate falls below 333 per 1,000 cycles: 314.1

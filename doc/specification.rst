@@ -476,7 +476,7 @@ scaled (halves of C/2 and C/2 + 1, neighbours of C/2 + 1 and C/2 for a split bes
 slot the adversary chooses the winner's row and the targets of the primary and secondary insertions, each or none,
 and the stored flows stay within the given total. Decisions are never held and an insertion source is never
 missing, so the search covers every choice of the row unit and more. The results are listed below, from ``python3
-model/row_model.py --scaled`` at commit 11b1cab (run time 82 s).
+model/row_model.py --scaled`` at commit 884a0f2 (run time 87 s).
 
 =====  =======  =====  =======  ========  ==============  ============  ===========
 Row    Entries  Flows  States   Most      Bound with no   Most sparse   Most owed
@@ -506,8 +506,8 @@ follows lands a slot later. The run then plays the same sequence through the slo
 first row holds flows that start after V and the next three rows eligible flows, so that the first eligible flow in
 finish order is the intended winner of each slot. New flows of one frame, whose last finish tags lie after V, pass the
 enqueue path and queue into the first row and then the second, every winner leaves the structure, and the records
-and the flow limit hold. It reaches 46 sublists in slot 37 with 378 flows active. Whether 47 sublists can be reached
-is not settled (section 11.3).
+and the flow limit hold. It reaches 46 sublists in slot 37 with 378 flows active. Section 11.3 shows that 47
+sublists cannot be reached at 48 entries.
 
 The full-size runs play the same patterns as before: sublists alternating 16 and 1 preloaded up to the bound, with
 adversaries that fill full rows, raise the sublist count or keep the first merge waiting; greedy and random
@@ -1155,24 +1155,41 @@ cycles in which the mutated term differs from the original. No formal proof was 
        which the wfq_sched Interface bounds but does not fix. The workload, deep-flows and credits runs meet the
        case, and in the credits run the mutant makes one grant a slot earlier.
 
-Both mutants of entry 47 act only when a split lands while 47 sublists are held. With at most 384 flows stored, the
-bound of section 4.4 allows 46 sublists only with a merge owed, 47 only with two and 48 only with three, so the
-question is how long the row unit as built keeps merges owed. The slot model settles part of it.
+Both mutants of entry 47 act only when a split lands while 47 sublists are held, or when 48 are held. With at most
+384 flows stored, the bound of section 4.4 allows 46 sublists only with a merge owed and 47 only with two. The slot
+model settles the question for the policy of section 4.4.1 at 48 entries.
 
-* 46 sublists can be reached. The sequence of section 4.4.3 does so in 33 slots from 45 sublists alternating 1 and
-  16, with 374 flows stored and two merges owed at the end of slot 32, on counts and in the slot model with entries
-  and tags. It has not been played on the RTL, and a testbench run of it is still to be written.
-* In the scaled search of section 4.4.2, which visits every reachable state of seven configurations with rows of 4
-  to 8 entries, the count never passes the bound with no merge owed by two. That search does not cover rows of 16.
-* The mechanism of the sequence gives one sublist over that bound and no more. A split is planned only in a slot
-  whose first sparse pair waits for a row still landing. In the next slot the split itself is landing, and its row
-  is full and has no sparse neighbour, so the first sparse pair is merged there and lands before a second split
-  could. This is reasoning about the one mechanism found, not a proof that no other exists.
+46 sublists can be reached. The sequence of section 4.4.3 does so in 33 slots from 45 sublists alternating 1 and 16,
+on counts and in the slot model with entries and tags. It has not been played on the RTL.
 
-Whether 47 sublists can be reached at 48 entries is therefore not settled. No exhaustive or bounded search of 48
-entries with 384 flows was run, because its states are far beyond a visit of every one, and none of the model runs
-found more than 46. The two mutants of entry 47 stay listed without a proof either way, and section 12 lists the
-question.
+47 sublists cannot be reached. The argument uses the policy of section 4.4.1, the fact that stored and landing flows
+never exceed 384, and two minimums that ``python3 model/row_model.py --scaled`` (commit 884a0f2) finds by enumerating
+every row of 45 counts with no sparse pair. Such a row holds at least 390 flows when one sublist is full and its
+neighbours hold at least 9 and 8 or are absent, and at least 387 when that sublist holds 15 or more and its neighbours
+at least 8 and 7.
+
+1. Only a landing split adds a sublist and only a landing merge removes one. One operation lands per slot, so the
+   count changes by at most one from one slot to the next.
+2. A merge is planned in every slot whose view holds a sparse pair, unless the first such pair shares a row with the
+   operation still landing. When that operation is a split, its row holds 15 or more entries in the view, and its
+   neighbours hold at least 7. The split's own conditions gave them at least 9 and 8, a landing merge, move or split
+   leaves the near neighbour at least that large, and the one delete of a slot lowers one row by one. So the row
+   has no sparse pair, and a merge is planned in the slot after any split whenever a sparse pair exists.
+3. Suppose 47 sublists are first held at the end of slot u + 1. They come from a split planned in slot u, so 46 were
+   held at the end of slot u and no merge was planned in slot u.
+4. If the operation that landed at the end of slot u was a split, the view of slot u held 45 sublists, and by step 2
+   no sparse pair. The split planned in slot u needs a full row whose neighbours hold at least 9 and 8 or are full or
+   absent in that view, which takes 390 flows.
+5. Otherwise 46 sublists were also held at the end of slot u − 1. Let the last rise to 46 before that be the landing
+   of a split planned in slot w, at the end of slot w + 1 ≤ u − 1. A merge planned in slot w + 1 would land alone at
+   the end of slot w + 2 ≤ u and lower the count to 45, which the choice of w as the last rise excludes. So none was
+   planned, and by step 2 the view of slot w + 1 held 45 sublists and no sparse pair. The row about to split held 15 or more entries there, with neighbours of at
+   least 8 and 7 or none, which takes 387 flows.
+
+Both cases need more than 384 flows, so 47 sublists are never held at 48 entries, entry 47 is never written and no
+input sequence can make the two mutants of entry 47 differ at the ports. The argument covers every input sequence for
+the policy as section 4.4.1 states it. It is an argument by hand with two enumerated minimums, not a formal proof on
+the RTL, and the reading of the RTL behind section 4.4.1 was not checked by a tool. It was not worked for 128 entries.
 
 12 Open items
 =============
@@ -1225,7 +1242,8 @@ rule can be broken. The specified figures stand, and each item stays open until 
        that row in every slot keeps the merge waiting for as long as the insertions last. The model reaches 10
        merges owed at once (18 sparse pairs) at 48 entries and 26 (49 sparse pairs) at 128. No bound on them is
        proven.
-   * - Most sublists at 48 entries, section 11.3
-     - The surviving mutants of entry 47 act only when a split lands while 47 sublists are held
-     - 46 sublists are reached on counts and in the slot model with tags (section 4.4.3). 47 are neither reached
-       nor excluded, and the sequence to 46 has not yet been played on the RTL.
+   * - Most sublists at 48 entries, section 4.4
+     - The bound with no merge owed, 45 sublists
+     - Found by the model, not seen in a run. 46 sublists are reached on counts and in the slot model with tags
+       (section 4.4.3), and 47 are excluded by the argument of section 11.3, which is not a formal proof on the
+       RTL. The sequence to 46 has not yet been played on the RTL.
