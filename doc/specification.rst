@@ -509,13 +509,21 @@ enqueue path and queue into the first row and then the second, every winner leav
 and the flow limit hold. It reaches 46 sublists in slot 37 with 378 flows active. Section 11.3 shows that 47
 sublists cannot be reached at 48 entries.
 
-The full-size runs play the same patterns as before: sublists alternating 16 and 1 preloaded up to the bound, with
-adversaries that fill full rows, raise the sublist count or keep the first merge waiting; greedy and random
-adversaries from an empty structure; equal-weight flows of one frame each (case C3 of the wfq_sched Design Review);
-random weights and lengths with one frame per flow; deep flows of up to eight frames with new flows arriving; and
-rate adversaries. Each run has three seeds where seeded and 6,000 measured slots after the fill. The figures below
-come from ``make model`` at commit 8c69788, which runs ``python3 model/row_model.py --entries 48`` (78 s) and
-``--entries 128`` (194 s), with the most and least values over the runs of each pattern.
+The full-size runs play the patterns below, each with three seeds where seeded and 6,000 measured slots after the
+fill.
+
+* Sublists alternating 16 and 1, preloaded up to the bound, with adversaries that fill full rows, raise the sublist
+  count or keep the first merge waiting.
+* Greedy and random adversaries from an empty structure.
+* Equal-weight flows of one frame each, case C3 of the wfq_sched Design Review.
+* Random weights and lengths with one frame per flow.
+* The workload run of the testbench, 352 flows of one frame with lengths of 1 to 16,383 bytes, with every weight
+  reciprocal at 4,095 as in that run and at 64.
+* Deep flows of up to eight frames, with new flows arriving.
+* Rate adversaries, which aim at the enqueue rate.
+
+The figures below come from ``make model`` at commit 8c69788, which runs ``python3 model/row_model.py --entries 48``
+(78 s) and ``--entries 128`` (194 s), with the most and least values over the runs of each pattern.
 
 The results are listed below. The order breaks count the slots in which a sublist left finish order
 (section 12).
@@ -544,9 +552,9 @@ Rate adversaries                128   115       4       3       101.7       211.
 Rate adversaries                48    42        4       2       101.0       213.9       4
 ==============================  ====  ========  ======  ======  ==========  ==========  ======
 
-The grant rate holds 333.3 in the required workloads, but the enqueue rate does not. The rows of equal or small
-weights fill at the tail of the finish order, so that a move out of a full row refuses the next slot's insertion
-into it, and merges take whole slots. The required workloads reach 314.1 enqueues per 1,000 cycles at 48 entries and
+The grant rate holds 333.3 in the required workloads, but the enqueue rate does not. Flows of equal or small weight
+land in the last sublists, where a move out of a full row refuses the next slot's insertion into it, and merges take
+whole slots. The required workloads reach 314.1 enqueues per 1,000 cycles at 48 entries and
 278.6 at 128, against 333, so ``make model`` fails. With every weight reciprocal at 4,095, as in the workload run of
 the testbench, the model gives 333.3, and with reciprocal 64 it gives 315.0. With deep flows and new flows arriving
 together, a queue head refused in two slots holds back the reinsertion, the records fill and the grant rate falls to
