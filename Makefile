@@ -551,6 +551,40 @@ $(LAYOUT_PNG): $(FINAL_DEF) scripts/layout_image.py
 
 image: $(LAYOUT_PNG)
 
+# Overflowing gcell edges of the global route over the floorplan. The stage
+# routes three more times after its first route, and the last of these, after
+# power recovery, writes the report drawn here.
+CONGESTION_REPORT := $(FLOW_WORK)/reports/asap7/$(DESIGN_TOP)/base/congestion_post_recover_power.rpt
+CONGESTION_PNG    := $(FLOW_WORK)/reports/congestion_map.png
+CONGESTION_TITLE  ?= $(DESIGN_TOP), global route
+CONGESTION_CHECK  := $(BUILD)/congestion-check
+
+$(CONGESTION_PNG): $(FINAL_DEF) scripts/congestion_map.py
+	@mkdir -p $(dir $@)
+	python3 scripts/congestion_map.py --def $(FINAL_DEF) --report $(CONGESTION_REPORT) \
+	  --title "$(CONGESTION_TITLE)" --out $@
+
+congestion-map: $(CONGESTION_PNG)
+
+# A report without overflow draws a map of 0 edges, and one with a broken line
+# must fail.
+congestion-map-fails: $(FINAL_DEF)
+	@mkdir -p $(CONGESTION_CHECK)
+	: > $(CONGESTION_CHECK)/empty.rpt
+	python3 scripts/congestion_map.py --def $(FINAL_DEF) --report $(CONGESTION_CHECK)/empty.rpt \
+	  --title "empty report" --out $(CONGESTION_CHECK)/empty.png | tee $(CONGESTION_CHECK)/empty.log
+	@grep -q ' 0 overflowing edges' $(CONGESTION_CHECK)/empty.log || \
+	  { echo "congestion-map-fails: the empty report did not give 0 edges"; exit 1; }
+	printf 'violation type: Horizontal congestion\n\tcomment: capacity:6 usage:8\n' > $(CONGESTION_CHECK)/broken.rpt
+	@if python3 scripts/congestion_map.py --def $(FINAL_DEF) --report $(CONGESTION_CHECK)/broken.rpt \
+	  --title "broken report" --out $(CONGESTION_CHECK)/broken.png > $(CONGESTION_CHECK)/broken.log 2>&1; then \
+	  cat $(CONGESTION_CHECK)/broken.log; echo "congestion-map-fails: the broken report was drawn"; exit 1; \
+	fi
+	@cat $(CONGESTION_CHECK)/broken.log
+	@echo "congestion-map-fails: the empty report was drawn and the broken one refused, as they must be"
+
+.PHONY: congestion-map congestion-map-fails
+
 # Feed points of sign-off under the bump pads, from the M9 straps of the final
 # layout; the file is committed, so run this after a change of the grid.
 FEED_POINT_ARGS := --pad 16 --step 2
