@@ -27,5 +27,4 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-set_placement_padding -masters $dense_masters   -left 1 -right 1
-set_placement_padding -masters $densest_masters -left 2 -right 2
+set_placement_padding -masters $densest_masters -left 1 -right 1
