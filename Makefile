@@ -103,7 +103,7 @@ FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 PLACE_DB     := $(RESULTS)/3_place.odb
 PLACED_DEF   := $(RESULTS)/3_place.def
 
-FLOORPLAN_SCRIPTS := tools/tools.mk tools/effort.tcl flow/config.mk flow/floorplan.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_landing.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := tools/tools.mk tools/effort.tcl flow/config.mk flow/floorplan.tcl flow/fastroute.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_landing.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS     := flow/config.mk flow/padding.tcl flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/vt_cap.tcl
 
 $(STAMPS)/floorplan.sha: FORCE $(NETLIST)

@@ -71,6 +71,7 @@ export PRE_TAPCELL_TCL      = $(FLOW_DIR)/keepout.tcl
 export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 4.0
 export MACRO_ROWS_HALO_Y    = 3.0
+export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 # Core M5 and M6 straps; the macro script sets the store's pin edges between them
 export PDN_STRAP_PITCH      = 5.4
