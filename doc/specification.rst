@@ -1125,9 +1125,16 @@ spacing of the macro's own M4 supply shapes.
 Over a macro M2 and M4 are blocked, so only M6 runs east to west, and the first route overflowed over the macros by
 4,839 tracks. Stacked store macros therefore stand 6 um apart, so that M2 and M4 can pass east to west between them.
 
+Over a macro M6 is the only layer that runs east to west, and the read data of the inner west column crosses it
+there, because the decision registers that take the row sit west of the store group, beside the summary array. Global
+routing keeps a reserve of 25% of the tracks on M2 to M4, for pin access and via landings, and of 10% on M5 to M7,
+which have no cell pins and over a macro carry only such crossings. The reserves are set with the floorplan, so the
+placer judges congestion from the same capacities as the router.
+
 The shift and insert network of the row unit is built from AO and OA cells with many pins, packed tightly between
-the store groups. An AO or OA cell of six pins keeps one free site on either side, and one of seven pins or more
-keeps two, so that M2 keeps enough tracks there.
+the store groups. An AO or OA cell of seven pins or more keeps one free site on either side, so that M2 keeps enough
+tracks there. Padding the six-pin cells as well raised the placer's least feasible density from 0.80 to 0.85 and
+left more overflow, not less (run record R08).
 
 9 Power grid
 ============
