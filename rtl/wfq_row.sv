@@ -1659,6 +1659,46 @@ module wfq_row
     end
   end
 
+  // Merge and split planning against the summary's pairs of 16 flows or
+  // fewer. The summary and the landing operation hold still from C0 to the
+  // end of C2, so C1 and C2 see what the plan saw in C0. A merge waits only
+  // for a row of the landing operation, row B included when its planned
+  // spill is not needed. With 2m + 1 sublists and no such pair, a full row
+  // beside neighbours of 9 and 8 needs 17m + 16 flows, 390 at 48 entries,
+  // which is more than are stored.
+  localparam int CROWDED_ENTRIES = 2 * ((8 * SUMMARY_ENTRIES) / (ROW_ENTRIES + 1)) + 1;
+
+  function automatic int lowest_set(input logic [SUMMARY_ENTRIES-1:0] bits);
+    for (int e = 0; e < SUMMARY_ENTRIES; e++) begin
+      if (bits[e]) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic landing_row(input int index, input logic [1:0] kind, input logic [6:0] index_a,
+                                       input logic has_b, input logic [6:0] index_b);
+    return (kind != KIND_NONE) && ((index == int'(index_a)) || (has_b && (index == int'(index_b))));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      if (phase_c1 && !$past(core_reset) && (|u_summary.pair_sparse) &&
+          !landing_row(lowest_set(u_summary.pair_sparse), back_kind, back_index_a, back_has_b, back_index_b) &&
+          !landing_row(lowest_set(u_summary.pair_sparse) + 1, back_kind, back_index_a, back_has_b, back_index_b)) begin
+        merge_planned: assert ((front_kind == KIND_MERGE) && (int'(front_index_a) == lowest_set(u_summary.pair_sparse)))
+          else $error("merge_planned: entries %0d and %0d hold 16 flows or fewer and clear the landing rows, but no merge is planned",
+                      lowest_set(u_summary.pair_sparse), lowest_set(u_summary.pair_sparse) + 1);
+      end
+      if (phase_c2 && (front_kind == KIND_INSERT) && (front_spill == SPILL_SPLIT)) begin
+        crowded_split: assert ((|u_summary.pair_sparse) || !u_summary.entry_valid[CROWDED_ENTRIES-1])
+          else $error("crowded_split: split planned with %0d sublists or more and no pair of 16 flows or fewer",
+                      CROWDED_ENTRIES);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       structure_empty <= 1'b1;

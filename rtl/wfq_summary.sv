@@ -709,12 +709,12 @@ module wfq_summary
   // --------------------------------------------------------------------------
   // Sublist bound checks
   // --------------------------------------------------------------------------
-  // Bounds proved by the row unit's slot model. With SUBLIST_BOUND + MOST_OWED
-  // sublists at most, N = 48 leaves two entries spare.
+  // A rise past 2m + 2 sublists, with m = 8N / 17 rounded down, needs at
+  // least 17m + 13 flows, more than the 8N stored at N = 48. The slot model
+  // reaches 46 sublists there.
   localparam int FLOW_LIMIT    = 8 * N;
   localparam int PAIR_FLOWS    = ROW_ENTRIES + 1;
-  localparam int SUBLIST_BOUND = 2 * (FLOW_LIMIT / PAIR_FLOWS) + 1;
-  localparam int MOST_OWED     = 1;
+  localparam int MOST_SUBLISTS = 2 * (FLOW_LIMIT / PAIR_FLOWS) + 2;
 
   function automatic int sublist_count(input logic merging);
     int total;
@@ -723,40 +723,6 @@ module wfq_summary
       total = total + int'(entry_valid[e]);
     end
     return total - int'(merging);
-  endfunction
-
-  // Merges that clear every pair of 16 flows or fewer, taken from the left
-  // as the model takes them, with the merge at merge_at already made
-  function automatic int merges_needed(input logic merging, input logic [6:0] merge_at);
-    int flows [N];
-    int depth;
-    int merges;
-    int current;
-    depth  = 0;
-    merges = 0;
-    for (int e = 0; e < N; e++) begin
-      flows[e] = 0;
-    end
-    for (int e = 0; e < N; e++) begin
-      if (entry_valid[e] && !(merging && (7'(e) == merge_at + 7'd1))) begin
-        current = int'(entry_count[e]);
-        if (merging && (7'(e) == merge_at) && (e < N - 1)) begin
-          current = current + int'(entry_count[e+1]);
-        end
-        for (int step = 0; step < N; step++) begin
-          if (depth > 0) begin
-            if (flows[depth-1] + current <= ROW_ENTRIES) begin
-              current = current + flows[depth-1];
-              depth   = depth - 1;
-              merges  = merges + 1;
-            end
-          end
-        end
-        flows[depth] = current;
-        depth        = depth + 1;
-      end
-    end
-    return merges;
   endfunction
 
   // Pairs of 16 flows or fewer after a landing that no merge is owed for. A
@@ -793,23 +759,18 @@ module wfq_summary
     return -1;
   endfunction
 
-  // The bound and the owed merges are sampled in C2, before the landing
-  // edge, with the merge that lands at this edge counted as made. The
-  // summary then holds every delete up to the last slot's and every merge
-  // planned up to the last slot, as the model's state does at the end of
-  // the last slot. A split landing at this edge must find a free entry.
-  // Each pair of 16 flows or fewer is checked in the next C0, against the
-  // pairs before the landing and the entries that its delete reached, in
-  // the summary or folded into a landing row.
+  // The bound is sampled in C2, before the landing edge, with the merge
+  // that lands at this edge counted as made. A split landing at this edge
+  // must find a free entry. Each pair of 16 flows or fewer is checked in the
+  // next C0, against the pairs before the landing and the entries that its
+  // delete reached, in the summary or folded into a landing row.
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       if (slot_phase[2]) begin
-        sublist_bound: assert ((sublist_count(land_merge) <= SUBLIST_BOUND + MOST_OWED) &&
+        sublist_bound: assert ((sublist_count(land_merge) <= MOST_SUBLISTS) &&
                                (sublist_count(1'b0) + int'(land_split) <= N))
           else $error("sublist_bound: %0d sublists against a bound of %0d, %0d entries of %0d after the landing",
-                      sublist_count(land_merge), SUBLIST_BOUND + MOST_OWED, sublist_count(1'b0) + int'(land_split), N);
-        merges_owed: assert (merges_needed(land_merge, land_index) <= MOST_OWED)
-          else $error("merges_owed: %0d merges owed, at most %0d", merges_needed(land_merge, land_index), MOST_OWED);
+                      sublist_count(land_merge), MOST_SUBLISTS, sublist_count(1'b0) + int'(land_split), N);
       end
       if (slot_phase[0] && !$past(core_reset)) begin
         sparse_pairs: assert (uncaused_pairs($past(pair_sparse), $past(land_split), $past(land_merge), $past(land_index),
