@@ -449,15 +449,16 @@ define break-row-rule
 	$(call expect-simulation-failure,$(ROW_CHECK_DIR)/$(1)/sources.f,wfq_tb,+test=$(4),$(ROW_CHECK_DIR)/$(1)/run.log,$(5): )
 endef
 
-# Merges only of pairs of four flows or fewer, no merge planned at all, and a
-# full row that splits without looking for room in its neighbours. With at
-# most 384 flows stored the bound is passed only with two merges owed, so the
-# second copy fails on both of those assertions.
+# No merge planned at all, a merge that also waits for a refused queue head,
+# a merge finder that sees only pairs of four flows or fewer, and a full row
+# that splits without looking for room in its neighbours. The third copy
+# climbs past 45 sublists with pairs of 5 to 16 flows left unmerged.
 check-row-assertions-fails: $(SIMULATION_SOURCES) $(BENCH_SOURCES)
-	$(call break-row-rule,small_merge,rtl/wfq_summary.sv,s/(pair_sum\[e\] <= 6.d16)/(pair_sum[e] + 12 <= 16)/,fill,merges_owed)
 	$(call break-row-rule,no_merge,rtl/wfq_row.sv,s/assign merge_ok = merge_found/assign merge_ok = 0 \&\& merge_found/,fill,sublist_bound)
+	$(call break-row-rule,head_merge,rtl/wfq_row.sv,s/assign merge_ok = merge_found \&\&/assign merge_ok = merge_found \&\& !head_waited \&\&/,deep_flows,merge_planned)
+	$(call break-row-rule,small_merge,rtl/wfq_summary.sv,s/(pair_sum\[e\] <= 6.d16)/(pair_sum[e] + 12 <= 16)/,random,crowded_split)
 	$(call break-row-rule,no_room,rtl/wfq_row.sv,s/assign next_room   = .*/assign next_room   = 0;/;s/assign prev_room   = .*/assign prev_room   = 0;/,fill,sparse_pairs)
-	@echo "check-row-assertions-fails: the three copies failed on their assertions, as they must"
+	@echo "check-row-assertions-fails: the four copies failed on their assertions, as they must"
 
 .PHONY: check-row-assertions-fails
 
