@@ -1659,13 +1659,11 @@ module wfq_row
     end
   end
 
-  // Merge and split planning against the summary's pairs of 16 flows or
-  // fewer. The summary and the landing operation hold still from C0 to the
-  // end of C2, so C1 and C2 see what the plan saw in C0. A merge waits only
-  // for a row of the landing operation, row B included when its planned
-  // spill is not needed. With 2m + 1 sublists and no such pair, a full row
-  // beside neighbours of 9 and 8 needs 17m + 16 flows, 390 at 48 entries,
-  // which is more than are stored.
+  // Merge and split planning
+  // The summary and the landing operation change only at the end of C2, so
+  // C1 and C2 see what the plan saw in C0. Without a pair of 16 flows or
+  // fewer, a split among 2m + 1 sublists needs 17m + 17 flows, 391 at 48
+  // entries.
   localparam int CROWDED_ENTRIES = 2 * ((8 * SUMMARY_ENTRIES) / (ROW_ENTRIES + 1)) + 1;
 
   function automatic int lowest_set(input logic [SUMMARY_ENTRIES-1:0] bits);
@@ -1688,7 +1686,7 @@ module wfq_row
           !landing_row(lowest_set(u_summary.pair_sparse), back_kind, back_index_a, back_has_b, back_index_b) &&
           !landing_row(lowest_set(u_summary.pair_sparse) + 1, back_kind, back_index_a, back_has_b, back_index_b)) begin
         merge_planned: assert ((front_kind == KIND_MERGE) && (int'(front_index_a) == lowest_set(u_summary.pair_sparse)))
-          else $error("merge_planned: entries %0d and %0d hold 16 flows or fewer and clear the landing rows, but no merge is planned",
+          else $error("merge_planned: no merge planned for entries %0d and %0d, which hold 16 flows or fewer",
                       lowest_set(u_summary.pair_sparse), lowest_set(u_summary.pair_sparse) + 1);
       end
       if (phase_c2 && (front_kind == KIND_INSERT) && (front_spill == SPILL_SPLIT)) begin
