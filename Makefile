@@ -455,7 +455,7 @@ endef
 # climbs past 45 sublists with pairs of 5 to 16 flows left unmerged.
 check-row-assertions-fails: $(SIMULATION_SOURCES) $(BENCH_SOURCES)
 	$(call break-row-rule,no_merge,rtl/wfq_row.sv,s/assign merge_ok = merge_found/assign merge_ok = 0 \&\& merge_found/,fill,sublist_bound)
-	$(call break-row-rule,head_merge,rtl/wfq_row.sv,s/assign merge_ok = merge_found \&\&/assign merge_ok = merge_found \&\& !head_waited \&\&/,deep_flows,merge_planned)
+	$(call break-row-rule,head_merge,rtl/wfq_row.sv,s/assign merge_ok = merge_found \&\&/assign merge_ok = merge_found \&\& !head_waited \&\&/,resets,merge_planned)
 	$(call break-row-rule,small_merge,rtl/wfq_summary.sv,s/(pair_sum\[e\] <= 6.d16)/(pair_sum[e] + 12 <= 16)/,random,crowded_split)
 	$(call break-row-rule,no_room,rtl/wfq_row.sv,s/assign next_room   = .*/assign next_room   = 0;/;s/assign prev_room   = .*/assign prev_room   = 0;/,fill,sparse_pairs)
 	@echo "check-row-assertions-fails: the four copies failed on their assertions, as they must"
