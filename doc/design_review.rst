@@ -163,9 +163,9 @@ of the wfq_sched Specification, and run records are named by their number.
        and loses a flow to the same slot's delete. The second split lands beside a sublist of 8 flows, and the pair
        of 16 was made by no delete.
      - Minor
-     - None in the frozen RTL. The merge owed for the other pair of that sublist removes it, so at most one merge is
-       owed and the bound holds. Listed in section 12 of the wfq_sched Specification.
-     - ``sparse_pairs``, ``merges_owed`` and ``sublist_bound`` assertions in every run, ``deep_flows``,
+     - None in the frozen RTL. The merge owed for the other pair of that sublist removes it, so the split adds no
+       merge of its own. Listed in section 12 of the wfq_sched Specification.
+     - ``sparse_pairs``, ``merge_planned`` and ``sublist_bound`` assertions in every run, ``deep_flows``,
        ``make check-row-assertions-fails``
    * - C10
      - Flow X enqueues a one-byte frame and takes V. Before X lands, one grant moves V by 128 units and flow W

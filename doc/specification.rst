@@ -660,45 +660,72 @@ together, a queue head refused in two slots holds back the reinsertion, the reco
 256.8 at 48 entries. Section 12 lists these shortfalls. The most owed merges at once, 10 at 48 entries, come from the
 adversary that keeps the first merge waiting, and no bound on them follows from the model.
 
-The RTL is held to these figures by three assertions at the end of ``wfq_summary``. They are active in every run
-of the testbench, and synthesis ignores them. ``make synth`` at commit f6a65b9 wrote the same netlist as for the RTL
-without them. The summary's counts and valid bits change only at the landing edge
-that ends C2, so the sample points below are chosen against that edge. The assertions are listed below.
+4.4.4 Row-unit assertions
+.........................
+
+The RTL is held to the results above by four assertions, ``sublist_bound`` and ``sparse_pairs`` at the end of
+``wfq_summary`` and ``merge_planned`` and ``crowded_split`` among the checks of ``wfq_row``. They are active in every run of
+the testbench, and synthesis ignores them. ``make synth`` on commit f5a91c4 wrote the same netlist, 88,997 cells, as
+on commit 2685a7c with the earlier set. The summary's counts and valid bits change only at the landing edge that
+ends C2, and so does the operation still landing. In C1 and C2 both therefore hold what the plan saw in C0. The
+assertions are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 46 38
+   :widths: 14 34 22 30
 
    * - Assertion
      - Property
      - Sampled
+     - Reason
    * - ``sublist_bound``
-     - At most 2 × floor(8N / 17) + 1 + 1 = 46 sublists at N = 48, and a split lands only while a summary entry is
-       free
+     - At most 2 × floor(8N / 17) + 2 = 46 sublists at N = 48, and a split lands only while a summary entry is free
      - In C2, before the landing edge, with the merge that lands at that edge counted as made
-   * - ``merges_owed``
-     - At most one merge owed. The owed merges are those that clear every pair of 16 flows or fewer when made from
-       the left, as the model counts them.
-     - In C2, as above
+     - 46 sublists are reached and 47 cannot be (section 11.3)
+   * - ``merge_planned``
+     - When a pair of adjacent sublists holds 16 flows or fewer, and the first such pair in finish order shares no
+       row with the operation still landing, a merge of that pair is planned
+     - In C1, on the plan registered at the end of C0
+     - Step 2 of the argument in section 11.3
+   * - ``crowded_split``
+     - With 2 × floor(8N / 17) + 1 = 45 or more sublists at N = 48, a split is planned only while a pair of 16 flows
+       or fewer exists
+     - In C2, on the plan as revised in C1 for the secondary insertion
+     - Such a split needs more than 384 flows, as derived below
    * - ``sparse_pairs``
      - Every pair of adjacent sublists that holds 16 flows or fewer is owed. It was so before the landing, the
        landing's delete reached one of its sublists, or it shares a sublist with such a pair.
      - In the C0 after each landing
+     - Only deletes leave such pairs (section 4.3). It first showed finding C9 of the wfq_sched Design Review.
 
-A delete lands at the end of its own slot, and a merge planned in C0 lands at the end of the next slot. In C2 the
-summary therefore holds every delete up to the last slot's and every merge planned up to the last slot, once the
-landing merge is counted. This is the model's state at the end of the last slot, in which the merge of a slot comes
-before its delete, so a merge still in flight is not counted as owed. The pair check needs the pairs from before
-the landing as well as after it, so it runs in the next C0 on the landed state and on the split, merge and delete of
-the landing cycle. A delete that finds its row in a landing image is folded into that image, so both landing rows
-count as reached by it. A pair that shares a sublist with an owed pair is accepted because the owed merge takes that
-sublist with it. Section 12 lists the run in which this occurs.
+The rows of the operation still landing are its row A and, when it has one, its row B, which is the merge partner,
+the spill neighbour or the row of the secondary insertion. Row B counts even when the move planned into it is not
+needed because a delete made room in row A. These rows are the only reason that ``merge_planned`` admits for a merge
+not planned. The row unit does not hold a merge back for a held decision or for a refused queue head.
 
-The bound and the owed merges are named parameters of the module (``SUBLIST_BOUND`` and ``MOST_OWED``). With at most
-384 flows stored, more than 46 sublists need at least two owed merges, so ``sublist_bound`` fails together with
-``merges_owed`` unless a split lands in a full summary. In the twelve runs of the testbench on the RTL of commit
-c25b734, with a copy of ``wfq_summary`` that prints the peaks, none of the assertions fired. The most sublists were
-44 (fill), the most owed merges 1, and the most pairs of 16 flows or fewer at once 3 (deep_flows, credits, random).
+The property of ``crowded_split`` follows from the flow limit. Take 2m + 1 adjacent sublists with no pair of 16 flows
+or fewer, one of which holds c flows and has neighbours of at least 9 and 8 flows, or none. The others form m
+disjoint adjacent pairs of at least 17 flows, or m − 1 such pairs beside the two neighbours, so the sublists hold at
+least 17m + c flows. A split is planned only on a row whose count, with the plain insertion still landing, is 16
+with one insertion planned into it, or 15 with two, and whose neighbours are full, absent, or hold at least 9 and 8
+flows (section 4.4.1). These counts are at least those of the summary, so they hold no such pair either. The
+stored, landing and planned flows are distinct, so 17m + 17 flows would be needed. With m = floor(8N / 17) this
+exceeds 8N at both ends of the accepted range, 391 against 384 at N = 48 and 1,037 against 1,024 at N = 128.
+
+``sublist_bound`` is sampled in C2 with the merge landing at that edge counted as made. The summary then holds
+every delete up to the last slot's and every merge planned up to the last slot, which is the model's state at the
+end of the last slot. The pair check of ``sparse_pairs`` needs the pairs from before the landing as well as after
+it, so it runs in the next C0 on the landed state and on the split, merge and delete of the landing cycle. A delete
+that finds its row in a landing image is folded into that image, so both landing rows count as reached by it. A pair
+that shares a sublist with an owed pair is accepted because the owed merge takes that sublist with it. Section 12
+lists the run in which this occurs. The bound is the parameter ``MOST_SUBLISTS`` of ``wfq_summary``, and the
+sublist count from which ``crowded_split`` applies is the parameter ``CROWDED_ENTRIES`` of ``wfq_row``.
+
+None of the assertions fired in the twelve runs of the testbench on commit 99e8b11, in the simulator and in Verilator
+(``signoff run signoff/wfq_sched.toml --only lock,design,bench``). A copy of ``wfq_row`` at commit f5a91c4 that
+prints each sampled check counted 938 checks of ``merge_planned`` and 956 planned splits, none of them with 44
+sublists or more. No run reaches the range of ``crowded_split``, which is seen to fail only on the faulty copy of
+section 11.2.
 
 4.5 Eligible latency
 --------------------
@@ -1325,9 +1352,29 @@ below.
 The four-state, scan, floorplan, latency and memory-map checks each have a target with the suffix ``-fails``, which
 feeds the check a broken input and must see it refused. The final layout check runs the script of the floorplan check.
 
-The assertions of section 4.4 are seen to fail by ``make check-row-assertions-fails``, which breaks one rule of the
-row unit in each of three copies of the RTL and passes only when the fill run of each copy fails in the simulator
-with the message of ``merges_owed``, ``sublist_bound`` or ``sparse_pairs`` in turn.
+The assertions of section 4.4.4 are seen to fail by ``make check-row-assertions-fails``. It breaks one rule of the
+row unit in each of four copies of the RTL, and passes only when the named run of each copy fails in the simulator
+with the message of its assertion. The copies are listed below, and the target passed on commit f4a14e8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Broken rule
+     - Run
+     - Assertion
+   * - No merge is planned
+     - ``fill``
+     - ``sublist_bound``, at 47 sublists
+   * - A merge also waits while the queue head has been refused in two slots
+     - ``resets``
+     - ``merge_planned``
+   * - The merge finder sees only pairs of 4 flows or fewer
+     - ``random``
+     - ``crowded_split``, past 45 sublists
+   * - A full row splits without looking for room in its neighbours
+     - ``fill``
+     - ``sparse_pairs``
 
 The skew at the port registers and the clock slew are measured by the clocks check of the sign-off, so the project
 has no script of its own for them. The constraints set no slew limit on clock paths, so no check of clock slew per
@@ -1387,10 +1434,11 @@ at least 8 and 7.
 1. Only a landing split adds a sublist and only a landing merge removes one. One operation lands per slot, so the
    count changes by at most one from one slot to the next.
 2. A merge is planned in every slot whose view holds a sparse pair, unless the first such pair shares a row with the
-   operation still landing. When that operation is a split, its row holds 15 or more entries in the view, and its
-   neighbours hold at least 7. The split's own conditions gave them at least 9 and 8, a landing merge, move or split
-   leaves the near neighbour at least that large, and the one delete of a slot lowers one row by one. So the row
-   has no sparse pair, and a merge is planned in the slot after any split whenever a sparse pair exists.
+   operation still landing, as ``merge_planned`` checks in every run. When that operation is a split, its row holds
+   15 or more entries in the view, and its neighbours hold at least 7. The split's own conditions gave them at least
+   9 and 8, a landing merge, move or split leaves the near neighbour at least that large, and the one delete of a
+   slot lowers one row by one. So the row has no sparse pair, and a merge is planned in the slot after any split
+   whenever a sparse pair exists.
 3. Suppose 47 sublists are first held at the end of slot u + 1. They come from a split planned in slot u, so 46 were
    held at the end of slot u and no merge was planned in slot u.
 4. If the operation that landed at the end of slot u was a split, the view of slot u held 45 sublists, and by step 2
