@@ -664,10 +664,10 @@ adversary that keeps the first merge waiting, and no bound on them follows from 
 .........................
 
 The RTL is held to the results above by four assertions, ``sublist_bound`` and ``sparse_pairs`` at the end of
-``wfq_summary`` and ``merge_planned`` and ``crowded_split`` among the checks of ``wfq_row``. They are active in every run of
-the testbench, and synthesis ignores them. ``make synth`` on commit f5a91c4 wrote the same netlist, 88,997 cells, as
-on commit 2685a7c with the earlier set. The summary's counts and valid bits change only at the landing edge that
-ends C2, and so does the operation still landing. In C1 and C2 both therefore hold what the plan saw in C0. The
+``wfq_summary`` and ``merge_planned`` and ``crowded_split`` among the checks of ``wfq_row``. They are active in every
+run of the testbench, and synthesis ignores them. ``make synth`` on commit f5a91c4 wrote the same netlist, 88,997
+cells, as on commit 2685a7c with the earlier set. The summary's counts and valid bits change only at the landing edge
+that ends C2, and so does the operation still landing. In C1 and C2 both therefore hold what the plan saw in C0. The
 assertions are listed below.
 
 .. list-table::
