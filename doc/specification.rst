@@ -721,11 +721,11 @@ that shares a sublist with an owed pair is accepted because the owed merge takes
 lists the run in which this occurs. The bound is the parameter ``MOST_SUBLISTS`` of ``wfq_summary``, and the
 sublist count from which ``crowded_split`` applies is the parameter ``CROWDED_ENTRIES`` of ``wfq_row``.
 
-None of the assertions fired in the twelve runs of the testbench on commit 99e8b11, in the simulator and in Verilator
-(``signoff run signoff/wfq_sched.toml --only lock,design,bench``). A copy of ``wfq_row`` at commit f5a91c4 that
-prints each sampled check counted 938 checks of ``merge_planned`` and 956 planned splits, none of them with 44
-sublists or more. No run reaches the range of ``crowded_split``, which is seen to fail only on the faulty copy of
-section 11.2.
+None of the assertions fired in the twelve runs of the testbench on commit 99e8b11, in the simulator and in the bench
+check of the sign-off (``signoff run signoff/wfq_sched.toml --only lock,design,bench``). A copy of ``wfq_row`` at
+commit f5a91c4 that prints each sampled check counted 938 checks of ``merge_planned`` and 956 planned splits, none of
+them with 44 sublists or more. No run reaches the range of ``crowded_split``, which is seen to fail only on the faulty
+copy of section 11.2.
 
 4.5 Eligible latency
 --------------------
