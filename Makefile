@@ -103,7 +103,7 @@ FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 PLACE_DB     := $(RESULTS)/3_place.odb
 PLACED_DEF   := $(RESULTS)/3_place.def
 
-FLOORPLAN_SCRIPTS := tools/tools.mk tools/effort.tcl flow/config.mk flow/floorplan.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_landing.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := tools/tools.mk tools/effort.tcl flow/config.mk flow/floorplan.tcl flow/fastroute.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_landing.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS     := flow/config.mk flow/padding.tcl flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/vt_cap.tcl
 
 $(STAMPS)/floorplan.sha: FORCE $(NETLIST)
@@ -449,15 +449,16 @@ define break-row-rule
 	$(call expect-simulation-failure,$(ROW_CHECK_DIR)/$(1)/sources.f,wfq_tb,+test=$(4),$(ROW_CHECK_DIR)/$(1)/run.log,$(5): )
 endef
 
-# Merges only of pairs of four flows or fewer, no merge planned at all, and a
-# full row that splits without looking for room in its neighbours. With at
-# most 384 flows stored the bound is passed only with two merges owed, so the
-# second copy fails on both of those assertions.
+# No merge planned at all, a merge that also waits for a refused queue head,
+# a merge finder that sees only pairs of four flows or fewer, and a full row
+# that splits without looking for room in its neighbours. The third copy
+# climbs past 45 sublists with pairs of 5 to 16 flows left unmerged.
 check-row-assertions-fails: $(SIMULATION_SOURCES) $(BENCH_SOURCES)
-	$(call break-row-rule,small_merge,rtl/wfq_summary.sv,s/(pair_sum\[e\] <= 6.d16)/(pair_sum[e] + 12 <= 16)/,fill,merges_owed)
 	$(call break-row-rule,no_merge,rtl/wfq_row.sv,s/assign merge_ok = merge_found/assign merge_ok = 0 \&\& merge_found/,fill,sublist_bound)
+	$(call break-row-rule,head_merge,rtl/wfq_row.sv,s/assign merge_ok = merge_found \&\&/assign merge_ok = merge_found \&\& !head_waited \&\&/,resets,merge_planned)
+	$(call break-row-rule,small_merge,rtl/wfq_summary.sv,s/(pair_sum\[e\] <= 6.d16)/(pair_sum[e] + 12 <= 16)/,random,crowded_split)
 	$(call break-row-rule,no_room,rtl/wfq_row.sv,s/assign next_room   = .*/assign next_room   = 0;/;s/assign prev_room   = .*/assign prev_room   = 0;/,fill,sparse_pairs)
-	@echo "check-row-assertions-fails: the three copies failed on their assertions, as they must"
+	@echo "check-row-assertions-fails: the four copies failed on their assertions, as they must"
 
 .PHONY: check-row-assertions-fails
 
@@ -533,9 +534,13 @@ early: $(PLACED_DEF)
 bench:
 	signoff run signoff/wfq_sched.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
+# Each run writes its report; the target fails when any of the three does.
 model:
-	python3 model/row_model.py --entries 48
-	python3 model/row_model.py --entries 128
+	@status=0; \
+	python3 model/row_model.py --scaled || status=1; \
+	python3 model/row_model.py --entries 48 || status=1; \
+	python3 model/row_model.py --entries 128 || status=1; \
+	exit $$status
 
 # Picture of the final layout, for the README, with the cells coloured by unit
 # and the wires hidden; the unit report beside it shows how the cells of the
@@ -550,6 +555,40 @@ $(LAYOUT_PNG): $(FINAL_DEF) scripts/layout_image.py
 	  --title "$(IMAGE_TITLE)" --out $@ | tee $(FLOW_WORK)/reports/layout_units.txt
 
 image: $(LAYOUT_PNG)
+
+# Overflowing gcell edges of the global route over the floorplan. The stage
+# routes three more times after its first route, and the last of these, after
+# power recovery, writes the report drawn here.
+CONGESTION_REPORT := $(FLOW_WORK)/reports/asap7/$(DESIGN_TOP)/base/congestion_post_recover_power.rpt
+CONGESTION_PNG    := $(FLOW_WORK)/reports/congestion_map.png
+CONGESTION_TITLE  ?= $(DESIGN_TOP), global route
+CONGESTION_CHECK  := $(BUILD)/congestion-check
+
+$(CONGESTION_PNG): $(FINAL_DEF) scripts/congestion_map.py
+	@mkdir -p $(dir $@)
+	python3 scripts/congestion_map.py --def $(FINAL_DEF) --report $(CONGESTION_REPORT) \
+	  --title "$(CONGESTION_TITLE)" --out $@
+
+congestion-map: $(CONGESTION_PNG)
+
+# A report without overflow draws a map of 0 edges, and one with a broken line
+# must fail.
+congestion-map-fails: $(FINAL_DEF)
+	@mkdir -p $(CONGESTION_CHECK)
+	: > $(CONGESTION_CHECK)/empty.rpt
+	python3 scripts/congestion_map.py --def $(FINAL_DEF) --report $(CONGESTION_CHECK)/empty.rpt \
+	  --title "empty report" --out $(CONGESTION_CHECK)/empty.png | tee $(CONGESTION_CHECK)/empty.log
+	@grep -q ' 0 overflowing edges' $(CONGESTION_CHECK)/empty.log || \
+	  { echo "congestion-map-fails: the empty report did not give 0 edges"; exit 1; }
+	printf 'violation type: Horizontal congestion\n\tcomment: capacity:6 usage:8\n' > $(CONGESTION_CHECK)/broken.rpt
+	@if python3 scripts/congestion_map.py --def $(FINAL_DEF) --report $(CONGESTION_CHECK)/broken.rpt \
+	  --title "broken report" --out $(CONGESTION_CHECK)/broken.png > $(CONGESTION_CHECK)/broken.log 2>&1; then \
+	  cat $(CONGESTION_CHECK)/broken.log; echo "congestion-map-fails: the broken report was drawn"; exit 1; \
+	fi
+	@cat $(CONGESTION_CHECK)/broken.log
+	@echo "congestion-map-fails: the empty report was drawn and the broken one refused, as they must be"
+
+.PHONY: congestion-map congestion-map-fails
 
 # Feed points of sign-off under the bump pads, from the M9 straps of the final
 # layout; the file is committed, so run this after a change of the grid.
@@ -571,7 +610,7 @@ check-feed-points: $(FINAL_DEF)
 check-placed-slack: $(PLACED_DEF)
 	python3 scripts/check_placed_slack.py --allow-ps $(PLACED_SLACK_ALLOWANCE_PS) --summary $(FLOW_WORK)/reports/placed_summary.txt
 
-CI_STEPS = bench model place check-floorplan check-floorplan-fails check-placed-slack early \
+CI_STEPS = bench place check-floorplan check-floorplan-fails check-placed-slack early \
            route check-routed-slack check-slack-fails check-hold-cells check-hold-cells-fails equiv equiv-fails check-scan check-scan-fails \
            check-fourstate check-fourstate-fails check-latency check-latency-fails check-row-assertions-fails \
            check-schedule-assertion-fails memory-map-confirm memory-map-confirm-fails

@@ -6,13 +6,12 @@ wfq_sched Design Review
 ==========
 
 The plan was checked against the requirements by working concrete cases through it and recomputing its budgets.
-Findings R1 to R12 concern the plan, and C1 to C12 the micro-architecture decisions that refine it. Each of these has
-a failing case, and the fix is part of the specification. C9 was found later in the RTL by an assertion of section
-4.4 of the wfq_sched Specification and has no fix in the frozen RTL. C10 was found by a directed run and is fixed in
-the RTL. C11 and C12 were found by a design check of the change for C10. C11 is fixed in the RTL, and C12 restates
-a limit of the specification. The findings are listed below, each with the test or run that covers it. Bench runs
-are named by their ``+test=`` argument, the row-unit model is the slot model of section 4.4 of the wfq_sched
-Specification, and run records are named by their number.
+Findings R1 to R12 concern the plan and C1 to C7 the micro-architecture decisions that refine it. C8 to C15
+were found later, in the RTL, its runs and the row unit's slot model, and C11 and C12 by a design check of the
+change for C10. Each finding has a failing case. Its fix is part of the specification, or, where the frozen RTL
+keeps the fault, it is listed as an open item in section 12 of the wfq_sched Specification. The findings are listed
+below, each with the test or run that covers it. Bench runs are named by their ``+test=`` argument, the row-unit
+model is the slot model of section 4.4 of the wfq_sched Specification, and run records are named by their number.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +119,8 @@ Specification, and run records are named by their number.
        only 213 enqueues per 1,000 cycles are accepted.
      - Serious
      - Maintenance uses the read and write of the reinsertion in slots without one. Enqueue insertions queue (two
-       entries), and two may go in one slot to win back a lost slot.
+       entries), and two may go in one slot to win back a lost slot. The row unit as built queues four and makes no
+       insertion in a slot that plans a merge, and its model falls short on this case (C14).
      - Row-unit model, ``workload``
    * - C4
      - The new-flow flag had no defined meaning. Read one way a flow is lost, read the other way it is held twice.
@@ -163,9 +163,9 @@ Specification, and run records are named by their number.
        and loses a flow to the same slot's delete. The second split lands beside a sublist of 8 flows, and the pair
        of 16 was made by no delete.
      - Minor
-     - None in the frozen RTL. The merge owed for the other pair of that sublist removes it, so at most one merge is
-       owed and the bound holds. Listed in section 12 of the wfq_sched Specification.
-     - ``sparse_pairs``, ``merges_owed`` and ``sublist_bound`` assertions in every run, ``deep_flows``,
+     - None in the frozen RTL. The merge owed for the other pair of that sublist removes it, so the split adds no
+       merge of its own. Listed in section 12 of the wfq_sched Specification.
+     - ``sparse_pairs``, ``merge_planned`` and ``sublist_bound`` assertions in every run, ``deep_flows``,
        ``make check-row-assertions-fails``
    * - C10
      - Flow X enqueues a one-byte frame and takes V. Before X lands, one grant moves V by 128 units and flow W
@@ -204,3 +204,26 @@ Specification, and run records are named by their number.
        wfq_sched Specification, which reaches V − 262,016 at that limit.
      - Found by reasoning. The insertion wait is not bounded by any run, and it stays an open item in section 12
        of the wfq_sched Specification.
+   * - C13
+     - The sublist bound was shown in a model of a policy that the row unit does not run. As built, a planned merge
+       takes the slot, only the first sparse pair is tried, and an insertion into one of its rows in every slot
+       keeps that merge waiting. From 45 sublists alternating 1 and 16, 33 slots reach 46 sublists at 48 entries
+       with 374 flows, one over the bound with no merge owed.
+     - Serious
+     - The slot model plays the policy as built, and the bound is stated with the merges owed. 47 sublists are
+       shown unreachable at 48 entries by the argument of section 11.3 of the wfq_sched Specification.
+     - Row-unit model, scaled search, the sequence to 46 sublists and the fewest flows for a split beside 45
+   * - C14
+     - Flows of equal or small weight fill the last sublists. A move out of a full row refuses the next slot's
+       insertion into it and merges take whole slots, so the enqueue rate falls below 333 per 1,000 cycles: 314.1
+       for case C3 at 48 entries in the model, and 286 in the workload run with every weight reciprocal at 64.
+     - Serious
+     - None, because the RTL is frozen. Listed as an open item.
+     - Row-unit model, workload run with reciprocal 64
+   * - C15
+     - A plain insertion still landing is not in the heads that the target search compares. After the first flow
+       of its sublist is deleted, a later insertion with a finish tag between the landing one and the new head goes
+       into the sublist before, which then ends above the next one's head.
+     - Minor
+     - None, because the RTL is frozen. Listed as an open item.
+     - Row-unit model, order breaks
