@@ -295,7 +295,8 @@ module wfq_row
   tag_t                    winner_second;
   logic                    winner_taken;
   logic [6:0]              winner_index;
-  tag_t                    search_finish;
+  tag_t                    search_queue_finish;
+  logic                    search_pick_hs;
   logic [6:0]              search_index;
   logic [4:0]              search_count;
   logic                    search_prev_valid;
@@ -372,7 +373,9 @@ module wfq_row
     .winner_taken        (winner_taken),
     .winner_index        (winner_index),
     .vtime_top           (vtime_top),
-    .search_finish       (search_finish),
+    .search_queue_finish (search_queue_finish),
+    .search_hs_finish    (hs_ins_finish),
+    .search_pick_hs      (search_pick_hs),
     .search_index        (search_index),
     .search_count        (search_count),
     .search_prev_valid   (search_prev_valid),
@@ -956,6 +959,13 @@ module wfq_row
     end
   end
 
+  // Search operands
+  // C0 searches for the primary and C1 for the secondary insertion. The
+  // queue's candidate comes from flops, and whether the reinsertion is taken
+  // instead is picked after the compares.
+  assign search_queue_finish = (phase_c0 || front_x_from_hs) ? queue[0].flow_finish : queue[1].flow_finish;
+  assign search_pick_hs      = phase_c0 ? primary_from_hs : secondary_from_hs;
+
   // Search and fetch selects. In C1 the fetch reads the merge partner or the
   // spill neighbour by index, else the secondary insertion's target.
   logic [1:0] fetch_spill;
@@ -963,7 +973,6 @@ module wfq_row
   assign fetch_spill = (secondary_same && (count_a_now == 5'd15)) ? front_full_spill : base_spill;
 
   always_comb begin
-    search_finish  = phase_c0 ? primary.flow_finish : secondary.flow_finish;
     fetch_by_index = 1'b0;
     fetch_index    = front_index_a + 7'd1;
     if (phase_c1) begin

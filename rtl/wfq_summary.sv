@@ -28,7 +28,9 @@ module wfq_summary
 
   // Insertion-target search, C0 and C1
   input  logic [2:0]                  vtime_top,
-  input  tag_t                        search_finish,
+  input  tag_t                        search_queue_finish,
+  input  tag_t                        search_hs_finish,
+  input  logic                        search_pick_hs,
   output logic [6:0]                  search_index,
   output logic [4:0]                  search_count,
   output logic                        search_prev_valid,
@@ -284,20 +286,32 @@ module wfq_summary
   // --------------------------------------------------------------------------
   // Heads are in finish order, so the entries at or below the tag form a
   // prefix and the target is found locally without a priority chain.
-  logic [N-1:0] head_le;
+  // Both operands are searched, and the pick comes after the compares,
+  // because it depends on the plan of C0 and on the tag unit's write index,
+  // which arrive too late to steer the operand into 48 compares.
+  logic [N-1:0] queue_le;
+  logic [N-1:0] hs_le;
+  logic [N-1:0] queue_onehot;
+  logic [N-1:0] hs_onehot;
   logic [N-1:0] target_onehot;
   logic [N-1:0] fetch_onehot;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      head_le[e] = entry_valid[e] && finish_le(vtime_top, entry_head[e], search_finish);
+      queue_le[e] = entry_valid[e] && finish_le(vtime_top, entry_head[e], search_queue_finish);
+      hs_le[e]    = entry_valid[e] && finish_le(vtime_top, entry_head[e], search_hs_finish);
     end
     for (int e = 0; e < N - 1; e++) begin
-      target_onehot[e] = head_le[e] && !head_le[e+1];
+      queue_onehot[e] = queue_le[e] && !queue_le[e+1];
+      hs_onehot[e]    = hs_le[e] && !hs_le[e+1];
     end
-    target_onehot[N-1] = head_le[N-1];
-    target_onehot[0]   = target_onehot[0] || !head_le[0];
+    queue_onehot[N-1] = queue_le[N-1];
+    hs_onehot[N-1]    = hs_le[N-1];
+    queue_onehot[0]   = queue_onehot[0] || !queue_le[0];
+    hs_onehot[0]      = hs_onehot[0] || !hs_le[0];
   end
+
+  assign target_onehot = search_pick_hs ? hs_onehot : queue_onehot;
 
   assign search_index = encode(target_onehot);
 
