@@ -6,9 +6,9 @@ wfq_sched Design Review
 ==========
 
 The plan was checked against the requirements by working concrete cases through it and recomputing its budgets.
-Findings R1 to R12 concern the plan and C1 to C7 the micro-architecture decisions that refine it. C8 to C15
-were found later, in the RTL, its runs and the row unit's slot model, and C11 and C12 by a design check of the
-change for C10. Each finding has a failing case. Its fix is part of the specification, or, where the frozen RTL
+Findings R1 to R12 concern the plan and C1 to C7 the micro-architecture decisions that refine it. C8 to C18
+were found later, in the RTL, its runs, the layout and the row unit's slot model, and C11 and C12 by a design check
+of the change for C10. Each finding has a failing case. Its fix is part of the specification, or, where the frozen RTL
 keeps the fault, it is listed as an open item in section 12 of the wfq_sched Specification. The findings are listed
 below, each with the test or run that covers it. Bench runs are named by their ``+test=`` argument, the row-unit
 model is the slot model of section 4.4 of the wfq_sched Specification, and run records are named by their number.
@@ -218,12 +218,38 @@ model is the slot model of section 4.4 of the wfq_sched Specification, and run r
        insertion into it and merges take whole slots, so the enqueue rate falls below 333 per 1,000 cycles: 314.1
        for case C3 at 48 entries in the model, and 286 in the workload run with every weight reciprocal at 64.
      - Serious
-     - None, because the RTL is frozen. Listed as an open item.
+     - None in this release. A fix needs a slot that plans a merge to make an insertion too, which changes the
+       port budget of section 4.2 of the wfq_sched Specification. Listed as an open item in its section 12.
      - Row-unit model, workload run with reciprocal 64
    * - C15
      - A plain insertion still landing is not in the heads that the target search compares. After the first flow
        of its sublist is deleted, a later insertion with a finish tag between the landing one and the new head goes
        into the sublist before, which then ends above the next one's head.
      - Minor
-     - None, because the RTL is frozen. Listed as an open item.
+     - None in this release. Listed as an open item in section 12 of the wfq_sched Specification.
      - Row-unit model, order breaks
+   * - C16
+     - Global routing of run R07 ended 194 gcell edges over capacity, 174 of them on M6 over the inner west store
+       column. Read data of that column leaves its east pin edge and turns back over the macro to the decision
+       registers west of the store group, and over a macro only M6 runs east to west. The router's reserve of 25% on
+       every layer left M6 there about six tracks a gcell.
+     - Minor
+     - Reserves of 25% on M2 to M4 and 10% on M5 to M7, set with the floorplan for the placer and the router alike,
+       and padding for the seven-pin AO and OA cells only. A fence for the decision registers in the row unit's
+       channel was tried and left more overflow.
+     - Run records R08 and R09, congestion maps
+   * - C17
+     - The layout picture of the README showed the macro outlines only. The standard cells were not visible, so a
+       reader could not see the data flow across the floorplan.
+     - Minor
+     - The picture draws every standard cell in the colour of its unit, found from the flop names and the nets of
+       few pins, with the macros and the keep-out.
+     - ``make image``, which fails when fewer than 90% of the logic cells get a unit
+   * - C18
+     - The secondary insertion of C1 chose its operand, the reinsertion or a queued enqueue, from the plan of C0
+       and from the tag unit's write index, and only then drove it into the 48 compares of the target search. Run
+       R07 met setup on this path by 0.65 ps, and a layout of the RTL of commit bdd95d0 missed it by 54 ps.
+     - Serious
+     - Both operands are searched side by side, and the choice picks one of the two results after the compares.
+       The function is unchanged.
+     - Run record R09, sign-off ``slack``, the twelve bench runs

@@ -1293,10 +1293,18 @@ ps and 55 ps, and the macro inputs need 55 + 8 = 63 ps of hold at FF. A 19-bit c
    * - Insertion
      - 240 ps row output, forwarding mux, position compare, shift-insert, write setup
      - 560 ps
+   * - Insertion plan, C0 and C1
+     - Two banded finish-tag compares against every summary head, pick of one result by the source of the
+       insertion, first-one select, pointer mux, the plan's checks, setup at the plan registers
+     - 830 ps
 
 C1 sets the floorplan. The winner select of the row unit sits between the store groups and beside the flow-context
 block. The second-least start tag kept in each summary entry turns the new least start tag in C2 into a 2:1 select.
-The S_floor candidates are compared in pairs, as section 3.3 describes. Splits, moves and merges work on registered
+The S_floor candidates are compared in pairs, as section 3.3 describes.
+The target search of an insertion compares the head finish tag of every entry with the finish tag of the queued
+enqueue and with that of the reinsertion at once, and the source of the insertion then picks one of the two
+results. The source depends on the plan of C0 and on the tag unit's write index, and decided ahead of the compares
+it cost the plan paths about 150 ps (run record R09). Splits, moves and merges work on registered
 rows. Hold delay goes only on the registered short branches ahead of the address and write-data muxes, never on the
 C0 and C1 endpoint nets. All outputs come from flops. The port budgets are given in the wfq_sched Integration Notes.
 
