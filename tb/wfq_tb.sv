@@ -2339,6 +2339,102 @@ module wfq_tb;
     check_all_granted();
   endtask
 
+  // Far secondary insertion: fourteen flows of share 1 start together at V
+  // and fill places 0 to 13 of one row. Twelve are granted, which clears
+  // their places without a rewrite, and the flow left at place 13 falls
+  // behind V. Flow Y starts from a last finish tag written through CTX_HIGH
+  // 130,905 ahead of V, so it finishes more than 2^18 after that flow. Y's
+  // enqueue is the secondary insertion of the slot whose primary is the
+  // reinsertion of the thirteenth flow, into the same row, and the flows
+  // behind V must still go first. Y's transfer is tried at six offsets from
+  // the credit for that grant, two slots, so that one of them meets the
+  // reinsertion's slot.
+  localparam int FAR_FIRST   = 600;
+  localparam int FAR_ROW     = 14;
+  localparam int FAR_OFFSETS = 6;
+
+  task automatic far_secondary();
+    int          y;
+    int          g;
+    int          last;
+    int          first;
+    logic [31:0] value;
+    logic [18:0] lead_tag;
+    logic [30:0] body;
+    logic [2:0]  band;
+
+    burn_credits(900, 931);
+    resync_vtime();
+    for (int offset = 0; offset < FAR_OFFSETS; offset++) begin
+      first = FAR_FIRST + offset * (FAR_ROW + 1);
+      g     = first + FAR_ROW - 2;
+      last  = first + FAR_ROW - 1;
+      y     = first + FAR_ROW;
+      check_mode   = CHECK_EXACT;
+      hs_delay_min = 2;
+      hs_delay_max = 2;
+      set_weight(y, SPAN_RECIP_MAX);
+      for (int f = first; f <= last; f++)
+        set_weight(f, 4);
+      flow_length[g] = SPAN_LENGTH;
+
+      // Y goes idle now, so that its age stays below 3
+      enqueue(y, 64);
+      wait_enqueues(100);
+      wait_cycles(30);
+      paced_grants(1);
+      wait_drained(200);
+      wait_cycles(20);
+      resync_vtime();
+      for (int f = first; f <= last; f++)
+        if (model.enqueue_start(f) != model.vtag())
+          fail($sformatf("flow %0d does not start at V for the far secondary phase", f));
+
+      // One row in order of arrival, all finishing 128 units after V
+      for (int f = first; f <= last; f++)
+        enqueue(f, SPAN_LENGTH, 1'b1, (f == g) ? 2 : 1);
+      wait_enqueues(200);
+      wait_cycles(30);
+      paced_grants(FAR_ROW - 2, FAR_ROW - 2, 30);
+
+      // Y's last finish tag as far ahead of V as the register allows
+      ring_read(REG_VTIME, value);
+      lead_tag = value[25:7] + 19'(FLOOR_LEAD);
+      body     = {lead_tag, 12'(SPAN_RECIP_MAX)};
+      ring_write(16'h2004 + 16'(8 * y), {^body, body});
+      model.raw_high_write(y, {^body, body});
+      band = model.finish_tag[last][18:16] - value[25:23];
+      if (band > 3'd1)
+        fail($sformatf("flow %0d finishes %0d units behind V, outside the two bands from V", last,
+                       -model.distance(model.finish_tag[last])));
+
+      // The thirteenth grant, with Y's transfer placed around its reinsertion
+      hs_delay_min = 3;
+      hs_delay_max = 3;
+      enqueue(y, SPAN_LENGTH, 1'b1, 1, cycle + 4 + offset);
+      credit_pending += 1;
+      while (granted[g] < 1 && cycle < cycle_limit)
+        wait_cycles(1);
+      wait_enqueues(100);
+      wait_head_status();
+      wait_cycles(40);
+      note($sformatf("far secondary at offset %0d: flow %0d finishes %0d units after flow %0d", offset, y,
+                     19'(model.finish_tag[y] - model.finish_tag[last]), last));
+      if (19'(model.finish_tag[y] - model.finish_tag[last]) < 19'(TAG_HALF))
+        fail($sformatf("stimulus placed flow %0d only %0d units after flow %0d", y,
+                       19'(model.finish_tag[y] - model.finish_tag[last]), last));
+
+      // The flow behind V, the reinsertion, then Y
+      paced_grants(3);
+      if (granted[y] != 2)
+        fail($sformatf("flow %0d not granted last", y));
+      wait_drained(400);
+      wait_cycles(20);
+      check_vtime($sformatf("after the far secondary at offset %0d", offset));
+    end
+    check_all_granted();
+  endtask
+
   // ===========================================================================
   // Run 7: tag wrap, idle aliasing, V not jumping past an in-flight flow
   // ===========================================================================
@@ -2530,6 +2626,7 @@ module wfq_tb;
     tag_span();
     insertion_span();
     floor_pending();
+    far_secondary();
   endtask
 
   // ===========================================================================
@@ -3354,7 +3451,7 @@ module wfq_tb;
       "few_flows":  limit_cycles = 20000;
       "deep_flows": limit_cycles = 30000;
       "refill":     limit_cycles = 30000;
-      "tag_wrap":   limit_cycles = 80000;
+      "tag_wrap":   limit_cycles = 120000;
       "credits":    limit_cycles = 20000;
       "ring":       limit_cycles = 30000;
       "errors":     limit_cycles = 20000;
