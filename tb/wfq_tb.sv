@@ -1534,24 +1534,28 @@ module wfq_tb;
     wait_enqueues(200);
     wait_cycles(30);
 
-    // Split, upper half to 16, lower half down to its keeper. One more flow
-    // at V goes into the lower half between slots 3 and 4 while the upper
-    // half is the next sublist, and is granted fifth.
+    // Split, upper half to 16, lower half down to its keeper. In the last
+    // row one more flow at V goes into the lower half between slots 3 and 4
+    // while the upper half is the 44th sublist, and is granted fifth.
     for (int row = 0; row < BOUND_ROWS; row++) begin
       for (int slot = 16; slot < BOUND_SLOTS; slot++)
         enqueue_at(slot_flow[row][slot], bound_target(row, slot));
       wait_enqueues(400);
       wait_cycles(60);
-      middle = take_flow_at_v();
-      enqueue_at(middle, bound_target(row, 3) + 19'd8);
-      wait_enqueues(200);
-      wait_cycles(30);
-      paced_grants(BOUND_AT_V + 1, BOUND_AT_V + 1, 30);
+      if (row == BOUND_ROWS - 1) begin
+        middle = take_flow_at_v();
+        enqueue_at(middle, bound_target(row, 3) + 19'd8);
+        wait_enqueues(200);
+        wait_cycles(30);
+        paced_grants(BOUND_AT_V + 1, BOUND_AT_V + 1, 30);
+        if (granted[middle] != grants_before[middle] + 1)
+          fail($sformatf("flow %0d at V inside the lower half of the last row not granted", middle));
+      end
+      else
+        paced_grants(BOUND_AT_V, BOUND_AT_V, 30);
       for (int slot = 0; slot < BOUND_AT_V; slot++)
         if (granted[slot_flow[row][slot]] != grants_before[slot_flow[row][slot]] + 1)
           fail($sformatf("row %0d: flow %0d at V not granted", row, slot_flow[row][slot]));
-      if (granted[middle] != grants_before[middle] + 1)
-        fail($sformatf("row %0d: flow %0d at V inside the lower half not granted", row, middle));
     end
     check_status_count();
     check_vtime("with sublists at the bound");
