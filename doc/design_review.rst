@@ -177,7 +177,7 @@ model is the slot model of section 4.4 of the wfq_sched Specification, and run r
        apart. The floor pair formed earlier from separate bounds, a start tag 131,161 units behind V and a finish
        tag 131,033 ahead, cannot occur, because a grant's finish tag is at or before that of every eligible stored
        flow. Every compare has a derived span, listed in section 3.4 of the wfq_sched Specification.
-     - ``tag_wrap`` (directed tag-span phases)
+     - ``tag_wrap`` (directed tag-span phases), ``fill`` (a flow at V inside the lower half of the last split row)
    * - C11
      - Flow W (R = 4,095, 16,383 bytes, start V, finish V + 131,033) is the only flow stored and nothing is in
        flight. A one-byte new-flow enqueue of flow E takes V in C0 of the slot in which W is granted. E reaches the

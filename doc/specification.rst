@@ -1340,7 +1340,8 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
    * - ``fill``
      - Fill to ``8 * SUMMARY_ENTRIES`` flows, 384 in the configured block, with adversarial finish order
        (sublists alternating 16 and 1), enqueue held at capacity, no flow lost. Up to 44 sublists alternating 1
-       and 16, with every sublist boundary probed by a flow at V, and a delete that coincides with a merge landing.
+       and 16, with every sublist boundary probed by a flow at V, a flow at V inserted inside the lower half of
+       the last row as it splits, ahead of three flows at V, and a delete that coincides with a merge landing.
    * - ``few_flows``
      - One to six backlogged flows and shares below the port rate. The grant interval of each flow against the loop,
        full rate from six flows, and an in-flight flow whose next start V must not pass.
@@ -1360,7 +1361,9 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        tag Δmax ahead, and an enqueue overtaken by an early winner whose reinsertion finishes more than 2^18 after
        it, tried at six credit offsets. A one-byte enqueue, transferred in C2, C0 and C1, that takes V in the slot
        of the grant of the only stored flow, with V read back after the grant and the enqueue granted ahead of a
-       flow at V and of a flow whose last finish tag is written through CTX_HIGH 130,905 units ahead of V.
+       flow at V and of a flow whose last finish tag is written through CTX_HIGH 130,905 units ahead of V. An
+       enqueue from such a last finish tag, inserted with a reinsertion into a row whose deletes left a flow
+       behind V at place 13, more than 2^18 before the enqueue, tried at six offsets.
    * - ``credits``
      - Credit counting, zero credits, saturation and overflow, grant backpressure with ``qm_gnt_ready`` low, and
        credits after reset.
@@ -1454,7 +1457,22 @@ pin is needed.
 The mutation check of the sign-off draws its mutants from the text of each expression, so the same six survive every
 run on this RTL. None of them makes a run of the testbench fail, and the reasoning below finds no input sequence
 that would let a check built from this specification catch it. Each reason rests on the RTL and on counts, taken in all twelve runs, of the
-cycles in which the mutated term differs from the original. No formal proof was run. The six are listed below.
+cycles in which the mutated term differs from the original. No formal proof was run.
+
+The check applies each mutant to one compare of the synthesized logic. Two mutants of the banded order of section
+3.4 survived until directed cases were added for them, and both are caught:
+
+* The near test of the compare at row place 13 in the secondary insertion position, with bands 0 and 1 dropped. The
+  far-secondary phase of the tag_wrap run leaves a flow behind V at place 13 of a row whose other places were
+  cleared by deletes. An enqueue that finishes 263,345 units after that flow then goes into the row beside a
+  reinsertion. The mutant counts the flow after the enqueue, so the row is written with that flow twice and
+  without the reinsertion.
+* The far test of the head of summary entry 43 in the insertion-target search, inverted. With 44 sublists in the
+  fill run, a flow at V goes into entry 42 ahead of three flows at V. The mutant finds the near head of entry 43
+  at or before the flow and places it there, so the three flows are granted first.
+
+The mutation check (``signoff run signoff/wfq_sched.toml --only lock,design,bench,mutants``) on commit de74be9
+catches both and leaves the six survivors below.
 
 .. list-table::
    :header-rows: 1
