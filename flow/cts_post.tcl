@@ -73,7 +73,33 @@ foreach entry $::macro_clock_pins {
   dict lappend macro_pins $inst_name [list $pin_name $port_name]
 }
 
-set units [$block getDbUnitsPerMicron]
+set units       [$block getDbUnitsPerMicron]
+set strap_pitch [ord::microns_to_dbu $::env(PDN_STRAP_PITCH)]
+
+# End of the row segment nearest to x at height y, with the direction into
+# the row, or nothing when x lies on a row
+proc nearest_row_end {block x y} {
+  set best ""
+  set best_distance 1e30
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    if {$x >= [$box xMin] && $x < [$box xMax]} {
+      return ""
+    }
+    foreach {end inward} [list [$box xMin] 1 [$box xMax] -1] {
+      set distance [expr {abs($x - $end)}]
+      if {$distance < $best_distance} {
+        set best [list $end $inward]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 set index 0
 dict for {inst_name pins} $macro_pins {
   set inst      [$block findInst $inst_name]
@@ -119,6 +145,16 @@ dict for {inst_name pins} $macro_pins {
     set buffer_x [expr {[$macro_box xMin] - [$master getWidth] - $units}]
   } else {
     set buffer_x [expr {[$macro_box xMax] + $units}]
+  }
+
+  # A store macro of an outer column faces a pin channel without rows, and
+  # legalization would put its buffer at the end of the nearest row, where
+  # the rails run on past the last strap pair and the buffer's clock current
+  # drops 3% of VDD. It stands one strap pitch inside that row end instead.
+  set row_end [nearest_row_end $block $buffer_x $y]
+  if {$row_end ne ""} {
+    lassign $row_end end_x inward
+    set buffer_x [expr {$end_x + $inward * $strap_pitch - ($inward < 0 ? [$master getWidth] : 0)}]
   }
 
   set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]

@@ -377,37 +377,37 @@ module wfq_flow_ctx
   for (genvar bank = 0; bank < CTX_BANKS; bank++) begin : g_schedule
     always_ff @(posedge clk) begin
       if (sweeping) begin
-        assert (g_bank[bank].u_high.enable && g_bank[bank].u_high.write_enable && (g_bank[bank].u_high.address == sweep_row) &&
-                g_bank[bank].u_low.enable && g_bank[bank].u_low.write_enable && (g_bank[bank].u_low.address == sweep_row))
+        assert (g_bank[bank].high_enable && g_bank[bank].high_write && (g_bank[bank].high_address == sweep_row) &&
+                g_bank[bank].low_enable && g_bank[bank].low_write && (g_bank[bank].low_address == sweep_row))
           else $error("flow context bank %0d: sweep cycle without the sweep write", bank);
       end
       if (!core_reset && sweep_done) begin
-        if (slot_phase[0] && g_bank[bank].u_high.enable) begin
-          assert (g_bank[bank].u_high.write_enable && pending_write_valid &&
-                  (pending_write_flow == {bank[1:0], g_bank[bank].u_high.address}))
+        if (slot_phase[0] && g_bank[bank].high_enable) begin
+          assert (g_bank[bank].high_write && pending_write_valid &&
+                  (pending_write_flow == {bank[1:0], g_bank[bank].high_address}))
             else $error("flow context bank %0d: high half access in C0 other than the empty-status write", bank);
         end
-        if (slot_phase[0] && g_bank[bank].u_low.enable) begin
-          assert (low_access_valid && (low_access_flow == {bank[1:0], g_bank[bank].u_low.address}))
+        if (slot_phase[0] && g_bank[bank].low_enable) begin
+          assert (low_access_valid && (low_access_flow == {bank[1:0], g_bank[bank].low_address}))
             else $error("flow context bank %0d: low half access in C0 other than the enqueue write or ring access", bank);
         end
         if (slot_phase[1]) begin
-          assert (g_bank[bank].u_high.enable == g_bank[bank].u_low.enable)
+          assert (g_bank[bank].high_enable == g_bank[bank].low_enable)
             else $error("flow context bank %0d: grant read of one half only", bank);
         end
-        if (slot_phase[1] && g_bank[bank].u_high.enable) begin
-          assert (!g_bank[bank].u_high.write_enable && !g_bank[bank].u_low.write_enable && win_read_valid &&
-                  (win_read_flow == {bank[1:0], g_bank[bank].u_high.address}) &&
-                  (win_read_flow == {bank[1:0], g_bank[bank].u_low.address}))
+        if (slot_phase[1] && g_bank[bank].high_enable) begin
+          assert (!g_bank[bank].high_write && !g_bank[bank].low_write && win_read_valid &&
+                  (win_read_flow == {bank[1:0], g_bank[bank].high_address}) &&
+                  (win_read_flow == {bank[1:0], g_bank[bank].low_address}))
             else $error("flow context bank %0d: access in C1 other than the grant read", bank);
         end
-        if (slot_phase[2] && g_bank[bank].u_high.enable) begin
-          assert (high_access_valid && (high_access_flow == {bank[1:0], g_bank[bank].u_high.address}))
+        if (slot_phase[2] && g_bank[bank].high_enable) begin
+          assert (high_access_valid && (high_access_flow == {bank[1:0], g_bank[bank].high_address}))
             else $error("flow context bank %0d: high half access in C2 other than the enqueue read or ring access", bank);
         end
-        if (slot_phase[2] && g_bank[bank].u_low.enable) begin
-          assert (g_bank[bank].u_low.write_enable && head_write_valid &&
-                  (head_write_flow == {bank[1:0], g_bank[bank].u_low.address}))
+        if (slot_phase[2] && g_bank[bank].low_enable) begin
+          assert (g_bank[bank].low_write && head_write_valid &&
+                  (head_write_flow == {bank[1:0], g_bank[bank].low_address}))
             else $error("flow context bank %0d: low half access in C2 other than the head-status write", bank);
         end
       end
@@ -417,9 +417,9 @@ module wfq_flow_ctx
   // One bank of each half per cycle after the sweep
   always_ff @(posedge clk) begin
     if (!core_reset && sweep_done) begin
-      assert ($onehot0({g_bank[3].u_high.enable, g_bank[2].u_high.enable, g_bank[1].u_high.enable, g_bank[0].u_high.enable}))
+      assert ($onehot0({g_bank[3].high_enable, g_bank[2].high_enable, g_bank[1].high_enable, g_bank[0].high_enable}))
         else $error("flow context: high half of two banks accessed in one cycle");
-      assert ($onehot0({g_bank[3].u_low.enable, g_bank[2].u_low.enable, g_bank[1].u_low.enable, g_bank[0].u_low.enable}))
+      assert ($onehot0({g_bank[3].low_enable, g_bank[2].low_enable, g_bank[1].low_enable, g_bank[0].low_enable}))
         else $error("flow context: low half of two banks accessed in one cycle");
     end
   end

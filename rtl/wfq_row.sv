@@ -296,6 +296,8 @@ module wfq_row
   logic                    winner_taken;
   logic [6:0]              winner_index;
   tag_t                    search_queue_finish;
+  logic [SUMMARY_ENTRIES-1:0] summary_valid;
+  logic [SUMMARY_ENTRIES-1:0] summary_sparse;
   logic                    search_pick_hs;
   logic [6:0]              search_index;
   logic [4:0]              search_count;
@@ -384,6 +386,8 @@ module wfq_row
     .search_next_count   (search_next_count),
     .entries_full        (entries_full),
     .entries_nearly_full (entries_nearly_full),
+    .entries_valid       (summary_valid),
+    .pairs_sparse        (summary_sparse),
     .fetch_by_index      (fetch_by_index),
     .fetch_index         (fetch_index),
     .fetch_pointer       (fetch_pointer),
@@ -1704,15 +1708,15 @@ module wfq_row
 
   always_ff @(posedge clk) begin
     if (!core_reset) begin
-      if (phase_c1 && !$past(core_reset) && (|u_summary.pair_sparse) &&
-          !landing_row(lowest_set(u_summary.pair_sparse), back_kind, back_index_a, back_has_b, back_index_b) &&
-          !landing_row(lowest_set(u_summary.pair_sparse) + 1, back_kind, back_index_a, back_has_b, back_index_b)) begin
-        merge_planned: assert ((front_kind == KIND_MERGE) && (int'(front_index_a) == lowest_set(u_summary.pair_sparse)))
+      if (phase_c1 && !$past(core_reset) && (|summary_sparse) &&
+          !landing_row(lowest_set(summary_sparse), back_kind, back_index_a, back_has_b, back_index_b) &&
+          !landing_row(lowest_set(summary_sparse) + 1, back_kind, back_index_a, back_has_b, back_index_b)) begin
+        merge_planned: assert ((front_kind == KIND_MERGE) && (int'(front_index_a) == lowest_set(summary_sparse)))
           else $error("merge_planned: no merge planned for entries %0d and %0d, which hold 16 flows or fewer",
-                      lowest_set(u_summary.pair_sparse), lowest_set(u_summary.pair_sparse) + 1);
+                      lowest_set(summary_sparse), lowest_set(summary_sparse) + 1);
       end
       if (phase_c2 && (front_kind == KIND_INSERT) && (front_spill == SPILL_SPLIT)) begin
-        crowded_split: assert ((|u_summary.pair_sparse) || !u_summary.entry_valid[CROWDED_ENTRIES-1])
+        crowded_split: assert ((|summary_sparse) || !summary_valid[CROWDED_ENTRIES-1])
           else $error("crowded_split: split planned with %0d sublists or more and no pair of 16 flows or fewer",
                       CROWDED_ENTRIES);
       end
@@ -1737,33 +1741,33 @@ module wfq_row
   for (genvar macro = 0; macro < STORE_MACROS; macro++) begin : g_store_schedule
     always_ff @(posedge clk) begin
       if (!core_reset) begin
-        assert ((u_store.g_macro[macro].u_sram.read_enable == u_store.g_macro[0].u_sram.read_enable) &&
-                (!u_store.g_macro[0].u_sram.read_enable ||
-                 (u_store.g_macro[macro].u_sram.read_address == u_store.g_macro[0].u_sram.read_address)))
+        assert ((store_read_enable[macro] == store_read_enable[0]) &&
+                (!store_read_enable[0] ||
+                 (store_read_address[macro] == store_read_address[0])))
           else $error("sublist store macro %0d: read apart from the rest of the row", macro);
-        if (phase_c0 && u_store.g_macro[macro].u_sram.read_enable) begin
-          assert (decision_read_enable && (u_store.g_macro[macro].u_sram.read_address == decision_pointer))
+        if (phase_c0 && store_read_enable[macro]) begin
+          assert (decision_read_enable && (store_read_address[macro] == decision_pointer))
             else $error("sublist store macro %0d: read in C0 other than the decision row", macro);
         end
-        if (phase_c1 && u_store.g_macro[macro].u_sram.read_enable) begin
-          assert ((front_kind != KIND_NONE) && (u_store.g_macro[macro].u_sram.read_address == front_pointer_a))
+        if (phase_c1 && store_read_enable[macro]) begin
+          assert ((front_kind != KIND_NONE) && (store_read_address[macro] == front_pointer_a))
             else $error("sublist store macro %0d: read in C1 other than row A", macro);
         end
-        if (phase_c2 && u_store.g_macro[macro].u_sram.read_enable) begin
-          assert ((front_kind != KIND_NONE) && front_has_b && (u_store.g_macro[macro].u_sram.read_address == front_pointer_b))
+        if (phase_c2 && store_read_enable[macro]) begin
+          assert ((front_kind != KIND_NONE) && front_has_b && (store_read_address[macro] == front_pointer_b))
             else $error("sublist store macro %0d: read in C2 other than row B", macro);
         end
         if (phase_c0) begin
-          assert (!u_store.g_macro[macro].u_sram.write_enable)
+          assert (!store_write_enable)
             else $error("sublist store macro %0d: write in C0", macro);
         end
-        if (phase_c1 && u_store.g_macro[macro].u_sram.write_enable) begin
-          assert (back_insert_a && (u_store.g_macro[macro].u_sram.write_address == back_pointer_a))
+        if (phase_c1 && store_write_enable) begin
+          assert (back_insert_a && (store_write_address == back_pointer_a))
             else $error("sublist store macro %0d: write in C1 other than the first image", macro);
         end
-        if (phase_c2 && u_store.g_macro[macro].u_sram.write_enable) begin
-          assert (((back_kind == KIND_MERGE) && (u_store.g_macro[macro].u_sram.write_address == back_pointer_a)) ||
-                  ((back_kind == KIND_INSERT) && image2_used && (u_store.g_macro[macro].u_sram.write_address == p2_pointer)))
+        if (phase_c2 && store_write_enable) begin
+          assert (((back_kind == KIND_MERGE) && (store_write_address == back_pointer_a)) ||
+                  ((back_kind == KIND_INSERT) && image2_used && (store_write_address == p2_pointer)))
             else $error("sublist store macro %0d: write in C2 other than the second image or merged row", macro);
         end
       end

@@ -39,6 +39,8 @@ module wfq_summary
   output logic [4:0]                  search_next_count,
   output logic                        entries_full,
   output logic                        entries_nearly_full,
+  output logic [N-1:0]                entries_valid,
+  output logic [N-1:0]                pairs_sparse,
 
   // Entry fetch, target or by index
   input  logic                        fetch_by_index,
@@ -117,6 +119,11 @@ module wfq_summary
 
   assign entries_full        = entry_valid[N-1];
   assign entries_nearly_full = entry_valid[N-2];
+
+  // Valid entries and sparse pairs, read by the row unit's checks
+  for (genvar e = 0; e < N; e++) begin : g_valid_out
+    assign entries_valid[e] = entry_valid[e];
+  end
 
   // --------------------------------------------------------------------------
   // Tag compare
@@ -364,6 +371,8 @@ module wfq_summary
     pair_sum[N-1]    = '0;
     pair_sparse[N-1] = 1'b0;
   end
+
+  assign pairs_sparse = pair_sparse;
 
   assign merge_onehot = first_one(pair_sparse);
   assign merge_found  = |pair_sparse;
