@@ -423,7 +423,8 @@ or when the two halves of a bank see different grant reads. The workload makes n
 low half in C0 and ring writes of the high half in C2 are allowed but not required. ``make
 memory-map-confirm-fails`` shows the check refusing three faulty logs.
 
-The counts below are the output of ``make memory-map-confirm`` on commit c219bad, which passes. The run made 2,399
+The counts below are the output of ``make memory-map-confirm`` on commit 907dd60, the RTL of release 1.0, which
+passes. Commit c219bad gave the same counts. The run made 2,399
 grants and 2,399 enqueues and measured 333 grants and 333 enqueues per 1,000 cycles.
 
 .. code-block:: text
