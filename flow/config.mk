@@ -117,6 +117,7 @@ export SLVT_SHARE_LIMIT_ROUTE = 0.27
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+export GUARD_NETS_TCL         = $(FLOW_DIR)/guard_nets.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
 

@@ -187,6 +187,9 @@ report_clock_skew
 # ----------------------------------------------------------------------------
 # Repair, setup and hold at both corners
 # ----------------------------------------------------------------------------
+# The C0 and C1 endpoint nets are closed to repair from here on, so that no
+# hold cell lands on them at this stage either.
+source $::env(GUARD_NETS_TCL)
 repair_timing_helper
 set ::env(SLVT_SHARE_LIMIT) $::env(SLVT_SHARE_LIMIT_ROUTE)
 source $::env(VT_CAP_TCL)
