@@ -82,26 +82,26 @@ inflation settings changed nothing.
 ========
 
 The flow keeps trial F: ``flow/fastroute.tcl`` sets the reserves with the floorplan, and ``flow/padding.tcl`` pads
-the seven-pin cells. In run R09 the first route ended 7 edges over capacity and the global-route stage 3, against
-256 and 194 in R07. A trial layout of commit fa96bec with the same flow had ended at 13 and 10. The map after is
-below.
+the seven-pin cells. In run R09 the first route ended 12 edges over capacity and the global-route stage 12, against
+256 and 194 in R07. Trial layouts of commits fa96bec and 907dd60 with the same reserves and padding had ended the
+stage at 10 and 3 edges. The map after is below.
 
 .. image:: r08_congestion_r09.png
 
 =====================================  ===============  ===============
 Figure                                 R07              R09
 =====================================  ===============  ===============
-Overflow, first route (edges, tracks)  256, 257         7, 7
-Overflow, end of global route          194, 197         3, 3
+Overflow, first route (edges, tracks)  256, 257         12, 12
+Overflow, end of global route          194, 197         12, 12
 M6 over the inner west column          174 tracks       0
 Least feasible placement density       0.84             0.79
 Router markers at the end              0                0
 =====================================  ===============  ===============
 
-The overflow did not reach zero. The three edges left are one track each, two along the summary array's east side
-and one in the row unit's channel. Along the summary array they line up with a core M5 strap pair, whose stacked
-vias down to the M1 and M2 rails take M2 to M4 tracks in every row, where the fields of 48 entries converge on the
-target search. Detailed routing was started from these 3 edges and ended without a marker. The remaining overflow
-stands in ``signoff/pending`` as a project item.
+The overflow did not reach zero. The twelve edges left are one track each. Four lie along the summary array's east
+side, six in the row unit's channel and two at the west edge of the outer west store column. Along the summary array
+they line up with a core M5 strap pair, whose stacked vias down to the M1 and M2 rails take M2 to M4 tracks in every
+row, where the fields of 48 entries converge on the target search. Detailed routing was started from these 12 edges
+and ended without a marker. The remaining overflow stands in ``signoff/pending`` as a project item.
 
 The map of R07 draws the 190 entries of the stage's last congestion report, where the router's log counts 194 edges.
