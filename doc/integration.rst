@@ -388,10 +388,14 @@ neighbours' port registers at the block's mean register arrival, which the port 
 9 Known limits
 ==============
 
-The open items of section 12 of the wfq_sched Specification and the limits of the hand-off are listed below with
-their figures. Each stays open until a run or a change of the views meets it.
+9.1 Open items
+--------------
 
-.. list-table:: Known limits
+The open items of section 12 of the wfq_sched Specification and the project's own items that sign-off lists as
+pending are given below with their figures. The specified figures stand, and each item stays open until a run meets
+it.
+
+.. list-table:: Open items
    :header-rows: 1
    :widths: 22 30 48
 
@@ -401,20 +405,66 @@ their figures. Each stays open until a run or a change of the views meets it.
    * - Cell count
      - About 75,000 instances
      - 86,601 synthesized cells at 48 entries, 110,040 placed instances after routing (R07)
-   * - Tag span
-     - Every pair of tags that a compare meets lies less than 2^18 apart
-     - Found by reasoning, not seen in a run. A stored start tag and a winner's charged finish tag can meet 262,194
-       units apart, 50 units over 2^18.
-   * - Enqueue eligible latency
-     - At most 10 edges by the stage count, within the 12-cycle limit
-     - 12 cycles at worst in the latency run (R05 to R07)
-   * - Row-unit policy against its model
-     - The model proves the bound and the rates for the policy it runs
-     - The row unit differs from the model in four rules. The bound holds, and the rates rest on the workload and
-       deep-flows runs.
+   * - Insertion wait
+     - An insertion lands within 496 grants of taking V, so that every tag compare stays exact
+     - Found by reasoning. No bound on the wait in the insertion queue is derived, and no run measures the longest
+       wait (section 3.4 of the wfq_sched Specification).
+   * - Split beside a landing split
+     - A full row splits only between full neighbours, or where both halves pair to 17 or more with them
+     - Seen once in the deep-flows run on the RTL of commit c25b734. A row was split on a neighbour's count from
+       before that neighbour's own split and a delete had landed, and sublists 3 and 4 were left with 8 flows each.
+       The merge owed for sublists 2 and 3 clears both pairs.
+   * - Store writes per slot
+     - Three row writes per slot in the port budget
+     - The row unit writes at most two rows per slot, in C1 and C2. The slot model's write budget is one row wider
+       than the RTL's.
+   * - Enqueue rate
+     - At least 333 enqueues per 1,000 cycles, sustained
+     - 314.1 for case C3 and 319.6 for random weights in the row unit's slot model at 48 entries. The workload run
+       meets 333 with every weight reciprocal at 4,095, and gives 286 with every reciprocal at 64 (a copy of commit
+       1254736).
+   * - Grant rate with deep flows
+     - At least 333 grants per 1,000 cycles, sustained
+     - 256.8 in the slot model at 48 entries, with deep flows and new flows arriving together. Not seen in a run.
+       The deep-flows run meets 333.
+   * - Finish order of the sublists
+     - Each sublist holds flows whose finish tags lie below those of the next sublist
+     - Broken in 16 slots of the model's adversary runs at 48 entries, not seen in a run. A flow can then be granted
+       ahead of an eligible flow with a smaller finish tag.
+   * - Owed merges
+     - The merges owed are cleared, so that the sublist bound holds
+     - No bound on the merges owed is proven. The slot model reaches 10 owed at once at 48 entries.
+   * - Most sublists at 48 entries
+     - 45 sublists with no merge owed
+     - 46 are reached in the slot model. 47 are excluded by reasoning, not by a formal proof on the RTL, and the
+       sequence to 46 has not been played on the RTL.
+   * - Global-route overflow
+     - No gcell edge over capacity at the end of global routing
+     - 3 gcell edges (R09), 194 in R07. Detailed routing ends with no marker. Section 4 of the record R08
+       Global-route overflow traced to its causes gives the cause.
+
+9.2 Margins and hand-off limits
+-------------------------------
+
+The figures that the layout meets with little or no margin, and the limits of the hand-off views, are listed below.
+
+.. list-table:: Margins and hand-off limits
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Specified or needed
+     - Measured or found
    * - Setup margin at SS
      - Slack at least 0
      - +0.65 ps (R07), met with no margin
+   * - Eligible latency
+     - At most 12 cycles without contention
+     - 12 cycles at worst by the stage count of section 4.5 of the wfq_sched Specification and in the latency run,
+       met with no margin
+   * - IR-drop share
+     - A split of the chip's limit between the levels
+     - The block uses 2.87% on VDD and 2.35% on VSS of 3% (R07, section 5.3)
    * - Macro views
      - Corner views of the macros
      - Typical views only. Timing and power of every path that touches a macro are estimates.
@@ -429,6 +479,31 @@ their figures. Each stays open until a run or a change of the views meets it.
      - Device-level comparison
      - The kit has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, and no device was
        extracted (R07).
-   * - IR-drop share
-     - A split of the chip's limit between the levels
-     - The block uses 2.87% on VDD and 2.35% on VSS of 3% (R07, section 5.3)
+
+9.3 Views read back
+-------------------
+
+The hand-off views were last read back as the chip reads them on the layout of R07, in the record Hand-off Views
+Read Back on R07. The views of R09 come from the same scripts and were not read back. The gaps that the record found
+are listed below.
+
+.. list-table:: Read-back gaps, run R07
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Views compared
+     - Gap
+   * - Timing models and netlist views, outputs
+     - The models read the outputs up to 26.6 ps better for setup and up to 26.3 ps worse for hold. About 20 ps of
+       it is the load, one flop input at the test top against the 4 fF of the budgets. The rest is of the order of
+       the clock reconvergence credit that the netlist gives, 10.3 ps on ``qm_gnt_flow[7]``.
+   * - Timing models and netlist views, inputs
+     - Within 9.1 ps, except the MAC inputs for setup at SS, where the model is 19.2 ps worse. This difference was
+       not traced.
+   * - Netlist views and sign-off
+     - Within 13.5 ps, except the QM outputs, which the netlist views read 28.0 and 31.0 ps lower at SS for setup and
+       hold, and 12.5 and 19.2 ps lower at FF. The difference lies between the two timers, not in the SDC or the
+       extraction, and was not pursued.
+   * - Not read back
+     - The ``shift`` models and SDC and the TT corner. No chip was placed or routed with the abstract, no test
+       pattern tool read the scan DEF, and the GDS was not merged with macro layouts.
