@@ -23,8 +23,9 @@ corner of the die.
    Keep-out     North-east corner, section 6
    ===========  ==================================
 
-Figures taken from a layout name their run. The figures of run R07 come from the layout of commit 3502ed2, whose
-sign-off results were recorded at commit d732fcd.
+Figures taken from a layout name their run. The figures of run R09 come from the layout of release 1.0, commit
+93e83ae, built from a clean checkout by ``make signoff``. Run R07, the layout of commit 3502ed2, is named where a
+figure was not measured again on R09.
 
 2 Pins
 ======
@@ -67,8 +68,8 @@ No pin lies on the stretch of the north or east edge that borders the keep-out.
 2.2 Coordinates
 ---------------
 
-The tables of this section are generated from the final DEF by ``python3 scripts/pin_table.py --run R07 --out
-doc/pins.inc``, run after ``make final``. They are refreshed by the same command from the release run.
+The tables of this section are generated from the final DEF of run R09 by ``python3 scripts/pin_table.py --run R09
+--out doc/pins.inc``, run after ``make final``.
 
 .. include:: pins.inc
 
