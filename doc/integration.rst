@@ -24,8 +24,8 @@ corner of the die.
    ===========  ==================================
 
 Figures taken from a layout name their run. The figures of run R09 come from the layout of release 1.0, commit
-93e83ae, built from a clean checkout by ``make signoff``. Run R07, the layout of commit 3502ed2, is named where a
-figure was not measured again on R09.
+93e83ae, built from a clean checkout by ``make signoff``, which passed. Run R07, the layout of commit 3502ed2, is
+named for comparison and where a figure was not measured again on R09.
 
 2 Pins
 ======
@@ -88,32 +88,32 @@ clocks are listed below.
    ============  =====  ===========  ===========  ========================
    Clock         Edge   ``func``     ``shift``    Pin capacitance, SS
    ============  =====  ===========  ===========  ========================
-   ``clk``       South  0.900 ns     10.000 ns    2.99 fF (R07)
-   ``ring_clk``  South  5.000 ns     10.000 ns    3.64 fF (R07)
+   ``clk``       South  0.900 ns     10.000 ns    2.75 fF (R09)
+   ``ring_clk``  South  5.000 ns     10.000 ns    3.49 fF (R09)
    ============  =====  ===========  ===========  ========================
 
 The insertion delay is the mean clock arrival at the block's flops, measured from the clock pin. Port budgets count
 from this arrival (section 4), so the chip's tree must deliver the clock to the block's pin earlier than to the
-neighbour's flops by this delay. The figures below come from the clock and timing reports of the sign-off of run R07,
+neighbour's flops by this delay. The figures below come from the clock and timing reports of the sign-off of run R09,
 at the slow (SS), typical (TT) and fast (FF) corners. The macros are not counted among the flops.
 
-.. table:: Insertion delay and skew, run R07
+.. table:: Insertion delay and skew, run R09
 
    ============================================  =============  =============  =============
    Figure (ps)                                   SS             TT             FF
    ============================================  =============  =============  =============
-   ``clk`` insertion delay, mean                         254.9          193.3          158.5
-   ``clk`` arrival, least to greatest              241.2-286.5    183.0-214.9    150.2-174.7
-   ``clk`` skew over 13,173 flops                         45.3           31.9           24.6
-   ``clk`` skew at 217 port registers                     13.6           10.0            8.1
-   ``ring_clk`` insertion delay, mean                     58.3           43.3           34.8
-   ``ring_clk`` arrival, least to greatest           57.6-59.0      42.5-44.0      33.9-35.4
-   ``ring_clk`` skew at 25 port registers                  0.7            0.7            0.7
+   ``clk`` insertion delay, mean                         248.6          188.5          154.6
+   ``clk`` arrival, least to greatest              234.3-267.5    177.3-202.1    145.2-166.2
+   ``clk`` skew over 13,173 flops                         33.2           24.8           21.0
+   ``clk`` skew at 215 port registers                     17.6           12.9            9.9
+   ``ring_clk`` insertion delay, mean                     57.5           42.7           34.4
+   ``ring_clk`` arrival, least to greatest           56.7-58.1      41.9-43.3      33.6-35.1
+   ``ring_clk`` skew at 23 port registers                  0.6            0.7            0.8
    ============================================  =============  =============  =============
 
 The skew at the port registers is the greatest distance of a port register's clock arrival from the mean. Sign-off
 holds it to 45 ps for ``clk`` and 250 ps for ``ring_clk`` in the ``func`` mode. The worst clock slew at a flop is
-34.2 ps at TT (R07), against the sign-off limit of 60 ps. The Liberty models of section 8 carry the insertion delay
+31.8 ps at TT (R09), against the sign-off limit of 60 ps. The Liberty models of section 8 carry the insertion delay
 of each clock as clock-tree arcs.
 
 3.2 Resets
@@ -181,8 +181,8 @@ own configuration. These are 360 ps for ``qm_*`` and ``scan_*``, 450 ps for ``ma
 
 Every output is driven straight from a flop. The constraints drive every input from a BUFx4_ASAP7_75t_L and load
 every output with 4 fF, which stand for a flop or buffer of the neighbour. A neighbour that drives more weakly or
-loads more heavily uses part of its budget. The input capacitances of the slow model of R07 reach 35.1 fF on the
-``mac_credit_*`` inputs, 18.5 fF on the ``qm_*`` inputs, 18.6 fF on ``scan_in`` and 15.9 fF on ``scan_en``. The
+loads more heavily uses part of its budget. The input capacitances of the slow model of R09 reach 25.5 fF on the
+``mac_credit_*`` inputs, 17.8 fF on the ``qm_*`` inputs, 22.5 fF on ``scan_in`` and 5.6 fF on ``scan_en``. The
 ``ring_in_*`` inputs are below 1 fF.
 
 5 Power
@@ -192,17 +192,17 @@ loads more heavily uses part of its budget. The input capacitances of the slow m
 ---------------
 
 The block has one supply, VDD, and one ground, VSS. The supply pins are the block's vertical M9 straps, 19 for each
-net in R07, listed in section 2.2. The grid below them is described in section 9 of the wfq_sched Specification.
+net in R09, listed in section 2.2. The grid below them is described in section 9 of the wfq_sched Specification.
 Sign-off gives the power below for the sustained-workload run of the testbench at TT in the ``func`` mode.
 
-.. table:: Power at TT, run R07
+.. table:: Power at TT, run R09
 
    ====================================  ===========
    Figure                                Value
    ====================================  ===========
-   Total                                 158.8 mW
-   Macros, 20                            123.8 mW
-   Clock tree                            6.8 mW
+   Total                                 158.5 mW
+   Macros, 20                            123.9 mW
+   Clock tree                            6.4 mW
    Leakage                               3.1 mW
    ====================================  ===========
 
@@ -220,14 +220,14 @@ M9 strap of its net that lies wholly under it, over the 16 um that the pad cover
 .. table:: Bump pads
 
    =====  ==============================  ==========================================
-   Net    Pad centres (um)                M9 straps under each pad, x (um), R07
+   Net    Pad centres (um)                M9 straps under each pad, x (um), R09
    =====  ==============================  ==========================================
    VDD    (10.8 + 43.2i, 21.6 + 43.2j)    10.26 + 43.2i
    VSS    (21.6 + 43.2i, 43.2 + 43.2j)    15.66 + 43.2i and 26.46 + 43.2i
    =====  ==============================  ==========================================
 
 Here i runs from 0 to 4 and j from 0 to 2, so each net has 15 pads. Sign-off feeds each covered strap at points 2 um
-apart along the pad, 120 points on VDD and 240 on VSS in R07. ``make feed-points`` writes them from the final layout
+apart along the pad, 120 points on VDD and 240 on VSS in R09. ``make feed-points`` writes them from the final layout
 with scripts/feed_points.py into the sign-off configuration. A chip bump map that differs from this one needs new feed
 points and a new run of the IR-drop check.
 
@@ -239,18 +239,19 @@ TT, 21 mV at 0.7 V. In the chip the drop of the package, the bumps and the chip 
 the drop of the block, so the chip's limit is shared between the two levels. The share that the block uses is
 listed below.
 
-.. table:: IR-drop share, run R07
+.. table:: IR-drop share, run R09
 
    =====  ===========  ========================  ================================
    Rail   Limit        Block drop                Left of 3% for the levels above
    =====  ===========  ========================  ================================
-   VDD    3%, 21 mV    2.87%, 20.1 mV            0.13%, 0.9 mV
-   VSS    3%, 21 mV    2.35%, 16.5 mV            0.65%, 4.5 mV
+   VDD    3%, 21 mV    2.88%, 20.1 mV            0.12%, 0.9 mV
+   VSS    3%, 21 mV    2.25%, 15.7 mV            0.75%, 5.3 mV
    =====  ===========  ========================  ================================
 
-Both worst points lie in the sublist store, at (198.5, 99.4) um on VDD and at (173.7, 35.1) um on VSS (R07). A
-chip that holds the whole path from the supply to the cells to 3% per rail therefore has almost nothing left for its
-own grid on VDD. The chip's split of the limit must give the block at least the share above.
+The worst point on VDD lies in the sublist store, at (198.5, 99.4) um, and the worst point on VSS lies in the row
+unit's channel beside the store's east group, at (173.1, 8.1) um (R09). A chip that holds the whole path from the
+supply to the cells to 3% per rail therefore has almost nothing left for its own grid on VDD. The chip's split of
+the limit must give the block at least the share above.
 
 6 Keep-out
 ==========
@@ -258,7 +259,7 @@ own grid on VDD. The chip's split of the limit must give the block at least the 
 The north-east corner is kept free for the process monitor. The keep-out is 15% of the core width by 20% of its
 height, snapped outward to whole sites and rows and carried out to the corner of the die. Its extent is given below.
 
-.. table:: Keep-out, run R07
+.. table:: Keep-out, run R09
 
    ========  ===================================
    Edge      Coordinate
@@ -270,7 +271,7 @@ height, snapped outward to whole sites and rows and carried out to the corner of
    ========  ===================================
 
 The keep-out holds no cells of the block and no routing of the block on M1 to M4, which the final layout check of
-R07 confirms. The block's M8 and M9 supply straps cross it, and its signal routing on M5 to M7 may cross it. The
+R09 confirms. The block's M8 and M9 supply straps cross it, and its signal routing on M5 to M7 may cross it. The
 abstract LEF leaves the keep-out open on M1 to M4 and on the threshold-voltage implant layers, so that the monitor
 can be placed and routed there (section 8).
 
@@ -281,10 +282,10 @@ The block has twelve scan chains, shifted in the ``shift`` mode at 100 MHz with 
 10 ns. The chip must hold ``scan_en`` low in functional mode, which the ``func`` constraints assume. ``scan_en`` also
 drives the test enable of every clock gate. The chains are stitched by location after placement, and their order is
 handed off as a scan DEF traced from the final netlist (section 8). The RTL drives ``scan_out`` low, so the chains
-shift in the netlist and not in an RTL simulation. The chains of the routed netlist of R07 are listed below. An
+shift in the netlist and not in an RTL simulation. The chains of the routed netlist of R09 are listed below. An
 inverting chain delivers at ``scan_out`` the complement of the bit shifted in.
 
-.. table:: Scan chains, run R07
+.. table:: Scan chains, run R09
 
    =======  ===============  ================  ============  =======  ==========
    Chain    Input            Output            Clock         Flops    Inverting
@@ -297,7 +298,7 @@ inverting chain delivers at ``scan_out`` the complement of the bit shifted in.
    =======  ===============  ================  ============  =======  ==========
 
 The chains hold 13,313 of the block's 13,321 flops. No chain crosses clock domains, and the reset synchronizers stay
-off the chains. The scan shift simulation of R07 shifted every chain through in the routed netlist.
+off the chains. The scan shift simulation of R09 shifted every chain through in the routed netlist.
 
 8 Hand-off views
 ================
@@ -378,10 +379,11 @@ Liberty views with a 10% derate, and is an estimate.
 The setup and hold constraints of the models include the block's derates. Their clock-to-output delays and clock
 insertion delays do not, and take the chip's derates as the delay of any cell does. The arcs are read at the chip's
 slews and loads, while the block's budgets assume a BUFx4_ASAP7_75t_L driver and a 4 fF load. The record Hand-off
-Views Read Back on R07 compares the models with the netlist views and with sign-off at every QM, MAC and ring port.
+Views Read Back on R07 compares the models with the netlist views and with sign-off at every QM, MAC and ring port,
+and section 9.3 lists the gaps that it found.
 
-The models give the insertion delay of the block's trees at each clock pin. In the slow model it lies between 217 and
-319 ps on ``clk`` and between 44 and 52 ps on ``ring_clk``, at the smallest clock slew of the tables. A chip register
+The models give the insertion delay of the block's trees at each clock pin. In the slow model it lies between 211 and
+318 ps on ``clk`` and between 44 and 51 ps on ``ring_clk``, at the smallest clock slew of the tables. A chip register
 on the same clock net as the block's clock pin, with no tree of its own, sees the edge that much earlier than the
 block's registers, and hold into the block's inputs then fails. The chip's tree must deliver the clock to the
 neighbours' port registers at the block's mean register arrival, which the port budgets of section 4 assume.
@@ -405,7 +407,7 @@ it.
      - Measured or found
    * - Cell count
      - About 75,000 instances
-     - 86,601 synthesized cells at 48 entries, 110,040 placed instances after routing (R07)
+     - 87,050 synthesized cells at 48 entries, 111,336 placed instances after routing (R09)
    * - Insertion wait
      - An insertion lands within 496 grants of taking V, so that every tag compare stays exact
      - Found by reasoning. No bound on the wait in the insertion queue is derived, and no run measures the longest
@@ -458,14 +460,15 @@ The figures that the layout meets with little or no margin, and the limits of th
      - Measured or found
    * - Setup margin at SS
      - Slack at least 0
-     - +0.65 ps (R07), met with no margin
+     - +6.77 ps (R09), on the path from the input ``qm_hs_length[4]`` at its budget of 360 ps, less than 1% of the
+       900 ps period
    * - Eligible latency
      - At most 12 cycles without contention
-     - 12 cycles at worst by the stage count of section 4.5 of the wfq_sched Specification and in the latency run,
-       met with no margin
+     - 12 cycles at worst by the stage count of section 4.5 of the wfq_sched Specification and in the latency run
+       (R09), met with no margin
    * - IR-drop share
      - A split of the chip's limit between the levels
-     - The block uses 2.87% on VDD and 2.35% on VSS of 3% (R07, section 5.3)
+     - The block uses 2.88% on VDD and 2.25% on VSS of 3% (R09, section 5.3)
    * - Macro views
      - Corner views of the macros
      - Typical views only. Timing and power of every path that touches a macro are estimates.
@@ -474,12 +477,12 @@ The figures that the layout meets with little or no margin, and the limits of th
      - The macros are empty cells, and sign-off DRC and LVS took them as their LEF pins (section 8.2)
    * - DRC coverage
      - The whole die
-     - The DRC deck ran on 72 of the die's 357 windows (R07). Markers of 15 rules that stock blocks also break,
-       77,177 of them, are not judged.
+     - The DRC deck ran on 72 of the die's 357 windows (R09). Markers of 15 rules that stock blocks also break,
+       79,498 of them, are not judged.
    * - LVS
      - Device-level comparison
      - The kit has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, and no device was
-       extracted (R07).
+       extracted (R09).
 
 9.3 Views read back
 -------------------
