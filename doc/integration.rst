@@ -394,9 +394,9 @@ neighbours' port registers at the block's mean register arrival, which the port 
 9.1 Open items
 --------------
 
-The open items of section 12 of the wfq_sched Specification and the project's own items that sign-off lists as
-pending are given below with their figures. The specified figures stand, and each item stays open until a run meets
-it.
+The open items of section 12 of the wfq_sched Specification and the project items that the sign-off configuration
+lists as pending are given below with their figures. The specified figures stand, and each item stays open until a
+run meets it.
 
 .. list-table:: Open items
    :header-rows: 1
