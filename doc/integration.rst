@@ -443,7 +443,7 @@ run meets it.
        sequence to 46 has not been played on the RTL.
    * - Global-route overflow
      - No gcell edge over capacity at the end of global routing
-     - 3 gcell edges (R09), 194 in R07. Detailed routing ends with no marker. Section 4 of the record R08
+     - 12 gcell edges (R09), 194 in R07. Detailed routing ends with no marker. Section 4 of the record R08
        Global-route overflow traced to its causes gives the cause.
 
 9.2 Margins and hand-off limits
