@@ -25,4 +25,7 @@ R04    b58cbeb     sign-off     -231.7      -277.5     +2.6       220 edges    0
 R05    9bb329b     sign-off     -38.9       -11.8      +7.0       222 edges    0, 0        107,463 instances, 14,903
 R06    9bb329b     sign-off     +0.25       0          +7.0       256 edges    0, 0        109,880 instances, 15,357
 R07    9bb329b     sign-off     +0.65       0          +7.0       256 edges    0, 0        110,040 instances, 15,362
+R08    3187127     global       +0.4        0          +3.0       19 edges     0, not run  trials; figures of trial F
+                   route                                                                  (run record R08)
+R09    93e83ae     sign-off     +6.77       0          +5.4       12 edges     0, 0        111,336 instances, 15,499
 =====  ==========  ===========  ==========  =========  =========  ===========  ==========  ===========================
