@@ -1564,10 +1564,9 @@ rule can be broken. The specified figures stand, and each item stays open until 
      - Measured or found
    * - Cell count, section 1.3
      - About 75,000 instances
-     - 86,601 synthesized cells at 48 entries and 110,040 placed instances after routing (R07). 88,997 synthesized
-       cells on the RTL of commit ac59c4b (``make synth``), which adds the banded finish-tag compare of section 3.4.
-       89,225 synthesized cells on the RTL of commit c13cad8 (``make synth``), which adds the enqueue stages of the
-       tag unit to the pending candidate of section 3.3.
+     - 87,050 synthesized cells at 48 entries and 111,336 placed instances after routing in run R09 (commit
+       93e83ae). The banded finish-tag compare of section 3.4 and the side-by-side target search of section 10 add to
+       the 86,601 synthesized cells of run R07.
    * - Insertion wait, section 3.4
      - An insertion lands within 496 grants of taking V, so that every compare stays exact
      - Found by reasoning. Section 4.5 gives three slots without contention, but no bound on the wait in the
