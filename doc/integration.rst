@@ -379,7 +379,7 @@ Liberty views with a 10% derate, and is an estimate.
 The setup and hold constraints of the models include the block's derates. Their clock-to-output delays and clock
 insertion delays do not, and take the chip's derates as the delay of any cell does. The arcs are read at the chip's
 slews and loads, while the block's budgets assume a BUFx4_ASAP7_75t_L driver and a 4 fF load. The record Hand-off
-Views Read Back on R07 compares the models with the netlist views and with sign-off at every QM, MAC and ring port,
+Views Read Back on R09 compares the models with the netlist views and with sign-off at every QM, MAC and ring port,
 and section 9.3 lists the gaps that it found.
 
 The models give the insertion delay of the block's trees at each clock pin. In the slow model it lies between 211 and
@@ -487,26 +487,25 @@ The figures that the layout meets with little or no margin, and the limits of th
 9.3 Views read back
 -------------------
 
-The hand-off views were last read back as the chip reads them on the layout of R07, in the record Hand-off Views
-Read Back on R07. The views of R09 come from the same scripts and were not read back. The gaps that the record found
-are listed below.
+The hand-off views of R09 were read back as the chip reads them, in the record Hand-off Views Read Back on R09.
+Every QM, MAC and ring port has positive slack in the models, the netlist views and sign-off. The gaps are listed
+below.
 
-.. list-table:: Read-back gaps, run R07
+.. list-table:: Read-back gaps, run R09
    :header-rows: 1
    :widths: 30 70
 
    * - Views compared
      - Gap
    * - Timing models and netlist views, outputs
-     - The models read the outputs up to 26.6 ps better for setup and up to 26.3 ps worse for hold. About 20 ps of
-       it is the load, one flop input at the test top against the 4 fF of the budgets. The rest is of the order of
-       the clock reconvergence credit that the netlist gives, 10.3 ps on ``qm_gnt_flow[7]``.
+     - The models read the outputs up to 26.1 ps better for setup and up to 25.9 ps worse for hold. Most of it is
+       the load, one flop input at the test top against the 4 fF of the budgets, as the record of R07 measured.
    * - Timing models and netlist views, inputs
-     - Within 9.1 ps, except the MAC inputs for setup at SS, where the model is 19.2 ps worse. This difference was
+     - Within 9.6 ps, except the MAC inputs for setup at SS, where the model is 22.9 ps worse. This difference was
        not traced.
    * - Netlist views and sign-off
-     - Within 13.5 ps, except the QM outputs, which the netlist views read 28.0 and 31.0 ps lower at SS for setup and
-       hold, and 12.5 and 19.2 ps lower at FF. The difference lies between the two timers, not in the SDC or the
+     - Within 10.2 ps, except the QM outputs, which the netlist views read 35.3 and 25.2 ps lower at SS for setup and
+       hold, and 17.5 and 14.2 ps lower at FF. The difference lies between the two timers, not in the SDC or the
        extraction, and was not pursued.
    * - Not read back
      - The ``shift`` models and SDC and the TT corner. No chip was placed or routed with the abstract, no test
