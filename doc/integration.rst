@@ -501,7 +501,7 @@ below.
      - The models read the outputs up to 26.1 ps better for setup and up to 25.9 ps worse for hold. Most of it is
        the load, one flop input at the test top against the 4 fF of the budgets, as the record of R07 measured.
    * - Timing models and netlist views, inputs
-     - Within 9.6 ps, except the MAC inputs for setup at SS, where the model is 22.9 ps worse. This difference was
+     - Within 11.8 ps, except the MAC inputs for setup at SS, where the model is 22.9 ps worse. This difference was
        not traced.
    * - Netlist views and sign-off
      - Within 10.2 ps, except the QM outputs, which the netlist views read 35.3 and 25.2 ps lower at SS for setup and
