@@ -201,11 +201,12 @@ route: $(ROUTE_DB) $(ROUTED_SUMMARY)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
 # Stage allowances
-# Placement parasitics are an estimate, and the trial netlist was held to
-# about 5% of the period there. The routed report reads about 6 ps below the
+# Placement parasitics are an estimate. The release layout read -56.3 ps there
+# and +6.8 ps at sign-off (run R09), so placement gets about 7% of the period,
+# 63 ps. The routed report reads about 6 ps below the
 # sign-off extraction (run R06: -5.8 ps against +0.25 ps), so it gets 1% of
 # the period. Sign-off itself judges setup at zero.
-PLACED_SLACK_ALLOWANCE_PS ?= 50
+PLACED_SLACK_ALLOWANCE_PS ?= 63
 ROUTED_SLACK_ALLOWANCE_PS ?= 9
 
 check-routed-slack: $(ROUTED_SUMMARY)
