@@ -60,7 +60,9 @@ broken-input run. The hand-off views (`make views`) come from that layout and
 were read back once (run record Hand-off Views Read Back on R09). The memory
 map, the integration notes and the interface are in `doc/`.
 
-RELEASE_VERDICT
+`signoff run signoff/wfq_sched.toml --release` on the same build also gave
+SIGNOFF PASS (29 passed). It does not read the project's own rows of
+`signoff/pending`, which stay open below.
 
 What stays open, with its figure:
 
