@@ -110,6 +110,9 @@ The sign-off command's verdict and the project's own checks:
     PASS memory map: 20 macros within the schedule, every scheduled use seen
     check-feed-points: the feed points lie on the final layout's straps
 
+``signoff run signoff/wfq_sched.toml --release`` on the same build, from a checkout of commit 62300f9, which
+changes only documents and ``signoff/pending``, gave ``SIGNOFF PASS wfq_sched: 29 passed``.
+
 The figures in ``runs/signoff.csv`` were recorded by the second trial (``signoff run signoff/wfq_sched.toml
 --record``). The record check of R09 passes, so its figures lie within 2% of them.
 
