@@ -73,3 +73,21 @@ min    = 333
 [[goal]]
 figure = "die_area_um2"
 max    = 33429.2
+
+# Throughput with deep flows and new flows arriving together
+[[goal]]
+figure = "bench_deep_grants_per_kcycle"
+min    = 333
+
+[[goal]]
+figure = "bench_deep_enqueues_per_kcycle"
+min    = 333
+
+# Throughput with equal weights, one frame per flow, every weight reciprocal at 64
+[[goal]]
+figure = "bench_equal_weight_grants_per_kcycle"
+min    = 333
+
+[[goal]]
+figure = "bench_equal_weight_enqueues_per_kcycle"
+min    = 333
