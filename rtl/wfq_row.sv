@@ -307,6 +307,11 @@ module wfq_row
   logic [4:0]              search_next_count;
   logic                    entries_full;
   logic                    entries_nearly_full;
+  logic                    entries_crowded;
+  logic                    queue_le_a;
+  logic                    queue_le_b;
+  logic                    hs_le_a;
+  logic                    hs_le_b;
   logic                    fetch_by_index;
   logic [6:0]              fetch_index;
   logic [ROW_PTR_BITS-1:0] fetch_pointer;
@@ -376,7 +381,7 @@ module wfq_row
     .winner_index        (winner_index),
     .vtime_top           (vtime_top),
     .search_queue_finish (search_queue_finish),
-    .search_hs_finish    (hs_ins_finish),
+    .search_hs_finish    (search_hs_finish),
     .search_pick_hs      (search_pick_hs),
     .search_index        (search_index),
     .search_count        (search_count),
@@ -386,12 +391,21 @@ module wfq_row
     .search_next_count   (search_next_count),
     .entries_full        (entries_full),
     .entries_nearly_full (entries_nearly_full),
+    .entries_crowded     (entries_crowded),
+    .landing_index_a     (back_index_a),
+    .landing_index_b     (back_index_b),
+    .queue_le_a          (queue_le_a),
+    .queue_le_b          (queue_le_b),
+    .hs_le_a             (hs_le_a),
+    .hs_le_b             (hs_le_b),
     .entries_valid       (summary_valid),
     .pairs_sparse        (summary_sparse),
     .fetch_by_index      (fetch_by_index),
     .fetch_index         (fetch_index),
     .fetch_pointer       (fetch_pointer),
     .fetch_mask          (fetch_mask),
+    .merge_block_a       (back_kind != KIND_NONE),
+    .merge_block_b       ((back_kind != KIND_NONE) && back_has_b),
     .merge_found         (merge_found),
     .merge_index         (merge_index),
     .merge_pointer       (merge_pointer),
@@ -842,10 +856,12 @@ module wfq_row
                                   landing_adds_b, back_index_b, landing_count_b);
 
   // Spill of the target row if it were full, also used when the secondary
-  // insertion fills a row of 15. A move needs its neighbour clear of the
-  // operation still landing. When the neighbour with room is not clear, the
-  // row splits instead if both halves still pair to 17 or more with their
-  // neighbours, else it waits.
+  // insertion fills a row of 15. While more than SPLIT_MARGIN summary entries
+  // are free the row splits, because a split reads no other row and leaves
+  // both halves with room. Past that a move comes first, and it needs its
+  // neighbour clear of the operation still landing. When the neighbour with
+  // room is not clear, the row splits instead if both halves still pair to 17
+  // or more with their neighbours, else it waits.
   logic [1:0] full_spill;
   logic       full_spill_ok;
   logic       next_room;
@@ -863,7 +879,9 @@ module wfq_row
   always_comb begin
     full_spill    = SPILL_SPLIT;
     full_spill_ok = split_ok;
-    if (next_room && next_clear) begin
+    if (!entries_crowded) begin
+      full_spill_ok = 1'b1;
+    end else if (next_room && next_clear) begin
       full_spill    = SPILL_NEXT;
       full_spill_ok = 1'b1;
     end else if (prev_room && prev_clear) begin
@@ -875,12 +893,39 @@ module wfq_row
     full_spill_ok = full_spill_ok && !back_conflict(back_blocks, search_index, 3'd0, back_index_a, back_has_b, back_index_b);
   end
 
+  // Order against the operation still landing
+  // Its insertion was placed by the head its row had then, and this slot's
+  // delete may have moved that head past it. A later insertion at or after it
+  // whose search ends before that row would go ahead of it, so it waits.
+  tag_t search_hs_finish;
+  logic x_le_queue;
+  logic x_le_hs;
+  logic y_le_queue;
+  logic y_le_hs;
+  logic row_a_le;
+  logic row_y_le;
+  logic order_hazard;
+
+  assign search_hs_finish = hs_ins_finish;
+
+  assign x_le_queue = finish_le(vtime_top, back_x.flow_finish, search_queue_finish);
+  assign x_le_hs    = finish_le(vtime_top, back_x.flow_finish, search_hs_finish);
+  assign y_le_queue = finish_le(vtime_top, back_y.flow_finish, search_queue_finish);
+  assign y_le_hs    = finish_le(vtime_top, back_y.flow_finish, search_hs_finish);
+  assign row_a_le   = search_pick_hs ? hs_le_a : queue_le_a;
+  assign row_y_le   = back_y_same ? row_a_le : (search_pick_hs ? hs_le_b : queue_le_b);
+
+  assign order_hazard = (back_insert_a && (search_pick_hs ? x_le_hs : x_le_queue) && !row_a_le) ||
+                        ((back_kind == KIND_INSERT) && back_y.valid && (search_pick_hs ? y_le_hs : y_le_queue) &&
+                         !row_y_le);
+
   always_comb begin
     plan_spill = SPILL_NONE;
-    plan_ok    = primary.valid && !back_conflict(back_blocks, search_index, 3'd0, back_index_a, back_has_b, back_index_b);
+    plan_ok    = primary.valid && !order_hazard &&
+                 !back_conflict(back_blocks, search_index, 3'd0, back_index_a, back_has_b, back_index_b);
     if (target_count == 5'd16) begin
       plan_spill = full_spill;
-      plan_ok    = primary.valid && full_spill_ok;
+      plan_ok    = primary.valid && !order_hazard && full_spill_ok;
     end
   end
 
@@ -948,7 +993,8 @@ module wfq_row
   assign base_spill     = ((front_kind == KIND_INSERT) && (count_a_now == 5'd16)) ? front_spill : SPILL_NONE;
 
   always_comb begin
-    secondary_ok     = ((front_kind == KIND_INSERT) || secondary_alone) && (base_spill == SPILL_NONE) && secondary.valid;
+    secondary_ok     = ((front_kind == KIND_INSERT) || secondary_alone) && (base_spill == SPILL_NONE) && secondary.valid &&
+                       !order_hazard;
     secondary_spills = 1'b0;
     if (secondary_same) begin
       if (count_a_now == 5'd15) begin
@@ -1706,14 +1752,27 @@ module wfq_row
     return (kind != KIND_NONE) && ((index == int'(index_a)) || (has_b && (index == int'(index_b))));
   endfunction
 
+  function automatic logic [SUMMARY_ENTRIES-1:0] clear_pairs(input logic [SUMMARY_ENTRIES-1:0] sparse,
+                                                             input logic [1:0] kind, input logic [6:0] index_a,
+                                                             input logic has_b, input logic [6:0] index_b);
+    logic [SUMMARY_ENTRIES-1:0] result;
+    for (int e = 0; e < SUMMARY_ENTRIES; e++) begin
+      result[e] = sparse[e] && !landing_row(e, kind, index_a, has_b, index_b) &&
+                  !landing_row(e + 1, kind, index_a, has_b, index_b);
+    end
+    return result;
+  endfunction
+
+  logic [SUMMARY_ENTRIES-1:0] pairs_clear;
+
+  assign pairs_clear = clear_pairs(summary_sparse, back_kind, back_index_a, back_has_b, back_index_b);
+
   always_ff @(posedge clk) begin
     if (!core_reset) begin
-      if (phase_c1 && !$past(core_reset) && (|summary_sparse) &&
-          !landing_row(lowest_set(summary_sparse), back_kind, back_index_a, back_has_b, back_index_b) &&
-          !landing_row(lowest_set(summary_sparse) + 1, back_kind, back_index_a, back_has_b, back_index_b)) begin
-        merge_planned: assert ((front_kind == KIND_MERGE) && (int'(front_index_a) == lowest_set(summary_sparse)))
+      if (phase_c1 && !$past(core_reset) && (|pairs_clear)) begin
+        merge_planned: assert ((front_kind == KIND_MERGE) && (int'(front_index_a) == lowest_set(pairs_clear)))
           else $error("merge_planned: no merge planned for entries %0d and %0d, which hold 16 flows or fewer",
-                      lowest_set(summary_sparse), lowest_set(summary_sparse) + 1);
+                      lowest_set(pairs_clear), lowest_set(pairs_clear) + 1);
       end
       if (phase_c2 && (front_kind == KIND_INSERT) && (front_spill == SPILL_SPLIT)) begin
         crowded_split: assert ((|summary_sparse) || !summary_valid[CROWDED_ENTRIES-1])

@@ -39,6 +39,13 @@ module wfq_summary
   output logic [4:0]                  search_next_count,
   output logic                        entries_full,
   output logic                        entries_nearly_full,
+  output logic                        entries_crowded,
+  input  logic [6:0]                  landing_index_a,
+  input  logic [6:0]                  landing_index_b,
+  output logic                        queue_le_a,
+  output logic                        queue_le_b,
+  output logic                        hs_le_a,
+  output logic                        hs_le_b,
   output logic [N-1:0]                entries_valid,
   output logic [N-1:0]                pairs_sparse,
 
@@ -49,6 +56,8 @@ module wfq_summary
   output logic [ROW_ENTRIES-1:0]      fetch_mask,
 
   // Merge finder, C0
+  input  logic                        merge_block_a,
+  input  logic                        merge_block_b,
   output logic                        merge_found,
   output logic [6:0]                  merge_index,
   output logic [ROW_PTR_BITS-1:0]     merge_pointer,
@@ -90,6 +99,9 @@ module wfq_summary
 );
 
   localparam int N      = SUMMARY_ENTRIES;
+
+  // Below this many free entries a full row moves an entry before it splits
+  localparam int SPLIT_MARGIN = 8;
   localparam int LEAVES = 128;
 
   // --------------------------------------------------------------------------
@@ -119,6 +131,7 @@ module wfq_summary
 
   assign entries_full        = entry_valid[N-1];
   assign entries_nearly_full = entry_valid[N-2];
+  assign entries_crowded     = entry_valid[N-1-SPLIT_MARGIN];
 
   // Valid entries and sparse pairs, read by the row unit's checks
   for (genvar e = 0; e < N; e++) begin : g_valid_out
@@ -320,6 +333,12 @@ module wfq_summary
 
   assign target_onehot = search_pick_hs ? hs_onehot : queue_onehot;
 
+  // Compares at the rows of the operation still landing, for the order check
+  assign queue_le_a = queue_le[landing_index_a];
+  assign queue_le_b = queue_le[landing_index_b];
+  assign hs_le_a    = hs_le[landing_index_a];
+  assign hs_le_b    = hs_le[landing_index_b];
+
   assign search_index = encode(target_onehot);
 
   always_comb begin
@@ -374,8 +393,24 @@ module wfq_summary
 
   assign pairs_sparse = pair_sparse;
 
-  assign merge_onehot = first_one(pair_sparse);
-  assign merge_found  = |pair_sparse;
+  // Pairs on a row of the operation still landing wait, and the next sparse
+  // pair in finish order is merged instead
+  logic [N-1:0] pair_clear;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      pair_clear[e] = pair_sparse[e];
+      if (merge_block_a && ((7'(e) == landing_index_a) || (7'(e + 1) == landing_index_a))) begin
+        pair_clear[e] = 1'b0;
+      end
+      if (merge_block_b && ((7'(e) == landing_index_b) || (7'(e + 1) == landing_index_b))) begin
+        pair_clear[e] = 1'b0;
+      end
+    end
+  end
+
+  assign merge_onehot = first_one(pair_clear);
+  assign merge_found  = |pair_clear;
   assign merge_index  = encode(merge_onehot);
 
   always_comb begin
@@ -750,8 +785,8 @@ module wfq_summary
 
   // Pairs of 16 flows or fewer after a landing that no merge is owed for. A
   // pair is owed when it was so before the landing, mapped through its
-  // split or merge, or when the landing's delete reached one of its
-  // entries. A pair that shares an entry with an owed pair is covered too,
+  // split or merge, when the landing's delete reached one of its entries, or
+  // when it holds a half of the landing's split. A pair that shares an entry with an owed pair is covered too,
   // because that merge takes the shared entry with it.
   function automatic logic [N-1:0] uncaused_pairs(input logic [N-1:0] earlier, input logic split, input logic merge,
                                                   input logic [6:0] at, input logic [N-1:0] deleted);
@@ -767,7 +802,8 @@ module wfq_summary
       end else if (merge && (7'(e) >= at)) begin
         carried[e] = (e < N - 1) ? earlier[e+1] : 1'b0;
       end
-      touched[e] = deleted[e] || ((e < N - 1) ? deleted[e+1] : 1'b0);
+      touched[e] = deleted[e] || ((e < N - 1) ? deleted[e+1] : 1'b0) ||
+                   (split && (7'(e + 1) >= at) && (7'(e) <= at + 7'd1));
     end
     owed = pair_sparse & (carried | touched);
     return pair_sparse & ~owed & ~(owed << 1) & ~(owed >> 1);
