@@ -36,6 +36,10 @@ module wfq_row
   input  tag_t                        hs_ins_start,
   input  tag_t                        hs_ins_finish,
   output logic                        hs_ins_ready,
+  input  logic                        hs_second_valid,
+  input  logic [FLOW_BITS-1:0]        hs_second_flow,
+  input  tag_t                        hs_second_start,
+  input  tag_t                        hs_second_finish,
   input  logic                        enq_ins_valid,
   input  logic [FLOW_BITS-1:0]        enq_ins_flow,
   input  tag_t                        enq_ins_start,
@@ -906,7 +910,9 @@ module wfq_row
   logic row_y_le;
   logic order_hazard;
 
-  assign search_hs_finish = hs_ins_finish;
+  // In C1 after a primary reinsertion, the secondary's reinsertion is the
+  // next one, from the tag unit's second insertion register
+  assign search_hs_finish = (phase_c1 && front_x_from_hs) ? hs_second_finish : hs_ins_finish;
 
   assign x_le_queue = finish_le(vtime_top, back_x.flow_finish, search_queue_finish);
   assign x_le_hs    = finish_le(vtime_top, back_x.flow_finish, search_hs_finish);
@@ -969,13 +975,24 @@ module wfq_row
   insertion_t secondary;
   logic       secondary_ok;
   logic       secondary_from_hs;
+  logic       secondary_from_second;
   logic       secondary_alone;
 
   assign secondary_from_hs = hs_ins_valid && !front_x_from_hs && !front_x_waited && ((front_kind == KIND_NONE) || !queue[1].valid);
   assign secondary_alone   = (front_kind == KIND_NONE) && secondary_from_hs;
 
+  // Two reinsertions in one slot keep up with the head statuses after a slot
+  // lost to a merge or a refusal, when every status reinserts its flow
+  assign secondary_from_second = hs_second_valid && front_x_from_hs && (front_kind == KIND_INSERT);
+
   always_comb begin
     secondary = front_x_from_hs ? queue[0] : queue[1];
+    if (secondary_from_second) begin
+      secondary.valid       = 1'b1;
+      secondary.flow_start  = hs_second_start;
+      secondary.flow_finish = hs_second_finish;
+      secondary.flow        = hs_second_flow;
+    end
     if (secondary_from_hs) begin
       secondary = hs_insertion;
     end
@@ -1014,7 +1031,7 @@ module wfq_row
   // queue's candidate comes from flops, and whether the reinsertion is taken
   // instead is picked after the compares.
   assign search_queue_finish = (phase_c0 || front_x_from_hs) ? queue[0].flow_finish : queue[1].flow_finish;
-  assign search_pick_hs      = phase_c0 ? primary_from_hs : secondary_from_hs;
+  assign search_pick_hs      = phase_c0 ? primary_from_hs : (secondary_from_hs || secondary_from_second);
 
   // Search and fetch selects. In C1 the fetch reads the merge partner or the
   // spill neighbour by index, else the secondary insertion's target.
@@ -1046,7 +1063,7 @@ module wfq_row
     if (core_reset) begin
       hs_taken_secondary <= 1'b0;
     end else begin
-      hs_taken_secondary <= phase_c1 && secondary_ok && secondary_from_hs;
+      hs_taken_secondary <= phase_c1 && secondary_ok && (secondary_from_hs || secondary_from_second);
     end
   end
 
@@ -1055,7 +1072,7 @@ module wfq_row
   always_comb begin
     queue_pops = 2'd0;
     if (phase_c1 && (front_kind == KIND_INSERT)) begin
-      queue_pops = {1'b0, !front_x_from_hs} + {1'b0, secondary_ok && !secondary_from_hs};
+      queue_pops = {1'b0, !front_x_from_hs} + {1'b0, secondary_ok && !secondary_from_hs && !secondary_from_second};
     end
   end
 

@@ -97,6 +97,10 @@ module wfq_sched
   tag_t                   hs_ins_start;
   tag_t                   hs_ins_finish;
   logic                   hs_ins_ready;
+  logic                   hs_second_valid;
+  logic [FLOW_BITS-1:0]   hs_second_flow;
+  tag_t                   hs_second_start;
+  tag_t                   hs_second_finish;
   logic                   enq_ins_valid;
   logic [FLOW_BITS-1:0]   enq_ins_flow;
   tag_t                   enq_ins_start;
@@ -197,6 +201,10 @@ module wfq_sched
     .hs_ins_start        (hs_ins_start),
     .hs_ins_finish       (hs_ins_finish),
     .hs_ins_ready        (hs_ins_ready),
+    .hs_second_valid     (hs_second_valid),
+    .hs_second_flow      (hs_second_flow),
+    .hs_second_start     (hs_second_start),
+    .hs_second_finish    (hs_second_finish),
     .enq_ins_valid       (enq_ins_valid),
     .enq_ins_flow        (enq_ins_flow),
     .enq_ins_start       (enq_ins_start),
@@ -266,6 +274,10 @@ module wfq_sched
     .hs_ins_start        (hs_ins_start),
     .hs_ins_finish       (hs_ins_finish),
     .hs_ins_ready        (hs_ins_ready),
+    .hs_second_valid     (hs_second_valid),
+    .hs_second_flow      (hs_second_flow),
+    .hs_second_start     (hs_second_start),
+    .hs_second_finish    (hs_second_finish),
     .enq_ins_valid       (enq_ins_valid),
     .enq_ins_flow        (enq_ins_flow),
     .enq_ins_start       (enq_ins_start),

@@ -42,6 +42,10 @@ module wfq_tag
   output logic [TAG_BITS-1:0]    hs_ins_start,
   output logic [TAG_BITS-1:0]    hs_ins_finish,
   input  logic                   hs_ins_ready,
+  output logic                   hs_second_valid,
+  output logic [FLOW_BITS-1:0]   hs_second_flow,
+  output logic [TAG_BITS-1:0]    hs_second_start,
+  output logic [TAG_BITS-1:0]    hs_second_finish,
   output logic                   enq_ins_valid,
   output logic [FLOW_BITS-1:0]   enq_ins_flow,
   output logic [TAG_BITS-1:0]    enq_ins_start,
@@ -307,6 +311,9 @@ module wfq_tag
   logic                      hs_out_valid;
   logic [RECORD_BITS-1:0]    hs_out_index;
   logic                      hs_ins_transfer;
+  logic                      hs_next_valid;
+  logic [RECORD_BITS-1:0]    hs_next_index;
+  logic                      hs_room;
 
   // Empty-status write waiting for its C0
   logic                      pending_valid;
@@ -370,7 +377,7 @@ module wfq_tag
   assign issue_is_empty    = issue_from_record ? record_empty[issue_index] : hs_in_empty;
   assign issue_length      = issue_from_record ? record_length[issue_index] : hs_in_length;
   assign issue_empty       = (issue_from_record || issue_from_input) && issue_is_empty;
-  assign issue_direct      = issue_from_input && !hs_in_empty && !hs_mul_valid && (!hs_out_valid || hs_ins_transfer);
+  assign issue_direct      = issue_from_input && !hs_in_empty && !hs_mul_valid && hs_room;
   assign issue_multiply    = (issue_from_record || issue_from_input) && !issue_is_empty && (!hs_mul_valid || hs_mul_advance) && !issue_direct;
 
   // Low-half write in C2, in order, also straight from the input register.
@@ -462,8 +469,20 @@ module wfq_tag
   // --------------------------------------------------------------------------
   // Reinsertion tags: multiply, then max and add
   // --------------------------------------------------------------------------
-  assign hs_mul_advance  = hs_mul_valid && (!hs_out_valid || hs_ins_transfer);
+  assign hs_mul_advance  = hs_mul_valid && hs_room;
   assign hs_ins_transfer = hs_ins_valid && hs_ins_ready;
+
+  // Two insertion registers in record order. The second is filled only
+  // behind a full first one, so a new reinsertion goes to the first register
+  // when it is empty or is handed over with the second empty.
+  logic hs_new;
+  logic hs_new_first;
+  logic hs_shift;
+
+  assign hs_room      = !hs_next_valid || hs_ins_transfer;
+  assign hs_new       = hs_mul_advance || issue_direct;
+  assign hs_new_first = !hs_out_valid || (hs_ins_transfer && !hs_next_valid);
+  assign hs_shift     = hs_ins_transfer && hs_next_valid;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -486,11 +505,11 @@ module wfq_tag
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      hs_out_valid <= 1'b0;
-    end else if (hs_mul_advance || issue_direct) begin
-      hs_out_valid <= 1'b1;
-    end else if (hs_ins_transfer) begin
-      hs_out_valid <= 1'b0;
+      hs_out_valid  <= 1'b0;
+      hs_next_valid <= 1'b0;
+    end else begin
+      hs_out_valid  <= hs_new || hs_shift || (hs_out_valid && !hs_ins_transfer);
+      hs_next_valid <= (hs_new && !hs_new_first) || (hs_next_valid && !hs_ins_transfer);
     end
   end
 
@@ -501,17 +520,44 @@ module wfq_tag
 
   assign direct_start = tag_max(vtime_tag, record_finish[answer_index]);
 
-  always_ff @(posedge clk) begin
+  logic [RECORD_BITS-1:0] new_index;
+  logic [FLOW_BITS-1:0]   new_flow;
+  logic [TAG_BITS-1:0]    new_start;
+  logic [TAG_BITS-1:0]    new_finish;
+
+  always_comb begin
+    new_index  = hs_mul_index;
+    new_flow   = hs_mul_flow;
+    new_start  = hs_mul_start;
+    new_finish = finish_tag(hs_mul_start, hs_mul_product);
     if (issue_direct) begin
-      hs_out_index  <= answer_index;
-      hs_ins_flow   <= record_flow[answer_index];
-      hs_ins_start  <= direct_start;
-      hs_ins_finish <= finish_tag(direct_start, hs_in_product);
-    end else if (hs_mul_advance) begin
-      hs_out_index  <= hs_mul_index;
-      hs_ins_flow   <= hs_mul_flow;
-      hs_ins_start  <= hs_mul_start;
-      hs_ins_finish <= finish_tag(hs_mul_start, hs_mul_product);
+      new_index  = answer_index;
+      new_flow   = record_flow[answer_index];
+      new_start  = direct_start;
+      new_finish = finish_tag(direct_start, hs_in_product);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hs_shift) begin
+      hs_out_index  <= hs_next_index;
+      hs_ins_flow   <= hs_second_flow;
+      hs_ins_start  <= hs_second_start;
+      hs_ins_finish <= hs_second_finish;
+    end else if (hs_new && hs_new_first) begin
+      hs_out_index  <= new_index;
+      hs_ins_flow   <= new_flow;
+      hs_ins_start  <= new_start;
+      hs_ins_finish <= new_finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hs_new && !hs_new_first) begin
+      hs_next_index    <= new_index;
+      hs_second_flow   <= new_flow;
+      hs_second_start  <= new_start;
+      hs_second_finish <= new_finish;
     end
   end
 
@@ -521,19 +567,32 @@ module wfq_tag
   // serves a status answered in C0. The written state is kept beside the
   // insertion register.
   logic hs_out_written;
+  logic hs_next_written;
+  logic new_written;
+
+  assign new_written = record_written[new_index] || (head_write_now && (write_index == new_index));
 
   always_ff @(posedge clk) begin
-    if (issue_direct) begin
-      hs_out_written <= record_written[answer_index] || (head_write_now && (write_index == answer_index));
-    end else if (hs_mul_advance) begin
-      hs_out_written <= record_written[hs_mul_index] || (head_write_now && (write_index == hs_mul_index));
+    if (hs_shift) begin
+      hs_out_written <= hs_next_written || (head_write_now && (write_index == hs_next_index));
+    end else if (hs_new && hs_new_first) begin
+      hs_out_written <= new_written;
     end else if (head_write_now && (write_index == hs_out_index)) begin
       hs_out_written <= 1'b1;
     end
   end
 
-  assign hs_ins_valid   = hs_out_valid && (hs_out_written || (!slot_phase[0] && (write_index == hs_out_index)));
-  assign hs_ins_written = hs_out_valid && hs_out_written;
+  always_ff @(posedge clk) begin
+    if (hs_new && !hs_new_first) begin
+      hs_next_written <= new_written;
+    end else if (head_write_now && (write_index == hs_next_index)) begin
+      hs_next_written <= 1'b1;
+    end
+  end
+
+  assign hs_ins_valid    = hs_out_valid && (hs_out_written || (!slot_phase[0] && (write_index == hs_out_index)));
+  assign hs_ins_written  = hs_out_valid && hs_out_written;
+  assign hs_second_valid = hs_next_valid && (hs_next_written || (!slot_phase[0] && (write_index == hs_next_index)));
 
   // --------------------------------------------------------------------------
   // Head-status write, low half in C2
