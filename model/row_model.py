@@ -20,8 +20,9 @@ from fractions import Fraction
 ROW_ENTRIES      = 16
 STORE_ROWS       = 128
 RECORDS          = 4
-RECORD_STORAGE   = 8
-QUEUE_DEPTH      = 4
+RECORD_STORAGE   = 16
+QUEUE_DEPTH      = 6
+FULL_QUEUE       = 4
 ENQUEUE_PATH     = 4
 CYCLES_PER_SLOT  = 3
 FLOWS_PER_ENTRY  = 8
@@ -31,7 +32,11 @@ REQUIRED_RATE    = 333
 # Queue head refusals before it goes first, and slots lost to merges
 # before the decision is held
 WAITED_AFTER     = 2
-HOLD_AFTER       = 3
+HOLD_AFTER       = 4
+
+# A full row splits while more summary entries than this are free, and
+# moves an entry first once fewer are
+SPLIT_MARGIN     = 8
 
 # Scaled rows (capacity, summary entries, flows) searched exhaustively
 SCALED_CONFIGURATIONS = ((4, 5, 10), (4, 6, 12), (4, 9, 14), (6, 8, 17), (6, 8, 18),
@@ -182,6 +187,7 @@ class RowModel:
         self.peak_reinsertions = 0
         self.peak_enqueue_wait = 0
         self.split_refusals = 0
+        self.order_refusals = 0
         self.bound_breaks = 0
         self.order_breaks = 0
         self.ordered = True
@@ -280,7 +286,9 @@ class RowModel:
         split_pairs = (previous is None or projected(previous) >= ROW_ENTRIES // 2 + 1) and \
                       (following is None or projected(following) >= ROW_ENTRIES // 2)
         spill, ok = SPILL_SPLIT, split_ok
-        if next_room and not conflict(following):
+        if len(sublists) < self.summary_entries - SPLIT_MARGIN:
+            ok = True
+        elif next_room and not conflict(following):
             spill, ok = SPILL_NEXT, True
         elif prev_room and not conflict(previous):
             spill, ok = SPILL_PREVIOUS, True
@@ -288,12 +296,36 @@ class RowModel:
             ok = split_ok and split_pairs
         return spill, ok and not conflict(sublists[target])
 
-    def first_sparse(self):
+    # First pair of 16 flows or fewer in finish order, and the first that
+    # shares no row with the operation still landing
+    def first_sparse(self, overlap=None):
         sublists = self.sublists
         for index in range(len(sublists) - 1):
-            if pair_is_owed(sublists[index].count(), sublists[index + 1].count()):
+            if not pair_is_owed(sublists[index].count(), sublists[index + 1].count()):
+                continue
+            if overlap is None or not (overlap(sublists[index]) or overlap(sublists[index + 1])):
                 return index
         return None
+
+    # An insertion still landing was placed by the head its row had then, and
+    # the delete of the slot between may have moved that head past it. A
+    # later insertion at or after it whose search ends before that row waits.
+    def order_hazard(self, key):
+        back = self.back
+        if back is None or back.kind != INSERT:
+            return False
+        heads = [sublist.head for sublist in self.sublists]
+        landing = []
+        if back.x is not None:
+            landing.append((back.a, back.x))
+        if back.y is not None:
+            landing.append((back.a if back.y_same else back.b, back.y))
+        for row, entry in landing:
+            index = next(index for index, sublist in enumerate(self.sublists) if sublist is row)
+            if entry <= key and not heads[index] <= key:
+                self.order_refusals += 1
+                return True
+        return False
 
     # Plan, C0
 
@@ -302,10 +334,9 @@ class RowModel:
         sublists = self.sublists
         front = Operation()
 
-        merge_index = self.first_sparse()
-        merge_ok = merge_index is not None and not overlap(sublists[merge_index]) \
-            and not overlap(sublists[merge_index + 1])
-        if merge_index is not None and not merge_ok:
+        merge_index = self.first_sparse(overlap)
+        merge_ok = merge_index is not None
+        if merge_index != self.first_sparse():
             self.merges_blocked += 1
 
         head = self.queue[0][0] if self.queue else None
@@ -328,10 +359,11 @@ class RowModel:
         sublist = sublists[target]
         count = projected(sublist)
         front.full_spill, front.full_spill_ok = self.full_spill(target, projected, conflict)
-        ok = not conflict(sublist)
+        hazard = self.order_hazard(primary)
+        ok = not conflict(sublist) and not hazard
         spill = SPILL_NONE
         if count == ROW_ENTRIES:
-            spill, ok = front.full_spill, front.full_spill_ok
+            spill, ok = front.full_spill, front.full_spill_ok and not hazard
             if not ok and spill == SPILL_SPLIT and len(sublists) >= self.summary_entries - 1:
                 self.split_refusals += 1
         if ok:
@@ -352,8 +384,17 @@ class RowModel:
         from_hs = offered is not None and not front.x_from_hs and not front.x_waited and \
             (front.kind == NONE or len(self.queue) < 2)
         alone = front.kind == NONE and from_hs
+
+        # After a primary reinsertion the next one goes ahead of a queue that
+        # holds fewer than FULL_QUEUE insertions
+        second = None
+        if front.kind == INSERT and front.x_from_hs and len(self.reinsertions) > 1 and \
+                self.reinsertions[1].offered <= self.slot and len(self.queue) < FULL_QUEUE:
+            second = self.reinsertions[1]
         if from_hs:
             secondary = offered.reinsertion
+        elif second is not None:
+            secondary = second.reinsertion
         else:
             position = 0 if front.x_from_hs else 1
             secondary = self.queue[position][0] if len(self.queue) > position else None
@@ -376,6 +417,7 @@ class RowModel:
                     ok = count_now <= ROW_ENTRIES - 2
             else:
                 ok = projected(target) <= ROW_ENTRIES - 1 and not conflict(target)
+            ok = ok and not self.order_hazard(secondary)
         spill = front.full_spill if ok and spills else base_spill
 
         # Rows written
@@ -399,11 +441,13 @@ class RowModel:
         # Sources taken
         pops = 0
         if front.kind == INSERT and not alone:
-            pops = (not front.x_from_hs) + (ok and not from_hs)
+            pops = (not front.x_from_hs) + (ok and not from_hs and second is None)
         for _ in range(pops):
             self.queue.popleft()
         if front.kind == INSERT and front.x_from_hs and not alone:
             self.take_reinsertion()
+            if ok and second is not None:
+                self.take_reinsertion()
         elif ok and from_hs:
             self.take_reinsertion()
 
@@ -415,7 +459,7 @@ class RowModel:
             if self.head_seen:
                 self.head_refusals = min(self.head_refusals + 1, 3)
             if self.head_lost:
-                self.lost_refusals = min(self.lost_refusals + 1, 3)
+                self.lost_refusals = min(self.lost_refusals + 1, HOLD_AFTER)
 
     def take_reinsertion(self):
         record = self.reinsertions.popleft()

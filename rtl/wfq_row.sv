@@ -289,6 +289,47 @@ module wfq_row
 
   assign vtime_top = vtime_tag[TAG_BITS-1:TAG_BITS-3];
 
+  // Operation kinds and the operation still landing
+  localparam logic [1:0] KIND_NONE   = 2'd0;
+  localparam logic [1:0] KIND_INSERT = 2'd1;
+  localparam logic [1:0] KIND_MERGE  = 2'd2;
+
+  localparam logic [1:0] SPILL_NONE  = 2'd0;
+  localparam logic [1:0] SPILL_NEXT  = 2'd1;
+  localparam logic [1:0] SPILL_PREV  = 2'd2;
+  localparam logic [1:0] SPILL_SPLIT = 2'd3;
+
+  logic [1:0]              back_kind;
+  logic [1:0]              back_spill;
+  logic [6:0]              back_index_a;
+  logic [6:0]              back_index_b;
+  logic                    back_has_b;
+  logic [ROW_PTR_BITS-1:0] back_pointer_a;
+  logic [ROW_PTR_BITS-1:0] back_pointer_b;
+  logic [ROW_ENTRIES-1:0]  back_mask_b;
+  insertion_t              back_x;
+  insertion_t              back_y;
+  logic                    back_y_same;
+  logic                    back_y_from_hs;
+  logic                    back_insert_a;
+  row_t                    back_compact_a;
+  logic [4:0]              back_count_a;
+  logic [4:0]              back_position_x;
+  logic [4:0]              back_position_y;
+  row_t                    image1;
+  logic [4:0]              image1_count;
+  row_t                    image2;
+  logic [4:0]              image2_count;
+  logic                    image2_used;
+  logic [ROW_ENTRIES-1:0]  mask1;
+  logic [ROW_ENTRIES-1:0]  mask2;
+  logic                    landed1_valid;
+  logic [ROW_PTR_BITS-1:0] landed1_pointer;
+  logic [ROW_ENTRIES-1:0]  landed1_mask;
+  logic                    landed2_valid;
+  logic [ROW_PTR_BITS-1:0] landed2_pointer;
+  logic [ROW_ENTRIES-1:0]  landed2_mask;
+
   // --------------------------------------------------------------------------
   // Summary and store
   // --------------------------------------------------------------------------
@@ -300,6 +341,7 @@ module wfq_row
   logic                    winner_taken;
   logic [6:0]              winner_index;
   tag_t                    search_queue_finish;
+  tag_t                    search_hs_finish;
   logic [SUMMARY_ENTRIES-1:0] summary_valid;
   logic [SUMMARY_ENTRIES-1:0] summary_sparse;
   logic                    search_pick_hs;
@@ -655,46 +697,6 @@ module wfq_row
   // ==========================================================================
   // Maintenance front: plan (C0), read A (C1), read B and compact A (C2)
   // ==========================================================================
-  localparam logic [1:0] KIND_NONE   = 2'd0;
-  localparam logic [1:0] KIND_INSERT = 2'd1;
-  localparam logic [1:0] KIND_MERGE  = 2'd2;
-
-  localparam logic [1:0] SPILL_NONE  = 2'd0;
-  localparam logic [1:0] SPILL_NEXT  = 2'd1;
-  localparam logic [1:0] SPILL_PREV  = 2'd2;
-  localparam logic [1:0] SPILL_SPLIT = 2'd3;
-
-  // Back operation state, visible to the front's conflict checks
-  logic [1:0]              back_kind;
-  logic [1:0]              back_spill;
-  logic [6:0]              back_index_a;
-  logic [6:0]              back_index_b;
-  logic                    back_has_b;
-  logic [ROW_PTR_BITS-1:0] back_pointer_a;
-  logic [ROW_PTR_BITS-1:0] back_pointer_b;
-  logic [ROW_ENTRIES-1:0]  back_mask_b;
-  insertion_t              back_x;
-  insertion_t              back_y;
-  logic                    back_y_same;
-  logic                    back_y_from_hs;
-  logic                    back_insert_a;
-  row_t                    back_compact_a;
-  logic [4:0]              back_count_a;
-  logic [4:0]              back_position_x;
-  logic [4:0]              back_position_y;
-  row_t                    image1;
-  logic [4:0]              image1_count;
-  row_t                    image2;
-  logic [4:0]              image2_count;
-  logic                    image2_used;
-  logic [ROW_ENTRIES-1:0]  mask1;
-  logic [ROW_ENTRIES-1:0]  mask2;
-  logic                    landed1_valid;
-  logic [ROW_PTR_BITS-1:0] landed1_pointer;
-  logic [ROW_ENTRIES-1:0]  landed1_mask;
-  logic                    landed2_valid;
-  logic [ROW_PTR_BITS-1:0] landed2_pointer;
-  logic [ROW_ENTRIES-1:0]  landed2_mask;
 
   // Front operation state
   logic [1:0]              front_kind;
@@ -763,12 +765,16 @@ module wfq_row
   endfunction
 
   // Enqueue insertion queue
-  localparam int QUEUE_DEPTH = 4;
+  // Six places absorb the slots lost to maintenance, and a queue holding
+  // FULL_QUEUE of them goes ahead of a second reinsertion
+  localparam int QUEUE_DEPTH = 6;
+  localparam int FULL_QUEUE  = 4;
+  localparam int HOLD_AFTER  = 4;
 
   logic       head_seen;
   logic       head_lost;
   logic [1:0] head_refusals;
-  logic [1:0] lost_refusals;
+  logic [2:0] lost_refusals;
   logic       head_waited;
 
   insertion_t queue      [QUEUE_DEPTH];
@@ -901,7 +907,6 @@ module wfq_row
   // Its insertion was placed by the head its row had then, and this slot's
   // delete may have moved that head past it. A later insertion at or after it
   // whose search ends before that row would go ahead of it, so it waits.
-  tag_t search_hs_finish;
   logic x_le_queue;
   logic x_le_hs;
   logic y_le_queue;
@@ -957,15 +962,15 @@ module wfq_row
         if (head_seen && (head_refusals != 2'd3)) begin
           head_refusals <= head_refusals + 2'd1;
         end
-        if (head_lost && (lost_refusals != 2'd3)) begin
-          lost_refusals <= lost_refusals + 2'd1;
+        if (head_lost && (lost_refusals != 3'(HOLD_AFTER))) begin
+          lost_refusals <= lost_refusals + 3'd1;
         end
       end
     end
   end
 
   assign head_waited   = queue[0].valid && (head_refusals >= 2'd2);
-  assign decision_hold = queue[0].valid && (lost_refusals == 2'd3);
+  assign decision_hold = queue[0].valid && (lost_refusals == 3'(HOLD_AFTER));
 
   // Secondary search, C1
   // A reinsertion that arrives in C1 is the secondary insertion, into row B,
@@ -983,7 +988,8 @@ module wfq_row
 
   // Two reinsertions in one slot keep up with the head statuses after a slot
   // lost to a merge or a refusal, when every status reinserts its flow
-  assign secondary_from_second = hs_second_valid && front_x_from_hs && (front_kind == KIND_INSERT);
+  assign secondary_from_second = hs_second_valid && front_x_from_hs && (front_kind == KIND_INSERT) &&
+                                 !queue[FULL_QUEUE-1].valid;
 
   always_comb begin
     secondary = front_x_from_hs ? queue[0] : queue[1];
@@ -1676,18 +1682,24 @@ module wfq_row
   logic [TAG_BITS:0] held_pair;
   logic [TAG_BITS:0] pending_pair;
 
-  // The queue's four start tags are ordered at once
-  logic [QUEUE_DEPTH-1:0] queue_valid;
-  tag_t [QUEUE_DEPTH-1:0] queue_starts;
-  order_t                 queue_order;
+  // The queue's first four start tags are ordered at once, and the last two
+  // meet them after one compare
+  logic [3:0]        queue_valid;
+  tag_t [3:0]        queue_starts;
+  order_t            queue_order;
+  logic [TAG_BITS:0] queue_front_pair;
+  logic [TAG_BITS:0] queue_back_pair;
 
   always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+    for (int i = 0; i < 4; i++) begin
       queue_valid[i]  = queue[i].valid;
       queue_starts[i] = queue[i].flow_start;
     end
-    queue_order = order_of_four(queue_valid, queue_starts);
-    queue_pair  = {|queue_valid, pick_tag(queue_order.first, queue_starts)};
+    queue_order      = order_of_four(queue_valid, queue_starts);
+    queue_front_pair = {|queue_valid, pick_tag(queue_order.first, queue_starts)};
+    queue_back_pair  = least_of(queue[4].valid, queue[4].flow_start, queue[5].valid, queue[5].flow_start);
+    queue_pair       = least_of(queue_front_pair[TAG_BITS], queue_front_pair[TAG_BITS-1:0],
+                                queue_back_pair[TAG_BITS], queue_back_pair[TAG_BITS-1:0]);
   end
 
   assign landing_pair = least_of(back_x.valid && (back_kind == KIND_INSERT), back_x.flow_start,

@@ -103,7 +103,9 @@ module wfq_tag
   // --------------------------------------------------------------------------
   // Constants
   // --------------------------------------------------------------------------
-  localparam int RECORDS      = 2 * MAX_OUTSTANDING;
+  // Answered records wait for their reinsertion beside four outstanding ones,
+  // so that a run of slots lost to merges does not hold the decisions
+  localparam int RECORDS      = 4 * MAX_OUTSTANDING;
   localparam int RECORD_BITS  = $clog2(RECORDS);
   localparam int FLOW_LIMIT   = 8 * SUMMARY_ENTRIES;
   localparam int COUNT_BITS   = 11;
@@ -361,13 +363,17 @@ module wfq_tag
   // The status on the port is matched with the record after the one answered
   // now, so its product L * R is formed before the input register and the
   // status can reach the insertion register one cycle after it.
-  logic [RECORD_BITS-1:0]    answer_index_next;
   logic [2*PRODUCT_BITS-1:0] hs_in_product;
 
-  assign answer_index_next = answer_now ? answer_index + 1'b1 : answer_index;
+  // Both weights are read by the registered index, and the answer picks one
+  logic [RECIP_BITS-1:0] recip_this;
+  logic [RECIP_BITS-1:0] recip_following;
+
+  assign recip_this      = record_recip[answer_index];
+  assign recip_following = record_recip[answer_index + 1'b1];
 
   always_ff @(posedge clk) begin
-    hs_in_product <= product_terms(qm_hs_length, record_recip[answer_index_next]);
+    hs_in_product <= product_terms(qm_hs_length, answer_now ? recip_following : recip_this);
   end
 
   // Issue: in order, empty statuses skip the multiplier. A status that is next
@@ -934,19 +940,22 @@ module wfq_tag
   logic [RECORDS-1:0]  inflight_live;
   logic                level_valid  [2 * RECORDS - 1];
   logic [TAG_BITS-1:0] level_finish [2 * RECORDS - 1];
-  logic                half_valid   [2];
-  logic [TAG_BITS-1:0] half_finish  [2];
+  logic                quarter_valid  [4];
+  logic [TAG_BITS-1:0] quarter_finish [4];
+  logic                half_valid     [2];
+  logic [TAG_BITS-1:0] half_finish    [2];
 
-  // Tree of minimum nodes, leaves at RECORDS-1 and up, root at 0. The two
-  // nodes below the root are registered, because three compare levels do not
-  // fit one cycle; the result still reaches virtual time in the next C2.
+  // Tree of minimum nodes, leaves at RECORDS-1 and up, root at 0. The four
+  // nodes two levels below the root are registered, so that each cycle
+  // holds two compare levels; the result still reaches virtual time in the
+  // next C2.
   always_comb begin
     for (int index = 0; index < RECORDS; index++) begin
       inflight_live[index] = record_valid[index] && !(record_answered[index] && record_empty[index]) && !record_inserted[index];
       level_valid[RECORDS - 1 + index]  = inflight_live[index];
       level_finish[RECORDS - 1 + index] = record_finish[index];
     end
-    for (int node = RECORDS - 2; node >= 1; node--) begin
+    for (int node = RECORDS - 2; node >= 3; node--) begin
       level_valid[node]  = level_valid[2 * node + 1] || level_valid[2 * node + 2];
       level_finish[node] = level_finish[2 * node + 1];
       if (!level_valid[2 * node + 1]) begin
@@ -955,25 +964,43 @@ module wfq_tag
         level_finish[node] = tag_min(level_finish[2 * node + 1], level_finish[2 * node + 2]);
       end
     end
-    level_valid[0]  = 1'b0;
-    level_finish[0] = '0;
+    for (int node = 0; node < 3; node++) begin
+      level_valid[node]  = 1'b0;
+      level_finish[node] = '0;
+    end
+  end
+
+  // Upper levels, from the registered quarters
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      half_valid[half]  = quarter_valid[2 * half] || quarter_valid[2 * half + 1];
+      half_finish[half] = quarter_finish[2 * half];
+      if (!quarter_valid[2 * half]) begin
+        half_finish[half] = quarter_finish[2 * half + 1];
+      end else if (quarter_valid[2 * half + 1]) begin
+        half_finish[half] = tag_min(quarter_finish[2 * half], quarter_finish[2 * half + 1]);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      half_valid[0]      <= 1'b0;
-      half_valid[1]      <= 1'b0;
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        quarter_valid[quarter] <= 1'b0;
+      end
       inflight_min_valid <= 1'b0;
     end else begin
-      half_valid[0]      <= level_valid[1];
-      half_valid[1]      <= level_valid[2];
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        quarter_valid[quarter] <= level_valid[3 + quarter];
+      end
       inflight_min_valid <= half_valid[0] || half_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    half_finish[0] <= level_finish[1];
-    half_finish[1] <= level_finish[2];
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      quarter_finish[quarter] <= level_finish[3 + quarter];
+    end
     inflight_min_finish <= half_finish[0];
     if (!half_valid[0]) begin
       inflight_min_finish <= half_finish[1];
