@@ -1466,24 +1466,42 @@ module wfq_row
   end
 
   // Free rows
-  // The pool changes only when an operation lands at the end of C2, so the
-  // first free row is found a cycle early and registered.
+  // The pool changes only when an operation lands at the end of C2, and the
+  // next landing takes its first free row in C2 of the next slot. The search
+  // runs in two registered steps, groups of eight in C0 and the first group
+  // in C1, so that the row is ready for C2.
+  localparam int FREE_GROUPS = ROWS / 8;
+
   logic [ROWS-1:0]         free_rows;
-  logic [ROWS-1:0]         free_before;
-  logic [ROWS-1:0]         free_onehot;
+  logic [FREE_GROUPS-1:0]  group_free;
+  logic [2:0]              group_first [FREE_GROUPS];
+  logic [FREE_GROUPS-1:0]  groups_before;
+  logic [FREE_GROUPS-1:0]  group_onehot;
   logic [ROW_PTR_BITS-1:0] free_first;
   logic [ROW_PTR_BITS-1:0] free_pointer;
 
-  always_comb begin
-    free_before = free_rows;
-    for (int step = 1; step < ROWS; step = step * 2) begin
-      free_before = free_before | (free_before << step);
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < FREE_GROUPS; group++) begin
+      group_free[group]  <= |free_rows[8*group +: 8];
+      group_first[group] <= '0;
+      for (int r = 7; r >= 0; r--) begin
+        if (free_rows[8*group + r]) begin
+          group_first[group] <= 3'(r);
+        end
+      end
     end
-    free_onehot = free_rows & ~(free_before << 1);
-    free_first  = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      if (free_onehot[r]) begin
-        free_first = free_first | ROW_PTR_BITS'(r);
+  end
+
+  always_comb begin
+    groups_before = group_free;
+    for (int step = 1; step < FREE_GROUPS; step = step * 2) begin
+      groups_before = groups_before | (groups_before << step);
+    end
+    group_onehot = group_free & ~(groups_before << 1);
+    free_first   = '0;
+    for (int group = 0; group < FREE_GROUPS; group++) begin
+      if (group_onehot[group]) begin
+        free_first = free_first | {4'(group), group_first[group]};
       end
     end
   end
@@ -1739,6 +1757,15 @@ module wfq_row
   // entry's count is the size of its mask, a reinsertion is offered in C0
   // only once written, and a reinsertion taken in C1 is still offered when it
   // is acknowledged.
+  function automatic logic [ROW_PTR_BITS-1:0] lowest_free(input logic [ROWS-1:0] rows);
+    for (int r = 0; r < ROWS; r++) begin
+      if (rows[r]) begin
+        return ROW_PTR_BITS'(r);
+      end
+    end
+    return '0;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       if (phase_c1 && dec1_valid) begin
@@ -1746,7 +1773,7 @@ module wfq_row
       end
       if (land_split) begin
         assert (|free_rows);
-        assert (free_pointer == free_first);
+        assert (free_pointer == lowest_free(free_rows));
       end
       if (phase_c0) begin
         assert (hs_ins_written == hs_ins_valid);
