@@ -1350,6 +1350,14 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        (sublists alternating 16 and 1), enqueue held at capacity, no flow lost. Up to 44 sublists alternating 1
        and 16, with every sublist boundary probed by a flow at V, a flow at V inserted inside the lower half of
        the last row as it splits, ahead of three flows at V, and a delete that coincides with a merge landing.
+       Finish order across sublists (finding C15 of the wfq_sched Design Review): a new flow is planned into the
+       second sublist in the slot whose decision takes that sublist's first flow, and a second new flow that
+       finishes between it and the sublist's new head is planned in the next slot, while the flows of the first
+       sublist are not yet eligible. The two must be granted in finish order. The run places each step in its slot
+       from the transfer edges and the first cycle of that grant, and fails when they differ from the plan. Built
+       with ``BENCH_ROW_PROBE`` defined, the testbench also reads the plans and the summary head in the row unit and
+       fails unless they show the interleaving. The sign-off builds it without, because there the testbench may
+       not reach inside the design.
    * - ``few_flows``
      - One to six backlogged flows and shares below the port rate. The grant interval of each flow against the loop,
        full rate from six flows, and an in-flight flow whose next start V must not pass.
@@ -1359,7 +1367,11 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
    * - ``refill``
      - Empty head status followed by a new-flow enqueue of the same flow in each slot phase and in adjacent cycles,
        and the meaning of the new-flow flag. A new-flow enqueue in the same cycle as the empty status of its flow
-       and up to three cycles later, in each slot phase, against the derived latency of section 4.5.
+       and up to three cycles later, in each slot phase, against the derived latency of section 4.5. Then the
+       sustained traffic of the workload run with equal weights: new flows of one frame each, with every weight
+       reciprocal written to 64 through WEIGHT beforehand, filled to 300 flows without credits and measured over
+       6,000 cycles with credits always available. It prints ``FIGURE equal_weight_grants_per_kcycle N`` and
+       ``FIGURE equal_weight_enqueues_per_kcycle N``, each at least 333.
    * - ``tag_wrap``
      - V and the tags through several wraps of 2^19, flows idle for ages 0 to 3 and across the 2 × 2^16 to 3 × 2^16
        band, reinsertion starts against V. Three backlogged flows whose shares sum to twice the port rate, whose
@@ -1593,7 +1605,10 @@ rule can be broken. The specified figures stand, and each item stays open until 
        slot's insertion into that row, and a planned merge takes the slot's insertions, so sublists that fill at
        the tail of the finish order lose enqueue slots. The workload run of the testbench meets 333 with every
        weight reciprocal at 4,095, and gives 286 when the reset reciprocal (``RESET_RECIP`` in ``wfq_pkg`` and in the
-       testbench's model) is set to 64 in a copy of commit 1254736. The model gives 315.0 for that case.
+       testbench's model) is set to 64 in a copy of commit 1254736. The model gives 315.0 for that case. The
+       equal-weight phase of the refill run gives 333 grants and 286 enqueues per 1,000 cycles and fails. In the
+       first 3,000 cycles of its window, while the backlog drains from about 300 flows to about 60, it makes 250 to
+       256 enqueues per 1,000 cycles, and 333 in the last 2,000 cycles with about 24 flows stored.
    * - Grant rate with deep flows, sections 2.2 and 4.4
      - At least 333 grants per 1,000 cycles, sustained
      - Found by the model, not seen in a run. With deep flows and new flows arriving together, the model gives
@@ -1601,11 +1616,12 @@ rule can be broken. The specified figures stand, and each item stays open until 
        records fill and decisions wait. The deep-flows run of the testbench, with fewer new flows, meets 333.
    * - Finish order of the sublists, section 4.1
      - Each sublist holds flows whose finish tags lie below those of the next sublist
-     - Found by the model, not seen in a run. The target search compares summary heads, which do not yet include a
-       plain insertion still landing. When the first flow of that sublist is deleted meanwhile, a later insertion
-       whose finish tag lies between the landing one and the new head goes into the sublist before it, which then
-       ends above the next one's head. A flow can then be granted ahead of an eligible flow with a smaller finish
-       tag. The model counts 16 such slots at 48 entries, all in adversary runs.
+     - Seen in the fill run, whose case of section 11.1 grants the later of the two new flows first and fails.
+       The target search compares summary heads, which do not yet include a plain insertion still landing. When
+       the first flow of that sublist is deleted meanwhile, a later insertion whose finish tag lies between the
+       landing one and the new head goes into the sublist before it, which then ends above the next one's head. A
+       flow can then be granted ahead of an eligible flow with a smaller finish tag. The model counts 16 such slots
+       at 48 entries, all in adversary runs.
    * - Owed merges, section 4.4
      - The bound of section 4.4 holds with the merges owed, which the row unit must clear
      - Only the first sparse pair is tried, and it waits while one of its rows is still landing. An insertion into

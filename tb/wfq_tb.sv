@@ -1375,6 +1375,7 @@ module wfq_tb;
     check_grant_counter();
 
     fill_to_bound();
+    finish_order_across_sublists();
   endtask
 
   // ===========================================================================
@@ -1639,6 +1640,195 @@ module wfq_tb;
     check_status_count();
     if (model.vtime_known)
       check_vtime("after the drain from the bound");
+  endtask
+
+  // ===========================================================================
+  // Fill, continued: finish order across sublists
+  // ===========================================================================
+  // Sublist P holds eight flows that start ahead of V and sublist A the flows
+  // at V that finish after them, headed by flow h. New flow x, which finishes
+  // between h and the second flow h2 of A, is planned into A in slot s and
+  // lands at the end of slot s + 1. The decision of slot s grants h, so A's
+  // head is h2 when new flow y, which finishes between x and h2, is planned
+  // in slot s + 1. Once both have landed, x must be granted before y.
+  localparam int ORDER_LEADS   = 8;
+  localparam int ORDER_MEMBERS = 10;
+  localparam int ORDER_GAP     = 200;
+  localparam int ORDER_SPACING = 32;
+
+`ifdef BENCH_ROW_PROBE
+  // Plans of x and y and the decision of slot s, seen inside the row unit.
+  // The bench reaches inside the design only in this build.
+  localparam int ROW_KIND_INSERT = 1;
+
+  task automatic row_probe(longint x_edge, int x, int y, int second);
+    int          plan_x_index;
+    int          plan_x_flow;
+    bit          decision_taken;
+    int          decision_index;
+    int          plan_y_index;
+    int          plan_y_flow;
+    int          landing_kind;
+    int          landing_flow;
+    int          landing_index;
+    logic [18:0] landing_head;
+    bit          seen;
+
+    // C0 of slot s
+    while (cycle < x_edge + 4)
+      wait_cycles(1);
+    plan_x_index   = int'(dut.u_row.search_index);
+    plan_x_flow    = int'(dut.u_row.primary.flow);
+    decision_taken = dut.u_row.decision_take;
+    decision_index = 0;
+    for (int e = 0; e < SUMMARY_ENTRIES; e++)
+      if (dut.u_row.u_summary.decision_onehot[e])
+        decision_index = e;
+
+    // C0 of slot s + 1
+    while (cycle < x_edge + 7)
+      wait_cycles(1);
+    plan_y_index  = int'(dut.u_row.search_index);
+    plan_y_flow   = int'(dut.u_row.primary.flow);
+    landing_kind  = int'(dut.u_row.back_kind);
+    landing_flow  = int'(dut.u_row.back_x.flow);
+    landing_index = int'(dut.u_row.back_index_a);
+    landing_head  = dut.u_row.u_summary.entry_head[landing_index];
+
+    seen = dut.u_row.phase_c0 && (plan_x_flow == x) && decision_taken && (decision_index == plan_x_index) &&
+           (plan_y_flow == y) && (landing_kind == ROW_KIND_INSERT) && (landing_flow == x) &&
+           (landing_index == plan_x_index) && (landing_head == model.finish_tag[second]);
+    note($sformatf("row probe: slot s plans flow %0d into entry %0d and decides in entry %0d; slot s + 1 plans flow %0d into entry %0d while flow %0d lands in entry %0d, whose head is %0d",
+                   plan_x_flow, plan_x_index, decision_index, plan_y_flow, plan_y_index, landing_flow, landing_index,
+                   landing_head));
+    if (!seen)
+      fail("row probe: the planned interleaving did not occur in the row unit");
+  endtask
+`endif
+
+  task automatic finish_order_across_sublists();
+    int          reference;
+    int          anchor;
+    int          leads   [ORDER_LEADS];
+    int          members [ORDER_MEMBERS];
+    int          x;
+    int          y;
+    int          first;
+    int          grants_before [FLOWS];
+    bit          built;
+    logic [18:0] lead_start;
+    logic [18:0] base;
+    longint      x_edge;
+
+    burn_credits(1000, 1023);
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    for (int f = 0; f < FLOWS; f++) begin
+      bound_taken[f]   = 1'b0;
+      flow_length[f]   = 0;
+      grants_before[f] = granted[f];
+    end
+
+    // Slot phase from a grant that finds the grant queue empty
+    reference = take_flow_at_v();
+    enqueue(reference, 64);
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(1);
+    if (!gnt_fresh)
+      fail("reference grant of the finish order case found the grant queue busy");
+    slot_reference = gnt_first_edge;
+    wait_drained(200);
+    wait_cycles(20);
+
+    // Leading flows granted once from V, with the anchor holding V back
+    anchor = take_flow_at_v();
+    enqueue(anchor, 16383);
+    for (int i = 0; i < ORDER_LEADS; i++) begin
+      leads[i] = take_flow_at_v();
+      enqueue(leads[i], LEAD_LENGTH);
+    end
+    wait_enqueues(400);
+    wait_cycles(60);
+    first = int'(gnt_transfers);
+    credit_pending += ORDER_LEADS;
+    while (gnt_transfers < first + ORDER_LEADS && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+    lead_start = model.enqueue_start(leads[0]);
+    if (!model.stored[anchor] || model.distance(lead_start) <= 0)
+      fail("leading flows of the finish order case do not lead V");
+
+    // P from the leading flows, then A from flows at V in finish order. The
+    // seventeenth flow splits the row into 8 and 9, which leaves the leading
+    // flows alone in P.
+    for (int i = 0; i < ORDER_LEADS; i++)
+      enqueue_at(leads[i], lead_start + 19'(ORDER_GAP + ORDER_SPACING * i));
+    wait_enqueues(400);
+    wait_cycles(60);
+    base = lead_start + 19'(2 * ORDER_GAP + ORDER_SPACING * ORDER_LEADS);
+    for (int i = 0; i < ORDER_MEMBERS; i++) begin
+      members[i] = take_flow_at_v();
+      enqueue_at(members[i], base + 19'((i == 0) ? 0 : ORDER_SPACING * (2 * i + 1)));
+      wait_enqueues(100);
+      wait_cycles(12);
+    end
+    wait_cycles(60);
+    check_status_count();
+
+    // x transfers in C1 of slot s - 2 and y in C1 of slot s - 1, so that
+    // they are planned in slots s and s + 1. The credit reaches the decision
+    // enable in C0 of slot s.
+    x      = take_flow_at_v();
+    y      = take_flow_at_v();
+    x_edge = edge_ending(1);
+    enqueue(x, length_for(x, base + 19'(ORDER_SPACING)), 1'b1, 1, x_edge);
+    enqueue(y, length_for(y, base + 19'(2 * ORDER_SPACING)), 1'b1, 1, x_edge + 3);
+    while (cycle < x_edge)
+      wait_cycles(1);
+    credit_pending += 1;
+`ifdef BENCH_ROW_PROBE
+    row_probe(x_edge, x, y, members[1]);
+`endif
+    while (granted[members[0]] == grants_before[members[0]] && cycle < x_edge + 200)
+      wait_cycles(1);
+
+    // Interleaving at the ports: transfer edges and the first cycle of h's
+    // grant place the plans of x and y and the decision in their slots
+    built = (port_edge[x] == x_edge) && (port_edge[y] == x_edge + 3) && gnt_fresh &&
+            (granted[members[0]] == grants_before[members[0]] + 1) && (gnt_first_edge == x_edge + 8) &&
+            (gnt_transfers == first + ORDER_LEADS + 1);
+    note($sformatf("finish order: x %0d transferred at edge %0d in C%0d, y %0d at edge %0d in C%0d, h %0d first granted at edge %0d in C%0d, %s",
+                   x, port_edge[x], slot_cycle(port_edge[x]), y, port_edge[y], slot_cycle(port_edge[y]),
+                   members[0], gnt_first_edge, slot_cycle(gnt_first_edge),
+                   built ? "so y was planned while x was landing in A and h had left it" : "not as planned"));
+    if (!built)
+      fail($sformatf("finish order across sublists not built: x at edge %0d, y at %0d, h granted at %0d, planned %0d, %0d and %0d",
+                     port_edge[x], port_edge[y], gnt_first_edge, x_edge, x_edge + 3, x_edge + 8));
+    wait_enqueues(100);
+    wait_head_status();
+    wait_cycles(40);
+
+    // x and y are both eligible, and x finishes first
+    note($sformatf("finish order: x finishes at %0d, y at %0d, h2 at %0d, leading flows start %0d units ahead of V",
+                   model.finish_tag[x], model.finish_tag[y], model.finish_tag[members[1]],
+                   model.distance(lead_start)));
+    paced_grants(1);
+    if (granted[x] == grants_before[x])
+      fail($sformatf("finish order across sublists: flow %0d granted %0s flow %0d with the least finish tag",
+                     y, (granted[y] > grants_before[y]) ? "before" : "and not", x));
+
+    // Drain in finish order
+    credit_pending += model.flow_count;
+    wait_drained(4000);
+    wait_cycles(30);
+    check_all_granted();
+    check_status_count();
+    if (model.vtime_known)
+      check_vtime("after the finish order case");
   endtask
 
   // ===========================================================================
@@ -1955,6 +2145,81 @@ module wfq_tb;
       fail($sformatf("refill eligible latency %0d cycles, the limit is %0d", worst, LATENCY_LIMIT));
     check_vtime("after the refills at the status");
     check_all_granted();
+
+    equal_weights();
+  endtask
+
+  // ===========================================================================
+  // Run 6, continued: sustained equal weights
+  // ===========================================================================
+  // Flows of one frame each, all with weight reciprocal 64, measured as in
+  // the workload run. The flows are taken from ids that the refill run leaves
+  // idle since reset, so that every new flow starts at V.
+  localparam int EQUAL_RECIP     = 64;
+  localparam int EQUAL_FLOW_LOW  = 104;
+  localparam int EQUAL_FLOW_HIGH = 639;
+
+  task automatic equal_weights();
+    longint grants_rate;
+    longint enqueues_rate;
+    longint weights_start;
+
+    burn_credits(700, 731);
+    weights_start = cycle;
+    for (int f = EQUAL_FLOW_LOW; f <= EQUAL_FLOW_HIGH; f++)
+      set_weight(f, EQUAL_RECIP);
+    note($sformatf("equal weights: reciprocal %0d written to flows %0d to %0d in %0d cycles", EQUAL_RECIP,
+                   EQUAL_FLOW_LOW, EQUAL_FLOW_HIGH, cycle - weights_start));
+    resync_vtime();
+    for (int f = EQUAL_FLOW_LOW; f <= EQUAL_FLOW_HIGH; f++)
+      if (model.active[f] || model.enqueue_start(f) != model.vtag())
+        fail($sformatf("flow %0d does not start at V for the equal weights", f));
+
+    check_mode     = CHECK_RELAXED;
+    hs_delay_min   = 1;
+    hs_delay_max   = 8;
+    auto_flow_low  = EQUAL_FLOW_LOW;
+    auto_flow_high = EQUAL_FLOW_HIGH;
+    auto_next_flow = EQUAL_FLOW_LOW;
+    auto_len_min   = 1;
+    auto_len_max   = 16383;
+    auto_depth     = 1;
+    // Below capacity, as in the workload
+    auto_limit     = CAPACITY - 32;
+    auto_enq       = 1'b1;
+
+    // Fill with no credits
+    while (model.flow_count < 300 && cycle < cycle_limit)
+      wait_cycles(1);
+    note($sformatf("equal weights: filled to %0d flows", model.flow_count));
+    credit_auto = 1'b1;
+    wait_cycles(300);
+
+    // Measurement window
+    window_cycles = 0;
+    window_enq    = 0;
+    window_gnt    = 0;
+    window_on     = 1'b1;
+    wait_cycles(6000);
+    window_on     = 1'b0;
+    grants_rate   = window_gnt * 1000 / window_cycles;
+    enqueues_rate = window_enq * 1000 / window_cycles;
+    $display("FIGURE equal_weight_grants_per_kcycle %0d", grants_rate);
+    $display("FIGURE equal_weight_enqueues_per_kcycle %0d", enqueues_rate);
+    note($sformatf("equal weights: window %0d cycles, %0d grants, %0d enqueues, %0d flows backlogged",
+                   window_cycles, window_gnt, window_enq, model.flow_count));
+    if (grants_rate < RATE_TARGET)
+      fail($sformatf("grant rate %0d per kcycle below %0d with equal weights", grants_rate, RATE_TARGET));
+    if (enqueues_rate < RATE_TARGET)
+      fail($sformatf("enqueue rate %0d per kcycle below %0d with equal weights", enqueues_rate, RATE_TARGET));
+
+    // Drain
+    auto_enq = 1'b0;
+    wait_drained(6000);
+    wait_cycles(20);
+    check_all_granted();
+    check_status_count();
+    check_grant_counter();
   endtask
 
   // ===========================================================================
@@ -3451,10 +3716,10 @@ module wfq_tb;
     case (test_name)
       "workload":   limit_cycles = 30000;
       "latency":    limit_cycles = 5000;
-      "fill":       limit_cycles = 80000;
+      "fill":       limit_cycles = 100000;
       "few_flows":  limit_cycles = 20000;
       "deep_flows": limit_cycles = 30000;
-      "refill":     limit_cycles = 30000;
+      "refill":     limit_cycles = 150000;
       "tag_wrap":   limit_cycles = 120000;
       "credits":    limit_cycles = 20000;
       "ring":       limit_cycles = 30000;
