@@ -322,7 +322,7 @@ class RowModel:
             landing.append((back.a if back.y_same else back.b, back.y))
         for row, entry in landing:
             index = next(index for index, sublist in enumerate(self.sublists) if sublist is row)
-            if entry <= key and not heads[index] <= key:
+            if index > 0 and entry <= key and not heads[index] <= key:
                 self.order_refusals += 1
                 return True
         return False

@@ -923,8 +923,9 @@ module wfq_row
   assign x_le_hs    = finish_le(vtime_top, back_x.flow_finish, search_hs_finish);
   assign y_le_queue = finish_le(vtime_top, back_y.flow_finish, search_queue_finish);
   assign y_le_hs    = finish_le(vtime_top, back_y.flow_finish, search_hs_finish);
-  assign row_a_le   = search_pick_hs ? hs_le_a : queue_le_a;
-  assign row_y_le   = back_y_same ? row_a_le : (search_pick_hs ? hs_le_b : queue_le_b);
+  // The search never ends before entry 0, so a row there needs no check
+  assign row_a_le   = (back_index_a == 7'd0) || (search_pick_hs ? hs_le_a : queue_le_a);
+  assign row_y_le   = back_y_same ? row_a_le : ((back_index_b == 7'd0) || (search_pick_hs ? hs_le_b : queue_le_b));
 
   assign order_hazard = (back_insert_a && (search_pick_hs ? x_le_hs : x_le_queue) && !row_a_le) ||
                         ((back_kind == KIND_INSERT) && back_y.valid && (search_pick_hs ? y_le_hs : y_le_queue) &&

@@ -334,10 +334,22 @@ module wfq_summary
   assign target_onehot = search_pick_hs ? hs_onehot : queue_onehot;
 
   // Compares at the rows of the operation still landing, for the order check
-  assign queue_le_a = queue_le[landing_index_a];
-  assign queue_le_b = queue_le[landing_index_b];
-  assign hs_le_a    = hs_le[landing_index_a];
-  assign hs_le_b    = hs_le[landing_index_b];
+  always_comb begin
+    queue_le_a = 1'b0;
+    queue_le_b = 1'b0;
+    hs_le_a    = 1'b0;
+    hs_le_b    = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      if (landing_index_a == 7'(e)) begin
+        queue_le_a = queue_le[e];
+        hs_le_a    = hs_le[e];
+      end
+      if (landing_index_b == 7'(e)) begin
+        queue_le_b = queue_le[e];
+        hs_le_b    = hs_le[e];
+      end
+    end
+  end
 
   assign search_index = encode(target_onehot);
 
