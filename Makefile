@@ -451,15 +451,22 @@ define break-row-rule
 endef
 
 # No merge planned at all, a merge that also waits for a refused queue head,
-# a merge finder that sees only pairs of four flows or fewer, and a full row
-# that splits without looking for room in its neighbours. The third copy
-# climbs past 45 sublists with pairs of 5 to 16 flows left unmerged.
+# a merge finder that sees only pairs of four flows or fewer, a full row that
+# splits without looking for room from 40 sublists on, merges only from 40
+# sublists on, no
+# order check against the operation still landing, and insertion-wait limits
+# of three decisions. The third copy climbs past 45 sublists with pairs of 5
+# to 16 flows left unmerged.
 check-row-assertions-fails: $(SIMULATION_SOURCES) $(BENCH_SOURCES)
 	$(call break-row-rule,no_merge,rtl/wfq_row.sv,s/assign merge_ok = merge_found/assign merge_ok = 0 \&\& merge_found/,fill,sublist_bound)
 	$(call break-row-rule,head_merge,rtl/wfq_row.sv,s/assign merge_ok = merge_found \&\&/assign merge_ok = merge_found \&\& !head_waited \&\&/,resets,merge_planned)
 	$(call break-row-rule,small_merge,rtl/wfq_summary.sv,s/(pair_sum\[e\] <= 6.d16)/(pair_sum[e] + 12 <= 16)/,random,crowded_split)
 	$(call break-row-rule,no_room,rtl/wfq_row.sv,s/assign next_room   = .*/assign next_room   = 0;/;s/assign prev_room   = .*/assign prev_room   = 0;/,fill,sparse_pairs)
-	@echo "check-row-assertions-fails: the four copies failed on their assertions, as they must"
+	$(call break-row-rule,late_merge,rtl/wfq_row.sv,s/assign merge_ok = merge_found \&\&/assign merge_ok = merge_found \&\& entries_crowded \&\&/,fill,owed_merges)
+	$(call break-row-rule,no_order,rtl/wfq_row.sv,s/assign order_hazard = /assign order_hazard = 0 \&\& /,fill,sublist_order)
+	$(call break-row-rule,short_wait,rtl/wfq_row.sv,s/localparam int ROW_WAIT_LIMIT = 400;/localparam int ROW_WAIT_LIMIT = 3;/,workload,row_wait)
+	$(call break-row-rule,short_tag_wait,rtl/wfq_tag.sv,s/localparam int TAG_WAIT_LIMIT = 95;/localparam int TAG_WAIT_LIMIT = 3;/,random,tag_wait)
+	@echo "check-row-assertions-fails: the eight copies failed on their assertions, as they must"
 
 .PHONY: check-row-assertions-fails
 

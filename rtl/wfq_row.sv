@@ -344,6 +344,8 @@ module wfq_row
   tag_t                    search_hs_finish;
   logic [SUMMARY_ENTRIES-1:0] summary_valid;
   logic [SUMMARY_ENTRIES-1:0] summary_sparse;
+  logic [SUMMARY_ENTRIES-1:0][ROW_ENTRIES-1:0]  summary_mask;
+  logic [SUMMARY_ENTRIES-1:0][ROW_PTR_BITS-1:0] summary_pointer;
   logic                    search_pick_hs;
   logic [6:0]              search_index;
   logic [4:0]              search_count;
@@ -446,6 +448,8 @@ module wfq_row
     .hs_le_b             (hs_le_b),
     .entries_valid       (summary_valid),
     .pairs_sparse        (summary_sparse),
+    .entries_mask        (summary_mask),
+    .entries_pointer     (summary_pointer),
     .fetch_by_index      (fetch_by_index),
     .fetch_index         (fetch_index),
     .fetch_pointer       (fetch_pointer),
@@ -781,7 +785,6 @@ module wfq_row
   insertion_t queue_next [QUEUE_DEPTH];
   logic [1:0] queue_pops;
   logic       queue_push;
-  logic       queue_placed;
   insertion_t enq_insertion;
 
   // A full queue takes a new insertion in the cycle its head is taken
@@ -793,20 +796,29 @@ module wfq_row
   assign enq_insertion.flow_finish = enq_ins_finish;
   assign enq_insertion.flow        = enq_ins_flow;
 
+  // The queue is a prefix of valid places, so a new insertion goes to the
+  // first free place. Each place is formed for every pop count from flops,
+  // and the pop count, which the plan gives late in C1, picks one.
+  insertion_t queue_shifted [QUEUE_DEPTH][3];
+
   always_comb begin
-    queue_placed = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_next[i]       = queue[i];
-      queue_next[i].valid = 1'b0;
-      for (int j = i; j < QUEUE_DEPTH; j++) begin
-        if (j - i == int'(queue_pops)) begin
-          queue_next[i] = queue[j];
+      for (int pops = 0; pops < 3; pops++) begin
+        logic first_free;
+        queue_shifted[i][pops]       = queue[0];
+        queue_shifted[i][pops].valid = 1'b0;
+        if (i + pops < QUEUE_DEPTH) begin
+          queue_shifted[i][pops] = queue[i+pops];
+        end
+        first_free = ((i + pops == 0) || queue[(i + pops == 0) ? 0 : i + pops - 1].valid) &&
+                     ((i + pops >= QUEUE_DEPTH) || !queue[(i + pops >= QUEUE_DEPTH) ? 0 : i + pops].valid);
+        if (queue_push && first_free) begin
+          queue_shifted[i][pops] = enq_insertion;
         end
       end
-      if (queue_push && !queue_placed && !queue_next[i].valid) begin
-        queue_next[i] = enq_insertion;
-        queue_placed  = 1'b1;
-      end
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_next[i] = queue_shifted[i][queue_pops];
     end
   end
 
@@ -1885,6 +1897,116 @@ module wfq_row
           assert (((back_kind == KIND_MERGE) && (store_write_address == back_pointer_a)) ||
                   ((back_kind == KIND_INSERT) && image2_used && (store_write_address == p2_pointer)))
             else $error("sublist store macro %0d: write in C2 other than the second image or merged row", macro);
+        end
+      end
+    end
+  end
+
+  // Finish order across sublists
+  // The finish tags of every row as last written, checked in C0 against the
+  // summary: each stored sublist's last flow finishes at or before the next
+  // stored sublist's first flow, in banded order.
+  tag_t shadow_finish [ROWS][ROW_ENTRIES];
+
+  always_ff @(posedge clk) begin
+    if (store_write_enable) begin
+      for (int i = 0; i < ROW_ENTRIES; i++) begin
+        shadow_finish[store_write_address][i] <= store_write_data[FINISH_BASE + TAG_BITS*i +: TAG_BITS];
+      end
+    end
+  end
+
+  function automatic int highest_slot(input logic [ROW_ENTRIES-1:0] mask);
+    for (int i = ROW_ENTRIES - 1; i >= 0; i--) begin
+      if (mask[i]) begin
+        return i;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int lowest_slot(input logic [ROW_ENTRIES-1:0] mask);
+    for (int i = 0; i < ROW_ENTRIES; i++) begin
+      if (mask[i]) begin
+        return i;
+      end
+    end
+    return 0;
+  endfunction
+
+  // First pair of stored sublists out of order, as the earlier entry, or -1
+  function automatic int order_break();
+    int   previous;
+    tag_t last;
+    previous = -1;
+    last     = '0;
+    for (int e = 0; e < SUMMARY_ENTRIES; e++) begin
+      if (summary_valid[e] && (|summary_mask[e])) begin
+        if ((previous >= 0) &&
+            !finish_le(vtime_top, last, shadow_finish[summary_pointer[e]][lowest_slot(summary_mask[e])])) begin
+          return previous;
+        end
+        previous = e;
+        last     = shadow_finish[summary_pointer[e]][highest_slot(summary_mask[e])];
+      end
+    end
+    return -1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!core_reset && phase_c0 && !$past(core_reset)) begin
+      sublist_order: assert (order_break() < 0)
+        else $error("sublist_order: the last flow of entry %0d finishes after the first flow of the next sublist",
+                    order_break());
+    end
+  end
+
+  // ==========================================================================
+  // Insertion wait
+  // ==========================================================================
+  // Decisions from an insertion's hand-over by the tag unit to its landing.
+  // With the tag unit's part this is the wait after taking V that the tag
+  // spans allow.
+  localparam int ROW_WAIT_LIMIT = 400;
+
+  int row_decisions = 0;
+  int handed_at [1 << FLOW_BITS];
+  int longest_row_wait = 0;
+
+  function automatic int row_wait(input logic [FLOW_BITS-1:0] flow);
+    return row_decisions - handed_at[flow];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      row_decisions <= 0;
+    end else begin
+      if (win_valid) begin
+        row_decisions <= row_decisions + 1;
+      end
+      if (queue_push) begin
+        handed_at[enq_ins_flow] <= row_decisions;
+      end
+      if (hs_ins_valid && hs_ins_ready) begin
+        handed_at[hs_ins_flow] <= row_decisions;
+      end
+      if (back_lands && (back_kind == KIND_INSERT) && back_x.valid) begin
+        row_wait_x: assert (row_wait(back_x.flow) <= ROW_WAIT_LIMIT)
+          else $error("row_wait: flow %0d landed %0d decisions after its hand-over", back_x.flow,
+                      row_wait(back_x.flow));
+      end
+      if (back_lands && (back_kind == KIND_INSERT) && back_y.valid) begin
+        row_wait_y: assert (row_wait(back_y.flow) <= ROW_WAIT_LIMIT)
+          else $error("row_wait: flow %0d landed %0d decisions after its hand-over", back_y.flow,
+                      row_wait(back_y.flow));
+      end
+      if (back_lands && (back_kind == KIND_INSERT)) begin
+        if (back_x.valid && (row_wait(back_x.flow) > longest_row_wait)) begin
+          longest_row_wait <= row_wait(back_x.flow);
+        end
+        if (back_y.valid && (row_wait(back_y.flow) > longest_row_wait) &&
+            !(back_x.valid && (row_wait(back_x.flow) > row_wait(back_y.flow)))) begin
+          longest_row_wait <= row_wait(back_y.flow);
         end
       end
     end

@@ -48,6 +48,8 @@ module wfq_summary
   output logic                        hs_le_b,
   output logic [N-1:0]                entries_valid,
   output logic [N-1:0]                pairs_sparse,
+  output logic [N-1:0][ROW_ENTRIES-1:0]  entries_mask,
+  output logic [N-1:0][ROW_PTR_BITS-1:0] entries_pointer,
 
   // Entry fetch, target or by index
   input  logic                        fetch_by_index,
@@ -133,9 +135,11 @@ module wfq_summary
   assign entries_nearly_full = entry_valid[N-2];
   assign entries_crowded     = entry_valid[N-1-SPLIT_MARGIN];
 
-  // Valid entries and sparse pairs, read by the row unit's checks
+  // Valid entries, sparse pairs, masks and rows, read by the row unit's checks
   for (genvar e = 0; e < N; e++) begin : g_valid_out
-    assign entries_valid[e] = entry_valid[e];
+    assign entries_valid[e]   = entry_valid[e];
+    assign entries_mask[e]    = entry_mask[e];
+    assign entries_pointer[e] = entry_pointer[e];
   end
 
   // --------------------------------------------------------------------------
@@ -798,10 +802,13 @@ module wfq_summary
   // Pairs of 16 flows or fewer after a landing that no merge is owed for. A
   // pair is owed when it was so before the landing, mapped through its
   // split or merge, when the landing's delete reached one of its entries, or
-  // when it holds a half of the landing's split. A pair that shares an entry with an owed pair is covered too,
+  // when it holds a half of a split that landed with at most N - SPLIT_MARGIN
+  // sublists, which the split-first rule allows. A split planned with fewer
+  // sublists lands with at most one more. A pair that shares an entry with an owed pair is covered too,
   // because that merge takes the shared entry with it.
   function automatic logic [N-1:0] uncaused_pairs(input logic [N-1:0] earlier, input logic split, input logic merge,
-                                                  input logic [6:0] at, input logic [N-1:0] deleted);
+                                                  input logic [6:0] at, input logic [N-1:0] deleted,
+                                                  input logic split_first);
     logic [N-1:0] carried;
     logic [N-1:0] touched;
     logic [N-1:0] owed;
@@ -815,10 +822,34 @@ module wfq_summary
         carried[e] = (e < N - 1) ? earlier[e+1] : 1'b0;
       end
       touched[e] = deleted[e] || ((e < N - 1) ? deleted[e+1] : 1'b0) ||
-                   (split && (7'(e + 1) >= at) && (7'(e) <= at + 7'd1));
+                   (split && split_first && (7'(e + 1) >= at) && (7'(e) <= at + 7'd1));
     end
     owed = pair_sparse & (carried | touched);
     return pair_sparse & ~owed & ~(owed << 1) & ~(owed >> 1);
+  endfunction
+
+  // Merges that would clear every pair of 16 flows or fewer, each merged
+  // sublist checked again against the one before it
+  localparam int MOST_OWED = 8;
+
+  function automatic int owed_merges();
+    int stack [N];
+    int depth;
+    int needed;
+    depth  = 0;
+    needed = 0;
+    for (int e = 0; e < N; e++) begin
+      if (entry_valid[e]) begin
+        stack[depth] = int'(entry_count[e]);
+        depth        = depth + 1;
+        while ((depth >= 2) && (stack[depth-2] + stack[depth-1] <= ROW_ENTRIES)) begin
+          stack[depth-2] = stack[depth-2] + stack[depth-1];
+          depth          = depth - 1;
+          needed         = needed + 1;
+        end
+      end
+    end
+    return needed;
   endfunction
 
   function automatic int lowest_index(input logic [N-1:0] bits);
@@ -844,13 +875,18 @@ module wfq_summary
                       sublist_count(land_merge), MOST_SUBLISTS, sublist_count(1'b0) + int'(land_split), N);
       end
       if (slot_phase[0] && !$past(core_reset)) begin
+        owed_merges_bound: assert (owed_merges() <= MOST_OWED)
+          else $error("owed_merges: %0d merges owed against a bound of %0d", owed_merges(), MOST_OWED);
         sparse_pairs: assert (uncaused_pairs($past(pair_sparse), $past(land_split), $past(land_merge), $past(land_index),
-                                             $past(delete_hit | ({N{winner_taken && !delete_valid}} & (port1_hit | port2_hit)))) == '0)
+                                             $past(delete_hit | ({N{winner_taken && !delete_valid}} & (port1_hit | port2_hit))),
+                                             $past(!entry_valid[N-SPLIT_MARGIN])) == '0)
           else $error("sparse_pairs: entries %0d and %0d hold 16 flows or fewer with no merge owed",
                       lowest_index(uncaused_pairs($past(pair_sparse), $past(land_split), $past(land_merge), $past(land_index),
-                                                 $past(delete_hit | ({N{winner_taken && !delete_valid}} & (port1_hit | port2_hit))))),
+                                                 $past(delete_hit | ({N{winner_taken && !delete_valid}} & (port1_hit | port2_hit))),
+                                             $past(!entry_valid[N-SPLIT_MARGIN]))),
                       lowest_index(uncaused_pairs($past(pair_sparse), $past(land_split), $past(land_merge), $past(land_index),
-                                                 $past(delete_hit | ({N{winner_taken && !delete_valid}} & (port1_hit | port2_hit))))) + 1);
+                                                 $past(delete_hit | ({N{winner_taken && !delete_valid}} & (port1_hit | port2_hit))),
+                                             $past(!entry_valid[N-SPLIT_MARGIN]))) + 1);
       end
     end
   end

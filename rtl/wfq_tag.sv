@@ -1035,4 +1035,49 @@ module wfq_tag
     end
   end
 
+  // Insertion wait
+  // Decisions from the cycle an insertion takes V to its hand-over to the row
+  // unit. The row unit checks the rest of the wait up to the landing, and the
+  // two limits add up to the wait that the tag spans allow.
+  localparam int TAG_WAIT_LIMIT = 95;
+
+  int tag_decisions = 0;
+  int taken_at [1 << FLOW_BITS];
+  int longest_tag_wait = 0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      tag_decisions <= 0;
+    end else begin
+      if (win_valid) begin
+        tag_decisions <= tag_decisions + 1;
+      end
+      if (enq_read_valid) begin
+        taken_at[enq_read_flow] <= tag_decisions;
+      end
+      if (issue_direct) begin
+        taken_at[record_flow[answer_index]] <= tag_decisions;
+      end
+      if (issue_multiply) begin
+        taken_at[record_flow[issue_index]] <= tag_decisions;
+      end
+      if (enq_ins_transfer) begin
+        tag_wait: assert (tag_decisions - taken_at[enq_ins_flow] <= TAG_WAIT_LIMIT)
+          else $error("tag_wait: enqueue of flow %0d handed over %0d decisions after taking V",
+                      enq_ins_flow, tag_decisions - taken_at[enq_ins_flow]);
+        if (tag_decisions - taken_at[enq_ins_flow] > longest_tag_wait) begin
+          longest_tag_wait <= tag_decisions - taken_at[enq_ins_flow];
+        end
+      end
+      if (hs_ins_transfer) begin
+        tag_wait_hs: assert (tag_decisions - taken_at[hs_ins_flow] <= TAG_WAIT_LIMIT)
+          else $error("tag_wait: reinsertion of flow %0d handed over %0d decisions after taking V",
+                      hs_ins_flow, tag_decisions - taken_at[hs_ins_flow]);
+        if (tag_decisions - taken_at[hs_ins_flow] > longest_tag_wait) begin
+          longest_tag_wait <= tag_decisions - taken_at[hs_ins_flow];
+        end
+      end
+    end
+  end
+
 endmodule
