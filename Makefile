@@ -201,12 +201,13 @@ route: $(ROUTE_DB) $(ROUTED_SUMMARY)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
 # Stage allowances
-# Placement parasitics are an estimate. The release layout read -56.3 ps there
-# and +6.8 ps at sign-off (run R09), so placement gets about 7% of the period,
-# 63 ps. The routed report reads about 6 ps below the
-# sign-off extraction (run R06: -5.8 ps against +0.25 ps), so it gets 1% of
-# the period. Sign-off itself judges setup at zero.
-PLACED_SLACK_ALLOWANCE_PS ?= 63
+# Placement parasitics are an estimate. Placement gets the largest gap between
+# placed and signed-off setup of runs R05 to R09 (63.1 ps, run R09) and 1% of
+# the period, 72 ps, as run record Placed Slack Allowance, section 3, derives.
+# The routed report reads about 6 ps below the sign-off extraction (run R06:
+# -5.8 ps against +0.25 ps), so it gets 1% of the period. Sign-off itself
+# judges setup at zero.
+PLACED_SLACK_ALLOWANCE_PS ?= 72
 ROUTED_SLACK_ALLOWANCE_PS ?= 9
 
 check-routed-slack: $(ROUTED_SUMMARY)
@@ -465,7 +466,7 @@ check-row-assertions-fails: $(SIMULATION_SOURCES) $(BENCH_SOURCES)
 	$(call break-row-rule,late_merge,rtl/wfq_row.sv,s/assign merge_ok = merge_found \&\&/assign merge_ok = merge_found \&\& entries_crowded \&\&/,fill,owed_merges)
 	$(call break-row-rule,no_order,rtl/wfq_row.sv,s/assign order_hazard = /assign order_hazard = 0 \&\& /,fill,sublist_order)
 	$(call break-row-rule,short_wait,rtl/wfq_row.sv,s/localparam int ROW_WAIT_LIMIT = 400;/localparam int ROW_WAIT_LIMIT = 3;/,workload,row_wait)
-	$(call break-row-rule,short_tag_wait,rtl/wfq_tag.sv,s/localparam int TAG_WAIT_LIMIT = 95;/localparam int TAG_WAIT_LIMIT = 3;/,random,tag_wait)
+	$(call break-row-rule,short_tag_wait,rtl/wfq_tag.sv,s/localparam int TAG_WAIT_LIMIT = 92;/localparam int TAG_WAIT_LIMIT = 3;/,random,tag_wait)
 	@echo "check-row-assertions-fails: the eight copies failed on their assertions, as they must"
 
 .PHONY: check-row-assertions-fails
