@@ -1973,8 +1973,9 @@ module wfq_row
   int handed_at [1 << FLOW_BITS];
   int longest_row_wait = 0;
 
+  // A decision at the landing edge moves V as the insertion lands, so it counts
   function automatic int row_wait(input logic [FLOW_BITS-1:0] flow);
-    return row_decisions - handed_at[flow];
+    return row_decisions + int'(win_valid) - handed_at[flow];
   endfunction
 
   always_ff @(posedge clk) begin

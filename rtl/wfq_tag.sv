@@ -1039,7 +1039,7 @@ module wfq_tag
   // Decisions from the cycle an insertion takes V to its hand-over to the row
   // unit. The row unit checks the rest of the wait up to the landing, and the
   // two limits add up to the wait that the tag spans allow.
-  localparam int TAG_WAIT_LIMIT = 95;
+  localparam int TAG_WAIT_LIMIT = 92;
 
   int tag_decisions = 0;
   int taken_at [1 << FLOW_BITS];
