@@ -27,7 +27,8 @@ ENQUEUE_PATH     = 4
 CYCLES_PER_SLOT  = 3
 FLOWS_PER_ENTRY  = 8
 FLOW_IDS         = 1024
-REQUIRED_RATE    = 333
+# Rates per 1,000 cycles are met when they read 333.3 to one decimal
+REQUIRED_RATE    = 333.25
 
 # Queue head refusals before it goes first, and slots lost to merges
 # before the decision is held
@@ -1201,7 +1202,7 @@ def most_sublists_witness():
     rows = ScaledRows(ROW_ENTRIES, 48, FLOWS_PER_ENTRY * 48, SPLIT_MARGIN)
     state = (tuple([1, ROW_ENTRIES] * 22 + [1]), None)
     lines = ["slot  winner  insertion  merge      sublists  flows  owed  first rows"]
-    peak = (len(state[0]), 0)
+    peak = (len(state[0]), -sum(state[0]))
     for slot in range(33):
         winner, target = most_sublists_plan(slot)
         state, merge_index, merge_ok, front = scaled_step(rows, state, winner, target)
@@ -1468,19 +1469,19 @@ def rate_runs(entries, seeds, slots):
             required.append(("random sustained, %d flows, seed %d" % (fill, seed), result))
 
     # Testbench workload run: 352 flows of one frame, lengths of 1 to 16,383
-    # bytes, every weight reciprocal 4,095, and the same with reciprocal 64
-    for recip in (4095, 64):
+    # bytes, every weight reciprocal 4,095 as in that run, 64 and 4
+    for recip in (4095, 64, 4):
         for seed in range(seeds):
             model = RowModel(entries)
             traffic = TagTraffic(500 + seed, flow_limit - 32, fixed(recip), uniform(1, 16383), fixed(1))
-            observed.append(("workload run, reciprocal %d, seed %d" % (recip, seed),
+            required.append(("workload run, reciprocal %d, seed %d" % (recip, seed),
                              run(model, traffic, slots)))
 
     # Deep flows and new flows together
     for seed in range(seeds):
         model = RowModel(entries)
         result = run(model, deep_flows(200 + seed, flow_limit // 2), slots)
-        observed.append(("deep flows and new flows, seed %d" % seed, result))
+        required.append(("deep flows and new flows, seed %d" % seed, result))
 
     # Rate adversaries
     for goal in ("rate", "starve"):
@@ -1562,7 +1563,10 @@ def scaled_report(output):
              "row  entries  flows   states  sublists  bound  sparse pairs  owed merges  example"]
     failures = []
     for capacity, entries, flows in SCALED_CONFIGURATIONS:
-        result = ScaledRows(capacity, entries, flows).search()
+        # Split first stops below the bound with no merge owed, as at full size
+        # where it stops at 40 sublists against a bound of 45
+        margin = max(1, entries - count_bound(flows, 0, capacity) + 1)
+        result = ScaledRows(capacity, entries, flows, margin).search()
         lines.append("%3d %8d %6d %8d %9d %6d %13d %12d  %s" % (
             capacity, entries, flows, result["states"], result["peak"], result["bound"],
             result["sparse"], result["owed"], " ".join(str(count) for count in result["example"])))
