@@ -1376,6 +1376,7 @@ module wfq_tb;
 
     fill_to_bound();
     finish_order_across_sublists();
+    finish_order_second_insertion();
   endtask
 
   // ===========================================================================
@@ -1414,12 +1415,11 @@ module wfq_tb;
     return start + wfq_model::increment(14'(length), model.recip[flow]);
   endfunction
 
-  // Shortest frame that gives the flow a finish tag at or after the target
-  function automatic int length_for(int flow, logic [18:0] target);
-    logic [18:0] start;
-    int          needed;
-    int          length;
-    start  = model.enqueue_start(flow);
+  // Shortest frame that gives the flow a finish tag at or after the target,
+  // from the given start tag
+  function automatic int length_from(int flow, logic [18:0] start, logic [18:0] target);
+    int needed;
+    int length;
     needed = int'(19'(target - start));
     if (needed < 8 || needed > 131000) begin
       fail($sformatf("finish target %0d out of reach of flow %0d starting at %0d", target, flow, start));
@@ -1433,6 +1433,10 @@ module wfq_tb;
     while (length > 1 && !wfq_model::tag_lt(finish_for(flow, start, length - 1), target))
       length--;
     return length;
+  endfunction
+
+  function automatic int length_for(int flow, logic [18:0] target);
+    return length_from(flow, model.enqueue_start(flow), target);
   endfunction
 
   function automatic logic [18:0] bound_target(int row, int slot);
@@ -1706,19 +1710,17 @@ module wfq_tb;
   endtask
 `endif
 
-  task automatic finish_order_across_sublists();
-    int          reference;
-    int          anchor;
-    int          leads   [ORDER_LEADS];
-    int          members [ORDER_MEMBERS];
-    int          x;
-    int          y;
-    int          first;
-    int          grants_before [FLOWS];
-    bit          built;
-    logic [18:0] lead_start;
-    logic [18:0] base;
-    longint      x_edge;
+  // P from the leading flows, then A from flows at V, member i finishing at
+  // base plus its offset. The anchor stays at V with the latest finish, which
+  // keeps the threshold at V. The seventeenth flow splits the row into 8 and
+  // 9, which leaves the leading flows alone in P.
+  task automatic order_sublists(input int offsets [ORDER_MEMBERS], input int head_depth,
+                                output int members [ORDER_MEMBERS], output logic [18:0] lead_start,
+                                output logic [18:0] base, output int settled);
+    int reference;
+    int anchor;
+    int leads [ORDER_LEADS];
+    int first;
 
     burn_credits(1000, 1023);
     resync_vtime();
@@ -1726,9 +1728,8 @@ module wfq_tb;
     hs_delay_min = 2;
     hs_delay_max = 2;
     for (int f = 0; f < FLOWS; f++) begin
-      bound_taken[f]   = 1'b0;
-      flow_length[f]   = 0;
-      grants_before[f] = granted[f];
+      bound_taken[f] = 1'b0;
+      flow_length[f] = 0;
     end
 
     // Slot phase from a grant that finds the grant queue empty
@@ -1762,9 +1763,7 @@ module wfq_tb;
     if (!model.stored[anchor] || model.distance(lead_start) <= 0)
       fail("leading flows of the finish order case do not lead V");
 
-    // P from the leading flows, then A from flows at V in finish order. The
-    // seventeenth flow splits the row into 8 and 9, which leaves the leading
-    // flows alone in P.
+    // P and A
     for (int i = 0; i < ORDER_LEADS; i++)
       enqueue_at(leads[i], lead_start + 19'(ORDER_GAP + ORDER_SPACING * i));
     wait_enqueues(400);
@@ -1772,12 +1771,32 @@ module wfq_tb;
     base = lead_start + 19'(2 * ORDER_GAP + ORDER_SPACING * ORDER_LEADS);
     for (int i = 0; i < ORDER_MEMBERS; i++) begin
       members[i] = take_flow_at_v();
-      enqueue_at(members[i], base + 19'((i == 0) ? 0 : ORDER_SPACING * (2 * i + 1)));
+      enqueue_at(members[i], base + 19'(offsets[i]), (i == 0) ? head_depth : 1);
       wait_enqueues(100);
       wait_cycles(12);
     end
     wait_cycles(60);
     check_status_count();
+    settled = int'(gnt_transfers);
+  endtask
+
+  task automatic finish_order_across_sublists();
+    int          offsets [ORDER_MEMBERS];
+    int          members [ORDER_MEMBERS];
+    int          x;
+    int          y;
+    int          settled;
+    int          grants_before [FLOWS];
+    bit          built;
+    logic [18:0] lead_start;
+    logic [18:0] base;
+    longint      x_edge;
+
+    for (int i = 0; i < ORDER_MEMBERS; i++)
+      offsets[i] = (i == 0) ? 0 : ORDER_SPACING * (2 * i + 1);
+    order_sublists(offsets, 1, members, lead_start, base, settled);
+    for (int f = 0; f < FLOWS; f++)
+      grants_before[f] = granted[f];
 
     // x transfers in C1 of slot s - 2 and y in C1 of slot s - 1, so that
     // they are planned in slots s and s + 1. The credit reaches the decision
@@ -1800,7 +1819,7 @@ module wfq_tb;
     // grant place the plans of x and y and the decision in their slots
     built = (port_edge[x] == x_edge) && (port_edge[y] == x_edge + 3) && gnt_fresh &&
             (granted[members[0]] == grants_before[members[0]] + 1) && (gnt_first_edge == x_edge + 8) &&
-            (gnt_transfers == first + ORDER_LEADS + 1);
+            (gnt_transfers == settled + 1);
     note($sformatf("finish order: x %0d transferred at edge %0d in C%0d, y %0d at edge %0d in C%0d, h %0d first granted at edge %0d in C%0d, %s",
                    x, port_edge[x], slot_cycle(port_edge[x]), y, port_edge[y], slot_cycle(port_edge[y]),
                    members[0], gnt_first_edge, slot_cycle(gnt_first_edge),
@@ -1829,6 +1848,190 @@ module wfq_tb;
     check_status_count();
     if (model.vtime_known)
       check_vtime("after the finish order case");
+  endtask
+
+  // ===========================================================================
+  // Fill, continued: finish order behind a second landing insertion
+  // ===========================================================================
+  // A is headed by flow g, then h and h2. The decision of slot s - 5 grants g,
+  // whose head status comes back seven cycles after the grant with a new head
+  // length, so that its reinsertion x is the primary insertion of slot s - 1.
+  // New flow y, between h and x, is the secondary insertion of that slot into
+  // A, and the slot's decision grants h. New flow k, between y and x, is
+  // planned in slot s while x and y land, with A headed by h2. The search for
+  // k then ends in P, ahead of y, so k must wait for y to land and y must be
+  // granted first. The late status lets y and k transfer after the grant of g
+  // has moved V, so that they take V as the model does.
+  localparam int SECOND_HEAD  = 64;
+  localparam int SECOND_NEXT  = 384;
+  localparam int SECOND_STEP  = 64;
+  localparam int SECOND_Y     = 80;
+  localparam int SECOND_K     = 160;
+  localparam int SECOND_X     = 240;
+  localparam int SECOND_DELAY = 7;
+
+`ifdef BENCH_ROW_PROBE
+  // Plans of x and y in slot s - 1 and of k in slot s, seen inside the row unit
+  task automatic second_probe(longint plan_edge, int g, int y, int k, int h2);
+    bit          seen_x;
+    bit          seen_y;
+    bit          seen_k;
+    int          plan_x_index;
+    int          decision_index;
+    int          plan_y_index;
+    int          plan_k_index;
+    int          plan_k_flow;
+    int          landing_index;
+    logic [18:0] landing_head;
+    string       outcome;
+
+    // C0 of slot s - 1
+    while (cycle < plan_edge - 1)
+      wait_cycles(1);
+    plan_x_index   = int'(dut.u_row.search_index);
+    decision_index = 0;
+    for (int e = 0; e < SUMMARY_ENTRIES; e++)
+      if (dut.u_row.u_summary.decision_onehot[e])
+        decision_index = e;
+    seen_x = dut.u_row.phase_c0 && dut.u_row.primary_from_hs && (int'(dut.u_row.primary.flow) == g) &&
+             dut.u_row.plan_ok && dut.u_row.decision_take && (decision_index == plan_x_index);
+
+    // C1 of slot s - 1
+    wait_cycles(1);
+    plan_y_index = int'(dut.u_row.search_index);
+    seen_y = dut.u_row.phase_c1 && dut.u_row.front_x_from_hs && (int'(dut.u_row.front_x.flow) == g) &&
+             (int'(dut.u_row.secondary.flow) == y) && dut.u_row.secondary_ok && dut.u_row.secondary_same;
+
+    // C0 of slot s
+    while (cycle < plan_edge + 2)
+      wait_cycles(1);
+    plan_k_index  = int'(dut.u_row.search_index);
+    plan_k_flow   = dut.u_row.primary.valid ? int'(dut.u_row.primary.flow) : -1;
+    landing_index = int'(dut.u_row.back_index_a);
+    landing_head  = dut.u_row.u_summary.entry_head[landing_index];
+    seen_k = dut.u_row.phase_c0 && (dut.u_row.back_kind == ROW_KIND_INSERT) && (int'(dut.u_row.back_x.flow) == g) &&
+             dut.u_row.back_y.valid && (int'(dut.u_row.back_y.flow) == y) && dut.u_row.back_y_same &&
+             (landing_index == plan_x_index) && (landing_head == model.finish_tag[h2]) &&
+             !dut.u_row.primary_from_hs && (plan_k_flow == k) &&
+             (plan_k_index + 1 == landing_index) && dut.u_row.order_hazard && !dut.u_row.plan_ok;
+    outcome = "does not hold";
+    if (dut.u_row.order_hazard === 1'b1)
+      outcome = "holds";
+
+    note($sformatf("row probe: slot s - 1 plans reinsertion %0d into entry %0d and decides in entry %0d, then flow %0d into entry %0d; slot s finds flow %0d in entry %0d while flows %0d and %0d land in entry %0d, whose head is %0d, and %0s it",
+                   int'(dut.u_row.front_x.flow), plan_x_index, decision_index, int'(dut.u_row.front_y.flow),
+                   plan_y_index, plan_k_flow, plan_k_index, int'(dut.u_row.back_x.flow),
+                   int'(dut.u_row.back_y.flow), landing_index, landing_head, outcome));
+    if (!(seen_x && seen_y && seen_k))
+      fail($sformatf("row probe: second insertion interleaving did not occur in the row unit (slot s - 1 primary %0d, secondary %0d, slot s %0d)",
+                     seen_x, seen_y, seen_k));
+  endtask
+`endif
+
+  task automatic finish_order_second_insertion();
+    int          offsets [ORDER_MEMBERS];
+    int          members [ORDER_MEMBERS];
+    int          g;
+    int          h;
+    int          h2;
+    int          y;
+    int          k;
+    int          settled;
+    int          grants_before [FLOWS];
+    bit          g_fresh;
+    bit          built;
+    logic [18:0] lead_start;
+    logic [18:0] base;
+    logic [18:0] head_finish;
+    longint      credit_edge;
+    longint      plan_edge;
+    longint      g_edge;
+
+    for (int i = 0; i < ORDER_MEMBERS; i++)
+      offsets[i] = (i == 0) ? 0 : (i == 1) ? SECOND_HEAD : SECOND_NEXT + SECOND_STEP * (i - 2);
+    order_sublists(offsets, 2, members, lead_start, base, settled);
+    for (int f = 0; f < FLOWS; f++)
+      grants_before[f] = granted[f];
+    g           = members[0];
+    h           = members[1];
+    h2          = members[2];
+    head_finish = model.finish_tag[h];
+    flow_length[g] = length_from(g, model.finish_tag[g], head_finish + 19'(SECOND_X));
+    y = take_flow_at_v();
+    k = take_flow_at_v();
+
+    // The credit for g reaches the decision enable in C0 of slot s - 5, and
+    // its status in C1 of slot s - 2 gives the plan of x in C0 of slot s - 1,
+    // which ends at plan_edge. The credit for h reaches that C0, and y and k
+    // transfer in C1 of slots s - 3 and s - 2.
+    hs_delay_min = SECOND_DELAY;
+    hs_delay_max = SECOND_DELAY;
+    credit_edge  = edge_ending(1);
+    plan_edge    = credit_edge + 8 + SECOND_DELAY + 2;
+    while (cycle < credit_edge)
+      wait_cycles(1);
+    credit_pending += 1;
+    while (granted[g] == grants_before[g] && cycle < credit_edge + 40)
+      wait_cycles(1);
+    g_edge       = gnt_first_edge;
+    g_fresh      = gnt_fresh;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    enqueue(y, length_for(y, head_finish + 19'(SECOND_Y)), 1'b1, 1, plan_edge - 5);
+    enqueue(k, length_for(k, head_finish + 19'(SECOND_K)), 1'b1, 1, plan_edge - 2);
+    while (cycle < plan_edge - 5)
+      wait_cycles(1);
+    credit_pending += 1;
+`ifdef BENCH_ROW_PROBE
+    second_probe(plan_edge, g, y, k, h2);
+`endif
+    while (granted[h] == grants_before[h] && cycle < credit_edge + 200)
+      wait_cycles(1);
+
+    // Steps at the ports: the grants of g and h, the head status of g and
+    // the transfers of y and k
+    built = g_fresh && (g_edge == credit_edge + 8) && (port_edge[g] == credit_edge + 8 + SECOND_DELAY) &&
+            (port_edge[y] == plan_edge - 5) && (port_edge[k] == plan_edge - 2) && gnt_fresh &&
+            (gnt_first_edge == plan_edge + 3) && (granted[h] == grants_before[h] + 1) &&
+            (gnt_transfers == settled + 2);
+    note($sformatf("second insertion: g %0d first granted at edge %0d in C%0d, its head status at edge %0d in C%0d, y %0d transferred at edge %0d in C%0d, k %0d at edge %0d in C%0d, h %0d first granted at edge %0d in C%0d, %s",
+                   g, g_edge, slot_cycle(g_edge), port_edge[g], slot_cycle(port_edge[g]), y, port_edge[y],
+                   slot_cycle(port_edge[y]), k, port_edge[k], slot_cycle(port_edge[k]), h, gnt_first_edge,
+                   slot_cycle(gnt_first_edge),
+                   built ? "so x and y were planned into A as h left it, and k while both landed" : "not as planned"));
+    if (!built)
+      fail($sformatf("finish order behind a second insertion not built: g granted at edge %0d, its status at %0d, y at %0d, k at %0d, h granted at %0d, planned %0d, %0d, %0d, %0d and %0d",
+                     g_edge, port_edge[g], port_edge[y], port_edge[k], gnt_first_edge, credit_edge + 8,
+                     credit_edge + 8 + SECOND_DELAY, plan_edge - 5, plan_edge - 2, plan_edge + 3));
+    wait_enqueues(100);
+    wait_head_status();
+    wait_cycles(40);
+
+    // y and k are eligible, x starts ahead of V, and y finishes first
+    note($sformatf("second insertion: h finishes at %0d, y at %0d, k at %0d, x at %0d (start %0d), h2 at %0d, V %0d",
+                   head_finish, model.finish_tag[y], model.finish_tag[k], model.finish_tag[g], model.start_tag[g],
+                   model.finish_tag[h2], model.vtag()));
+    if (!(wfq_model::tag_lt(head_finish, model.finish_tag[y]) &&
+          wfq_model::tag_lt(model.finish_tag[y], model.finish_tag[k]) &&
+          wfq_model::tag_lt(model.finish_tag[k], model.finish_tag[g]) &&
+          wfq_model::tag_lt(model.finish_tag[g], model.finish_tag[h2]) && model.stored[g]))
+      fail("stimulus of the second insertion case does not order h, y, k, x and h2");
+    paced_grants(1);
+    if (granted[y] == grants_before[y])
+      fail($sformatf("finish order behind a second insertion: flow %0d granted %0s flow %0d with the least finish tag",
+                     k, (granted[k] > grants_before[k]) ? "before" : "and not", y));
+    paced_grants(1);
+    if (granted[k] == grants_before[k])
+      fail($sformatf("finish order behind a second insertion: flow %0d not granted after flow %0d", k, y));
+
+    // Drain in finish order
+    credit_pending += model.flow_count;
+    wait_drained(4000);
+    wait_cycles(30);
+    check_all_granted();
+    check_status_count();
+    if (model.vtime_known)
+      check_vtime("after the second insertion case");
   endtask
 
   // ===========================================================================
@@ -2003,6 +2206,132 @@ module wfq_tb;
     credit_auto = 1'b1;
     wait_drained(2000);
     wait_cycles(20);
+    check_all_granted();
+
+    equal_reinsertions();
+  endtask
+
+  // ===========================================================================
+  // Run 5, continued: two reinsertions with equal finish tags
+  // ===========================================================================
+  // Two new flows of one length start at V and are granted in consecutive
+  // slots, so both records hold one finish tag, to which V rises after the
+  // second grant. Their head statuses come back in adjacent cycles with one
+  // new length, so both reinsertions start and finish together. The first is
+  // the primary insertion of the next slot and the second, from the second
+  // insertion register, its secondary insertion. The earlier grant must go
+  // first. The statuses transfer in C0 and C1, then in C1 and C2, and both
+  // pairs meet in one slot.
+  localparam int TWIN_FIRST  = 970;
+  localparam int TWIN_LENGTH = 1000;
+  localparam int TWIN_NEXT   = 600;
+  localparam int TWIN_PHASES = 2;
+  localparam int TWIN_DELAYS [TWIN_PHASES][2] = '{'{3, 1}, '{4, 2}};
+
+`ifdef BENCH_ROW_PROBE
+  // Both reinsertions taken in C1 of one slot, seen inside the row unit
+  task automatic twin_probe(longint second_edge, int first, int second);
+    bit    seen;
+    string source;
+    string target;
+    while (cycle < second_edge + 3)
+      wait_cycles(1);
+    seen = dut.u_row.phase_c1 && (dut.u_row.front_kind == ROW_KIND_INSERT) && dut.u_row.front_x_from_hs &&
+           (int'(dut.u_row.front_x.flow) == first) && dut.u_row.secondary_from_second && dut.u_row.secondary_ok &&
+           (int'(dut.u_row.secondary.flow) == second);
+    source = "not from";
+    if (dut.u_row.secondary_from_second === 1'b1)
+      source = "from";
+    target = "not taken";
+    if (dut.u_row.secondary_ok === 1'b1)
+      target = (dut.u_row.secondary_same === 1'b1) ? "taken into the same row" : "taken into another row";
+    note($sformatf("row probe: C1 after the statuses holds primary %0d (reinsertion %0d) and secondary %0d, %0s the second register, %0s",
+                   int'(dut.u_row.front_x.flow), dut.u_row.front_x_from_hs, int'(dut.u_row.secondary.flow), source,
+                   target));
+    if (!seen)
+      fail($sformatf("row probe: reinsertions of flows %0d and %0d not taken in one slot", first, second));
+  endtask
+`endif
+
+  task automatic equal_reinsertions();
+    int     first;
+    int     second;
+    int     before_first;
+    int     before_second;
+    longint first_edge;
+    longint second_edge;
+    bit     first_fresh;
+    bit     placed;
+
+    burn_credits(880, 899);
+    resync_vtime();
+    check_mode = CHECK_EXACT;
+    for (int phase = 0; phase < TWIN_PHASES; phase++) begin
+      first  = TWIN_FIRST + 2 * phase;
+      second = first + 1;
+      before_first  = granted[first];
+      before_second = granted[second];
+      if (model.active[first] || model.active[second] || model.enqueue_start(first) != model.vtag() ||
+          model.enqueue_start(second) != model.vtag())
+        fail($sformatf("flows %0d and %0d do not start at V for the equal reinsertions", first, second));
+      flow_length[first]  = TWIN_NEXT;
+      flow_length[second] = TWIN_NEXT;
+      enqueue(first, TWIN_LENGTH, 1'b1, 2);
+      enqueue(second, TWIN_LENGTH, 1'b1, 2);
+      wait_enqueues(100);
+      wait_cycles(30);
+
+      // Each status delay is taken at its grant
+      hs_delay_min = TWIN_DELAYS[phase][0];
+      hs_delay_max = TWIN_DELAYS[phase][0];
+      credit_pending += 2;
+      while (granted[first] == before_first && cycle < cycle_limit)
+        wait_cycles(1);
+      first_edge   = gnt_first_edge;
+      first_fresh  = gnt_fresh;
+      hs_delay_min = TWIN_DELAYS[phase][1];
+      hs_delay_max = TWIN_DELAYS[phase][1];
+      while (granted[second] == before_second && cycle < first_edge + 40)
+        wait_cycles(1);
+      second_edge = gnt_first_edge;
+
+      // C1 of the slot after the statuses
+      while (cycle < second_edge + 3)
+        wait_cycles(1);
+`ifdef BENCH_ROW_PROBE
+      twin_probe(second_edge, first, second);
+`endif
+      wait_head_status();
+      wait_cycles(40);
+      hs_delay_min = 2;
+      hs_delay_max = 2;
+
+      // Grants in consecutive slots, statuses in adjacent cycles
+      placed = first_fresh && (second_edge == first_edge + 3) &&
+               (port_edge[first] == first_edge + TWIN_DELAYS[phase][0]) &&
+               (port_edge[second] == second_edge + TWIN_DELAYS[phase][1]);
+      note($sformatf("equal reinsertions: flows %0d and %0d granted at edges %0d and %0d, statuses at %0d and %0d, both finish at %0d and %0d, %s",
+                     first, second, first_edge, second_edge, port_edge[first], port_edge[second],
+                     model.finish_tag[first], model.finish_tag[second],
+                     placed ? "so both reinsertions met in the next slot" : "not as planned"));
+      if (!placed)
+        fail($sformatf("equal reinsertions not built: grants at edges %0d and %0d, statuses at %0d and %0d, planned %0d, %0d and %0d",
+                       first_edge, second_edge, port_edge[first], port_edge[second], first_edge + 3,
+                       first_edge + TWIN_DELAYS[phase][0], first_edge + 3 + TWIN_DELAYS[phase][1]));
+      if (!model.stored[first] || !model.stored[second] || model.finish_tag[first] != model.finish_tag[second])
+        fail($sformatf("stimulus left the reinsertions of flows %0d and %0d apart", first, second));
+
+      // Record order
+      paced_grants(1);
+      if (granted[first] != before_first + 2)
+        fail($sformatf("reinsertion of flow %0d granted %0s the earlier grant's flow %0d of equal finish tag", second,
+                       (granted[second] == before_second + 2) ? "before" : "and not", first));
+      paced_grants(1);
+      wait_drained(400);
+      wait_cycles(20);
+      if (model.vtime_known)
+        check_vtime("after the equal reinsertions");
+    end
     check_all_granted();
   endtask
 
