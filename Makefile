@@ -434,6 +434,43 @@ check-latency-fails: check-latency
 .PHONY: check-latency check-latency-fails
 
 # ----------------------------------------------------------------------------
+# Insertion wait of every bench run
+# ----------------------------------------------------------------------------
+# The twelve bench runs, built with the probe that reads the row and tag units'
+# longest waits, each held to the 492 grants of specification section 3.4.
+WAIT_DIR         := $(BUILD)/insertion-wait
+WAIT_LIMIT       := 492
+BENCH_RUNS       := workload latency fill few_flows deep_flows refill tag_wrap credits ring errors resets random
+WAIT_ARGS_random := +seed=7
+
+$(WAIT_DIR)/sources.f: $(SIMULATION_SOURCES) $(BENCH_SOURCES)
+	@mkdir -p $(WAIT_DIR)
+	@printf '%s\n' $(abspath $(SIMULATION_SOURCES) $(BENCH_SOURCES)) > $@
+
+$(WAIT_DIR)/%.log: $(WAIT_DIR)/sources.f
+	$(call run-simulation,$(WAIT_DIR)/sources.f,wfq_tb,-D BENCH_WAIT_PROBE +test=$* $(WAIT_ARGS_$*),$@)
+
+insertion-wait: $(addprefix $(WAIT_DIR)/,$(addsuffix .log,$(BENCH_RUNS))) scripts/check_insertion_wait.py
+	python3 scripts/check_insertion_wait.py --limit $(WAIT_LIMIT) $(addprefix $(WAIT_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))
+
+# Copies of the workload log with its figure raised past the limit and with
+# it removed; the check must refuse each.
+insertion-wait-fails: insertion-wait
+	sed 's/^FIGURE insertion_wait_grants .*/FIGURE insertion_wait_grants 493/' $(WAIT_DIR)/workload.log > $(WAIT_DIR)/raised.log
+	sed '/^FIGURE insertion_wait_grants/d' $(WAIT_DIR)/workload.log > $(WAIT_DIR)/removed.log
+	@for copy in raised removed; do \
+	  if python3 scripts/check_insertion_wait.py --limit $(WAIT_LIMIT) $(WAIT_DIR)/$$copy.log > $(WAIT_DIR)/$$copy.out; then \
+	    cat $(WAIT_DIR)/$$copy.out; echo "insertion-wait-fails: the check passed the $$copy figure"; exit 1; \
+	  fi; \
+	  cat $(WAIT_DIR)/$$copy.out; \
+	done
+	@grep -q 'over the limit of 492' $(WAIT_DIR)/raised.out || { echo "insertion-wait-fails: 493 grants not refused"; exit 1; }
+	@grep -q '0 insertion_wait_grants figures' $(WAIT_DIR)/removed.out || { echo "insertion-wait-fails: missing figure not refused"; exit 1; }
+	@echo "insertion-wait-fails: the check refused both copies, as it must"
+
+.PHONY: insertion-wait insertion-wait-fails
+
+# ----------------------------------------------------------------------------
 # Row-unit assertions against broken rules
 # ----------------------------------------------------------------------------
 # Each copy of the RTL breaks one rule of the row unit, and the bench run that

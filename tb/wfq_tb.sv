@@ -938,6 +938,13 @@ module wfq_tb;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
+`ifdef BENCH_WAIT_PROBE
+    // Longest decisions from taking V to the hand-over and from there to the
+    // landing, which together bound the longest insertion wait of the run
+    $display("NOTE insertion wait: at most %0d decisions in the tag unit and %0d in the row unit",
+             dut.u_tag.longest_tag_wait, dut.u_row.longest_row_wait);
+    $display("FIGURE insertion_wait_grants %0d", dut.u_tag.longest_tag_wait + dut.u_row.longest_row_wait);
+`endif
     $display("INFO %s: %0d grants, %0d enqueues, %0d head statuses (%0d unmatched)", test_name, gnt_transfers,
              enq_transfers, hs_sent, expected_protocol);
     $display("INFO %s: %0d exact and %0d relaxed grant checks, %0d of them skipped with V unknown and %0d queued",
