@@ -8,7 +8,9 @@ wfq_sched Design Review
 The plan was checked against the requirements by working concrete cases through it and recomputing its budgets.
 Findings R1 to R12 concern the plan and C1 to C7 the micro-architecture decisions that refine it. C8 to C18
 were found later, in the RTL, its runs, the layout and the row unit's slot model, and C11 and C12 by a design check
-of the change for C10. Each finding has a failing case. Its fix is part of the specification, or, where the frozen RTL
+of the change for C10. C19 to C26 come from the review of the row unit's policy of release 1.1 (sections 4.1 to
+4.4 and 10 of the wfq_sched Specification), made with the requirements and the changed plan before the RTL was
+written. Each finding has a failing case. Its fix is part of the specification, or, where the frozen RTL
 keeps the fault, it is listed as an open item in section 12 of the wfq_sched Specification. The findings are listed
 below, each with the test or run that covers it. Bench runs are named by their ``+test=`` argument, the row-unit
 model is the slot model of section 4.4 of the wfq_sched Specification, and run records are named by their number.
@@ -163,10 +165,11 @@ model is the slot model of section 4.4 of the wfq_sched Specification, and run r
        and loses a flow to the same slot's delete. The second split lands beside a sublist of 8 flows, and the pair
        of 16 was made by no delete.
      - Minor
-     - None in the frozen RTL. The merge owed for the other pair of that sublist removes it, so the split adds no
-       merge of its own. Listed in section 12 of the wfq_sched Specification.
-     - ``sparse_pairs``, ``merge_planned`` and ``sublist_bound`` assertions in every run, ``deep_flows``,
-       ``make check-row-assertions-fails``
+     - Release 1.1 removes the case. A full row splits first while more than eight summary entries are free, and
+       a split beside a sparse neighbour owes its merge like a delete. From 40 sublists on the old order applies
+       and the case stands as before: the merge owed for the other pair of that sublist removes it.
+     - ``sparse_pairs``, ``merge_planned``, ``owed_merges`` and ``sublist_bound`` assertions in every run,
+       ``deep_flows``, ``make check-row-assertions-fails``
    * - C10
      - Flow X enqueues a one-byte frame and takes V. Before X lands, one grant moves V by 128 units and flow W
        (R = 4,095) is then taken early and charged from the newer V. W's reinsertion finishes 262,193 units after X,
@@ -202,8 +205,8 @@ model is the slot model of section 4.4 of the wfq_sched Specification, and run r
        granted first. The limit becomes P at most 63,488 units, an insertion landing within 496 grants of taking V,
        set by B at most 2^16, by the ahead side of the banded order and by the idle window of section 3.5 of the
        wfq_sched Specification, which reaches V − 262,016 at that limit.
-     - Found by reasoning. The insertion wait is not bounded by any run, and it stays an open item in section 12
-       of the wfq_sched Specification.
+     - Found by reasoning. Release 1.1 lowers the limit to 492 grants (C23) and holds every run to it with the
+       ``tag_wait`` and ``row_wait`` assertions, and ``make insertion-wait`` prints the longest wait of each run.
    * - C13
      - The sublist bound was shown in a model of a policy that the row unit does not run. As built, a planned merge
        takes the slot, only the first sparse pair is tried, and an insertion into one of its rows in every slot
@@ -211,23 +214,29 @@ model is the slot model of section 4.4 of the wfq_sched Specification, and run r
        with 374 flows, one over the bound with no merge owed.
      - Serious
      - The slot model plays the policy as built, and the bound is stated with the merges owed. 47 sublists are
-       shown unreachable at 48 entries by the argument of section 11.3 of the wfq_sched Specification.
-     - Row-unit model, scaled search, the sequence to 46 sublists and the fewest flows for a split beside 45
+       shown unreachable at 48 entries by the argument of section 11.3 of the wfq_sched Specification. In release
+       1.1 a merge skips a pair on the landing rows, and the sequence stops at 45 sublists.
+     - Row-unit model, scaled search, the sequence on counts and the fewest flows for a split beside 45
    * - C14
      - Flows of equal or small weight fill the last sublists. A move out of a full row refuses the next slot's
        insertion into it and merges take whole slots, so the enqueue rate falls below 333 per 1,000 cycles: 314.1
        for case C3 at 48 entries in the model, and 286 in the workload run with every weight reciprocal at 64.
      - Serious
-     - None in this release. A fix needs a slot that plans a merge to make an insertion too, which changes the
-       port budget of section 4.2 of the wfq_sched Specification. Listed as an open item in its section 12.
-     - Row-unit model, workload run with reciprocal 64
+     - Release 1.1: a full row splits first while more than eight summary entries are free, because a split reads
+       no other row, so the next slot's insertion into either half goes ahead. The slot model gives 333.3 for case
+       C3 and the workload run at reciprocals 4, 64 and 4,095, and the equal-weight phase gives 333.
+     - Row-unit model, equal-weight phase of ``refill``
    * - C15
      - A plain insertion still landing is not in the heads that the target search compares. After the first flow
        of its sublist is deleted, a later insertion with a finish tag between the landing one and the new head goes
        into the sublist before, which then ends above the next one's head.
-     - Minor
-     - None in this release. Listed as an open item in section 12 of the wfq_sched Specification.
-     - Row-unit model, order breaks
+     - Serious
+     - Release 1.1: an insertion at or after an insertion still landing whose target search ends before that
+       insertion's row waits a slot. The row's compare bit is picked from the search by the registered row index,
+       and the finish tags of the landing insertions are compared with the search operands. The ``sublist_order``
+       assertion checks the order of every pair of stored sublists in each C0.
+     - Finish-order case of ``fill``, seen to fail before the fix, ``sublist_order`` in every run, row-unit
+       model (order breaks)
    * - C16
      - Global routing of run R07 ended 194 gcell edges over capacity, 174 of them on M6 over the inner west store
        column. Read data of that column leaves its east pin edge and turns back over the macro to the decision
@@ -253,3 +262,69 @@ model is the slot model of section 4.4 of the wfq_sched Specification, and run r
      - Both operands are searched side by side, and the choice picks one of the two results after the compares.
        The function is unchanged.
      - Run record R09, sign-off ``slack``, the twelve bench runs
+
+   * - C19
+     - The order check tested the secondary insertion only when it went into another row. Sublist 5 holds 100,
+       200 and 260 and sublist 4 ends at 90. A primary 150 and a secondary 120 are planned into sublist 5, and the
+       decision deletes 100, so the head becomes 200. A queued 130 is then searched into sublist 4, which ends with
+       130 after sublist 5 starts with 120.
+     - Serious
+     - Every insertion still landing is checked against the head of the row it lands in, sublist A for a second
+       insertion into the same row. The slot model's check matches, and its bound runs give no order break.
+     - ``sublist_order`` in every run, the same-row case of ``fill``, row-unit model (order breaks)
+   * - C20
+     - A merge that skips a pair on the landing rows merged the next sparse pair instead, and the queue head lost
+       three slots to merges in a row. The decision was held in slot 1385 of the workload run at reciprocal 4,095,
+       seed 501, which gave 332.94 grants per 1,000 cycles.
+     - Serious
+     - The decision is held after four slots lost to merges, not three. The model gives 333.3 grants in that
+       workload with the bound runs at 45 sublists.
+     - Row-unit model, ``workload``, ``merge_planned`` in every run
+   * - C21
+     - With deep flows and new flows together the grant records filled during runs of merge and split slots, with
+       three to five reinsertions waiting, and the model gave 331.8 to 332.7 grants per 1,000 cycles at 48 entries,
+       below the locked figure of 333.
+     - Serious
+     - Sixteen grant records, four of them outstanding, an insertion queue of six, and the second reinsertion
+       taken only while the queue holds fewer than four. The model gives 333.3 grants and enqueues at 48 and 128
+       entries.
+     - Row-unit model, ``deep_flows``
+   * - C22
+     - The secondary insertion's reinsertion operand is picked from two registers before the 48 compares of the
+       target search, the select that C18 took out of that path, with the plan path estimated at the whole usable
+       period.
+     - Serious
+     - The select is steered by flops (the C1 phase and the registered source of the primary), so it adds one
+       select level at the compares' input. Its cost is judged by the routed paths into the plan registers.
+     - Sign-off ``slack`` and the plan paths of run record R10
+   * - C23
+     - The second reinsertion register is one more place on the way in. With the queue of six, 16 frames can be
+       granted before an insertion that has taken V, and the lag bound B = P + 16 × 128 reaches the idle window's
+       limit at 493 grants.
+     - Minor
+     - The insertion-wait limit of section 3.4 of the wfq_sched Specification becomes 492 grants, held by the
+       ``tag_wait`` and ``row_wait`` assertions with 92 and 400 decisions.
+     - ``tag_wait`` and ``row_wait`` in every run, ``make insertion-wait``
+   * - C24
+     - The order check refused an insertion when the landing row was entry 0 and the insertion lay below its head,
+       although the search then targets entry 0 itself. The workload run at reciprocal 4,095 lost grants to it in
+       the model.
+     - Minor
+     - No order check at entry 0.
+     - Row-unit model
+   * - C25
+     - The owed-merge argument counted deletes only, but a split beside sparse neighbours adds two owed merges
+       (8, 16 and 7 plus one insertion give 8, 8, 9 and 7), and ``sparse_pairs`` still stated that only deletes
+       leave such pairs.
+     - Minor
+     - Owed merges are bounded with splits counted: a split is planned only while every sparse pair touches the
+       landing rows, so five owed merges force a merge, and they stay at most 8. ``sparse_pairs`` admits the pairs
+       of a split-first landing, and the broken copy for split order now splits without looking for room from 40
+       sublists on.
+     - ``owed_merges`` and ``sparse_pairs`` in every run, scaled search, ``make check-row-assertions-fails``
+   * - C26
+     - With two reinsertions of equal finish tag in one row, the rule that a reinsertion goes first on a tie would
+       put the second record ahead of the first.
+     - Minor
+     - A tie goes to the reinsertion only against an enqueue. Two reinsertions keep record order.
+     - Equal-tag reinsertion case of ``deep_flows``

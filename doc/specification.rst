@@ -338,17 +338,18 @@ section 4.5. Each grant in between moves V by at most 128 units past the inserti
 tag is a floor candidate. P denotes this movement, 128 units for each grant between the stage that takes V and the
 landing. The insertion's own finish tag therefore lands up to P − Δ behind V, and more grants can follow before it
 is granted. If a grant after V passes F goes to a frame that finishes after F, no stored frame then finishes at or
-before F. Only the frames on their way in at that grant can still go before the insertion, at most 12 besides its
-own: the tag stage, insertion register and skid entry of the enqueue path, the two stages of the reinsertion path,
-the row unit's queue of four and the two insertions each of the planned and the landing operation. Otherwise the
-count of the fourth point holds. Finish tags therefore lie at most
+before F. Only the frames on their way in at that grant can still go before the insertion, at most 16 besides its
+own: the tag stage, insertion register and skid entry of the enqueue path, the multiplier stage and the two
+insertion registers of the reinsertion path, the row unit's queue of six and the two insertions each of the planned
+and the landing operation. Otherwise the count of the fourth point holds. Finish tags therefore lie at most
 
-   B = max(49,152, P + 12 × 128) = max(49,152, P + 1,536)
+   B = max(49,152, P + 16 × 128) = max(49,152, P + 2,048)
 
-units behind V, and start tags at most B + 131,033. The bounds of this section hold while P is at most 63,488 units,
-that is while an insertion lands within 496 grants of taking V. Three limits set this figure: B at most 2^16 for the
+units behind V, and start tags at most B + 131,033. The bounds of this section hold while P is at most 62,976 units,
+that is while an insertion lands within 492 grants of taking V. Three limits set this figure: B at most 2^16 for the
 banded order below, 261,938 + P below 5 × 2^16 for the same order ahead of V, and B + 384 + 196,608 below 2^18 for
-the idle window of section 3.5. At that limit B is 65,024 and start tags lie at most 196,057 units behind V.
+the idle window of section 3.5, which binds first: at 493 grants the sum reaches 2^18. At that limit B is 65,024 and
+start tags lie at most 196,057 units behind V. Section 4.4.5 bounds the wait of the row unit's policy.
 
 Sixth, the winner is the eligible flow with the least finish tag. A finish tag F given by a grant is therefore at or
 before the finish tag of every flow that was stored and eligible at that grant. For any stored or pending start tag
@@ -502,7 +503,8 @@ Each row is kept in finish order, with the flow and both tags per entry. A grant
 returns by reinsertion when its head status reports more frames.
 
 Each slot serves up to two insertions. The head-status reinsertion cannot be refused, and there is at most one per
-grant. Enqueue insertions wait in a queue of four behind the tag arithmetic. Each source has separate tag arithmetic
+grant. Enqueue insertions wait in a queue of six behind the tag arithmetic, and the tag unit keeps two reinsertions
+ready, in its insertion register and a second register behind it, in record order. Each source has separate tag arithmetic
 and target search. Two insertions into one sublist in a slot are made as one read-modify-write. A row written in a
 slot is forwarded to reads of it in the next two slots.
 
@@ -541,14 +543,16 @@ maintenance. In the row unit as built, a slot that plans a merge makes no insert
 4.3 Full rows, deletes and merges
 ---------------------------------
 
-An insertion into a full row first moves the tail entry of the row to the head of the next sublist, if that sublist
-has room. Otherwise it moves its head entry to the tail of the previous sublist, if that one has room. Only when
-both neighbours are full does the row split into rows of 8 and 9, using a free row. A move is a read-modify-write of
-the neighbour, one more read and one more write. A split needs one more write.
+An insertion into a full row splits it into rows of 8 and 9, using a free row, while more than eight summary
+entries are free (fewer than 40 sublists at N = 48). A split needs one more write and no other read, so it leaves
+both halves with room and keeps the next slot's insertions going. With eight free entries or fewer the row first
+moves its tail entry to the head of the next sublist, if that sublist has room, or else its head entry to the tail
+of the previous sublist, if that one has room, and it splits only when both neighbours are full. A move is a
+read-modify-write of the neighbour, one more read and one more write.
 
 A delete writes no row. It clears the winner's bit in the valid mask of the summary entry, and the row is compacted
 the next time it is written. When a delete leaves sublist i with c_i + c_(i−1) ≤ 16 or c_i + c_(i+1) ≤ 16, a merge
-of that pair is owed. The merge compacts both rows into the left one, which keeps finish order, returns the other
+of that pair is owed. A split beside a neighbour of 8 flows or fewer owes a merge in the same way. The merge compacts both rows into the left one, which keeps finish order, returns the other
 row to the free pool and removes its summary entry.
 
 ``qm_enq_ready`` is low while backlogged and in-flight flows number ``8 * SUMMARY_ENTRIES``, which is 384 in the
@@ -599,29 +603,36 @@ represents the following behaviour of the RTL.
   lands at the end of C2 of the next slot. The delete of a decision lands at the end of its own slot. An insertion
   still landing is projected into the counts that the plan reads, but not into the heads that the target search
   compares, and a row of a merge, move or split still landing is not used by the plan at all.
-* In C0 the first pair in finish order whose counts sum to 16 or fewer is merged, unless one of its rows belongs to
-  the operation still landing, in which case no merge is planned in that slot. A slot that plans a merge makes no
-  insertion.
+* An insertion with finish tag k waits a slot when an insertion x still landing in a row other than entry 0 has
+  x ≤ k in banded order while k's search ends before that row. The delete of the slot between can move the row's
+  head past x, and k would then be placed ahead of x in the sublist before (findings C15 and C19 of the wfq_sched
+  Design Review). This holds for both insertions of the landing operation, the second one checked against the row
+  it lands in.
+* In C0 the first pair in finish order whose counts sum to 16 or fewer and that shares no row with the operation
+  still landing is merged. A slot that plans a merge makes no insertion.
 * Otherwise C0 plans the primary insertion. It is the head-status reinsertion once its head length is written,
-  else the head of the enqueue queue. The queue holds four insertions behind the tag unit's input, tag, insertion
+  else the head of the enqueue queue. The queue holds six insertions behind the tag unit's input, tag, insertion
   and skid registers. A queue head refused in two slots goes first, and the reinsertion then waits.
-* A full target row moves its tail entry to the next sublist, or else its head entry to the previous one, when that
-  sublist has room and is not being written. It splits into rows of 8 and 9 when both neighbours are full or absent,
-  or when a neighbour with room is being written and the previous sublist holds at least 9 entries and the next at
-  least 8 (or is absent). Otherwise the insertion waits.
-* In C1 a secondary insertion is planned. It is the queue head when the primary is the reinsertion. Otherwise it
-  is the reinsertion, if the queue head has not gone first and the queue holds no second insertion, or else the
-  second queued insertion. It goes into a row that holds at most 15 entries, or into the primary's row when both fit
-  in 17 with the primary's move or split. It is not planned when the primary overflows its row. With no primary,
-  the reinsertion goes alone.
-* The decision is held while the queue head has lost three slots to merges.
+* A full target row splits into rows of 8 and 9 while the summary holds fewer than N − 8 sublists. From N − 8
+  sublists on it moves its tail entry to the next sublist, or else its head entry to the previous one, when that
+  sublist has room and is not being written. It then splits when both neighbours are full or absent, or when a
+  neighbour with room is being written and the previous sublist holds at least 9 entries and the next at least 8
+  (or is absent). Otherwise the insertion waits.
+* In C1 a secondary insertion is planned. When the primary is the reinsertion, it is the next reinsertion from the
+  tag unit's second register while the queue holds fewer than four insertions, else the queue head. Otherwise it is
+  the reinsertion, if the queue head has not gone first and the queue holds no second insertion, or else the second
+  queued insertion. It goes into a row that holds at most 15 entries, or into the primary's row when both fit in 17
+  with the primary's move or split. It is not planned when the primary overflows its row. With no primary, the
+  reinsertion goes alone. On equal finish tags a reinsertion goes ahead of an enqueue insertion, and two
+  reinsertions keep record order.
+* The decision is held while the queue head has lost four slots to merges.
 * A sublist emptied by a delete keeps its summary entry, count 0 and its head until it is merged.
 
 The model abstracts the rest. It keeps each sublist as a list of entries and applies a landing to it exactly, which
 the RTL achieves by forwarding rows, so the store ports, images and compaction are not modelled. The reinsertion is
 offered to the secondary insertion in the slot of its head status and to the primary from the next slot on. Credits
-are always available, at most four grants are outstanding and eight records held, and the QM answers a grant four
-slots after it. Ring accesses take no enqueue slot. Traffic from tags (the C3, random and deep-flow workloads) uses
+are always available, at most four grants are outstanding and sixteen records held, and the QM answers a grant
+four slots after it. Ring accesses take no enqueue slot. Traffic from tags (the C3, random and deep-flow workloads) uses
 the tag arithmetic of section 3 and picks the first eligible flow. The adversaries choose each insertion's sublist
 and each winner freely, without regard to eligibility, so they can reach states that real tags cannot, but no run of
 them covers every choice.
@@ -633,39 +644,40 @@ The scaled search visits every state reachable on counts alone, for rows of 4 to
 scaled (halves of C/2 and C/2 + 1, neighbours of C/2 + 1 and C/2 for a split beside a row being written). In each
 slot the adversary chooses the winner's row and the targets of the primary and secondary insertions, each or none,
 and the stored flows stay within the given total. Decisions are never held and an insertion source is never
-missing, so the search covers every choice of the row unit and more. The results are listed below, from ``python3
-model/row_model.py --scaled`` at commit 884a0f2 (run time 87 s).
+missing, so the search covers every choice of the row unit and more. A full row splits first while the sublists
+number less than the bound with no merge owed minus one, which mirrors the full size, where split first stops at 40
+sublists against a bound of 45. The results are listed below, from ``python3 model/row_model.py --scaled`` at
+commit b704531 (run time 64 s).
 
 =====  =======  =====  =======  ========  ==============  ============  ===========
 Row    Entries  Flows  States   Most      Bound with no   Most sparse   Most owed
                                 sublists  merge owed      pairs         merges
 =====  =======  =====  =======  ========  ==============  ============  ===========
-4      5        10     5,309    5         5               3             3
-4      6        12     37,359   6         5               5             4
-4      9        14     55,220   6         5               5             4
-6      8        17     25,651   5         5               4             3
-6      8        18     174,766  6         5               4             4
-8      8        22     62,680   5         5               4             3
-8      8        24     582,336  6         5               4             4
+4      5        10     3,483    5         5               4             3
+4      6        12     7,934    5         5               4             3
+4      9        14     16,941   6         5               4             3
+6      8        17     28,414   5         5               4             3
+6      8        18     41,608   5         5               4             3
+8      8        22     81,496   5         5               4             3
+8      8        24     158,415  5         5               4             3
 =====  =======  =====  =======  ========  ==============  ============  ===========
 
-The policy as built exceeds the bound with no merge owed by one sublist in four of the seven configurations, and by
-two in none. Merges stay owed because only the first sparse pair is tried, and an insertion into one of its rows in
-every slot keeps that merge waiting while deletes empty the rows behind it.
+The policy exceeds the bound with no merge owed by one sublist in one of the seven configurations, and by two in
+none. Because a merge takes the first sparse pair that shares no row with the operation still landing, no pair can
+be kept waiting by insertions into its rows, and the owed merges stay at 3 in every configuration (4 in the policy
+of release 1.0).
 
 4.4.3 Full size
 ...............
 
-The same run plays a sequence on counts at N = 48. It starts from 45 sublists alternating 1 and 16 (375 flows),
-fills the first row from the second while each slot inserts into the first row, refills the second from the third
-and fourth, and splits the full first row beside the full second one in slot 31. At the end of slot 32 the structure
-holds 46 sublists with 374 flows stored and two merges owed, one above the bound with no merge owed. The merge that
-follows lands a slot later. The run then plays the same sequence through the slot model with entries and tags. The
-first row holds flows that start after V and the next three rows eligible flows, so that the first eligible flow in
-finish order is the intended winner of each slot. New flows of one frame, whose last finish tags lie after V, pass the
-enqueue path and queue into the first row and then the second, every winner leaves the structure, and the records
-and the flow limit hold. It reaches 46 sublists in slot 37 with 378 flows active. Section 11.3 shows that 47
-sublists cannot be reached at 48 entries.
+The same run plays a sequence on counts at N = 48. It starts from 45 sublists alternating 1 and 16 (375 flows)
+and fills the first row from the second while each slot inserts into the first row. In the policy of release 1.0
+that kept the first sparse pair's merge waiting and reached 46 sublists in slot 32. Now the second pair, of 14 and 1
+flows, is merged in slot 1 because it is clear of the landing row, and the sequence never passes 45 sublists. The
+same sequence through the slot model with entries and tags also stays at 45 sublists (379 flows active). No run of
+the model at 48 entries passes 45 sublists, the bound with no merge owed, so there is no sequence above it to play on
+the RTL. ``sublist_bound`` holds every run of the testbench to 46, the scaled search exceeds the bound by one in one
+configuration, and section 11.3 shows that 47 sublists cannot be reached at 48 entries.
 
 The full-size runs play the patterns below, each with three seeds where seeded and 6,000 measured slots after the
 fill.
@@ -676,7 +688,7 @@ fill.
 * Equal-weight flows of one frame each, case C3 of the wfq_sched Design Review.
 * Random weights and lengths with one frame per flow.
 * The workload run of the testbench, 352 flows of one frame with lengths of 1 to 16,383 bytes, with every weight
-  reciprocal at 4,095 as in that run and at 64.
+  reciprocal at 4,095 as in that run, at 64 and at 4.
 * Deep flows of up to eight frames, with new flows arriving.
 * Rate adversaries, which aim at the enqueue rate.
 
@@ -722,10 +734,11 @@ adversary that keeps the first merge waiting, and no bound on them follows from 
 4.4.4 Row-unit assertions
 .........................
 
-The RTL is held to the results above by four assertions, ``sublist_bound`` and ``sparse_pairs`` at the end of
-``wfq_summary`` and ``merge_planned`` and ``crowded_split`` among the checks of ``wfq_row``. They are active in every
-run of the testbench, and synthesis ignores them. ``make synth`` on commit f5a91c4 wrote the same netlist, 88,997
-cells, as on commit 2685a7c with the earlier set. The summary's counts and valid bits change only at the landing edge
+The RTL is held to the results above by the assertions listed below: ``sublist_bound``, ``sparse_pairs`` and
+``owed_merges`` at the end of ``wfq_summary``, ``merge_planned``, ``crowded_split``, ``sublist_order`` and
+``row_wait`` among the checks of ``wfq_row``, and ``tag_wait`` among those of ``wfq_tag``. They are active in every
+run of the testbench, and synthesis ignores them: ``make synth`` keeps 14,090 registers with and without the set of
+release 1.1, whose arrays and counters drive no output. The summary's counts and valid bits change only at the landing edge
 that ends C2, and so does the operation still landing. In C1 and C2 both therefore hold what the plan saw in C0. The
 assertions are listed below.
 
@@ -742,8 +755,8 @@ assertions are listed below.
      - In C2, before the landing edge, with the merge that lands at that edge counted as made
      - 46 sublists are reached and 47 cannot be (section 11.3)
    * - ``merge_planned``
-     - When a pair of adjacent sublists holds 16 flows or fewer, and the first such pair in finish order shares no
-       row with the operation still landing, a merge of that pair is planned
+     - When a pair of adjacent sublists holds 16 flows or fewer and shares no row with the operation still landing,
+       a merge of the first such pair in finish order is planned
      - In C1, on the plan registered at the end of C0
      - Step 2 of the argument in section 11.3
    * - ``crowded_split``
@@ -753,14 +766,31 @@ assertions are listed below.
      - Such a split needs more than 384 flows, as derived below
    * - ``sparse_pairs``
      - Every pair of adjacent sublists that holds 16 flows or fewer is owed. It was so before the landing, the
-       landing's delete reached one of its sublists, or it shares a sublist with such a pair.
+       landing's delete reached one of its sublists, it holds a half of a split that landed with at most N − 8
+       sublists, or it shares a sublist with such a pair.
      - In the C0 after each landing
-     - Only deletes leave such pairs (section 4.3). It first showed finding C9 of the wfq_sched Design Review.
+     - Only deletes and split-first splits leave such pairs (section 4.3). A split planned with fewer than N − 8
+       sublists lands with at most one more. It first showed finding C9 of the wfq_sched Design Review.
+   * - ``owed_merges``
+     - The merges that would clear every pair of 16 flows or fewer, each merged sublist checked again against the
+       one before it, number at most 8
+     - In the C0 after each landing
+     - The bound of section 4.4.5
+   * - ``sublist_order``
+     - The last flow of every stored sublist finishes at or before the first flow of the next stored sublist, in
+       banded order, with the finish tags taken from a copy of each row as last written
+     - In every C0
+     - Finding C15 of the wfq_sched Design Review
+   * - ``tag_wait``, ``row_wait``
+     - At most 92 decisions from an insertion taking V to its hand-over to the row unit, and at most 400 from there
+       to its landing, a decision at the landing edge included
+     - At each hand-over and each landing
+     - Together the limit of 492 grants of section 3.4
 
 The rows of the operation still landing are its row A and, when it has one, its row B, which is the merge partner,
 the spill neighbour or the row of the secondary insertion. Row B counts even when the move planned into it is not
-needed because a delete made room in row A. These rows are the only reason that ``merge_planned`` admits for a merge
-not planned. The row unit does not hold a merge back for a held decision or for a refused queue head.
+needed because a delete made room in row A. These rows are the only reason that ``merge_planned`` admits for a pair
+passed over. The row unit does not hold a merge back for a held decision or for a refused queue head.
 
 The property of ``crowded_split`` follows from the flow limit. Take 2m + 1 adjacent sublists with no pair of 16 flows
 or fewer, one of which holds c flows and has neighbours of at least 9 and 8 flows, or none. The others form m
@@ -780,11 +810,38 @@ that shares a sublist with an owed pair is accepted because the owed merge takes
 lists the run in which this occurs. The bound is the parameter ``MOST_SUBLISTS`` of ``wfq_summary``, and the
 sublist count from which ``crowded_split`` applies is the parameter ``CROWDED_ENTRIES`` of ``wfq_row``.
 
-None of the assertions fired in the twelve runs of the testbench on commit 99e8b11, in the simulator and in the bench
-check of the sign-off (``signoff run signoff/wfq_sched.toml --only lock,design,bench``). A copy of ``wfq_row`` at
-commit f5a91c4 that prints each sampled check counted 938 checks of ``merge_planned`` and 956 planned splits, none of
-them with 44 sublists or more. No run reaches the range of ``crowded_split``, which is seen to fail only on the faulty
-copy of section 11.2.
+None of the assertions fired in the twelve runs of the testbench on commit 5056697, in the simulator. In release
+1.0 a copy of ``wfq_row`` that printed each sampled check counted 938 checks of ``merge_planned`` and 956 planned
+splits, none of them with 44 sublists or more. No run reaches the range of ``crowded_split``, which is seen to fail
+only on the faulty copies of section 11.2.
+
+4.4.5 Owed merges and insertion wait
+....................................
+
+The owed merges are bounded by an argument. A merge is planned in C0 whenever a pair of 16 flows or fewer shares no
+row with the operation still landing, and it has priority over every insertion. Only a slot without such a pair can
+plan a split. The landing rows are at most two, so at most four sparse pairs touch them, two when the landing
+operation is a split, and five or more owed merges therefore force a merge. Each delete adds at most one owed merge,
+each split that lands beside sparse neighbours at most two, and each merge that lands removes one. Counting the
+slot in flight, the owed merges stay at most 8, and at most 6 from 40 sublists on, where splits follow the old
+order. The slot model gives at most 5 at 48 entries and at most 6 at 128 in its adversary runs, and the scaled
+search at most 3 at every size it visits. ``owed_merges`` holds every run of the testbench to 8.
+
+An insertion waits after taking V in the tag unit's registers, in the row unit's queue and in the plan. The wait in
+grants is bounded for each source.
+
+* An enqueue reaches the insertion register one cycle after taking V and waits there, or in the skid entry, while
+  the queue of six is full, and then in the queue. In each slot the queue head is planned or the slot is lost to a
+  merge, to a refusal by a row still landing or by the order check, or to the reinsertion. After four slots lost to
+  merges the decisions are held until the head is planned, and after two refusals the head goes before the
+  reinsertion, so each place costs at most seven slots with a grant. Eight places give at most 56 grants, and the
+  plan and the landing two more.
+* A reinsertion takes V at its issue and waits in the multiplier stage and the two insertion registers. Its grant
+  record stays in use until it is handed over, and every grant in between takes one of the sixteen records, so at
+  most sixteen grants pass before the decisions stop for want of a record.
+
+Both lie far below the limit of 492 grants of section 3.4. ``tag_wait`` and ``row_wait`` hold every run to 92
+decisions in the tag unit and 400 in the row unit, and ``make insertion-wait`` prints the longest of each run.
 
 4.5 Eligible latency
 --------------------
@@ -928,8 +985,9 @@ The scheduler keeps at most four grants outstanding. A grant is outstanding from
 head status is in the head-status input register, which counts as the answer. Each grant holds an in-flight record
 with its flow, its finish tag as charged in section 3.2 and R, and the answer adds the head length and the empty
 flag. The record stays after the answer until the status is written to the flow context and, for a non-empty
-status, the reinsertion has been handed to the row unit. The records have eight storage entries, so that answered
-records can finish these steps while four newer grants are outstanding. A decision needs a free storage entry and
+status, the reinsertion has been handed to the row unit. The records have sixteen storage entries, so that answered
+records can finish these steps while four newer grants are outstanding, and a run of slots in which the row unit
+takes no reinsertion does not hold the decisions (finding C21 of the wfq_sched Design Review). A decision needs a free storage entry and
 fewer than four outstanding grants, or four of which one is answered in the same cycle.
 
 Four outstanding grants suffice at the largest QM latency of 8 cycles. A grant decided at cycle 0 becomes
@@ -1305,7 +1363,20 @@ The target search of an insertion compares the head finish tag of every entry wi
 enqueue and with that of the reinsertion at once, and the source of the insertion then picks one of the two
 results. The source depends on the plan of C0 and on the tag unit's write index, and decided ahead of the compares
 it cost the plan paths about 150 ps (run record R09). Splits, moves and merges work on registered
-rows. Hold delay goes only on the registered short branches ahead of the address and write-data muxes, never on the
+rows.
+
+The row unit's policy of release 1.1 adds the following to the stage budgets. The order check compares the finish
+tags of the two landing insertions with both search operands, four banded compares from flops in parallel with the
+compare bank, and picks the compare bit of each landing row from the bank by the registered row index, beside the
+first-one select. Both join the plan's acceptance after the select, like the conflict checks with the landing rows,
+so they add about one gate level to the acceptance and none to the search. The merge finder masks the pairs on the
+landing rows by a decode of their registered indices ahead of its first-one select, one gate level. In C1 after a
+primary reinsertion, the reinsertion operand of the compare bank comes from the second insertion register through a
+2:1 select steered by flops (finding C22 of the wfq_sched Design Review), about 25 ps at the bank's input. The queue
+of six forms each next place for every pop count from flops, so the pop count of the plan picks one of three places
+at the end. The first free row is searched in two registered steps, and the in-flight minimum over sixteen records
+keeps two compare levels a cycle with the four quarters registered. Run record R10 gives the paths that set the
+margin of each stage on the layout of release 1.1. Hold delay goes only on the registered short branches ahead of the address and write-data muxes, never on the
 C0 and C1 endpoint nets. All outputs come from flops. The port budgets are given in the wfq_sched Integration Notes.
 
 The macro clock pins are taken off the clock before the clock tree is built, so that the tree does not give the
@@ -1357,13 +1428,19 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        from the transfer edges and the first cycle of that grant, and fails when they differ from the plan. Built
        with ``BENCH_ROW_PROBE`` defined, the testbench also reads the plans and the summary head in the row unit and
        fails unless they show the interleaving. The sign-off builds it without, because there the testbench may
-       not reach inside the design.
+       not reach inside the design. Finish order behind a second landing insertion: a reinsertion and a new flow y
+       are planned into that sublist in the slot whose decision takes its first flow, and a new flow that finishes
+       between y and the reinsertion, ahead of the new head, is planned in the next slot and must be granted after
+       y. Its steps are placed from the transfer edges and, with ``BENCH_ROW_PROBE``, read in the row unit as above.
    * - ``few_flows``
      - One to six backlogged flows and shares below the port rate. The grant interval of each flow against the loop,
        full rate from six flows, and an in-flight flow whose next start V must not pass.
    * - ``deep_flows``
      - Flows with deep queues granted every slot while new flows arrive. Both throughput figures and the new flows'
-       first grants.
+       first grants. Two flows granted in consecutive slots whose head statuses return in adjacent cycles (C0 and
+       C1, then C1 and C2) with reinsertions of equal finish tag, taken in one slot as the primary and as the
+       secondary from the second insertion register, must be granted in record order. Built with
+       ``BENCH_ROW_PROBE``, the testbench also reads in the row unit that both were taken in one slot.
    * - ``refill``
      - Empty head status followed by a new-flow enqueue of the same flow in each slot phase and in adjacent cycles,
        and the meaning of the new-flow flag. A new-flow enqueue in the same cycle as the empty status of its flow
@@ -1398,6 +1475,14 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        random start state, and an access on each port in the first cycle after each reset ends.
    * - ``random``
      - Random traffic, weights and ring accesses against the model.
+
+The runs leave two paths of the row unit's policy without a case that fails when the path is broken. Copies of the
+RTL run by the testbench's author showed them. No run makes the order check fire for a second insertion of the
+landing operation that goes into another row, so a copy without that check passes all twelve runs, while
+``sublist_order`` would catch the break it allows. A copy that never takes the second reinsertion register passes
+too, because two reinsertions taken in one slot or in two give the same grants at the ports. Only the build with
+``BENCH_ROW_PROBE`` sees the pairing. With the queue empty its data registers are not reset, so the order check's
+result is unknown in the four-state simulator, and the plan masks it with the queue head's valid bit.
 
 11.2 Other checks
 -----------------
@@ -1444,8 +1529,8 @@ The four-state, scan, floorplan, latency and memory-map checks each have a targe
 feeds the check a broken input and must see it refused. The final layout check runs the script of the floorplan check.
 
 The assertions of section 4.4.4 are seen to fail by ``make check-row-assertions-fails``. It breaks one rule of the
-row unit in each of four copies of the RTL, and passes only when the named run of each copy fails in the simulator
-with the message of its assertion. The copies are listed below, and the target passed on commit f4a14e8.
+row unit in each of eight copies of the RTL, and passes only when the named run of each copy fails in the simulator
+with the message of its assertion. The copies are listed below, and the target passed on commit 13a1aca.
 
 .. list-table::
    :header-rows: 1
@@ -1463,9 +1548,21 @@ with the message of its assertion. The copies are listed below, and the target p
    * - The merge finder sees only pairs of 4 flows or fewer
      - ``random``
      - ``crowded_split``, past 45 sublists
-   * - A full row splits without looking for room in its neighbours
+   * - A full row splits without looking for room in its neighbours, from 40 sublists on too
      - ``fill``
      - ``sparse_pairs``
+   * - Merges are planned only from 40 sublists on
+     - ``fill``
+     - ``owed_merges``, 9 owed
+   * - No order check against the operation still landing
+     - ``fill``
+     - ``sublist_order``, in the finish-order case
+   * - The row unit's insertion-wait limit lowered to 3 decisions
+     - ``workload``
+     - ``row_wait``
+   * - The tag unit's insertion-wait limit lowered to 3 decisions
+     - ``random``
+     - ``tag_wait``
 
 The skew at the port registers and the clock slew are measured by the clocks check of the sign-off, so the project
 has no script of its own for them. The constraints set no slew limit on clock paths, so no check of clock slew per
@@ -1528,8 +1625,9 @@ Both mutants of entry 47 act only when a split lands while 47 sublists are held,
 384 flows stored, the bound of section 4.4 allows 46 sublists only with a merge owed and 47 only with two. The slot
 model settles the question for the policy of section 4.4.1 at 48 entries.
 
-46 sublists can be reached. The sequence of section 4.4.3 does so in 33 slots from 45 sublists alternating 1 and 16,
-on counts and in the slot model with entries and tags. It has not been played on the RTL.
+In release 1.0, 46 sublists were reached by the sequence of section 4.4.3, in 33 slots from 45 sublists alternating
+1 and 16. The policy of release 1.1 merges the first sparse pair clear of the landing rows, which cuts that sequence
+short at 45, and no run of the slot model passes 45 sublists at 48 entries (section 4.4.3).
 
 47 sublists cannot be reached. The argument uses the policy of section 4.4.1, the fact that stored and landing flows
 never exceed 384, and two minimums that ``python3 model/row_model.py --scaled`` (commit 884a0f2) finds by enumerating
@@ -1539,8 +1637,9 @@ at least 8 and 7.
 
 1. Only a landing split adds a sublist and only a landing merge removes one. One operation lands per slot, so the
    count changes by at most one from one slot to the next.
-2. A merge is planned in every slot whose view holds a sparse pair, unless the first such pair shares a row with the
-   operation still landing, as ``merge_planned`` checks in every run. When that operation is a split, its row holds
+2. A merge is planned in every slot whose view holds a sparse pair that shares no row with the operation still
+   landing, as ``merge_planned`` checks in every run. From 40 sublists on a full row splits only as the old order
+   allows, so the split conditions below hold in every view with 45 sublists or more. When that operation is a split, its row holds
    15 or more entries in the view, and its neighbours hold at least 7. The split's own conditions gave them at least
    9 and 8, a landing merge, move or split leaves the near neighbour at least that large, and the one delete of a
    slot lowers one row by one. So the row has no sparse pair, and a merge is planned in the slot after any split
@@ -1558,8 +1657,9 @@ at least 8 and 7.
 
 Both cases need more than 384 flows, so 47 sublists are never held at 48 entries, entry 47 is never written and no
 input sequence can make the two mutants of entry 47 differ at the ports. The argument covers every input sequence for
-the policy as section 4.4.1 states it. It is an argument by hand with two enumerated minimums, not a formal proof on
-the RTL, and the reading of the RTL behind section 4.4.1 was not checked by a tool. It was not worked for 128 entries.
+the policy as section 4.4.1 states it, in release 1.0 and 1.1 alike. It is an argument by hand with two enumerated
+minimums, not a formal proof on the RTL, and the reading of the RTL behind section 4.4.1 was not checked by a tool.
+It was not worked for 128 entries.
 
 12 Open items
 =============
@@ -1576,60 +1676,26 @@ rule can be broken. The specified figures stand, and each item stays open until 
      - Measured or found
    * - Cell count, section 1.3
      - About 75,000 instances
-     - 87,050 synthesized cells at 48 entries and 111,336 placed instances after routing in run R09 (commit
-       93e83ae). The banded finish-tag compare of section 3.4 and the side-by-side target search of section 10 add to
-       the 86,601 synthesized cells of run R07.
-   * - Insertion wait, section 3.4
-     - An insertion lands within 496 grants of taking V, so that every compare stays exact
-     - Found by reasoning. Section 4.5 gives three slots without contention, but no bound on the wait in the
-       insertion queue is derived, and no run measures the longest wait. The limit of 496 grants comes from the lag
-       bound B of section 3.4, which counts the insertion's own lag behind V.
+     - 95,024 synthesized cells at 48 entries on commit 13a1aca, against 87,050 in release 1.0 (run R09). The
+       policy of release 1.1 adds sixteen grant records, a queue of six, a second reinsertion register and the order
+       check (section 4.4.1). Run record R10 gives the placed instances.
    * - Split beside a landing split, section 4.3
-     - A full row splits only between full neighbours, or where both halves pair to 17 or more with them, so only a
-       delete leaves a pair of 16 flows or fewer
-     - Seen by ``sparse_pairs`` in the deep_flows run on the RTL of commit c25b734, about 3.76 us into the run. A full
-       row planned between two full neighbours split one slot after its previous neighbour had split and lost a flow
-       to a delete, because the plan read that neighbour's count from before the landing. Sublists 3 and 4 were left
-       with 8 flows each. The merge owed for sublists 2 and 3 takes sublist 3 with it, so one merge still clears both
-       pairs and the assertion accepts the pair. The reasoning of section 11.3 on entry 46 assumes that no split
-       leaves such a pair.
+     - From 40 sublists on, a full row splits only between full neighbours, or where both halves pair to 17 or more
+       with them
+     - Seen by ``sparse_pairs`` in the deep_flows run on the RTL of commit c25b734 of release 1.0. A full row planned
+       between two full neighbours split one slot after its previous neighbour had split and lost a flow to a
+       delete, because the plan read that neighbour's count from before the landing, and two sublists were left
+       with 8 flows each. Below 40 sublists release 1.1 splits first and owes the merge as for a delete. From 40 on
+       the case stands: the merge owed for the other pair of that sublist takes it with it, so one merge still
+       clears both pairs and the assertion accepts the pair.
    * - Store writes per slot, section 4.2
      - Three row writes per slot in the port budget, which the slot model of section 4.4 may spend
      - The row unit writes the store only in C1 and C2, at most two rows per slot, and never in C0. The assertions
        and the workload counts of the wfq_sched Memory Map, section 5, confirm this on commit c219bad. The model's
        write budget is one row wider than the RTL's.
-   * - Enqueue rate, sections 2.2 and 4.4
-     - At least 333 enqueues per 1,000 cycles, sustained
-     - The slot model of the row unit as built (``make model``, commit 8c69788) gives 314.1 for case C3 and 319.6
-       for random weights at 48 entries, and 278.6 and 309.2 at 128. A move out of a full row refuses the next
-       slot's insertion into that row, and a planned merge takes the slot's insertions, so sublists that fill at
-       the tail of the finish order lose enqueue slots. The workload run of the testbench meets 333 with every
-       weight reciprocal at 4,095, and gives 286 when the reset reciprocal (``RESET_RECIP`` in ``wfq_pkg`` and in the
-       testbench's model) is set to 64 in a copy of commit 1254736. The model gives 315.0 for that case. The
-       equal-weight phase of the refill run gives 333 grants and 286 enqueues per 1,000 cycles and fails. In the
-       first 3,000 cycles of its window, while the backlog drains from about 300 flows to about 60, it makes 250 to
-       256 enqueues per 1,000 cycles, and 333 in the last 2,000 cycles with about 24 flows stored.
-   * - Grant rate with deep flows, sections 2.2 and 4.4
-     - At least 333 grants per 1,000 cycles, sustained
-     - Found by the model, not seen in a run. With deep flows and new flows arriving together, the model gives
-       256.8 grants per 1,000 cycles at 48 entries. A queue head refused in two slots holds back the reinsertion, the
-       records fill and decisions wait. The deep-flows run of the testbench, with fewer new flows, meets 333.
-   * - Finish order of the sublists, section 4.1
-     - Each sublist holds flows whose finish tags lie below those of the next sublist
-     - Seen in the fill run, whose case of section 11.1 grants the later of the two new flows first and fails.
-       The target search compares summary heads, which do not yet include a plain insertion still landing. When
-       the first flow of that sublist is deleted meanwhile, a later insertion whose finish tag lies between the
-       landing one and the new head goes into the sublist before it, which then ends above the next one's head. A
-       flow can then be granted ahead of an eligible flow with a smaller finish tag. The model counts 16 such slots
-       at 48 entries, all in adversary runs.
-   * - Owed merges, section 4.4
-     - The bound of section 4.4 holds with the merges owed, which the row unit must clear
-     - Only the first sparse pair is tried, and it waits while one of its rows is still landing. An insertion into
-       that row in every slot keeps the merge waiting for as long as the insertions last. The model reaches 10
-       merges owed at once (18 sparse pairs) at 48 entries and 26 (49 sparse pairs) at 128. No bound on them is
-       proven.
    * - Most sublists at 48 entries, section 4.4
      - The bound with no merge owed, 45 sublists
-     - Found by the model, not seen in a run. 46 sublists are reached on counts and in the slot model with tags
-       (section 4.4.3), and 47 are excluded by the argument of section 11.3, which is not a formal proof on the
-       RTL. The sequence to 46 has not yet been played on the RTL.
+     - 45 sublists are reached in the adversary runs of the model and by the sequence of section 4.4.3, and no run
+       passes them. 46 are neither reached nor excluded: the scaled search exceeds its bound by one in one of seven
+       configurations. 47 are excluded by the argument of section 11.3, which is not a formal proof on the RTL.
+       ``sublist_bound`` holds every run of the testbench to 46.
