@@ -692,11 +692,10 @@ fill.
 * Deep flows of up to eight frames, with new flows arriving.
 * Rate adversaries, which aim at the enqueue rate.
 
-The figures below come from ``make model`` at commit 8c69788, which runs ``python3 model/row_model.py --entries 48``
-(78 s) and ``--entries 128`` (194 s), with the most and least values over the runs of each pattern.
+The figures below come from ``make model`` at commit b704531, which runs ``python3 model/row_model.py --entries 48``
+(285 s) and ``--entries 128`` (704 s), with the most and least values over the runs of each pattern.
 
-The results are listed below. The order breaks count the slots in which a sublist left finish order
-(section 12).
+The results are listed below. The order breaks count the slots in which a sublist left finish order.
 
 ==============================  ====  ========  ======  ======  ==========  ==========  ======
 Pattern                         N     Most      Most    Most    Least       Least       Order
@@ -704,32 +703,34 @@ Pattern                         N     Most      Most    Most    Least       Leas
                                                 pairs   merges  per 1,000   per 1,000
                                                                 cycles      cycles
 ==============================  ====  ========  ======  ======  ==========  ==========  ======
-Alternating 16 and 1            128   121       49      26      –           –           1
-Alternating 16 and 1            48    45        18      10      –           –           9
-Greedy and random adversaries   128   94        4       3       –           –           4
-Greedy and random adversaries   48    40        4       2       –           –           3
-One frame per flow (C3)         128   65        1       1       278.6       333.3       0
-One frame per flow (C3)         48    25        1       1       314.1       333.3       0
-Random, one frame per flow      128   80        1       1       309.2       333.3       0
-Random, one frame per flow      48    32        1       1       319.6       333.3       0
-Workload run, reciprocal 4,095  128   81        3       2       333.3       333.3       0
-Workload run, reciprocal 4,095  48    31        3       2       333.3       333.3       0
-Workload run, reciprocal 64     128   76        1       1       279.4       333.3       0
-Workload run, reciprocal 64     48    29        1       1       315.0       333.3       0
-Deep flows and new flows        128   80        1       1       315.8       251.0       0
-Deep flows and new flows        48    32        1       1       326.4       256.8       0
-Rate adversaries                128   115       4       3       101.7       211.9       3
-Rate adversaries                48    42        4       2       101.0       213.9       4
+Alternating 16 and 1            128   121       11      6       –           –           0
+Alternating 16 and 1            48    45        8       5       –           –           0
+Greedy and random adversaries   128   101       6       4       –           –           0
+Greedy and random adversaries   48    41        6       3       –           –           0
+One frame per flow (C3)         128   66        2       2       333.3       333.3       0
+One frame per flow (C3)         48    26        2       2       333.3       333.3       0
+Random, one frame per flow      128   99        2       2       333.3       333.3       0
+Random, one frame per flow      48    39        2       2       333.3       333.3       0
+Workload run, reciprocal 4,095  128   94        3       2       333.3       333.3       0
+Workload run, reciprocal 4,095  48    35        4       3       333.3       333.3       0
+Workload run, reciprocal 64     128   101       2       2       333.3       333.3       0
+Workload run, reciprocal 64     48    38        2       2       333.3       333.3       0
+Workload run, reciprocal 4      128   94        2       2       333.3       333.3       0
+Workload run, reciprocal 4      48    33        2       2       333.3       333.3       0
+Deep flows and new flows        128   101       2       2       333.3       333.3       0
+Deep flows and new flows        48    39        2       2       333.3       333.3       0
+Rate adversaries                128   119       4       3       319.2       316.3       0
+Rate adversaries                48    42        4       3       224.6       327.9       0
 ==============================  ====  ========  ======  ======  ==========  ==========  ======
 
-The grant rate holds 333.3 in the required workloads, but the enqueue rate does not. Flows of equal or small weight
-land in the last sublists, where a move out of a full row refuses the next slot's insertion into it, and merges take
-whole slots. The required workloads reach 314.1 enqueues per 1,000 cycles at 48 entries and
-278.6 at 128, against 333, so ``make model`` fails. With every weight reciprocal at 4,095, as in the workload run of
-the testbench, the model gives 333.3, and with reciprocal 64 it gives 315.0. With deep flows and new flows arriving
-together, a queue head refused in two slots holds back the reinsertion, the records fill and the grant rate falls to
-256.8 at 48 entries. Section 12 lists these shortfalls. The most owed merges at once, 10 at 48 entries, come from the
-adversary that keeps the first merge waiting, and no bound on them follows from the model.
+Every required pattern gives 333.3 enqueues and 333.3 grants per 1,000 cycles at both sizes, and ``make model``
+holds each run to that figure. In release 1.0 the same runs gave 314.1 enqueues for case C3, 315.0 for the workload
+run at reciprocal 64 and 256.8 grants with deep flows at 48 entries. Split first keeps the tail rows from staying
+full, the order check and the second reinsertion keep both insertion sources moving, and the sixteen records and the
+queue of six absorb the slots lost to merges. The rate adversaries, which aim at the enqueue rate with insertions
+chosen freely, stay below 333 (224.6 enqueues and 327.9 grants at 48 entries). They are not a workload of the
+specification. The most owed merges are 5 at 48 entries and 6 at 128, within the bound of section 4.4.5, and no run
+breaks finish order.
 
 4.4.4 Row-unit assertions
 .........................
