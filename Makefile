@@ -202,12 +202,12 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 
 # Stage allowances
 # Placement parasitics are an estimate. Placement gets the largest gap between
-# placed and signed-off setup of runs R05 to R09 (63.1 ps, run R09) and 1% of
-# the period, 72 ps, as run record Placed Slack Allowance, section 3, derives.
+# placed and signed-off setup of runs R05 to R10 (87.0 ps, run R10) and 1% of
+# the period, 96 ps, as run record Placed Slack Allowance, section 3, derives.
 # The routed report reads about 6 ps below the sign-off extraction (run R06:
 # -5.8 ps against +0.25 ps), so it gets 1% of the period. Sign-off itself
 # judges setup at zero.
-PLACED_SLACK_ALLOWANCE_PS ?= 72
+PLACED_SLACK_ALLOWANCE_PS ?= 96
 ROUTED_SLACK_ALLOWANCE_PS ?= 9
 
 check-routed-slack: $(ROUTED_SUMMARY)

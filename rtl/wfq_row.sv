@@ -810,8 +810,16 @@ module wfq_row
         if (i + pops < QUEUE_DEPTH) begin
           queue_shifted[i][pops] = queue[i+pops];
         end
-        first_free = ((i + pops == 0) || queue[(i + pops == 0) ? 0 : i + pops - 1].valid) &&
-                     ((i + pops >= QUEUE_DEPTH) || !queue[(i + pops >= QUEUE_DEPTH) ? 0 : i + pops].valid);
+        // The place past the last one is free only behind a full queue
+        if (i + pops == 0) begin
+          first_free = !queue[0].valid;
+        end else if (i + pops < QUEUE_DEPTH) begin
+          first_free = queue[i+pops-1].valid && !queue[i+pops].valid;
+        end else if (i + pops == QUEUE_DEPTH) begin
+          first_free = queue[QUEUE_DEPTH-1].valid;
+        end else begin
+          first_free = 1'b0;
+        end
         if (queue_push && first_free) begin
           queue_shifted[i][pops] = enq_insertion;
         end

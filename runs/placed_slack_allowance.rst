@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------------
 .. placed_slack_allowance.rst
-.. Placed slack allowance from runs R05 to R09
+.. Placed slack allowance from runs R05 to R10
 .. ----------------------------------------------------------------------------
 
 ======================
@@ -20,7 +20,7 @@ two figures.
 2 Recorded runs
 ===============
 
-The gap is the signed-off worst setup slack at SS less the placed one. The table gives it for runs R05 to R09.
+The gap is the signed-off worst setup slack at SS less the placed one. The table gives it for runs R05 to R10.
 
 =====  ===================  ===================  =========  ==========================================
 Run    Placed WNS (ps)      Signed-off WNS (ps)  Gap (ps)   Source
@@ -30,6 +30,7 @@ R06    not recorded         +0.25                left out   run record R06, sect
 R07    -45.8                +0.65                +46.5      run record R08, section 3; R07, section 3
 R08    not recorded         not signed off       left out   run record R08, sections 3 and 4
 R09    -56.3                +6.77                +63.1      run record R09, sections 3 and 4
+R10    -76.4                +10.56               +87.0      run record R10, sections 2 and 3
 =====  ===================  ===================  =========  ==========================================
 
 Run record R06 gives no placed figure. Run record R07 states that its stages before global routing gave the same
@@ -43,9 +44,10 @@ allowance is not bound to close.
 3 Allowance
 ===========
 
-The allowance is the largest gap, 63.1 ps of run R09, and a margin of 9 ps, 1% of the period: 72.1 ps, taken as
-72 ps (8% of the period). The gap moves with each layout: it rose from 46.5 ps in R07 to 63.1 ps in R09 with the
-RTL and flow changes of run record R09, sections 1 and 2. The margin keeps the check from stopping a placement
+The allowance is the largest gap, 87.0 ps of run R10, and a margin of 9 ps, 1% of the period: 96.0 ps, taken as
+96 ps (11% of the period). The gap moves with each layout: it rose from 46.5 ps in R07 to 63.1 ps in R09 with the
+RTL and flow changes of run record R09, sections 1 and 2, and to 87.0 ps in R10, whose placement is 69.8% full
+against 65.5% in R09 and whose repairs after the clock tree and global routing recover more. The margin keeps the check from stopping a placement
 whose gap is a little wider than any recorded one. Such a layout is still judged at its own figures by the routed
 slack check, whose allowance is 9 ps, and by sign-off at zero.
 
@@ -69,5 +71,6 @@ R09, so it confirms that run's figures but adds no independent point to the deri
 5 Unchecked
 ===========
 
-Only three runs give both figures, and R09's is the largest by 16.6 ps, so the next layout can exceed it. The
-allowance was not tried against a placement between 63.1 and 72 ps short.
+Four runs give both figures, and each new layout so far has widened the gap, R10's by 23.9 ps over R09's, so the
+next layout can exceed it. The allowance was not tried against a placement between 87.0 and 96 ps short. The
+figures of R10 are those of the trial layout of commit 13a1aca, whose netlist the release build rebuilds.
