@@ -423,29 +423,28 @@ or when the two halves of a bank see different grant reads. The workload makes n
 low half in C0 and ring writes of the high half in C2 are allowed but not required. ``make
 memory-map-confirm-fails`` shows the check refusing three faulty logs.
 
-The counts below are the output of ``make memory-map-confirm`` on commit 907dd60, the RTL of release 1.0, which
-passes. Commit c219bad gave the same counts. The run made 2,399
-grants and 2,399 enqueues and measured 333 grants and 333 enqueues per 1,000 cycles.
+The counts below are the output of ``make memory-map-confirm`` on commit dcd8b34, the RTL of release 1.1, which
+passes. The run made 2,401 grants and 2,401 enqueues and measured 333 grants and 333 enqueues per 1,000 cycles.
 
 .. code-block:: text
 
    Instance                                      Read C0     C1     C2  Write C0     C1     C2  Sweep
-   u_row.u_store.g_macro[0].u_sram.u_macro          2399   2327    922         0   2218   1031      0
-   u_row.u_store.g_macro[1].u_sram.u_macro          2399   2327    922         0   2218   1031      0
-   u_row.u_store.g_macro[2].u_sram.u_macro          2399   2327    922         0   2218   1031      0
-   u_row.u_store.g_macro[3].u_sram.u_macro          2399   2327    922         0   2218   1031      0
-   u_row.u_store.g_macro[4].u_sram.u_macro          2399   2327    922         0   2218   1031      0
-   u_row.u_store.g_macro[5].u_sram.u_macro          2399   2327    922         0   2218   1031      0
-   u_row.u_store.g_macro[6].u_sram.u_macro          2399   2327    922         0   2218   1031      0
-   u_row.u_store.g_macro[7].u_sram.u_macro          2399   2327    922         0   2218   1031      0
-   u_row.u_store.g_macro[8].u_sram.u_macro          2399   2327    922         0   2218   1031      0
-   u_row.u_store.g_macro[9].u_sram.u_macro          2399   2327    922         0   2218   1031      0
-   u_row.u_store.g_macro[10].u_sram.u_macro         2399   2327    922         0   2218   1031      0
-   u_row.u_store.g_macro[11].u_sram.u_macro         2399   2327    922         0   2218   1031      0
-   u_flow_ctx.g_bank[0].u_high.u_macro                 0    726    726       726      0      0    256
-   u_flow_ctx.g_bank[0].u_low.u_macro                  0    726      0       726      0    726    256
-   u_flow_ctx.g_bank[1].u_high.u_macro                 0    649    649       649      0      0    256
-   u_flow_ctx.g_bank[1].u_low.u_macro                  0    649      0       649      0    649    256
+   u_row.u_store.g_macro[0].u_sram.u_macro          2401   2384    364         0   2191    557      0
+   u_row.u_store.g_macro[1].u_sram.u_macro          2401   2384    364         0   2191    557      0
+   u_row.u_store.g_macro[2].u_sram.u_macro          2401   2384    364         0   2191    557      0
+   u_row.u_store.g_macro[3].u_sram.u_macro          2401   2384    364         0   2191    557      0
+   u_row.u_store.g_macro[4].u_sram.u_macro          2401   2384    364         0   2191    557      0
+   u_row.u_store.g_macro[5].u_sram.u_macro          2401   2384    364         0   2191    557      0
+   u_row.u_store.g_macro[6].u_sram.u_macro          2401   2384    364         0   2191    557      0
+   u_row.u_store.g_macro[7].u_sram.u_macro          2401   2384    364         0   2191    557      0
+   u_row.u_store.g_macro[8].u_sram.u_macro          2401   2384    364         0   2191    557      0
+   u_row.u_store.g_macro[9].u_sram.u_macro          2401   2384    364         0   2191    557      0
+   u_row.u_store.g_macro[10].u_sram.u_macro         2401   2384    364         0   2191    557      0
+   u_row.u_store.g_macro[11].u_sram.u_macro         2401   2384    364         0   2191    557      0
+   u_flow_ctx.g_bank[0].u_high.u_macro                 0    725    725       725      0      0    256
+   u_flow_ctx.g_bank[0].u_low.u_macro                  0    725      0       725      0    725    256
+   u_flow_ctx.g_bank[1].u_high.u_macro                 0    652    652       652      0      0    256
+   u_flow_ctx.g_bank[1].u_low.u_macro                  0    652      0       652      0    652    256
    u_flow_ctx.g_bank[2].u_high.u_macro                 0    512    512       512      0      0    256
    u_flow_ctx.g_bank[2].u_low.u_macro                  0    512      0       512      0    512    256
    u_flow_ctx.g_bank[3].u_high.u_macro                 0    512    512       512      0      0    256
@@ -453,11 +452,11 @@ grants and 2,399 enqueues and measured 333 grants and 333 enqueues per 1,000 cyc
    PASS memory map: 20 macros within the schedule, every scheduled use seen
 
 Every flow of the workload carries one frame, so each grant is answered by an empty head status. The flow context
-therefore shows, summed over the banks, 2,399 grant reads of each half in C1, 2,399 enqueue reads of the high half in
-C2 and enqueue writes of the low half in C0, and 2,399 head-status writes of the low half in C2 and empty-status
+therefore shows, summed over the banks, 2,401 grant reads of each half in C1, 2,401 enqueue reads of the high half in
+C2 and enqueue writes of the low half in C0, and 2,401 head-status writes of the low half in C2 and empty-status
 writes of the high half in C0. These equal the grants and enqueues of the run. The store read one decision row per
-grant in C0. Its 3,249 writes in C1 and C2 carried 4,798 insertions, because two insertions into one row in a slot
-are made as one write. No store macro was written in C0.
+grant in C0, and its 2,748 row writes fell in C1 and C2, against 3,249 in release 1.0. No store macro was written
+in C0.
 
 The workload keeps one enqueue read and one grant read in each slot, and both throughput figures reach the
 specification's 333 per 1,000 cycles. An added cycle on either read would move its access out of the cycles above
