@@ -659,7 +659,7 @@ check-placed-slack: $(PLACED_DEF)
 CI_STEPS = bench place check-floorplan check-floorplan-fails check-placed-slack early \
            route check-routed-slack check-slack-fails check-hold-cells check-hold-cells-fails equiv equiv-fails check-scan check-scan-fails \
            check-fourstate check-fourstate-fails check-latency check-latency-fails check-row-assertions-fails \
-           check-schedule-assertion-fails memory-map-confirm memory-map-confirm-fails
+           check-schedule-assertion-fails insertion-wait insertion-wait-fails memory-map-confirm memory-map-confirm-fails
 
 ci:
 	bash scripts/run_ci.sh $(CI_STEPS)
