@@ -814,7 +814,8 @@ views-readback: $(READBACK_LOGS) scripts/readback_compare.py
 SIGNOFF_CORES ?= 6
 OWN_CHECKS     = check-feed-points check-final check-hold-cells check-hold-cells-fails check-floorplan-fails check-scan check-scan-fails \
                  check-fourstate check-fourstate-fails check-latency check-latency-fails check-row-assertions-fails \
-                 check-schedule-assertion-fails memory-map-confirm memory-map-confirm-fails check-lef-keepout check-lef-keepout-fails
+                 check-schedule-assertion-fails insertion-wait insertion-wait-fails memory-map-confirm memory-map-confirm-fails \
+                 check-lef-keepout check-lef-keepout-fails
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_FILES)
 	@status=0; \

@@ -11,75 +11,85 @@ finish tag) is rebanked from the withdrawn 256x64 single-port macro onto eight
 fakeram7_256x32 macros with the same word layout and one-cycle read. The block
 is configured with `SUMMARY_ENTRIES` = 48 (384 flows at once).
 
-![Final layout, run R09](doc/layout.png)
+![Final layout, run R10](doc/layout.png)
 
-The picture is the final layout of run R09 (commit 93e83ae), drawn by `make
-image` with the wires hidden and every standard cell in the colour of its
-unit. The summary array fills the north-west and the row unit the channel
-between the two sublist-store groups and the band above them. The tag unit,
-the flow context's logic and the ring unit sit south of the flow-context
-macros. The netlist is flat and keeps unit names only on flops, so every other
-cell is shown in the unit of its neighbours over nets of few pins.
+The picture is the final layout of run R10 (release 1.1, RTL commit dcd8b34),
+drawn by `make image` with the wires hidden and every standard cell in the
+colour of its unit. The summary array fills the north-west and the row unit
+the channel between the two sublist-store groups and the band above them. The
+tag unit, the flow context's logic and the ring unit sit south of the
+flow-context macros. The netlist is flat and keeps unit names only on flops, so
+every other cell is shown in the unit of its neighbours over nets of few pins.
 
-The table gives the targets against the figures of run R09, the clean `make
-signoff` of commit 93e83ae, unless the source says otherwise.
+The table gives the targets against the figures of run R10, the release build
+of commit dcd8b34, unless the source says otherwise. Run R10's clean `make
+signoff` is recorded in run record R10.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Grants per 1,000 cycles, sustained | at least 333 | 333 | sign-off `bench`, R09 | met |
-| Enqueues per 1,000 cycles, sustained | at least 333 | 333 in the workload run; 286 with every weight reciprocal at 64 | sign-off `bench`, R09; a workload copy, specification section 12 | met for the workload, open for small weights |
-| Eligible latency | at most 12 cycles | 12, as derived for an enqueue in C2 | `make check-latency`, R09 | met |
-| Bench runs | 12 pass | 12 pass, on RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim`, R09 | met |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.9% branches | sign-off `coverage`, R09 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% (six survivors) | sign-off `mutants`, R09 | met |
-| Setup at SS, 900 ps | slack at least 0 | +6.77 ps | sign-off `slack`, R09 | met |
-| Setup at TT and FF | slack at least 0 | +152.7 ps, +233.9 ps | sign-off `slack`, R09 | met |
-| Hold at SS and FF | slack at least 0 | +18.4 ps, +5.4 ps | sign-off `slack`, R09 | met |
-| Shift mode at 100 MHz | slack at least 0 | setup +676.9 ps, hold +5.4 ps | sign-off `slack`, R09 | met |
-| Clocks, port skew | at mean arrival | skew 33.2 ps, port skew 17.6 ps, slew 31.8 ps | sign-off `clocks`, R09 | met |
-| Hold delay off the C0 and C1 nets | no hold cell there | 0 of 5,059 hold cells | `make check-hold-cells`, R09 | met |
-| Static IR drop | within 3% per rail | 2.88% VDD, 2.25% VSS | sign-off `ir`, R09 | met |
-| DRC, LVS, routing | clean | 0 router markers, 0 DRC violations, LVS pass | sign-off, R09 | met |
-| Global-route overflow | none | 12 gcell edges of one track (194 in R07) | run record R08, R09 | open |
-| Equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`, R09 | met |
-| Crossings | every one listed with its scheme | pass | sign-off `crossings`, R09 | met |
-| Cells | about 75,000 | 87,050 synthesized, 111,336 placed | sign-off `size`, `placement`, R09 | over the estimate |
-| Outline | 1.3:1 at 61% start, frozen die of 33,429.2 um2 | 203.418 x 156.600 um core, die 33,429.2 um2 | sign-off `goals`, `make check-final`, R09 | met |
-| Keep-out, pin sides, macro orientation, chains, layers | specification section 8 | all pass | `make check-final`, R09 | met |
-| SLVT share | at most 28% of instances | 27.0% of logic cells | `make check-final`, R09 | met |
-| Scan shift, 12 chains | every chain shifts | 11 x 1,197-1,198 flops and 144 on `ring_clk` pass | `make check-scan`, R09 | met |
-| No unknown control output after reset | four-state run | pass | `make check-fourstate`, R09 | met |
-| Memory map | same bits and latencies as the withdrawn plan, confirmed by the workload | 20 macros within the schedule | `make memory-map-confirm`, R09 | met |
+| Grants per 1,000 cycles, sustained | at least 333 | 333 in the workload, deep-flow and equal-weight runs | sign-off `bench`, R10 | met |
+| Enqueues per 1,000 cycles, sustained | at least 333 | 333 in the workload, deep-flow and equal-weight runs | sign-off `bench`, R10 | met |
+| Row unit's slot model | 333.3 enqueues and grants in every required pattern at 48 and 128 entries | 333.3 in each | `make model`, commit b704531 | met |
+| Eligible latency | at most 12 cycles | 12, as derived for an enqueue in C2 | `make check-latency`, R10 | met |
+| Insertion wait after taking V | at most 492 grants | at most 23 grants in the twelve runs | `make insertion-wait`, commit b704531 | met |
+| Bench runs | 12 pass | 12 pass, on RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim`, R10 | met |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | sign-off `coverage`, R10 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 87%, 65% | sign-off `mutants`, R10 | open |
+| Setup at SS, 900 ps | slack at least 0 | +10.56 ps | sign-off `slack`, R10 | met |
+| Setup at TT and FF | slack at least 0 | +154.1 ps, +225.6 ps | sign-off `slack`, R10 | met |
+| Hold at SS and FF | slack at least 0 | +8.4 ps, +3.2 ps | sign-off `slack`, R10 | met |
+| Shift mode at 100 MHz | slack at least 0 | setup +662.7 ps | sign-off `slack`, R10 | met |
+| Clocks, port skew | at mean arrival | skew 40.8 ps, port skew 10.1 ps, slew 36.7 ps | sign-off `clocks`, R10 | met |
+| Hold delay off the C0 and C1 nets | no hold cell there | see run record R10 | `make check-hold-cells`, R10 | see R10 |
+| Static IR drop | within 3% per rail | 2.87% VDD, 2.19% VSS | sign-off `ir`, R10 | met |
+| DRC, LVS, routing | clean | 0 router markers, 0 DRC violations, LVS pass | sign-off, R10 | met |
+| Global-route overflow | none | 100 gcell edges, almost all of one track (12 in R09) | run record R10 | open |
+| Equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`, R10 | met |
+| Crossings | every one listed with its scheme | pass | sign-off `crossings`, R10 | met |
+| Cells | about 75,000 | 95,004 synthesized, 120,313 placed | sign-off `size`, `placement`, R10 | over the estimate |
+| Outline | 1.3:1 at 61% start, frozen die of 33,429.2 um2 | 203.418 x 156.600 um core, die 33,429.2 um2 | sign-off `goals`, `make check-final`, R10 | met |
+| Keep-out, pin sides, macro orientation, chains, layers | specification section 8 | see run record R10 | `make check-final`, R10 | see R10 |
+| SLVT share | at most 28% of instances | see run record R10 | `make check-final`, R10 | see R10 |
+| Scan shift, 12 chains | every chain shifts | see run record R10 | `make check-scan`, R10 | see R10 |
+| No unknown control output after reset | four-state run | see run record R10 | `make check-fourstate`, R10 | see R10 |
+| Memory map | same bits and latencies as the withdrawn plan, confirmed by the workload | 20 macros within the schedule | `make memory-map-confirm`, commit dcd8b34 | met |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of commit 93e83ae (run R09), built from a clean
-checkout by `make signoff`: SIGNOFF PASS with 29 checks passed (lock and
-record included), and every one of the project's own checks passed with its
-broken-input run. The hand-off views (`make views`) come from that layout and
-were read back once (run record Hand-off Views Read Back on R09). The memory
-map, the integration notes and the interface are in `doc/`.
+Release 1.1 changes the row unit's policy so that the block keeps one grant
+and one enqueue every three cycles in ordinary traffic, and keeps finish order
+across sublists. It is laid out on the frozen outline of release 1.0. The
+changes against 1.0 (specification sections 3.4 and 4.1 to 4.7, design review
+findings C14, C15 and C19 to C26):
 
-`signoff run signoff/wfq_sched.toml --release` on the same build also gave
-SIGNOFF PASS (29 passed). It does not read the project's own rows of
-`signoff/pending`, which stay open below.
+- A full row splits first while more than eight summary entries are free, so
+  flows of equal or small weight no longer lose enqueue slots at the tail.
+- An insertion that would pass an insertion still landing waits a slot, which
+  keeps finish order across sublists. A testbench case builds the fault of
+  release 1.0, and the `sublist_order` assertion checks the order in every run.
+- A merge takes the first sparse pair clear of the landing rows, which bounds
+  the owed merges (at most 8, held by `owed_merges`).
+- A second reinsertion register, sixteen grant records, an insertion queue of
+  six and the decision hold after four lost slots keep deep flows and new flows
+  at full rate together.
+- The insertion wait is held to 492 grants by the `tag_wait` and `row_wait`
+  assertions, and measured by `make insertion-wait`.
+- The testbench gains an equal-weight sustained phase (refill run) and the
+  directed finish-order and equal-tag reinsertion cases, and the locked limits
+  hold the deep-flow and equal-weight throughput.
 
-What stays open, with its figure:
+What stays open in 1.1, with its figure:
 
-- Enqueue rate with small weights: 286 enqueues per 1,000 cycles in the
-  workload run with every weight reciprocal at 64, and 314.1 for case C3 in
-  the row unit's slot model, against 333. The workload run at reciprocal
-  4,095 meets 333.
-- Global-route overflow: 12 gcell edges of one track at the end of global
-  routing; detailed routing ends with no marker.
-- From the row unit's slot model: grant rate with deep flows 256.8 per 1,000
-  cycles in the model, finish order of the sublists broken in 16 slots of
-  adversary runs, owed merges without a proven bound (10 at once in the model),
-  and 46 sublists reachable at 48 entries.
-- The insertion wait that the tag spans assume (496 grants) is derived, not
-  measured, and a split beside a landing split leaves a pair of 16 flows.
-- Cell count: 87,050 synthesized against about 75,000.
-- Setup at SS is met by 6.77 ps.
+- Mutants: 65% of the control mutants caught, against 70%. The survivors sit
+  in the new order check and in the banded compares near a band boundary.
+- Global-route overflow: 100 gcell edges at the end of global routing, almost
+  all of one track, over the summary array and the inner west store column;
+  detailed routing ends with no marker.
+- Most sublists at 48 entries: 45 reached, 46 neither reached nor excluded,
+  47 excluded by the argument of specification section 11.3.
+- A split beside a landing split from 40 sublists on, and the store's third
+  write per slot, unused.
+- Cell count: 95,004 synthesized against about 75,000.
 
 Each stands in specification section 12 (Open items) or in `signoff/pending`.
 Sign-off's figures rest on the typical-only views of the two macros and are
@@ -87,11 +97,16 @@ estimates for every path and every milliwatt that touches them, and the kit
 has no layout of the macros, so the chip merge takes them from the memory
 release. The tools are named in `tools/README.rst`.
 
-**RTL freeze** is declared at commit 9bb329b with `SUMMARY_ENTRIES` = 48. The
+Release 1.0 stays buildable from its commit 93e83ae (run R09): a clean `make
+signoff` of that commit gave SIGNOFF PASS, and a rebuild on this machine
+repeated its figures (run record Placed Slack Allowance, section 4).
+
+**RTL freeze** was declared at commit 9bb329b with `SUMMARY_ENTRIES` = 48. The
 outline is frozen at the size that 61% starting utilization at 1.3:1 gave for
 that RTL: core 203.418 x 156.600 um, die 207.738 x 160.920 um (33,429.2 um2),
 core margin 2.16 um. The RTL changed after the freeze only where a review
-finding or a failing run was the reason (design review C10, C11 and C18).
+finding or a failing run was the reason (design review C10, C11, C14, C15,
+C18 and C19 to C26).
 
 Records of each run that decided something are in `runs/`, with the recorded
 sign-off figures in `runs/signoff.csv`. The design is one level, so there is
