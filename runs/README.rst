@@ -28,4 +28,5 @@ R07    9bb329b     sign-off     +0.65       0          +7.0       256 edges    0
 R08    3187127     global       +0.4        0          +3.0       19 edges     0, not run  trials; figures of trial F
                    route                                                                  (run record R08)
 R09    93e83ae     sign-off     +6.77       0          +5.4       12 edges     0, 0        111,336 instances, 15,499
+R10    dcd8b34     sign-off     +10.56      0          +3.2       100 edges    0, 0        120,313 instances, 16,683
 =====  ==========  ===========  ==========  =========  =========  ===========  ==========  ===========================
