@@ -46,10 +46,10 @@ module wfq_summary
   output logic                        queue_le_b,
   output logic                        hs_le_a,
   output logic                        hs_le_b,
-  output logic [N-1:0]                entries_valid,
-  output logic [N-1:0]                pairs_sparse,
-  output logic [N-1:0][ROW_ENTRIES-1:0]  entries_mask,
-  output logic [N-1:0][ROW_PTR_BITS-1:0] entries_pointer,
+  output logic [SUMMARY_ENTRIES-1:0]  entries_valid,
+  output logic [SUMMARY_ENTRIES-1:0]  pairs_sparse,
+  output logic [SUMMARY_ENTRIES-1:0][ROW_ENTRIES-1:0]  entries_mask,
+  output logic [SUMMARY_ENTRIES-1:0][ROW_PTR_BITS-1:0] entries_pointer,
 
   // Entry fetch, target or by index
   input  logic                        fetch_by_index,
