@@ -23,9 +23,11 @@ corner of the die.
    Keep-out     North-east corner, section 6
    ===========  ==================================
 
-Figures taken from a layout name their run. The figures of run R09 come from the layout of release 1.0, commit
-93e83ae, built from a clean checkout by ``make signoff``, which passed. Run R07, the layout of commit 3502ed2, is
-named for comparison and where a figure was not measured again on R09.
+Figures taken from a layout name their run. The figures of run R10 come from the layout of release 1.1, commit
+dcd8b34, built with its hand-off views from a clean checkout. The sign-off command ran in full on that build and
+passed 26 checks. It failed the mutant check, because the testbench caught 13 of the 20 control mutants (65%) where
+at least 70% is required, so the verdict of R10 is FAIL and the layout is not signed off. Run R09, the layout of
+release 1.0 (commit 93e83ae), is named where the notes compare with it.
 
 2 Pins
 ======
@@ -68,7 +70,7 @@ No pin lies on the stretch of the north or east edge that borders the keep-out.
 2.2 Coordinates
 ---------------
 
-The tables of this section are generated from the final DEF of run R09 by ``python3 scripts/pin_table.py --run R09
+The tables of this section are generated from the final DEF of run R10 by ``python3 scripts/pin_table.py --run R10
 --out doc/pins.inc``, run after ``make final``.
 
 .. include:: pins.inc
@@ -88,32 +90,32 @@ clocks are listed below.
    ============  =====  ===========  ===========  ========================
    Clock         Edge   ``func``     ``shift``    Pin capacitance, SS
    ============  =====  ===========  ===========  ========================
-   ``clk``       South  0.900 ns     10.000 ns    2.75 fF (R09)
-   ``ring_clk``  South  5.000 ns     10.000 ns    3.49 fF (R09)
+   ``clk``       South  0.900 ns     10.000 ns    2.45 fF (R10)
+   ``ring_clk``  South  5.000 ns     10.000 ns    5.51 fF (R10)
    ============  =====  ===========  ===========  ========================
 
 The insertion delay is the mean clock arrival at the block's flops, measured from the clock pin. Port budgets count
 from this arrival (section 4), so the chip's tree must deliver the clock to the block's pin earlier than to the
-neighbour's flops by this delay. The figures below come from the clock and timing reports of the sign-off of run R09,
+neighbour's flops by this delay. The figures below come from the clock and timing reports of the sign-off of run R10,
 at the slow (SS), typical (TT) and fast (FF) corners. The macros are not counted among the flops.
 
-.. table:: Insertion delay and skew, run R09
+.. table:: Insertion delay and skew, run R10
 
    ============================================  =============  =============  =============
    Figure (ps)                                   SS             TT             FF
    ============================================  =============  =============  =============
-   ``clk`` insertion delay, mean                         248.6          188.5          154.6
-   ``clk`` arrival, least to greatest              234.3-267.5    177.3-202.1    145.2-166.2
-   ``clk`` skew over 13,173 flops                         33.2           24.8           21.0
-   ``clk`` skew at 215 port registers                     17.6           12.9            9.9
-   ``ring_clk`` insertion delay, mean                     57.5           42.7           34.4
-   ``ring_clk`` arrival, least to greatest           56.7-58.1      41.9-43.3      33.6-35.1
-   ``ring_clk`` skew at 23 port registers                  0.6            0.7            0.8
+   ``clk`` insertion delay, mean                         245.2          186.5          153.5
+   ``clk`` arrival, least to greatest              233.5-274.4    177.6-207.8    145.6-171.2
+   ``clk`` skew over 13,942 flops                         40.8           30.2           25.6
+   ``clk`` skew at 215 port registers                     10.1            8.7            7.7
+   ``ring_clk`` insertion delay, mean                     65.3           48.4           38.6
+   ``ring_clk`` arrival, least to greatest           63.3-66.8      46.6-49.8      36.9-40.1
+   ``ring_clk`` skew at 25 port registers                  2.0            1.8            1.8
    ============================================  =============  =============  =============
 
 The skew at the port registers is the greatest distance of a port register's clock arrival from the mean. Sign-off
 holds it to 45 ps for ``clk`` and 250 ps for ``ring_clk`` in the ``func`` mode. The worst clock slew at a flop is
-31.8 ps at TT (R09), against the sign-off limit of 60 ps. The Liberty models of section 8 carry the insertion delay
+36.7 ps at TT (R10), against the sign-off limit of 60 ps. The Liberty models of section 8 carry the insertion delay
 of each clock as clock-tree arcs.
 
 3.2 Resets
@@ -181,9 +183,9 @@ own configuration. These are 360 ps for ``qm_*`` and ``scan_*``, 450 ps for ``ma
 
 Every output is driven straight from a flop. The constraints drive every input from a BUFx4_ASAP7_75t_L and load
 every output with 4 fF, which stand for a flop or buffer of the neighbour. A neighbour that drives more weakly or
-loads more heavily uses part of its budget. The input capacitances of the slow model of R09 reach 25.5 fF on the
-``mac_credit_*`` inputs, 17.8 fF on the ``qm_*`` inputs, 22.5 fF on ``scan_in`` and 5.6 fF on ``scan_en``. The
-``ring_in_*`` inputs are below 1 fF.
+loads more heavily uses part of its budget. The input capacitances of the slow model of R10 reach 29.5 fF on the
+``mac_credit_*`` inputs, 23.3 fF on the ``qm_*`` inputs, 24.1 fF on ``scan_in``, 5.5 fF on ``scan_en`` and 4.8 fF
+on the ``ring_in_*`` inputs.
 
 5 Power
 =======
@@ -192,17 +194,17 @@ loads more heavily uses part of its budget. The input capacitances of the slow m
 ---------------
 
 The block has one supply, VDD, and one ground, VSS. The supply pins are the block's vertical M9 straps, 19 for each
-net in R09, listed in section 2.2. The grid below them is described in section 9 of the wfq_sched Specification.
+net in R10, listed in section 2.2. The grid below them is described in section 9 of the wfq_sched Specification.
 Sign-off gives the power below for the sustained-workload run of the testbench at TT in the ``func`` mode.
 
-.. table:: Power at TT, run R09
+.. table:: Power at TT, run R10
 
    ====================================  ===========
    Figure                                Value
    ====================================  ===========
-   Total                                 158.5 mW
-   Macros, 20                            123.9 mW
-   Clock tree                            6.4 mW
+   Total                                 161.6 mW
+   Macros, 20                            123.6 mW
+   Clock tree                            7.0 mW
    Leakage                               3.1 mW
    ====================================  ===========
 
@@ -220,16 +222,17 @@ M9 strap of its net that lies wholly under it, over the 16 um that the pad cover
 .. table:: Bump pads
 
    =====  ==============================  ==========================================
-   Net    Pad centres (um)                M9 straps under each pad, x (um), R09
+   Net    Pad centres (um)                M9 straps under each pad, x (um), R10
    =====  ==============================  ==========================================
    VDD    (10.8 + 43.2i, 21.6 + 43.2j)    10.26 + 43.2i
    VSS    (21.6 + 43.2i, 43.2 + 43.2j)    15.66 + 43.2i and 26.46 + 43.2i
    =====  ==============================  ==========================================
 
 Here i runs from 0 to 4 and j from 0 to 2, so each net has 15 pads. Sign-off feeds each covered strap at points 2 um
-apart along the pad, 120 points on VDD and 240 on VSS in R09. ``make feed-points`` writes them from the final layout
-with scripts/feed_points.py into the sign-off configuration. A chip bump map that differs from this one needs new feed
-points and a new run of the IR-drop check.
+apart along the pad, 120 points on VDD and 240 on VSS in R10. ``make feed-points`` writes them from the final layout
+with scripts/feed_points.py into the sign-off configuration, and ``make check-feed-points`` found the committed points
+equal to those written from the straps of R10. A chip bump map that differs from this one needs new feed points and a
+new run of the IR-drop check.
 
 5.3 IR-drop share
 -----------------
@@ -239,19 +242,19 @@ TT, 21 mV at 0.7 V. In the chip the drop of the package, the bumps and the chip 
 the drop of the block, so the chip's limit is shared between the two levels. The share that the block uses is
 listed below.
 
-.. table:: IR-drop share, run R09
+.. table:: IR-drop share, run R10
 
    =====  ===========  ========================  ================================
    Rail   Limit        Block drop                Left of 3% for the levels above
    =====  ===========  ========================  ================================
-   VDD    3%, 21 mV    2.88%, 20.1 mV            0.12%, 0.9 mV
-   VSS    3%, 21 mV    2.25%, 15.7 mV            0.75%, 5.3 mV
+   VDD    3%, 21 mV    2.87%, 20.1 mV            0.13%, 0.9 mV
+   VSS    3%, 21 mV    2.19%, 15.3 mV            0.81%, 5.7 mV
    =====  ===========  ========================  ================================
 
-The worst point on VDD lies in the sublist store, at (198.5, 99.4) um, and the worst point on VSS lies in the row
-unit's channel beside the store's east group, at (173.1, 8.1) um (R09). A chip that holds the whole path from the
-supply to the cells to 3% per rail therefore has almost nothing left for its own grid on VDD. The chip's split of
-the limit must give the block at least the share above.
+The worst point on VDD lies in the sublist store, at (198.5, 99.4) um, and the worst point on VSS lies at a clock
+buffer in the row unit's channel beside the store's west group, at (144.7, 10.3) um (R10). A chip that holds the
+whole path from the supply to the cells to 3% per rail therefore has almost nothing left for its own grid on VDD. The
+chip's split of the limit must give the block at least the share above.
 
 6 Keep-out
 ==========
@@ -259,7 +262,7 @@ the limit must give the block at least the share above.
 The north-east corner is kept free for the process monitor. The keep-out is 15% of the core width by 20% of its
 height, snapped outward to whole sites and rows and carried out to the corner of the die. Its extent is given below.
 
-.. table:: Keep-out, run R09
+.. table:: Keep-out, run R10
 
    ========  ===================================
    Edge      Coordinate
@@ -271,7 +274,7 @@ height, snapped outward to whole sites and rows and carried out to the corner of
    ========  ===================================
 
 The keep-out holds no cells of the block and no routing of the block on M1 to M4, which the final layout check of
-R09 confirms. The block's M8 and M9 supply straps cross it, and its signal routing on M5 to M7 may cross it. The
+R10 confirms. The block's M8 and M9 supply straps cross it, and its signal routing on M5 to M7 may cross it. The
 abstract LEF leaves the keep-out open on M1 to M4 and on the threshold-voltage implant layers, so that the monitor
 can be placed and routed there (section 8).
 
@@ -282,23 +285,21 @@ The block has twelve scan chains, shifted in the ``shift`` mode at 100 MHz with 
 10 ns. The chip must hold ``scan_en`` low in functional mode, which the ``func`` constraints assume. ``scan_en`` also
 drives the test enable of every clock gate. The chains are stitched by location after placement, and their order is
 handed off as a scan DEF traced from the final netlist (section 8). The RTL drives ``scan_out`` low, so the chains
-shift in the netlist and not in an RTL simulation. The chains of the routed netlist of R09 are listed below. An
+shift in the netlist and not in an RTL simulation. The chains of the routed netlist of R10 are listed below. An
 inverting chain delivers at ``scan_out`` the complement of the bit shifted in.
 
-.. table:: Scan chains, run R09
+.. table:: Scan chains, run R10
 
    =======  ===============  ================  ============  =======  ==========
    Chain    Input            Output            Clock         Flops    Inverting
    =======  ===============  ================  ============  =======  ==========
-   0 to 4   ``scan_in[n]``   ``scan_out[n]``   ``clk``       1,197    yes
-   5        ``scan_in[5]``   ``scan_out[5]``   ``clk``       1,198    no
-   6 to 9   ``scan_in[n]``   ``scan_out[n]``   ``clk``       1,197    yes
-   10       ``scan_in[10]``  ``scan_out[10]``  ``clk``       1,198    no
+   0 to 9   ``scan_in[n]``   ``scan_out[n]``   ``clk``       1,267    yes
+   10       ``scan_in[10]``  ``scan_out[10]``  ``clk``       1,268    no
    11       ``scan_in[11]``  ``scan_out[11]``  ``ring_clk``  144      no
    =======  ===============  ================  ============  =======  ==========
 
-The chains hold 13,313 of the block's 13,321 flops. No chain crosses clock domains, and the reset synchronizers stay
-off the chains. The scan shift simulation of R09 shifted every chain through in the routed netlist.
+The chains hold 14,082 of the block's 14,090 flops. No chain crosses clock domains, and the reset synchronizers stay
+off the chains. The scan shift simulation of R10 shifted every chain through in the routed netlist.
 
 8 Hand-off views
 ================
@@ -379,11 +380,11 @@ Liberty views with a 10% derate, and is an estimate.
 The setup and hold constraints of the models include the block's derates. Their clock-to-output delays and clock
 insertion delays do not, and take the chip's derates as the delay of any cell does. The arcs are read at the chip's
 slews and loads, while the block's budgets assume a BUFx4_ASAP7_75t_L driver and a 4 fF load. The record Hand-off
-Views Read Back on R09 compares the models with the netlist views and with sign-off at every QM, MAC and ring port,
+Views Read Back on R10 compares the models with the netlist views and with sign-off at every QM, MAC and ring port,
 and section 9.3 lists the gaps that it found.
 
-The models give the insertion delay of the block's trees at each clock pin. In the slow model it lies between 211 and
-318 ps on ``clk`` and between 44 and 51 ps on ``ring_clk``, at the smallest clock slew of the tables. A chip register
+The models give the insertion delay of the block's trees at each clock pin. In the slow model it lies between 209 and
+301 ps on ``clk`` and between 46 and 54 ps on ``ring_clk``, at the smallest clock slew of the tables. A chip register
 on the same clock net as the block's clock pin, with no tree of its own, sees the edge that much earlier than the
 block's registers, and hold into the block's inputs then fails. The chip's tree must deliver the clock to the
 neighbours' port registers at the block's mean register arrival, which the port budgets of section 4 assume.
@@ -395,8 +396,8 @@ neighbours' port registers at the block's mean register arrival, which the port 
 --------------
 
 The open items of section 12 of the wfq_sched Specification and the project items that the sign-off configuration
-lists as pending are given below with their figures. The specified figures stand, and each item stays open until a
-run meets it.
+lists as pending are given below with their figures, together with the insertion wait, which release 1.1 bounds and
+measures. The specified figures stand, and each open item stays open until a run meets it.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -407,44 +408,41 @@ run meets it.
      - Measured or found
    * - Cell count
      - About 75,000 instances
-     - 87,050 synthesized cells at 48 entries, 111,336 placed instances after routing (R09)
+     - 95,004 synthesized cells at 48 entries, 120,313 placed instances after routing (R10), against 87,050 and
+       111,336 in R09
    * - Insertion wait
-     - An insertion lands within 496 grants of taking V, so that every tag compare stays exact
-     - Found by reasoning. No bound on the wait in the insertion queue is derived, and no run measures the longest
-       wait (section 3.4 of the wfq_sched Specification).
+     - An insertion lands within 492 grants of taking V, so that every tag compare stays exact
+     - Bounded by reasoning at 58 grants for an enqueue and 16 for a reinsertion (section 4.4.5 of the wfq_sched
+       Specification). The assertions ``tag_wait`` and ``row_wait`` hold every bench run to 92 decisions in the
+       tag unit and 400 in the row unit. The longest wait in the twelve bench runs on the RTL of release 1.1,
+       commit dcd8b34, is 23 grants, in the resets run (``make insertion-wait``).
    * - Split beside a landing split
-     - A full row splits only between full neighbours, or where both halves pair to 17 or more with them
+     - From 40 sublists on, a full row splits only between full neighbours, or where both halves pair to 17 or more
+       with them
      - Seen once in the deep-flows run on the RTL of commit c25b734. A row was split on a neighbour's count from
-       before that neighbour's own split and a delete had landed, and sublists 3 and 4 were left with 8 flows each.
-       The merge owed for sublists 2 and 3 clears both pairs.
+       before that neighbour's own split and a delete had landed, and two sublists were left with 8 flows each.
+       Below 40 sublists release 1.1 splits first and owes the merge as for a delete. From 40 on the case stands,
+       and the merge owed for the other pair of that sublist clears both pairs.
    * - Store writes per slot
      - Three row writes per slot in the port budget
-     - The row unit writes at most two rows per slot, in C1 and C2. The slot model's write budget is one row wider
-       than the RTL's.
-   * - Enqueue rate
-     - At least 333 enqueues per 1,000 cycles, sustained
-     - 314.1 for case C3 and 319.6 for random weights in the row unit's slot model at 48 entries. The workload run
-       meets 333 with every weight reciprocal at 4,095, and gives 286 with every reciprocal at 64 (a copy of commit
-       1254736).
-   * - Grant rate with deep flows
-     - At least 333 grants per 1,000 cycles, sustained
-     - 256.8 in the slot model at 48 entries, with deep flows and new flows arriving together. Not seen in a run.
-       The deep-flows run meets 333.
-   * - Finish order of the sublists
-     - Each sublist holds flows whose finish tags lie below those of the next sublist
-     - Broken in 16 slots of the model's adversary runs at 48 entries, not seen in a run. A flow can then be granted
-       ahead of an eligible flow with a smaller finish tag.
-   * - Owed merges
-     - The merges owed are cleared, so that the sublist bound holds
-     - No bound on the merges owed is proven. The slot model reaches 10 owed at once at 48 entries.
+     - The row unit writes at most two rows per slot, in C1 and C2, and the workload counts of section 5.2 of the
+       wfq_sched Memory Map confirm this on commit dcd8b34. The slot model's write budget is one row wider than the
+       RTL's.
    * - Most sublists at 48 entries
      - 45 sublists with no merge owed
-     - 46 are reached in the slot model. 47 are excluded by reasoning, not by a formal proof on the RTL, and the
-       sequence to 46 has not been played on the RTL.
+     - 45 are reached in the slot model and no run passes them. 46 are neither reached nor excluded, and 47 are
+       excluded by reasoning, not by a formal proof on the RTL. ``sublist_bound`` holds every bench run to 46.
    * - Global-route overflow
      - No gcell edge over capacity at the end of global routing
-     - 12 gcell edges (R09), 194 in R07. Detailed routing ends with no marker. Section 4 of the record R08
-       Global-route overflow traced to its causes gives the cause.
+     - 92 gcell edges at the end of the global-route stage and 100 at its first route (R10), against 12 and 12 in
+       R09. Nearly all are horizontal, over the summary array and above the inner west store column. Detailed
+       routing ends with no marker.
+
+Release 1.1 closed four items that release 1.0 listed here. In the sign-off bench of R10 the workload run, the
+deep-flows run and the equal-weight phase of the refill run, with every weight reciprocal at 64, each give 333 grants
+and 333 enqueues per 1,000 cycles, so the enqueue rate with small weights and the grant rate with deep flows are
+met. In every bench run ``sublist_order`` holds the finish order of the sublists, and ``owed_merges`` holds the
+merges owed to 8.
 
 9.2 Margins and hand-off limits
 -------------------------------
@@ -460,15 +458,16 @@ The figures that the layout meets with little or no margin, and the limits of th
      - Measured or found
    * - Setup margin at SS
      - Slack at least 0
-     - +6.77 ps (R09), on the path from the input ``qm_hs_length[4]`` at its budget of 360 ps, less than 1% of the
-       900 ps period
+     - +10.56 ps (R10), on the path from ``u_row.image1[360]`` to ``u_row.u_summary.owed_port1_second[8]`` inside
+       the block, about 1.2% of the 900 ps period. At the ports the least setup slack is 30.6 ps in sign-off and
+       27.0 ps in the netlist views, both at ``qm_hs_length`` inputs.
    * - Eligible latency
      - At most 12 cycles without contention
-     - 12 cycles at worst by the stage count of section 4.5 of the wfq_sched Specification and in the latency run
-       (R09), met with no margin
+     - 12 cycles at worst by the stage count of section 4.5 of the wfq_sched Specification and in the latency run of
+       the sign-off bench (R10), met with no margin
    * - IR-drop share
      - A split of the chip's limit between the levels
-     - The block uses 2.88% on VDD and 2.25% on VSS of 3% (R09, section 5.3)
+     - The block uses 2.87% on VDD and 2.19% on VSS of 3% (R10, section 5.3)
    * - Macro views
      - Corner views of the macros
      - Typical views only. Timing and power of every path that touches a macro are estimates.
@@ -477,36 +476,37 @@ The figures that the layout meets with little or no margin, and the limits of th
      - The macros are empty cells, and sign-off DRC and LVS took them as their LEF pins (section 8.2)
    * - DRC coverage
      - The whole die
-     - The DRC deck ran on 72 of the die's 357 windows (R09). Markers of 15 rules that stock blocks also break,
-       79,498 of them, are not judged.
+     - The DRC deck ran on 72 of the die's 357 windows (R10). Markers of 15 rules that stock blocks also break,
+       94,636 of them, are not judged.
    * - LVS
      - Device-level comparison
      - The kit has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, and no device was
-       extracted (R09).
+       extracted (R10).
 
 9.3 Views read back
 -------------------
 
-The hand-off views of R09 were read back as the chip reads them, in the record Hand-off Views Read Back on R09.
+The hand-off views of R10 were read back as the chip reads them, in the record Hand-off Views Read Back on R10.
 Every QM, MAC and ring port has positive slack in the models, the netlist views and sign-off. The gaps are listed
 below.
 
-.. list-table:: Read-back gaps, run R09
+.. list-table:: Read-back gaps, run R10
    :header-rows: 1
    :widths: 30 70
 
    * - Views compared
      - Gap
    * - Timing models and netlist views, outputs
-     - The models read the outputs up to 26.1 ps better for setup and up to 25.9 ps worse for hold. Most of it is
+     - The models read the outputs up to 30.1 ps better for setup and up to 29.4 ps worse for hold. Most of it is
        the load, one flop input at the test top against the 4 fF of the budgets, as the record of R07 measured.
    * - Timing models and netlist views, inputs
-     - Within 11.8 ps, except the MAC inputs for setup at SS, where the model is 22.9 ps worse. This difference was
-       not traced.
+     - Within 11.6 ps at every interface and corner. The MAC inputs, which the model read 22.9 ps worse for setup
+       at SS in R09, now agree within 2.5 ps there. Neither difference was traced.
    * - Netlist views and sign-off
-     - Within 10.2 ps, except the QM outputs, which the netlist views read 35.3 and 25.2 ps lower at SS for setup and
-       hold, and 17.5 and 14.2 ps lower at FF. The difference lies between the two timers, not in the SDC or the
-       extraction, and was not pursued.
+     - Within 17.2 ps, except the QM outputs, which the netlist views read 36.9 and 27.7 ps lower at SS for setup and
+       hold, and 18.3 and 15.7 ps lower at FF. The record of R07 traced this difference to the two timers, not to
+       the SDC or the extraction. The 17.2 ps at the ring inputs and 14.8 ps at the MAC inputs, both for setup at SS,
+       are larger than in R09 and were not traced.
    * - Not read back
      - The ``shift`` models and SDC and the TT corner. No chip was placed or routed with the abstract, no test
        pattern tool read the scan DEF, and the GDS was not merged with macro layouts.
