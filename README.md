@@ -40,7 +40,7 @@ signoff` is recorded in run record R10.
 | Hold at SS and FF | slack at least 0 | +8.4 ps, +3.2 ps | sign-off `slack`, R10 | met |
 | Shift mode at 100 MHz | slack at least 0 | setup +662.7 ps | sign-off `slack`, R10 | met |
 | Clocks, port skew | at mean arrival | skew 40.8 ps, port skew 10.1 ps, slew 36.7 ps | sign-off `clocks`, R10 | met |
-| Hold delay off the C0 and C1 nets | no hold cell there | see run record R10 | `make check-hold-cells`, R10 | see R10 |
+| Hold delay off the C0 and C1 nets | no hold cell there | 0 of 4,259 hold cells | `make check-hold-cells`, R10 | met |
 | Static IR drop | within 3% per rail | 2.87% VDD, 2.19% VSS | sign-off `ir`, R10 | met |
 | DRC, LVS, routing | clean | 0 router markers, 0 DRC violations, LVS pass | sign-off, R10 | met |
 | Global-route overflow | none | 100 gcell edges, almost all of one track (12 in R09) | run record R10 | open |
@@ -48,10 +48,10 @@ signoff` is recorded in run record R10.
 | Crossings | every one listed with its scheme | pass | sign-off `crossings`, R10 | met |
 | Cells | about 75,000 | 95,004 synthesized, 120,313 placed | sign-off `size`, `placement`, R10 | over the estimate |
 | Outline | 1.3:1 at 61% start, frozen die of 33,429.2 um2 | 203.418 x 156.600 um core, die 33,429.2 um2 | sign-off `goals`, `make check-final`, R10 | met |
-| Keep-out, pin sides, macro orientation, chains, layers | specification section 8 | see run record R10 | `make check-final`, R10 | see R10 |
-| SLVT share | at most 28% of instances | see run record R10 | `make check-final`, R10 | see R10 |
-| Scan shift, 12 chains | every chain shifts | see run record R10 | `make check-scan`, R10 | see R10 |
-| No unknown control output after reset | four-state run | see run record R10 | `make check-fourstate`, R10 | see R10 |
+| Keep-out, pin sides, macro orientation, chains, layers | specification section 8 | all pass; 64.4% at the start of placement on the outline frozen at 61%, 72.1% placed | `make check-final`, R10 | met |
+| SLVT share | at most 28% of instances | 27.2% of logic cells | `make check-final`, R10 | met |
+| Scan shift, 12 chains | every chain shifts | 11 x 1,267-1,268 flops and 144 on `ring_clk` pass | `make check-scan`, R10 | met |
+| No unknown control output after reset | four-state run | pass | `make check-fourstate`, R10 | met |
 | Memory map | same bits and latencies as the withdrawn plan, confirmed by the workload | 20 macros within the schedule | `make memory-map-confirm`, commit dcd8b34 | met |
 
 ## Release 1.1
