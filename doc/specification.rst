@@ -1700,3 +1700,10 @@ rule can be broken. The specified figures stand, and each item stays open until 
        passes them. 46 are neither reached nor excluded: the scaled search exceeds its bound by one in one of seven
        configurations. 47 are excluded by the argument of section 11.3, which is not a formal proof on the RTL.
        ``sublist_bound`` holds every run of the testbench to 46.
+   * - Mutants, section 11.1
+     - At least 70% of 20 control mutants caught
+     - 65% (13 of 20) in the sign-off of run R10. The survivors sit in the order check against the operation still
+       landing (the compare bit of row B and the banded compares of the landing tags with the reinsertion operand),
+       in the banded compares of the target search near a band boundary, in a delete that meets a second-image
+       landing on the same entry, and in entry 47, which section 11.3 shows is never written. No run builds the
+       order check for a second insertion into another row (section 11.1).
