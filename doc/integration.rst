@@ -23,11 +23,11 @@ corner of the die.
    Keep-out     North-east corner, section 6
    ===========  ==================================
 
-Figures taken from a layout name their run. The figures of run R10 come from the layout of release 1.1, commit
-dcd8b34, built with its hand-off views from a clean checkout. The sign-off command ran in full on that build and
-passed 26 checks. It failed the mutant check, because the testbench caught 13 of the 20 control mutants (65%) where
-at least 70% is required, so the verdict of R10 is FAIL and the layout is not signed off. Run R09, the layout of
-release 1.0 (commit 93e83ae), is named where the notes compare with it.
+Figures taken from a layout name their run. The figures of run R10 come from the layout of release 1.1, RTL commit
+dcd8b34, built with its hand-off views from a clean checkout. A clean ``make signoff`` of commit 9c9cf2f, which
+rebuilds the same netlist and layout, gave SIGNOFF OPEN: 28 checks passed, and the mutant check stays open because
+the testbench catches 13 of the 20 control mutants (65%) where at least 70% is required. The layout is therefore not
+signed off. Run R09, the layout of release 1.0 (commit 93e83ae), is named where the notes compare with it.
 
 2 Pins
 ======

@@ -58,7 +58,26 @@ read past the end as not set, and the trial's sign-off figures are those of the 
 ===============
 
 The release build laid out commit dcd8b34 from a clean checkout with ``make final views NUM_CORES=8`` and recorded
-``runs/signoff.csv`` with ``signoff run signoff/wfq_sched.toml --record``.
+``runs/signoff.csv`` with ``signoff run signoff/wfq_sched.toml --record``. A clean ``make signoff NUM_CORES=8`` of
+commit 9c9cf2f, whose later commits change only check code, the text of four port declarations and documents, then
+gave the same synthesized netlist, byte for byte, and the same layout. Its verdict and the project's own checks:
+
+::
+
+    SIGNOFF OPEN wfq_sched (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt,
+      levels, faults
+    PASS Vt mix                 32678 SLVT of 120313 logic cells, 27.2% (limit 28%)
+    PASS floorplan check
+    PASS hold cells on guarded pins: 0 of 4259 hold cells
+    check_scan: 12 chains, all pass
+    FOURSTATE PASS
+    PASS eligible latency: 12 cycles, the limit is 12
+    insertion wait: at most 23 grants in 12 runs, limit 492
+    PASS memory map: 20 macros within the schedule, every scheduled use seen
+    check-feed-points: the feed points lie on the final layout's straps
+
+Each own check's broken-input run was refused, as it must be. ``signoff run --release`` was not run on this build:
+its bars admit no open item, and the mutant check is open.
 
 The table gives the sign-off figures of R10 against those of R09.
 

@@ -22,8 +22,11 @@ flow-context macros. The netlist is flat and keeps unit names only on flops, so
 every other cell is shown in the unit of its neighbours over nets of few pins.
 
 The table gives the targets against the figures of run R10, the release build
-of commit dcd8b34, unless the source says otherwise. Run R10's clean `make
-signoff` is recorded in run record R10.
+of commit dcd8b34, unless the source says otherwise. A clean `make signoff` of
+commit 9c9cf2f rebuilt the same netlist and layout and gave **SIGNOFF OPEN**:
+28 checks passed (lock and record included) and the mutant check stays open,
+so release 1.1 is not signed off. Every one of the project's own checks passed
+with its broken-input run (run record R10).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
