@@ -95,7 +95,8 @@ What stays open in 1.1, with its figure:
 - Cell count: 95,004 synthesized against about 75,000.
 
 Each stands in specification section 12 (Open items) or in `signoff/pending`.
-Sign-off's figures rest on the typical-only views of the two macros and are
+`signoff run --release` was not run on the 1.1 build, because its bars admit
+no open item. Sign-off's figures rest on the typical-only views of the two macros and are
 estimates for every path and every milliwatt that touches them, and the kit
 has no layout of the macros, so the chip merge takes them from the memory
 release. The tools are named in `tools/README.rst`.
