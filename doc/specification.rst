@@ -1433,6 +1433,14 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        are planned into that sublist in the slot whose decision takes its first flow, and a new flow that finishes
        between y and the reinsertion, ahead of the new head, is planned in the next slot and must be granted after
        y. Its steps are placed from the transfer edges and, with ``BENCH_ROW_PROBE``, read in the row unit as above.
+       Order check against a second insertion into another row: a leading flow is planned into the first sublist
+       and a reinsertion that starts ahead of V into the second, and a new flow at V whose search ends in the
+       second sublist is planned in the next slot, so it must not wait and must be granted by the decision of the
+       first slot after its landing. Its steps are placed and read in the same way. Finish order behind a second
+       insertion into another row: a reinsertion y goes into the second sublist in the slot whose decision takes
+       that sublist's first flow, and a second reinsertion that starts at V with y and finishes between y and the
+       sublist's new head is searched in the next slot, while the flows of the first sublist are not yet eligible,
+       so it must wait for y, and y must be granted first.
    * - ``few_flows``
      - One to six backlogged flows and shares below the port rate. The grant interval of each flow against the loop,
        full rate from six flows, and an in-flight flow whose next start V must not pass.
@@ -1461,7 +1469,13 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        of the grant of the only stored flow, with V read back after the grant and the enqueue granted ahead of a
        flow at V and of a flow whose last finish tag is written through CTX_HIGH 130,905 units ahead of V. An
        enqueue from such a last finish tag, inserted with a reinsertion into a row whose deletes left a flow
-       behind V at place 13, more than 2^18 before the enqueue, tried at six offsets.
+       behind V at place 13, more than 2^18 before the enqueue, tried at six offsets. With V steered below a
+       multiple of 2^16 by flows granted alone, 23 sublists whose heads all fall in the band just below V's, and
+       an enqueue from such a last finish tag, more than 2^18 after every head, that must go into the last sublist.
+       A reinsertion three or more bands ahead of V and past the next multiple of 2^18 after every head of 40
+       sublists of flows that are not eligible, which must go into the last sublist and, once V has passed its
+       start, still wait for the flows of that sublist that finish before it. Built with ``BENCH_ROW_PROBE``, the
+       testbench also reads both searches in the row unit.
    * - ``credits``
      - Credit counting, zero credits, saturation and overflow, grant backpressure with ``qm_gnt_ready`` low, and
        credits after reset.
@@ -1477,13 +1491,13 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
    * - ``random``
      - Random traffic, weights and ring accesses against the model.
 
-The runs leave two paths of the row unit's policy without a case that fails when the path is broken. Copies of the
-RTL run by the testbench's author showed them. No run makes the order check fire for a second insertion of the
-landing operation that goes into another row, so a copy without that check passes all twelve runs, while
-``sublist_order`` would catch the break it allows. A copy that never takes the second reinsertion register passes
-too, because two reinsertions taken in one slot or in two give the same grants at the ports. Only the build with
-``BENCH_ROW_PROBE`` sees the pairing. With the queue empty its data registers are not reset, so the order check's
-result is unknown in the four-state simulator, and the plan masks it with the queue head's valid bit.
+A copy of the RTL without the order check against the row of a second insertion into another row fails the fill
+run, at ``sublist_order`` and, with assertions off, at the first grant of the finish-order case behind such an
+insertion. The runs leave one path of the row unit's policy without a case that fails when the path is broken. A
+copy of the RTL that never takes the second reinsertion register passes all twelve runs, because two reinsertions
+taken in one slot or in two give the same grants at the ports. Only the build with ``BENCH_ROW_PROBE`` sees the
+pairing. With the queue empty its data registers are not reset, so the order check's result is unknown in the
+four-state simulator, and the plan masks it with the queue head's valid bit.
 
 11.2 Other checks
 -----------------
@@ -1700,10 +1714,3 @@ rule can be broken. The specified figures stand, and each item stays open until 
        passes them. 46 are neither reached nor excluded: the scaled search exceeds its bound by one in one of seven
        configurations. 47 are excluded by the argument of section 11.3, which is not a formal proof on the RTL.
        ``sublist_bound`` holds every run of the testbench to 46.
-   * - Mutants, section 11.1
-     - At least 70% of 20 control mutants caught
-     - 65% (13 of 20) in the sign-off of run R10. The survivors sit in the order check against the operation still
-       landing (the compare bit of row B and the banded compares of the landing tags with the reinsertion operand),
-       in the banded compares of the target search near a band boundary, in a delete that meets a second-image
-       landing on the same entry, and in entry 47, which section 11.3 shows is never written. No run builds the
-       order check for a second insertion into another row (section 11.1).

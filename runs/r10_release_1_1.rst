@@ -166,3 +166,23 @@ to the RTL (sign-off ``equiv``).
 Sign-off's mutants check catches 65% of the 20 control mutants, against at least 70%. Five of the seven survivors
 sit in the new order check and in the banded compares of the target search with tags near a band boundary, and the
 testbench lacks a case for the order check of a second insertion into another row (specification section 11.1).
+
+6 Mutants after the release build
+=================================
+
+Four directed cases were added to the fill and tag_wrap runs for the surviving control mutants (specification
+section 11.1). On the RTL of the release, ``signoff run signoff/wfq_sched.toml --only
+lock,design,bench,coverage,mutants`` in a fresh clone with them gave:
+
+::
+
+    PASS  bench        16 of 16 items passed, 60 s
+    PASS  coverage     3 of 3 items passed, 80 s
+    PASS  mutants      2 of 2 items passed, 324 s
+    control_mutants_percent 80.0, mutants_percent 86.7
+
+Mutants 90, 95 and 109 are now caught. 98, 104, 106 and 108 survive: the first two need tags three bands ahead of
+V or a reinsertion behind a 2^16 boundary with the landing insertion 2^18 after it, and the last two a delete that
+meets a second-image landing and a write of entry 47, which section 11.3 of the specification argues cannot occur.
+The layout, the netlist and every other check are those of the clean ``make signoff`` above. The gate-level bench
+runs were not repeated with the new cases, and no whole ``make signoff`` was run with them.

@@ -1384,6 +1384,8 @@ module wfq_tb;
     fill_to_bound();
     finish_order_across_sublists();
     finish_order_second_insertion();
+    other_row_no_wait();
+    finish_order_other_row();
   endtask
 
   // ===========================================================================
@@ -1720,13 +1722,17 @@ module wfq_tb;
   // P from the leading flows, then A from flows at V, member i finishing at
   // base plus its offset. The anchor stays at V with the latest finish, which
   // keeps the threshold at V. The seventeenth flow splits the row into 8 and
-  // 9, which leaves the leading flows alone in P.
-  task automatic order_sublists(input int offsets [ORDER_MEMBERS], input int head_depth,
+  // 9, which leaves the leading flows alone in P. With a ninth lead, that
+  // flow heads A, and one more leading flow is granted with the others and
+  // left idle, with its last finish tag at the leading start.
+  task automatic order_sublists(input int offsets [ORDER_MEMBERS], input int head_depth, input bit ninth_lead,
                                 output int members [ORDER_MEMBERS], output logic [18:0] lead_start,
-                                output logic [18:0] base, output int settled);
+                                output logic [18:0] base, output int settled, output int spare);
     int reference;
     int anchor;
-    int leads [ORDER_LEADS];
+    int leads [ORDER_LEADS + 2];
+    int placed_leads;
+    int lead_count;
     int first;
 
     burn_credits(1000, 1023);
@@ -1752,30 +1758,33 @@ module wfq_tb;
     wait_cycles(20);
 
     // Leading flows granted once from V, with the anchor holding V back
+    placed_leads = ORDER_LEADS + int'(ninth_lead);
+    lead_count   = placed_leads + int'(ninth_lead);
     anchor = take_flow_at_v();
     enqueue(anchor, 16383);
-    for (int i = 0; i < ORDER_LEADS; i++) begin
+    for (int i = 0; i < lead_count; i++) begin
       leads[i] = take_flow_at_v();
       enqueue(leads[i], LEAD_LENGTH);
     end
     wait_enqueues(400);
     wait_cycles(60);
     first = int'(gnt_transfers);
-    credit_pending += ORDER_LEADS;
-    while (gnt_transfers < first + ORDER_LEADS && cycle < cycle_limit)
+    credit_pending += lead_count;
+    while (gnt_transfers < first + lead_count && cycle < cycle_limit)
       wait_cycles(1);
     wait_head_status();
     wait_cycles(30);
     lead_start = model.enqueue_start(leads[0]);
     if (!model.stored[anchor] || model.distance(lead_start) <= 0)
       fail("leading flows of the finish order case do not lead V");
+    spare = ninth_lead ? leads[lead_count - 1] : -1;
 
     // P and A
-    for (int i = 0; i < ORDER_LEADS; i++)
+    for (int i = 0; i < placed_leads; i++)
       enqueue_at(leads[i], lead_start + 19'(ORDER_GAP + ORDER_SPACING * i));
     wait_enqueues(400);
     wait_cycles(60);
-    base = lead_start + 19'(2 * ORDER_GAP + ORDER_SPACING * ORDER_LEADS);
+    base = lead_start + 19'(2 * ORDER_GAP + ORDER_SPACING * placed_leads);
     for (int i = 0; i < ORDER_MEMBERS; i++) begin
       members[i] = take_flow_at_v();
       enqueue_at(members[i], base + 19'(offsets[i]), (i == 0) ? head_depth : 1);
@@ -1793,6 +1802,7 @@ module wfq_tb;
     int          x;
     int          y;
     int          settled;
+    int          spare;
     int          grants_before [FLOWS];
     bit          built;
     logic [18:0] lead_start;
@@ -1801,7 +1811,7 @@ module wfq_tb;
 
     for (int i = 0; i < ORDER_MEMBERS; i++)
       offsets[i] = (i == 0) ? 0 : ORDER_SPACING * (2 * i + 1);
-    order_sublists(offsets, 1, members, lead_start, base, settled);
+    order_sublists(offsets, 1, 1'b0, members, lead_start, base, settled, spare);
     for (int f = 0; f < FLOWS; f++)
       grants_before[f] = granted[f];
 
@@ -1944,6 +1954,7 @@ module wfq_tb;
     int          y;
     int          k;
     int          settled;
+    int          spare;
     int          grants_before [FLOWS];
     bit          g_fresh;
     bit          built;
@@ -1956,7 +1967,7 @@ module wfq_tb;
 
     for (int i = 0; i < ORDER_MEMBERS; i++)
       offsets[i] = (i == 0) ? 0 : (i == 1) ? SECOND_HEAD : SECOND_NEXT + SECOND_STEP * (i - 2);
-    order_sublists(offsets, 2, members, lead_start, base, settled);
+    order_sublists(offsets, 2, 1'b0, members, lead_start, base, settled, spare);
     for (int f = 0; f < FLOWS; f++)
       grants_before[f] = granted[f];
     g           = members[0];
@@ -2039,6 +2050,395 @@ module wfq_tb;
     check_status_count();
     if (model.vtime_known)
       check_vtime("after the second insertion case");
+  endtask
+
+  // ===========================================================================
+  // Fill, continued: second insertion into another row, no wait
+  // ===========================================================================
+  // P holds eight leading flows and B, the second sublist, is headed by a
+  // ninth, h, ahead of members at V. The decision of slot s - 3 grants the
+  // first member, g, whose head status comes back in C2 of slot s - 2, so its
+  // reinsertion y, which starts ahead of V, goes into B as the secondary
+  // insertion of slot s - 1. Its primary x, a leading flow back with its last
+  // finish tag, goes into P. New flow k, between y and the second member, is
+  // planned into B in slot s while x and y land. B's head h is at or before
+  // k, so k must not wait, and the decision of slot s + 2 must grant it.
+  localparam int OTHER_Y    = 50;
+  localparam int OTHER_K    = 150;
+  localparam int OTHER_NEXT = 300;
+
+`ifdef BENCH_ROW_PROBE
+  // Plans of x and y in slot s - 1 and of k in slot s, seen inside the row unit
+  task automatic other_row_probe(longint k_edge, int x, int y, int k);
+    bit seen_x;
+    bit seen_y;
+    bit seen_k;
+    int plan_x_index;
+    int plan_y_index;
+    int plan_k_index;
+    int plan_k_flow;
+
+    // C0 of slot s - 1
+    while (cycle < k_edge + 1)
+      wait_cycles(1);
+    plan_x_index = int'(dut.u_row.search_index);
+    seen_x = dut.u_row.phase_c0 && !dut.u_row.primary_from_hs && (int'(dut.u_row.primary.flow) == x) &&
+             dut.u_row.plan_ok && (plan_x_index == 0);
+
+    // C1 of slot s - 1
+    wait_cycles(1);
+    plan_y_index = int'(dut.u_row.search_index);
+    seen_y = dut.u_row.phase_c1 && (int'(dut.u_row.front_x.flow) == x) && dut.u_row.secondary_from_hs &&
+             (int'(dut.u_row.secondary.flow) == y) && dut.u_row.secondary_ok && !dut.u_row.secondary_same &&
+             (plan_y_index == 1);
+
+    // C0 of slot s
+    while (cycle < k_edge + 4)
+      wait_cycles(1);
+    plan_k_index = int'(dut.u_row.search_index);
+    plan_k_flow  = dut.u_row.primary.valid ? int'(dut.u_row.primary.flow) : -1;
+    seen_k = dut.u_row.phase_c0 && (dut.u_row.back_kind == ROW_KIND_INSERT) && (int'(dut.u_row.back_x.flow) == x) &&
+             dut.u_row.back_y.valid && (int'(dut.u_row.back_y.flow) == y) && !dut.u_row.back_y_same &&
+             (int'(dut.u_row.back_index_b) == 1) && !dut.u_row.primary_from_hs && (plan_k_flow == k) &&
+             (plan_k_index == 1) && dut.u_row.queue_le_b && !dut.u_row.order_hazard && dut.u_row.plan_ok;
+
+    note($sformatf("row probe: slot s - 1 plans flow %0d into entry %0d and reinsertion %0d into entry %0d; slot s plans flow %0d into entry %0d while they land, order check %0s",
+                   x, plan_x_index, y, plan_y_index, plan_k_flow, plan_k_index,
+                   (dut.u_row.order_hazard === 1'b0) ? "clear" : "set"));
+    if (!(seen_x && seen_y && seen_k))
+      fail($sformatf("row probe: interleaving with a second insertion into another row did not occur (slot s - 1 primary %0d, secondary %0d, slot s %0d)",
+                     seen_x, seen_y, seen_k));
+  endtask
+`endif
+
+  task automatic other_row_no_wait();
+    int          offsets [ORDER_MEMBERS];
+    int          members [ORDER_MEMBERS];
+    int          g;
+    int          x;
+    int          k;
+    int          settled;
+    int          grants_before [FLOWS];
+    bit          g_fresh;
+    bit          built;
+    logic [18:0] lead_start;
+    logic [18:0] base;
+    longint      credit_edge;
+    longint      k_edge;
+    longint      g_edge;
+
+    for (int i = 0; i < ORDER_MEMBERS; i++)
+      offsets[i] = (i == 0) ? 0 : OTHER_NEXT + ORDER_SPACING * (i - 1);
+    order_sublists(offsets, 2, 1'b1, members, lead_start, base, settled, x);
+    for (int f = 0; f < FLOWS; f++)
+      grants_before[f] = granted[f];
+    g = members[0];
+    flow_length[g] = length_from(g, model.finish_tag[g], base + 19'(OTHER_Y));
+    k = take_flow_at_v();
+
+    // The credit for g reaches the decision enable in C0 of slot s - 3. x
+    // transfers in C1 of slot s - 3 and k in C1 of slot s - 2, which ends at
+    // k_edge. The second credit reaches the decision enable in C0 of slot
+    // s + 2, the first slot after k lands.
+    credit_edge = edge_ending(1);
+    k_edge      = credit_edge + 9;
+    enqueue(x, length_for(x, lead_start + 19'(ORDER_GAP + ORDER_SPACING * 3 + ORDER_SPACING / 2)), 1'b1, 1,
+            k_edge - 3);
+    enqueue(k, length_for(k, base + 19'(OTHER_K)), 1'b1, 1, k_edge);
+    while (cycle < credit_edge)
+      wait_cycles(1);
+    credit_pending += 1;
+    while (granted[g] == grants_before[g] && cycle < credit_edge + 40)
+      wait_cycles(1);
+    g_edge  = gnt_first_edge;
+    g_fresh = gnt_fresh;
+`ifdef BENCH_ROW_PROBE
+    other_row_probe(k_edge, x, g, k);
+`endif
+    while (cycle < k_edge + 6)
+      wait_cycles(1);
+    credit_pending += 1;
+    while (granted[k] == grants_before[k] && cycle < k_edge + 60)
+      wait_cycles(1);
+
+    // Steps at the ports: the grants of g and k, the head status of g and
+    // the transfers of x and k
+    built = g_fresh && (g_edge == k_edge - 1) && (port_edge[g] == k_edge + 1) && (port_edge[x] == k_edge - 3) &&
+            (port_edge[k] == k_edge) && gnt_fresh && (gnt_first_edge == k_edge + 14) &&
+            (granted[k] == grants_before[k] + 1) && (gnt_transfers == settled + 2);
+    note($sformatf("other row: g %0d first granted at edge %0d in C%0d, its head status at edge %0d in C%0d, x %0d transferred at edge %0d in C%0d, k %0d at edge %0d in C%0d and first granted at edge %0d in C%0d, %s",
+                   g, g_edge, slot_cycle(g_edge), port_edge[g], slot_cycle(port_edge[g]), x, port_edge[x],
+                   slot_cycle(port_edge[x]), k, port_edge[k], slot_cycle(port_edge[k]), gnt_first_edge,
+                   slot_cycle(gnt_first_edge),
+                   built ? "so k was planned into B as y landed there and decided in the first slot after its landing"
+                         : "not as planned"));
+    if (!built)
+      fail($sformatf("order check against another row not built: g granted at edge %0d, its status at %0d, x at %0d, k at %0d, k granted at %0d, planned %0d, %0d, %0d, %0d and %0d",
+                     g_edge, port_edge[g], port_edge[x], port_edge[k], gnt_first_edge, k_edge - 1, k_edge + 1,
+                     k_edge - 3, k_edge, k_edge + 14));
+    wait_enqueues(100);
+    wait_head_status();
+    wait_cycles(40);
+
+    // y and x start ahead of V, k is eligible and finishes after y
+    note($sformatf("other row: y finishes at %0d (start %0d), k at %0d, x at %0d (start %0d), the second member at %0d, V %0d",
+                   model.finish_tag[g], model.start_tag[g], model.finish_tag[k], model.finish_tag[x], model.start_tag[x],
+                   model.finish_tag[members[1]], model.vtag()));
+    if (!(model.stored[g] && model.stored[x] && wfq_model::tag_lt(model.vtag(), model.start_tag[g]) &&
+          wfq_model::tag_lt(model.vtag(), model.start_tag[x]) &&
+          wfq_model::tag_lt(model.finish_tag[g], model.finish_tag[k]) &&
+          wfq_model::tag_lt(model.finish_tag[k], model.finish_tag[members[1]])))
+      fail("stimulus of the other-row case does not order y, k and the second member");
+
+    // Drain in finish order
+    credit_pending += model.flow_count;
+    wait_drained(4000);
+    wait_cycles(30);
+    check_all_granted();
+    check_status_count();
+    if (model.vtime_known)
+      check_vtime("after the other-row case");
+  endtask
+
+  // ===========================================================================
+  // Fill, continued: finish order behind a second insertion into another row
+  // ===========================================================================
+  // Close to V: P holds six leading flows whose last finish tags lie 24 units
+  // ahead of V, behind flows g and k of share 1, and B, the second sublist,
+  // holds flows at V headed by h and h2. The decisions of slots s - 4 and
+  // s - 3 grant g and k, whose statuses come back in C2 of slot s - 2 and C1
+  // of slot s - 1 with new head lengths, so that both reinsertions start at V
+  // after both grants. Reinsertion y of g goes into B as the secondary
+  // insertion of slot s - 1, whose primary x, a leading flow, goes into P, and
+  // whose decision grants h. The reinsertion of k, which finishes between y
+  // and h2, reaches the row unit behind y and is searched in C1 of slot s
+  // while x and y land, with B headed by h2. Its search then ends in P, ahead
+  // of y, so it must wait for y to land, and y must be granted first.
+  localparam int HELD_LEADS   = 6;
+  localparam int HELD_LEAD    = 3;
+  localparam int HELD_G       = 1024;
+  localparam int HELD_K       = 1280;
+  localparam int HELD_H       = 96;
+  localparam int HELD_H2      = 200;
+  localparam int HELD_MEMBERS = 10;
+  localparam int HELD_Y_STEP  = 100;
+  localparam int HELD_K_STEP  = 110;
+
+`ifdef BENCH_ROW_PROBE
+  // Plans of x and y and the decision of slot s - 1, then the search for k's
+  // reinsertion in C1 of slot s, seen inside the row unit
+  task automatic held_probe(longint k_edge, int x, int g, int k, int h, int h2);
+    bit seen_x;
+    bit seen_y;
+    bit seen_k;
+    int plan_x_index;
+    int decision_index;
+    int plan_y_index;
+    int plan_k_index;
+
+    // C0 of slot s - 1
+    while (cycle < k_edge - 2)
+      wait_cycles(1);
+    plan_x_index   = int'(dut.u_row.search_index);
+    decision_index = -1;
+    for (int e = 0; e < SUMMARY_ENTRIES; e++)
+      if (dut.u_row.u_summary.decision_onehot[e])
+        decision_index = e;
+    seen_x = dut.u_row.phase_c0 && !dut.u_row.primary_from_hs && (int'(dut.u_row.primary.flow) == x) &&
+             dut.u_row.plan_ok && (plan_x_index == 0) && dut.u_row.decision_take && (decision_index == 1);
+
+    // C1 of slot s - 1
+    wait_cycles(1);
+    plan_y_index = int'(dut.u_row.search_index);
+    seen_y = dut.u_row.phase_c1 && (int'(dut.u_row.front_x.flow) == x) && dut.u_row.secondary_from_hs &&
+             (int'(dut.u_row.secondary.flow) == g) && dut.u_row.secondary_ok && !dut.u_row.secondary_same &&
+             (plan_y_index == 1);
+
+    // C1 of slot s
+    while (cycle < k_edge + 2)
+      wait_cycles(1);
+    plan_k_index = int'(dut.u_row.search_index);
+    seen_k = dut.u_row.phase_c1 && (dut.u_row.back_kind == ROW_KIND_INSERT) && (int'(dut.u_row.back_x.flow) == x) &&
+             dut.u_row.back_y.valid && (int'(dut.u_row.back_y.flow) == g) && !dut.u_row.back_y_same &&
+             (int'(dut.u_row.back_index_b) == 1) && dut.u_row.secondary_from_hs &&
+             (int'(dut.u_row.secondary.flow) == k) && (plan_k_index == 0) &&
+             (dut.u_row.u_summary.entry_head[1] == model.finish_tag[h2]) && !dut.u_row.hs_le_b &&
+             dut.u_row.order_hazard && !dut.u_row.secondary_ok;
+
+    note($sformatf("row probe: slot s - 1 plans flow %0d into entry %0d, decides in entry %0d and plans reinsertion %0d into entry %0d; C1 of slot s finds reinsertion %0d in entry %0d while B is headed by %0d, order check %0s",
+                   x, plan_x_index, decision_index, g, plan_y_index, k, plan_k_index,
+                   dut.u_row.u_summary.entry_head[1], (dut.u_row.order_hazard === 1'b1) ? "set" : "clear"));
+    if (!(seen_x && seen_y && seen_k))
+      fail($sformatf("row probe: order check against another row did not fire as planned (slot s - 1 primary %0d, secondary %0d, slot s %0d)",
+                     seen_x, seen_y, seen_k));
+  endtask
+`endif
+
+  task automatic finish_order_other_row();
+    int          reference;
+    int          anchor;
+    int          x;
+    int          g;
+    int          k;
+    int          h;
+    int          h2;
+    int          leads [HELD_LEADS];
+    int          members [HELD_MEMBERS];
+    int          first;
+    int          settled;
+    int          grants_before [FLOWS];
+    bit          g_fresh;
+    bit          built;
+    logic [18:0] start;
+    logic [18:0] lead_start;
+    longint      credit_edge;
+    longint      k_edge;
+    longint      g_edge;
+    longint      k_grant_edge;
+    longint      h_edge;
+
+    burn_credits(1000, 1023);
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    for (int f = 0; f < FLOWS; f++) begin
+      bound_taken[f] = 1'b0;
+      flow_length[f] = 0;
+    end
+
+    // Slot phase from a grant that finds the grant queue empty
+    reference = take_flow_at_v();
+    enqueue(reference, 64);
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(1);
+    if (!gnt_fresh)
+      fail("reference grant of the held reinsertion case found the grant queue busy");
+    slot_reference = gnt_first_edge;
+    wait_drained(200);
+    wait_cycles(20);
+
+    // Leading flows and x granted once from V, with the anchor holding V back
+    anchor = take_reset_weight_at_v();
+    enqueue(anchor, 16383);
+    foreach (leads[i]) begin
+      leads[i] = take_reset_weight_at_v();
+      enqueue(leads[i], HELD_LEAD);
+    end
+    x = take_reset_weight_at_v();
+    enqueue(x, HELD_LEAD);
+    wait_enqueues(400);
+    wait_cycles(60);
+    first = int'(gnt_transfers);
+    credit_pending += HELD_LEADS + 1;
+    while (gnt_transfers < first + HELD_LEADS + 1 && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+    lead_start = model.enqueue_start(leads[0]);
+    start      = model.vtag();
+
+    // P behind g and k, then B. The seventeenth flow splits the row into 8 and 9.
+    g = take_flow_at_v();
+    k = take_flow_at_v();
+    set_weight(g, 4);
+    set_weight(k, 4);
+    enqueue(g, HELD_G, 1'b1, 2);
+    enqueue(k, HELD_K, 1'b1, 2);
+    foreach (leads[i])
+      enqueue_at(leads[i], lead_start + 19'(8 * (i + 1)));
+    h  = take_reset_weight_at_v();
+    h2 = take_reset_weight_at_v();
+    enqueue_at(h, start + 19'(HELD_H));
+    enqueue_at(h2, start + 19'(HELD_H2));
+    foreach (members[i]) begin
+      members[i] = take_reset_weight_at_v();
+      enqueue_at(members[i], start + 19'(HELD_H2 + 8 * (i + 1)));
+    end
+    wait_enqueues(400);
+    wait_cycles(60);
+    check_status_count();
+    settled = int'(gnt_transfers);
+    for (int f = 0; f < FLOWS; f++)
+      grants_before[f] = granted[f];
+    flow_length[g] = 128 * HELD_Y_STEP;
+    flow_length[k] = 128 * HELD_K_STEP;
+
+    // Two credits reach the decision enable in C0 of slots s - 4 and s - 3,
+    // and the third in C0 of slot s - 1. x transfers in C1 of slot s - 3. The
+    // status of k transfers in C1 of slot s - 1, which ends at k_edge.
+    credit_edge = edge_ending(1);
+    k_edge      = credit_edge + 15;
+    enqueue(x, length_for(x, lead_start + 19'(24)), 1'b1, 1, k_edge - 6);
+    hs_delay_min = 5;
+    hs_delay_max = 5;
+    while (cycle < credit_edge)
+      wait_cycles(1);
+    credit_pending += 2;
+    while (granted[g] == grants_before[g] && cycle < credit_edge + 40)
+      wait_cycles(1);
+    g_edge       = gnt_first_edge;
+    g_fresh      = gnt_fresh;
+    hs_delay_min = 4;
+    hs_delay_max = 4;
+    while (cycle < k_edge - 6)
+      wait_cycles(1);
+    credit_pending += 1;
+    while (granted[k] == grants_before[k] && cycle < credit_edge + 40)
+      wait_cycles(1);
+    k_grant_edge = gnt_first_edge;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+`ifdef BENCH_ROW_PROBE
+    held_probe(k_edge, x, g, k, h, h2);
+`endif
+    while (granted[h] == grants_before[h] && cycle < k_edge + 40)
+      wait_cycles(1);
+    h_edge = gnt_first_edge;
+
+    // Steps at the ports: the grants of g, k and h, the statuses of g and k
+    // and the transfer of x
+    built = g_fresh && (g_edge == k_edge - 7) && (k_grant_edge == k_edge - 4) && (h_edge == k_edge + 2) &&
+            (port_edge[g] == k_edge - 2) && (port_edge[k] == k_edge) && (port_edge[x] == k_edge - 6) &&
+            (gnt_transfers == settled + 3);
+    note($sformatf("held reinsertion: g %0d first granted at edge %0d in C%0d and k %0d at edge %0d in C%0d, their statuses at edges %0d in C%0d and %0d in C%0d, x %0d transferred at edge %0d in C%0d, h %0d first granted at edge %0d in C%0d, %s",
+                   g, g_edge, slot_cycle(g_edge), k, k_grant_edge, slot_cycle(k_grant_edge), port_edge[g],
+                   slot_cycle(port_edge[g]), port_edge[k], slot_cycle(port_edge[k]), x, port_edge[x],
+                   slot_cycle(port_edge[x]), h, h_edge, slot_cycle(h_edge),
+                   built ? "so y went into B as h left it, and k's reinsertion was planned while y landed"
+                         : "not as planned"));
+    if (!built)
+      fail($sformatf("finish order behind a second insertion into another row not built: g granted at edge %0d, k at %0d, h at %0d, statuses at %0d and %0d, x at %0d, planned %0d, %0d, %0d, %0d, %0d and %0d",
+                     g_edge, k_grant_edge, h_edge, port_edge[g], port_edge[k], port_edge[x], k_edge - 7, k_edge - 4,
+                     k_edge + 2, k_edge - 2, k_edge, k_edge - 6));
+    wait_enqueues(100);
+    wait_head_status();
+    wait_cycles(40);
+
+    // Both reinsertions start at V and are eligible, P is not, y finishes first
+    note($sformatf("held reinsertion: y finishes at %0d and k at %0d, both from %0d, h2 at %0d, P starts at %0d, V %0d",
+                   model.finish_tag[g], model.finish_tag[k], model.start_tag[g], model.finish_tag[h2], lead_start,
+                   model.vtag()));
+    if (!(model.stored[g] && model.stored[k] && model.start_tag[g] == model.start_tag[k] &&
+          wfq_model::tag_le(model.start_tag[g], model.vtag()) && wfq_model::tag_lt(model.vtag(), lead_start) &&
+          wfq_model::tag_lt(model.finish_tag[h], model.finish_tag[g]) &&
+          wfq_model::tag_lt(model.finish_tag[g], model.finish_tag[k]) &&
+          wfq_model::tag_lt(model.finish_tag[k], model.finish_tag[h2])))
+      fail("stimulus of the held reinsertion case does not order h, y, k and h2");
+    paced_grants(1);
+    if (granted[g] != grants_before[g] + 2)
+      fail($sformatf("finish order behind a second insertion into another row: flow %0d granted %0s flow %0d with the least finish tag",
+                     k, (granted[k] == grants_before[k] + 2) ? "before" : "and not", g));
+
+    // Drain in finish order
+    credit_pending += model.flow_count;
+    wait_drained(4000);
+    wait_cycles(30);
+    check_all_granted();
+    check_status_count();
+    if (model.vtime_known)
+      check_vtime("after the held reinsertion case");
   endtask
 
   // ===========================================================================
@@ -3040,6 +3440,418 @@ module wfq_tb;
     check_all_granted();
   endtask
 
+  // Heads behind a 2^16 boundary: six flows of share 1 and 23 groups of nine
+  // flows start together at V, which lies 390 units below a multiple of
+  // 2^16. The groups arrive in descending finish order, each 8 units apart,
+  // so that every insertion goes to the front of the first row and each full
+  // row splits into 8 and 9. This leaves 23 sublists of nine flows, with the
+  // six flows of share 1 at the front. Their grants move V past the boundary,
+  // so that every sublist head falls in the band just below V's. Flow Q
+  // starts from a last finish tag written through CTX_HIGH 130,905 units
+  // ahead of V, so it finishes more than 2^18 after every stored flow, and it
+  // must go into the last sublist and be granted last.
+  localparam int BEHIND_GROUPS   = 23;
+  localparam int BEHIND_MEMBERS  = 9;
+  localparam int BEHIND_SHARES   = 6;
+  localparam int BEHIND_BELOW    = 390;
+  localparam int BEHIND_LENGTH   = 16;
+  localparam int STEER_COARSE    = 2048;
+  localparam int STEER_FINE      = 512;
+
+  // An idle flow at V that keeps the reset weight reciprocal
+  function automatic int take_reset_weight_at_v();
+    for (int f = 0; f < FLOWS; f++)
+      if (!bound_taken[f] && !model.active[f] && !flow_queued(f) && model.enqueue_known(f) &&
+          model.enqueue_start(f) == model.vtag() && model.recip[f] == 12'(SPAN_RECIP_MAX)) begin
+        bound_taken[f] = 1'b1;
+        return f;
+      end
+    fail("no idle flow left at V with the reset weight reciprocal");
+    return 0;
+  endfunction
+
+  // A flow alone in the structure is granted, and V rises to its finish
+  // tag, so a frame of L bytes at R = 512 moves V by exactly L units
+  task automatic lone_jump(int flow, int r, int length);
+    set_weight(flow, r);
+    enqueue(flow, length);
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(1);
+    wait_drained(200);
+    wait_cycles(20);
+  endtask
+
+  // V to the given place in its window of 2^bits units, the last jump made
+  // by the given flow, which leaves it idle with age 0
+  task automatic steer_vtime(int place, int bits, int last_flow);
+    int window;
+    int distance;
+    int coarse;
+    window   = 1 << bits;
+    distance = (place - (int'(model.vtag()) % window) + window) % window;
+    if (distance < 8)
+      distance += window;
+    while (distance > 16383 && errors < 20) begin
+      coarse = (distance - 8) / 4;
+      if (coarse > 16383)
+        coarse = 16383;
+      lone_jump(take_flow_at_v(), STEER_COARSE, coarse);
+      distance -= 4 * coarse;
+    end
+    lone_jump(last_flow, STEER_FINE, distance);
+    check_vtime("after steering V");
+    if (int'(model.vtag()) % window != place || model.vtime[6:0] != 7'd0)
+      fail($sformatf("V %0d not steered to %0d in its window of 2^%0d", model.vtag(), place, bits));
+  endtask
+
+`ifdef BENCH_ROW_PROBE
+  // The search for Q, seen inside the row unit
+  task automatic behind_probe(int flow);
+    int spent;
+    int last;
+    int found;
+    int behind;
+    bit seen;
+    seen  = 1'b0;
+    spent = 0;
+    while (!seen && spent < 200) begin
+      wait_cycles(1);
+      spent++;
+      if (dut.u_row.phase_c0 && !dut.u_row.primary_from_hs && dut.u_row.primary.valid &&
+          int'(dut.u_row.primary.flow) == flow) begin
+        seen   = 1'b1;
+        last   = -1;
+        found  = 0;
+        behind = 0;
+        for (int e = 0; e < SUMMARY_ENTRIES; e++)
+          if (dut.u_row.u_summary.entry_valid[e]) begin
+            last = e;
+            if (dut.u_row.u_summary.queue_le[e])
+              found++;
+            if (dut.u_row.u_summary.entry_head[e][18:16] - dut.u_row.vtime_top == 3'd7)
+              behind++;
+          end
+        note($sformatf("row probe: flow %0d searched in C0, %0d of %0d entries at or before it, %0d headed in the band below V's, target entry %0d",
+                       flow, found, last + 1, behind, int'(dut.u_row.search_index)));
+        if (last + 1 != BEHIND_GROUPS || found != last + 1 || behind != last + 1 ||
+            int'(dut.u_row.search_index) != last)
+          fail("row probe: the search for the flow far after the heads behind the boundary did not end in the last entry");
+      end
+    end
+    if (!seen)
+      fail($sformatf("row probe: flow %0d not searched", flow));
+  endtask
+`endif
+
+  task automatic behind_boundary();
+    int          q;
+    int          shares [BEHIND_SHARES];
+    int          members [BEHIND_GROUPS * BEHIND_MEMBERS];
+    int          first;
+    int          crossed;
+    logic [31:0] value;
+    logic [18:0] lead_tag;
+    logic [18:0] start;
+    logic [30:0] body;
+    logic [2:0]  band;
+
+    burn_credits(900, 931);
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    for (int f = 0; f < FLOWS; f++) begin
+      bound_taken[f] = 1'b0;
+      flow_length[f] = 0;
+    end
+    q = take_flow_at_v();
+    steer_vtime(65536 - BEHIND_BELOW, 16, q);
+    start = model.vtag();
+
+    // Share 1 first, then the groups from the latest finish down
+    for (int i = 0; i < BEHIND_SHARES; i++) begin
+      shares[i] = take_flow_at_v();
+      set_weight(shares[i], 4);
+    end
+    foreach (shares[i])
+      enqueue(shares[i], SPAN_LENGTH);
+    for (int group = BEHIND_GROUPS; group >= 1; group--)
+      for (int i = 0; i < BEHIND_MEMBERS; i++) begin
+        members[(group - 1) * BEHIND_MEMBERS + i] = take_reset_weight_at_v();
+        enqueue(members[(group - 1) * BEHIND_MEMBERS + i], BEHIND_LENGTH + group);
+        if (enq_fifo.size() > 16)
+          wait_enqueues(400);
+      end
+    wait_enqueues(400);
+    wait_cycles(60);
+    check_status_count();
+
+    // The flows of share 1 move V past the boundary
+    first = int'(gnt_transfers);
+    credit_pending += BEHIND_SHARES;
+    while (gnt_transfers < first + BEHIND_SHARES && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+    check_vtime("after the flows of share 1 passed the boundary");
+    crossed = 0;
+    foreach (members[i]) begin
+      band = model.finish_tag[members[i]][18:16] - model.vtag()[18:16];
+      if (model.stored[members[i]] && band == 3'd7)
+        crossed++;
+    end
+    note($sformatf("behind the boundary: V moved from %0d to %0d, %0d of %0d stored flows in the band below V's",
+                   start, model.vtag(), crossed, BEHIND_GROUPS * BEHIND_MEMBERS));
+    if (crossed != BEHIND_GROUPS * BEHIND_MEMBERS)
+      fail("stimulus left stored flows outside the band below V's");
+
+    // Q's last finish tag as far ahead of V as the register allows
+    ring_read(REG_VTIME, value);
+    lead_tag = value[25:7] + 19'(FLOOR_LEAD);
+    body     = {lead_tag, 12'(SPAN_RECIP_MAX)};
+    ring_write(16'h2004 + 16'(8 * q), {^body, body});
+    model.raw_high_write(q, {^body, body});
+    enqueue(q, SPAN_LENGTH);
+`ifdef BENCH_ROW_PROBE
+    behind_probe(q);
+`endif
+    wait_enqueues(100);
+    wait_cycles(40);
+    foreach (members[i])
+      if (19'(model.finish_tag[q] - model.finish_tag[members[i]]) < 19'(TAG_HALF))
+        crossed = -1;
+    note($sformatf("behind the boundary: flow %0d finishes at %0d, %0d units after the latest stored flow",
+                   q, model.finish_tag[q],
+                   19'(model.finish_tag[q] - model.finish_tag[members[BEHIND_GROUPS * BEHIND_MEMBERS - 1]])));
+    if (crossed < 0 || model.age[q] == 2'd3)
+      fail("stimulus did not place flow Q more than 2^18 after every stored flow");
+
+    // Drain in finish order, then Q alone
+    first = int'(gnt_transfers);
+    credit_pending += model.flow_count - 1;
+    while (gnt_transfers < first + BEHIND_GROUPS * BEHIND_MEMBERS && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+    if (!model.stored[q] || model.stored_count != 1)
+      fail($sformatf("flow %0d not left last", q));
+    paced_grants(1);
+    wait_drained(400);
+    wait_cycles(20);
+    check_all_granted();
+    check_status_count();
+    check_vtime("after the heads behind the boundary");
+  endtask
+
+  // Far reinsertion across 40 sublists. V is first steered to 115,000 units
+  // past a multiple of 2^18. An anchor at V then holds V back while 351
+  // flows are granted once from V with frames of LEAD_LENGTH, and nine late
+  // flows with frames that end 65,000 units ahead. The late flows come back
+  // at share 1, then the others in 39 groups of nine from the latest finish
+  // down, 8 units apart. This fills 40 sublists of flows that are not
+  // eligible, the late flows heading the last. Flow r at V finishes just
+  // after the late flows start and is granted alone. Its status brings a
+  // frame that puts the reinsertion's finish tag past the next multiple of
+  // 2^18 after every sublist head and three or more bands ahead of V. Each
+  // compare of a head with it then takes a borrow out of the low 18 bits,
+  // and the banded order must still place the reinsertion in the last
+  // sublist. After the drain of the anchor and the 351 flows, flow W at V,
+  // granted alone, lifts V to the late flows' start. One late flow is
+  // granted, which moves V past r's start, and the next grant must still go
+  // to a late flow, which finishes before r.
+  localparam int FAR_GROUPS = 40;
+  localparam int FAR_GAP    = 100;
+  localparam int FAR_LATE   = 65000;
+  localparam int FAR_AFTER  = 64;
+  localparam int FAR_PAST   = 64;
+  localparam int FAR_PLACE  = 115000;
+
+`ifdef BENCH_ROW_PROBE
+  // The search for r's reinsertion, seen inside the row unit
+  task automatic far_probe(int flow);
+    int spent;
+    int found;
+    int last;
+    bit seen;
+    seen  = 1'b0;
+    spent = 0;
+    while (!seen && spent < 200) begin
+      wait_cycles(1);
+      spent++;
+      if ((dut.u_row.phase_c0 && dut.u_row.primary_from_hs && int'(dut.u_row.primary.flow) == flow) ||
+          (dut.u_row.phase_c1 && dut.u_row.secondary_from_hs && int'(dut.u_row.secondary.flow) == flow)) begin
+        seen  = 1'b1;
+        found = 0;
+        last  = -1;
+        for (int e = 0; e < SUMMARY_ENTRIES; e++)
+          if (dut.u_row.u_summary.entry_valid[e]) begin
+            last = e;
+            if (dut.u_row.u_summary.hs_le[e])
+              found++;
+          end
+        note($sformatf("row probe: reinsertion %0d searched in C%0d, %0d of %0d entries at or before it, target entry %0d",
+                       flow, dut.u_row.phase_c0 ? 0 : 1, found, last + 1, int'(dut.u_row.search_index)));
+        if (last + 1 != FAR_GROUPS || found != last + 1 || int'(dut.u_row.search_index) != last)
+          fail("row probe: the far reinsertion did not find every entry head at or before it");
+      end
+    end
+    if (!seen)
+      fail($sformatf("row probe: reinsertion of flow %0d not searched", flow));
+  endtask
+`endif
+
+  task automatic far_reinsertion();
+    int          anchor;
+    int          leads [(FAR_GROUPS - 1) * BEHIND_MEMBERS];
+    int          late [BEHIND_MEMBERS];
+    int          r;
+    int          w;
+    int          first;
+    int          earlier;
+    int          late_granted;
+    logic [18:0] base;
+    logic [18:0] lead_start;
+    logic [18:0] late_start;
+    logic [18:0] lowest;
+    logic [18:0] highest;
+    logic [18:0] boundary;
+    logic [18:0] band_start;
+    logic [18:0] target;
+    logic [2:0]  band;
+
+    burn_credits(900, 931);
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    for (int f = 0; f < FLOWS; f++) begin
+      bound_taken[f] = 1'b0;
+      flow_length[f] = 0;
+    end
+    steer_vtime(FAR_PLACE, 18, take_flow_at_v());
+    base = model.vtag();
+
+    // Leading and late flows granted once from V, with the anchor holding V
+    // back
+    anchor = take_reset_weight_at_v();
+    enqueue(anchor, SPAN_LENGTH);
+    foreach (leads[i]) begin
+      leads[i] = take_reset_weight_at_v();
+      enqueue(leads[i], LEAD_LENGTH);
+      if (enq_fifo.size() > 16)
+        wait_enqueues(400);
+    end
+    foreach (late[i]) begin
+      late[i] = take_reset_weight_at_v();
+      enqueue_at(late[i], base + 19'(FAR_LATE));
+    end
+    wait_enqueues(400);
+    wait_cycles(60);
+    first = int'(gnt_transfers);
+    credit_pending += $size(leads) + $size(late);
+    while (gnt_transfers < first + $size(leads) + $size(late) && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+    lead_start = model.enqueue_start(leads[0]);
+    late_start = model.enqueue_start(late[0]);
+    if (!model.stored[anchor] || model.distance(lead_start) <= 0)
+      fail("leading flows of the far reinsertion do not lead V");
+
+    // The late flows at share 1, then the groups from the latest finish down
+    foreach (late[i]) begin
+      set_weight(late[i], 4);
+      enqueue(late[i], SPAN_LENGTH);
+    end
+    for (int group = FAR_GROUPS - 1; group >= 1; group--)
+      for (int i = 0; i < BEHIND_MEMBERS; i++) begin
+        enqueue_at(leads[(group - 1) * BEHIND_MEMBERS + i], lead_start + 19'(FAR_GAP + 8 * group));
+        if (enq_fifo.size() > 16)
+          wait_enqueues(400);
+      end
+    wait_enqueues(4000);
+    wait_cycles(60);
+    check_status_count();
+
+    // Past the next multiple of 2^18 after every head, three bands or more
+    // ahead of V
+    lowest     = model.finish_tag[leads[0]];
+    highest    = model.finish_tag[late[0]];
+    boundary   = {!highest[18], 18'd0};
+    band_start = {model.vtag()[18:16] + 3'd3, 16'd0};
+    target     = ((19'(band_start - boundary) < 19'(TAG_HALF)) ? band_start : boundary) + 19'(FAR_PAST);
+    if (lowest[18] != highest[18] || !wfq_model::tag_lt(target, lowest + 19'(TAG_HALF)) ||
+        19'(target - late_start) > 19'(DELTA_MAX - 2 * FAR_AFTER) ||
+        !wfq_model::tag_lt(late_start, model.finish_tag[anchor]))
+      fail($sformatf("far reinsertion out of reach: target %0d, heads %0d to %0d, late start %0d, V %0d, anchor %0d",
+                     target, lowest, highest, late_start, model.vtag(), model.finish_tag[anchor]));
+
+    // r at V, granted alone ahead of the anchor
+    r       = take_reset_weight_at_v();
+    earlier = granted[r];
+    enqueue(r, length_for(r, late_start + 19'(FAR_AFTER)), 1'b1, 2);
+    wait_enqueues(100);
+    wait_cycles(30);
+    flow_length[r] = length_from(r, model.finish_tag[r], target);
+    first = int'(gnt_transfers);
+    credit_pending += 1;
+`ifdef BENCH_ROW_PROBE
+    far_probe(r);
+`endif
+    while (granted[r] == earlier && cycle < cycle_limit)
+      wait_cycles(1);
+    if (gnt_transfers != first + 1)
+      fail($sformatf("flow %0d not granted alone ahead of the anchor", r));
+    wait_head_status();
+    wait_cycles(30);
+    band = model.finish_tag[r][18:16] - model.vtag()[18:16];
+    note($sformatf("far reinsertion: flow %0d starts at %0d and finishes at %0d in band %0d, heads from %0d to %0d, late flows start at %0d, V %0d",
+                   r, model.start_tag[r], model.finish_tag[r], band, lowest, highest, late_start, model.vtag()));
+    if (!model.stored[r] || model.finish_tag[r][17:0] >= lowest[17:0] ||
+        19'(model.finish_tag[r] - highest) >= 19'(TAG_HALF) || band < 3'd3 || band > 3'd5 ||
+        !wfq_model::tag_lt(late_start, model.start_tag[r]) ||
+        !wfq_model::tag_lt(model.start_tag[r], late_start + 19'(128)))
+      fail("stimulus did not place the far reinsertion past a multiple of 2^18 from every head");
+    check_status_count();
+
+    // The anchor, then the leading flows from their start
+    first = int'(gnt_transfers);
+    credit_pending += 1 + $size(leads);
+    while (gnt_transfers < first + 1 + $size(leads) && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+
+    // W lifts V to the late flows' start, and one late flow moves V past r's
+    late_granted = 0;
+    foreach (late[i])
+      late_granted -= granted[late[i]];
+    w = take_reset_weight_at_v();
+    enqueue_at(w, late_start + 19'(2 * FAR_AFTER));
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(1);
+    if (model.vtag() != late_start)
+      fail($sformatf("V %0d not lifted to the late flows' start %0d", model.vtag(), late_start));
+    paced_grants(2);
+    foreach (late[i])
+      late_granted += granted[late[i]];
+    note($sformatf("far reinsertion: V %0d past r's start %0d, %0d late flows granted, r %s",
+                   model.vtag(), model.start_tag[r], late_granted, model.stored[r] ? "still stored" : "granted"));
+    if (late_granted != 2 || !model.stored[r])
+      fail("far reinsertion granted ahead of a late flow that finishes before it");
+
+    // The rest in finish order
+    credit_pending += model.flow_count;
+    wait_drained(1000);
+    wait_cycles(30);
+    check_all_granted();
+    check_status_count();
+    if (model.vtime_known)
+      check_vtime("after the far reinsertion");
+  endtask
+
   // ===========================================================================
   // Run 7: tag wrap, idle aliasing, V not jumping past an in-flight flow
   // ===========================================================================
@@ -3232,6 +4044,8 @@ module wfq_tb;
     insertion_span();
     floor_pending();
     far_secondary();
+    behind_boundary();
+    far_reinsertion();
   endtask
 
   // ===========================================================================
