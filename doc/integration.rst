@@ -27,7 +27,8 @@ Figures taken from a layout name their run. The figures of run R10 come from the
 dcd8b34, built with its hand-off views from a clean checkout. A clean ``make signoff`` of commit 9c9cf2f, which
 rebuilds the same netlist and layout, gave SIGNOFF OPEN: 28 checks passed, and the mutant check stays open because
 the testbench catches 13 of the 20 control mutants (65%) where at least 70% is required. The layout is therefore not
-signed off. Run R09, the layout of release 1.0 (commit 93e83ae), is named where the notes compare with it.
+signed off. The directed cases added later raise the control mutants to 80% (run record R10, section 6). Run
+R09, the layout of release 1.0 (commit 93e83ae), is named where the notes compare with it.
 
 2 Pins
 ======

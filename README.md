@@ -26,7 +26,9 @@ of commit dcd8b34, unless the source says otherwise. A clean `make signoff` of
 commit 9c9cf2f rebuilt the same netlist and layout and gave **SIGNOFF OPEN**:
 28 checks passed (lock and record included) and the mutant check stays open,
 so release 1.1 is not signed off. Every one of the project's own checks passed
-with its broken-input run (run record R10).
+with its broken-input run (run record R10). The testbench of commit eac7cd6
+raises the control mutants to 80% in a run of the bench, coverage and mutants
+checks; a whole `make signoff` with it has not been run.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
