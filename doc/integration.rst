@@ -24,11 +24,10 @@ corner of the die.
    ===========  ==================================
 
 Figures taken from a layout name their run. The figures of run R10 come from the layout of release 1.1, RTL commit
-dcd8b34, built with its hand-off views from a clean checkout. A clean ``make signoff`` of commit 9c9cf2f, which
-rebuilds the same netlist and layout, gave SIGNOFF OPEN: 28 checks passed, and the mutant check stays open because
-the testbench catches 13 of the 20 control mutants (65%) where at least 70% is required. The layout is therefore not
-signed off. The directed cases added later raise the control mutants to 80% (run record R10, section 6). Run
-R09, the layout of release 1.0 (commit 93e83ae), is named where the notes compare with it.
+dcd8b34, built with its hand-off views from a clean checkout. A clean ``make signoff`` of the release commit cdb02ee,
+which rebuilds the same netlist and layout, gave SIGNOFF PASS, and ``signoff run --release`` on the same build passed
+too (run record R10, section 7). Run R09, the layout of release 1.0 (commit 93e83ae), is named where the notes
+compare with it.
 
 2 Pins
 ======

@@ -76,8 +76,9 @@ gave the same synthesized netlist, byte for byte, and the same layout. Its verdi
     PASS memory map: 20 macros within the schedule, every scheduled use seen
     check-feed-points: the feed points lie on the final layout's straps
 
-Each own check's broken-input run was refused, as it must be. ``signoff run --release`` was not run on this build:
-its bars admit no open item, and the mutant check is open.
+Each own check's broken-input run was refused, as it must be. ``signoff run --release`` was not run on this build,
+because its bars admit no open item and the mutant check was open. Section 7 gives the sign-off of the release
+commit.
 
 The table gives the sign-off figures of R10 against those of R09.
 
@@ -184,5 +185,49 @@ lock,design,bench,coverage,mutants`` in a fresh clone with them gave:
 Mutants 90, 95 and 109 are now caught. 98, 104, 106 and 108 survive: the first two need tags three bands ahead of
 V or a reinsertion behind a 2^16 boundary with the landing insertion 2^18 after it, and the last two a delete that
 meets a second-image landing and a write of entry 47, which section 11.3 of the specification argues cannot occur.
-The layout, the netlist and every other check are those of the clean ``make signoff`` above. The gate-level bench
-runs were not repeated with the new cases, and no whole ``make signoff`` was run with them.
+The layout, the netlist and every other check are those of the clean ``make signoff`` above. The whole sign-off
+with the new cases is given in section 7.
+
+7 Clean sign-off of the release commit
+======================================
+
+A clean ``make signoff NUM_CORES=8`` of commit cdb02ee in a fresh clone, which holds the directed cases of section
+6, rebuilt the synthesized netlist (95,004 cells) and the layout of R10 and ran every check. It took 77 minutes. The
+verdict and the mutant check:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 3154 s
+    SIGNOFF PASS wfq_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of the report equals that of the release build in section 3, except the mutants (87% of all, 80% of
+control). The gate-level runs of the synthesized and final netlists passed with the new cases (sign-off
+``gatesim``, 24 of 24 items). The project's own checks passed, and each broken-input run was refused.
+
+``signoff run signoff/wfq_sched.toml --release -j 6`` on the same build then took 43 minutes and gave:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2552 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wfq_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The eight surviving mutants, as the mutant check names them, are listed below. No testbench case catches them on
+this commit.
+
+=======  =========  ======================================================================================
+Mutant   Draw       Change
+=======  =========  ======================================================================================
+0        all        ``wfq_summary`` line 419, ``pair_clear``: the compare with ``landing_index_a`` stuck at 1
+1        all        ``wfq_row`` line 1484, ``decision_in_a``: the merge term stuck at 1
+4        all        ``wfq_tag`` line 400, ``record_release``: the head compare stuck at 1
+16       all        ``wfq_summary`` line 746, count of entry 47: bit 1 of the port-2 count inverted
+98       control    ``wfq_pkg`` line 61, ``x_le_hs``: the band-7 term stuck at 1
+104      control    ``wfq_pkg`` line 61, ``y_le_hs``: the band-7 term stuck at 0
+106      control    ``wfq_summary`` line 672, delete select of entry 18: the port-2 term stuck at 1
+108      control    ``wfq_summary`` line 716, valid bit of entry 47: the shift term stuck at 0
+=======  =========  ======================================================================================
+
+Release 1.1 is therefore signed off on commit cdb02ee, with the layout and figures of R10. ``runs/signoff.csv``
+stays as recorded from the release build of dcd8b34, and the record check matched it in both runs. The
+global-route overflow of section 5 and the open items of the specification, section 12, remain.
