@@ -35,8 +35,8 @@ all: place
 # reruns when what it reads differs, not when a file is merely touched.
 define content-stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "changed: $(notdir $@)"; fi
 endef
 
 .PHONY: FORCE
@@ -51,9 +51,10 @@ KIT_MACRO_LIST   := $(FLOW_WORK)/kit_macros.mk
 
 $(KIT_MACRO_LIST): FORCE
 	@mkdir -p $(dir $@)
-	@{ echo "KIT_MACRO_LEFS = $(filter-out $(foreach m,$(WITHDRAWN_MACROS),%/$(m).lef),$(wildcard $(PLATFORM_DIR)/lef/fake*.lef))"; \
-	   echo "KIT_MACRO_LIBS = $(filter-out $(foreach m,$(WITHDRAWN_MACROS),%/$(m).lib),$(wildcard $(LIB_DIR)/fake*.lib))"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	{ echo "KIT_MACRO_LEFS = $(filter-out $(foreach m,$(WITHDRAWN_MACROS),%/$(m).lef),$(wildcard $(PLATFORM_DIR)/lef/fake*.lef))"; \
+	  echo "KIT_MACRO_LIBS = $(filter-out $(foreach m,$(WITHDRAWN_MACROS),%/$(m).lib),$(wildcard $(LIB_DIR)/fake*.lib))"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 -include $(KIT_MACRO_LIST)
 
@@ -574,11 +575,14 @@ memory-map-confirm-fails: memory-map-confirm
 
 .PHONY: check-schedule-assertion-fails memory-map-confirm memory-map-confirm-fails
 
+EARLY_CORES ?= 2
+BENCH_CORES ?= 5
+
 early: $(PLACED_DEF)
-	signoff run signoff/wfq_sched.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	signoff run signoff/wfq_sched.toml --early $(PLACED_DEF) -j $(EARLY_CORES) --out $(BUILD)/signoff-early
 
 bench:
-	signoff run signoff/wfq_sched.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+	signoff run signoff/wfq_sched.toml --only lock,design,bench,coverage,mutants -j $(BENCH_CORES) --out $(BUILD)/signoff-bench
 
 # Each run writes its report; the target fails when any of the three does.
 model:
@@ -656,7 +660,10 @@ check-feed-points: $(FINAL_DEF)
 check-placed-slack: $(PLACED_DEF)
 	python3 scripts/check_placed_slack.py --allow-ps $(PLACED_SLACK_ALLOWANCE_PS) --summary $(FLOW_WORK)/reports/placed_summary.txt
 
-CI_STEPS = bench place check-floorplan check-floorplan-fails check-placed-slack early \
+# The bench and the early sign-off share no target with the layout, so each
+# runs in the background beside it (bg:, see scripts/run_ci.sh); with the
+# layout's threads they keep to the machine's cores.
+CI_STEPS = bg:bench place check-floorplan check-floorplan-fails check-placed-slack bg:early \
            route check-routed-slack check-slack-fails check-hold-cells check-hold-cells-fails equiv equiv-fails check-scan check-scan-fails \
            check-fourstate check-fourstate-fails check-latency check-latency-fails check-row-assertions-fails \
            check-schedule-assertion-fails insertion-wait insertion-wait-fails memory-map-confirm memory-map-confirm-fails
