@@ -152,7 +152,16 @@ Global routing ended 100 gcell edges over capacity, 12 in R09, almost all horizo
 over the summary array in the north-west and above the inner west store column (``make congestion-map``), where
 the order check's compare bits of the landing rows, the merge finder's mask and the wider queue add wires across the
 entries. Detailed routing ends with no marker and the layout passes DRC, so the overflow stands in
-``signoff/pending``.
+``signoff/pending``. The edges exceed the capacity left after the layer reserves of the floorplan (25% on M2 to M4,
+10% on M5 to M7), and the router reports that every one of them still has free tracks:
+
+::
+
+    [INFO GRT-9010] 100 gcell edges exceed the adjusted capacity by 101 tracks; all have free tracks.
+
+The first route improves in every extra round and stops in round 26 of 30. On the tree database of the clean build
+of commit cdb02ee, the stage was repeated with ``GLOBAL_ROUTE_ARGS`` allowing 100 rounds: it stopped in round 26
+again with the same 100 edges, and 92 after the repair, so more rounds do not clear it.
 
 Sign-off's ``rtl`` check proves all but 11 of 44,387 compare points, which rest on 20,000 random cycles. They are
 bits 1 and 2 of counts of 16 inputs: ``back_count_a``, ``back_count_b`` and ``front_count_a`` (the counts of a
