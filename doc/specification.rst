@@ -1440,7 +1440,13 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        insertion into another row: a reinsertion y goes into the second sublist in the slot whose decision takes
        that sublist's first flow, and a second reinsertion that starts at V with y and finishes between y and the
        sublist's new head is searched in the next slot, while the flows of the first sublist are not yet eligible,
-       so it must wait for y, and y must be granted first.
+       so it must wait for y, and y must be granted first. Order check three bands ahead of V: a new flow x that
+       finishes three bands ahead of V lands in the second sublist while the reinsertion of that sublist's first
+       flow, which starts with x and finishes after it, is searched and ends in the first sublist, so it must wait
+       and x must be granted first. Merge ahead of a waiting insertion: at the bound, entries 29 and 30 are left
+       with 16 flows together while a move lands in entries 31 and 32, and a new flow at V heads the queue. The
+       merge of entries 29 and 30 goes first, so the decision of the slot in which that flow would land without the
+       merge must grant another flow, and the next decision must grant it.
    * - ``few_flows``
      - One to six backlogged flows and shares below the port rate. The grant interval of each flow against the loop,
        full rate from six flows, and an in-flight flow whose next start V must not pass.
@@ -1586,25 +1592,40 @@ pin is needed.
 11.3 Surviving mutants
 ----------------------
 
-The mutation check of the sign-off draws its mutants from the text of each expression, so the same six survive every
-run on this RTL. None of them makes a run of the testbench fail, and the reasoning below finds no input sequence
-that would let a check built from this specification catch it. Each reason rests on the RTL and on counts, taken in all twelve runs, of the
-cycles in which the mutated term differs from the original. No formal proof was run.
+The mutation check of the sign-off applies each mutant to one compare or bit of the synthesized logic. It draws its
+mutants from the text of each expression, so the same mutants are drawn in every run on this RTL. The reasons below
+rest on the RTL and on counts, taken in all twelve runs, of the cycles in which the mutated term differs from the
+original. The counts come from a copy of the testbench with a monitor bound to the design, which is not part of the
+testbench. No formal proof was run.
 
-The check applies each mutant to one compare of the synthesized logic. Two mutants of the banded order of section
-3.4 survived until directed cases were added for them, and both are caught:
+Directed cases of the fill and tag_wrap runs catch every drawn mutant of the banded order of section 3.4 and of the
+order check against the operation still landing, except the one of ``y_le_hs`` listed below. Two mutants of this
+draw survived the testbench of commit cdb02ee until directed cases of the fill run were added for them, and both are
+caught:
 
-* The near test of the compare at row place 13 in the secondary insertion position, with bands 0 and 1 dropped. The
-  far-secondary phase of the tag_wrap run leaves a flow behind V at place 13 of a row whose other places were
-  cleared by deletes. An enqueue that finishes 263,345 units after that flow then goes into the row beside a
-  reinsertion. The mutant counts the flow after the enqueue, so the row is written with that flow twice and
-  without the reinsertion.
-* The far test of the head of summary entry 43 in the insertion-target search, inverted. With 44 sublists in the
-  fill run, a flow at V goes into entry 42 ahead of three flows at V. The mutant finds the near head of entry 43
-  at or before the flow and places it there, so the three flows are granted first.
+* The near test of the reinsertion operand in the order check against the primary insertion still landing
+  (``x_le_hs``), with band 7 always taken as near. A new flow x that finishes three bands ahead of V lands in the
+  second sublist while the reinsertion y of that sublist's first flow, which starts with x and finishes about 5,000
+  units after it, is searched. The decision of the slot before has taken the sublist's second flow, so its head lies
+  after y, and y's search ends in the first sublist. The mutant finds y ahead of x, so y does not wait, goes into
+  the first sublist and is granted before x once both are eligible.
 
-The mutation check (``signoff run signoff/wfq_sched.toml --only lock,design,bench,mutants``) on commit de74be9
-catches both and leaves the six survivors below.
+* The merge finder with the pair of entries 29 and 30 blocked by every landing operation. With the sublists at the
+  bound of the fill run, the keeper of row 16 is taken alone from entry 30, which leaves entries 29 and 30 with 16
+  flows, while a move out of the full entry 31 is planned and blocks the pair of entries 30 and 31. A new flow k at
+  V heads the queue in the next slot. That slot merges entries 29 and 30, so k is planned a slot later, and the
+  decision of the slot in which k lands must grant another flow. The mutant plans k in place of the merge, and that
+  decision grants k.
+
+The mutant of ``split_pairs`` in the earlier form of this section is not drawn on this RTL.
+
+The mutation check (``signoff run signoff/wfq_sched.toml --only bench,coverage,mutants -j 4``) on commit cdb02ee
+with these two cases added to the testbench catches 27 of 30 mutants over all modules (90 %) and 17 of 20 in control
+logic (85 %), where 3 more are proved equivalent. On commit cdb02ee as it stands the same check caught 26 of 30
+(86.7 %) and 16 of 20 (80 %). The six survivors and the reason that no run catches each are listed below. For five
+of them the reasoning finds no input sequence that a check built from this specification could catch. For
+``y_le_hs`` such a sequence exists, but it moves only a later grant by one slot and no run builds it, so it is a gap
+of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -1616,25 +1637,30 @@ catches both and leaves the six survivors below.
      - The term differs only in a slot in which no row A lands, or in which a reinsertion lands alone in row B with
        row A unused. Port 1 is then not written and the image of row A is not forwarded. In the second case both
        pointers hold row B, so a hit in the first image comes with a hit in the second and the late delete is
-       already set. The runs meet the second case in 1,586 slots, never with a change of the late delete.
+       already set. The runs meet the changed term in 102,744 slots, 2,785 of them with an operation landing, and
+       never with a change of the late delete or of a landing mask.
    * - ``wfq_tag``, ``record_release``, the head compare stuck at 1
      - Records are issued, multiplied and handed to the row unit in order, so the record whose reinsertion
        transfers is the head whenever the head is written, not empty and not yet handed over. No run transfers
        another record in that state.
    * - ``wfq_summary``, count of entry 47, bit 1 of the port-2 count inverted
-     - Port 2 writes entry 47 only when the summary already holds 47 sublists, as explained below.
+     - Port 2 writes entry 47 only when the summary already holds 47 sublists, as explained below. The runs reach
+       at most 44 sublists and never write entry 47 through port 2.
+   * - ``wfq_row``, ``y_le_hs``, band 7 of the reinsertion operand dropped from the near test
+     - The term differs when the reinsertion's finish tag lies in the band just below V's and the secondary
+       insertion still landing lies three to five bands ahead, in 366 cycles of the refill and workload runs. It
+       changes the order check only when the two finish tags also lie more than 2^18 apart. Section 3.4 allows
+       this when the landing insertion takes its tag from a V at least 208 units later than the reinsertion does,
+       which needs a new flow whose last frame is granted after the reinsertion took V and a reinsertion that waits
+       several slots while V crosses a multiple of 2^16. The mutant then makes the reinsertion wait one more slot,
+       so the ports show the change only in the slot of its grant. No run meets the term in the order check.
    * - ``wfq_summary``, delete select of entry 18, the port-2 term stuck at 1
      - A delete and a port-2 landing meet on one entry only when the winner's row is the row whose image port 2
        writes. The winner is then found in that image and deleted late, so the summary delete is not applied. No run
        has the two meet on any entry.
    * - ``wfq_summary``, valid bit of entry 47, the shift term stuck at 0
-     - A shift into entry 47 needs a split while the summary holds 47 sublists, as explained below.
-   * - ``wfq_row``, ``split_pairs``, the term of the next count stuck at 1
-     - A full row whose next sublist has room but is still being written then splits, although that sublist holds
-       fewer than 8 flows, and a merge follows, where the row unit as built waits one slot. The structure holds
-       the same flows in the same finish order, and the ports show the change only in the timing of later grants,
-       which the wfq_sched Interface bounds but does not fix. The workload, deep-flows and credits runs meet the
-       case, and in the credits run the mutant makes one grant a slot earlier.
+     - A shift into entry 47 needs a split while the summary holds 47 sublists, as explained below. The runs shift
+       entry 47 in 3,944 cycles, but entries 46 and 47 are never valid, so the shifted bit is 0 either way.
 
 Both mutants of entry 47 act only when a split lands while 47 sublists are held, or when 48 are held. With at most
 384 flows stored, the bound of section 4.4 allows 46 sublists only with a merge owed and 47 only with two. The slot

@@ -1386,6 +1386,7 @@ module wfq_tb;
     finish_order_second_insertion();
     other_row_no_wait();
     finish_order_other_row();
+    far_order_check();
   endtask
 
   // ===========================================================================
@@ -1404,6 +1405,10 @@ module wfq_tb;
   localparam int LEAD_LENGTH    = 1600;
   localparam int KEEPER_LENGTH  = 900;
   localparam int MOVE_LENGTH    = 15000;
+  localparam int MERGE_ROW      = 16;
+  localparam int MERGE_KEEPER   = 1400;
+  localparam int MERGE_Q_LEAD   = 1000;
+  localparam int MERGE_STEP     = 8000;
 
   bit          bound_taken [FLOWS];
   logic [18:0] bound_base;
@@ -1511,7 +1516,8 @@ module wfq_tb;
           slot_flow[row][slot] = anchor;
         else begin
           slot_flow[row][slot] = take_flow_at_v();
-          enqueue(slot_flow[row][slot], (row < 2 && slot == 7) ? KEEPER_LENGTH : LEAD_LENGTH);
+          enqueue(slot_flow[row][slot], (row < 2 && slot == 7) ? KEEPER_LENGTH :
+                                        (row == MERGE_ROW && slot == 7) ? MERGE_KEEPER : LEAD_LENGTH);
           count++;
         end
     wait_enqueues(8000);
@@ -1644,6 +1650,8 @@ module wfq_tb;
                    model.distance(lead_start)));
     if (model.distance(lead_start) <= 0)
       fail("leading flows no longer ahead of V");
+    merge_before_insertion(slot_flow[MERGE_ROW][7], bound_target(MERGE_ROW, 12) + 19'd8,
+                           bound_target(MERGE_ROW + 2, 7) + 19'd8);
 
     // Drain in finish order
     credit_pending += model.flow_count;
@@ -1653,6 +1661,129 @@ module wfq_tb;
     check_status_count();
     if (model.vtime_known)
       check_vtime("after the drain from the bound");
+  endtask
+
+  // ===========================================================================
+  // Fill, continued: a merge planned ahead of a waiting insertion
+  // ===========================================================================
+  // At the bound, entry 29 holds the upper half of row 15 and entry 30 the
+  // keeper of row 16 alone, which leads V by less than the other leading
+  // flows. V is moved past that keeper, whose grant in slot s - 1 leaves
+  // entries 29 and 30 with 16 flows together. Leading flow q is planned into
+  // the full upper half of row 16 in the same slot and moves that row's tail
+  // into entry 32, so entries 31 and 32 land at the end of slot s. New flow
+  // k at V, bound for the keeper of row 18, heads the queue in slot s. The
+  // merge of entries 29 and 30 goes first in slot s, so k is planned in slot
+  // s + 1 and lands at the end of slot s + 2. The decision of slot s + 2
+  // must not grant k, and the next decision must.
+`ifdef BENCH_ROW_PROBE
+  // Plan of slot s, seen inside the row unit
+  task automatic merge_probe(longint credit_edge, int q, int k);
+    bit seen;
+
+    // C0 of slot s
+    while (cycle < credit_edge + 7)
+      wait_cycles(1);
+    seen = dut.u_row.phase_c0 && dut.u_row.merge_ok && (int'(dut.u_row.merge_index) == 2 * MERGE_ROW - 3) &&
+           (dut.u_row.back_kind == dut.u_row.KIND_INSERT) && (int'(dut.u_row.back_x.flow) == q) &&
+           (int'(dut.u_row.back_index_a) == 2 * MERGE_ROW - 1) && dut.u_row.queue[0].valid &&
+           (int'(dut.u_row.queue[0].flow) == k);
+    note($sformatf("row probe: slot s merges entry %0d with the next while flow %0d lands in entry %0d and flow %0d heads the queue",
+                   dut.u_row.merge_index, dut.u_row.back_x.flow, dut.u_row.back_index_a, dut.u_row.queue[0].flow));
+    if (!seen)
+      fail("row probe: the merge ahead of a waiting insertion did not occur as planned");
+  endtask
+`endif
+
+  task automatic merge_before_insertion(int keeper, logic [18:0] q_target, logic [18:0] k_target);
+    int          q;
+    int          k;
+    int          first_grant;
+    int          settled;
+    int          grants_before [FLOWS];
+    bit          built;
+    logic [18:0] keeper_start;
+    logic [30:0] body;
+    longint      credit_edge;
+    longint      keeper_edge;
+    longint      other_edge;
+
+    // V past the keeper, one flow at V at a time. Each finishes ahead of the
+    // anchor, so that it is granted and the anchor stays.
+    keeper_start = model.start_tag[keeper];
+    q            = -1;
+    while (!wfq_model::tag_le(keeper_start, model.vtag()) && errors < 20) begin
+      q = take_reset_weight_at_v();
+      enqueue(q, MERGE_STEP);
+      wait_enqueues(200);
+      wait_cycles(30);
+      paced_grants(1);
+    end
+    if (q < 0 || model.active[q] || !model.stored[keeper] || model.distance(keeper_start) > 0)
+      fail("keeper of the merge case not passed by V");
+
+    // Slot phase from the last of those grants, which found the grant queue empty
+    if (!gnt_fresh)
+      fail("last grant before the merge case found the grant queue busy");
+    slot_reference = gnt_first_edge;
+    wait_cycles(30);
+
+    // q leads V, so that it is not eligible
+    body = {model.vtag() + 19'(MERGE_Q_LEAD), model.recip[q]};
+    ring_write(16'h2004 + 16'(8 * q), {^body, body});
+    model.raw_high_write(q, {^body, body});
+    k = take_flow_at_v();
+    settled = int'(gnt_transfers);
+    for (int f = 0; f < FLOWS; f++)
+      grants_before[f] = granted[f];
+
+    // The first credit reaches the decision enable in C0 of slot s - 1, the
+    // second and third in C0 of slots s + 2 and s + 3. q transfers in C1 of
+    // slot s - 3 and k in C1 of slot s - 2.
+    credit_edge = edge_ending(1);
+    enqueue(q, length_for(q, q_target), 1'b1, 1, credit_edge);
+    enqueue(k, length_for(k, k_target), 1'b1, 1, credit_edge + 3);
+    while (cycle < credit_edge)
+      wait_cycles(1);
+    credit_pending += 1;
+`ifdef BENCH_ROW_PROBE
+    merge_probe(credit_edge, q, k);
+`endif
+    while (granted[keeper] == grants_before[keeper] && cycle < credit_edge + 40)
+      wait_cycles(1);
+    keeper_edge = gnt_first_edge;
+    while (cycle < credit_edge + 9)
+      wait_cycles(1);
+    check_mode = CHECK_NONE;
+    credit_pending += 1;
+    while (gnt_transfers < settled + 2 && cycle < credit_edge + 60)
+      wait_cycles(1);
+    other_edge  = gnt_first_edge;
+    first_grant = int'(granted[k] - grants_before[k]);
+    check_mode  = CHECK_EXACT;
+    credit_pending += 1;
+    while (granted[k] == grants_before[k] && cycle < credit_edge + 100)
+      wait_cycles(1);
+
+    built = (port_edge[q] == credit_edge) && (port_edge[k] == credit_edge + 3) && (keeper_edge == credit_edge + 8) &&
+            (other_edge == credit_edge + 17);
+    note($sformatf("merge first: keeper %0d first granted at edge %0d in C%0d, q %0d transferred at edge %0d in C%0d, k %0d at edge %0d in C%0d, the decision of slot s + 2 granted at edge %0d in C%0d, %s",
+                   keeper, keeper_edge, slot_cycle(keeper_edge), q, port_edge[q], slot_cycle(port_edge[q]), k,
+                   port_edge[k], slot_cycle(port_edge[k]), other_edge, slot_cycle(other_edge),
+                   built ? "so the merge of entries 29 and 30 met k at the queue head" : "not as planned"));
+    if (!built)
+      fail($sformatf("merge ahead of an insertion not built: keeper granted at edge %0d, q at %0d, k at %0d, slot s + 2 at %0d, planned %0d, %0d, %0d and %0d",
+                     keeper_edge, port_edge[q], port_edge[k], other_edge, credit_edge + 8, credit_edge,
+                     credit_edge + 3, credit_edge + 17));
+    if (first_grant != 0)
+      fail($sformatf("merge ahead of an insertion: flow %0d granted by the decision of slot s + 2, before its landing",
+                     k));
+    if (granted[k] != grants_before[k] + 1)
+      fail($sformatf("merge ahead of an insertion: flow %0d not granted after its landing", k));
+    wait_head_status();
+    wait_cycles(30);
+    if (model.vtime_known)
+      check_vtime("after the merge ahead of an insertion");
   endtask
 
   // ===========================================================================
@@ -2439,6 +2570,259 @@ module wfq_tb;
     check_status_count();
     if (model.vtime_known)
       check_vtime("after the held reinsertion case");
+  endtask
+
+  // ===========================================================================
+  // Fill, continued: order check on finish tags three bands ahead of V
+  // ===========================================================================
+  // P holds eight flows that start just ahead of V, and A, the second
+  // sublist, flows g and h at V with near the largest increment, then eight
+  // tail flows, the first of them h2, that start from last finish tags
+  // written through CTX_HIGH and finish after all others. New flow x starts
+  // from g's finish tag and is planned into A in slot s - 1, whose decision
+  // grants h, so A's head is h2 while x lands. The decision of slot s - 3
+  // grants g, whose status comes back in C0 of slot s - 1, so its reinsertion
+  // y, which starts with x and finishes between x and h2, is searched in C0
+  // of slot s. x and y then lie three or more bands ahead of V, where the
+  // order of x before y comes from the modular compare. y's search ends in
+  // P, so it must wait for x, and x must be granted first once both are
+  // eligible.
+  localparam int FAR_ORDER_LEADS = 8;
+  localparam int FAR_ORDER_TAILS = 8;
+  localparam int FAR_ORDER_G     = 130000;
+  localparam int FAR_ORDER_H     = 130500;
+  localparam int FAR_ORDER_AHEAD = 500;
+  localparam int FAR_ORDER_P     = 1000;
+  localparam int FAR_ORDER_X     = 70000;
+  localparam int FAR_ORDER_Y     = 75000;
+  localparam int FAR_ORDER_TAIL  = 80000;
+  localparam int FAR_ORDER_LEAD  = 130905;
+  localparam int FAR_ORDER_RECIP = 4095;
+
+`ifdef BENCH_ROW_PROBE
+  // Plan of x and the decision of slot s - 1, then the search for y in C0 of
+  // slot s, seen inside the row unit
+  task automatic far_order_probe(longint k_edge, int x, int g);
+    bit seen_x;
+    bit seen_y;
+    int plan_x_index;
+    int decision_index;
+    int plan_y_index;
+
+    // C0 of slot s - 1
+    while (cycle < k_edge + 1)
+      wait_cycles(1);
+    plan_x_index   = int'(dut.u_row.search_index);
+    decision_index = -1;
+    for (int e = 0; e < SUMMARY_ENTRIES; e++)
+      if (dut.u_row.u_summary.decision_onehot[e])
+        decision_index = e;
+    seen_x = dut.u_row.phase_c0 && !dut.u_row.primary_from_hs && (int'(dut.u_row.primary.flow) == x) &&
+             dut.u_row.plan_ok && (plan_x_index == 1) && dut.u_row.decision_take && (decision_index == 1);
+
+    // C0 of slot s
+    while (cycle < k_edge + 4)
+      wait_cycles(1);
+    plan_y_index = int'(dut.u_row.search_index);
+    seen_y = dut.u_row.phase_c0 && (dut.u_row.back_kind == ROW_KIND_INSERT) && (int'(dut.u_row.back_x.flow) == x) &&
+             (int'(dut.u_row.back_index_a) == 1) && dut.u_row.primary_from_hs && (int'(dut.u_row.primary.flow) == g) &&
+             (plan_y_index == 0) && !dut.u_row.hs_le_a && dut.u_row.x_le_hs && dut.u_row.order_hazard &&
+             !dut.u_row.plan_ok;
+
+    note($sformatf("row probe: slot s - 1 plans flow %0d into entry %0d and decides in entry %0d; slot s finds reinsertion %0d in entry %0d while flow %0d lands, order check %0s",
+                   x, plan_x_index, decision_index, g, plan_y_index, x,
+                   (dut.u_row.order_hazard === 1'b1) ? "set" : "clear"));
+    if (!(seen_x && seen_y))
+      fail($sformatf("row probe: order check on far finish tags did not fire as planned (slot s - 1 %0d, slot s %0d)",
+                     seen_x, seen_y));
+  endtask
+`endif
+
+  task automatic far_order_check();
+    int          reference;
+    int          x;
+    int          g;
+    int          h;
+    int          leads [FAR_ORDER_LEADS];
+    int          tails [FAR_ORDER_TAILS];
+    int          first;
+    int          settled;
+    int          grants_before [FLOWS];
+    bit          g_fresh;
+    bit          built;
+    logic [2:0]  x_band;
+    logic [2:0]  y_band;
+    logic [18:0] start;
+    logic [18:0] g_finish;
+    logic [18:0] tail_tag;
+    logic [30:0] body;
+    longint      credit_edge;
+    longint      k_edge;
+    longint      g_edge;
+    longint      h_edge;
+
+    burn_credits(1000, 1023);
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    for (int f = 0; f < FLOWS; f++) begin
+      bound_taken[f] = 1'b0;
+      flow_length[f] = 0;
+    end
+
+    // Slot phase from a grant that finds the grant queue empty
+    reference = take_flow_at_v();
+    enqueue(reference, 64);
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(1);
+    if (!gnt_fresh)
+      fail("reference grant of the far order case found the grant queue busy");
+    slot_reference = gnt_first_edge;
+    wait_drained(200);
+    wait_cycles(20);
+
+    // P's flows, x and the tail flows granted once from V, which restarts
+    // their ages
+    foreach (leads[i]) begin
+      leads[i] = take_reset_weight_at_v();
+      enqueue(leads[i], 64);
+    end
+    x = take_reset_weight_at_v();
+    enqueue(x, 64);
+    foreach (tails[i]) begin
+      tails[i] = take_reset_weight_at_v();
+      enqueue(tails[i], 64);
+    end
+    wait_enqueues(400);
+    wait_cycles(60);
+    first = int'(gnt_transfers);
+    credit_pending += FAR_ORDER_LEADS + FAR_ORDER_TAILS + 1;
+    while (gnt_transfers < first + FAR_ORDER_LEADS + FAR_ORDER_TAILS + 1 && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+    resync_vtime();
+    start = model.vtag();
+
+    // g and h at V first, which holds V while P's flows, which start ahead
+    // of it, are stored
+    g = take_reset_weight_at_v();
+    h = take_reset_weight_at_v();
+    enqueue_at(g, start + 19'(FAR_ORDER_G), 2);
+    wait_enqueues(100);
+    wait_cycles(12);
+    enqueue_at(h, start + 19'(FAR_ORDER_H));
+    wait_enqueues(100);
+    wait_cycles(12);
+    g_finish = model.finish_tag[g];
+
+    // Last finish tags: P's flows just ahead of V, x at g's finish tag, the
+    // tail flows as far ahead of V as the register allows
+    body = {start + 19'(FAR_ORDER_AHEAD), 12'(FAR_ORDER_RECIP)};
+    foreach (leads[i]) begin
+      ring_write(16'h2004 + 16'(8 * leads[i]), {^body, body});
+      model.raw_high_write(leads[i], {^body, body});
+    end
+    body = {g_finish, 12'(FAR_ORDER_RECIP)};
+    ring_write(16'h2004 + 16'(8 * x), {^body, body});
+    model.raw_high_write(x, {^body, body});
+    tail_tag = start + 19'(FAR_ORDER_LEAD);
+    body     = {tail_tag, 12'(FAR_ORDER_RECIP)};
+    foreach (tails[i]) begin
+      ring_write(16'h2004 + 16'(8 * tails[i]), {^body, body});
+      model.raw_high_write(tails[i], {^body, body});
+    end
+    if (model.vtag() != start)
+      fail("V moved while the far order case was built");
+
+    // P, then the rest of A, whose seventeenth flow splits the row into 8
+    // and 9
+    foreach (leads[i])
+      enqueue_at(leads[i], start + 19'(FAR_ORDER_P + ORDER_SPACING * i));
+    wait_enqueues(400);
+    wait_cycles(60);
+    foreach (tails[i]) begin
+      enqueue_at(tails[i], g_finish + 19'(FAR_ORDER_TAIL + ORDER_SPACING * i));
+      wait_enqueues(100);
+      wait_cycles(12);
+    end
+    wait_cycles(60);
+    check_status_count();
+    settled = int'(gnt_transfers);
+    for (int f = 0; f < FLOWS; f++)
+      grants_before[f] = granted[f];
+    flow_length[g] = length_from(g, g_finish, g_finish + 19'(FAR_ORDER_Y));
+
+    // The first credit reaches the decision enable in C0 of slot s - 3 and
+    // the second in C0 of slot s - 1. x transfers in C1 of slot s - 3, and C1
+    // of slot s - 2 ends at k_edge.
+    credit_edge = edge_ending(1);
+    k_edge      = credit_edge + 9;
+    enqueue(x, length_from(x, g_finish, g_finish + 19'(FAR_ORDER_X)), 1'b1, 1, k_edge - 3);
+    hs_delay_min = 3;
+    hs_delay_max = 3;
+    while (cycle < credit_edge)
+      wait_cycles(1);
+    credit_pending += 1;
+    while (cycle < k_edge - 3)
+      wait_cycles(1);
+    credit_pending += 1;
+    while (granted[g] == grants_before[g] && cycle < credit_edge + 40)
+      wait_cycles(1);
+    g_edge  = gnt_first_edge;
+    g_fresh = gnt_fresh;
+`ifdef BENCH_ROW_PROBE
+    far_order_probe(k_edge, x, g);
+`endif
+    while (granted[h] == grants_before[h] && cycle < k_edge + 40)
+      wait_cycles(1);
+    h_edge       = gnt_first_edge;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+
+    // Steps at the ports: the grants of g and h, the status of g and the
+    // transfer of x
+    built = g_fresh && (g_edge == k_edge - 1) && (h_edge == k_edge + 5) && (port_edge[g] == k_edge + 2) &&
+            (port_edge[x] == k_edge - 3) && (gnt_transfers == settled + 2);
+    note($sformatf("far order: g %0d first granted at edge %0d in C%0d, its status at edge %0d in C%0d, x %0d transferred at edge %0d in C%0d, h %0d first granted at edge %0d in C%0d, %s",
+                   g, g_edge, slot_cycle(g_edge), port_edge[g], slot_cycle(port_edge[g]), x, port_edge[x],
+                   slot_cycle(port_edge[x]), h, h_edge, slot_cycle(h_edge),
+                   built ? "so y was searched while x landed in A and h had left it" : "not as planned"));
+    if (!built)
+      fail($sformatf("far order case not built: g granted at edge %0d, its status at %0d, x at %0d, h granted at %0d, planned %0d, %0d, %0d and %0d",
+                     g_edge, port_edge[g], port_edge[x], h_edge, k_edge - 1, k_edge + 2, k_edge - 3, k_edge + 5));
+    wait_enqueues(100);
+    wait_head_status();
+    wait_cycles(40);
+
+    // x and y start together, three or more bands ahead of V, and h2 follows
+    x_band = model.finish_tag[x][18:16] - model.vtag()[18:16];
+    y_band = model.finish_tag[g][18:16] - model.vtag()[18:16];
+    note($sformatf("far order: x finishes at %0d in band %0d and y at %0d in band %0d, both from %0d, h2 at %0d, V %0d",
+                   model.finish_tag[x], x_band, model.finish_tag[g], y_band, model.start_tag[x],
+                   model.finish_tag[tails[0]], model.vtag()));
+    if (!(model.stored[x] && model.stored[g] && model.start_tag[x] == model.start_tag[g] &&
+          x_band >= 3'd3 && x_band <= 3'd5 && y_band >= 3'd3 && y_band <= 3'd5 &&
+          wfq_model::tag_lt(model.finish_tag[x], model.finish_tag[g]) &&
+          wfq_model::tag_lt(model.finish_tag[g], model.finish_tag[tails[0]])))
+      fail("stimulus of the far order case does not order x, y and h2 three bands ahead of V");
+
+    // P in finish order, then x ahead of y
+    paced_grants(FAR_ORDER_LEADS + 1);
+    if (granted[x] != grants_before[x] + 1 || granted[g] != grants_before[g] + 1)
+      fail($sformatf("far order: flow %0d granted %0s flow %0d with the least finish tag", g,
+                     (granted[g] > grants_before[g] + 1) ? "before" : "and not", x));
+
+    // Drain in finish order
+    credit_pending += model.flow_count;
+    wait_drained(4000);
+    wait_cycles(30);
+    check_all_granted();
+    check_status_count();
+    if (model.vtime_known)
+      check_vtime("after the far order case");
   endtask
 
   // ===========================================================================
