@@ -1480,8 +1480,13 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        an enqueue from such a last finish tag, more than 2^18 after every head, that must go into the last sublist.
        A reinsertion three or more bands ahead of V and past the next multiple of 2^18 after every head of 40
        sublists of flows that are not eligible, which must go into the last sublist and, once V has passed its
-       start, still wait for the flows of that sublist that finish before it. Built with ``BENCH_ROW_PROBE``, the
-       testbench also reads both searches in the row unit.
+       start, still wait for the flows of that sublist that finish before it. A reinsertion that takes V 99 units
+       below a multiple of 2^16 and waits behind two merges and a queue head that goes first while V passes the
+       multiple, searched in the band just below V's while a new flow lands in a later sublist three bands ahead of
+       V and more than 2^18 after it, the new flow's last frame granted after the reinsertion took V. The
+       reinsertion must not wait for the new flow, and the decision of the slot after its landing must grant it.
+       Its steps are placed from the transfer edges. Built with ``BENCH_ROW_PROBE``, the testbench also reads these
+       searches and plans in the row unit.
    * - ``credits``
      - Credit counting, zero credits, saturation and overflow, grant backpressure with ``qm_gnt_ready`` low, and
        credits after reset.
@@ -1599,9 +1604,8 @@ original. The counts come from a copy of the testbench with a monitor bound to t
 testbench. No formal proof was run.
 
 Directed cases of the fill and tag_wrap runs catch every drawn mutant of the banded order of section 3.4 and of the
-order check against the operation still landing, except the one of ``y_le_hs`` listed below. Two mutants of this
-draw survived the testbench of commit cdb02ee until directed cases of the fill run were added for them, and both are
-caught:
+order check against the operation still landing. Three mutants of this draw survived the testbench of commit cdb02ee
+until directed cases were added for them, two in the fill run and one in the tag_wrap run, and all three are caught:
 
 * The near test of the reinsertion operand in the order check against the primary insertion still landing
   (``x_le_hs``), with band 7 always taken as near. A new flow x that finishes three bands ahead of V lands in the
@@ -1617,15 +1621,24 @@ caught:
   decision of the slot in which k lands must grant another flow. The mutant plans k in place of the merge, and that
   decision grants k.
 
+* The near test of the reinsertion operand in the order check against the secondary insertion still landing
+  (``y_le_hs``), with band 7 dropped. In the tag_wrap run V stands 100 units below a multiple of 2^16 over five
+  sublists of nine flows. The reinsertion of the first sublist's head, whose frame is one unit, takes V before the
+  next grant moves V past the multiple, so it finishes in the band just below V's. A frame of the largest increment
+  is granted after that, and the new flow y that follows it finishes three bands ahead of V and 262,164 units after
+  the reinsertion. Two merges and a queue head refused in two slots hold the reinsertion until C0 of slot 6 of the
+  case, in which the queue head and y land in the last sublist and the reinsertion's search ends in the first. The
+  decision of slot 8 must grant the reinsertion. The mutant takes y as at or before the reinsertion, so the
+  reinsertion waits one more slot and that decision grants another flow.
+
 The mutant of ``split_pairs`` in the earlier form of this section is not drawn on this RTL.
 
-The mutation check (``signoff run signoff/wfq_sched.toml --only bench,coverage,mutants -j 4``) on commit cdb02ee
-with these two cases added to the testbench catches 27 of 30 mutants over all modules (90 %) and 17 of 20 in control
-logic (85 %), where 3 more are proved equivalent. On commit cdb02ee as it stands the same check caught 26 of 30
-(86.7 %) and 16 of 20 (80 %). The six survivors and the reason that no run catches each are listed below. For five
-of them the reasoning finds no input sequence that a check built from this specification could catch. For
-``y_le_hs`` such a sequence exists, but it moves only a later grant by one slot and no run builds it, so it is a gap
-of the testbench.
+The mutation check (``signoff run signoff/wfq_sched.toml --only bench,coverage,mutants -j 4``) on commit 608ecf8
+with the case of the tag_wrap run added to the testbench catches 27 of 30 mutants over all modules (90 %) and 18 of
+20 in control logic (90 %), where 3 more are proved equivalent. On commit 608ecf8 as it stands, which holds the two
+cases of the fill run, the same check caught 27 of 30 (90 %) and 17 of 20 (85 %), and on commit cdb02ee 26 of 30
+(86.7 %) and 16 of 20 (80 %). The five survivors and the reason that no run catches each are listed below. For each
+of them the reasoning finds no input sequence that a check built from this specification could catch.
 
 .. list-table::
    :header-rows: 1
@@ -1646,14 +1659,6 @@ of the testbench.
    * - ``wfq_summary``, count of entry 47, bit 1 of the port-2 count inverted
      - Port 2 writes entry 47 only when the summary already holds 47 sublists, as explained below. The runs reach
        at most 44 sublists and never write entry 47 through port 2.
-   * - ``wfq_row``, ``y_le_hs``, band 7 of the reinsertion operand dropped from the near test
-     - The term differs when the reinsertion's finish tag lies in the band just below V's and the secondary
-       insertion still landing lies three to five bands ahead, in 366 cycles of the refill and workload runs. It
-       changes the order check only when the two finish tags also lie more than 2^18 apart. Section 3.4 allows
-       this when the landing insertion takes its tag from a V at least 208 units later than the reinsertion does,
-       which needs a new flow whose last frame is granted after the reinsertion took V and a reinsertion that waits
-       several slots while V crosses a multiple of 2^16. The mutant then makes the reinsertion wait one more slot,
-       so the ports show the change only in the slot of its grant. No run meets the term in the order check.
    * - ``wfq_summary``, delete select of entry 18, the port-2 term stuck at 1
      - A delete and a port-2 landing meet on one entry only when the winner's row is the row whose image port 2
        writes. The winner is then found in that image and deleted late, so the summary delete is not applied. No run

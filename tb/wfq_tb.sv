@@ -4236,6 +4236,275 @@ module wfq_tb;
       check_vtime("after the far reinsertion");
   endtask
 
+  // Order check on a reinsertion behind V's band. V stands 100 units below a
+  // multiple of 2^16, and five groups of nine flows arrive from the latest
+  // finish down, which leaves five sublists of nine. The first holds r at V
+  // with a frame of one unit, the second a at V, the third c, which starts
+  // 200 units ahead of V, and the fourth n, which starts 100 units ahead.
+  // The other flows start 600 units ahead and are not eligible. Decisions in
+  // slots 0 to 3 grant r, a, n and c. r's status comes back in C1 of slot 1,
+  // so its reinsertion takes V before a's grant moves V past the boundary,
+  // and it finishes in the band just below V's. n's frame of the largest
+  // increment is granted after that, and its new flow y, sent with n's empty
+  // status in C1 of slot 3, finishes more than 2^18 after the reinsertion,
+  // three bands ahead of V. The deletes of a and c leave pairs of 16, so
+  // slot 2 merges the first two sublists, the reinsertion's target row is
+  // still landing in slot 3, and slot 4 merges the middle two. Queue head x,
+  // sent in C1 of slot 1, is refused in slots 3 and 4 and goes first in slot
+  // 5, with y as the secondary insertion into the last sublist. The
+  // reinsertion is searched in C0 of slot 6 while x and y land. Its search
+  // ends in the first sublist, before y's row, and y finishes after it in
+  // banded order, so it must not wait. It lands at the end of slot 7, and the
+  // decision of slot 8 must grant r.
+  localparam int BAND_GROUPS   = 5;
+  localparam int BAND_BATCH    = BAND_GROUPS * BEHIND_MEMBERS - 1;
+  localparam int BAND_PLACE    = 65536 - 100;
+  localparam int BAND_LEAD     = 600;
+  localparam int BAND_N_START  = 100;
+  localparam int BAND_C_START  = 200;
+  localparam int BAND_A_RECIP  = 40;
+  localparam int BAND_R_LENGTH = 128;
+  localparam int BAND_X_FINISH = 131500;
+  localparam int BAND_FINISH [BAND_GROUPS] = '{700, 1200, 5000, 131150, 131400};
+
+`ifdef BENCH_ROW_PROBE
+  // Sublists before slot 0, then the plan of slot 5 and the search for the
+  // reinsertion in C0 of slot 6, seen inside the row unit
+  task automatic band_probe(longint zero_edge, int r, int x, int y);
+    int counts;
+    bit seen_x;
+    bit seen_r;
+
+    counts = 0;
+    for (int e = 0; e < SUMMARY_ENTRIES; e++)
+      if (dut.u_row.u_summary.entry_valid[e] && (e >= BAND_GROUPS || dut.u_row.u_summary.entry_count[e] != 5'd9))
+        counts++;
+    if (counts != 0)
+      fail("row probe: the groups of the band case did not form five sublists of nine");
+
+    // C0 of slot 5
+    while (cycle < zero_edge + 14)
+      wait_cycles(1);
+    seen_x = dut.u_row.phase_c0 && dut.u_row.head_waited && !dut.u_row.primary_from_hs &&
+             (int'(dut.u_row.primary.flow) == x) && dut.u_row.plan_ok;
+
+    // C0 of slot 6
+    while (cycle < zero_edge + 17)
+      wait_cycles(1);
+    seen_r = dut.u_row.phase_c0 && dut.u_row.primary_from_hs && (int'(dut.u_row.primary.flow) == r) &&
+             (dut.u_row.back_kind == ROW_KIND_INSERT) && (int'(dut.u_row.back_x.flow) == x) &&
+             dut.u_row.back_y.valid && (int'(dut.u_row.back_y.flow) == y) && (dut.u_row.search_index == 7'd0) &&
+             !dut.u_row.hs_le_a && !dut.u_row.y_le_hs && !dut.u_row.order_hazard && dut.u_row.plan_ok;
+    note($sformatf("row probe: slot 5 plans %0d first with %0d, slot 6 searches reinsertion %0d into entry %0d while they land in entry %0d, order check %0s",
+                   x, y, r, int'(dut.u_row.search_index), int'(dut.u_row.back_index_a),
+                   (dut.u_row.order_hazard === 1'b1) ? "set" : "clear"));
+    if (!(seen_x && seen_r))
+      fail($sformatf("row probe: reinsertion behind V's band not searched as planned (slot 5 %0d, slot 6 %0d)",
+                     seen_x, seen_r));
+  endtask
+`endif
+
+  task automatic band_order_check();
+    int          r;
+    int          a;
+    int          n;
+    int          c;
+    int          x;
+    int          reference;
+    int          batch [BAND_BATCH];
+    int          members [BAND_GROUPS][BEHIND_MEMBERS];
+    int          taken;
+    int          first;
+    int          settled;
+    int          r_before;
+    int          winner;
+    bit          built;
+    logic [2:0]  r_band;
+    logic [2:0]  y_band;
+    logic [18:0] start;
+    logic [18:0] lead;
+    logic [30:0] body;
+    longint      credit_edge;
+    longint      zero_edge;
+    longint      r_edge;
+
+    burn_credits(900, 931);
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    for (int f = 0; f < FLOWS; f++) begin
+      bound_taken[f] = 1'b0;
+      flow_length[f] = 0;
+    end
+
+    // Slot phase from a grant that finds the grant queue empty
+    reference = take_flow_at_v();
+    enqueue(reference, 64);
+    wait_enqueues(100);
+    wait_cycles(30);
+    paced_grants(1);
+    if (!gnt_fresh)
+      fail("reference grant of the band case found the grant queue busy");
+    slot_reference = gnt_first_edge;
+    wait_drained(200);
+    wait_cycles(20);
+
+    // Flows ahead of V, c, n and x granted once from V, which restarts their
+    // ages
+    foreach (batch[i]) begin
+      batch[i] = take_reset_weight_at_v();
+      enqueue(batch[i], 64);
+      if (enq_fifo.size() > 16)
+        wait_enqueues(400);
+    end
+    wait_enqueues(400);
+    wait_cycles(60);
+    first = int'(gnt_transfers);
+    credit_pending += BAND_BATCH;
+    while (gnt_transfers < first + BAND_BATCH && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+
+    // V below the boundary, then the weights of r and a
+    r = take_flow_at_v();
+    a = take_flow_at_v();
+    steer_vtime(BAND_PLACE, 16, take_flow_at_v());
+    start = model.vtag();
+    set_weight(r, 4);
+    set_weight(a, BAND_A_RECIP);
+
+    // Last finish tags through CTX_HIGH
+    c    = batch[0];
+    n    = batch[1];
+    x    = batch[2];
+    body = {start + 19'(BAND_C_START), 12'(SPAN_RECIP_MAX)};
+    ring_write(16'h2004 + 16'(8 * c), {^body, body});
+    model.raw_high_write(c, {^body, body});
+    body = {start + 19'(BAND_N_START), 12'(SPAN_RECIP_MAX)};
+    ring_write(16'h2004 + 16'(8 * n), {^body, body});
+    model.raw_high_write(n, {^body, body});
+    lead = start + 19'(BAND_LEAD);
+    body = {lead, 12'(SPAN_RECIP_MAX)};
+    for (int i = 2; i < BAND_BATCH; i++) begin
+      ring_write(16'h2004 + 16'(8 * batch[i]), {^body, body});
+      model.raw_high_write(batch[i], {^body, body});
+    end
+    taken = 3;
+    for (int group = 0; group < BAND_GROUPS; group++)
+      for (int i = 0; i < BEHIND_MEMBERS; i++) begin
+        if (i == 0 && group < 4) begin
+          members[group][i] = (group == 0) ? r : (group == 1) ? a : (group == 2) ? c : n;
+        end
+        else begin
+          members[group][i] = batch[taken];
+          taken++;
+        end
+      end
+    if (model.vtag() != start)
+      fail("V moved while the band case was built");
+
+    // The groups from the latest finish down
+    for (int group = BAND_GROUPS - 1; group >= 0; group--) begin
+      for (int i = 0; i < BEHIND_MEMBERS; i++) begin
+        if (members[group][i] == r)
+          enqueue(r, BAND_R_LENGTH, 1'b1, 2);
+        else if (members[group][i] == a || members[group][i] == n)
+          enqueue(members[group][i], SPAN_LENGTH);
+        else
+          enqueue_at(members[group][i], start + 19'(BAND_FINISH[group]));
+        if (enq_fifo.size() > 16)
+          wait_enqueues(400);
+      end
+      wait_enqueues(400);
+      wait_cycles(30);
+    end
+    wait_cycles(30);
+    check_status_count();
+    if (model.stored_count != BAND_GROUPS * BEHIND_MEMBERS)
+      fail("band case: groups not stored");
+
+    // The model would take the reinsertion as stored from its status, so the
+    // grants of the case are checked by their edges alone
+    check_mode       = CHECK_NONE;
+    hs_delay_min     = 1;
+    hs_delay_max     = 1;
+    flow_length[r]   = BAND_R_LENGTH;
+    refill_gap[n]    = 0;
+    refill_length[n] = SPAN_LENGTH;
+    settled          = int'(gnt_transfers);
+    r_before         = granted[r];
+
+    // Four credits reach the decision enable in C0 of slot 0, which ends at
+    // zero_edge, and one more in C0 of slot 8
+    credit_edge = edge_ending(1);
+    zero_edge   = credit_edge + 5;
+    enqueue(x, length_from(x, lead, start + 19'(BAND_X_FINISH)), 1'b1, 1, zero_edge + 4);
+    while (cycle < credit_edge)
+      wait_cycles(1);
+    credit_pending += 4;
+`ifdef BENCH_ROW_PROBE
+    band_probe(zero_edge, r, x, n);
+`endif
+    while (cycle < zero_edge + 14)
+      wait_cycles(1);
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+
+    // Steps at the ports
+    r_edge = last_grant_edge[r];
+    built  = (r_edge == zero_edge + 3) && (last_grant_edge[a] == zero_edge + 6) &&
+             (last_grant_edge[n] == zero_edge + 9) && (last_grant_edge[c] == zero_edge + 12) &&
+             (port_edge[r] == zero_edge + 4) && (port_edge[x] == zero_edge + 4) && (port_edge[n] == zero_edge + 10) &&
+             (gnt_transfers == settled + 4);
+    r_band = model.finish_tag[r][18:16] - model.vtag()[18:16];
+    y_band = model.finish_tag[n][18:16] - model.vtag()[18:16];
+    note($sformatf("band case: r %0d, a %0d, n %0d and c %0d granted at edges %0d, %0d, %0d and %0d, r's status and x %0d at %0d and %0d, y at %0d",
+                   r, a, n, c, r_edge - zero_edge, last_grant_edge[a] - zero_edge, last_grant_edge[n] - zero_edge,
+                   last_grant_edge[c] - zero_edge, x, port_edge[r] - zero_edge, port_edge[x] - zero_edge,
+                   port_edge[n] - zero_edge));
+    note($sformatf("band case: reinsertion finishes at %0d in band %0d, y at %0d in band %0d, %0d units apart, V %0d",
+                   model.finish_tag[r], r_band, model.finish_tag[n], y_band,
+                   19'(model.finish_tag[n] - model.finish_tag[r]), model.vtag()));
+    if (!built)
+      fail("band case not built as planned: edges planned 3, 6, 9 and 12, statuses 4 and 10, x at 4");
+    if (!(model.stored[r] && model.stored[n] && r_band == 3'd7 && y_band >= 3'd3 && y_band <= 3'd5 &&
+          19'(model.finish_tag[n] - model.finish_tag[r]) > 19'(TAG_HALF)))
+      fail("stimulus of the band case does not place y more than 2^18 after the reinsertion behind V's band");
+
+    // No decision before slot 8, whose grant must be r
+    while (cycle < zero_edge + 19)
+      wait_cycles(1);
+    credit_pending += 1;
+    while (cycle < zero_edge + 26)
+      wait_cycles(1);
+    if (gnt_transfers != settled + 4)
+      fail($sformatf("band case: %0d grants before slot 8, planned 4", gnt_transfers - settled));
+    while (gnt_transfers < settled + 5 && cycle < zero_edge + 40)
+      wait_cycles(1);
+    winner = -1;
+    for (int f = 0; f < FLOWS; f++)
+      if (last_grant_edge[f] == zero_edge + 27)
+        winner = f;
+    note($sformatf("band case: the decision of slot 8 grants flow %0d at edge %0d", winner, 27));
+    if (winner != r || granted[r] != r_before + 2)
+      fail($sformatf("band case: reinsertion of flow %0d not granted by the decision of slot 8, which grants flow %0d",
+                     r, winner));
+
+    // Drain in finish order
+    wait_head_status();
+    wait_cycles(30);
+    check_mode = CHECK_EXACT;
+    credit_pending += model.flow_count;
+    wait_drained(4000);
+    wait_cycles(30);
+    check_all_granted();
+    check_status_count();
+    if (model.vtime_known)
+      check_vtime("after the band case");
+  endtask
+
   // ===========================================================================
   // Run 7: tag wrap, idle aliasing, V not jumping past an in-flight flow
   // ===========================================================================
@@ -4430,6 +4699,7 @@ module wfq_tb;
     far_secondary();
     behind_boundary();
     far_reinsertion();
+    band_order_check();
   endtask
 
   // ===========================================================================
