@@ -24,7 +24,7 @@ corner of the die.
    ===========  ==================================
 
 Figures taken from a layout name their run. The figures of run R10 come from the layout of release 1.1, RTL commit
-dcd8b34, built with its hand-off views from a clean checkout. A clean ``make signoff`` of the release commit cdb02ee,
+dcd8b34, built with its hand-off views from a clean checkout. A clean ``make signoff`` of the release commit 2d674cd,
 which rebuilds the same netlist and layout, gave SIGNOFF PASS, and ``signoff run --release`` on the same build passed
 too (run record R10, section 7). Run R09, the layout of release 1.0 (commit 93e83ae), is named where the notes
 compare with it.

@@ -31,5 +31,5 @@ R09    93e83ae     sign-off     +6.77       0          +5.4       12 edges     0
 R10    dcd8b34     sign-off     +10.56      0          +3.2       100 edges    0, 0        120,313 instances, 16,683
 =====  ==========  ===========  ==========  =========  =========  ===========  ==========  ===========================
 
-R09 is release 1.0, signed off on commit 93e83ae. R10 is release 1.1: its layout was signed off on commit cdb02ee
+R09 is release 1.0, signed off on commit 93e83ae. R10 is release 1.1: its layout was signed off on commit 2d674cd
 by a clean ``make signoff`` and by ``signoff run --release`` on the same build (run record R10, section 7).

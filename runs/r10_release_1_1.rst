@@ -221,8 +221,7 @@ control). The gate-level runs of the synthesized and final netlists passed with 
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS wfq_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The eight surviving mutants, as the mutant check names them, are listed below. No testbench case catches them on
-this commit.
+The eight surviving mutants of this commit, as the mutant check names them, are listed below.
 
 =======  =========  ======================================================================================
 Mutant   Draw       Change
@@ -237,6 +236,28 @@ Mutant   Draw       Change
 108      control    ``wfq_summary`` line 716, valid bit of entry 47: the shift term stuck at 0
 =======  =========  ======================================================================================
 
-Release 1.1 is therefore signed off on commit cdb02ee, with the layout and figures of R10. ``runs/signoff.csv``
-stays as recorded from the release build of dcd8b34, and the record check matched it in both runs. The
-global-route overflow of section 5 and the open items of the specification, section 12, remain.
+Directed cases for three of them were then added to the testbench (specification section 11.3): the fill run's
+cases for mutants 98 and 0 in commit 608ecf8, and the tag_wrap run's case for mutant 104 in commit 2d674cd. A clean
+``make signoff NUM_CORES=8`` of each commit in a fresh clone rebuilt the same netlist and layout and passed, with
+every own check and its broken-input run. The release commit is 2d674cd.
+
+=========  ============  ==============  =================  ===============================================
+Commit     Mutants, all  Mutants, ctrl   Whole run          Verdict
+=========  ============  ==============  =================  ===============================================
+cdb02ee    87% (26/30)   80% (16/20)     77 min, 43 min     SIGNOFF PASS, ``--release`` SIGNOFF PASS
+608ecf8    90% (27/30)   85% (17/20)     54 min             SIGNOFF PASS
+2d674cd    90% (27/30)   90% (18/20)     52 min, 36 min     SIGNOFF PASS, ``--release`` SIGNOFF PASS
+=========  ============  ==============  =================  ===============================================
+
+The verdict of the ``--release`` run of 2d674cd:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2130 s
+    SIGNOFF PASS wfq_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The survivors of 2d674cd are mutants 1, 4, 16, 106 and 108, each argued unreachable at the ports in section 11.3 of
+the specification. Every other figure of the three runs equals that of the release build in section 3. Release
+1.1 is therefore signed off on commit 2d674cd, with the layout and figures of R10. ``runs/signoff.csv`` stays as
+recorded from the release build of dcd8b34, and the record check matched it in every run. The global-route overflow
+of section 5 and the open items of the specification, section 12, remain.

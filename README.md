@@ -23,11 +23,12 @@ every other cell is shown in the unit of its neighbours over nets of few pins.
 
 The table gives the targets against the figures of run R10, the release build
 of commit dcd8b34, unless the source says otherwise. A clean `make signoff` of
-the release commit cdb02ee rebuilt the same netlist and layout and gave
+the release commit 2d674cd rebuilt the same netlist and layout and gave
 **SIGNOFF PASS** (29 checks passed), and every one of the project's own checks
 passed with its broken-input run. `signoff run signoff/wfq_sched.toml
 --release` on the same build gave **SIGNOFF PASS** as well (run record R10,
-section 7). Release 1.1 is signed off on commit cdb02ee.
+section 7). Release 1.1 is signed off on commit 2d674cd. Commits cdb02ee and
+608ecf8, with fewer testbench cases, passed the same way.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -38,7 +39,7 @@ section 7). Release 1.1 is signed off on commit cdb02ee.
 | Insertion wait after taking V | at most 492 grants | at most 23 grants in the twelve runs | `make insertion-wait`, commit b704531 | met |
 | Bench runs | 12 pass | 12 pass, on RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim`, R10 | met |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | sign-off `coverage`, R10 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 87%, 80% | sign-off `mutants`, clean `make signoff` of cdb02ee (run record R10, section 7) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants`, clean `make signoff` of 2d674cd (run record R10, section 7) | met |
 | Setup at SS, 900 ps | slack at least 0 | +10.56 ps | sign-off `slack`, R10 | met |
 | Setup at TT and FF | slack at least 0 | +154.1 ps, +225.6 ps | sign-off `slack`, R10 | met |
 | Hold at SS and FF | slack at least 0 | +8.4 ps, +3.2 ps | sign-off `slack`, R10 | met |
@@ -84,8 +85,9 @@ findings C14, C15 and C19 to C26):
 
 What stays open in 1.1, with its figure:
 
-- Eight mutants survive the bench (80% of control and 87% of all are
-  caught). They are listed in run record R10, section 7.
+- Five mutants survive the bench (90% of all and of control are caught).
+  Specification section 11.3 argues for each that no input sequence reaches
+  the ports; the argument is by hand, not a formal proof.
 - Global-route overflow: 100 gcell edges at the end of global routing, almost
   all of one track, over the summary array and the inner west store column;
   detailed routing ends with no marker.
