@@ -27,8 +27,8 @@ the release commit 2d674cd rebuilt the same netlist and layout and gave
 **SIGNOFF PASS** (29 checks passed), and every one of the project's own checks
 passed with its broken-input run. `signoff run signoff/wfq_sched.toml
 --release` on the same build gave **SIGNOFF PASS** as well (run record R10,
-section 7). Release 1.1 is signed off on commit 2d674cd. Commits cdb02ee and
-608ecf8, with fewer testbench cases, passed the same way.
+section 7). Release 1.1 is signed off on commit 2d674cd. Earlier commits with fewer
+testbench cases also passed: cdb02ee in both runs, 608ecf8 in `make signoff`.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -89,16 +89,17 @@ What stays open in 1.1, with its figure:
   Specification section 11.3 argues for each that no input sequence reaches
   the ports; the argument is by hand, not a formal proof.
 - Global-route overflow: 100 gcell edges at the end of global routing, almost
-  all of one track, over the summary array and the inner west store column;
-  detailed routing ends with no marker.
+  all of one track over the reserved capacity, and every one with free tracks,
+  over the summary array and the inner west store column. Detailed routing
+  ends with no marker.
 - Most sublists at 48 entries: 45 reached, 46 neither reached nor excluded,
   47 excluded by the argument of specification section 11.3.
 - A split beside a landing split from 40 sublists on, and the store's third
   write per slot, unused.
 - Cell count: 95,004 synthesized against about 75,000.
 
-Each stands in specification section 12 (Open items) or in `signoff/pending`;
-none of them is a sign-off check. Sign-off's figures rest on the typical-only views of the two macros and are
+Each stands in specification section 11.3 or 12 (Open items) or in
+`signoff/pending`, and none of them is a sign-off check. Sign-off's figures rest on the typical-only views of the two macros and are
 estimates for every path and every milliwatt that touches them, and the kit
 has no layout of the macros, so the chip merge takes them from the memory
 release. The tools are named in `tools/README.rst`.
