@@ -72,12 +72,22 @@ read_sdc -read_dir /opt/signoff $sdc
 # SLVT cells are priced 15% larger than their LVT twins (about 15% SLVT).
 set_layout_estimate -figures {leak_price 0.15}
 
+# Register enables become clock gates, which takes the hold multiplexer and
+# the inverter after QN off every enabled bit. The test enables are tied low
+# here; the layout moves them to scan_en with the scan flops.
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
 # Inner stages guide the equivalence check; the netlist is the same without them.
 set build_options [list -effort $effort]
 if {$stages ne "none"} {
   lappend build_options -stages $stages
 }
 synthesize {*}$build_options
+
+# The gated registers need hints of their own in the equivalence check
+if {$stages ne "none"} {
+  write_hints $stages
+}
 
 report_results                        > $out_dir/results.txt
 report_cell_usage                     > $out_dir/cell_usage.txt
