@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Leaf nets of the register tree
 # ----------------------------------------------------------------------------
-# A leaf net drives register clock pins and reaches its clock port through
-# buffers and inverters only, never through a clock gate.
+# A leaf net drives register or clock-gate clock pins and reaches its clock
+# port through buffers and inverters only, never through a clock gate.
 proc ungated_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set ports [$net getBTerms]
@@ -41,7 +41,7 @@ proc ungated_root {net} {
 set leaves {}
 set seen [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^(SDFH|DFFH|DFFL|ASYNC)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(SDFH|DFFH|DFFL|ASYNC|ICG)} [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -66,7 +66,9 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Each macro gets a copy of the nearest leaf buffer, driven from that leaf's
 # own parent net and placed at the macro's clock pins, so the macro is clocked
-# at the same depth and nearly the same time as its neighbouring flops.
+# at the same depth and nearly the same time as its neighbouring flops. Where
+# those flops sit behind clock gates, the leaf feeds the gates, and the macro
+# is clocked with the gates, one gate delay ahead of the flops behind them.
 set macro_pins [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name port_name
@@ -138,6 +140,12 @@ dict for {inst_name pins} $macro_pins {
   }
   set parent_net [[$leaf_buffer findITerm A] getNet]
   set master     [$leaf_buffer getMaster]
+
+  # A leaf that feeds clock gates can be a small buffer; the macro's clock
+  # pins need at least the drive of an ordinary register leaf.
+  if {[regexp {^BUFx([0-9]+)} [$master getName] -> drive] && $drive < 6} {
+    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  }
 
   # Outside the macro, on the side of its pins
   set macro_box [$inst getBBox]

@@ -56,5 +56,51 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Clock gates inferred by synthesis come with the test enable tied low. In
+# shift every gate must pass the clock, so their SE moves to scan_en and
+# the tie cells left without a load are removed.
+set gates_moved 0
+set ties_removed 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICGx*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach inst $gates {
+  set test_pin [$inst findITerm SE]
+  set tie_net  [$test_pin getNet]
+  if {$tie_net eq $scan_en} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_en
+  incr gates_moved
+
+  if {$tie_net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set ties {}
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$tie_net getBTerms]] == 0} {
+    foreach tie $ties {
+      if {![string match TIELO* [[$tie getMaster] getName]]} {
+        error "scan_swap.tcl: [$inst getName] SE is driven by [$tie getName], not a tie cell"
+      }
+      odb::dbInst_destroy $tie
+      incr ties_removed
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+
 global_connect
 puts "scan flops: $swapped swapped to SDFH, $kept synchronizer first stages kept plain"
+puts "clock gates: $gates_moved test enables moved to scan_en, $ties_removed tie cells removed"
