@@ -149,7 +149,7 @@ ROUTE_DB  := $(RESULTS)/5_route.odb
 FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_GDS := $(RESULTS)/6_final.gds
 
-CTS_SCRIPTS   := flow/config.mk tools/tools.mk flow/padding.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/guard_nets.tcl flow/vt_cap.tcl
+CTS_SCRIPTS   := flow/config.mk tools/tools.mk flow/padding.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/guard_nets.tcl flow/vt_cap.tcl
 GRT_SCRIPTS   := flow/config.mk flow/padding.tcl flow/grt_pre.tcl flow/guard_nets.tcl flow/grt_post.tcl flow/vt_cap.tcl
 ROUTE_SCRIPTS := flow/config.mk tools/tools.mk tools/route_post.tcl flow/eco_skew.tcl
 FINAL_SCRIPTS := flow/config.mk flow/final_pre.tcl

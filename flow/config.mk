@@ -107,6 +107,8 @@ export VT_CAP_TCL                    = $(FLOW_DIR)/vt_cap.tcl
 # the post-tree hook sources the constraints again and repairs then.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SCAN_REORDER_TCL       = $(FLOW_DIR)/scan_reorder.tcl
+export SCAN_REORDER_WINDOW    = 32
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 3

@@ -192,6 +192,8 @@ source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew
 
+source $::env(SCAN_REORDER_TCL)
+
 # ----------------------------------------------------------------------------
 # Repair, setup and hold at both corners
 # ----------------------------------------------------------------------------
