@@ -102,6 +102,13 @@ at 128 entries is listed below, and it takes the place of the plan's unit estima
 cells. The block then holds up to 384 flows at once, and the sublist bound of section 4.4 holds at this size. Cell
 counts at 48 entries belong to the run records and are not repeated here.
 
+At 48 entries the summary array takes about 750 cells per entry and the row unit about 38,000 cells, against the
+plan's 350 and 16,000 (run record R11, section 1). An entry holds 96 register bits, each with up to five sources,
+and each bit of the library's only flop with a scan twin gives QN alone, so most register bits also drive an
+inverter. The row unit holds the 768-bit row four times. Release 1.2 turns register enables into clock gates in
+synthesis, which removes the hold multiplexer of every enabled bit and most of their inverters, and reorders the
+scan chains after the clock tree, which removes most hold delay from the scan hops.
+
 2 Decision slot
 ===============
 
@@ -1169,9 +1176,15 @@ until the sweep ends.
 Twelve scan chains run at 100 MHz in the ``shift`` mode with ``scan_en`` high, balanced at about 1,000 flops each.
 The flops of the ring domain form a separate chain, and no chain crosses clock domains or ends on a synchronizer's
 first stage. Reset synchronizers stay out of the chains. Scan flops are swapped in after the floorplan and stitched
-by location after a first global placement, and ``scan_out`` is tied low in the RTL. Clock gates are ICGs
-(ICGx1_ASAP7_75t_L) behind ``wfq_clock_gate``, with the test enable on ``scan_en``. The summary array has one gate
-per entry.
+by location after a first global placement, and ``scan_out`` is tied low in the RTL. Once the clock tree is built,
+the flops of each run of 32 neighbours in a chain are put in order of falling clock arrival, so that few hops go
+from a flop clocked early to one clocked later, which would need hold delay at the fast corner.
+
+Clock gates are ICGs (ICGx1_ASAP7_75t_L) with the test enable on ``scan_en``, so every gate is open in the
+``shift`` mode. The RTL instantiates ``wfq_clock_gate`` where a group of registers shares one enable: four gates per
+summary entry and one per age group of the flow context. Synthesis turns the enables of the other registers into
+gates of the same cell (1,052 gates for 6,992 bits in release 1.2), and the layout moves their test enable from a tie
+cell to ``scan_en`` when it swaps in the scan flops.
 
 8 Floorplan
 ===========
@@ -1722,9 +1735,9 @@ rule can be broken. The specified figures stand, and each item stays open until 
      - Measured or found
    * - Cell count, section 1.3
      - About 75,000 instances
-     - 95,024 synthesized cells at 48 entries on commit 13a1aca, against 87,050 in release 1.0 (run R09). The
-       policy of release 1.1 adds sixteen grant records, a queue of six, a second reinsertion register and the order
-       check (section 4.4.1). Run record R10 gives the placed instances.
+     - 89,042 synthesized cells at 48 entries in release 1.2 (run R11), against 95,004 in release 1.1 and 87,050
+       in release 1.0. The summary entries' load network, the inverters after QN and the four row images make the
+       difference to the plan (run record R11, section 1). Run record R11 gives the placed instances.
    * - Split beside a landing split, section 4.3
      - From 40 sublists on, a full row splits only between full neighbours, or where both halves pair to 17 or more
        with them
