@@ -423,8 +423,8 @@ or when the two halves of a bank see different grant reads. The workload makes n
 low half in C0 and ring writes of the high half in C2 are allowed but not required. ``make
 memory-map-confirm-fails`` shows the check refusing three faulty logs.
 
-The counts below are the output of ``make memory-map-confirm`` on commit dcd8b34, the RTL of release 1.1, which
-passes. The run made 2,401 grants and 2,401 enqueues and measured 333 grants and 333 enqueues per 1,000 cycles.
+The counts below are the output of ``make memory-map-confirm`` in the clean sign-off of release 1.2, commit 8a9717e
+(run R11), which passes. Release 1.2 has the RTL of release 1.1, and the counts equal those of commit dcd8b34. The run made 2,401 grants and 2,401 enqueues and measured 333 grants and 333 enqueues per 1,000 cycles.
 
 .. code-block:: text
 

@@ -1389,14 +1389,15 @@ primary reinsertion, the reinsertion operand of the compare bank comes from the 
 2:1 select steered by flops (finding C22 of the wfq_sched Design Review), about 25 ps at the bank's input. The queue
 of six forms each next place for every pop count from flops, so the pop count of the plan picks one of three places
 at the end. The first free row is searched in two registered steps, and the in-flight minimum over sixteen records
-keeps two compare levels a cycle with the four quarters registered. Run record R10 gives the paths that set the
-margin of each stage on the layout of release 1.1. Hold delay goes only on the registered short branches ahead of the address and write-data muxes, never on the
+keeps two compare levels a cycle with the four quarters registered. Run record R11 gives the paths that set the
+margin of each stage on the layout of release 1.2, and R10 those of release 1.1. Hold delay goes only on the registered short branches ahead of the address and write-data muxes, never on the
 C0 and C1 endpoint nets. All outputs come from flops. The port budgets are given in the wfq_sched Integration Notes.
 
 The macro clock pins are taken off the clock before the clock tree is built, so that the tree does not give the
 macros a tree of their own ahead of the flops. Once the tree is built, each macro gets a copy of its nearest leaf
-buffer, driven from that leaf's parent net and placed at the macro's clock pins. The macros are thus clocked at the
-depth of the flops. Clock wires are estimated on M5. The constraints are sourced again once the tree is built, so
+buffer, driven from that leaf's parent net and placed at the macro's clock pins, with at least the drive of a
+BUFx6f. A leaf that feeds clock gates counts too, so that a macro among gated registers is clocked at the depth of
+their gates. The macros are thus clocked at the depth of the flops or of their gates. Clock wires are estimated on M5. The constraints are sourced again once the tree is built, so
 that the port budgets count from the mean clock arrival at the port registers.
 
 Setup and hold are repaired at both corners after the clock tree and again after global routing. After detailed

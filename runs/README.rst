@@ -29,7 +29,9 @@ R08    3187127     global       +0.4        0          +3.0       19 edges     0
                    route                                                                  (run record R08)
 R09    93e83ae     sign-off     +6.77       0          +5.4       12 edges     0, 0        111,336 instances, 15,499
 R10    dcd8b34     sign-off     +10.56      0          +3.2       100 edges    0, 0        120,313 instances, 16,683
+R11    8a9717e     sign-off     +6.69       0          +4.9       23 edges     0, 0        108,456 instances, 15,853
 =====  ==========  ===========  ==========  =========  =========  ===========  ==========  ===========================
 
 R09 is release 1.0, signed off on commit 93e83ae. R10 is release 1.1: its layout was signed off on commit 2d674cd
-by a clean ``make signoff`` and by ``signoff run --release`` on the same build (run record R10, section 7).
+by a clean ``make signoff`` and by ``signoff run --release`` on the same build (run record R10, section 7). R11 is
+release 1.2, with the RTL of release 1.1, signed off on commit 8a9717e in the same way (run record R11, section 3).
