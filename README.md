@@ -106,7 +106,7 @@ What stays open in 1.2, with its figure:
   write per slot, unused.
 - Sign-off's `rtl` check proves all but 3 of 44,387 compare points (11 in
   R10), which rest on 20,000 random cycles: bit 1 of three counts of 16
-  inputs in the row unit (run record R11, section 5).
+  inputs in the row unit (run record R11, section 3).
 
 Each stands in specification section 11.3 or 12 (Open items) or in
 `signoff/pending`, and none of them is a sign-off check. Sign-off's figures
