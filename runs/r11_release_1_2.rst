@@ -322,8 +322,11 @@ Against the targets of this release:
   tree (sections 2.2 and 2.3); the one kept gives the fewest instances with the chains intact.
 - Global routing: 23 edges of one track each over the reserved capacity, all with free tracks, missed. The edges
   lie in the row unit between the east store groups and south-west of the keep-out (``runs/r11_congestion.png``,
-  drawn by ``make congestion-map`` with the title set). The reserves of the floorplan were kept. No change aimed
-  at these edges alone was tried, so this item stays in ``signoff/pending`` with its cause open.
+  drawn by ``make congestion-map`` with the title set). The reserves of the floorplan were kept. The gates took
+  the count from 100 to 11 in the trial with the chains as stitched, whose edges lay on one line through the row
+  unit between the east store groups, and the reorder after the tree added 12 more there and beside the keep-out.
+  No change aimed at these edges alone was tried, so this item stays open in ``signoff/pending``, with its cause
+  traced no further than the row unit's wiring between the store groups.
 - Placed slack at SS: −41.2 ps, within 45 ps, met. Power at TT: 153.7 mW, met.
 - The rules of R07 to R10 hold: no hold cell on the C0 and C1 nets, the macro clock buffers inside the fed rail
   (the IR check passes at 2.84%), feed points under the bump pads (``make check-feed-points``) and 27.0% SLVT.
