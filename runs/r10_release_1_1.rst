@@ -170,8 +170,8 @@ compares) and the count of one summary entry. The RTL writes each count as a cha
 synthesis builds an adder tree over about 900 cells. The two share no internal points, and the register-by-register
 compare stops at its conflict budget before the middle carry bits are decided. The same points were left in R09.
 The counters were not rebuilt, because a carry-free count from the compaction's valid bits would lengthen the paths
-that end in these registers, which this layout meets with little margin. ``eqcheck`` proves the final netlist equal
-to the RTL (sign-off ``equiv``).
+that end in these registers, which this layout meets with little margin. The project's equivalence check proves the
+final netlist equal to the RTL (``make equiv``, and sign-off ``equiv``).
 
 Sign-off's mutants check catches 65% of the 20 control mutants, against at least 70%. Five of the seven survivors
 sit in the new order check and in the banded compares of the target search with tags near a band boundary, and the

@@ -118,7 +118,7 @@ only, 234 at both corners and none at SS only. The groups are explained below.
 --------------------------
 
 The largest cause is the hold multiplexer of every enabled register and the inverter that takes its QN back to it.
-Synthesis now turns register enables into clock gates (``set_clock_gating`` with ``ICGx1_ASAP7_75t_L``, tools
+Synthesis now turns register enables into clock gates of the cell ``ICGx1_ASAP7_75t_L`` (tools/README.rst,
 section 3). It builds 1,052 gates for 6,992 bits and leaves 350 bits in small sets with their multiplexers. The RTL
 is unchanged, and the testbench reads every signal as before. The netlist falls from 95,024 to 89,062 cells, and the
 synthesis estimate, which missed 900 ps by 43 ps, meets it with 1 ps to spare, because the enable multiplexers
@@ -136,8 +136,8 @@ Three changes followed in the layout.
   against 29 on the 4,074 hops inside one gate's group. ``flow/scan_reorder.tcl`` now reorders the chains once the
   tree is built (section 2.3).
 
-The equivalence job compares each gated register with its enable (``clock_gates: as_enables``), and sign-off's
-``rtl`` check proves the gated netlist on its own.
+The equivalence job compares each gated register with its enable (``make equiv``, with the job in tools/), and
+sign-off's ``rtl`` check proves the gated netlist on its own.
 
 2.2 Attempts that were not kept
 -------------------------------
