@@ -325,8 +325,11 @@ Against the targets of this release:
   drawn by ``make congestion-map`` with the title set). The reserves of the floorplan were kept. The gates took
   the count from 100 to 11 in the trial with the chains as stitched, whose edges lay on one line through the row
   unit between the east store groups, and the reorder after the tree added 12 more there and beside the keep-out.
-  No change aimed at these edges alone was tried, so this item stays open in ``signoff/pending``, with its cause
-  traced no further than the row unit's wiring between the store groups.
+  One change aimed at these edges was tried after the release build: a soft placement blockage at 60% density
+  over the channel between the east store groups (x 145 to 166 um, y 10 to 125 um). It left 210 edges over at
+  global routing, so the cells it pushed out crowded the wiring elsewhere, and it was not kept. With one targeted
+  attempt only, this item stays open in ``signoff/pending``, its cause traced no further than the row unit's
+  wiring between the store groups.
 - Placed slack at SS: −41.2 ps, within 45 ps, met. Power at TT: 153.7 mW, met.
 - The rules of R07 to R10 hold: no hold cell on the C0 and C1 nets, the macro clock buffers inside the fed rail
   (the IR check passes at 2.84%), feed points under the bump pads (``make check-feed-points``) and 27.0% SLVT.
