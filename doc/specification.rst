@@ -1270,8 +1270,8 @@ channel, and its nets, about 400 per group, reach the row unit over the inner co
 block is 42.0 um of macro plus a 2 um halo above and below, hence at least 46 um tall. It sits beside the row unit,
 because the C1 path ends at its farthest macro.
 
-The store columns are placed on the core strap grid of section 9, whose pitch is 5.4 um. A strap pair beside a
-pin edge would crowd the M4 pins' way out, so every store pin edge stands midway between two strap pairs. The row
+The store columns are placed on the core M5 strap grid of section 9, whose pitch is 5.4 um. A strap pair beside a
+pin edge would leave the M4 pins no way up, so every store pin edge stands midway between two strap pairs. The row
 unit's channel between the inner pin edges of the two groups is seven strap pitches, 37.8 um, wide enough to hold
 the row registers. Each pin channel between an outer column and the back of its inner column is three strap pitches
 less a macro width, 7.84 um, and carries no cell rows.
@@ -1309,10 +1309,9 @@ Signals use M1 to M7, and M8 and M9 carry power only. The grid is built from the
    * - M1, M2
      - Horizontal
      - Rails along the cell rows
-   * - M3, M6
+   * - M5, M6
      - Vertical, horizontal
-     - Straps at a 5.4 um pitch over the standard-cell area. Each M3 strap joins the M2 rails of its net by one V2
-       array a rail, and M6 by a V3 to V5 stack only where it crosses an M6 strap of its net.
+     - Straps at a 5.4 um pitch over the standard-cell area
    * - M5 over macros
      - Vertical
      - Grid over each macro's M4 supply pins
@@ -1323,11 +1322,6 @@ Signals use M1 to M7, and M8 and M9 carry power only. The grid is built from the
    * - M8, M9
      - Horizontal, vertical
      - Mesh of 2.0 um straps, the widest wire of the layers, with one VDD and one VSS strap every 10.8 um
-
-The straps that join the rails are on M3, not M5. A stack from each rail up to an M5 strap put an M4 landing at
-every rail crossing, which took about two M4 tracks a rail pitch in each strap column. The strap columns in the row
-unit's channel then set most of the global-route overflow (run record R12). An M3 strap under the V2 arrays takes
-M3 tracks that the arrays' landings had already taken.
 
 Every M7 strap gets its landings, those in the row unit's channel between the store groups included, because the
 store macros' current is highest there. With the landings left out of the channel and six V6 cuts to a crossing, the

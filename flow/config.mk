@@ -73,9 +73,9 @@ export MACRO_ROWS_HALO_X    = 4.0
 export MACRO_ROWS_HALO_Y    = 3.0
 export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
-# Core M3 and M6 straps; the macro script sets the store's pin edges between them
+# Core M5 and M6 straps; the macro script sets the store's pin edges between them
 export PDN_STRAP_PITCH      = 5.4
-export PDN_STRAP_OFFSET     = 0.300
+export PDN_M5_OFFSET        = 0.300
 export POST_PDN_TCL         = $(FLOW_DIR)/pdn_landing.tcl
 
 # ----------------------------------------------------------------------------

@@ -52,13 +52,13 @@ set edge_gap    1.08
 set stack_gap   6.0
 set context_gap 7.5
 
-# A core strap pair beside a store pin edge leaves the M4 pins no way up, so
-# every pin edge stands midway between two pairs. Pin channels are then
+# A core M5 strap pair beside a store pin edge leaves the M4 pins no way up,
+# so every pin edge stands midway between two pairs. Pin channels are then
 # three strap pitches less a macro width (7.84 um), and the row unit's channel
 # between the groups is seven pitches (37.8 um), wide enough to hold the row
 # registers.
 set strap_pitch  $::env(PDN_STRAP_PITCH)
-set strap_centre [expr {$core_x0 + $::env(PDN_STRAP_OFFSET) + 0.096}]
+set strap_centre [expr {$core_x0 + $::env(PDN_M5_OFFSET) + 0.096}]
 proc between_straps {x pitch centre} {
   set steps [expr {floor(($x - $centre - $pitch / 2.0) / $pitch)}]
   return [expr {$centre + $pitch / 2.0 + $steps * $pitch}]

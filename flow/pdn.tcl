@@ -22,13 +22,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M3 and M6 straps
-# Each M3 strap takes the rails' current through one V2 array a rail and goes
-# up to M6 only where it crosses an M6 strap. M5 straps joined to every rail
-# had a V3 and V4 stack at each crossing, whose M4 landings took about two M4
-# tracks a rail pitch in every strap column.
+# M5 and M6 straps
 set strap_pitch $::env(PDN_STRAP_PITCH)
-add_pdn_stripe -grid core -layer M3 -width 0.09  -spacing 0.102 -pitch $strap_pitch -offset $::env(PDN_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset $::env(PDN_M5_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
 # M7 straps, cut to short landings under the M8 mesh once the grid is built;
@@ -40,8 +36,8 @@ add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 3.4   -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 3.4   -pitch 10.8 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M3 M6}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own V6 arrays stand 34 nm apart, closer than the deck's 45 nm.
 # At a 78 nm pitch each M6 and M7 crossing holds 28 cuts, and the landings
 # carry the macros' current down to M6 with a fifth of the resistance of a
