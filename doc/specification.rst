@@ -1323,6 +1323,11 @@ Signals use M1 to M7, and M8 and M9 carry power only. The grid is built from the
      - Horizontal, vertical
      - Mesh of 2.0 um straps, the widest wire of the layers, with one VDD and one VSS strap every 10.8 um
 
+The M5 straps join the rails by stacks of V2 to V4 whose M4 landings take about two M4 tracks a rail pitch in each
+strap column, and most of the global-route overflow lies on those columns. Straps on M3 that reach M6 only where
+they cross its straps left those tracks free, but raised the static drop on VDD to 3.04% at the top rows, which lie
+4.9 um above the last M6 pair and far from any bump pad (run record R12).
+
 Every M7 strap gets its landings, those in the row unit's channel between the store groups included, because the
 store macros' current is highest there. With the landings left out of the channel and six V6 cuts to a crossing, the
 step from M7 down to M6 carried the largest share of the drop.

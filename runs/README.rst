@@ -26,12 +26,16 @@ R05    9bb329b     sign-off     -38.9       -11.8      +7.0       222 edges    0
 R06    9bb329b     sign-off     +0.25       0          +7.0       256 edges    0, 0        109,880 instances, 15,357
 R07    9bb329b     sign-off     +0.65       0          +7.0       256 edges    0, 0        110,040 instances, 15,362
 R08    3187127     global       +0.4        0          +3.0       19 edges     0, not run  trials; figures of trial F
-                   route                                                                  (run record R08)
+                   route                                                                   (run record R08)
 R09    93e83ae     sign-off     +6.77       0          +5.4       12 edges     0, 0        111,336 instances, 15,499
 R10    dcd8b34     sign-off     +10.56      0          +3.2       100 edges    0, 0        120,313 instances, 16,683
 R11    8a9717e     sign-off     +6.69       0          +4.9       23 edges     0, 0        108,456 instances, 15,853
+R12    9b9dbbc     sign-off,    +7.84       0          +6.4       18 edges     0, 0        108,798 instances, 15,779
+                   IR failed
 =====  ==========  ===========  ==========  =========  =========  ===========  ==========  ===========================
 
 R09 is release 1.0, signed off on commit 93e83ae. R10 is release 1.1: its layout was signed off on commit 2d674cd
 by a clean ``make signoff`` and by ``signoff run --release`` on the same build (run record R10, section 7). R11 is
 release 1.2, with the RTL of release 1.1, signed off on commit 8a9717e in the same way (run record R11, section 3).
+R12 is a trial of the rails joined on M3 straps, on the netlist of R11. Its sign-off failed the drop on VDD (3.04%
+against 3%), and its grid was reverted, so release 1.2 stays the layout of R11 (run record R12).

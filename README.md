@@ -27,7 +27,10 @@ signoff NUM_CORES=8` of that commit in a fresh clone gave **SIGNOFF PASS** (29
 checks passed), and every one of the project's own checks passed with its
 broken-input run. `signoff run signoff/wfq_sched.toml --release` on the same
 build gave **SIGNOFF PASS** as well (run record R11, section 3). Release 1.2 is
-signed off on commit 8a9717e; the later commits change documents only.
+signed off on commit 8a9717e. The later commits change documents, run records
+and analysis scripts, apart from a trial of the power grid that was committed
+as 9b9dbbc and reverted (run record R12), so the flow at the head is that of
+8a9717e.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -47,7 +50,7 @@ signed off on commit 8a9717e; the later commits change documents only.
 | Hold delay off the C0 and C1 nets | no hold cell there | 0 of 4,874 hold cells | `make check-hold-cells`, R11 | met |
 | Static IR drop | within 3% per rail | 2.84% VDD, 2.15% VSS | sign-off `ir`, R11 | met |
 | DRC, LVS, routing | clean | 0 router markers, 0 DRC violations, LVS pass | sign-off, R11 | met |
-| Global-route overflow | none | 23 gcell edges of one track each (100 in R10) | run record R11 | open |
+| Global-route overflow | none | 23 gcell edges of one track each (100 in R10); twelve changes aimed at them missed | run records R11, R12 | open |
 | Equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`, R11 | met |
 | Crossings | every one listed with its scheme | pass | sign-off `crossings`, R11 | met |
 | Cells | about 75,000 | 89,042 synthesized, 108,456 placed | sign-off `size`, `placement`, R11 | over the estimate |
@@ -95,8 +98,12 @@ What stays open in 1.2, with its figure:
   between flops behind different gates remain the largest group. Five
   orderings of the chains were tried (run record R11, section 2).
 - Global-route overflow: 23 gcell edges of one track each, all with free
-  tracks, in the row unit between the east store groups and south-west of the
-  keep-out. Detailed routing ends with no marker (`signoff/pending`).
+  tracks, most of them on the strap columns of the core grid in the row unit's
+  channel, where the stacks down to the rails take about two M4 tracks a rail
+  pitch. Detailed routing ends with no marker (`signoff/pending`). Twelve
+  changes aimed at these edges missed (run records R11 and R12). Rails joined
+  on M3 straps left 18 edges, but the static drop on VDD rose to 3.04% at the
+  top rows, so that grid was reverted.
 - Five mutants survive the bench (90% of all and 90% of control are
   caught). Specification section 11.3 argues for each that no input sequence
   reaches the ports; the argument is by hand, not a formal proof.
