@@ -9,9 +9,10 @@ R12 Global-route overflow of release 1.2, traced to the strap columns
 
 The release 1.2 layout (R11, commit 8a9717e) is signed off, but global routing ends 23 gcell edges over capacity,
 one track each, against a target of none. This run traces those edges to the power grid's strap columns, tries
-nine changes aimed at them, and builds the most promising one, the rails joined on M3 straps, through a full
+eleven changes aimed at them, and takes the most promising one, the rails joined on M3 straps, through a full
 sign-off. That layout failed the IR limit and was not kept. The RTL, the netlist and the testbench are those of
-R11 throughout, and the flow at commit 0673b6c is again that of R11.
+R11 throughout, and the flow at commit 0673b6c is again that of R11. Section 5 traces the setup margin at the
+head-status port, which run record R11 left open.
 
 1 Where the overflow lies
 =========================
@@ -158,3 +159,28 @@ cleared the count. What limits it:
 
 The next step is a grid whose rail straps leave M4 free and whose top rows are fed from a pair at the edge, with the
 placement judged over several draws before a layout is taken to sign-off.
+
+5 Margin at the head-status port
+================================
+
+The setup margin of release 1.2 is set by the queue manager's head-status length into the tag unit's product, at
++6.69 ps, where release 1.1 had 30.6 ps at its QM inputs. Sign-off's SS report of R11 shows where it goes:
+
+::
+
+    clkbuf_leaf_66_clk/Y (BUFx6f_ASAP7_75t_L)                              0.2459
+    u_row.u_summary.g_entry[41].u_content_gate.u_icg/GCLK (ICGx8DC)         0.2795
+    u_row.u_summary.g_entry[41].mask_q[0]$_DFF_P_/CLK                       0.2823
+    input external delay                                          0.3600    0.6423
+    hold129741/Y (HB1xp67_ASAP7_75t_L)                            0.0387    0.7199
+    u_tag.hs_in_product[10]$_DFF_P_/D                                       1.0793
+    clkbuf_leaf_394_clk/Y (BUFx4_ASAP7_75t_L)                               1.1368
+    u_tag.hs_in_product[10]$_DFF_P_/CLK                                     1.1370
+    slack (MET)                                                             0.0067
+
+The input budget counts from the reference register of the constraints, the one nearest the registers' mean
+arrival, which is now a summary register behind its entry's clock gate, clocked at 282.3 ps. The product register
+hangs on an ungated leaf and is clocked at 237.0 ps, 45.3 ps earlier, so the path has 45 ps less than a port path
+between registers at the mean. The port's net also carries a hold cell of 38.7 ps ahead of all its loads. Either a
+later leaf for the product registers or the hold delay moved onto the branches that need it would give the margin
+back. Neither was changed here, since the path meets sign-off.
