@@ -9,7 +9,7 @@ R12 Global-route overflow of release 1.2, traced to the strap columns
 
 The release 1.2 layout (R11, commit 8a9717e) is signed off, but global routing ends 23 gcell edges over capacity,
 one track each, against a target of none. This run traces those edges to the power grid's strap columns, tries
-eleven changes aimed at them, and takes the most promising one, the rails joined on M3 straps, through a full
+twelve changes aimed at them, and takes the most promising one, the rails joined on M3 straps, through a full
 sign-off. That layout failed the IR limit and was not kept. The RTL, the netlist and the testbench are those of
 R11 throughout, and the flow at commit 0673b6c is again that of R11. Section 5 traces the setup margin at the
 head-status port, which run record R11 left open.
@@ -65,6 +65,7 @@ Rails joined by M3 straps of 90 nm              15, 16, 29, 18      −35.0 ps  
 M3 straps with the 0.9 aim                      16, 14, 13, 13      −23.8 ps    109,787     −51.9 ps     no
 M3 straps, stacks to M6 of two cut rows         13, 13, 10, 10      −66.0 ps    108,067     not taken    no
 M3 straps, reorder in 10 ps bins of arrival     16, 16, 30, 19      −31.3 ps    107,936     −44.9 ps     no
+M3 straps and an M6 pair at the top edge        12, 12, 11, 11      −66.9 ps    107,567     −69.5 ps     no
 M3 straps of 162 nm and an M6 pair at the top   15, 15, 44, 33      −22.5 ps    105,350     −71.4 ps     no
 ==============================================  ==================  ==========  ==========  ===========  ====
 
@@ -84,9 +85,10 @@ from an earlier to a later clock before and 7,144 after), because the arrivals i
 picoseconds, and the tree's repair then needed 4,442 hold cells against 3,018.
 
 The M3 straps, section 3, gave the largest gain at the first route, from 36 to 15 edges. The variants built on them
-give fewer edges still (10 and 13), but with less placed slack or more instances, and the wide straps with a pair
-at the top edge placed at −71.4 ps. Every change of the grid also changes what the placer draws, so a gain of a
-few edges at the end of the stage is within the spread of these runs.
+give fewer edges still (10 to 13), but every one of them placed further from timing than the M5 grid: −44.9 to
+−71.4 ps against −41.2 ps, and the target is 45 ps. The two with an M6 pair at the top edge, which section 3 shows
+the drop to need, placed at −69.5 and −71.4 ps. Every change of the grid also changes what the placer draws, so a
+gain of a few edges at the end of the stage is within the spread of these runs.
 
 3 The M3 straps
 ===============
@@ -133,9 +135,9 @@ Macros                             19.9 mV    20.2 mV
 A rail now reaches M6 over up to 2.7 um of M3 strap, 0.654 ohm a square and 90 nm wide, where the M5 strap had
 0.463 ohm a square and 120 nm, so every rail sees about 3 mV more. The core is 29 strap pitches tall and the M6
 pattern starts 0.5 um above its bottom edge, so the top rows hang 4.9 um above the last M6 pair, fed from one end
-only, and the chip grid has no bump pad north of y = 116 um. Wider M3 straps with an extra M6 pair under the top
-edge answer both causes, but the placement drawn on that grid missed the placed-slack target (table of section 2),
-so it was not taken to sign-off.
+only, and the chip grid has no bump pad north of y = 116 um. An extra M6 pair under the top edge,
+with or without wider M3 straps, answers the second cause, but both placements drawn on those grids missed the
+placed-slack target (table of section 2), so neither was taken to sign-off.
 
 The trial also ended with 108,798 instances against 108,456, because 5,909 hold cells were needed against 4,874
 (``make check-hold-cells``). Setup at SS was +7.84 ps and hold +19.7 ps at SS and +6.4 ps at FF. The global route's
@@ -145,7 +147,7 @@ last report is drawn in ``runs/r12_congestion.png`` (``make congestion-map`` on 
 =========
 
 Commit 0673b6c reverts the grid, and release 1.2 stays the layout of R11, signed off on commit 8a9717e. Its 23
-edges over capacity stay in ``signoff/pending`` as the best figure of a layout that passes sign-off. The eleven
+edges over capacity stay in ``signoff/pending`` as the best figure of a layout that passes sign-off. The twelve
 changes of section 2 and the soft blockage of run record R11, section 6, were aimed at these edges, and none of them
 cleared the count. What limits it:
 

@@ -50,7 +50,7 @@ as 9b9dbbc and reverted (run record R12), so the flow at the head is that of
 | Hold delay off the C0 and C1 nets | no hold cell there | 0 of 4,874 hold cells | `make check-hold-cells`, R11 | met |
 | Static IR drop | within 3% per rail | 2.84% VDD, 2.15% VSS | sign-off `ir`, R11 | met |
 | DRC, LVS, routing | clean | 0 router markers, 0 DRC violations, LVS pass | sign-off, R11 | met |
-| Global-route overflow | none | 23 gcell edges of one track each (100 in R10); twelve changes aimed at them missed | run records R11, R12 | open |
+| Global-route overflow | none | 23 gcell edges of one track each (100 in R10); thirteen changes aimed at them missed | run records R11, R12 | open |
 | Equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`, R11 | met |
 | Crossings | every one listed with its scheme | pass | sign-off `crossings`, R11 | met |
 | Cells | about 75,000 | 89,042 synthesized, 108,456 placed | sign-off `size`, `placement`, R11 | over the estimate |
@@ -100,7 +100,7 @@ What stays open in 1.2, with its figure:
 - Global-route overflow: 23 gcell edges of one track each, all with free
   tracks, most of them on the strap columns of the core grid in the row unit's
   channel, where the stacks down to the rails take about two M4 tracks a rail
-  pitch. Detailed routing ends with no marker (`signoff/pending`). Twelve
+  pitch. Detailed routing ends with no marker (`signoff/pending`). Thirteen
   changes aimed at these edges missed (run records R11 and R12). Rails joined
   on M3 straps left 18 edges, but the static drop on VDD rose to 3.04% at the
   top rows, so that grid was reverted.
