@@ -85,8 +85,8 @@ from an earlier to a later clock before and 7,144 after), because the arrivals i
 picoseconds, and the tree's repair then needed 4,442 hold cells against 3,018.
 
 The M3 straps, section 3, gave the largest gain at the first route, from 36 to 15 edges. The variants built on them
-give fewer edges still (10 to 13), but every one of them placed further from timing than the M5 grid: −44.9 to
-−71.4 ps against −41.2 ps, and the target is 45 ps. The two with an M6 pair at the top edge, which section 3 shows
+give fewer edges still (10 to 13), but each one whose placement was timed placed further from timing than the M5
+grid: −44.9 to −71.4 ps against −41.2 ps, and the target is 45 ps. The two with an M6 pair at the top edge, which section 3 shows
 the drop to need, placed at −69.5 and −71.4 ps. Every change of the grid also changes what the placer draws, so a
 gain of a few edges at the end of the stage is within the spread of these runs.
 
