@@ -61,7 +61,7 @@ Placement aims at 0.9 of the routing capacity   23, 27, 19, 19      −38.3 ps  
 Scan columns one strap pitch wide, edges on     460, 464, 360, 360  −15.4 ps    not taken   not taken    no
 the strap pairs
 The same with the 0.9 aim                       883, 866, 823, 823  −342.9 ps   not taken   not taken    no
-Rails joined by M3 straps of 90 nm              15, 16, 29, 18      −35.0 ps    108,091     −44.9 ps     built
+Rails joined by M3 straps of 90 nm              15, 16, 29, 18      −35.0 ps    108,091     −44.9 ps     no
 M3 straps with the 0.9 aim                      16, 14, 13, 13      −23.8 ps    109,787     −51.9 ps     no
 M3 straps, stacks to M6 of two cut rows         13, 13, 10, 10      −66.0 ps    108,067     not taken    no
 M3 straps, reorder in 10 ps bins of arrival     16, 16, 30, 19      −31.3 ps    107,936     −44.9 ps     no
@@ -70,11 +70,10 @@ M3 straps of 162 nm and an M6 pair at the top   15, 15, 44, 33      −22.5 ps  
 ==============================================  ==================  ==========  ==========  ===========  ====
 
 The router stops on its own after 26 rounds, with or without a larger limit, and writes the same database, so its
-effort is not what limits the count. Without timing weights it routes more nets the long way and ends with more
-edges over, not fewer.
+effort is not what limits the count. Without timing weights it ends with more edges over, not fewer.
 
 Split strap pairs put one stack a rail pitch into each column instead of two in one. The overflow then followed
-the VSS straps, which stood beside the channel's centre line, and the tree needed 3,408 hold cells against 2,337,
+the VSS straps, which stood beside the channel's centre line, and the tree needed 3,408 hold cells against 2,522,
 so the placement that this grid drew was the worse one.
 
 The placer's aim at 0.9 of the capacity took the overflow from 23 to 19 and moved it north of the west store
@@ -82,13 +81,13 @@ groups, still on strap columns (14 of 19). Scan columns one strap pitch wide too
 placement from 106.5 mm to 93.7 mm, but the main placement then moved the flops out of their narrow columns, and
 the scan wire grew to 119.7 mm against 104.0 mm. Bins of 10 ps left the reorder's runs as they were (7,143 hops
 from an earlier to a later clock before and 7,144 after), because the arrivals inside a run lie within a few
-picoseconds, and the tree's repair then needed 4,442 hold cells against 3,018.
+picoseconds, and the tree's repair then needed 4,442 hold cells against 3,018 with the exact order.
 
 The M3 straps, section 3, gave the largest gain at the first route, from 36 to 15 edges. The variants built on them
 give fewer edges still (10 to 13), but each one whose placement was timed placed further from timing than the M5
-grid: −44.9 to −71.4 ps against −41.2 ps, and the target is 45 ps. The two with an M6 pair at the top edge, which section 3 shows
-the drop to need, placed at −69.5 and −71.4 ps. Every change of the grid also changes what the placer draws, so a
-gain of a few edges at the end of the stage is within the spread of these runs.
+grid: −44.9 to −71.4 ps against −41.2 ps, and the target is 45 ps. The two with an M6 pair at the top edge, which
+section 3 shows the drop to need, placed at −69.5 and −71.4 ps. Every change of the grid also changes what the
+placer draws, so a gain of a few edges at the end of the stage is within the spread of these runs.
 
 3 The M3 straps
 ===============
@@ -132,12 +131,12 @@ West of the store groups           11.6 mV    13.4 mV
 Macros                             19.9 mV    20.2 mV
 =================================  =========  =========
 
-A rail now reaches M6 over up to 2.7 um of M3 strap, 0.654 ohm a square and 90 nm wide, where the M5 strap had
-0.463 ohm a square and 120 nm, so every rail sees about 3 mV more. The core is 29 strap pitches tall and the M6
-pattern starts 0.5 um above its bottom edge, so the top rows hang 4.9 um above the last M6 pair, fed from one end
-only, and the chip grid has no bump pad north of y = 116 um. An extra M6 pair under the top edge,
-with or without wider M3 straps, answers the second cause, but both placements drawn on those grids missed the
-placed-slack target (table of section 2), so neither was taken to sign-off.
+A rail now reaches M6 over up to 2.7 um of M3 strap, 0.654 ohm a square and 90 nm wide, where the M5 strap had 0.463
+ohm a square and 120 nm, so most rails see 2 to 3 mV more. The core is 29 strap pitches tall and the M6 pattern
+starts 0.5 um above its bottom edge, so the top rows hang 4.9 um above the last M6 pair, fed from one end only, and
+the chip grid has no bump pad north of y = 116 um. An extra M6 pair under the top edge, with or without wider M3
+straps, answers the second cause, but both placements drawn on those grids missed the placed-slack target (table of
+section 2), so neither was taken to sign-off.
 
 The trial also ended with 108,798 instances against 108,456, because 5,909 hold cells were needed against 4,874
 (``make check-hold-cells``). Setup at SS was +7.84 ps and hold +19.7 ps at SS and +6.4 ps at FF. The global route's
@@ -180,9 +179,9 @@ The setup margin of release 1.2 is set by the queue manager's head-status length
     u_tag.hs_in_product[10]$_DFF_P_/CLK                                     1.1370
     slack (MET)                                                             0.0067
 
-The input budget counts from the reference register of the constraints, the one nearest the registers' mean
-arrival, which is now a summary register behind its entry's clock gate, clocked at 282.3 ps. The product register
-hangs on an ungated leaf and is clocked at 237.0 ps, 45.3 ps earlier, so the path has 45 ps less than a port path
-between registers at the mean. The port's net also carries a hold cell of 38.7 ps ahead of all its loads. Either a
-later leaf for the product registers or the hold delay moved onto the branches that need it would give the margin
-back. Neither was changed here, since the path meets sign-off.
+The input budget counts from the reference register of the constraints, the one nearest the registers' mean arrival,
+which is now a summary register behind its entry's clock gate, clocked at 282.3 ps. The product register hangs on an
+ungated leaf and is clocked at 237.0 ps, 45.3 ps earlier, so the path has 45 ps less than a port path between
+registers at the mean. The port's net also carries a hold cell of 38.7 ps ahead of all its loads. Either a later
+leaf for the product registers or the hold delay moved onto the branches that need it would give the margin back.
+Neither was changed here, since the path meets sign-off.
