@@ -46,7 +46,7 @@ module wfq_flow_ctx
   input  logic [30:0]            head_write_data,
 
   // Ages, restart in C0
-  input  logic                   age_tick,
+  input  logic [1:0]             age_crossings,
   input  logic                   age_restart_valid,
   input  logic [FLOW_BITS-1:0]   age_restart_flow,
   input  logic [1:0]             age_restart_value,
@@ -269,8 +269,9 @@ module wfq_flow_ctx
   // Ages
   // --------------------------------------------------------------------------
   // Ages are stored in groups of 32 flows behind one clock gate each, beside
-  // the ticks the group has missed since its last write (saturating at 3).
-  // A restart in C0 rewrites its group with the missed ticks folded in.
+  // the crossings the group has missed since its last write (saturating at
+  // 3). Crossings arrive only in C0. A restart in C0 rewrites its group with
+  // the missed crossings and those of this C0 folded in.
   localparam int GROUP_FLOWS = 32;
   localparam int GROUPS      = FLOWS / GROUP_FLOWS;
   localparam int MEMBER_BITS = $clog2(GROUP_FLOWS);
@@ -289,18 +290,16 @@ module wfq_flow_ctx
   logic [2*GROUP_FLOWS-1:0] age_read;
   logic [1:0]               age_read_missed;
   logic [2*GROUP_FLOWS-1:0] age_write;
-  logic [1:0]               age_tick_count;
 
   // Group read, restart in C0 and enqueue in C2
   assign age_port_group  = age_restart_valid ? age_restart_flow[FLOW_BITS-1:MEMBER_BITS] : high_access_flow[FLOW_BITS-1:MEMBER_BITS];
   assign age_read        = age_group[age_port_group];
   assign age_read_missed = age_missed[age_port_group];
-  assign age_tick_count  = {1'b0, age_tick};
 
   // Rewritten group
   always_comb begin
     for (int member = 0; member < GROUP_FLOWS; member++) begin
-      age_write[2 * member +: 2] = age_sum(age_sum(age_read[2 * member +: 2], age_read_missed), age_tick_count);
+      age_write[2 * member +: 2] = age_sum(age_sum(age_read[2 * member +: 2], age_read_missed), age_crossings);
       if (age_restart_flow[MEMBER_BITS-1:0] == member[MEMBER_BITS-1:0]) begin
         age_write[2 * member +: 2] = age_restart_value;
       end
@@ -329,7 +328,7 @@ module wfq_flow_ctx
       if (core_reset || group_write) begin
         missed <= 2'd0;
       end else begin
-        missed <= age_sum(missed, age_tick_count);
+        missed <= age_sum(missed, age_crossings);
       end
     end
 
@@ -337,6 +336,8 @@ module wfq_flow_ctx
     assign age_missed[group] = missed;
   end
 
+  // The age against V before the update that ends this C2; the tag unit adds
+  // that update's crossings in C0
   always_ff @(posedge clk) begin
     if (slot_phase[2]) begin
       enqueue_age <= age_sum(age_read[2 * high_access_flow[MEMBER_BITS-1:0] +: 2], age_read_missed);

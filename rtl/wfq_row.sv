@@ -31,7 +31,6 @@ module wfq_row
 
   // Insertions
   input  logic                        hs_ins_valid,
-  input  logic                        hs_ins_written,
   input  logic [FLOW_BITS-1:0]        hs_ins_flow,
   input  tag_t                        hs_ins_start,
   input  tag_t                        hs_ins_finish,
@@ -857,9 +856,7 @@ module wfq_row
   assign hs_insertion.flow_finish = hs_ins_finish;
   assign hs_insertion.flow        = hs_ins_flow;
 
-  // In C0 a reinsertion is offered exactly when its new head length is
-  // written, which the tag unit gives from flops
-  assign primary_from_hs = hs_ins_written && !head_waited;
+  assign primary_from_hs = hs_ins_valid && !head_waited;
 
   always_comb begin
     primary = queue[0];
@@ -1795,9 +1792,6 @@ module wfq_row
       if (land_split) begin
         assert (|free_rows);
         assert (free_pointer == lowest_free(free_rows));
-      end
-      if (phase_c0) begin
-        assert (hs_ins_written == hs_ins_valid);
       end
       if (phase_c0 && merge_found) begin
         assert (popcount(merge_mask) == merge_count);

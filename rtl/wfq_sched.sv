@@ -88,11 +88,11 @@ module wfq_sched
   tag_t                   win_start;
   tag_t                   win_finish;
   tag_t                   win_charged_finish;
+  logic [LENGTH_BITS-1:0] win_length;
   logic                   structure_empty;
   logic                   records_free;
 
   logic                   hs_ins_valid;
-  logic                   hs_ins_written;
   logic [FLOW_BITS-1:0]   hs_ins_flow;
   tag_t                   hs_ins_start;
   tag_t                   hs_ins_finish;
@@ -128,7 +128,7 @@ module wfq_sched
   logic [VTIME_BITS-1:0]       vtime;
   tag_t                        threshold;
   tag_t [THRESHOLD_COPIES-1:0] threshold_copies;
-  logic                        age_tick;
+  logic [1:0]                  age_crossings;
 
   logic [31:0]            grant_rdata_high;
   logic [31:0]            grant_rdata_low;
@@ -196,7 +196,6 @@ module wfq_sched
     .win_finish          (win_finish),
     .structure_empty     (structure_empty),
     .hs_ins_valid        (hs_ins_valid),
-    .hs_ins_written      (hs_ins_written),
     .hs_ins_flow         (hs_ins_flow),
     .hs_ins_start        (hs_ins_start),
     .hs_ins_finish       (hs_ins_finish),
@@ -229,7 +228,7 @@ module wfq_sched
     .slot_phase          (slot_phase),
     .win_valid           (win_valid),
     .win_finish          (win_charged_finish),
-    .grant_rdata_low     (grant_rdata_low),
+    .win_length          (win_length),
     .stored_valid        (stored_valid),
     .stored_tags         (stored_tags),
     .pending_least_valid (pending_least_valid),
@@ -239,7 +238,7 @@ module wfq_sched
     .vtime               (vtime),
     .threshold           (threshold),
     .threshold_copies    (threshold_copies),
-    .age_tick            (age_tick)
+    .age_crossings       (age_crossings)
   );
 
   // --------------------------------------------------------------------------
@@ -266,10 +265,11 @@ module wfq_sched
     .win_start           (win_start),
     .win_finish          (win_finish),
     .grant_rdata_high    (grant_rdata_high),
+    .grant_rdata_low     (grant_rdata_low),
     .records_free        (records_free),
     .win_charged_finish  (win_charged_finish),
+    .win_length          (win_length),
     .hs_ins_valid        (hs_ins_valid),
-    .hs_ins_written      (hs_ins_written),
     .hs_ins_flow         (hs_ins_flow),
     .hs_ins_start        (hs_ins_start),
     .hs_ins_finish       (hs_ins_finish),
@@ -309,7 +309,7 @@ module wfq_sched
     .head_write_valid    (head_write_valid),
     .head_write_flow     (head_write_flow),
     .head_write_data     (head_write_data),
-    .age_tick            (age_tick),
+    .age_crossings       (age_crossings),
     .age_restart_valid   (age_restart_valid),
     .age_restart_flow    (age_restart_flow),
     .age_restart_value   (age_restart_value),
@@ -353,7 +353,7 @@ module wfq_sched
     .head_write_valid    (head_write_valid),
     .head_write_flow     (head_write_flow),
     .head_write_data     (head_write_data),
-    .age_tick            (age_tick),
+    .age_crossings       (age_crossings),
     .age_restart_valid   (age_restart_valid),
     .age_restart_flow    (age_restart_flow),
     .age_restart_value   (age_restart_value),

@@ -32,12 +32,13 @@ module wfq_tag
   input  logic [TAG_BITS-1:0]    win_start,
   input  logic [TAG_BITS-1:0]    win_finish,
   input  logic [31:0]            grant_rdata_high,
+  input  logic [31:0]            grant_rdata_low,
   output logic                   records_free,
   output logic [TAG_BITS-1:0]    win_charged_finish,
+  output logic [LENGTH_BITS-1:0] win_length,
 
   // Insertions
   output logic                   hs_ins_valid,
-  output logic                   hs_ins_written,
   output logic [FLOW_BITS-1:0]   hs_ins_flow,
   output logic [TAG_BITS-1:0]    hs_ins_start,
   output logic [TAG_BITS-1:0]    hs_ins_finish,
@@ -81,7 +82,7 @@ module wfq_tag
   output logic                   head_write_valid,
   output logic [FLOW_BITS-1:0]   head_write_flow,
   output logic [30:0]            head_write_data,
-  input  logic                   age_tick,
+  input  logic [1:0]             age_crossings,
   output logic                   age_restart_valid,
   output logic [FLOW_BITS-1:0]   age_restart_flow,
   output logic [1:0]             age_restart_value,
@@ -178,9 +179,11 @@ module wfq_tag
     return start + sum_high + carry_high + TAG_BITS'(low[9]) + TAG_BITS'(|low[8:0]);
   endfunction
 
-  // Age ticks counted up to 3
-  function automatic logic [1:0] tick_sum(input logic [1:0] ticks, input logic tick);
-    return (tick && (ticks != 2'd3)) ? ticks + 2'd1 : ticks;
+  // Crossings counted up to 3
+  function automatic logic [1:0] count_sum(input logic [1:0] count, input logic [1:0] crossings);
+    logic [2:0] total;
+    total = {1'b0, count} + {1'b0, crossings};
+    return total[2] ? 2'd3 : total[1:0];
   endfunction
 
   logic [TAG_BITS-1:0] vtime_tag;
@@ -215,12 +218,13 @@ module wfq_tag
   logic                   enqueue_accept;
   logic                   enqueue_read;
   logic                   enqueue_consume;
-  logic                   enqueue_blocked;
   logic                   ring_blocked;
   logic                   enq_tag_advance;
+  logic                   enq_read_valid;
+  logic [FLOW_BITS-1:0]   enq_read_flow;
 
   assign enqueue_accept  = qm_enq_valid && qm_enq_ready;
-  assign enqueue_read    = slot_phase[2] && enq_in_valid && enq_in_new_flow && (!enq_tag_valid || enq_tag_advance) && !enqueue_blocked && (ring_state != RING_WEIGHT_WAIT);
+  assign enqueue_read    = slot_phase[2] && enq_in_valid && enq_in_new_flow && (!enq_tag_valid || enq_tag_advance) && (ring_state != RING_WEIGHT_WAIT);
   assign enqueue_consume = slot_phase[2] && enq_in_valid && (!enq_in_new_flow || enqueue_read);
   assign ring_slot       = (ring_state == RING_ARMED) && slot_phase[2] && !enqueue_read && !ring_blocked;
 
@@ -273,11 +277,12 @@ module wfq_tag
   logic [RECORDS-1:0]     record_issued;
   logic [RECORDS-1:0]     record_written;
   logic [RECORDS-1:0]     record_inserted;
+  logic [RECORDS-1:0]     record_superseded;
   logic [FLOW_BITS-1:0]   record_flow   [RECORDS];
   logic [TAG_BITS-1:0]    record_finish [RECORDS];
   logic [RECIP_BITS-1:0]  record_recip  [RECORDS];
   logic [LENGTH_BITS-1:0] record_length [RECORDS];
-  logic [1:0]             record_ticks  [RECORDS];
+  logic [1:0]             record_crossings [RECORDS];
 
   logic [RECORD_BITS-1:0] record_tail;
   logic [RECORD_BITS-1:0] record_head;
@@ -300,7 +305,9 @@ module wfq_tag
   logic [LENGTH_BITS-1:0] write_length;
   logic                   head_write_now;
   logic                   head_write_empty;
+  logic                   write_superseded;
   logic                   record_release;
+  logic [RECORDS-1:0]     last_queued;
   logic [RECIP_BITS-1:0]  win_recip;
 
   // Multiply and output stages of the reinsertion
@@ -322,7 +329,8 @@ module wfq_tag
   logic [FLOW_BITS-1:0]      pending_flow;
   logic [TAG_BITS-1:0]       pending_finish;
   logic [RECIP_BITS-1:0]     pending_recip;
-  logic [1:0]                pending_ticks;
+  logic [1:0]                pending_crossings;
+  logic                      pending_superseded;
 
   // Outstanding grants are the unanswered records; a status in its input
   // register already counts as an answer so that a QM answering in 8 cycles
@@ -353,6 +361,24 @@ module wfq_tag
 
   // A weight write landing in this cycle overrides the read weight
   assign win_recip = (ring_weight_update && (ring_ctx_flow == win_flow)) ? ring_recip : grant_rdata_high[RECIP_BITS-1:0];
+
+  // Head length of the grant
+  // A reinsertion is handed over before its head length is written, so a grant
+  // read in C1 can precede the write. The record of that status then gives the
+  // length; a write in this C2 lands after the read and counts as queued.
+  logic [RECORDS-1:0]     length_queued;
+  logic [LENGTH_BITS-1:0] queued_length;
+
+  always_comb begin
+    queued_length = '0;
+    for (int index = 0; index < RECORDS; index++) begin
+      length_queued[index] = record_valid[index] && record_answered[index] && !record_empty[index] &&
+                             !record_written[index] && !record_superseded[index] && (record_flow[index] == win_flow);
+      queued_length = queued_length | ({LENGTH_BITS{length_queued[index]}} & record_length[index]);
+    end
+  end
+
+  assign win_length = (|length_queued) ? queued_length : grant_rdata_low[LENGTH_BITS-1:0];
 
   // Answer: the oldest unanswered record must carry the flow
   assign answer_match = record_valid[answer_index] && !record_answered[answer_index] && (record_flow[answer_index] == hs_in_flow);
@@ -395,6 +421,7 @@ module wfq_tag
   assign write_length      = write_from_record ? record_length[write_index] : hs_in_length;
   assign head_write_now    = slot_phase[2] && (write_from_record || write_from_input);
   assign head_write_empty  = head_write_now && write_is_empty;
+  assign write_superseded  = write_from_record && record_superseded[write_index];
 
   // Release at the head once written and, if not empty, handed to the row unit
   assign record_release = record_valid[record_head] && record_issued[record_head] && record_written[record_head] && (record_empty[record_head] || record_inserted[record_head] || (hs_ins_transfer && (hs_out_index == record_head)));
@@ -439,18 +466,34 @@ module wfq_tag
       record_issued[record_tail]   <= 1'b0;
       record_written[record_tail]  <= 1'b0;
       record_inserted[record_tail] <= 1'b0;
+      record_superseded[record_tail] <= 1'b0;
       record_flow[record_tail]     <= win_flow;
       record_finish[record_tail]   <= win_charged_finish;
       record_recip[record_tail]    <= win_recip;
     end
     for (int index = 0; index < RECORDS; index++) begin
-      record_ticks[index] <= tick_sum(record_ticks[index], age_tick);
+      record_crossings[index] <= count_sum(record_crossings[index], age_crossings);
     end
+
+    // A newer status of a flow, or an enqueue's low-half write, makes the
+    // queued low-half write of an older status of that flow redundant; that
+    // write then leaves the macro alone, so it can't land over the newer one.
+    for (int index = 0; index < RECORDS; index++) begin
+      if (answer_now && record_valid[index] && record_answered[index] && !record_written[index] &&
+          (record_flow[index] == hs_in_flow)) begin
+        record_superseded[index] <= 1'b1;
+      end
+      if (enq_read_valid && last_queued[index]) begin
+        record_superseded[index] <= 1'b1;
+      end
+    end
+
+    // Crossings count from the answer; those of an answer in C0 came before it
     if (answer_now) begin
-      record_answered[answer_index] <= 1'b1;
-      record_empty[answer_index]    <= hs_in_empty;
-      record_length[answer_index]   <= hs_in_length;
-      record_ticks[answer_index]    <= 2'd0;
+      record_answered[answer_index]  <= 1'b1;
+      record_empty[answer_index]     <= hs_in_empty;
+      record_length[answer_index]    <= hs_in_length;
+      record_crossings[answer_index] <= 2'd0;
     end
     if (issue_empty || issue_multiply || issue_direct) begin
       record_issued[issue_index] <= 1'b1;
@@ -567,43 +610,13 @@ module wfq_tag
     end
   end
 
-  // A plan in C0 waits for the new head length to be written. In C1 and C2
-  // the insertion is also offered when its write is the next one, since that
-  // write lands in C2 of this slot, a slot before the flow can land. This
-  // serves a status answered in C0. The written state is kept beside the
-  // insertion register.
-  logic hs_out_written;
-  logic hs_next_written;
-  logic new_written;
-
-  assign new_written = record_written[new_index] || (head_write_now && (write_index == new_index));
-
-  always_ff @(posedge clk) begin
-    if (hs_shift) begin
-      hs_out_written <= hs_next_written || (head_write_now && (write_index == hs_next_index));
-    end else if (hs_new && hs_new_first) begin
-      hs_out_written <= new_written;
-    end else if (head_write_now && (write_index == hs_out_index)) begin
-      hs_out_written <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (hs_new && !hs_new_first) begin
-      hs_next_written <= new_written;
-    end else if (head_write_now && (write_index == hs_next_index)) begin
-      hs_next_written <= 1'b1;
-    end
-  end
-
-  assign hs_ins_valid    = hs_out_valid && (hs_out_written || (!slot_phase[0] && (write_index == hs_out_index)));
-  assign hs_ins_written  = hs_out_valid && hs_out_written;
-  assign hs_second_valid = hs_next_valid && (hs_next_written || (!slot_phase[0] && (write_index == hs_next_index)));
+  assign hs_ins_valid    = hs_out_valid;
+  assign hs_second_valid = hs_next_valid;
 
   // --------------------------------------------------------------------------
   // Head-status write, low half in C2
   // --------------------------------------------------------------------------
-  assign head_write_valid = head_write_now;
+  assign head_write_valid = head_write_now && !write_superseded;
   assign head_write_flow  = record_flow[write_index];
 
   always_comb begin
@@ -620,11 +633,11 @@ module wfq_tag
   assign pending_write_flow  = pending_flow;
   assign pending_write_data  = {pending_finish, pending_recip};
 
-  // The age restarts with the high-half write, counting the ticks since the
-  // status was answered, so it reads as if it had restarted at the answer.
+  // The age restarts with the high-half write, counting the crossings since
+  // the status was answered, so it reads as if it had restarted at the answer.
   assign age_restart_valid = pending_write_valid;
   assign age_restart_flow  = pending_flow;
-  assign age_restart_value = tick_sum(pending_ticks, age_tick);
+  assign age_restart_value = count_sum(pending_crossings, age_crossings);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -649,31 +662,20 @@ module wfq_tag
     end
   end
 
-  // A status answered in its write cycle has seen no tick yet
+  // A status answered in its write cycle has seen no crossing yet, and none
+  // arrive in C2
   always_ff @(posedge clk) begin
     if (head_write_empty) begin
-      pending_ticks <= write_from_record ? tick_sum(record_ticks[write_index], age_tick) : 2'd0;
+      pending_crossings  <= write_from_record ? record_crossings[write_index] : 2'd0;
+      pending_superseded <= write_superseded;
     end else begin
-      pending_ticks <= tick_sum(pending_ticks, age_tick);
+      pending_crossings  <= count_sum(pending_crossings, age_crossings);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Enqueue ordering against empty statuses
+  // Ring ordering against empty statuses
   // --------------------------------------------------------------------------
-  // An enqueue of a flow whose empty status is registered but not yet written
-  // would read the old last finish tag, so its read waits for that write.
-  always_comb begin
-    enqueue_blocked = hs_in_valid && hs_in_empty && (hs_in_flow == enq_in_flow) && !(head_write_now && write_from_input);
-    for (int index = 0; index < RECORDS; index++) begin
-      if (record_valid[index] && record_answered[index] && record_empty[index] && !record_written[index] && (record_flow[index] == enq_in_flow)) begin
-        if (!(head_write_now && (write_index == index[RECORD_BITS-1:0]))) begin
-          enqueue_blocked = 1'b1;
-        end
-      end
-    end
-  end
-
   // A ring access waits for the empty-status writes of its flow. It then reads
   // the last finish tag, and an empty status that arrives during a weight
   // write lands after it, because head-status writes use only C2.
@@ -689,11 +691,12 @@ module wfq_tag
   // --------------------------------------------------------------------------
   // Enqueue read stage, C0
   // --------------------------------------------------------------------------
-  logic                    enq_read_valid;
-  logic [FLOW_BITS-1:0]    enq_read_flow;
   logic [LENGTH_BITS-1:0]  enq_read_length;
+  logic                    pending_last;
+  logic [TAG_BITS-1:0]     queued_last;
   logic                    enq_forward;
   logic [TAG_BITS-1:0]     enq_last;
+  logic [1:0]              enq_age;
   logic                    enq_fresh;
 
   always_ff @(posedge clk) begin
@@ -711,11 +714,38 @@ module wfq_tag
     end
   end
 
-  // The weight is taken from the macro even when the tag is forwarded,
-  // because a weight write updates the context and the pending register alike.
-  assign enq_forward = pending_valid && (pending_flow == enq_read_flow);
-  assign enq_last    = enq_forward ? pending_finish : context_high_rdata[30:12];
-  assign enq_fresh   = !enq_forward && (enqueue_age == 2'd3);
+  // Last finish tag of an empty status not yet in the context
+  // The read does not wait for the empty status of its flow. Until the status
+  // is written its record gives the tag, then the pending register until the
+  // high-half write lands. Only one unsuperseded status of a flow can be
+  // queued. The weight is taken from the macro even then, because a weight
+  // write updates the context, the records and the pending register alike.
+  always_comb begin
+    queued_last = '0;
+    for (int index = 0; index < RECORDS; index++) begin
+      last_queued[index] = record_valid[index] && record_answered[index] && record_empty[index] &&
+                           !record_written[index] && !record_superseded[index] && (record_flow[index] == enq_read_flow);
+      queued_last = queued_last | ({TAG_BITS{last_queued[index]}} & record_finish[index]);
+    end
+  end
+
+  assign pending_last = pending_valid && !pending_superseded && (pending_flow == enq_read_flow);
+  assign enq_forward  = (|last_queued) || pending_last;
+
+  always_comb begin
+    enq_last = context_high_rdata[30:12];
+    if (pending_last) begin
+      enq_last = pending_finish;
+    end
+    if (|last_queued) begin
+      enq_last = queued_last;
+    end
+  end
+
+  // The age read in C2 takes the crossings of the update that ended it, so it
+  // agrees with the V taken here
+  assign enq_age   = count_sum(enqueue_age, age_crossings);
+  assign enq_fresh = !enq_forward && (enq_age == 2'd3);
 
   // --------------------------------------------------------------------------
   // Enqueue tag stage: start tag and multiply registered in C0
@@ -914,7 +944,7 @@ module wfq_tag
     if (enqueue_accept && qm_enq_new_flow) begin
       flow_count_next = flow_count_next + 1'b1;
     end
-    if (head_write_empty) begin
+    if (answer_now && hs_in_empty) begin
       flow_count_next = flow_count_next - 1'b1;
     end
   end
@@ -1028,9 +1058,14 @@ module wfq_tag
         assert (slot_phase[0]);
       end
       if (win_valid) begin
+        assert ($onehot0(length_queued));
         for (int index = 0; index < RECORDS; index++) begin
-          assert (!(record_valid[index] && record_answered[index] && !record_written[index] && (record_flow[index] == win_flow)));
+          assert (!(record_valid[index] && record_answered[index] && record_empty[index] && !record_written[index] &&
+                    !record_superseded[index] && (record_flow[index] == win_flow)));
         end
+      end
+      if (enq_read_valid) begin
+        assert ($onehot0(last_queued));
       end
     end
   end

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // wfq_vtime.sv
-// Virtual time, eligibility threshold and age tick
+// Virtual time, eligibility threshold and age crossings
 // ----------------------------------------------------------------------------
 
 module wfq_vtime
@@ -16,7 +16,7 @@ module wfq_vtime
   // Grant of this slot, C2
   input  logic                        win_valid,
   input  tag_t                        win_finish,
-  input  logic [31:0]                 grant_rdata_low,
+  input  logic [LENGTH_BITS-1:0]      win_length,
 
   // Least start tags, C2
   input  logic [STORED_TAGS-1:0]      stored_valid,
@@ -29,7 +29,7 @@ module wfq_vtime
   output logic [VTIME_BITS-1:0]       vtime,
   output tag_t                        threshold,
   output tag_t [THRESHOLD_COPIES-1:0] threshold_copies,
-  output logic                        age_tick
+  output logic [1:0]                  age_crossings
 );
 
   // --------------------------------------------------------------------------
@@ -102,7 +102,7 @@ module wfq_vtime
   logic [LENGTH_BITS-1:0] charged_length;
   logic [FLOOR_TAGS-1:0]  after_base;
 
-  assign charged_length = win_valid ? grant_rdata_low[LENGTH_BITS-1:0] : '0;
+  assign charged_length = win_valid ? win_length : '0;
 
   always_comb begin
     for (int k = 0; k < FLOOR_TAGS; k++) begin
@@ -174,33 +174,33 @@ module wfq_vtime
   end
 
   // --------------------------------------------------------------------------
-  // Age tick
+  // Age crossings
   // --------------------------------------------------------------------------
-  // A jump to the floor can cross two multiples of 2^16, so crossings are
-  // counted and paid out one pulse per cycle. They are counted from the V
-  // register against its value a cycle before, which keeps the least-start
-  // tree out of this path and delays the tick by one cycle.
-  logic [2:0] crossings;
-  logic [2:0] crossings_next;
-  logic [2:0] counted_top;
-
-  always_comb begin
-    crossings_next = crossings + (vtime[VTIME_BITS-1:23] - counted_top);
-    if (age_tick) begin
-      crossings_next = crossings_next - 3'd1;
-    end
-  end
+  // The crossings of multiples of 2^16 by the update that ends C2 are counted
+  // in the next C0 from the V register against its value before the update,
+  // which keeps the least-start tree out of this path. Every age adds them at
+  // the end of that C0, so an age read in C2 plus these crossings agrees with
+  // the V that the next C0 holds.
+  logic [2:0] top_before;
+  logic [2:0] top_step;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      crossings   <= '0;
-      counted_top <= '0;
-    end else begin
-      crossings   <= crossings_next;
-      counted_top <= vtime[VTIME_BITS-1:23];
+      top_before <= '0;
+    end else if (slot_phase[2]) begin
+      top_before <= vtime[VTIME_BITS-1:23];
     end
   end
 
-  assign age_tick = crossings != 3'd0;
+  assign top_step      = vtime[VTIME_BITS-1:23] - top_before;
+  assign age_crossings = !slot_phase[0] ? 2'd0 : top_step[2] ? 2'd3 : top_step[1:0];
+
+  // One update crosses at most two multiples
+  always_ff @(posedge clk) begin
+    if (!core_reset && slot_phase[0]) begin
+      assert (top_step <= 3'd2)
+        else $error("vtime: one update crossed %0d multiples of 2^16", top_step);
+    end
+  end
 
 endmodule
