@@ -40,11 +40,17 @@ set_load 4 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The macros have a typical view only, so their own delays get twice the margin.
+# The macros have a typical view only, so their own delays get twice the
+# margin, and their setup and hold checks grow by the same 10%: 50 ps become
+# 55 ps each. The hold check is an early one, so its factor is above 1.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -late  1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_check -late  1.10 [get_lib_cells */fakeram7_256x32]
 
 # ----------------------------------------------------------------------------
 # Ports, counted from the mean clock arrival at the registers
