@@ -205,11 +205,10 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 # Placement parasitics are an estimate. Placement gets the largest gap between
 # placed and signed-off setup of runs R05 to R10 (87.0 ps, run R10) and 1% of
 # the period, 96 ps, as run record Placed Slack Allowance, section 3, derives.
-# The routed report reads about 6 ps below the sign-off extraction (run R06:
-# -5.8 ps against +0.25 ps), so it gets 1% of the period. Sign-off itself
-# judges setup at zero.
+# The routed stage is held at zero, as sign-off is; a miss there stands in
+# signoff/pending as routed-setup-slack or routed-hold-slack.
 PLACED_SLACK_ALLOWANCE_PS ?= 96
-ROUTED_SLACK_ALLOWANCE_PS ?= 9
+ROUTED_SLACK_ALLOWANCE_PS ?= 0
 
 check-routed-slack: $(ROUTED_SUMMARY)
 	python3 scripts/check_placed_slack.py --stage routed --allow-ps $(ROUTED_SLACK_ALLOWANCE_PS) --summary $(ROUTED_SUMMARY)

@@ -46,14 +46,15 @@ failed = False
 for kind, match in (("setup", setup), ("hold", hold)):
     slack = float(match.group(1))
     item = f"wfq_sched:slack:{kind}/func/slow"
+    own_item = f"{arguments.stage}-{kind}-slack"
     if slack >= 0:
         print(f"pass {arguments.stage} {kind} slack {slack:.1f} ps")
     elif kind == "setup" and slack >= -arguments.allow_ps:
         print(f"pass {arguments.stage} {kind} slack {slack:.1f} ps, within the stage's allowance of {arguments.allow_ps:.1f} ps")
-    elif listed(item):
+    elif listed(item) or own_item in keys:
         print(f"open {arguments.stage} {kind} slack {slack:.1f} ps, listed in {arguments.pending}")
     else:
-        print(f"FAIL {arguments.stage} {kind} slack {slack:.1f} ps, not listed as {item} in {arguments.pending}")
+        print(f"FAIL {arguments.stage} {kind} slack {slack:.1f} ps, not listed as {own_item} or {item} in {arguments.pending}")
         failed = True
 
 sys.exit(1 if failed else 0)
