@@ -694,7 +694,7 @@ module wfq_tag
   logic [LENGTH_BITS-1:0]  enq_read_length;
   logic                    pending_last;
   logic [TAG_BITS-1:0]     queued_last;
-  logic                    enq_forward;
+  logic [1:0]              queued_crossings;
   logic [TAG_BITS-1:0]     enq_last;
   logic [1:0]              enq_age;
   logic                    enq_fresh;
@@ -721,16 +721,17 @@ module wfq_tag
   // queued. The weight is taken from the macro even then, because a weight
   // write updates the context, the records and the pending register alike.
   always_comb begin
-    queued_last = '0;
+    queued_last      = '0;
+    queued_crossings = '0;
     for (int index = 0; index < RECORDS; index++) begin
       last_queued[index] = record_valid[index] && record_answered[index] && record_empty[index] &&
                            !record_written[index] && !record_superseded[index] && (record_flow[index] == enq_read_flow);
-      queued_last = queued_last | ({TAG_BITS{last_queued[index]}} & record_finish[index]);
+      queued_last      = queued_last | ({TAG_BITS{last_queued[index]}} & record_finish[index]);
+      queued_crossings = queued_crossings | ({2{last_queued[index]}} & record_crossings[index]);
     end
   end
 
   assign pending_last = pending_valid && !pending_superseded && (pending_flow == enq_read_flow);
-  assign enq_forward  = (|last_queued) || pending_last;
 
   always_comb begin
     enq_last = context_high_rdata[30:12];
@@ -743,9 +744,20 @@ module wfq_tag
   end
 
   // The age read in C2 takes the crossings of the update that ended it, so it
-  // agrees with the V taken here
-  assign enq_age   = count_sum(enqueue_age, age_crossings);
-  assign enq_fresh = !enq_forward && (enq_age == 2'd3);
+  // agrees with the V taken here. A forwarded tag has the age of its status
+  // instead, counted from the answer, because V can move far while the
+  // status waits for its writes.
+  always_comb begin
+    enq_age = count_sum(enqueue_age, age_crossings);
+    if (pending_last) begin
+      enq_age = count_sum(pending_crossings, age_crossings);
+    end
+    if (|last_queued) begin
+      enq_age = count_sum(queued_crossings, age_crossings);
+    end
+  end
+
+  assign enq_fresh = enq_age == 2'd3;
 
   // --------------------------------------------------------------------------
   // Enqueue tag stage: start tag and multiply registered in C0
