@@ -198,7 +198,7 @@ The new-flow flag tells the scheduler whether the enqueue changes the set of bac
 ``qm_enq_ready`` is low in each cycle in which one of the following holds.
 
 * The core is in reset, or the context sweep after the reset has not ended.
-* A ring access owns the enqueue slot.
+* A WEIGHT, CTX_LOW or CTX_HIGH access owns the enqueue slot.
 * The enqueue input stage or the enqueue insertion queue is full.
 * Backlogged and in-flight flows number ``8 * SUMMARY_ENTRIES``. The block is configured with ``SUMMARY_ENTRIES``
   = 48, which sets this limit at 384, as section 1.3 of the wfq_sched Specification explains.
@@ -273,10 +273,12 @@ of each case is listed below. Where the order is free, the outcome does not depe
 3 MAC credits
 =============
 
-A credit is one free frame place in the MAC. In a cycle with ``mac_credit_valid`` high the counter adds
-``mac_credit_count``, which may be 0 to 255. Each grant decision takes one credit. The counter is 12 bits wide and
-saturates at 4,095, and a return that would pass 4,095 counts a protocol error. A return and a decision in the same
-cycle are both applied.
+A credit is one free frame place in the MAC. A return is sampled at a rising edge of ``clk`` with
+``mac_credit_valid`` high and carries ``mac_credit_count``, which may be 0 to 255. The counter adds it at the next
+edge, and the credits can serve a decision whose C0 begins at that edge or later (wfq_sched Specification, section
+2.1). Each grant decision takes one credit at the edge that ends its slot. The counter is 12 bits wide and saturates
+at 4,095. A return and a decision that reach the counter at the same edge are both applied, and a protocol error
+is counted when together they would take it past 4,095.
 
 The counter is 0 after the core reset. The MAC restarts with the core and then returns one credit for each free
 frame place. The core reset synchronizer releases on the second or third rising edge of ``clk`` after ``rst_n``
@@ -348,8 +350,9 @@ through a four-phase level handshake, and a context access waits for the enqueue
 4.3 Registers
 -------------
 
-Registers are 32 bits wide at byte addresses. Reserved bits read as 0. The map is listed below. A request to any
-other address, and a write to a register whose access is RO, is refused.
+Registers are 32 bits wide at byte addresses. Reserved bits read as 0, except in CTX_LOW and CTX_HIGH, which keep
+and return every bit as written. The map is listed below. A request to any other address, and a write to a register
+whose access is RO, is refused.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +392,7 @@ other address, and a write to a register whose access is RO, is refused.
      - GRANTS
      - RO
      - 0x0000_0000
-     - Grants made, wrapping at 2^32
+     - Grants taken by the QM at the grant port, wrapping at 2^32
    * - 0x1000 + 4 × flow
      - WEIGHT
      - RW
@@ -436,8 +439,10 @@ Ring accesses can meet QM traffic on one flow or on the enqueue slot. The outcom
 
    * - Case
      - Outcome
-   * - Ring access and enqueue in the same slot
-     - The ring access takes the enqueue slot, and ``qm_enq_ready`` is low for that slot.
+   * - WEIGHT, CTX_LOW or CTX_HIGH access and enqueue in the same slot
+     - The access takes the enqueue slot, and a WEIGHT write takes two, one for its read and one for its write.
+       An enqueue accepted before the access can make its context read first. ``qm_enq_ready`` is low until the
+       access completes. Accesses to the other registers take no enqueue slot.
    * - WEIGHT write to a backlogged flow held in the structure
      - Its stored tags keep the old R. Its next grant reads the new R, which the finish tag of its next reinsertion
        then uses.

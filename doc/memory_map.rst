@@ -297,7 +297,7 @@ holds an even number of ones.
    * - Low
      - [30:16]
      - [30:16]
-     - Reserved, written 0
+     - Reserved, written 0 except through CTX_LOW
    * - Low
      - [15]
      - [15]
@@ -305,7 +305,7 @@ holds an even number of ones.
    * - Low
      - [14]
      - [14]
-     - Reserved, written 0
+     - Reserved, written 0 except through CTX_LOW
    * - Low
      - [13:0]
      - [13:0]

@@ -224,9 +224,11 @@ All maxima and minima on tags are taken modulo 2^19 relative to V. The length in
 with the enqueue, or the new head length given with the head status.
 
 Each source takes V at a fixed stage. An enqueue takes V in the C0 cycle in which its context read returns F_last
-and R. A reinsertion takes V in the cycle in which its head status is issued to the tag arithmetic. A later wait in
-the insertion queue of the row unit delays the insertion but does not change its start tag. From the edge that takes
-V, the start tag holds V back as a candidate of S_floor (section 3.3) until the flow is granted.
+and R. A reinsertion takes V in the cycle in which its head status is issued to the tag arithmetic. A status is
+issued in the cycle after its transfer edge, while it is in the head-status input register, or later while an earlier
+status waits to issue or the multiplier stage is held behind both full insertion registers. A later wait in the
+insertion queue of the row unit delays the insertion but does not change its start tag. From the edge that takes V,
+the start tag holds V back as a candidate of S_floor (section 3.3) until the flow is granted.
 
 An enqueue with the new-flow flag waits with its context read while an empty head status of the same flow is
 registered but not yet written to the low half. Once that status is written, F_last comes from the pending
@@ -272,13 +274,14 @@ it is taken for the V update at the end of C2. At 48 entries these are eight can
      - The one or two insertions of the row operation that lands at the end of this C2
      - Registered at the C1 edge
    * - Least start tag of the pending insertions
-     - The insertion planned in C0 when the front operation of the row unit is an insertion, the four entries of
+     - The insertion planned in C0 when the front operation of the row unit is an insertion, the six entries of
        the row unit's enqueue queue, and the tag stage, insertion register and skid entry of the tag unit's
        enqueue path
      - Registered at the C1 edge
    * - Least finish tag of the in-flight records
      - Every record that is not answered by an empty status and not yet handed to the row unit as a reinsertion
-     - Two registered levels, from the records as they stand in C0
+     - Two registered levels, from the records as they stand in C0. A record whose empty status is in the
+       head-status input register in C0 still counts in that slot and leaves from the next.
    * - Charged finish tag of this slot's winner
      - The grant of this slot
      - Formed in C2
@@ -317,28 +320,28 @@ First, a finish tag exceeds its own start tag by at most Δmax = 131,033, which 
 
 Second, the next start tag of a flow stays less than 2^17 ahead of V. A winner is taken with S_winner at or below V
 at the grant, or its record is charged from V as section 3.2 states. The finish tag in its record is therefore at
-most V + Δ, with V taken at the grant. The grant then advances V by at least L / 128 units, because V' is at least
-V + L. Seen from V after the grant, the finish tag in the record is therefore at most Δ − L / 128 ahead. With
-Δ ≤ L × R / 512 + 1 and R at most 4,095, this is at most
+most V + Δ, with V taken at the grant. The grant then advances the tag integer of V by at least floor(L / 128)
+units, because V' is at least V + L in bytes. Seen from V after the grant, the finish tag in the record is therefore
+at most Δ − floor(L / 128) ahead. This is largest for a frame of 16,383 bytes at R = 4,095:
 
-   L × (R − 4) / 512 + 1 ≤ 16,383 × 4,091 / 512 + 1 = 130,905 units.
+   ceil(16,383 × 4,095 / 512) − floor(16,383 / 128) = 131,033 − 127 = 130,906 units.
 
 V never decreases, and the margin only grows while the flow is in flight or idle. A reinsertion starts at
 S = max(V, F_winner) and an enqueue of an idle flow at S = max(V, F_last), where F_last is the finish tag of the
-last grant of that flow. Both are V or a finish tag bounded as above. A start tag is therefore at most 130,905
+last grant of that flow. Both are V or a finish tag bounded as above. A start tag is therefore at most 130,906
 units, and less than 2^17, ahead of V when it is made.
 
-Third, a finish tag lies at most 130,905 + 131,033 = 261,938 units ahead of V.
+Third, a finish tag lies at most 130,906 + 131,033 = 261,939 units ahead of V.
 
-Fourth, a tag falls behind V only while its flow waits as eligible, stored or on its way into the structure. When
-the shares 4 / R of the backlogged flows sum to at most 1, WF2Q+ grants each frame before V passes its finish tag by
-more than one frame of the largest length, which is 16,383 / 128 = 128 units. The lag stays bounded when the shares
-sum to more. Once V passes the finish tag F of a waiting flow, every start tag made later is at least V, so every
-frame with a finish tag at or before F already exists, stored, on its way in or in flight. Each other flow holds at
-most one such frame that is not yet granted, and V moves by at most 128 units at each grant, because the waiting
-flow's start tag is a floor candidate behind V, whether the flow is stored or still on its way in (section 3.3).
-While every grant after V passes F goes to a frame that finishes at or before F, as it does once the flow is stored,
-V therefore passes F by at most 8 × ``SUMMARY_ENTRIES`` × 128 = 49,152 units.
+Fourth, a tag falls behind V only while its flow waits as eligible, stored or on its way into the structure. The
+bound below holds whatever the shares 4 / R of the backlogged flows sum to. Shares that sum to at most 1 do not keep
+the lag within one frame of the largest length, because the next frame of a flow is out of the structure during the
+loop of section 4.6. Once V passes the finish tag F of a waiting flow, every start tag made later is at least V, so
+every frame with a finish tag at or before F already exists, stored, on its way in or in flight. Each other flow
+holds at most one such frame that is not yet granted, and V moves by at most 128 units at each grant, because the
+waiting flow's start tag is a floor candidate behind V, whether the flow is stored or still on its way in (section
+3.3). While every grant after V passes F goes to a frame that finishes at or before F, as it does once the flow is
+stored, V therefore passes F by at most 8 × ``SUMMARY_ENTRIES`` × 128 = 49,152 units.
 
 Fifth, an insertion takes V at a fixed stage (section 3.2) and lands a few slots later, three without contention by
 section 4.5. Each grant in between moves V by at most 128 units past the insertion's start tag, because that start
@@ -354,7 +357,7 @@ and the landing operation. Otherwise the count of the fourth point holds. Finish
 
 units behind V, and start tags at most B + 131,033. The bounds of this section hold while P is at most 62,976 units,
 that is while an insertion lands within 492 grants of taking V. Three limits set this figure: B at most 2^16 for the
-banded order below, 261,938 + P below 5 × 2^16 for the same order ahead of V, and B + 384 + 196,608 below 2^18 for
+banded order below, 261,939 + P below 5 × 2^16 for the same order ahead of V, and B + 384 + 196,608 below 2^18 for
 the idle window of section 3.5, which binds first: at 493 grants the sum reaches 2^18. At that limit B is 65,024 and
 start tags lie at most 196,057 units behind V. Section 4.4.5 bounds the wait of the row unit's policy.
 
@@ -376,7 +379,7 @@ The compares of the design and the largest span that each can meet are listed be
      - Reason
    * - Eligibility in C0 and C1, and of landing and owed summary entries
      - Start tag against T
-     - B + 131,033, or 130,905 + P
+     - B + 131,033, or 130,906 + P
      - T = V while a stored start tag lies behind V. Otherwise every stored start tag is above V.
    * - Early winner test in the tag unit
      - Start tag against V
@@ -409,7 +412,7 @@ The compares of the design and the largest span that each can meet are listed be
      - Second and Fifth
    * - Insertion position in a row, order of two insertions into one row, insertion-target search
      - Finish tag against finish tag
-     - 261,938 + P + B
+     - 261,939 + P + B
      - Banded order below
 
 Every compare but the last meets two tags less than 2^18 apart, where the 19-bit modular compare is exact. The pair
@@ -417,7 +420,7 @@ of the floor compare formed from the separate bounds, a stored start tag 131,161
 tag 131,033 ahead, cannot occur, because by the sixth point such a finish tag lies at most 131,033 + P ahead of the
 start tag.
 
-Finish tags lie from B units behind V to 261,938 + P ahead, a range wider than 2^18. For example, an enqueue
+Finish tags lie from B units behind V to 261,939 + P ahead, a range wider than 2^18. For example, an enqueue
 of one byte takes V, and two grants land before it does, the first moving V by 128 units. The second winner is taken
 early and charged from the newer V. Its reinsertion then finishes 2 × 131,033 units after that V and 262,193 units
 after the finish tag of the enqueue. The insertion compares of finish tags therefore use a banded order. With b = (F[18:16] − V[18:16]) mod 8
@@ -428,7 +431,7 @@ earlier. Every other pair is ordered by the modular compare. A pair 2^18 or more
 behind V to less than 5 × 2^16 = 327,680 ahead of it, which the limit on P keeps.
 
 The bounds assume that every last finish tag comes from a grant. A CTX_HIGH write to an idle flow (wfq_sched
-Interface, section 4) must keep the last finish tag between V − 246,144 and V + 130,905, or the next enqueue of that
+Interface, section 4) must keep the last finish tag between V − 246,144 and V + 130,906, or the next enqueue of that
 flow is ordered as the modular compare finds it.
 
 The spans reached by the tag_wrap run of the testbench on the RTL of commit ac59c4b are listed below.
@@ -451,7 +454,7 @@ The spans reached by the tag_wrap run of the testbench on the RTL of commit ac59
      - B + 131,033
    * - Finish tags of an insertion and a stored flow
      - 262,193
-     - 261,938 + P + B
+     - 261,939 + P + B
 
 In the same run on the RTL of commit c13cad8, a one-byte enqueue takes V in the slot of the grant of the only stored
 flow, whose frame of 16,383 bytes at R = 4,095 finishes 131,033 units ahead. In each of its three transfer cycles V
@@ -481,19 +484,18 @@ After k crossings since the flow went idle, V has advanced by more than (k − 1
 units. The age therefore gives the following guarantees.
 
 * Age 3 means that V has advanced by more than 2 × 2^16 = 131,072 units. The flow went idle with F_last at most
-  130,905 units ahead of V. F_last now lies behind V, and S = V is the result that max(V, F_last) would give without
+  130,906 units ahead of V. F_last now lies behind V, and S = V is the result that max(V, F_last) would give without
   aliasing. This holds however long the flow has been idle, also after any number of wraps of V.
 * Age 0, 1 or 2 means that V has advanced by less than 3 × 2^16 = 196,608 units. When the flow went idle, F_last was
   at least V − (B + 384), because its frame was granted before V passed F_last by more than B units (section 3.4)
-  and at most three more grants of at most 128 units each came before the head status. With shares that sum to at
-  most 1 and no wait of the insertion the lag is 128 units and the bound V − 512. F_last therefore lies between
-  V − (B + 196,992) and V + 130,905. B is 49,152 while insertions land within 372 grants of taking V, which gives
-  V − 246,144, and at most 65,024 at the limit on P, which gives V − 262,016. Both lie inside the modular window of
-  ±2^18, where the compare in max(V, F_last) is exact.
+  and at most three more grants of at most 128 units each came before the head status. F_last therefore lies
+  between V − (B + 196,992) and V + 130,906. B is 49,152 while insertions land within 372 grants of taking V, which
+  gives V − 246,144, and at most 65,024 at the limit on P, which gives V − 262,016. Both lie inside the modular
+  window of ±2^18, where the compare in max(V, F_last) is exact.
 
 The age cannot tell a flow idle for at least 2 × 2^16 and less than 3 × 2^16 units of V, which may still have age 2,
 from a recently idle one. Such a flow keeps S = max(V, F_last). This is correct, because F_last then lies behind V
-and the compare, still inside the window, gives V. The window in use reaches from V − 262,016 to V + 130,905 at the
+and the compare, still inside the window, gives V. The window in use reaches from V − 262,016 to V + 130,906 at the
 limit on P, which leaves 128 units to the 2^18 limit behind V.
 
 An enqueue that follows an empty head status of its flow waits for the status to be written, as section 3.2
