@@ -239,10 +239,10 @@ of each case is listed below. Where the order is free, the outcome does not depe
      - Outcome
    * - Empty head status of flow f, and an enqueue of f with the new-flow flag in the next cycle, or in any cycle
        before the empty-status context write has landed
-     - The context read of the enqueue waits while the status is registered but not yet written to the low half,
-       and ``qm_enq_ready`` stays low meanwhile. The enqueue then takes its last finish tag from the pending
-       empty-status register, or from the context once the high half is written. Its start tag is max(V, F_last),
-       as if the write had landed, in each slot phase.
+     - The enqueue does not wait for the status to be written. Its last finish tag comes from the answered status
+       while the low-half write of the status is queued, from the pending empty-status register until the high half
+       is written, and from the context after that. Its start tag is max(V, F_last), as if the write had landed, in
+       each slot phase.
    * - Empty head status of flow f and an enqueue of f with the new-flow flag in the same cycle
      - The head status is taken first, and the enqueue then follows the row above.
    * - Non-empty head status of flow f and an enqueue of f with the new-flow flag clear, in any cycles
@@ -413,6 +413,9 @@ A write to ERRORS clears the bits written as 1. An error counted in the same cyc
 The protocol error counter counts head status that matches no grant and credit overflow. The ring refusal counter
 counts requests that this node refused. The parity and protocol counters live in the core and the core reset clears
 them. The ring refusal counter lives in the ring domain, and only the ring reset clears it.
+
+The flow count of STATUS rises at the edge that transfers an enqueue with the new-flow flag. It falls at the edge
+that ends the answer cycle of an empty head status, which is the first edge after the transfer edge of that status.
 
 Every request is refused until the sweep after the core reset ends, reads of ID and STATUS included. An answered
 read of STATUS therefore always shows bit 0 set. The reset values of WEIGHT, CTX_LOW and CTX_HIGH are those written

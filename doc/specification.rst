@@ -58,7 +58,7 @@ wrappers ``wfq_sram_sp256x32``, ``wfq_sram_2p128x64``, ``wfq_clock_gate``, ``wfq
      - Twelve two-port macros forming one 768-bit row per sublist
    * - Virtual-time unit
      - ``wfq_vtime``
-     - V, the eligibility threshold and the age tick
+     - V, the eligibility threshold and the crossings that advance the ages
    * - Grant unit
      - ``wfq_grant``
      - Grant port, grant queue, MAC credit counter, decision enable
@@ -134,8 +134,9 @@ decision path is shown below.
      - The row leaves the macros. The first eligible entry of the row in finish order is taken. Its flow reaches the
        grant read address of both flow-context halves through a tree of 2:1 selects steered by the eligible bits.
    * - C2
-     - Head length L and weight reciprocal R leave the flow context. The winner's valid bit is cleared, the entry's
-       new least start tag is selected, V is updated and the grant is registered.
+     - Head length L and weight reciprocal R leave the flow context, or L comes from an in-flight record (section
+       5). The winner's valid bit is cleared, the entry's new least start tag is selected, V is updated and the grant
+       is registered.
 
 Beside the decision path the summary array, the row unit and the tag unit prepare the next update of V and the
 insertions. Their work in each cycle is listed below.
@@ -148,8 +149,9 @@ insertions. Their work in each cycle is listed below.
      - Work beside the decision path
    * - C0
      - The summary entries are taken in groups of four. Each group is ordered by least start tag from the tags that
-       land at the end of C0, and its first two places are registered. The tag unit gives the row unit a registered
-       ``hs_ins_written``, and the row unit takes the head-status reinsertion in C0 only once its record is written.
+       land at the end of C0, and its first two places are registered. The row unit can plan the head-status
+       reinsertion that is in the tag unit's insertion register. The ages take the crossings of the V update that
+       ended the last C2 (section 3.5).
    * - C1
      - A group whose first place is the winner's entry offers its second place instead. A four-way node over four
        groups gives one least start tag for each 16 entries, and these are registered. The row unit orders each
@@ -213,9 +215,12 @@ from, as listed below.
 
    * - Insertion
      - Start tag
-   * - Enqueue with the new-flow flag, age below 3
-     - S = max(V, F_last), with F_last from the flow context or from the pending empty-status register
-   * - Enqueue with the new-flow flag, age 3
+   * - Enqueue with the new-flow flag, F_last forwarded
+     - S = max(V, F_last), with F_last from the answered empty record of the flow or from the pending empty-status
+       register
+   * - Enqueue with the new-flow flag, F_last from the flow context, age below 3
+     - S = max(V, F_last)
+   * - Enqueue with the new-flow flag, F_last from the flow context, age 3
      - S = V
    * - Non-empty head status (reinsertion)
      - S = max(V, F_winner), with F_winner and R from the in-flight record of the flow
@@ -230,9 +235,17 @@ status waits to issue or the multiplier stage is held behind both full insertion
 insertion queue of the row unit delays the insertion but does not change its start tag. From the edge that takes V,
 the start tag holds V back as a candidate of S_floor (section 3.3) until the flow is granted.
 
-An enqueue with the new-flow flag waits with its context read while an empty head status of the same flow is
-registered but not yet written to the low half. Once that status is written, F_last comes from the pending
-empty-status register until the high-half write of the next C0 lands, and from the flow context after it.
+An enqueue with the new-flow flag makes its context read in the first C2 it can use, and it does not wait for an
+empty head status of its flow to be written. F_last is forwarded from the answered empty record of the flow while the
+low-half write of that status is queued, then from the pending empty-status register until the high-half write of
+the next C0 lands, and it comes from the flow context after that. R always comes from the context, because a weight
+write updates the context, the records and the pending register alike. The age is used only when F_last comes from
+the context.
+
+The low-half write of the enqueue in C0 supersedes a queued low-half write of the empty status of its flow, and a
+status answered for a flow supersedes a queued low-half write of an older status of the same flow. A superseded write
+leaves the macro unwritten when its turn comes, so it cannot land over the newer one. The high-half write and age
+restart of a superseded empty status still follow in turn.
 
 A winner is normally taken with its start tag at or below V. When every stored start tag is above V, the threshold
 of section 3.3 lets the winner be taken early, with S_winner above V. Its in-flight record then keeps
@@ -467,18 +480,26 @@ granted ahead of it.
 
 A flow that stays idle keeps its last finish tag in the context while V moves on. After long enough the tag would
 alias, and max(V, F_last) could place the flow far ahead of V. A 2-bit saturating age per flow, held in flops in
-``wfq_flow_ctx``, detects this. The age of all flows is raised by one whenever V[25:7] crosses a multiple of 2^16,
-that is when bit 16 of the tag integer changes. It saturates at 3, and the core reset clears it. The age of a flow
-restarts from 0 when an empty head status of the flow is taken. The restart is written together with the high half
-of the empty-status write and carries the crossings counted since the status was taken, so the age reads as if it
-had restarted at that moment. The context word holds no generation count, and the weight reciprocal has all 12 bits
-of its field.
+``wfq_flow_ctx``, detects this. The age counts the multiples of 2^16 that V[25:7] crosses, that is the changes of
+bit 16 of the tag integer, V[23]. It saturates at 3, and the core reset clears it. V changes only at the edge that
+ends C2. One update crosses at most two multiples, because it moves V at most to the charged finish tag of its
+winner, 131,033 units ahead. In the next C0 the crossings of that update are taken as V[25:23] less its value before
+the update, and at the end of that C0 they are added at once to every age, saturating at 3.
+
+The age of a flow restarts from 0 in the answer cycle of an empty head status of the flow, the cycle in which the
+status is in the head-status input register, and it counts the crossings of every later update. An answer in C0
+does not count the crossings of that C0, because their update came before the answer. The restart is written with
+the high half of the empty-status write in C0 and carries the crossings counted since the answer together with those
+of that C0, so the age reads as if it had restarted at the answer. An enqueue reads the age of its flow in C2, and
+the crossings of the update at the end of that C2 are added in C0, where its start tag takes V, so the age always
+agrees with the V that the start tag takes. The context word holds no generation count, and the weight reciprocal
+has all 12 bits of its field.
 
 The ages are kept in 32 groups of 32 flows. Each group sits behind one clock gate, which opens only for a restart
 of one of its flows and during the core reset. Beside each group a 2-bit count, saturating at 3, holds the crossings
 that the group has missed since it was last written. A read adds that count to the stored age, and a restart
-rewrites the whole group with the missed crossings added. A jump of V to S_floor can cross two multiples of 2^16 in
-one grant, so crossings are counted and applied one per cycle.
+rewrites the whole group with the missed crossings and those of its C0 added. The answered in-flight records and the
+pending empty-status register hold a count of the same kind for the restart.
 
 After k crossings since the flow went idle, V has advanced by more than (k − 1) × 2^16 and less than (k + 1) × 2^16
 units. The age therefore gives the following guarantees.
@@ -498,8 +519,8 @@ from a recently idle one. Such a flow keeps S = max(V, F_last). This is correct,
 and the compare, still inside the window, gives V. The window in use reaches from V − 262,016 to V + 130,906 at the
 limit on P, which leaves 128 units to the 2^18 limit behind V.
 
-An enqueue that follows an empty head status of its flow waits for the status to be written, as section 3.2
-states. It then takes F_last from the pending register or from the context, with the age of the flow restarted.
+An enqueue that follows an empty head status of its flow before the high half of that status is written takes
+F_last forwarded, as section 3.2 states, and does not use the age.
 
 4 Insertions and sublist maintenance
 ====================================
@@ -619,7 +640,7 @@ represents the following behaviour of the RTL.
   it lands in.
 * In C0 the first pair in finish order whose counts sum to 16 or fewer and that shares no row with the operation
   still landing is merged. A slot that plans a merge makes no insertion.
-* Otherwise C0 plans the primary insertion. It is the head-status reinsertion once its head length is written,
+* Otherwise C0 plans the primary insertion. It is the head-status reinsertion in the tag unit's insertion register,
   else the head of the enqueue queue. The queue holds six insertions behind the tag unit's input, tag, insertion
   and skid registers. A queue head refused in two slots goes first, and the reinsertion then waits.
 * A full target row splits into rows of 8 and 9 while the summary holds fewer than N − 8 sublists. From N − 8
@@ -917,10 +938,11 @@ cycle in which a move, a split or a second insertion forms its second image.
 
 The head-status path needs no context read, because R and F_winner come from the in-flight record. Its product
 L × R is formed in the transfer cycle from the port, with R of the oldest unanswered record, so the insertion
-register is loaded at edge 1. The row unit takes the reinsertion in C0 as the primary insertion, with the stages
-above from the plan on. In C1 it takes it as the secondary insertion, into row B, which is read in C2, compacted in
-C0, inserted in C1 and written with the summary in C2, five edges in all. A reinsertion whose insertion register is
-loaded for a C2 cycle waits for the next C0.
+register is loaded at edge 1. The row unit takes the reinsertion from that register whatever head-status writes are
+still queued. In C0 it takes it as the primary insertion, with the stages above from the plan on. In C1 it takes it
+as the secondary insertion, into row B, which is read in C2, compacted in C0, inserted in C1 and written with the
+summary in C2, five edges in all. A reinsertion whose insertion register is loaded for a C2 cycle waits for the next
+C0.
 
 The latency of each transfer cycle follows from these stages and is listed below. Edges are counted from the
 transfer edge.
@@ -951,10 +973,11 @@ transfer edge.
      - 6
 
 The worst cases are 12 edges for an enqueue transferred in C2, which meets the limit with none to spare, and 8
-edges for a head status transferred in C0. A new-flow enqueue that follows an empty head status of its flow keeps
-the figure of its transfer cycle, because its context read waits only for the low-half write of that status, which
-falls in the same C2 (section 3.2). An enqueue that meets a ring access waits one slot more, because the ring access
-takes its slot. That case counts as contention, as does a wait behind another insertion or a merge.
+edges for a head status transferred in C0. Head-status writes still queued for the flow context change none of these
+figures, because neither path waits for them. A new-flow enqueue that follows an empty head status of its flow keeps
+the figure of its transfer cycle, because it takes F_last forwarded (section 3.2). The only contention is a ring
+access, a wait behind another insertion or a merge. A ring access to WEIGHT, CTX_LOW or CTX_HIGH takes the enqueue
+slot, and ``qm_enq_ready`` is low while it runs.
 
 At the ports, the decision that follows the summary write registers its grant at the third edge after the write, so
 with the grant queue empty ``qm_gnt_valid`` is first high in a C0 cycle (section 4.6). The grant transfers at the
@@ -994,8 +1017,8 @@ cycle, and six flows with an 8-cycle answer, where five flows give 277 grants pe
 The scheduler keeps at most four grants outstanding. A grant is outstanding from its grant register edge until its
 head status is in the head-status input register, which counts as the answer. Each grant holds an in-flight record
 with its flow, its finish tag as charged in section 3.2 and R, and the answer adds the head length and the empty
-flag. The record stays after the answer until the status is written to the flow context and, for a non-empty
-status, the reinsertion has been handed to the row unit. The records have sixteen storage entries, so that answered
+flag. The record stays after the answer until the turn of its low-half write has come and, for a non-empty status,
+the reinsertion has been handed to the row unit. The records have sixteen storage entries, so that answered
 records can finish these steps while four newer grants are outstanding, and a run of slots in which the row unit
 takes no reinsertion does not hold the decisions (finding C21 of the wfq_sched Design Review). A decision needs a free storage entry and
 fewer than four outstanding grants, or four of which one is answered in the same cycle.
@@ -1016,13 +1039,16 @@ gives the rules of the counter.
 
 The QM answers every grant with exactly one head status, in grant order. A head status is matched with the oldest
 outstanding grant. A non-empty head status starts the reinsertion of section 3.2 and writes the new head length into
-the low half at C2. An empty head status writes the low half at C2 with the active bit and the length cleared, and
-the high half at the next C0 with {F_record, R} from a pending register. It also restarts the age of the flow, as
-section 3.5 states, and lowers the flow count. A head status that matches no outstanding grant is dropped and counts
-a protocol error.
+the low half. An empty head status writes the low half with the active bit and the length cleared, and the high half
+at the next C0 with {F_record, R} from a pending register. The low-half writes go at most one per slot in C2, in
+record order, and no insertion waits for them. A grant of a flow whose head-length write is still queued takes L
+from the in-flight record of that status in C2 instead of the read data. An empty head status also restarts the age
+of the flow, as section 3.5 states. A head status that matches no outstanding grant is dropped and counts a protocol
+error.
 
-The flow count rises by one at each enqueue with the new-flow flag and falls by one at each empty head status. The
-wfq_sched Interface gives the port-level rules and the outcome wherever requests meet.
+The flow count rises by one at each enqueue with the new-flow flag and falls by one at each empty head status, at
+the edges that section 4.3 of the wfq_sched Interface gives for STATUS. The Interface also gives the port-level rules
+and the outcome wherever requests meet.
 
 6 Memories
 ==========
@@ -1382,9 +1408,8 @@ block. The second-least start tag kept in each summary entry turns the new least
 The S_floor candidates are compared in pairs, as section 3.3 describes.
 The target search of an insertion compares the head finish tag of every entry with the finish tag of the queued
 enqueue and with that of the reinsertion at once, and the source of the insertion then picks one of the two
-results. The source depends on the plan of C0 and on the tag unit's write index, and decided ahead of the compares
-it cost the plan paths about 150 ps (run record R09). Splits, moves and merges work on registered
-rows.
+results. The source depends on the plan of C0 and on the tag unit's insertion registers, and decided ahead of the
+compares it cost the plan paths about 150 ps (run record R09). Splits, moves and merges work on registered rows.
 
 The row unit's policy of release 1.1 adds the following to the stage budgets. The order check compares the finish
 tags of the two landing insertions with both search operands, four banded compares from flops in parallel with the
