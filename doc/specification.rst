@@ -215,12 +215,10 @@ from, as listed below.
 
    * - Insertion
      - Start tag
-   * - Enqueue with the new-flow flag, F_last forwarded
-     - S = max(V, F_last), with F_last from the answered empty record of the flow or from the pending empty-status
-       register
-   * - Enqueue with the new-flow flag, F_last from the flow context, age below 3
-     - S = max(V, F_last)
-   * - Enqueue with the new-flow flag, F_last from the flow context, age 3
+   * - Enqueue with the new-flow flag, age below 3
+     - S = max(V, F_last), with F_last from the flow context, or forwarded from the answered empty record of the
+       flow or from the pending empty-status register
+   * - Enqueue with the new-flow flag, age 3
      - S = V
    * - Non-empty head status (reinsertion)
      - S = max(V, F_winner), with F_winner and R from the in-flight record of the flow
@@ -239,8 +237,8 @@ An enqueue with the new-flow flag makes its context read in the first C2 it can 
 empty head status of its flow to be written. F_last is forwarded from the answered empty record of the flow while the
 low-half write of that status is queued, then from the pending empty-status register until the high-half write of
 the next C0 lands, and it comes from the flow context after that. R always comes from the context, because a weight
-write updates the context, the records and the pending register alike. The age is used only when F_last comes from
-the context.
+write updates the context, the records and the pending register alike. A forwarded F_last comes with the age of its
+status, counted from the answer (section 3.5).
 
 The low-half write of the enqueue in C0 supersedes a queued low-half write of the empty status of its flow, and a
 status answered for a flow supersedes a queued low-half write of an older status of the same flow. A superseded write
@@ -520,7 +518,10 @@ and the compare, still inside the window, gives V. The window in use reaches fro
 limit on P, which leaves 128 units to the 2^18 limit behind V.
 
 An enqueue that follows an empty head status of its flow before the high half of that status is written takes
-F_last forwarded, as section 3.2 states, and does not use the age.
+F_last forwarded, as section 3.2 states. Its age is then the crossings counted by the record or the pending
+register since the answer, with those of the C0 that takes V added, which is the age that the restart will write.
+V can move by up to about 131,000 units a grant while the status waits for its writes, so the forwarded tag needs
+the age as much as a stored one.
 
 4 Insertions and sublist maintenance
 ====================================
