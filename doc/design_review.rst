@@ -41,8 +41,8 @@ model is the slot model of section 4.4 of the wfq_sched Specification, and run r
      - An empty head status of flow 7 is followed one cycle later by a new-flow enqueue of flow 7. The enqueue reads
        the high half before the empty-status write lands and starts from a stale last finish tag.
      - Serious
-     - The enqueue's context read waits until the empty status of the same flow is written, and the pending
-       empty-status register is forwarded to it.
+     - Until the high half of the empty status is written, the enqueue takes the last finish tag and the age of that
+       status from its in-flight record or from the pending empty-status register.
      - ``refill``
    * - R4
      - From sublists alternating 16 and 1 entries, each insertion lands in a different full row. Each split breaks
