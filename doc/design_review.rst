@@ -6,14 +6,16 @@ wfq_sched Design Review
 ==========
 
 The plan was checked against the requirements by working concrete cases through it and recomputing its budgets.
-Findings R1 to R12 concern the plan and C1 to C7 the micro-architecture decisions that refine it. C8 to C18
-were found later, in the RTL, its runs, the layout and the row unit's slot model, and C11 and C12 by a design check
-of the change for C10. C19 to C26 come from the review of the row unit's policy of release 1.1 (sections 4.1 to
-4.4 and 10 of the wfq_sched Specification), made with the requirements and the changed plan before the RTL was
-written. Each finding has a failing case. Its fix is part of the specification, or, where the frozen RTL
-keeps the fault, it is listed as an open item in section 12 of the wfq_sched Specification. The findings are listed
-below, each with the test or run that covers it. Bench runs are named by their ``+test=`` argument, the row-unit
-model is the slot model of section 4.4 of the wfq_sched Specification, and run records are named by their number.
+Findings R1 to R12 concern the plan and C1 to C7 the micro-architecture decisions that refine it. C8 to C18 were
+found later, in the RTL, its runs, the layout and the row unit's slot model, and C11 and C12 by a design check of the
+change for C10. C19 to C26 come from the review of the row unit's policy of release 1.1 (sections 4.1 to 4.4 and 10
+of the wfq_sched Specification), made with the requirements and the changed plan before the RTL was written. C27 to
+C37 come from the release 1.3 rework of the ages and head-status writes, C27 to C29 from failing cases of the RTL
+before it and C30 to C37 from the review of its changed plan. Each finding has a failing case. Its fix is part of the
+specification, or, where the frozen RTL keeps the fault, it is listed as an open item in section 12 of the wfq_sched
+Specification. The findings are listed below, each with the test or run that covers it. Bench runs are named by their
+``+test=`` argument, the row-unit model is the slot model of section 4.4 of the wfq_sched Specification, and run
+records are named by their number.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +57,8 @@ model is the slot model of section 4.4 of the wfq_sched Specification, and run r
      - A ring write changes the weight of flow 5 while it is in flight. The later empty-status write restores the
        old weight from the in-flight record, because the 256x32 macro has no bit mask.
      - Serious
-     - Weight write as a read and a later write that also updates the in-flight record and pending write. The flow's
-       empty-status write waits for it.
+     - Weight write as a read and a later write that also updates the in-flight records and pending write of the
+       flow. The weight write waits for the queued empty-status writes of the flow, not they for it (C30, C32).
      - ``ring``
    * - R6
      - With toggle handshakes, a ring reset alone makes the core see a new request and repeat a write, and a core
@@ -328,3 +330,92 @@ model is the slot model of section 4.4 of the wfq_sched Specification, and run r
      - Minor
      - A tie goes to the reinsertion only against an enqueue. Two reinsertions keep record order.
      - Equal-tag reinsertion case of ``deep_flows``
+   * - C27
+     - The age that an enqueue read in C2 lacked the crossings of the V update at the end of that C2 and up to two
+       crossings of the update before, not yet added. Flow B (R = 16) was idle with F_last = 1 when the grant of
+       flow A moved V from 131,161 to 262,194. B read age 2 after four crossings, its max(V, F_last) aliased, and
+       VTIME read 0x024B8881 where 0x02002BDE is right.
+     - Serious
+     - The crossings of each update are counted in the next C0 and added there to every age at once, and an
+       enqueue adds the crossings of that C0 to the age it read (section 3.5 of the wfq_sched Specification).
+     - AGE_CASE_TBD
+   * - C28
+     - Head-status low-half writes go one per slot. When two statuses were answered in one slot, later
+       reinsertions waited for their writes, and a new-flow enqueue waited for the write of its flow's empty
+       status, whole slots beyond the latency table. The enqueue of flow F took V a slot late and started at
+       320,774 instead of 318,311, and the summary write of the reinsertion of flow R came after edge 6.
+     - Serious
+     - Nothing waits for the writes. The grant length and F_last are forwarded from the records, and a superseded
+       write leaves the macro alone (sections 3.2 and 5 of the wfq_sched Specification).
+     - STATUS_CASE_TBD
+   * - C29
+     - An enqueue that followed an empty status of its flow took F_last forwarded from the record or the pending
+       register and always used max(V, F_last). V can move about 131,000 units a grant while the status waits for
+       its writes, so the forwarded tag could alias like a stored one.
+     - Serious
+     - The forwarded tag takes the crossing count of its own status, counted from the answer (section 3.5 of the
+       wfq_sched Specification).
+     - Argument of section 3.5 of the wfq_sched Specification, no bench case
+   * - C30
+     - An empty status of flow f is answered with three low-half writes queued ahead of it, and STATUS counts f
+       idle from the next edge. A CTX_HIGH write in the slots before f's own writes would be overwritten by its
+       high-half write, and a CTX_LOW read would return the active bit still set.
+     - Minor
+     - A WEIGHT, CTX_LOW or CTX_HIGH access waits while an empty status of its flow is in the head-status input
+       register or has its low-half write queued, and is taken in a C2 after that write, once the high half is
+       written too. The RTL holds the access back in this way, so the failing case cannot occur. A CTX_LOW write to
+       a flow with a queued non-empty write is kept only if that write lands first (section 4.4 of the wfq_sched
+       Interface).
+     - Document
+   * - C31
+     - A grant read in C1 meets a head-length write of its flow whose turn is the C2 of the same slot. The plan
+       did not say whether that write counts as queued, so the grant could take the old length.
+     - Minor
+     - A write counts as queued to the end of its turn. The grant takes L from the newest answered record of its
+       flow that is not empty, not superseded and not yet written (section 5 of the wfq_sched Specification).
+     - Document
+   * - C32
+     - An empty-status write was to wait for a WEIGHT write of its flow, and the plan did not say whether the
+       writes of later records stalled behind it.
+     - Minor
+     - No head-status write waits. The records and the pending register take the new R at the WEIGHT write, and an
+       empty status answered after the WEIGHT read writes its high half with the new R in the C0 after its
+       low-half write (section 6.2 of the wfq_sched Specification, section 4.4 of the wfq_sched Interface).
+     - Document. The racing weight writes of ``ring`` read every weight back, but no case is placed on the C2 of
+       a status write.
+   * - C33
+     - Section 3.5 of the wfq_sched Specification kept B at 49,152 while insertions land within 372 grants of
+       taking V. B = max(49,152, P + 2,048) passes 49,152 once P exceeds 47,104 units, which is 368 grants.
+     - Minor
+     - 368 grants. The windows of V − 246,144 and V − 262,016 that follow are unchanged.
+     - Document
+   * - C34
+     - The CTX_HIGH window was stated as a bound at the write, but the write does not restart the age. A tag
+       written at V − 246,144 to a flow of age 0 lies 346,144 behind V after one crossing and 100,000 units, and
+       aliases. A tag written at V + 100,000 to a flow of age 3 is not used, because the enqueue starts at V.
+     - Minor
+     - A CTX_HIGH write keeps the age. At age 3 the next enqueue starts at V. Below age 3, V moves by less than
+       3 × 2^16 after the write, so max(V, F_last) is exact for a tag written from V − 65,536 to V + 130,906
+       (section 3.4 of the wfq_sched Specification).
+     - Document
+   * - C35
+     - The crossings were described as the changes of V[23], but one update can cross two multiples of 2^16 and
+       leave V[23] unchanged.
+     - Minor
+     - The crossings are counted from V[25:23] (section 3.5 of the wfq_sched Specification).
+     - Document
+   * - C36
+     - Section 2.1 of the wfq_sched Interface held ``qm_enq_ready`` low while an access owned the enqueue slot and
+       section 4.4 until it completed, and an enqueue accepted before a WEIGHT write could take the old or the new R.
+     - Minor
+     - One rule for ``qm_enq_ready`` in section 2.1 of the wfq_sched Interface. The order of an enqueue accepted
+       before the access is free. It reads first and takes the old R unless a full insertion queue holds it
+       (section 4.4 of the wfq_sched Interface).
+     - Document
+   * - C37
+     - The C2 budget held the flow-context output alone, without the head length taken from an in-flight record,
+       and the enqueue's forwarded F_last and age in C0 had no budget.
+     - Minor
+     - C2 about 725 ps with the record-length select, and the enqueue's start tag in C0 about 520 ps, both
+       estimates (section 10 of the wfq_sched Specification).
+     - Document

@@ -198,7 +198,9 @@ The new-flow flag tells the scheduler whether the enqueue changes the set of bac
 ``qm_enq_ready`` is low in each cycle in which one of the following holds.
 
 * The core is in reset, or the context sweep after the reset has not ended.
-* A WEIGHT, CTX_LOW or CTX_HIGH access owns the enqueue slot.
+* A WEIGHT, CTX_LOW or CTX_HIGH access is in progress in the core, from its second cycle to the cycle after its
+  last. An enqueue can still transfer at the edge that ends the first cycle of the access, and it is then ahead of
+  the access (section 4.4).
 * The enqueue input stage or the enqueue insertion queue is full.
 * Backlogged and in-flight flows number ``8 * SUMMARY_ENTRIES``. The block is configured with ``SUMMARY_ENTRIES``
   = 48, which sets this limit at 384, as section 1.3 of the wfq_sched Specification explains.
@@ -421,15 +423,19 @@ Every request is refused until the sweep after the core reset ends, reads of ID 
 read of STATUS therefore always shows bit 0 set. The reset values of WEIGHT, CTX_LOW and CTX_HIGH are those written
 by the sweep.
 
-A WEIGHT write is a read and a later write of the high half, in two ring slots. It is allowed on any flow and takes
+A WEIGHT write is a read and a later write of the high half, in two slots. It is allowed on any flow and takes
 effect at the completion of the write. Finish tags computed after it use the new R, and those computed before it
-keep the old one. The write also updates the in-flight record and the pending empty-status write of the flow. A
-reinsertion or last finish tag that follows uses the new R.
+keep the old one. The write also updates the in-flight records and the pending empty-status write of the flow, so
+the high-half write of an empty status that follows carries the new R.
 
 CTX_LOW and CTX_HIGH read and write the raw halves of the context word in section 3 of the wfq_sched Memory Map,
 parity bit included, and the word is written exactly as given. A wrong parity bit is found at the next read of that
-half. These registers must be used only on idle flows. The scheduler does not check this, and a write to an active
-flow replaces its state.
+half. These registers must be used only on idle flows, and a last finish tag written through CTX_HIGH must lie in the
+range that section 3.4 of the wfq_sched Specification gives. The scheduler checks neither. A write to a backlogged or
+in-flight flow lasts until a head-status write of the flow lands over it.
+
+WEIGHT, CTX_LOW and CTX_HIGH accesses wait while an empty head status of their flow has context writes queued, as
+section 4.4 states, so an access never meets a flow whose last head status is still being written.
 
 4.4 Requests that meet
 ----------------------
@@ -443,19 +449,42 @@ Ring accesses can meet QM traffic on one flow or on the enqueue slot. The outcom
    * - Case
      - Outcome
    * - WEIGHT, CTX_LOW or CTX_HIGH access and enqueue in the same slot
-     - The access takes the enqueue slot, and a WEIGHT write takes two, one for its read and one for its write.
-       An enqueue accepted before the access can make its context read first. ``qm_enq_ready`` is low until the
-       access completes. Accesses to the other registers take no enqueue slot.
+     - The access takes the enqueue slot. It uses the C2 of the enqueue's context read, and a CTX_LOW access also
+       the C0 of the enqueue's low-half write. A WEIGHT write takes two slots, one for its read and one for its
+       write. ``qm_enq_ready`` follows the rule of section 2.1. Accesses to the other registers take no enqueue slot.
+   * - Enqueue of flow f with the new-flow flag accepted before a WEIGHT or CTX_HIGH write to f
+     - Order free. The enqueue makes its context read first whenever it can make it in the C2 that the access would
+       take, and it then uses the old R and last finish tag. While a full insertion queue holds the enqueue in its
+       input register, the access can go first, and the enqueue then uses the new R or the written tag.
+   * - Enqueue of a flow between the read and the write of a WEIGHT write to it
+     - Does not occur. No enqueue makes its context read in the C2 of the write, so an enqueue waiting across the
+       WEIGHT write reads the new R after it.
+   * - WEIGHT, CTX_LOW or CTX_HIGH access to flow f while an empty head status of f is in the head-status input
+       register, or answered with its low-half write not yet made
+     - The access waits. It is taken in the first C2 that follows the low-half write of every such status and
+       carries no enqueue context read, and the high half of the status is written in the C0 between. A CTX_HIGH
+       read then returns {F_record, R} as the status wrote it, a WEIGHT read returns that R, a WEIGHT write writes
+       back that last finish tag with the new R, and a CTX_HIGH write lands after the status write and is kept. A
+       CTX_LOW access is made in the C0 after that C2. A read returns the active bit and the length cleared by the
+       status, or the low half that an enqueue of f has written since, and a write is kept.
+   * - CTX_HIGH write to an idle flow
+     - The age of the flow is not changed. The next enqueue with the new-flow flag starts at V when the age is 3,
+       and otherwise from the written last finish tag, which must lie in the range of section 3.4 of the wfq_sched
+       Specification.
+   * - CTX_LOW write to a backlogged or in-flight flow with a non-empty head status whose low-half write is queued
+     - Not checked. The write is made at once. When the queued write lands after it, that write replaces the half
+       with the active bit and the new head length, and a grant of the flow before that takes its length from the
+       head status. The written half is kept only when the queued write has landed first.
    * - WEIGHT write to a backlogged flow held in the structure
      - Its stored tags keep the old R. Its next grant reads the new R, which the finish tag of its next reinsertion
        then uses.
    * - WEIGHT write to a flow in flight
-     - The in-flight record takes the new R, and the reinsertion or the empty-status write that answers the grant
-       uses it. An empty-status write of that flow waits until the WEIGHT write completes.
+     - The in-flight record takes the new R at the write. A reinsertion whose product L × R is formed after the
+       write uses it, and one formed in the cycle of the write or earlier keeps the old R. No head-status write
+       waits for the WEIGHT write. An empty status whose low-half write is made in the C2 of the WEIGHT write, or
+       later, writes its high half in the C0 after that low-half write, after the WEIGHT write, with the new R.
    * - WEIGHT write to an idle flow
      - The next enqueue with the new-flow flag uses the new R.
-   * - Enqueue of a flow between the read and the write of a WEIGHT write to it
-     - The finish tag of the enqueue uses the old R, and the write then takes effect for the following finish tags.
    * - CTX_LOW or CTX_HIGH read of an active flow
      - The half is returned as stored.
    * - Any request during the core reset or the sweep

@@ -337,8 +337,9 @@ cycle. Read data is used in the cycle after the address. The schedule is listed 
 The grant read in C1 addresses both halves of the winner's bank and gives the head length L and weight reciprocal R
 in C2, where V is updated and the in-flight record is written. The enqueue read in C2 gives the last finish tag and
 R to the tag arithmetic in the next C0. A ring access to the high half uses C2 and to the low half uses C0, in place
-of the enqueue, and may be a read or a write. A superseded head-status write (wfq_sched Specification, section 3.2)
-leaves the low half unaccessed in its C2.
+of the enqueue, and may be a read or a write. A WEIGHT write reads the high half in one C2 and writes it in the C2 of
+the next slot, in which no enqueue read is made. A superseded head-status write (wfq_sched Specification, section
+3.2) leaves the low half unaccessed in its C2.
 
 3.3 Reset sweep
 ---------------

@@ -235,10 +235,10 @@ the start tag holds V back as a candidate of S_floor (section 3.3) until the flo
 
 An enqueue with the new-flow flag makes its context read in the first C2 it can use, and it does not wait for an
 empty head status of its flow to be written. F_last is forwarded from the answered empty record of the flow while the
-low-half write of that status is queued, then from the pending empty-status register until the high-half write of
-the next C0 lands, and it comes from the flow context after that. R always comes from the context, because a weight
-write updates the context, the records and the pending register alike. A forwarded F_last comes with the age of its
-status, counted from the answer (section 3.5).
+low-half write of that status is queued, then from the pending empty-status register until its high-half write lands
+in the C0 after the low-half write, and it comes from the flow context after that. R always comes from the context,
+because a weight write updates the context, the records and the pending register alike. A forwarded F_last comes with
+the age of its status, counted from the answer (section 3.5).
 
 The low-half write of the enqueue in C0 supersedes a queued low-half write of the empty status of its flow, and a
 status answered for a flow supersedes a queued low-half write of an older status of the same flow. A superseded write
@@ -441,9 +441,12 @@ earlier. Every other pair is ordered by the modular compare. A pair 2^18 or more
 2^16 ahead of V and the other at least 3 × 2^16 ahead, so the order is exact while every finish tag lies from 2^16
 behind V to less than 5 × 2^16 = 327,680 ahead of it, which the limit on P keeps.
 
-The bounds assume that every last finish tag comes from a grant. A CTX_HIGH write to an idle flow (wfq_sched
-Interface, section 4) must keep the last finish tag between V − 246,144 and V + 130,906, or the next enqueue of that
-flow is ordered as the modular compare finds it.
+The bounds assume that every last finish tag comes from a grant. A CTX_HIGH write (wfq_sched Interface, section
+4.3) does not change the age of its flow (section 3.5). An idle flow of age 3 starts its next enqueue at V whatever
+tag was written. Below age 3, V has advanced by less than 3 × 2^16 units since the write, so a tag written at most
+2^16 = 65,536 units behind V lies less than 2^18 behind V at the enqueue, and max(V, F_last) is exact. A tag written
+at most 130,906 units ahead of V keeps the start tag within the second point. The written tag must therefore lie
+between V − 65,536 and V + 130,906, with V taken at the write, or the flow can start far ahead of V.
 
 The spans reached by the tag_wrap run of the testbench on the RTL of commit ac59c4b are listed below.
 
@@ -478,8 +481,8 @@ granted ahead of it.
 
 A flow that stays idle keeps its last finish tag in the context while V moves on. After long enough the tag would
 alias, and max(V, F_last) could place the flow far ahead of V. A 2-bit saturating age per flow, held in flops in
-``wfq_flow_ctx``, detects this. The age counts the multiples of 2^16 that V[25:7] crosses, that is the changes of
-bit 16 of the tag integer, V[23]. It saturates at 3, and the core reset clears it. V changes only at the edge that
+``wfq_flow_ctx``, detects this. The age counts the multiples of 2^16 that the tag integer V[25:7] crosses, counted
+from its top three bits V[25:23]. It saturates at 3, and the core reset clears it. V changes only at the edge that
 ends C2. One update crosses at most two multiples, because it moves V at most to the charged finish tag of its
 winner, 131,033 units ahead. In the next C0 the crossings of that update are taken as V[25:23] less its value before
 the update, and at the end of that C0 they are added at once to every age, saturating at 3.
@@ -508,7 +511,7 @@ units. The age therefore gives the following guarantees.
 * Age 0, 1 or 2 means that V has advanced by less than 3 × 2^16 = 196,608 units. When the flow went idle, F_last was
   at least V − (B + 384), because its frame was granted before V passed F_last by more than B units (section 3.4)
   and at most three more grants of at most 128 units each came before the head status. F_last therefore lies
-  between V − (B + 196,992) and V + 130,906. B is 49,152 while insertions land within 372 grants of taking V, which
+  between V − (B + 196,992) and V + 130,906. B is 49,152 while insertions land within 368 grants of taking V, which
   gives V − 246,144, and at most 65,024 at the limit on P, which gives V − 262,016. Both lie inside the modular
   window of ±2^18, where the compare in max(V, F_last) is exact.
 
@@ -978,7 +981,7 @@ edges for a head status transferred in C0. Head-status writes still queued for t
 figures, because neither path waits for them. A new-flow enqueue that follows an empty head status of its flow keeps
 the figure of its transfer cycle, because it takes F_last forwarded (section 3.2). The only contention is a ring
 access, a wait behind another insertion or a merge. A ring access to WEIGHT, CTX_LOW or CTX_HIGH takes the enqueue
-slot, and ``qm_enq_ready`` is low while it runs.
+slot, and ``qm_enq_ready`` is held low around it as section 2.1 of the wfq_sched Interface states.
 
 At the ports, the decision that follows the summary write registers its grant at the third edge after the write, so
 with the grant queue empty ``qm_gnt_valid`` is first high in a C0 cycle (section 4.6). The grant transfers at the
@@ -1039,13 +1042,18 @@ decision takes its credit, and a grant waiting in the queue already holds one. S
 gives the rules of the counter.
 
 The QM answers every grant with exactly one head status, in grant order. A head status is matched with the oldest
-outstanding grant. A non-empty head status starts the reinsertion of section 3.2 and writes the new head length into
-the low half. An empty head status writes the low half with the active bit and the length cleared, and the high half
-at the next C0 with {F_record, R} from a pending register. The low-half writes go at most one per slot in C2, in
-record order, and no insertion waits for them. A grant of a flow whose head-length write is still queued takes L
-from the in-flight record of that status in C2 instead of the read data. An empty head status also restarts the age
-of the flow, as section 3.5 states. A head status that matches no outstanding grant is dropped and counts a protocol
-error.
+outstanding grant, and one that matches no outstanding grant is dropped and counts a protocol error. A non-empty
+head status starts the reinsertion of section 3.2 and writes the new head length into the low half. An empty head
+status writes the low half with the active bit and the length cleared, and the high half in the C0 after that write
+with {F_record, R} from a pending register. The low-half writes go at most one per slot in C2, in record order, and
+never wait. No insertion waits for them, and a ring context access waits only for those of the empty statuses of its
+own flow (section 6.2). An empty head status also restarts the age of the flow, as section 3.5 states.
+
+A reinsertion can be granted before the head-length write of its status lands. A write counts as queued until the
+end of its turn, so a write whose turn is the grant's own C2 is queued, because it lands after the grant read of C1.
+The grant then takes L in C2 from the record of that status instead of the read data. The record used is the newest
+answered record of the flow, when its status is not empty and its low-half write has not been made before this C2.
+Older records of the flow never match, because the newer status supersedes them (section 3.2).
 
 The flow count rises by one at each enqueue with the new-flow flag and falls by one at each empty head status, at
 the edges that section 4.3 of the wfq_sched Interface gives for STATUS. The Interface also gives the port-level rules
@@ -1080,8 +1088,14 @@ in C2, and an empty one also writes the high half in the next C0.
 
 A non-empty head status needs no context read, because the grant read placed R in the in-flight record. An enqueue
 with the new-flow flag clear makes no context access. A ring access takes the place of the enqueue in the schedule.
-A weight write through the ring is a read and a later write of the high half in two ring slots, and it also updates
-the in-flight record and pending empty-status write of that flow, whose empty-status write waits until it completes.
+A weight write through the ring reads the high half in one C2 and writes it back with the new R in the C2 of the
+next slot. Like every ring context access, it waits while an empty head status of its flow is in the head-status
+input register or has its low-half write queued, and it starts in a later C2, after the high half of that status is
+written. Its read therefore returns the last finish tag of the status. The head-status writes never wait for it. In
+the C2 of its write the in-flight records of the flow take the new R, and so does the pending register of an empty
+status of the flow whose low-half write is made in that C2. Every empty status of the flow with its low-half write
+in that C2 or later therefore writes its high half with the new R, in the C0 after the low-half write. A reinsertion
+whose product L × R was formed in that C2 or earlier keeps the old R.
 
 6.3 Reset sweep
 ---------------
@@ -1394,8 +1408,13 @@ ps and 55 ps, and the macro inputs need 55 + 8 = 63 ps of hold at FF. A 19-bit c
        55 ps setup
      - 810 ps
    * - C2, V update
-     - 240 ps flow-context output, V add beside the short carries of the compares against V + L, select of V'
-     - 700 ps
+     - 240 ps flow-context output, 2:1 select of L with the length of an in-flight record, V add beside the short
+       carries of the compares against V + L, select of V'
+     - 725 ps
+   * - Enqueue start tag, C0
+     - 240 ps flow-context output, 3:1 select of F_last with the forwarded tags, age select, 19-bit max against V,
+       setup at the tag stage
+     - 520 ps
    * - Insertion
      - 240 ps row output, forwarding mux, position compare, shift-insert, write setup
      - 560 ps
@@ -1411,6 +1430,14 @@ The target search of an insertion compares the head finish tag of every entry wi
 enqueue and with that of the reinsertion at once, and the source of the insertion then picks one of the two
 results. The source depends on the plan of C0 and on the tag unit's insertion registers, and decided ahead of the
 compares it cost the plan paths about 150 ps (run record R09). Splits, moves and merges work on registered rows.
+
+A grant takes L from an in-flight record while the head-length write of its flow is queued (section 5). The record
+is found from flops beside the macro read, by a match of the winner's flow against the sixteen records and a
+one-hot select of 14 bits, about 200 to 230 ps against the macro's 240 ps. Only a 2:1 select of about 25 ps is left
+on the path from L to V + L, which takes C2 from about 700 to about 725 ps. In C0 the enqueue takes F_last from the
+read data, the pending register or a record, and its age from the stored age or a forwarded crossing count. Both
+selects are steered from flops, so only the 3:1 select and the max against V follow the macro output. These figures
+are estimated from the RTL and have not been timed on a layout.
 
 The row unit's policy of release 1.1 adds the following to the stage budgets. The order check compares the finish
 tags of the two landing insertions with both search operands, four banded compares from flops in parallel with the
