@@ -13,6 +13,7 @@ class wfq_model;
   localparam int RESET_RECIP = 4095;
   localparam int TAG_LAG     = 12;
   localparam int RECORD_HOLD = 12;
+  localparam int DECISION_LAG = 4;
 
   typedef struct packed {
     logic [9:0]  flow;
@@ -45,6 +46,14 @@ class wfq_model;
   longint    stored_cycle [FLOWS];
   bit        by_enqueue   [FLOWS];
   bit        tag_known    [FLOWS];
+  // New flow whose enqueue has not yet taken V, so it holds no floor
+  bit        tag_pending  [FLOWS];
+
+  // In-flight record of the last reinsertion of each flow
+  bit [18:0] reinsert_finish      [FLOWS];
+  bit [18:0] reinsert_finish_high [FLOWS];
+  bit [11:0] reinsert_recip       [FLOWS];
+  bit        reinsert_known       [FLOWS];
 
   // Upper bounds of the tags: the scheduler takes V a few cycles after the
   // port, so a start tag lies between max(V, base) at the port and at
@@ -147,6 +156,7 @@ class wfq_model;
       finish_tag[f]   = '0;
       order[f]        = 0;
       stored_cycle[f] = 0;
+      tag_pending[f]  = 1'b0;
     end
     order_next            = 0;
     stored_count          = 0;
@@ -234,37 +244,45 @@ class wfq_model;
   // Insertions
   // ---------------------------------------------------------------------------
   function void insert(int flow, bit [18:0] start, bit [13:0] length, bit [11:0] r, longint cycle,
-                       bit [18:0] high_base, bit no_base, bit base_known);
+                       bit [18:0] high_base, bit no_base, bit base_known, bit measure = 1'b1);
+    head_length[flow]  = length;
+    place_tags(flow, start, r, high_base, no_base, base_known, measure);
+    bound_flow.push_back(flow);
+    bound_cycle.push_back(cycle);
+    stored[flow]       = 1'b1;
+    order[flow]        = order_next;
+    stored_cycle[flow] = cycle;
+    order_next++;
+    stored_count++;
+  endfunction
+
+  // Tags and their bounds from a start tag and the head length
+  function void place_tags(int flow, bit [18:0] start, bit [11:0] r, bit [18:0] high_base, bit no_base,
+                           bit base_known, bit measure);
     int place;
     int gap;
     start_tag[flow]    = start;
-    finish_tag[flow]   = start + increment(length, r);
+    finish_tag[flow]   = start + increment(head_length[flow], r);
 
     // Finish tags that the insertion is ordered against
-    place = finish_place(finish_tag[flow]);
-    for (int f = 0; f < FLOWS; f++)
-      if (stored[f]) begin
-        gap = place - finish_place(finish_tag[f]);
-        if (gap < 0)
-          gap = -gap;
-        if (gap > span_insert)
-          span_insert = gap;
-      end
+    if (measure) begin
+      place = finish_place(finish_tag[flow]);
+      for (int f = 0; f < FLOWS; f++)
+        if (stored[f] && !tag_pending[f] && f != flow) begin
+          gap = place - finish_place(finish_tag[f]);
+          if (gap < 0)
+            gap = -gap;
+          if (gap > span_insert)
+            span_insert = gap;
+        end
+    end
 
-    step[flow]         = increment(length, r);
+    step[flow]         = increment(head_length[flow], r);
     base_high[flow]    = high_base;
     base_none[flow]    = no_base;
     start_high[flow]   = no_base ? vtag() : tag_max(vtag(), high_base);
     finish_high[flow]  = start_high[flow] + step[flow];
-    bound_flow.push_back(flow);
-    bound_cycle.push_back(cycle);
-    head_length[flow]  = length;
-    stored[flow]       = 1'b1;
-    order[flow]        = order_next;
-    stored_cycle[flow] = cycle;
     tag_known[flow]    = vtime_known && (no_base || base_known);
-    order_next++;
-    stored_count++;
   endfunction
 
   function bit [18:0] enqueue_start(int flow);
@@ -280,13 +298,33 @@ class wfq_model;
     return age_known[flow] || tag_le(last_finish[flow], vtag());
   endfunction
 
-  // New-flow enqueue: idle flow becomes backlogged
-  function void enqueue_new(int flow, bit [13:0] length, longint cycle);
+  // New-flow enqueue: idle flow becomes backlogged. When the bench knows the
+  // slot phase it stores the flow at the transfer and takes V later, in
+  // enqueue_take_v, so the tags given here are replaced.
+  function void enqueue_new(int flow, bit [13:0] length, longint cycle, bit final_tags = 1'b1);
     insert(flow, enqueue_start(flow), length, recip[flow], cycle, last_finish_high[flow], age[flow] == 2'd3,
-           enqueue_known(flow));
-    by_enqueue[flow] = 1'b1;
+           enqueue_known(flow), final_tags);
+    by_enqueue[flow]  = 1'b1;
+    tag_pending[flow] = !final_tags;
     active[flow] = 1'b1;
     flow_count++;
+  endfunction
+
+  // An enqueue takes V and the age in the C0 in which its context read
+  // returns, after the V update of the C2 before it. The bench calls this at
+  // the edge that ends that C0, once the grant transferred there is applied.
+  function void enqueue_take_v(int flow);
+    tag_pending[flow] = 1'b0;
+    place_tags(flow, enqueue_start(flow), recip[flow], last_finish_high[flow], age[flow] == 2'd3,
+               enqueue_known(flow), 1'b1);
+  endfunction
+
+  // A reinsertion takes V in the cycle after its status transfer, which sees
+  // the V update of that edge. The bench calls this an edge later, once the
+  // grant of that update is applied.
+  function void reinsertion_take_v(int flow);
+    place_tags(flow, tag_max(vtag(), reinsert_finish[flow]), reinsert_recip[flow], reinsert_finish_high[flow], 1'b0,
+               reinsert_known[flow], 1'b1);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -297,7 +335,7 @@ class wfq_model;
     found = 1'b0;
     smin  = '0;
     for (int f = 0; f < FLOWS; f++)
-      if (stored[f] && (!found || distance(start_tag[f]) < distance(smin))) begin
+      if (stored[f] && !tag_pending[f] && (!found || distance(start_tag[f]) < distance(smin))) begin
         smin  = start_tag[f];
         found = 1'b1;
       end
@@ -327,7 +365,7 @@ class wfq_model;
     t    = threshold();
     best = -1;
     for (int f = 0; f < FLOWS; f++)
-      if (stored[f] && tag_le(start_tag[f], t))
+      if (stored[f] && !tag_pending[f] && tag_le(start_tag[f], t))
         if (best < 0 || finish_place(finish_tag[f]) < finish_place(finish_tag[best]) ||
             (finish_tag[f] == finish_tag[best] && order[f] < order[best]))
           best = f;
@@ -345,7 +383,7 @@ class wfq_model;
     low  = 0;
     high = 0;
     for (int f = 0; f < FLOWS; f++)
-      if (stored[f]) begin
+      if (stored[f] && !tag_pending[f]) begin
         d = distance(start_tag[f]);
         if (!after_delete && -d > span_behind)
           span_behind = -d;
@@ -458,6 +496,15 @@ class wfq_model;
         floor_tag  = records[i].finish;
         have_floor = 1'b1;
       end
+    // The floor takes the records as they stood in the C0 of the decision,
+    // three edges before this grant's transfer, so a record answered since
+    // then still counts
+    foreach (released_finish[i])
+      if (released_cycle[i] + DECISION_LAG > now_cycle &&
+          (!have_floor || distance(released_finish[i]) < distance(floor_tag))) begin
+        floor_tag  = released_finish[i];
+        have_floor = 1'b1;
+      end
     advance_vtime(raise(advanced, have_floor, floor_tag));
 
     // A record answered in the last few cycles may still be held by the
@@ -526,7 +573,7 @@ class wfq_model;
     have_floor = 1'b0;
     floor_tag  = '0;
     for (int f = 0; f < FLOWS; f++)
-      if (stored[f] && (!have_floor || distance(start_high[f]) < distance(floor_tag))) begin
+      if (stored[f] && !tag_pending[f] && (!have_floor || distance(start_high[f]) < distance(floor_tag))) begin
         floor_tag  = start_high[f];
         have_floor = 1'b1;
       end
@@ -550,7 +597,7 @@ class wfq_model;
   // ---------------------------------------------------------------------------
   // Head status: returns 0 when matched, 1 when it matches no record
   // ---------------------------------------------------------------------------
-  function int head_status(int flow, bit empty, bit [13:0] length, longint cycle);
+  function int head_status(int flow, bit empty, bit [13:0] length, longint cycle, bit final_tags = 1'b1);
     record_t record;
     if (records.size() == 0 || records[0].flow != 10'(flow))
       return 1;
@@ -572,8 +619,12 @@ class wfq_model;
     else begin
       if (tag_lt(record.finish, vtag()))
         restarts_at_v++;
+      reinsert_finish[flow]      = record.finish;
+      reinsert_finish_high[flow] = record.finish_high;
+      reinsert_recip[flow]       = record.recip;
+      reinsert_known[flow]       = record.known;
       insert(flow, tag_max(vtag(), record.finish), length, record.recip, cycle, record.finish_high, 1'b0,
-             record.known);
+             record.known, final_tags);
       by_enqueue[flow] = 1'b0;
     end
     return 0;

@@ -153,6 +153,7 @@ module wfq_tb;
   longint    port_edge       [FLOWS];
   longint    last_grant_edge [FLOWS];
   int        max_interval    [FLOWS];
+  int        status_delay    [FLOWS];
 
   // Head-status responder
   typedef struct packed {
@@ -206,6 +207,19 @@ module wfq_tb;
   bit        engine_enable;
   longint    release_edge;
   int        reset_edges;
+
+  // Start tags taken after the transfer, at the stage the specification
+  // names, once the slot phase is known from a grant
+  typedef struct packed {
+    logic [9:0]  flow;
+    logic [63:0] take_edge;
+    logic [63:0] order;
+    logic        reinsertion;
+  } retag_t;
+
+  retag_t    retag_queue[$];
+  bit        phase_known;
+  longint    phase_edge;
 
   // Reset outcomes
   int        sweep_refusals;
@@ -274,6 +288,8 @@ module wfq_tb;
     gnt_stalled       = 1'b0;
     gnt_seen          = 1'b0;
     expected_protocol = 0;
+    retag_queue.delete();
+    phase_known       = 1'b0;
     for (int f = 0; f < FLOWS; f++) begin
       qm_active[f]       = 1'b0;
       qm_frames[f]       = 0;
@@ -286,6 +302,7 @@ module wfq_tb;
       port_edge[f]       = 0;
       last_grant_edge[f] = 0;
       max_interval[f]    = 0;
+      status_delay[f]    = 0;
     end
     model.reset();
   endfunction
@@ -336,7 +353,9 @@ module wfq_tb;
         fail($sformatf("new-flow enqueue of flow %0d accepted at capacity", flow));
       if (model.active[flow])
         fail($sformatf("bench sent a new-flow enqueue for active flow %0d", flow));
-      model.enqueue_new(flow, enq_current.length, cycle);
+      model.enqueue_new(flow, enq_current.length, cycle, !phase_known);
+      if (phase_known)
+        retag_queue.push_back({10'(flow), 64'(enqueue_v_edge(cycle)), 64'(model.order[flow]), 1'b0});
       qm_active[flow]       = 1'b1;
       qm_frames[flow]       = int'(enq_current.depth);
       expected_grants[flow] += int'(enq_current.depth);
@@ -356,6 +375,7 @@ module wfq_tb;
     int        offender;
     string     reason;
     enq_item_t refill_item;
+    int        delay;
 
     flow = int'(qm_gnt_flow);
     if (trace)
@@ -419,7 +439,11 @@ module wfq_tb;
     if (last_grant_edge[flow] > 0 && int'(cycle - last_grant_edge[flow]) > max_interval[flow])
       max_interval[flow] = int'(cycle - last_grant_edge[flow]);
     last_grant_edge[flow] = cycle;
-    hs_queue.push_back({10'(flow), 64'(cycle + random_range(hs_delay_min, hs_delay_max))});
+    // A flow's own status delay, where set, replaces the drawn one
+    delay = random_range(hs_delay_min, hs_delay_max);
+    if (status_delay[flow] > 0)
+      delay = status_delay[flow];
+    hs_queue.push_back({10'(flow), 64'(cycle + delay)});
 
     // New-flow enqueue timed from the empty status, which may share its cycle
     if (refill_gap[flow] >= 0) begin
@@ -442,9 +466,11 @@ module wfq_tb;
       $display("TRACE %0d status flow %0d empty %0d length %0d", cycle, flow, qm_hs_empty, qm_hs_length);
     hs_sent++;
     port_edge[flow] = cycle;
-    result = model.head_status(flow, qm_hs_empty, qm_hs_length, cycle);
+    result = model.head_status(flow, qm_hs_empty, qm_hs_length, cycle, 1'b0);
     if (result != 0)
       expected_protocol++;
+    if (result == 0 && !qm_hs_empty)
+      retag_queue.push_back({10'(flow), 64'(cycle + 1), 64'(model.order[flow]), 1'b1});
     if (result == 0 && qm_hs_empty) begin
       qm_active[flow] = 1'b0;
       if (refill_offset[flow] >= 0) begin
@@ -479,6 +505,44 @@ module wfq_tb;
       end
     end
     return 1'b0;
+  endfunction
+
+  // ===========================================================================
+  // Start tags
+  // ===========================================================================
+  // Edge that ends the C0 in which an enqueue takes V: its context read is
+  // in the first C2 after the transfer, and a grant first high in C0 marks
+  // the phase. The grant of the V update before that C0 transfers at the
+  // same edge, so the model has applied it when the tag is taken.
+  function automatic longint enqueue_v_edge(longint transfer_edge);
+    int phase;
+    phase = int'(((transfer_edge - phase_edge) % 3 + 3) % 3);
+    return transfer_edge + ((phase == 0) ? 3 : (phase == 1) ? 2 : 4);
+  endfunction
+
+  // A grant held in the queue carries a V update that the model has not
+  // applied yet, so a tag taken meanwhile is not known.
+  function automatic void take_start_tags();
+    retag_t item;
+    bit     held;
+    held = qm_gnt_valid && !(qm_gnt_ready && gnt_fresh);
+    for (int i = retag_queue.size() - 1; i >= 0; i--)
+      if (retag_queue[i].take_edge <= 64'(cycle)) begin
+        item = retag_queue[i];
+        retag_queue.delete(i);
+        if (model.stored[item.flow] && 64'(model.order[item.flow]) == item.order) begin
+          if (item.reinsertion)
+            model.reinsertion_take_v(int'(item.flow));
+          else
+            model.enqueue_take_v(int'(item.flow));
+          if (held)
+            model.tag_known[item.flow] = 1'b0;
+          if (trace)
+            $display("TRACE %0d %s of flow %0d takes V %0d: S %0d F %0d", cycle,
+                     item.reinsertion ? "reinsertion" : "enqueue", item.flow, model.vtag(),
+                     model.start_tag[item.flow], model.finish_tag[item.flow]);
+        end
+      end
   endfunction
 
   // ===========================================================================
@@ -518,6 +582,10 @@ module wfq_tb;
         gnt_seen       = 1'b1;
         gnt_first_edge = cycle;
         gnt_fresh      = !gnt_valid_before;
+        if (gnt_fresh) begin
+          phase_known = 1'b1;
+          phase_edge  = cycle;
+        end
       end
       if (qm_gnt_valid && qm_gnt_ready) begin
         on_grant();
@@ -542,6 +610,7 @@ module wfq_tb;
       end
       if (mac_credit_valid)
         credits_given += mac_credit_count;
+      take_start_tags();
 
       // Enqueue held below capacity
       if (!qm_enq_ready && model.flow_count < CAPACITY && (enq_driving || auto_enq)) begin
@@ -1094,6 +1163,142 @@ module wfq_tb;
       latency_worst[source][phase] = latency_last;
   endtask
 
+  // ===========================================================================
+  // Run 2, continued: statuses answered in one slot
+  // ===========================================================================
+  // The low half of the context takes one head-status write per slot, so two
+  // statuses answered in one slot leave a write queued behind them. Neither a
+  // reinsertion nor a new-flow enqueue may wait for the writes of other flows.
+  //
+  // P, Q and R are granted in consecutive slots. P's status transfers at the
+  // end of a C2, Q's empty status at the end of the next C0 and R's status at
+  // the end of the C2 after it. Q makes no insertion, so R meets no
+  // contention and must be written to the summary at edge 6, like P.
+  //
+  // X, Y and F are granted in slots s - 3 to s - 1, and W1 to W3 in slots s
+  // to s + 2. X's status transfers at the end of C2 of slot s - 1, Y's at the
+  // end of C1 of slot s, and F's empty status and a new-flow enqueue of F
+  // together at the end of C2 of slot s. F's context read falls in C2 of slot
+  // s + 1, so F must start at V as it stands in C0 of slot s + 2, before W3's
+  // frame of 16,383 bytes moves it. F then finishes between the reinsertions
+  // of Y and X, where the V of slot s + 3 would place it after X.
+  localparam int TRIO_FIRST     = 720;
+  localparam int TRIO_LENGTH    = 200;
+  localparam int BACKLOG_FIRST  = 710;
+  localparam int BACKLOG_FLOWS  = 6;
+  localparam int BACKLOG_SHARE  = 4;
+  localparam int BACKLOG_REFILL = 7680;
+  localparam int BACKLOG_LENGTH [BACKLOG_FLOWS] = '{128, 256, 384, 512, 640, 16383};
+  localparam int BACKLOG_DELAY  [BACKLOG_FLOWS] = '{5, 4, 2, 2, 2, 2};
+
+  task automatic answered_in_one_slot();
+    int          p;
+    int          q;
+    int          r;
+    int          x;
+    int          y;
+    int          f;
+    int          w2;
+    int          w3;
+    int          first_p;
+    int          first_r;
+    longint      first;
+    longint      p_edge;
+    longint      r_edge;
+    longint      x_edge;
+    logic [18:0] v_read;
+    logic [18:0] v_late;
+
+    // Reinsertion behind a queued write
+    check_mode = CHECK_NONE;
+    burn_credits(900, 931);
+    resync_vtime();
+    check_mode = CHECK_EXACT;
+    p = TRIO_FIRST;
+    q = p + 1;
+    r = p + 2;
+    status_delay[p] = 5;
+    status_delay[q] = 3;
+    status_delay[r] = 2;
+    flow_length[p]  = TRIO_LENGTH;
+    flow_length[r]  = TRIO_LENGTH;
+    enqueue(p, TRIO_LENGTH, 1'b1, 2);
+    enqueue(q, TRIO_LENGTH + 100);
+    enqueue(r, TRIO_LENGTH + 200, 1'b1, 2);
+    wait_enqueues(100);
+    wait_cycles(30);
+    first_p = granted[p];
+    first_r = granted[r];
+    credit_pending += 5;
+    latency_grant(p, first_p + 2, FROM_STATUS);
+    p_edge = port_edge[p];
+    latency_grant(r, first_r + 2, FROM_STATUS);
+    r_edge = port_edge[r];
+    if (slot_cycle(p_edge) != 2 || port_edge[q] != p_edge + 1 || r_edge != p_edge + 3)
+      fail($sformatf("statuses of flows %0d, %0d and %0d at edges %0d, %0d and %0d, planned C2, C0 and C2 in turn",
+                     p, q, r, p_edge, port_edge[q], r_edge));
+    wait_drained(200);
+    wait_cycles(20);
+
+    // Enqueue behind queued writes
+    check_mode = CHECK_NONE;
+    burn_credits(900, 931);
+    resync_vtime();
+    x  = BACKLOG_FIRST;
+    y  = x + 1;
+    f  = x + 2;
+    w2 = x + 4;
+    w3 = x + 5;
+    for (int i = 0; i < BACKLOG_FLOWS; i++) begin
+      set_weight(x + i, BACKLOG_SHARE);
+      status_delay[x + i] = BACKLOG_DELAY[i];
+    end
+    flow_length[x] = 16383;
+    flow_length[y] = 2000;
+    for (int i = 0; i < BACKLOG_FLOWS; i++)
+      enqueue(x + i, BACKLOG_LENGTH[i], 1'b1, (i < 2) ? 2 : 1);
+    wait_enqueues(100);
+    wait_cycles(30);
+    refill_gap[f]    = 0;
+    refill_length[f] = BACKLOG_REFILL;
+    first = gnt_transfers;
+    credit_pending += BACKLOG_FLOWS;
+    while (gnt_transfers < first + longint'(BACKLOG_FLOWS) && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_enqueues(100);
+    wait_head_status();
+    wait_cycles(40);
+    x_edge = port_edge[x];
+    if (slot_cycle(x_edge) != 2 || port_edge[y] != x_edge + 2 || port_edge[f] != x_edge + 3 ||
+        last_enq_edge != x_edge + 3 || last_grant_edge[w3] != x_edge + 10)
+      fail($sformatf("statuses of flows %0d, %0d and %0d at edges %0d, %0d and %0d, enqueue at %0d, grant of flow %0d at %0d, planned C2, C1 and C2 of the next slot",
+                     x, y, f, x_edge, port_edge[y], port_edge[f], last_enq_edge, w3, last_grant_edge[w3]));
+    v_read = model.vtag_at(last_grant_edge[w2]);
+    v_late = model.vtag_at(last_grant_edge[w3]);
+    note($sformatf("enqueue behind queued writes: flow %0d starts at %0d, V %0d in the C0 after its read and %0d a slot later",
+                   f, model.start_tag[f], v_read, v_late));
+    if (model.start_tag[f] != v_read || v_read == v_late)
+      fail($sformatf("model starts flow %0d at %0d, not at V %0d of the C0 after its context read", f,
+                     model.start_tag[f], v_read));
+
+    // Y's reinsertion, then F, then X's
+    check_mode = CHECK_EXACT;
+    paced_grants(3);
+    if (!(last_grant_edge[y] < last_grant_edge[f] && last_grant_edge[f] < last_grant_edge[x]))
+      fail($sformatf("flow %0d not granted between the reinsertions of flows %0d and %0d", f, y, x));
+    wait_drained(400);
+    wait_cycles(20);
+    check_vtime("after the enqueue behind queued writes");
+    check_all_granted();
+    for (int i = 0; i < BACKLOG_FLOWS; i++) begin
+      status_delay[x + i] = 0;
+      flow_length[x + i]  = 0;
+    end
+    status_delay[p] = 0;
+    status_delay[q] = 0;
+    status_delay[r] = 0;
+  endtask
+
   task automatic test_latency();
     int worst;
     int flow;
@@ -1136,6 +1341,7 @@ module wfq_tb;
         wait_drained(200);
         wait_cycles(20);
       end
+    answered_in_one_slot();
 
     // Per slot cycle of the transfer
     for (int source = 0; source < 2; source++)
@@ -4506,6 +4712,122 @@ module wfq_tb;
   endtask
 
   // ===========================================================================
+  // Age of an enqueue that meets a jump of V
+  // ===========================================================================
+  // Flow B of R = 16 goes idle with last finish tag 1 just after V passes a
+  // multiple of 2^19, and V is then steered to 131,161, past two multiples of
+  // 2^16, so B has age 2. Flow A of R = 4,095 is then the only stored flow,
+  // at V with a frame of 16,383 bytes, and its grant moves V to A's finish
+  // tag 262,194, past two more. B's one-byte enqueue has its context read in
+  // the C2 of that slot and takes V in the next C0, with age 3, so it starts
+  // at V. With age 2 it would start at max(V, 1) = 1, which the modular
+  // compare places 262,095 units ahead of V. B must then be granted ahead of
+  // A's second frame of 4,829 bytes, decided in the next slot while B's
+  // record holds V, and V must read 0x02002BDE after both. B's transfer is
+  // tried in C2, C0 and C1 of the slots around A's decision.
+  localparam int          JUMP_CASES       = 3;
+  localparam int          JUMP_IDLE_RECIP  = 16;
+  localparam int          JUMP_BEFORE      = 131161;
+  localparam int          JUMP_SECOND      = 4829;
+  localparam logic [25:0] JUMP_VTIME       = 26'h200_2BDE;
+
+  task automatic age_at_jump();
+    int          a;
+    int          b;
+    int          a_grants;
+    int          b_grants;
+    int          phase;
+    int          lead;
+    longint      first;
+    longint      a_edge;
+    longint      b_edge;
+
+    burn_credits(900, 931);
+    for (int f = 0; f < FLOWS; f++)
+      bound_taken[f] = 1'b0;
+    for (int offset = 0; offset < JUMP_CASES; offset++) begin
+      resync_vtime();
+      check_mode   = CHECK_EXACT;
+      hs_delay_min = 2;
+      hs_delay_max = 2;
+
+      // B idle with last finish tag 1
+      steer_vtime(0, 19, take_flow_at_v());
+      b = take_flow_at_v();
+      set_weight(b, JUMP_IDLE_RECIP);
+      enqueue(b, 1);
+      wait_enqueues(100);
+      wait_cycles(30);
+      paced_grants(1);
+      wait_drained(200);
+      wait_cycles(20);
+      check_vtime($sformatf("after flow %0d went idle", b));
+
+      // Two crossings while B is idle
+      steer_vtime(JUMP_BEFORE, 19, take_flow_at_v());
+      if (model.last_finish[b] != 19'd1 || model.age[b] != 2'd2 || model.enqueue_start(b) != model.vtag())
+        fail($sformatf("stimulus left flow %0d with last finish %0d and age %0d at V %0d", b, model.last_finish[b],
+                       model.age[b], model.vtag()));
+
+      // A lands with a credit waiting and is decided in the first slot after
+      // its summary write. B's transfer edge puts its context read in that slot.
+      a = take_flow_at_v();
+      set_weight(a, SPAN_RECIP_MAX);
+      flow_length[a] = JUMP_SECOND;
+      if (!gnt_fresh)
+        fail("reference grant of the jump phase found the grant queue busy");
+      slot_reference = gnt_first_edge;
+      check_mode = CHECK_NONE;
+      credit_pending += 1;
+      wait_cycles(10);
+      a_edge = edge_ending(1);
+      lead   = ENQUEUE_LATENCY[1] + offset;
+      b_edge = a_edge + longint'(lead);
+      phase  = slot_cycle(b_edge);
+      a_grants = granted[a];
+      b_grants = granted[b];
+      enqueue(a, SPAN_LENGTH, 1'b1, 2, a_edge);
+      enqueue(b, 1, 1'b1, 1, b_edge);
+      while (granted[a] == a_grants && cycle < cycle_limit)
+        wait_cycles(1);
+      if (port_edge[a] != a_edge || port_edge[b] != b_edge)
+        fail($sformatf("jump phase transfers at edges %0d and %0d, planned %0d and %0d", port_edge[a], port_edge[b],
+                       a_edge, b_edge));
+      if (latency_last != ENQUEUE_LATENCY[1] || granted[b] != b_grants)
+        fail($sformatf("flow %0d granted %0d cycles after its eligible latency, not in the slot of the read of flow %0d",
+                       a, latency_last - ENQUEUE_LATENCY[1], b));
+      wait_head_status();
+      wait_cycles(40);
+      check_vtime($sformatf("after the jump that met the enqueue of flow %0d in C%0d", b, phase));
+      note($sformatf("jump phase: enqueue in C%0d, flow %0d age %0d, start %0d, V %0d after the grant of flow %0d",
+                     phase, b, model.age[b], model.start_tag[b], model.vtag(), a));
+      if (model.age[b] != 2'd3 || model.start_tag[b] != model.vtag())
+        fail($sformatf("model starts flow %0d at %0d with age %0d after the jump to %0d", b, model.start_tag[b],
+                       model.age[b], model.vtag()));
+
+      // B and A's second frame in consecutive slots, B's record in flight
+      // at the second update
+      check_mode   = CHECK_EXACT;
+      hs_delay_min = 8;
+      hs_delay_max = 8;
+      first = gnt_transfers;
+      credit_pending += 2;
+      while (gnt_transfers < first + 2 && cycle < cycle_limit)
+        wait_cycles(1);
+      wait_head_status();
+      wait_cycles(30);
+      if (granted[b] != b_grants + 1 || granted[a] != a_grants + 2 || last_grant_edge[b] > last_grant_edge[a])
+        fail($sformatf("flow %0d not granted ahead of the second frame of flow %0d (enqueue in C%0d)", b, a, phase));
+      check_vtime($sformatf("after flow %0d and the second frame of flow %0d (enqueue in C%0d)", b, a, phase));
+      if (model.vtime != JUMP_VTIME)
+        fail($sformatf("stimulus left V at 0x%07h after the jump phase, planned 0x%07h", model.vtime, JUMP_VTIME));
+      wait_drained(400);
+      wait_cycles(20);
+    end
+    check_all_granted();
+  endtask
+
+  // ===========================================================================
   // Run 7: tag wrap, idle aliasing, V not jumping past an in-flight flow
   // ===========================================================================
   task automatic test_tag_wrap();
@@ -4700,6 +5022,7 @@ module wfq_tb;
     behind_boundary();
     far_reinsertion();
     band_order_check();
+    age_at_jump();
   endtask
 
   // ===========================================================================
