@@ -338,7 +338,7 @@ records are named by their number.
      - Serious
      - The crossings of each update are counted in the next C0 and added there to every age at once, and an
        enqueue adds the crossings of that C0 to the age it read (section 3.5 of the wfq_sched Specification).
-     - AGE_CASE_TBD
+     - ``tag_wrap``, the enqueue at a jump of V (``age_at_jump``)
    * - C28
      - Head-status low-half writes go one per slot. When two statuses were answered in one slot, later
        reinsertions waited for their writes, and a new-flow enqueue waited for the write of its flow's empty
@@ -347,7 +347,7 @@ records are named by their number.
      - Serious
      - Nothing waits for the writes. The grant length and F_last are forwarded from the records, and a superseded
        write leaves the macro alone (sections 3.2 and 5 of the wfq_sched Specification).
-     - STATUS_CASE_TBD
+     - ``latency``, statuses answered in one slot (``answered_in_one_slot``)
    * - C29
      - An enqueue that followed an empty status of its flow took F_last forwarded from the record or the pending
        register and always used max(V, F_last). V can move about 131,000 units a grant while the status waits for

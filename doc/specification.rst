@@ -988,7 +988,7 @@ with the grant queue empty ``qm_gnt_valid`` is first high in a C0 cycle (section
 fourth edge when ``qm_gnt_ready`` is high, and the latency run of the testbench measures each latency as the grant's
 transfer edge minus 4. It takes the slot phase from the first cycle of such a grant, transfers an enqueue and a head
 status in each of C0, C1 and C2, and fails unless each measured latency equals the table above. In
-``make check-latency`` at commit f0e1f2a each of the 19 transfers measured its derived latency, and the worst was 12
+``make check-latency`` at commit a8252b9 each of the 21 transfers measured its derived latency, and the worst was 12
 cycles.
 
 4.6 Grant-to-eligible loop
@@ -1490,7 +1490,11 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
    * - ``latency``
      - Idle latency from enqueue and from head status to the first possible grant, with each port transferring in
        C0, C1 and C2. Each measured latency must equal its derived figure in section 4.5, and the worst must stay
-       within 12 cycles. Each grant must first be high in a C0 cycle, as the loop of section 4.6 states.
+       within 12 cycles. Each grant must first be high in a C0 cycle, as the loop of section 4.6 states. Three
+       statuses answered within one slot, the middle one empty, with the third status's reinsertion eligible 6
+       edges after its transfer. An empty status and a new-flow enqueue of its flow transferred together behind
+       two statuses still to be written, with the enqueue's start tag taken from V as it stands in the C0 after its
+       context read, in the first C2 after the transfer.
    * - ``fill``
      - Fill to ``8 * SUMMARY_ENTRIES`` flows, 384 in the configured block, with adversarial finish order
        (sublists alternating 16 and 1), enqueue held at capacity, no flow lost. Up to 44 sublists alternating 1
@@ -1560,7 +1564,10 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        V and more than 2^18 after it, the new flow's last frame granted after the reinsertion took V. The
        reinsertion must not wait for the new flow, and the decision of the slot after its landing must grant it.
        Its steps are placed from the transfer edges. Built with ``BENCH_ROW_PROBE``, the testbench also reads these
-       searches and plans in the row unit.
+       searches and plans in the row unit. An idle flow of age 2 whose new-flow enqueue reads its context in the C2
+       whose V update crosses two multiples of 2^16, transferred in C2, C0 and C1: it must take age 3 and start at
+       the updated V, be granted ahead of the next frame of the flow granted at the jump, and VTIME must then read
+       as the model gives.
    * - ``credits``
      - Credit counting, zero credits, saturation and overflow, grant backpressure with ``qm_gnt_ready`` low, and
        credits after reset.
