@@ -154,6 +154,8 @@ module wfq_tb;
   longint    last_grant_edge [FLOWS];
   int        max_interval    [FLOWS];
   int        status_delay    [FLOWS];
+  // Flows already given a role in a directed case
+  bit        bound_taken     [FLOWS];
 
   // Head-status responder
   typedef struct packed {
@@ -1299,6 +1301,108 @@ module wfq_tb;
     status_delay[r] = 0;
   endtask
 
+  // ===========================================================================
+  // Run 2, continued: last finish tags forwarded behind queued writes
+  // ===========================================================================
+  // X, Y and seventeen flows F0 to F16, all of R = 4,095, are granted from V
+  // in consecutive slots, while flow Q, stored at V with a frame of 16,383
+  // bytes, holds V back. X's status transfers at the end of a C2 and Y's at
+  // the end of the next C1, so from then on each low-half write waits one
+  // slot more. Each F answers empty at the end of the C2 of its grant's slot,
+  // with a new-flow enqueue of one byte at that edge or up to two cycles
+  // later, whose context read comes while that status's write is still
+  // queued. The last finish tags lie 48 units apart in the lower half of a
+  // 2^11 window, 16,000 units or more ahead of V, so every F starts at its
+  // last finish tag. Q is then granted first and the F's in turn. A start tag
+  // taken 1,024 or more units past its last finish tag puts that F after F16.
+  // F0 to F15 hold sixteen consecutive grants and so take each of the sixteen
+  // in-flight records once.
+  localparam int FORWARD_FLOWS   = 17;
+  localparam int FORWARD_LEAD    = 16000;
+  localparam int FORWARD_WINDOW  = 2048;
+  localparam int FORWARD_SPACING = 48;
+
+  task automatic forwarded_behind_writes();
+    int          x;
+    int          y;
+    int          q;
+    int          chain [FORWARD_FLOWS];
+    longint      first;
+    longint      x_edge;
+    logic [18:0] start;
+    logic [18:0] base;
+
+    check_mode = CHECK_NONE;
+    burn_credits(900, 931);
+    resync_vtime();
+    check_mode = CHECK_EXACT;
+    for (int f = 0; f < FLOWS; f++)
+      bound_taken[f] = 1'b0;
+    start = model.vtag();
+    base  = 19'((int'(start) + FORWARD_LEAD + FORWARD_WINDOW - 1) / FORWARD_WINDOW * FORWARD_WINDOW);
+
+    // X and Y finish first, the F's after them in turn and Q last
+    x = take_reset_weight_at_v();
+    y = take_reset_weight_at_v();
+    q = take_reset_weight_at_v();
+    status_delay[x] = 5;
+    status_delay[y] = 4;
+    enqueue(x, 200);
+    enqueue(y, 400);
+    for (int i = 0; i < FORWARD_FLOWS; i++) begin
+      chain[i] = take_reset_weight_at_v();
+      status_delay[chain[i]]  = 2;
+      refill_gap[chain[i]]    = 0;
+      refill_length[chain[i]] = 1;
+      enqueue(chain[i], length_from(chain[i], start, base + 19'(8 + FORWARD_SPACING * i)));
+    end
+    enqueue(q, 16383);
+    wait_enqueues(200);
+    wait_cycles(30);
+    first = gnt_transfers;
+    credit_pending += 2 + FORWARD_FLOWS;
+    while (gnt_transfers < first + 2 + FORWARD_FLOWS && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_enqueues(200);
+    wait_head_status();
+    wait_cycles(40);
+
+    // Statuses and enqueues at the planned edges
+    x_edge = port_edge[x];
+    if (slot_cycle(x_edge) != 2 || port_edge[y] != x_edge + 2)
+      fail($sformatf("statuses of flows %0d and %0d at edges %0d and %0d, planned C2 and the next C1", x, y, x_edge,
+                     port_edge[y]));
+    for (int i = 0; i < FORWARD_FLOWS; i++) begin
+      if (last_grant_edge[chain[i]] != last_grant_edge[x] + 3 * (i + 2) ||
+          port_edge[chain[i]] < last_grant_edge[chain[i]] + 2 || port_edge[chain[i]] > last_grant_edge[chain[i]] + 4)
+        fail($sformatf("flow %0d granted at edge %0d and refilled at %0d, planned %0d and its status edge %0d or up to two later",
+                       chain[i], last_grant_edge[chain[i]], port_edge[chain[i]], last_grant_edge[x] + 3 * (i + 2),
+                       last_grant_edge[x] + 3 * (i + 2) + 2));
+      if (model.start_tag[chain[i]] != model.last_finish[chain[i]] || model.start_tag[chain[i]][10] ||
+          model.distance(model.start_tag[chain[i]]) < FORWARD_LEAD / 2)
+        fail($sformatf("stimulus starts flow %0d at %0d with last finish %0d at V %0d", chain[i],
+                       model.start_tag[chain[i]], model.last_finish[chain[i]], model.vtag()));
+    end
+    note($sformatf("forwarded behind queued writes: %0d flows start %0d to %0d units ahead of V", FORWARD_FLOWS,
+                   model.distance(model.start_tag[chain[0]]), model.distance(model.start_tag[chain[FORWARD_FLOWS - 1]])));
+
+    // Q, then the F's in the order of their last finish tags
+    paced_grants(1 + FORWARD_FLOWS);
+    if (last_grant_edge[chain[0]] < last_grant_edge[q])
+      fail($sformatf("flow %0d granted ahead of flow %0d at V", chain[0], q));
+    for (int i = 1; i < FORWARD_FLOWS; i++)
+      if (last_grant_edge[chain[i]] < last_grant_edge[chain[i - 1]])
+        fail($sformatf("flow %0d granted ahead of flow %0d", chain[i], chain[i - 1]));
+    wait_drained(400);
+    wait_cycles(20);
+    check_vtime("after the enqueues forwarded behind queued writes");
+    check_all_granted();
+    status_delay[x] = 0;
+    status_delay[y] = 0;
+    for (int i = 0; i < FORWARD_FLOWS; i++)
+      status_delay[chain[i]] = 0;
+  endtask
+
   task automatic test_latency();
     int worst;
     int flow;
@@ -1342,6 +1446,7 @@ module wfq_tb;
         wait_cycles(20);
       end
     answered_in_one_slot();
+    forwarded_behind_writes();
 
     // Per slot cycle of the transfer
     for (int source = 0; source < 2; source++)
@@ -1616,7 +1721,6 @@ module wfq_tb;
   localparam int MERGE_Q_LEAD   = 1000;
   localparam int MERGE_STEP     = 8000;
 
-  bit          bound_taken [FLOWS];
   logic [18:0] bound_base;
 
   // An idle flow whose new-flow enqueue would start at V
@@ -4828,6 +4932,105 @@ module wfq_tb;
   endtask
 
   // ===========================================================================
+  // Age 2 with the last finish tag still ahead of V
+  // ===========================================================================
+  // V is steered 2,400 units below a multiple of 2^17. Sixteen flows of
+  // R = 4,095 then take frames of about 14,000 bytes from V and are granted
+  // in consecutive slots, each answering empty in the C0 after its grant, so
+  // that their last finish tags lie from 109,573 to 117,251 units past that
+  // multiple. The sixteen grants in a row take each of the sixteen in-flight
+  // records once. Flow A goes first with a short frame, and its reinsertion
+  // starts 2,000 units ahead of V. It holds V below the multiple while the
+  // sixteen are granted, because with nothing stored V would jump to the
+  // finish tag of the last of them. A's second frame then moves V just over
+  // 85,536 units past the multiple, across two multiples of 2^16 and still
+  // 24,000 units or more behind every last finish tag. Each of the sixteen
+  // has age 2 and must start at its last finish tag. Flow Z comes back at V
+  // with a frame of 16,383 bytes and the sixteen with one byte each, so Z is
+  // the only eligible flow and must be granted first, then the sixteen in
+  // the order of their last finish tags. A flow given age 3 would start at V
+  // and be granted ahead of Z.
+  localparam int AHEAD_FLOWS  = 16;
+  localparam int AHEAD_BELOW  = 2400;
+  localparam int AHEAD_LENGTH = 14000;
+  localparam int AHEAD_STEP   = 64;
+  localparam int AHEAD_LEAD   = 2000;
+  localparam int AHEAD_PAST   = 85536;
+
+  task automatic age_ahead_of_v();
+    int          a;
+    int          z;
+    int          idle [AHEAD_FLOWS];
+    longint      first;
+    logic [18:0] start;
+    logic [18:0] a_start;
+    logic [18:0] boundary;
+
+    burn_credits(900, 931);
+    for (int f = 0; f < FLOWS; f++)
+      bound_taken[f] = 1'b0;
+    resync_vtime();
+    check_mode   = CHECK_EXACT;
+    hs_delay_min = 2;
+    hs_delay_max = 2;
+    steer_vtime((1 << 17) - AHEAD_BELOW, 17, take_flow_at_v());
+    start    = model.vtag();
+    boundary = start + 19'(AHEAD_BELOW);
+
+    // A leads, the sixteen follow in finish order
+    a = take_reset_weight_at_v();
+    enqueue(a, length_from(a, start, start + 19'(AHEAD_LEAD)), 1'b1, 2);
+    a_start = finish_for(a, start, length_from(a, start, start + 19'(AHEAD_LEAD)));
+    flow_length[a] = length_from(a, a_start, boundary + 19'(AHEAD_PAST));
+    for (int i = 0; i < AHEAD_FLOWS; i++) begin
+      idle[i] = take_reset_weight_at_v();
+      enqueue(idle[i], AHEAD_LENGTH + AHEAD_STEP * i);
+    end
+    wait_enqueues(200);
+    wait_cycles(30);
+    first = gnt_transfers;
+    credit_pending += 1 + AHEAD_FLOWS;
+    while (gnt_transfers < first + 1 + AHEAD_FLOWS && cycle < cycle_limit)
+      wait_cycles(1);
+    wait_head_status();
+    wait_cycles(30);
+    check_vtime("after the sixteen went idle");
+    if (model.vtag() != a_start || !model.stored[a])
+      fail($sformatf("stimulus left V at %0d with flow %0d stored from %0d", model.vtag(), a, a_start));
+
+    // A's second frame carries V across two multiples of 2^16
+    paced_grants(1);
+    wait_drained(200);
+    wait_cycles(20);
+    check_vtime("after two crossings of 2^16");
+    note($sformatf("age ahead: V %0d units past the multiple, last finish tags %0d to %0d units ahead",
+                   19'(model.vtag() - boundary), model.distance(model.last_finish[idle[0]]),
+                   model.distance(model.last_finish[idle[AHEAD_FLOWS - 1]])));
+    for (int i = 0; i < AHEAD_FLOWS; i++)
+      if (model.age[idle[i]] != 2'd2 || model.distance(model.last_finish[idle[i]]) < 20000 ||
+          model.enqueue_start(idle[i]) != model.last_finish[idle[i]])
+        fail($sformatf("stimulus left flow %0d with age %0d and last finish %0d at V %0d", idle[i],
+                       model.age[idle[i]], model.last_finish[idle[i]], model.vtag()));
+
+    // Z at V first, then the sixteen from their last finish tags
+    z = take_reset_weight_at_v();
+    enqueue(z, SPAN_LENGTH);
+    for (int i = 0; i < AHEAD_FLOWS; i++)
+      enqueue(idle[i], 1);
+    wait_enqueues(200);
+    wait_cycles(30);
+    paced_grants(1 + AHEAD_FLOWS);
+    for (int i = 0; i < AHEAD_FLOWS; i++)
+      if (last_grant_edge[idle[i]] < last_grant_edge[z])
+        fail($sformatf("flow %0d of age 2 granted ahead of flow %0d at V", idle[i], z));
+    flow_length[a] = 0;
+    wait_drained(400);
+    wait_cycles(20);
+    check_vtime("after the flows of age 2");
+    check_all_granted();
+  endtask
+
+  // ===========================================================================
   // Run 7: tag wrap, idle aliasing, V not jumping past an in-flight flow
   // ===========================================================================
   task automatic test_tag_wrap();
@@ -5023,6 +5226,7 @@ module wfq_tb;
     far_reinsertion();
     band_order_check();
     age_at_jump();
+    age_ahead_of_v();
   endtask
 
   // ===========================================================================
