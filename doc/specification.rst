@@ -1494,7 +1494,9 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        statuses answered within one slot, the middle one empty, with the third status's reinsertion eligible 6
        edges after its transfer. An empty status and a new-flow enqueue of its flow transferred together behind
        two statuses still to be written, with the enqueue's start tag taken from V as it stands in the C0 after its
-       context read, in the first C2 after the transfer.
+       context read, in the first C2 after the transfer. Seventeen empty statuses, each with a one-byte new-flow
+       enqueue of its flow, behind writes held back a slot, whose last finish tags, forwarded from the queued
+       records and lying ahead of V, must give the grant order.
    * - ``fill``
      - Fill to ``8 * SUMMARY_ENTRIES`` flows, 384 in the configured block, with adversarial finish order
        (sublists alternating 16 and 1), enqueue held at capacity, no flow lost. Up to 44 sublists alternating 1
@@ -1567,7 +1569,9 @@ scoreboard. It has the twelve runs below, each selected by ``+test=``, which tog
        searches and plans in the row unit. An idle flow of age 2 whose new-flow enqueue reads its context in the C2
        whose V update crosses two multiples of 2^16, transferred in C2, C0 and C1: it must take age 3 and start at
        the updated V, be granted ahead of the next frame of the flow granted at the jump, and VTIME must then read
-       as the model gives.
+       as the model gives. Sixteen flows gone idle with last finish tags ahead of V, while V crosses two multiples
+       of 2^16 and stays behind every tag: each must come back with age 2 and start at its last finish tag, after a
+       flow at V.
    * - ``credits``
      - Credit counting, zero credits, saturation and overflow, grant backpressure with ``qm_gnt_ready`` low, and
        credits after reset.
@@ -1714,12 +1718,16 @@ until directed cases were added for them, two in the fill run and one in the tag
 
 The mutant of ``split_pairs`` in the earlier form of this section is not drawn on this RTL.
 
-The mutation check (``signoff run signoff/wfq_sched.toml --only bench,coverage,mutants -j 4``) on commit 608ecf8
-with the case of the tag_wrap run added to the testbench catches 27 of 30 mutants over all modules (90 %) and 18 of
-20 in control logic (90 %), where 3 more are proved equivalent. On commit 608ecf8 as it stands, which holds the two
-cases of the fill run, the same check caught 27 of 30 (90 %) and 17 of 20 (85 %), and on commit cdb02ee 26 of 30
-(86.7 %) and 16 of 20 (80 %). The five survivors and the reason that no run catches each are listed below. For each
-of them the reasoning finds no input sequence that a check built from this specification could catch.
+The mutants drawn from the age and forwarding logic of ``wfq_tag`` are caught by the cases ``age_ahead_of_v`` of the
+tag_wrap run (bit 0 of a record's crossing count stuck at 1) and ``forwarded_behind_writes`` of the latency run (bit
+10 of a forwarded last finish tag stuck at 1). Each mutant acts on one record, so each case takes sixteen or more
+flows through consecutive grants and uses every record.
+
+The mutation check (``signoff run signoff/wfq_sched.toml --only lock,design,bench,coverage,mutants -j 3``) on the
+testbench of commit 1c5111f catches 27 of 30 mutants over all modules (90 %) and 17 of 20 in control logic (85 %),
+where 3 more are proved equivalent. On commit 68d2661, before those two cases, it caught 25 of 30 (83.3 %). The
+five survivors below have a reason that no run catches them, and for each the reasoning finds no input sequence that
+a check built from this specification could catch. A sixth survivor, in control logic, has none.
 
 .. list-table::
    :header-rows: 1
@@ -1747,6 +1755,11 @@ of them the reasoning finds no input sequence that a check built from this speci
    * - ``wfq_summary``, valid bit of entry 47, the shift term stuck at 0
      - A shift into entry 47 needs a split while the summary holds 47 sublists, as explained below. The runs shift
        entry 47 in 3,944 cycles, but entries 46 and 47 are never valid, so the shifted bit is 0 either way.
+   * - ``wfq_summary``, banded finish compare of the reinsertion against the head of entry 44 (``hs_le``), the
+       compare stuck at 1
+     - Not explained. The compare matters only while entry 44 is valid, which needs 45 sublists, and the runs reach
+       at most 44. Whether the policy of section 4.4.1 reaches 45 sublists from fewer is not settled: the slot
+       model holds 45 only from a preloaded 45 (section 4.4.3). The mutant stays listed as a miss.
 
 Both mutants of entry 47 act only when a split lands while 47 sublists are held, or when 48 are held. With at most
 384 flows stored, the bound of section 4.4 allows 46 sublists only with a merge owed and 47 only with two. The slot
@@ -1803,9 +1816,10 @@ rule can be broken. The specified figures stand, and each item stays open until 
      - Measured or found
    * - Cell count, section 1.3
      - About 75,000 instances
-     - 89,042 synthesized cells at 48 entries in release 1.2 (run R11), against 95,004 in release 1.1 and 87,050
-       in release 1.0. The summary entries' load network, the inverters after QN and the four row images make the
-       difference to the plan (run record R11, section 1). Run record R11 gives the placed instances.
+     - 86,320 synthesized cells at 48 entries in release 1.3 (run R13), against 89,042 in release 1.2, 95,004 in
+       release 1.1 and 87,050 in release 1.0. The summary entries' load network, the inverters after QN and the four
+       row images make the difference to the plan (run record R11, section 1). Run record R13 gives the placed
+       instances.
    * - Split beside a landing split, section 4.3
      - From 40 sublists on, a full row splits only between full neighbours, or where both halves pair to 17 or more
        with them
@@ -1826,3 +1840,6 @@ rule can be broken. The specified figures stand, and each item stays open until 
        passes them. 46 are neither reached nor excluded: the scaled search exceeds its bound by one in one of seven
        configurations. 47 are excluded by the argument of section 11.3, which is not a formal proof on the RTL.
        ``sublist_bound`` holds every run of the testbench to 46.
+   * - Mutant of the reinsertion's compare against the head of entry 44, section 11.3
+     - A test that catches each drawn mutant, or a reason that no input sequence can
+     - The mutant survives and has no reason: the compare acts only with 45 sublists, which no run reaches.
