@@ -23,10 +23,11 @@ corner of the die.
    Keep-out     North-east corner, section 6
    ===========  ==================================
 
-Figures taken from a layout name their run. The figures of run R11 come from the layout of release 1.2, built with
-its hand-off views by a clean ``make signoff`` of the release commit 8a9717e, which gave SIGNOFF PASS, and
-``signoff run --release`` on the same build passed too (run record R11, section 3). Run R10, the layout of release
-1.1 (commit 2d674cd), is named where the notes compare with it.
+Figures taken from a layout name their run. The figures of run R13 come from the layout of release 1.3, which was
+built with its hand-off views from the RTL of commit 8a80b97 and the flow scripts unchanged since. A clean ``make
+signoff`` of commit 1c5111f rebuilt the same layout and views, with only the dates in the GDS changed. Release 1.3
+is signed off on commit RELEASE_COMMIT_TBD, with the result SIGNOFF_TBD. Run R11, the layout of release 1.2 (commit
+8a9717e), is named where the notes compare with it.
 
 2 Pins
 ======
@@ -69,7 +70,7 @@ No pin lies on the stretch of the north or east edge that borders the keep-out.
 2.2 Coordinates
 ---------------
 
-The tables of this section are generated from the final DEF of run R11 by ``python3 scripts/pin_table.py --run R11
+The tables of this section are generated from the final DEF of run R13 by ``python3 scripts/pin_table.py --run R13
 --out doc/pins.inc``, run after ``make final``.
 
 .. include:: pins.inc
@@ -89,35 +90,35 @@ clocks are listed below.
    ============  =====  ===========  ===========  ========================
    Clock         Edge   ``func``     ``shift``    Pin capacitance, SS
    ============  =====  ===========  ===========  ========================
-   ``clk``       South  0.900 ns     10.000 ns    12.38 fF (R11)
-   ``ring_clk``  South  5.000 ns     10.000 ns    11.73 fF (R11)
+   ``clk``       South  0.900 ns     10.000 ns    13.03 fF (R13)
+   ``ring_clk``  South  5.000 ns     10.000 ns    3.25 fF (R13)
    ============  =====  ===========  ===========  ========================
 
 The insertion delay is the mean clock arrival at the block's flops, measured from the clock pin. Port budgets count
 from this arrival (section 4), so the chip's tree must deliver the clock to the block's pin earlier than to the
-neighbour's flops by this delay. The figures below come from the clock and timing reports of the sign-off of run R11,
+neighbour's flops by this delay. The figures below come from the clock and timing reports of the sign-off of run R13,
 at the slow (SS), typical (TT) and fast (FF) corners. The macros are not counted among the flops.
 
-.. table:: Insertion delay and skew, run R11
+.. table:: Insertion delay and skew, run R13
 
    ============================================  =============  =============  =============
    Figure (ps)                                   SS             TT             FF
    ============================================  =============  =============  =============
-   ``clk`` insertion delay, mean                         258.3          191.1          153.2
-   ``clk`` arrival, least to greatest              242.6-302.6    179.2-220.1    143.0-174.1
-   ``clk`` skew over 13,942 flops                         60.0           40.9           31.1
-   ``clk`` skew at 173 port registers                     21.1           16.1           14.0
-   ``ring_clk`` insertion delay, mean                     91.0           65.6           51.2
-   ``ring_clk`` arrival, least to greatest           86.8-93.9      60.4-68.3      45.7-54.0
-   ``ring_clk`` skew at 24 port registers                  4.2            5.2            5.5
+   ``clk`` insertion delay, mean                         261.1          194.1          156.3
+   ``clk`` arrival, least to greatest              246.0-298.9    184.6-218.1    146.5-173.8
+   ``clk`` skew over 13,954 flops                         52.8           33.5           27.3
+   ``clk`` skew at 175 port registers                     13.2            8.7            7.2
+   ``ring_clk`` insertion delay, mean                     89.7           65.8           52.2
+   ``ring_clk`` arrival, least to greatest           85.4-94.4      61.8-69.1      48.4-54.9
+   ``ring_clk`` skew at 26 port registers                  3.9            3.7            3.6
    ============================================  =============  =============  =============
 
 The skew at the port registers is the greatest distance of a port register's clock arrival from the mean. Sign-off
 holds it to 45 ps for ``clk`` and 250 ps for ``ring_clk`` in the ``func`` mode. The worst clock slew at a flop is
-36.3 ps at TT (R11), against the sign-off limit of 60 ps. Most registers sit behind clock gates, which synthesis
-builds from register enables, and the gated branches widen the spread of arrivals against R10 (40.8 ps at SS). The
-Liberty models of section 8 carry the insertion delay
-of each clock as clock-tree arcs.
+30.5 ps at TT (R13), against the sign-off limit of 60 ps. Most registers sit behind clock gates, which synthesis
+builds from register enables, and the gated branches widen the spread of arrivals. At SS the spread is 52.8 ps over
+the flops and 13.2 ps at the port registers, against 60.0 and 21.1 ps in R11. The Liberty models of section 8 carry the
+insertion delay of each clock as clock-tree arcs.
 
 3.2 Resets
 ----------
@@ -184,9 +185,9 @@ own configuration. These are 360 ps for ``qm_*`` and ``scan_*``, 450 ps for ``ma
 
 Every output is driven straight from a flop. The constraints drive every input from a BUFx4_ASAP7_75t_L and load
 every output with 4 fF, which stand for a flop or buffer of the neighbour. A neighbour that drives more weakly or
-loads more heavily uses part of its budget. The input capacitances of the slow model of R11 reach 27.5 fF on the
-``mac_credit_*`` inputs, 21.0 fF on the ``qm_*`` inputs, 17.5 fF on ``scan_in``, 36.5 fF on ``scan_en``, which also
-drives the test enable of 1,276 clock gates, and 1.7 fF on the ``ring_in_*`` inputs.
+loads more heavily uses part of its budget. The input capacitances of the slow model of R13 reach 26.5 fF on the
+``mac_credit_*`` inputs, 21.0 fF on the ``qm_*`` inputs, 13.2 fF on ``scan_in``, 19.0 fF on ``scan_en``, which also
+drives the test enable of 1,276 clock gates, and 0.7 fF on the ``ring_in_*`` inputs.
 
 5 Power
 =======
@@ -195,17 +196,17 @@ drives the test enable of 1,276 clock gates, and 1.7 fF on the ``ring_in_*`` inp
 ---------------
 
 The block has one supply, VDD, and one ground, VSS. The supply pins are the block's vertical M9 straps, 19 for each
-net in R11, listed in section 2.2. The grid below them is described in section 9 of the wfq_sched Specification.
+net in R13, listed in section 2.2. The grid below them is described in section 9 of the wfq_sched Specification.
 Sign-off gives the power below for the sustained-workload run of the testbench at TT in the ``func`` mode.
 
-.. table:: Power at TT, run R11
+.. table:: Power at TT, run R13
 
    ====================================  ===========
    Figure                                Value
    ====================================  ===========
-   Total                                 153.7 mW
-   Macros, 20                            123.8 mW
-   Clock tree                            10.4 mW
+   Total                                 154.6 mW
+   Macros, 20                            123.7 mW
+   Clock tree                            10.8 mW
    Leakage                               3.1 mW
    ====================================  ===========
 
@@ -223,17 +224,17 @@ M9 strap of its net that lies wholly under it, over the 16 um that the pad cover
 .. table:: Bump pads
 
    =====  ==============================  ==========================================
-   Net    Pad centres (um)                M9 straps under each pad, x (um), R11
+   Net    Pad centres (um)                M9 straps under each pad, x (um), R13
    =====  ==============================  ==========================================
    VDD    (10.8 + 43.2i, 21.6 + 43.2j)    10.26 + 43.2i
    VSS    (21.6 + 43.2i, 43.2 + 43.2j)    15.66 + 43.2i and 26.46 + 43.2i
    =====  ==============================  ==========================================
 
 Here i runs from 0 to 4 and j from 0 to 2, so each net has 15 pads. Sign-off feeds each covered strap at points 2 um
-apart along the pad, 120 points on VDD and 240 on VSS in R11. ``make feed-points`` writes them from the final layout
-with scripts/feed_points.py into the sign-off configuration, and ``make check-feed-points`` found the committed points
-equal to those written from the straps of R11. A chip bump map that differs from this one needs new feed points and a
-new run of the IR-drop check.
+apart along the pad, 120 points on VDD and 240 on VSS in R13. ``make feed-points`` writes them from the final layout
+with scripts/feed_points.py into the sign-off configuration, and the committed points are equal to those written
+from the straps of R13, as ``make check-feed-points`` requires. A chip bump map that differs from this one needs new
+feed points and a new run of the IR-drop check.
 
 5.3 IR-drop share
 -----------------
@@ -243,19 +244,19 @@ TT, 21 mV at 0.7 V. In the chip the drop of the package, the bumps and the chip 
 the drop of the block, so the chip's limit is shared between the two levels. The share that the block uses is
 listed below.
 
-.. table:: IR-drop share, run R11
+.. table:: IR-drop share, run R13
 
    =====  ===========  ========================  ================================
    Rail   Limit        Block drop                Left of 3% for the levels above
    =====  ===========  ========================  ================================
-   VDD    3%, 21 mV    2.84%, 19.9 mV            0.16%, 1.1 mV
+   VDD    3%, 21 mV    2.85%, 19.9 mV            0.15%, 1.1 mV
    VSS    3%, 21 mV    2.15%, 15.0 mV            0.85%, 6.0 mV
    =====  ===========  ========================  ================================
 
 The worst point on VDD lies in the sublist store, at (198.5, 99.4) um, and the worst point on VSS lies in the
-sublist store too, at (182.2, 19.8) um (R11). A chip that holds the
-whole path from the supply to the cells to 3% per rail therefore has almost nothing left for its own grid on VDD. The
-chip's split of the limit must give the block at least the share above.
+sublist store too, at (182.2, 19.8) um (R13). A chip that holds the whole path from the supply to the cells to 3% per
+rail therefore has almost nothing left for its own grid on VDD. The chip's split of the limit must give the block at
+least the share above.
 
 6 Keep-out
 ==========
@@ -263,7 +264,7 @@ chip's split of the limit must give the block at least the share above.
 The north-east corner is kept free for the process monitor. The keep-out is 15% of the core width by 20% of its
 height, snapped outward to whole sites and rows and carried out to the corner of the die. Its extent is given below.
 
-.. table:: Keep-out, run R11
+.. table:: Keep-out, run R13
 
    ========  ===================================
    Edge      Coordinate
@@ -275,7 +276,7 @@ height, snapped outward to whole sites and rows and carried out to the corner of
    ========  ===================================
 
 The keep-out holds no cells of the block and no routing of the block on M1 to M4, which the final layout check of
-R11 confirms. The block's M8 and M9 supply straps cross it, and its signal routing on M5 to M7 may cross it. The
+R13 confirms. The block's M8 and M9 supply straps cross it, and its signal routing on M5 to M7 may cross it. The
 abstract LEF leaves the keep-out open on M1 to M4 and on the threshold-voltage implant layers, so that the monitor
 can be placed and routed there (section 8).
 
@@ -287,21 +288,21 @@ The block has twelve scan chains, shifted in the ``shift`` mode at 100 MHz with 
 drives the test enable of every clock gate. The chains are stitched by location after placement and reordered by
 clock arrival in runs of 32 flops once the clock tree is built, and their order is handed off as a scan DEF traced
 from the final netlist (section 8). The RTL drives ``scan_out`` low, so the chains shift in the netlist and not in an
-RTL simulation. The chains of the routed netlist of R11 are listed below. An
-inverting chain delivers at ``scan_out`` the complement of the bit shifted in.
+RTL simulation. The chains of the routed netlist of R13 are listed below. An inverting chain delivers at
+``scan_out`` the complement of the bit shifted in.
 
-.. table:: Scan chains, run R11
+.. table:: Scan chains, run R13
 
-   =======  ===============  ================  ============  =======  ==========
-   Chain    Input            Output            Clock         Flops    Inverting
-   =======  ===============  ================  ============  =======  ==========
-   0 to 9   ``scan_in[n]``   ``scan_out[n]``   ``clk``       1,267    yes
-   10       ``scan_in[10]``  ``scan_out[10]``  ``clk``       1,268    no
-   11       ``scan_in[11]``  ``scan_out[11]``  ``ring_clk``  144      no
-   =======  ===============  ================  ============  =======  ==========
+   ==============  ===============  ================  ============  =======  ==========
+   Chain           Input            Output            Clock         Flops    Inverting
+   ==============  ===============  ================  ============  =======  ==========
+   0 to 4, 6 to 9  ``scan_in[n]``   ``scan_out[n]``   ``clk``       1,268    no
+   5, 10           ``scan_in[n]``   ``scan_out[n]``   ``clk``       1,269    yes
+   11              ``scan_in[11]``  ``scan_out[11]``  ``ring_clk``  144      no
+   ==============  ===============  ================  ============  =======  ==========
 
-The chains hold 14,082 of the block's 14,090 flops. No chain crosses clock domains, and the reset synchronizers stay
-off the chains. The scan shift simulation of R11 shifted every chain through in the routed netlist.
+The chains hold 14,094 of the block's 14,102 flops. No chain crosses clock domains, and the reset synchronizers stay
+off the chains. The scan shift simulation of R13 shifted every chain through in the routed netlist.
 
 8 Hand-off views
 ================
@@ -382,13 +383,13 @@ Liberty views with a 10% derate, and is an estimate.
 The setup and hold constraints of the models include the block's derates. Their clock-to-output delays and clock
 insertion delays do not, and take the chip's derates as the delay of any cell does. The arcs are read at the chip's
 slews and loads, while the block's budgets assume a BUFx4_ASAP7_75t_L driver and a 4 fF load. The record Hand-off
-Views Read Back on R11 compares the models with the netlist views and with sign-off at every QM, MAC and ring port,
+Views Read Back on R13 compares the models with the netlist views and with sign-off at every QM, MAC and ring port,
 and section 9.3 lists the gaps that it found.
 
-The models give the insertion delay of the block's trees at each clock pin. In the slow model of R11 it lies between
-177 and 300 ps on ``clk`` and between 60 and 74 ps on ``ring_clk``, at the smallest clock slew of the tables. A chip register
-on the same clock net as the block's clock pin, with no tree of its own, sees the edge that much earlier than the
-block's registers, and hold into the block's inputs then fails. The chip's tree must deliver the clock to the
+The models give the insertion delay of the block's trees at each clock pin. In the slow model of R13 it lies between
+157 and 300 ps on ``clk`` and between 72 and 91 ps on ``ring_clk``, at the smallest clock slew of the tables. A chip
+register on the same clock net as the block's clock pin, with no tree of its own, sees the edge that much earlier
+than the block's registers, and hold into the block's inputs then fails. The chip's tree must deliver the clock to the
 neighbours' port registers at the block's mean register arrival, which the port budgets of section 4 assume.
 
 9 Known limits
@@ -410,8 +411,8 @@ measures. The specified figures stand, and each open item stays open until a run
      - Measured or found
    * - Cell count
      - About 75,000 instances
-     - 89,042 synthesized cells at 48 entries, 108,456 placed instances after routing (R11), against 95,004 and
-       120,313 in R10. Release 1.2 aimed at 85,000 and 108,000 and missed both (run record R11, section 6).
+     - 86,320 synthesized cells at 48 entries, 109,431 placed instances after routing (R13), against 89,042 and
+       108,456 in R11. Release 1.2 aimed at 85,000 and 108,000 and missed both (run record R11, section 6).
    * - Insertion wait
      - An insertion lands within 492 grants of taking V, so that every tag compare stays exact
      - Bounded by reasoning at 58 grants for an enqueue and 16 for a reinsertion (section 4.4.5 of the wfq_sched
@@ -436,10 +437,11 @@ measures. The specified figures stand, and each open item stays open until a run
        excluded by reasoning, not by a formal proof on the RTL. ``sublist_bound`` holds every bench run to 46.
    * - Global-route overflow
      - No gcell edge over capacity at the end of global routing
-     - 23 gcell edges of one track each at the end of the global-route stage (R11), against 100 in R10, in the row
-       unit between the east store groups and south-west of the keep-out. Detailed routing ends with no marker.
+     - 34 gcell edges, 35 tracks over capacity, at the end of the global-route stage (R13), against 23 edges in
+       R11. Of these, 18 lie on two adjacent gcell columns of the summary array at x = 82.7 to 83.8 um, and 6 beside
+       the row unit's channel at x = 159 um. Detailed routing ends with no marker.
 
-Release 1.1 closed four items that release 1.0 listed here. In the sign-off bench of R10 the workload run, the
+Release 1.1 closed four items that release 1.0 listed here. In the sign-off bench of R13 the workload run, the
 deep-flows run and the equal-weight phase of the refill run, with every weight reciprocal at 64, each give 333 grants
 and 333 enqueues per 1,000 cycles, so the enqueue rate with small weights and the grant rate with deep flows are
 met. In every bench run ``sublist_order`` holds the finish order of the sublists, and ``owed_merges`` holds the
@@ -459,17 +461,17 @@ The figures that the layout meets with little or no margin, and the limits of th
      - Measured or found
    * - Setup margin at SS
      - Slack at least 0
-     - +6.69 ps (R11), on the path from the port ``qm_hs_length[4]`` to ``u_tag.hs_in_product[10]``, about 0.7% of
-       the 900 ps period. At the ports the least setup slack is 6.7 ps in sign-off, 12.3 ps in the netlist views and
-       5.4 ps in the slow model, all at ``qm_hs_length`` inputs. Inside the block the least is +9.1 ps, into the
-       summary's owed second-least start tags.
+     - +4.69 ps (R13), on the path from the row unit's ``u_row.image1[427]`` into the summary's owed second-least
+       start tag ``u_row.u_summary.owed_port1_second[0]``, about 0.5% of the 900 ps period. At the ports the least
+       setup slack is 26.2 ps in sign-off, 25.6 ps in the netlist views and 23.0 ps in the slow model, all at
+       ``qm_hs_length[5]``.
    * - Eligible latency
      - At most 12 cycles without contention
      - 12 cycles at worst by the stage count of section 4.5 of the wfq_sched Specification and in the latency run of
-       the sign-off bench (R11), met with no margin
+       the sign-off bench (R13), met with no margin
    * - IR-drop share
      - A split of the chip's limit between the levels
-     - The block uses 2.84% on VDD and 2.15% on VSS of 3% (R11, section 5.3)
+     - The block uses 2.85% on VDD and 2.15% on VSS of 3% (R13, section 5.3)
    * - Macro views
      - Corner views of the macros
      - Typical views only. Timing and power of every path that touches a macro are estimates.
@@ -478,36 +480,37 @@ The figures that the layout meets with little or no margin, and the limits of th
      - The macros are empty cells, and sign-off DRC and LVS took them as their LEF pins (section 8.2)
    * - DRC coverage
      - The whole die
-     - The DRC deck ran on 72 of the die's 357 windows (R11). Markers of 16 rules that stock blocks also break,
-       83,923 of them, are not judged.
+     - The DRC deck ran on 72 of the die's 357 windows (R13). Markers of 16 rules that stock blocks also break,
+       77,460 of them, are not judged.
    * - LVS
      - Device-level comparison
      - The kit has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, and no device was
-       extracted (R11).
+       extracted (R13).
 
 9.3 Views read back
 -------------------
 
-The hand-off views of R11 were read back as the chip reads them, in the record Hand-off Views Read Back on R11.
+The hand-off views of R13 were read back as the chip reads them, in the record Hand-off Views Read Back on R13.
 Every QM, MAC and ring port has positive slack in the models, the netlist views and sign-off. The gaps are listed
 below.
 
-.. list-table:: Read-back gaps, run R11
+.. list-table:: Read-back gaps, run R13
    :header-rows: 1
    :widths: 30 70
 
    * - Views compared
      - Gap
    * - Timing models and netlist views, outputs
-     - The models read the outputs up to 47.3 ps better for setup and up to 28.0 ps worse for hold, both at the
-       ring outputs at SS. The record of R07 put most of this gap down to the load, one flop input at the test top
-       against the 4 fF of the budgets; its growth from 30.1 ps in R10 was not traced.
+     - The models read the outputs up to 27.7 ps better for setup, at the ring outputs at SS, and up to 33.2 ps worse
+       for hold, at the QM outputs at SS. The record of R07 put most of this gap down to the load, one flop input at
+       the test top against the 4 fF of the budgets. In R11 the two figures were 47.3 and 28.0 ps, both at the ring
+       outputs.
    * - Timing models and netlist views, inputs
-     - Within 21.5 ps at every interface and corner, the largest for hold at the ring inputs at SS. The gap was
-       11.6 ps in R10 and was not traced.
+     - Within 23.2 ps at every interface and corner, the largest for setup at the MAC inputs at SS, where the model
+       reads 23.2 ps lower. The gap was 21.5 ps in R11, and it was not traced on R13.
    * - Netlist views and sign-off
-     - Within 26.0 ps, except the QM outputs, which the netlist views read 41.1 and 31.6 ps lower at SS for setup
-       and hold, and 20.4 and 17.3 ps lower at FF. The record of R07 traced this difference to the two timers, not
+     - Within 13.7 ps, except the QM outputs, which the netlist views read 37.4 and 32.8 ps lower at SS for setup
+       and hold, and 19.3 and 17.2 ps lower at FF. The record of R07 traced this difference to the two timers, not
        to the SDC or the extraction.
    * - Not read back
      - The ``shift`` models and SDC and the TT corner. No chip was placed or routed with the abstract, no test
