@@ -25,9 +25,9 @@ corner of the die.
 
 Figures taken from a layout name their run. The figures of run R13 come from the layout of release 1.3, which was
 built with its hand-off views from the RTL of commit 8a80b97 and the flow scripts unchanged since. A clean ``make
-signoff`` of commit 1c5111f rebuilt the same layout and views, with only the dates in the GDS changed. Release 1.3
-is signed off on commit RELEASE_COMMIT_TBD, with the result SIGNOFF_TBD. Run R11, the layout of release 1.2 (commit
-8a9717e), is named where the notes compare with it.
+signoff`` of commit 1c5111f rebuilt the same layout and views, with only the dates in the GDS changed, and gave
+SIGNOFF PASS, so release 1.3 is signed off on that commit. Run R11, the layout of release 1.2 (commit 8a9717e), is
+named where the notes compare with it.
 
 2 Pins
 ======
