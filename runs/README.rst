@@ -32,6 +32,7 @@ R10    dcd8b34     sign-off     +10.56      0          +3.2       100 edges    0
 R11    8a9717e     sign-off     +6.69       0          +4.9       23 edges     0, 0        108,456 instances, 15,853
 R12    9b9dbbc     sign-off,    +7.84       0          +6.4       18 edges     0, 0        108,798 instances, 15,779
                    IR failed
+R13    8a80b97     sign-off     +4.69       0          +7.1       34 edges     0, 0        109,431 instances, 15,927
 =====  ==========  ===========  ==========  =========  =========  ===========  ==========  ===========================
 
 R09 is release 1.0, signed off on commit 93e83ae. R10 is release 1.1: its layout was signed off on commit 2d674cd
@@ -39,3 +40,7 @@ by a clean ``make signoff`` and by ``signoff run --release`` on the same build (
 release 1.2, with the RTL of release 1.1, signed off on commit 8a9717e in the same way (run record R11, section 3).
 R12 is a trial of the rails joined on M3 straps, on the netlist of R11. Its sign-off failed the drop on VDD (3.04%
 against 3%), and its grid was reverted, so release 1.2 stays the layout of R11 (run record R12).
+
+R13 is release 1.3, with the age and head-status mends of the RTL and the macros' checks derated as the timing
+plan states (run record R13). Its layout was signed off on commit 1c5111f by a clean ``make signoff``
+and by ``signoff run --release`` on the same build (run record R13, section 4).
