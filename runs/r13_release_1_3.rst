@@ -176,7 +176,9 @@ well:
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS wfq_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.3 is signed off on commit 1c5111f.
+Release 1.3 is signed off on commit 1c5111f. ``bash .ci/run`` in a fresh clone of commit 8bdcbed with an empty
+``HOME`` ended with ``ci: 25 passed, 0 failed`` in 19 minutes, the routed check reading +0.4 ps of setup against its
+limit of zero.
 
 5 Figures before and after
 ==========================

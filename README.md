@@ -149,7 +149,7 @@ no flat timing across a hierarchy to run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (10 minutes on 15 cores for commit 8a9717e, the bench and the early sign-off beside the layout): bench, coverage and mutants on the RTL, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed slack against its allowance and routed slack against zero, each or its miss listed in `signoff/pending`, with the routed check's refusal of a 20 ps miss, the check that no hold cell drives a C0 or C1 macro pin with its refusal of guarded write data, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run, the row-unit and macro-schedule assertions each seen to fail on a broken copy of the RTL, the insertion wait of every bench run with its refusal of a raised figure, and the memory-map confirmation of the workload run with its refusal of faulty counts |
+| `make ci` | the test command (19 minutes on 15 cores for commit 8bdcbed, the bench and the early sign-off beside the layout): bench, coverage and mutants on the RTL, synthesis, placement and routing at full size, the floorplan check and its refusal of a broken layout, placed slack against its allowance and routed slack against zero, each or its miss listed in `signoff/pending`, with the routed check's refusal of a 20 ps miss, the check that no hold cell drives a C0 or C1 macro pin with its refusal of guarded write data, `signoff run --early` on the placed DEF, the equivalence proof of the routed netlist with its refusal of a broken netlist, the scan shift through all chains of the routed netlist, the four-state run and the latency check, each with its broken-input run, the row-unit and macro-schedule assertions each seen to fail on a broken copy of the RTL, the insertion wait of every bench run with its refusal of a raised figure, and the memory-map confirmation of the workload run with its refusal of faulty counts |
 | `make signoff` | the layout from a clean checkout to GDS and the hand-off views, `signoff run signoff/wfq_sched.toml` (both modes, every corner), then the project's own checks on the final layout |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make model` | the row unit's slot model, outside CI: the scaled search, the sequence on counts at 48 entries, and the runs at 48 and 128 entries, each required pattern held to 333.3 enqueues and grants per 1,000 cycles |
